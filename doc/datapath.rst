@@ -1,0 +1,242 @@
+Datapath arithmetic
+===================
+
+This chapter gives the number format and arithmetic of every stage, exactly
+enough for the reference model to reproduce each unit bit for bit. All values
+are two's complement unless called unsigned. ``>>>`` is an arithmetic shift
+right (rounding towards minus infinity), ``satN(v)`` clamps ``v`` to the
+N-bit signed range, and products are formed at full precision before any
+shift. Constants named in capitals come from ``demod_tables_pkg``, which the
+reference model generates.
+
+Each unit finishes the state update of one sample or interpolant before it
+uses that state for the next one. The units accept a new item at most every
+second core cycle, which is still above the 40.02 Msps peak (2.94 cycles a
+sample). The closed loops depend on when a decision returns, so the model
+reproduces them with the latencies of :doc:`specification` (the combining
+loop) counted in core cycles at the 40 Msps cadence, and is compared with the
+RTL by lock time and bit errors rather than bit for bit.
+
+Stage formats
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - I and Q
+     - scale
+   * - pad input
+     - 10 bits
+     - full scale 512
+   * - after DC removal
+     - 12 bits
+     -
+   * - after AGC, alignment delay
+     - 16 bits
+     - mean of ``|I| + |Q|`` held at 12,288 (envelope about 9,650)
+   * - interpolant, derotated, weighted, combined
+     - 12 bits
+     - envelope about 603 before weighting; combined on-axis reference 512
+   * - time stamp
+     - 24 bits unsigned, modulo
+     - 1/16 core cycle
+   * - phase
+     - 24 bits unsigned, modulo
+     - 2^24 is one turn
+   * - weight
+     - 12 bits unsigned
+     - 2,048 is 1.0
+
+Sample capture
+--------------
+
+On each rising edge of the sample clock the I word is registered, and on the
+following falling edge the Q word. The pair enters the sample FIFO (8 entries)
+on the next rising edge. The core takes one word from the FIFO at most every
+second cycle while the polarization runs.
+
+DC removal
+----------
+
+For I and Q separately, with ``acc`` a 22-bit register reset to 0:
+
+.. code-block:: text
+
+   d   = sat12(x - (acc >>> 10))
+   acc = sat22(acc + d)
+
+AGC
+---
+
+``gacc`` is an unsigned 24-bit register reset to 0x100000. The gain mantissa
+is ``gm = gacc[23:12]`` (the gain is ``gm / 16``).
+
+.. code-block:: text
+
+   y    = sat16((d * gm) >>> 4)                 for I and Q
+   m    = |yI| + |yQ|
+   e    = 12288 - m
+   gacc = clamp(gacc + (e >>> AGC_SHIFT), 4096, 2^24 - 1)
+
+``AGC_SHIFT`` is the register field ``LOOP_CONFIG.AGC_SHIFT``.
+
+Alignment delay and time stamp
+------------------------------
+
+The delay emits one sample for each sample that enters it, a fixed number of
+cycles after that input, once it has filled: with a delay of ``D`` the output
+that accompanies input ``n`` is input ``n - D``. After a delay change or a
+reset it emits nothing until ``D`` new samples have entered.
+
+Each output sample is stamped. ``now`` is the shared free-running core cycle
+counter (20 bits) shifted left by 4 into 24 bits. ``ts`` and ``pacc`` are
+24-bit registers; the sample period estimate is ``P = pacc[23:8]`` in 1/16
+cycle, reset to 47 (2.94 cycles).
+
+.. code-block:: text
+
+   pred = ts + P
+   err  = signed24(now - pred)
+   if |err| > 128 or this is the first sample since reset:
+       ts   = now
+   else:
+       ts   = pred + (err >>> 3)
+       pacc = pacc + err
+
+Interpolator and timing NCO
+---------------------------
+
+``pos`` is an unsigned 18-bit register with 16 fractional bits: the time of the
+next interpolant from the older sample ``xp`` of the newest pair ``(xp, xn)``,
+in input samples. The step is ``S = 65536 + adj``, where ``adj`` comes from the
+timing loop filter and is clamped to +/-1024. When a new sample arrives:
+
+.. code-block:: text
+
+   while pos < 65536:
+       mu   = pos[15:8]
+       v    = xp + ((mu * (xn - xp)) >>> 8)           for I and Q, 16 bits
+       out  = sat12((v + 8) >>> 4)
+       tout = tsp + ((mu * P) >>> 8)                  tsp is the stamp of xp
+       emit out with count, on-time flag and tout
+       count = count + 1 (8 bits), flag = not flag
+       pos  = pos + S
+   pos = pos - 65536
+   xp, tsp = xn, tsn
+
+The flag is set for the first interpolant after reset. When the combiner asks
+for a flag swap, the next interpolant keeps the flag of the one before it.
+
+Timing error detectors and loop filter
+--------------------------------------
+
+Once per symbol, at each mid interpolant ``m[k-1]`` that follows an on-time
+interpolant ``x[k-1]``, and at the next on-time interpolant ``x[k]``:
+
+.. code-block:: text
+
+   nda = NDA_SIGN * sat16((mI*(xI[k]-xI[k-1]) + mQ*(xQ[k]-xQ[k-1])) >>> 8)
+
+Interpolants are taken before derotation, so the result does not depend on
+the carrier phase. When the polarization is locked, the decision-directed
+error replaces it for every decision ``k`` whose neighbours ``k-1`` and
+``k+1`` were both decided:
+
+.. code-block:: text
+
+   dd = DD_SIGN * sat16(off(xd[k]) * (d[k-1] - d[k+1]) * 2)
+
+The loop filter has a 32-bit integrator:
+
+.. code-block:: text
+
+   integ = sat32(integ + (e <<< TIMING_KI))
+   adj   = clamp((integ + (e <<< TIMING_KP)) >>> 16, -1024, 1024)
+
+Derotator
+---------
+
+``theta`` and ``freq`` are 24-bit registers reset to 0 (``freq`` signed). The
+table index is ``idx = theta[23:14]``. ``SINE_TABLE`` holds 256 entries,
+``round(2047 * sin(2 pi (i + 0.5) / 1024))``. With ``q = idx[9:8]`` and
+``i = idx[7:0]``, ``sin(idx)`` is ``SINE_TABLE[i]``, ``SINE_TABLE[255-i]``,
+``-SINE_TABLE[i]`` or ``-SINE_TABLE[255-i]`` for q = 0, 1, 2, 3, and
+``cos(idx) = sin((idx + 256) mod 1024)``.
+
+.. code-block:: text
+
+   xdI   = sat12((xI*c + xQ*s + 1024) >>> 11)
+   xdQ   = sat12((xQ*c - xI*s + 1024) >>> 11)
+   theta = theta + freq                                 after each interpolant
+
+For each phase error ``ep``, in the same cycle as any interpolant step:
+
+.. code-block:: text
+
+   theta = theta + (ep <<< PHASE_KP)
+   freq  = sat24(freq + (ep <<< PHASE_KI))
+
+Gain tracker
+------------
+
+``wacc`` is a 24-bit unsigned register reset to 2^21. The weight is
+``w = min(wacc >>> 11, 4095)``, 2,048 being 1.0, so each polarization starts
+at 0.5.
+
+.. code-block:: text
+
+   z    = sat12((xd * w + 1024) >>> 11)                 for I and Q
+   wacc = clamp(wacc + (eg >>> GAIN_SHIFT), 0, 2^24 - 1)
+
+Error detectors
+---------------
+
+For a decision ``d`` (+1 or -1) of symbol ``k`` that carries a valid count of
+this polarization, ``xd`` is this polarization's derotated on-time
+interpolant with that count, taken from a 32-entry history indexed by
+``count[4:0]``, and ``err`` is the detector's error for that symbol:
+
+.. code-block:: text
+
+   ep = d * off(xd)                                     12 bits
+   eg = err * on(xd)                                    24 bits
+
+Combiner
+--------
+
+``c = sat12(zL + zR)`` for I and Q when paired, otherwise ``c = z`` of the
+polarization in use. The tag that travels with a combined interpolant is
+``{l_valid, l_count[7:0], r_valid, r_count[7:0]}``. Heads are paired when
+``|signed24(tsL - tsR)|`` is less than half the larger sample period
+estimate. The master for the on-time flag is LHCP while it feeds, otherwise
+RHCP. A head that has waited while the other FIFO is empty is dropped once
+``now`` is more than four sample periods past its stamp.
+
+Trellis detector
+----------------
+
+A symbol is an on-time interpolant followed by a mid interpolant. A mid
+interpolant with no on-time one before it is ignored; an on-time one that
+follows another replaces it. The parity ``p`` toggles at each symbol and is 0
+for the first symbol after reset.
+
+.. code-block:: text
+
+   y0 = on(c_ontime),  y1 = on(c_mid)                   on the axis of parity p
+
+With ``M = log2(STATES)``, a branch pattern ``b`` holds ``M + 1`` hypothesized
+axis signs, newest in bit ``M``. Its metric is
+
+.. code-block:: text
+
+   bm[b] = (REF0[b]*y0 + REF1[b]*y1 - ENERGY[b]) >>> 9
+
+and path metrics are 18-bit registers compared modulo 2^18 (the larger
+``signed18(a - b)`` wins, the lower state index on a tie). The new state of
+pattern ``b`` is ``b[M:1]``; its predecessors are ``b[M-1:0]`` with a 0 or 1
+below. The early decision of the symbol is bit ``EARLY_INDEX`` of the state
+with the largest new metric, as +1 for a 1 and -1 for a 0, and ``err`` is
+``sat12(REF0[b*] - y0)`` for the pattern ``b*`` that won that state. The
+survivor memory is a register exchange of ``TRACEBACK`` bits; the data bit is
+the oldest bit of the best state's survivor.

@@ -1,0 +1,522 @@
+akikiki-demod specification
+===========================
+
+akikiki-demod is a dual-polarization combining SOQPSK-TG demodulator. It takes
+left-circular (LHCP) and right-circular (RHCP) complex baseband from a dual
+downconverter at two samples per symbol, up to 20 Msym/s, tracks carrier
+phase, gain and symbol timing on each polarization, combines the two streams
+and detects the data with one trellis detector. The core clock is 117.5 MHz
+(8.51 ns). The chip is built in IHP SG13G2 with about 32,000 standard cells,
+six 512x32 single-port SRAMs and a 64-pad ring.
+
+The modulation is SOQPSK-TG as defined in IRIG Standard 106, Telemetry
+Standards, Chapter 2 (SOQPSK-TG): ternary precoding, modulation index 1/2, and
+the TG frequency pulse of length 8 bit times (rho 0.7, B 1.25, T1 1.5, T2 0.5).
+A symbol here is one bit interval, so the output bit rate equals the symbol
+rate.
+
+The ports, the SPI frame and the register map are in :doc:`interface`.
+The number formats and arithmetic of every stage are in :doc:`datapath`.
+
+Operating range
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - symbol rate
+     - 2 to 20 Msym/s
+   * - sample clock (``lhcp_clk``, ``rhcp_clk``)
+     - twice the symbol rate, 4 to 40 MHz, each asynchronous to the core and
+       to the other
+   * - input rate tolerance
+     - the symbol rate lies within 500 ppm of half the sample clock rate, and
+       the sample clock within 40.02 MHz
+   * - core clock
+     - 117.5 MHz within 100 ppm
+   * - SPI clock
+     - 25 MHz at most
+   * - feed path difference
+     - 0 to 1,023 samples, removed by the alignment delays
+   * - output bit clock
+     - mean rate equal to the symbol rate, 20 MHz at most for inputs within
+       20 Msym/s
+
+The lowest symbol rate sets the clock-loss threshold: at 2 Msym/s each level of
+the sample clock lasts 125 ns (14.7 core cycles), and a clock is declared lost
+after 64 core cycles (545 ns) with no edge.
+
+Design levels
+-------------
+
+The design has two levels. ``akikiki`` is the chip: pad ring, both polarization
+front ends, the combiner, control, capture, output and all six SRAMs.
+``trellis`` is a hardened partition at the centre of the core that holds the
+detector. It has one clock, is instantiated once, and carries the state count,
+so a derivative with another state count closes only this block again.
+
+The state count is the package parameter ``STATES`` in ``demod_pkg`` (4, 8 or
+16). It is chosen from the logic cell counts of the first synthesis of both
+levels so that their sum comes nearest 32,000 cells. The choice and the counts
+are recorded in the project's run records.
+
+Data flow
+---------
+
+Every unit runs on ``core_clk`` unless stated. Each polarization pipeline
+accepts one sample in every core cycle, so the core has nearly three times the
+40 Msps peak in hand. Samples move with valid strobes, and idle stages are
+clock-gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - pad ring
+     - ``pad_ring``
+     - 38 signal pads and 26 supply pads
+   * - sample capture (x2)
+     - ``sample_capture``, ``async_fifo``
+     - DDR input registers on the forwarded sample clock (I on the rising
+       edge, Q on the falling edge, 10 bits each) and a Gray-pointer FIFO
+       into the core clock
+   * - DC and AGC (x2)
+     - ``dc_agc``
+     - DC removal and power-normalizing gain, 10-bit in, 16-bit out
+   * - alignment delay (x2)
+     - ``align_delay``
+     - 0 to 1,023 samples of delay in two 512x32 banks, and the arrival
+       time stamp
+   * - interpolator (x2)
+     - ``interpolator``
+     - linear interpolator and timing NCO, two interpolants per symbol, each
+       with a count, an on-time flag and a time stamp
+   * - derotator (x2)
+     - ``derotator``
+     - phase NCO, sine and cosine table, 12-bit complex multiply
+   * - gain tracker (x2)
+     - ``gain_tracker``
+     - combining weight applied to I and Q
+   * - error detectors (x2)
+     - ``error_detector``, ``loop_filter``
+     - phase, gain and timing error detectors and their loop filters
+   * - combiner
+     - ``combiner``
+     - pairs the two streams by time stamp through skew FIFOs, sums them,
+       single-polarization modes
+   * - capture
+     - ``capture``
+     - writes cophased LHCP and RHCP interpolants into the two capture
+       SRAMs, read back over SPI
+   * - SPI and registers
+     - ``spi_slave``, ``register_file``
+     - SPI slave in the SPI clock domain, register file, crossings
+   * - bit output
+     - ``bit_output``
+     - output FIFO, fill-paced bit clock generator, data output
+   * - lock and interrupt
+     - ``lock_irq``
+     - three lock detectors, interrupt status and mask
+   * - clock, reset and test
+     - ``clock_reset``
+     - test clock muxes, reset synchronizers, clock-loss monitors
+   * - trellis
+     - ``trellis``
+     - branch metrics, add-compare-select, survivor paths, early decision
+
+Library cells and macros are reached only through wrappers:
+``sram_512x32`` (the SRAM), ``clock_gate`` (``sg13g2_slgcp_1``),
+``clock_mux`` (``sg13g2_mux2_2``), ``clock_buffer`` (``sg13g2_buf_8``) and
+``sync_cell`` (a two-register synchronizer).
+
+Receiver algorithm
+------------------
+
+SOQPSK-TG with its precoder behaves as offset QPSK with intersymbol
+interference. At the decision instant of symbol *k* the signal lies on an
+axis that alternates between the real axis (even parity) and the imaginary
+axis (odd parity), and its sign there carries the data bit. The component at
+right angles to that axis is the other axis in mid-transition. For a symbol of
+parity *p* the on-axis and off-axis parts of a complex sample *x* are
+
+.. list-table::
+   :header-rows: 1
+
+   * - parity
+     - on-axis part ``on(x)``
+     - off-axis part ``off(x)``
+   * - 0
+     - ``Re(x)``
+     - ``Im(x)``
+   * - 1
+     - ``Im(x)``
+     - ``-Re(x)``
+
+Each interpolator produces two interpolants per symbol: the on-time
+interpolant at the decision instant and the mid interpolant half a symbol
+later. The on-time flag marks the first. The parity of a symbol is that of the
+detector's own symbol count, so the receiver can lock at any of four phases:
+the output then equals the data, its complement, or the data with alternate
+bits complemented, after a fixed delay. Frame synchronization downstream
+resolves this, as for any SOQPSK receiver.
+
+The detector is a Viterbi detector over the combined samples. Its expected
+values come from the tables in ``demod_tables_pkg``, which the reference
+model computes from the SOQPSK-TG waveform.
+
+Timing recovery
+~~~~~~~~~~~~~~~
+
+Each polarization's timing loop starts on a timing error detector that needs
+neither decisions nor carrier phase. SOQPSK-TG has a constant envelope, so the
+Gardner form on complex samples,
+
+``e = NDA_SIGN * Re(conj(m[k-1]) * (x[k] - x[k-1]))``,
+
+where ``x`` are on-time and ``m`` mid interpolants, is zero on average at the
+decision instant whatever the carrier phase. Once the polarization's lock
+detector reports lock, the loop changes to the decision-directed form
+
+``e = DD_SIGN[p] * off(x[k]) * (d[k-1] - d[k+1])``,
+
+with ``x[k]`` the polarization's derotated on-time interpolant and ``d`` the
+early decisions (+1 or -1). It changes back when lock is lost. The timing loop
+has no latency limit.
+
+Carrier and gain recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For every early decision ``d[k]`` of the combined stream, each polarization
+that fed that symbol finds its own derotated on-time interpolant ``x[k]`` by
+the interpolant count carried with the decision. Its phase error is
+``d[k] * off(x[k])``, and its gain error is ``err[k] * on(x[k])``, where
+``err[k]`` is the detector's reference on-axis value less the combined
+on-axis value. The gain loop is therefore a least-mean-squares combiner: it
+converges to weights in proportion to each polarization's signal amplitude
+over its noise, and holds the combined amplitude at the detector's reference
+level. A polarization without signal is weighted towards zero.
+
+Pairing the polarizations
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two sample clocks are asynchronous and each polarization has its own
+timing loop, so the streams are paired by time, never by sample index or
+count. Each alignment delay stamps every sample that leaves it with one shared
+free-running core cycle counter, smoothed by a first-order tracking filter to
+remove the jitter of the sample FIFO. The interpolator adds its fractional
+interval times the smoothed sample period to the stamp of the sample before
+it. Both streams then carry times on one base, after the feed path
+difference has been removed.
+
+The combiner holds up to eight interpolants of each polarization in a skew
+FIFO. It pairs the two heads when their on-time flags agree and their stamps
+differ by less than half of the measured symbol period; otherwise it drops
+the older head. Pairing needs no lock, no count offset and no restart, so it
+survives a polarization restart, a change of alignment delay, a symbol slip
+in one timing loop and sample clocks of different frequency. The count of each
+interpolant is used only inside its own polarization, to find the sample that
+matches a returning decision.
+
+Combiner modes
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - value
+     - combined sample
+   * - automatic
+     - 0
+     - both polarizations while both are feeding, otherwise the one that is
+   * - both
+     - 1
+     - paired sum only; unpaired interpolants are dropped
+   * - LHCP only
+     - 2
+     - LHCP interpolants
+   * - RHCP only
+     - 3
+     - RHCP interpolants
+
+A polarization is feeding while it is out of soft reset and its sample clock
+is present. A mode change takes effect at the next interpolant that reaches
+the combiner head. The skew FIFOs are emptied at a mode change, so no
+interpolant from before the change is combined with one from after it.
+
+The combining loop
+------------------
+
+The loop runs from a combined sample registered at the detector input to
+corrected phase and gain in both polarizations, and takes at most 12 core
+cycles. A decision needs both interpolants of its symbol, so the loop is
+counted from the first of them. At the 40 Msps peak the second follows about
+3 cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register stage
+     - where
+   * - 0
+     - on-time interpolant at the detector input
+     - ``trellis`` input register
+   * - 3
+     - mid interpolant of the same symbol
+     - ``trellis`` input register
+   * - 4
+     - branch metrics (the on-time terms are formed while the mid
+       interpolant is awaited)
+     - ``trellis``
+   * - 5
+     - path metrics and decision bits (one-cycle add-compare-select)
+     - ``trellis``
+   * - 6
+     - early decision, parity, error and tags at the partition output pins
+     - ``trellis`` output register
+   * - 7
+     - decision after the route across the core
+     - arrival register in each polarization
+   * - 8
+     - history read by count, phase error
+     - error detector
+   * - 9
+     - gain error product; phase NCO accumulator with the proportional term
+       added directly
+     - error detector, derotator
+   * - 10
+     - combining weight
+     - gain tracker
+
+Every ``trellis`` port is registered next to its pin, so the routes across the
+core own a whole cycle each way. The latency is measured in simulation at the
+40 Msps peak by the project's loop latency check, from the detector input
+register to the phase and weight registers of both polarizations, and must
+not exceed 12 cycles.
+
+Memories
+--------
+
+All six SRAMs are ``RM_IHPSG13_1P_512x32_c2_bm_bist`` behind ``sram_512x32``,
+which ties the BIST inputs low, the bit mask high and ``A_DLY`` high, and
+registers the read data next to the macro. The macro's clock-to-output is 6.4
+to 6.7 ns at the slow corner, so read data is used two cycles after the read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - use
+     - word
+   * - 2 per polarization
+     - alignment delay, even and odd sample banks
+     - I[31:16], Q[15:0], 16 bits each
+   * - 2
+     - capture, one for LHCP and one for RHCP cophased interpolants
+     - I[31:16], Q[15:0], 12-bit values sign-extended
+
+Each alignment bank is single-port. Samples are written as even and odd pairs,
+so a pair goes to both banks at one address in one cycle, and the delayed pair
+is read from both banks in another cycle. An odd delay takes one extra sample
+register. Each polarization therefore moves one sample in and one out every
+cycle on average, and no bank sees two accesses in a cycle at any delay. A
+delay change takes effect on the next pair. The delayed stream then carries no
+valid samples until the new delay has filled.
+
+A capture is armed over SPI and fills 512 paired interpolants of each
+polarization from the combiner's output. A polarization's part of the capture
+ends when it has 512 words, or whenever that polarization is not feeding the
+combiner (soft reset, clock loss, or a single-polarization mode that leaves it
+out), including at the moment of arming. Each part keeps a word count and a
+flag that says whether it ended early. The capture-done interrupt fires when
+both parts have ended. A stop bit ends both parts at once. Arming while a
+capture runs restarts it from word 0. While a capture fills, SPI reads of the
+capture memories are not performed and return the busy status.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``core_clk``
+     - pad ``core_clk``
+     - 8.51 ns in ``func``, 40 ns in ``shift`` and ``capture``
+     - every core register, the trellis, and every register in the test
+       modes
+   * - ``lhcp_clk``, ``rhcp_clk``
+     - pads of the same names
+     - 25 ns, both edges
+     - DDR capture and the FIFO write side only
+   * - ``spi_sclk``
+     - pad ``spi_sclk``
+     - 40 ns
+     - SPI shift registers only
+   * - ``bit_clk``
+     - bit clock generator register, through ``clock_buffer``
+     - 5 core cycles at the shortest
+     - generated from ``core_clk``
+   * - ``out_clk``
+     - pad ``out_clk``
+     - as ``bit_clk``
+     - forwarded clock on the output port
+
+The data output carries one bit per symbol, and no whole divider of
+117.5 MHz gives 20 MHz (divide by 6 gives 19.58 MHz). The bit clock generator
+is an accumulator that paces the output FIFO, and a proportional-integral
+correction from the FIFO's fill level sets its rate, so the mean bit clock
+rate equals the data rate whatever the tolerance of the two oscillators. Each
+bit clock period is high for exactly 3 core cycles and low for 2 or more, so
+5-cycle periods (23.5 MHz) occur only above 19.58 Msym/s. The limit of 20 MHz
+applies to the mean rate. ``out_data`` changes with the falling edge of
+``out_clk``, so it is valid at least 17 ns before and 25.5 ns after each
+rising edge. The constraints time the shortest shape as a generated clock
+with ``-edges {1 7 11}``, which bounds both checks. No register is clocked by
+``bit_clk``: the generator and the data register run on ``core_clk``.
+
+Crossings are the two sample FIFOs (Gray-coded pointers), the SPI to register
+file requests and read data (a toggle handshake with held data), the
+clock-loss monitors and the reset synchronizers. Each is bounded by
+``set_max_delay -ignore_clock_latency`` and no clock group cuts it.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously and releases through a synchronizer in the
+core and in each sample clock domain. Each domain can also be reset alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - effect
+   * - ``rst_n``
+     - all
+     - the whole chip to its reset state; every register field to its reset
+       value
+   * - polarization soft reset (``CONTROL.LHCP_RESET``, ``CONTROL.RHCP_RESET``)
+     - that polarization's sample domain and core pipeline
+     - the polarization stops and drops its samples, its FIFO, delay, loops,
+       counts and stamps restart, it stops feeding the combiner, and the
+       combiner runs on the other polarization in automatic mode
+   * - ``spi_csn`` high
+     - SPI shift logic
+     - held in reset asynchronously and released by ``spi_csn`` falling, so
+       every frame starts clean
+   * - sample clock loss (per polarization)
+     - that polarization
+     - as its soft reset, until the clock has run again for 64 core cycles
+
+The SPI domain has no ``rst_n`` synchronizer, because its clock does not run
+between frames. A frame during any part of which ``rst_n`` was low is dropped
+whole: a drop flag is set asynchronously while ``rst_n`` is low and cleared
+asynchronously while ``spi_csn`` is high and ``rst_n`` is high. The first frame
+after ``rst_n`` rises is therefore accepted even when ``spi_csn`` was high
+throughout the reset. The SPI request toggle and the held address and data are
+reset by ``rst_n`` alone, never by ``spi_csn``.
+
+The clock-loss monitor of each polarization samples the pad clock through a
+synchronizer on ``core_clk`` and is reset by ``rst_n`` alone, outside the
+polarization reset, so it sees the clock return. A clock is lost after 64 core
+cycles with no edge, and present again once edges have arrived with no gap of
+32 cycles or more for 64 core cycles.
+
+No port accepts a transfer while the logic behind it is in reset. Sample
+words of a polarization in reset are dropped, SPI frames cut by ``rst_n`` are
+dropped (writes discarded, reads return zero), and the output FIFO holds no
+bits while the core is in reset.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``core_clk``
+   * - ``func``
+     - 0
+     - 0
+     - 8.51 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns
+   * - ``capture``
+     - 1
+     - 0
+     - 40 ns
+
+``capture`` exists so that hold on the functional paths between the test
+clock branches (sample FIFOs, SPI handshake) is timed and repaired. Every
+register is a scan register. In test mode the clock muxes put every register
+on ``core_clk``, the reset synchronizers pass ``rst_n`` straight through, and
+``scan_out`` is driven by the chains; in functional mode ``scan_out`` is held
+low. Clock gates are ``sg13g2_slgcp_1`` with their scan enable on ``scan_en``.
+
+There are two chains, ``lhcp_data[0]`` to ``scan_out[0]`` and ``rhcp_data[0]``
+to ``scan_out[1]``, balanced within 5% and stitched by location. Each passes
+through one of the two chain segments that ``trellis`` declares in its RTL
+(``scan_in[1:0]``, ``scan_out[1:0]``, ``scan_en``). Falling-edge registers (the
+DDR Q capture and the MISO register) head their chains, so no chain goes from
+a rising-edge to a falling-edge register. No chain ends on a synchronizer's
+first stage.
+
+Floorplan
+---------
+
+The die is square and set by the core, not by the pads. Each side of the ring
+holds 16 pads of 80 um between two 180 um corners, 1.92 mm in all. From the
+die edge to the inner edge of the pads is about 320 um (70 um seal ring
+offset, 70 um bond pad, 180 um pad), and the core ring and pad routing take
+about 40 um more. The outline is derived in :doc:`floorplan` from the first
+synthesis and is frozen with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west band, about 0.5 mm wide
+     - LHCP capture near the ``lhcp_clk`` pad, its front end, and its two
+       alignment SRAMs stacked against the west core edge with their pins
+       facing the logic
+   * - south band, about 0.5 mm high
+     - RHCP likewise, its two alignment SRAMs side by side along the south
+       core edge, oriented so that their pins face north
+   * - centre
+     - ``trellis`` and the combiner, between the two bands
+   * - north band
+     - the two capture SRAMs along the north core edge west of the keep-out,
+       pins facing south, with SPI, registers, bit output and lock logic by
+       the north pads
+   * - northeast corner
+     - 250 um square keep-out: no cells, no rows and no metal below
+       TopMetal1, for the probe pads of the process monitor
+
+SRAMs take R0, MX, MY or R180 only, never a 90-degree turn, because their
+Metal4 supply pins must cross the top's Metal5 straps. Signals route on
+Metal1 to Metal5 at both levels. The core ring and grid are on TopMetal1
+(vertical) and TopMetal2 (horizontal). ``trellis`` has its supply pins on
+TopMetal1 and leaves TopMetal2 to the top's grid, which joins it by a macro
+grid. Each SRAM gets Metal5 straps across its Metal4 supply pins.
+
+Power
+-----
+
+Static IR drop is within 3% per rail, shared as 2% at ``akikiki`` (pads to
+every cell and to the partition's pins) and 1% inside ``trellis``. Every grid
+segment, via and supply pad stays inside the kit's DC electromigration limits
+at the workload's power.
