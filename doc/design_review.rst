@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements, the plan and the locked limits. Each finding below came with a
+failing case, and the plan was corrected for every one except R12. A second
+reading of the plan against the requirements gave cases S1 to S5. The last
+column names the bench run or flow run that covers each case; the runs are
+listed in :doc:`verification` and the flow runs in the project's run records.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Pairing by input sample index fails. With 37.3 samples of feed
+       difference, a delay of 37 and a 10 ppm symbol rate offset, the
+       fractional interval sweeps a sample every 2.5 ms, and for 0.75 ms of
+       that the two interpolants of one index belong to different
+       half-symbols. Sample clocks 20 ppm apart slip an index every 1.25 ms.
+     - high
+     - Interpolants are paired by time stamps on one core time base, and each
+       error detector finds its sample by the interpolant's own count.
+     - bench ``test=residual``
+   * - R2
+     - The first SPI frame after ``rst_n`` loses two bits, because a reset
+       synchronizer on SCLK releases only after two SCLK edges.
+     - high
+     - No reset synchronizer in the SPI domain. ``spi_csn`` high resets the
+       shift logic, and a drop flag set by ``rst_n`` discards only a frame
+       that ``rst_n`` cut.
+     - bench ``test=spi``
+   * - R3
+     - At 20 Msym/s the output FIFO overflows with ordinary oscillator
+       tolerance, and 5-cycle bit periods conflict with a per-period reading
+       of 20 MHz at most.
+     - high
+     - The bit clock pace is measured from the data and corrected by the
+       FIFO fill. The 20 MHz limit is the mean rate. Sticky overflow and
+       underflow bits raise the interrupt.
+     - bench ``test=workload`` and ``test=tolerance``
+   * - R4
+     - Counted from the first interpolant of a symbol, the loop took 12 of
+       12 cycles.
+     - medium
+     - The early decision is registered at the partition pins and the
+       proportional term goes straight into the phase accumulator; the loop
+       takes 10 cycles.
+     - loop latency check
+   * - R5
+     - One ``-edges`` pattern could not time both 5-cycle bit clock shapes.
+     - medium
+     - The bit clock is high for exactly 3 core cycles and low for 2 or
+       more, timed as ``-edges {1 7 11}``.
+     - sign-off timing of ``out_data``; bench ``test=bitclock``
+   * - R6
+     - A clock-loss monitor inside its own polarization reset never sees the
+       clock return.
+     - medium
+     - The monitor is reset by ``rst_n`` alone, with its threshold from the
+       lowest stated symbol rate.
+     - bench ``test=clockloss``
+   * - R7
+     - A capture never finishes if a polarization stops while it fills, and
+       every capture read then returns busy.
+     - medium
+     - A polarization that stops feeding ends its part with a word count and
+       flag. Done fires when both parts end, and arming restarts.
+     - bench ``test=capture``
+   * - R8
+     - Hold on functional paths between the test clock branches is timed in
+       no mode.
+     - medium
+     - The ``capture`` mode (``test_mode`` high, ``scan_en`` low, 40 ns)
+       times and repairs those paths.
+     - sign-off slack in mode ``capture`` at both corners
+   * - R9
+     - A 2.2 mm die cannot hold a 1.6 mm core once the seal ring, bond pad
+       and pad depth are counted.
+     - medium
+     - The die is derived from the ring depth in :doc:`floorplan`.
+     - floorplan check on the placed top
+   * - R10
+     - ``trellis`` at 8,000 cells in a 0.5 mm square would not route on
+       Metal1 to Metal5.
+     - medium
+     - ``trellis`` is sized from its synthesis near 58% utilization.
+     - placement and global route of ``trellis``
+   * - R11
+     - Multiplier-heavy units were under-estimated, since the kit has no
+       full-adder cell.
+     - medium
+     - ``STATES`` is set from real cell counts at the first synthesis.
+     - first synthesis record
+   * - R12
+     - The locked cell ceilings are twice each level's estimate, so the size
+       check passes three times the plan.
+     - medium
+     - No change. Synthesis settings alone move the count by half. The size
+       is held by the first count and ``STATES``, and the area by the
+       outline frozen with the RTL.
+     - first synthesis record
+
+Cases of the second reading
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - With timing lock waiting for pairing and pairing waiting for timing
+       lock, a restarted polarization never rejoins, and a cold start with
+       both polarizations selected produces no decisions at all.
+     - high
+     - Each timing loop starts on a detector that needs neither decisions
+       nor carrier phase, and changes to the decision-directed detector once
+       its polarization is locked. Pairing needs no lock.
+     - bench ``test=restart``
+   * - S2
+     - A count offset found from sample indices with no common origin
+       pairs different symbols once the clocks differ by 50 ppm or start at
+       different times.
+     - high
+     - Both streams are stamped after their alignment delays with one shared
+       core cycle counter, smoothed against FIFO jitter, and paired by
+       stamp.
+     - bench ``test=restart``
+   * - S3
+     - A delay change or a one-symbol slip leaves an old count offset in
+       use, so every later pair is wrong.
+     - high
+     - There is no count offset. Pairing by stamp follows a delay change or
+       a slip at the next interpolant.
+     - bench ``test=delays``
+   * - S4
+     - A capture armed with one polarization left out of the combiner never
+       finishes.
+     - medium
+     - A part ends whenever its polarization is not feeding, including at
+       arming, and ``CAPTURE.STOP`` ends both.
+     - bench ``test=capture``
+   * - S5
+     - A drop flag cleared by the rising edge of ``spi_csn`` discards the
+       first frame after every reset, because ``spi_csn`` is already high
+       when ``rst_n`` rises.
+     - high
+     - The flag is cleared by the high level of ``spi_csn`` once ``rst_n``
+       is high, so only a frame that ``rst_n`` cut is dropped.
+     - bench ``test=spi``
