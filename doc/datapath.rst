@@ -131,21 +131,39 @@ for a flag swap, the next interpolant keeps the flag of the one before it.
 Timing error detectors and loop filter
 --------------------------------------
 
-Once per symbol, at each mid interpolant ``m[k-1]`` that follows an on-time
-interpolant ``x[k-1]``, and at the next on-time interpolant ``x[k]``:
+The decision-free detector works on the squared interpolants, taken before
+derotation. SOQPSK-TG has a constant envelope, so an error formed from one
+symbol's interpolants alone carries no timing information on average. The
+square ``u = x * x`` has a mean that alternates in sign from symbol to symbol
+and is largest at the decision instant, so its average at the on-time and at
+the mid interpolants gives the timing. The detector keeps a symbol toggle
+``s`` (+1 and -1 on alternate symbols, +1 after reset) and two 18-bit
+averages ``von`` and ``vmid`` for I and Q, reset to 0. For each on-time
+interpolant ``x`` and the mid interpolant ``m`` that follows it:
 
 .. code-block:: text
 
-   nda = NDA_SIGN * sat16((mI*(xI[k]-xI[k-1]) + mQ*(xQ[k]-xQ[k-1])) >>> 8)
+   uI   = sat12((xI*xI - xQ*xQ) >>> 10)                 and likewise for m
+   uQ   = sat12((xI*xQ) >>> 9)
+   von  = sat18(von + s*u(x) - (von >>> 4))              for I and Q, at x
+   vmid = sat18(vmid + s*u(m) - (vmid >>> 4))            for I and Q, at m
+   nda  = NDA_SIGN * sat16((vmidI*vonI + vmidQ*vonQ) >>> 14)    at m
+   s    = -s                                             after m
 
-Interpolants are taken before derotation, so the result does not depend on
-the carrier phase. When the polarization is locked, the decision-directed
-error replaces it for every decision ``k`` whose neighbours ``k-1`` and
-``k+1`` were both decided:
+``vmid`` multiplied by ``von`` removes the carrier phase (both turn with twice
+the carrier phase). A mid interpolant with no on-time one before it is
+ignored. When the polarization is locked, the decision-directed error
+replaces it for every decision ``k`` whose neighbours ``k-1`` and ``k+1`` were
+both decided, with ``p`` the parity of decision ``k``:
 
 .. code-block:: text
 
-   dd = DD_SIGN * sat16(off(xd[k]) * (d[k-1] - d[k+1]) * 2)
+   dd = DD_SIGN * sat16(off(xd[k]) * (d[k-1] - d[k+1]) * 2)      p = 0
+   dd = -DD_SIGN * sat16(off(xd[k]) * (d[k-1] - d[k+1]) * 2)     p = 1
+
+The sign changes with parity because the off-axis part of an odd symbol is
+``-Re(x)``, which keeps the phase error detector free of parity but turns the
+slope of the transition over.
 
 The loop filter has a 32-bit integrator:
 
@@ -226,7 +244,11 @@ for the first symbol after reset.
    y0 = on(c_ontime),  y1 = on(c_mid)                   on the axis of parity p
 
 With ``M = log2(STATES)``, a branch pattern ``b`` holds ``M + 1`` hypothesized
-axis signs, newest in bit ``M``. Its metric is
+axis signs (1 for a positive on-axis value), newest in bit ``M``. For the
+symbol ``n`` whose ``y0`` and ``y1`` have just arrived, bit 1 is the sign of
+symbol ``n`` itself, bit 0 that of ``n - 1``, and bits 2 to ``M`` those of the
+following symbols, which already shape ``y0`` and ``y1`` through the pulse
+overlap. The tables hold the same values for both parities. Its metric is
 
 .. code-block:: text
 
@@ -237,6 +259,9 @@ and path metrics are 18-bit registers compared modulo 2^18 (the larger
 pattern ``b`` is ``b[M:1]``; its predecessors are ``b[M-1:0]`` with a 0 or 1
 below. The early decision of the symbol is bit ``EARLY_INDEX`` of the state
 with the largest new metric, as +1 for a 1 and -1 for a 0, and ``err`` is
-``sat12(REF0[b*] - y0)`` for the pattern ``b*`` that won that state. The
+``sat12(REF0[b*] - y0)`` for the pattern ``b*`` that won that state.
+``EARLY_INDEX`` is 0, which is bit 1 of the winning pattern, so the early
+decision, its error and the tag that goes out with them all belong to the
+symbol just received. The
 survivor memory is a register exchange of ``TRACEBACK`` bits; the data bit is
 the oldest bit of the best state's survivor.

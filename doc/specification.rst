@@ -172,19 +172,26 @@ Timing recovery
 ~~~~~~~~~~~~~~~
 
 Each polarization's timing loop starts on a timing error detector that needs
-neither decisions nor carrier phase. SOQPSK-TG has a constant envelope, so the
-Gardner form on complex samples,
+neither decisions nor carrier phase. SOQPSK-TG has a constant envelope, so
+the Gardner form on the complex interpolants,
+``Re(conj(m[k-1]) * (x[k] - x[k-1]))``, is zero on average at every timing
+offset and cannot be used. The square of the signal has a mean that
+alternates in sign from one symbol to the next, so the detector averages
+``s[k] * x[k]^2`` and ``s[k] * m[k]^2`` over about 16 symbols, with ``s[k]``
+alternating, and forms
 
-``e = NDA_SIGN * Re(conj(m[k-1]) * (x[k] - x[k-1]))``,
+``e = NDA_SIGN * Re(avg(s * m^2) * conj(avg(s * x^2)))``,
 
-where ``x`` are on-time and ``m`` mid interpolants, is zero on average at the
-decision instant whatever the carrier phase. Once the polarization's lock
-detector reports lock, the loop changes to the decision-directed form
+where ``x`` are on-time and ``m`` mid interpolants. The mid average crosses
+zero at the decision instant, and the product removes the carrier phase.
+Once the polarization's lock detector reports lock, the loop changes to the
+decision-directed form
 
 ``e = DD_SIGN[p] * off(x[k]) * (d[k-1] - d[k+1])``,
 
-with ``x[k]`` the polarization's derotated on-time interpolant and ``d`` the
-early decisions (+1 or -1). It changes back when lock is lost. The timing loop
+with ``x[k]`` the polarization's derotated on-time interpolant, ``d`` the
+early decisions (+1 or -1), ``DD_SIGN[0] = DD_SIGN`` and
+``DD_SIGN[1] = -DD_SIGN``. It changes back when lock is lost. The timing loop
 has no latency limit.
 
 Carrier and gain recovery
