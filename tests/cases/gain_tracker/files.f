@@ -1,0 +1,3 @@
+../../../rtl/demod_pkg.sv
+../../../rtl/gain_tracker.sv
+tb_gain_tracker.sv
