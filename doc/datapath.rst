@@ -228,8 +228,41 @@ polarization in use. The tag that travels with a combined interpolant is
 ``{l_valid, l_count[7:0], r_valid, r_count[7:0]}``. Heads are paired when
 ``|signed24(tsL - tsR)|`` is less than half the larger sample period
 estimate. The master for the on-time flag is LHCP while it feeds, otherwise
-RHCP. A head that has waited while the other FIFO is empty is dropped once
-``now`` is more than four sample periods past its stamp.
+RHCP. The combiner takes one decision per core cycle on its two heads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - heads
+     - action
+   * - both present, paired, flags agree
+     - combined sample out, both heads removed
+   * - both present, paired, flags differ
+     - the head of the other polarization is dropped, and a flag swap is sent
+       to its interpolator
+   * - both present, not paired
+     - the head with the older stamp is dropped
+   * - one present
+     - dropped once it has waited more than four of its sample periods
+       (``P / 4`` core cycles) with the other FIFO empty
+
+A flag swap is sent once. Further flag mismatches drop the head without a
+swap until the next successful pair, because interpolants already between
+the interpolator and the combiner still carry the old flags. The wait of a
+lone head is counted from the cycle in which it became alone, not from its
+stamp, because at 40 Msps an interpolant can reach the combiner close to
+four sample periods after its stamp (up to one period waiting for the next
+sample, then the interpolator, derotator and gain tracker pipelines) and would
+otherwise be dropped before its partner arrived.
+
+In a single-polarization mode, and in automatic mode with one polarization
+feeding, every head of the polarization in use goes out alone with its own
+flag. A skew FIFO is emptied at a mode change and held empty while its
+polarization is not feeding or is left out by the mode. An interpolant that
+arrives at a full FIFO is dropped. The combined sample leaves the combiner
+two cycles after its later interpolant arrived at the earliest, together with
+the capture tap, which carries both weighted interpolants of the pair and the
+valid bit of each.
 
 Trellis detector
 ----------------

@@ -221,7 +221,7 @@ difference has been removed.
 
 The combiner holds up to eight interpolants of each polarization in a skew
 FIFO. It pairs the two heads when their on-time flags agree and their stamps
-differ by less than half of the measured symbol period; otherwise it drops
+differ by less than half of the measured sample period; otherwise it drops
 the older head. Pairing needs no lock, no count offset and no restart, so it
 survives a polarization restart, a change of alignment delay, a symbol slip
 in one timing loop and sample clocks of different frequency. The count of each

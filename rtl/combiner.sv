@@ -1,0 +1,338 @@
+module combiner
+  import demod_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic [1:0]                     mode,
+  input  logic                           l_feeding,
+  input  logic                           r_feeding,
+  input  logic                           l_valid,
+  input  logic signed [SAMPLE_WIDTH-1:0] l_i,
+  input  logic signed [SAMPLE_WIDTH-1:0] l_q,
+  input  logic                           l_ontime,
+  input  logic [COUNT_WIDTH-1:0]         l_count,
+  input  logic [STAMP_WIDTH-1:0]         l_stamp,
+  input  logic [PERIOD_WIDTH-1:0]        l_period,
+  input  logic                           r_valid,
+  input  logic signed [SAMPLE_WIDTH-1:0] r_i,
+  input  logic signed [SAMPLE_WIDTH-1:0] r_q,
+  input  logic                           r_ontime,
+  input  logic [COUNT_WIDTH-1:0]         r_count,
+  input  logic [STAMP_WIDTH-1:0]         r_stamp,
+  input  logic [PERIOD_WIDTH-1:0]        r_period,
+  output logic                           l_swap,
+  output logic                           r_swap,
+  output logic                           c_valid,
+  output logic signed [SAMPLE_WIDTH-1:0] c_i,
+  output logic signed [SAMPLE_WIDTH-1:0] c_q,
+  output logic                           c_ontime,
+  output logic [TAG_WIDTH-1:0]           c_tag,
+  output logic                           cap_valid,
+  output logic                           cap_l_used,
+  output logic signed [SAMPLE_WIDTH-1:0] cap_l_i,
+  output logic signed [SAMPLE_WIDTH-1:0] cap_l_q,
+  output logic                           cap_r_used,
+  output logic signed [SAMPLE_WIDTH-1:0] cap_r_i,
+  output logic signed [SAMPLE_WIDTH-1:0] cap_r_q
+);
+
+  localparam int ENTRY_WIDTH = 1 + COUNT_WIDTH + STAMP_WIDTH + 2 * SAMPLE_WIDTH;
+  localparam int WAIT_WIDTH = PERIOD_WIDTH - 2;
+
+  // mode decode
+  logic [1:0] mode_previous;
+  logic mode_change;
+  logic use_l;
+  logic use_r;
+  logic paired;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_previous <= MODE_AUTO;
+    end else begin
+      mode_previous <= mode;
+    end
+  end
+
+  assign mode_change = mode != mode_previous;
+
+  always_comb begin
+    case (mode)
+      MODE_BOTH: begin
+        use_l = 1'b1;
+        use_r = 1'b1;
+      end
+      MODE_LHCP: begin
+        use_l = 1'b1;
+        use_r = 1'b0;
+      end
+      MODE_RHCP: begin
+        use_l = 1'b0;
+        use_r = 1'b1;
+      end
+      default: begin
+        use_l = l_feeding;
+        use_r = r_feeding;
+      end
+    endcase
+  end
+
+  assign paired = use_l && use_r;
+
+  // skew fifos
+  logic l_flush;
+  logic r_flush;
+  logic l_pop;
+  logic r_pop;
+  logic l_head_valid;
+  logic r_head_valid;
+  logic [ENTRY_WIDTH-1:0] l_head;
+  logic [ENTRY_WIDTH-1:0] r_head;
+
+  // a fifo is emptied at a mode change and kept empty while its side is out of use
+  assign l_flush = mode_change || !use_l || !l_feeding;
+  assign r_flush = mode_change || !use_r || !r_feeding;
+
+  combiner_fifo #(
+    .WIDTH(ENTRY_WIDTH),
+    .DEPTH(8)
+  ) u_fifo_lhcp (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .flush     (l_flush),
+    .push      (l_valid),
+    .push_data ({l_ontime, l_count, l_stamp, l_i, l_q}),
+    .pop       (l_pop),
+    .head_valid(l_head_valid),
+    .head_data (l_head)
+  );
+
+  combiner_fifo #(
+    .WIDTH(ENTRY_WIDTH),
+    .DEPTH(8)
+  ) u_fifo_rhcp (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .flush     (r_flush),
+    .push      (r_valid),
+    .push_data ({r_ontime, r_count, r_stamp, r_i, r_q}),
+    .pop       (r_pop),
+    .head_valid(r_head_valid),
+    .head_data (r_head)
+  );
+
+  // head fields
+  logic l_head_ontime;
+  logic [COUNT_WIDTH-1:0] l_head_count;
+  logic [STAMP_WIDTH-1:0] l_head_stamp;
+  logic signed [SAMPLE_WIDTH-1:0] l_head_i;
+  logic signed [SAMPLE_WIDTH-1:0] l_head_q;
+  logic r_head_ontime;
+  logic [COUNT_WIDTH-1:0] r_head_count;
+  logic [STAMP_WIDTH-1:0] r_head_stamp;
+  logic signed [SAMPLE_WIDTH-1:0] r_head_i;
+  logic signed [SAMPLE_WIDTH-1:0] r_head_q;
+
+  assign {l_head_ontime, l_head_count, l_head_stamp, l_head_i, l_head_q} = l_head;
+  assign {r_head_ontime, r_head_count, r_head_stamp, r_head_i, r_head_q} = r_head;
+
+  // sample periods and pairing window
+  logic [PERIOD_WIDTH-1:0] l_period_held;
+  logic [PERIOD_WIDTH-1:0] r_period_held;
+  logic [PERIOD_WIDTH-2:0] window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l_period_held <= '0;
+      r_period_held <= '0;
+      window <= '0;
+    end else begin
+      if (l_valid) begin
+        l_period_held <= l_period;
+      end
+      if (r_valid) begin
+        r_period_held <= r_period;
+      end
+      if (l_period_held > r_period_held) begin
+        window <= l_period_held[PERIOD_WIDTH-1:1];
+      end else begin
+        window <= r_period_held[PERIOD_WIDTH-1:1];
+      end
+    end
+  end
+
+  // stamp comparison of the heads
+  logic signed [STAMP_WIDTH-1:0] stamp_difference;
+  logic signed [STAMP_WIDTH:0] above_lower;
+  logic signed [STAMP_WIDTH:0] below_upper;
+  logic near;
+  logic l_older;
+  logic flags_agree;
+
+  assign stamp_difference = l_head_stamp - r_head_stamp;
+  assign above_lower = (STAMP_WIDTH + 1)'(stamp_difference) + (STAMP_WIDTH + 1)'(window);
+  assign below_upper = (STAMP_WIDTH + 1)'(window) - (STAMP_WIDTH + 1)'(stamp_difference);
+  assign near = above_lower > 0 && below_upper > 0;
+  assign l_older = stamp_difference < 0;
+  assign flags_agree = l_head_ontime == r_head_ontime;
+
+  // waiting head
+  logic [WAIT_WIDTH-1:0] wait_cycles;
+  logic l_expired;
+  logic r_expired;
+  logic waiting;
+
+  // the wait counts from the moment a head is alone, because an interpolant can
+  // reach the combiner up to four sample periods after its stamp at the peak rate
+  assign l_expired = wait_cycles > l_period_held[PERIOD_WIDTH-1:2];
+  assign r_expired = wait_cycles > r_period_held[PERIOD_WIDTH-1:2];
+  assign waiting = paired && !mode_change && (l_head_valid != r_head_valid) && !l_pop && !r_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_cycles <= '0;
+    end else if (!waiting) begin
+      wait_cycles <= '0;
+    end else if (wait_cycles != '1) begin
+      wait_cycles <= wait_cycles + 1'b1;
+    end
+  end
+
+  // decision
+  logic master_l;
+  logic swap_hold;
+  logic emit;
+  logic emit_l;
+  logic emit_r;
+  logic swap_l;
+  logic swap_r;
+
+  assign master_l = l_feeding;
+
+  always_comb begin
+    l_pop = 1'b0;
+    r_pop = 1'b0;
+    emit_l = 1'b0;
+    emit_r = 1'b0;
+    swap_l = 1'b0;
+    swap_r = 1'b0;
+    if (mode_change) begin
+      // heads from before the change are flushed unused
+    end else if (paired) begin
+      if (l_head_valid && r_head_valid) begin
+        if (near && flags_agree) begin
+          l_pop = 1'b1;
+          r_pop = 1'b1;
+          emit_l = 1'b1;
+          emit_r = 1'b1;
+        end else if (near) begin
+          l_pop = !master_l;
+          r_pop = master_l;
+          swap_l = !master_l && !swap_hold;
+          swap_r = master_l && !swap_hold;
+        end else begin
+          l_pop = l_older;
+          r_pop = !l_older;
+        end
+      end else if (l_head_valid) begin
+        l_pop = l_expired;
+      end else if (r_head_valid) begin
+        r_pop = r_expired;
+      end
+    end else if (use_l) begin
+      l_pop = l_head_valid;
+      emit_l = l_head_valid;
+    end else if (use_r) begin
+      r_pop = r_head_valid;
+      emit_r = r_head_valid;
+    end
+  end
+
+  assign emit = emit_l || emit_r;
+
+  // one swap per flag error: further mismatches are dropped until a pair succeeds,
+  // because interpolants already in flight still carry the old flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_hold <= 1'b0;
+    end else if (!paired || (emit_l && emit_r)) begin
+      swap_hold <= 1'b0;
+    end else if (swap_l || swap_r) begin
+      swap_hold <= 1'b1;
+    end
+  end
+
+  // combined sample
+  logic signed [SAMPLE_WIDTH:0] sum_i;
+  logic signed [SAMPLE_WIDTH:0] sum_q;
+  logic signed [SAMPLE_WIDTH-1:0] combined_i;
+  logic signed [SAMPLE_WIDTH-1:0] combined_q;
+
+  assign sum_i = (SAMPLE_WIDTH + 1)'(l_head_i) + (SAMPLE_WIDTH + 1)'(r_head_i);
+  assign sum_q = (SAMPLE_WIDTH + 1)'(l_head_q) + (SAMPLE_WIDTH + 1)'(r_head_q);
+
+  always_comb begin
+    if (emit_l && emit_r) begin
+      combined_i = saturate(sum_i);
+      combined_q = saturate(sum_q);
+    end else if (emit_l) begin
+      combined_i = l_head_i;
+      combined_q = l_head_q;
+    end else begin
+      combined_i = r_head_i;
+      combined_q = r_head_q;
+    end
+  end
+
+  function automatic logic signed [SAMPLE_WIDTH-1:0] saturate(input logic signed [SAMPLE_WIDTH:0] value);
+    if (value[SAMPLE_WIDTH] != value[SAMPLE_WIDTH-1]) begin
+      return {value[SAMPLE_WIDTH], {(SAMPLE_WIDTH - 1) {!value[SAMPLE_WIDTH]}}};
+    end
+    return value[SAMPLE_WIDTH-1:0];
+  endfunction
+
+  // tag counts of the sides in use
+  logic [COUNT_WIDTH-1:0] l_tag_count;
+  logic [COUNT_WIDTH-1:0] r_tag_count;
+
+  assign l_tag_count = emit_l ? l_head_count : '0;
+  assign r_tag_count = emit_r ? r_head_count : '0;
+
+  // output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l_swap <= 1'b0;
+      r_swap <= 1'b0;
+      c_valid <= 1'b0;
+      c_i <= '0;
+      c_q <= '0;
+      c_ontime <= 1'b0;
+      c_tag <= '0;
+      cap_valid <= 1'b0;
+      cap_l_used <= 1'b0;
+      cap_l_i <= '0;
+      cap_l_q <= '0;
+      cap_r_used <= 1'b0;
+      cap_r_i <= '0;
+      cap_r_q <= '0;
+    end else begin
+      l_swap <= swap_l;
+      r_swap <= swap_r;
+      c_valid <= emit;
+      cap_valid <= emit;
+      if (emit) begin
+        c_i <= combined_i;
+        c_q <= combined_q;
+        c_ontime <= emit_l ? l_head_ontime : r_head_ontime;
+        c_tag <= {emit_l, l_tag_count, emit_r, r_tag_count};
+        cap_l_used <= emit_l;
+        cap_l_i <= emit_l ? l_head_i : '0;
+        cap_l_q <= emit_l ? l_head_q : '0;
+        cap_r_used <= emit_r;
+        cap_r_i <= emit_r ? r_head_i : '0;
+        cap_r_q <= emit_r ? r_head_q : '0;
+      end
+    end
+  end
+
+endmodule
