@@ -1,0 +1,363 @@
+module tb_error_detector;
+  import demod_pkg::*;
+  import demod_tables_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic interp_valid = 1'b0;
+  logic signed [11:0] interp_i = '0;
+  logic signed [11:0] interp_q = '0;
+  logic interp_ontime = 1'b0;
+  logic xd_valid = 1'b0;
+  logic signed [11:0] xd_i = '0;
+  logic signed [11:0] xd_q = '0;
+  logic xd_ontime = 1'b0;
+  logic [7:0] xd_count = '0;
+  logic dec_valid = 1'b0;
+  logic dec_bit = 1'b0;
+  logic dec_parity = 1'b0;
+  logic signed [11:0] dec_err = '0;
+  logic dec_mine = 1'b0;
+  logic [7:0] dec_count = '0;
+  logic locked = 1'b0;
+  logic [3:0] timing_kp = 4'd6;
+  logic [3:0] timing_ki = 4'd0;
+  logic phase_valid;
+  logic signed [11:0] phase_error;
+  logic gain_valid;
+  logic signed [23:0] gain_error;
+  logic signed [10:0] adj;
+  logic agree_valid;
+  logic agree;
+
+  error_detector dut (.*);
+
+  always #5 clk = ~clk;
+
+  // registers from an input to its result, counting the one that samples the
+  // input; with the decision driven from cycle 6 of the combining loop the
+  // arrival register is cycle 7, the phase error 8 and the gain error 9
+  localparam int PHASE_LATENCY = 2;
+  localparam int GAIN_LATENCY = 3;
+  localparam int DIRECTED_LATENCY = 2;
+  localparam int GARDNER_LATENCY = 3;
+
+  typedef struct {
+    int cycle;
+    int value;
+  } timed_t;
+
+  timed_t phase_expected[$];
+  timed_t gain_expected[$];
+  timed_t agree_expected[$];
+  timed_t directed_expected[$];
+  timed_t gardner_expected[$];
+
+  int history_i [32];
+  int history_q [32];
+  int history_count [32];
+  bit history_written [32];
+
+  bit previous_seen = 0;
+  int previous_bit = 0;
+  bit current_seen = 0;
+  int current_bit = 0;
+  bit current_usable = 0;
+  int current_off = 0;
+
+  bit have_ontime = 0;
+  bit have_mid = 0;
+  int ontime_i = 0;
+  int ontime_q = 0;
+  int mid_i = 0;
+  int mid_q = 0;
+
+  longint integrator_model = 0;
+  longint proportional_model = 0;
+  bit adj_pending = 0;
+  int adj_model = 0;
+
+  int cycle = 0;
+  int errors = 0;
+  int phase_checked = 0;
+  int gain_checked = 0;
+  int agree_checked = 0;
+  int misses_seen = 0;
+  int directed_used = 0;
+  int gardner_used = 0;
+  int adj_limited = 0;
+
+  function automatic longint sat(longint value, int bits);
+    longint top = (longint'(1) <<< (bits - 1)) - 1;
+    if (value > top) return top;
+    if (value < -top - 1) return -top - 1;
+    return value;
+  endfunction
+
+  function automatic int on_axis(int parity, int i, int q);
+    return parity != 0 ? q : i;
+  endfunction
+
+  function automatic int off_axis(int parity, int i, int q);
+    return parity != 0 ? -i : q;
+  endfunction
+
+  function automatic void push(ref timed_t queue[$], input int when, input longint value);
+    timed_t item;
+    item.cycle = when;
+    item.value = int'(value);
+    queue.push_back(item);
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      int index;
+      bit hit;
+      bit usable;
+      int d;
+
+      // loop filter: integrator now, output one edge later
+      if (adj_pending) begin
+        adj_model = int'(sat((integrator_model + proportional_model) >>> 16, 12));
+        if (adj_model > 1024) adj_model = 1024;
+        if (adj_model < -1024) adj_model = -1024;
+      end
+      adj_pending = 0;
+      if (locked) begin
+        if (directed_expected.size() > 0 && directed_expected[0].cycle == cycle) begin
+          integrator_model = sat(integrator_model + (longint'(directed_expected[0].value) <<< timing_ki), 32);
+          proportional_model = longint'(directed_expected[0].value) <<< timing_kp;
+          adj_pending = 1;
+          directed_used++;
+        end
+      end else begin
+        if (gardner_expected.size() > 0 && gardner_expected[0].cycle == cycle) begin
+          integrator_model = sat(integrator_model + (longint'(gardner_expected[0].value) <<< timing_ki), 32);
+          proportional_model = longint'(gardner_expected[0].value) <<< timing_kp;
+          adj_pending = 1;
+          gardner_used++;
+        end
+      end
+      while (directed_expected.size() > 0 && directed_expected[0].cycle <= cycle) void'(directed_expected.pop_front());
+      while (gardner_expected.size() > 0 && gardner_expected[0].cycle <= cycle) void'(gardner_expected.pop_front());
+
+      // history write
+      if (xd_valid && xd_ontime) begin
+        history_i[xd_count % 32] = xd_i;
+        history_q[xd_count % 32] = xd_q;
+        history_count[xd_count % 32] = xd_count;
+        history_written[xd_count % 32] = 1;
+      end
+
+      // decision
+      if (dec_valid) begin
+        index = dec_count % 32;
+        hit = history_written[index] && history_count[index] == dec_count;
+        usable = dec_mine && hit;
+        d = dec_bit ? 1 : -1;
+        if (!hit && dec_mine) misses_seen++;
+        if (usable) begin
+          push(phase_expected, cycle + PHASE_LATENCY, sat(d * off_axis(dec_parity, history_i[index], history_q[index]), 12));
+          push(gain_expected, cycle + GAIN_LATENCY, longint'(dec_err) * on_axis(dec_parity, history_i[index], history_q[index]));
+        end
+        if (dec_mine) begin
+          push(agree_expected, cycle + PHASE_LATENCY, hit && ((on_axis(dec_parity, history_i[index], history_q[index]) >= 0) == dec_bit));
+        end
+        if (previous_seen && current_usable) begin
+          push(directed_expected, cycle + DIRECTED_LATENCY, DD_SIGN * sat(current_off * (previous_bit - d) * 2, 16));
+        end
+        previous_seen = current_seen;
+        previous_bit = current_bit;
+        current_seen = 1;
+        current_bit = d;
+        current_usable = usable;
+        current_off = off_axis(dec_parity, history_i[index], history_q[index]);
+      end
+
+      // gardner detector on on-time, mid, on-time
+      if (interp_valid && interp_ontime) begin
+        if (have_mid) begin
+          longint sum;
+          sum = longint'(mid_i) * (interp_i - ontime_i) + longint'(mid_q) * (interp_q - ontime_q);
+          push(gardner_expected, cycle + GARDNER_LATENCY, sat(NDA_SIGN * (sum >>> 8), 16));
+        end
+        ontime_i = interp_i;
+        ontime_q = interp_q;
+        have_ontime = 1;
+        have_mid = 0;
+      end else if (interp_valid) begin
+        if (have_ontime && !have_mid) begin
+          mid_i = interp_i;
+          mid_q = interp_q;
+          have_mid = 1;
+        end else begin
+          have_ontime = 0;
+          have_mid = 0;
+        end
+      end
+    end else begin
+      phase_expected.delete();
+      gain_expected.delete();
+      agree_expected.delete();
+      directed_expected.delete();
+      gardner_expected.delete();
+      for (int entry = 0; entry < 32; entry++) history_written[entry] = 0;
+      previous_seen = 0;
+      current_seen = 0;
+      current_usable = 0;
+      have_ontime = 0;
+      have_mid = 0;
+      integrator_model = 0;
+      adj_pending = 0;
+      adj_model = 0;
+    end
+    cycle++;
+  end
+
+  task automatic check_stream(string name, ref timed_t queue[$], input bit valid, input longint value, ref int checked);
+    if (valid) begin
+      if (queue.size() == 0 || queue[0].cycle != cycle || queue[0].value != value) begin
+        $error("%s at cycle %0d: %0d, expected %0d at cycle %0d", name, cycle, value, queue.size() ? queue[0].value : 0, queue.size() ? queue[0].cycle : -1);
+        errors++;
+      end else begin
+        checked++;
+      end
+      if (queue.size() > 0) void'(queue.pop_front());
+    end else if (queue.size() > 0 && queue[0].cycle <= cycle) begin
+      $error("%s missing at cycle %0d", name, queue[0].cycle);
+      errors++;
+      void'(queue.pop_front());
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      check_stream("phase error", phase_expected, phase_valid, longint'(phase_error), phase_checked);
+      check_stream("gain error", gain_expected, gain_valid, longint'(gain_error), gain_checked);
+      check_stream("agree", agree_expected, agree_valid, longint'(agree), agree_checked);
+      if (adj !== 11'(adj_model)) begin
+        $error("adj at cycle %0d: %0d, model %0d", cycle, adj, adj_model);
+        errors++;
+      end
+      if (adj == 1024 || adj == -1024) adj_limited++;
+    end
+  end
+
+  function automatic int extreme_sample();
+    case ($urandom_range(0, 7))
+      0: return -2048;
+      1: return 2047;
+      default: return $signed(12'($urandom));
+    endcase
+  endfunction
+
+  // stimulus: both interpolant streams at most every second cycle, decisions
+  // for recent, stale and never written counts
+  int written_counts[$];
+  bit interp_flag = 1;
+  bit xd_flag = 1;
+  int xd_next_count = 0;
+
+  task automatic run(int cycles, int kp, int ki, int lock_rate);
+    timing_kp = 4'(kp);
+    timing_ki = 4'(ki);
+    repeat (cycles) begin
+      @(negedge clk);
+      interp_valid = !interp_valid && $urandom_range(0, 3) != 0;
+      if (interp_valid) begin
+        interp_i = 12'(extreme_sample());
+        interp_q = 12'(extreme_sample());
+        interp_ontime = interp_flag;
+        if ($urandom_range(0, 19) != 0) interp_flag = !interp_flag;
+      end
+      xd_valid = !xd_valid && $urandom_range(0, 3) != 0;
+      if (xd_valid) begin
+        xd_i = 12'(extreme_sample());
+        xd_q = 12'(extreme_sample());
+        xd_ontime = xd_flag;
+        xd_count = 8'(xd_next_count);
+        if (xd_flag) written_counts.push_back(xd_next_count % 256);
+        if (written_counts.size() > 40) void'(written_counts.pop_front());
+        xd_next_count++;
+        if ($urandom_range(0, 19) != 0) xd_flag = !xd_flag;
+      end
+      dec_valid = $urandom_range(0, 3) == 0;
+      dec_bit = 1'($urandom);
+      dec_parity = 1'($urandom);
+      dec_err = 12'(extreme_sample());
+      dec_mine = $urandom_range(0, 9) != 0;
+      case ($urandom_range(0, 9))
+        0: dec_count = 8'($urandom);
+        1: dec_count = written_counts.size() > 0 ? 8'(written_counts[0]) : 8'd0;
+        default: dec_count = written_counts.size() > 0 ? 8'(written_counts[written_counts.size() - 1 - $urandom_range(0, written_counts.size() > 8 ? 8 : written_counts.size() - 1)]) : 8'd0;
+      endcase
+      if ($urandom_range(0, 999) < lock_rate) locked = !locked;
+    end
+    @(negedge clk);
+    interp_valid = 1'b0;
+    xd_valid = 1'b0;
+    dec_valid = 1'b0;
+  endtask
+
+  // a reset in mid-traffic, then the first decisions after it: no
+  // decision-directed error may come before a decision has both neighbours
+  task automatic restart();
+    @(negedge clk);
+    rst_n = 1'b0;
+    interp_valid = 1'b0;
+    xd_valid = 1'b0;
+    dec_valid = 1'b0;
+    written_counts.delete();
+    xd_next_count = 0;
+    xd_flag = 1;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    locked = 1'b1;
+    timing_kp = 4'd15;
+    for (int step = 0; step < 4; step++) begin
+      xd_valid = 1'b1;
+      xd_ontime = 1'b1;
+      xd_count = 8'(2 * step);
+      xd_i = 12'sd300;
+      xd_q = -12'sd700;
+      written_counts.push_back(2 * step);
+      @(negedge clk);
+      xd_valid = 1'b0;
+      @(negedge clk);
+    end
+    xd_next_count = 8;
+    for (int step = 0; step < 3; step++) begin
+      dec_valid = 1'b1;
+      dec_bit = 1'(step);
+      dec_parity = 1'(step);
+      dec_mine = 1'b1;
+      dec_count = 8'(2 * step);
+      dec_err = 12'sd100;
+      @(negedge clk);
+      dec_valid = 1'b0;
+      repeat (3) @(negedge clk);
+    end
+  endtask
+
+  initial begin
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    restart();
+
+    run(4000, 6, 0, 5);
+    run(4000, 15, 15, 5);
+    run(4000, 10, 4, 50);
+    run(3000, 0, 8, 2);
+    restart();
+    run(3000, 12, 2, 10);
+
+    repeat (8) @(negedge clk);
+    $display("error_detector: %0d phase, %0d gain, %0d agree checked; %0d misses, %0d directed and %0d gardner errors filtered, %0d cycles at the adj limit, %0d errors",
+             phase_checked, gain_checked, agree_checked, misses_seen, directed_used, gardner_used, adj_limited, errors);
+    if (errors != 0 || phase_checked < 1000 || misses_seen < 100 || directed_used < 500 || gardner_used < 500 || adj_limited == 0) begin
+      $fatal(1, "error_detector test failed");
+    end
+    $display("PASS");
+    $finish;
+  end
+endmodule
