@@ -1,0 +1,687 @@
+#!/usr/bin/env python3
+"""Bit-true receiver model of the demodulator, run in core cycles."""
+
+import argparse
+import os
+import sys
+import time
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import soqpsk  # noqa: E402
+
+CORE_HZ = 117.5e6
+TRACEBACK = 32
+
+# loop configuration reset values
+LOOP_CONFIG = dict(PHASE_KP=6, PHASE_KI=1, TIMING_KP=6, TIMING_KI=0,
+                   GAIN_SHIFT=8, AGC_SHIFT=4)
+
+# pipeline latencies in core cycles
+CAPTURE_LATENCY = 4
+AGC_LATENCY = 2
+DELAY_LATENCY = 3
+INTERP_LATENCY = 3
+DEROT_LATENCY = 3
+GAIN_LATENCY = 2
+TRELLIS_MID_TO_DECISION = 3
+DECISION_TO_PHASE = 3
+DECISION_TO_WEIGHT = 4
+DECISION_TO_TIMING = 4
+
+
+def sat(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return high if value > high else (-high - 1 if value < -high - 1 else value)
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def clamp(value, low, high):
+    return low if value < low else (high if value > high else value)
+
+
+def load_tables(path=None):
+    """Constants of demod_tables_pkg, read from the generated package."""
+    here = os.path.dirname(os.path.abspath(__file__))
+    path = path or os.path.join(here, "..", "rtl", "demod_tables_pkg.sv")
+    text = open(path).read()
+    tables = {}
+    for name in ("NDA_SIGN", "DD_SIGN", "EARLY_INDEX"):
+        start = text.index(f"parameter int {name} = ") + len(
+            f"parameter int {name} = ")
+        tables[name] = int(text[start:text.index(";", start)])
+    position = 0
+    while True:
+        position = text.find("parameter int ", position)
+        if position < 0:
+            break
+        head = text[position:text.index("=", position)]
+        position += 1
+        if "[" not in head:
+            continue
+        name = head.split()[2]
+        body = text[text.index("{", position) + 1:text.index("}", position)]
+        tables[name] = [int(v) for v in body.replace("\n", " ").split(",")]
+    return tables
+
+
+TABLES = load_tables()
+
+
+def sine(index):
+    quadrant = (index >> 8) & 3
+    i = index & 255
+    table = TABLES["SINE_TABLE"]
+    if quadrant == 0:
+        return table[i]
+    if quadrant == 1:
+        return table[255 - i]
+    if quadrant == 2:
+        return -table[i]
+    return -table[255 - i]
+
+
+def on_axis(i, q, parity):
+    return q if parity else i
+
+
+def off_axis(i, q, parity):
+    return sat(-i, 12) if parity else q
+
+
+class DcAgc:
+    def __init__(self, config):
+        self.shift = config["AGC_SHIFT"]
+        self.acc = [0, 0]
+        self.gacc = 0x100000
+
+    def step(self, i, q):
+        d = []
+        for k, x in enumerate((i, q)):
+            value = sat(x - (self.acc[k] >> 10), 12)
+            self.acc[k] = sat(self.acc[k] + value, 22)
+            d.append(value)
+        gm = self.gacc >> 12
+        y = [sat((v * gm) >> 4, 16) for v in d]
+        error = 12288 - (abs(y[0]) + abs(y[1]))
+        self.gacc = clamp(self.gacc + (error >> self.shift), 4096, (1 << 24) - 1)
+        return y
+
+
+class AlignDelay:
+    def __init__(self, delay):
+        self.delay = delay
+        self.line = []
+        self.ts = 0
+        self.pacc = 47 << 8
+        self.first = True
+
+    def step(self, sample, now):
+        self.line.append(sample)
+        if len(self.line) <= self.delay:
+            return None
+        out = self.line.pop(0)
+        now = (now << 4) & 0xFFFFFF
+        period = (self.pacc >> 8) & 0xFFFF
+        predicted = (self.ts + period) & 0xFFFFFF
+        error = signed(now - predicted, 24)
+        if self.first or abs(error) > 128:
+            self.ts = now
+            self.first = False
+        else:
+            self.ts = (predicted + (error >> 3)) & 0xFFFFFF
+            self.pacc = (self.pacc + error) & 0xFFFFFF
+        return out, self.ts, (self.pacc >> 8) & 0xFFFF
+
+
+class Interpolator:
+    def __init__(self):
+        self.pos = 0
+        self.adj = 0
+        self.previous = None
+        self.count = 0
+        self.ontime = True
+        self.swap = False
+
+    def step(self, sample, stamp, period):
+        out = []
+        if self.previous is not None:
+            xp, tsp = self.previous
+            while self.pos < 65536:
+                mu = (self.pos >> 8) & 255
+                v = [xp[k] + ((mu * (sample[k] - xp[k])) >> 8) for k in (0, 1)]
+                value = [sat((x + 8) >> 4, 12) for x in v]
+                tout = (tsp + ((mu * period) >> 8)) & 0xFFFFFF
+                out.append((value[0], value[1], self.ontime, self.count, tout))
+                self.count = (self.count + 1) & 255
+                if self.swap:
+                    self.swap = False
+                else:
+                    self.ontime = not self.ontime
+                self.pos = (self.pos + 65536 + self.adj) & 0x3FFFF
+            self.pos -= 65536
+        self.previous = (sample, stamp)
+        return out
+
+
+class LoopFilter:
+    def __init__(self, kp, ki):
+        self.kp = kp
+        self.ki = ki
+        self.integ = 0
+        self.adj = 0
+
+    def step(self, error):
+        self.integ = sat(self.integ + (error << self.ki), 32)
+        self.adj = clamp((self.integ + (error << self.kp)) >> 16, -1024, 1024)
+        return self.adj
+
+
+class Derotator:
+    def __init__(self, config):
+        self.kp = config["PHASE_KP"]
+        self.ki = config["PHASE_KI"]
+        self.theta = 0
+        self.freq = 0
+
+    def step(self, i, q):
+        index = self.theta >> 14
+        s = sine(index)
+        c = sine((index + 256) & 1023)
+        di = sat((i * c + q * s + 1024) >> 11, 12)
+        dq = sat((q * c - i * s + 1024) >> 11, 12)
+        self.theta = (self.theta + self.freq) & 0xFFFFFF
+        return di, dq
+
+    def correct(self, error):
+        self.theta = (self.theta + (error << self.kp)) & 0xFFFFFF
+        self.freq = sat(self.freq + (error << self.ki), 24)
+
+
+class GainTracker:
+    def __init__(self, config):
+        self.shift = config["GAIN_SHIFT"]
+        self.wacc = 1 << 21
+
+    @property
+    def weight(self):
+        return min(self.wacc >> 11, 4095)
+
+    def step(self, i, q):
+        w = self.weight
+        return sat((i * w + 1024) >> 11, 12), sat((q * w + 1024) >> 11, 12)
+
+    def correct(self, error):
+        self.wacc = clamp(self.wacc + (error >> self.shift), 0, (1 << 24) - 1)
+
+
+class TimingDetector:
+    """Squared-interpolant detector before lock, decision-directed after."""
+
+    def __init__(self):
+        self.toggle = 1
+        self.von = [0, 0]
+        self.vmid = [0, 0]
+        self.have_ontime = False
+
+    @staticmethod
+    def square(i, q):
+        return sat((i * i - q * q) >> 10, 12), sat((i * q) >> 9, 12)
+
+    def interpolant(self, i, q, ontime):
+        u = self.square(i, q)
+        if ontime:
+            for k in (0, 1):
+                self.von[k] = sat(self.von[k] + self.toggle * u[k]
+                                  - (self.von[k] >> 4), 18)
+            self.have_ontime = True
+            return None
+        if not self.have_ontime:
+            return None
+        self.have_ontime = False
+        for k in (0, 1):
+            self.vmid[k] = sat(self.vmid[k] + self.toggle * u[k]
+                               - (self.vmid[k] >> 4), 18)
+        self.toggle = -self.toggle
+        product = self.vmid[0] * self.von[0] + self.vmid[1] * self.von[1]
+        return TABLES["NDA_SIGN"] * sat(product >> 14, 16)
+
+
+class LockCounter:
+    def __init__(self, lock_at, unlock_below):
+        self.lock_at = lock_at
+        self.unlock_below = unlock_below
+        self.count = 0
+        self.good = 0
+        self.locked = False
+
+    def step(self, good):
+        self.count += 1
+        self.good += 1 if good else 0
+        if self.count == 256:
+            if self.good >= self.lock_at:
+                self.locked = True
+            elif self.good < self.unlock_below:
+                self.locked = False
+            self.count = 0
+            self.good = 0
+
+    def reset(self):
+        self.__init__(self.lock_at, self.unlock_below)
+
+
+class Polarization:
+    def __init__(self, name, config, delay):
+        self.name = name
+        self.config = config
+        self.delay_setting = delay
+        self.reset()
+
+    def reset(self):
+        config = self.config
+        self.agc = DcAgc(config)
+        self.delay = AlignDelay(self.delay_setting)
+        self.interp = Interpolator()
+        self.derot = Derotator(config)
+        self.gain = GainTracker(config)
+        self.timing = TimingDetector()
+        self.loop = LoopFilter(config["TIMING_KP"], config["TIMING_KI"])
+        self.lock = LockCounter(240, 200)
+        self.history = [(0, 0)] * 32
+        self.decided = []
+        self.last_accept = -10
+        self.feeding = True
+        self.period = 47
+        self.generation = getattr(self, "generation", 0) + 1
+
+    def sample(self, cycle, i, q):
+        cycle = max(cycle, self.last_accept + 2)
+        self.last_accept = cycle
+        y = self.agc.step(i, q)
+        delayed = self.delay.step(y, cycle + AGC_LATENCY)
+        if delayed is None:
+            return cycle, []
+        value, stamp, period = delayed
+        self.period = period
+        return cycle, self.interp.step(value, stamp, period)
+
+    def decision(self, d, parity, error, count):
+        xi, xq = self.history[count & 31]
+        phase_error = sat(d * off_axis(xi, xq, parity), 12)
+        on = on_axis(xi, xq, parity)
+        gain_error = error * on
+        self.lock.step((on >= 0) == (d > 0))
+        timing_error = None
+        self.decided.append((count, d, parity))
+        if len(self.decided) > 3:
+            self.decided.pop(0)
+        if len(self.decided) == 3 and self.lock.locked:
+            (c0, d0, _), (c1, _, p1), (c2, d2, _) = self.decided
+            if (c1 - c0) & 255 == 2 and (c2 - c1) & 255 == 2:
+                xi, xq = self.history[c1 & 31]
+                value = sat(off_axis(xi, xq, p1) * (d0 - d2) * 2, 16)
+                timing_error = TABLES["DD_SIGN"] * (value if p1 == 0 else -value)
+        return phase_error, gain_error, timing_error
+
+
+class Trellis:
+    def __init__(self, states):
+        self.states = states
+        self.memory = states.bit_length() - 1
+        key = str(states)
+        self.ref0 = TABLES["REF0_" + key]
+        self.ref1 = TABLES["REF1_" + key]
+        self.energy = TABLES["ENERGY_" + key]
+        self.metric = [0] * states
+        self.survivor = [0] * states
+        self.parity = 0
+        self.ontime = None
+        self.symbols = 0
+        self.lock = LockCounter(224, 192)
+
+    def interpolant(self, i, q, ontime, tag):
+        if ontime:
+            self.ontime = (i, q, tag)
+            return None
+        if self.ontime is None:
+            return None
+        ci, cq, tag = self.ontime
+        self.ontime = None
+        p = self.parity
+        y0 = on_axis(ci, cq, p)
+        y1 = on_axis(i, q, p)
+        branch = [(self.ref0[b] * y0 + self.ref1[b] * y1 - self.energy[b]) >> 9
+                  for b in range(2 * self.states)]
+        metric = [0] * self.states
+        survivor = [0] * self.states
+        winner = [0] * self.states
+        for state in range(self.states):
+            b0 = state << 1
+            b1 = b0 | 1
+            m0 = (self.metric[b0 & (self.states - 1)] + branch[b0]) & 0x3FFFF
+            m1 = (self.metric[b1 & (self.states - 1)] + branch[b1]) & 0x3FFFF
+            if signed(m1 - m0, 18) > 0:
+                metric[state] = m1
+                winner[state] = b1
+            else:
+                metric[state] = m0
+                winner[state] = b0
+            bit = (state >> (self.memory - 1)) & 1
+            old = self.survivor[winner[state] & (self.states - 1)]
+            survivor[state] = ((old << 1) | bit) & ((1 << TRACEBACK) - 1)
+        best = 0
+        for state in range(1, self.states):
+            if signed(metric[state] - metric[best], 18) > 0:
+                best = state
+        self.metric = metric
+        self.survivor = survivor
+        d = 1 if (best >> TABLES["EARLY_INDEX"]) & 1 else -1
+        error = sat(self.ref0[winner[best]] - y0, 12)
+        self.lock.step(abs(error) < 256)
+        self.parity ^= 1
+        self.symbols += 1
+        data = None
+        if self.symbols > TRACEBACK:
+            data = (survivor[best] >> (TRACEBACK - 1)) & 1
+        return d, p, error, tag, data
+
+
+class Combiner:
+    def __init__(self):
+        self.fifo = {"l": [], "r": []}
+        self.wait = 0
+        self.swap_hold = False
+        self.period = {"l": 47, "r": 47}
+
+    def step(self, use_l, use_r, l_feeding):
+        out = None
+        swap = None
+        fl, fr = self.fifo["l"], self.fifo["r"]
+        if not use_l:
+            fl.clear()
+        if not use_r:
+            fr.clear()
+        if use_l and use_r:
+            if fl and fr:
+                self.wait = 0
+                hl, hr = fl[0], fr[0]
+                difference = signed(hl[4] - hr[4], 24)
+                window = max(self.period["l"], self.period["r"]) >> 1
+                near = -window < difference < window
+                if near and hl[2] == hr[2]:
+                    fl.pop(0)
+                    fr.pop(0)
+                    self.swap_hold = False
+                    out = (sat(hl[0] + hr[0], 12), sat(hl[1] + hr[1], 12),
+                           hl[2], (True, hl[3], True, hr[3]))
+                elif near:
+                    side = "r" if l_feeding else "l"
+                    self.fifo[side].pop(0)
+                    if not self.swap_hold:
+                        swap = side
+                        self.swap_hold = True
+                elif difference < 0:
+                    fl.pop(0)
+                else:
+                    fr.pop(0)
+            elif fl or fr:
+                side = "l" if fl else "r"
+                if self.wait > self.period[side] >> 2:
+                    self.fifo[side].pop(0)
+                    self.wait = 0
+                else:
+                    self.wait += 1
+            else:
+                self.wait = 0
+        elif use_l and fl:
+            h = fl.pop(0)
+            out = (h[0], h[1], h[2], (True, h[3], False, 0))
+        elif use_r and fr:
+            h = fr.pop(0)
+            out = (h[0], h[1], h[2], (False, 0, True, h[3]))
+        return out, swap
+
+
+class Receiver:
+    def __init__(self, config=None, states=8, delays=(0, 0)):
+        self.config = dict(LOOP_CONFIG)
+        self.config.update(config or {})
+        self.pol = {"l": Polarization("l", self.config, delays[0]),
+                    "r": Polarization("r", self.config, delays[1])}
+        self.combiner = Combiner()
+        self.trellis = Trellis(states)
+        self.events = {}
+        self.bits = []
+        self.decisions = 0
+        self.trace = []
+
+    def schedule(self, cycle, item):
+        self.events.setdefault(cycle, []).append(item)
+
+    def run(self, arrivals, cycles, actions=None, trace_every=64):
+        """arrivals: per side, arrays of core cycles and pad samples."""
+        actions = dict(actions or {})
+        pointer = {"l": 0, "r": 0}
+        for side, (when, _, _) in arrivals.items():
+            for index in range(len(when)):
+                self.schedule(int(when[index]), ("sample", side, index))
+        for cycle in range(cycles):
+            if cycle in actions:
+                actions.pop(cycle)(self)
+            for item in self.events.pop(cycle, ()):
+                self.handle(cycle, item, arrivals, pointer)
+            use_l = self.pol["l"].feeding
+            use_r = self.pol["r"].feeding
+            out, swap = self.combiner.step(use_l, use_r, use_l)
+            if swap:
+                self.pol[swap].interp.swap = True
+            if out is not None:
+                self.schedule(cycle + 2, ("trellis",) + out)
+            if trace_every and cycle % trace_every == 0:
+                self.trace.append(self.snapshot(cycle))
+
+    def snapshot(self, cycle):
+        row = [cycle, self.trellis.lock.locked]
+        for side in ("l", "r"):
+            p = self.pol[side]
+            row += [p.lock.locked, p.gain.weight, p.derot.freq, p.loop.adj]
+        return row
+
+    def handle(self, cycle, item, arrivals, pointer):
+        kind = item[0]
+        if kind == "sample":
+            side, index = item[1], item[2]
+            p = self.pol[side]
+            if not p.feeding:
+                return
+            _, i_values, q_values = arrivals[side]
+            accepted, interpolants = p.sample(cycle, int(i_values[index]),
+                                              int(q_values[index]))
+            for n, value in enumerate(interpolants):
+                self.schedule(accepted + AGC_LATENCY + DELAY_LATENCY
+                              + INTERP_LATENCY + 2 * n,
+                              ("derotate", side, value, p.generation))
+        elif kind == "derotate":
+            side, (i, q, ontime, count, stamp), generation = item[1:]
+            p = self.pol[side]
+            if generation != p.generation:
+                return
+            error = p.timing.interpolant(i, q, ontime)
+            if error is not None and not p.lock.locked:
+                p.interp.adj = p.loop.step(error)
+            di, dq = p.derot.step(i, q)
+            p.history[count & 31] = (di, dq)
+            self.schedule(cycle + DEROT_LATENCY,
+                          ("weight", side, di, dq, ontime, count, stamp,
+                           generation))
+        elif kind == "weight":
+            side, di, dq, ontime, count, stamp, generation = item[1:]
+            p = self.pol[side]
+            if generation != p.generation:
+                return
+            zi, zq = p.gain.step(di, dq)
+            self.combiner.period[side] = p.period
+            self.schedule(cycle + GAIN_LATENCY,
+                          ("push", side, (zi, zq, ontime, count, stamp),
+                           generation))
+        elif kind == "push":
+            side, entry, generation = item[1:]
+            if generation == self.pol[side].generation:
+                self.combiner.fifo[side].append(entry)
+        elif kind == "trellis":
+            i, q, ontime, tag = item[1:]
+            result = self.trellis.interpolant(i, q, ontime, tag)
+            if result is not None:
+                self.schedule(cycle + TRELLIS_MID_TO_DECISION,
+                              ("decision",) + result)
+        elif kind == "decision":
+            d, parity, error, tag, data = item[1:]
+            self.decisions += 1
+            if data is not None:
+                self.bits.append(data)
+            for side, used, count in (("l", tag[0], tag[1]),
+                                      ("r", tag[2], tag[3])):
+                p = self.pol[side]
+                if not used or not p.feeding:
+                    continue
+                ep, eg, et = p.decision(d, parity, error, count)
+                self.schedule(cycle + DECISION_TO_PHASE,
+                              ("phase", side, ep, p.generation))
+                self.schedule(cycle + DECISION_TO_WEIGHT,
+                              ("gain", side, eg, p.generation))
+                if et is not None:
+                    self.schedule(cycle + DECISION_TO_TIMING,
+                                  ("timing", side, et, p.generation))
+        elif kind in ("phase", "gain", "timing"):
+            side, error, generation = item[1:]
+            p = self.pol[side]
+            if generation != p.generation:
+                return
+            if kind == "phase":
+                p.derot.correct(error)
+            elif kind == "gain":
+                p.gain.correct(error)
+            elif p.lock.locked:
+                p.interp.adj = p.loop.step(error)
+
+
+class Scenario:
+    """Both polarizations of one SOQPSK-TG transmission."""
+
+    def __init__(self, bits=12000, symbol_rate=20e6, seed=1, ebn0_db=12.0,
+                 feed_difference=37.3, sample_ppm=(10.0, -10.0),
+                 symbol_ppm=0.0, carrier_hz=50e3, phases=(0.4, 2.3),
+                 amplitudes=(240.0, 120.0)):
+        rng = np.random.default_rng(seed)
+        self.data = rng.integers(0, 2, bits)
+        self.symbol_rate = symbol_rate * (1 + symbol_ppm * 1e-6)
+        self.arrivals = {}
+        duration = (bits - 40) / self.symbol_rate
+        for k, side in enumerate(("l", "r")):
+            sample_rate = 2 * symbol_rate * (1 + sample_ppm[k] * 1e-6)
+            count = int(duration * sample_rate)
+            start = 1.3e-9 * (k + 1)
+            when = start + np.arange(count) / sample_rate
+            lag = 3.0 + (feed_difference / 2 if side == "r" else 0.0)
+            t = when * self.symbol_rate - lag
+            x = soqpsk.baseband(self.data, t)
+            x = x * np.exp(1j * (phases[k] + 2 * np.pi * carrier_hz * when))
+            x = amplitudes[k] * x
+            if ebn0_db is not None:
+                variance = amplitudes[k] ** 2 * (sample_rate / self.symbol_rate) \
+                    / 10 ** (ebn0_db / 10)
+                x = x + np.sqrt(variance / 2) * (rng.standard_normal(count)
+                                                 + 1j * rng.standard_normal(count))
+            i = np.clip(np.rint(x.real), -512, 511).astype(int)
+            q = np.clip(np.rint(x.imag), -512, 511).astype(int)
+            cycles = np.floor(when * CORE_HZ).astype(int) + CAPTURE_LATENCY
+            self.arrivals[side] = (cycles, i, q)
+        self.cycles = int(duration * CORE_HZ) + 200
+
+
+def count_errors(sent, received, skip):
+    """Bit errors after the best delay and the best of four ambiguities."""
+    sent = np.asarray(sent)
+    received = np.asarray(received)
+    best = None
+    tail = received[skip:]
+    for delay in range(-64, 256):
+        start = skip + delay
+        if start < 0 or start + len(tail) > len(sent):
+            continue
+        reference = sent[start:start + len(tail)]
+        alternate = (np.arange(len(tail)) + start) & 1
+        for flip in (0, 1):
+            for alt in (0, 1):
+                expected = reference ^ flip ^ (alternate * alt)
+                errors = int(np.sum(expected != tail))
+                if best is None or errors < best[0]:
+                    best = (errors, len(tail), delay, flip, alt)
+    return best
+
+
+def lock_cycle(trace, columns):
+    for row in trace:
+        if all(row[c] for c in columns):
+            return row[0]
+    return None
+
+
+def run_case(name, scenario, delays=(37, 0), config=None, states=8,
+             actions=None, lock_columns=(1, 2, 6), quiet=False):
+    started = time.time()
+    receiver = Receiver(config, states, delays)
+    receiver.run(scenario.arrivals, scenario.cycles, actions)
+    locked = lock_cycle(receiver.trace, lock_columns)
+    result = dict(name=name, lock_us=None, errors=None, bits=0,
+                  seconds=time.time() - started, receiver=receiver)
+    if locked is not None:
+        result["lock_us"] = locked / CORE_HZ * 1e6
+        skip = int(receiver.decisions * 0) + max(
+            0, int(locked / CORE_HZ * scenario.symbol_rate) + 300)
+        found = count_errors(scenario.data, receiver.bits, skip)
+        if found is not None:
+            result["errors"], result["bits"] = found[0], found[1]
+    if not quiet:
+        print(f"{name}: lock {result['lock_us'] and round(result['lock_us'], 1)}"
+              f" us, {result['errors']} errors in {result['bits']} bits, "
+              f"weights {receiver.pol['l'].gain.weight} "
+              f"{receiver.pol['r'].gain.weight}, "
+              f"{result['seconds']:.1f} s")
+    return result
+
+
+def check():
+    failures = 0
+    both = run_case("both polarizations", Scenario(bits=12000))
+    if both["lock_us"] is None or both["lock_us"] > 150 or both["errors"] != 0 \
+            or both["bits"] < 10000:
+        failures += 1
+    single = Scenario(bits=6000, seed=2)
+    single.arrivals.pop("r")
+    alone = run_case("LHCP alone", single, actions={
+        0: lambda rx: setattr(rx.pol["r"], "feeding", False)},
+        lock_columns=(1, 2))
+    if alone["lock_us"] is None or alone["errors"] != 0:
+        failures += 1
+    print("check", "FAIL" if failures else "PASS")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--check", action="store_true")
+    args = parser.parse_args()
+    if args.check:
+        sys.exit(1 if check() else 0)
+    parser.print_help()
+
+
+if __name__ == "__main__":
+    main()
