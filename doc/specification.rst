@@ -220,9 +220,11 @@ it. Both streams then carry times on one base, after the feed path
 difference has been removed.
 
 The combiner holds up to eight interpolants of each polarization in a skew
-FIFO. It pairs the two heads when their on-time flags agree and their stamps
-differ by less than half of the measured sample period; otherwise it drops
-the older head. Pairing needs no lock, no count offset and no restart, so it
+FIFO. It pairs the two heads when their stamps differ by less than half of
+the measured sample period; otherwise it drops the older head. Where the
+on-time flags of a pair differ, the pair takes the flag of the master (LHCP
+while it feeds, otherwise RHCP) and the other polarization's interpolator is
+told to swap its flag. Pairing needs no lock, no count offset and no restart, so it
 survives a polarization restart, a change of alignment delay, a symbol slip
 in one timing loop and sample clocks of different frequency. The count of each
 interpolant is used only inside its own polarization, to find the sample that
