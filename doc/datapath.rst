@@ -54,7 +54,11 @@ Sample capture
 On each rising edge of the sample clock the I word is registered, and on the
 following falling edge the Q word. The pair enters the sample FIFO (8 entries)
 on the next rising edge. The core takes one word from the FIFO at most every
-second cycle while the polarization runs.
+second cycle while the polarization runs. A word is popped in a cycle in which
+the DC and AGC stage asserts its ready, which it does on alternate cycles, and
+reaches that stage in the next cycle. A pair that meets a full FIFO is
+dropped. This cannot happen within the operating range, because the core can
+take 58.75 million words a second.
 
 DC removal
 ----------
@@ -79,7 +83,9 @@ is ``gm = gacc[23:12]`` (the gain is ``gm / 16``).
    e    = 12288 - m
    gacc = clamp(gacc + (e >>> AGC_SHIFT), 4096, 2^24 - 1)
 
-``AGC_SHIFT`` is the register field ``LOOP_CONFIG.AGC_SHIFT``.
+``AGC_SHIFT`` is the register field ``LOOP_CONFIG.AGC_SHIFT``. A sample
+leaves the stage 3 cycles after it enters, and its update of ``gacc`` is
+complete before the next sample is multiplied.
 
 Alignment delay and time stamp
 ------------------------------
@@ -104,6 +110,14 @@ cycle, reset to 47 (2.94 cycles).
        ts   = pred + (err >>> 3)
        pacc = pacc + err
 
+Samples are counted in pairs from reset, the even sample first. A new value
+of the delay register is taken when the next even sample enters, and the
+samples from that one on are the new samples that fill the delay. Every
+output appears 4 cycles after the input that it accompanies, at every delay.
+``now`` is the counter in the cycle before the output appears, and the period
+sent with a sample is ``P`` after that sample's update. The first sample since
+reset is the first output after reset.
+
 Interpolator and timing NCO
 ---------------------------
 
@@ -125,8 +139,16 @@ timing loop filter and is clamped to +/-1024. When a new sample arrives:
    pos = pos - 65536
    xp, tsp = xn, tsn
 
+``P`` is the period estimate that arrived with ``xn``. After reset the first
+sample only becomes ``xp`` and ``pos`` is 0, so the first interpolant is that
+sample itself. An interpolant appears at the output 3 cycles after the sample
+that produced it, or later when it has to wait for the two-cycle spacing of
+the output, which a two-entry queue absorbs.
+
 The flag is set for the first interpolant after reset. When the combiner asks
-for a flag swap, the next interpolant keeps the flag of the one before it.
+for a flag swap, the next interpolant keeps the flag of the one before it. A
+swap request applies to the first interpolant that appears at the output
+after the cycle of the request.
 
 Timing error detectors and loop filter
 --------------------------------------
