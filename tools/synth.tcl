@@ -1,0 +1,52 @@
+set top $::env(SYNTH_TOP)
+set output $::env(SYNTH_OUTPUT)
+set reports $::env(SYNTH_REPORTS)
+file mkdir $reports
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# libraries, macros last
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+foreach lef $::env(SYNTH_LEFS) {
+  read_lef $lef
+}
+
+# pads are placed by hand, never used as buffers
+set_dont_use -quiet {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* bondpad_*}
+foreach pattern $::env(SYNTH_DONT_USE) {
+  set_dont_use -quiet $pattern
+}
+
+# every register of the text stays, so the netlist matches the RTL by name
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_flatten_separator /
+
+# unit counts keep every module, so each cell carries its instance path
+if {$::env(SYNTH_HIERARCHY)} {
+  set_keep_hierarchy -all
+}
+
+set rtl_options [list -top $top]
+foreach module $::env(SYNTH_BLACKBOXES) {
+  lappend rtl_options -blackbox $module
+}
+read_rtl {*}$rtl_options {*}$::env(SYNTH_SOURCES)
+link_design
+
+set ::env(SIGNOFF_MODE) func
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -effort $::env(SYNTH_EFFORT)
+
+if {$::env(SYNTH_HIERARCHY)} {
+  write_netlist -flat -paths $output
+} else {
+  write_netlist $output
+}
+report_cell_usage > $reports/cells.txt
+report_design_area > $reports/area.txt
+report_checks -path_count 20 > $reports/timing.txt
