@@ -179,13 +179,15 @@ module error_detector
   end
 
   // decision-directed timing error
-  // decision k is scored when k+1 arrives, from the decisions on either side
+  // decision k is scored when k+1 arrives, from the decisions on either side,
+  // with its sign turned over for an odd symbol
 
   logic                         previous_seen;
   logic                         previous_bit;
   logic                         current_seen;
   logic                         current_bit;
   logic                         current_usable;
+  logic                         current_parity;
   logic signed [SAMPLE_WIDTH:0] current_off_axis;
   logic signed [15:0]           scaled_off_axis;
   logic                         directed_valid;
@@ -200,6 +202,7 @@ module error_detector
       current_seen <= 1'b0;
       current_bit <= 1'b0;
       current_usable <= 1'b0;
+      current_parity <= 1'b0;
       current_off_axis <= '0;
       directed_valid <= 1'b0;
       directed_error <= '0;
@@ -211,10 +214,11 @@ module error_detector
         current_seen <= 1'b1;
         current_bit <= arrival_bit;
         current_usable <= usable;
+        current_parity <= arrival_parity;
         current_off_axis <= off_axis;
         if (previous_bit == arrival_bit) begin
           directed_error <= '0;
-        end else if (previous_bit ^ (DD_SIGN < 0)) begin
+        end else if (previous_bit ^ current_parity ^ (DD_SIGN < 0)) begin
           directed_error <= scaled_off_axis;
         end else begin
           directed_error <= -scaled_off_axis;
@@ -223,121 +227,231 @@ module error_detector
     end
   end
 
-  // decision-free gardner error on the interpolants before derotation
+  // decision-free error from the squared interpolants before derotation
 
-  logic                           have_ontime;
-  logic                           have_mid;
-  logic signed [SAMPLE_WIDTH-1:0] ontime_i;
-  logic signed [SAMPLE_WIDTH-1:0] ontime_q;
-  logic signed [SAMPLE_WIDTH-1:0] mid_i;
-  logic signed [SAMPLE_WIDTH-1:0] mid_q;
-  logic                           launch_valid;
-  logic signed [SAMPLE_WIDTH:0]   difference_i;
-  logic signed [SAMPLE_WIDTH:0]   difference_q;
-  logic signed [SAMPLE_WIDTH-1:0] launch_mid_i;
-  logic signed [SAMPLE_WIDTH-1:0] launch_mid_q;
+  logic                           armed;
+  logic                           square_valid;
+  logic                           square_mid;
+  logic signed [2*SAMPLE_WIDTH-1:0] square_ii;
+  logic signed [2*SAMPLE_WIDTH-1:0] square_qq;
+  logic signed [2*SAMPLE_WIDTH-1:0] square_iq;
+
+  // a mid interpolant counts only straight after an on-time one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      square_valid <= 1'b0;
+      square_mid <= 1'b0;
+      square_ii <= '0;
+      square_qq <= '0;
+      square_iq <= '0;
+    end else begin
+      square_valid <= interp_valid && (interp_ontime || armed);
+      if (interp_valid) begin
+        armed <= interp_ontime;
+        square_mid <= !interp_ontime;
+        square_ii <= interp_i * interp_i;
+        square_qq <= interp_q * interp_q;
+        square_iq <= interp_i * interp_q;
+      end
+    end
+  end
+
+  logic signed [2*SAMPLE_WIDTH:0]   square_difference;
+  logic signed [SAMPLE_WIDTH+2:0]   square_real;
+  logic signed [SAMPLE_WIDTH+2:0]   square_imaginary;
+  logic signed [SAMPLE_WIDTH-1:0]   real_next;
+  logic signed [SAMPLE_WIDTH-1:0]   imaginary_next;
+
+  assign square_difference = (2 * SAMPLE_WIDTH + 1)'(square_ii) - (2 * SAMPLE_WIDTH + 1)'(square_qq);
+  assign square_real = (SAMPLE_WIDTH + 3)'(square_difference >>> 10);
+  assign square_imaginary = (SAMPLE_WIDTH + 3)'(square_iq >>> 9);
+
+  always_comb begin
+    if (square_real > 2047) begin
+      real_next = 12'sd2047;
+    end else if (square_real < -2048) begin
+      real_next = -12'sd2048;
+    end else begin
+      real_next = square_real[SAMPLE_WIDTH-1:0];
+    end
+    if (square_imaginary > 2047) begin
+      imaginary_next = 12'sd2047;
+    end else if (square_imaginary < -2048) begin
+      imaginary_next = -12'sd2048;
+    end else begin
+      imaginary_next = square_imaginary[SAMPLE_WIDTH-1:0];
+    end
+  end
+
+  logic                           term_valid;
+  logic                           term_mid;
+  logic signed [SAMPLE_WIDTH-1:0] term_real;
+  logic signed [SAMPLE_WIDTH-1:0] term_imaginary;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      have_ontime <= 1'b0;
-      have_mid <= 1'b0;
-      ontime_i <= '0;
-      ontime_q <= '0;
-      mid_i <= '0;
-      mid_q <= '0;
+      term_valid <= 1'b0;
+      term_mid <= 1'b0;
+      term_real <= '0;
+      term_imaginary <= '0;
+    end else begin
+      term_valid <= square_valid;
+      if (square_valid) begin
+        term_mid <= square_mid;
+        term_real <= real_next;
+        term_imaginary <= imaginary_next;
+      end
+    end
+  end
+
+  // averages over about 16 symbols, the sign of the term alternating by symbol
+
+  localparam int AVERAGE_WIDTH = 18;
+
+  logic                            symbol_negative;
+  logic signed [AVERAGE_WIDTH-1:0] ontime_real;
+  logic signed [AVERAGE_WIDTH-1:0] ontime_imaginary;
+  logic signed [AVERAGE_WIDTH-1:0] mid_real;
+  logic signed [AVERAGE_WIDTH-1:0] mid_imaginary;
+  logic signed [AVERAGE_WIDTH-1:0] real_base;
+  logic signed [AVERAGE_WIDTH-1:0] imaginary_base;
+  logic signed [AVERAGE_WIDTH-1:0] real_average;
+  logic signed [AVERAGE_WIDTH-1:0] imaginary_average;
+
+  assign real_base = term_mid ? mid_real : ontime_real;
+  assign imaginary_base = term_mid ? mid_imaginary : ontime_imaginary;
+
+  function automatic logic signed [AVERAGE_WIDTH-1:0] average_step(
+    input logic signed [AVERAGE_WIDTH-1:0] average,
+    input logic signed [SAMPLE_WIDTH-1:0]  term,
+    input logic                            negative
+  );
+    logic signed [AVERAGE_WIDTH+1:0] signed_term;
+    logic signed [AVERAGE_WIDTH+1:0] sum;
+    signed_term = negative ? -(AVERAGE_WIDTH + 2)'(term) : (AVERAGE_WIDTH + 2)'(term);
+    sum = (AVERAGE_WIDTH + 2)'(average) + signed_term - (AVERAGE_WIDTH + 2)'(average >>> 4);
+    if (sum > (2 ** (AVERAGE_WIDTH - 1)) - 1) begin
+      return {1'b0, {(AVERAGE_WIDTH - 1){1'b1}}};
+    end else if (sum < -(2 ** (AVERAGE_WIDTH - 1))) begin
+      return {1'b1, {(AVERAGE_WIDTH - 1){1'b0}}};
+    end else begin
+      return sum[AVERAGE_WIDTH-1:0];
+    end
+  endfunction
+
+  assign real_average = average_step(real_base, term_real, symbol_negative);
+  assign imaginary_average = average_step(imaginary_base, term_imaginary, symbol_negative);
+
+  logic                            launch_valid;
+  logic signed [AVERAGE_WIDTH-1:0] launch_mid_real;
+  logic signed [AVERAGE_WIDTH-1:0] launch_mid_imaginary;
+  logic signed [AVERAGE_WIDTH-1:0] launch_ontime_real;
+  logic signed [AVERAGE_WIDTH-1:0] launch_ontime_imaginary;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_negative <= 1'b0;
+      ontime_real <= '0;
+      ontime_imaginary <= '0;
+      mid_real <= '0;
+      mid_imaginary <= '0;
       launch_valid <= 1'b0;
-      difference_i <= '0;
-      difference_q <= '0;
-      launch_mid_i <= '0;
-      launch_mid_q <= '0;
+      launch_mid_real <= '0;
+      launch_mid_imaginary <= '0;
+      launch_ontime_real <= '0;
+      launch_ontime_imaginary <= '0;
     end else begin
-      launch_valid <= interp_valid && interp_ontime && have_mid;
-      if (interp_valid && interp_ontime) begin
-        if (have_mid) begin
-          difference_i <= (SAMPLE_WIDTH + 1)'(interp_i) - (SAMPLE_WIDTH + 1)'(ontime_i);
-          difference_q <= (SAMPLE_WIDTH + 1)'(interp_q) - (SAMPLE_WIDTH + 1)'(ontime_q);
-          launch_mid_i <= mid_i;
-          launch_mid_q <= mid_q;
-        end
-        ontime_i <= interp_i;
-        ontime_q <= interp_q;
-        have_ontime <= 1'b1;
-        have_mid <= 1'b0;
-      end else if (interp_valid) begin
-        if (have_ontime && !have_mid) begin
-          mid_i <= interp_i;
-          mid_q <= interp_q;
-          have_mid <= 1'b1;
-        end else begin
-          have_ontime <= 1'b0;
-          have_mid <= 1'b0;
-        end
+      launch_valid <= term_valid && term_mid;
+      if (term_valid && term_mid) begin
+        mid_real <= real_average;
+        mid_imaginary <= imaginary_average;
+        symbol_negative <= !symbol_negative;
+        launch_mid_real <= real_average;
+        launch_mid_imaginary <= imaginary_average;
+        launch_ontime_real <= ontime_real;
+        launch_ontime_imaginary <= ontime_imaginary;
+      end else if (term_valid) begin
+        ontime_real <= real_average;
+        ontime_imaginary <= imaginary_average;
       end
     end
   end
 
-  // gardner products, mid interpolant split at bit 6
+  // product of the averages, the on-time average split into three 6-bit parts
 
-  localparam int PARTIAL_WIDTH = SAMPLE_WIDTH + 8;
-  localparam int SUM_WIDTH = 2 * SAMPLE_WIDTH + 3;
+  localparam int PARTIAL_WIDTH = AVERAGE_WIDTH + 7;
+  localparam int SUM_WIDTH = 2 * AVERAGE_WIDTH + 2;
 
-  logic signed [6:0] mid_i_high;
-  logic signed [6:0] mid_i_low;
-  logic signed [6:0] mid_q_high;
-  logic signed [6:0] mid_q_low;
+  logic signed [6:0] real_high;
+  logic signed [6:0] real_middle;
+  logic signed [6:0] real_low;
+  logic signed [6:0] imaginary_high;
+  logic signed [6:0] imaginary_middle;
+  logic signed [6:0] imaginary_low;
 
-  assign mid_i_high = 7'($signed(launch_mid_i[SAMPLE_WIDTH-1:6]));
-  assign mid_i_low = $signed({1'b0, launch_mid_i[5:0]});
-  assign mid_q_high = 7'($signed(launch_mid_q[SAMPLE_WIDTH-1:6]));
-  assign mid_q_low = $signed({1'b0, launch_mid_q[5:0]});
+  assign real_high = 7'($signed(launch_ontime_real[17:12]));
+  assign real_middle = $signed({1'b0, launch_ontime_real[11:6]});
+  assign real_low = $signed({1'b0, launch_ontime_real[5:0]});
+  assign imaginary_high = 7'($signed(launch_ontime_imaginary[17:12]));
+  assign imaginary_middle = $signed({1'b0, launch_ontime_imaginary[11:6]});
+  assign imaginary_low = $signed({1'b0, launch_ontime_imaginary[5:0]});
 
-  logic                            gardner_product_valid;
-  logic signed [PARTIAL_WIDTH-1:0] product_i_high;
-  logic signed [PARTIAL_WIDTH-1:0] product_i_low;
-  logic signed [PARTIAL_WIDTH-1:0] product_q_high;
-  logic signed [PARTIAL_WIDTH-1:0] product_q_low;
+  logic                            product_valid;
+  logic signed [PARTIAL_WIDTH-1:0] product_real_high;
+  logic signed [PARTIAL_WIDTH-1:0] product_real_middle;
+  logic signed [PARTIAL_WIDTH-1:0] product_real_low;
+  logic signed [PARTIAL_WIDTH-1:0] product_imaginary_high;
+  logic signed [PARTIAL_WIDTH-1:0] product_imaginary_middle;
+  logic signed [PARTIAL_WIDTH-1:0] product_imaginary_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gardner_product_valid <= 1'b0;
-      product_i_high <= '0;
-      product_i_low <= '0;
-      product_q_high <= '0;
-      product_q_low <= '0;
+      product_valid <= 1'b0;
+      product_real_high <= '0;
+      product_real_middle <= '0;
+      product_real_low <= '0;
+      product_imaginary_high <= '0;
+      product_imaginary_middle <= '0;
+      product_imaginary_low <= '0;
     end else begin
-      gardner_product_valid <= launch_valid;
+      product_valid <= launch_valid;
       if (launch_valid) begin
-        product_i_high <= difference_i * mid_i_high;
-        product_i_low <= difference_i * mid_i_low;
-        product_q_high <= difference_q * mid_q_high;
-        product_q_low <= difference_q * mid_q_low;
+        product_real_high <= launch_mid_real * real_high;
+        product_real_middle <= launch_mid_real * real_middle;
+        product_real_low <= launch_mid_real * real_low;
+        product_imaginary_high <= launch_mid_imaginary * imaginary_high;
+        product_imaginary_middle <= launch_mid_imaginary * imaginary_middle;
+        product_imaginary_low <= launch_mid_imaginary * imaginary_low;
       end
     end
   end
 
-  logic signed [SUM_WIDTH-1:0] gardner_sum;
-  logic signed [SUM_WIDTH-9:0] gardner_scaled;
-  logic signed [SUM_WIDTH-9:0] gardner_signed;
-  logic                        gardner_valid;
-  logic signed [15:0]          gardner_error;
+  logic signed [SUM_WIDTH-1:0]  product_sum;
+  logic signed [SUM_WIDTH-15:0] product_scaled;
+  logic signed [SUM_WIDTH-15:0] product_signed;
+  logic                         free_valid;
+  logic signed [15:0]           free_error;
 
-  assign gardner_sum = ((SUM_WIDTH'(product_i_high) + SUM_WIDTH'(product_q_high)) <<< 6) + SUM_WIDTH'(product_i_low) + SUM_WIDTH'(product_q_low);
-  assign gardner_scaled = (SUM_WIDTH - 8)'(gardner_sum >>> 8);
-  assign gardner_signed = (NDA_SIGN < 0) ? -gardner_scaled : gardner_scaled;
+  assign product_sum = ((SUM_WIDTH'(product_real_high) + SUM_WIDTH'(product_imaginary_high)) <<< 12)
+                     + ((SUM_WIDTH'(product_real_middle) + SUM_WIDTH'(product_imaginary_middle)) <<< 6)
+                     + SUM_WIDTH'(product_real_low) + SUM_WIDTH'(product_imaginary_low);
+  assign product_scaled = (SUM_WIDTH - 14)'(product_sum >>> 14);
+  assign product_signed = (NDA_SIGN < 0) ? -product_scaled : product_scaled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gardner_valid <= 1'b0;
-      gardner_error <= '0;
+      free_valid <= 1'b0;
+      free_error <= '0;
     end else begin
-      gardner_valid <= gardner_product_valid;
-      if (gardner_product_valid) begin
-        if (gardner_signed > 32767) begin
-          gardner_error <= 16'sh7FFF;
-        end else if (gardner_signed < -32768) begin
-          gardner_error <= 16'sh8000;
+      free_valid <= product_valid;
+      if (product_valid) begin
+        if (product_signed > 32767) begin
+          free_error <= 16'sh7FFF;
+        end else if (product_signed < -32768) begin
+          free_error <= 16'sh8000;
         end else begin
-          gardner_error <= gardner_signed[15:0];
+          free_error <= product_signed[15:0];
         end
       end
     end
@@ -348,8 +462,8 @@ module error_detector
   logic               timing_valid;
   logic signed [15:0] timing_error;
 
-  assign timing_valid = locked ? directed_valid : gardner_valid;
-  assign timing_error = locked ? directed_error : gardner_error;
+  assign timing_valid = locked ? directed_valid : free_valid;
+  assign timing_error = locked ? directed_error : free_error;
 
   loop_filter u_timing_filter (
     .clk      (clk),

@@ -40,7 +40,7 @@ module tb_error_detector;
   localparam int PHASE_LATENCY = 2;
   localparam int GAIN_LATENCY = 3;
   localparam int DIRECTED_LATENCY = 2;
-  localparam int GARDNER_LATENCY = 3;
+  localparam int FREE_LATENCY = 5;
 
   typedef struct {
     int cycle;
@@ -51,7 +51,8 @@ module tb_error_detector;
   timed_t gain_expected[$];
   timed_t agree_expected[$];
   timed_t directed_expected[$];
-  timed_t gardner_expected[$];
+  timed_t free_expected[$];
+  timed_t free_direct[$];
 
   int history_i [32];
   int history_q [32];
@@ -63,14 +64,15 @@ module tb_error_detector;
   bit current_seen = 0;
   int current_bit = 0;
   bit current_usable = 0;
+  int current_parity = 0;
   int current_off = 0;
 
-  bit have_ontime = 0;
-  bit have_mid = 0;
-  int ontime_i = 0;
-  int ontime_q = 0;
-  int mid_i = 0;
-  int mid_q = 0;
+  bit armed = 0;
+  int symbol_sign = 1;
+  longint ontime_real = 0;
+  longint ontime_imaginary = 0;
+  longint mid_real = 0;
+  longint mid_imaginary = 0;
 
   longint integrator_model = 0;
   longint proportional_model = 0;
@@ -82,9 +84,11 @@ module tb_error_detector;
   int phase_checked = 0;
   int gain_checked = 0;
   int agree_checked = 0;
+  int free_checked = 0;
+  int free_limited = 0;
   int misses_seen = 0;
   int directed_used = 0;
-  int gardner_used = 0;
+  int free_used = 0;
   int adj_limited = 0;
 
   function automatic longint sat(longint value, int bits);
@@ -131,15 +135,15 @@ module tb_error_detector;
           directed_used++;
         end
       end else begin
-        if (gardner_expected.size() > 0 && gardner_expected[0].cycle == cycle) begin
-          integrator_model = sat(integrator_model + (longint'(gardner_expected[0].value) <<< timing_ki), 32);
-          proportional_model = longint'(gardner_expected[0].value) <<< timing_kp;
+        if (free_expected.size() > 0 && free_expected[0].cycle == cycle) begin
+          integrator_model = sat(integrator_model + (longint'(free_expected[0].value) <<< timing_ki), 32);
+          proportional_model = longint'(free_expected[0].value) <<< timing_kp;
           adj_pending = 1;
-          gardner_used++;
+          free_used++;
         end
       end
       while (directed_expected.size() > 0 && directed_expected[0].cycle <= cycle) void'(directed_expected.pop_front());
-      while (gardner_expected.size() > 0 && gardner_expected[0].cycle <= cycle) void'(gardner_expected.pop_front());
+      while (free_expected.size() > 0 && free_expected[0].cycle <= cycle) void'(free_expected.pop_front());
 
       // history write
       if (xd_valid && xd_ontime) begin
@@ -164,49 +168,52 @@ module tb_error_detector;
           push(agree_expected, cycle + PHASE_LATENCY, hit && ((on_axis(dec_parity, history_i[index], history_q[index]) >= 0) == dec_bit));
         end
         if (previous_seen && current_usable) begin
-          push(directed_expected, cycle + DIRECTED_LATENCY, DD_SIGN * sat(current_off * (previous_bit - d) * 2, 16));
+          push(directed_expected, cycle + DIRECTED_LATENCY, (current_parity != 0 ? -DD_SIGN : DD_SIGN) * sat(current_off * (previous_bit - d) * 2, 16));
         end
         previous_seen = current_seen;
         previous_bit = current_bit;
         current_seen = 1;
         current_bit = d;
         current_usable = usable;
+        current_parity = dec_parity;
         current_off = off_axis(dec_parity, history_i[index], history_q[index]);
       end
 
-      // gardner detector on on-time, mid, on-time
-      if (interp_valid && interp_ontime) begin
-        if (have_mid) begin
-          longint sum;
-          sum = longint'(mid_i) * (interp_i - ontime_i) + longint'(mid_q) * (interp_q - ontime_q);
-          push(gardner_expected, cycle + GARDNER_LATENCY, sat(NDA_SIGN * (sum >>> 8), 16));
-        end
-        ontime_i = interp_i;
-        ontime_q = interp_q;
-        have_ontime = 1;
-        have_mid = 0;
-      end else if (interp_valid) begin
-        if (have_ontime && !have_mid) begin
-          mid_i = interp_i;
-          mid_q = interp_q;
-          have_mid = 1;
+      // decision-free detector on the squared interpolants
+      if (interp_valid && (interp_ontime || armed)) begin
+        longint square_real;
+        longint square_imaginary;
+        square_real = sat((longint'(interp_i) * interp_i - longint'(interp_q) * interp_q) >>> 10, 12);
+        square_imaginary = sat((longint'(interp_i) * interp_q) >>> 9, 12);
+        if (interp_ontime) begin
+          ontime_real = sat(ontime_real + symbol_sign * square_real - (ontime_real >>> 4), 18);
+          ontime_imaginary = sat(ontime_imaginary + symbol_sign * square_imaginary - (ontime_imaginary >>> 4), 18);
         end else begin
-          have_ontime = 0;
-          have_mid = 0;
+          mid_real = sat(mid_real + symbol_sign * square_real - (mid_real >>> 4), 18);
+          mid_imaginary = sat(mid_imaginary + symbol_sign * square_imaginary - (mid_imaginary >>> 4), 18);
+          push(free_expected, cycle + FREE_LATENCY, sat(NDA_SIGN * ((mid_real * ontime_real + mid_imaginary * ontime_imaginary) >>> 14), 16));
+          push(free_direct, cycle + FREE_LATENCY, free_expected[free_expected.size() - 1].value);
+          symbol_sign = -symbol_sign;
         end
       end
+      if (interp_valid) armed = interp_ontime;
     end else begin
       phase_expected.delete();
       gain_expected.delete();
       agree_expected.delete();
       directed_expected.delete();
-      gardner_expected.delete();
+      free_expected.delete();
+      free_direct.delete();
       for (int entry = 0; entry < 32; entry++) history_written[entry] = 0;
       previous_seen = 0;
       current_seen = 0;
       current_usable = 0;
-      have_ontime = 0;
-      have_mid = 0;
+      armed = 0;
+      symbol_sign = 1;
+      ontime_real = 0;
+      ontime_imaginary = 0;
+      mid_real = 0;
+      mid_imaginary = 0;
       integrator_model = 0;
       adj_pending = 0;
       adj_model = 0;
@@ -235,6 +242,9 @@ module tb_error_detector;
       check_stream("phase error", phase_expected, phase_valid, longint'(phase_error), phase_checked);
       check_stream("gain error", gain_expected, gain_valid, longint'(gain_error), gain_checked);
       check_stream("agree", agree_expected, agree_valid, longint'(agree), agree_checked);
+      // the decision-free error is seen inside, because adj clamps it at the limits
+      check_stream("decision-free error", free_direct, dut.free_valid, longint'(dut.free_error), free_checked);
+      if (dut.free_valid && (dut.free_error == 16'sh7FFF || dut.free_error == 16'sh8000)) free_limited++;
       if (adj !== 11'(adj_model)) begin
         $error("adj at cycle %0d: %0d, model %0d", cycle, adj, adj_model);
         errors++;
@@ -339,10 +349,37 @@ module tb_error_detector;
     end
   endtask
 
+  // squares whose signs follow the symbol toggle drive both averages to full
+  // scale, with equal or opposite signs, so the error reaches both limits
+  task automatic free_extremes(int symbols, bit opposite);
+    locked = 1'b0;
+    for (int symbol = 0; symbol < symbols; symbol++) begin
+      bit even;
+      even = symbol % 2 == 0;
+      interp_valid = 1'b1;
+      interp_ontime = 1'b1;
+      interp_i = even ? 12'sd2047 : 12'sd0;
+      interp_q = even ? 12'sd0 : 12'sd2047;
+      @(negedge clk);
+      interp_valid = 1'b0;
+      @(negedge clk);
+      interp_valid = 1'b1;
+      interp_ontime = 1'b0;
+      interp_i = (even ^ opposite) ? 12'sd2047 : 12'sd0;
+      interp_q = (even ^ opposite) ? 12'sd0 : 12'sd2047;
+      @(negedge clk);
+      interp_valid = 1'b0;
+      @(negedge clk);
+    end
+    interp_flag = 1'b1;
+  endtask
+
   initial begin
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     restart();
+    free_extremes(60, 1'b1);
+    free_extremes(120, 1'b0);
 
     run(4000, 6, 0, 5);
     run(4000, 15, 15, 5);
@@ -352,9 +389,9 @@ module tb_error_detector;
     run(3000, 12, 2, 10);
 
     repeat (8) @(negedge clk);
-    $display("error_detector: %0d phase, %0d gain, %0d agree checked; %0d misses, %0d directed and %0d gardner errors filtered, %0d cycles at the adj limit, %0d errors",
-             phase_checked, gain_checked, agree_checked, misses_seen, directed_used, gardner_used, adj_limited, errors);
-    if (errors != 0 || phase_checked < 1000 || misses_seen < 100 || directed_used < 500 || gardner_used < 500 || adj_limited == 0) begin
+    $display("error_detector: %0d phase, %0d gain, %0d agree, %0d decision-free (%0d at a limit) checked; %0d misses, %0d directed and %0d free errors filtered, %0d cycles at the adj limit, %0d errors",
+             phase_checked, gain_checked, agree_checked, free_checked, free_limited, misses_seen, directed_used, free_used, adj_limited, errors);
+    if (errors != 0 || phase_checked < 1000 || free_checked < 1000 || free_limited < 100 || misses_seen < 100 || directed_used < 500 || free_used < 500 || adj_limited == 0) begin
       $fatal(1, "error_detector test failed");
     end
     $display("PASS");
