@@ -1,0 +1,121 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# test controls
+# test_mode and scan_en are tied off by the mode under analysis
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# core_clk
+if {$mode eq "func"} {
+  set core_period 8.51
+} else {
+  set core_period 40.0
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+if {$mode eq "func"} {
+  # sample clocks
+  create_clock -name lhcp_clk -period 25.0 [get_ports lhcp_clk]
+  create_clock -name rhcp_clk -period 25.0 [get_ports rhcp_clk]
+
+  # spi_sclk
+  create_clock -name spi_sclk -period 40.0 [get_ports spi_sclk]
+
+  # bit_clk and out_clk
+  # the shortest bit clock period is high for 3 core cycles and low for 2
+  create_generated_clock -name bit_clk -source [get_ports core_clk] -edges {1 7 11} \
+    [get_pins u_core/u_bitout/u_bit_clk_buf/u_cell/X]
+  create_generated_clock -name out_clk -source [get_pins u_core/u_bitout/u_bit_clk_buf/u_cell/X] \
+    -master_clock bit_clk -divide_by 1 [get_ports out_clk]
+}
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# board load
+set_load 10.0 [all_outputs]
+
+if {$mode eq "func"} {
+  # sample interface
+  # each sample is launched on either edge of its clock, so both edges carry a delay
+  set_input_delay -clock lhcp_clk -max 8.5 [get_ports {lhcp_data[*]}]
+  set_input_delay -clock lhcp_clk -min 4.0 [get_ports {lhcp_data[*]}]
+  set_input_delay -clock lhcp_clk -clock_fall -add_delay -max 8.5 [get_ports {lhcp_data[*]}]
+  set_input_delay -clock lhcp_clk -clock_fall -add_delay -min 4.0 [get_ports {lhcp_data[*]}]
+  set_input_delay -clock rhcp_clk -max 8.5 [get_ports {rhcp_data[*]}]
+  set_input_delay -clock rhcp_clk -min 4.0 [get_ports {rhcp_data[*]}]
+  set_input_delay -clock rhcp_clk -clock_fall -add_delay -max 8.5 [get_ports {rhcp_data[*]}]
+  set_input_delay -clock rhcp_clk -clock_fall -add_delay -min 4.0 [get_ports {rhcp_data[*]}]
+
+  # spi interface
+  set spi_inputs [get_ports {spi_csn spi_mosi}]
+  # the host drives on the falling edge, and spi_miso leaves a falling-edge register
+  set_input_delay -clock spi_sclk -clock_fall -max 10.0 $spi_inputs
+  set_input_delay -clock spi_sclk -clock_fall -min 0.0 $spi_inputs
+  set_output_delay -clock spi_sclk -clock_fall -max 25.0 [get_ports spi_miso]
+  set_output_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports spi_miso]
+
+  # data output
+  set_output_delay -clock out_clk -max 10.0 [get_ports out_data]
+  set_output_delay -clock out_clk -min -10.0 [get_ports out_data]
+  # out_data is loaded only in the core cycle in which bit_clk falls, so setup counts from
+  # that edge, 2 core cycles before the rising edge, and hold from the next falling edge
+  set_multicycle_path -setup -start 2 -to [get_ports out_data]
+  set_multicycle_path -hold -start 4 -to [get_ports out_data]
+
+  # status outputs
+  set status_outputs [get_ports {out_lock[*] out_irq}]
+  set_output_delay -clock core_clk -max 0.0 $status_outputs
+  set_output_delay -clock core_clk -min 0.0 $status_outputs
+
+  # chip reset
+  # rst_n is asynchronous and reaches only reset synchronizers, clock-loss monitors and the SPI
+  # reset flag, so its paths are bounded to one core period and have no hold check
+  set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+
+  # sample FIFOs and clock-loss monitors
+  # Gray pointers, held FIFO words and the sampled pad clocks pass through synchronizers, so
+  # each crossing is bounded to one core period and has no hold check
+  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks lhcp_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks lhcp_clk] -to [get_clocks core_clk]
+  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lhcp_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lhcp_clk]
+  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks rhcp_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks rhcp_clk] -to [get_clocks core_clk]
+  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rhcp_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rhcp_clk]
+
+  # spi handshake
+  # the request toggle and the response pass through synchronizers beside held data, so each
+  # crossing is bounded to one core period and has no hold check
+  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
+  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+} else {
+  # tester interface
+  set tester_inputs [get_ports {lhcp_* rhcp_* spi_sclk spi_csn spi_mosi rst_n scan_en test_mode}]
+  set tester_share [expr {0.25 * $core_period}]
+  set_input_delay -clock core_clk -max $tester_share $tester_inputs
+  set_input_delay -clock core_clk -min 0.0 $tester_inputs
+  set_output_delay -clock core_clk -max $tester_share [all_outputs]
+  set_output_delay -clock core_clk -min 0.0 [all_outputs]
+}
