@@ -1,0 +1,116 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_BUILD := $(CURDIR)/build/flow
+RTL_DIR ?= rtl
+THREADS ?= 8
+CPUS ?= 0-7
+PIN_THREADS := taskset -c $(CPUS)
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+PLATFORM_LEF_DIR := $(PLATFORM_DIR)/lef
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_1P_512x32_c2_bm_bist
+
+include tools/tools.mk
+
+# sources
+PACKAGES := $(RTL_DIR)/demod_pkg.sv $(RTL_DIR)/demod_tables_pkg.sv
+RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TOP_SLOW_LIBS := $(SLOW_LIBS) $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# stage inputs are compared by content, so a stage reruns only when what it reads has changed
+define stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(notdir $(1))"; fi
+endef
+
+.PHONY: FORCE all place trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
+  akikiki-place counts check clean-flow
+FORCE:
+
+all: place
+place: trellis-place akikiki-place
+
+# trellis
+TRELLIS := $(FLOW_BUILD)/trellis
+TRELLIS_RESULTS := $(TRELLIS)/results/ihp-sg13g2/trellis/base
+COMMON_FLOW := flow/common.tcl flow/tracks.tcl flow/fastroute.tcl
+TRELLIS_FLOW := flow/trellis/config.mk $(wildcard flow/trellis/*.tcl) $(COMMON_FLOW)
+
+$(TRELLIS)/synth.inputs: FORCE
+	$(call stamp,$@,$(RTL) constraints/trellis.sdc tools/synth.tcl tools/tools.mk)
+
+$(TRELLIS)/synth.done: $(TRELLIS)/synth.inputs
+	$(call synthesize,trellis,$(RTL),,constraints/trellis.sdc,$(SLOW_LIBS),$(TRELLIS)/synth,$(TRELLIS)/synth/reports,0)
+	touch $@
+
+$(TRELLIS)/floorplan.inputs: $(TRELLIS)/synth.done FORCE
+	$(call stamp,$@,$(TRELLIS)/synth/trellis.v $(TRELLIS_FLOW) constraints/trellis.sdc)
+
+$(TRELLIS)/floorplan.done: $(TRELLIS)/floorplan.inputs
+	mkdir -p $(TRELLIS_RESULTS)
+	cp $(TRELLIS)/synth/trellis.v $(TRELLIS_RESULTS)/1_2_yosys.v
+	cp constraints/trellis.sdc $(TRELLIS_RESULTS)/1_2_yosys.sdc
+	$(call layout,trellis,do-1_synth do-floorplan)
+	touch $@
+
+$(TRELLIS)/place.inputs: $(TRELLIS)/floorplan.done FORCE
+	$(call stamp,$@,$(TRELLIS)/floorplan.inputs flow/placed_report.tcl)
+
+$(TRELLIS)/place.done: $(TRELLIS)/place.inputs
+	$(call layout,trellis,do-place)
+	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/placed_report.tcl RUN_LOG_NAME_STEM=3_6_placed_report)
+	touch $@
+
+$(TRELLIS)/abstract.done: $(TRELLIS)/place.done
+	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/trellis/abstract.tcl RUN_LOG_NAME_STEM=3_7_abstract_slow VIEW_CORNER=slow)
+	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/trellis/abstract.tcl RUN_LOG_NAME_STEM=3_7_abstract_fast VIEW_CORNER=fast)
+	touch $@
+
+trellis-synth: $(TRELLIS)/synth.done
+trellis-floorplan: $(TRELLIS)/floorplan.done
+trellis-place: $(TRELLIS)/place.done
+
+# akikiki, with trellis as a placed macro
+AKIKIKI := $(FLOW_BUILD)/akikiki
+AKIKIKI_RESULTS := $(AKIKIKI)/results/ihp-sg13g2/akikiki/base
+AKIKIKI_FLOW := flow/akikiki/config.mk $(wildcard flow/akikiki/*.tcl) $(COMMON_FLOW)
+
+$(AKIKIKI)/synth.inputs: FORCE
+	$(call stamp,$@,$(RTL) constraints/akikiki.sdc tools/synth.tcl tools/tools.mk)
+
+$(AKIKIKI)/synth.done: $(AKIKIKI)/synth.inputs
+	$(call synthesize,akikiki,$(RTL),trellis,constraints/akikiki.sdc,$(TOP_SLOW_LIBS),$(AKIKIKI)/synth,$(AKIKIKI)/synth/reports,0)
+	touch $@
+
+$(AKIKIKI)/floorplan.inputs: $(AKIKIKI)/synth.done $(TRELLIS)/abstract.done FORCE
+	$(call stamp,$@,$(AKIKIKI)/synth/akikiki.v $(AKIKIKI_FLOW) constraints/akikiki.sdc \
+	  $(TRELLIS)/abstract/trellis.lef $(wildcard $(TRELLIS)/abstract/trellis_*.lib))
+
+$(AKIKIKI)/floorplan.done: $(AKIKIKI)/floorplan.inputs
+	mkdir -p $(AKIKIKI_RESULTS)
+	cp $(AKIKIKI)/synth/akikiki.v $(AKIKIKI_RESULTS)/1_2_yosys.v
+	cp constraints/akikiki.sdc $(AKIKIKI_RESULTS)/1_2_yosys.sdc
+	$(call layout,akikiki,do-1_synth do-floorplan)
+	touch $@
+
+$(AKIKIKI)/place.inputs: $(AKIKIKI)/floorplan.done FORCE
+	$(call stamp,$@,$(AKIKIKI)/floorplan.inputs flow/placed_report.tcl)
+
+$(AKIKIKI)/place.done: $(AKIKIKI)/place.inputs
+	$(call layout,akikiki,do-place)
+	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/placed_report.tcl RUN_LOG_NAME_STEM=3_6_placed_report)
+	touch $@
+
+akikiki-synth: $(AKIKIKI)/synth.done
+akikiki-floorplan: $(AKIKIKI)/floorplan.done
+akikiki-place: $(AKIKIKI)/place.done
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/trellis $(FLOW_BUILD)/akikiki
