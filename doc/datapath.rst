@@ -187,6 +187,11 @@ The sign changes with parity because the off-axis part of an odd symbol is
 ``-Re(x)``, which keeps the phase error detector free of parity but turns the
 slope of the transition over.
 
+The neighbours of decision ``k`` are the decisions that arrive just before
+and just after it, whichever polarizations fed them, and ``dd`` is formed
+when decision ``k+1`` arrives. ``NDA_SIGN`` is applied before the 16-bit
+saturation.
+
 The loop filter has a 32-bit integrator:
 
 .. code-block:: text
@@ -217,6 +222,9 @@ For each phase error ``ep``, in the same cycle as any interpolant step:
    theta = theta + (ep <<< PHASE_KP)
    freq  = sat24(freq + (ep <<< PHASE_KI))
 
+When both fall in one cycle, ``theta`` takes both steps, and the interpolant
+step uses ``freq`` from before the phase error.
+
 Gain tracker
 ------------
 
@@ -241,6 +249,14 @@ interpolant with that count, taken from a 32-entry history indexed by
 
    ep = d * off(xd)                                     12 bits
    eg = err * on(xd)                                    24 bits
+
+The phase error is saturated to 12 bits, so an ``off(xd)`` of -2,048 that
+is negated gives 2,047. Each history entry keeps the upper three bits of its
+count, and a decision whose full count does not match the entry gives
+neither a phase nor a gain error. Every decision that carries this
+polarization's count is reported to the lock detector. It agrees when the
+entry matches and the sign of ``on(xd)`` equals the decision, a value of 0
+counting as positive.
 
 Combiner
 --------
