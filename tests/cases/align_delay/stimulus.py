@@ -1,12 +1,14 @@
-import random, sys
+#!/usr/bin/env python3
+"""Alignment delay stimulus and expected output, written from the datapath arithmetic."""
+
+import random
+import sys
 
 seed = int(sys.argv[1]); random.seed(seed)
 samples = int(sys.argv[2]) if len(sys.argv) > 2 else 6000
 NOW0 = (1 << 20) - 700
 M24 = (1 << 24) - 1
 
-# schedule: (cycle, kind, values)
-events = []
 cycle = 20
 delay = random.choice([0, 1, 2, 3, 5, 1023])
 delays = [(1, delay)]
