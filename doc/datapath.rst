@@ -336,3 +336,31 @@ decision, its error and the tag that goes out with them all belong to the
 symbol just received. The
 survivor memory is a register exchange of ``TRACEBACK`` bits; the data bit is
 the oldest bit of the best state's survivor.
+
+Every path metric and survivor is 0 after reset. Each new survivor is the
+survivor of the winning predecessor shifted up by one, with the new state's
+bit ``M - 1`` (its newest sign) as bit 0. The data bit that leaves with
+symbol ``n`` is therefore the sign of symbol ``n + M - TRACEBACK``, and no data
+bit leaves with the first ``TRACEBACK`` symbols after reset. A mid interpolant
+may follow its on-time interpolant in the next cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - ``trellis`` register stage
+   * - 0
+     - on-time interpolant in the input register
+   * - 1
+     - its terms ``REF0[b]*y0 - ENERGY[b]`` and ``y0``
+   * - 3
+     - mid interpolant in the input register (40 Msps cadence)
+   * - 4
+     - branch metrics
+   * - 5
+     - path metrics, decision bits and the error of each state
+   * - 6
+     - early decision, parity, error and tag in the output register, and the
+       survivors
+   * - 7
+     - data bit in the output register
