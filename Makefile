@@ -30,7 +30,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(notdir $(1))"; fi
 endef
 
-.PHONY: FORCE all place trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
+.PHONY: FORCE all place check check-plan-test trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
   akikiki-place counts check clean-flow
 FORCE:
 
@@ -114,3 +114,52 @@ akikiki-place: $(AKIKIKI)/place.done
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/trellis $(FLOW_BUILD)/akikiki
+
+# unit cell counts, from a synthesis that keeps every module
+$(FLOW_BUILD)/counts/trellis.txt: $(TRELLIS)/synth.inputs
+	$(call synthesize,trellis,$(RTL),,constraints/trellis.sdc,$(SLOW_LIBS),$(FLOW_BUILD)/counts/trellis,$(FLOW_BUILD)/counts/trellis,1)
+	python3 scripts/cell_counts.py --depth 1 $(FLOW_BUILD)/counts/trellis/trellis.v > $@
+
+$(FLOW_BUILD)/counts/akikiki.txt: $(AKIKIKI)/synth.inputs
+	$(call synthesize,akikiki,$(RTL),trellis,constraints/akikiki.sdc,$(TOP_SLOW_LIBS),$(FLOW_BUILD)/counts/akikiki,$(FLOW_BUILD)/counts/akikiki,1)
+	python3 scripts/cell_counts.py --depth 2 --skip trellis $(FLOW_BUILD)/counts/akikiki/akikiki.v > $@
+
+counts: $(FLOW_BUILD)/counts/trellis.txt $(FLOW_BUILD)/counts/akikiki.txt
+	cat $^
+
+# floorplan and scan targets of the placed levels
+trellis-check: $(TRELLIS)/place.done
+	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/check_plan.tcl RUN_LOG_NAME_STEM=3_8_check_plan \
+	  CHECK_DB=$(TRELLIS_RESULTS)/3_place.odb)
+
+akikiki-check: $(AKIKIKI)/place.done
+	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/check_plan.tcl RUN_LOG_NAME_STEM=3_8_check_plan \
+	  CHECK_DB=$(AKIKIKI_RESULTS)/3_place.odb \
+	  TRELLIS_CELL_AREA=$(TRELLIS)/reports/ihp-sg13g2/trellis/base/cell_area.txt)
+
+check: trellis-check akikiki-check
+
+# the check must find the faults planted in a copy of the placed top
+check-plan-test: $(AKIKIKI)/place.done
+	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/tests/cases/bad_floorplan.tcl RUN_LOG_NAME_STEM=test_bad_floorplan \
+	  CHECK_DB=$(AKIKIKI_RESULTS)/3_place.odb BAD_DB=$(AKIKIKI)/bad_floorplan.odb)
+	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/check_plan.tcl RUN_LOG_NAME_STEM=test_check_plan \
+	  CHECK_DB=$(AKIKIKI)/bad_floorplan.odb \
+	  TRELLIS_CELL_AREA=$(TRELLIS)/reports/ihp-sg13g2/trellis/base/cell_area.txt) > $(AKIKIKI)/bad_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(AKIKIKI)/bad_floorplan.log; \
+	  test $$status -ne 0 && grep -q '^FAIL keepout_cells' $(AKIKIKI)/bad_floorplan.log \
+	    && grep -q '^FAIL scan_registers' $(AKIKIKI)/bad_floorplan.log \
+	    && grep -q '^FAIL macro_.*R90' $(AKIKIKI)/bad_floorplan.log
+
+# layout pictures of the placed levels, from their DEF
+PICTURE_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef
+TOP_PICTURE_LEFS := $(PICTURE_LEFS) $(PLATFORM_LEF_DIR)/sg13g2_io.lef $(PLATFORM_LEF_DIR)/bondpad_70x70.lef \
+  $(SRAM_DIR)/lef/$(SRAM).lef $(TRELLIS)/abstract/trellis.lef
+
+runs/%-trellis-placed.png: $(TRELLIS)/place.done
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(TRELLIS_RESULTS)/3_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(TRELLIS)/picture.log 2>&1
+
+runs/%-akikiki-placed.png: $(AKIKIKI)/place.done
+	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(AKIKIKI_RESULTS)/3_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(AKIKIKI)/picture.log 2>&1

@@ -1,0 +1,144 @@
+Timing constraints
+==================
+
+Each level has one constraint file, ``constraints/akikiki.sdc`` and
+``constraints/trellis.sdc``. The mode (``func``, ``shift`` or ``capture``) is
+read from the variable ``SIGNOFF_MODE`` and is ``func`` when it is unset, as
+in synthesis and layout. Every clock has 250 ps of setup and 50 ps of hold
+uncertainty, and cell and net delays are derated by 5% early and late.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - modes
+     - defined on
+     - waveform
+   * - ``core_clk``
+     - all
+     - port ``core_clk``
+     - 8.51 ns in ``func``, 40 ns in ``shift`` and ``capture``
+   * - ``lhcp_clk``, ``rhcp_clk``
+     - ``func``
+     - their ports
+     - 25 ns
+   * - ``spi_sclk``
+     - ``func``
+     - port ``spi_sclk``
+     - 40 ns
+   * - ``bit_clk``
+     - ``func``
+     - ``u_core/u_bitout/u_bit_clk_buf/u_cell/X``, generated from ``core_clk``
+     - edges 1, 7 and 11 of ``core_clk``: high for 3 core cycles, low for 2
+   * - ``out_clk``
+     - ``func``
+     - port ``out_clk``, generated from ``bit_clk``
+     - as ``bit_clk``
+
+``bit_clk`` is generated on the output of the clock buffer after the bit clock
+register rather than on the register itself, and its edge list names the
+rising, falling and next rising edge of the master, as "Generated clock
+constraints: create_generated_clock, divided and multiplied clocks, phase
+relations" (in Chinese), section 4.5.2, describes. Its source is the
+``core_clk`` port, which is where the master is defined (section 4.6 of the
+same chapter). The forwarded clock is a second generated clock on the output
+port, so that ``out_data`` is timed against the clock that the host sees, not
+against a virtual clock as in the thread "Derived clock constraints".
+
+In the test modes every register runs on ``core_clk`` through the clock
+multiplexers, so the sample, SPI and bit clocks are not defined there, and
+``out_clk`` is an ordinary output.
+
+Board budgets
+-------------
+
+The budgets of the pin table in :doc:`interface` are given at the pins of
+``akikiki``, from the clock ports, with 10 pF on every output. Sample data
+carries a delay on both edges of its clock, because the I and Q registers
+take opposite edges. The SPI inputs and ``spi_miso`` count from the falling
+edge of ``spi_sclk``. In ``shift`` and ``capture`` every input and output is
+given 25% of the 40 ns period against ``core_clk``.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - case analysis on ``test_mode`` and ``scan_en``
+     - all
+     - the mode sets both
+   * - ``set_max_delay`` of 8.51 ns with ``-ignore_clock_latency`` and a
+       hold false path between ``core_clk`` and each of ``lhcp_clk``,
+       ``rhcp_clk`` and ``spi_sclk``, both ways
+     - ``func``
+     - every such path ends in a synchronizer, a Gray pointer or held data:
+       the sample FIFOs, the clock-loss monitors and the SPI handshake
+   * - the same bound from ``rst_n``
+     - ``func``
+     - ``rst_n`` is asynchronous and reaches only reset synchronizers,
+       clock-loss monitors and the SPI reset flag
+   * - multicycle to ``out_data``: setup from 2 core cycles before the rising
+       edge of ``out_clk``, hold from 4 core cycles later
+     - ``func``
+     - ``out_data`` is loaded only in the core cycle in which the bit clock
+       falls
+
+The multicycle path holds only if ``out_data`` changes in no other core
+cycle. The testbench must assert that every change of ``out_data`` falls in
+the core cycle of a falling edge of ``out_clk``.
+
+``trellis`` port budgets
+------------------------
+
+Every ``trellis`` port is registered next to its pin, so the route between the
+block and the logic of the top owns a whole core cycle. The block keeps
+1.5 ns of each cycle for itself: a port buffer, the wire to the register, and
+the register's clock-to-output (0.45 ns at the slow corner) or setup (0.38 ns
+for a scan register). The rest goes to the top, and the top's repair buffers
+each route close to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget in ``func`` (ns)
+     - budget in ``shift`` and ``capture`` (ns)
+     - reason
+   * - ``in_*``, ``scan_in*``, ``scan_en``
+     - input delay 0.1 to 7.01
+     - 0.1 to 38.5
+     - the cycle less the block's 1.5 ns; the shortest path is a register's
+       clock-to-output at the fast corner
+   * - ``dec_*``, ``out_*``, ``scan_out*``
+     - output delay 0.0 to 7.01
+     - 0.0 to 38.5
+     - the cycle less the block's 1.5 ns
+   * - ``rst_n``
+     - input delay 0.1 to 4.0
+     - 0.1 to 4.0
+     - the reset synchronizer and the top's reset tree take 4 ns, and the
+       block's own tree to 1,306 registers takes the rest
+   * - every output
+     - 25 fF load
+     - 25 fF
+     - a buffer and 100 um of wire at the top
+   * - every input
+     - driven by ``sg13g2_buf_4``
+     - the same
+     - a repair buffer of the top
+
+The delays count from the mean clock arrival at the block's registers, which
+``at_mean_arrival`` finds once the clock tree is built. ``trellis`` has no
+pads, so none of its ports is timed against the clock pin.
+
+The timing views of ``trellis`` are written from
+``constraints/trellis_views.sdc``, which reads the same file without the
+driving cells, because the timing model would add the driver's delay to every
+arc.

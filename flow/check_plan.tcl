@@ -1,0 +1,268 @@
+# holds a placed level to the floorplan and scan targets; every miss prints FAIL and the run exits 1
+set level $::env(DESIGN_NAME)
+set failures 0
+proc verdict {ok item detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $item: $detail"
+  } else {
+    puts "FAIL $item: $detail"
+    incr failures
+  }
+}
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+proc path_of {inst} {
+  return [string map {\\/ /} [$inst getName]]
+}
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# routing layers
+verdict [expr {$::env(MIN_ROUTING_LAYER) eq "Metal2" && $::env(MAX_ROUTING_LAYER) eq "Metal5"}] routing_layers \
+  "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+set high {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach layer {TopMetal1 TopMetal2} {
+    if {[llength [$wire getShapes]] && [string first $layer [join [lmap shape [$wire getShapes] {[[$shape getTechLayer] getName]}]]] >= 0} {
+      lappend high [$net getName]
+    }
+  }
+}
+verdict [expr {[llength $high] == 0}] signal_wires "[llength $high] signal nets above Metal5"
+
+# scan registers
+set plain 0
+set scan 0
+set unlinked 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_dfr} $master]} {
+    incr plain
+  } elseif {[regexp {^sg13g2_sdfr} $master]} {
+    incr scan
+    if {[[$inst findITerm SCE] getNet] eq "NULL"} {
+      incr unlinked
+    }
+  }
+}
+verdict [expr {$plain == 0 && $scan > 0 && $unlinked == 0}] scan_registers \
+  "$scan scan registers, $plain plain registers, $unlinked without scan enable"
+
+# clock gates
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    incr gates
+  }
+}
+verdict [expr {$level eq "trellis" || $gates > 0}] clock_gates "$gates sg13g2_slgcp_1 gates"
+
+# cell area and utilization
+set cell_area 0.0
+set sram_area 0.0
+set block_cells 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set type [$master getType]
+  if {[string match CORE* $type] && ![string match *FILL* $type] && ![string match *SPACER* $type]} {
+    set cell_area [expr {$cell_area + $area}]
+  } elseif {[$master getName] eq "RM_IHPSG13_1P_512x32_c2_bm_bist"} {
+    set sram_area [expr {$sram_area + $area}]
+  }
+}
+
+if {$level eq "trellis"} {
+  set utilization [expr {100.0 * $cell_area / $core_area}]
+  set file [open $::env(REPORTS_DIR)/cell_area.txt w]
+  puts $file $cell_area
+  close $file
+  verdict [expr {abs([um [$core dx]] - [um [$core dy]]) < 5.0 && abs([um [[$block getDieArea] dx]] - 600) <= 50}] outline \
+    "core [format %.1f [um [$core dx]]] x [format %.1f [um [$core dy]]] um"
+  verdict [expr {$utilization >= 40.0 && $utilization <= 60.0}] utilization [format "%.1f%% (40 to 60%% at placement)" $utilization]
+
+  # pin sides
+  set sides {in_ bottom dec_ left out_ top core_clk right rst_n right scan_ right}
+  set wrong {}
+  set die [$block getDieArea]
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      set layers [lmap pin [$bterm getBPins] {[[lindex [$pin getBoxes] 0] getTechLayer] getName}]
+      if {[lsort -unique $layers] ne "TopMetal1"} {
+        lappend wrong "[$bterm getName] on $layers"
+      }
+      continue
+    }
+    set name [$bterm getName]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set side [expr {$x <= [$die xMin] + 1000 ? "left" : $x >= [$die xMax] - 1000 ? "right" : $y <= [$die yMin] + 1000 ? "bottom" : "top"}]
+    foreach {prefix expected} $sides {
+      if {[string match $prefix* $name]} {
+        if {$side ne $expected} {
+          lappend wrong "$name on $side"
+        }
+        break
+      }
+    }
+  }
+  verdict [expr {[llength $wrong] == 0}] pin_sides "[llength $wrong] misplaced: [lrange $wrong 0 5]"
+} else {
+  set keepout [expr {$::env(KEEPOUT_SIZE) * $::env(KEEPOUT_SIZE)}]
+  set trellis_cells [expr {[file exists $::env(TRELLIS_CELL_AREA)] ? [read -nonewline [open $::env(TRELLIS_CELL_AREA)]] : -1}]
+  verdict [expr {$trellis_cells > 0}] trellis_area "trellis cell area $trellis_cells um2"
+  set utilization [expr {100.0 * ($cell_area + $trellis_cells + $sram_area) / ($core_area - $keepout)}]
+  verdict [expr {$utilization <= 52.0}] utilization [format "%.1f%% of the core less the keep-out (52%% at most)" $utilization]
+  verdict [expr {abs([$core dx] - [$core dy]) <= 5000 && [[$block getDieArea] dx] == [[$block getDieArea] dy]}] outline \
+    "die [um [[$block getDieArea] dx]] um square, core [um [$core dx]] x [um [$core dy]] um"
+
+  # keep-out
+  set size [ord::microns_to_dbu $::env(KEEPOUT_SIZE)]
+  set box [odb::new_Rect [expr {[$core xMax] - $size}] [expr {[$core yMax] - $size}] [$core xMax] [$core yMax]]
+  set inside {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getBBox] getBox] ne "" && [$box overlaps [[$inst getBBox] getBox]] && ![[$inst getMaster] isPad]} {
+      set overlap [$box intersect [[$inst getBBox] getBox]]
+      if {[$overlap area] > 0} {
+        lappend inside [path_of $inst]
+      }
+    }
+  }
+  verdict [expr {[llength $inside] == 0}] keepout_cells "[llength $inside] instances: [lrange $inside 0 4]"
+  set rows 0
+  foreach row [$block getRows] {
+    set overlap [$box intersect [$row getBBox]]
+    if {[$box overlaps [$row getBBox]] && [$overlap area] > 0} {
+      incr rows
+    }
+  }
+  verdict [expr {$rows == 0}] keepout_rows "$rows rows"
+  set metal {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getRoutingLevel] == 0 || [$layer getRoutingLevel] > 5} {
+          continue
+        }
+        set rect [odb::new_Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[$box overlaps $rect] && [[$box intersect $rect] area] > 0} {
+          lappend metal "[$net getName] [$layer getName]"
+        }
+      }
+    }
+  }
+  verdict [expr {[llength $metal] == 0}] keepout_metal "[llength $metal] supply shapes below TopMetal1: [lrange $metal 0 3]"
+  set blocked {}
+  foreach obstruction [$block getObstructions] {
+    set rect [[$obstruction getBBox] getBox]
+    if {[$rect contains $box]} {
+      lappend blocked [[[$obstruction getBBox] getTechLayer] getName]
+    }
+  }
+  verdict [expr {[lsort $blocked] eq {Metal1 Metal2 Metal3 Metal4 Metal5}}] keepout_obstructions "layers blocked: $blocked"
+
+  # pad order
+  set expected {
+    left {lhcp_data[0] lhcp_data[1] lhcp_data[2] lhcp_data[3] lhcp_data[4] VDD VSS lhcp_clk IOVDD IOVSS
+          lhcp_data[5] lhcp_data[6] lhcp_data[7] lhcp_data[8] lhcp_data[9] VDD}
+    bottom {rhcp_data[0] rhcp_data[1] rhcp_data[2] rhcp_data[3] rhcp_data[4] VSS VDD rhcp_clk IOVSS IOVDD
+            rhcp_data[5] rhcp_data[6] rhcp_data[7] rhcp_data[8] rhcp_data[9] VSS}
+    top {spi_sclk spi_csn spi_mosi spi_miso VDD VSS IOVDD IOVSS out_clk out_data IOVDD IOVSS
+         out_lock[0] out_lock[1] out_lock[2] out_irq}
+    right {IOVDD IOVSS VDD VSS scan_en test_mode VDD VSS core_clk rst_n VDD VSS scan_out[0] scan_out[1]
+           IOVDD IOVSS}
+  }
+  set kinds {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS}
+  set die [$block getDieArea]
+  set found {left {} bottom {} top {} right {}}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_IOPad* $master]} {
+      continue
+    }
+    if {[dict exists $kinds $master]} {
+      set label [dict get $kinds $master]
+    } else {
+      set label ?
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq "pad" && [$iterm getNet] ne "NULL"} {
+          foreach bterm [[$iterm getNet] getBTerms] {
+            set label [$bterm getName]
+          }
+        }
+      }
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < [$core xMin]} {
+      dict lappend found left [list $y $label]
+    } elseif {$x > [$core xMax]} {
+      dict lappend found right [list $y $label]
+    } elseif {$y < [$core yMin]} {
+      dict lappend found bottom [list $x $label]
+    } else {
+      dict lappend found top [list $x $label]
+    }
+  }
+  foreach side {left bottom top right} {
+    set order [lmap pair [lsort -integer -index 0 [dict get $found $side]] {lindex $pair 1}]
+    verdict [expr {$order eq [list {*}[dict get $expected $side]]}] pads_$side "[llength $order] pads: $order"
+  }
+
+  # macros: SRAMs never turned by 90 degrees, pins towards their logic, each in its region
+  set half [expr {([$core xMin] + [$core xMax]) / 2}]
+  set band [ord::microns_to_dbu 500]
+  set regions {
+    u_lhcp/u_delay/u_bank_even {west MX}
+    u_lhcp/u_delay/u_bank_odd {west R0}
+    u_rhcp/u_delay/u_bank_even {south MX}
+    u_rhcp/u_delay/u_bank_odd {south MX}
+    u_capture/u_bank_lhcp {north R0}
+    u_capture/u_bank_rhcp {north R0}
+  }
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set path [path_of $inst]
+    set box [$inst getBBox]
+    if {$master eq "RM_IHPSG13_1P_512x32_c2_bm_bist"} {
+      set orient [$inst getOrient]
+      set region ?
+      set want ?
+      dict for {pattern plan} $regions {
+        if {[string match *$pattern/* $path]} {
+          lassign $plan region want
+        }
+      }
+      set inside [expr {
+        $region eq "west" ? [$box xMin] < [$core xMin] + $band :
+        $region eq "south" ? [$box yMin] < [$core yMin] + $band :
+        $region eq "north" ? [$box yMax] > [$core yMax] - $band && [$box xMax] <= [$core xMax] - $size : 0}]
+      verdict [expr {$orient eq $want && $inside}] macro_$path "$orient in the $region band (plan: $want)"
+    } elseif {$master eq "trellis"} {
+      set dx [expr {abs(([$box xMin] + [$box xMax]) / 2 - $half)}]
+      set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - ([$core yMin] + [$core yMax]) / 2)}]
+      verdict [expr {[$inst getOrient] eq "R0" && $dx < 100000 && $dy < 100000}] macro_$path \
+        "[$inst getOrient], centre [um $dx] and [um $dy] um from the core centre"
+    }
+  }
+}
+
+puts "$level: [format %.1f $utilization]% utilization, $failures failed"
+if {$failures} {
+  exit 1
+}

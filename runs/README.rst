@@ -1,0 +1,34 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Figures are at
+the slow corner for setup and the fast corner for hold, with 5% derates and
+the uncertainty of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC count
+     - area (um2)
+   * - :doc:`01-first-synthesis`
+     - ``trellis`` synthesis
+     - estimate met (0.13)
+     -
+     -
+     - not run
+     - not run
+     - 137,921
+   * - :doc:`02-trellis-placed`
+     - ``trellis`` detailed placement
+     - -1.108
+     - -59.035
+     - 0.162
+     - not run
+     - not run
+     - 162,441
