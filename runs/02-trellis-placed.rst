@@ -10,7 +10,8 @@ and was timed at placement with ideal clocks (``flow/placed_report.tcl``). All
 .. figure:: 02-trellis-placed.png
    :width: 60%
 
-   ``trellis`` after detailed placement, run 02.
+   ``trellis`` after detailed placement, run 02, drawn from its DEF by
+   ``make runs/02-trellis-placed.png`` (``flow/picture.tcl``).
 
 Timing
 ------
