@@ -266,19 +266,21 @@ polarization in use. The tag that travels with a combined interpolant is
 ``{l_valid, l_count[7:0], r_valid, r_count[7:0]}``. Heads are paired when
 ``|signed24(tsL - tsR)|`` is less than half the larger sample period
 estimate. The master for the on-time flag is LHCP while it feeds, otherwise
-RHCP. The combiner takes one decision per core cycle on its two heads:
+RHCP. The stamps of the two heads are compared in one cycle and acted on in
+the next, so a decision on two heads takes two cycles, still more than one
+pair in the 2.94 cycles of the 40.02 Msps peak. The decisions are:
 
 .. list-table::
    :header-rows: 1
 
    * - heads
      - action
-   * - both present, paired, flags agree
+   * - both present, stamps close enough to pair, flags agree
      - combined sample out, both heads removed
-   * - both present, paired, flags differ
+   * - both present, stamps close enough to pair, flags differ
      - the head of the other polarization is dropped, and a flag swap is sent
        to its interpolator
-   * - both present, not paired
+   * - both present, stamps too far apart
      - the head with the older stamp is dropped
    * - one present
      - dropped once it has waited more than four of its sample periods
@@ -297,10 +299,11 @@ In a single-polarization mode, and in automatic mode with one polarization
 feeding, every head of the polarization in use goes out alone with its own
 flag. A skew FIFO is emptied at a mode change and held empty while its
 polarization is not feeding or is left out by the mode. An interpolant that
-arrives at a full FIFO is dropped. The combined sample leaves the combiner
-two cycles after its later interpolant arrived at the earliest, together with
-the capture tap, which carries both weighted interpolants of the pair and the
-valid bit of each.
+arrives at a full FIFO is dropped, and a head is not used in the cycle in which
+its FIFO is emptied. A combined pair leaves the combiner three cycles after its
+later interpolant arrived at the earliest (a single interpolant two), together
+with the capture tap, which carries both weighted interpolants of the pair and
+the valid bit of each.
 
 Trellis detector
 ----------------

@@ -121,6 +121,13 @@ module combiner
     .head_data (r_head)
   );
 
+  // a head is not used in the cycle its fifo is emptied
+  logic l_live;
+  logic r_live;
+
+  assign l_live = l_head_valid && !l_flush;
+  assign r_live = r_head_valid && !r_flush;
+
   // head fields
   logic l_head_ontime;
   logic [COUNT_WIDTH-1:0] l_head_count;
@@ -176,6 +183,36 @@ module combiner
   assign l_older = stamp_difference < 0;
   assign flags_agree = l_head_ontime == r_head_ontime;
 
+  // the comparison is registered and acted on in the next cycle, and is stale
+  // for one cycle after either head changes
+  logic compare_near;
+  logic compare_older;
+  logic compare_agree;
+  logic popped;
+  logic l_head_seen;
+  logic r_head_seen;
+  logic compare_fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_near <= 1'b0;
+      compare_older <= 1'b0;
+      compare_agree <= 1'b0;
+      popped <= 1'b0;
+      l_head_seen <= 1'b0;
+      r_head_seen <= 1'b0;
+    end else begin
+      compare_near <= near;
+      compare_older <= l_older;
+      compare_agree <= flags_agree;
+      popped <= l_pop || r_pop;
+      l_head_seen <= l_head_valid;
+      r_head_seen <= r_head_valid;
+    end
+  end
+
+  assign compare_fresh = !popped && l_head_seen == l_head_valid && r_head_seen == r_head_valid;
+
   // waiting head
   logic [WAIT_WIDTH-1:0] wait_cycles;
   logic l_expired;
@@ -186,7 +223,7 @@ module combiner
   // reach the combiner up to four sample periods after its stamp at the peak rate
   assign l_expired = wait_cycles > l_period_held[PERIOD_WIDTH-1:2];
   assign r_expired = wait_cycles > r_period_held[PERIOD_WIDTH-1:2];
-  assign waiting = paired && !mode_change && (l_head_valid != r_head_valid) && !l_pop && !r_pop;
+  assign waiting = paired && (l_live != r_live) && !l_pop && !r_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,35 +253,35 @@ module combiner
     emit_r = 1'b0;
     swap_l = 1'b0;
     swap_r = 1'b0;
-    if (mode_change) begin
-      // heads from before the change are flushed unused
-    end else if (paired) begin
-      if (l_head_valid && r_head_valid) begin
-        if (near && flags_agree) begin
+    if (paired) begin
+      if (l_live && r_live) begin
+        if (!compare_fresh) begin
+          // wait for the comparison of the new heads
+        end else if (compare_near && compare_agree) begin
           l_pop = 1'b1;
           r_pop = 1'b1;
           emit_l = 1'b1;
           emit_r = 1'b1;
-        end else if (near) begin
+        end else if (compare_near) begin
           l_pop = !master_l;
           r_pop = master_l;
           swap_l = !master_l && !swap_hold;
           swap_r = master_l && !swap_hold;
         end else begin
-          l_pop = l_older;
-          r_pop = !l_older;
+          l_pop = compare_older;
+          r_pop = !compare_older;
         end
-      end else if (l_head_valid) begin
+      end else if (l_live) begin
         l_pop = l_expired;
-      end else if (r_head_valid) begin
+      end else if (r_live) begin
         r_pop = r_expired;
       end
     end else if (use_l) begin
-      l_pop = l_head_valid;
-      emit_l = l_head_valid;
+      l_pop = l_live;
+      emit_l = l_live;
     end else if (use_r) begin
-      r_pop = r_head_valid;
-      emit_r = r_head_valid;
+      r_pop = r_live;
+      emit_r = r_live;
     end
   end
 
