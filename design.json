@@ -64,7 +64,20 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "akikiki_tb",
+    "files": [
+      "tb/soqpsk_pkg.sv",
+      "tb/sample_driver.sv",
+      "tb/spi_host.sv",
+      "tb/bit_checker.sv",
+      "tb/output_checker.sv",
+      "tb/akikiki_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": []
+  },
   "spec": "doc/specification.rst",
   "model": "model/demod.py",
   "macros": [
