@@ -174,8 +174,14 @@ interpolant ``x`` and the mid interpolant ``m`` that follows it:
 
 ``vmid`` multiplied by ``von`` removes the carrier phase (both turn with twice
 the carrier phase). A mid interpolant with no on-time one before it is
-ignored. When the polarization is locked, the decision-directed error
-replaces it for every decision ``k`` whose neighbours ``k-1`` and ``k+1`` were
+ignored. The squares share one multiplier in two passes, ``xI*xQ`` and then
+``(xI+xQ)*(xI-xQ)``, which equals ``xI*xI - xQ*xQ``, and the product of the
+averages is formed in three passes over 6-bit parts of ``von``. ``nda``
+therefore reaches the loop filter 10 cycles after its mid interpolant enters
+the detector, and the detector relies on the two-cycle item spacing.
+
+When the polarization is locked, the decision-directed error replaces it for
+every decision ``k`` whose neighbours ``k-1`` and ``k+1`` were
 both decided, with ``p`` the parity of decision ``k``:
 
 .. code-block:: text
@@ -242,8 +248,8 @@ Error detectors
 
 For a decision ``d`` (+1 or -1) of symbol ``k`` that carries a valid count of
 this polarization, ``xd`` is this polarization's derotated on-time
-interpolant with that count, taken from a 32-entry history indexed by
-``count[4:0]``, and ``err`` is the detector's error for that symbol:
+interpolant with that count, taken from the history, and ``err`` is the
+detector's error for that symbol:
 
 .. code-block:: text
 
@@ -251,9 +257,20 @@ interpolant with that count, taken from a 32-entry history indexed by
    eg = err * on(xd)                                    24 bits
 
 The phase error is saturated to 12 bits, so an ``off(xd)`` of -2,048 that
-is negated gives 2,047. Each history entry keeps the upper three bits of its
-count, and a decision whose full count does not match the entry gives
-neither a phase nor a gain error. Every decision that carries this
+is negated gives 2,047.
+
+The history holds 16 entries. Only on-time interpolants are written, each at
+entry ``count[4:1]``, so the history covers the last 32 counts. A decision
+reads the history at most about 40 core cycles after its interpolant was
+written, because the interpolant can wait behind up to eight others in the
+combiner's skew FIFO and the decision then takes the 8 cycles of the
+combining loop to the history read. At the two-cycle item spacing 40 cycles
+are 20 interpolants, or 10 on-time ones, and 16 entries cover 64 cycles.
+Two on-time interpolants with adjacent counts (after a flag swap) can fall on
+one entry, and the later one replaces the earlier, as it does at the
+detector. Each entry keeps the count bits outside its index (``count[7:5]``
+and ``count[0]``), and a decision whose full count does not match the entry
+gives neither a phase nor a gain error. Every decision that carries this
 polarization's count is reported to the lock detector. It agrees when the
 entry matches and the sign of ``on(xd)`` equals the decision, a value of 0
 counting as positive.

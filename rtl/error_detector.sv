@@ -36,19 +36,25 @@ module error_detector
   output logic                           agree
 );
 
-  localparam int DEPTH = 32;
+  // on-time interpolants only, indexed by the count above bit 0; 16 entries
+  // hold the last 32 counts, which is 64 cycles at the two-cycle item spacing
+  // against about 40 cycles from the history write to the read of the
+  // decision
+  localparam int DEPTH = 16;
   localparam int INDEX_WIDTH = $clog2(DEPTH);
   localparam int TAG_BITS = COUNT_WIDTH - INDEX_WIDTH;
 
-  // history of derotated on-time interpolants, indexed by count
+  // history of derotated on-time interpolants
 
   logic signed [SAMPLE_WIDTH-1:0] history_i [DEPTH];
   logic signed [SAMPLE_WIDTH-1:0] history_q [DEPTH];
   logic [TAG_BITS-1:0]            history_tag [DEPTH];
   logic [DEPTH-1:0]               history_written;
   logic [INDEX_WIDTH-1:0]         write_index;
+  logic [TAG_BITS-1:0]            write_tag;
 
-  assign write_index = xd_count[INDEX_WIDTH-1:0];
+  assign write_index = xd_count[INDEX_WIDTH:1];
+  assign write_tag = {xd_count[COUNT_WIDTH-1:INDEX_WIDTH+1], xd_count[0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -61,7 +67,7 @@ module error_detector
     end else if (xd_valid && xd_ontime) begin
       history_i[write_index] <= xd_i;
       history_q[write_index] <= xd_q;
-      history_tag[write_index] <= xd_count[COUNT_WIDTH-1:INDEX_WIDTH];
+      history_tag[write_index] <= write_tag;
       history_written[write_index] <= 1'b1;
     end
   end
@@ -96,8 +102,8 @@ module error_detector
   end
 
   // history read by count
-  // the upper count bits are kept as a tag, so an entry older than 32
-  // interpolants is never taken for the decision's own sample
+  // the count bits outside the index are kept as a tag, so an overwritten
+  // entry is never taken for the decision's own sample
 
   logic [INDEX_WIDTH-1:0]         read_index;
   logic signed [SAMPLE_WIDTH-1:0] read_i;
@@ -110,10 +116,10 @@ module error_detector
   logic signed [SAMPLE_WIDTH-1:0] phase_next;
   logic signed [SAMPLE_WIDTH:0]   off_axis;
 
-  assign read_index = arrival_count[INDEX_WIDTH-1:0];
+  assign read_index = arrival_count[INDEX_WIDTH:1];
   assign read_i = history_i[read_index];
   assign read_q = history_q[read_index];
-  assign hit = history_written[read_index] && history_tag[read_index] == arrival_count[COUNT_WIDTH-1:INDEX_WIDTH];
+  assign hit = history_written[read_index] && history_tag[read_index] == {arrival_count[COUNT_WIDTH-1:INDEX_WIDTH+1], arrival_count[0]};
   assign usable = arrival_valid && arrival_mine && hit;
 
   assign on_axis = arrival_parity ? read_q : read_i;
@@ -228,61 +234,99 @@ module error_detector
   end
 
   // decision-free error from the squared interpolants before derotation
+  // one multiplier makes two passes for each interpolant, i*q and then
+  // (i+q)*(i-q), which is i*i - q*q, so the next interpolant may come two
+  // cycles after the one before and never sooner
 
-  logic                           armed;
-  logic                           square_valid;
-  logic                           square_mid;
-  logic signed [2*SAMPLE_WIDTH-1:0] square_ii;
-  logic signed [2*SAMPLE_WIDTH-1:0] square_qq;
-  logic signed [2*SAMPLE_WIDTH-1:0] square_iq;
+  localparam int OPERAND_WIDTH = SAMPLE_WIDTH + 1;
+  localparam int SQUARE_PARTIAL_WIDTH = OPERAND_WIDTH + 7;
+  localparam int SQUARE_WIDTH = 2 * OPERAND_WIDTH;
+
+  logic                            armed;
+  logic                            square_start;
+  logic                            first_pass;
+  logic                            second_pass;
+  logic                            operand_mid;
+  logic signed [OPERAND_WIDTH-1:0] operand_a;
+  logic signed [OPERAND_WIDTH-1:0] operand_b;
+
+  assign square_start = interp_valid && (interp_ontime || armed);
 
   // a mid interpolant counts only straight after an on-time one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
-      square_valid <= 1'b0;
-      square_mid <= 1'b0;
-      square_ii <= '0;
-      square_qq <= '0;
-      square_iq <= '0;
+      first_pass <= 1'b0;
+      second_pass <= 1'b0;
+      operand_mid <= 1'b0;
+      operand_a <= '0;
+      operand_b <= '0;
     end else begin
-      square_valid <= interp_valid && (interp_ontime || armed);
+      first_pass <= square_start;
+      second_pass <= first_pass;
       if (interp_valid) begin
         armed <= interp_ontime;
-        square_mid <= !interp_ontime;
-        square_ii <= interp_i * interp_i;
-        square_qq <= interp_q * interp_q;
-        square_iq <= interp_i * interp_q;
+      end
+      if (square_start) begin
+        operand_mid <= !interp_ontime;
+        operand_a <= OPERAND_WIDTH'(interp_i);
+        operand_b <= OPERAND_WIDTH'(interp_q);
+      end else if (first_pass) begin
+        operand_a <= operand_a + operand_b;
+        operand_b <= operand_a - operand_b;
       end
     end
   end
 
-  logic signed [2*SAMPLE_WIDTH:0]   square_difference;
-  logic signed [SAMPLE_WIDTH+2:0]   square_real;
-  logic signed [SAMPLE_WIDTH+2:0]   square_imaginary;
-  logic signed [SAMPLE_WIDTH-1:0]   real_next;
-  logic signed [SAMPLE_WIDTH-1:0]   imaginary_next;
+  spacing : assert property (@(posedge clk) disable iff (!rst_n) interp_valid |=> !interp_valid);
 
-  assign square_difference = (2 * SAMPLE_WIDTH + 1)'(square_ii) - (2 * SAMPLE_WIDTH + 1)'(square_qq);
-  assign square_real = (SAMPLE_WIDTH + 3)'(square_difference >>> 10);
-  assign square_imaginary = (SAMPLE_WIDTH + 3)'(square_iq >>> 9);
+  // partial products, the second operand split at bit 6
 
-  always_comb begin
-    if (square_real > 2047) begin
-      real_next = 12'sd2047;
-    end else if (square_real < -2048) begin
-      real_next = -12'sd2048;
+  logic signed [6:0] operand_high;
+  logic signed [6:0] operand_low;
+
+  assign operand_high = operand_b[OPERAND_WIDTH-1:6];
+  assign operand_low = $signed({1'b0, operand_b[5:0]});
+
+  logic                                   partial_valid;
+  logic                                   partial_real;
+  logic                                   partial_mid;
+  logic signed [SQUARE_PARTIAL_WIDTH-1:0] partial_high;
+  logic signed [SQUARE_PARTIAL_WIDTH-1:0] partial_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+      partial_real <= 1'b0;
+      partial_mid <= 1'b0;
+      partial_high <= '0;
+      partial_low <= '0;
     end else begin
-      real_next = square_real[SAMPLE_WIDTH-1:0];
-    end
-    if (square_imaginary > 2047) begin
-      imaginary_next = 12'sd2047;
-    end else if (square_imaginary < -2048) begin
-      imaginary_next = -12'sd2048;
-    end else begin
-      imaginary_next = square_imaginary[SAMPLE_WIDTH-1:0];
+      partial_valid <= first_pass || second_pass;
+      partial_real <= second_pass;
+      if (first_pass || second_pass) begin
+        partial_mid <= operand_mid;
+        partial_high <= operand_a * operand_high;
+        partial_low <= operand_a * operand_low;
+      end
     end
   end
+
+  // squared terms
+
+  function automatic logic signed [SAMPLE_WIDTH-1:0] saturate_term(input logic signed [SQUARE_WIDTH-1:0] value);
+    if (value > 2047) begin
+      return 12'sd2047;
+    end else if (value < -2048) begin
+      return -12'sd2048;
+    end else begin
+      return value[SAMPLE_WIDTH-1:0];
+    end
+  endfunction
+
+  logic signed [SQUARE_WIDTH-1:0] square;
+
+  assign square = (SQUARE_WIDTH'(partial_high) <<< 6) + SQUARE_WIDTH'(partial_low);
 
   logic                           term_valid;
   logic                           term_mid;
@@ -296,11 +340,13 @@ module error_detector
       term_real <= '0;
       term_imaginary <= '0;
     end else begin
-      term_valid <= square_valid;
-      if (square_valid) begin
-        term_mid <= square_mid;
-        term_real <= real_next;
-        term_imaginary <= imaginary_next;
+      term_valid <= partial_valid && partial_real;
+      if (partial_valid && partial_real) begin
+        term_mid <= partial_mid;
+        term_real <= saturate_term(square >>> 10);
+      end
+      if (partial_valid && !partial_real) begin
+        term_imaginary <= saturate_term(square >>> 9);
       end
     end
   end
@@ -343,11 +389,19 @@ module error_detector
   assign real_average = average_step(real_base, term_real, symbol_negative);
   assign imaginary_average = average_step(imaginary_base, term_imaginary, symbol_negative);
 
-  logic                            launch_valid;
-  logic signed [AVERAGE_WIDTH-1:0] launch_mid_real;
-  logic signed [AVERAGE_WIDTH-1:0] launch_mid_imaginary;
-  logic signed [AVERAGE_WIDTH-1:0] launch_ontime_real;
-  logic signed [AVERAGE_WIDTH-1:0] launch_ontime_imaginary;
+  // product of the averages in three passes over 6-bit parts of the on-time
+  // average, high part first, one multiplier each for real and imaginary
+  // the mid average holds through the passes, because the next mid term is at
+  // least four cycles later; the on-time average can change after the second
+  // pass, so each part is taken into the factor register one pass ahead
+
+  localparam int PARTIAL_WIDTH = AVERAGE_WIDTH + 7;
+  localparam int SUM_WIDTH = 2 * AVERAGE_WIDTH + 2;
+
+  logic [1:0]        pass_count;
+  logic              factor_signed;
+  logic [5:0]        real_factor;
+  logic [5:0]        imaginary_factor;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -356,86 +410,91 @@ module error_detector
       ontime_imaginary <= '0;
       mid_real <= '0;
       mid_imaginary <= '0;
-      launch_valid <= 1'b0;
-      launch_mid_real <= '0;
-      launch_mid_imaginary <= '0;
-      launch_ontime_real <= '0;
-      launch_ontime_imaginary <= '0;
+      pass_count <= '0;
+      factor_signed <= 1'b0;
+      real_factor <= '0;
+      imaginary_factor <= '0;
     end else begin
-      launch_valid <= term_valid && term_mid;
       if (term_valid && term_mid) begin
         mid_real <= real_average;
         mid_imaginary <= imaginary_average;
         symbol_negative <= !symbol_negative;
-        launch_mid_real <= real_average;
-        launch_mid_imaginary <= imaginary_average;
-        launch_ontime_real <= ontime_real;
-        launch_ontime_imaginary <= ontime_imaginary;
       end else if (term_valid) begin
         ontime_real <= real_average;
         ontime_imaginary <= imaginary_average;
       end
-    end
-  end
-
-  // product of the averages, the on-time average split into three 6-bit parts
-
-  localparam int PARTIAL_WIDTH = AVERAGE_WIDTH + 7;
-  localparam int SUM_WIDTH = 2 * AVERAGE_WIDTH + 2;
-
-  logic signed [6:0] real_high;
-  logic signed [6:0] real_middle;
-  logic signed [6:0] real_low;
-  logic signed [6:0] imaginary_high;
-  logic signed [6:0] imaginary_middle;
-  logic signed [6:0] imaginary_low;
-
-  assign real_high = 7'($signed(launch_ontime_real[17:12]));
-  assign real_middle = $signed({1'b0, launch_ontime_real[11:6]});
-  assign real_low = $signed({1'b0, launch_ontime_real[5:0]});
-  assign imaginary_high = 7'($signed(launch_ontime_imaginary[17:12]));
-  assign imaginary_middle = $signed({1'b0, launch_ontime_imaginary[11:6]});
-  assign imaginary_low = $signed({1'b0, launch_ontime_imaginary[5:0]});
-
-  logic                            product_valid;
-  logic signed [PARTIAL_WIDTH-1:0] product_real_high;
-  logic signed [PARTIAL_WIDTH-1:0] product_real_middle;
-  logic signed [PARTIAL_WIDTH-1:0] product_real_low;
-  logic signed [PARTIAL_WIDTH-1:0] product_imaginary_high;
-  logic signed [PARTIAL_WIDTH-1:0] product_imaginary_middle;
-  logic signed [PARTIAL_WIDTH-1:0] product_imaginary_low;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-      product_real_high <= '0;
-      product_real_middle <= '0;
-      product_real_low <= '0;
-      product_imaginary_high <= '0;
-      product_imaginary_middle <= '0;
-      product_imaginary_low <= '0;
-    end else begin
-      product_valid <= launch_valid;
-      if (launch_valid) begin
-        product_real_high <= launch_mid_real * real_high;
-        product_real_middle <= launch_mid_real * real_middle;
-        product_real_low <= launch_mid_real * real_low;
-        product_imaginary_high <= launch_mid_imaginary * imaginary_high;
-        product_imaginary_middle <= launch_mid_imaginary * imaginary_middle;
-        product_imaginary_low <= launch_mid_imaginary * imaginary_low;
+      if (term_valid && term_mid) begin
+        pass_count <= 2'd1;
+        factor_signed <= 1'b1;
+        real_factor <= ontime_real[17:12];
+        imaginary_factor <= ontime_imaginary[17:12];
+      end else if (pass_count != 2'd0) begin
+        pass_count <= pass_count + 2'd1;
+        factor_signed <= 1'b0;
+        if (pass_count == 2'd1) begin
+          real_factor <= ontime_real[11:6];
+          imaginary_factor <= ontime_imaginary[11:6];
+        end else begin
+          real_factor <= ontime_real[5:0];
+          imaginary_factor <= ontime_imaginary[5:0];
+        end
       end
     end
   end
 
-  logic signed [SUM_WIDTH-1:0]  product_sum;
+  logic signed [6:0] real_multiplier;
+  logic signed [6:0] imaginary_multiplier;
+
+  assign real_multiplier = $signed({factor_signed && real_factor[5], real_factor});
+  assign imaginary_multiplier = $signed({factor_signed && imaginary_factor[5], imaginary_factor});
+
+  logic                            product_valid;
+  logic                            product_first;
+  logic                            product_last;
+  logic signed [PARTIAL_WIDTH-1:0] product_real;
+  logic signed [PARTIAL_WIDTH-1:0] product_imaginary;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_last <= 1'b0;
+      product_real <= '0;
+      product_imaginary <= '0;
+    end else begin
+      product_valid <= pass_count != 2'd0;
+      product_first <= pass_count == 2'd1;
+      product_last <= pass_count == 2'd3;
+      if (pass_count != 2'd0) begin
+        product_real <= mid_real * real_multiplier;
+        product_imaginary <= mid_imaginary * imaginary_multiplier;
+      end
+    end
+  end
+
+  logic                        sum_done;
+  logic signed [SUM_WIDTH-1:0] product_sum;
+  logic signed [SUM_WIDTH-1:0] sum_base;
+
+  assign sum_base = product_first ? '0 : product_sum <<< 6;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_done <= 1'b0;
+      product_sum <= '0;
+    end else begin
+      sum_done <= product_valid && product_last;
+      if (product_valid) begin
+        product_sum <= sum_base + SUM_WIDTH'(product_real) + SUM_WIDTH'(product_imaginary);
+      end
+    end
+  end
+
   logic signed [SUM_WIDTH-15:0] product_scaled;
   logic signed [SUM_WIDTH-15:0] product_signed;
   logic                         free_valid;
   logic signed [15:0]           free_error;
 
-  assign product_sum = ((SUM_WIDTH'(product_real_high) + SUM_WIDTH'(product_imaginary_high)) <<< 12)
-                     + ((SUM_WIDTH'(product_real_middle) + SUM_WIDTH'(product_imaginary_middle)) <<< 6)
-                     + SUM_WIDTH'(product_real_low) + SUM_WIDTH'(product_imaginary_low);
   assign product_scaled = (SUM_WIDTH - 14)'(product_sum >>> 14);
   assign product_signed = (NDA_SIGN < 0) ? -product_scaled : product_scaled;
 
@@ -444,8 +503,8 @@ module error_detector
       free_valid <= 1'b0;
       free_error <= '0;
     end else begin
-      free_valid <= product_valid;
-      if (product_valid) begin
+      free_valid <= sum_done;
+      if (sum_done) begin
         if (product_signed > 32767) begin
           free_error <= 16'sh7FFF;
         end else if (product_signed < -32768) begin

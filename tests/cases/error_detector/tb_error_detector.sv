@@ -40,7 +40,7 @@ module tb_error_detector;
   localparam int PHASE_LATENCY = 2;
   localparam int GAIN_LATENCY = 3;
   localparam int DIRECTED_LATENCY = 2;
-  localparam int FREE_LATENCY = 5;
+  localparam int FREE_LATENCY = 10;
 
   typedef struct {
     int cycle;
@@ -54,10 +54,14 @@ module tb_error_detector;
   timed_t free_expected[$];
   timed_t free_direct[$];
 
-  int history_i [32];
-  int history_q [32];
-  int history_count [32];
-  bit history_written [32];
+  // on-time history of 16 entries indexed by count[4:1], matched on the
+  // full count
+  localparam int DEPTH = 16;
+
+  int history_i [DEPTH];
+  int history_q [DEPTH];
+  int history_count [DEPTH];
+  bit history_written [DEPTH];
 
   bit previous_seen = 0;
   int previous_bit = 0;
@@ -147,15 +151,15 @@ module tb_error_detector;
 
       // history write
       if (xd_valid && xd_ontime) begin
-        history_i[xd_count % 32] = xd_i;
-        history_q[xd_count % 32] = xd_q;
-        history_count[xd_count % 32] = xd_count;
-        history_written[xd_count % 32] = 1;
+        history_i[(xd_count / 2) % DEPTH] = xd_i;
+        history_q[(xd_count / 2) % DEPTH] = xd_q;
+        history_count[(xd_count / 2) % DEPTH] = xd_count;
+        history_written[(xd_count / 2) % DEPTH] = 1;
       end
 
       // decision
       if (dec_valid) begin
-        index = dec_count % 32;
+        index = (dec_count / 2) % DEPTH;
         hit = history_written[index] && history_count[index] == dec_count;
         usable = dec_mine && hit;
         d = dec_bit ? 1 : -1;
@@ -204,7 +208,7 @@ module tb_error_detector;
       directed_expected.delete();
       free_expected.delete();
       free_direct.delete();
-      for (int entry = 0; entry < 32; entry++) history_written[entry] = 0;
+      for (int entry = 0; entry < DEPTH; entry++) history_written[entry] = 0;
       previous_seen = 0;
       current_seen = 0;
       current_usable = 0;
