@@ -231,6 +231,11 @@ For each phase error ``ep``, in the same cycle as any interpolant step:
 When both fall in one cycle, ``theta`` takes both steps, and the interpolant
 step uses ``freq`` from before the phase error.
 
+``c`` and ``s`` come from one table read a cycle, ``c`` in the cycle in which
+the interpolant enters and ``s`` in the next, both from the ``idx`` of the
+entry cycle. Two multipliers form the ``c`` terms of I and Q and then the
+``s`` terms. A derotated interpolant leaves 4 cycles after it enters.
+
 Gain tracker
 ------------
 

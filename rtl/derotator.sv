@@ -83,44 +83,28 @@ module derotator
     end
   end
 
-  // sine and cosine lookup
-
-  logic [1:0]                    quadrant;
-  logic [7:0]                    offset;
-  logic [MAGNITUDE_WIDTH-1:0]    direct_magnitude;
-  logic [MAGNITUDE_WIDTH-1:0]    mirror_magnitude;
-  logic [MAGNITUDE_WIDTH-1:0]    sine_magnitude;
-  logic [MAGNITUDE_WIDTH-1:0]    cosine_magnitude;
-  logic signed [SAMPLE_WIDTH-1:0] sine_value;
-  logic signed [SAMPLE_WIDTH-1:0] cosine_value;
-
-  assign quadrant = theta[PHASE_WIDTH-1:PHASE_WIDTH-2];
-  assign offset = theta[PHASE_WIDTH-3:PHASE_WIDTH-10];
-  assign direct_magnitude = SINE_ROM[offset];
-  assign mirror_magnitude = SINE_ROM[~offset];
-  assign sine_magnitude = quadrant[0] ? mirror_magnitude : direct_magnitude;
-  assign cosine_magnitude = quadrant[0] ? direct_magnitude : mirror_magnitude;
-
-  always_comb begin
-    if (quadrant[1]) begin
-      sine_value = -$signed({1'b0, sine_magnitude});
-    end else begin
-      sine_value = $signed({1'b0, sine_magnitude});
-    end
-    if (quadrant[1] ^ quadrant[0]) begin
-      cosine_value = -$signed({1'b0, cosine_magnitude});
-    end else begin
-      cosine_value = $signed({1'b0, cosine_magnitude});
-    end
-  end
-
-  // stage 1: sample and coefficients
+  // coefficient lookup
+  // one table read a cycle: the cosine when the interpolant is taken, from
+  // theta a quarter turn on, and the sine in the next cycle from the held index
 
   logic                           lookup_valid;
+  logic                           second_pass;
+  logic [9:0]                     held_index;
+  logic [9:0]                     table_index;
+  logic [7:0]                     table_offset;
+  logic [MAGNITUDE_WIDTH-1:0]     table_magnitude;
+  logic signed [SAMPLE_WIDTH-1:0] table_value;
+
+  assign table_index = lookup_valid ? held_index : {theta[PHASE_WIDTH-1:PHASE_WIDTH-2] + 2'd1, theta[PHASE_WIDTH-3:PHASE_WIDTH-10]};
+  assign table_offset = table_index[8] ? ~table_index[7:0] : table_index[7:0];
+  assign table_magnitude = SINE_ROM[table_offset];
+  assign table_value = table_index[9] ? -$signed({1'b0, table_magnitude}) : $signed({1'b0, table_magnitude});
+
+  // stage 1: sample and cosine
+
   logic signed [SAMPLE_WIDTH-1:0] lookup_i;
   logic signed [SAMPLE_WIDTH-1:0] lookup_q;
-  logic signed [SAMPLE_WIDTH-1:0] lookup_sine;
-  logic signed [SAMPLE_WIDTH-1:0] lookup_cosine;
+  logic signed [SAMPLE_WIDTH-1:0] coefficient;
   logic                           lookup_ontime;
   logic [COUNT_WIDTH-1:0]         lookup_count;
   logic [STAMP_WIDTH-1:0]         lookup_stamp;
@@ -128,49 +112,60 @@ module derotator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_valid <= 1'b0;
+      second_pass <= 1'b0;
+      held_index <= '0;
       lookup_i <= '0;
       lookup_q <= '0;
-      lookup_sine <= '0;
-      lookup_cosine <= '0;
+      coefficient <= '0;
       lookup_ontime <= 1'b0;
       lookup_count <= '0;
       lookup_stamp <= '0;
     end else begin
       lookup_valid <= in_valid;
+      second_pass <= lookup_valid;
       if (in_valid) begin
+        held_index <= theta[PHASE_WIDTH-1:PHASE_WIDTH-10];
         lookup_i <= in_i;
         lookup_q <= in_q;
-        lookup_sine <= sine_value;
-        lookup_cosine <= cosine_value;
         lookup_ontime <= in_ontime;
         lookup_count <= in_count;
         lookup_stamp <= in_stamp;
       end
+      if (in_valid || lookup_valid) begin
+        coefficient <= table_value;
+      end
     end
   end
 
-  // stage 2: partial products
+  spacing : assert property (@(posedge clk) disable iff (!rst_n) in_valid |=> !in_valid);
+
+  // stages 2 and 3: partial products, the cosine terms first and the sine
+  // terms in the next cycle, on two multipliers shared by I and Q
   // each 12x12 product is split at bit 6 of the coefficient into two 12x6
-  // products, and the halves are added in stage 3 to keep the multiply
+  // products, and the halves are added in stage 4 to keep the multiply
   // within one cycle at the slow corner
 
-  logic signed [6:0] cosine_high;
-  logic signed [6:0] cosine_low;
-  logic signed [6:0] sine_high;
-  logic signed [6:0] sine_low;
+  logic signed [6:0]               coefficient_high;
+  logic signed [6:0]               coefficient_low;
+  logic signed [PARTIAL_WIDTH-1:0] i_high;
+  logic signed [PARTIAL_WIDTH-1:0] i_low;
+  logic signed [PARTIAL_WIDTH-1:0] q_high;
+  logic signed [PARTIAL_WIDTH-1:0] q_low;
 
-  assign cosine_high = 7'($signed(lookup_cosine[SAMPLE_WIDTH-1:6]));
-  assign cosine_low = $signed({1'b0, lookup_cosine[5:0]});
-  assign sine_high = 7'($signed(lookup_sine[SAMPLE_WIDTH-1:6]));
-  assign sine_low = $signed({1'b0, lookup_sine[5:0]});
+  assign coefficient_high = 7'($signed(coefficient[SAMPLE_WIDTH-1:6]));
+  assign coefficient_low = $signed({1'b0, coefficient[5:0]});
+  assign i_high = lookup_i * coefficient_high;
+  assign i_low = lookup_i * coefficient_low;
+  assign q_high = lookup_q * coefficient_high;
+  assign q_low = lookup_q * coefficient_low;
 
   logic                            product_valid;
   logic signed [PARTIAL_WIDTH-1:0] ic_high;
   logic signed [PARTIAL_WIDTH-1:0] ic_low;
-  logic signed [PARTIAL_WIDTH-1:0] qs_high;
-  logic signed [PARTIAL_WIDTH-1:0] qs_low;
   logic signed [PARTIAL_WIDTH-1:0] qc_high;
   logic signed [PARTIAL_WIDTH-1:0] qc_low;
+  logic signed [PARTIAL_WIDTH-1:0] qs_high;
+  logic signed [PARTIAL_WIDTH-1:0] qs_low;
   logic signed [PARTIAL_WIDTH-1:0] is_high;
   logic signed [PARTIAL_WIDTH-1:0] is_low;
   logic                            product_ontime;
@@ -182,26 +177,28 @@ module derotator
       product_valid <= 1'b0;
       ic_high <= '0;
       ic_low <= '0;
-      qs_high <= '0;
-      qs_low <= '0;
       qc_high <= '0;
       qc_low <= '0;
+      qs_high <= '0;
+      qs_low <= '0;
       is_high <= '0;
       is_low <= '0;
       product_ontime <= 1'b0;
       product_count <= '0;
       product_stamp <= '0;
     end else begin
-      product_valid <= lookup_valid;
+      product_valid <= second_pass;
       if (lookup_valid) begin
-        ic_high <= lookup_i * cosine_high;
-        ic_low <= lookup_i * cosine_low;
-        qs_high <= lookup_q * sine_high;
-        qs_low <= lookup_q * sine_low;
-        qc_high <= lookup_q * cosine_high;
-        qc_low <= lookup_q * cosine_low;
-        is_high <= lookup_i * sine_high;
-        is_low <= lookup_i * sine_low;
+        ic_high <= i_high;
+        ic_low <= i_low;
+        qc_high <= q_high;
+        qc_low <= q_low;
+      end
+      if (second_pass) begin
+        qs_high <= q_high;
+        qs_low <= q_low;
+        is_high <= i_high;
+        is_low <= i_low;
         product_ontime <= lookup_ontime;
         product_count <= lookup_count;
         product_stamp <= lookup_stamp;
@@ -209,7 +206,7 @@ module derotator
     end
   end
 
-  // stage 3: sums, rounding and saturation
+  // stage 4: sums, rounding and saturation
 
   localparam logic signed [SUM_WIDTH-1:0] HALF = 1024;
 

@@ -2,7 +2,7 @@ module tb_derotator;
   import demod_pkg::*;
   import demod_tables_pkg::*;
 
-  localparam int LATENCY = 3;
+  localparam int LATENCY = 4;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -128,12 +128,13 @@ module tb_derotator;
     endcase
   endfunction
 
+  // interpolants at most every second cycle, as the interpolator sends them
   task automatic run(int cycles, int kp, int ki, int phase_rate, int error_span);
     phase_kp = 4'(kp);
     phase_ki = 4'(ki);
     repeat (cycles) begin
       @(negedge clk);
-      in_valid = $urandom_range(0, 2) != 0;
+      in_valid = !in_valid && $urandom_range(0, 3) != 0;
       in_i = 12'(extreme_sample());
       in_q = 12'(extreme_sample());
       in_ontime = 1'($urandom);
@@ -162,11 +163,11 @@ module tb_derotator;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
-    run(2000, 6, 1, 20, 2047);
-    run(2000, 15, 15, 5, 2047);
-    run(2000, 0, 0, 50, 300);
-    run(2000, 10, 4, 30, 2047);
-    run(2000, 3, 0, 10, 50);
+    run(3000, 6, 1, 20, 2047);
+    run(3000, 15, 15, 5, 2047);
+    run(3000, 0, 0, 50, 300);
+    run(3000, 10, 4, 30, 2047);
+    run(3000, 3, 0, 10, 50);
 
     repeat (LATENCY + 2) @(negedge clk);
     if (pending.size() != 0) begin
