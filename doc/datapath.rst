@@ -248,6 +248,10 @@ at 0.5.
    z    = sat12((xd * w + 1024) >>> 11)                 for I and Q
    wacc = clamp(wacc + (eg >>> GAIN_SHIFT), 0, 2^24 - 1)
 
+One multiplier weights I in the cycle in which the interpolant enters and Q
+in the next, both with the ``w`` of the entry cycle. A weighted interpolant
+leaves 3 cycles after it enters.
+
 Error detectors
 ---------------
 

@@ -61,40 +61,51 @@ module gain_tracker
     end
   end
 
-  // stage 1: partial products, weight split at bit 6
+  // stages 1 and 2: partial products on one multiplier, I in the cycle that
+  // the interpolant is taken and Q in the next, with the weight of the first
+  // cycle, the weight split at bit 6
 
-  logic signed [6:0] weight_high;
-  logic signed [6:0] weight_low;
+  logic                            second_pass;
+  logic signed [SAMPLE_WIDTH-1:0]  held_q;
+  logic [WEIGHT_WIDTH-1:0]         held_weight;
+  logic signed [SAMPLE_WIDTH-1:0]  multiplicand;
+  logic [WEIGHT_WIDTH-1:0]         multiplier;
+  logic signed [6:0]               weight_high;
+  logic signed [6:0]               weight_low;
 
-  assign weight_high = $signed({1'b0, weight[WEIGHT_WIDTH-1:6]});
-  assign weight_low = $signed({1'b0, weight[5:0]});
+  assign multiplicand = second_pass ? held_q : in_i;
+  assign multiplier = second_pass ? held_weight : weight;
+  assign weight_high = $signed({1'b0, multiplier[WEIGHT_WIDTH-1:6]});
+  assign weight_low = $signed({1'b0, multiplier[5:0]});
 
   logic                            product_valid;
-  logic signed [PARTIAL_WIDTH-1:0] i_high;
-  logic signed [PARTIAL_WIDTH-1:0] i_low;
-  logic signed [PARTIAL_WIDTH-1:0] q_high;
-  logic signed [PARTIAL_WIDTH-1:0] q_low;
+  logic signed [PARTIAL_WIDTH-1:0] partial_high;
+  logic signed [PARTIAL_WIDTH-1:0] partial_low;
   logic                            product_ontime;
   logic [COUNT_WIDTH-1:0]          product_count;
   logic [STAMP_WIDTH-1:0]          product_stamp;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      second_pass <= 1'b0;
       product_valid <= 1'b0;
-      i_high <= '0;
-      i_low <= '0;
-      q_high <= '0;
-      q_low <= '0;
+      held_q <= '0;
+      held_weight <= '0;
+      partial_high <= '0;
+      partial_low <= '0;
       product_ontime <= 1'b0;
       product_count <= '0;
       product_stamp <= '0;
     end else begin
-      product_valid <= in_valid;
+      second_pass <= in_valid;
+      product_valid <= second_pass;
+      if (in_valid || second_pass) begin
+        partial_high <= multiplicand * weight_high;
+        partial_low <= multiplicand * weight_low;
+      end
       if (in_valid) begin
-        i_high <= in_i * weight_high;
-        i_low <= in_i * weight_low;
-        q_high <= in_q * weight_high;
-        q_low <= in_q * weight_low;
+        held_q <= in_q;
+        held_weight <= weight;
         product_ontime <= in_ontime;
         product_count <= in_count;
         product_stamp <= in_stamp;
@@ -102,36 +113,35 @@ module gain_tracker
     end
   end
 
-  // stage 2: sums, rounding and saturation
+  spacing : assert property (@(posedge clk) disable iff (!rst_n) in_valid |=> !in_valid);
+
+  // stages 2 and 3: sums, rounding and saturation, I held for a cycle
 
   localparam logic signed [SUM_WIDTH-1:0] HALF = 1024;
 
-  logic signed [SUM_WIDTH-1:0]    sum_i;
-  logic signed [SUM_WIDTH-1:0]    sum_q;
-  logic signed [SUM_WIDTH-12:0]   scaled_i;
-  logic signed [SUM_WIDTH-12:0]   scaled_q;
+  logic signed [SUM_WIDTH-1:0]    sum;
+  logic signed [SUM_WIDTH-12:0]   scaled;
+  logic signed [SAMPLE_WIDTH-1:0] weighted;
   logic signed [SAMPLE_WIDTH-1:0] weighted_i;
-  logic signed [SAMPLE_WIDTH-1:0] weighted_q;
 
-  assign sum_i = (SUM_WIDTH'(i_high) <<< 6) + SUM_WIDTH'(i_low) + HALF;
-  assign sum_q = (SUM_WIDTH'(q_high) <<< 6) + SUM_WIDTH'(q_low) + HALF;
-  assign scaled_i = (SUM_WIDTH - 11)'(sum_i >>> 11);
-  assign scaled_q = (SUM_WIDTH - 11)'(sum_q >>> 11);
+  assign sum = (SUM_WIDTH'(partial_high) <<< 6) + SUM_WIDTH'(partial_low) + HALF;
+  assign scaled = (SUM_WIDTH - 11)'(sum >>> 11);
 
   always_comb begin
-    if (scaled_i > 2047) begin
-      weighted_i = 12'sd2047;
-    end else if (scaled_i < -2048) begin
-      weighted_i = -12'sd2048;
+    if (scaled > 2047) begin
+      weighted = 12'sd2047;
+    end else if (scaled < -2048) begin
+      weighted = -12'sd2048;
     end else begin
-      weighted_i = scaled_i[SAMPLE_WIDTH-1:0];
+      weighted = scaled[SAMPLE_WIDTH-1:0];
     end
-    if (scaled_q > 2047) begin
-      weighted_q = 12'sd2047;
-    end else if (scaled_q < -2048) begin
-      weighted_q = -12'sd2048;
-    end else begin
-      weighted_q = scaled_q[SAMPLE_WIDTH-1:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weighted_i <= '0;
+    end else if (second_pass) begin
+      weighted_i <= weighted;
     end
   end
 
@@ -147,7 +157,7 @@ module gain_tracker
       out_valid <= product_valid;
       if (product_valid) begin
         out_i <= weighted_i;
-        out_q <= weighted_q;
+        out_q <= weighted;
         out_ontime <= product_ontime;
         out_count <= product_count;
         out_stamp <= product_stamp;

@@ -1,7 +1,7 @@
 module tb_gain_tracker;
   import demod_pkg::*;
 
-  localparam int LATENCY = 2;
+  localparam int LATENCY = 3;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -113,12 +113,13 @@ module tb_gain_tracker;
     endcase
   endfunction
 
-  // drift sets the mean of the gain error so that the weight sweeps its range
+  // drift sets the mean of the gain error so that the weight sweeps its range;
+  // interpolants come at most every second cycle, as the derotator sends them
   task automatic run(int cycles, int shift, int drift, int span);
     gain_shift = 4'(shift);
     repeat (cycles) begin
       @(negedge clk);
-      in_valid = $urandom_range(0, 2) != 0;
+      in_valid = !in_valid && $urandom_range(0, 3) != 0;
       in_i = 12'(extreme_sample());
       in_q = 12'(extreme_sample());
       in_ontime = 1'($urandom);
@@ -162,12 +163,12 @@ module tb_gain_tracker;
       errors++;
     end
 
-    run(2000, 8, 0, 100000);
-    run(3000, 0, 40000, 20000);
-    run(3000, 2, -200000, 100000);
-    run(2000, 15, 0, 8388607);
-    run(3000, 4, 500000, 3000000);
-    run(1000, 0, -8388608, 0);
+    run(3000, 8, 0, 100000);
+    run(4500, 0, 40000, 20000);
+    run(4500, 2, -200000, 100000);
+    run(3000, 15, 0, 8388607);
+    run(4500, 4, 500000, 3000000);
+    run(1500, 0, -8388608, 0);
     boundaries();
 
     repeat (LATENCY + 2) @(negedge clk);
