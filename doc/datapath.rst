@@ -124,7 +124,7 @@ Interpolator and timing NCO
 ``pos`` is an unsigned 18-bit register with 16 fractional bits: the time of the
 next interpolant from the older sample ``xp`` of the newest pair ``(xp, xn)``,
 in input samples. The step is ``S = 65536 + adj``, where ``adj`` comes from the
-timing loop filter and is clamped to +/-1024. When a new sample arrives:
+timing loop filter and is clamped to -1024 to 1023. When a new sample arrives:
 
 .. code-block:: text
 
@@ -203,7 +203,7 @@ The loop filter has a 32-bit integrator:
 .. code-block:: text
 
    integ = sat32(integ + (e <<< TIMING_KI))
-   adj   = clamp((integ + (e <<< TIMING_KP)) >>> 16, -1024, 1024)
+   adj   = clamp((integ + (e <<< TIMING_KP)) >>> 16, -1024, 1023)
 
 Derotator
 ---------

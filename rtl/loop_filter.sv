@@ -55,8 +55,8 @@ module loop_filter (
     if (!rst_n) begin
       adj <= '0;
     end else if (proportional_valid) begin
-      if (scaled > 1024) begin
-        adj <= 11'sd1024;
+      if (scaled > 1023) begin
+        adj <= 11'sd1023;
       end else if (scaled < -1024) begin
         adj <= -11'sd1024;
       end else begin
