@@ -40,6 +40,10 @@ link_design
 set ::env(SIGNOFF_MODE) func
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# the estimate aims inside the clock, because the scan swap, the derates and the wires of the
+# placed block take time that it does not see
+set_layout_estimate -figures [list aim $::env(SYNTH_AIM)]
+
 synthesize -effort $::env(SYNTH_EFFORT)
 
 if {$::env(SYNTH_HIERARCHY)} {
