@@ -40,7 +40,7 @@ place: trellis-place akikiki-place
 # trellis
 TRELLIS := $(FLOW_BUILD)/trellis
 TRELLIS_RESULTS := $(TRELLIS)/results/ihp-sg13g2/trellis/base
-COMMON_FLOW := flow/common.tcl flow/tracks.tcl flow/fastroute.tcl
+COMMON_FLOW := flow/common.tcl flow/tracks.tcl flow/fastroute.tcl flow/place_repair.tcl
 TRELLIS_FLOW := flow/trellis/config.mk $(wildcard flow/trellis/*.tcl) $(COMMON_FLOW)
 
 $(TRELLIS)/synth.inputs: FORCE

@@ -28,4 +28,5 @@ export PDN_TCL = $(FLOW_DIR)/trellis/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 0
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
