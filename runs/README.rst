@@ -32,3 +32,11 @@ the uncertainty of the specification.
      - not run
      - not run
      - 162,441
+   * - :doc:`03-trellis-placed`
+     - ``trellis`` detailed placement
+     - 0.650
+     - 0
+     - 0.142
+     - not run
+     - not run
+     - 162,340
