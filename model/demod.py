@@ -16,8 +16,8 @@ CORE_HZ = 117.5e6
 TRACEBACK = 32
 
 # loop configuration reset values
-LOOP_CONFIG = dict(PHASE_KP=6, PHASE_KI=1, TIMING_KP=6, TIMING_KI=0,
-                   GAIN_SHIFT=8, AGC_SHIFT=4)
+LOOP_CONFIG = dict(PHASE_KP=8, PHASE_KI=2, TIMING_KP=13, TIMING_KI=4,
+                   GAIN_SHIFT=5, AGC_SHIFT=1)
 
 # pipeline latencies in core cycles
 CAPTURE_LATENCY = 4
@@ -393,16 +393,30 @@ class Trellis:
 
 
 class Combiner:
-    def __init__(self):
+    def __init__(self, automatic=True):
         self.fifo = {"l": [], "r": []}
         self.wait = 0
         self.swap_hold = False
         self.period = {"l": 47, "r": 47}
+        self.automatic = automatic
+
+    def alone(self, side):
+        h = self.fifo[side].pop(0)
+        if side == "l":
+            return (h[0], h[1], h[2], (True, h[3], False, 0))
+        return (h[0], h[1], h[2], (False, 0, True, h[3]))
+
+    def remove(self, side, master):
+        if self.automatic and side == master:
+            return self.alone(side)
+        self.fifo[side].pop(0)
+        return None
 
     def step(self, use_l, use_r, l_feeding):
         out = None
         swap = None
         fl, fr = self.fifo["l"], self.fifo["r"]
+        master = "l" if l_feeding else "r"
         if not use_l:
             fl.clear()
         if not use_r:
@@ -412,39 +426,35 @@ class Combiner:
                 self.wait = 0
                 hl, hr = fl[0], fr[0]
                 difference = signed(hl[4] - hr[4], 24)
-                window = max(self.period["l"], self.period["r"]) >> 1
-                near = -window < difference < window
-                if near and hl[2] == hr[2]:
+                period = max(self.period["l"], self.period["r"])
+                near = -(period >> 1) < difference < period >> 1
+                if hl[2] == hr[2] and -period < difference < period:
                     fl.pop(0)
                     fr.pop(0)
                     self.swap_hold = False
                     out = (sat(hl[0] + hr[0], 12), sat(hl[1] + hr[1], 12),
                            hl[2], (True, hl[3], True, hr[3]))
                 elif near:
-                    side = "r" if l_feeding else "l"
+                    side = "r" if master == "l" else "l"
                     self.fifo[side].pop(0)
                     if not self.swap_hold:
                         swap = side
                         self.swap_hold = True
-                elif difference < 0:
-                    fl.pop(0)
                 else:
-                    fr.pop(0)
+                    out = self.remove("l" if difference < 0 else "r", master)
             elif fl or fr:
                 side = "l" if fl else "r"
                 if self.wait > self.period[side] >> 2:
-                    self.fifo[side].pop(0)
+                    out = self.remove(side, master)
                     self.wait = 0
                 else:
                     self.wait += 1
             else:
                 self.wait = 0
         elif use_l and fl:
-            h = fl.pop(0)
-            out = (h[0], h[1], h[2], (True, h[3], False, 0))
+            out = self.alone("l")
         elif use_r and fr:
-            h = fr.pop(0)
-            out = (h[0], h[1], h[2], (False, 0, True, h[3]))
+            out = self.alone("r")
         return out, swap
 
 
@@ -460,6 +470,7 @@ class Receiver:
         self.bits = []
         self.decisions = 0
         self.trace = []
+        self.paired = 0
 
     def schedule(self, cycle, item):
         self.events.setdefault(cycle, []).append(item)
@@ -482,6 +493,7 @@ class Receiver:
             if swap:
                 self.pol[swap].interp.swap = True
             if out is not None:
+                self.paired += out[3][0] and out[3][2]
                 self.schedule(cycle + 2, ("trellis",) + out)
             if trace_every and cycle % trace_every == 0:
                 self.trace.append(self.snapshot(cycle))
@@ -491,7 +503,7 @@ class Receiver:
         for side in ("l", "r"):
             p = self.pol[side]
             row += [p.lock.locked, p.gain.weight, p.derot.freq, p.loop.adj]
-        return row
+        return row + [self.paired]
 
     def handle(self, cycle, item, arrivals, pointer):
         kind = item[0]
@@ -657,19 +669,61 @@ def run_case(name, scenario, delays=(37, 0), config=None, states=8,
     return result
 
 
-def check():
+def restart_actions(side, at_us, hold_us):
+    def stop(rx):
+        rx.pol[side].reset()
+        rx.pol[side].feeding = False
+
+    def start(rx):
+        rx.pol[side].reset()
+        rx.pol[side].feeding = True
+
+    return {int(at_us * 1e-6 * CORE_HZ): stop,
+            int((at_us + hold_us) * 1e-6 * CORE_HZ): start}
+
+
+def passed(result, lock_us=100.0, bits=10000):
+    return result["lock_us"] is not None and result["lock_us"] <= lock_us \
+        and result["errors"] == 0 and result["bits"] >= bits
+
+
+def check(config=None):
     failures = 0
-    both = run_case("both polarizations", Scenario(bits=12000))
-    if both["lock_us"] is None or both["lock_us"] > 150 or both["errors"] != 0 \
-            or both["bits"] < 10000:
-        failures += 1
-    single = Scenario(bits=6000, seed=2)
+
+    both = run_case("both polarizations", Scenario(bits=12000),
+                    config=config)
+    failures += not passed(both)
+
+    offset = run_case("both, symbol rate +500 ppm",
+                      Scenario(bits=12000, seed=3, symbol_ppm=500.0),
+                      config=config)
+    failures += not passed(offset)
+
+    single = Scenario(bits=12000, seed=2)
     single.arrivals.pop("r")
-    alone = run_case("LHCP alone", single, actions={
+    alone = run_case("LHCP alone", single, config=config, actions={
         0: lambda rx: setattr(rx.pol["r"], "feeding", False)},
         lock_columns=(1, 2))
-    if alone["lock_us"] is None or alone["errors"] != 0:
-        failures += 1
+    failures += not passed(alone)
+
+    # RHCP held in reset from 200 us to 205 us
+    restart = run_case("RHCP restart at 200 us", Scenario(bits=14000),
+                       config=config,
+                       actions=restart_actions("r", 200.0, 5.0))
+    receiver = restart["receiver"]
+    release = int(205e-6 * CORE_HZ)
+    rejoined = [row[0] for row in receiver.trace
+                if row[0] > release and row[1] and row[6]]
+    rejoin_us = (rejoined[0] - release) / CORE_HZ * 1e6 if rejoined else None
+    paired_after = receiver.paired - max(
+        row[10] for row in receiver.trace if row[0] <= 400e-6 * CORE_HZ)
+    print(f"RHCP restart: rejoined {rejoin_us and round(rejoin_us, 1)} us "
+          f"after release, weight {receiver.pol['r'].gain.weight}, "
+          f"{paired_after} paired interpolants after 400 us")
+    failures += not passed(restart) or rejoin_us is None \
+        or rejoin_us > 100.0 or not paired_after \
+        or receiver.pol["r"].gain.weight < 512
+
     print("check", "FAIL" if failures else "PASS")
     return failures
 
@@ -677,9 +731,21 @@ def check():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true")
+    parser.add_argument("--set", action="append", default=[],
+                        metavar="NAME=VALUE",
+                        help="override a LOOP_CONFIG field or a sign constant")
     args = parser.parse_args()
+    config = {}
+    for item in args.set:
+        name, value = item.split("=")
+        if name in LOOP_CONFIG:
+            config[name] = int(value)
+        elif name in ("NDA_SIGN", "DD_SIGN"):
+            TABLES[name] = int(value)
+        else:
+            parser.error(f"unknown setting {name}")
     if args.check:
-        sys.exit(1 if check() else 0)
+        sys.exit(1 if check(config) else 0)
     parser.print_help()
 
 
