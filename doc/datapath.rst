@@ -289,10 +289,11 @@ Combiner
 
 ``c = sat12(zL + zR)`` for I and Q when paired, otherwise ``c = z`` of the
 polarization in use. The tag that travels with a combined interpolant is
-``{l_valid, l_count[7:0], r_valid, r_count[7:0]}``. Heads are paired when
-``|signed24(tsL - tsR)|`` is less than half the larger sample period
-estimate. The master for the on-time flag is LHCP while it feeds, otherwise
-RHCP. The stamps of the two heads are compared in one cycle and acted on in
+``{l_valid, l_count[7:0], r_valid, r_count[7:0]}``. With ``dt =
+signed24(tsL - tsR)`` and ``P`` the larger of the two sample period
+estimates, two heads are paired when their flags agree and ``|dt| < P``. Two
+heads whose flags differ are close when ``|dt| < P / 2`` (``P >> 1``). The
+master for the on-time flag is LHCP while it feeds, otherwise RHCP. The stamps of the two heads are compared in one cycle and acted on in
 the next, so a decision on two heads takes two cycles, still more than one
 pair in the 2.94 cycles of the 40.02 Msps peak. The decisions are:
 
@@ -301,16 +302,30 @@ pair in the 2.94 cycles of the 40.02 Msps peak. The decisions are:
 
    * - heads
      - action
-   * - both present, stamps close enough to pair, flags agree
+   * - both present, flags agree, ``|dt| < P``
      - combined sample out, both heads removed
-   * - both present, stamps close enough to pair, flags differ
+   * - both present, flags differ, ``|dt| < P / 2``
      - the head of the other polarization is dropped, and a flag swap is sent
        to its interpolator
-   * - both present, stamps too far apart
-     - the head with the older stamp is dropped
+   * - both present, neither of the above
+     - the head with the older stamp is removed
    * - one present
-     - dropped once it has waited more than four of its sample periods
+     - removed once it has waited more than four of its sample periods
        (``P / 4`` core cycles) with the other FIFO empty
+
+In automatic mode a removed head of the master goes out alone with its own
+flag and tag, like a head in a single-polarization mode, and a removed head
+of the other polarization is dropped. In the mode that uses both
+polarizations every removed head is dropped.
+
+The window for a pair is a whole sample period because the alignment delay
+removes only the whole samples of the feed path difference. The remaining
+fraction, up to half a sample, stays between the stamps of the two
+interpolants of one instant. Interpolants of the same flag are two sample
+periods apart in each stream, so a window of one period still finds exactly
+one partner. Keeping the master's unpaired heads keeps its symbol sequence
+whole while the other polarization restarts, so the detector never loses a
+symbol to the pairing.
 
 A flag swap is sent once. Further flag mismatches drop the head without a
 swap until the next successful pair, because interpolants already between

@@ -279,7 +279,7 @@ Word addresses. Every register is 32 bits; unused bits read 0.
    * - 0x0004
      - ``LOOP_CONFIG``
      - read, write
-     - see the fields
+     - 0x00154D28
    * - 0x0005
      - ``CAPTURE``
      - read, write
@@ -350,27 +350,27 @@ Register fields
    * - ``LOOP_CONFIG``
      - 3:0
      - ``PHASE_KP``
-     - left shift of the phase error into the phase accumulator, reset 6
+     - left shift of the phase error into the phase accumulator, reset 8
    * -
      - 7:4
      - ``PHASE_KI``
-     - left shift of the phase error into the frequency word, reset 1
+     - left shift of the phase error into the frequency word, reset 2
    * -
      - 11:8
      - ``TIMING_KP``
-     - left shift of the timing error into the loop filter, reset 6
+     - left shift of the timing error into the loop filter, reset 13
    * -
      - 15:12
      - ``TIMING_KI``
-     - left shift of the timing error into the integrator, reset 0
+     - left shift of the timing error into the integrator, reset 4
    * -
      - 19:16
      - ``GAIN_SHIFT``
-     - right shift of the gain error into the weight, reset 8
+     - right shift of the gain error into the weight, reset 5
    * -
      - 23:20
      - ``AGC_SHIFT``
-     - right shift of the AGC error, reset 4
+     - right shift of the AGC error, reset 1
    * - ``CAPTURE``
      - 0
      - ``ARM``

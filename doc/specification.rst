@@ -216,17 +216,23 @@ count. Each alignment delay stamps every sample that leaves it with one shared
 free-running core cycle counter, smoothed by a first-order tracking filter to
 remove the jitter of the sample FIFO. The interpolator adds its fractional
 interval times the smoothed sample period to the stamp of the sample before
-it. Both streams then carry times on one base, after the feed path
-difference has been removed.
+it. Both streams then carry times on one base, after the whole samples of
+the feed path difference have been removed. The fraction of a sample that
+remains, up to half a sample, stays between the stamps of the two
+interpolants of one instant.
 
 The combiner holds up to eight interpolants of each polarization in a skew
-FIFO. It pairs the two heads when their stamps differ by less than half of
-the measured sample period; otherwise it drops the older head. Where the
-on-time flags of a pair differ, the pair takes the flag of the master (LHCP
-while it feeds, otherwise RHCP) and the other polarization's interpolator is
-told to swap its flag. Pairing needs no lock, no count offset and no restart, so it
-survives a polarization restart, a change of alignment delay, a symbol slip
-in one timing loop and sample clocks of different frequency. The count of each
+FIFO. It pairs the two heads when their on-time flags agree and their stamps
+differ by less than one measured sample period. Where the flags differ and
+the stamps lie within half a period, the head of the other polarization is
+dropped and its interpolator is told to swap its flag, so the pairs take the
+flag of the master (LHCP while it feeds, otherwise RHCP). Any other head that
+cannot be paired is removed, the older first. In automatic mode a removed
+head of the master still goes out alone, so the master's symbol sequence
+stays whole while the other polarization restarts. Pairing needs no lock, no
+count offset and no restart, so it survives a polarization restart, a change
+of alignment delay, a symbol slip in one timing loop and sample clocks of
+different frequency. The count of each
 interpolant is used only inside its own polarization, to find the sample that
 matches a returning decision.
 

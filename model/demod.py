@@ -179,7 +179,7 @@ class LoopFilter:
 
     def step(self, error):
         self.integ = sat(self.integ + (error << self.ki), 32)
-        self.adj = clamp((self.integ + (error << self.kp)) >> 16, -1024, 1024)
+        self.adj = clamp((self.integ + (error << self.kp)) >> 16, -1024, 1023)
         return self.adj
 
 
