@@ -54,28 +54,144 @@ envelope at 4, 8 and 16 states.
 Receiver
 --------
 
-``python3 model/demod.py --check`` runs the closed loops at 20 Msym/s with
-both polarizations (LHCP 37.3 samples ahead and delayed by 37, phases 0.4
-and 2.3 rad, 6 dB amplitude difference, 50 kHz carrier offset, sample clocks
-+10 and -10 ppm, Eb/N0 12 dB each), then LHCP alone. It exits with 1 when a
-case fails to lock or makes bit errors.
+``python3 model/demod.py --check`` runs the closed loops at 20 Msym/s with the
+reset values of ``LOOP_CONFIG`` and exits with 1 when any case fails to lock
+within 100 us, makes a bit error, or counts fewer than 10,000 bits after lock.
+The channel has LHCP 37.3 samples ahead of RHCP with an LHCP delay of 37,
+phases 0.4 and 2.3 rad, a 6 dB amplitude difference, a 50 kHz carrier offset,
+sample clocks at +10 and -10 ppm (20 ppm apart) and Eb/N0 12 dB on each
+polarization. Bits are counted from 300 bits after lock, against the best of
+the four lock phases. Lock is the detector lock together with the lock of
+every polarization in use. ``--set NAME=VALUE`` overrides a ``LOOP_CONFIG``
+field, ``DD_SIGN`` or ``NDA_SIGN`` for one run. The whole check takes about
+12 s.
 
 .. list-table::
    :header-rows: 1
 
-   * - case (``demod.py --check``, reset loop settings)
+   * - case (``demod.py --check``)
      - lock
      - bit errors
    * - both polarizations, 12,000 bits
-     - 117 us
-     - 2,560 in 7,828 (fails)
-   * - LHCP alone, 6,000 bits
-     - 168 us
-     - 0 in 2,254
+     - 27.2 us
+     - 0 in 11,065
+   * - both, symbol rate 500 ppm above half the sample rate, 12,000 bits
+     - 27.2 us
+     - 0 in 11,065
+   * - LHCP alone, 12,000 bits
+     - 26.7 us
+     - 1 in 11,076 (fails)
+   * - RHCP held in soft reset from 200 to 205 us, 14,000 bits
+     - 27.2 us, RHCP again 25.9 us after release
+     - 0 in 13,065
 
-The check fails at present. The receiver locks, runs without errors for
-about 5,000 bits and then loses the carrier and timing together once the
-timing loop has changed to the decision-directed detector. With that
-detector held off, the same case runs 11,000 bits without error. The loop
-settings of :doc:`interface` have not been tuned, and the bit output pacing
-is not modelled.
+After the restart the RHCP weight returns to 954 (LHCP 1,151) and 11,933
+paired interpolants follow 400 us, so RHCP is combined again. The check fails
+at present on the one-polarization case alone. Its single error falls at
+bit 8,612, long after lock, and stays at every loop setting near the reset
+values. It is an error of the detector at this noise level and not of the
+loops, because the detector works on the unfiltered interpolants, so one
+polarization at 12 dB carries an error rate near 1e-4. The case is kept as a
+listed miss. Combining both polarizations gains the 3 dB that clears it.
+
+Loop settings
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - earlier reset
+     - reset
+     - loop at the reset value
+   * - ``PHASE_KP``
+     - 6
+     - 8
+     - proportional gain 0.047 rad per rad per symbol
+   * - ``PHASE_KI``
+     - 1
+     - 2
+     - natural frequency 0.038 rad per symbol, damping 0.6
+   * - ``TIMING_KP``
+     - 6
+     - 13
+     - proportional gain 0.003 of the timing error per symbol
+   * - ``TIMING_KI``
+     - 0
+     - 4
+     - damping 0.6
+   * - ``GAIN_SHIFT``
+     - 8
+     - 5
+     - weight time constant about 500 symbols
+   * - ``AGC_SHIFT``
+     - 4
+     - 1
+     - gain time constant about 400 samples at 240 of full scale 512
+
+The loop gains follow from the detector slopes, measured on the model with
+the noiseless waveform at interpolant amplitude 603. The decision-directed
+timing error rises by 1,640 per symbol of timing error (positive when the
+interpolants are early) at both valid lock parities, and the decision-free
+error by about 1,200 per symbol up to a quarter symbol. The phase error rises
+by about 485 per radian. With ``adj = (integ + (e <<< TIMING_KP)) >>> 16``
+the earlier reset value 6 gave a proportional gain of 2.4e-5 per symbol and a
+damping of 0.02, so the timing loop rang with a period near 10,000 symbols and
+could not follow a 500 ppm rate offset. The shift fields reach every gain that
+is needed, so their scaling is unchanged.
+
+Pairing
+~~~~~~~
+
+The errors that the earlier model showed once the timing loop had turned
+decision directed came from the combiner, not from the timing detector.
+Stamps of one instant differ by the 0.3 sample that the alignment delay
+leaves of the 37.3-sample feed difference, 15 sixteenths of a cycle on
+average with a spread of about 3, against a half-period window of 23. Each
+pair that fell outside was dropped, the detector lost a symbol, and the
+phase loops of both polarizations slipped together. The window is now one
+sample period for heads whose flags agree, as :doc:`datapath` (Combiner)
+gives. A restart of RHCP also dropped the LHCP heads that waited for it,
+which shifted the output by two bits, so in automatic mode the master's
+unpaired heads now go out alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - earlier model and reset values
+     - earlier reset values (``--set``)
+     - reset values
+   * - both polarizations
+     - 117 us, 2,560 errors in 7,828 bits
+     - 91.5 us, 0 in 9,779
+     - 27.2 us, 0 in 11,065
+   * - symbol rate +500 ppm
+     - not run
+     - 91.0 us, 3,762 in 9,783
+     - 27.2 us, 0 in 11,065
+   * - LHCP alone
+     - 168 us, 0 in 2,254
+     - 154.7 us, 1 in 8,516
+     - 26.7 us, 1 in 11,076
+   * - RHCP restart
+     - not run
+     - 0 in 11,790, rejoined after 39.0 us
+     - 0 in 13,065, rejoined after 25.9 us
+
+The middle column is ``demod.py --check`` with ``--set PHASE_KP=6 --set
+PHASE_KI=1 --set TIMING_KP=6 --set TIMING_KI=0 --set GAIN_SHIFT=8 --set
+AGC_SHIFT=4``. The earlier pairing with the present reset values made 987
+errors in 10,974 bits in the two-polarization case.
+
+The check was run once on a wrong sign, ``demod.py --check --set DD_SIGN=-1``.
+It locks and then makes 5,101 errors in 11,011 bits with both polarizations
+and 4,565 in 11,091 with LHCP alone, and exits with 1.
+
+Not modelled
+~~~~~~~~~~~~
+
+The bit output pacing is not modelled, because :doc:`specification` (Clocks)
+does not yet give the arithmetic of the bit clock generator. Combiner modes
+other than automatic, the lock detectors' unlock path and clock loss are not
+run by the check.
