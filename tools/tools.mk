@@ -28,3 +28,31 @@ define layout
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
 	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(2)
 endef
+
+EQUIVALENCE_EXE := eqcheck
+EQUIVALENCE_WALL ?= 900
+
+# prove NETLIST equal to the RTL: LEVEL, SOURCES, NETLIST, LIBS, FOLDER, HELD INPUTS
+# the checker refuses paths through a link and inputs beside its job, so it runs in the real folder
+# with its inputs one folder below
+define equivalence
+	rm -rf $(5)
+	mkdir -p $(5)/inputs
+	cp $(3) $(5)/inputs/$(1).v
+	cd $$(readlink -f $(5)) && $(SYNTH_EXE) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) \
+	  -o inputs/reference.v --findings inputs/findings.txt $(abspath $(2)) > reference.log 2>&1 \
+	  || { tail -20 reference.log; exit 1; }
+	printf '%s\n' 'input_paths:' \
+	  "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+	  "  - ['inputs/$(1).v', 'inputs/reference.v.boxes']" \
+	  'verilog_design1_top: $(1)' 'verilog_design2_top: $(1)' \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(4),'$(lib)'))]" \
+	  'mode: replace' 'golden_x: free' 'coarse_cells: true' \
+	  "clock: ['core_clk']" 'constants: {$(6)}' \
+	  'threads: $(THREADS)' 'budget_wall_s: $(EQUIVALENCE_WALL)' \
+	  'report_json: report.json' 'log_file: equivalence.log' > $(5)/job.yaml
+	cd $$(readlink -f $(5)) && $(PIN_THREADS) $(EQUIVALENCE_EXE) --config job.yaml > verdict.txt 2>&1 \
+	  || { tail -5 verdict.txt; exit 1; }
+	grep -h 'Verdict' $(5)/verdict.txt
+endef
+comma := ,
