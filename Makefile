@@ -31,7 +31,7 @@ define stamp
 endef
 
 .PHONY: FORCE all place check check-plan-test trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
-  akikiki-place counts check clean-flow
+  akikiki-place counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
 FORCE:
 
 all: place
@@ -163,3 +163,51 @@ runs/%-trellis-placed.png: $(TRELLIS)/place.done
 runs/%-akikiki-placed.png: $(AKIKIKI)/place.done
 	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(AKIKIKI_RESULTS)/3_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(AKIKIKI)/picture.log 2>&1
+
+# flow rules of the placed levels: constraint names, unconstrained endpoints, macros, legality and supplies
+trellis-place-check: $(TRELLIS)/place.done
+	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/placed_checks.tcl RUN_LOG_NAME_STEM=3_9_placed_checks)
+
+akikiki-place-check: $(AKIKIKI)/place.done
+	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/placed_checks.tcl RUN_LOG_NAME_STEM=3_9_placed_checks)
+
+# the placement checks must find the faults planted in a copy of the placed trellis
+place-check-test: $(TRELLIS)/place.done
+	rm -rf $(TRELLIS)/bad_placement
+	mkdir -p $(TRELLIS)/bad_placement
+	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/tests/cases/bad_placement.tcl RUN_LOG_NAME_STEM=test_bad_placement \
+	  SRAM_LEF=$(SRAM_DIR)/lef/$(SRAM).lef CHECK_DB=$(TRELLIS_RESULTS)/3_place.odb BAD_DB=$(TRELLIS)/bad_placement/3_place.odb \
+	  BAD_SDC=$(TRELLIS)/bad_placement/3_place.sdc BAD_LOGS=$(TRELLIS)/bad_placement/logs)
+	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/placed_checks.tcl RUN_LOG_NAME_STEM=test_placed_checks \
+	  ADDITIONAL_LEFS=$(SRAM_DIR)/lef/$(SRAM).lef CHECK_DB=$(TRELLIS)/bad_placement/3_place.odb \
+	  CHECK_SDC=$(TRELLIS)/bad_placement/3_place.sdc CHECK_LOGS=$(TRELLIS)/bad_placement/logs) > $(TRELLIS)/bad_placement.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(TRELLIS)/bad_placement.log; \
+	  test $$status -ne 0 && grep -q '^FAIL constraint_names' $(TRELLIS)/bad_placement.log \
+	    && grep -q '^FAIL constrained' $(TRELLIS)/bad_placement.log \
+	    && grep -q '^FAIL macros' $(TRELLIS)/bad_placement.log \
+	    && grep -q '^FAIL supply_pins' $(TRELLIS)/bad_placement.log
+
+# equivalence of the placed trellis netlist and the RTL, with the scan enable held low
+TRELLIS_SOURCES := $(PACKAGES) $(addprefix $(RTL_DIR)/,trellis_branch.sv trellis_acs.sv trellis_best.sv trellis_survivor.sv trellis.sv)
+
+$(TRELLIS_RESULTS)/3_place.v: $(TRELLIS)/place.done flow/write_netlist.tcl
+	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=3_10_write_netlist)
+
+trellis-equivalence: $(TRELLIS_RESULTS)/3_place.v
+	$(call equivalence,trellis,$(TRELLIS_SOURCES),$<,$(SLOW_LIBS),$(TRELLIS)/equivalence,scan_en: 0)
+
+# continuous integration: each step stops the run when it fails
+SIGNOFF_CI := build/signoff-ci
+UNIT_TESTS := $(sort $(wildcard tests/cases/*/run.sh))
+
+ci:
+	$(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_CI)/bench
+	python3 model/demod.py --check
+	failed=""; for test in $(UNIT_TESTS); do echo "== $$test"; sh $$test || failed="$$failed $$test"; done; \
+	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	$(MAKE) --no-print-directory trellis-place-check
+	$(MAKE) --no-print-directory trellis-equivalence
+	$(PIN_THREADS) signoff run signoff/trellis.toml -j $(THREADS) --early $(TRELLIS_RESULTS)/3_place.def --out $(SIGNOFF_CI)/trellis-early
+	$(MAKE) --no-print-directory akikiki-synth
+	$(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) --early $(AKIKIKI)/synth/akikiki.v --out $(SIGNOFF_CI)/akikiki-early
+	$(MAKE) --no-print-directory trellis-check
