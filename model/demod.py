@@ -687,24 +687,51 @@ def passed(result, lock_us=100.0, bits=10000):
         and result["errors"] == 0 and result["bits"] >= bits
 
 
+LISTED_MISSES = os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                             "listed_misses.txt")
+
+
+def listed_misses():
+    misses = {}
+    with open(LISTED_MISSES) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                name, reason = line.split("\t", 1)
+                misses[name] = reason
+    return misses
+
+
+def judge(name, ok, misses):
+    # a listed miss that starts to pass fails too, so its row gets removed
+    if name in misses:
+        if ok:
+            print(f"{name}: passes but is listed as a miss")
+            return 1
+        print(f"{name}: listed miss ({misses[name]})")
+        return 0
+    return 0 if ok else 1
+
+
 def check(config=None):
+    misses = listed_misses()
     failures = 0
 
     both = run_case("both polarizations", Scenario(bits=12000),
                     config=config)
-    failures += not passed(both)
+    failures += judge("both polarizations", passed(both), misses)
 
     offset = run_case("both, symbol rate +500 ppm",
                       Scenario(bits=12000, seed=3, symbol_ppm=500.0),
                       config=config)
-    failures += not passed(offset)
+    failures += judge("both, symbol rate +500 ppm", passed(offset), misses)
 
     single = Scenario(bits=12000, seed=2)
     single.arrivals.pop("r")
     alone = run_case("LHCP alone", single, config=config, actions={
         0: lambda rx: setattr(rx.pol["r"], "feeding", False)},
         lock_columns=(1, 2))
-    failures += not passed(alone)
+    failures += judge("LHCP alone", passed(alone), misses)
 
     # RHCP held in reset from 200 us to 205 us
     restart = run_case("RHCP restart at 200 us", Scenario(bits=14000),
@@ -720,9 +747,10 @@ def check(config=None):
     print(f"RHCP restart: rejoined {rejoin_us and round(rejoin_us, 1)} us "
           f"after release, weight {receiver.pol['r'].gain.weight}, "
           f"{paired_after} paired interpolants after 400 us")
-    failures += not passed(restart) or rejoin_us is None \
-        or rejoin_us > 100.0 or not paired_after \
-        or receiver.pol["r"].gain.weight < 512
+    restart_ok = passed(restart) and rejoin_us is not None \
+        and rejoin_us <= 100.0 and paired_after > 0 \
+        and receiver.pol["r"].gain.weight >= 512
+    failures += judge("RHCP restart at 200 us", restart_ok, misses)
 
     print("check", "FAIL" if failures else "PASS")
     return failures
