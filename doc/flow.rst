@@ -1,0 +1,123 @@
+Implementation flow
+===================
+
+Both levels are synthesized flat and placed by the layout flow of
+OpenROAD-flow-scripts, with the project's hooks in ``flow/``. ``trellis`` is
+built first, and its abstract and timing views join ``akikiki`` as a placed
+macro. The tools that run each step, and their versions, are listed in
+``tools/README.rst``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - make target
+     - what it adds
+   * - synthesis
+     - ``trellis-synth``, ``akikiki-synth``
+     - a flat netlist in which every register keeps its RTL name and polarity
+   * - floorplan
+     - ``trellis-floorplan``, ``akikiki-floorplan``
+     - outline, pads, SRAMs, keep-out, scan registers and the power grid
+   * - placement
+     - ``trellis-place``, ``akikiki-place``
+     - global placement, repair, detailed placement and the placed timing
+       report
+   * - views of ``trellis``
+     - (a prerequisite of the top's floorplan)
+     - abstract LEF and Liberty at the slow and fast corners
+
+Synthesis aims at 0.88 of the clock period. The scan swap after synthesis adds
+about 0.13 ns of setup to every register, and the 5% derates and the placed
+wires take more, so a netlist built to the full period misses it once placed.
+
+After global placement the placement stage repairs slew, capacitance and
+fanout, and then setup (``flow/place_repair.tcl``). Detailed placement follows,
+so the repaired cells are legalized with the rest. Hold is not repaired until
+the clock tree is built.
+
+Placement checks
+----------------
+
+``make trellis-place-check`` (``flow/placed_checks.tcl``) holds the placed
+block to the rules below. Each item prints ``PASS`` or ``FAIL``, and the run
+exits with an error when any item fails. A missing log, report or database
+also ends the run with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - how it is found
+   * - ``constraint_names``
+     - every stage log from synthesis to detailed placement is read for a
+       timing message that an object was not found, that an exception does
+       nothing, or that a library cell does not exist
+   * - ``constrained``
+     - ``check_setup -verbose`` on the placed database, with the constraints
+       that placement wrote, must report nothing: no unconstrained endpoint,
+       no port without a delay, no unclocked register and no loop
+   * - ``macros``
+     - every block instance is fixed, turned by 0 or 180 degrees or mirrored
+       only, inside the core, and clear of every other block
+   * - ``placement``
+     - ``check_placement`` finds no overlap or off-row cell
+   * - ``supply_pins``
+     - every supply pin of every instance is on a net of its own kind
+   * - ``grid_VDD``, ``grid_VSS``
+     - ``check_power_grid`` finds every shape of the net connected
+
+The stage logs see the constraints in mode ``func`` only. Names that only
+``shift`` or ``capture`` use are judged by the early sign-off run, which reads
+every mode.
+
+``make place-check-test`` plants four faults in a copy of the placed block (a
+name that matches nothing in a stage log, constraints without output delays,
+an SRAM turned by 90 degrees and half outside the core, and a cell whose ground
+pin is open) and passes only when the check fails on each.
+
+Equivalence
+-----------
+
+``make trellis-equivalence`` writes the netlist of the placed block and proves
+it equal to the RTL, with ``scan_en`` held low. The scan chains are not yet
+stitched at placement, so every scan register feeds its own data back to its
+scan input and the held enable removes it. Registers are matched freely,
+because placement rebuilds small cones of logic during repair. A netlist with
+one ``nand2`` cell changed to a ``nor2`` was found not equal.
+
+Continuous integration
+----------------------
+
+``make ci`` runs the steps below in order and stops at the first that fails.
+Every step reads only files of the repository and the installed tools, so a
+step whose input is missing fails with the name of that input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - command
+   * - lock, design files and testbench
+     - ``signoff run signoff/akikiki.toml --only lock,design,bench``
+   * - reference model self-check
+     - ``python3 model/demod.py --check``
+   * - unit tests
+     - every ``tests/cases/*/run.sh``; all run, and the step fails if any
+       failed
+   * - ``trellis`` through placement, with the placement checks
+     - ``make trellis-place-check``
+   * - equivalence of the placed ``trellis``
+     - ``make trellis-equivalence``
+   * - early sign-off of ``trellis`` on its placed DEF
+     - ``signoff run signoff/trellis.toml --early``
+   * - synthesis of ``akikiki``, and its early sign-off on that netlist
+     - ``make akikiki-synth``, ``signoff run signoff/akikiki.toml --early``
+   * - floorplan and scan check of ``trellis``
+     - ``make trellis-check``
+
+The top is not placed in CI. Every tool run takes at most ``THREADS`` (8)
+threads on the processors ``CPUS`` (0-7).
