@@ -113,9 +113,10 @@ realignment, no lost bit and at least 90% of the expected bits checked.
      - 1 ms of output after lock, the mean bit rate between the first and
        last rising edge of the window (``FIGURE msym_per_s``), FIFO events,
        ``STATUS``, weights, frequency words, ``OUTPUT.FILL``
-     - clean; no overflow or underflow; ``STATUS`` 0xE7; both weights at
-       least 128; frequency words within 40% of the carrier offset; the
-       figure of at least 20.00 is judged by sign-off
+     - clean; mean rate no more than 100 ppm below the symbol rate; no
+       overflow or underflow; ``STATUS`` 0xE7; both weights at least 128;
+       frequency words within 40% of the carrier offset; the figure of at
+       least 20.00 is judged by sign-off
    * - ``test=spi``
      - first frame 5 ns after ``rst_n`` rises with ``spi_csn`` high
        throughout; every register; short, long and cut frames; ``rst_n``
@@ -223,3 +224,16 @@ core in the same cycle as a write of 1 to its ``IRQ_STATUS`` bit cannot be
 placed from the pins and is not tested. The 20 ppm and 10 ppm offsets of the
 review case R1 are replaced by 200 ppm either side, so that the check window
 holds 12 slips instead of needing 1.25 ms for each.
+
+Status
+------
+
+The bench has not yet run against the RTL, because the capture, SPI slave,
+register file, bit output, lock and interrupt, and pad ring units are not yet
+written. Its stimulus and checkers were run against a behavioural stand-in of
+the pins, which also showed that each kind of check fails on a faulty
+response (a drop flag that discards the first frame after reset, a read cut
+by ``rst_n`` that still returns data, a 6-cycle bit clock at 20.01 Msym/s,
+captures that never finish). With that stand-in the bench itself takes about
+7 s of Verilator time for all eleven runs. The simulated time per run is 0.7
+to 3 ms, and ``test=clockloss_long`` is the longest.
