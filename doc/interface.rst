@@ -222,7 +222,7 @@ bits. A read frame may end after bit 55 without its status.
    * - 6
      - a capture memory was read while a capture filled; data is 0
    * - 5
-     - no answer arrived in time, or the frame was cut by ``rst_n``; data is 0
+     - no answer arrived within the turnaround bits; data is 0
    * - 4 to 0
      - 0
 
@@ -303,11 +303,11 @@ Word addresses. Every register is 32 bits; unused bits read 0.
    * - 0x000A
      - ``LHCP_TRACK``
      - read
-     - 0x00000000
+     - 0x00000400
    * - 0x000B
      - ``RHCP_TRACK``
      - read
-     - 0x00000000
+     - 0x00000400
    * - 0x000C
      - ``OUTPUT``
      - read

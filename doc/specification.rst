@@ -258,8 +258,10 @@ Combiner modes
      - 3
      - RHCP interpolants
 
-A polarization is feeding while it is out of soft reset and its sample clock
-is present. A mode change takes effect at the next interpolant that reaches
+A polarization is feeding while it is out of soft reset, its sample clock is
+present and the combiner mode selects it (automatic and both select either
+polarization). ``STATUS``, the capture and the combiner use this one
+definition. A mode change takes effect at the next interpolant that reaches
 the combiner head. The skew FIFOs are emptied at a mode change, so no
 interpolant from before the change is combined with one from after it.
 
