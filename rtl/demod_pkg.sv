@@ -1,7 +1,7 @@
 package demod_pkg;
 
   // detector size
-  parameter int STATES = 8;
+  parameter int STATES = 4;
   parameter int MEMORY = $clog2(STATES);
   parameter int TRACEBACK = 32;
 
