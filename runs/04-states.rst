@@ -96,7 +96,7 @@ on its clock port, by the same synthesis script.
 The units present already hold 48,473 logic cells, against 26,000 planned
 for the whole top. Every state count therefore leaves the sum above 32,000,
 and the smallest sum is nearest: 53,221 at 4 states, 57,338 at 8 and 69,064
-at 16, before the control units are counted. Any top of more than 25,251
+at 16, before the control units are counted. Any top of more than 25,194
 cells makes 4 states the choice, so the missing units cannot change it.
 ``STATES`` is set to 4.
 

@@ -40,3 +40,11 @@ the uncertainty of the specification.
      - not run
      - not run
      - 162,340
+   * - :doc:`04-states`
+     - ``trellis`` synthesis at 4, 8 and 16 states
+     -
+     -
+     -
+     - not run
+     - not run
+     - 74,737
