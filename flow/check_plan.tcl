@@ -89,7 +89,7 @@ if {$level eq "trellis"} {
   set file [open $::env(REPORTS_DIR)/cell_area.txt w]
   puts $file $cell_area
   close $file
-  verdict [expr {abs([um [$core dx]] - [um [$core dy]]) < 5.0 && abs([um [[$block getDieArea] dx]] - 600) <= 50}] outline \
+  verdict [expr {abs([um [$core dx]] - [um [$core dy]]) < 5.0 && abs([um [[$block getDieArea] dx]] - 440) < 1}] outline \
     "core [format %.1f [um [$core dx]]] x [format %.1f [um [$core dy]]] um"
   verdict [expr {$utilization >= 40.0 && $utilization <= 60.0}] utilization [format "%.1f%% (40 to 60%% at placement)" $utilization]
 

@@ -15,8 +15,8 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # floorplan
-export DIE_AREA = 0 0 600 600
-export CORE_AREA = 10.08 11.34 589.92 589.68
+export DIE_AREA = 0 0 440 440
+export CORE_AREA = 10.08 11.34 429.60 430.92
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
