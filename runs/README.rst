@@ -48,3 +48,11 @@ the uncertainty of the specification.
      - not run
      - not run
      - 74,737
+   * - :doc:`05-trellis-placed`
+     - ``trellis`` detailed placement, 4 states
+     - 0.658
+     - 0
+     - 0.143
+     - not run
+     - not run
+     - 87,216
