@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-``akikiki`` is a square die of 2,320 um with a 64-pad ring and a core of
-1,600 um. ``trellis`` is a hardened block of 600 um square at the centre of
+``akikiki`` is a square die of 2,500 um with a 64-pad ring and a core of
+1,780 um. ``trellis`` is a hardened block of 440 um square at the centre of
 the core. The outline follows from the cell area of both levels, the six SRAMs,
 the keep-out and the utilization target of 52%.
 
@@ -15,55 +15,67 @@ is the synthesized area with every register swapped for its scan twin
 (14.5 um2 more for each register). The clock tree and timing repair then add
 15 to 20%, which the derivation takes at 20%.
 
+The top's logic is taken from the units that were synthesized alone with
+``STATES`` at 4 (run 04), with the area of their SRAMs taken out. The bit
+output and the lock and interrupt logic were not yet written, so they stand
+at their planned 1,100 cells of 24 um2, tree and repair included.
+
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um2)
      - source
-   * - ``trellis`` logic at synthesis, 8,721 cells with 1,306 registers
-     - 137,921
-     - first synthesis, ``STATES`` = 8 (run 01)
-   * - ``trellis`` after the scan swap and port buffers
-     - 162,441
-     - first placement (run 02)
+   * - ``trellis`` after the scan swap and port buffers, 4 states
+     - 87,216
+     - placement (run 05)
    * - ``trellis`` final, with tree and repair
-     - 194,900
+     - 104,659
      - 1.2 times the placed area
-   * - ``akikiki`` logic final, 26,000 cells at 24 um2
-     - 624,000
-     - planned size, until the first synthesis of the whole chip
+   * - ``akikiki`` logic at synthesis, 50,208 cells with 6,854 registers
+     - 735,681
+     - both polarizations, combiner, clock and reset, capture, SPI slave and
+       register file (run 04)
+   * - ``akikiki`` logic after the scan swap
+     - 835,064
+     - 14.5 um2 for each register
+   * - ``akikiki`` logic final, with tree and repair
+     - 1,002,077
+     - 1.2 times the placed area
+   * - bit output and lock logic, 1,100 cells at 24 um2
+     - 26,400
+     - planned size
    * - six SRAMs of 416.64 x 191.34 um
-     - 478,322
+     - 478,319
      - SRAM LEF
    * - sum
-     - 1,297,222
+     - 1,611,456
      -
    * - at 52%, plus the keep-out of 250 x 250 um
-     - 2,557,081
+     - 3,161,453
      -
 
-The square root gives a core side of 1,599 um, taken as 1,600 um. The
-placement rows snap it to 1,599.84 x 1,595.16 um. From the die edge to the
+The square root gives a core side of 1,778 um, taken as 1,780 um. The
+placement rows snap it to 1,779.84 x 1,776.6 um. From the die edge to the
 inner edge of the pads is 320 um (70 um seal ring offset, 70 um bond pad and
 180 um pad), and the core ring and the pad routing take 40 um more, so the core
-starts 360 um inside the die and the die is 2,320 um. Each side then holds
-1,680 um of pad row for 16 pads of 80 um, which leaves 400 um of I/O fillers
+starts 360 um inside the die and the die is 2,500 um. Each side then holds
+1,860 um of pad row for 16 pads of 80 um, which leaves 580 um of I/O fillers
 between the pads.
 
-The top's figure is the planned one until the whole chip has been
-synthesized. The outline is derived again from that count, and frozen with the
-RTL.
+The outline is derived again from the counts of the first synthesis of the
+whole chip, and frozen with the RTL.
 
-``trellis`` is placed at 48.4% of its 579.84 x 578.34 um core and will be near
-58% once its tree and repair are in. Its die is 600 um, with a 10 um margin
-round the core for the pins.
+``trellis`` has 4,652 cells at 4 states. It is placed at 49.5% of its
+419.5 x 419.6 um core and will be near 59% once its tree and repair are in.
+Its die is 440 um, with a 10 um margin round the core for the pins.
 
 Regions
 -------
 
 Coordinates are in um from the lower left corner of the die. The core spans
-360 to 1,960 on both axes.
+360 to 2,140 on both axes. The positions are those that the macro script
+derives from the core edges, and the layout snaps them to the placement grid.
 
 .. list-table::
    :header-rows: 1
@@ -73,11 +85,11 @@ Coordinates are in um from the lower left corner of the die. The core spans
      - orientation
      - pins face
    * - ``u_core/u_lhcp/u_delay/u_bank_even/u_sram``
-     - 360, 877.3
+     - 360, 957.0
      - MX
      - north, into the LHCP logic between the two banks
    * - ``u_core/u_lhcp/u_delay/u_bank_odd/u_sram``
-     - 360, 1,260
+     - 360, 1,348.3
      - R0
      - south, into the same channel
    * - ``u_core/u_rhcp/u_delay/u_bank_even/u_sram``
@@ -89,15 +101,15 @@ Coordinates are in um from the lower left corner of the die. The core spans
      - MX
      - north
    * - ``u_core/u_capture/u_bank_lhcp/u_sram``
-     - 796.7, 1,768.7
+     - 976.6, 1,945.3
      - R0
      - south
    * - ``u_core/u_capture/u_bank_rhcp/u_sram``
-     - 1,273.4, 1,768.7
+     - 1,453.2, 1,945.3
      - R0
      - south
    * - ``u_core/u_trellis``
-     - 860, 860
+     - 1,029.9, 1,028.3
      - R0
      - inputs south, decisions west, data bits north, clock, reset and scan east
 
@@ -107,7 +119,7 @@ apart and flush with the core edge. Rows stop 20 um short of every macro. The
 SRAM pins lie along one long edge, so each bank is mirrored rather than turned
 to face its logic.
 
-The northeast keep-out covers the core from 1,710 to 1,960 um on both axes. It
+The northeast keep-out covers the core from 1,890 to 2,140 um on both axes. It
 has no rows, a placement blockage, and routing obstructions on Metal1 to
 Metal5, so only TopMetal1 and TopMetal2 straps cross it.
 

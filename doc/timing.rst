@@ -124,7 +124,7 @@ each route close to the pin.
      - input delay 0.1 to 4.0
      - 0.1 to 4.0
      - the reset synchronizer and the top's reset tree take 4 ns, and the
-       block's own tree to 1,306 registers takes the rest
+       block's own tree to 749 registers takes the rest
    * - every output
      - 25 fF load
      - 25 fF
