@@ -92,6 +92,15 @@ on its clock port, by the same synthesis script.
    * - sum of the units present, both polarizations
      - 48,473
      - 6,331
+   * - capture (``u_capture``), synthesized after the choice
+     - 679
+     - 218
+   * - SPI slave (``u_spi``), synthesized after the choice
+     - 547
+     - 192
+   * - register file (``u_regs``), synthesized after the choice
+     - 509
+     - 113
 
 The units present already hold 48,473 logic cells, against 26,000 planned
 for the whole top. Every state count therefore leaves the sum above 32,000,
@@ -102,6 +111,11 @@ cells makes 4 states the choice, so the missing units cannot change it.
 
 The polarization pipeline is 2.5 times its planned 8,600 cells. The error
 detector alone is 7,424 cells against 1,000 planned for each polarization.
+
+The capture, SPI slave and register file were synthesized later from their
+first versions, before they were committed, for the outline in the floorplan
+chapter. Their 1,735 cells bring the units counted to 50,208. The bit output,
+the lock and interrupt logic and the pad ring were still missing.
 
 ``tests/cases/trellis_unit/run.sh`` passed at 4 states (5,521 decisions on
 schedule, 5,297 data bits checked), and so did
