@@ -23,6 +23,21 @@ module akikiki_core
   // chains are stitched after synthesis
   assign scan_out = '0;
 
+  // register fields
+  logic [1:0] mode;
+  logic [9:0] lhcp_delay;
+  logic [9:0] rhcp_delay;
+  logic [3:0] phase_kp;
+  logic [3:0] phase_ki;
+  logic [3:0] timing_kp;
+  logic [3:0] timing_ki;
+  logic [3:0] gain_shift;
+  logic [3:0] agc_shift;
+  logic capture_arm;
+  logic capture_stop;
+  logic [4:0] irq_clear;
+  logic [4:0] irq_mask;
+
   // clocks and resets
   logic lhcp_sample_clk;
   logic rhcp_sample_clk;
@@ -48,6 +63,7 @@ module akikiki_core
     .test_mode        (test_mode),
     .lhcp_soft_reset  (lhcp_soft_reset),
     .rhcp_soft_reset  (rhcp_soft_reset),
+    .mode             (mode),
     .lhcp_clk         (lhcp_sample_clk),
     .rhcp_clk         (rhcp_sample_clk),
     .spi_sclk         (spi_clk),
@@ -72,21 +88,6 @@ module akikiki_core
       now <= now + 1'b1;
     end
   end
-
-  // register fields
-  logic [1:0] mode;
-  logic [9:0] lhcp_delay;
-  logic [9:0] rhcp_delay;
-  logic [3:0] phase_kp;
-  logic [3:0] phase_ki;
-  logic [3:0] timing_kp;
-  logic [3:0] timing_ki;
-  logic [3:0] gain_shift;
-  logic [3:0] agc_shift;
-  logic capture_arm;
-  logic capture_stop;
-  logic [4:0] irq_clear;
-  logic [4:0] irq_mask;
 
   // detector outputs
   logic dec_valid;
