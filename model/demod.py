@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 import time
 
@@ -72,6 +73,18 @@ def load_tables(path=None):
 
 
 TABLES = load_tables()
+
+
+def design_states(path=None):
+    """STATES of demod_pkg, so the model runs the detector that is built."""
+    here = os.path.dirname(os.path.abspath(__file__))
+    path = path or os.path.join(here, "..", "rtl", "demod_pkg.sv")
+    with open(path) as handle:
+        match = re.search(r"parameter\s+int\s+STATES\s*=\s*(\d+)", handle.read())
+    return int(match.group(1))
+
+
+STATES = design_states()
 
 
 def sine(index):
@@ -459,7 +472,7 @@ class Combiner:
 
 
 class Receiver:
-    def __init__(self, config=None, states=8, delays=(0, 0)):
+    def __init__(self, config=None, states=STATES, delays=(0, 0)):
         self.config = dict(LOOP_CONFIG)
         self.config.update(config or {})
         self.pol = {"l": Polarization("l", self.config, delays[0]),
@@ -645,7 +658,7 @@ def lock_cycle(trace, columns):
     return None
 
 
-def run_case(name, scenario, delays=(37, 0), config=None, states=8,
+def run_case(name, scenario, delays=(37, 0), config=None, states=STATES,
              actions=None, lock_columns=(1, 2, 6), quiet=False):
     started = time.time()
     receiver = Receiver(config, states, delays)

@@ -1,2 +1,3 @@
 #!/bin/sh
-exec poppy sim -F "$(dirname "$0")/files.f" --top tb_combining_loop --seed "${1:-1}"
+here=$(cd "$(dirname "$0")" && pwd)
+exec "$here/../../../tools/simulate" "$here/files.f" tb_combining_loop "${1:-1}"

@@ -127,7 +127,7 @@ module tb_error_detector;
       // loop filter: integrator now, output one edge later
       if (adj_pending) begin
         adj_model = int'(sat((integrator_model + proportional_model) >>> 16, 12));
-        if (adj_model > 1024) adj_model = 1024;
+        if (adj_model > 1023) adj_model = 1023;
         if (adj_model < -1024) adj_model = -1024;
       end
       adj_pending = 0;
@@ -253,7 +253,7 @@ module tb_error_detector;
         $error("adj at cycle %0d: %0d, model %0d", cycle, adj, adj_model);
         errors++;
       end
-      if (adj == 1024 || adj == -1024) adj_limited++;
+      if (adj == 1023 || adj == -1024) adj_limited++;
     end
   end
 

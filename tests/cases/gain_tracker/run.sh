@@ -1,2 +1,3 @@
 #!/bin/sh
-exec poppy sim -F "$(dirname "$0")/files.f" --top tb_gain_tracker --seed "${1:-1}"
+here=$(cd "$(dirname "$0")" && pwd)
+exec "$here/../../../tools/simulate" "$here/files.f" tb_gain_tracker "${1:-1}"
