@@ -235,8 +235,12 @@ Requests that meet
 - A read of a capture memory while a capture fills is not performed. It
   returns 0 with status bit 6.
 - A write to ``CAPTURE`` that arms while a capture fills restarts the capture
-  from word 0. The SPI read of a capture memory and the core's writes never
-  meet, because reads are refused while a capture fills.
+  from word 0. A write with both ``ARM`` and ``STOP`` set arms. The SPI read of
+  a capture memory and the core's writes never meet, because reads are refused
+  while a capture fills.
+- A part that fills its 512th word in the cycle of a stop ends full, not
+  short. The done event of a capture whose parts have ended fires even when
+  the next capture is armed in the same cycle.
 - A write that changes an alignment delay while samples flow takes effect on
   the next sample pair. The delayed stream then carries no valid samples until
   the new delay has filled, and the combiner pairs the streams again by time.

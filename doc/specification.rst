@@ -437,16 +437,30 @@ core and in each sample clock domain. Each domain can also be reset alone.
 The SPI domain has no ``rst_n`` synchronizer, because its clock does not run
 between frames. A frame during any part of which ``rst_n`` was low is dropped
 whole: a drop flag is set asynchronously while ``rst_n`` is low and cleared
-asynchronously while ``spi_csn`` is high and ``rst_n`` is high. The first frame
-after ``rst_n`` rises is therefore accepted even when ``spi_csn`` was high
-throughout the reset. The SPI request toggle and the held address and data are
-reset by ``rst_n`` alone, never by ``spi_csn``.
+when ``spi_csn`` falls with ``rst_n`` high. The shift logic is held in reset
+while ``spi_csn`` is high or the flag is set, so the first frame after
+``rst_n`` rises is accepted even when ``spi_csn`` was high throughout the
+reset. The flag is a register clocked by the falling edge of ``spi_csn``
+(``core_clk`` in test mode). The SPI request toggle and the held address and
+data are reset by ``rst_n`` alone, never by ``spi_csn``.
+
+A read request crosses into the core when its header is complete, and the
+answer must be back in the SPI domain, through a two-register synchronizer on
+``spi_sclk``, by the rising edge of frame bit 22. That leaves 6 SCLK periods
+(240 ns at 25 MHz) for the crossing, the register or capture memory read and
+the return. The slowest answer, a capture memory read, takes 10 core cycles
+(85 ns) in the unit testbench of the SPI port.
 
 The clock-loss monitor of each polarization samples the pad clock through a
 synchronizer on ``core_clk`` and is reset by ``rst_n`` alone, outside the
 polarization reset, so it sees the clock return. A clock is lost after 64 core
 cycles with no edge, and present again once edges have arrived with no gap of
-32 cycles or more for 64 core cycles.
+32 cycles or more for 64 core cycles. Both counts start from the edge as seen
+after the synchronizer, so at the pin the flag rises 66 to 68 core cycles
+after the last edge and falls 66 to 68 cycles after the first edge of a clean
+return. The monitor starts with the clock present when ``rst_n`` rises, so a
+clock that is absent from reset on is declared lost 64 cycles later and sets
+``CLOCK_LOSS``.
 
 No port accepts a transfer while the logic behind it is in reset. Sample
 words of a polarization in reset are dropped, SPI frames cut by ``rst_n`` are
