@@ -1,0 +1,199 @@
+module bit_output (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       in_valid,
+  input  logic       in_bit,
+  output logic       out_clk,
+  output logic       out_data,
+  output logic [6:0] fill,
+  output logic       running,
+  output logic       overflow_event,
+  output logic       underflow_event
+);
+
+  localparam int DEPTH = 64;
+  localparam logic [6:0] HALF = 7'(DEPTH / 2);
+  localparam int WINDOW_BITS = 14;
+  // no bit period shorter than 5 core cycles: 3 high and 2 low
+  localparam logic [23:0] STEP_MAX = 24'd3355443;
+  localparam logic [31:0] RATE_MAX = {STEP_MAX, 8'h00};
+  localparam int PROPORTIONAL_SHIFT = 10;
+  localparam int INTEGRAL_SHIFT = 2;
+
+  typedef enum logic [1:0] {
+    WAIT_DATA,
+    MEASURE,
+    FILLING,
+    RUNNING
+  } state_t;
+
+  state_t state;
+
+  // output FIFO
+  logic             fifo_bits [DEPTH];
+  logic [5:0]       write_pointer;
+  logic [5:0]       read_pointer;
+  logic             push;
+  logic             pop;
+  logic             full;
+  logic             empty;
+
+  assign full = fill == 7'(DEPTH);
+  assign empty = fill == 7'd0;
+  assign push = in_valid && !full && (state == FILLING || state == RUNNING);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo_bits[write_pointer] <= in_bit;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fill <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 6'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 6'd1;
+      end
+      if (push && !pop) begin
+        fill <= fill + 7'd1;
+      end else if (pop && !push) begin
+        fill <= fill - 7'd1;
+      end
+    end
+  end
+
+  // rate estimate over 16,384 cycles
+  logic [WINDOW_BITS-1:0] window_count;
+  logic [WINDOW_BITS:0]   bit_count;
+  logic                   window_end;
+
+  assign window_end = state == MEASURE && window_count == '1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_count <= '0;
+      bit_count <= '0;
+    end else if (state == MEASURE) begin
+      window_count <= window_count + 1'b1;
+      if (in_valid) begin
+        bit_count <= bit_count + 1'b1;
+      end
+    end
+  end
+
+  // pace with fill-level correction
+  logic signed [7:0]  fill_error;
+  logic signed [25:0] step_sum;
+  logic [23:0]        step_next;
+  logic [23:0]        step;
+  logic [31:0]        rate;
+  logic signed [33:0] rate_sum;
+  logic [23:0]        pace;
+  logic [24:0]        pace_sum;
+  logic               due;
+
+  assign fill_error = $signed({1'b0, fill}) - $signed({1'b0, HALF});
+  assign step_sum = $signed({2'b00, rate[31:8]}) + ($signed(26'(fill_error)) <<< PROPORTIONAL_SHIFT);
+  assign step_next = step_sum < 0 ? 24'd0 : step_sum > $signed({2'b00, STEP_MAX}) ? STEP_MAX : step_sum[23:0];
+  assign rate_sum = $signed({2'b00, rate}) + ($signed(34'(fill_error)) <<< INTEGRAL_SHIFT);
+  assign pace_sum = {1'b0, pace} + {1'b0, step};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else begin
+      step <= step_next;
+    end
+  end
+  assign due = state == RUNNING && pace_sum[24];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate <= '0;
+      pace <= '0;
+    end else if (window_end) begin
+      rate <= {bit_count, 18'h0} > {1'b0, RATE_MAX} ? RATE_MAX : 32'({bit_count, 18'h0});
+    end else if (state == RUNNING) begin
+      pace <= pace_sum[23:0];
+      if (rate_sum < 0) begin
+        rate <= '0;
+      end else if (rate_sum > $signed({2'b00, RATE_MAX})) begin
+        rate <= RATE_MAX;
+      end else begin
+        rate <= rate_sum[31:0];
+      end
+    end
+  end
+
+  // bit clock: high for exactly 3 cycles, data loaded as it falls
+  logic       clock_high;
+  logic [1:0] high_left;
+  logic       presented;
+  logic       falling;
+
+  assign falling = clock_high && high_left == 2'd0;
+  assign pop = falling && !empty;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_high <= 1'b0;
+      high_left <= '0;
+      out_data <= 1'b0;
+      presented <= 1'b0;
+    end else begin
+      if (due && presented) begin
+        clock_high <= 1'b1;
+        high_left <= 2'd2;
+      end else if (falling) begin
+        clock_high <= 1'b0;
+      end else if (clock_high) begin
+        high_left <= high_left - 2'd1;
+      end
+
+      if (pop) begin
+        out_data <= fifo_bits[read_pointer];
+      end
+
+      // The first period after a start repeats out_data, so that the data
+      // never changes away from a falling edge.
+      if (state == FILLING && fill >= HALF) begin
+        presented <= 1'b1;
+      end else if (falling) begin
+        presented <= !empty;
+      end
+    end
+  end
+
+  clock_buffer u_bit_clk_buf (
+    .clk_in (clock_high),
+    .clk_out(out_clk)
+  );
+
+  // start and stop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= WAIT_DATA;
+      overflow_event <= 1'b0;
+      underflow_event <= 1'b0;
+    end else begin
+      overflow_event <= state == RUNNING && in_valid && full;
+      underflow_event <= due && !presented;
+      case (state)
+        WAIT_DATA: if (in_valid) state <= MEASURE;
+        MEASURE: if (window_end) state <= FILLING;
+        FILLING: if (fill >= HALF) state <= RUNNING;
+        RUNNING: if (due && !presented) state <= FILLING;
+        default: state <= WAIT_DATA;
+      endcase
+    end
+  end
+
+  assign running = state == RUNNING;
+
+endmodule
