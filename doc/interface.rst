@@ -178,7 +178,10 @@ the falling edge of ``out_clk``, so it is valid from at least 17 ns before to
 The output starts once the detector has delivered bits and the rate
 estimator has measured them for 16,384 core cycles (139 us); until then bits
 are discarded, ``out_clk`` stays low and ``out_data`` is 0. The bit clock stops
-(low) when the output FIFO runs empty and restarts when it is half full.
+(low) when the output FIFO runs empty and restarts when it is half full. The
+first period after a start or a restart carries the value already on
+``out_data`` (0 after reset, the last bit sent after a stop), and the FIFO's
+bits follow from its falling edge.
 
 SPI frame
 ---------

@@ -400,6 +400,46 @@ rising edge. The constraints time the shortest shape as a generated clock
 with ``-edges {1 7 11}``, which bounds both checks. No register is clocked by
 ``bit_clk``: the generator and the data register run on ``core_clk``.
 
+The pace is computed in core cycles. ``rate`` is an unsigned 32-bit register
+with 8 fractional bits and ``pace`` an unsigned 24-bit accumulator, so a step
+of 2^24 is one bit per core cycle. ``fill`` is the FIFO fill level (0 to 64)
+and ``e = fill - 32``. Once the rate estimator's window of 16,384 cycles has
+closed with ``n`` bits counted:
+
+.. code-block:: text
+
+   rate = min(n << 18, STEP_MAX << 8)               at the end of the window
+   step = clamp((rate >> 8) + (e << 10), 0, STEP_MAX)   registered every cycle
+   STEP_MAX = 3,355,443                             floor(2^24 / 5)
+
+and in every cycle while the output runs:
+
+.. code-block:: text
+
+   {due, pace} = pace + step                        due is the carry
+   rate        = clamp(rate + (e << 2), 0, STEP_MAX << 8)
+
+Each bit of fill error changes the bit rate by 2^-14 bits per core cycle
+(7.2 kbit/s) through the proportional term, and the integral term removes
+the remaining offset. The loop is
+critically damped with a natural time of 2^15 cycles (279 us). ``STEP_MAX``
+keeps every carry at least 5 cycles from the one before. At a carry with a
+bit presented, ``out_clk`` rises for 3 cycles, and the next bit is taken from
+the FIFO in the cycle in which ``out_clk`` falls. A carry that finds no bit
+presented (the FIFO was empty at the last falling edge) is an underflow: the
+output stops with ``out_clk`` low and restarts once the FIFO holds 32 bits.
+The first period after a start or restart carries the ``out_data`` that is
+already there (0 after reset, the last bit sent after an underflow), so that
+``out_data`` never changes away from a falling edge. The rate estimate and
+the integral term hold their values while the output is stopped.
+
+In the bit output's unit testbench the mean output rate stays within 22 ppm
+of the input at 20 Msym/s over 1 ms, the fill level stays within 31 to 33,
+and a step of 1,000 ppm in the input rate moves it to 35 at most. Because
+the fill level moves by one or two bits across any window, a rate measured
+over ``N`` bit periods can differ from the input rate by up to 2/``N``
+(100 ppm over 1 ms at 20 Msym/s).
+
 Crossings are the two sample FIFOs (Gray-coded pointers), the SPI to register
 file requests and read data (a toggle handshake with held data), the
 clock-loss monitors and the reset synchronizers. Each is bounded by
