@@ -493,7 +493,12 @@ on-axis value agreed with the decision; it is locked after a block with 240
 or more and unlocked after a block with fewer than 200, or at once when it
 stops feeding. The detector counts the decisions whose error ``|err|`` is below
 256; it is locked after a block with 224 or more and unlocked after a block
-with fewer than 192.
+with fewer than 192, or at once when neither polarization is feeding.
+
+A block ends with its 256th decision. A polarization's agreement reaches the
+lock detector a few cycles after the decision it belongs to, so the last
+agreements of a block are counted in the next one. Lock flags hold their
+state while no decisions arrive.
 
 Interrupts
 ----------
