@@ -104,14 +104,16 @@ module bit_output (
   assign rate_sum = $signed({2'b00, rate}) + ($signed(34'(fill_error)) <<< INTEGRAL_SHIFT);
   assign pace_sum = {1'b0, pace} + {1'b0, step};
 
+  // the carry is registered to keep the accumulator off the bit clock logic
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
+      due <= 1'b0;
     end else begin
       step <= step_next;
+      due <= state == RUNNING && pace_sum[24];
     end
   end
-  assign due = state == RUNNING && pace_sum[24];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
