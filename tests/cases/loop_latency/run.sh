@@ -23,7 +23,7 @@ $kit/sg13g2_io/verilog/sg13g2_io.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
 
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-ASSIGNIN -Wno-fatal -Wno-lint -Wno-style \
   --top-module loop_latency_tb -Mdir "$work/obj" \
   $models $sources tests/cases/loop_latency/loop_latency_tb.sv > "$work/build.log" 2>&1 \
   || { tail -30 "$work/build.log"; exit 1; }
