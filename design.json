@@ -81,7 +81,8 @@
   "spec": "doc/specification.rst",
   "model": "model/demod.py",
   "macros": [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "trellis"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
