@@ -233,8 +233,10 @@ Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
 - A frame during any part of which ``rst_n`` was low is dropped whole: a write
-  is discarded, and a read returns 0 with status 0. The first frame after
-  ``rst_n`` rises is accepted.
+  is discarded, and a read drives ``spi_miso`` low from the bit in which
+  ``rst_n`` fell to the end of the frame, so its remaining data bits and its
+  status read 0. Bits already shifted out before that cannot be recalled. The
+  first frame after ``rst_n`` rises is accepted.
 - A read of a capture memory while a capture fills is not performed. It
   returns 0 with status bit 6.
 - A write to ``CAPTURE`` that arms while a capture fills restarts the capture
