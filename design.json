@@ -76,7 +76,21 @@
     ],
     "inc": [],
     "data": [],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=spi",
+      "+test=restart",
+      "+test=clockloss",
+      "+test=clockloss_long",
+      "+test=residual",
+      "+test=tolerance",
+      "+test=bitclock",
+      "+test=capture",
+      "+test=delays",
+      "+test=modes"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/demod.py",
