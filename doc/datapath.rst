@@ -293,8 +293,8 @@ polarization in use. The tag that travels with a combined interpolant is
 signed24(tsL - tsR)`` and ``P`` the larger of the two sample period
 estimates, two heads are paired when their flags agree and ``|dt| < P``. Two
 heads whose flags differ are close when ``|dt| < P / 2`` (``P >> 1``). The
-master for the on-time flag is LHCP while it feeds, otherwise RHCP. The stamps of the two heads are compared in one cycle and acted on in
-the next, so a decision on two heads takes two cycles, still more than one
+master for the on-time flag is LHCP while it feeds, otherwise RHCP. The
+stamps of the two heads are compared in one cycle and acted on in the next, so a decision on two heads takes two cycles, still more than one
 pair in the 2.94 cycles of the 40.02 Msps peak. The decisions are:
 
 .. list-table::
@@ -305,8 +305,7 @@ pair in the 2.94 cycles of the 40.02 Msps peak. The decisions are:
    * - both present, flags agree, ``|dt| < P``
      - combined sample out, both heads removed
    * - both present, flags differ, ``|dt| < P / 2``
-     - the head of the other polarization is dropped, and a flag swap is sent
-       to its interpolator
+     - the head of the other polarization is dropped
    * - both present, neither of the above
      - the head with the older stamp is removed
    * - one present
@@ -327,9 +326,21 @@ one partner. Keeping the master's unpaired heads keeps its symbol sequence
 whole while the other polarization restarts, so the detector never loses a
 symbol to the pairing.
 
-A flag swap is sent once. Further flag mismatches drop the head without a
-swap until the next successful pair, because interpolants already between
-the interpolator and the combiner still carry the old flags. The wait of a
+With the window of a whole period, wrong flags on the other polarization
+show as pairs that lie more than half a period apart (an on-time interpolant
+paired with the mid interpolant beside its true partner) rather than as
+close heads of different flags. Stamp jitter also brings a head of the other
+flag within half a period now and then. Flag errors are therefore judged by
+a count of 0 to 16: close heads of different flags and pairs with
+``|dt| >= P / 2`` count up, pairs with ``|dt| < P / 2`` count down. When an
+event that counts up finds the count at 16, a flag swap is sent to the
+interpolator of the other polarization and the count restarts. No further
+swap is sent until a pair with ``|dt| < P / 2`` succeeds, because
+interpolants already between the interpolator and the combiner still carry
+the old flags. After a half-symbol slip about 20 pairs are formed one
+interpolant apart before the flags are put right.
+
+The wait of a
 lone head is counted from the cycle in which it became alone, not from its
 stamp, because at 40 Msps an interpolant can reach the combiner close to
 four sample periods after its stamp (up to one period waiting for the next

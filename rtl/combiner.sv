@@ -38,6 +38,8 @@ module combiner
 
   localparam int ENTRY_WIDTH = 1 + COUNT_WIDTH + STAMP_WIDTH + 2 * SAMPLE_WIDTH;
   localparam int WAIT_WIDTH = PERIOD_WIDTH - 2;
+  localparam int FAR_PAIRS = 16;
+  localparam int FAR_WIDTH = $clog2(FAR_PAIRS + 1);
 
   // mode decode
   logic [1:0] mode_previous;
@@ -146,7 +148,7 @@ module combiner
   // sample periods and pairing window
   logic [PERIOD_WIDTH-1:0] l_period_held;
   logic [PERIOD_WIDTH-1:0] r_period_held;
-  logic [PERIOD_WIDTH-2:0] window;
+  logic [PERIOD_WIDTH-1:0] window;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,33 +163,38 @@ module combiner
         r_period_held <= r_period;
       end
       if (l_period_held > r_period_held) begin
-        window <= l_period_held[PERIOD_WIDTH-1:1];
+        window <= l_period_held;
       end else begin
-        window <= r_period_held[PERIOD_WIDTH-1:1];
+        window <= r_period_held;
       end
     end
   end
 
   // stamp comparison of the heads
   logic signed [STAMP_WIDTH-1:0] stamp_difference;
-  logic signed [STAMP_WIDTH:0] above_lower;
-  logic signed [STAMP_WIDTH:0] below_upper;
-  logic near;
+  logic signed [STAMP_WIDTH:0] difference_wide;
+  logic signed [STAMP_WIDTH:0] period_wide;
+  logic signed [STAMP_WIDTH:0] half_wide;
+  logic within_period;
+  logic within_half;
   logic l_older;
   logic flags_agree;
 
   assign stamp_difference = l_head_stamp - r_head_stamp;
-  assign above_lower = (STAMP_WIDTH + 1)'(stamp_difference) + (STAMP_WIDTH + 1)'(window);
-  assign below_upper = (STAMP_WIDTH + 1)'(window) - (STAMP_WIDTH + 1)'(stamp_difference);
-  assign near = above_lower > 0 && below_upper > 0;
+  assign difference_wide = (STAMP_WIDTH + 1)'(stamp_difference);
+  assign period_wide = (STAMP_WIDTH + 1)'(window);
+  assign half_wide = (STAMP_WIDTH + 1)'(window[PERIOD_WIDTH-1:1]);
+  assign within_period = difference_wide + period_wide > 0 && period_wide - difference_wide > 0;
+  assign within_half = difference_wide + half_wide > 0 && half_wide - difference_wide > 0;
   assign l_older = stamp_difference < 0;
   assign flags_agree = l_head_ontime == r_head_ontime;
 
   // the comparison is registered and acted on in the next cycle, and is stale
   // for one cycle after either head changes
+  logic compare_pair;
   logic compare_near;
+  logic compare_close;
   logic compare_older;
-  logic compare_agree;
   logic popped;
   logic l_head_seen;
   logic r_head_seen;
@@ -195,16 +202,18 @@ module combiner
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      compare_pair <= 1'b0;
       compare_near <= 1'b0;
+      compare_close <= 1'b0;
       compare_older <= 1'b0;
-      compare_agree <= 1'b0;
       popped <= 1'b0;
       l_head_seen <= 1'b0;
       r_head_seen <= 1'b0;
     end else begin
-      compare_near <= near;
+      compare_pair <= within_period && flags_agree;
+      compare_near <= within_half;
+      compare_close <= within_half && !flags_agree;
       compare_older <= l_older;
-      compare_agree <= flags_agree;
       popped <= l_pop || r_pop;
       l_head_seen <= l_head_valid;
       r_head_seen <= r_head_valid;
@@ -237,14 +246,21 @@ module combiner
 
   // decision
   logic master_l;
+  logic master_alone;
   logic swap_hold;
   logic emit;
   logic emit_l;
   logic emit_r;
   logic swap_l;
   logic swap_r;
+  logic l_remove;
+  logic r_remove;
+  logic far_limit;
 
   assign master_l = l_feeding;
+
+  // in automatic mode a removed head of the master still goes out alone
+  assign master_alone = mode == MODE_AUTO;
 
   always_comb begin
     l_pop = 1'b0;
@@ -253,28 +269,40 @@ module combiner
     emit_r = 1'b0;
     swap_l = 1'b0;
     swap_r = 1'b0;
+    l_remove = 1'b0;
+    r_remove = 1'b0;
     if (paired) begin
       if (l_live && r_live) begin
         if (!compare_fresh) begin
           // wait for the comparison of the new heads
-        end else if (compare_near && compare_agree) begin
+        end else if (compare_pair) begin
           l_pop = 1'b1;
           r_pop = 1'b1;
           emit_l = 1'b1;
           emit_r = 1'b1;
-        end else if (compare_near) begin
+          swap_l = far_limit && !master_l && !swap_hold;
+          swap_r = far_limit && master_l && !swap_hold;
+        end else if (compare_close) begin
           l_pop = !master_l;
           r_pop = master_l;
-          swap_l = !master_l && !swap_hold;
-          swap_r = master_l && !swap_hold;
+          swap_l = far_limit && !master_l && !swap_hold;
+          swap_r = far_limit && master_l && !swap_hold;
         end else begin
-          l_pop = compare_older;
-          r_pop = !compare_older;
+          l_remove = compare_older;
+          r_remove = !compare_older;
         end
       end else if (l_live) begin
-        l_pop = l_expired;
+        l_remove = l_expired;
       end else if (r_live) begin
-        r_pop = r_expired;
+        r_remove = r_expired;
+      end
+      if (l_remove) begin
+        l_pop = 1'b1;
+        emit_l = master_l && master_alone;
+      end
+      if (r_remove) begin
+        r_pop = 1'b1;
+        emit_r = !master_l && master_alone;
       end
     end else if (use_l) begin
       l_pop = l_live;
@@ -287,15 +315,39 @@ module combiner
 
   assign emit = emit_l || emit_r;
 
-  // one swap per flag error: further mismatches are dropped until a pair succeeds,
-  // because interpolants already in flight still carry the old flags
+  // no second swap until a close pair succeeds, because interpolants already
+  // in flight still carry the old flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       swap_hold <= 1'b0;
-    end else if (!paired || (emit_l && emit_r)) begin
+    end else if (!paired || (emit_l && emit_r && compare_near)) begin
       swap_hold <= 1'b0;
     end else if (swap_l || swap_r) begin
       swap_hold <= 1'b1;
+    end
+  end
+
+  // Flag errors are judged over many heads, because stamp jitter can bring a
+  // head of the other flag within half a period now and then. Close heads of
+  // different flags, and pairs that lie more than half a period apart, count
+  // up; close pairs count down. The swap goes out when the count is full.
+  logic flag_mismatch;
+
+  assign flag_mismatch = l_live && r_live && compare_fresh && compare_close;
+
+  logic [FAR_WIDTH-1:0] far_pairs;
+
+  assign far_limit = far_pairs == FAR_WIDTH'(FAR_PAIRS);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      far_pairs <= '0;
+    end else if (!paired || swap_hold || swap_l || swap_r) begin
+      far_pairs <= '0;
+    end else if ((emit_l && emit_r && !compare_near) || flag_mismatch) begin
+      far_pairs <= far_pairs + 1'b1;
+    end else if (emit_l && emit_r && far_pairs != '0) begin
+      far_pairs <= far_pairs - 1'b1;
     end
   end
 
