@@ -225,8 +225,10 @@ The combiner holds up to eight interpolants of each polarization in a skew
 FIFO. It pairs the two heads when their on-time flags agree and their stamps
 differ by less than one measured sample period. Where the flags differ and
 the stamps lie within half a period, the head of the other polarization is
-dropped and its interpolator is told to swap its flag, so the pairs take the
-flag of the master (LHCP while it feeds, otherwise RHCP). Any other head that
+dropped. When such heads, and pairs more than half a period apart, outweigh
+the close pairs, the other polarization's interpolator is told to swap its
+flag, so the pairs take the flag of the master (LHCP while it feeds,
+otherwise RHCP). Any other head that
 cannot be paired is removed, the older first. In automatic mode a removed
 head of the master still goes out alone, so the master's symbol sequence
 stays whole while the other polarization restarts. Pairing needs no lock, no
