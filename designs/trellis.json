@@ -62,7 +62,9 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_core.u_trellis",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/demod.py",
