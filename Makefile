@@ -30,7 +30,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(notdir $(1))"; fi
 endef
 
-.PHONY: FORCE all place check check-plan-test trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
+.PHONY: FORCE all place check check-plan-test trellis-views trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
   akikiki-place counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
 FORCE:
 
@@ -71,11 +71,13 @@ $(TRELLIS)/place.done: $(TRELLIS)/place.inputs
 $(TRELLIS)/abstract.done: $(TRELLIS)/place.done
 	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/trellis/abstract.tcl RUN_LOG_NAME_STEM=3_7_abstract_slow VIEW_CORNER=slow)
 	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/trellis/abstract.tcl RUN_LOG_NAME_STEM=3_7_abstract_fast VIEW_CORNER=fast)
+	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/trellis/abstract.tcl RUN_LOG_NAME_STEM=3_7_abstract_typ VIEW_CORNER=typ)
 	touch $@
 
 trellis-synth: $(TRELLIS)/synth.done
 trellis-floorplan: $(TRELLIS)/floorplan.done
 trellis-place: $(TRELLIS)/place.done
+trellis-views: $(TRELLIS)/abstract.done
 
 # akikiki, with trellis as a placed macro
 AKIKIKI := $(FLOW_BUILD)/akikiki
