@@ -32,6 +32,13 @@ if {$mode eq "func"} {
   # spi_sclk
   create_clock -name spi_sclk -period 40.0 [get_ports spi_sclk]
 
+  # spi_frame
+  # The drop flag of the SPI slave is clocked by the falling edge of spi_csn through the frame clock mux,
+  # so a clock of its own sits on the mux output. It rises where spi_csn falls, and its shortest
+  # whole period is a 48-bit frame at 25 MHz followed by the 50 ns gap.
+  create_clock -name spi_frame -period 1970.0 -waveform {0.0 1920.0} \
+    [get_pins u_core/u_spi/u_frame_clk_mux/u_cell/X]
+
   # bit_clk and out_clk
   # the shortest bit clock period is high for 3 core cycles and low for 2
   create_generated_clock -name bit_clk -source [get_ports core_clk] -edges {1 7 11} \
@@ -49,8 +56,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# board load
+# board load and drivers
+# every input is driven from the board by an output like the chip's own 16 mA pads
 set_load 10.0 [all_outputs]
+set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [all_inputs]
 
 if {$mode eq "func"} {
   # sample interface
@@ -91,9 +100,9 @@ if {$mode eq "func"} {
   set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
 
-  # sample FIFOs and clock-loss monitors
-  # Gray pointers, held FIFO words and the sampled pad clocks pass through synchronizers, so
-  # each crossing is bounded to one core period and has no hold check
+  # sample FIFOs
+  # Gray pointers and held FIFO words pass through synchronizers, so each crossing is bounded to one
+  # core period and has no hold check
   set_max_delay 8.51 -ignore_clock_latency -from [get_clocks lhcp_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks lhcp_clk] -to [get_clocks core_clk]
   set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lhcp_clk]
@@ -103,6 +112,15 @@ if {$mode eq "func"} {
   set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rhcp_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rhcp_clk]
 
+  # clock-loss monitors
+  # Each pad clock is sampled as data by a synchronizer on core_clk. Its edges are asynchronous to the
+  # core, so the path from the pad to the first stage is bounded to one core period with no hold check.
+  foreach {clock monitor} {lhcp_clk u_lhcp_clock_sync rhcp_clk u_rhcp_clock_sync} {
+    set first_stage [get_pins u_core/u_clocks/$monitor/stage1*/D]
+    set_max_delay 8.51 -ignore_clock_latency -from [get_ports $clock] -to $first_stage
+    set_false_path -hold -from [get_ports $clock] -to $first_stage
+  }
+
   # spi handshake
   # the request toggle and the response pass through synchronizers beside held data, so each
   # crossing is bounded to one core period and has no hold check
@@ -110,6 +128,14 @@ if {$mode eq "func"} {
   set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
   set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+
+  # spi frame start
+  # The drop flag rises as spi_csn falls and releases the reset of the shift logic. The host drives
+  # spi_csn within 10 ns of a falling spi_sclk edge, so the first rising edge comes at least 10 ns after
+  # it. The release is bounded to 8 ns from the flag's clock pin, which leaves 2 ns for the pad and the
+  # frame clock mux, and has no removal check.
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_frame] -to [get_clocks spi_sclk]
+  set_false_path -hold -from [get_clocks spi_frame] -to [get_clocks spi_sclk]
 } else {
   # tester interface
   set tester_inputs [get_ports {lhcp_* rhcp_* spi_sclk spi_csn spi_mosi rst_n scan_en test_mode}]

@@ -380,6 +380,10 @@ Clocks
      - pad ``spi_sclk``
      - 40 ns
      - SPI shift registers only
+   * - ``spi_frame``
+     - falling edge of pad ``spi_csn``, through the frame clock mux
+     - 1,970 ns (a 48-bit frame and the 50 ns gap)
+     - the SPI drop flag only
    * - ``bit_clk``
      - bit clock generator register, through ``clock_buffer``
      - 5 core cycles at the shortest

@@ -29,6 +29,11 @@ Clocks
      - ``func``
      - port ``spi_sclk``
      - 40 ns
+   * - ``spi_frame``
+     - ``func``
+     - ``u_core/u_spi/u_frame_clk_mux/u_cell/X``
+     - 1,970 ns, rising as ``spi_csn`` falls and falling 50 ns before the
+       next frame
    * - ``bit_clk``
      - ``func``
      - ``u_core/u_bitout/u_bit_clk_buf/u_cell/X``, generated from ``core_clk``
@@ -48,9 +53,14 @@ same chapter). The forwarded clock is a second generated clock on the output
 port, so that ``out_data`` is timed against the clock that the host sees, not
 against a virtual clock as in the thread "Derived clock constraints".
 
+``spi_frame`` clocks only the drop flag of the SPI slave, which is set by the
+falling edge of ``spi_csn``. Its period is the shortest whole frame, a 48-bit
+write at 25 MHz followed by the 50 ns gap, and its low phase is that gap, so
+the pulse width checks of the flag see the shortest ``spi_csn`` high time.
+
 In the test modes every register runs on ``core_clk`` through the clock
-multiplexers, so the sample, SPI and bit clocks are not defined there, and
-``out_clk`` is an ordinary output.
+multiplexers, so the sample, SPI, frame and bit clocks are not defined there,
+and ``out_clk`` is an ordinary output.
 
 Board budgets
 -------------
@@ -61,6 +71,9 @@ carries a delay on both edges of its clock, because the I and Q registers
 take opposite edges. The SPI inputs and ``spi_miso`` count from the falling
 edge of ``spi_sclk``. In ``shift`` and ``capture`` every input and output is
 given 25% of the 40 ns period against ``core_clk``.
+
+Every input, clocks included, is driven by ``sg13g2_IOPadOut16mA`` in every
+mode, as the board is taken to drive the chip with outputs like its own.
 
 Exceptions
 ----------
@@ -84,6 +97,19 @@ Exceptions
      - ``func``
      - ``rst_n`` is asynchronous and reaches only reset synchronizers,
        clock-loss monitors and the SPI reset flag
+   * - ``set_max_delay`` of 8.51 ns with ``-ignore_clock_latency`` and a
+       hold false path from the ``lhcp_clk`` and ``rhcp_clk`` ports to the
+       first stage of their clock-loss synchronizers
+     - ``func``
+     - each monitor samples its pad clock as data on ``core_clk``, and the
+       two are asynchronous
+   * - ``set_max_delay`` of 8 ns with ``-ignore_clock_latency`` and a hold
+       false path from ``spi_frame`` to ``spi_sclk``
+     - ``func``
+     - the drop flag rises as ``spi_csn`` falls and releases the reset of
+       the shift logic, and the first rising edge of ``spi_sclk`` comes at
+       least 10 ns later by the host's budget, of which 2 ns are left for
+       the pad and the frame clock mux
    * - multicycle to ``out_data``: setup from 2 core cycles before the rising
        edge of ``out_clk``, hold from 4 core cycles later
      - ``func``

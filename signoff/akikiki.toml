@@ -20,13 +20,25 @@ name = "capture"
 sdc = ["constraints/akikiki.sdc"]
 vars = { SIGNOFF_MODE = "capture" }
 
+# the drop flag of the SPI slave runs on the falling edge of spi_csn, whose shortest whole period is a
+# 48-bit frame at 25 MHz and the 50 ns gap
+[[timing.clock]]
+name = ["spi_frame"]
+modes = ["func"]
+period_ns = 1970.0
+
+# the board drives every input with an output like the chip's own 16 mA pads
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_IOPadOut16mA"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "trellis"
 lef = "build/flow/trellis/abstract/trellis.lef"
-lib = { slow = "build/flow/trellis/abstract/trellis_slow.lib", fast = "build/flow/trellis/abstract/trellis_fast.lib" }
+lib = { slow = "build/flow/trellis/abstract/trellis_slow.lib", fast = "build/flow/trellis/abstract/trellis_fast.lib", typical = "build/flow/trellis/abstract/trellis_typ.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
