@@ -34,10 +34,10 @@ if {$mode eq "func"} {
 
   # spi_frame
   # The drop flag of the SPI slave is clocked by the falling edge of spi_csn through the frame clock mux,
-  # so a clock of its own sits on the mux output. It rises where spi_csn falls, and its shortest
-  # whole period is a 48-bit frame at 25 MHz followed by the 50 ns gap.
+  # so a clock of its own sits on the mux input that the inverted spi_csn drives. It rises where spi_csn
+  # falls, and its shortest whole period is a 48-bit frame at 25 MHz followed by the 50 ns gap.
   create_clock -name spi_frame -period 1970.0 -waveform {0.0 1920.0} \
-    [get_pins u_core/u_spi/u_frame_clk_mux/u_cell/X]
+    [get_pins u_core/u_spi/u_frame_clk_mux/u_cell/A0]
 
   # bit_clk and out_clk
   # the shortest bit clock period is high for 3 core cycles and low for 2
@@ -90,13 +90,17 @@ if {$mode eq "func"} {
   set_multicycle_path -hold -start 4 -to [get_ports out_data]
 
   # status outputs
-  set status_outputs [get_ports {out_lock[*] out_irq}]
+  # out_clk carries a generated clock, and is held like the status outputs to leave within one core
+  # period of the core clock pin, so that its own pin is an endpoint too
+  set status_outputs [get_ports {out_lock[*] out_irq out_clk}]
   set_output_delay -clock core_clk -max 0.0 $status_outputs
   set_output_delay -clock core_clk -min 0.0 $status_outputs
 
   # chip reset
   # rst_n is asynchronous and reaches only reset synchronizers, clock-loss monitors and the SPI
-  # reset flag, so its paths are bounded to one core period and have no hold check
+  # reset flag, so its paths are bounded to one core period and have no hold check. The zero input
+  # delay only gives the paths a start, and the bound replaces its check.
+  set_input_delay -clock core_clk 0.0 [get_ports rst_n]
   set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
 

@@ -1,10 +1,10 @@
 Floorplan
 =========
 
-``akikiki`` is a square die of 2,500 um with a 64-pad ring and a core of
-1,780 um. ``trellis`` is a hardened block of 440 um square at the centre of
-the core. The outline follows from the cell area of both levels, the six SRAMs,
-the keep-out and the utilization target of 52%.
+``akikiki`` is a square die of 2,520 um with a 64-pad ring and a core of
+1,800 um. ``trellis`` is a hardened block of 440 um square at the centre of
+the core. The outline follows from the cell area of both levels at their first
+synthesis, the six SRAMs, the keep-out and the utilization target of 52%.
 
 Outline
 -------
@@ -15,10 +15,8 @@ is the synthesized area with every register swapped for its scan twin
 (14.5 um2 more for each register). The clock tree and timing repair then add
 15 to 20%, which the derivation takes at 20%.
 
-The top's logic is taken from the units that were synthesized alone with
-``STATES`` at 4 (run 04), with the area of their SRAMs taken out. The bit
-output and the lock and interrupt logic were not yet written, so they stand
-at their planned 1,100 cells of 24 um2, tree and repair included.
+The top's logic is that of the first synthesis of the whole chip with
+``trellis`` as a black box (run 06), less its pads and SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -32,39 +30,33 @@ at their planned 1,100 cells of 24 um2, tree and repair included.
    * - ``trellis`` final, with tree and repair
      - 104,659
      - 1.2 times the placed area
-   * - ``akikiki`` logic at synthesis, 50,208 cells with 6,854 registers
-     - 735,681
-     - both polarizations, combiner, clock and reset, capture, SPI slave and
-       register file (run 04)
+   * - ``akikiki`` logic at synthesis, 53,506 cells with 7,126 registers
+     - 776,446
+     - synthesis of the top (run 06)
    * - ``akikiki`` logic after the scan swap
-     - 835,064
+     - 879,773
      - 14.5 um2 for each register
    * - ``akikiki`` logic final, with tree and repair
-     - 1,002,077
+     - 1,055,728
      - 1.2 times the placed area
-   * - bit output and lock logic, 1,100 cells at 24 um2
-     - 26,400
-     - planned size
    * - six SRAMs of 416.64 x 191.34 um
      - 478,319
      - SRAM LEF
    * - sum
-     - 1,611,456
+     - 1,638,706
      -
    * - at 52%, plus the keep-out of 250 x 250 um
-     - 3,161,453
+     - 3,213,857
      -
 
-The square root gives a core side of 1,778 um, taken as 1,780 um. The
-placement rows snap it to 1,779.84 x 1,776.6 um. From the die edge to the
+The square root gives a core side of 1,793 um, taken as 1,800 um. The
+placement rows snap it to 1,800.0 x 1,795.5 um. From the die edge to the
 inner edge of the pads is 320 um (70 um seal ring offset, 70 um bond pad and
 180 um pad), and the core ring and the pad routing take 40 um more, so the core
-starts 360 um inside the die and the die is 2,500 um. Each side then holds
-1,860 um of pad row for 16 pads of 80 um, which leaves 580 um of I/O fillers
-between the pads.
-
-The outline is derived again from the counts of the first synthesis of the
-whole chip, and frozen with the RTL.
+starts 360 um inside the die and the die is 2,520 um. Each side then holds
+1,880 um of pad row for 16 pads of 80 um, which leaves 600 um of I/O fillers
+between the pads. At placement the utilization is 46.3% (run 07), and the
+outline is frozen with the RTL.
 
 ``trellis`` has 4,652 cells at 4 states. It is placed at 49.5% of its
 419.5 x 419.6 um core and will be near 59% once its tree and repair are in.
@@ -74,8 +66,8 @@ Regions
 -------
 
 Coordinates are in um from the lower left corner of the die. The core spans
-360 to 2,140 on both axes. The positions are those that the macro script
-derives from the core edges, and the layout snaps them to the placement grid.
+360 to 2,160 in x and 362.9 to 2,158.4 in y. The positions are those that the
+macro script derives from the core edges, as placed in run 07.
 
 .. list-table::
    :header-rows: 1
@@ -85,31 +77,31 @@ derives from the core edges, and the layout snaps them to the placement grid.
      - orientation
      - pins face
    * - ``u_core/u_lhcp/u_delay/u_bank_even/u_sram``
-     - 360, 957.0
+     - 360.4, 969.3
      - MX
      - north, into the LHCP logic between the two banks
    * - ``u_core/u_lhcp/u_delay/u_bank_odd/u_sram``
-     - 360, 1,348.3
+     - 360.4, 1,360.6
      - R0
      - south, into the same channel
    * - ``u_core/u_rhcp/u_delay/u_bank_even/u_sram``
-     - 880, 360
+     - 880.3, 362.9
      - MX
      - north
    * - ``u_core/u_rhcp/u_delay/u_bank_odd/u_sram``
-     - 1,356.6, 360
+     - 1,356.9, 362.9
      - MX
      - north
    * - ``u_core/u_capture/u_bank_lhcp/u_sram``
-     - 976.6, 1,945.3
+     - 996.9, 1,967.0
      - R0
      - south
    * - ``u_core/u_capture/u_bank_rhcp/u_sram``
-     - 1,453.2, 1,945.3
+     - 1,473.5, 1,967.0
      - R0
      - south
    * - ``u_core/u_trellis``
-     - 1,029.9, 1,028.3
+     - 1,040.2, 1,040.8
      - R0
      - inputs south, decisions west, data bits north, clock, reset and scan east
 
@@ -119,7 +111,8 @@ apart and flush with the core edge. Rows stop 20 um short of every macro. The
 SRAM pins lie along one long edge, so each bank is mirrored rather than turned
 to face its logic.
 
-The northeast keep-out covers the core from 1,890 to 2,140 um on both axes. It
+The northeast keep-out covers the core from 1,910 to 2,160 um in x and from
+1,908.4 to 2,158.4 um in y. It
 has no rows, a placement blockage, and routing obstructions on Metal1 to
 Metal5, so only TopMetal1 and TopMetal2 straps cross it.
 

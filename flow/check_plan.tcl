@@ -126,7 +126,8 @@ if {$level eq "trellis"} {
   verdict [expr {$trellis_cells > 0}] trellis_area "trellis cell area $trellis_cells um2"
   set utilization [expr {100.0 * ($cell_area + $trellis_cells + $sram_area) / ($core_area - $keepout)}]
   verdict [expr {$utilization <= 52.0}] utilization [format "%.1f%% of the core less the keep-out (52%% at most)" $utilization]
-  verdict [expr {abs([$core dx] - [$core dy]) <= 5000 && [[$block getDieArea] dx] == [[$block getDieArea] dy]}] outline \
+  set die [$block getDieArea]
+  verdict [expr {abs([$core dx] - [$core dy]) <= 5000 && [$die dx] == [$die dy] && abs([um [$die dx]] - 2520) < 1}] outline \
     "die [um [[$block getDieArea] dx]] um square, core [um [$core dx]] x [um [$core dy]] um"
 
   # keep-out

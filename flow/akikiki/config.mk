@@ -27,8 +27,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TRELLIS_VIEWS)/trellis_fast.lib
 
 # floorplan
-export DIE_AREA = 0 0 2500 2500
-export CORE_AREA = 360 360 2140 2140
+export DIE_AREA = 0 0 2520 2520
+export CORE_AREA = 360 360 2160 2160
 export KEEPOUT_SIZE = 250
 export FOOTPRINT_TCL = $(FLOW_DIR)/akikiki/pads.tcl
 export LOAD_ADDITIONAL_FILES = 0
