@@ -31,7 +31,7 @@ Clocks
      - 40 ns
    * - ``spi_frame``
      - ``func``
-     - ``u_core/u_spi/u_frame_clk_mux/u_cell/X``
+     - ``u_core/u_spi/u_frame_clk_mux/u_cell/A0``
      - 1,970 ns, rising as ``spi_csn`` falls and falling 50 ns before the
        next frame
    * - ``bit_clk``
@@ -74,6 +74,12 @@ given 25% of the 40 ns period against ``core_clk``.
 
 Every input, clocks included, is driven by ``sg13g2_IOPadOut16mA`` in every
 mode, as the board is taken to drive the chip with outputs like its own.
+
+``out_clk`` is held like the status outputs, to leave within one core period
+of the ``core_clk`` pin, so that its pin is an endpoint of its own besides
+being the reference of ``out_data``. ``rst_n`` has a zero input delay on
+``core_clk`` only to give its paths a start, and its bound below replaces the
+check.
 
 Exceptions
 ----------
