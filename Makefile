@@ -210,6 +210,6 @@ ci:
 	$(MAKE) --no-print-directory trellis-place-check
 	$(MAKE) --no-print-directory trellis-equivalence
 	$(PIN_THREADS) signoff run signoff/trellis.toml -j $(THREADS) --early $(TRELLIS_RESULTS)/3_place.def --out $(SIGNOFF_CI)/trellis-early
-	$(MAKE) --no-print-directory akikiki-synth
+	$(MAKE) --no-print-directory trellis-views akikiki-synth
 	$(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) --early $(AKIKIKI)/synth/akikiki.v --out $(SIGNOFF_CI)/akikiki-early
 	$(MAKE) --no-print-directory trellis-check
