@@ -56,3 +56,19 @@ the uncertainty of the specification.
      - not run
      - not run
      - 87,216
+   * - :doc:`06-chip-synthesis`
+     - ``akikiki`` synthesis, whole chip
+     - estimate met (0.62)
+     -
+     -
+     - not run
+     - not run
+     - 776,446
+   * - :doc:`07-akikiki-placed`
+     - ``akikiki`` detailed placement
+     - 1.127
+     - 0
+     - -0.20
+     - not run
+     - not run
+     - 901,044
