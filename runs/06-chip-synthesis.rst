@@ -122,13 +122,12 @@ from the flat netlists that the layout reads.
      - 7,875
 
 The flat top has 53,576 cells, of which 64 are pads and 6 SRAMs, so 53,506
-logic cells with 7,126 registers and 776,446 um2 of logic. The synthesis
-estimate meets 8.51 ns with 0.62 ns to spare, and its own path report, with
-the full clock, has the error detector products 0.75 ns short::
-
-   Note: [FLOW-040] 53576 cells, 7126 of them registers, area 2176365.4; the clock of
-     8.51 ns is met with 0.62 ns to spare, by an estimate of the layout
-   Endpoint u_core/u_lhcp/u_errdet/product_imaginary[23]$_DFFE_PP0P_/D, slack -0.7493
+logic cells with 7,126 registers and 776,446 um2 of logic. By the estimate
+of the layout that synthesis makes, the top meets 8.51 ns with 0.62 ns to
+spare. Its own path report, which takes the full clock and no placement,
+puts the error detector products 0.75 ns short, from
+``u_lhcp/u_errdet/imaginary_factor[1]`` to
+``u_lhcp/u_errdet/product_imaginary[23]``.
 
 State count
 -----------
