@@ -55,9 +55,12 @@ module polarization
 
   // the gate is held open in test mode so that capture cycles reach the
   // whole pipeline whatever the state of the running register
+  // It is also open while the reset is asserted. A reset that is low from
+  // power-up gives the pipeline registers no edge, and a simulator that starts
+  // them at 0 would then never load their reset values.
   clock_gate u_gate (
     .clk_in  (clk),
-    .enable  (running || test_mode),
+    .enable  (running || !rst_n || test_mode),
     .scan_en (scan_en),
     .clk_out (pipe_clk)
   );
