@@ -175,9 +175,10 @@ in each period. Periods of 5 core cycles (23.5 MHz) occur only above
 the falling edge of ``out_clk``, so it is valid from at least 17 ns before to
 25.5 ns after each rising edge. The host samples it on the rising edge.
 
-The output starts once the detector has delivered bits and the rate
-estimator has measured them for 16,384 core cycles (139 us); until then bits
-are discarded, ``out_clk`` stays low and ``out_data`` is 0. The bit clock stops
+The output starts once the detector has locked and the rate estimator has
+measured its bits for 16,384 core cycles (139 us) from the first bit after
+lock. Until then bits are discarded, ``out_clk`` stays low and ``out_data`` is
+0. The bit clock stops
 (low) when the output FIFO runs empty and restarts when it is half full. The
 first period after a start or a restart carries the value already on
 ``out_data`` (0 after reset, the last bit sent after a stop), and the FIFO's

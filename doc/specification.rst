@@ -409,8 +409,10 @@ with ``-edges {1 7 11}``, which bounds both checks. No register is clocked by
 The pace is computed in core cycles. ``rate`` is an unsigned 32-bit register
 with 8 fractional bits and ``pace`` an unsigned 24-bit accumulator, so a step
 of 2^24 is one bit per core cycle. ``fill`` is the FIFO fill level (0 to 64)
-and ``e = fill - 32``. Once the rate estimator's window of 16,384 cycles has
-closed with ``n`` bits counted:
+and ``e = fill - 32``. The rate estimator's window of 16,384 cycles opens with
+the first bit after the detector lock is set, because the bits before lock
+arrive with the gaps of acquisition and of alignment delays written after
+reset. Once the window has closed with ``n`` bits counted:
 
 .. code-block:: text
 

@@ -416,6 +416,7 @@ module akikiki_core
     .rst_n          (core_rst_n),
     .in_valid       (data_valid),
     .in_bit         (data_bit),
+    .locked         (lock[2]),
     .out_clk        (out_clk),
     .out_data       (out_data),
     .fill           (output_fill),

@@ -3,6 +3,7 @@ module bit_output (
   input  logic       rst_n,
   input  logic       in_valid,
   input  logic       in_bit,
+  input  logic       locked,
   output logic       out_clk,
   output logic       out_data,
   output logic [6:0] fill,
@@ -178,6 +179,9 @@ module bit_output (
   );
 
   // start and stop
+  // The rate window opens with the first bit after the detector has locked.
+  // Bits before lock come with the gaps of acquisition and of the delays
+  // written after reset, which would leave the rate estimate short.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= WAIT_DATA;
@@ -187,7 +191,7 @@ module bit_output (
       overflow_event <= state == RUNNING && in_valid && full;
       underflow_event <= due && !presented;
       case (state)
-        WAIT_DATA: if (in_valid) state <= MEASURE;
+        WAIT_DATA: if (in_valid && locked) state <= MEASURE;
         MEASURE: if (window_end) state <= FILLING;
         FILLING: if (fill >= HALF) state <= RUNNING;
         RUNNING: if (due && !presented) state <= FILLING;

@@ -8,6 +8,7 @@ module tb_bit_output;
   logic rst_n;
   logic in_valid = 1'b0;
   logic in_bit = 1'b0;
+  logic locked = 1'b0;
   logic out_clk, out_data, running, overflow_event, underflow_event;
   logic [6:0] fill;
   int errors = 0;
@@ -15,7 +16,7 @@ module tb_bit_output;
   always #(core_period_ns / 2.0) clk = !clk;
 
   bit_output dut (
-    .clk(clk), .rst_n(rst_n), .in_valid(in_valid), .in_bit(in_bit), .out_clk(out_clk), .out_data(out_data),
+    .clk(clk), .rst_n(rst_n), .in_valid(in_valid), .in_bit(in_bit), .locked(locked), .out_clk(out_clk), .out_data(out_data),
     .fill(fill), .running(running), .overflow_event(overflow_event), .underflow_event(underflow_event));
 
   task automatic fail(input string message);
@@ -173,9 +174,12 @@ module tb_bit_output;
     #2000;
     if (out_clk !== 1'b0 || running) fail("output ran with no input");
     source_on = 1'b1;
+    #200_000;
+    if (out_clk !== 1'b0 || running) fail("output ran before the detector locked");
+    locked = 1'b1;
     started = $realtime;
     wait (running);
-    $display("output started %0.1f us after the first bit", ($realtime - started) / 1000.0);
+    $display("output started %0.1f us after lock", ($realtime - started) / 1000.0);
     if ($realtime - started < 16384 * 8.51) fail("started before the rate window");
     #300_000;
     measure(1000.0, "20 Msym/s");
