@@ -27,8 +27,9 @@ Stages
      - global placement, repair, detailed placement and the placed timing
        report
    * - views of ``trellis``
-     - (a prerequisite of the top's floorplan)
-     - abstract LEF and Liberty at the slow and fast corners
+     - ``trellis-views`` (a prerequisite of the top's floorplan)
+     - abstract LEF, and Liberty at the slow, fast and typical corners, each
+       written in a session of its own
 
 Synthesis aims at 0.88 of the clock period. The scan swap after synthesis adds
 about 0.13 ns of setup to every register, and the 5% derates and the placed
