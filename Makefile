@@ -151,7 +151,8 @@ check-plan-test: $(AKIKIKI)/place.done
 	  status=$$?; grep -E '^(PASS|FAIL)' $(AKIKIKI)/bad_floorplan.log; \
 	  test $$status -ne 0 && grep -q '^FAIL keepout_cells' $(AKIKIKI)/bad_floorplan.log \
 	    && grep -q '^FAIL scan_registers' $(AKIKIKI)/bad_floorplan.log \
-	    && grep -q '^FAIL macro_.*R90' $(AKIKIKI)/bad_floorplan.log
+	    && grep -q '^FAIL macro_.*R90' $(AKIKIKI)/bad_floorplan.log \
+	    && grep -q '^FAIL outline' $(AKIKIKI)/bad_floorplan.log
 
 # layout pictures of the placed levels, from their DEF
 PICTURE_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef

@@ -18,4 +18,7 @@ $cell setLocation [expr {[$core xMax] - 50000}] [expr {[$core yMax] - 50000}]
 $cell setPlacementStatus PLACED
 odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dfrbpq_1] fault_register
 
+# the die of the outline before the whole chip was synthesized
+$block setDieArea [odb::new_Rect 0 0 [ord::microns_to_dbu 2500] [ord::microns_to_dbu 2500]]
+
 write_db $::env(BAD_DB)
