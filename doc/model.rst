@@ -66,6 +66,16 @@ every polarization in use. ``--set NAME=VALUE`` overrides a ``LOOP_CONFIG``
 field, ``DD_SIGN`` or ``NDA_SIGN`` for one run. The whole check takes about
 12 s.
 
+The error detectors follow :doc:`datapath` (Error detectors). The history keeps
+the on-time interpolants by ``count[4:1]`` with their full count, and a
+decision whose count is not found gives no phase or gain error. The
+decision-directed timing error of a decision takes as its neighbours the
+decisions that arrive on either side of it, whichever polarizations fed them.
+Driven with the interpolants, decisions and errors that the RTL produced in
+the testbench's ``test=workload`` run (24,205 decisions), the model's
+detectors, derotator, gain tracker, loop filter and trellis give the RTL's
+values exactly.
+
 .. list-table::
    :header-rows: 1
 
@@ -80,17 +90,16 @@ field, ``DD_SIGN`` or ``NDA_SIGN`` for one run. The whole check takes about
      - 0 in 11,065
    * - LHCP alone, 12,000 bits
      - 26.7 us
-     - 1 in 11,076 (fails)
+     - 2 in 11,076 (fails)
    * - RHCP held in soft reset from 200 to 205 us, 14,000 bits
      - 27.2 us, RHCP again 25.9 us after release
      - 0 in 13,065
 
-After the restart the RHCP weight returns to 954 (LHCP 1,151) and 11,933
+After the restart the RHCP weight returns to 937 (LHCP 1,115) and 11,933
 paired interpolants follow 400 us, so RHCP is combined again. The check fails
-at present on the one-polarization case alone. Its single error falls at
-bit 8,612, long after lock, and stays at every loop setting near the reset
-values. It is an error of the detector at this noise level and not of the
-loops, because the detector works on the unfiltered interpolants, so one
+at present on the one-polarization case alone. Its two errors fall at output
+bits 2,231 and 8,613, long after lock. They are errors of the detector at this
+noise level and not of the loops, because the detector works on the unfiltered interpolants, so one
 polarization at 12 dB carries an error rate near 1e-4. The case is kept as a
 listed miss. Combining both polarizations gains the 3 dB that clears it.
 
@@ -168,15 +177,15 @@ unpaired heads now go out alone.
      - 27.2 us, 0 in 11,065
    * - symbol rate +500 ppm
      - not run
-     - 91.0 us, 3,762 in 9,783
+     - 78.4 us, 3,876 in 10,034
      - 27.2 us, 0 in 11,065
    * - LHCP alone
      - 168 us, 0 in 2,254
-     - 154.7 us, 1 in 8,516
-     - 26.7 us, 1 in 11,076
+     - 154.7 us, 0 in 8,516
+     - 26.7 us, 2 in 11,076
    * - RHCP restart
      - not run
-     - 0 in 11,790, rejoined after 39.0 us
+     - 13 in 11,790, rejoined after 77.1 us
      - 0 in 13,065, rejoined after 25.9 us
 
 The middle column is ``demod.py --check`` with ``--set PHASE_KP=6 --set
@@ -185,8 +194,8 @@ AGC_SHIFT=4``. The earlier pairing with the present reset values made 987
 errors in 10,974 bits in the two-polarization case.
 
 The check was run once on a wrong sign, ``demod.py --check --set DD_SIGN=-1``.
-It locks and then makes 5,101 errors in 11,011 bits with both polarizations
-and 4,565 in 11,091 with LHCP alone, and exits with 1.
+It locks and then makes 5,172 errors in 11,009 bits with both polarizations
+and 5,143 in 11,106 with LHCP alone, and exits with 1.
 
 Not modelled
 ~~~~~~~~~~~~

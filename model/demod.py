@@ -306,8 +306,10 @@ class Polarization:
         self.timing = TimingDetector()
         self.loop = LoopFilter(config["TIMING_KP"], config["TIMING_KI"])
         self.lock = LockCounter(240, 200)
-        self.history = [(0, 0)] * 32
-        self.decided = []
+        # on-time interpolants by count[4:1], each with its full count
+        self.history = [None] * 16
+        self.previous = None
+        self.current = None
         self.last_accept = -10
         self.feeding = True
         self.period = 47
@@ -324,22 +326,33 @@ class Polarization:
         self.period = period
         return cycle, self.interp.step(value, stamp, period)
 
-    def decision(self, d, parity, error, count):
-        xi, xq = self.history[count & 31]
-        phase_error = sat(d * off_axis(xi, xq, parity), 12)
-        on = on_axis(xi, xq, parity)
-        gain_error = error * on
-        self.lock.step((on >= 0) == (d > 0))
+    def decision(self, d, parity, error, count, used):
+        """Errors of one decision of the combined stream.
+
+        Phase and gain errors come from a decision that carries this
+        polarization's count and finds it in the history. The timing error
+        of the decision before it is formed here, its neighbours being the
+        decisions on either side whichever polarizations fed them.
+        """
+        entry = self.history[(count >> 1) & 15] if used else None
+        hit = entry is not None and entry[2] == count
+        phase_error = gain_error = off = None
+        if used:
+            on = on_axis(entry[0], entry[1], parity) if hit else 0
+            self.lock.step(hit and (on >= 0) == (d > 0))
+        if hit:
+            xi, xq, _ = entry
+            phase_error = sat(d * off_axis(xi, xq, parity), 12)
+            gain_error = error * on_axis(xi, xq, parity)
+            off = off_axis(xi, xq, parity)
         timing_error = None
-        self.decided.append((count, d, parity))
-        if len(self.decided) > 3:
-            self.decided.pop(0)
-        if len(self.decided) == 3 and self.lock.locked:
-            (c0, d0, _), (c1, _, p1), (c2, d2, _) = self.decided
-            if (c1 - c0) & 255 == 2 and (c2 - c1) & 255 == 2:
-                xi, xq = self.history[c1 & 31]
-                value = sat(off_axis(xi, xq, p1) * (d0 - d2) * 2, 16)
-                timing_error = TABLES["DD_SIGN"] * (value if p1 == 0 else -value)
+        if self.previous is not None and self.current[2] is not None:
+            d0 = self.previous[0]
+            _, p1, off1 = self.current
+            value = sat(off1 * (d0 - d) * 2, 16)
+            timing_error = TABLES["DD_SIGN"] * (value if p1 == 0 else -value)
+        self.previous = self.current
+        self.current = (d, parity, off)
         return phase_error, gain_error, timing_error
 
 
@@ -541,7 +554,8 @@ class Receiver:
             if error is not None and not p.lock.locked:
                 p.interp.adj = p.loop.step(error)
             di, dq = p.derot.step(i, q)
-            p.history[count & 31] = (di, dq)
+            if ontime:
+                p.history[(count >> 1) & 15] = (di, dq, count)
             self.schedule(cycle + DEROT_LATENCY,
                           ("weight", side, di, dq, ontime, count, stamp,
                            generation))
@@ -573,13 +587,14 @@ class Receiver:
             for side, used, count in (("l", tag[0], tag[1]),
                                       ("r", tag[2], tag[3])):
                 p = self.pol[side]
-                if not used or not p.feeding:
+                if not p.feeding:
                     continue
-                ep, eg, et = p.decision(d, parity, error, count)
-                self.schedule(cycle + DECISION_TO_PHASE,
-                              ("phase", side, ep, p.generation))
-                self.schedule(cycle + DECISION_TO_WEIGHT,
-                              ("gain", side, eg, p.generation))
+                ep, eg, et = p.decision(d, parity, error, count, used)
+                if ep is not None:
+                    self.schedule(cycle + DECISION_TO_PHASE,
+                                  ("phase", side, ep, p.generation))
+                    self.schedule(cycle + DECISION_TO_WEIGHT,
+                                  ("gain", side, eg, p.generation))
                 if et is not None:
                     self.schedule(cycle + DECISION_TO_TIMING,
                                   ("timing", side, et, p.generation))
