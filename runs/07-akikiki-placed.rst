@@ -148,6 +148,10 @@ item. The early sign-off of the synthesized top passed in all three modes::
    PASS  sdc          32 of 32 items passed, 88 s
    SIGNOFF PARTIAL akikiki (not signed off): 4 passed; ...
 
+The same run on the placed DEF, with the ``trellis`` views, passed too and
+timed 62,753 endpoints against 41,374 on the netlist, since it also reaches
+the paths into and out of the block.
+
 .. figure:: 07-akikiki-placed.png
    :width: 80%
 
@@ -164,5 +168,6 @@ Unchecked
 
 The clock tree, hold repair, routing and extraction have not run, so the
 figures rest on placement estimates with ideal clocks. The scan chains are
-not stitched. The placed netlist of the top was not proved equal to its RTL,
-and the early sign-off was not run on the placed DEF of the top.
+not stitched. The placed netlist of the top was not proved equal to its RTL.
+The summary line of the placed report mixes the corners for hold, so the hold
+figure in the run table was read from the fast corner report instead.
