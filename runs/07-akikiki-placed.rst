@@ -7,7 +7,8 @@ scan swap, power grid and global and detailed placement in the outline of
 placed macro of run 05. It was timed at placement at 8.51 ns with the slow
 corner for setup and the fast corner for hold, ideal clocks, 5% derates, the
 uncertainty of the specification, scan registers and both clock gates
-(``flow/placed_report.tcl``).
+(``flow/placed_report.tcl``). The RTL was that of commit 7501e45, as in run
+06.
 
 Constraint faults
 -----------------
@@ -148,9 +149,12 @@ item. The early sign-off of the synthesized top passed in all three modes::
    PASS  sdc          32 of 32 items passed, 88 s
    SIGNOFF PARTIAL akikiki (not signed off): 4 passed; ...
 
-The same run on the placed DEF, with the ``trellis`` views, passed too and
-timed 62,753 endpoints against 41,374 on the netlist, since it also reaches
-the paths into and out of the block.
+The top was placed again once the bit output and the polarization clock
+gate had changed (RTL of commit 10e01c7). It then had 53,303 cells after
+synthesis and met setup with 0.955 ns to spare, TNS 0. The same early
+sign-off on that placed DEF, with the ``trellis`` views, passed too and timed
+62,753 endpoints against 41,374 on the netlist, since it also reaches the
+paths into and out of the block.
 
 .. figure:: 07-akikiki-placed.png
    :width: 80%
