@@ -137,9 +137,8 @@ started alone, on 8 threads pinned to processors 0 to 7.
      - ``make trellis-check akikiki-check``
      - 2
 
-The whole target took 4 minutes from a fresh clone, against the aim of 20.
-In that run the testbench step passed with its open items: 3 of its 11 runs
-fail and stand on the pending list. The top is placed but not proved equal
+The whole target took 4 to 5 minutes from a fresh clone, against the aim of
+20. The top is placed but not proved equal
 to its RTL in CI, and its early sign-off reads the synthesized netlist rather
 than the placed DEF. Every tool run takes at most ``THREADS`` (8) threads on
 the processors ``CPUS`` (0-7).
