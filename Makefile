@@ -204,7 +204,7 @@ SIGNOFF_CI := build/signoff-ci
 UNIT_TESTS := $(sort $(wildcard tests/cases/*/run.sh))
 
 ci:
-	$(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_CI)/bench
+	$(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_CI)/bench
 	python3 model/demod.py --check
 	failed=""; for test in $(UNIT_TESTS); do echo "== $$test"; sh $$test || failed="$$failed $$test"; done; \
 	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
