@@ -30,7 +30,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(notdir $(1))"; fi
 endef
 
-.PHONY: FORCE all place check check-plan-test trellis-views trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
+.PHONY: FORCE all place check check-plan-test trellis-views trellis-cts trellis-grt trellis-route trellis-final trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
   akikiki-place counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
 FORCE:
 
@@ -42,6 +42,7 @@ TRELLIS := $(FLOW_BUILD)/trellis
 TRELLIS_RESULTS := $(TRELLIS)/results/ihp-sg13g2/trellis/base
 COMMON_FLOW := flow/common.tcl flow/tracks.tcl flow/fastroute.tcl flow/place_repair.tcl
 TRELLIS_FLOW := flow/trellis/config.mk $(wildcard flow/trellis/*.tcl) $(COMMON_FLOW)
+LATE_FLOW := flow/tree_repair.tcl flow/stage_report.tcl
 
 $(TRELLIS)/synth.inputs: FORCE
 	$(call stamp,$@,$(RTL) constraints/trellis.sdc tools/synth.tcl tools/tools.mk)
@@ -68,7 +69,30 @@ $(TRELLIS)/place.done: $(TRELLIS)/place.inputs
 	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/placed_report.tcl RUN_LOG_NAME_STEM=3_6_placed_report)
 	touch $@
 
-$(TRELLIS)/abstract.done: $(TRELLIS)/place.done
+$(TRELLIS)/cts.inputs: $(TRELLIS)/place.done FORCE
+	$(call stamp,$@,$(TRELLIS)/place.inputs $(LATE_FLOW) flow/trellis/route.mk)
+
+$(TRELLIS)/cts.done: $(TRELLIS)/cts.inputs
+	$(call layout,trellis,do-cts)
+	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=4_2_cts_report STAGE=4_cts)
+	touch $@
+
+$(TRELLIS)/grt.done: $(TRELLIS)/cts.done
+	$(call layout,trellis,do-grt)
+	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_1_grt_report STAGE=5_1_grt)
+	touch $@
+
+$(TRELLIS)/route.done: $(TRELLIS)/grt.done
+	$(call layout,trellis,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_4_route_report STAGE=5_route)
+	touch $@
+
+$(TRELLIS)/final.done: $(TRELLIS)/route.done
+	$(call layout,trellis,do-finish do-gds)
+	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_2_final_report STAGE=6_final)
+	touch $@
+
+$(TRELLIS)/abstract.done: $(TRELLIS)/final.done
 	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/trellis/abstract.tcl RUN_LOG_NAME_STEM=3_7_abstract_slow VIEW_CORNER=slow)
 	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/trellis/abstract.tcl RUN_LOG_NAME_STEM=3_7_abstract_fast VIEW_CORNER=fast)
 	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/trellis/abstract.tcl RUN_LOG_NAME_STEM=3_7_abstract_typ VIEW_CORNER=typ)
@@ -77,6 +101,10 @@ $(TRELLIS)/abstract.done: $(TRELLIS)/place.done
 trellis-synth: $(TRELLIS)/synth.done
 trellis-floorplan: $(TRELLIS)/floorplan.done
 trellis-place: $(TRELLIS)/place.done
+trellis-cts: $(TRELLIS)/cts.done
+trellis-grt: $(TRELLIS)/grt.done
+trellis-route: $(TRELLIS)/route.done
+trellis-final: $(TRELLIS)/final.done
 trellis-views: $(TRELLIS)/abstract.done
 
 # akikiki, with trellis as a placed macro

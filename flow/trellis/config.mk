@@ -30,3 +30,4 @@ export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 0
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
+include $(PROJECT_DIR)/flow/trellis/route.mk
