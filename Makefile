@@ -41,6 +41,7 @@ place: trellis-place akikiki-place
 TRELLIS := $(FLOW_BUILD)/trellis
 TRELLIS_RESULTS := $(TRELLIS)/results/ihp-sg13g2/trellis/base
 COMMON_FLOW := flow/common.tcl flow/tracks.tcl flow/fastroute.tcl flow/place_repair.tcl
+SCAN_FLOW := flow/scan_common.tcl flow/scan_stitch.tcl
 TRELLIS_FLOW := flow/trellis/config.mk $(wildcard flow/trellis/*.tcl) $(COMMON_FLOW)
 LATE_FLOW := flow/tree_repair.tcl flow/stage_report.tcl
 
@@ -62,7 +63,7 @@ $(TRELLIS)/floorplan.done: $(TRELLIS)/floorplan.inputs
 	touch $@
 
 $(TRELLIS)/place.inputs: $(TRELLIS)/floorplan.done FORCE
-	$(call stamp,$@,$(TRELLIS)/floorplan.inputs flow/placed_report.tcl)
+	$(call stamp,$@,$(TRELLIS)/floorplan.inputs flow/placed_report.tcl $(SCAN_FLOW))
 
 $(TRELLIS)/place.done: $(TRELLIS)/place.inputs
 	$(call layout,trellis,do-place)
@@ -131,7 +132,7 @@ $(AKIKIKI)/floorplan.done: $(AKIKIKI)/floorplan.inputs
 	touch $@
 
 $(AKIKIKI)/place.inputs: $(AKIKIKI)/floorplan.done FORCE
-	$(call stamp,$@,$(AKIKIKI)/floorplan.inputs flow/placed_report.tcl)
+	$(call stamp,$@,$(AKIKIKI)/floorplan.inputs flow/placed_report.tcl $(SCAN_FLOW) $(TRELLIS_RESULTS)/scan_chains.txt)
 
 $(AKIKIKI)/place.done: $(AKIKIKI)/place.inputs
 	$(call layout,akikiki,do-place)

@@ -28,6 +28,7 @@ export PDN_TCL = $(FLOW_DIR)/trellis/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 include $(PROJECT_DIR)/flow/trellis/route.mk

@@ -8,7 +8,7 @@ weights and detects the data with one trellis detector. The core clock is
 117.5 MHz. The chip has six 512x32 SRAMs, a 64-pad ring and one hardened
 partition, `trellis`, at the centre of the core.
 
-<img src="runs/07-akikiki-placed.png" width="320" alt="akikiki placed">
+<img src="doc/akikiki-placed-small.png" alt="akikiki placed (run 07)">
 
 The specification is in [doc/](doc/specification.rst): the design, the
 [interface](doc/interface.rst) with ports, SPI frame and registers, the
@@ -31,6 +31,8 @@ levels; clock trees, routing, GDS and the whole sign-off run are open.
 | throughput, `FIGURE msym_per_s` | at least 20.00 | 20.00 | bench `test=workload` |
 | combining loop | at most 12 core cycles | 11 cycles | `tests/cases/loop_latency`, 2cf1eab |
 | testbench | every run passes | 11 of 11 runs pass | `signoff --only lock,design,bench` |
+| mutants | 85% of 30 caught, 70% of 20 control | 53% (16 of 30); control group passes | `signoff --only mutants`, pending |
+| coverage | 90% of lines and of branches | lines 96.8%, branches 94.1% | `signoff --only coverage` |
 | logic cells | about 32,000, `STATES` nearest | 58,273 (53,525 top, 4,748 `trellis`), `STATES` = 4 | run 06 |
 | die and core | square die, 52% utilization at the end | die 2,520 um, core 1,800 um, 46.3% at placement | run 07 |
 | keep-out, pin sides, SRAM orientation | northeast 250 um empty, plan's pad order, no 90-degree SRAM | floorplan check passes | run 07 |
@@ -42,6 +44,9 @@ levels; clock trees, routing, GDS and the whole sign-off run are open.
 - The chip is 1.8 times the planned cell count. The two polarization
   pipelines hold 44,721 cells against about 17,000 planned, mostly the error
   detectors, derotators and interpolators; run 06 lists every unit.
+- The bench catches 16 of 30 mutants. The loops absorb small numeric
+  changes without a bit error, so the survivors need checks of exact values;
+  the shortfall stands in `signoff/pending`.
 - One polarization alone at Eb/N0 12 dB makes isolated bit errors near 1e-4
   in the reference model, because the detector works on unfiltered
   interpolants. The model check lists it as a miss.
