@@ -199,9 +199,8 @@ if {$level eq "trellis"} {
   set partition [find_inst_by_master trellis]
   set segments [read_segments $::env(TRELLIS_SCAN)]
   foreach {index data_port} {0 lhcp_data[0] 1 rhcp_data[0]} {
-    set start_net [pad_core_net $block $data_port]
+    set p2c [[pad_of_port $block $data_port] findITerm p2c]
     set pad [pad_of_port $block "scan_out\[$index\]"]
-    set c2p [$pad findITerm c2p]
     set id "segment_$index"
     set ::scan_input($id) [$partition findITerm "scan_in\[$index\]"]
     set output_term [$partition findITerm "scan_out\[$index\]"]
@@ -211,15 +210,15 @@ if {$level eq "trellis"} {
     set ::scan_output($id) [$output_term getNet]
     set ::scan_length($id) [dict get $segments $index]
     set middle [midpoint [rect_center [$::scan_input($id) getBBox]] [rect_center [$output_term getBBox]]]
-    lappend chains [dict create index $index start_net $start_net start [rect_center [[[pad_of_port $block $data_port] findITerm p2c] getBBox]] \
-      end [rect_center [$c2p getBBox]] pad $pad segment [list $id {*}$middle rising 1]]
+    lappend chains [dict create index $index start_net [$p2c getNet] start [rect_center [$p2c getBBox]] \
+      end [rect_center [[$pad findITerm c2p] getBBox]] pad $pad segment [list $id {*}$middle rising 1]]
   }
 }
 
 # split the registers into two chains of equal length
-# trellis splits across the line between its two pin pairs; at the top the diagonal from the
-# south-west corner of the core to its north-east corner divides them, since both chains start at
-# the south-west corner and end on the east side
+# Trellis splits them across the edge that holds its scan pins. At the top the diagonal from the
+# south-west corner of the core to the north-east one divides them, because both chains start at the
+# south-west corner and end on the east side.
 set total [llength $registers]
 foreach chain $chains {
   incr total [segment_length [dict get $chain segment]]
