@@ -140,6 +140,15 @@ if {$mode eq "func"} {
   # frame clock mux, and has no removal check.
   set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_frame] -to [get_clocks spi_sclk]
   set_false_path -hold -from [get_clocks spi_frame] -to [get_clocks spi_sclk]
+
+  # drop flag scan data
+  # The only paths between spi_frame and core_clk are the scan chain into and out of the drop flag.
+  # They carry data only in shift, where the flag runs on core_clk, so in func they are bounded to one
+  # core period like the other crossings and have no hold check.
+  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_frame]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_frame]
+  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks spi_frame] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks spi_frame] -to [get_clocks core_clk]
 } else {
   # tester interface
   set tester_inputs [get_ports {lhcp_* rhcp_* spi_sclk spi_csn spi_mosi rst_n scan_en test_mode}]

@@ -116,6 +116,12 @@ Exceptions
        the shift logic, and the first rising edge of ``spi_sclk`` comes at
        least 10 ns later by the host's budget, of which 2 ns are left for
        the pad and the frame clock mux
+   * - ``set_max_delay`` of 8.51 ns with ``-ignore_clock_latency`` and a
+       hold false path between ``spi_frame`` and ``core_clk``, both ways
+     - ``func``
+     - the only such paths are the scan chain into and out of the drop
+       flag, which moves data only in ``shift``, where the flag runs on
+       ``core_clk``
    * - multicycle to ``out_data``: setup from 2 core cycles before the rising
        edge of ``out_clk``, hold from 4 core cycles later
      - ``func``
