@@ -34,6 +34,21 @@ foreach {label command} {
 } {
   puts $summary "$label: [string trim [with_output_to_variable text $command; set text]]"
 }
+
+# overflow of the last congestion table, and markers left by the router
+if {$stage eq "5_1_grt"} {
+  set file [open $::env(LOG_DIR)/5_1_grt.log]
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)} [read $file]]
+  close $file
+  if {![llength $totals]} {
+    error "no congestion table in 5_1_grt.log"
+  }
+  puts $summary "overflow: [lindex $totals end]"
+} elseif {$stage eq "5_route"} {
+  set file [open $reports/5_route_drc.rpt]
+  puts $summary "router_markers: [regexp -all -line {^violation type} [read $file]]"
+  close $file
+}
 close $summary
 
 if {$stage ne "6_final"} {

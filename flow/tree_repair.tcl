@@ -2,6 +2,23 @@
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 
+# the scan stitching joins scan_in straight to the first register of its chain, so every input that
+# meets logic directly gets a buffer at its pin
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bare [lmap iterm [$net getITerms] {
+    expr {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] ? [continue] : [$iterm getName]}
+  }]
+  if {[llength $bare]} {
+    set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name ${name}_buffer -net_name ${name}_buffered
+    puts "buffered [$bterm getName] before [llength $bare] pins"
+  }
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
