@@ -192,6 +192,10 @@ runs/%-trellis-placed.png: $(TRELLIS)/place.done
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(TRELLIS_RESULTS)/3_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(TRELLIS)/picture.log 2>&1
 
+runs/%-trellis-routed.png: $(TRELLIS)/final.done
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(TRELLIS_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=1.0 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(TRELLIS)/picture.log 2>&1
+
 runs/%-akikiki-placed.png: $(AKIKIKI)/place.done
 	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(AKIKIKI_RESULTS)/3_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(AKIKIKI)/picture.log 2>&1
