@@ -30,7 +30,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(notdir $(1))"; fi
 endef
 
-.PHONY: FORCE all place check check-plan-test trellis-views trellis-cts trellis-grt trellis-route trellis-final trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
+.PHONY: FORCE all place check check-plan-test scan-check-test trellis-views trellis-cts trellis-grt trellis-route trellis-final trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
   akikiki-place counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
 FORCE:
 
@@ -159,14 +159,16 @@ counts: $(FLOW_BUILD)/counts/trellis.txt $(FLOW_BUILD)/counts/akikiki.txt
 	cat $^
 
 # floorplan and scan targets of the placed levels
+TRELLIS_SCAN_CHAINS := $(TRELLIS)/reports/ihp-sg13g2/trellis/base/scan_chains.txt
+
 trellis-check: $(TRELLIS)/place.done
 	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/check_plan.tcl RUN_LOG_NAME_STEM=3_8_check_plan \
 	  CHECK_DB=$(TRELLIS_RESULTS)/3_place.odb)
 
-akikiki-check: $(AKIKIKI)/place.done
+akikiki-check: $(AKIKIKI)/place.done trellis-check
 	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/check_plan.tcl RUN_LOG_NAME_STEM=3_8_check_plan \
 	  CHECK_DB=$(AKIKIKI_RESULTS)/3_place.odb \
-	  TRELLIS_CELL_AREA=$(TRELLIS)/reports/ihp-sg13g2/trellis/base/cell_area.txt)
+	  TRELLIS_CELL_AREA=$(TRELLIS)/reports/ihp-sg13g2/trellis/base/cell_area.txt TRELLIS_SCAN_CHAINS=$(TRELLIS_SCAN_CHAINS))
 
 check: trellis-check akikiki-check
 
@@ -176,12 +178,26 @@ check-plan-test: $(AKIKIKI)/place.done
 	  CHECK_DB=$(AKIKIKI_RESULTS)/3_place.odb BAD_DB=$(AKIKIKI)/bad_floorplan.odb)
 	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/check_plan.tcl RUN_LOG_NAME_STEM=test_check_plan \
 	  CHECK_DB=$(AKIKIKI)/bad_floorplan.odb \
-	  TRELLIS_CELL_AREA=$(TRELLIS)/reports/ihp-sg13g2/trellis/base/cell_area.txt) > $(AKIKIKI)/bad_floorplan.log 2>&1; \
+	  TRELLIS_CELL_AREA=$(TRELLIS)/reports/ihp-sg13g2/trellis/base/cell_area.txt TRELLIS_SCAN_CHAINS=$(TRELLIS_SCAN_CHAINS)) > $(AKIKIKI)/bad_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(AKIKIKI)/bad_floorplan.log; \
 	  test $$status -ne 0 && grep -q '^FAIL keepout_cells' $(AKIKIKI)/bad_floorplan.log \
 	    && grep -q '^FAIL scan_registers' $(AKIKIKI)/bad_floorplan.log \
 	    && grep -q '^FAIL macro_.*R90' $(AKIKIKI)/bad_floorplan.log \
 	    && grep -q '^FAIL outline' $(AKIKIKI)/bad_floorplan.log
+
+# the scan checks must find the chain faults planted in a copy of the placed top
+scan-check-test: $(AKIKIKI)/place.done trellis-check
+	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/tests/cases/bad_scan_chain.tcl RUN_LOG_NAME_STEM=test_bad_scan_chain \
+	  CHECK_DB=$(AKIKIKI_RESULTS)/3_place.odb BAD_DB=$(AKIKIKI)/bad_scan_chain.odb)
+	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/check_plan.tcl RUN_LOG_NAME_STEM=test_scan_check \
+	  CHECK_DB=$(AKIKIKI)/bad_scan_chain.odb \
+	  TRELLIS_CELL_AREA=$(TRELLIS)/reports/ihp-sg13g2/trellis/base/cell_area.txt TRELLIS_SCAN_CHAINS=$(TRELLIS_SCAN_CHAINS)) \
+	  > $(AKIKIKI)/bad_scan_chain.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) scan' $(AKIKIKI)/bad_scan_chain.log; \
+	  test $$status -ne 0 && grep -q '^FAIL scan_edges_0' $(AKIKIKI)/bad_scan_chain.log \
+	    && grep -q '^FAIL scan_chain_1' $(AKIKIKI)/bad_scan_chain.log \
+	    && grep -q '^FAIL scan_coverage' $(AKIKIKI)/bad_scan_chain.log \
+	    && grep -q '^FAIL scan_balance' $(AKIKIKI)/bad_scan_chain.log
 
 # layout pictures of the placed levels, from their DEF
 PICTURE_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef

@@ -69,6 +69,223 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$level eq "trellis" || $gates > 0}] clock_gates "$gates sg13g2_slgcp_1 gates"
 
+# scan chains
+source $::env(FLOW_DIR)/scan_common.tcl
+
+proc pass_through {inst} {
+  return [regexp {^sg13g2_(buf|dlygate|inv)_} [[$inst getMaster] getName]]
+}
+
+# the chain pins reached from a net through buffers and inverters, each with its inversion
+proc chain_loads {net {inverted 0}} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[pass_through $inst]} {
+      set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[chain_loads [$output getNet] [expr {$inverted ^ $flip}]]
+        }
+      }
+    } elseif {($pin eq "SCD" && [is_scan_register $inst]) || [string match scan_in* $pin]} {
+      lappend loads [list $iterm $inverted]
+    }
+  }
+  return $loads
+}
+
+# the net that drives a net through buffers and inverters, and whether it arrives inverted
+proc source_net {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![pass_through [$driver getInst]]} {
+      break
+    }
+    set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]}]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [list $net $inverted]
+}
+
+set segments {}
+if {$level eq "akikiki"} {
+  set segments [read_segments $::env(TRELLIS_SCAN_CHAINS)]
+  set test_mode [pad_core_net $block test_mode]
+}
+set scan_total 0
+foreach inst [$block getInsts] {
+  if {[is_scan_register $inst]} {
+    incr scan_total
+  }
+}
+
+set visited [dict create]
+set covered 0
+set lengths {}
+set chain_report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+foreach index {0 1} {
+  # chain ends
+  if {$level eq "trellis"} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    lassign [source_net [[$block findBTerm "scan_out\[$index\]"] getNet]] exit_net inverted
+    set gated [expr {!$inverted}]
+    set gate_detail [expr {$inverted ? "inverted" : "through buffers"}]
+  } else {
+    set net [pad_core_net $block [lindex {lhcp_data[0] rhcp_data[0]} $index]]
+    set c2p [[pad_of_port $block "scan_out\[$index\]"] findITerm c2p]
+    lassign [source_net [$c2p getNet]] gate_net gate_inverted
+    set gate [net_driver $gate_net]
+    set exit_net NULL
+    set gated 0
+    set gate_detail "no gate"
+    if {$gate ne "" && !$gate_inverted && [string match sg13g2_and2_* [[[$gate getInst] getMaster] getName]]} {
+      set inputs [lmap pin {A B} {source_net [[[$gate getInst] findITerm $pin] getNet]}]
+      set enable [lsearch -exact -index 0 $inputs $test_mode]
+      if {$enable >= 0 && [lindex $inputs $enable 1] == 0 && [lindex $inputs [expr {1 - $enable}] 1] == 0} {
+        set exit_net [lindex $inputs [expr {1 - $enable}] 0]
+        set gated 1
+      }
+      set gate_detail "[[[$gate getInst] getMaster] getName] [path_name [[$gate getInst] getName]]"
+    }
+  }
+
+  # walk the chain
+  set length 0
+  set edges {}
+  set problems {}
+  set elements {}
+  while {1} {
+    set loads [chain_loads $net]
+    if {$exit_net ne "NULL" && $net eq $exit_net} {
+      if {[llength $loads]} {
+        lappend problems "the chain goes on past its end"
+      }
+      break
+    }
+    if {[llength $loads] != 1} {
+      lappend problems "[llength $loads] chain loads on net [path_name [$net getName]] after $length cells"
+      break
+    }
+    lassign [lindex $loads 0] iterm inverted
+    if {$inverted} {
+      lappend problems "inverted before [path_name [[$iterm getInst] getName]]"
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set key "$name/[[$iterm getMTerm] getName]"
+    if {[dict exists $visited $key]} {
+      lappend problems "[path_name $key] reached twice"
+      break
+    }
+    dict set visited $key $index
+    if {[is_scan_register $inst]} {
+      incr length
+      incr covered
+      lappend edges [clock_edge $inst]
+      lappend elements [list $name [chain_end_allowed $inst] register]
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      regexp {scan_in\[(\d+)\]} [[$iterm getMTerm] getName] -> segment
+      if {![dict exists $segments $segment]} {
+        lappend problems "no known segment behind [[$iterm getMTerm] getName]"
+        break
+      }
+      incr length [dict get $segments $segment]
+      lappend elements [list $name 1 segment]
+      set net [[$inst findITerm "scan_out\[$segment\]"] getNet]
+    }
+    if {$net eq "NULL"} {
+      lappend problems "open after [path_name $name]"
+      break
+    }
+  }
+  lappend lengths $length
+  set head [expr {[llength $elements] ? [path_name [lindex $elements 0 0]] : "none"}]
+  set tail [expr {[llength $elements] ? [path_name [lindex $elements end 0]] : "none"}]
+  verdict [expr {[llength $problems] == 0}] scan_chain_$index \
+    "$length cells from [expr {$level eq "trellis" ? "scan_in\[$index\]" : [lindex {lhcp_data[0] rhcp_data[0]} $index]}], head $head, end $tail [lrange $problems 0 2]"
+  puts $chain_report "chain $index length $length head $head end $tail"
+
+  # edges: every falling-edge register ahead of every rising one
+  set first_rising [lsearch $edges rising]
+  set late_falling [expr {$first_rising < 0 ? -1 : [lsearch -start $first_rising $edges falling]}]
+  set falling [llength [lsearch -all $edges falling]]
+  verdict [expr {$late_falling < 0}] scan_edges_$index \
+    "$falling falling-edge registers, [expr {$late_falling < 0 ? "all at the head" : "one at register [expr {$late_falling + 1}]"}]"
+
+  # exits: no synchronizer stage leaves the chain
+  set exits {}
+  foreach element $elements position [lsearch -all $elements *] {
+    if {[lindex $element 2] eq "segment" && $position > 0} {
+      lappend exits [lindex $elements [expr {$position - 1}]]
+    }
+  }
+  if {[llength $elements]} {
+    lappend exits [lindex $elements end]
+  }
+  set bad_exits {}
+  foreach exit $exits {
+    if {![lindex $exit 1]} {
+      lappend bad_exits [path_name [lindex $exit 0]]
+    }
+  }
+  verdict [expr {[llength $bad_exits] == 0 && [llength $exits]}] scan_exits_$index \
+    "[llength $exits] registers leave the chain, synchronizer stages among them: [llength $bad_exits] $bad_exits"
+  verdict $gated scan_output_$index "scan_out\[$index\] driven from the chain end, $gate_detail"
+}
+close $chain_report
+
+verdict [expr {$covered == $scan_total}] scan_coverage "$covered of $scan_total scan registers on a chain"
+set longest [tcl::mathfunc::max {*}$lengths]
+set imbalance [expr {$longest ? 100.0 * ($longest - [tcl::mathfunc::min {*}$lengths]) / $longest : 100.0}]
+verdict [expr {$imbalance <= 5.0}] scan_balance [format "chains of %s cells, %.2f%% apart (5%% at most)" [join $lengths " and "] $imbalance]
+
+# scan enable tree
+set scan_port [$block findBTerm scan_en]
+set root [expr {$level eq "trellis" ? [$scan_port getNet] : [pad_core_net $block scan_en]}]
+set queue [list [list $root 0]]
+set sinks 0
+set inverted_sinks 0
+set widest 0
+set foreign {}
+while {[llength $queue]} {
+  set queue [lassign $queue entry]
+  lassign $entry net inverted
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr fanout
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[pass_through $inst]} {
+      set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$inverted ^ $flip}]]
+        }
+      }
+    } elseif {$pin in {SCE scan_en}} {
+      incr sinks
+      incr inverted_sinks $inverted
+    } else {
+      lappend foreign "[path_name [$inst getName]]/$pin"
+    }
+  }
+  set widest [expr {max($widest, $fanout)}]
+}
+set expected_sinks [expr {$scan_total + ($level eq "akikiki" ? $gates + 1 : 0)}]
+verdict [expr {$sinks == $expected_sinks && $inverted_sinks == 0 && $widest <= 8 && [llength $foreign] == 0}] scan_enable \
+  "$sinks of $expected_sinks enable pins on a buffer tree, $inverted_sinks inverted, fanout at most $widest (8 at most),\
+  other loads: [llength $foreign] [lrange $foreign 0 3]"
+
 # cell area and utilization
 set cell_area 0.0
 set sram_area 0.0
