@@ -30,7 +30,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(notdir $(1))"; fi
 endef
 
-.PHONY: FORCE all place check check-plan-test scan-check-test trellis-views trellis-cts trellis-grt trellis-route trellis-final trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
+.PHONY: FORCE all place check check-plan-test scan-check-test scan-shift scan-shift-test trellis-views trellis-cts trellis-grt trellis-route trellis-final trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
   akikiki-place counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
 FORCE:
 
@@ -245,8 +245,31 @@ TRELLIS_SOURCES := $(PACKAGES) $(addprefix $(RTL_DIR)/,trellis_branch.sv trellis
 $(TRELLIS_RESULTS)/3_place.v: $(TRELLIS)/place.done flow/write_netlist.tcl
 	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=3_10_write_netlist)
 
+$(AKIKIKI_RESULTS)/3_place.v: $(AKIKIKI)/place.done flow/write_netlist.tcl
+	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=3_10_write_netlist)
+
 trellis-equivalence: $(TRELLIS_RESULTS)/3_place.v
 	$(call equivalence,trellis,$(TRELLIS_SOURCES),$<,$(SLOW_LIBS),$(TRELLIS)/equivalence,scan_en: 0)
+
+# scan shift through every chain of the placed netlists
+SCAN_SHIFT := $(FLOW_BUILD)/scan_shift
+
+scan-shift: $(TRELLIS_RESULTS)/3_place.v $(AKIKIKI_RESULTS)/3_place.v
+	sh tests/cases/scan_shift/shift.sh trellis $(TRELLIS_RESULTS)/3_place.v $(TRELLIS_RESULTS)/scan_chains.txt $(SCAN_SHIFT)/trellis
+	sh tests/cases/scan_shift/shift.sh akikiki $(AKIKIKI_RESULTS)/3_place.v $(AKIKIKI_RESULTS)/scan_chains.txt $(SCAN_SHIFT)/akikiki \
+	  $(TRELLIS_RESULTS)/3_place.v
+
+# the shift must fail on a copy of the trellis netlist with a register cut out of one chain and an
+# inverter put into the other
+scan-shift-test: $(TRELLIS_RESULTS)/3_place.v
+	mkdir -p $(SCAN_SHIFT)/broken
+	python3 tests/cases/scan_shift/break_chain.py $(TRELLIS_RESULTS)/3_place.v $(TRELLIS_RESULTS)/scan_chains.txt \
+	  $(SCAN_SHIFT)/broken/trellis.v
+	! sh tests/cases/scan_shift/shift.sh trellis $(SCAN_SHIFT)/broken/trellis.v $(TRELLIS_RESULTS)/scan_chains.txt \
+	  $(SCAN_SHIFT)/broken > $(SCAN_SHIFT)/broken.log
+	grep -q 'chain 0: .* came out whole after' $(SCAN_SHIFT)/broken/run.log
+	grep -q 'chain 1: 512 of 512 bits lost or flipped' $(SCAN_SHIFT)/broken/run.log
+	grep -q 'FAIL scan_shift trellis' $(SCAN_SHIFT)/broken/run.log
 
 # continuous integration: each step stops the run when it fails
 SIGNOFF_CI := build/signoff-ci
@@ -264,3 +287,4 @@ ci:
 	$(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) --early $(AKIKIKI)/synth/akikiki.v --out $(SIGNOFF_CI)/akikiki-early
 	$(MAKE) --no-print-directory akikiki-place-check
 	$(MAKE) --no-print-directory trellis-check akikiki-check
+	$(MAKE) --no-print-directory scan-shift
