@@ -280,6 +280,7 @@ ci:
 	python3 model/demod.py --check
 	failed=""; for test in $(UNIT_TESTS); do echo "== $$test"; sh $$test || failed="$$failed $$test"; done; \
 	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	$(MAKE) --no-print-directory trellis-synth akikiki-synth && $(PIN_THREADS) sh tests/cases/xcheck/xcheck.sh rtl synth
 	$(MAKE) --no-print-directory trellis-place-check
 	$(MAKE) --no-print-directory trellis-equivalence
 	$(PIN_THREADS) signoff run signoff/trellis.toml -j $(THREADS) --early $(TRELLIS_RESULTS)/3_place.def --out $(SIGNOFF_CI)/trellis-early
