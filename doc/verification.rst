@@ -225,6 +225,53 @@ placed from the pins and is not tested. The 20 ppm and 10 ppm offsets of the
 review case R1 are replaced by 200 ppm either side, so that the check window
 holds 12 slips instead of needing 1.25 ms for each.
 
+Reset check
+-----------
+
+``tests/cases/xcheck/xcheck.sh`` starts ``akikiki`` from an unknown state in
+the four-state simulator and fails if any control output (``out_clk``,
+``out_data``, ``out_lock``, ``out_irq``, ``spi_miso``, ``scan_out``) is
+unknown or undriven in any core cycle from 8 core cycles after ``rst_n`` falls
+to the end of the run. Every reset is asserted asynchronously, and the
+deepest path behind ``rst_n`` is the sample domain reset: the polarization
+reset register (one core cycle) and a two-register synchronizer on a 40 MHz
+sample clock (50 ns), 6.9 core cycles in all. ``rst_n`` is held low for 16
+core cycles. The run is in mode ``func`` with the SPI idle (``spi_sclk`` low,
+``spi_csn`` high), and both polarizations carry the testbench link with the
+feeds aligned, so the detector locks and the bit output runs. The run must
+also see all three lock flags and at least one ``out_clk`` edge, so that
+``out_data`` carries detected bits.
+
+The script takes the views to run. ``rtl`` reads the sources of
+``design.json``, ``synth`` the synthesized netlists of both levels, and
+``place`` netlists written from the placed DEF of both levels. Cell, pad and
+SRAM models come from the PDK. ``make ci`` runs ``rtl`` and ``synth``, because
+the top is not yet placed at that step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - unknown output samples
+     - result (run 09)
+   * - RTL
+     - 0 in 23,054 core cycles, lock at 26.05 us, 583 ``out_clk`` edges
+     - pass
+   * - synthesized netlists
+     - 0, with the same lock time and edges
+     - pass
+   * - placed netlists
+     - 0, with the same lock time and edges
+     - pass
+   * - RTL with the reset of ``out_data`` removed
+     - 19,635, from the first judged cycle
+     - fails, as it must
+
+The read-data registers of the six SRAM wrappers have no reset and stayed
+unknown throughout, because the alignment banks are bypassed at the reset
+delays and no capture is armed. The check says nothing about them, nor about
+the modes ``shift`` and ``capture`` or SPI traffic.
+
 Status
 ------
 

@@ -72,3 +72,12 @@ the uncertainty of the specification.
      - not run
      - not run
      - 901,044
+   * - :doc:`09-reset-xcheck`
+     - four-state reset check of the RTL and of both levels' synthesized and
+       placed netlists
+     -
+     -
+     -
+     - not run
+     - not run
+     -
