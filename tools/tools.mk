@@ -32,15 +32,15 @@ endef
 EQUIVALENCE_EXE := eqcheck
 EQUIVALENCE_WALL ?= 900
 
-# prove NETLIST equal to the RTL: LEVEL, SOURCES, NETLIST, LIBS, FOLDER, HELD INPUTS
+# prove NETLIST equal to the RTL: LEVEL, SOURCES, NETLIST, LIBS, FOLDER, HELD INPUTS, OUTPUTS LEFT OUT
 # the checker refuses paths through a link and inputs beside its job, so it runs in the real folder
 # with its inputs one folder below
 define equivalence
 	rm -rf $(5)
 	mkdir -p $(5)/inputs
-	cp $(3) $(5)/inputs/$(1).v
+	python3 $(TOOLS_DIR)/drop_outputs.py $(3) $(5)/inputs/$(1).v $(7)
 	cd $$(readlink -f $(5)) && $(SYNTH_EXE) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) \
-	  -o inputs/reference.v --findings inputs/findings.txt $(abspath $(2)) > reference.log 2>&1 \
+	  $(foreach port,$(7),--remove-port $(port)) -o inputs/reference.v --findings inputs/findings.txt $(abspath $(2)) > reference.log 2>&1 \
 	  || { tail -20 reference.log; exit 1; }
 	printf '%s\n' 'input_paths:' \
 	  "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
