@@ -249,7 +249,7 @@ $(AKIKIKI_RESULTS)/3_place.v: $(AKIKIKI)/place.done flow/write_netlist.tcl
 	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=3_10_write_netlist)
 
 trellis-equivalence: $(TRELLIS_RESULTS)/3_place.v
-	$(call equivalence,trellis,$(TRELLIS_SOURCES),$<,$(SLOW_LIBS),$(TRELLIS)/equivalence,scan_en: 0)
+	$(call equivalence,trellis,$(TRELLIS_SOURCES),$<,$(SLOW_LIBS),$(TRELLIS)/equivalence,scan_en: 0,scan_out)
 
 # scan shift through every chain of the placed netlists
 SCAN_SHIFT := $(FLOW_BUILD)/scan_shift
