@@ -30,7 +30,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(notdir $(1))"; fi
 endef
 
-.PHONY: FORCE all place check check-plan-test scan-check-test scan-shift scan-shift-test trellis-views trellis-cts trellis-grt trellis-route trellis-final trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
+.PHONY: FORCE all place check check-plan-test scan-check-test scan-shift scan-shift-test trellis-views trellis-cts trellis-grt trellis-route trellis-final akikiki-cts akikiki-grt trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
   akikiki-place counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
 FORCE:
 
@@ -43,7 +43,7 @@ TRELLIS_RESULTS := $(TRELLIS)/results/ihp-sg13g2/trellis/base
 COMMON_FLOW := flow/common.tcl flow/tracks.tcl flow/fastroute.tcl flow/place_repair.tcl
 SCAN_FLOW := flow/scan_common.tcl flow/scan_stitch.tcl
 TRELLIS_FLOW := flow/trellis/config.mk $(wildcard flow/trellis/*.tcl) $(COMMON_FLOW)
-LATE_FLOW := flow/tree_repair.tcl flow/stage_report.tcl
+LATE_FLOW := flow/tree_repair.tcl flow/stage_report.tcl flow/block_antennas.tcl
 
 $(TRELLIS)/synth.inputs: FORCE
 	$(call stamp,$@,$(RTL) constraints/trellis.sdc tools/synth.tcl tools/tools.mk)
@@ -139,9 +139,24 @@ $(AKIKIKI)/place.done: $(AKIKIKI)/place.inputs
 	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/placed_report.tcl RUN_LOG_NAME_STEM=3_6_placed_report)
 	touch $@
 
+$(AKIKIKI)/cts.inputs: $(AKIKIKI)/place.done FORCE
+	$(call stamp,$@,$(AKIKIKI)/place.inputs $(LATE_FLOW) flow/akikiki/route.mk)
+
+$(AKIKIKI)/cts.done: $(AKIKIKI)/cts.inputs
+	$(call layout,akikiki,do-cts)
+	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=4_2_cts_report STAGE=4_cts)
+	touch $@
+
+$(AKIKIKI)/grt.done: $(AKIKIKI)/cts.done
+	$(call layout,akikiki,do-grt)
+	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_1_grt_report STAGE=5_1_grt)
+	touch $@
+
 akikiki-synth: $(AKIKIKI)/synth.done
 akikiki-floorplan: $(AKIKIKI)/floorplan.done
 akikiki-place: $(AKIKIKI)/place.done
+akikiki-cts: $(AKIKIKI)/cts.done
+akikiki-grt: $(AKIKIKI)/grt.done
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/trellis $(FLOW_BUILD)/akikiki

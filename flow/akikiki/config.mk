@@ -50,3 +50,4 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export TRELLIS_SCAN = $(WORK_HOME)/../trellis/results/ihp-sg13g2/trellis/base/scan_chains.txt
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
+include $(PROJECT_DIR)/flow/akikiki/route.mk
