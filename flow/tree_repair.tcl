@@ -4,7 +4,7 @@ source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
 # the scan stitching joins scan_in straight to the first register of its chain, so every input that
-# meets logic directly, not through a buffer or a pad, gets a buffer at its pin
+# meets logic directly, not through a buffer or a pad cell, gets a buffer at its pin
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -12,7 +12,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
   set bare [lmap iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    expr {[$master isPad] || [string match sg13g2_buf_* [$master getName]] ? [continue] : [$iterm getName]}
+    expr {![string match CORE* [$master getType]] || [string match sg13g2_buf_* [$master getName]] ? [continue] : [$iterm getName]}
   }]
   if {[llength $bare]} {
     set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
