@@ -3,7 +3,8 @@ design = "designs/trellis.json"
 
 [files]
 synth = "build/flow/trellis/synth/trellis.v"
-def = "build/flow/trellis/results/ihp-sg13g2/trellis/base/3_place.def"
+def = "build/flow/trellis/results/ihp-sg13g2/trellis/base/6_final.def"
+gds = "build/flow/trellis/results/ihp-sg13g2/trellis/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -55,8 +56,28 @@ load_ff = 25
 name = ["core_clk"]
 driver = "sg13g2_buf_4"
 
+# the bench is the top's, whose SRAM wrappers need the kit's model
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan registers and the two chain segments are stitched by the layout flow"
+
+# the pad cells of the top's bench take their models from the pads' own timing views
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
