@@ -25,7 +25,7 @@ report_clock_skew > $reports/${stage}_skew.rpt
 set summary [open $reports/${stage}_summary.txt w]
 foreach {label corner delay} {setup_wns slow max hold_wns fast min} {
   with_output_to_variable text {report_checks -corner $corner -path_delay $delay -format slack_only -digits 3}
-  puts $summary "$label ($corner): [lindex [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text] end]"
+  puts $summary "$label ($corner): [tcl::mathfunc::min {*}[regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text]]"
 }
 foreach {label command} {
   setup_tns {report_tns -max -digits 3}
