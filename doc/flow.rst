@@ -26,10 +26,24 @@ Stages
      - ``trellis-place``, ``akikiki-place``
      - global placement, repair, detailed placement and the placed timing
        report
+   * - clock tree
+     - ``trellis-cts``
+     - the clock tree, port buffers, and setup and hold repair against the
+       built tree
+   * - global route
+     - ``trellis-grt``
+     - global routes, repair on their parasitics, and antenna repair
+   * - detailed route
+     - ``trellis-route``
+     - detailed routes on Metal2 to Metal5 and filler cells
+   * - final
+     - ``trellis-final``
+     - the final database and its DEF, extraction, and the GDS
    * - views of ``trellis``
      - ``trellis-views`` (a prerequisite of the top's floorplan)
-     - abstract LEF, and Liberty at the slow, fast and typical corners, each
-       written in a session of its own
+     - abstract LEF of the routed block, and Liberty at the slow, fast and
+       typical corners on extracted parasitics, each written in a session of
+       its own
 
 Synthesis aims at 0.88 of the clock period. The scan swap after synthesis adds
 about 0.13 ns of setup to every register, and the 5% derates and the placed
@@ -39,6 +53,40 @@ After global placement the placement stage repairs slew, capacitance and
 fanout, and then setup (``flow/place_repair.tcl``). Detailed placement follows,
 so the repaired cells are legalized with the rest. Hold is not repaired until
 the clock tree is built.
+
+Clock tree and routing
+----------------------
+
+Each stage after placement saves its database and a DEF, and
+``flow/stage_report.tcl`` writes its setup paths at the slow corner, its hold
+paths at the fast corner, its electrical violators and a summary
+(``REPORTS/STAGE_summary.txt``). The clock tree stage and the stages after it
+start again when the settings of ``flow/trellis/route.mk``, the scripts after
+placement or anything before them change, and placement is not repeated for
+them.
+
+The kit's fanout limit of 8 holds on clock nets too, so each leaf buffer of the
+tree drives 8 registers at most. The port delays of ``trellis`` count from the
+mean clock arrival at its registers, which exists only once the tree is built.
+The tree stage therefore skips its own repair, and its hook
+(``flow/tree_repair.tcl``) reads the constraints again, buffers every input
+port that meets logic directly, and then repairs setup and hold with a hold
+margin of 0.08 ns before it legalizes the cells. In run 10 three ports got a
+buffer there: the two ``scan_in`` ports, which the scan stitching joins
+straight to the first register of each chain, and ``scan_en``, which drove one
+register beside its buffer tree.
+
+Global routing fails on any overflow, so detailed routing starts only from a
+global route that fits. The global route uses the layer adjustments of
+``flow/fastroute.tcl`` (0.65 on Metal2, 0.5 on Metal3 and 0.15 above) and the
+tracks of ``flow/tracks.tcl``. Filler cells are plain fill, because the kit's
+decap cells break its Metal1 spacing rule. The GDS keeps pins on datatype 2
+with their labels on datatype 25, which the kit's decks read, so no layer is
+copied.
+
+The timing views of ``trellis`` are written from the final database with
+extracted parasitics and the clock tree propagated, so the top reads the
+block's routed clock-to-output and its real clock latency.
 
 Placement checks
 ----------------
@@ -124,9 +172,10 @@ started alone, on 8 threads pinned to processors 0 to 7.
    * - early sign-off of ``trellis`` on its placed DEF
      - ``signoff run signoff/trellis.toml --early``
      - 9
-   * - views of ``trellis`` and synthesis of ``akikiki``
+   * - ``trellis`` from clock tree to GDS, its views, and synthesis of
+       ``akikiki``
      - ``make trellis-views akikiki-synth``
-     - 22
+     - 67
    * - early sign-off of ``akikiki`` on its synthesized netlist
      - ``signoff run signoff/akikiki.toml --early``
      - 56
@@ -138,7 +187,8 @@ started alone, on 8 threads pinned to processors 0 to 7.
      - 2
 
 The whole target took 4 to 5 minutes from a fresh clone, against the aim of
-20. The top is placed but not proved equal
+20, when the views were written from the placed ``trellis``. Routing the block
+first adds about 45 s (run 10). The top is placed but not proved equal
 to its RTL in CI, and its early sign-off reads the synthesized netlist rather
 than the placed DEF. Every tool run takes at most ``THREADS`` (8) threads on
 the processors ``CPUS`` (0-7).
