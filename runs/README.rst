@@ -81,3 +81,11 @@ the uncertainty of the specification.
      - not run
      - not run
      -
+   * - :doc:`10-trellis-routed`
+     - ``trellis`` routed, GDS and whole sign-off (function checks fail)
+     - 0.512
+     - 0
+     - 0.142
+     - 0
+     - 0
+     - 89,468
