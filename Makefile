@@ -300,7 +300,7 @@ ci:
 	$(MAKE) --no-print-directory trellis-equivalence
 	$(PIN_THREADS) signoff run signoff/trellis.toml -j $(THREADS) --early $(TRELLIS_RESULTS)/3_place.def --out $(SIGNOFF_CI)/trellis-early
 	$(MAKE) --no-print-directory trellis-views akikiki-synth
-	$(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) --early $(AKIKIKI)/synth/akikiki.v --out $(SIGNOFF_CI)/akikiki-early
 	$(MAKE) --no-print-directory akikiki-place-check
+	$(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) --early $(AKIKIKI_RESULTS)/3_place.def --out $(SIGNOFF_CI)/akikiki-early
 	$(MAKE) --no-print-directory trellis-check akikiki-check
 	$(MAKE) --no-print-directory scan-shift
