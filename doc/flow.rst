@@ -88,6 +88,124 @@ The timing views of ``trellis`` are written from the final database with
 extracted parasitics and the clock tree propagated, so the top reads the
 block's routed clock-to-output and its real clock latency.
 
+Scan chains
+-----------
+
+Every register is swapped for its scan twin right after the floorplan, with
+its scan input on its own output. The chains are stitched by location after
+global placement (``flow/scan_stitch.tcl``), so that the placement repair
+buffers them and detailed placement legalizes what the stitch adds. Each level
+writes its chains to ``RESULTS/scan_chains.txt``, and the top reads the
+lengths of the two ``trellis`` segments from the block's file.
+
+``trellis`` splits its registers in two equal halves across the edge that
+holds its scan pins, one half for each pin pair. The top splits its registers
+along the diagonal of the core from the south-west corner to the north-east
+one, because both chains start at the south-west corner (``lhcp_data[0]`` and
+``rhcp_data[0]``, taken at the core side of the pad) and end on the east side.
+Chain 0 takes the north-west half and the ``trellis`` segment 0, chain 1 the
+south-east half and segment 1, and the split counts each segment as a run of
+cells of its length.
+
+Within a chain the falling-edge registers come first, in order of distance
+from the pad. The rest follow a path that runs back and forth along strips
+across the chain's region. Both strip directions, two strip counts and both
+starting sides are tried, and the path with the least wire from the head to
+the scan output is kept. A synchronizer's first stage, or any stage of a reset
+synchronizer, must not leave a chain for a segment or for the scan output,
+because the crossing check would see a second load on it. Such a register
+changes places with the nearest rising-edge register before it.
+
+The RTL ties ``scan_out`` low. The top replaces the tie of each scan output
+pad with an ``sg13g2_and2_1`` of the chain end and ``test_mode``, placed next
+to the pad, so ``scan_out`` stays low in ``func``. In ``trellis`` the buffer
+that synthesis put on each ``scan_out`` port takes the chain end in place of
+its tie. The scan enable gets the buffer tree that the placement repair builds
+for the kit's fanout limit of 8. The registers of the test clock branches
+(``lhcp_clk``, ``rhcp_clk``, ``spi_sclk`` and the SPI frame clock) share the
+chains with the core registers, since every register runs on ``core_clk`` in
+test mode. No chain passes from a rising-edge register to a falling-edge one,
+so no lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chain
+     - cells
+     - falling-edge registers at the head
+     - shift cycles
+   * - ``trellis``
+     - 0
+     - 375
+     - 0
+     - 375
+   * - ``trellis``
+     - 1
+     - 374
+     - 0
+     - 374
+   * - ``akikiki``
+     - 0
+     - 3,938, of which 375 in ``trellis``
+     - 12
+     - 3,937
+   * - ``akikiki``
+     - 1
+     - 3,937, of which 374 in ``trellis``
+     - 11
+     - 3,936
+
+The figures are those of run 11. A chain whose head is a falling-edge register
+takes its first bit at the falling edge of the cycle that drives it, so it
+delivers each bit one shift cycle before its length.
+
+``make trellis-check akikiki-check`` (``flow/check_plan.tcl``) traces each
+chain in the placed database from its port or pad, through buffers and
+inverters, and holds it to the items below. It also writes the traced chains
+to ``REPORTS/scan_chains.txt``, from which the check of the top takes the
+segment lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - passes when
+   * - ``scan_chain_N``
+     - the chain reaches its scan output with exactly one scan load on every
+       net, no inversion and no register twice
+   * - ``scan_edges_N``
+     - every falling-edge register comes before every rising-edge one
+   * - ``scan_exits_N``
+     - no synchronizer stage leaves the chain for a segment or the scan output
+   * - ``scan_output_N``
+     - ``scan_out[N]`` is driven by the chain end through buffers, and at the
+       top through an AND gate with ``test_mode``
+   * - ``scan_coverage``
+     - every scan register is on a chain
+   * - ``scan_balance``
+     - the two chains differ by 5% of the longer at most
+   * - ``scan_enable``
+     - every scan enable pin, and at the top the clock gates and ``trellis``,
+       hangs on a buffer tree from ``scan_en`` with a fanout of 8 at most
+
+``make scan-check-test`` plants two faults in a copy of the placed top (a
+falling-edge register moved behind a rising one in chain 0, and a register in
+the middle of chain 1 that takes its own output) and passes only when the check
+fails ``scan_edges_0``, ``scan_chain_1``, ``scan_coverage`` and
+``scan_balance``.
+
+``make scan-shift`` (``tests/cases/scan_shift``) writes the placed netlists and
+simulates them with the kit's cell models, both scan inputs driven with 512
+random bits while ``test_mode`` and ``scan_en`` are high. Each bit must come
+out of its chain exactly its chain's shift cycles later, the number of which
+the test takes from the stitch's chain file, whose lengths must add up to the
+scan registers of the netlists. The same script runs on routed netlists.
+``make scan-shift-test`` cuts one register out of chain 0 of a copy of the
+placed ``trellis`` netlist and puts an inverter into chain 1, and passes only
+when the shift fails on both. The netlists are simulated without delays. Run
+11 also passed the routed ``trellis`` netlist, behind its clock tree.
+
 Placement checks
 ----------------
 
@@ -132,9 +250,9 @@ Equivalence
 -----------
 
 ``make trellis-equivalence`` writes the netlist of the placed block and proves
-it equal to the RTL, with ``scan_en`` held low. The scan chains are not yet
-stitched at placement, so every scan register feeds its own data back to its
-scan input and the held enable removes it. Registers are matched freely,
+it equal to the RTL, with ``scan_en`` held low. The held enable removes the
+scan inputs, and ``scan_out``, which the RTL ties low and the stitched chains
+drive, is left out of both designs. Registers are matched freely,
 because placement rebuilds small cones of logic during repair. A netlist with
 one ``nand2`` cell changed to a ``nor2`` was found not equal.
 
@@ -176,19 +294,23 @@ started alone, on 8 threads pinned to processors 0 to 7.
        ``akikiki``
      - ``make trellis-views akikiki-synth``
      - 67
-   * - early sign-off of ``akikiki`` on its synthesized netlist
-     - ``signoff run signoff/akikiki.toml --early``
-     - 56
    * - ``akikiki`` through placement, with the placement checks
      - ``make akikiki-place-check``
      - about 80
+   * - early sign-off of ``akikiki`` on its placed DEF
+     - ``signoff run signoff/akikiki.toml --early``
+     - 111
    * - floorplan and scan checks of both levels
      - ``make trellis-check akikiki-check``
      - 2
+   * - scan shift through every chain of both placed levels
+     - ``make scan-shift``
+     - 7
 
 The whole target took 4 to 5 minutes from a fresh clone, against the aim of
 20, when the views were written from the placed ``trellis``. Routing the block
 first adds about 45 s (run 10). The top is placed but not proved equal
-to its RTL in CI, and its early sign-off reads the synthesized netlist rather
-than the placed DEF. Every tool run takes at most ``THREADS`` (8) threads on
+to its RTL in CI. Its early sign-off reads the placed DEF, because the
+exceptions for the scan paths of the SPI drop flag match only once the chains
+are stitched (run 11). Every tool run takes at most ``THREADS`` (8) threads on
 the processors ``CPUS`` (0-7).

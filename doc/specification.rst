@@ -550,8 +550,16 @@ to ``scan_out[1]``, balanced within 5% and stitched by location. Each passes
 through one of the two chain segments that ``trellis`` declares in its RTL
 (``scan_in[1:0]``, ``scan_out[1:0]``, ``scan_en``). Falling-edge registers (the
 DDR Q capture and the MISO register) head their chains, so no chain goes from
-a rising-edge to a falling-edge register. No chain ends on a synchronizer's
-first stage.
+a rising-edge to a falling-edge register, and no lockup latch is used. No
+synchronizer's first stage, and no stage of a reset synchronizer, ends a chain
+or leaves it for a ``trellis`` segment. Chain n enters ``trellis`` at
+``scan_in[n]`` and leaves it at ``scan_out[n]``.
+
+A chain whose head is a falling-edge register delivers each bit one shift
+cycle before its length in registers, because the head takes the bit at the
+falling edge of the cycle in which the tester drives it. The RTL ties
+``scan_out`` low, and the layout drives each scan output pad through an AND
+gate of the chain end and ``test_mode``.
 
 Floorplan
 ---------

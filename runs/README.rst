@@ -89,3 +89,12 @@ the uncertainty of the specification.
      - 0
      - 0
      - 89,468
+   * - :doc:`11-scan-chains`
+     - both levels placed with their scan chains stitched, checked and
+       shifted through
+     - 0.845 (``trellis`` 0.504)
+     - 0
+     - -0.21 (``trellis`` 0.16)
+     - not run
+     - not run
+     - 902,585
