@@ -46,7 +46,7 @@ module scan_chain_check #(
     end
 
     // where the pattern came out instead, if it came out whole
-    if (errors) begin
+    if (errors != 0) begin
       found = -1;
       for (int offset = 0; offset <= CYCLES && found < 0; offset++) begin
         int agreeing;

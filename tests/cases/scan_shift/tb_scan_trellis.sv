@@ -62,7 +62,7 @@ module tb_scan_trellis;
     @(negedge core_clk);
     run = 1'b1;
     wait (&done);
-    if (errors[0] || errors[1]) begin
+    if (errors[0] != 0 || errors[1] != 0) begin
       $error("FAIL scan_shift trellis: %0d and %0d bits lost or flipped", errors[0], errors[1]);
     end else begin
       $display("PASS scan_shift trellis: %0d bits through chains of %0d and %0d cycles", BITS, CHAIN0, CHAIN1);
