@@ -98,3 +98,11 @@ the uncertainty of the specification.
      - not run
      - not run
      - 902,585
+   * - :doc:`12-akikiki-global-route`
+     - ``akikiki`` clock tree and global route
+     - -0.075
+     - -0.075
+     - 0.099
+     - 0
+     - not run
+     - 932,286
