@@ -27,11 +27,11 @@ Stages
      - global placement, repair, detailed placement and the placed timing
        report
    * - clock tree
-     - ``trellis-cts``
+     - ``trellis-cts``, ``akikiki-cts``
      - the clock tree, port buffers, and setup and hold repair against the
        built tree
    * - global route
-     - ``trellis-grt``
+     - ``trellis-grt``, ``akikiki-grt``
      - global routes, repair on their parasitics, and antenna repair
    * - detailed route
      - ``trellis-route``
@@ -83,6 +83,13 @@ tracks of ``flow/tracks.tcl``. Filler cells are plain fill, because the kit's
 decap cells break its Metal1 spacing rule. The GDS keeps pins on datatype 2
 with their labels on datatype 25, which the kit's decks read, so no layer is
 copied.
+
+The abstract of ``trellis`` states no antenna values, so the router of the top
+can't see the gates behind the block's inputs. Before global routing of the
+top, ``flow/block_antennas.tcl`` places a diode beside each ``trellis`` input
+pin and beside each gate that a ``trellis`` output drives (124 in run 12). The
+top takes a hold margin of 0.1 ns, for the SRAM inputs, and is taken through
+global routing only so far.
 
 The timing views of ``trellis`` are written from the final database with
 extracted parasitics and the clock tree propagated, so the top reads the
