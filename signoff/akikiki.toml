@@ -6,11 +6,11 @@ synth = "build/flow/akikiki/synth/akikiki.v"
 def = "build/flow/akikiki/results/ihp-sg13g2/akikiki/base/3_place.def"
 
 # exact results and rare paths that the link bench cannot reach: the first capture words after a
-# restart, zero and noise inputs, and leaving test mode during a frame
+# restart, zero and noise inputs, leaving test mode during a frame, and a late SPI answer
 [[extra_bench]]
 top = "akikiki_exact_tb"
 files = ["tb/soqpsk_pkg.sv", "tb/spi_host.sv", "tb/pattern_driver.sv", "tb/akikiki_exact_tb.sv"]
-plusargs = ["+test=first_words", "+test=idle", "+test=mode_exit"]
+plusargs = ["+test=first_words", "+test=idle", "+test=mode_exit", "+test=late_read"]
 timescale = "1ns/1ps"
 
 [[mode]]

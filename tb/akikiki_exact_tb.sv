@@ -361,6 +361,41 @@ module akikiki_exact_tb;
     expect_reg(IRQ_MASK, 32'h15);
   endtask
 
+  // A read is answered only if the core returns it within the 8 turnaround bits. With the core
+  // clock at a tenth of its rate the answer is late, so the status is bit 5 and the data 0.
+  // A read frame of 72 bits then shows spi_miso low after the status.
+  task automatic test_late_read();
+    logic [31:0] data;
+    logic [7:0] status;
+    logic [71:0] received;
+    core_period_ns = 10.0 * period_ns;
+    pause_us(2.0);
+    spi.read(15'h0000, data, status);
+    check(data == 32'h0 && status == 8'h20, $sformatf("late read gave 0x%08h status 0x%02h", data, status));
+    core_period_ns = period_ns;
+    pause_us(1.0);
+
+    manual = 1'b1;
+    manual_sclk = 1'b0;
+    manual_mosi = 1'b1;
+    manual_csn = 1'b0;
+    for (int i = 71; i >= 0; i--) begin
+      manual_mosi = i == 71;
+      #(20.0);
+      manual_sclk = 1'b1;
+      received[i] = spi_miso;
+      #(20.0);
+      manual_sclk = 1'b0;
+    end
+    #(20.0);
+    manual_csn = 1'b1;
+    #(100.0);
+    manual = 1'b0;
+    check(received[55:0] == {8'h00, 32'h414b4b31, 8'h80, 8'h00},
+          $sformatf("72-bit read of ID gave 0x%02h, data 0x%08h, status 0x%02h and 0x%02h after it",
+                    received[55:48], received[47:16], received[15:8], received[7:0]));
+  endtask
+
   initial begin
     int seed;
     core_clk = 1'b0;
@@ -407,6 +442,7 @@ module akikiki_exact_tb;
       "first_words": test_first_words();
       "idle": test_idle();
       "mode_exit": test_mode_exit();
+      "late_read": test_late_read();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
