@@ -204,8 +204,9 @@ Where the specification leaves a choice, the bench takes these readings.
   mode, because the combiner modes define feeding by reset and clock alone,
   while the capture rules count a polarization left out by a
   single-polarization mode as not feeding.
-- The reset value of ``LHCP_TRACK`` and ``RHCP_TRACK`` is not checked. The
-  register map gives 0, while the weight resets to 1,024.
+- The link runs do not check the reset value of ``LHCP_TRACK`` and
+  ``RHCP_TRACK``. The exact bench reads 0x00000400 from both after zero input,
+  which is the register map's reset value (weight 1,024, frequency 0).
 - The sample instant of a complex word is the rising edge of its clock. Q of
   the same instant is presented at the following falling edge.
 - A weight of at least 128 (1/16) counts as combined. The frequency word is
@@ -224,6 +225,170 @@ core in the same cycle as a write of 1 to its ``IRQ_STATUS`` bit cannot be
 placed from the pins and is not tested. The 20 ppm and 10 ppm offsets of the
 review case R1 are replaced by 200 ppm either side, so that the check window
 holds 12 slips instead of needing 1.25 ms for each.
+
+Exact bench
+-----------
+
+The link runs judge the bits, and the tracking loops absorb a small error in
+the numbers before it becomes a bit error. A second bench of the same top,
+``akikiki_exact_tb`` (tb/akikiki_exact_tb.sv with tb/pattern_driver.sv),
+therefore drives fixed sample patterns instead of the link and checks results
+that the specification makes exact. It keeps the board timing of the link's
+driver, reuses the SPI host, and follows the same rules (no parameter
+override, no reach into the design, no DPI, no file output, a watchdog). Its
+four runs take 0.4 s of Verilator time together, so it stays outside the
+40 s of the link runs. Sign-off counts it for coverage and mutants but not at
+a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 26 26
+
+   * - run
+     - drives
+     - checks
+     - passes when
+   * - ``test=first_words``
+     - each polarization restarted alone in its single-polarization mode,
+       with a delay of 200 samples and a capture armed straight after the
+       release; the pins alternate between two fixed words; three pairs of
+       words, with ``AGC_SHIFT`` 1, 0 and 4
+     - ``CAPTURE``, ``CAPTURE_COUNT``, capture words 0 and 1
+     - 512 words in the restarted part and none in the other; words 0 and 1
+       equal the datapath arithmetic for one order of the two words
+   * - ``test=idle``
+     - zero samples on both polarizations for 60 us, then Gaussian noise of
+       120 LSB per component for 80 us
+     - every lock flag throughout, ``LOCK_CHANGE``, ``LHCP_TRACK``,
+       ``RHCP_TRACK``
+     - no lock flag rises; both track registers read 0x00000400 after the
+       zero input
+   * - ``test=mode_exit``
+     - mode ``capture`` with a 40 ns core clock, ``spi_csn`` low and
+       ``rst_n`` low; ``rst_n`` rises 5 ns after a rising edge of
+       ``core_clk`` and ``test_mode`` falls 5 ns later; the same frame then
+       carries a write of 0x1F to ``IRQ_MASK`` at 8.51 ns
+     - ``IRQ_MASK``, then a write and read of it
+     - the frame is dropped and the next one is accepted
+   * - ``test=late_read``
+     - one read of ``ID`` with the core clock at a tenth of its rate, then a
+       72-bit read of ``ID`` at full rate
+     - data and status, ``spi_miso`` in the turnaround and after the status
+     - the late read gives data 0 with status 0x20; the long read gives the
+       ID with status 0x80 and ``spi_miso`` low outside them
+
+The first capture words after a restart are exact because nothing has yet
+returned to the polarization. The restarted delay must take 200 samples
+(5 us at 40 MHz) before its first output, while the arming frame ends about
+2 us after the release, so capture words 0 and 1 are interpolants 0 and 1.
+These are samples 0 and 1 themselves (``pos`` and ``adj`` still 0), after DC
+removal and AGC from their reset values, derotated at phase 0
+(``c = SINE_TABLE[255] = 2047``, ``s = SINE_TABLE[0] = 6``, computed by the
+bench from the table's formula) and weighted by 1,024, because the first
+decision and the first timing error follow interpolant 1. The bench does
+this arithmetic as :doc:`datapath` gives it. Which of the two alternating
+words is sample 0 depends on the sample reset synchronizer, so either order
+is accepted. The words pass through the alignment banks, which the link runs
+bypass on the side whose delay is 0 or 1.
+
+With zero samples every branch metric is ``-ENERGY[b] >>> 9``, all states
+tie, the lowest state wins and every early decision is -1. An on-axis value
+of 0 counts as positive, so no decision agrees, every error is a whole
+``REF0`` value of at least 412, and every phase and gain error is 0. No lock
+flag may rise and both trackers keep their reset values. With noise alone
+the share of errors below 256 stays far below 224 in 256, so the detector
+lock must not rise either.
+
+``test=mode_exit`` reads the rule that a frame during any part of which
+``rst_n`` was low is dropped whole as holding when the chip leaves test mode
+during that frame. The drop flag is clocked by ``core_clk`` in test mode and
+sees no rising edge between ``rst_n`` rising and the mode change, so it is
+still set when the frame goes on. ``test=late_read`` runs the core clock far
+outside its range only to reach the late-answer status.
+
+Mutants and coverage
+--------------------
+
+``signoff run signoff/akikiki.toml --only mutants`` draws 30 mutants over all
+modules and 20 in control logic. A mutant counts as caught when a run of
+either bench fails. At a release only the link bench counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - benches
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+   * - link bench alone
+     - 16 (53%)
+     - 14 (70%)
+   * - link and exact benches
+     - 24 (80%)
+     - 14 (70%)
+
+The exact bench catches the RHCP pad bit 1 stuck at 0, bit 6 of the RHCP
+sample FIFO's read word stuck at 1, the RHCP pair flag of the sample capture
+stuck at 1, a partial product bit of the RHCP derotator and the read enable of
+an RHCP alignment bank (all by ``test=first_words``), the mid product of the
+branch metrics and a term of the detector's good-decision condition (by
+``test=idle``), and the test clock of the SPI frame clock mux (by
+``test=mode_exit``). These survivors remain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no run catches it
+   * - LHCP skew FIFO, write enable of a slot stuck at 1
+     - it writes only the slot just past the fill level, which is written
+       again before any read, so no input can show it
+   * - state 2 of the add-compare-select, bit 0 of one path metric stuck at
+       1 in its lower candidate
+     - it adds 1 to one path metric, which changes a decision only on an
+       exact tie, and no pin shows path metrics. A search of 9,000 periodic
+       mid values with zero on-time values, in a model of the 4-state
+       recursion, found none that changes whether a lock flag rises
+   * - RHCP gain tracker, bit 0 of the stamp stuck at 1
+     - it moves stamps by 1/16 core cycle, against pairing windows of about
+       23 and 47 sixteenths and a stamp jitter of about 3
+   * - LHCP timing loop filter, bound of the negative saturation moved by
+       2^24
+     - only an integrator within 2^24 of -2^31 differs, ``adj`` is clamped
+       at -1,024 there either way, and the timing loop removes the offset
+       left when the integrator returns
+   * - RHCP pipeline clock gate with its test pin inverted, LHCP pipeline
+       clock gate enable stuck at 1
+     - the gate also passes the one edge after a polarization reset that the
+       running register holds back, so the pipeline runs a cycle earlier
+       with the same values
+   * - LHCP phase error register loaded outside its valid cycles
+     - the phase loop receives each error one decision late and stays stable
+   * - LHCP squaring pass flag without reset
+     - a power-up value of 1 lasts one cycle after reset and starts one pass
+       on zero operands, which adds nothing
+   * - trellis on-time flag without reset
+     - the first interpolant after reset is an on-time one and sets the flag
+       either way
+   * - decision-free timing error broken in one polarization (a pass flag
+       of RHCP stuck at 1, the last product pass of LHCP never flagged)
+     - the receiver locks without it, and the decision-directed error then
+       keeps the timing. A trial run of each polarization alone from
+       sampling phases 0 to 0.5 symbol off locked in 26 us with or without
+       it, except once in 39 us
+   * - RHCP takes decisions without its tag bit as its own
+     - it shows only while RHCP feeds and lone LHCP heads go out, as during
+       an RHCP delay change while both are locked. No run does that yet
+
+The same runs reach 97.8% of the RTL's lines (1,324 of 1,354) and 96.5% of
+its branches (559 of 579) with both benches, and 96.8% and 94.1% with the
+link bench alone (``signoff run signoff/akikiki.toml --only coverage``, bar
+90%). No exclusion is used. Every branch still open is a saturation or
+clamp arm that the specified inputs do not reach: the rate and step clamps of
+the bit output, the gain floor of the AGC, the frequency word of the
+derotator, the decision-free error, the weight accumulator and the weighted
+sample of the gain tracker, both clamps of the timing loop filter, and the
+end stops of the combiner's wait counter and of the clock-return counter.
 
 Reset check
 -----------
@@ -275,12 +440,16 @@ the modes ``shift`` and ``capture`` or SPI traffic.
 Status
 ------
 
-The bench has not yet run against the RTL, because the capture, SPI slave,
-register file, bit output, lock and interrupt, and pad ring units are not yet
-written. Its stimulus and checkers were run against a behavioural stand-in of
-the pins, which also showed that each kind of check fails on a faulty
-response (a drop flag that discards the first frame after reset, a read cut
-by ``rst_n`` that still returns data, a 6-cycle bit clock at 20.01 Msym/s,
-captures that never finish). With that stand-in the bench itself takes about
-7 s of Verilator time for all eleven runs. The simulated time per run is 0.7
-to 3 ms, and ``test=clockloss_long`` is the longest.
+Every run of both benches passes on the RTL. The sign-off bench check
+(``signoff run signoff/akikiki.toml --only lock,design,bench``) took 36 s for
+the build and the eleven link runs, within the 40 s budget, and the runs
+themselves 16.2 s of Verilator wall time. The exact bench's four runs take
+0.4 s. The mutant figures fall short of the bar for all modules (24 of 30
+against 26) and stand in the pending list. Before the RTL was complete, the
+link bench's stimulus and checkers were run against a behavioural stand-in of
+the pins, which showed that each kind of check fails on a faulty response (a
+drop flag that discards the first frame after reset, a read cut by ``rst_n``
+that still returns data, a 6-cycle bit clock at 20.01 Msym/s, captures that
+never finish). The exact bench's checks were each seen to fail on a mutant
+(the mutant runs above, and the 72-bit read with the held SPI answer never
+loaded).
