@@ -30,7 +30,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(notdir $(1))"; fi
 endef
 
-.PHONY: FORCE all place check check-plan-test scan-check-test scan-shift scan-shift-test trellis-views trellis-cts trellis-grt trellis-route trellis-final akikiki-cts akikiki-grt trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
+.PHONY: FORCE all place check check-plan-test scan-check-test scan-shift scan-shift-test trellis-views trellis-cts trellis-grt trellis-route trellis-final akikiki-cts akikiki-grt akikiki-route akikiki-final akikiki-fill trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
   akikiki-place counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
 FORCE:
 
@@ -43,7 +43,7 @@ TRELLIS_RESULTS := $(TRELLIS)/results/ihp-sg13g2/trellis/base
 COMMON_FLOW := flow/common.tcl flow/tracks.tcl flow/fastroute.tcl flow/place_repair.tcl
 SCAN_FLOW := flow/scan_common.tcl flow/scan_stitch.tcl
 TRELLIS_FLOW := flow/trellis/config.mk $(wildcard flow/trellis/*.tcl) $(COMMON_FLOW)
-LATE_FLOW := flow/tree_repair.tcl flow/stage_report.tcl flow/block_antennas.tcl
+LATE_FLOW := flow/tree_repair.tcl flow/stage_report.tcl flow/block_antennas.tcl flow/pad_registers.tcl flow/early_clocks.tcl
 
 $(TRELLIS)/synth.inputs: FORCE
 	$(call stamp,$@,$(RTL) constraints/trellis.sdc tools/synth.tcl tools/tools.mk)
@@ -152,11 +152,50 @@ $(AKIKIKI)/grt.done: $(AKIKIKI)/cts.done
 	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_1_grt_report STAGE=5_1_grt)
 	touch $@
 
+$(AKIKIKI)/route.done: $(AKIKIKI)/grt.done
+	$(call layout,akikiki,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_4_route_report STAGE=5_route)
+	touch $@
+
+# seal ring of the kit, drawn for the die
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(PIN_THREADS) klayout -n sg13g2 -zz
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+
+$(AKIKIKI)/sealring.gds: flow/akikiki/final.mk
+	mkdir -p $(dir $@)
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=2520 -rd height=2520 -rd output=$@ > $(AKIKIKI)/sealring.log 2>&1
+
+# the final stage reruns when its settings, the seal ring or the routed trellis change
+$(AKIKIKI)/final.inputs: $(AKIKIKI)/route.done $(TRELLIS)/final.done $(AKIKIKI)/sealring.gds FORCE
+	$(call stamp,$@,flow/akikiki/final.mk $(AKIKIKI)/sealring.gds $(TRELLIS_RESULTS)/6_final.gds)
+
+$(AKIKIKI)/final.done: $(AKIKIKI)/final.inputs $(AKIKIKI)/route.done
+	$(call layout,akikiki,do-finish do-gds)
+	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_2_final_report STAGE=6_final)
+	touch $@
+
+# metal, active and poly fill of the kit, one layer group per run, joined into one GDS
+FILL_GROUPS := ActGatP Metal TopMetal
+FILL_SKIP_ActGatP := -rd no_metal -rd no_topmetal
+FILL_SKIP_Metal := -rd no_activ -rd no_topmetal
+FILL_SKIP_TopMetal := -rd no_activ -rd no_metal
+
+$(AKIKIKI)/fill/%.gds: $(AKIKIKI)/final.done
+	mkdir -p $(dir $@)
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py $(FILL_SKIP_$*) -rd output_file=$@ $(AKIKIKI_RESULTS)/6_final.gds \
+	  > $(AKIKIKI)/fill/$*.log 2>&1
+
+$(AKIKIKI_RESULTS)/6_filled.gds: $(addprefix $(AKIKIKI)/fill/,$(addsuffix .gds,$(FILL_GROUPS))) flow/join_fill.py
+	$(PYTHON_EXE) flow/join_fill.py $(AKIKIKI_RESULTS)/6_final.gds $@ $(filter %.gds,$^)
+
 akikiki-synth: $(AKIKIKI)/synth.done
 akikiki-floorplan: $(AKIKIKI)/floorplan.done
 akikiki-place: $(AKIKIKI)/place.done
 akikiki-cts: $(AKIKIKI)/cts.done
 akikiki-grt: $(AKIKIKI)/grt.done
+akikiki-route: $(AKIKIKI)/route.done
+akikiki-final: $(AKIKIKI)/final.done
+akikiki-fill: $(AKIKIKI_RESULTS)/6_filled.gds
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/trellis $(FLOW_BUILD)/akikiki
@@ -229,6 +268,10 @@ runs/%-trellis-routed.png: $(TRELLIS)/final.done
 
 runs/%-akikiki-placed.png: $(AKIKIKI)/place.done
 	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(AKIKIKI_RESULTS)/3_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(AKIKIKI)/picture.log 2>&1
+
+runs/%-akikiki-routed.png: $(AKIKIKI)/final.done
+	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(AKIKIKI_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(AKIKIKI)/picture.log 2>&1
 
 # flow rules of the placed levels: constraint names, unconstrained endpoints, macros, legality and supplies

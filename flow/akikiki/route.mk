@@ -1,11 +1,16 @@
 # clock tree
-# the kit's fanout limit of 8 holds on clock nets too, so a leaf buffer drives 8 registers at most
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The kit's fanout limit of 8 holds on clock nets too, so a leaf buffer drives 8 registers at most.
+# Unbounded, the tree builder spends skew on setup paths, so the skew is bounded to 0.3 ns.
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.3
 
-# setup and hold are repaired in the hook once the tree is built, with the constraints read again
+# the registers of the status outputs and out_clk are moved to their pads before the tree is built
+export PRE_CTS_TCL = $(FLOW_DIR)/pad_registers.tcl
+
+# setup and hold are repaired in the hook once the tree is built, with the constraints read again,
+# after the registers of the status outputs and out_clk have been moved to an earlier clock
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/tree_repair.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/early_clocks.tcl
+export EARLY_CLOCK_SHIFT = 0.5
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/akikiki.sdc
 
 # hold into the SRAM inputs takes the larger margin
@@ -18,3 +23,5 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # decap cells break the Metal1 spacing rule of the kit's deck
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+include $(PROJECT_DIR)/flow/akikiki/final.mk
