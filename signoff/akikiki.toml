@@ -1,9 +1,18 @@
 include = "signoff/akikiki.limits.toml"
 design = "design.json"
 
+# the chip's tools take several times their usual time on a die of 2.5 mm
+patience = 4
+
+# the layout flow's build folder and the sign-off run of trellis, which -D can point elsewhere
+[vars]
+flow = "build/flow"
+trellis_signoff = "build/signoff/trellis"
+
 [files]
-synth = "build/flow/akikiki/synth/akikiki.v"
-def = "build/flow/akikiki/results/ihp-sg13g2/akikiki/base/3_place.def"
+synth = "$flow/akikiki/synth/akikiki.v"
+def = "$flow/akikiki/results/ihp-sg13g2/akikiki/base/6_final.def"
+gds = "$flow/akikiki/results/ihp-sg13g2/akikiki/base/6_filled.gds"
 
 # exact results and rare paths that the link bench cannot reach: the first capture words after a
 # restart, zero and noise inputs, leaving test mode during a frame, and a late SPI answer
@@ -45,8 +54,10 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "trellis"
-lef = "build/flow/trellis/abstract/trellis.lef"
-lib = { slow = "build/flow/trellis/abstract/trellis_slow.lib", fast = "build/flow/trellis/abstract/trellis_fast.lib", typical = "build/flow/trellis/abstract/trellis_typ.lib" }
+lef = "$flow/trellis/abstract/trellis.lef"
+gds = "$flow/trellis/results/ihp-sg13g2/trellis/base/6_final.gds"
+report = "$trellis_signoff/report.json"
+lib = { slow = "$flow/trellis/abstract/trellis_slow.lib", fast = "$flow/trellis/abstract/trellis_fast.lib", typical = "$flow/trellis/abstract/trellis_typ.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

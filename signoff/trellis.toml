@@ -1,10 +1,14 @@
 include = "signoff/trellis.limits.toml"
 design = "designs/trellis.json"
 
+# the layout flow's build folder, which -D flow=... can point elsewhere
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/trellis/synth/trellis.v"
-def = "build/flow/trellis/results/ihp-sg13g2/trellis/base/6_final.def"
-gds = "build/flow/trellis/results/ihp-sg13g2/trellis/base/6_final.gds"
+synth = "$flow/trellis/synth/trellis.v"
+def = "$flow/trellis/results/ihp-sg13g2/trellis/base/6_final.def"
+gds = "$flow/trellis/results/ihp-sg13g2/trellis/base/6_final.gds"
 
 [[mode]]
 name = "func"
