@@ -277,3 +277,6 @@ foreach chain $chains part $parts {
 }
 close $report
 remove_idle_ties $block
+
+# the scan output gates came after the supply rules were applied
+global_connect
