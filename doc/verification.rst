@@ -87,14 +87,20 @@ The output checker requires every high time of ``out_clk`` to be exactly
 3 core cycles and every low time to be 2 core cycles or more. ``out_data``
 may change only at a falling edge of ``out_clk``, at most once a period, and
 never before the first bit clock after reset. ``out_clk`` must not rise while
-``rst_n`` is low, and ``scan_out`` must stay low.
+``rst_n`` is low, and ``scan_out`` must stay low. Changes of ``out_data`` made
+by the reset itself count towards no period, and nothing is judged before
+``rst_n`` first falls.
 
 Runs
 ----
 
 Every run is given ``+period_ns`` (the core clock period, 8.51 ns) last. The
 symbol rate is 20 Msym/s unless stated, and 20 output bits are expected each
-microsecond. A run starts with ``rst_n`` low for 200 ns, sets the alignment
+microsecond. A run starts with ``rst_n`` high, drives it low at 1 ns, before
+the first core clock edge, and releases it at 200 ns. The falling edge is
+needed because the simulators apply an asynchronous reset on its edge, so a
+reset held from time 0 would leave registers without a running clock in
+their power-up state. The run then sets the alignment
 delays and waits for all three lock flags, and fails if the output is not
 aligned within 400 us of lock. "Clean" below means no bit error, no
 realignment, no lost bit and at least 90% of the expected bits checked.
