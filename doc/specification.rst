@@ -489,7 +489,10 @@ when ``spi_csn`` falls with ``rst_n`` high. The shift logic is held in reset
 while ``spi_csn`` is high or the flag is set, so the first frame after
 ``rst_n`` rises is accepted even when ``spi_csn`` was high throughout the
 reset. The flag is a register clocked by the falling edge of ``spi_csn``
-(``core_clk`` in test mode). The SPI request toggle and the held address and
+(``core_clk`` in test mode). The first ``spi_sclk`` rising edge after
+``rst_n`` also takes the bit count and the read flag as 0, because the shift
+reset is low from power-up until the first frame, and a simulator applies an
+asynchronous reset only on its edge. The SPI request toggle and the held address and
 data are reset by ``rst_n`` alone, never by ``spi_csn``.
 
 A read request crosses into the core when its header is complete, and the

@@ -64,8 +64,27 @@ module spi_slave (
   logic [31:0] rsp_data_held;
   logic [7:0]  rsp_status_held;
 
-  assign read_request = bit_count == 7'(HEADER_BITS - 1) && shift_in[HEADER_BITS - 2];
-  assign write_request = bit_count == 7'(WRITE_BITS - 1) && !reading;
+  // first clock since rst_n
+  // The shift reset is low from power-up until the first frame, so a simulator that applies an
+  // asynchronous reset only on its edge leaves the count and read flag unset in that frame. The
+  // first clock after rst_n therefore takes them as zero, which is their reset value anyway.
+  logic       clocked;
+  logic [6:0] count_now;
+  logic       reading_now;
+
+  always_ff @(posedge spi_sclk or negedge rst_n_pad) begin
+    if (!rst_n_pad) begin
+      clocked <= 1'b0;
+    end else begin
+      clocked <= 1'b1;
+    end
+  end
+
+  assign count_now = clocked ? bit_count : '0;
+  assign reading_now = clocked && reading;
+
+  assign read_request = count_now == 7'(HEADER_BITS - 1) && shift_in[HEADER_BITS - 2];
+  assign write_request = count_now == 7'(WRITE_BITS - 1) && !reading_now;
   assign answered = rsp_toggle_spi == req_toggle;
 
   always_ff @(posedge spi_sclk or negedge shift_rst_n) begin
@@ -77,15 +96,17 @@ module spi_slave (
     end else begin
       shift_in <= {shift_in[45:0], spi_mosi};
 
-      if (bit_count != 7'(READ_BITS)) begin
-        bit_count <= bit_count + 7'd1;
+      if (count_now != 7'(READ_BITS)) begin
+        bit_count <= count_now + 7'd1;
       end
 
       if (read_request) begin
         reading <= 1'b1;
+      end else begin
+        reading <= reading_now;
       end
 
-      if (reading && bit_count == 7'(DATA_START - 1)) begin
+      if (reading_now && count_now == 7'(DATA_START - 1)) begin
         shift_out <= answered ? {rsp_data_held, rsp_status_held} : {32'h0, STATUS_LATE};
       end else begin
         shift_out <= {shift_out[38:0], 1'b0};
