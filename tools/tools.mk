@@ -3,6 +3,9 @@
 SYNTH_EXE := gatesyn
 PNR_EXE := $(shell command -v laypnr)
 
+# the project's flat timing and port skew checks run in the router's timer
+TIMER_EXE := $(PNR_EXE)
+
 TOOLS_DIR := $(CURDIR)/tools
 SIGNOFF_SDC_DIR := /opt/signoff
 
