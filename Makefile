@@ -347,3 +347,6 @@ ci:
 	$(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) --early $(AKIKIKI_RESULTS)/3_place.def --out $(SIGNOFF_CI)/akikiki-early
 	$(MAKE) --no-print-directory trellis-check akikiki-check
 	$(MAKE) --no-print-directory scan-shift
+
+# project checks on the sign-off runs
+include scripts/checks.mk

@@ -1,0 +1,138 @@
+# project checks on the outputs of the sign-off runs
+
+# sign-off runs, one folder each
+TRELLIS_SIGNOFF ?= build/flow-4/so-trellis2
+AKIKIKI_SIGNOFF ?= build/flow-5/so-akikiki
+CHECKS := build/checks
+
+# corners, named as sign-off names them
+CORNER_slow := slow_1p08V_125C
+CORNER_fast := fast_1p32V_m40C
+LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+MODES := func shift capture
+ROLES := slow fast
+
+# Bond pads are metal only and have no timing model, and each port meets its bond pad and pad cell
+# where their pins touch, so those nets have no parasitics. Any other net without them stops the run.
+FLAT_METAL_ONLY := bondpad_70x70
+FLAT_UNANNOTATED_MAX ?= 0
+
+# one timer session: LEVEL, TOP RUN, BLOCK RUNS (instance=run), SDC, MODE, ROLE, SCRIPT, REPORTS
+flat_session = FLAT_TOP=$(1) FLAT_TOP_RUN=$(abspath $(2)) FLAT_BLOCK_RUNS="$(3)" FLAT_SDC=$(abspath $(4)) \
+  FLAT_MODE=$(5) FLAT_ROLE=$(6) FLAT_CORNER=$(CORNER_$(6)) FLAT_LIBS="$(LIBS_$(6))" \
+  FLAT_ROOT=$(CURDIR) FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) FLAT_METAL_ONLY="$(FLAT_METAL_ONLY)" FLAT_REPORTS=$(abspath $(8)) \
+  PORT_SKEW_SHARE=$(PORT_SKEW_SHARE) PORT_SKEW_FLOOR=$(PORT_SKEW_FLOOR) \
+  $(PIN_THREADS) $(TIMER_EXE) -no_splash -threads 4 -exit $(CURDIR)/scripts/$(7) > $(8)/$(basename $(7))_$(5)_$(6).log 2>&1
+
+# every mode at both corners, all run whatever one gives; each session ends on its verdict
+# LEVEL, TOP RUN, BLOCK RUNS, SDC, REPORTS
+define flat_timing
+	rm -rf $(5)
+	mkdir -p $(5)
+	status=0; \
+	$(foreach mode,$(MODES),$(foreach role,$(ROLES),$(call flat_session,$(1),$(2),$(3),$(4),$(mode),$(role),flat_timing.tcl,$(5)) || status=1; \
+	)) grep -h -E '^(PASS|FAIL)' $(5)/flat_timing_*.log | tee $(5)/summary.txt; \
+	test $$status -eq 0 && test $$(grep -c '^PASS' $(5)/summary.txt) -eq 6
+endef
+
+.PHONY: trellis-flat-timing akikiki-flat-timing flat-timing-test
+
+trellis-flat-timing:
+	$(call flat_timing,trellis,$(TRELLIS_SIGNOFF),,constraints/trellis.sdc,$(CHECKS)/flat/trellis)
+
+akikiki-flat-timing:
+	$(call flat_timing,akikiki,$(AKIKIKI_SIGNOFF),u_core/u_trellis=$(abspath $(TRELLIS_SIGNOFF)),constraints/akikiki.sdc,$(CHECKS)/flat/akikiki)
+
+# Port registers of trellis and the top's registers that talk to them are held to the limit that
+# sign-off sets for port registers in a level with macros: 3% of the period or 500 ps, whichever is
+# larger, against the mean clock arrival at the block's registers, from which its budgets count.
+PORT_SKEW_SHARE := 0.03
+PORT_SKEW_FLOOR := 0.5
+
+.PHONY: akikiki-port-skew
+
+akikiki-port-skew:
+	rm -rf $(CHECKS)/port_skew
+	mkdir -p $(CHECKS)/port_skew
+	@status=0; \
+	$(foreach role,$(ROLES),PORT_SKEW_BLOCK=u_core/u_trellis PORT_SKEW_CLOCK=core_clk \
+	  $(call flat_session,akikiki,$(AKIKIKI_SIGNOFF),u_core/u_trellis=$(abspath $(TRELLIS_SIGNOFF)),constraints/akikiki.sdc,func,$(role),port_skew.tcl,$(CHECKS)/port_skew) \
+	  || status=1; \
+	) grep -h -E '^(latency|PASS|FAIL)' $(CHECKS)/port_skew/port_skew_*.log | tee $(CHECKS)/port_skew/summary.txt; \
+	test $$status -eq 0 && test $$(grep -c '^PASS' $(CHECKS)/port_skew/summary.txt) -eq 2
+
+
+# static drop shares and current density, from each run's drop analysis
+KIT_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef
+TOP_LEFS := $(KIT_LEFS) $(PLATFORM_LEF_DIR)/sg13g2_io.lef $(PLATFORM_LEF_DIR)/bondpad_70x70.lef \
+  $(SRAM_DIR)/lef/$(SRAM).lef $(TRELLIS)/abstract/trellis.lef
+TOP_DROP_PCT := 2.0
+TRELLIS_DROP_PCT := 1.0
+TOTAL_DROP_PCT := 3.0
+CURRENT_SCALE ?= 1.0
+
+.PHONY: trellis-power-grid akikiki-power-grid
+
+trellis-power-grid:
+	mkdir -p $(CHECKS)/power_grid
+	python3 scripts/power_grid.py --run $(TRELLIS_SIGNOFF) --level trellis --share $(TRELLIS_DROP_PCT) \
+	  $(addprefix --lef ,$(KIT_LEFS)) --current-scale $(CURRENT_SCALE) --report $(CHECKS)/power_grid/trellis.txt
+
+akikiki-power-grid:
+	mkdir -p $(CHECKS)/power_grid
+	python3 scripts/power_grid.py --run $(AKIKIKI_SIGNOFF) --level akikiki --share $(TOP_DROP_PCT) \
+	  --block u_core/u_trellis=$(TRELLIS_SIGNOFF) --total $(TOTAL_DROP_PCT) \
+	  $(addprefix --lef ,$(TOP_LEFS)) --current-scale $(CURRENT_SCALE) --report $(CHECKS)/power_grid/akikiki.txt
+
+# utilization of the final layouts; trellis keeps the bound of its placement check
+CHIP_UTILIZATION_PCT := 52.0
+TRELLIS_UTILIZATION_PCT := 60.0
+
+.PHONY: trellis-utilization akikiki-utilization
+
+trellis-utilization:
+	python3 scripts/utilization.py --level trellis --def $(TRELLIS_SIGNOFF)/layout/final.def \
+	  $(addprefix --lef ,$(KIT_LEFS)) --limit $(TRELLIS_UTILIZATION_PCT)
+
+akikiki-utilization:
+	python3 scripts/utilization.py --level akikiki --def $(AKIKIKI_SIGNOFF)/layout/final.def \
+	  --block $(TRELLIS_SIGNOFF)/layout/final.def $(addprefix --lef ,$(TOP_LEFS)) \
+	  --keepout $$(sed -n 's/^export KEEPOUT_SIZE = //p' flow/akikiki/config.mk) --limit $(CHIP_UTILIZATION_PCT)
+
+.PHONY: project-checks
+
+project-checks: trellis-flat-timing trellis-power-grid trellis-utilization \
+  akikiki-flat-timing akikiki-port-skew akikiki-power-grid akikiki-utilization
+
+# each check must fail on a planted fault: trellis runs with a fault each, a tightened clock, limits
+# and currents
+FAULTS := $(CHECKS)/faults
+TIGHT_SDC := $(FAULTS)/tight_clock.sdc
+
+.PHONY: project-checks-test flat-timing-tight
+
+# expect FAULT_ITEM TARGET: the target must fail and print the item as failed
+expect_failure = $(MAKE) --no-print-directory $(2) CHECKS=$(FAULTS)/$(1) \
+  > $(FAULTS)/$(1).log 2>&1; status=$$?; grep -h '^FAIL' $(FAULTS)/$(1).log | head -3; \
+  test $$status -ne 0 && grep -q '^FAIL $(3)/' $(FAULTS)/$(1).log
+
+project-checks-test:
+	sh tests/cases/project_checks/plant_faults.sh $(TRELLIS_SIGNOFF) $(FAULTS)
+	$(call expect_failure,no_spef,trellis-flat-timing TRELLIS_SIGNOFF=$(FAULTS)/no_spef MODES=func ROLES=slow,inputs)
+	$(call expect_failure,cut_spef,trellis-flat-timing TRELLIS_SIGNOFF=$(FAULTS)/cut_spef MODES=func ROLES=slow,parasitics)
+	$(call expect_failure,unlinked,trellis-flat-timing TRELLIS_SIGNOFF=$(FAULTS)/unlinked MODES=func ROLES=slow,link)
+	$(call expect_failure,tight_clock,flat-timing-tight TIGHT_SDC=$(abspath $(TIGHT_SDC)),flat_timing)
+	$(call expect_failure,port_skew,akikiki-port-skew PORT_SKEW_FLOOR=0.1 PORT_SKEW_SHARE=0.01,port_skew)
+	$(call expect_failure,current,trellis-power-grid CURRENT_SCALE=25,em)
+	$(call expect_failure,drop,trellis-power-grid TRELLIS_DROP_PCT=0.02,ir)
+	$(call expect_failure,no_voltage,trellis-power-grid TRELLIS_SIGNOFF=$(FAULTS)/no_voltage,inputs)
+	$(call expect_failure,utilization,akikiki-utilization CHIP_UTILIZATION_PCT=45,utilization)
+	@echo "PASS project-checks-test: every planted fault failed its check"
+
+flat-timing-tight:
+	$(call flat_timing,trellis,$(TRELLIS_SIGNOFF),,$(TIGHT_SDC),$(CHECKS)/flat/trellis)
