@@ -106,3 +106,11 @@ the uncertainty of the specification.
      - 0
      - not run
      - 932,286
+   * - :doc:`14-project-checks`
+     - project checks: ``trellis`` whole sign-off run, top's sign-off timing run
+     - 0.523 flat (``trellis`` 0.474)
+     - 0
+     - -2.262 in ``shift`` and ``capture``, 0.065 in ``func``
+     - not run
+     - not run
+     -
