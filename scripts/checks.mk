@@ -37,10 +37,10 @@ define flat_timing
 	status=0; \
 	$(foreach mode,$(MODES),$(foreach role,$(ROLES),$(call flat_session,$(1),$(2),$(3),$(4),$(mode),$(role),flat_timing.tcl,$(5)) || status=1; \
 	)) grep -h -E '^(PASS|FAIL)' $(5)/flat_timing_*.log | tee $(5)/summary.txt; \
-	test $$status -eq 0 && test $$(grep -c '^PASS' $(5)/summary.txt) -eq 6
+	test $$status -eq 0 && test $$(grep -c '^PASS' $(5)/summary.txt) -eq $$(( $(words $(MODES)) * $(words $(ROLES)) ))
 endef
 
-.PHONY: trellis-flat-timing akikiki-flat-timing flat-timing-test
+.PHONY: trellis-flat-timing akikiki-flat-timing
 
 trellis-flat-timing:
 	$(call flat_timing,trellis,$(TRELLIS_SIGNOFF),,constraints/trellis.sdc,$(CHECKS)/flat/trellis)
