@@ -43,7 +43,7 @@ TRELLIS_RESULTS := $(TRELLIS)/results/ihp-sg13g2/trellis/base
 COMMON_FLOW := flow/common.tcl flow/tracks.tcl flow/fastroute.tcl flow/place_repair.tcl
 SCAN_FLOW := flow/scan_common.tcl flow/scan_stitch.tcl
 TRELLIS_FLOW := flow/trellis/config.mk $(wildcard flow/trellis/*.tcl) $(COMMON_FLOW)
-LATE_FLOW := flow/tree_repair.tcl flow/stage_report.tcl flow/block_antennas.tcl flow/pad_registers.tcl flow/early_clocks.tcl
+LATE_FLOW := flow/tree_repair.tcl flow/stage_report.tcl flow/block_antennas.tcl flow/pad_registers.tcl flow/early_clocks.tcl flow/test_modes.tcl
 
 $(TRELLIS)/synth.inputs: FORCE
 	$(call stamp,$@,$(RTL) constraints/trellis.sdc tools/synth.tcl tools/tools.mk)
@@ -271,7 +271,7 @@ runs/%-akikiki-placed.png: $(AKIKIKI)/place.done
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(AKIKIKI)/picture.log 2>&1
 
 runs/%-akikiki-routed.png: $(AKIKIKI)/final.done
-	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(AKIKIKI_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 \
+	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(AKIKIKI_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=5 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(AKIKIKI)/picture.log 2>&1
 
 # flow rules of the placed levels: constraint names, unconstrained endpoints, macros, legality and supplies

@@ -39,3 +39,6 @@ puts "placed $::antenna_diodes antenna diodes at the trellis pins and the gates 
 global_connect
 detailed_placement
 check_placement -verbose
+
+# the repairs on global routes see the test modes too
+source $::env(FLOW_DIR)/test_modes.tcl

@@ -58,3 +58,10 @@ foreach register $::pad_registers {
 
 global_connect
 source $::env(FLOW_DIR)/tree_repair.tcl
+
+# hold and removal in the test modes
+source $::env(FLOW_DIR)/test_modes.tcl
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(TEST_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose

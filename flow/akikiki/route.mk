@@ -13,8 +13,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/early_clocks.tcl
 export EARLY_CLOCK_SHIFT = 0.5
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/akikiki.sdc
 
-# hold into the SRAM inputs takes the larger margin
+# hold into the SRAM inputs takes the larger margin, and the test modes, which are repaired after
+# func, a smaller one
 export HOLD_SLACK_MARGIN = 0.1
+export TEST_HOLD_MARGIN = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/block_antennas.tcl
