@@ -150,6 +150,17 @@ module akikiki_exact_tb;
     spi.expect_read(address, expected, mask);
   endtask
 
+  task automatic wait_lock(input logic [2:0] flags, input real timeout_us, input string what);
+    real deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    while ((out_lock & flags) != flags && $realtime < deadline)
+      #(50.0);
+    if ((out_lock & flags) != flags)
+      fail($sformatf("%s: lock flags %b, waited for %b", what, out_lock, flags));
+    else
+      $display("%s: lock %b at %0.2f us", what, out_lock, now_us());
+  endtask
+
   // datapath arithmetic
 
   function automatic longint saturate(input longint value, input int bits);
@@ -327,6 +338,39 @@ module akikiki_exact_tb;
     check(lock_seen == 3'b000, $sformatf("noise alone: lock flags %b rose", lock_seen));
   endtask
 
+  // Both polarizations carry the same link on one sample clock, without noise, and leave reset in the
+  // same cycle. Every unit treats the two alike, so each captured pair must hold two equal words.
+  task automatic test_symmetry();
+    logic [31:0] counts;
+    logic [31:0] left;
+    logic [31:0] right;
+    int differences;
+    soqpsk_pkg::noise_sigma[0] = 0.0;
+    lhcp.kind = lhcp.LINK;
+    rhcp.kind = rhcp.LINK;
+    write_reg(IRQ_MASK, IRQ_CAPTURE_DONE);
+    wait_lock(3'b111, 400.0, "symmetry");
+    pause_us(20.0);
+
+    write_reg(IRQ_STATUS, 32'h1f);
+    write_reg(CAPTURE, 32'h1);
+    while (!out_irq)
+      #(50.0);
+    read_reg(CAPTURE_COUNT, counts);
+    check(counts == 32'h02000200, $sformatf("symmetry: CAPTURE_COUNT 0x%08h", counts));
+
+    differences = 0;
+    for (int i = 0; i < 32; i++) begin
+      read_reg(LHCP_MEMORY + 15'(i), left);
+      read_reg(RHCP_MEMORY + 15'(i), right);
+      if (left != right) begin
+        differences++;
+        $display("symmetry: word %0d LHCP 0x%08h RHCP 0x%08h", i, left, right);
+      end
+    end
+    check(differences == 0, $sformatf("symmetry: %0d of 32 captured pairs differ", differences));
+  endtask
+
   // rst_n rises in test mode with a frame open on spi_csn, and the chip leaves test mode before the
   // next core_clk edge. The frame saw rst_n low, so it must be dropped although it goes on.
   task automatic frame_by_hand(input logic [47:0] frame_bits);
@@ -399,7 +443,7 @@ module akikiki_exact_tb;
   initial begin
     int seed;
     core_clk = 1'b0;
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     scan_en = 1'b0;
     test_mode = 1'b0;
     manual = 1'b0;
@@ -433,8 +477,11 @@ module akikiki_exact_tb;
       rhcp.run();
     join_none
 
+    // rst_n falls before the first clock edge, so that every asynchronous reset sees an edge
+    #(1.0);
+    rst_n = 1'b0;
     if (test != "mode_exit") begin
-      #(200.0);
+      #(199.0);
       rst_n = 1'b1;
       #(100.0);
     end
@@ -443,6 +490,7 @@ module akikiki_exact_tb;
       "idle": test_idle();
       "mode_exit": test_mode_exit();
       "late_read": test_late_read();
+      "symmetry": test_symmetry();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

@@ -13,6 +13,7 @@ module pattern_driver (
   localparam int ZERO = 0;
   localparam int ALTERNATE = 1;
   localparam int NOISE = 2;
+  localparam int LINK = 3;
 
   int kind;
   real period_ns;
@@ -59,6 +60,9 @@ module pattern_driver (
         in_phase = quantize(sigma * noise_i);
         quadrature = quantize(sigma * noise_q);
       end
+      // the link of LHCP, so that two drivers on one clock give the same words
+      LINK:
+        sample_at(0, rise_ns, in_phase, quadrature);
       default: begin
         in_phase = '0;
         quadrature = '0;
