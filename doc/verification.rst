@@ -241,8 +241,9 @@ the numbers before it becomes a bit error. A second bench of the same top,
 therefore drives fixed sample patterns instead of the link and checks results
 that the specification makes exact. It keeps the board timing of the link's
 driver, reuses the SPI host, and follows the same rules (no parameter
-override, no reach into the design, no DPI, no file output, a watchdog). Its
-four runs take 0.4 s of Verilator time together, so it stays outside the
+override, no reach into the design, no DPI, no file output, a watchdog, and
+``rst_n`` driven low at 1 ns so that every asynchronous reset sees an edge).
+Its five runs take 0.6 s of Verilator time together, so it stays outside the
 40 s of the link runs. Sign-off counts it for coverage and mutants but not at
 a release.
 
@@ -282,6 +283,13 @@ a release.
      - data and status, ``spi_miso`` in the turnaround and after the status
      - the late read gives data 0 with status 0x20; the long read gives the
        ID with status 0x80 and ``spi_miso`` low outside them
+   * - ``test=symmetry``
+     - the LHCP link without noise on both polarizations, with one sample
+       clock and one reset, delays 0, automatic mode
+     - all three lock flags, then a capture armed 20 us after lock,
+       ``CAPTURE_COUNT`` and capture words 0 to 31 of both memories
+     - 512 words in each part, and every LHCP word equal to the RHCP word
+       at its address
 
 The first capture words after a restart are exact because nothing has yet
 returned to the polarization. The restarted delay must take 200 samples
@@ -305,6 +313,16 @@ flag may rise and both trackers keep their reset values. With noise alone
 the share of errors below 256 stays far below 224 in 256, so the detector
 lock must not rise either.
 
+In ``test=symmetry`` both pipelines take the same words on the same edges
+and leave reset in the same core cycle. The specification gives the two
+polarizations the same arithmetic and latencies, and the one rule that
+tells them apart, the master of the on-time flag, acts only on heads whose
+flags differ, which identical streams never present. Each captured pair must
+therefore hold two equal words. Only 32 pairs are read, to keep the run
+short. A pipeline that takes its samples one cycle after the other's left 43
+to 83 of all 512 pairs differing by a few LSB with data seeds 1 to 5, and 6 of
+the first 32 from each start that the sign-off runs use.
+
 ``test=mode_exit`` reads the rule that a frame during any part of which
 ``rst_n`` was low is dropped whole as holding when the chip leaves test mode
 during that frame. The drop flag is clocked by ``core_clk`` in test mode and
@@ -317,7 +335,9 @@ Mutants and coverage
 
 ``signoff run signoff/akikiki.toml --only mutants`` draws 30 mutants over all
 modules and 20 in control logic. A mutant counts as caught when a run of
-either bench fails. At a release only the link bench counts.
+either bench fails. At a release only the link bench counts, and it alone
+stays short of the bar for all modules. The figures below are from the run
+after ``test=symmetry`` was added (411 s with 8 jobs).
 
 .. list-table::
    :header-rows: 1
@@ -329,16 +349,21 @@ either bench fails. At a release only the link bench counts.
      - 16 (53%)
      - 14 (70%)
    * - link and exact benches
-     - 24 (80%)
-     - 14 (70%)
+     - 26 (87%)
+     - 17 (85%)
 
 The exact bench catches the RHCP pad bit 1 stuck at 0, bit 6 of the RHCP
 sample FIFO's read word stuck at 1, the RHCP pair flag of the sample capture
 stuck at 1, a partial product bit of the RHCP derotator and the read enable of
 an RHCP alignment bank (all by ``test=first_words``), the mid product of the
 branch metrics and a term of the detector's good-decision condition (by
-``test=idle``), and the test clock of the SPI frame clock mux (by
-``test=mode_exit``). These survivors remain:
+``test=idle``), the test clock of the SPI frame clock mux (by
+``test=mode_exit``), and by ``test=symmetry`` the two pipeline clock gate
+mutants (the RHCP gate with its test pin inverted, the LHCP gate enable
+stuck at 1), the LHCP phase error register loaded outside its valid cycles,
+and both faults of the decision-free timing error (a pass flag of RHCP stuck
+at 1, the last product pass of LHCP never flagged). Each of these leaves one
+polarization's words different from the other's. These survivors remain:
 
 .. list-table::
    :header-rows: 1
@@ -357,34 +382,39 @@ branch metrics and a term of the detector's good-decision condition (by
        recursion, found none that changes whether a lock flag rises
    * - RHCP gain tracker, bit 0 of the stamp stuck at 1
      - it moves stamps by 1/16 core cycle, against pairing windows of about
-       23 and 47 sixteenths and a stamp jitter of about 3
+       23 and 47 sixteenths and a stamp jitter of about 3. In
+       ``test=symmetry`` the two stamps are equal, and the fault moves
+       their difference from 0 to -1 at most
    * - LHCP timing loop filter, bound of the negative saturation moved by
        2^24
      - only an integrator within 2^24 of -2^31 differs, ``adj`` is clamped
        at -1,024 there either way, and the timing loop removes the offset
-       left when the integrator returns
-   * - RHCP pipeline clock gate with its test pin inverted, LHCP pipeline
-       clock gate enable stuck at 1
-     - the gate also passes the one edge after a polarization reset that the
-       running register holds back, so the pipeline runs a cycle earlier
-       with the same values
-   * - LHCP phase error register loaded outside its valid cycles
-     - the phase loop receives each error one decision late and stays stable
+       left when the integrator returns. Trials of ``test=symmetry`` with
+       ``TIMING_KI`` at 14 or 15 for 40 to 100 us, at sample clock periods
+       from 23 to 27.5 ns, drove both integrators towards the positive
+       bound, and none caught the fault
    * - LHCP squaring pass flag without reset
      - a power-up value of 1 lasts one cycle after reset and starts one pass
        on zero operands, which adds nothing
    * - trellis on-time flag without reset
      - the first interpolant after reset is an on-time one and sets the flag
        either way
-   * - decision-free timing error broken in one polarization (a pass flag
-       of RHCP stuck at 1, the last product pass of LHCP never flagged)
-     - the receiver locks without it, and the decision-directed error then
-       keeps the timing. A trial run of each polarization alone from
-       sampling phases 0 to 0.5 symbol off locked in 26 us with or without
-       it, except once in 39 us
    * - RHCP takes decisions without its tag bit as its own
      - it shows only while RHCP feeds and lone LHCP heads go out, as during
-       an RHCP delay change while both are locked. No run does that yet
+       an RHCP delay change while both are locked. The RHCP lock flag falls
+       there with or without the fault, because a block counts every
+       decision, and the fault adds errors only when the history entry of
+       count 0 still holds that count. No run does that
+
+The trials for the loop filter bound also showed a weakness of the timing
+loop, seen through a probe of the integrator in a debug copy of the bench
+and not turned into a check. After 100 us with ``TIMING_KI`` at 15 and the
+sample clock at its nominal rate, ``TIMING_KI`` was set back to its reset
+value of 4. The integrators then stayed near 1.1e9 for the 100 us that
+followed, with ``adj`` held at 1,023, while all three lock flags stayed high.
+The interpolants then run 1.6% slow against the symbols, and whether bits
+were lost in that state was not checked. ``TIMING_KI`` at 8 kept the
+integrator within 2^23 of zero.
 
 The same runs reach 97.8% of the RTL's lines (1,324 of 1,354) and 96.5% of
 its branches (559 of 579) with both benches, and 96.8% and 94.1% with the
@@ -449,9 +479,10 @@ Status
 Every run of both benches passes on the RTL. The sign-off bench check
 (``signoff run signoff/akikiki.toml --only lock,design,bench``) took 36 s for
 the build and the eleven link runs, within the 40 s budget, and the runs
-themselves 16.2 s of Verilator wall time. The exact bench's four runs take
-0.4 s. The mutant figures fall short of the bar for all modules (24 of 30
-against 26) and stand in the pending list. Before the RTL was complete, the
+themselves 16.2 s of Verilator wall time. The exact bench's five runs take
+0.6 s. The mutant figures meet both bars with the two benches (26 of 30 and
+17 of 20); the link bench alone catches 16 of 30, which falls short of the
+bar that applies at a release. Before the RTL was complete, the
 link bench's stimulus and checkers were run against a behavioural stand-in of
 the pins, which showed that each kind of check fails on a faulty response (a
 drop flag that discards the first frame after reset, a read cut by ``rst_n``
