@@ -9,6 +9,11 @@ patience = 4
 flow = "build/flow"
 trellis_signoff = "build/signoff/trellis"
 
+# the kit's extra rules take over an hour on this die and are left out at a release, so they are
+# left out here as well
+[decks]
+extra_rules = false
+
 [files]
 synth = "$flow/akikiki/synth/akikiki.v"
 def = "$flow/akikiki/results/ihp-sg13g2/akikiki/base/6_final.def"
