@@ -34,11 +34,15 @@ Stages
      - ``trellis-grt``, ``akikiki-grt``
      - global routes, repair on their parasitics, and antenna repair
    * - detailed route
-     - ``trellis-route``
+     - ``trellis-route``, ``akikiki-route``
      - detailed routes on Metal2 to Metal5 and filler cells
    * - final
-     - ``trellis-final``
-     - the final database and its DEF, extraction, and the GDS
+     - ``trellis-final``, ``akikiki-final``
+     - the final database and its DEF, extraction, and the GDS, which at the
+       top holds the routed ``trellis`` and the kit's seal ring
+   * - fill
+     - ``akikiki-fill``
+     - the kit's active, poly and metal fill in the GDS of the top
    * - views of ``trellis``
      - ``trellis-views`` (a prerequisite of the top's floorplan)
      - abstract LEF of the routed block, and Liberty at the slow, fast and
@@ -88,8 +92,39 @@ The abstract of ``trellis`` states no antenna values, so the router of the top
 can't see the gates behind the block's inputs. Before global routing of the
 top, ``flow/block_antennas.tcl`` places a diode beside each ``trellis`` input
 pin and beside each gate that a ``trellis`` output drives (124 in run 12). The
-top takes a hold margin of 0.1 ns, for the SRAM inputs, and is taken through
-global routing only so far.
+top takes a hold margin of 0.1 ns, for the SRAM inputs.
+
+The status outputs and ``out_clk`` must leave within one core period of the
+``core_clk`` pin, and the output pad alone takes about 4.8 ns into the board
+load once extracted. Placement puts their five registers beside the logic that
+feeds them, up to 900 um from their pads. Before the tree is built,
+``flow/pad_registers.tcl`` traces each of these ports back from its pad through
+buffers and inverters to its register, moves the register and those cells to
+the pad, and gives the register's other loads a buffer of their own beside it.
+The tree builder is bounded to 0.3 ns of skew, and still reaches the registers
+2.1 ns after the pin on average at the slow corner, and up to 2.9 ns, because
+the branches behind the two polarization clock gates set the latency of the
+whole tree (run 13). Once the tree
+is built, ``flow/early_clocks.tcl`` therefore clocks these five registers from
+a net of their own branch that comes ``EARLY_CLOCK_SHIFT`` (0.5 ns) earlier,
+through a buffer beside that net's driver, before the tree hook repairs hold
+on the paths that leave them. Forwarded and pad paths are judged with the slow
+corner alone loaded, as sign-off times them.
+
+The constraints that the flow reads are those of ``func``, which leave out the
+hold and removal checks of the tester's inputs and of the reset bypass in
+``shift`` and ``capture``. At the top, ``flow/test_modes.tcl`` adds both test
+modes, each at both corners, to the timing session before the hold repair
+after the tree (with a margin of 0.05 ns) and before global routing, so that
+the repairs on global routes see them too (run 13).
+
+The final stage of the top streams the routed ``trellis`` GDS in place of its
+abstract and places the kit's seal ring, drawn for the 2,520 um die, at the
+die edge. The kit's fill script then runs three times in parallel on that GDS,
+once for active and poly, once for Metal1 to Metal5 and once for TopMetal1 and
+TopMetal2, and ``flow/join_fill.py`` copies the fill of each run into one GDS
+(``6_filled.gds``), which sign-off reads. The I/O fillers between the pads are
+placed with the pad ring.
 
 The timing views of ``trellis`` are written from the final database with
 extracted parasitics and the clock tree propagated, so the top reads the
