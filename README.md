@@ -13,46 +13,47 @@ partition, `trellis`, at the centre of the core.
 The specification is in [doc/](doc/specification.rst): the design, the
 [interface](doc/interface.rst) with ports, SPI frame and registers, the
 [datapath arithmetic](doc/datapath.rst), the [floorplan](doc/floorplan.rst),
-[timing](doc/timing.rst), the [flow](doc/flow.rst), the
-[verification plan](doc/verification.rst), the [reference model](doc/model.rst)
-and the [design review](doc/design_review.rst). Each run that decided
-something has a record in [runs/](runs/README.rst).
+[timing](doc/timing.rst), the [flow](doc/flow.rst), the project's own
+[checks](doc/checks.rst), the [verification plan](doc/verification.rst), the
+[reference model](doc/model.rst) and the [design review](doc/design_review.rst).
+Each run that decided something has a record in [runs/](runs/README.rst).
+
+## Status
+
+The design is not signed off. Both levels are routed with a GDS, and
+`trellis` has had a whole sign-off run; the open misses stand in
+[signoff/pending](signoff/pending). The RTL is not frozen yet.
 
 ## Targets and results
 
-The design is not signed off. It has been laid out through placement at both
-levels; clock trees, routing, GDS and the whole sign-off run are open.
-
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, `trellis` placed, slow corner | 8.51 ns, WNS no worse than -0.43 ns at placement | WNS +0.658 ns, TNS 0 | run 05, 09ed433 |
-| core clock, `akikiki` placed, slow corner | 8.51 ns, WNS no worse than -0.43 ns at placement | WNS +1.127 ns, TNS 0 | run 07, a8d4d91 |
-| hold, fast corner | no negative slack after hold repair | -0.20 ns at placement, before any hold repair | run 07 |
+| core clock, `trellis` | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.512 ns, hold +0.142 ns at sign-off | run 10, 75d42c8 |
+| core clock, `akikiki` routed | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.279 ns, hold +0.078 ns, extracted by the flow | run 13, 5506b86 |
+| placed timing, both levels | WNS no worse than -0.43 ns | `trellis` +0.504 ns, `akikiki` +0.845 ns, scan chains in | run 11 |
 | throughput, `FIGURE msym_per_s` | at least 20.00 | 20.00 | bench `test=workload` |
 | combining loop | at most 12 core cycles | 11 cycles | `tests/cases/loop_latency`, 2cf1eab |
-| testbench | every run passes | 11 of 11 runs pass | `signoff --only lock,design,bench` |
-| mutants | 85% of 30 caught, 70% of 20 control | 53% (16 of 30); control group passes | `signoff --only mutants`, pending |
-| coverage | 90% of lines and of branches | lines 96.8%, branches 94.1% | `signoff --only coverage` |
+| testbench | every run passes | 11 of 11, and from random starts | `signoff --only lock,design,bench` |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 (with the exact bench) | f5d4f5c |
+| coverage | 90% of lines and of branches | lines 97.8%, branches 96.5% | `signoff --only coverage` |
 | logic cells | about 32,000, `STATES` nearest | 58,273 (53,525 top, 4,748 `trellis`), `STATES` = 4 | run 06 |
-| die and core | square die, 52% utilization at the end | die 2,520 um, core 1,800 um, 46.3% at placement | run 07 |
-| keep-out, pin sides, SRAM orientation | northeast 250 um empty, plan's pad order, no 90-degree SRAM | floorplan check passes | run 07 |
-| static IR drop, electromigration | 3% per rail (2% top, 1% `trellis`) | not run | |
-| DRC, LVS, routing, flat timing | clean, both corners | not run | |
+| die and core | square die, 52% utilization at the end | die 2,520 um, core 1,800 um, 47.2% routed | runs 06, 14 |
+| scan | two chains balanced within 5% | 3,938 and 3,937 cells, shift test passes | run 11 |
+| keep-out, pin sides, SRAM orientation | northeast 250 um empty, the plan's pad order, no 90-degree SRAM | floorplan check passes | run 07 |
+| static IR drop | 2% top, 1% `trellis` | `trellis` 0.033%; top not read yet | run 14 |
+| flat chip timing | both corners, every mode | `func` met; hold misses in `shift` and `capture` before the test-mode repair | run 14 |
 
 ## Open items
 
 - The chip is 1.8 times the planned cell count. The two polarization
   pipelines hold 44,721 cells against about 17,000 planned, mostly the error
-  detectors, derotators and interpolators; run 06 lists every unit.
-- The bench catches 16 of 30 mutants. The loops absorb small numeric
-  changes without a bit error, so the survivors need checks of exact values;
-  the shortfall stands in `signoff/pending`.
+  detectors, derotators and interpolators (run 06).
 - One polarization alone at Eb/N0 12 dB makes isolated bit errors near 1e-4
   in the reference model, because the detector works on unfiltered
   interpolants. The model check lists it as a miss.
-- Scan chains are swapped but not stitched; clock trees, routing, GDS, the
-  timing views of the routed `trellis`, and every sign-off check after the
-  bench are not run yet.
+- The timing loop integrator winds up: after `TIMING_KI` is held at 15 and
+  set back, the step stays at its limit (see the verification chapter).
+- `trellis` mutants, judged at its own level, stand at 15 of 30.
 
 ## Building and testing
 
@@ -60,13 +61,15 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the reference
-model's check, the unit tests in `tests/cases/`, the flow of both levels
-through placement with its placement, floorplan and scan checks, an
-equivalence check of the placed `trellis` against the RTL, and the early
-sign-off of both levels. Stages rerun when the content of their inputs
-changes. `make trellis-place` and `make akikiki-place` build each level
-through placement.
+It runs the sign-off command's lock, design, bench and mutant checks, the
+reference model's check, the unit tests in `tests/cases/`, the four-state
+reset check, the flow of both levels through placement with its placement,
+floorplan and scan checks and a scan shift simulation, an equivalence check
+of the placed `trellis` against the RTL, and the early sign-off of both
+levels. Stages rerun when the content of their inputs changes. The flow's
+stages after placement, the project checks (`make project-checks`) and the
+whole sign-off runs are described in [doc/flow.rst](doc/flow.rst) and
+[doc/checks.rst](doc/checks.rst).
 
 The project needs the installed `signoff` command (its sign-off), the IHP
 SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`,
