@@ -79,10 +79,10 @@ report = "$trellis_signoff/report.json"
 lib = { slow = "$flow/trellis/abstract/trellis_slow.lib", fast = "$flow/trellis/abstract/trellis_fast.lib", typical = "$flow/trellis/abstract/trellis_typ.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_core/u_trellis/scan_in[0]" = 0, "u_core/u_trellis/scan_in[1]" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan registers and both chains are stitched by the layout flow; scan inputs share the sample pads"
+reason = "scan registers and both chains are stitched by the layout flow; scan inputs share the sample pads; the RTL ties the trellis scan inputs low, where the chains now enter, and trellis reads them only while scan_en is high"
 
 # the pad cells' own timing views join every corner of the kit
 [[corner]]
