@@ -106,6 +106,16 @@ the uncertainty of the specification.
      - 0
      - not run
      - 932,286
+   * - :doc:`13-akikiki-routed`
+     - ``akikiki`` routed, GDS with seal ring and metal fill, whole sign-off
+       (fails: crossings, port skew, top layer, fill density, ``trellis``
+       level checks)
+     - 0.741
+     - 0
+     - 0.018 (0.052 in ``func``)
+     - 2
+     - 0 router markers; deck markers in fill density only
+     - 938,671
    * - :doc:`14-project-checks`
      - project checks: ``trellis`` whole sign-off run, top's sign-off timing run
      - 0.523 flat (``trellis`` 0.474)
