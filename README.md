@@ -20,16 +20,19 @@ Each run that decided something has a record in [runs/](runs/README.rst).
 
 ## Status
 
-The design is not signed off. Both levels are routed with a GDS, and
-`trellis` has had a whole sign-off run; the open misses stand in
-[signoff/pending](signoff/pending). The RTL is not frozen yet.
+The design is not signed off. Both levels are routed with a GDS (the top's
+with seal ring and metal fill), and each has had a whole sign-off run (runs
+10 and 13). Their timing, routing, LVS and most DRC checks pass; the open
+misses (the top's crossing list, one port skew by 9 ps, fill density, the
+`trellis` level check and mutants judged at its own level) stand with their
+figures in [signoff/pending](signoff/pending). The RTL is not frozen yet.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, `trellis` | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.512 ns, hold +0.142 ns at sign-off | run 10, 75d42c8 |
-| core clock, `akikiki` routed | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.279 ns, hold +0.078 ns, extracted by the flow | run 13, 5506b86 |
+| core clock, `akikiki` routed | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.741 ns, hold +0.018 ns, every mode and corner at sign-off | run 13, 229b87d |
 | placed timing, both levels | WNS no worse than -0.43 ns | `trellis` +0.504 ns, `akikiki` +0.845 ns, scan chains in | run 11 |
 | throughput, `FIGURE msym_per_s` | at least 20.00 | 20.00 | bench `test=workload` |
 | combining loop | at most 12 core cycles | 11 cycles | `tests/cases/loop_latency`, 2cf1eab |
@@ -41,7 +44,7 @@ The design is not signed off. Both levels are routed with a GDS, and
 | scan | two chains balanced within 5% | 3,938 and 3,937 cells, shift test passes | run 11 |
 | keep-out, pin sides, SRAM orientation | northeast 250 um empty, the plan's pad order, no 90-degree SRAM | floorplan check passes | run 07 |
 | static IR drop | 2% top, 1% `trellis` | `trellis` 0.033%; top not read yet | run 14 |
-| flat chip timing | both corners, every mode | `func` met; hold misses in `shift` and `capture` before the test-mode repair | run 14 |
+| flat chip timing | both corners, every mode | `func` met; hold missed in `shift` and `capture` on the build before the test-mode hold repair of run 13, not rerun since | run 14 |
 
 ## Open items
 
