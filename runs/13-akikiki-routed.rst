@@ -190,8 +190,14 @@ these two pins low in the comparison (commit 4a32f86), and runs of ``equiv``
 and ``rtl`` alone then passed on the same layout. The other misses stand in
 ``signoff/pending``. The trial of one buffer ahead of the rising-edge sample
 registers (port skew 0.752 ns) is not in the flow. Gate simulation and
-mutants passed on this run, and the trellis level check, the record and the
-active and poly fill remain to be run.
+mutants passed on this run, and the record and the active and poly fill remain to be
+run.
+
+After the top's run, a whole run of ``trellis`` on its rebuilt GDS, started
+from the repository with the build folder given by ``-D``, passed every check
+but its mutants, which stand in ``signoff/pending`` (``SIGNOFF OPEN``, 27
+passed). The top's ``levels`` check, run alone against it, is then open on the
+same rows. The top's ``lvs`` has not been run again against it.
 
 .. list-table::
    :header-rows: 1
