@@ -124,3 +124,11 @@ the uncertainty of the specification.
      - not run
      - not run
      -
+   * - :doc:`15-flat-timing-routed`
+     - project flat timing of the routed chip, every mode at both corners
+     - 0.243 flat
+     - 0
+     - 0.018
+     - not run
+     - not run
+     -

@@ -44,7 +44,7 @@ figures in [signoff/pending](signoff/pending). The RTL is not frozen yet.
 | scan | two chains balanced within 5% | 3,938 and 3,937 cells, shift test passes | run 11 |
 | keep-out, pin sides, SRAM orientation | northeast 250 um empty, the plan's pad order, no 90-degree SRAM | floorplan check passes | run 07 |
 | static IR drop | 2% top, 1% `trellis` | `trellis` 0.033%; top not read yet | run 14 |
-| flat chip timing | both corners, every mode | `func` met; hold missed in `shift` and `capture` on the build before the test-mode hold repair of run 13, not rerun since | run 14 |
+| flat chip timing | both corners, every mode | met in every mode: setup +0.243 ns, hold +0.018 ns | run 15 |
 
 ## Open items
 
