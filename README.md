@@ -43,7 +43,7 @@ figures in [signoff/pending](signoff/pending). The RTL is not frozen yet.
 | die and core | square die, 52% utilization at the end | die 2,520 um, core 1,800 um, 47.2% routed | runs 06, 14 |
 | scan | two chains balanced within 5% | 3,938 and 3,937 cells, shift test passes | run 11 |
 | keep-out, pin sides, SRAM orientation | northeast 250 um empty, the plan's pad order, no 90-degree SRAM | floorplan check passes | run 07 |
-| static IR drop | 2% top, 1% `trellis` | `trellis` 0.033%; top not read yet | run 14 |
+| static IR drop | 2% top, 1% `trellis` | top 0.60% (7.2 mV) at 63.8 mW, `trellis` 0.033% | runs 13, 14 |
 | flat chip timing | both corners, every mode | met in every mode: setup +0.243 ns, hold +0.018 ns | run 15 |
 
 ## Open items
