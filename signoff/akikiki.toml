@@ -68,6 +68,88 @@ name = ["u_pads/pad_out_clk/pad", "u_pads/pad_out_data/pad", "u_pads/pad_out_irq
   "u_pads/pad_spi_miso/pad"]
 reason = "board load of 10 pF on every output, beyond the pad's Liberty limits but within its delay tables"
 
+# clock-loss monitors
+[[crossing]]
+scheme = "synchroniser"
+from = ["lhcp_clk", "rhcp_clk"]
+to = ["u_core.u_clocks.u_lhcp_clock_sync.stage1", "u_core.u_clocks.u_rhcp_clock_sync.stage1"]
+reason = "each clock-loss monitor samples its pad clock as data through a two-register synchronizer on core_clk"
+
+# sample FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_*hcp.u_capture_in.u_fifo.write_gray", "u_core.u_*hcp.u_capture_in.u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, registered in their own domain, each bit through a two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_*hcp.u_capture_in.u_fifo.storage"]
+to = ["u_core.u_*hcp.u_capture_in.u_fifo.read_data"]
+reason = "a FIFO word is written before the write pointer moves past it, and the core reads it only when the synchronized write pointer shows the FIFO not empty"
+
+# SPI handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.req_toggle", "u_core.u_spi.rsp_toggle"]
+reason = "request/acknowledge toggles between spi_sclk and core_clk, each through a two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.addr_held", "u_core.u_spi.wdata_held", "u_core.u_spi.write_held"]
+reason = "the request's address, data and write flag are held from the request toggle until the next frame, and the register file takes them only on req_valid, an edge of the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.rsp_data_held", "u_core.u_spi.rsp_status_held"]
+to = ["u_core.u_spi.shift_out"]
+reason = "the answer is held in the core with the response toggle until the next request, and the shift register loads it at frame bit 23 only if the synchronized toggle matches the request"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_clocks.u_core_reset.u_sync.stage1", "u_core.u_clocks.u_core_reset.u_sync.stage2"]
+modes = ["func"]
+reason = "core reset synchronizer: rst_n clears both stages at once and is released through them on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clocks.polarization_run"]
+modes = ["func"]
+reason = "each polarization reset enters its sample clock domain through a reset synchronizer on that clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.frame_open", "u_core.u_spi.clocked", "u_core.u_spi.req_toggle", "u_core.u_spi.addr_held",
+  "u_core.u_spi.wdata_held", "u_core.u_spi.write_held", "u_core.u_spi.u_response_sync.stage1",
+  "u_core.u_spi.u_response_sync.stage2"]
+modes = ["func"]
+reason = "SPI registers reset by rst_n alone, because spi_sclk is stopped between frames. A release during a frame finds the drop flag clear and the shift logic in reset, so these registers keep their reset values, apart from clocked, whose readers are masked by the zero bit count. frame_open settles in the 10 ns between a spi_csn fall and the first spi_sclk edge."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.frame_open"]
+modes = ["func"]
+reason = "the drop flag and spi_csn release the reset of the SPI shift logic while spi_sclk is stopped, at least 10 ns before its first rising edge; the constraints bound the release to 8 ns"
+
+# Synthesis built the bypass muxes of the core and sample reset synchronizers and of the SPI shift reset from
+# gates that keep a redundant product of rst_n and the synchronizer output, so rst_n reaches every register
+# behind them. With test_mode low the product is covered by the term without rst_n, so it never changes the
+# reset nor makes it glitch.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "redundant rst_n product in the synthesized reset bypass muxes; with test_mode low the reset nets of the core, the sample domains, the SPI shift logic and trellis follow only their synchronizer or the drop flag"
+
+# test modes
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode every reset synchronizer and polarization reset passes rst_n straight to its reset pins, as scan needs, and rst_n is a tester input timed on core_clk"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
