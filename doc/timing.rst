@@ -133,6 +133,101 @@ cycle. The output checker of the testbench fails any run in which
 ``out_data`` changes more than once in a bit period or away from the core
 cycle of a falling edge of ``out_clk``, and all eleven runs pass with it.
 
+Clock-domain crossings
+----------------------
+
+Every crossing of ``akikiki`` stands in its sign-off configuration with the
+structure that makes it safe. The crossings check finds them in the final
+netlist with each mode's case analysis and confirms the structure of every
+synchronizer, reset synchronizer and qualified word. A crossing of the kind
+"other" rests on its written reason, which the check does not verify. The
+counts below are those of that check on the routed layout of run 13. Each bit
+counts once, and a held word once for every register that it reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from, to
+     - structure
+     - kind
+     - crossings
+   * - clock-loss monitors
+     - ``lhcp_clk`` and ``rhcp_clk`` pads, ``core_clk``
+     - two-register synchronizer
+     - synchronizer
+     - 2
+   * - sample FIFO pointers
+     - each sample clock and ``core_clk``, both ways
+     - Gray-coded pointer registers, a two-register synchronizer per bit
+     - synchronizer
+     - 16
+   * - sample FIFO words
+     - each sample clock, ``core_clk``
+     - read only when the synchronized write pointer shows the word
+     - qualified
+     - 320
+   * - SPI request and response toggles
+     - ``spi_sclk`` and ``core_clk``, both ways
+     - two-register synchronizer
+     - synchronizer
+     - 2
+   * - SPI request fields
+     - ``spi_sclk``, ``core_clk``
+     - held until the next frame, taken on ``req_valid``
+     - qualified
+     - 1,668
+   * - SPI read answer
+     - ``core_clk``, ``spi_sclk``
+     - held until the next request, loaded at frame bit 23 when the toggles
+       agree
+     - qualified
+     - 40
+   * - chip reset
+     - ``rst_n``, ``core_clk``
+     - reset synchronizer
+     - reset
+     - 2
+   * - polarization resets
+     - ``core_clk``, each sample clock
+     - reset synchronizer
+     - reset
+     - 4
+   * - SPI registers on ``rst_n``
+     - ``rst_n``, ``spi_sclk`` and ``spi_frame``
+     - released while ``spi_sclk`` is stopped, or during a frame whose shift
+       logic is held in reset
+     - other
+     - 45
+   * - SPI shift reset
+     - ``spi_frame``, ``spi_sclk``
+     - released at least 10 ns before the first ``spi_sclk`` edge
+     - other
+     - 95
+   * - redundant ``rst_n`` product
+     - ``rst_n``, ``core_clk`` and every other domain
+     - reset nets that follow their synchronizer alone while ``test_mode`` is
+       low
+     - other
+     - 1,825
+   * - test reset bypass (``capture``)
+     - ``rst_n``, ``core_clk``
+     - ``rst_n`` straight to every reset pin, timed as a tester input
+     - other
+     - 6,360
+
+The bypass muxes of the core and sample reset synchronizers, and that of the
+SPI shift reset, were synthesized from gates that keep a redundant product of
+``rst_n`` and the synchronizer output (the drop flag in the SPI slave). Through
+it ``rst_n`` reaches every register behind these resets, 1,825 crossings in
+``func``. With ``test_mode`` low each of the four reset nets depends on its
+synchronizer register alone, and the term without ``rst_n`` covers the
+product, so a change of ``rst_n`` can neither move the net nor make it glitch.
+This was found by evaluating the four gate cones of the routed netlist over
+all their inputs. The check cannot prove it, because the structure is no
+longer a multiplexer. The check does not search ``shift``, in which the chains
+only shift.
+
 ``trellis`` port budgets
 ------------------------
 
