@@ -6,6 +6,7 @@
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_mux.sv",
+    "rtl/reset_mux.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_buffer.sv",
     "rtl/sram_512x32.sv",

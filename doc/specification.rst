@@ -130,8 +130,12 @@ clock-gated.
 
 Library cells and macros are reached only through wrappers:
 ``sram_512x32`` (the SRAM), ``clock_gate`` (``sg13g2_slgcp_1``),
-``clock_mux`` (``sg13g2_mux2_2``), ``clock_buffer`` (``sg13g2_buf_8``) and
-``sync_cell`` (a two-register synchronizer).
+``clock_mux`` (``sg13g2_mux2_2``), ``reset_mux`` (``sg13g2_mux2_2``, the test
+bypass of each reset), ``clock_buffer`` (``sg13g2_buf_8``) and ``sync_cell`` (a
+two-register synchronizer). A reset bypass is one mux cell because synthesis
+builds a multiplexer from gates that can keep a redundant product of
+``rst_n``, through which ``rst_n`` would reach the registers behind a reset
+synchronizer.
 
 Receiver algorithm
 ------------------

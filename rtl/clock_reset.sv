@@ -141,8 +141,20 @@ module clock_reset
     end
   end
 
-  assign lhcp_core_rst_n = test_mode ? rst_n_pad : polarization_run[0];
-  assign rhcp_core_rst_n = test_mode ? rst_n_pad : polarization_run[1];
+  reset_mux u_lhcp_reset_mux (
+    .rst_n_func(polarization_run[0]),
+    .rst_n_test(rst_n_pad),
+    .select    (test_mode),
+    .rst_n_out (lhcp_core_rst_n)
+  );
+
+  reset_mux u_rhcp_reset_mux (
+    .rst_n_func(polarization_run[1]),
+    .rst_n_test(rst_n_pad),
+    .select    (test_mode),
+    .rst_n_out (rhcp_core_rst_n)
+  );
+
   assign lhcp_feeding = feeding[0];
   assign rhcp_feeding = feeding[1];
 

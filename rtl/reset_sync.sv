@@ -14,7 +14,12 @@ module reset_sync (
     .q    (released)
   );
 
-  // scan needs the reset on a pin
-  assign rst_n_out = test_mode ? rst_n_in : released;
+  // scan needs the reset on a pin; one mux cell, so that the reset cannot pulse
+  reset_mux u_bypass (
+    .rst_n_func(released),
+    .rst_n_test(rst_n_in),
+    .select    (test_mode),
+    .rst_n_out (rst_n_out)
+  );
 
 endmodule

@@ -48,7 +48,16 @@ module spi_slave (
     end
   end
 
-  assign shift_rst_n = test_mode ? rst_n_pad : (frame_open && !spi_csn);
+  logic frame_rst_n;
+
+  assign frame_rst_n = frame_open && !spi_csn;
+
+  reset_mux u_shift_reset_mux (
+    .rst_n_func(frame_rst_n),
+    .rst_n_test(rst_n_pad),
+    .select    (test_mode),
+    .rst_n_out (shift_rst_n)
+  );
 
   // shift logic
   logic [6:0]  bit_count;

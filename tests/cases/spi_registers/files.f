@@ -7,6 +7,7 @@ ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 ../../../rtl/sync_cell.sv
 ../../../rtl/reset_sync.sv
 ../../../rtl/clock_mux.sv
+../../../rtl/reset_mux.sv
 ../../../rtl/sram_512x32.sv
 ../../../rtl/spi_slave.sv
 ../../../rtl/register_file.sv
