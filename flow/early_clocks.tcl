@@ -3,57 +3,111 @@
 # registers that pad_registers.tcl put beside their pads therefore take their clock from an
 # earlier net of their own branch, through a buffer beside that net's driver, so that they run
 # EARLY_CLOCK_SHIFT ahead of the tree. Hold on the paths that leave them is repaired next.
+set ::block [ord::get_db_block]
+set ::fanout_limit 8
+
+# the first net up the branch of NET whose edge that leads NET's rising edge comes by TARGET ns at the
+# slow corner and which has room for EXTRA more loads, with its polarity against NET; with EVEN set,
+# only nets of NET's polarity
+proc ::early_tap {net target extra even} {
+  set inversions 0
+  while 1 {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return {}
+    }
+    set input [[$driver findITerm A] getNet]
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    }
+    set output [$input getFirstOutput]
+    set pin [get_pins "[[$output getInst] getName]/[[$output getMTerm] getName]"]
+    set arrival [get_property $pin [expr {$inversions % 2 ? "arrival_max_fall" : "arrival_max_rise"}]]
+    set loads [expr {[llength [$input getITerms]] - 1}]
+    if {$arrival <= $target && $loads + $extra <= $::fanout_limit && !($even && $inversions % 2)} {
+      return [list $input $arrival [expr {$inversions % 2}]]
+    }
+    set net $input
+  }
+}
+
+# a buffer, or an inverter where the polarity differs, beside the driver of TAP, driving a new net NAME
+proc ::early_branch {tap inverted name} {
+  set master [[ord::get_db] findMaster [expr {$inverted ? "sg13g2_inv_4" : "sg13g2_buf_4"}]]
+  set cell [odb::dbInst_create $::block $master ${name}_[expr {$inverted ? "inverter" : "buffer"}]]
+  lassign [[[$tap getFirstOutput] getInst] getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set branch [odb::dbNet_create $::block $name]
+  $branch setSigType CLOCK
+  foreach iterm [$cell getITerms] {
+    switch [[$iterm getMTerm] getName] {
+      A {$iterm connect $tap}
+      X - Y {$iterm connect $branch}
+    }
+  }
+  return $branch
+}
+
 set shift $::env(EARLY_CLOCK_SHIFT)
-set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set early 0
 
 foreach register $::pad_registers {
   set clock_pin [$register findITerm CLK]
   set leaf [$clock_pin getNet]
   set target [expr {[get_property [get_pins "[$register getName]/CLK"] arrival_max_rise] - $shift}]
-
-  # walk up the branch, keeping the polarity of the leaf net
-  set net $leaf
-  set inversions 0
-  set tap ""
-  while 1 {
-    set driver [[$net getFirstOutput] getInst]
-    set master [[$driver getMaster] getName]
-    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
-      break
-    }
-    set input [[$driver findITerm A] getNet]
-    if {[string match sg13g2_inv_* $master]} {
-      incr inversions
-    }
-    if {$inversions % 2 == 0} {
-      set source [[$input getFirstOutput] getInst]
-      set arrival [get_property [get_pins "[$source getName]/[[[$input getFirstOutput] getMTerm] getName]"] arrival_max_rise]
-      if {$arrival <= $target} {
-        set tap $input
-        break
-      }
-    }
-    set net $input
-  }
+  lassign [early_tap $leaf $target 1 1] tap arrival inverted
   if {$tap eq ""} {
     error "no net of the tree comes $shift ns before [$register getName]"
   }
-
-  set name early_clock_$early
-  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
-  lassign [[[$tap getFirstOutput] getInst] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block $name]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $tap
-  [$buffer findITerm X] connect $branch
+  set branch [early_branch $tap $inverted early_clock_$early]
   $clock_pin disconnect
   $clock_pin connect $branch
   puts "[$register getName] clocked from [$tap getName] ([format %.3f $arrival] ns) instead of [$leaf getName]"
   incr early
+}
+
+# The sample pads pass a falling edge about 0.8 ns later than a rising one at the slow corner, so
+# the falling-edge sample registers lag the mean of their clock by 0.76 ns, over the 0.75 ns that
+# the port budget allows. They take their clock from an earlier net of their branch, up to 8 on a
+# cell, and the inverters that clocked them one by one are removed.
+set shift $::env(SAMPLE_CLOCK_SHIFT)
+
+foreach side {lhcp rhcp} {
+  set names [lsort [lmap cell [get_cells -quiet "u_core/u_${side}/u_capture_in/*_DFF_N*"] {
+    [sta::sta_to_db_inst $cell] getName
+  }]]
+  set registers [lmap name $names {$::block findInst $name}]
+  if {[llength $registers] == 0} {
+    error "no falling-edge sample register in u_core/u_${side}/u_capture_in"
+  }
+  set arrivals [lmap register $registers {get_property [get_pins "[$register getName]/CLK"] arrival_max_rise}]
+  set target [expr {[tcl::mathfunc::min {*}$arrivals] - $shift}]
+  set groups [expr {([llength $registers] + $::fanout_limit - 1) / $::fanout_limit}]
+  set clock_pin [[lindex $registers 0] findITerm CLK]
+  lassign [early_tap [$clock_pin getNet] $target $groups 0] tap arrival inverted
+  if {$tap eq ""} {
+    error "no net of the $side sample clock comes $shift ns before its falling-edge registers"
+  }
+
+  set index 0
+  foreach register $registers {
+    if {$index % $::fanout_limit == 0} {
+      set branch [early_branch $tap $inverted ${side}_sample_fall_[expr {$index / $::fanout_limit}]]
+    }
+    set clock_pin [$register findITerm CLK]
+    set old [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $branch
+    if {[llength [$old getITerms]] == 1} {
+      set driver [[$old getFirstOutput] getInst]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old
+    }
+    incr index
+  }
+  puts "$side: $index falling-edge sample registers clocked from [$tap getName] at [format %.3f $arrival] ns, [expr {$inverted ? {inverted} : {buffered}}], instead of [format %.3f [tcl::mathfunc::min {*}$arrivals]] ns"
 }
 
 global_connect

@@ -11,6 +11,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pad_registers.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/early_clocks.tcl
 export EARLY_CLOCK_SHIFT = 0.5
+export SAMPLE_CLOCK_SHIFT = 0.35
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/akikiki.sdc
 
 # hold into the SRAM inputs takes the larger margin, and the test modes, which are repaired after
