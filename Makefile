@@ -31,7 +31,7 @@ define stamp
 endef
 
 .PHONY: FORCE all place check check-plan-test scan-check-test scan-shift scan-shift-test trellis-views trellis-cts trellis-grt trellis-route trellis-final akikiki-cts akikiki-grt akikiki-route akikiki-final akikiki-fill trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
-  akikiki-place counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
+  akikiki-place akikiki-views handoff signoff trellis-signoff akikiki-signoff scan-shift-final loop-latency-final counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
 FORCE:
 
 all: place
@@ -93,10 +93,20 @@ $(TRELLIS)/final.done: $(TRELLIS)/route.done
 	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_2_final_report STAGE=6_final)
 	touch $@
 
-$(TRELLIS)/abstract.done: $(TRELLIS)/final.done
-	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/trellis/abstract.tcl RUN_LOG_NAME_STEM=3_7_abstract_slow VIEW_CORNER=slow)
-	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/trellis/abstract.tcl RUN_LOG_NAME_STEM=3_7_abstract_fast VIEW_CORNER=fast)
-	$(call layout,trellis,run RUN_SCRIPT=$(CURDIR)/flow/trellis/abstract.tcl RUN_LOG_NAME_STEM=3_7_abstract_typ VIEW_CORNER=typ)
+# LEF and one Liberty view for each corner, each corner in a session of its own
+VIEW_CORNERS := slow fast typ
+views = $(foreach corner,$(VIEW_CORNERS),$(call layout,$(1),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+  RUN_LOG_NAME_STEM=6_3_views_$(corner) VIEW_CORNER=$(corner))$(newline))
+define newline
+
+
+endef
+
+$(TRELLIS)/abstract.inputs: $(TRELLIS)/final.done FORCE
+	$(call stamp,$@,flow/abstract.tcl constraints/trellis.sdc constraints/trellis_views.sdc)
+
+$(TRELLIS)/abstract.done: $(TRELLIS)/abstract.inputs $(TRELLIS)/final.done
+	$(call views,trellis)
 	touch $@
 
 trellis-synth: $(TRELLIS)/synth.done
@@ -188,6 +198,31 @@ $(AKIKIKI)/fill/%.gds: $(AKIKIKI)/final.done
 $(AKIKIKI_RESULTS)/6_filled.gds: $(addprefix $(AKIKIKI)/fill/,$(addsuffix .gds,$(FILL_GROUPS))) flow/join_fill.py
 	$(PYTHON_EXE) flow/join_fill.py $(AKIKIKI_RESULTS)/6_final.gds $@ $(filter %.gds,$^)
 
+$(AKIKIKI)/abstract.inputs: $(AKIKIKI)/final.done FORCE
+	$(call stamp,$@,flow/abstract.tcl constraints/akikiki.sdc constraints/akikiki_views.sdc)
+
+$(AKIKIKI)/abstract.done: $(AKIKIKI)/abstract.inputs $(AKIKIKI)/final.done
+	$(call views,akikiki)
+	touch $@
+
+# hand-off views of both levels, with their checksums
+HANDOFF := $(FLOW_BUILD)/handoff
+handoff_level = mkdir -p $(HANDOFF)/$(1) && cp $(2) $(HANDOFF)/$(1)/$(1).gds \
+  && cp $(FLOW_BUILD)/$(1)/abstract/$(1).lef $(FLOW_BUILD)/$(1)/abstract/$(1)_*.lib $(HANDOFF)/$(1)/ \
+  && cp $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/6_final.v $(HANDOFF)/$(1)/$(1).v \
+  && cp $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/6_final.spef $(HANDOFF)/$(1)/$(1).spef \
+  && cp $(3) $(HANDOFF)/$(1)/
+
+$(HANDOFF)/SHA256SUMS: $(TRELLIS)/abstract.done $(AKIKIKI)/abstract.done $(AKIKIKI_RESULTS)/6_filled.gds
+	rm -rf $(HANDOFF)
+	$(call handoff_level,trellis,$(TRELLIS_RESULTS)/6_final.gds,constraints/trellis.sdc constraints/trellis_views.sdc)
+	$(call handoff_level,akikiki,$(AKIKIKI_RESULTS)/6_filled.gds,constraints/akikiki.sdc constraints/akikiki_views.sdc)
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	cat $@
+
+handoff: $(HANDOFF)/SHA256SUMS
+
+akikiki-views: $(AKIKIKI)/abstract.done
 akikiki-synth: $(AKIKIKI)/synth.done
 akikiki-floorplan: $(AKIKIKI)/floorplan.done
 akikiki-place: $(AKIKIKI)/place.done
@@ -328,6 +363,40 @@ scan-shift-test: $(TRELLIS_RESULTS)/3_place.v
 	grep -q 'chain 0: .* came out whole after' $(SCAN_SHIFT)/broken/run.log
 	grep -q 'chain 1: 512 of 512 bits lost or flipped' $(SCAN_SHIFT)/broken/run.log
 	grep -q 'FAIL scan_shift trellis' $(SCAN_SHIFT)/broken/run.log
+
+# scan shift through every chain of the routed netlists
+scan-shift-final: $(TRELLIS)/final.done $(AKIKIKI)/final.done
+	sh tests/cases/scan_shift/shift.sh trellis $(TRELLIS_RESULTS)/6_final.v $(TRELLIS_RESULTS)/scan_chains.txt $(SCAN_SHIFT)/trellis-final
+	sh tests/cases/scan_shift/shift.sh akikiki $(AKIKIKI_RESULTS)/6_final.v $(AKIKIKI_RESULTS)/scan_chains.txt $(SCAN_SHIFT)/akikiki-final \
+	  $(TRELLIS_RESULTS)/6_final.v
+
+# combining loop latency on the routed netlists
+loop-latency-final: $(TRELLIS)/final.done $(AKIKIKI)/final.done
+	sh tests/cases/loop_latency/netlist.sh $(AKIKIKI_RESULTS)/6_final.v $(TRELLIS_RESULTS)/6_final.v $(FLOW_BUILD)/loop_latency
+
+# Sign-off from the sources: both levels are built to their hand-off views, each is judged by the
+# sign-off command, and the project checks run on those runs. Every step runs whatever an earlier
+# one gave, and the target fails at the end if any did.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS := handoff trellis-signoff akikiki-signoff project-checks scan-shift-final loop-latency-final
+
+trellis-signoff:
+	$(PIN_THREADS) signoff run signoff/trellis.toml -j $(THREADS) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/trellis $(SIGNOFF_ARGS)
+
+akikiki-signoff:
+	$(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) -D flow=$(FLOW_BUILD) \
+	  -D trellis_signoff=$(SIGNOFF_OUT)/trellis --out $(SIGNOFF_OUT)/akikiki $(SIGNOFF_ARGS)
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step TRELLIS_SIGNOFF=$(SIGNOFF_OUT)/trellis AKIKIKI_SIGNOFF=$(SIGNOFF_OUT)/akikiki \
+	    > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
+	  tail -3 $(SIGNOFF_OUT)/$$step.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff steps failed:$$failed"; exit 1; fi; echo "signoff steps passed"
 
 # continuous integration: each step stops the run when it fails
 SIGNOFF_CI := build/signoff-ci

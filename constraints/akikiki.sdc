@@ -59,7 +59,10 @@ set_timing_derate -late 1.05 -net_delay
 # board load and drivers
 # every input is driven from the board by an output like the chip's own 16 mA pads
 set_load 10.0 [all_outputs]
-set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [all_inputs]
+# the chip's timing views leave the driver to their user
+if {![info exists ::env(TIMING_VIEWS)] || !$::env(TIMING_VIEWS)} {
+  set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [all_inputs]
+}
 
 if {$mode eq "func"} {
   # sample interface

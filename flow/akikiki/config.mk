@@ -25,6 +25,9 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TRELLIS_VIEWS)/trellis_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(TRELLIS_VIEWS)/trellis_typ.lib
 
 # floorplan
 export DIE_AREA = 0 0 2520 2520
