@@ -1,5 +1,6 @@
 #!/bin/sh
 # usage: netlist.sh TOP_NETLIST TRELLIS_NETLIST WORK
+# LOOP_STAGES=N runs on a copy of the top netlist with N more registers on the trellis decision outputs
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -23,7 +24,17 @@ grep -q '^module trellis ' "$trellis" || fail "$trellis defines no module trelli
 
 mkdir -p "$work" || fail "cannot make $work"
 cd "$work" || fail "cannot enter $work"
-rm -f run.log
+rm -f run.log akikiki_lengthened.v
+
+stages=${LOOP_STAGES:-0}
+case $stages in
+  '' | *[!0-9]*) fail "LOOP_STAGES must be a whole number, not $stages" ;;
+esac
+if [ "$stages" -gt 0 ]; then
+  python3 "$here/lengthen.py" "$top" akikiki_lengthened.v "$stages" || fail "no lengthened copy of $top"
+  top=$(pwd)/akikiki_lengthened.v
+fi
+
 {
   echo "+define+FUNCTIONAL"
   echo "-v $cells/sg13g2_stdcell/verilog/sg13g2_udp.v"
