@@ -318,9 +318,9 @@ counted from the first of them. At the 40 Msps peak the second follows about
 
 Every ``trellis`` port is registered next to its pin, so the routes across the
 core own a whole cycle each way. The latency is measured in simulation at the
-40 Msps peak by the project's loop latency check, from the detector input
-register to the phase and weight registers of both polarizations, and must
-not exceed 12 cycles.
+40 Msps peak by the project's loop latency check, on the RTL and on the routed
+netlists of both levels, from the detector input register to the phase and
+weight registers of both polarizations, and must not exceed 12 cycles.
 
 Memories
 --------

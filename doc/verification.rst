@@ -473,6 +473,39 @@ unknown throughout, because the alignment banks are bypassed at the reset
 delays and no capture is armed. The check says nothing about them, nor about
 the modes ``shift`` and ``capture`` or SPI traffic.
 
+Combining loop on the routed netlists
+-------------------------------------
+
+``tests/cases/loop_latency/netlist.sh`` measures the combining loop on the
+routed netlists of ``akikiki`` and ``trellis`` in the four-state simulator,
+with the kit's cell, pad and SRAM models and their specify blocks off
+(``make loop-latency-final``). The testbench drives the stimulus of the RTL
+loop latency check for 40,000 core cycles and reads the ``trellis`` input
+register and the error detectors' arrival, phase and gain registers by their
+flat names. The check fails on a missing netlist or probe, an unknown probe
+value after reset or too few decisions, and when the loop takes more than 12
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlists (run 13)
+     - phase accumulator
+     - weight register
+     - result
+   * - routed ``akikiki`` and ``trellis``, 6,127 decisions per polarization
+     - 8 to 10 cycles
+     - 9 to 11 cycles
+     - 11 cycles, pass
+   * - the same with two registers added on the decision nets
+     - 10 to 12 cycles
+     - 11 to 13 cycles
+     - 13 cycles, fails, as it must
+
+The figures equal those of the RTL. The simulation has zero delays, so it
+counts the loop's register stages and leaves their timing to static timing.
+One run takes about 2 minutes.
+
 Status
 ------
 
