@@ -31,7 +31,7 @@ define stamp
 endef
 
 .PHONY: FORCE all place check check-plan-test scan-check-test scan-shift scan-shift-test trellis-views trellis-cts trellis-grt trellis-route trellis-final akikiki-cts akikiki-grt akikiki-route akikiki-final akikiki-fill trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
-  akikiki-place akikiki-views handoff signoff trellis-signoff akikiki-signoff scan-shift-final loop-latency-final counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
+  akikiki-place akikiki-eco akikiki-views handoff signoff trellis-signoff akikiki-signoff scan-shift-final loop-latency-final counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
 FORCE:
 
 all: place
@@ -164,6 +164,15 @@ $(AKIKIKI)/grt.done: $(AKIKIKI)/cts.done
 
 $(AKIKIKI)/route.done: $(AKIKIKI)/grt.done
 	$(call layout,akikiki,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(AKIKIKI_RESULTS)/5_route.odb $(AKIKIKI_RESULTS)/5_route_pre_eco.odb
+	touch $@
+
+# hold repair on the extracted routes; it starts from the routed database every time it runs
+$(AKIKIKI)/eco.inputs: $(AKIKIKI)/route.done FORCE
+	$(call stamp,$@,flow/eco.tcl)
+
+$(AKIKIKI)/eco.done: $(AKIKIKI)/eco.inputs $(AKIKIKI)/route.done
+	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco)
 	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_4_route_report STAGE=5_route)
 	touch $@
 
@@ -176,10 +185,10 @@ $(AKIKIKI)/sealring.gds: flow/akikiki/final.mk
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=2520 -rd height=2520 -rd output=$@ > $(AKIKIKI)/sealring.log 2>&1
 
 # the final stage reruns when its settings, the seal ring or the routed trellis change
-$(AKIKIKI)/final.inputs: $(AKIKIKI)/route.done $(TRELLIS)/final.done $(AKIKIKI)/sealring.gds FORCE
+$(AKIKIKI)/final.inputs: $(AKIKIKI)/eco.done $(TRELLIS)/final.done $(AKIKIKI)/sealring.gds FORCE
 	$(call stamp,$@,flow/akikiki/final.mk $(AKIKIKI)/sealring.gds $(TRELLIS_RESULTS)/6_final.gds)
 
-$(AKIKIKI)/final.done: $(AKIKIKI)/final.inputs $(AKIKIKI)/route.done
+$(AKIKIKI)/final.done: $(AKIKIKI)/final.inputs $(AKIKIKI)/eco.done
 	$(call layout,akikiki,do-finish do-gds)
 	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_2_final_report STAGE=6_final)
 	touch $@
@@ -229,6 +238,7 @@ akikiki-place: $(AKIKIKI)/place.done
 akikiki-cts: $(AKIKIKI)/cts.done
 akikiki-grt: $(AKIKIKI)/grt.done
 akikiki-route: $(AKIKIKI)/route.done
+akikiki-eco: $(AKIKIKI)/eco.done
 akikiki-final: $(AKIKIKI)/final.done
 akikiki-fill: $(AKIKIKI_RESULTS)/6_filled.gds
 

@@ -28,3 +28,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 include $(PROJECT_DIR)/flow/akikiki/final.mk
+
+# hold margin of the repair on the extracted routes, above the flow's test-mode margin because the
+# sign-off extraction of the fast corner reads wires lighter than the flow's
+export ECO_HOLD_MARGIN = 0.08
