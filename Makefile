@@ -180,9 +180,11 @@ $(AKIKIKI)/eco.done: $(AKIKIKI)/eco.inputs $(AKIKIKI)/route.done
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(PIN_THREADS) klayout -n sg13g2 -zz
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
-$(AKIKIKI)/sealring.gds: flow/akikiki/final.mk
+DIE_SIZE := $(word 3,$(shell sed -n 's/^export DIE_AREA = //p' flow/akikiki/config.mk))
+
+$(AKIKIKI)/sealring.gds: flow/akikiki/final.mk flow/akikiki/config.mk
 	mkdir -p $(dir $@)
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=2520 -rd height=2520 -rd output=$@ > $(AKIKIKI)/sealring.log 2>&1
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd output=$@ > $(AKIKIKI)/sealring.log 2>&1
 
 # the final stage reruns when its settings, the seal ring or the routed trellis change
 $(AKIKIKI)/final.inputs: $(AKIKIKI)/eco.done $(TRELLIS)/final.done $(AKIKIKI)/sealring.gds FORCE

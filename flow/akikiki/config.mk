@@ -30,8 +30,8 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(TRELLIS_VIEWS)/trellis_typ.lib
 
 # floorplan
-export DIE_AREA = 0 0 2520 2520
-export CORE_AREA = 360 360 2160 2160
+export DIE_AREA = 0 0 2445 2445
+export CORE_AREA = 360 360 2085 2085
 export KEEPOUT_SIZE = 250
 export FOOTPRINT_TCL = $(FLOW_DIR)/akikiki/pads.tcl
 export LOAD_ADDITIONAL_FILES = 0
