@@ -100,8 +100,8 @@ if {$mode eq "func"} {
   set_output_delay -clock core_clk -min 0.0 $status_outputs
 
   # chip reset
-  # rst_n is asynchronous and reaches only reset synchronizers, clock-loss monitors and the SPI
-  # reset flag, so its paths are bounded to one core period and have no hold check. The zero input
+  # rst_n is asynchronous and reaches only the core reset synchronizer and the SPI registers that it
+  # resets alone, so its paths are bounded to one core period and have no hold check. The zero input
   # delay only gives the paths a start, and the bound replaces its check.
   set_input_delay -clock core_clk 0.0 [get_ports rst_n]
   set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]

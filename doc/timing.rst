@@ -101,8 +101,8 @@ Exceptions
        the sample FIFOs, the clock-loss monitors and the SPI handshake
    * - the same bound from ``rst_n``
      - ``func``
-     - ``rst_n`` is asynchronous and reaches only reset synchronizers,
-       clock-loss monitors and the SPI reset flag
+     - ``rst_n`` is asynchronous and, with ``test_mode`` low, reaches only
+       the core reset synchronizer and the SPI registers that it resets alone
    * - ``set_max_delay`` of 8.51 ns with ``-ignore_clock_latency`` and a
        hold false path from the ``lhcp_clk`` and ``rhcp_clk`` ports to the
        first stage of their clock-loss synchronizers
@@ -204,29 +204,16 @@ counts once, and a held word once for every register that it reaches.
      - released at least 10 ns before the first ``spi_sclk`` edge
      - other
      - 95
-   * - redundant ``rst_n`` product
-     - ``rst_n``, ``core_clk`` and every other domain
-     - reset nets that follow their synchronizer alone while ``test_mode`` is
-       low
-     - other
-     - 1,825
    * - test reset bypass (``capture``)
      - ``rst_n``, ``core_clk``
      - ``rst_n`` straight to every reset pin, timed as a tester input
      - other
      - 6,360
 
-The bypass muxes of the core and sample reset synchronizers, and that of the
-SPI shift reset, were synthesized from gates that keep a redundant product of
-``rst_n`` and the synchronizer output (the drop flag in the SPI slave). Through
-it ``rst_n`` reaches every register behind these resets, 1,825 crossings in
-``func``. With ``test_mode`` low each of the four reset nets depends on its
-synchronizer register alone, and the term without ``rst_n`` covers the
-product, so a change of ``rst_n`` can neither move the net nor make it glitch.
-This was found by evaluating the four gate cones of the routed netlist over
-all their inputs. The check cannot prove it, because the structure is no
-longer a multiplexer. The check does not search ``shift``, in which the chains
-only shift.
+Every test bypass of a reset is one mux cell (``reset_mux``), so with
+``test_mode`` low ``rst_n`` reaches only the core reset synchronizer and the
+SPI registers listed above. The check does not search ``shift``, in which the
+chains only shift.
 
 ``trellis`` port budgets
 ------------------------

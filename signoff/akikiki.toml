@@ -133,16 +133,6 @@ from = ["u_core.u_spi.frame_open"]
 modes = ["func"]
 reason = "the drop flag and spi_csn release the reset of the SPI shift logic while spi_sclk is stopped, at least 10 ns before its first rising edge; the constraints bound the release to 8 ns"
 
-# Synthesis built the bypass muxes of the core and sample reset synchronizers and of the SPI shift reset from
-# gates that keep a redundant product of rst_n and the synchronizer output, so rst_n reaches every register
-# behind them. With test_mode low the product is covered by the term without rst_n, so it never changes the
-# reset nor makes it glitch.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["func"]
-reason = "redundant rst_n product in the synthesized reset bypass muxes; with test_mode low the reset nets of the core, the sample domains, the SPI shift logic and trellis follow only their synchronizer or the drop flag"
-
 # test modes
 [[crossing]]
 scheme = "other"
