@@ -1,22 +1,23 @@
 Floorplan
 =========
 
-``akikiki`` is a square die of 2,520 um with a 64-pad ring and a core of
-1,800 um. ``trellis`` is a hardened block of 440 um square at the centre of
-the core. The outline follows from the cell area of both levels at their first
-synthesis, the six SRAMs, the keep-out and the utilization target of 52%.
+``akikiki`` is a square die of 2,445 um with a 64-pad ring and a core of
+1,725 um. ``trellis`` is a hardened block of 440 um square at the centre of
+the core. The outline follows from the cell area of the routed chip, the six
+SRAMs, the keep-out and the utilization target of 52%.
 
 Outline
 -------
 
 The utilization counts the standard cells of both levels and the six SRAMs over
-the core area less the keep-out, on the final layout. The area at placement
-is the synthesized area with every register swapped for its scan twin
-(14.5 um2 more for each register). The clock tree and timing repair then add
-15 to 20%, which the derivation takes at 20%.
+the core area less the keep-out, on the final layout. Fill cells and the pad
+ring do not count.
 
-The top's logic is that of the first synthesis of the whole chip with
-``trellis`` as a black box (run 06), less its pads and SRAMs.
+The first outline (die 2,520 um, core 1,800 um) was derived from the first
+synthesis with a growth of 20% for the clock tree and repair. The tree and
+repair added less than that, so the routed chip filled 47.5% of it (run 16).
+The outline was then derived again from that routed layout, whose areas change
+little with the core size.
 
 .. list-table::
    :header-rows: 1
@@ -24,50 +25,42 @@ The top's logic is that of the first synthesis of the whole chip with
    * - item
      - area (um2)
      - source
-   * - ``trellis`` after the scan swap and port buffers, 4 states
-     - 87,216
-     - placement (run 05)
-   * - ``trellis`` final, with tree and repair
-     - 104,659
-     - 1.2 times the placed area
-   * - ``akikiki`` logic at synthesis, 53,506 cells with 7,126 registers
-     - 776,446
-     - synthesis of the top (run 06)
-   * - ``akikiki`` logic after the scan swap
-     - 879,773
-     - 14.5 um2 for each register
-   * - ``akikiki`` logic final, with tree and repair
-     - 1,055,728
-     - 1.2 times the placed area
+   * - ``akikiki`` standard cells, with scan, tree, repair and the hold ECO
+     - 936,454
+     - routed top on the 2,520 um die (run 16)
+   * - ``trellis`` standard cells
+     - 89,468
+     - routed ``trellis`` (run 16)
    * - six SRAMs of 416.64 x 191.34 um
      - 478,319
      - SRAM LEF
    * - sum
-     - 1,638,706
+     - 1,504,241
      -
    * - at 52%, plus the keep-out of 250 x 250 um
-     - 3,213,857
+     - 2,955,271
      -
 
-The square root gives a core side of 1,793 um, taken as 1,800 um. The
-placement rows snap it to 1,800.0 x 1,795.5 um. From the die edge to the
-inner edge of the pads is 320 um (70 um seal ring offset, 70 um bond pad and
-180 um pad), and the core ring and the pad routing take 40 um more, so the core
-starts 360 um inside the die and the die is 2,520 um. Each side then holds
-1,880 um of pad row for 16 pads of 80 um, which leaves 600 um of I/O fillers
-between the pads. At placement the utilization is 46.3% (run 07), and the
-outline is frozen with the RTL.
+The square root gives a core side of 1,719 um, taken as 1,725 um so that the
+routed area can grow by about 1% without passing 52%. The placement rows snap
+the core to 1,724.6 x 1,719.9 um. From the die edge to the inner edge of the
+pads is 320 um (70 um seal ring offset, 70 um bond pad and 180 um pad), and the
+core ring and the pad routing take 40 um more, so the core starts 360 um
+inside the die and the die is 2,445 um. Each side then holds 1,805 um of pad
+row for 16 pads of 80 um, which leaves 525 um of I/O fillers between the pads.
+The routed chip on this outline fills 51.8% of the core less the keep-out
+(936,009 um2 of top cells, run 17). The outline is frozen with the RTL.
 
-``trellis`` has 4,652 cells at 4 states. It is placed at 49.5% of its
-419.5 x 419.6 um core and will be near 59% once its tree and repair are in.
-Its die is 440 um, with a 10 um margin round the core for the pins.
+``trellis`` has 4,652 cells at 4 states. It is placed at 49.6% of its
+419.5 x 419.6 um core. Its die is 440 um, with a 10 um margin round the core
+for the pins.
 
 Regions
 -------
 
 Coordinates are in um from the lower left corner of the die. The core spans
-360 to 2,160 in x and 362.9 to 2,158.4 in y. The positions are those that the
-macro script derives from the core edges, as placed in run 07.
+360 to 2,084.6 in x and 362.9 to 2,082.8 in y. The positions are those that
+the macro script derives from the core edges, as placed in run 17.
 
 .. list-table::
    :header-rows: 1
@@ -77,11 +70,11 @@ macro script derives from the core edges, as placed in run 07.
      - orientation
      - pins face
    * - ``u_core/u_lhcp/u_delay/u_bank_even/u_sram``
-     - 360.4, 969.3
+     - 360.4, 931.5
      - MX
      - north, into the LHCP logic between the two banks
    * - ``u_core/u_lhcp/u_delay/u_bank_odd/u_sram``
-     - 360.4, 1,360.6
+     - 360.4, 1,322.8
      - R0
      - south, into the same channel
    * - ``u_core/u_rhcp/u_delay/u_bank_even/u_sram``
@@ -93,15 +86,15 @@ macro script derives from the core edges, as placed in run 07.
      - MX
      - north
    * - ``u_core/u_capture/u_bank_lhcp/u_sram``
-     - 996.9, 1,967.0
+     - 921.5, 1,891.4
      - R0
      - south
    * - ``u_core/u_capture/u_bank_rhcp/u_sram``
-     - 1,473.5, 1,967.0
+     - 1,398.2, 1,891.4
      - R0
      - south
    * - ``u_core/u_trellis``
-     - 1,040.2, 1,040.8
+     - 1,002.7, 1,003.0
      - R0
      - inputs south, decisions west, data bits north, clock, reset and scan east
 
@@ -111,10 +104,11 @@ apart and flush with the core edge. Rows stop 20 um short of every macro. The
 SRAM pins lie along one long edge, so each bank is mirrored rather than turned
 to face its logic.
 
-The northeast keep-out covers the core from 1,910 to 2,160 um in x and from
-1,908.4 to 2,158.4 um in y. It
+The northeast keep-out covers the core from 1,834.6 to 2,084.6 um in x and
+from 1,832.8 to 2,082.8 um in y. It
 has no rows, a placement blockage, and routing obstructions on Metal1 to
-Metal5, so only TopMetal1 and TopMetal2 straps cross it.
+Metal5, so only TopMetal1 and TopMetal2 straps cross it. The fill keeps out of
+it on every layer below TopMetal1 too.
 
 Pad ring
 --------
