@@ -10,6 +10,14 @@ synth = "$flow/trellis/synth/trellis.v"
 def = "$flow/trellis/results/ihp-sg13g2/trellis/base/6_final.def"
 gds = "$flow/trellis/results/ihp-sg13g2/trellis/base/6_final.gds"
 
+# the partition at its own pins against the reference model: ties, clamped
+# errors, restarts and interpolants out of order, which the link never presents
+[[extra_bench]]
+top = "trellis_exact_tb"
+files = ["tests/cases/trellis_exact/trellis_exact_tb.sv"]
+plusargs = ["+vectors=tests/cases/trellis_exact/trellis_vectors.hex"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trellis.sdc"]
