@@ -195,19 +195,7 @@ $(AKIKIKI)/final.done: $(AKIKIKI)/final.inputs $(AKIKIKI)/eco.done
 	$(call layout,akikiki,run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_2_final_report STAGE=6_final)
 	touch $@
 
-# metal, active and poly fill of the kit, one layer group per run, joined into one GDS
-FILL_GROUPS := ActGatP Metal TopMetal
-FILL_SKIP_ActGatP := -rd no_metal -rd no_topmetal
-FILL_SKIP_Metal := -rd no_activ -rd no_topmetal
-FILL_SKIP_TopMetal := -rd no_activ -rd no_metal
-
-$(AKIKIKI)/fill/%.gds: $(AKIKIKI)/final.done
-	mkdir -p $(dir $@)
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py $(FILL_SKIP_$*) -rd output_file=$@ $(AKIKIKI_RESULTS)/6_final.gds \
-	  > $(AKIKIKI)/fill/$*.log 2>&1
-
-$(AKIKIKI_RESULTS)/6_filled.gds: $(addprefix $(AKIKIKI)/fill/,$(addsuffix .gds,$(FILL_GROUPS))) flow/join_fill.py
-	$(PYTHON_EXE) flow/join_fill.py $(AKIKIKI_RESULTS)/6_final.gds $@ $(filter %.gds,$^)
+include flow/fill.mk
 
 $(AKIKIKI)/abstract.inputs: $(AKIKIKI)/final.done FORCE
 	$(call stamp,$@,flow/abstract.tcl constraints/akikiki.sdc constraints/akikiki_views.sdc)
