@@ -426,6 +426,131 @@ derotator, the decision-free error, the weight accumulator and the weighted
 sample of the gain tracker, both clamps of the timing loop filter, and the
 end stops of the combiner's wait counter and of the clock-return counter.
 
+Trellis partition bench
+-----------------------
+
+``signoff run signoff/trellis.toml`` judges ``trellis`` with the link bench,
+in which the partition is ``dut.u_core.u_trellis``. The link judges bits
+alone, and the detector's compares absorb a one-LSB error in an input
+register, a branch metric product or a metric constant. The partition
+therefore has a bench of its own, ``trellis_exact_tb``
+(tests/cases/trellis_exact/trellis_exact_tb.sv), which instantiates
+``trellis`` alone as ``dut`` and compares all seven decision and data pins
+in every core cycle with vectors from the reference model. A held value
+after a decision and the reset value after a restart are compared as well.
+``scan_out`` is not judged, because the netlist drives it from the chains.
+
+``tests/cases/trellis_exact/gen_vectors.py`` writes the vectors
+(``trellis_vectors.hex``). It runs the model's detector (``Trellis`` in
+``model/demod.py``) behind the input and output registers of the partition,
+with the latencies of :doc:`datapath` (Trellis detector): the decision
+leaves 3 cycles after its mid interpolant is in the input register, and the
+data bit 4 cycles after. Each line holds the inputs driven before one rising
+edge of ``core_clk`` and the outputs expected after it. The vectors hold one
+detector size (``STATES`` 4) and must be generated again after any change of
+``STATES`` or of the tables. Idle cycles carry random words, flags and tags
+throughout, and interpolants are 1 to 5 cycles apart, with one gap of 20
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - stimulus
+     - aim
+   * - a mid interpolant with no on-time one, two on-time ones in a row, two
+       mid ones in a row, 40 symbols with the mid interpolant in the cycle
+       after its on-time one
+     - the rules for unpaired interpolants, and the on-time terms and tag at
+       the shortest spacing
+   * - the tables' own channel without noise and with Gaussian noise of 64,
+       128, 200, 300 and 500 LSB
+     - decisions, errors and data bits with the survivors merged and not
+   * - 60 symbols of zeros, 150 within 6 LSB of zero
+     - every state's metric tied, survivors that stay apart for more than 32
+       symbols, so the data bit depends on the state selected
+   * - 720 rounding cases
+     - each of the 8 branch patterns with its total 2^j below or above a
+       step of the ``>>> 9`` (j from 0 to 8), where its state's compare ties
+       or leads by one LSB, or where its state ties the best state or misses
+       it by one LSB. A one-LSB error anywhere in the metric path then moves
+       a decision, the best state or the error. Where no symbol fits, the one
+       that draws the path metrics closest is sent, and the case is tried up
+       to four times
+   * - 150 symbols at full scale, 200 uniform over the whole range
+     - errors clamped at both ends, path metrics wrapping modulo 2^18
+   * - four restarts with the survivors filled: two with a symbol between
+       its mid interpolant and its decision, one with an on-time interpolant
+       held, and one between sections
+     - reset of every output, the fill count and the parity
+
+The file holds 15,113 cycles with 3,581 decisions and 3,420 data bits. The
+generator counted 20 exact ties in the add-compare-select, 1,216 ties for
+the best state, 66 errors clamped high and 47 low, and found 314 of the 720
+rounding cases. The run takes 0.17 s in Verilator and passes in the
+simulator as well. A flipped expected decision bit in a copy of the vectors
+and a missing vector file both made it fail.
+
+``signoff run signoff/trellis.toml --only mutants -j 4`` at commit 11db39a
+(130 s) gave these figures. Those of the link bench alone are from the same
+run's notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - benches
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+   * - link bench alone
+     - 15 (50%)
+     - 12 (60%)
+   * - link and partition benches
+     - 29 (97%)
+     - 20 (100%)
+
+The partition bench catches the input register bits, the on-time value and
+product faults, the error bits and constants, path metric bits, the mid
+and on-time term faults, the enables of the branch and survivor registers
+(``take_ontime``, ``take_mid``, ``state_valid``, ``select_filled``), and the
+lost resets of ``dec_err`` and of the fill count. Four more draws of the
+same bench and vectors (``--seed`` 2 to 5) caught 30, 30, 29 and 29 of 30 and
+20 of 20 each. Across the five draws three mutants survive, and none of them
+can change a pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant (draw)
+     - why no input shows it
+   * - bit 3 of the on-time term of pattern 3 stuck at 1 in the sum with
+       its mid product (default draw)
+     - the term is ``608 * y0 - 299,074``, and 608 is a multiple of 32 while
+       299,074 leaves 2, so bits 0 to 4 of the term are always 11110. The
+       bit is already 1
+   * - bit 4 of the on-time term register of pattern 3 stuck at 1
+       (``--seed 4``)
+     - the same bit pattern holds it at 1 after every on-time interpolant.
+       Only the reset value 0 differs, and a mid interpolant uses the term
+       only after an on-time one has loaded it
+   * - the negative clamp of the error of a candidate with ``REF0`` of -608
+       read as -1 instead of -2,048 (``--seed 5``)
+     - the clamp needs ``y0`` above 1,440. The candidates are pattern 1 at
+       state 0 and pattern 4 at state 2, and at such ``y0`` the candidate of
+       ``REF0`` -416 from the same predecessor (pattern 5 at state 2, or
+       pattern 0 at state 0) has a branch metric at least 379 larger. The
+       clamped candidate then never wins the best state, and only the best
+       state's error reaches ``dec_err``
+
+For each of them the equivalence proof of the mutant check stopped at its
+limit without a result, so the check counts it as a survivor. The arguments
+above were made by hand and not run as proofs. The partition bench counts at
+sign-off but not at a release, where the link bench alone stays below both
+bars. The same configuration with ``--only coverage`` passes with 100% of
+lines and branches, which the link bench reaches alone. The gate-level runs
+of sign-off use the link bench only, and the partition bench has not been run
+on the netlists.
+
 Reset check
 -----------
 
@@ -515,7 +640,9 @@ the build and the eleven link runs, within the 40 s budget, and the runs
 themselves 16.2 s of Verilator wall time. The exact bench's five runs take
 0.6 s. The mutant figures meet both bars with the two benches (26 of 30 and
 17 of 20); the link bench alone catches 16 of 30, which falls short of the
-bar that applies at a release. Before the RTL was complete, the
+bar that applies at a release. At the partition's own level the link and
+partition benches catch 29 of 30 and 20 of 20, and the link bench alone 15
+and 12. Before the RTL was complete, the
 link bench's stimulus and checkers were run against a behavioural stand-in of
 the pins, which showed that each kind of check fails on a faulty response (a
 drop flag that discards the first frame after reset, a read cut by ``rst_n``
