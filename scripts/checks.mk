@@ -1,8 +1,8 @@
 # project checks on the outputs of the sign-off runs
 
 # sign-off runs, one folder each
-TRELLIS_SIGNOFF ?= build/flow-4/so-trellis2
-AKIKIKI_SIGNOFF ?= build/flow-5/so-akikiki
+TRELLIS_SIGNOFF ?= build/signoff/trellis
+AKIKIKI_SIGNOFF ?= build/signoff/akikiki
 CHECKS := build/checks
 
 # corners, named as sign-off names them
