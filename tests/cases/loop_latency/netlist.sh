@@ -35,6 +35,9 @@ if [ "$stages" -gt 0 ]; then
   top=$(pwd)/akikiki_lengthened.v
 fi
 
+python3 "$here/resolve_probes.py" "$here/loop_latency_netlist_tb.sv" loop_latency_netlist_tb.sv "$top" "$trellis" \
+  || fail "the bench's probes are not registers of these netlists"
+
 {
   echo "+define+FUNCTIONAL"
   echo "-v $cells/sg13g2_stdcell/verilog/sg13g2_udp.v"
@@ -44,7 +47,7 @@ fi
   echo "-v $cells/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$trellis"
   echo "$top"
-  echo "$here/loop_latency_netlist_tb.sv"
+  echo "$(pwd)/loop_latency_netlist_tb.sv"
 } > files.f
 
 "$root/tools/simulate_netlist" files.f loop_latency_netlist_tb > run.log 2>&1
