@@ -31,7 +31,7 @@ define stamp
 endef
 
 .PHONY: FORCE all place check check-plan-test scan-check-test scan-shift scan-shift-test trellis-views trellis-cts trellis-grt trellis-route trellis-final akikiki-cts akikiki-grt akikiki-route akikiki-final akikiki-fill trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
-  akikiki-place akikiki-eco akikiki-views handoff signoff trellis-signoff akikiki-signoff scan-shift-final loop-latency-final counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
+  akikiki-place akikiki-eco akikiki-views handoff signoff trellis-signoff akikiki-signoff scan-shift-final xcheck-final loop-latency-final counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
 FORCE:
 
 all: place
@@ -370,6 +370,10 @@ scan-shift-final: $(TRELLIS)/final.done $(AKIKIKI)/final.done
 	sh tests/cases/scan_shift/shift.sh akikiki $(AKIKIKI_RESULTS)/6_final.v $(AKIKIKI_RESULTS)/scan_chains.txt $(SCAN_SHIFT)/akikiki-final \
 	  $(TRELLIS_RESULTS)/6_final.v
 
+# four-state reset check of the routed netlists
+xcheck-final: $(TRELLIS)/final.done $(AKIKIKI)/final.done
+	FLOW_BUILD=$(FLOW_BUILD) $(PIN_THREADS) sh tests/cases/xcheck/xcheck.sh final
+
 # combining loop latency on the routed netlists
 loop-latency-final: $(TRELLIS)/final.done $(AKIKIKI)/final.done
 	sh tests/cases/loop_latency/netlist.sh $(AKIKIKI_RESULTS)/6_final.v $(TRELLIS_RESULTS)/6_final.v $(FLOW_BUILD)/loop_latency
@@ -379,7 +383,7 @@ loop-latency-final: $(TRELLIS)/final.done $(AKIKIKI)/final.done
 # one gave, and the target fails at the end if any did.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := handoff trellis-signoff akikiki-signoff project-checks scan-shift-final loop-latency-final
+SIGNOFF_STEPS := handoff trellis-signoff akikiki-signoff project-checks scan-shift-final xcheck-final loop-latency-final
 
 trellis-signoff:
 	$(PIN_THREADS) signoff run signoff/trellis.toml -j $(THREADS) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/trellis $(SIGNOFF_ARGS)

@@ -1,16 +1,17 @@
 #!/bin/sh
-# usage: xcheck.sh VIEW... (rtl, synth, place); RTL_DIR selects another copy of the RTL
+# usage: xcheck.sh VIEW... (rtl, synth, place, final); RTL_DIR selects another copy of the RTL and
+# FLOW_BUILD another build folder
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl_dir=$(cd "$root" && cd "${RTL_DIR:-rtl}" && pwd) || exit 1
-flow=$root/build/flow
+flow=${FLOW_BUILD:-$root/build/flow}
 work_root=$root/build/xcheck
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref
 lefs=$FLOW_HOME/platforms/ihp-sg13g2/lef
 sram=RM_IHPSG13_1P_512x32_c2_bm_bist
 
 if [ $# -eq 0 ]; then
-  echo "usage: xcheck.sh VIEW... (rtl, synth, place)"
+  echo "usage: xcheck.sh VIEW... (rtl, synth, place, final)"
   exit 1
 fi
 
@@ -74,6 +75,13 @@ run_view() {
       placed_netlist "$lefs/sg13g2_tech.lef $lefs/sg13g2_stdcell.lef $lefs/sg13g2_io.lef $lefs/bondpad_70x70.lef \
         $cells/sg13g2_sram/lef/$sram.lef $trellis_lef" "$top_def" "$work/akikiki.v" || return 1
       { models; echo "$work/akikiki.v"; echo "$work/trellis.v"; bench; } > files.f
+      "$root/tools/simulate_netlist" files.f tb_xcheck 1 > run.log 2>&1
+      ;;
+    final)
+      top_netlist=$flow/akikiki/results/ihp-sg13g2/akikiki/base/6_final.v
+      trellis_netlist=$flow/trellis/results/ihp-sg13g2/trellis/base/6_final.v
+      need "$top_netlist" "$trellis_netlist" || return 1
+      { models; echo "$top_netlist"; echo "$trellis_netlist"; bench; } > files.f
       "$root/tools/simulate_netlist" files.f tb_xcheck 1 > run.log 2>&1
       ;;
     *)
