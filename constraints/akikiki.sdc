@@ -145,13 +145,14 @@ if {$mode eq "func"} {
   set_false_path -hold -from [get_clocks spi_frame] -to [get_clocks spi_sclk]
 
   # drop flag scan data
-  # The only paths between spi_frame and core_clk are the scan chain into and out of the drop flag.
-  # They carry data only in shift, where the flag runs on core_clk, so in func they are bounded to one
-  # core period like the other crossings and have no hold check.
-  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_frame]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_frame]
-  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks spi_frame] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks spi_frame] -to [get_clocks core_clk]
+  # The scan chain into and out of the drop flag carries data only in shift, where the flag runs on
+  # core_clk. In func these paths are bounded to one core period like the other crossings and have no
+  # hold check. They are named by the flag's pins, because its neighbours in the chain, and so their
+  # clocks, follow placement.
+  set_max_delay 8.51 -ignore_clock_latency -to [get_pins u_core/u_spi/frame_open*/SCD]
+  set_false_path -hold -to [get_pins u_core/u_spi/frame_open*/SCD]
+  set_max_delay 8.51 -ignore_clock_latency -from [get_pins u_core/u_spi/frame_open*/CLK] -to [get_pins */SCD]
+  set_false_path -hold -from [get_pins u_core/u_spi/frame_open*/CLK] -to [get_pins */SCD]
 } else {
   # tester interface
   set tester_inputs [get_ports {lhcp_* rhcp_* spi_sclk spi_csn spi_mosi rst_n scan_en test_mode}]
