@@ -42,7 +42,7 @@ Stages
        top holds the routed ``trellis`` and the kit's seal ring
    * - fill
      - ``akikiki-fill``
-     - the kit's active, poly and metal fill in the GDS of the top
+     - Activ, GatPoly and metal fill in the GDS of the top
    * - views of ``trellis``
      - ``trellis-views`` (a prerequisite of the top's floorplan)
      - abstract LEF of the routed block, and Liberty at the slow, fast and
@@ -120,15 +120,179 @@ the repairs on global routes see them too (run 13).
 
 The final stage of the top streams the routed ``trellis`` GDS in place of its
 abstract and places the kit's seal ring, drawn for the 2,520 um die, at the
-die edge. The kit's fill script then runs three times in parallel on that GDS,
-once for active and poly, once for Metal1 to Metal5 and once for TopMetal1 and
-TopMetal2, and ``flow/join_fill.py`` copies the fill of each run into one GDS
-(``6_filled.gds``), which sign-off reads. The I/O fillers between the pads are
+die edge. Fill is then added to that GDS, as described below, and sign-off
+reads the filled GDS (``6_filled.gds``). The I/O fillers between the pads are
 placed with the pad ring.
 
 The timing views of ``trellis`` are written from the final database with
 extracted parasitics and the clock tree propagated, so the top reads the
 block's routed clock-to-output and its real clock latency.
+
+Fill
+----
+
+The fill of the top exists only in its GDS. ``flow/fill.py`` fills Activ and
+GatPoly in one run and Metal1 to Metal5 in another, the kit's filler script
+fills TopMetal1 and TopMetal2 in a third, and ``flow/join_fill.py`` copies the
+three results into ``6_filled.gds`` (``flow/fill.mk``). Each fill shape of the
+project's own runs is a rectangle on the filler datatype (22) in the top cell,
+on the 5 nm grid, and is connected to nothing. Each run logs the density of
+its layers, drawn shapes and fill together, over the die and in every window
+of 800 um at a step of 400 um. These are the fill's own figures, and sign-off
+judges the density with the kit's deck.
+
+Fill keeps 5 um inside the seal ring, because Seal.b keeps Activ 4.9 um from
+it. It stays out of the northeast keep-out on every layer below TopMetal1,
+which must stay empty there, so only the kit's TopMetal1 and TopMetal2 fill
+crosses it.
+
+Activ and GatPoly
+~~~~~~~~~~~~~~~~~
+
+No device layer may lie over a cell, and the rows are full of cells and filler
+cells, so the active fill goes only where there is no cell: between the seal
+ring and the pads, between the pads and the core, and in the margins of 20 um
+round the macros. The fill keeps 1.1 um from every cell outline, which meets
+each spacing that the kit asks of it to Activ, GatPoly, Cont, pSD, NWell and
+TRANS inside the cells. The free area is cut into rectangles, and these into
+pieces of at most 5.4 um. Each piece takes an Activ:filler square 0.6 um
+inside its edges under a GatPoly:filler square 0.4 um inside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - kit (um)
+     - fill (um)
+   * - AFil.a1, AFil.a: Activ:filler width
+     - 1.0 to 5.0
+     - 1.0 to 4.2
+   * - AFil.b: Activ:filler space
+     - 0.42 (1.0 in the kit's tech table)
+     - 1.2 or more
+   * - GFil.b, GFil.a: GatPoly:filler width
+     - 0.7 to 5.0
+     - 1.4 to 4.6
+   * - GFil.c: GatPoly:filler space
+     - 0.8
+     - 0.8 or more
+   * - GFil.j: GatPoly:filler end cap over Activ:filler
+     - 0.18
+     - 0.2
+   * - AFil.c to AFil.e, GFil.d to GFil.f: space to the cells' layers
+     - 0.42 to 1.1
+     - 1.1 from each cell outline
+
+Metal1 to Metal5
+~~~~~~~~~~~~~~~~
+
+The kit's metal filler puts squares of 1 um and of 3.5 or 4 um on fixed
+rasters, 1.5 to 2 um apart and 0.42 um from any metal. The routes of the core
+leave gaps of a few micrometres at every offset, and such squares seldom fit
+into them. In run 13 the core therefore took 7 to 10% of Metal2 fill, and 31
+of its windows on Metal2 to Metal5 stayed between 14.9 and 24.9% against the
+25% of MFil.h, while the pad ring and the empty band round the core, which the
+kit filled densely, held the global densities at 36 to 44%.
+
+The project's filler works in tiles of 100 um on the free space of each
+layer, which is the space 0.21 um or more from its metal. It cuts that space
+into rectangles along one direction and fills them, then cuts what is left
+along the other direction and fills that, and keeps whichever order fills
+more. Rectangles are split into pieces of at most 5 um, and each piece is
+filled 0.21 um inside its edges, so fill keeps 0.42 um from metal and from
+other fill (MFil.b, MFil.c) and is 1.0 to 4.5 um wide (MFil.a1, MFil.a2).
+
+A piece is filled to a share of its area at most. Drawn metal, most of it in
+the pad ring, already covers 27 to 31% of the die on Metal3 to Metal5, and the
+kit allows 60% over the die (M3.k to M5.k), so these layers take the smaller
+shares. Metal2 leaves the narrowest gaps in the core and takes the largest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - share of each piece
+   * - Metal1
+     - 0.5
+   * - Metal2
+     - 0.6
+   * - Metal3, Metal4
+     - 0.45
+   * - Metal5
+     - 0.4
+
+Metal fill stays out of the pad ring's cells and, on Metal1 to Metal4, out of
+the SRAMs, which have no Metal5. It does cross ``trellis``, whose routed metal
+is in the GDS.
+
+Densities
+~~~~~~~~~
+
+The table compares the final GDS of run 13 with the kit's metal fill and no
+active fill against the same GDS with this fill. The figures over the die are
+those of the kit's density deck. The deck reports only the windows that fail,
+so the lowest window of 800 um is computed as the fill's own log computes it. With this fill the drc check of sign-off ran the kit's
+main deck and its density rules and found no marker (3,039 s). The active run
+takes about 1.5 minutes and the metal run about 4 minutes on 4 threads, each
+under 1 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - limits over the die and in a window (%)
+     - die, run 13 (%)
+     - die, this fill (%)
+     - lowest window, run 13 (%)
+     - lowest window, this fill (%)
+   * - Activ
+     - 35 to 55, 25 to 65
+     - 30.01
+     - 37.96
+     - 25.3
+     - 29.9
+   * - GatPoly
+     - 15 at least
+     - 10.07
+     - 19.85
+     - 4.3
+     - 14.3
+   * - Metal1
+     - 35 to 60, 25 to 75
+     - 40.28
+     - 44.57
+     - 26.4
+     - 38.6
+   * - Metal2
+     - 35 to 60, 25 to 75
+     - 36.28
+     - 37.50
+     - 15.7
+     - 29.4
+   * - Metal3
+     - 35 to 60, 25 to 75
+     - 42.43
+     - 48.88
+     - 14.9
+     - 31.4
+   * - Metal4
+     - 35 to 60, 25 to 75
+     - 42.92
+     - 50.65
+     - 15.2
+     - 35.8
+   * - Metal5
+     - 35 to 60, 25 to 75
+     - 43.94
+     - 50.03
+     - 19.7
+     - 36.2
+
+No window exceeds 43% on Activ or 58% on any metal. TopMetal1 and TopMetal2
+keep the kit's fill at 46.12 and 39.65%. Sign-off runs the kit's main deck
+only, so the fill rules of its full deck that the main one leaves out (AFil.a,
+AFil.b, GFil.a to GFil.c, GFil.j, MFil.a1, MFil.b) are met by construction, as
+the tables above give, and were not run.
 
 Scan chains
 -----------
