@@ -248,45 +248,54 @@ class Areas(db.TileOutputReceiver):
         self.area = {}
 
     def put(self, ix, iy, tile, value, dbu, clip):
-        self.area[(ix, iy)] = value
+        self.area[(ix, iy)] = value * dbu * dbu
 
 
-STEP = 40.0
 WINDOW = 800.0
+STEP = WINDOW / 2
 NAMES = {1: "Activ", 5: "GatPoly", 8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5"}
 die_um = die.to_dtype(dbu)
 
 
 def starts(low, high):
-    values = [low + WINDOW / 2 * i for i in range(int((high - low - WINDOW) // (WINDOW / 2)) + 1)]
+    values = [low + STEP * i for i in range(int((high - low - WINDOW) // STEP) + 1)]
     if values[-1] + WINDOW < high:
         values.append(high - WINDOW)
     return values
 
 
-for (number, datatype) in fill:
+# areas in tiles of half a window, on a grid that starts at the given offset from the die's corner
+def tile_areas(number, datatype, offset_x, offset_y):
     processor = db.TilingProcessor()
     processor.threads = threads
     processor.tile_size(STEP, STEP)
-    processor.tile_origin(die_um.left, die_um.bottom)
-    processor.frame = die_um
+    processor.tile_origin(die_um.left + offset_x, die_um.bottom + offset_y)
+    processor.frame = db.DBox(die_um.left + offset_x, die_um.bottom + offset_y, die_um.right, die_um.top)
     processor.input("drawn", chip, top.cell_index(), layer(number))
     processor.input("fill", output, output_top.cell_index(), output.layer(number, datatype))
     areas = Areas()
     processor.output("area", areas)
     processor.queue("_output(area, ((drawn + fill) & _tile).area)")
     processor.execute(f"density of {NAMES[number]}")
+    return areas.area
 
-    def density(x, y, width, height):
-        ix0, iy0 = int(round((x - die_um.left) / STEP)), int(round((y - die_um.bottom) / STEP))
-        ix1, iy1 = ix0 + int(round(width / STEP)), iy0 + int(round(height / STEP))
-        area = sum(areas.area.get((ix, iy), 0) for ix in range(ix0, ix1) for iy in range(iy0, iy1))
-        return 100.0 * area * dbu * dbu / (width * height)
 
-    xs, ys = starts(die_um.left, die_um.right), starts(die_um.bottom, die_um.top)
-    windows = {(x, y): density(x, y, WINDOW, WINDOW) for x in xs for y in ys}
+for (number, datatype) in fill:
+    grids = {}
+    windows = {}
+    for x in starts(die_um.left, die_um.right):
+        for y in starts(die_um.bottom, die_um.top):
+            offset = ((x - die_um.left) % STEP, (y - die_um.bottom) % STEP)
+            if offset not in grids:
+                grids[offset] = tile_areas(number, datatype, *offset)
+            ix = int(round((x - die_um.left - offset[0]) / STEP))
+            iy = int(round((y - die_um.bottom - offset[1]) / STEP))
+            area = sum(grids[offset].get((ix + i, iy + j), 0) for i in (0, 1) for j in (0, 1))
+            windows[(x, y)] = 100.0 * area / (WINDOW * WINDOW)
+    die_density = 100.0 * sum(grids[(0.0, 0.0)].values()) / (die_um.width() * die_um.height())
     low, high = min(windows, key=windows.get), max(windows, key=windows.get)
-    print(f"{NAMES[number]}: global {density(die_um.left, die_um.bottom, die_um.width(), die_um.height()):.2f}%, "
+    print(f"{NAMES[number]}: global {die_density:.2f}%, "
           f"windows {windows[low]:.2f}% at {low} to {windows[high]:.2f}% at {high}")
-    for y in reversed(ys):
+    xs = sorted({x for x, y in windows})
+    for y in sorted({y for x, y in windows}, reverse=True):
         print(f"  {y:6.0f} " + " ".join(f"{windows[(x, y)]:6.2f}" for x in xs))
