@@ -36,6 +36,10 @@ Stages
    * - detailed route
      - ``trellis-route``, ``akikiki-route``
      - detailed routes on Metal2 to Metal5 and filler cells
+   * - hold ECO of the top
+     - ``akikiki-eco``
+     - hold repair in every mode on the extracted routes, and new routes for
+       the nets that it touched
    * - final
      - ``trellis-final``, ``akikiki-final``
      - the final database and its DEF, extraction, and the GDS, which at the
@@ -43,11 +47,16 @@ Stages
    * - fill
      - ``akikiki-fill``
      - Activ, GatPoly and metal fill in the GDS of the top
-   * - views of ``trellis``
-     - ``trellis-views`` (a prerequisite of the top's floorplan)
-     - abstract LEF of the routed block, and Liberty at the slow, fast and
+   * - views
+     - ``trellis-views`` (a prerequisite of the top's floorplan),
+       ``akikiki-views``
+     - abstract LEF of the routed level, and Liberty at the slow, fast and
        typical corners on extracted parasitics, each written in a session of
-       its own
+       its own (``flow/abstract.tcl``)
+   * - hand-off
+     - ``handoff``
+     - GDS, LEF, Liberty, netlist, SPEF and constraints of both levels in
+       ``build/flow/handoff``, with their checksums in ``SHA256SUMS``
 
 Synthesis aims at 0.88 of the clock period. The scan swap after synthesis adds
 about 0.13 ns of setup to every register, and the 5% derates and the placed
@@ -111,6 +120,15 @@ through a buffer beside that net's driver, before the tree hook repairs hold
 on the paths that leave them. Forwarded and pad paths are judged with the slow
 corner alone loaded, as sign-off times them.
 
+The sample pads pass a falling edge about 0.8 ns later than a rising one at
+the slow corner, so the eleven falling-edge registers of each sample unit,
+clocked by that edge through an inverter each, lagged the mean of their clock
+by 0.76 ns against the 0.75 ns that the port budget allows (run 13). The same
+hook clocks them from a net of their branch that comes ``SAMPLE_CLOCK_SHIFT``
+(0.35 ns) earlier, through one buffer or inverter for up to eight registers,
+and removes the inverters that clocked them one by one (run 16). Every tap
+keeps the fanout limit of 8.
+
 The constraints that the flow reads are those of ``func``, which leave out the
 hold and removal checks of the tester's inputs and of the reset bypass in
 ``shift`` and ``capture``. At the top, ``flow/test_modes.tcl`` adds both test
@@ -119,10 +137,21 @@ after the tree (with a margin of 0.05 ns) and before global routing, so that
 the repairs on global routes see them too (run 13).
 
 The final stage of the top streams the routed ``trellis`` GDS in place of its
-abstract and places the kit's seal ring, drawn for the 2,520 um die, at the
+abstract and places the kit's seal ring, drawn for the die of ``DIE_AREA``, at the
 die edge. Fill is then added to that GDS, as described below, and sign-off
 reads the filled GDS (``6_filled.gds``). The I/O fillers between the pads are
 placed with the pad ring.
+
+The flow's timer extracts its wires with the nominal rules, while sign-off
+extracts the fast corner lighter, so a hold path that the flow reads at
+0.07 ns can miss at sign-off (run 16). After detailed routing the top's ECO
+stage (``flow/eco.tcl``) starts from the routed database, extracts it, and
+repairs hold in all three modes at both corners with a margin of
+``ECO_HOLD_MARGIN`` (0.08 ns). It records every cell's place first, and
+afterwards takes up the wires of each net that joins a new or moved cell, so
+that only those nets are routed again. It always starts from the database that
+detailed routing left (``5_route_pre_eco.odb``), so it gives the same result
+when it runs again.
 
 The timing views of ``trellis`` are written from the final database with
 extracted parasitics and the clock tree propagated, so the top reads the
@@ -520,3 +549,35 @@ to its RTL in CI. Its early sign-off reads the placed DEF, because the
 exceptions for the scan paths of the SPI drop flag match only once the chains
 are stitched (run 11). Every tool run takes at most ``THREADS`` (8) threads on
 the processors ``CPUS`` (0-7).
+
+Sign-off from the sources
+-------------------------
+
+``make signoff`` builds both levels from the sources to their hand-off views,
+runs the sign-off command on ``trellis`` and then on ``akikiki`` (with the
+``trellis`` run as its block run), and then the project's own checks on those
+runs and on the routed netlists. Every step runs whatever an earlier one gave,
+so the target also serves while some results are dirty. Each step's output is
+in ``build/signoff/STEP.log``, and the target fails at the end when any step
+failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it runs
+   * - ``handoff``
+     - the flow of both levels to the filled GDS and the views, and the
+       hand-off folder
+   * - ``trellis-signoff``, ``akikiki-signoff``
+     - ``signoff run`` of each level into ``build/signoff/LEVEL``;
+       ``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``
+   * - ``project-checks``
+     - flat timing, port skew, drop and current density, and utilization
+       (see the checks chapter)
+   * - ``scan-shift-final``
+     - a shift of 512 bits through every chain of the routed netlists
+   * - ``xcheck-final``
+     - the four-state reset check on the routed netlists
+   * - ``loop-latency-final``
+     - the combining loop's latency on the routed netlists
