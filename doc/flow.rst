@@ -261,7 +261,9 @@ The table compares the final GDS of run 13 with the kit's metal fill and no
 active fill against the same GDS with this fill. The figures over the die are
 those of the kit's density deck. The deck reports only the windows that fail,
 so the lowest window of 800 um is computed as the fill's own log computes it. With this fill the drc check of sign-off ran the kit's
-main deck and its density rules and found no marker (3,039 s). The active run
+main deck and its density rules and found no marker (3,039 s). The lvs check
+on the same GDS found no open, no short and no device outside the cells, as on
+run 13, and left only the open item of the ``trellis`` GDS. The active run
 takes about 1.5 minutes and the metal run about 4 minutes on 4 threads, each
 under 1 GB.
 
