@@ -148,11 +148,13 @@ if {$mode eq "func"} {
   # The scan chain into and out of the drop flag carries data only in shift, where the flag runs on
   # core_clk. In func these paths are bounded to one core period like the other crossings and have no
   # hold check. They are named by the flag's pins, because its neighbours in the chain, and so their
-  # clocks, follow placement.
-  set_max_delay 8.51 -ignore_clock_latency -to [get_pins u_core/u_spi/frame_open*/SCD]
-  set_false_path -hold -to [get_pins u_core/u_spi/frame_open*/SCD]
-  set_max_delay 8.51 -ignore_clock_latency -from [get_pins u_core/u_spi/frame_open*/CLK] -to [get_pins */SCD]
-  set_false_path -hold -from [get_pins u_core/u_spi/frame_open*/CLK] -to [get_pins */SCD]
+  # clocks, follow placement. Before the scan swap the flag has no scan pin and no such path.
+  if {[llength [get_pins -quiet u_core/u_spi/frame_open*/SCD]]} {
+    set_max_delay 8.51 -ignore_clock_latency -to [get_pins u_core/u_spi/frame_open*/SCD]
+    set_false_path -hold -to [get_pins u_core/u_spi/frame_open*/SCD]
+    set_max_delay 8.51 -ignore_clock_latency -from [get_pins u_core/u_spi/frame_open*/CLK] -to [get_pins */SCD]
+    set_false_path -hold -from [get_pins u_core/u_spi/frame_open*/CLK] -to [get_pins */SCD]
+  }
 } else {
   # tester interface
   set tester_inputs [get_ports {lhcp_* rhcp_* spi_sclk spi_csn spi_mosi rst_n scan_en test_mode}]
