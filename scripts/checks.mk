@@ -129,6 +129,8 @@ project-checks-test:
 	$(call expect_failure,tight_clock,flat-timing-tight TIGHT_SDC=$(abspath $(TIGHT_SDC)),flat_timing)
 	$(call expect_failure,port_skew,akikiki-port-skew PORT_SKEW_FLOOR=0.1 PORT_SKEW_SHARE=0.01,port_skew)
 	$(call expect_failure,current,trellis-power-grid CURRENT_SCALE=25,em)
+	$(call expect_failure,current_top,akikiki-power-grid CURRENT_SCALE=25,em)
+	$(call expect_failure,no_via1,trellis-power-grid TRELLIS_SIGNOFF=$(FAULTS)/no_via1,em_shapes)
 	$(call expect_failure,drop,trellis-power-grid TRELLIS_DROP_PCT=0.02,ir)
 	$(call expect_failure,no_voltage,trellis-power-grid TRELLIS_SIGNOFF=$(FAULTS)/no_voltage,inputs)
 	$(call expect_failure,utilization,akikiki-utilization CHIP_UTILIZATION_PCT=45,utilization)

@@ -11,6 +11,7 @@ from collections import defaultdict
 
 GRID = 20.0
 TOLERANCE = 0.002
+PAD_SUM_SHARE = 0.01
 
 
 class Failure(Exception):
@@ -52,32 +53,33 @@ def read_lef(path, tech):
             while index < len(words) and words[index][:2] != ["END", "PROPERTYDEFINITIONS"]:
                 index += 1
         elif keyword == "LAYER" and len(line) == 2:
-            layer = {"name": line[1], "type": None, "density": None}
+            layer = {"name": line[1], "type": None, "density": None, "pitch": None}
             while index < len(words) and words[index][:2] != ["END", line[1]]:
                 item = words[index]
                 if item and item[0] == "TYPE":
                     layer["type"] = item[1]
+                if item and item[0] == "PITCH":
+                    layer["pitch"] = float(item[1])
                 if item and item[0] == "DCCURRENTDENSITY" and item[1] == "AVERAGE":
                     layer["density"] = float(item[2])
                 index += 1
             tech["layers"][line[1]] = layer
             tech["order"].append(line[1])
         elif keyword == "VIA" and len(line) >= 2:
-            cuts = defaultdict(int)
+            rects = []
             current = None
             while index < len(words) and not (words[index][:1] == ["END"] and words[index][1:2] == [line[1]]):
                 item = words[index]
                 if item and item[0] == "LAYER":
                     current = item[1]
                 elif item and item[0] == "RECT":
-                    cuts[current] += 1
+                    rects.append((current, *map(float, item[1:5])))
                 index += 1
-            tech["vias"][line[1]] = dict(cuts)
+            tech["vias"][line[1]] = rects
         elif keyword == "MACRO" and len(line) == 2:
             name = line[1]
             macro = {"size": (0.0, 0.0), "pins": defaultdict(list), "class": None}
             pin = None
-            use = None
             layer = None
             while index < len(words) and words[index][:2] != ["END", name]:
                 item = words[index]
@@ -86,12 +88,10 @@ def read_lef(path, tech):
                 elif item[:1] == ["SIZE"]:
                     macro["size"] = (float(item[1]), float(item[3]))
                 elif item[:1] == ["PIN"]:
-                    pin, use = item[1], None
-                elif item[:1] == ["USE"] and pin:
-                    use = item[1]
+                    pin = item[1]
                 elif item[:1] == ["LAYER"] and pin:
                     layer = item[1]
-                elif item[:1] == ["RECT"] and pin and use in ("POWER", "GROUND"):
+                elif item[:1] == ["RECT"] and pin:
                     macro["pins"][pin].append((layer, *map(float, item[1:5])))
                 elif item[:1] == ["END"] and item[1:2] == [pin]:
                     pin = None
@@ -146,7 +146,105 @@ class Shapes:
                 if a == b:
                     across = min(x1 - x0, y1 - y0)
                 found = across if found is None else max(found, across)
+        if found is None and (a[0] == b[0] or a[1] == b[1]):
+            found = self.spanned_width(layer, a, b)
+        elif found is None:
+            # a slanted segment across merged rectangles goes by the better of its two right-angled paths
+            paths = []
+            for corner in ((b[0], a[1]), (a[0], b[1])):
+                legs = [self.spanned_width(layer, a, corner), self.spanned_width(layer, corner, b)]
+                if None not in legs:
+                    paths.append(min(legs))
+            found = max(paths) if paths else None
         return found
+
+    def spanned_width(self, layer, a, b):
+        """Width of a straight segment that runs through several abutting or overlapping rectangles, as the
+        analysis merges them: the narrowest of the widest rectangles along it, or None where a gap is left."""
+        along = 0 if a[1] == b[1] else 1
+        level = a[1 - along]
+        low, high = sorted((a[along], b[along]))
+        pieces = set()
+        for bucket in range(int(low // GRID), int(high // GRID) + 1):
+            key = (layer, bucket, int(level // GRID)) if along == 0 else (layer, int(level // GRID), bucket)
+            for rect in self.buckets.get(key, ()):
+                if rect[1 - along] - TOLERANCE <= level <= rect[3 - along] + TOLERANCE \
+                        and rect[along] <= high + TOLERANCE and rect[2 + along] >= low - TOLERANCE:
+                    pieces.add(rect)
+        edges = sorted({low, high} | {edge for rect in pieces for edge in (rect[along], rect[2 + along]) if low < edge < high})
+        found = None
+        for start, end in zip(edges, edges[1:]):
+            middle = (start + end) / 2
+            across = [rect[3 - along] - rect[1 - along] for rect in pieces
+                      if rect[along] - TOLERANCE <= middle <= rect[2 + along] + TOLERANCE]
+            if not across:
+                return None
+            found = max(across) if found is None else min(found, max(across))
+        return found
+
+
+class Arrays:
+    """Via arrays of one net by cut layer: the box around their cuts and the number of cuts."""
+
+    def __init__(self):
+        self.buckets = defaultdict(list)
+        self.arrays = []
+
+    def add(self, layer, box, count):
+        self.arrays.append((layer, box, count))
+        number = len(self.arrays) - 1
+        for bx in range(int(box[0] // GRID), int(box[2] // GRID) + 1):
+            for by in range(int(box[1] // GRID), int(box[3] // GRID) + 1):
+                self.buckets[(layer, bx, by)].append(number)
+
+    def nearest(self, layer, points, reach):
+        """Number of the array on the layer closest to any of the points, if within reach um."""
+        best = (reach + TOLERANCE, None)
+        for x, y in points:
+            for bx in range(int((x - reach) // GRID), int((x + reach) // GRID) + 1):
+                for by in range(int((y - reach) // GRID), int((y + reach) // GRID) + 1):
+                    for number in self.buckets.get((layer, bx, by), ()):
+                        x0, y0, x1, y1 = self.arrays[number][1]
+                        distance = math.hypot(max(x0 - x, 0.0, x - x1), max(y0 - y, 0.0, y - y1))
+                        if distance < best[0]:
+                            best = (distance, number)
+        return best[1]
+
+
+def via_rule(text, units):
+    """Cut and metal rectangles of a via that the DEF generates from a via rule, around its origin."""
+    numbers = {}
+    for key, count in (("CUTSIZE", 2), ("CUTSPACING", 2), ("ENCLOSURE", 4), ("ROWCOL", 2)):
+        match = re.search(rf"\+ {key}" + r" (-?\d+)" * count, text)
+        if match:
+            numbers[key] = [int(value) for value in match.groups()]
+    if re.search(r"\+ (ORIGIN|OFFSET|PATTERN)", text) or not all(key in numbers for key in ("CUTSIZE", "CUTSPACING", "ENCLOSURE")):
+        raise Failure(f"via not understood: {text}")
+    bottom, cut, top = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", text).groups()
+    rows, cols = numbers.get("ROWCOL", (1, 1))
+    (width, height), (space_x, space_y) = numbers["CUTSIZE"], numbers["CUTSPACING"]
+    span_x = (cols * width + (cols - 1) * space_x) / 2
+    span_y = (rows * height + (rows - 1) * space_y) / 2
+    rects = []
+    for row in range(rows):
+        for col in range(cols):
+            x0 = -span_x + col * (width + space_x)
+            y0 = -span_y + row * (height + space_y)
+            rects.append((cut, x0 / units, y0 / units, (x0 + width) / units, (y0 + height) / units))
+    bottom_x, bottom_y, top_x, top_y = numbers["ENCLOSURE"]
+    for layer, (extra_x, extra_y) in ((bottom, (bottom_x, bottom_y)), (top, (top_x, top_y))):
+        rects.append((layer, -(span_x + extra_x) / units, -(span_y + extra_y) / units,
+                      (span_x + extra_x) / units, (span_y + extra_y) / units))
+    return rects
+
+
+def pin_box(rect, location, orient):
+    """A DEF pin rectangle, given around its point, placed in the die."""
+    x0, y0, x1, y1 = rect
+    turn = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+            "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x)}[orient]
+    (ax, ay), (bx, by) = turn(x0, y0), turn(x1, y1)
+    return (location[0] + min(ax, bx), location[1] + min(ay, by), location[0] + max(ax, bx), location[1] + max(ay, by))
 
 
 def read_def(path, nets, tech):
@@ -163,20 +261,19 @@ def read_def(path, nets, tech):
     # vias of the design
     vias = dict(tech["vias"])
     for tokens in statements(path, "VIAS", "END VIAS"):
-        name = tokens[1]
         text = " ".join(tokens)
-        rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", text)
-        layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", text)
-        if layers:
-            rows, cols = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
-            vias[name] = {layers.group(2): rows * cols}
-        else:
-            cuts = defaultdict(int)
-            for layer in re.findall(r"\+ (?:RECT|POLYGON) (\S+)", text):
-                cuts[layer] += 1
-            vias[name] = dict(cuts)
+        if "+ VIARULE" in text:
+            vias[tokens[1]] = via_rule(text, units)
+            continue
+        rects = []
+        for layer, numbers in re.findall(r"\+ RECT (\S+) ((?:\( -?\d+ -?\d+ \) ?){2})", text):
+            x0, y0, x1, y1 = (int(value) / units for value in re.findall(r"-?\d+", numbers))
+            rects.append((layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+        if "+ POLYGON" in text or not rects:
+            raise Failure(f"via not understood: {text}")
+        vias[tokens[1]] = rects
 
-    # supply pins of macros and pads
+    # placed macros, pads and cells
     placed = []
     for tokens in statements(path, "COMPONENTS", "END COMPONENTS"):
         if len(tokens) < 3 or tokens[2] not in tech["macros"]:
@@ -186,15 +283,35 @@ def read_def(path, nets, tech):
         if match:
             placed.append((tokens[1], tokens[2], (int(match.group(1)) / units, int(match.group(2)) / units), match.group(3)))
 
-    # special wiring
+    # pins of the nets, where the analysis feeds them
+    feeds = {net: [] for net in nets}
     shapes = {net: Shapes() for net in nets}
+    for tokens in statements(path, "PINS", "END PINS"):
+        text = " ".join(tokens)
+        match = re.search(r"\+ NET (\S+)", text)
+        if not match or match.group(1) not in nets:
+            continue
+        net = match.group(1)
+        for port in re.split(r"\+ PORT", text):
+            place_match = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if not place_match:
+                continue
+            location = (int(place_match.group(1)) / units, int(place_match.group(2)) / units)
+            for layer, x0, y0, x1, y1 in re.findall(r"\+ LAYER (\S+) (?:\+ \S+ \S+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                box = pin_box([int(value) / units for value in (x0, y0, x1, y1)], location, place_match.group(3))
+                shapes[net].add(layer, box)
+                feeds[net].append(box)
+
+    # special wiring, and the instance pins that each net names
     cell_pins = {net: Shapes() for net in nets}
-    cuts = {net: {} for net in nets}
+    arrays = {net: Arrays() for net in nets}
+    joined = {net: set() for net in nets}
     for tokens in statements(path, "SPECIALNETS", "END SPECIALNETS"):
         net = tokens[1]
         if net not in nets:
             continue
         text = " ".join(tokens)
+        joined[net] = set(re.findall(r"\( (\S+) (\S+) \)", text.split(" + ", 1)[0]))
         for part in re.split(r"\+ ROUTED |\+ FIXED |\+ COVER | NEW ", text)[1:]:
             words = part.split()
             layer = words[0]
@@ -217,33 +334,53 @@ def read_def(path, nets, tech):
                     position = words.index(")", position) + 1
                     continue
                 if word in vias:
+                    if words[position + 1:position + 2] == ["DO"]:
+                        raise Failure(f"via array of {net} not understood: {part[:200]}")
                     x, y = points[-1]
-                    for cut_layer, count in vias[word].items():
-                        if tech["layers"].get(cut_layer, {}).get("type") == "CUT":
-                            key = (cut_layer, round(x, 3), round(y, 3))
-                            cuts[net][key] = cuts[net].get(key, 0) + count
+                    boxes = defaultdict(list)
+                    for via_layer, x0, y0, x1, y1 in vias[word]:
+                        box = (x + x0, y + y0, x + x1, y + y1)
+                        if tech["layers"].get(via_layer, {}).get("type") == "CUT":
+                            boxes[via_layer].append(box)
+                        else:
+                            shapes[net].add(via_layer, box)
+                    for cut_layer, cuts in boxes.items():
+                        arrays[net].add(cut_layer, (min(box[0] for box in cuts), min(box[1] for box in cuts),
+                                                    max(box[2] for box in cuts), max(box[3] for box in cuts)), len(cuts))
                 position += 1
             half = width / 2
             for a, b in zip(points, points[1:]):
                 shapes[net].add(layer, (min(a[0], b[0]) - half, min(a[1], b[1]) - half,
                                         max(a[0], b[0]) + half, max(a[1], b[1]) + half))
 
-    pads = defaultdict(list)
+    pad_cells = []
     for name, master, location, orient in placed:
         macro = tech["macros"][master]
+        if macro["class"] == "PAD":
+            width, height = macro["size"]
+            pad_cells.append((name, master, place((0.0, 0.0, width, height), location, orient, macro["size"])))
         for pin, rects in macro["pins"].items():
             for net in nets:
-                if pin.rstrip("!").upper() != net.upper():
+                if (name, pin) not in joined[net] and ("*", pin) not in joined[net]:
                     continue
                 for layer, *rect in rects:
                     moved = place(rect, location, orient, macro["size"])
                     if macro["class"] == "CORE":
                         cell_pins[net].add(layer, moved)
-                        continue
-                    shapes[net].add(layer, moved)
-                    if master.startswith("sg13g2_IOPad"):
-                        pads[net].append((name, layer, moved))
-    return shapes, cell_pins, cuts, pads
+                    else:
+                        shapes[net].add(layer, moved)
+
+    # the pad cell against each feed
+    pads = {net: [] for net in nets}
+    for net in nets:
+        for box in feeds[net] if pad_cells else ():
+            touching = [(name, master) for name, master, cell in pad_cells
+                        if cell[0] <= box[2] + TOLERANCE and box[0] <= cell[2] + TOLERANCE
+                        and cell[1] <= box[3] + TOLERANCE and box[1] <= cell[3] + TOLERANCE]
+            if len(touching) != 1:
+                raise Failure(f"pin of {net} at {box} touches {len(touching)} pad cells")
+            pads[net].append((*touching[0], box))
+    return shapes, cell_pins, arrays, pads
 
 
 def cut_layer_between(tech, lower, upper):
@@ -263,6 +400,14 @@ def supply_of(run, net):
         match = re.search(r"Supply voltage\s*:\s*(\S+) V", text.read())
     if not match:
         raise Failure(f"{log} gives no supply voltage")
+    return float(match.group(1))
+
+
+def total_power(run, net):
+    with open(os.path.join(run, "ir", f"{net}.log")) as text:
+        match = re.search(r"Total power\s*:\s*(\S+) W", text.read())
+    if not match:
+        raise Failure(f"{net}.log of {run} gives no total power")
     return float(match.group(1))
 
 
@@ -288,7 +433,9 @@ def drops(run, nets):
         for row in voltages(run, net):
             volts = float(row["Voltage"])
             drop = supply - volts if supply > 0 else volts - supply
-            by_instance[row["Instance"]] = max(by_instance[row["Instance"]], drop)
+            # the voltage file keeps the database's escaped hierarchy separators
+            instance = row["Instance"].replace("\\/", "/")
+            by_instance[instance] = max(by_instance[instance], drop)
             if drop > worst[0] or worst[1] is None:
                 worst = (drop, f"{row['Instance']}/{row['Terminal']} ({row['X location']}, {row['Y location']})")
         result[net] = (worst, by_instance)
@@ -344,14 +491,12 @@ def main():
         tech = {"layers": {}, "order": [], "vias": {}, "macros": {}}
         for lef in args.lef:
             read_lef(lef, tech)
-        shapes, cell_pins, cuts, pads = read_def(os.path.join(args.run, "layout", "final.def"), set(nets), tech)
+        shapes, cell_pins, arrays, pads = read_def(os.path.join(args.run, "layout", "final.def"), set(nets), tech)
         for net in nets:
             worst = defaultdict(lambda: (0.0, "no current"))
             unmatched = []
+            through_array = defaultdict(float)
             pad_current = defaultdict(float)
-            pad_shapes = defaultdict(list)
-            for name, layer, rect in pads[net]:
-                pad_shapes[layer].append((name, rect))
             segments = 0
             in_cells = 0
             with open(os.path.join(args.run, "ir", f"{net}.current.csv")) as source:
@@ -363,6 +508,10 @@ def main():
                     a = (float(row[1]), float(row[2]))
                     b = (float(row[4]), float(row[5]))
                     amperes = abs(float(row[6])) * args.current_scale
+                    for name, master, box in pads[net]:
+                        inside = [box[0] <= p[0] <= box[2] and box[1] <= p[1] <= box[3] for p in (a, b)]
+                        if inside[0] != inside[1]:
+                            pad_current[name] += amperes
                     if lower == upper:
                         width = shapes[net].width(lower, a, b)
                         kind = lower
@@ -377,39 +526,51 @@ def main():
                             unmatched.append(f"{lower} {a}-{b}")
                             continue
                         limit = density * width
-                    else:
-                        cut = cut_layer_between(tech, lower, upper)
-                        count = 0
-                        for point in (a, b):
-                            count = count or cuts[net].get((cut, round(point[0], 3), round(point[1], 3)), 0)
-                        density = tech["layers"].get(cut, {}).get("density") if cut else None
-                        if not count or density is None:
-                            unmatched.append(f"{lower}-{upper} {a}-{b}")
-                            continue
-                        limit = density * count
-                        kind = cut
-                    ratio = 1000.0 * amperes / limit
-                    if ratio > worst[kind][0]:
-                        worst[kind] = (ratio, f"{1000 * amperes:.3f} mA of {limit:.3f} at {a}-{b}")
-                    for name, rect in pad_shapes.get(lower, ()) + pad_shapes.get(upper, ()):
-                        inside = [rect[0] <= p[0] <= rect[2] and rect[1] <= p[1] <= rect[3] for p in (a, b)]
-                        if inside[0] != inside[1]:
-                            pad_current[name] += amperes
+                        ratio = 1000.0 * amperes / limit
+                        if ratio > worst[kind][0]:
+                            worst[kind] = (ratio, f"{1000 * amperes:.3f} mA of {limit:.3f} at {a}-{b}")
+                        continue
+
+                    # A wide via array is meshed as a node per cut, and the nodes within a few pitches are merged
+                    # afterwards, so a segment between layers can end off the array's center and even off its cuts.
+                    # Its current is summed with the others of the nearest array and judged against all its cuts.
+                    cut = cut_layer_between(tech, lower, upper)
+                    reach = max(min(10.0, 10 * (tech["layers"][name]["pitch"] or 1.0)) for name in (lower, upper)) if cut else 0
+                    number = arrays[net].nearest(cut, (a, b), reach) if cut else None
+                    if number is None or tech["layers"][cut]["density"] is None:
+                        unmatched.append(f"{lower}-{upper} {a}-{b}")
+                        continue
+                    through_array[number] += amperes
+
+            for number, amperes in through_array.items():
+                cut, box, count = arrays[net].arrays[number]
+                limit = tech["layers"][cut]["density"] * count
+                ratio = 1000.0 * amperes / limit
+                if ratio > worst[cut][0]:
+                    worst[cut] = (ratio, f"{1000 * amperes:.3f} mA of {limit:.3f} through {count} cuts "
+                                         f"at ({(box[0] + box[2]) / 2:.3f}, {(box[1] + box[3]) / 2:.3f})")
 
             verdict(not unmatched, f"em_shapes/{net}",
                     f"{segments - len(unmatched) - in_cells} of {segments} segments and vias on the grid, "
-                    f"{in_cells} inside standard cell pins, unmatched: {unmatched[:3]}")
+                    f"{in_cells} inside standard cell pins, {len(unmatched)} unmatched: {unmatched[:3]}")
             for kind in sorted(worst, key=lambda kind: (tech["order"].index(kind.split()[0]), kind)):
                 ratio, detail = worst[kind]
                 layer = tech["layers"][kind.split()[0]]
                 unit = "per cut" if layer["type"] == "CUT" else "per um"
                 verdict(ratio <= 1.0, f"em/{net}/{kind.replace(' ', '_')}",
                         f"{100 * ratio:.2f}% of {layer['density']} mA {unit}, worst {detail}")
+
+            # The analysis ties a pad cell's pins together with ideal links that the current file leaves out, so
+            # the current of one pad is read where it leaves the pin on its bond pad.
             if pads[net]:
-                names = sorted({name for name, _, _ in pads[net]})
-                currents = ", ".join(f"{name} {1000 * pad_current[name]:.2f} mA" for name in names)
-                lines.append(f"NOTE pads/{net}/{args.level}: not judged, no current rating in the pad library; {currents}")
-                print(lines[-1])
+                drawn = 1000.0 * total_power(args.run, net) / volts * args.current_scale
+                fed = 1000.0 * sum(pad_current.values())
+                currents = ", ".join(f"{name.replace(chr(92), '')} ({master}) {1000 * pad_current[name]:.2f} mA"
+                                     for name, master, _ in sorted(pads[net]))
+                verdict(abs(fed - drawn) <= PAD_SUM_SHARE * drawn, f"pads/{net}",
+                        f"{len(pads[net])} supply pads carry {fed:.2f} mA of the {drawn:.2f} mA that the log's total "
+                        f"power draws, {100 * PAD_SUM_SHARE:.0f}% apart at most; not held to a rating, the pad library "
+                        f"gives none: {currents}")
     except Failure as error:
         verdict(False, "inputs", str(error))
 

@@ -35,3 +35,8 @@ grep -q 'set period 7.0' "$out/tight_clock.sdc"
 # drop analysis without its voltage file
 copy no_voltage
 rm "$out/no_voltage/ir/VDD.voltage.csv"
+
+# the Via1 arrays of the grid left out of the layout, all but the last of each net
+copy no_via1
+rm "$out/no_via1/layout/final.def"
+sed '/^SPECIALNETS/,/^END SPECIALNETS/{/ via1_2_[^;]*$/d}' "$run/layout/final.def" > "$out/no_via1/layout/final.def"
