@@ -106,20 +106,71 @@ log gives. The shares of the specification are held: 1% in ``trellis``, 2% at
 ``akikiki``, and 3% for the drop at the ``trellis`` pins in the top's run
 added to the worst drop inside ``trellis``.
 
-Every segment of the current files is found in the layout. A segment on one
-layer takes the width across it of the widest supply shape that holds it
-(special wiring, and the supply pins of pads, SRAMs and ``trellis``), and its
-limit is that width times the layer's ``DCCURRENTDENSITY``. A segment between
-layers takes the cuts of the via at either end and the cut layer's limit per
-cut. The analysis meshes a standard cell's supply pin across its rail and
-stubs, so a segment inside a cell pin takes the narrowest pin shape at its
-ends. A segment that matches nothing fails the check.
+Every segment of the current files is found in the layout. The shapes of a
+rail are its special wiring with the metal of every via, its pins, and the pins
+of the instances that the rail names in the layout, either by instance or for
+every instance with that pin (``vdd``, ``VDD``, ``VDD!`` and ``VDDARRAY!`` at
+the top, and the ``pad`` pins of the bond pads). A segment on one layer takes
+the width across it of the widest shape that holds it, and its limit is that
+width times the layer's ``DCCURRENTDENSITY``. The analysis merges touching
+shapes before it meshes them, so a segment that runs through several pad cells
+or fillers of the pad ring takes the narrowest of the widest shapes along it,
+and a slanted one the better of its two right-angled paths. The analysis also
+meshes a standard cell's supply pin across its rail and stubs, so a segment
+inside a cell pin takes the narrowest pin shape at its ends.
 
-The supply pads are not judged. Neither the pad LEF nor the pad library's
-documentation on this machine gives a current rating for
-``sg13g2_IOPadVdd`` or ``sg13g2_IOPadVss``. The current through each pad is
-printed as a note, and the segments and vias next to each pad are judged with
-the grid.
+A via array that is wider than the node pitch of its layers (10 pitches, at
+most 10 um) is meshed with a node on every cut, and the nodes are merged
+afterwards, so its current is spread over a few segments that end on single
+cuts or, on TopVia2, up to a few um off the array. Each segment between layers
+is therefore given to the nearest via array on its cut layer within that node
+pitch, the currents of one array are summed, and the sum is held against the
+array's cuts times the cut layer's limit. A segment that matches nothing fails
+the check.
+
+The analysis feeds each rail of the top through the rail's pins on the bond
+pads. Every pin must touch exactly one pad cell, which is the supply pad
+(``sg13g2_IOPadVdd`` or ``sg13g2_IOPadVss``). The analysis joins the pins of a
+pad cell by ideal links that the current file leaves out, so the current of a
+pad is read where it leaves the bond pad: the sum of the segments with one end
+on the bond pad. The pads' currents together must agree within 1% with the
+total power of the run's log over the supply. They are printed, and not held to
+a rating, because neither the pad LEF nor the pad library's documentation on
+this machine gives one.
+
+On run 17's trial sign-off run, every segment and via of both levels was found.
+The top's figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``VDD``
+     - ``VSS``
+   * - worst drop at the top
+     - 0.567% (6.80 mV)
+     - 0.492% (5.90 mV)
+   * - drop at the ``trellis`` pins and inside
+     - 0.477%
+     - 0.378%
+   * - segments and vias, of them in cell pins
+     - 344,895, 32,962
+     - 334,364, 32,266
+   * - highest share of a limit
+     - 44.4%, Metal1 in cell pins
+     - 50.5%, Metal1 in cell pins
+   * - highest share on a via array
+     - 6.8%, TopVia2, 2 cuts
+     - 6.0%, TopVia2, 2 cuts
+   * - supply pads, sum against the log
+     - 7 pads, 1.74 to 11.53 mA, 51.03 of 51.00 mA
+     - 7 pads, 2.25 to 15.85 mA, 51.03 of 51.00 mA
+
+The top's analysis gives instance ``u_core/u_trellis`` no power (0.0 W in the
+power list of the run), so the 5.48 mW that ``trellis`` draws in its own run
+(4.57 mA) is missing from the top's currents and from the pads' sum. The
+shares of the top's grid and pads are low enough that this does not change a
+verdict, but the figures above are short by that current.
 
 Utilization
 -----------
@@ -153,6 +204,11 @@ Planted faults
      - port skew, 0.497 ns at the slow corner
    * - every current of the ``trellis`` run taken 25 times
      - current density, Metal1 at 105% and cell pins at 147%
+   * - every current of the top's run taken 25 times
+     - current density, Metal1 at 926%, Metal3 at 118% and cell pins at 1111%
+   * - the Via1 arrays of the ``trellis`` grid left out of its layout, but
+       the last of each rail
+     - current density, ``em_shapes``, 615 segments of each rail unmatched
    * - ``trellis`` drop share tightened to 0.02%
      - drop, both rails
    * - ``VDD.voltage.csv`` left out
