@@ -50,6 +50,24 @@ proc ::early_branch {tap inverted name} {
   return $branch
 }
 
+# buffers and inverters of the tree that NET alone fed, up the branch while they drive nothing else;
+# returns how many were removed
+proc ::early_prune {net} {
+  set removed 0
+  while {[llength [$net getITerms]] == 1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
+}
+
 set shift $::env(EARLY_CLOCK_SHIFT)
 set early 0
 
@@ -92,6 +110,7 @@ foreach side {lhcp rhcp} {
   }
 
   set index 0
+  set removed 0
   foreach register $registers {
     if {$index % $::fanout_limit == 0} {
       set branch [early_branch $tap $inverted ${side}_sample_fall_[expr {$index / $::fanout_limit}]]
@@ -100,14 +119,10 @@ foreach side {lhcp rhcp} {
     set old [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $branch
-    if {[llength [$old getITerms]] == 1} {
-      set driver [[$old getFirstOutput] getInst]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old
-    }
+    incr removed [early_prune $old]
     incr index
   }
-  puts "$side: $index falling-edge sample registers clocked from [$tap getName] at [format %.3f $arrival] ns, [expr {$inverted ? {inverted} : {buffered}}], instead of [format %.3f [tcl::mathfunc::min {*}$arrivals]] ns"
+  puts "$side: $index falling-edge sample registers clocked from [$tap getName] at [format %.3f $arrival] ns, [expr {$inverted ? {inverted} : {buffered}}], instead of [format %.3f [tcl::mathfunc::min {*}$arrivals]] ns, $removed tree cells left without loads removed"
 }
 
 global_connect
