@@ -132,3 +132,21 @@ the uncertainty of the specification.
      - not run
      - not run
      -
+   * - :doc:`16-akikiki-rerouted`
+     - ``akikiki`` rerouted on the 2,520 um die: sample port skew, reset mux
+       cells, hold ECO; sign-off timing, clocks and crossings
+     - 0.046
+     - 0
+     - 0.102
+     - 0
+     - 0 router markers
+     - 936,454
+   * - :doc:`17-outline`
+     - ``akikiki`` on the 2,445 um die, routed, filled; project checks of the
+       routed netlists
+     - 0.142 (flow's estimate)
+     - 0
+     - 0.119 (flow's estimate)
+     - 0
+     - 0 router markers
+     - 936,009
