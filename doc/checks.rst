@@ -182,6 +182,22 @@ The floorplan check cannot serve the final layout: it stops on a routed
 database at its search for signal wires above Metal5. ``trellis`` is held to
 the bound of its placement check, 60%, and the chip to 52%.
 
+Routed netlists
+---------------
+
+Three checks run on the routed netlists of both levels (``6_final.v``), which
+the flow writes and sign-off reads. ``make scan-shift-final`` shifts 512
+random bits through every chain, ``make xcheck-final`` runs the four-state
+reset check, in which no control output may be unknown after reset, and
+``make loop-latency-final`` measures the combining loop on the gate-level
+netlists with the kit's cell models, against the limit of 12 core cycles.
+The bench of the last names its probes by register, and finds each
+register's cell kind in the netlists, since synthesis names a register after
+its reset polarity too. Each was seen to fail on a bad input: a broken chain
+(scan shift), a register left without its reset in a copy of the RTL (reset
+check, run 09), and two registers added on the decision nets (loop latency,
+13 cycles). All three pass on the routed netlists of run 17.
+
 Planted faults
 --------------
 
