@@ -82,5 +82,22 @@ no control output is unknown in 23,054 core cycles from reset
 because the reset mux cells changed the kind and so the names of the probed
 registers; it now finds each probe's register in the netlist.
 
-The whole sign-off of the chip on this outline is that of run 18, built from a clean clone after
-the change of the exception.
+A whole trial sign-off run of this build (``build/lead/so8-akikiki``, with the
+``trellis`` run of the same build) passed every check but these: ``routing``
+on its tool row (bond pads on TopMetal2), ``exceptions`` (the constraints
+changed while it ran; a run of that check alone on the changed constraints
+passed), and the pending rows that its results had met (fill density, the
+``trellis`` level and LVS inside it, the record). Its deck found no DRC
+marker on the filled GDS::
+
+   figures: setup_slack_ns=0.37016 hold_slack_ns=0.107442 power_mw=64.027
+            ir_drop_pct=0.567 drc_violations=0 router_violations=0
+
+The project's current density check then ran on the top for the first time
+and failed on its own reading of the grid, which was mended (commit c17031b,
+checks chapter). Its flat port skew check failed on 9 leaf buffers of the
+sample clock trees that drove nothing: they had fed only the inverters that
+the early taps removed. The hook now removes such cells too (commit 5272a85).
+
+The whole sign-off of the chip on this outline is that of run 18, built from a
+clean clone after these changes.
