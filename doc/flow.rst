@@ -115,7 +115,7 @@ The tree builder is bounded to 0.3 ns of skew, and still reaches the registers
 the branches behind the two polarization clock gates set the latency of the
 whole tree (run 13). Once the tree
 is built, ``flow/early_clocks.tcl`` therefore clocks these five registers from
-a net of their own branch that comes ``EARLY_CLOCK_SHIFT`` (0.5 ns) earlier,
+a net of their own branch that comes ``EARLY_CLOCK_SHIFT`` (0.4 ns) earlier,
 through a buffer beside that net's driver, before the tree hook repairs hold
 on the paths that leave them. Forwarded and pad paths are judged with the slow
 corner alone loaded, as sign-off times them.
