@@ -150,3 +150,13 @@ the uncertainty of the specification.
      - 0
      - 0 router markers
      - 936,009
+   * - :doc:`18-signoff`
+     - both levels from a clean clone by ``make signoff``: ``trellis``
+       SIGNOFF PASS, ``akikiki`` SIGNOFF OPEN on its tool row; project checks
+       pass; RTL freeze
+     - 0.350 (``trellis`` 0.512)
+     - 0
+     - 0.097 (``trellis`` 0.142)
+     - 0
+     - 0
+     - 936,737
