@@ -1,4 +1,19 @@
 name,figure,value
+akikiki,bench_msym_per_s,20
+akikiki,cell_area_um2,936737
+akikiki,core_area_um2,2.96621e+06
+akikiki,die_area_um2,5.97802e+06
+akikiki,excepted_endpoints,1050
+akikiki,exceptions,31
+akikiki,hold_slack_ns,0.097116
+akikiki,max_delays_ns,16.51
+akikiki,multicycles,6
+akikiki,period_ns,8.51
+akikiki,power_mw,69.4987
+akikiki,setup_slack_ns,0.350493
+akikiki,synth_cells,53560
+akikiki,timed_endpoints,62767
+akikiki,wire_length_um,2.29547e+06
 trellis,bench_msym_per_s,20
 trellis,cell_area_um2,89468.1
 trellis,core_area_um2,176022
