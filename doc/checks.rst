@@ -196,7 +196,7 @@ register's cell kind in the netlists, since synthesis names a register after
 its reset polarity too. Each was seen to fail on a bad input: a broken chain
 (scan shift), a register left without its reset in a copy of the RTL (reset
 check, run 09), and two registers added on the decision nets (loop latency,
-13 cycles). All three pass on the routed netlists of run 17.
+13 cycles). All three pass on the routed netlists of runs 17 and 18.
 
 Planted faults
 --------------

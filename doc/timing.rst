@@ -141,7 +141,7 @@ structure that makes it safe. The crossings check finds them in the final
 netlist with each mode's case analysis and confirms the structure of every
 synchronizer, reset synchronizer and qualified word. A crossing of the kind
 "other" rests on its written reason, which the check does not verify. The
-counts below are those of that check on the routed layout of run 13. Each bit
+counts below are those of that check on the routed layout of run 18. Each bit
 counts once, and a held word once for every register that it reaches.
 
 .. list-table::
