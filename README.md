@@ -20,10 +20,16 @@ Each run that decided something has a record in [runs/](runs/README.rst).
 
 ## Status
 
-Both levels are routed to GDS from a clean checkout by `make signoff` (run
-18, commit a9a3393), and each has had a whole sign-off run. `trellis` is
-signed off (SIGNOFF PASS). The top ends SIGNOFF OPEN: its one open item is a tool row, the sign-off routing check reading the 38 signal ports, whose pins are the bond pads on TopMetal2, as nets above Metal5, while the router laid no signal wire above Metal5 (see [signoff/pending](signoff/pending)). The
-project's own checks on the same runs pass (flat timing, port skew across `trellis`, drop and current density, utilization, and the scan shift, four-state reset check and loop latency on the routed netlists). The RTL is frozen.
+Both levels are routed to GDS from a clean checkout by `make signoff` (run 18,
+commit a9a3393), and each has had a whole sign-off run. `trellis` is signed
+off (SIGNOFF PASS). The top ends SIGNOFF OPEN: its one open item is a tool
+row, the sign-off routing check reading the 38 signal ports, whose pins are
+the bond pads on TopMetal2, as nets above Metal5, while the router laid no
+signal wire above Metal5 (see [signoff/pending](signoff/pending)). The
+project's own checks on the same runs pass (flat timing, port skew across
+`trellis`, drop and current density, utilization, and the scan shift,
+four-state reset check and loop latency on the routed netlists). The RTL is
+frozen.
 
 ## RTL freeze
 
