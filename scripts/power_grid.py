@@ -238,15 +238,6 @@ def via_rule(text, units):
     return rects
 
 
-def pin_box(rect, location, orient):
-    """A DEF pin rectangle, given around its point, placed in the die."""
-    x0, y0, x1, y1 = rect
-    turn = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
-            "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x)}[orient]
-    (ax, ay), (bx, by) = turn(x0, y0), turn(x1, y1)
-    return (location[0] + min(ax, bx), location[1] + min(ay, by), location[0] + max(ax, bx), location[1] + max(ay, by))
-
-
 def read_def(path, nets, tech):
     units = None
     with open(path) as lines:
@@ -298,7 +289,8 @@ def read_def(path, nets, tech):
                 continue
             location = (int(place_match.group(1)) / units, int(place_match.group(2)) / units)
             for layer, x0, y0, x1, y1 in re.findall(r"\+ LAYER (\S+) (?:\+ \S+ \S+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
-                box = pin_box([int(value) / units for value in (x0, y0, x1, y1)], location, place_match.group(3))
+                # a DEF pin turns about its own point, so it is placed as a shape of no size
+                box = place([int(value) / units for value in (x0, y0, x1, y1)], location, place_match.group(3), (0.0, 0.0))
                 shapes[net].add(layer, box)
                 feeds[net].append(box)
 
