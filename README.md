@@ -22,14 +22,14 @@ Each run that decided something has a record in [runs/](runs/README.rst).
 
 Both levels are routed to GDS from a clean checkout by `make signoff` (run 18,
 commit a9a3393), and each has had a whole sign-off run. `trellis` is signed
-off (SIGNOFF PASS). The top ends SIGNOFF OPEN: its one open item is a tool
-row, the sign-off routing check reading the 38 signal ports, whose pins are
-the bond pads on TopMetal2, as nets above Metal5, while the router laid no
-signal wire above Metal5 (see [signoff/pending](signoff/pending)). The
-project's own checks on the same runs pass (flat timing, port skew across
-`trellis`, drop and current density, utilization, and the scan shift,
-four-state reset check and loop latency on the routed netlists). The RTL is
-frozen.
+off (SIGNOFF PASS). The top ends SIGNOFF OPEN: its one open item is the
+routing check's top layer, where the locked limit counts the 38 signal ports,
+whose pins are the bond pads on TopMetal2, as nets above Metal5, while the
+router laid no signal wire above Metal5 (see
+[signoff/pending](signoff/pending)). The project's own checks on the same runs
+pass (flat timing, port skew across `trellis`, drop and current density,
+utilization, and the scan shift, four-state reset check and loop latency on
+the routed netlists). The RTL is frozen.
 
 ## RTL freeze
 
@@ -77,9 +77,11 @@ on each side.
 
 ## Open items
 
-- The top's routing check stays open on its tool row (signal ports on bond
-  pads read as nets above Metal5); the locked limit `[routing] top_layer`
-  counts ports, which a chip with bond pads cannot meet.
+- The top's routing check stays open: the locked limit `[routing] top_layer`
+  (Metal5) counts ports, and a chip whose ports are bond pads on TopMetal2
+  cannot meet it, although no signal wire runs above Metal5. The limit
+  misstates the requirement (routing on Metal1 to Metal5), so the item is
+  pending, not met.
 - The chip is 1.8 times the planned cell count. The two polarization
   pipelines hold 44,721 cells against about 17,000 planned, mostly the error
   detectors, derotators and interpolators (run 06).
