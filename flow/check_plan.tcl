@@ -344,7 +344,9 @@ if {$level eq "trellis"} {
   set utilization [expr {100.0 * ($cell_area + $trellis_cells + $sram_area) / ($core_area - $keepout)}]
   verdict [expr {$utilization <= 52.0}] utilization [format "%.1f%% of the core less the keep-out (52%% at most)" $utilization]
   set die [$block getDieArea]
-  verdict [expr {abs([$core dx] - [$core dy]) <= 5000 && [$die dx] == [$die dy] && abs([um [$die dx]] - 2445) < 1}] outline \
+  lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+  set die_side [expr {$die_x1 - $die_x0}]
+  verdict [expr {abs([$core dx] - [$core dy]) <= 5000 && [$die dx] == [$die dy] && abs([um [$die dx]] - $die_side) < 1}] outline \
     "die [um [[$block getDieArea] dx]] um square, core [um [$core dx]] x [um [$core dy]] um"
 
   # keep-out
