@@ -6,8 +6,18 @@ left-circular (LHCP) and right-circular (RHCP) complex baseband from a dual
 downconverter at two samples per symbol, up to 20 Msym/s, tracks carrier
 phase, gain and symbol timing on each polarization, combines the two streams
 and detects the data with one trellis detector. The core clock is 117.5 MHz
-(8.51 ns). The chip is built in IHP SG13G2 with about 32,000 standard cells,
-six 512x32 single-port SRAMs and a 64-pad ring.
+(8.51 ns). The chip is built in IHP SG13G2 with 58,174 logic cells at
+``STATES`` = 4 (53,522 in the top and 4,652 in ``trellis``, run 18), six 512x32
+single-port SRAMs and a 64-pad ring.
+
+The first estimate was about 32,000 cells. The two polarization pipelines
+alone take 44,721 cells against the 17,000 or so that the estimate allowed
+them (run 06), mostly in the complex multipliers of the error detectors,
+derotators and interpolators. The estimate under-counted these multipliers,
+because the kit has no full-adder cell and each adder bit of a product is
+built from several simple gates. The state
+count is the one lever on the size that the specification leaves open, and
+``STATES`` = 4 is its smallest value.
 
 The modulation is SOQPSK-TG as defined in IRIG Standard 106, Telemetry
 Standards, Chapter 2 (SOQPSK-TG): ternary precoding, modulation index 1/2, and
@@ -59,8 +69,8 @@ so a derivative with another state count closes only this block again.
 
 The state count is the package parameter ``STATES`` in ``demod_pkg`` (4, 8 or
 16). It is chosen from the logic cell counts of the first synthesis of both
-levels so that their sum comes nearest 32,000 cells. The choice and the counts
-are recorded in the project's run records.
+levels so that their sum comes nearest the estimate of 32,000 cells. The
+choice and the counts are recorded in the project's run records.
 
 Data flow
 ---------
