@@ -7,6 +7,41 @@ read from the variable ``SIGNOFF_MODE`` and is ``func`` when it is unset, as
 in synthesis and layout. Every clock has 250 ps of setup and 50 ps of hold
 uncertainty, and cell and net delays are derated by 5% early and late.
 
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - pads
+     - SRAMs
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V core, 3.0 V I/O, 125 C
+     - 1.08 V, 125 C
+   * - typical
+     - 1.20 V, 25 C
+     - 1.2 V core, 3.3 V I/O, 25 C
+     - 1.20 V, 25 C
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V core, 3.6 V I/O, -40 C
+     - 1.32 V, -55 C
+
+The kit gives the 512x32 SRAM no fast view at -40 C, so the fast corner reads
+the SRAM at -55 C beside standard cells and pads at -40 C. The kit does not
+state how far the SRAM's timing moves between the two temperatures. Every
+fast-corner figure on a path that starts or ends at an SRAM pin rests on that
+view, and the documents mark such figures with "(SRAM at -55 C)".
+
+In run 18 this is the top's worst hold path in every mode, +0.097 ns (SRAM at
+-55 C), from ``u_core/u_rhcp/u_delay/bank_write`` to ``A_WEN`` of the even
+SRAM of the RHCP delay line. The next four hold paths also end at SRAM inputs
+(+0.107 to +0.112 ns). The worst fast-corner hold path between registers is
++0.152 ns. ``trellis`` has no SRAM.
+
 Clocks
 ------
 
