@@ -129,7 +129,8 @@ east. Corner cells sit between the sides.
        ``core_clk``, ``rst_n``, VDD, VSS, ``scan_out[0:1]``, IOVDD, IOVSS
 
 That is 38 signal pads, 7 core supply pairs and 6 I/O supply pairs, with a
-core pair on every side.
+core pair on every side. Package pin numbers and pad positions are in
+:doc:`pinout`.
 
 Board budgets
 -------------

@@ -138,3 +138,19 @@ project-checks-test:
 
 flat-timing-tight:
 	$(call flat_timing,trellis,$(TRELLIS_SIGNOFF),,$(TIGHT_SDC),$(CHECKS)/flat/trellis)
+
+# pinout chapter from the final layout of the top and the power grid check of the same run
+PINOUT_DEF ?= $(AKIKIKI_RESULTS)/6_final.def
+PINOUT_CURRENTS ?= $(CHECKS)/power_grid/akikiki.txt
+PINOUT_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_io.lef $(PLATFORM_LEF_DIR)/bondpad_70x70.lef
+
+.PHONY: pinout pinout-test
+
+pinout:
+	@test -n "$(PINOUT_RUN)" || { echo "FAIL pinout: PINOUT_RUN names no run"; exit 1; }
+	python3 scripts/pinout.py --def $(PINOUT_DEF) $(addprefix --lef ,$(PINOUT_LEFS)) --sdc constraints/akikiki.sdc \
+	  --interface doc/interface.rst --currents $(PINOUT_CURRENTS) --run $(PINOUT_RUN) --rst doc/pinout.rst
+
+# the generator must stop on a copy of the final layout with two signal pads swapped
+pinout-test:
+	sh tests/cases/pinout/swapped_pads.sh $(PINOUT_DEF) $(PINOUT_CURRENTS) $(CHECKS)/pinout_test $(PINOUT_LEFS)

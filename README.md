@@ -12,6 +12,7 @@ partition, `trellis`, at the centre of the core.
 
 The specification is in [doc/](doc/specification.rst): the design, the
 [interface](doc/interface.rst) with ports, SPI frame and registers, the
+[pinout](doc/pinout.rst) with each pin's board budget, the
 [datapath arithmetic](doc/datapath.rst), the [floorplan](doc/floorplan.rst),
 [timing](doc/timing.rst), the [flow](doc/flow.rst), the project's own
 [checks](doc/checks.rst), the [verification plan](doc/verification.rst), the
