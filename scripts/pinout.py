@@ -689,7 +689,11 @@ Functions and reset
 The functions in ``func`` are those of :doc:`interface`. Each reset asserts
 asynchronously, so every output takes its reset value as soon as ``rst_n`` is
 low. Inputs must stay at the level given while ``rst_n`` is low. The last
-column is the state after ``rst_n`` rises.
+column is the state after ``rst_n`` rises. These states are written from the
+RTL and the specification and are not read from the layout. The reset check of
+:doc:`verification` finds no output unknown from 8 core cycles after ``rst_n``
+falls, on the RTL and on the routed netlists, but it does not compare their
+values with this table.
 
 {table(["pin", "name", "function in func", "in shift and capture", "during reset", "after reset"],
        function_rows)}
