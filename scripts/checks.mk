@@ -154,3 +154,20 @@ pinout:
 # the generator must stop on a copy of the final layout with two signal pads swapped
 pinout-test:
 	sh tests/cases/pinout/swapped_pads.sh $(PINOUT_DEF) $(PINOUT_CURRENTS) $(CHECKS)/pinout_test $(PINOUT_LEFS)
+
+# Every pin of the chip, flat through the pad cells, in every mode at both corners, against its board
+# budget. The tables replace the generated block of the chip timing chapter.
+CHIP_TIMING_DOC ?= doc/chip_timing.rst
+
+.PHONY: chip-timing
+
+chip-timing:
+	rm -rf $(CHECKS)/chip_timing
+	mkdir -p $(CHECKS)/chip_timing
+	status=0; \
+	$(foreach mode,$(MODES),$(foreach role,$(ROLES),$(call flat_session,akikiki,$(AKIKIKI_SIGNOFF),u_core/u_trellis=$(abspath $(TRELLIS_SIGNOFF)),constraints/akikiki.sdc,$(mode),$(role),chip_timing.tcl,$(CHECKS)/chip_timing) || status=1; \
+	)) grep -h -E '^(PASS|FAIL)' $(CHECKS)/chip_timing/chip_timing_*.log; \
+	test $$status -eq 0
+	python3 scripts/chip_timing.py --modes $(MODES) --roles $(ROLES) --runs "$(AKIKIKI_SIGNOFF) and $(TRELLIS_SIGNOFF)" \
+	  --tables $(foreach mode,$(MODES),$(foreach role,$(ROLES),$(CHECKS)/chip_timing/chip_timing_$(mode)_$(role).tsv)) \
+	  --report $(CHECKS)/chip_timing/chip_timing.rst --doc $(CHIP_TIMING_DOC)
