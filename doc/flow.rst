@@ -67,6 +67,91 @@ fanout, and then setup (``flow/place_repair.tcl``). Detailed placement follows,
 so the repaired cells are legalized with the rest. Hold is not repaired until
 the clock tree is built.
 
+Settings
+--------
+
+The table lists every setting of ``flow/trellis`` and ``flow/akikiki`` that
+departs from the flow's or the kit's default, except the file names of the
+design, its views and its hooks, whose steps the sections below describe.
+Settings that equal the default (the routing layers Metal2 to Metal5, five
+rounds of antenna repair) are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - level
+     - value (default)
+     - reason
+   * - ``CORNERS``, ``SLOW_LIB_FILES``, ``FAST_LIB_FILES``
+     - both
+     - slow and fast (one corner)
+     - Setup is repaired at the slow corner and hold at the fast one in the
+       same session. The lists carry the pads, the SRAM and the ``trellis``
+       views at each corner.
+   * - ``LOAD_ADDITIONAL_FILES``
+     - top
+     - 0 (1)
+     - The configuration names the pad LEF and GDS itself, beside the SRAM
+       and ``trellis`` views, and gives every corner's Liberty list whole.
+   * - ``DONT_BUFFER_PORTS``
+     - top
+     - 1 (0)
+     - Every port is a bond pad whose pad cell drives the core, so a port
+       buffer would only lengthen the pad paths.
+   * - ``MACRO_PLACE_HALO``
+     - top
+     - 20 20 (40 40)
+     - Matches the 20 um rows that ``flow/akikiki/rows.tcl`` cuts round
+       each macro. The macro placer that reads it does not run, because
+       ``flow/akikiki/macros.tcl`` places the macros.
+   * - ``PLACE_DENSITY``
+     - top
+     - 0.60 (0.65)
+     - The same global route as 0.65 (no overflow, setup +0.340 against
+       +0.320 ns) for 1.7% more routed wire (run 19). Run 18's layout,
+       which passed sign-off, was built with it.
+   * - ``PLACE_DENSITY``
+     - ``trellis``
+     - 0.70 (0.65)
+     - 4% less placed wire than at 0.65, with no overflow at either and
+       setup 13 ps apart at global route (run 19).
+   * - ``GPL_TIMING_DRIVEN``
+     - both
+     - 0 (1)
+     - At the top, timing-driven placement left setup at -0.032 ns at global
+       route against +0.340 ns without it. In ``trellis`` it removes the
+       scan output buffers that the scan stitching hook joins (run 19).
+   * - ``SKIP_REPORT_METRICS``
+     - both
+     - 1 (0)
+     - ``flow/stage_report.tcl`` writes each stage's report in its place.
+   * - ``CTS_CLUSTER_SIZE``, ``CTS_BUF_DISTANCE`` (``trellis``), ``CTS_ARGS``
+       (top)
+     - both
+     - 8 registers a leaf, 100 um between buffers, 0.3 ns skew at the top
+     - The kit's fanout limit of 8 holds on clock nets. Unbounded, the tree
+       builder of the top spends skew on setup paths.
+   * - ``SKIP_CTS_REPAIR_TIMING``
+     - both
+     - 1 (0)
+     - Port budgets count from the built tree, so repair runs in the tree
+       hook after the constraints are read again.
+   * - ``HOLD_SLACK_MARGIN``
+     - top, ``trellis``
+     - 0.1 and 0.08 ns (0)
+     - Hold into the SRAM inputs at the top, and room for the lighter
+       fast-corner extraction of sign-off.
+   * - ``FILL_CELLS``
+     - both
+     - ``sg13g2_fill_1``, ``sg13g2_fill_2`` (with decap cells)
+     - The kit's decap cells break its Metal1 spacing rule.
+   * - ``MAKE_TRACKS``, ``FASTROUTE_TCL``
+     - both
+     - own tracks and layer adjustments
+     - The platform's tracks miss the cells' grid, and a crowded Metal2
+       slows detailed routing (below).
+
 Clock tree and routing
 ----------------------
 
