@@ -221,6 +221,42 @@ $(HANDOFF)/SHA256SUMS: $(TRELLIS)/abstract.done $(AKIKIKI)/abstract.done $(AKIKI
 
 handoff: $(HANDOFF)/SHA256SUMS
 
+# read-back of the hand-off folder as it stands, each view in the tool that consumes it
+HANDOFF_CHECK ?= build/checks/handoff
+HANDOFF_LEVELS ?= trellis akikiki
+LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+.PHONY: handoff-check handoff-check-test
+
+handoff-check:
+	rm -rf $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)
+	$(PIN_THREADS) $(PYTHON_EXE) scripts/handoff_check.py --handoff $(HANDOFF) --chip akikiki \
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(FLOW_BUILD)/$(level)/results/ihp-sg13g2/$(level)/base/6_final.def) \
+	  --timer $(TIMER_EXE) --lefs "$(TOP_LEFS:$(TRELLIS)/abstract/trellis.lef=)" \
+	  $(foreach corner,slow typ fast,--libs "$(corner)=$(LIBS_$(corner))") --metal-only "$(FLAT_METAL_ONLY)" \
+	  --work $(HANDOFF_CHECK) | tee $(HANDOFF_CHECK)/summary.txt
+
+# each planted fault must fail its own view with its own cause: FAULT, LEVELS, VIEW, TEXT
+HANDOFF_FAULTS := $(HANDOFF_CHECK)-faults
+expect_handoff_failure = $(MAKE) --no-print-directory handoff-check HANDOFF=$(abspath $(HANDOFF_FAULTS))/$(1) \
+  HANDOFF_LEVELS="$(2)" HANDOFF_CHECK=$(HANDOFF_FAULTS)/$(1).check > $(HANDOFF_FAULTS)/$(1).log 2>&1; status=$$?; \
+  grep -h '^FAIL $(3):' $(HANDOFF_FAULTS)/$(1).log; test $$status -ne 0 && grep -q '^FAIL $(3): .*$(4)' $(HANDOFF_FAULTS)/$(1).log
+
+handoff-check-test:
+	sh tests/cases/handoff/plant_faults.sh $(HANDOFF) $(FLOW_BUILD) $(HANDOFF_FAULTS)
+	$(call expect_handoff_failure,gds_truncated,trellis,trellis/gds,KLayout stopped)
+	grep '^FAIL checksums: .*trellis/trellis.gds' $(HANDOFF_FAULTS)/gds_truncated.log
+	$(call expect_handoff_failure,gds_unfilled,trellis akikiki,akikiki/gds,no fill on Activ)
+	$(call expect_handoff_failure,lef_truncated,trellis,trellis/lef,ODB-0292)
+	$(call expect_handoff_failure,lib_renamed,trellis,trellis/lib_slow,library trellis_fast at 1.32 V)
+	$(call expect_handoff_failure,netlist_unlinked,trellis,trellis/netlist,sg13g2_sdfrbpq_missing)
+	$(call expect_handoff_failure,spef_truncated,trellis,trellis/spef,drivers without parasitics)
+	$(call expect_handoff_failure,sdc_renamed,trellis,trellis/sdc,core_clock)
+	@echo "PASS handoff-check-test: every planted fault failed its view"
+
 akikiki-views: $(AKIKIKI)/abstract.done
 akikiki-synth: $(AKIKIKI)/synth.done
 akikiki-floorplan: $(AKIKIKI)/floorplan.done
