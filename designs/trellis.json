@@ -23,48 +23,19 @@
     "sync": false
   },
   "bench": {
-    "top": "akikiki_tb",
+    "top": "trellis_exact_tb",
     "files": [
-      "rtl/sync_cell.sv",
-      "rtl/reset_sync.sv",
-      "rtl/clock_mux.sv",
-      "rtl/reset_mux.sv",
-      "rtl/clock_gate.sv",
-      "rtl/clock_buffer.sv",
-      "rtl/sram_512x32.sv",
-      "rtl/async_fifo.sv",
-      "rtl/sample_capture.sv",
-      "rtl/dc_agc.sv",
-      "rtl/align_delay.sv",
-      "rtl/interpolator.sv",
-      "rtl/derotator.sv",
-      "rtl/gain_tracker.sv",
-      "rtl/loop_filter.sv",
-      "rtl/error_detector.sv",
-      "rtl/polarization.sv",
-      "rtl/combiner_fifo.sv",
-      "rtl/combiner.sv",
-      "rtl/clock_reset.sv",
-      "rtl/capture.sv",
-      "rtl/spi_slave.sv",
-      "rtl/register_file.sv",
-      "rtl/bit_output.sv",
-      "rtl/lock_irq.sv",
-      "rtl/pad_ring.sv",
-      "rtl/akikiki_core.sv",
-      "rtl/akikiki.sv",
-      "tb/soqpsk_pkg.sv",
-      "tb/sample_driver.sv",
-      "tb/spi_host.sv",
-      "tb/bit_checker.sv",
-      "tb/output_checker.sv",
-      "tb/akikiki_tb.sv"
+      "tests/cases/trellis_exact/trellis_exact_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "instance": "dut.u_core.u_trellis",
+    "data": [
+      "tests/cases/trellis_exact/trellis_workload.hex",
+      "tests/cases/trellis_exact/trellis_vectors.hex"
+    ],
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=exact"
     ]
   },
   "spec": "doc/specification.rst",

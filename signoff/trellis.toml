@@ -10,13 +10,46 @@ synth = "$flow/trellis/synth/trellis.v"
 def = "$flow/trellis/results/ihp-sg13g2/trellis/base/6_final.def"
 gds = "$flow/trellis/results/ihp-sg13g2/trellis/base/6_final.gds"
 
-# the partition at its own pins against the reference model: ties, clamped
-# errors, restarts and interpolants out of order, which the link never presents
+# the link bench, with the partition where it stands in the top
 [[extra_bench]]
-top = "trellis_exact_tb"
-files = ["tests/cases/trellis_exact/trellis_exact_tb.sv"]
-plusargs = ["+vectors=tests/cases/trellis_exact/trellis_vectors.hex"]
-timescale = "1ns/1ps"
+top = "akikiki_tb"
+files = [
+  "rtl/sync_cell.sv",
+  "rtl/reset_sync.sv",
+  "rtl/clock_mux.sv",
+  "rtl/reset_mux.sv",
+  "rtl/clock_gate.sv",
+  "rtl/clock_buffer.sv",
+  "rtl/sram_512x32.sv",
+  "rtl/async_fifo.sv",
+  "rtl/sample_capture.sv",
+  "rtl/dc_agc.sv",
+  "rtl/align_delay.sv",
+  "rtl/interpolator.sv",
+  "rtl/derotator.sv",
+  "rtl/gain_tracker.sv",
+  "rtl/loop_filter.sv",
+  "rtl/error_detector.sv",
+  "rtl/polarization.sv",
+  "rtl/combiner_fifo.sv",
+  "rtl/combiner.sv",
+  "rtl/clock_reset.sv",
+  "rtl/capture.sv",
+  "rtl/spi_slave.sv",
+  "rtl/register_file.sv",
+  "rtl/bit_output.sv",
+  "rtl/lock_irq.sv",
+  "rtl/pad_ring.sv",
+  "rtl/akikiki_core.sv",
+  "rtl/akikiki.sv",
+  "tb/soqpsk_pkg.sv",
+  "tb/sample_driver.sv",
+  "tb/spi_host.sv",
+  "tb/bit_checker.sv",
+  "tb/output_checker.sv",
+  "tb/akikiki_tb.sv",
+]
+plusargs = ["+test=workload"]
 
 [[mode]]
 name = "func"
@@ -68,7 +101,7 @@ load_ff = 25
 name = ["core_clk"]
 driver = "sg13g2_buf_4"
 
-# the bench is the top's, whose SRAM wrappers need the kit's model
+# the link bench's SRAM wrappers need the kit's model
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
