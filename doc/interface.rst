@@ -173,8 +173,12 @@ Output bit clock
 ``out_clk`` is high for exactly 3 core cycles (25.5 ns) and low for 2 or more
 in each period. Periods of 5 core cycles (23.5 MHz) occur only above
 19.58 Msym/s; the mean rate equals the symbol rate. ``out_data`` changes with
-the falling edge of ``out_clk``, so it is valid from at least 17 ns before to
-25.5 ns after each rising edge. The host samples it on the rising edge.
+the falling edge of ``out_clk``, so at its register it is valid from 2 core
+cycles (17 ns) before to 3 core cycles (25.5 ns) after each rising edge. At the
+pins it changes about 2 ns after ``out_clk`` falls, and the window there is
+14.96 ns before to 25.23 ns after each rising edge, with the clock
+uncertainty counted against it (:doc:`chip_timing`, run 18). The host samples
+it on the rising edge.
 
 The output starts once the detector has locked and the rate estimator has
 measured its bits for 16,384 core cycles (139 us) from the first bit after
