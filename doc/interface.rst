@@ -166,6 +166,17 @@ Board budgets
    * - every pin
      - ``shift``, ``capture``
      - tester inputs and outputs at 25% of the 40 ns period
+   * - ``scan_en``, ``test_mode``
+     - ``shift``, ``capture``
+     - ``test_mode`` static through a test; ``scan_en`` changes from 2.5 to
+       10 ns after a rising edge of ``core_clk``, or with the clock stopped
+
+The constraints hold ``scan_en`` and ``test_mode`` by case analysis in every
+mode, so no sign-off check times them. Timed as a tester input that may change
+at the rising edge itself, ``scan_en`` misses hold at its scan enable pins by
+1.63 ns at the slow corner, because the clock reaches those registers 2.4 ns
+after the ``core_clk`` pin and the enable tree takes less (:doc:`chip_timing`,
+run 18). A change 2.5 ns after the edge keeps 0.87 ns of that hold.
 
 Output bit clock
 ----------------
