@@ -429,28 +429,110 @@ end stops of the combiner's wait counter and of the clock-return counter.
 Trellis partition bench
 -----------------------
 
-``signoff run signoff/trellis.toml`` judges ``trellis`` with the link bench,
-in which the partition is ``dut.u_core.u_trellis``. The link judges bits
-alone, and the detector's compares absorb a one-LSB error in an input
-register, a branch metric product or a metric constant. The partition
-therefore has a bench of its own, ``trellis_exact_tb``
-(tests/cases/trellis_exact/trellis_exact_tb.sv), which instantiates
-``trellis`` alone as ``dut`` and compares all seven decision and data pins
-in every core cycle with vectors from the reference model. A held value
-after a decision and the reset value after a restart are compared as well.
-``scan_out`` is not judged, because the netlist drives it from the chains.
+``signoff run signoff/trellis.toml`` judges ``trellis`` with a bench of its
+own, ``trellis_exact_tb`` (tests/cases/trellis_exact/trellis_exact_tb.sv),
+which instantiates ``trellis`` alone as ``dut`` and compares all seven
+decision and data pins in every core cycle with vectors from the reference
+model. A held value after a decision and the reset value after a restart are
+compared as well. ``scan_out`` is not judged, because the netlist drives it
+from the chains. Each run drives ``rst_n`` low at 1 ns, before the first
+edge of ``core_clk``, clocks the partition at ``+period_ns`` (8.51 ns) and
+stops at a watchdog after 2 ms of simulated time. The run is chosen by
+``+test``, and an unknown name fails.
 
-``tests/cases/trellis_exact/gen_vectors.py`` writes the vectors
-(``trellis_vectors.hex``). It runs the model's detector (``Trellis`` in
-``model/demod.py``) behind the input and output registers of the partition,
-with the latencies of :doc:`datapath` (Trellis detector): the decision
-leaves 3 cycles after its mid interpolant is in the input register, and the
-data bit 4 cycles after. Each line holds the inputs driven before one rising
-edge of ``core_clk`` and the outputs expected after it. The vectors hold one
-detector size (``STATES`` 4) and must be generated again after any change of
-``STATES`` or of the tables. Idle cycles carry random words, flags and tags
-throughout, and interpolants are 1 to 5 cycles apart, with one gap of 20
-cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - run
+     - vectors
+     - drives
+   * - ``test=workload``
+     - ``trellis_workload.hex``, 23,511 cycles
+     - 200 us of the detector's input in the model's dual-polarization
+       case, with both polarizations locked, at 20 Msym/s
+   * - ``test=exact``
+     - ``trellis_vectors.hex``, 15,113 cycles
+     - the cases in the stimulus table below
+
+A run passes when every pin equals its vector in every cycle. The workload
+run also prints ``FIGURE msym_per_s``, the data bits per microsecond between
+the first and the last data bit, which sign-off reports as
+``bench_msym_per_s`` (20.0007 at 8.51 ns, commit 7b4cb06).
+
+The link bench, in which the partition is ``dut.u_core.u_trellis``, stays in
+the configuration as an extra bench with its run ``test=workload``. It
+counts for coverage and mutants but not at a release. It is listed without
+the instance path, because an extra bench takes no ``instance`` key.
+
+``tests/cases/trellis_exact/gen_vectors.py`` writes both files. It runs the
+model's detector (``Trellis`` in ``model/demod.py``) behind the input and
+output registers of the partition, with the latencies of :doc:`datapath`
+(Trellis detector): the decision leaves 3 cycles after its mid interpolant is
+in the input register, and the data bit 4 cycles after. Each line holds the
+inputs driven before one rising edge of ``core_clk`` and the outputs expected
+after it. The vectors hold one detector size (``STATES`` 4) and must be
+generated again after any change of ``STATES``, the tables or the loop
+model.
+
+Workload
+~~~~~~~~
+
+``gen_vectors.py --test workload`` runs the receiver model on the case that
+its own check calls "both polarizations" (12,000 bits at 20 Msym/s, Eb/N0
+12 dB, amplitudes 240 and 120, sample clocks at +10 and -10 ppm, RHCP 37.3
+samples behind with delays 37 and 0). It records every interpolant that the
+combiner passes to the detector, with its core cycle. All three lock flags
+of the model are up at 27.2 us. The vectors start at the first on-time
+interpolant after 100 us that opens a symbol of parity 0 (model cycle
+11,751), after four cycles of reset, so that the partition's parity after
+reset agrees with the link's. Between interpolants the inputs hold their last
+values, as the combiner's output register does. Every one of the 8,000
+interpolants in the window carries both polarizations, the partition makes
+4,000 decisions, and after the first 64 each decision bit equals the one
+that the model's link made for the same symbol.
+
+The workload run gives the activity for the partition's power. Sign-off
+takes it from the run named ``test=workload`` on the final netlist of run 18
+(``signoff run signoff/trellis.toml -D flow=build/release/flow --only
+power``, at commit 7b4cb06), at the typical corner and a period of 8.51 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - length
+     - total (mW)
+     - clock (mW)
+     - sequential (mW)
+     - combinational (mW)
+   * - the link bench's, through the top (run 18)
+     - 1,290.9 us
+     - 5.476
+     - 1.109
+     - 3.478
+     - 0.889
+   * - the partition bench's ``test=workload``
+     - 200.1 us
+     - 5.483
+     - 1.109
+     - 3.477
+     - 0.897
+
+The partition has no clock gate, so the clock tree and the clock pins of all
+749 registers switch in every cycle with either workload, and they make most
+of the total. The two totals differ by 0.007 mW (0.13%), nearly all of it in
+the combinational part, which is 0.008 mW higher on the model's case. That
+difference is in the data. The model's case has other amplitudes, noise and
+carrier offset than the link bench, and the top's run also holds the time
+before lock. It was not broken down further. Glitches are not counted in
+either figure.
+
+Exact vectors
+~~~~~~~~~~~~~
+
+Idle cycles carry random words, flags and tags throughout, and interpolants
+are 1 to 5 cycles apart, with one gap of 20 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -487,13 +569,23 @@ cycles.
 The file holds 15,113 cycles with 3,581 decisions and 3,420 data bits. The
 generator counted 20 exact ties in the add-compare-select, 1,216 ties for
 the best state, 66 errors clamped high and 47 low, and found 314 of the 720
-rounding cases. The run takes 0.17 s in Verilator and passes in the
-simulator as well. A flipped expected decision bit in a copy of the vectors
-and a missing vector file both made it fail.
+rounding cases.
 
-``signoff run signoff/trellis.toml --only mutants -j 4`` at commit 11db39a
-(130 s) gave these figures. Those of the link bench alone are from the same
-run's notes.
+``signoff run signoff/trellis.toml --only lock,design,bench`` took 8 s for
+the build and both runs, which take 0.12 s of Verilator time together. Both
+runs pass in the simulator as well. These inputs were seen to fail: a
+flipped expected decision bit in a copy of each vector file (the 1,000th
+decision of the workload gave one mismatch in Verilator and in the
+simulator), a missing vector file and an unknown run name.
+
+Trellis mutants
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/trellis.toml -j 4 -D flow=build/release/flow --only
+lock,design,bench,coverage,mutants,gatesim`` at commit 7b4cb06 gave these
+figures, with the default draw and seed. The mutant check runs both benches,
+and its notes give the partition bench alone, which is what counts at a
+release. The link bench alone is from run 18.
 
 .. list-table::
    :header-rows: 1
@@ -501,55 +593,68 @@ run's notes.
    * - benches
      - all modules (bar 26 of 30)
      - control logic (bar 14 of 20)
-   * - link bench alone
+   * - link bench alone (run 18)
      - 15 (50%)
      - 12 (60%)
-   * - link and partition benches
+   * - partition bench alone
+     - 29 (97%)
+     - 20 (100%)
+   * - both
      - 29 (97%)
      - 20 (100%)
 
-The partition bench catches the input register bits, the on-time value and
-product faults, the error bits and constants, path metric bits, the mid
-and on-time term faults, the enables of the branch and survivor registers
-(``take_ontime``, ``take_mid``, ``state_valid``, ``select_filled``), and the
-lost resets of ``dec_err`` and of the fill count. Four more draws of the
-same bench and vectors (``--seed`` 2 to 5) caught 30, 30, 29 and 29 of 30 and
-20 of 20 each. Across the five draws three mutants survive, and none of them
-can change a pin:
+The same run passes coverage with 100% of lines (125 of 125) and branches
+(46 of 46) by the partition bench alone, and gate-level simulation of both
+runs on the synthesized and final netlists of run 18, from three random
+starts and from all ones, with ``scan_en`` held at 0. The check itself
+proved 3 mutants of the draw over all modules and 1 in control logic
+equivalent and replaced them.
+
+The one survivor holds bit 3 of the on-time term of pattern 3 at 1 where it
+enters the branch metric sum (``trellis_branch``, ``g_metric[3].total``).
+The term is ``608 * y0 - 299,074``. 608 is a multiple of 32 and 299,074
+leaves 2, so bits 0 to 4 of every term loaded are 11110 and bit 3 is already
+1. The reset value 0 differs, but the sum reaches a pin only through
+``branch_metric``, which is loaded only when ``take_mid`` is true, and that
+needs ``ontime_held``, which is set only together with a load of the term.
+The check's own equivalence proof stopped at its limit without a result.
+
+``tests/cases/trellis_exact/ontime_term_proof.sh`` proves this by induction
+in Yosys's SAT solver, from the reset state. Two assertions are bound into
+``trellis_branch`` (tests/cases/trellis_exact/ontime_term_check.sv): the
+bit is 1 whenever an on-time term is held, and a term is held whenever a mid
+interpolant reads it. The proof takes about a second. It also holds for bits
+1, 2 and 4, and fails in its base case for bit 0, which is always 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 40 20 40
 
    * - mutant (draw)
-     - why no input shows it
+     - status
+     - reason
    * - bit 3 of the on-time term of pattern 3 stuck at 1 in the sum with
-       its mid product (default draw)
-     - the term is ``608 * y0 - 299,074``, and 608 is a multiple of 32 while
-       299,074 leaves 2, so bits 0 to 4 of the term are always 11110. The
-       bit is already 1
+       its mid product (default draw, the one survivor of this bench)
+     - proved
+     - the bit is 1 wherever it is read
    * - bit 4 of the on-time term register of pattern 3 stuck at 1
-       (``--seed 4``)
-     - the same bit pattern holds it at 1 after every on-time interpolant.
-       Only the reset value 0 differs, and a mid interpolant uses the term
-       only after an on-time one has loaded it
+       (``--seed 4``, at commit 11db39a)
+     - proved
+     - the same proof with bit 4. The register feeds only the sum
    * - the negative clamp of the error of a candidate with ``REF0`` of -608
-       read as -1 instead of -2,048 (``--seed 5``)
+       read as -1 instead of -2,048 (``--seed 5``, at commit 11db39a)
+     - argued, not proved
      - the clamp needs ``y0`` above 1,440. The candidates are pattern 1 at
-       state 0 and pattern 4 at state 2, and at such ``y0`` the candidate of
-       ``REF0`` -416 from the same predecessor (pattern 5 at state 2, or
+       state 0 and pattern 4 at state 2, and at such ``y0`` the candidate
+       of ``REF0`` -416 from the same predecessor (pattern 5 at state 2, or
        pattern 0 at state 0) has a branch metric at least 379 larger. The
        clamped candidate then never wins the best state, and only the best
        state's error reaches ``dec_err``
 
-For each of them the equivalence proof of the mutant check stopped at its
-limit without a result, so the check counts it as a survivor. The arguments
-above were made by hand and not run as proofs. The partition bench counts at
-sign-off but not at a release, where the link bench alone stays below both
-bars. The same configuration with ``--only coverage`` passes with 100% of
-lines and branches, which the link bench reaches alone. The gate-level runs
-of sign-off use the link bench only, and the partition bench has not been run
-on the netlists.
+The draws of ``--seed`` 2 to 5 were run at commit 11db39a with both benches,
+when the partition bench held the exact vectors alone, and caught 30, 30, 29
+and 29 of 30 and 20 of 20 each. They have not been run with the partition
+bench as the main bench.
 
 Reset check
 -----------
