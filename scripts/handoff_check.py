@@ -37,6 +37,8 @@ def parse_args():
     parser.add_argument("--lefs", required=True, help="kit LEF files, technology first")
     parser.add_argument("--libs", action="append", required=True, help="CORNER=kit Liberty files")
     parser.add_argument("--metal-only", default="bondpad_70x70")
+    parser.add_argument("--arc-messages", default="",
+                        help="message codes of the timer for an output without a timing arc")
     parser.add_argument("--work", required=True, type=Path)
     return parser.parse_args()
 
@@ -295,6 +297,7 @@ def main():
         base = {
             "HANDOFF_LEVEL": level, "HANDOFF_FOLDER": str(args.handoff), "HANDOFF_PART": "netlist",
             "HANDOFF_LEFS": args.lefs, "HANDOFF_BLOCKS": " ".join(blocks), "HANDOFF_METAL_ONLY": args.metal_only,
+            "HANDOFF_ARC_MESSAGES": args.arc_messages,
         }
         sdcs = [(f"{level}.sdc", mode) for mode in MODES] + [(f"{level}_views.sdc", "func")]
         for corner in CORNERS:

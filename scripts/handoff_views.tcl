@@ -72,8 +72,8 @@ if {$::env(HANDOFF_PART) eq "abstract"} {
   puts "LEFPINS $level [join [lsort $pins]]"
   report_view $level/lef PASS "macro $level read at $corner"
 
-  # STA-9716, an output without a timing group, is judged below for each pin
-  if {![read_view $level/lib_$corner [list read_liberty $lib] {STA-9716}]} {
+  # the timer's messages about outputs without arcs, if it gives any, are judged pin by pin below
+  if {![read_view $level/lib_$corner [list read_liberty $lib] $::env(HANDOFF_ARC_MESSAGES)]} {
     exit 1
   }
   set cells [get_lib_cells -quiet ${level}_$corner/$level]
