@@ -271,8 +271,11 @@ Test mode and scan
 In test mode every register runs on ``core_clk`` through the clock
 multiplexers, and the reset synchronizers pass ``rst_n`` straight through.
 Every register is a scan register. The tester's inputs and outputs are
-constrained to 25% of the 40 ns period (10 ns) against ``core_clk``. In
-functional mode both scan outputs are held low.
+constrained to 25% of the 40 ns period (10 ns) against ``core_clk``.
+``test_mode`` stays static through a test, and ``scan_en`` changes only in
+the window after a rising edge of ``core_clk`` that :doc:`interface` gives
+(Board budgets), because the scan enable tree is faster than the clock tree.
+In functional mode both scan outputs are held low.
 
 .. list-table::
    :header-rows: 1
