@@ -71,6 +71,8 @@ akikiki-port-skew:
 KIT_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef
 TOP_LEFS := $(KIT_LEFS) $(PLATFORM_LEF_DIR)/sg13g2_io.lef $(PLATFORM_LEF_DIR)/bondpad_70x70.lef \
   $(SRAM_DIR)/lef/$(SRAM).lef $(TRELLIS)/abstract/trellis.lef
+PAD_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 TOP_DROP_PCT := 2.0
 TRELLIS_DROP_PCT := 1.0
 TOTAL_DROP_PCT := 3.0
@@ -86,7 +88,7 @@ trellis-power-grid:
 akikiki-power-grid:
 	mkdir -p $(CHECKS)/power_grid
 	python3 scripts/power_grid.py --run $(AKIKIKI_SIGNOFF) --level akikiki --share $(TOP_DROP_PCT) \
-	  --block u_core/u_trellis=$(TRELLIS_SIGNOFF) --total $(TOTAL_DROP_PCT) \
+	  --block u_core/u_trellis=$(TRELLIS_SIGNOFF) --total $(TOTAL_DROP_PCT) --pad-gds $(PAD_GDS) --layer-map $(LAYER_MAP) \
 	  $(addprefix --lef ,$(TOP_LEFS)) --current-scale $(CURRENT_SCALE) --report $(CHECKS)/power_grid/akikiki.txt
 
 # utilization of the final layouts; trellis keeps the bound of its placement check
@@ -122,7 +124,7 @@ expect_failure = $(MAKE) --no-print-directory $(2) CHECKS=$(FAULTS)/$(1) \
   test $$status -ne 0 && grep -q '^FAIL $(3)/' $(FAULTS)/$(1).log
 
 project-checks-test:
-	sh tests/cases/project_checks/plant_faults.sh $(TRELLIS_SIGNOFF) $(FAULTS)
+	sh tests/cases/project_checks/plant_faults.sh $(TRELLIS_SIGNOFF) $(FAULTS) $(AKIKIKI_SIGNOFF)
 	$(call expect_failure,no_spef,trellis-flat-timing TRELLIS_SIGNOFF=$(FAULTS)/no_spef MODES=func ROLES=slow,inputs)
 	$(call expect_failure,cut_spef,trellis-flat-timing TRELLIS_SIGNOFF=$(FAULTS)/cut_spef MODES=func ROLES=slow,parasitics)
 	$(call expect_failure,unlinked,trellis-flat-timing TRELLIS_SIGNOFF=$(FAULTS)/unlinked MODES=func ROLES=slow,link)
@@ -131,6 +133,8 @@ project-checks-test:
 	$(call expect_failure,current,trellis-power-grid CURRENT_SCALE=25,em)
 	$(call expect_failure,current_top,akikiki-power-grid CURRENT_SCALE=25,em)
 	$(call expect_failure,no_via1,trellis-power-grid TRELLIS_SIGNOFF=$(FAULTS)/no_via1,em_shapes)
+	$(call expect_failure,pad_overload,akikiki-power-grid AKIKIKI_SIGNOFF=$(FAULTS)/pad_overload,pad_em)
+	$(call expect_failure,partition_current,akikiki-power-grid AKIKIKI_SIGNOFF=$(FAULTS)/partition_current,partition)
 	$(call expect_failure,drop,trellis-power-grid TRELLIS_DROP_PCT=0.02,ir)
 	$(call expect_failure,no_voltage,trellis-power-grid TRELLIS_SIGNOFF=$(FAULTS)/no_voltage,inputs)
 	$(call expect_failure,utilization,akikiki-utilization CHIP_UTILIZATION_PCT=45,utilization)

@@ -3,6 +3,7 @@
 import argparse
 import csv
 import glob
+import json
 import math
 import os
 import re
@@ -12,6 +13,8 @@ from collections import defaultdict
 GRID = 20.0
 TOLERANCE = 0.002
 PAD_SUM_SHARE = 0.01
+PARTITION_SHARE = 0.03
+RING_REACH = 80.0
 
 
 class Failure(Exception):
@@ -124,6 +127,10 @@ class Shapes:
         for bx in range(int(x0 // GRID), int(x1 // GRID) + 1):
             for by in range(int(y0 // GRID), int(y1 // GRID) + 1):
                 self.buckets[(layer, bx, by)].append(rect)
+
+    def holds(self, layer, point):
+        return any(x0 - TOLERANCE <= point[0] <= x1 + TOLERANCE and y0 - TOLERANCE <= point[1] <= y1 + TOLERANCE
+                   for x0, y0, x1, y1 in self.buckets.get((layer, int(point[0] // GRID), int(point[1] // GRID)), ()))
 
     def narrowest(self, layer, points):
         """Smallest side of the rectangles that hold any of the points, or None where a point lies in none."""
@@ -294,8 +301,20 @@ def read_def(path, nets, tech):
                 shapes[net].add(layer, box)
                 feeds[net].append(box)
 
+    # pad ring cells, where the straps from the core ring land
+    pad_cells = []
+    pad_ring = Shapes()
+    for name, master, location, orient in placed:
+        macro = tech["macros"][master]
+        if macro["class"] == "PAD":
+            box = place((0.0, 0.0, *macro["size"]), location, orient, macro["size"])
+            pad_cells.append((name, master, box))
+            pad_ring.add("pad", box)
+
     # special wiring, and the instance pins that each net names
     cell_pins = {net: Shapes() for net in nets}
+    ring = {net: Shapes() for net in nets}
+    landing = {net: set() for net in nets}
     arrays = {net: Arrays() for net in nets}
     joined = {net: set() for net in nets}
     for tokens in statements(path, "SPECIALNETS", "END SPECIALNETS"):
@@ -307,6 +326,7 @@ def read_def(path, nets, tech):
         for part in re.split(r"\+ ROUTED |\+ FIXED |\+ COVER | NEW ", text)[1:]:
             words = part.split()
             layer = words[0]
+            kind = words[words.index("SHAPE") + 1] if "SHAPE" in words else None
             if words[1:2] == ["RECT"] or words[1:2] == ["+"] and words[2:3] == ["RECT"]:
                 numbers = [int(value) / units for value in re.findall(r"-?\d+", part.split("RECT", 1)[1])[:4]]
                 shapes[net].add(layer, (min(numbers[0], numbers[2]), min(numbers[1], numbers[3]),
@@ -330,27 +350,33 @@ def read_def(path, nets, tech):
                         raise Failure(f"via array of {net} not understood: {part[:200]}")
                     x, y = points[-1]
                     boxes = defaultdict(list)
+                    on_pad_ring = pad_ring.holds("pad", (x, y))
                     for via_layer, x0, y0, x1, y1 in vias[word]:
                         box = (x + x0, y + y0, x + x1, y + y1)
                         if tech["layers"].get(via_layer, {}).get("type") == "CUT":
                             boxes[via_layer].append(box)
                         else:
                             shapes[net].add(via_layer, box)
+                            if on_pad_ring:
+                                landing[net].add(via_layer)
                     for cut_layer, cuts in boxes.items():
                         arrays[net].add(cut_layer, (min(box[0] for box in cuts), min(box[1] for box in cuts),
                                                     max(box[2] for box in cuts), max(box[3] for box in cuts)), len(cuts))
                 position += 1
             half = width / 2
             for a, b in zip(points, points[1:]):
-                shapes[net].add(layer, (min(a[0], b[0]) - half, min(a[1], b[1]) - half,
-                                        max(a[0], b[0]) + half, max(a[1], b[1]) + half))
+                rect = (min(a[0], b[0]) - half, min(a[1], b[1]) - half, max(a[0], b[0]) + half, max(a[1], b[1]) + half)
+                shapes[net].add(layer, rect)
+                # the core ring, and the straps that join it to the pad ring
+                ends = [pad_ring.holds("pad", point) for point in (a, b)]
+                if kind == "RING" or kind == "STRIPE" and any(ends) and not all(ends):
+                    ring[net].add(layer, rect)
+                if any(ends):
+                    landing[net].add(layer)
 
-    pad_cells = []
+    blocks = {net: defaultdict(Shapes) for net in nets}
     for name, master, location, orient in placed:
         macro = tech["macros"][master]
-        if macro["class"] == "PAD":
-            width, height = macro["size"]
-            pad_cells.append((name, master, place((0.0, 0.0, width, height), location, orient, macro["size"])))
         for pin, rects in macro["pins"].items():
             for net in nets:
                 if (name, pin) not in joined[net] and ("*", pin) not in joined[net]:
@@ -361,6 +387,8 @@ def read_def(path, nets, tech):
                         cell_pins[net].add(layer, moved)
                     else:
                         shapes[net].add(layer, moved)
+                    if macro["class"] == "BLOCK":
+                        blocks[net][name.replace("\\", "")].add(layer, moved)
 
     # the pad cell against each feed
     pads = {net: [] for net in nets}
@@ -371,8 +399,147 @@ def read_def(path, nets, tech):
                         and cell[1] <= box[3] + TOLERANCE and box[1] <= cell[3] + TOLERANCE]
             if len(touching) != 1:
                 raise Failure(f"pin of {net} at {box} touches {len(touching)} pad cells")
-            pads[net].append((*touching[0], box))
-    return shapes, cell_pins, arrays, pads
+            name, master = touching[0]
+            pins = [pin for pin in tech["macros"][master]["pins"] if (name, pin) in joined[net] or ("*", pin) in joined[net]]
+            if len(pins) != 1:
+                raise Failure(f"{net} joins {len(pins)} pins of pad {name} ({master})")
+            cell = next(cell for other, _, cell in pad_cells if other == name)
+            pads[net].append((name, master, pins[0], box, cell))
+    return shapes, cell_pins, arrays, pads, ring, landing, blocks
+
+
+def gds_layers(path):
+    """GDS layer and datatype of each drawn metal and via, from the kit's layer map."""
+    found = {}
+    with open(path) as source:
+        for line in source:
+            words = line.split("#")[0].split()
+            if len(words) == 4 and words[3] == "0" and ("NET" in words[1].split(",") or words[1] == "VIA"):
+                found.setdefault(words[0], (int(words[2]), int(words[3])))
+    return found
+
+
+def narrowest_section(region, along, low, high, dbu):
+    """Smallest total width of a region across a current that runs along x (0) or y (1) from low to high.
+    All pieces that one section line crosses are summed, since they carry the current side by side."""
+    import klayout.db as db
+    low, high = round(low / dbu), round(high / dbu)
+    coordinates = {low, high}
+    for polygon in region.each():
+        points = list(polygon.each_point_hull())
+        for hole in range(polygon.holes()):
+            points += list(polygon.each_point_hole(hole))
+        coordinates.update(point.x if along == 0 else point.y for point in points)
+    edges = sorted(value for value in coordinates if low <= value <= high)
+    found = None
+    for start, end in zip(edges, edges[1:]):
+        middle = (start + end) // 2
+        line = db.Box(middle, -10**9, middle + 1, 10**9) if along == 0 else db.Box(-10**9, middle, 10**9, middle + 1)
+        width = (region & db.Region(line)).area() * dbu
+        found = width if found is None else min(found, width)
+    return found or 0.0
+
+
+def rate_pad(master, pin, tech, layout, gds, landing):
+    """DC rating of a supply pad cell from its drawn metal, as (rating mA, binding layer, rows of the path).
+    Every layer on the path from the bond pad edge to the layer where the core ring's straps land is held
+    alone to the whole current, which is conservative where the pad ring's rails share it."""
+    import klayout.db as db
+    macro = tech["macros"][master]
+    width = macro["size"][0]
+    rects = macro["pins"][pin]
+
+    # the bond pad joins the pin at the bottom edge, and the pad ring's rails span the cell
+    edge = [rect for rect in rects if rect[2] <= TOLERANCE]
+    rails = {rect[0] for rect in rects if rect[1] <= TOLERANCE and rect[3] >= width - TOLERANCE}
+    edge_top = max((rect[4] for rect in edge), default=None)
+    rail_low = min((rect[2] for rect in rects if rect[0] in rails and edge_top is not None and rect[2] > edge_top), default=None)
+    if rail_low is None:
+        raise Failure(f"pin {pin} of {master} has no port at the bond pad edge or no rail across the cell")
+    cell = layout.cell(master)
+    if cell is None:
+        raise Failure(f"the pad GDS has no cell {master}")
+
+    # the metal of the pin's net, grown from the edge ports through the cuts
+    order = [name for name in tech["order"] if tech["layers"][name]["type"] in ("ROUTING", "CUT")]
+    order = order[next(index for index, name in enumerate(order) if tech["layers"][name]["type"] == "ROUTING"):]
+    missing = [name for name in order if name not in gds or tech["layers"][name]["density"] is None]
+    if missing:
+        raise Failure(f"no GDS layer or no DC limit for {', '.join(missing)}")
+    drawn = {}
+    for name in order:
+        index = layout.find_layer(*gds[name])
+        drawn[name] = db.Region(cell.begin_shapes_rec(index)).merged() if index is not None else db.Region()
+    net = {name: db.Region() for name in order}
+    for layer, *rect in edge:
+        net[layer] += drawn[layer].interacting(db.Region(db.Box(*(round(value / layout.dbu) for value in rect))))
+    joins = [order[position - 1:position + 2] for position in range(1, len(order) - 1, 2)]
+    size = -1
+    while size != sum(region.count() for region in net.values()):
+        size = sum(region.count() for region in net.values())
+        for below, cut, above in joins:
+            net[cut] = drawn[cut].interacting(net[below] + net[above])
+            net[below] = drawn[below].interacting(net[below] + net[cut])
+            net[above] = drawn[above].interacting(net[above] + net[cut])
+    for below, cut, above in joins:
+        net[cut] = net[cut].interacting(net[below]).interacting(net[above])
+
+    # straps from the edge to the rails, and the layer where the core ring lands
+    above_edge = db.Region(db.Box(-10**9, round(edge_top / layout.dbu), 10**9, 10**9))
+    band = db.Region(db.Box(-10**9, round(edge_top / layout.dbu), 10**9, round(rail_low / layout.dbu)))
+    straps = {name: narrowest_section(net[name] & band, 1, edge_top, rail_low, layout.dbu)
+              for name in order if tech["layers"][name]["type"] == "ROUTING"}
+    straps = {name: section for name, section in straps.items() if section > 0}
+    targets = [name for name in order if name in rails and name in landing]
+    if not straps or not targets:
+        raise Failure(f"{master} has no strap from its bond pad edge to its rails, or no core ring strap lands on them")
+
+    rows = []
+    for strap, section in straps.items():
+        rows.append((strap, section, "um"))
+        start = order.index(strap)
+        target = min(targets, key=lambda name: abs(order.index(name) - start))
+        step = 1 if order.index(target) > start else -1
+        for name in order[start + step:order.index(target) + step:step]:
+            if tech["layers"][name]["type"] == "CUT":
+                rows.append((name, float((net[name] & above_edge).count()), "cuts"))
+            elif name in rails:
+                rows.append((name, narrowest_section(net[name] & above_edge, 0, 0.0, width, layout.dbu), "um"))
+            else:
+                raise Failure(f"{master}: {name} lies on the path from the strap to the rails but is no rail")
+    table = []
+    for name, amount, unit in rows:
+        density = tech["layers"][name]["density"]
+        table.append((name, amount, unit, density, amount * density))
+    binding = min(table, key=lambda row: row[4])
+    if binding[4] <= 0:
+        raise Failure(f"{master}: no {binding[0]} on the path from the bond pad to the rails")
+    return binding[4], binding[0], table
+
+
+def pad_rating(master, pin, tech, args, landing):
+    """rate_pad for each pad cell and pin once, with the kit's pad GDS read on first use."""
+    key = (master, pin, tuple(sorted(landing)))
+    if key not in RATINGS:
+        if not args.pad_gds or not args.layer_map:
+            raise Failure("no pad GDS or layer map given")
+        if "layout" not in RATINGS:
+            for path in (args.pad_gds, args.layer_map):
+                if not os.path.exists(path):
+                    raise Failure(f"{path} is missing")
+            try:
+                import klayout.db as db
+                layout = db.Layout()
+                layout.read(args.pad_gds)
+            except Exception as error:
+                raise Failure(f"{args.pad_gds} not read: {error}")
+            RATINGS["gds"] = gds_layers(args.layer_map)
+            RATINGS["layout"] = layout
+        RATINGS[key] = rate_pad(master, pin, tech, RATINGS["layout"], RATINGS["gds"], landing)
+    return RATINGS[key]
+
+
+RATINGS = {}
 
 
 def cut_layer_between(tech, lower, upper):
@@ -401,6 +568,18 @@ def total_power(run, net):
     if not match:
         raise Failure(f"{net}.log of {run} gives no total power")
     return float(match.group(1))
+
+
+def own_power(run):
+    """Power of a partition from the report of its own sign-off run, in mW."""
+    report = os.path.join(run, "report.json")
+    if not os.path.exists(report):
+        raise Failure(f"{report} is missing")
+    with open(report) as source:
+        milliwatts = json.load(source).get("figures", {}).get("power_mw")
+    if not isinstance(milliwatts, (int, float)) or milliwatts <= 0:
+        raise Failure(f"{report} gives no power")
+    return float(milliwatts), report
 
 
 def voltages(run, net):
@@ -443,6 +622,8 @@ def main():
     parser.add_argument("--total", type=float, help="drop allowed from pads to the cells inside a block, percent")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then macro and pad LEFs")
     parser.add_argument("--current-scale", type=float, default=1.0, help="multiplies every current read")
+    parser.add_argument("--pad-gds", help="the kit's GDS of the pad cells")
+    parser.add_argument("--layer-map", help="the kit's map of layer names to GDS layers")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -483,12 +664,23 @@ def main():
         tech = {"layers": {}, "order": [], "vias": {}, "macros": {}}
         for lef in args.lef:
             read_lef(lef, tech)
-        shapes, cell_pins, arrays, pads = read_def(os.path.join(args.run, "layout", "final.def"), set(nets), tech)
+        shapes, cell_pins, arrays, pads, ring, landing, blocks = read_def(
+            os.path.join(args.run, "layout", "final.def"), set(nets), tech)
+        partitions = {}
+        for entry in args.block:
+            instance, run = entry.split("=", 1)
+            partitions[instance] = own_power(run)
+            for net in nets:
+                if instance not in blocks[net]:
+                    raise Failure(f"{net} joins no supply pin of {instance} in the layout of {args.level}")
         for net in nets:
             worst = defaultdict(lambda: (0.0, "no current"))
             unmatched = []
             through_array = defaultdict(float)
             pad_current = defaultdict(float)
+            ring_worst = defaultdict(lambda: (0.0, "no segment"))
+            into_block = defaultdict(float)
+            block_vias = defaultdict(int)
             segments = 0
             in_cells = 0
             with open(os.path.join(args.run, "ir", f"{net}.current.csv")) as source:
@@ -500,10 +692,18 @@ def main():
                     a = (float(row[1]), float(row[2]))
                     b = (float(row[4]), float(row[5]))
                     amperes = abs(float(row[6])) * args.current_scale
-                    for name, master, box in pads[net]:
+                    for name, master, pin, box, cell in pads[net]:
                         inside = [box[0] <= p[0] <= box[2] and box[1] <= p[1] <= box[3] for p in (a, b)]
                         if inside[0] != inside[1]:
                             pad_current[name] += amperes
+
+                    # The file gives magnitudes only, so the current into a partition is summed over the segments
+                    # that cross onto its supply pins, and a current that passes through them adds to it.
+                    for instance in partitions:
+                        if blocks[net][instance].holds(lower, a) != blocks[net][instance].holds(upper, b):
+                            into_block[instance] += amperes
+                            block_vias[instance] += 1
+
                     if lower == upper:
                         width = shapes[net].width(lower, a, b)
                         kind = lower
@@ -521,6 +721,16 @@ def main():
                         ratio = 1000.0 * amperes / limit
                         if ratio > worst[kind][0]:
                             worst[kind] = (ratio, f"{1000 * amperes:.3f} mA of {limit:.3f} at {a}-{b}")
+                        if ring[net].holds(lower, a) and ring[net].holds(lower, b):
+                            near = ring[net].width(lower, a, b) or width
+                            middle = ((a[0] + b[0]) / 2, (a[1] + b[1]) / 2)
+                            for name, master, pin, box, cell in pads[net]:
+                                if math.hypot(max(cell[0] - middle[0], 0.0, middle[0] - cell[2]),
+                                              max(cell[1] - middle[1], 0.0, middle[1] - cell[3])) <= RING_REACH:
+                                    share = 1000.0 * amperes / (density * near)
+                                    if share > ring_worst[name][0]:
+                                        ring_worst[name] = (share, f"{lower} {1000 * amperes:.3f} mA of "
+                                                                   f"{density * near:.3f} at {a}-{b}")
                         continue
 
                     # A wide via array is meshed as a node per cut, and the nodes within a few pitches are merged
@@ -557,12 +767,34 @@ def main():
             if pads[net]:
                 drawn = 1000.0 * total_power(args.run, net) / volts * args.current_scale
                 fed = 1000.0 * sum(pad_current.values())
-                currents = ", ".join(f"{name.replace(chr(92), '')} ({master}) {1000 * pad_current[name]:.2f} mA"
-                                     for name, master, _ in sorted(pads[net]))
                 verdict(abs(fed - drawn) <= PAD_SUM_SHARE * drawn, f"pads/{net}",
                         f"{len(pads[net])} supply pads carry {fed:.2f} mA of the {drawn:.2f} mA that the log's total "
-                        f"power draws, {100 * PAD_SUM_SHARE:.0f}% apart at most; not held to a rating, the pad library "
-                        f"gives none: {currents}")
+                        f"power draws, {100 * PAD_SUM_SHARE:.0f}% apart at most")
+                for name, master, pin, box, cell in sorted(pads[net]):
+                    label = name.replace("\\", "")
+                    try:
+                        rating, binding, table = pad_rating(master, pin, tech, args, landing[net])
+                    except Failure as error:
+                        verdict(False, f"pad_em/{net}/{label}", f"no rating of {master}: {error}")
+                        continue
+                    current = 1000.0 * pad_current[name]
+                    path = ", ".join(f"{layer} {amount:.2f} um {value:.1f} mA" if unit == "um" else
+                                     f"{layer} {amount:.0f} cuts {value:.1f} mA" for layer, amount, unit, _, value in table)
+                    verdict(current <= rating, f"pad_em/{net}/{label}",
+                            f"{current:.2f} mA, {100 * current / rating:.2f}% of the {rating:.1f} mA of {master} "
+                            f"pin {pin}, bound by {binding} ({path})")
+                    share, detail = ring_worst[name]
+                    verdict(share <= 1.0 and detail != "no segment", f"ring/{net}/{label}",
+                            f"{100 * share:.2f}% of the limit, worst {detail}, core ring and pad straps within "
+                            f"{RING_REACH:.0f} um of the pad cell")
+
+            for instance, (milliwatts, report) in sorted(partitions.items()):
+                expected = milliwatts / volts
+                found = 1000.0 * into_block[instance]
+                verdict(abs(found - expected) <= PARTITION_SHARE * expected, f"partition/{net}/{instance}",
+                        f"{found:.3f} mA crosses onto the supply pins of {instance} through {block_vias[instance]} "
+                        f"segments, against {expected:.3f} mA from the {milliwatts:.3f} mW of {report} at {volts} V, "
+                        f"{100 * PARTITION_SHARE:.0f}% apart at most")
     except Failure as error:
         verdict(False, "inputs", str(error))
 

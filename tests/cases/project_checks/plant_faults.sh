@@ -1,5 +1,5 @@
 #!/bin/sh
-# faulty copies of a sign-off run of trellis, each beside the run's own files: RUN OUTPUT
+# faulty copies of a sign-off run of trellis, each beside the run's own files: RUN OUTPUT [TOP RUN]
 set -e
 run=$(readlink -f "$1")
 out=$2
@@ -40,3 +40,40 @@ rm "$out/no_voltage/ir/VDD.voltage.csv"
 copy no_via1
 rm "$out/no_via1/layout/final.def"
 sed '/^SPECIALNETS/,/^END SPECIALNETS/{/ via1_2_[^;]*$/d}' "$run/layout/final.def" > "$out/no_via1/layout/final.def"
+
+# faulty copies of the top's drop analysis, when the top's run is given as a third argument
+[ -n "$3" ] || exit 0
+top=$(readlink -f "$3")
+units=$(grep -m1 '^UNITS DISTANCE MICRONS' "$top/layout/final.def" | awk '{ print $4 }')
+
+copy_top() {
+  mkdir -p "$out/$1/layout" "$out/$1/ir"
+  for file in "$top"/layout/final.def "$top"/ir/*.csv "$top"/ir/*.log; do
+    ln -s "$file" "$out/$1/${file#$top/}"
+  done
+}
+
+# lower left corner of a placed component, in um
+corner() {
+  grep -m1 -F -- "- $1 " "$top/layout/final.def" | awk -v units="$units" '{ print $(NF - 4) / units, $(NF - 3) / units }'
+}
+
+# one supply pad overloaded: every segment on the bond pad of pad_east_vss_0 carries 20 times its current
+copy_top pad_overload
+set -- $(corner 'IO_BOND_u_pads\/pad_east_vss_0')
+[ $# -eq 2 ]
+rm "$out/pad_overload/ir/VSS.current.csv"
+awk -F, -v OFS=, -v x="$1" -v y="$2" '
+  function on_pad(px, py) { return px >= x && px <= x + 70 && py >= y && py <= y + 70 }
+  NR > 1 && (on_pad($2, $3) || on_pad($5, $6)) { $7 = 20 * $7 }
+  { print }' "$top/ir/VSS.current.csv" > "$out/pad_overload/ir/VSS.current.csv"
+
+# the partition given no current: the vias onto the TopMetal1 pins of trellis carry nothing, as in run 17
+copy_top partition_current
+set -- $(corner 'u_core\/u_trellis') $(awk -v units="$units" '/^DIEAREA/ { print $7 / units; exit }' "$run/layout/final.def")
+[ $# -eq 3 ]
+rm "$out/partition_current/ir/VDD.current.csv"
+awk -F, -v OFS=, -v x="$1" -v y="$2" -v size="$3" '
+  function inside(px, py) { return px >= x && px <= x + size && py >= y && py <= y + size }
+  NR > 1 && ($1 "-" $4 == "TopMetal1-TopMetal2" || $1 "-" $4 == "TopMetal2-TopMetal1") && inside($2, $3) { $7 = 0 }
+  { print }' "$top/ir/VDD.current.csv" > "$out/partition_current/ir/VDD.current.csv"
