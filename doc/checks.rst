@@ -37,9 +37,12 @@ router's timer, as ``tools/README.rst`` lists.
      - ``power_grid.py``
      - ``ir/NET.voltage.csv``, ``ir/NET.current.csv``, ``ir/NET.log`` and
        ``layout/final.def`` of each run, the technology, cell, pad, SRAM and
-       ``trellis`` LEF
-     - the drop of each rail against its share, and the current of every
-       grid segment and via against the DC limit of its layer
+       ``trellis`` LEF, the PDK's pad GDS and layer map, and ``report.json``
+       of the ``trellis`` run
+     - the drop of each rail against its share, the current of every grid
+       segment and via against the DC limit of its layer, each supply pad
+       against the rating of its cell, and the current into ``trellis``
+       against the power of its own run
    * - ``trellis-utilization``, ``akikiki-utilization``
      - ``utilization.py``
      - ``layout/final.def`` of each run and the LEF
@@ -128,18 +131,141 @@ pitch, the currents of one array are summed, and the sum is held against the
 array's cuts times the cut layer's limit. A segment that matches nothing fails
 the check.
 
+The limits are those of the SG13G2 Process Specification, section 2.15
+(Maximum Current Densities), which the technology LEF repeats as
+``DCCURRENTDENSITY``. They hold for 11 years at 105 °C. The layout rules give
+no current limits, and the PDK gives none at 125 °C, so the checks hold the
+105 °C figures and the specification's 125 °C condition is not checked. No
+share of the grid, the ring or a pad in run 18 exceeds 55%, so a verdict would
+change only if the limits at 125 °C were below 55% of those at 105 °C.
+
+Supply pads
+~~~~~~~~~~~
+
 The analysis feeds each rail of the top through the rail's pins on the bond
 pads. Every pin must touch exactly one pad cell, which is the supply pad
 (``sg13g2_IOPadVdd`` or ``sg13g2_IOPadVss``). The analysis joins the pins of a
 pad cell by ideal links that the current file leaves out, so the current of a
-pad is read where it leaves the bond pad: the sum of the segments with one end
-on the bond pad. The pads' currents together must agree within 1% with the
-total power of the run's log over the supply. They are printed, and not held to
-a rating, because neither the pad LEF nor the pad library's documentation on
-this machine gives one.
+pad is read where it leaves the bond pad, as the sum of the segments with one
+end on the bond pad. The pads' currents together must agree within 1% with
+the total power of the run's log over the supply.
 
-On run 17's trial sign-off run, every segment and via of both levels was found.
-The top's figures are:
+The rails of the pad ring are pins of the pad cells and fillers, so the
+analysis meshes them and their segments are judged with the grid. The metal
+that joins the bond pad to those rails inside a pad cell is not meshed, so
+each supply pad cell is rated from its own drawn metal in the PDK's GDS view.
+The net of the supply pin is traced from its port at the bond pad edge through
+every cut. A strap is a layer of that net that reaches from the edge to the
+rails without a break, and its width is the narrowest sum of its pieces across
+the cell. From the strap the current climbs to the rail on which the straps of
+the core ring land in the layout (TopMetal1 at ``akikiki``). Each rail on the
+way is rated by its narrowest section along the ring, and each cut layer by
+its cuts above the edge. Every one of them is held alone to the whole current
+of the pad, which is conservative where two layers share it, and the lowest
+rating binds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad cell and pin
+     - layer
+     - narrowest width or cuts
+     - limit at 105 °C
+     - rating
+   * - ``sg13g2_IOPadVdd``, ``vdd``
+     - TopMetal2 strap
+     - 54.99 um
+     - 16 mA/um
+     - 879.8 mA
+   * -
+     - TopVia2
+     - 224 cuts
+     - 10 mA per cut
+     - 2240 mA
+   * -
+     - TopMetal1 rail
+     - 18.00 um
+     - 15 mA/um
+     - **270.0 mA**
+   * - ``sg13g2_IOPadVss``, ``vss``
+     - Metal2 strap
+     - 55.41 um
+     - 2 mA/um
+     - 110.8 mA
+   * -
+     - Via2
+     - 4234 cuts
+     - 0.4 mA per cut
+     - 1693.6 mA
+   * -
+     - Metal3 rail
+     - 18.00 um
+     - 2 mA/um
+     - 36.0 mA
+   * -
+     - Via3
+     - 92 cuts
+     - 0.4 mA per cut
+     - 36.8 mA
+   * -
+     - Metal4 rail
+     - 15.80 um
+     - 2 mA/um
+     - **31.6 mA**
+   * -
+     - Via4
+     - 234 cuts
+     - 0.4 mA per cut
+     - 93.6 mA
+   * -
+     - Metal5 rail
+     - 18.00 um
+     - 2 mA/um
+     - 36.0 mA
+   * -
+     - TopVia1
+     - 266 cuts
+     - 1.4 mA per cut
+     - 372.4 mA
+   * -
+     - TopMetal1 rail
+     - 18.00 um
+     - 15 mA/um
+     - 270.0 mA
+
+The ``vdd`` strap drops to the TopMetal1 rail within the cell, and its rails
+on Metal3 to Metal5 lie beside that path, so they are not rated. The ``vss``
+strap climbs through every rail to TopMetal1, and its Metal4 rail binds. The
+bond pad is a solid 70 um plate on every layer and meets the pad cell along
+the 70 um of its edge port, so it is no narrower than the cell. The drop
+analysis covers ``VDD`` and ``VSS`` only, so the I/O supply pads
+(``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``) carry no current in it and
+are not rated.
+
+Each pad's current is held to the rating of its cell. The segments of the core
+ring and of the straps that join it to the pad ring within 80 um of a pad cell
+are held to the limit of their own width, and the highest share is printed
+for each pad. The check fails on a rating that cannot be read and on a pad
+with no ring segment near it.
+
+Partition current
+~~~~~~~~~~~~~~~~~
+
+The top's drop analysis gives ``u_core/u_trellis`` the power of the
+partition's own run. The current that crosses onto the partition's TopMetal1
+supply pins in the top's current file is summed, and it must agree within 3%
+with the power in the report of the partition's own run over the supply. The
+current file gives magnitudes only, so a current that passes through the pins
+adds to the sum and makes the check fail rather than pass. On run 17's trial
+sign-off run, whose analysis gave the partition 0.0 W because the partition's
+own run had not passed, the check fails with 0.852 mA on ``VDD`` and 0.597 mA
+on ``VSS`` against 4.564 mA. That current is the through current of the pins.
+
+Results
+~~~~~~~
+
+The figures below come from run 18's sign-off of the top, in which every
+segment and via of both levels was found.
 
 .. list-table::
    :header-rows: 1
@@ -148,29 +274,90 @@ The top's figures are:
      - ``VDD``
      - ``VSS``
    * - worst drop at the top
-     - 0.567% (6.80 mV)
-     - 0.492% (5.90 mV)
+     - 0.655% (7.86 mV)
+     - 0.513% (6.15 mV)
    * - drop at the ``trellis`` pins and inside
-     - 0.477%
-     - 0.378%
+     - 0.617%
+     - 0.520%
    * - segments and vias, of them in cell pins
-     - 344,895, 32,962
-     - 334,364, 32,266
+     - 345,024, 32,634
+     - 334,183, 32,651
    * - highest share of a limit
-     - 44.4%, Metal1 in cell pins
-     - 50.5%, Metal1 in cell pins
+     - 52.1%, Metal1 in cell pins
+     - 53.7%, Metal1 in cell pins
    * - highest share on a via array
-     - 6.8%, TopVia2, 2 cuts
-     - 6.0%, TopVia2, 2 cuts
+     - 7.25%, TopVia2, 2 cuts
+     - 6.79%, TopVia2, 2 cuts
    * - supply pads, sum against the log
-     - 7 pads, 1.74 to 11.53 mA, 51.03 of 51.00 mA
-     - 7 pads, 2.25 to 15.85 mA, 51.03 of 51.00 mA
+     - 7 pads, 55.57 of 55.58 mA
+     - 7 pads, 55.57 of 55.58 mA
+   * - current onto the ``trellis`` pins
+     - 4.564 mA of 4.564 mA (5.476 mW at 1.2 V), 66 vias
+     - 4.564 mA of 4.564 mA, 55 vias
 
-The top's analysis gives instance ``u_core/u_trellis`` no power (0.0 W in the
-power list of the run), so the 5.48 mW that ``trellis`` draws in its own run
-(4.57 mA) is missing from the top's currents and from the pads' sum. The
-shares of the top's grid and pads are low enough that this does not change a
-verdict, but the figures above are short by that current.
+.. list-table::
+   :header-rows: 1
+
+   * - supply pad
+     - current
+     - share of the cell's rating
+     - highest share of the core ring and straps near it
+   * - ``u_pads/pad_east_vdd_0``
+     - 12.61 mA
+     - 4.67%
+     - 1.81%, TopMetal1 ring
+   * - ``u_pads/pad_east_vdd_1``
+     - 9.36 mA
+     - 3.47%
+     - 2.72%, TopMetal2 strap
+   * - ``u_pads/pad_east_vdd_2``
+     - 2.86 mA
+     - 1.06%
+     - 0.48%, TopMetal2 ring
+   * - ``u_pads/pad_north_vdd_0``
+     - 1.87 mA
+     - 0.69%
+     - 1.17%, TopMetal2 ring
+   * - ``u_pads/pad_south_vdd_0``
+     - 8.25 mA
+     - 3.06%
+     - 1.81%, TopMetal1 ring
+   * - ``u_pads/pad_west_vdd_0``
+     - 8.54 mA
+     - 3.16%
+     - 1.62%, TopMetal1 ring
+   * - ``u_pads/pad_west_vdd_1``
+     - 12.08 mA
+     - 4.47%
+     - 2.19%, TopMetal1 ring
+   * - ``u_pads/pad_east_vss_0``
+     - 17.35 mA
+     - 54.90%
+     - 2.42%, TopMetal1 ring
+   * - ``u_pads/pad_east_vss_1``
+     - 2.49 mA
+     - 7.88%
+     - 0.66%, TopMetal2 ring
+   * - ``u_pads/pad_east_vss_2``
+     - 2.43 mA
+     - 7.68%
+     - 2.40%, TopMetal1 ring
+   * - ``u_pads/pad_north_vss_0``
+     - 5.32 mA
+     - 16.82%
+     - 0.52%, TopMetal2 ring
+   * - ``u_pads/pad_south_vss_0``
+     - 7.28 mA
+     - 23.05%
+     - 1.29%, TopMetal1 ring
+   * - ``u_pads/pad_south_vss_1``
+     - 9.00 mA
+     - 28.47%
+     - 2.11%, TopMetal1 ring
+   * - ``u_pads/pad_west_vss_0``
+     - 11.70 mA
+     - 37.04%
+     - 1.90%, TopMetal1 ring
 
 Utilization
 -----------
@@ -225,6 +412,13 @@ Planted faults
    * - the Via1 arrays of the ``trellis`` grid left out of its layout, but
        the last of each rail
      - current density, ``em_shapes``, 615 segments of each rail unmatched
+   * - every segment on the bond pad of ``u_pads/pad_east_vss_0`` in the top's
+       run taken 20 times
+     - current density, ``pad_em``, 346.97 mA at 1098% of the 31.6 mA rating
+       (run 18), and the pads' sum
+   * - the vias onto the ``trellis`` supply pins in the top's ``VDD`` current
+       file given no current
+     - current density, ``partition``, 0.000 mA against 4.564 mA (run 18)
    * - ``trellis`` drop share tightened to 0.02%
      - drop, both rails
    * - ``VDD.voltage.csv`` left out
