@@ -88,7 +88,8 @@
       "+test=bitclock",
       "+test=capture",
       "+test=delays",
-      "+test=modes"
+      "+test=modes",
+      "+test=exact"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

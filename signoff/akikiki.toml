@@ -19,15 +19,6 @@ synth = "$flow/akikiki/synth/akikiki.v"
 def = "$flow/akikiki/results/ihp-sg13g2/akikiki/base/6_final.def"
 gds = "$flow/akikiki/results/ihp-sg13g2/akikiki/base/6_filled.gds"
 
-# exact results and rare paths that the link bench cannot reach: the first capture words after a
-# restart, zero and noise inputs, leaving test mode during a frame, a late SPI answer, and equal
-# captures from one link on both polarizations
-[[extra_bench]]
-top = "akikiki_exact_tb"
-files = ["tb/soqpsk_pkg.sv", "tb/spi_host.sv", "tb/pattern_driver.sv", "tb/akikiki_exact_tb.sv"]
-plusargs = ["+test=first_words", "+test=idle", "+test=mode_exit", "+test=late_read", "+test=symmetry"]
-timescale = "1ns/1ps"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/akikiki.sdc"]
