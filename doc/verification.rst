@@ -334,10 +334,14 @@ Mutants and coverage
 --------------------
 
 ``signoff run signoff/akikiki.toml --only mutants`` draws 30 mutants over all
-modules and 20 in control logic. A mutant counts as caught when a run of
-either bench fails. At a release only the link bench counts, and it alone
-stays short of the bar for all modules. The figures below are from the run
-after ``test=symmetry`` was added (411 s with 8 jobs).
+modules and 20 in control logic. A mutant counts as caught when a run fails.
+The checks of the exact bench now run as ``test=exact``, the twelfth run of
+the link bench, one part after another with a reset of the chip before
+each, so the figures that bind at a release are those of the link bench.
+The last row is from ``signoff run signoff/akikiki.toml -j 6 --only
+lock,design,bench,coverage,mutants`` at commit c8e8b50 (374 s for the
+mutants), and the rows above it are from run 18, which still had the two
+benches.
 
 .. list-table::
    :header-rows: 1
@@ -345,66 +349,90 @@ after ``test=symmetry`` was added (411 s with 8 jobs).
    * - benches
      - all modules (bar 26 of 30)
      - control logic (bar 14 of 20)
-   * - link bench alone
+   * - link bench alone, before ``test=exact``
      - 16 (53%)
-     - 14 (70%)
+     - 13 (65%)
    * - link and exact benches
      - 26 (87%)
      - 17 (85%)
+   * - link bench with ``test=exact``
+     - 26 (87%)
+     - 18 (90%)
 
-The exact bench catches the RHCP pad bit 1 stuck at 0, bit 6 of the RHCP
+``test=exact`` catches the RHCP pad bit 1 stuck at 0, bit 6 of the RHCP
 sample FIFO's read word stuck at 1, the RHCP pair flag of the sample capture
 stuck at 1, a partial product bit of the RHCP derotator and the read enable of
-an RHCP alignment bank (all by ``test=first_words``), the mid product of the
-branch metrics and a term of the detector's good-decision condition (by
-``test=idle``), the test clock of the SPI frame clock mux (by
-``test=mode_exit``), and by ``test=symmetry`` the two pipeline clock gate
+an RHCP alignment bank (all by its first-words part), the mid product of the
+branch metrics and a term of the detector's good-decision condition (by its
+idle part), the test clock of the SPI frame clock mux (by its mode-exit
+part), and by its symmetry part the two pipeline clock gate
 mutants (the RHCP gate with its test pin inverted, the LHCP gate enable
 stuck at 1), the LHCP phase error register loaded outside its valid cycles,
 and both faults of the decision-free timing error (a pass flag of RHCP stuck
 at 1, the last product pass of LHCP never flagged). Each of these leaves one
-polarization's words different from the other's. These survivors remain:
+polarization's words different from the other's.
+
+The left-out part of ``test=exact`` catches the RHCP error detector taking
+every decision as its own (bit 8 of the decision tag stuck at 1 at its
+arrival register), which survived both benches. RHCP is released from its
+soft reset on noise of 120 LSB while LHCP alone is combined on the link, so
+every tag carries an RHCP count of 0. With the fault, the first 32 counts
+after the release find the history entry of count 0 and steer the RHCP
+loops. In the mutant run above ``RHCP_TRACK`` read 0x000803F1 where it must
+keep 0x00000400.
+
+Six survivors remain. No proof was run for any of them, so each is argued,
+not proved:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 50 16
 
    * - mutant
      - why no run catches it
+     - status
    * - LHCP skew FIFO, write enable of a slot stuck at 1
      - it writes only the slot just past the fill level, which is written
        again before any read, so no input can show it
+     - argued, not proved
    * - state 2 of the add-compare-select, bit 0 of one path metric stuck at
        1 in its lower candidate
      - it adds 1 to one path metric, which changes a decision only on an
        exact tie, and no pin shows path metrics. A search of 9,000 periodic
        mid values with zero on-time values, in a model of the 4-state
        recursion, found none that changes whether a lock flag rises
+     - argued, not proved
    * - RHCP gain tracker, bit 0 of the stamp stuck at 1
      - it moves stamps by 1/16 core cycle, against pairing windows of about
-       23 and 47 sixteenths and a stamp jitter of about 3. In
-       ``test=symmetry`` the two stamps are equal, and the fault moves
-       their difference from 0 to -1 at most
+       23 and 47 sixteenths and a stamp jitter of about 3. In the
+       symmetry part of ``test=exact`` the two stamps are equal, and the
+       fault moves their difference from 0 to -1 at most
+     - argued, not proved
    * - LHCP timing loop filter, bound of the negative saturation moved by
        2^24
      - only an integrator within 2^24 of -2^31 differs, ``adj`` is clamped
        at -1,024 there either way, and the timing loop removes the offset
-       left when the integrator returns. Trials of ``test=symmetry`` with
-       ``TIMING_KI`` at 14 or 15 for 40 to 100 us, at sample clock periods
-       from 23 to 27.5 ns, drove both integrators towards the positive
-       bound, and none caught the fault
+       left when the integrator returns. An input that holds the
+       integrator there for long enough could still show it. Trials of
+       the symmetry check with ``TIMING_KI`` at 14 or 15 for 40 to 100 us,
+       at sample clock periods from 23 to 27.5 ns, drove both integrators
+       towards the positive bound, and none caught the fault
+     - argued, not proved
    * - LHCP squaring pass flag without reset
      - a power-up value of 1 lasts one cycle after reset and starts one pass
        on zero operands, which adds nothing
+     - argued, not proved
    * - trellis on-time flag without reset
      - the first interpolant after reset is an on-time one and sets the flag
        either way
-   * - RHCP takes decisions without its tag bit as its own
-     - it shows only while RHCP feeds and lone LHCP heads go out, as during
-       an RHCP delay change while both are locked. The RHCP lock flag falls
-       there with or without the fault, because a block counts every
-       decision, and the fault adds errors only when the history entry of
-       count 0 still holds that count. No run does that
+     - argued, not proved
+
+The symmetry part starts the link only 100 ns after the reset of the chip
+ends, as the exact bench did. With the link already running through the
+release, the two captures differed by 1 LSB in 5 or more of the 32 pairs in
+every trial, with the reset released at seven different times, from zero
+and random starts. The cause was not found, and this is listed as an open
+weakness of the design or of the check.
 
 The trials for the loop filter bound also showed a weakness of the timing
 loop, seen through a probe of the integrator in a debug copy of the bench
@@ -416,10 +444,9 @@ The interpolants then run 1.6% slow against the symbols, and whether bits
 were lost in that state was not checked. ``TIMING_KI`` at 8 kept the
 integrator within 2^23 of zero.
 
-The same runs reach 97.8% of the RTL's lines (1,324 of 1,354) and 96.5% of
-its branches (559 of 579) with both benches, and 96.8% and 94.1% with the
-link bench alone (``signoff run signoff/akikiki.toml --only coverage``, bar
-90%). No exclusion is used. Every branch still open is a saturation or
+The run at commit c8e8b50 reaches 97.9% of the RTL's lines (1,330 of 1,358)
+and 96.7% of its branches (556 of 575) with the link bench alone (bar 90%).
+No exclusion is used. Every branch still open is a saturation or
 clamp arm that the specified inputs do not reach: the rate and step clamps of
 the bit output, the gain floor of the AGC, the frequency word of the
 derotator, the decision-free error, the weight accumulator and the weighted
