@@ -6,6 +6,10 @@ PNR_EXE := $(shell command -v laypnr)
 # the project's flat timing and port skew checks run in the router's timer
 TIMER_EXE := $(PNR_EXE)
 
+# the timer's warning for a Liberty output without a timing group, which the hand-off check judges
+# pin by pin
+HANDOFF_ARC_MESSAGES := STA-9716
+
 TOOLS_DIR := $(CURDIR)/tools
 SIGNOFF_SDC_DIR := /opt/signoff
 
