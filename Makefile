@@ -206,13 +206,19 @@ $(AKIKIKI)/abstract.done: $(AKIKIKI)/abstract.inputs $(AKIKIKI)/final.done
 
 # hand-off views of both levels, with their checksums
 HANDOFF := $(FLOW_BUILD)/handoff
+# the netlist and its parasitics come from one session, so that each names the same instances
 handoff_level = mkdir -p $(HANDOFF)/$(1) && cp $(2) $(HANDOFF)/$(1)/$(1).gds \
   && cp $(FLOW_BUILD)/$(1)/abstract/$(1).lef $(FLOW_BUILD)/$(1)/abstract/$(1)_*.lib $(HANDOFF)/$(1)/ \
-  && cp $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/6_final.v $(HANDOFF)/$(1)/$(1).v \
-  && cp $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/6_final.spef $(HANDOFF)/$(1)/$(1).spef \
+  && $(call layout,$(1),run RUN_SCRIPT=$(CURDIR)/flow/handoff_netlist.tcl RUN_LOG_NAME_STEM=6_4_handoff \
+    HANDOFF_NETLIST=$(abspath $(HANDOFF))/$(1)/$(1).v HANDOFF_SPEF=$(abspath $(HANDOFF))/$(1)/$(1).spef) \
   && cp $(3) $(HANDOFF)/$(1)/
 
-$(HANDOFF)/SHA256SUMS: $(TRELLIS)/abstract.done $(AKIKIKI)/abstract.done $(AKIKIKI_RESULTS)/6_filled.gds
+$(FLOW_BUILD)/handoff.inputs: FORCE
+	$(call stamp,$@,flow/handoff_netlist.tcl constraints/trellis.sdc constraints/trellis_views.sdc \
+	  constraints/akikiki.sdc constraints/akikiki_views.sdc)
+
+$(HANDOFF)/SHA256SUMS: $(TRELLIS)/abstract.done $(AKIKIKI)/abstract.done $(AKIKIKI_RESULTS)/6_filled.gds \
+  $(FLOW_BUILD)/handoff.inputs
 	rm -rf $(HANDOFF)
 	$(call handoff_level,trellis,$(TRELLIS_RESULTS)/6_final.gds,constraints/trellis.sdc constraints/trellis_views.sdc)
 	$(call handoff_level,akikiki,$(AKIKIKI_RESULTS)/6_filled.gds,constraints/akikiki.sdc constraints/akikiki_views.sdc)
