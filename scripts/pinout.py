@@ -727,10 +727,9 @@ run {args.run} at its workload power. Each is read where the pad's current
 leaves its bond pad, as :doc:`checks` describes. They range from
 {core_currents[0]:.2f} to {core_currents[-1]:.2f} mA, and the pads carry {totals['VDD'][0]:.2f} mA on VDD and
 {totals['VSS'][0]:.2f} mA on VSS against the {totals['VDD'][1]:.2f} mA that the analysis draws in
-all. The analysis gives ``trellis`` no current of its own, so these figures
-are short by its share. The pad library gives no current rating, and the
-figures are not judged. The analysis covers VDD and VSS only, so the I/O supply
-pads have no figure.
+all, ``trellis`` included at the power of its own run. The current density
+check holds each pad to a rating from its own drawn metal (:doc:`checks`). The
+analysis covers VDD and VSS only, so the I/O supply pads have no figure.
 
 Supply pads are placed in the order of their instance names, and an instance
 name does not tell the side of its pad.
