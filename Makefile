@@ -427,7 +427,8 @@ loop-latency-final: $(TRELLIS)/final.done $(AKIKIKI)/final.done
 # one gave, and the target fails at the end if any did.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := handoff trellis-signoff akikiki-signoff project-checks scan-shift-final xcheck-final loop-latency-final
+SIGNOFF_STEPS := handoff handoff-check trellis-signoff akikiki-signoff project-checks chip-timing \
+  scan-shift-final xcheck-final loop-latency-final
 
 trellis-signoff:
 	$(PIN_THREADS) signoff run signoff/trellis.toml -j $(THREADS) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/trellis $(SIGNOFF_ARGS)
