@@ -339,9 +339,13 @@ The checks of the exact bench now run as ``test=exact``, the twelfth run of
 the link bench, one part after another with a reset of the chip before
 each, so the figures that bind at a release are those of the link bench.
 The last row is from ``signoff run signoff/akikiki.toml -j 6 --only
-lock,design,bench,coverage,mutants`` at commit c8e8b50 (374 s for the
+lock,design,bench,coverage,mutants`` at commit 689ccf5 (365 s for the
 mutants), and the rows above it are from run 18, which still had the two
-benches.
+benches. Because the exact checks are now part of the link bench, the
+gate-level runs of sign-off run them as well. ``signoff run
+signoff/akikiki.toml -j 6 --only gatesim`` at commit 689ccf5 passed all 12
+runs on the synthesized and routed netlists of run 18, from three random
+starts and from all ones (562 s).
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +448,7 @@ The interpolants then run 1.6% slow against the symbols, and whether bits
 were lost in that state was not checked. ``TIMING_KI`` at 8 kept the
 integrator within 2^23 of zero.
 
-The run at commit c8e8b50 reaches 97.9% of the RTL's lines (1,330 of 1,358)
+The run at commit 689ccf5 reaches 97.9% of the RTL's lines (1,330 of 1,358)
 and 96.7% of its branches (556 of 575) with the link bench alone (bar 90%).
 No exclusion is used. Every branch still open is a saturation or
 clamp arm that the specified inputs do not reach: the rate and step clamps of
