@@ -160,3 +160,23 @@ the uncertainty of the specification.
      - 0
      - 0
      - 936,737
+   * - :doc:`18-chip-timing`
+     - flat timing of every pin of the chip through its pad cells, in every
+       mode at both corners, on run 18's data, against the board budgets
+     - 0.350 at the pins
+     - 0
+     - 0.181 at the pins in the test modes
+     - not run
+     - not run
+     -
+   * - :doc:`19-placement-settings`
+     - both levels from run 18's floorplan to global route, each with one
+       placement setting at the flow's default (timing-driven placement,
+       density 0.65)
+     - -0.032 (``akikiki``, timing-driven), 0.320 (``akikiki``, 0.65),
+       0.501 (``trellis``, 0.65)
+     - -0.032 (``akikiki``, timing-driven)
+     - 0.100 (``akikiki``), 0.145 (``trellis``)
+     - 0
+     - not run
+     -
