@@ -20,7 +20,8 @@ Testbench
    * - ``tb/soqpsk_pkg.sv``
      - SOQPSK-TG waveform, transmitted bits and the settings of the link
    * - ``tb/sample_driver.sv``
-     - forwarded sample clock and DDR sample words of one polarization
+     - forwarded sample clock and DDR sample words of one polarization, from
+       the link or from a fixed pattern
    * - ``tb/spi_host.sv``
      - SPI mode 0 host: write and read frames, frames cut short
    * - ``tb/bit_checker.sv``
@@ -87,7 +88,9 @@ The output checker requires every high time of ``out_clk`` to be exactly
 3 core cycles and every low time to be 2 core cycles or more. ``out_data``
 may change only at a falling edge of ``out_clk``, at most once a period, and
 never before the first bit clock after reset. ``out_clk`` must not rise while
-``rst_n`` is low, and ``scan_out`` must stay low. Changes of ``out_data`` made
+``rst_n`` is low, and ``scan_out`` must stay low while ``test_mode`` is low.
+In test mode the chain ends reach ``scan_out`` even with ``scan_en`` low, so
+it is not judged there. Changes of ``out_data`` made
 by the reset itself count towards no period, and nothing is judged before
 ``rst_n`` first falls.
 
@@ -100,10 +103,12 @@ microsecond. A run starts with ``rst_n`` high, drives it low at 1 ns, before
 the first core clock edge, and releases it at 200 ns. The falling edge is
 needed because the simulators apply an asynchronous reset on its edge, so a
 reset held from time 0 would leave registers without a running clock in
-their power-up state. The run then sets the alignment
+their power-up state. Each link run then sets the alignment
 delays and waits for all three lock flags, and fails if the output is not
 aligned within 400 us of lock. "Clean" below means no bit error, no
-realignment, no lost bit and at least 90% of the expected bits checked.
+realignment, no lost bit and at least 90% of the expected bits checked. The
+last run, ``test=exact``, drives fixed patterns in place of the link and
+judges no bits (see Exact run).
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +197,13 @@ realignment, no lost bit and at least 90% of the expected bits checked.
      - detector lock, the stream, a capture after each change
      - clean in every mode; the left-out part of a single-polarization
        capture ends at once with no words
+   * - ``test=exact``
+     - fixed patterns and the noiseless link in six parts, with a reset of
+       the chip before the third, fourth and sixth
+     - first capture words after a restart, zero and noise input, a frame
+       across a test mode exit, a late SPI answer, the RHCP tracker while
+       LHCP alone is combined, captures of one link on both polarizations
+     - every part passes as given in the table of the exact run
 
 Readings of the specification
 -----------------------------
@@ -211,8 +223,9 @@ Where the specification leaves a choice, the bench takes these readings.
   while the capture rules count a polarization left out by a
   single-polarization mode as not feeding.
 - The link runs do not check the reset value of ``LHCP_TRACK`` and
-  ``RHCP_TRACK``. The exact bench reads 0x00000400 from both after zero input,
-  which is the register map's reset value (weight 1,024, frequency 0).
+  ``RHCP_TRACK``. ``test=exact`` reads 0x00000400 from both after zero input,
+  and from ``RHCP_TRACK`` after RHCP has run left out, which is the register
+  map's reset value (weight 1,024, frequency 0).
 - The sample instant of a complex word is the rising edge of its clock. Q of
   the same instant is presented at the following falling edge.
 - A weight of at least 128 (1/16) counts as combined. The frequency word is
@@ -232,62 +245,70 @@ placed from the pins and is not tested. The 20 ppm and 10 ppm offsets of the
 review case R1 are replaced by 200 ppm either side, so that the check window
 holds 12 slips instead of needing 1.25 ms for each.
 
-Exact bench
------------
+Exact run
+---------
 
 The link runs judge the bits, and the tracking loops absorb a small error in
-the numbers before it becomes a bit error. A second bench of the same top,
-``akikiki_exact_tb`` (tb/akikiki_exact_tb.sv with tb/pattern_driver.sv),
-therefore drives fixed sample patterns instead of the link and checks results
-that the specification makes exact. It keeps the board timing of the link's
-driver, reuses the SPI host, and follows the same rules (no parameter
-override, no reach into the design, no DPI, no file output, a watchdog, and
-``rst_n`` driven low at 1 ns so that every asynchronous reset sees an edge).
-Its five runs take 0.6 s of Verilator time together, so it stays outside the
-40 s of the link runs. Sign-off counts it for coverage and mutants but not at
-a release.
+the numbers before it becomes a bit error. ``test=exact`` therefore drives
+fixed sample patterns in place of the link and checks results that the
+specification makes exact. The sample driver sends zero words, two fixed
+words in turn, Gaussian noise or the LHCP link, always with the board timing
+of the link. The parts below run in this order, and the chip is reset
+(``rst_n`` low for 200 ns) before the zero input, the first words and the
+symmetry part. The bit checker is not enabled in this run, while the output
+checker runs throughout.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 34 26 26
 
-   * - run
+   * - part
      - drives
      - checks
      - passes when
-   * - ``test=first_words``
-     - each polarization restarted alone in its single-polarization mode,
-       with a delay of 200 samples and a capture armed straight after the
-       release; the pins alternate between two fixed words; three pairs of
-       words, with ``AGC_SHIFT`` 1, 0 and 4
-     - ``CAPTURE``, ``CAPTURE_COUNT``, capture words 0 and 1
-     - 512 words in the restarted part and none in the other; words 0 and 1
-       equal the datapath arithmetic for one order of the two words
-   * - ``test=idle``
+   * - late read
+     - zero samples; one read of ``ID`` with the core clock at a tenth of its
+       rate, then a 72-bit read of ``ID`` at full rate
+     - data and status, ``spi_miso`` in the turnaround and after the status
+     - the late read gives data 0 with status 0x20, and the long read gives
+       the ID with status 0x80 and ``spi_miso`` low outside them
+   * - test mode exit
+     - mode ``capture`` with a 40 ns core clock, ``spi_csn`` low and
+       ``rst_n`` low. ``rst_n`` rises 5 ns after a rising edge of
+       ``core_clk``, and ``test_mode`` falls 5 ns later, when the core clock
+       returns to 8.51 ns. The same frame then carries a write of 0x1F to
+       ``IRQ_MASK``
+     - ``scan_out`` 20 ns after the exit, ``IRQ_MASK``, then a write and
+       read of it
+     - ``scan_out`` is low, the frame is dropped and the next one is
+       accepted
+   * - zero input
      - zero samples on both polarizations for 60 us, then Gaussian noise of
        120 LSB per component for 80 us
      - every lock flag throughout, ``LOCK_CHANGE``, ``LHCP_TRACK``,
        ``RHCP_TRACK``
-     - no lock flag rises; both track registers read 0x00000400 after the
-       zero input
-   * - ``test=mode_exit``
-     - mode ``capture`` with a 40 ns core clock, ``spi_csn`` low and
-       ``rst_n`` low; ``rst_n`` rises 5 ns after a rising edge of
-       ``core_clk`` and ``test_mode`` falls 5 ns later; the same frame then
-       carries a write of 0x1F to ``IRQ_MASK`` at 8.51 ns
-     - ``IRQ_MASK``, then a write and read of it
-     - the frame is dropped and the next one is accepted
-   * - ``test=late_read``
-     - one read of ``ID`` with the core clock at a tenth of its rate, then a
-       72-bit read of ``ID`` at full rate
-     - data and status, ``spi_miso`` in the turnaround and after the status
-     - the late read gives data 0 with status 0x20; the long read gives the
-       ID with status 0x80 and ``spi_miso`` low outside them
-   * - ``test=symmetry``
-     - the LHCP link without noise on both polarizations, with one sample
-       clock and one reset, delays 0, automatic mode
-     - all three lock flags, then a capture armed 20 us after lock,
-       ``CAPTURE_COUNT`` and capture words 0 to 31 of both memories
+     - no lock flag rises, and both track registers read 0x00000400 after
+       the zero input
+   * - first words
+     - each polarization restarted alone in its single-polarization mode,
+       with a delay of 200 samples and a capture armed straight after the
+       release. The pins alternate between two fixed words, in three pairs
+       with ``AGC_SHIFT`` 1, 0 and 4
+     - ``CAPTURE``, ``CAPTURE_COUNT``, capture words 0 and 1
+     - 512 words in the restarted part and none in the other, and words 0
+       and 1 equal the datapath arithmetic for one order of the two words
+   * - left out
+     - LHCP on the link and RHCP on noise of 120 LSB in mode 2 (LHCP only).
+       RHCP is held in soft reset with a delay of 0 and the reset loop
+       settings, then released for 20 us
+     - ``RHCP_TRACK``
+     - ``RHCP_TRACK`` still reads 0x00000400
+   * - symmetry
+     - from 100 ns after the reset, the LHCP link without noise on both
+       polarizations, on sample clocks with the same edges, delays 0,
+       automatic mode
+     - all three lock flags within 400 us, then a capture armed 20 us after
+       lock, ``CAPTURE_COUNT`` and capture words 0 to 31 of both memories
      - 512 words in each part, and every LHCP word equal to the RHCP word
        at its address
 
@@ -313,31 +334,36 @@ flag may rise and both trackers keep their reset values. With noise alone
 the share of errors below 256 stays far below 224 in 256, so the detector
 lock must not rise either.
 
-In ``test=symmetry`` both pipelines take the same words on the same edges
+In the symmetry part both pipelines take the same words on the same edges
 and leave reset in the same core cycle. The specification gives the two
 polarizations the same arithmetic and latencies, and the one rule that
 tells them apart, the master of the on-time flag, acts only on heads whose
 flags differ, which identical streams never present. Each captured pair must
 therefore hold two equal words. Only 32 pairs are read, to keep the run
-short. A pipeline that takes its samples one cycle after the other's left 43
-to 83 of all 512 pairs differing by a few LSB with data seeds 1 to 5, and 6 of
-the first 32 from each start that the sign-off runs use.
+short. In trials on the separate exact bench (commit f5d4f5c), a pipeline
+that takes its samples one cycle after the other's left 43 to 83 of all 512
+pairs differing by a few LSB with data seeds 1 to 5, and 6 of the first 32
+from each start that the sign-off runs use.
 
-``test=mode_exit`` reads the rule that a frame during any part of which
+The test mode exit part reads the rule that a frame during any part of which
 ``rst_n`` was low is dropped whole as holding when the chip leaves test mode
 during that frame. The drop flag is clocked by ``core_clk`` in test mode and
 sees no rising edge between ``rst_n`` rising and the mode change, so it is
-still set when the frame goes on. ``test=late_read`` runs the core clock far
+still set when the frame goes on. The late read runs the core clock far
 outside its range only to reach the late-answer status.
+
+In the left-out part no decision uses an RHCP sample, because LHCP alone is
+combined, so RHCP's loops must keep their reset values although its pipeline
+runs on noise.
 
 Mutants and coverage
 --------------------
 
 ``signoff run signoff/akikiki.toml --only mutants`` draws 30 mutants over all
 modules and 20 in control logic. A mutant counts as caught when a run fails.
-The checks of the exact bench now run as ``test=exact``, the twelfth run of
-the link bench, one part after another with a reset of the chip before
-each, so the figures that bind at a release are those of the link bench.
+The checks of the separate exact bench that run 18 used now run as
+``test=exact``, the twelfth run of the link bench (see Exact run), so the
+figures that bind at a release are those of the link bench.
 The last row is from ``signoff run signoff/akikiki.toml -j 6 --only
 lock,design,bench,coverage,mutants`` at commit 689ccf5 (365 s for the
 mutants), and the rows above it are from run 18, which still had the two
@@ -432,11 +458,11 @@ not proved:
      - argued, not proved
 
 The symmetry part starts the link only 100 ns after the reset of the chip
-ends, as the exact bench did. With the link already running through the
-release, the two captures differed by 1 LSB in 5 or more of the 32 pairs in
-every trial, with the reset released at seven different times, from zero
-and random starts. The cause was not found, and this is listed as an open
-weakness of the design or of the check.
+ends, as the separate exact bench did. With the link already running
+through the release, the two captures differed by 1 LSB in 5 or more of the
+32 pairs in every trial, with the reset released at seven different times,
+from zero and random starts. The cause was not found, and this is listed as
+an open weakness of the design or of the check.
 
 The trials for the loop filter bound also showed a weakness of the timing
 loop, seen through a probe of the integrator in a debug copy of the bench
@@ -770,19 +796,39 @@ One run takes about 2 minutes.
 Status
 ------
 
-Every run of both benches passes on the RTL. The sign-off bench check
-(``signoff run signoff/akikiki.toml --only lock,design,bench``) took 36 s for
-the build and the eleven link runs, within the 40 s budget, and the runs
-themselves 16.2 s of Verilator wall time. The exact bench's five runs take
-0.6 s. The mutant figures meet both bars with the two benches (26 of 30 and
-17 of 20); the link bench alone catches 16 of 30, which falls short of the
-bar that applies at a release. At the partition's own level the link and
-partition benches catch 29 of 30 and 20 of 20, and the link bench alone 15
-and 12. Before the RTL was complete, the
-link bench's stimulus and checkers were run against a behavioural stand-in of
-the pins, which showed that each kind of check fails on a faulty response (a
-drop flag that discards the first frame after reset, a read cut by ``rst_n``
-that still returns data, a 6-cycle bit clock at 20.01 Msym/s, captures that
-never finish). The exact bench's checks were each seen to fail on a mutant
-(the mutant runs above, and the 72-bit read with the held SPI answer never
-loaded).
+Every run of the top's bench passed on the RTL at commit 689ccf5, and every
+run of the partition bench at commit 7b4cb06. At commit c8e8b50 the twelve
+runs of the top's bench took 11.8 s of Verilator time together, within the
+40 s that sign-off allows. A release counts only these two benches and
+leaves out the link bench where it is an extra bench of the partition. Each
+meets its mutant and coverage bars alone. The top's bench caught 26 of 30
+mutants and 18 of 20 in control logic and reached 97.9% of lines and 96.7%
+of branches at commit 689ccf5, where all twelve runs also passed on the
+synthesized and routed netlists of run 18. The partition bench caught 29 of
+30 and 20 of 20 and reached 100% of lines and branches at commit 7b4cb06,
+where both of its runs also passed on the netlists of run 18. These
+measurements stand until a release run repeats them on one commit.
+
+These weaknesses and misses are open:
+
+- The symmetry part starts the link after the reset of the chip, because
+  with the link running through the release the two captures differ by
+  1 LSB. The cause was not found.
+- The timing loop integrator winds up after ``TIMING_KI`` is set back from
+  15, and no check covers it.
+- Six survivors of the top and one mutant of an earlier draw of the
+  partition are argued, not proved. The partition's draws of ``--seed`` 2
+  to 5 have not been run with the partition bench as the main bench.
+- The limits of the bench above stand, among them the lowest symbol rate,
+  which is not run.
+
+Before the RTL was complete, the link bench's stimulus and checkers were
+run against a behavioural stand-in of the pins, which showed that each kind
+of check fails on a faulty response (a drop flag that discards the first
+frame after reset, a read cut by ``rst_n`` that still returns data, a
+6-cycle bit clock at 20.01 Msym/s, captures that never finish). Mutants of
+the run at commit 689ccf5 make the test mode exit, zero input, first words,
+left-out and symmetry parts of ``test=exact`` fail. The late read's checks
+were seen to fail on a mutant whose held SPI answer is never loaded while
+they were a run of the separate exact bench, and have not been seen to fail
+since they moved into ``test=exact``.
