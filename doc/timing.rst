@@ -166,7 +166,7 @@ Exceptions
 The multicycle path holds only if ``out_data`` changes in no other core
 cycle. The output checker of the testbench fails any run in which
 ``out_data`` changes more than once in a bit period or away from the core
-cycle of a falling edge of ``out_clk``, and all eleven runs pass with it.
+cycle of a falling edge of ``out_clk``, and all twelve runs pass with it.
 
 Clock-domain crossings
 ----------------------
