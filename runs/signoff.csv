@@ -14,7 +14,8 @@ akikiki,setup_slack_ns,0.350493
 akikiki,synth_cells,53560
 akikiki,timed_endpoints,62767
 akikiki,wire_length_um,2.29547e+06
-trellis,bench_msym_per_s,20
+trellis,bench_cycles,23511
+trellis,bench_msym_per_s,20.0007
 trellis,cell_area_um2,89468.1
 trellis,core_area_um2,176022
 trellis,die_area_um2,193600
