@@ -146,15 +146,19 @@ module combiner
   assign {r_head_ontime, r_head_count, r_head_stamp, r_head_i, r_head_q} = r_head;
 
   // sample periods and pairing window
+  // They reset to the alignment delay's own reset estimate, so that the first heads after a reset
+  // pair within a whole period like any later ones.
+  localparam logic [PERIOD_WIDTH-1:0] PERIOD_RESET = PERIOD_WIDTH'(47);
+
   logic [PERIOD_WIDTH-1:0] l_period_held;
   logic [PERIOD_WIDTH-1:0] r_period_held;
   logic [PERIOD_WIDTH-1:0] window;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      l_period_held <= '0;
-      r_period_held <= '0;
-      window <= '0;
+      l_period_held <= PERIOD_RESET;
+      r_period_held <= PERIOD_RESET;
+      window <= PERIOD_RESET;
     end else begin
       if (l_valid) begin
         l_period_held <= l_period;
