@@ -304,9 +304,9 @@ checker runs throughout.
      - ``RHCP_TRACK``
      - ``RHCP_TRACK`` still reads 0x00000400
    * - symmetry
-     - from 100 ns after the reset, the LHCP link without noise on both
-       polarizations, on sample clocks with the same edges, delays 0,
-       automatic mode
+     - the LHCP link without noise on both polarizations, on sample clocks
+       with the same edges, delays 0, automatic mode, once from 100 ns after
+       a reset of the chip and once running through a reset
      - all three lock flags within 400 us, then a capture armed 20 us after
        lock, ``CAPTURE_COUNT`` and capture words 0 to 31 of both memories
      - 512 words in each part, and every LHCP word equal to the RHCP word
@@ -337,8 +337,8 @@ lock must not rise either.
 In the symmetry part both pipelines take the same words on the same edges
 and leave reset in the same core cycle. The specification gives the two
 polarizations the same arithmetic and latencies, and the one rule that
-tells them apart, the master of the on-time flag, acts only on heads whose
-flags differ, which identical streams never present. Each captured pair must
+tells them apart, the master of the on-time flag, acts only on heads that
+do not pair, which identical streams never present. Each captured pair must
 therefore hold two equal words. Only 32 pairs are read, to keep the run
 short. In trials on the separate exact bench (commit f5d4f5c), a pipeline
 that takes its samples one cycle after the other's left 43 to 83 of all 512
@@ -457,12 +457,21 @@ not proved:
        either way
      - argued, not proved
 
-The symmetry part starts the link only 100 ns after the reset of the chip
-ends, as the separate exact bench did. With the link already running
-through the release, the two captures differed by 1 LSB in 5 or more of the
-32 pairs in every trial, with the reset released at seven different times,
-from zero and random starts. The cause was not found, and this is listed as
-an open weakness of the design or of the check.
+The symmetry part first starts the link 100 ns after the reset of the chip
+ends, as the separate exact bench did, and then resets the chip with the
+link running. In the second case the first heads of both polarizations
+reach the combiner in the same core cycle. With the combiner of the first
+RTL freeze (commit e974e09) the two captures then differed by 1 LSB in 3 to 15 of the 32 pairs (13
+in the bench as it stands), in every trial with the reset released at seven
+different times, from zero and random starts. The cause was in the
+combiner: its held sample periods and its pairing window reset to 0, not to
+the estimate of 47 that the alignment delay resets to, so the first pair
+after a reset saw a window of 0 and did not pair. The RHCP head was removed
+as the later of two equal stamps, the LHCP head went out alone, and the
+decision on that lone interpolant moved the LHCP loops alone, first visible
+as ``dec_mine`` at core cycle 44 or 46. With a zero sample in that head, as
+in the first case, the loops do not move, which is why the first case
+passed. The three registers now reset to 47, and both cases pass.
 
 The trials for the loop filter bound also showed a weakness of the timing
 loop, seen through a probe of the integrator in a debug copy of the bench
@@ -811,9 +820,6 @@ measurements stand until a release run repeats them on one commit.
 
 These weaknesses and misses are open:
 
-- The symmetry part starts the link after the reset of the chip, because
-  with the link running through the release the two captures differ by
-  1 LSB. The cause was not found.
 - The timing loop integrator winds up after ``TIMING_KI`` is set back from
   15, and no check covers it.
 - Six survivors of the top and one mutant of an earlier draw of the
