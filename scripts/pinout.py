@@ -460,8 +460,13 @@ def read_currents(path):
         if match.group(1) != "PASS":
             raise Failure(f"the power grid check failed its pad currents of {match.group(2)}")
         totals[match.group(2)] = (float(match.group(4)), float(match.group(5)))
-        for instance, master, current in re.findall(r"(\S+) \((sg13g2_IOPad\w+)\) ([\d.]+) mA", line):
-            currents[instance] = float(current)
+    for line in open(path):
+        match = re.match(r"(PASS|FAIL) pad_em/(\w+)/(\S+)/\w+: ([\d.]+) mA, ([\d.]+)% of the ([\d.]+) mA", line)
+        if not match:
+            continue
+        if match.group(1) != "PASS":
+            raise Failure(f"the power grid check failed the rating of {match.group(3)}")
+        currents[match.group(3)] = (float(match.group(4)), float(match.group(6)), float(match.group(5)))
     for rail in CORE_RAILS:
         if rail not in totals:
             raise Failure(f"{path} gives no pad currents of {rail}")
@@ -638,16 +643,17 @@ def main():
             if pad["instance"] not in currents:
                 print(f"FAIL pinout: no current of {pad['instance']} in {args.currents}")
                 return 1
-            current = f"{currents[pad['instance']]:.2f}"
+            current, rating, share = currents[pad['instance']]
+            current, rating = f"{current:.2f}", f"{rating:.1f} ({share:.1f}%)"
         else:
-            current = "not analysed"
+            current, rating = "not analysed", ""
         supply_rows.append([str(number_of[pad["instance"]]), code(rail), code(pad["instance"]),
-                            pad["side"], current])
+                            pad["side"], current, rating])
 
     command = (f"make pinout PINOUT_DEF={relative(args.layout)} PINOUT_CURRENTS={relative(args.currents)} "
                f"PINOUT_RUN={args.run}")
     drivers = " and ".join(sorted({code(port["driver"]) for port in constraints.values() if port.get("driver")}))
-    core_currents = sorted(currents[pad["instance"]] for pad in pads if pad["label"] in CORE_RAILS)
+    core_currents = sorted(currents[pad["instance"]][0] for pad in pads if pad["label"] in CORE_RAILS)
     numbering = [[side, f"{first[side]} to {first[side] + PADS_PER_SIDE - 1}", order]
                  for side, order in PACKAGE_SIDES]
     missing_windows = ""
@@ -734,7 +740,7 @@ analysis covers VDD and VSS only, so the I/O supply pads have no figure.
 Supply pads are placed in the order of their instance names, and an instance
 name does not tell the side of its pad.
 
-{table(["pin", "name", "pad instance", "side", "current (mA)"], supply_rows)}"""
+{table(["pin", "name", "pad instance", "side", "current (mA)", "rating (mA) and share"], supply_rows)}"""
     temporary = args.rst + ".new"
     with open(temporary, "w") as chapter:
         chapter.write(wrap(text))
