@@ -168,15 +168,15 @@ Board budgets
      - tester inputs and outputs at 25% of the 40 ns period
    * - ``scan_en``, ``test_mode``
      - ``shift``, ``capture``
-     - ``test_mode`` static through a test; ``scan_en`` changes from 2.5 to
+     - ``test_mode`` static through a test; ``scan_en`` changes from 3 to
        10 ns after a rising edge of ``core_clk``, or with the clock stopped
 
 The constraints hold ``scan_en`` and ``test_mode`` by case analysis in every
 mode, so no sign-off check times them. Timed as a tester input that may change
 at the rising edge itself, ``scan_en`` misses hold at its scan enable pins by
-1.63 ns at the slow corner, because the clock reaches those registers 2.4 ns
+1.97 ns at the slow corner, because the clock reaches those registers 2.69 ns
 after the ``core_clk`` pin and the enable tree takes less (:doc:`chip_timing`,
-run 18). A change 2.5 ns after the edge keeps 0.87 ns of that hold.
+run 21). A change 3 ns after the edge keeps 1.03 ns of that hold.
 
 Output bit clock
 ----------------
@@ -187,8 +187,8 @@ in each period. Periods of 5 core cycles (23.5 MHz) occur only above
 the falling edge of ``out_clk``, so at its register it is valid from 2 core
 cycles (17 ns) before to 3 core cycles (25.5 ns) after each rising edge. At the
 pins it changes about 2 ns after ``out_clk`` falls, and the window there is
-14.96 ns before to 25.23 ns after each rising edge, with the clock
-uncertainty counted against it (:doc:`chip_timing`, run 18). The host samples
+14.73 ns before to 25.20 ns after each rising edge, with the clock
+uncertainty counted against it (:doc:`chip_timing`, run 21). The host samples
 it on the rising edge.
 
 The output starts once the detector has locked and the rate estimator has
