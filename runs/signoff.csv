@@ -1,19 +1,19 @@
 name,figure,value
 akikiki,bench_msym_per_s,20
-akikiki,cell_area_um2,936737
+akikiki,cell_area_um2,936786
 akikiki,core_area_um2,2.96621e+06
 akikiki,die_area_um2,5.97802e+06
-akikiki,excepted_endpoints,1050
+akikiki,excepted_endpoints,962
 akikiki,exceptions,31
-akikiki,hold_slack_ns,0.097116
+akikiki,hold_slack_ns,0.091587
 akikiki,max_delays_ns,16.51
 akikiki,multicycles,6
 akikiki,period_ns,8.51
-akikiki,power_mw,69.4987
-akikiki,setup_slack_ns,0.350493
-akikiki,synth_cells,53560
+akikiki,power_mw,69.6892
+akikiki,setup_slack_ns,0.075396
+akikiki,synth_cells,53342
 akikiki,timed_endpoints,62767
-akikiki,wire_length_um,2.29547e+06
+akikiki,wire_length_um,2.29241e+06
 trellis,bench_cycles,23511
 trellis,bench_msym_per_s,20.0007
 trellis,cell_area_um2,89468.1
@@ -23,7 +23,7 @@ trellis,excepted_endpoints,0
 trellis,exceptions,2
 trellis,hold_slack_ns,0.142416
 trellis,period_ns,8.51
-trellis,power_mw,5.47636
+trellis,power_mw,5.48278
 trellis,setup_slack_ns,0.511959
 trellis,synth_cells,4652
 trellis,timed_endpoints,6852
