@@ -31,7 +31,7 @@ define stamp
 endef
 
 .PHONY: FORCE all place check check-plan-test scan-check-test scan-shift scan-shift-test trellis-views trellis-cts trellis-grt trellis-route trellis-final akikiki-cts akikiki-grt akikiki-route akikiki-final akikiki-fill trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
-  akikiki-place akikiki-eco akikiki-views handoff signoff trellis-signoff akikiki-signoff scan-shift-final xcheck-final loop-latency-final counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
+  akikiki-place akikiki-eco akikiki-views handoff signoff release-check trellis-signoff akikiki-signoff scan-shift-final xcheck-final loop-latency-final counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
 FORCE:
 
 all: place
@@ -436,6 +436,13 @@ trellis-signoff:
 akikiki-signoff:
 	$(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) -D flow=$(FLOW_BUILD) \
 	  -D trellis_signoff=$(SIGNOFF_OUT)/trellis --out $(SIGNOFF_OUT)/akikiki $(SIGNOFF_ARGS)
+
+# the release bars on the build that make signoff left; a release run can't write the record, so
+# make signoff with SIGNOFF_ARGS=--record comes first
+release-check:
+	$(PIN_THREADS) signoff run signoff/trellis.toml -j $(THREADS) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/trellis-release --release
+	$(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) -D flow=$(FLOW_BUILD) \
+	  -D trellis_signoff=$(SIGNOFF_OUT)/trellis --out $(SIGNOFF_OUT)/akikiki-release --release
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
