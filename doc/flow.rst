@@ -56,7 +56,14 @@ Stages
    * - hand-off
      - ``handoff``
      - GDS, LEF, Liberty, netlist, SPEF and constraints of both levels in
-       ``build/flow/handoff``, with their checksums in ``SHA256SUMS``
+       ``build/flow/handoff``, with their checksums in ``SHA256SUMS``. The
+       netlist and the SPEF are written in one session from the final
+       database (``flow/handoff_netlist.tcl``), so that both leave out the
+       bond pads, which have no timing view, and both keep the antenna
+       diodes. The chip's Liberty views are written without the forwarded
+       clocks ``bit_clk`` and ``out_clk`` (``constraints/akikiki_views.sdc``),
+       because a clock on the ``out_clk`` port leaves that pin without an
+       arc
 
 Synthesis aims at 0.88 of the clock period. The scan swap after synthesis adds
 about 0.13 ns of setup to every register, and the 5% derates and the placed
@@ -656,15 +663,26 @@ failed.
    * - ``handoff``
      - the flow of both levels to the filled GDS and the views, and the
        hand-off folder
+   * - ``handoff-check``
+     - the read-back of every hand-off view in the tool that consumes it
+       (see the integration chapter)
    * - ``trellis-signoff``, ``akikiki-signoff``
      - ``signoff run`` of each level into ``build/signoff/LEVEL``;
        ``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``
    * - ``project-checks``
      - flat timing, port skew, drop and current density, and utilization
        (see the checks chapter)
+   * - ``chip-timing``
+     - the timing of every pin against its board budget, which writes the
+       tables of the chip timing chapter
    * - ``scan-shift-final``
      - a shift of 512 bits through every chain of the routed netlists
    * - ``xcheck-final``
      - the four-state reset check on the routed netlists
    * - ``loop-latency-final``
      - the combining loop's latency on the routed netlists
+
+A release adds ``make release-check``, the sign-off command's release bars at
+both levels on the same build, into ``build/signoff/LEVEL-release``. A release
+run compares its figures with ``runs/signoff.csv`` and cannot write them, so
+the record comes from ``make signoff SIGNOFF_ARGS=--record`` first.
