@@ -7,8 +7,8 @@ partition ``trellis``. The pins, the pad order and the board budgets are in
 :doc:`pinout`, and the timing of the whole chip from its pins through the pad
 cells is in :doc:`chip_timing`.
 
-The views come from run 18 (commit a9a3393), whose top ended SIGNOFF OPEN on
-one item, so the chip is not signed off (see Known limitations).
+The views are those of release 1.0, run 21 (commit 71168ac), in which both
+levels are signed off (SIGNOFF PASS, and the release bars pass at both levels).
 
 Hand-off views
 --------------
@@ -28,33 +28,37 @@ and lists their checksums in ``SHA256SUMS``. The chip's views are in
      - tape-out stream: the routed top with the routed ``trellis``, the kit's
        seal ring, and fill on Activ, GatPoly, Metal1 to Metal5, TopMetal1
        and TopMetal2
-     - no corner; the filled GDS of run 18
+     - no corner; the filled GDS of run 21
    * - ``akikiki.lef``
      - abstract for the package or the next level: a 2,445 x 2,445 um
        block with the 38 signal pins on their bond pads (TopMetal2) and the
        supply pins ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``
-     - no corner; written from the final database of run 18
+     - no corner; written from the final database of run 21
    * - ``akikiki_slow.lib``, ``akikiki_typ.lib``, ``akikiki_fast.lib``
      - timing model of the chip in mode ``func``, with the board's drivers
        left to the user
      - 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C; each written from
-       the final database of run 18 with the extraction of the kit's RC
+       the final database of run 21 with the extraction of the kit's RC
        rules and ``akikiki_views.sdc``
    * - ``akikiki.v``
      - routed netlist, for gate-level simulation and timing
-     - no corner; run 18. Physical cells (fillers, taps, decoupling cells,
-       bond pads and antenna diodes) are left out
+     - no corner; run 21. Cells without a signal pin (fillers, corner and
+       pad fillers) are left out, and so are the bond pads, which have no
+       timing view. The antenna diodes stay, because they load their nets
    * - ``akikiki.spef``
-     - parasitics of the routed top
+     - parasitics of the routed top, written in the same session as the
+       netlist, so that both name the same instances
      - one extraction with the kit's RC rules, as at the typical corner,
-       not one per corner; run 18
+       not one per corner; run 21
    * - ``akikiki.sdc``
      - constraints of every mode, chosen by the variable ``SIGNOFF_MODE``
        (``func`` when unset, ``shift``, ``capture``)
-     - the file that sign-off read in run 18
+     - the file that sign-off read in run 21
    * - ``akikiki_views.sdc``
-     - ``akikiki.sdc`` without the board's driving cells, as the Liberty
-       views were written
+     - ``akikiki.sdc`` without the board's driving cells and without the
+       generated clocks ``bit_clk`` and ``out_clk``, as the Liberty views
+       were written. ``out_clk`` is then an output of ``core_clk`` with an
+       arc of its own, like the status outputs
      - as above
 
 The ``trellis/`` folder holds the same set for the partition. Its GDS has no
@@ -170,7 +174,7 @@ the RHCP feed 37.3 samples behind LHCP. Every clock runs throughout.
 
    * - step
      - action
-     - in run 18's bench
+     - in run 21's bench
    * - 1
      - ``rst_n`` low, then high
      - low from 1 ns to 200 ns (about 23 core cycles)
@@ -210,40 +214,22 @@ The core runs from ``VDD`` at 1.2 V (1.08 to 1.32 V over the corners) on
 drivers run from ``IOVDD`` on 6 ``IOVDD`` and ``IOVSS`` pairs, at 3.3 V in
 the pad library's typical corner.
 
-In run 18 the top draws 69.5 mW on the testbench's ``test=workload`` run at
-the typical corner (1.20 V, 25 C), of which 8.47 mW is in the SRAMs and
-2.82 mW in the pads. The top's timing view of ``trellis`` carries no power,
-and ``trellis`` draws 5.48 mW in its own run on the same bench and corner.
-The chip's total is therefore about 75.0 mW, the sum of the two runs. The
-static drop at the top is 0.655% (7.86 mV), and 0.617% from the pads to the
-cells of ``trellis``.
+In run 21 the chip draws 69.7 mW on the testbench's ``test=workload`` run
+at the typical corner (1.20 V, 25 C). Of this, 5.48 mW is in ``trellis``,
+counted with the power of its own bench's workload, 2.99 mW in the six SRAMs
+and 2.79 mW in the pads. The static drop at the top is 0.650% (7.80 mV), and
+0.617% from the pads to the cells of ``trellis``.
 
-The drop analysis of run 18 puts the following currents through the core
-supply pads. Their sum is 55.57 mA, against the 55.58 mA of the analysis'
-power at 1.2 V, which leaves out the pads' own 2.82 mW and the 4.57 mA of
-``trellis``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - side
-     - ``VDD`` pads (mA)
-     - ``VSS`` pads (mA)
-   * - west
-     - 8.54, 12.08
-     - 11.70
-   * - south
-     - 8.25
-     - 7.28, 9.00
-   * - north
-     - 1.87
-     - 5.32
-   * - east
-     - 12.61, 9.36, 2.86
-     - 17.35, 2.49, 2.43
-
-The pad library gives no current rating, so these currents are reported and
-not judged. The ``IOVDD`` and ``IOVSS`` currents were not analyzed.
+The drop analysis of run 21 puts 1.86 to 17.73 mA through each core supply
+pad, 55.75 mA in all on each rail, which is the analysis' power at 1.2 V
+without the pads' own 2.79 mW. The current density check holds each pad to a
+rating from its own drawn metal: 270 mA for ``sg13g2_IOPadVdd`` and 31.6 mA
+for ``sg13g2_IOPadVss``, whose Metal4 rail binds. The highest share is 56.1%
+(17.73 mA on the ``VSS`` pad ``u_pads/pad_east_vss_0``), and the core ring
+next to every pad stays under 3% of its limit. These ratings use the kit's
+current density limits, which hold for 105 C. The pinout chapter (section
+Supply pins) lists every pad with its pin, side, current and rating. The
+``IOVDD`` and ``IOVSS`` currents were not analyzed.
 
 Test mode and scan
 ------------------
@@ -301,7 +287,7 @@ In functional mode both scan outputs are held low.
 
 The falling-edge head register takes each bit at the falling edge of the
 cycle in which the tester drives it, so a chain delivers each bit one shift
-cycle before its length in registers. Run 18 shifted 512 random bits
+cycle before its length in registers. Run 21 shifted 512 random bits
 through both chains of the routed netlists. No test patterns are delivered
 with the chip.
 
@@ -315,11 +301,6 @@ Known limitations
    * - limitation
      - figure
      - source
-   * - the chip is not signed off
-     - the top's routing check counts the 38 signal ports, whose pins are
-       bond pads on TopMetal2, as nets above Metal5. The router laid no
-       signal wire above Metal5 (0 um on TopMetal1 and TopMetal2)
-     - run 18
    * - the timing loop integrator winds up
      - after 100 us with ``TIMING_KI`` at 15 and a return to 4, both
        integrators stayed near 1.1e9 and ``adj`` at 1,023 for the next
@@ -333,22 +314,29 @@ Known limitations
        polarizations combined gave none in 11,065
      - the reference model's check (Reference model, Receiver)
    * - the chip is larger than planned
-     - 58,174 logic cells against about 32,000. The two polarization
+     - 57,956 logic cells against about 32,000. The two polarization
        pipelines hold 44,721 of them against about 17,000 planned
-     - runs 18 and 06
-   * - the chip's Liberty has no arc to ``out_clk``
-     - ``out_data`` is modeled against ``core_clk`` only, so its budget
-       against ``out_clk`` cannot be timed from the Liberty view. Use the
-       constraints and :doc:`chip_timing`
-     - read-back of run 18
-   * - the netlist and the SPEF differ
-     - the SPEF names 169 instances that the netlist leaves out, 131
-       antenna diodes and 38 bond pads, and the timer warns 719 times when it
-       reads it. The diodes' pin loads are lost from timing on the netlist
-     - read-back of run 18
+     - runs 21 and 06
+   * - the rising-edge sample setup is thin
+     - 0.08 ns at ``rhcp_data`` at the slow corner, because the test modes'
+       hold repair put about 3 ns of delay cells on these paths
+     - run 21 (:doc:`chip_timing`)
+   * - ``scan_en`` is not timed by sign-off
+     - the modes hold it by case analysis. Changed at a rising edge of
+       ``core_clk`` it misses hold at its enables by 1.97 ns, so the tester
+       must change it from 3 ns after the edge (:doc:`interface`)
+     - run 21, a probe outside the constraints
+   * - current limits at 125 C
+     - the kit gives its current density limits for 105 C only. The highest
+       share of a supply pad rating is 56.1% at those limits
+     - run 21 (:doc:`checks`)
+   * - the fast corner's SRAM view
+     - the kit has no SRAM view at -40 C, so the fast corner reads it at
+       -55 C. The top's worst hold path ends at an SRAM input
+     - :doc:`timing` (Corners)
    * - ``trellis`` timing views
      - rest on the flow's nominal extraction rules
-     - run 18
+     - run 21
 
 After ``TIMING_KI`` has been set above 8 and lowered again, a soft reset of
 each polarization (``CONTROL`` bits 0 and 1) restarts its loops. This
@@ -357,8 +345,8 @@ follows from the specification and has not been simulated.
 Release record
 --------------
 
-``make handoff-check FLOW_BUILD=...`` on the hand-off folder of run 18 gave
-the following, in 38 s on 4 processors.
+``make signoff`` runs ``make handoff-check`` on the hand-off folder of the
+build. In run 21 every view passed.
 
 .. list-table::
    :header-rows: 1
@@ -385,38 +373,38 @@ the following, in 38 s on 4 processors.
      - 5,298 instances linked at every corner
    * - ``trellis`` SPEF
      - PASS
-     - every driver of 5,347 nets annotated
+     - every driver of 5,347 nets annotated, no warning
    * - ``trellis`` SDC
      - PASS
-     - one clock in each mode
+     - one clock in each mode, sourced without warning
    * - ``akikiki`` GDS
      - PASS
-     - 382,196 placed cells as the DEF, die 2,445 x 2,445 um, seal ring,
-       fill from 19,157 shapes (TopMetal2) to 188,350 (Metal5) per layer
+     - 382,263 placed cells as the DEF, die 2,445 x 2,445 um, seal ring,
+       fill on every fill layer
    * - ``akikiki`` LEF
      - PASS
      - block 2,445 x 2,445 um, 38 signal pins as the netlist's ports,
        ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``
    * - ``akikiki`` Liberty
-     - FAIL
-     - at every corner the timer warns that outputs have no timing arc.
-       Given the code of that message (``HANDOFF_ARC_MESSAGES``), the check
-       names ``out_clk`` alone, since the scan outputs are exempt
+     - PASS
+     - slow, typical and fast, 38 pins, every output with an arc but the
+       scan outputs, which ``func`` holds low
    * - ``akikiki`` netlist
      - PASS
-     - 60,378 instances linked at every corner
+     - 60,539 instances linked at every corner
    * - ``akikiki`` SPEF
-     - FAIL
-     - 719 warnings: 169 instances named in the parasitics are not in the
-       netlist (131 antenna diodes, 38 bond pads)
+     - PASS
+     - every driver of 60,653 nets annotated, no warning
    * - ``akikiki`` SDC
      - PASS
-     - 7 clocks in ``func``, 1 in ``shift`` and ``capture``
+     - 7 clocks in ``func``, 1 in ``shift`` and ``capture``, sourced without
+       warning
 
-The two failures are open. The netlist is written without the cells that the
-layout tool counts as physical only, which include the antenna diodes, while
-the SPEF keeps their pins. The Liberty views are written in ``func``, where
-``out_clk`` carries a generated clock that the timing model does not keep.
+Run 18's hand-off, read the same way, failed two views: its Liberty gave
+``out_clk`` no arc, because the views kept the generated clock on that port,
+and its SPEF named 169 instances (131 antenna diodes and 38 bond pads) that
+its netlist left out. The views now drop the forwarded clocks, and the
+netlist and the SPEF are written from one session (:doc:`flow`).
 
 ``make handoff-check-test`` plants one fault per view in copies of the same
 folder and needs each to fail its own view with its own cause. Every fault
