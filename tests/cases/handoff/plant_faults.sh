@@ -28,6 +28,15 @@ cut_lines() {
   head -n $((lines / 2)) "$handoff/$2" > "$out/$1/$2"
 }
 
+# parasitics cut before the net record nearest the middle, so that the file still parses and the
+# nets after it have none
+cut_nets() {
+  rm "$out/$1/$2"
+  lines=$(wc -l < "$handoff/$2")
+  keep=$(awk -v half=$((lines / 2)) 'NR >= half && /^\*D_NET/ { print NR - 1; exit }' "$handoff/$2")
+  head -n "$keep" "$handoff/$2" > "$out/$1/$2"
+}
+
 replace_view() {
   rm "$out/$1/$2"
   ln -s "$3" "$out/$1/$2"
@@ -57,7 +66,7 @@ grep -q sg13g2_sdfrbpq_missing "$out/netlist_unlinked/trellis/trellis.v"
 
 # parasitics cut in half
 copy spef_truncated
-cut_lines spef_truncated trellis/trellis.spef
+cut_nets spef_truncated trellis/trellis.spef
 
 # the core clock port renamed in the constraints
 copy sdc_renamed
