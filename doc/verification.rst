@@ -815,8 +815,12 @@ mutants and 18 of 20 in control logic and reached 97.9% of lines and 96.7%
 of branches at commit 689ccf5, where all twelve runs also passed on the
 synthesized and routed netlists of run 18. The partition bench caught 29 of
 30 and 20 of 20 and reached 100% of lines and branches at commit 7b4cb06,
-where both of its runs also passed on the netlists of run 18. These
-measurements stand until a release run repeats them on one commit.
+where both of its runs also passed on the netlists of run 18. Run 21, the
+release at commit 71168ac with the combiner's reset fix and the second
+symmetry case, repeated all of them on one commit with the same figures: the
+top's twelve runs and the partition's two pass on the RTL and, from three
+random starts and all ones, on the synthesized and routed netlists of run 21,
+and the release bars pass at both levels.
 
 These weaknesses and misses are open:
 
