@@ -180,3 +180,22 @@ the uncertainty of the specification.
      - 0
      - not run
      -
+   * - :doc:`20-release-candidate`
+     - both levels from a clean clone at the release bars: ``trellis`` passes
+       once its bench figure is recorded; the top fails only on its stale
+       pending row and the partition's first report; combiner fault found
+     - 0.350 (``trellis`` 0.512)
+     - 0
+     - 0.097 (``trellis`` 0.142)
+     - 0
+     - 0
+     - 936,737
+   * - :doc:`21-release`
+     - release 1.0: both levels from a clean clone, SIGNOFF PASS at both and
+       the release bars pass at both; every project check passes
+     - 0.075 (``trellis`` 0.512)
+     - 0
+     - 0.092 (``trellis`` 0.142)
+     - 0
+     - 0
+     - 936,786
