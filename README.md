@@ -31,7 +31,9 @@ are signed off: `trellis` and `akikiki` end SIGNOFF PASS, and
 runs: flat timing, port skew across `trellis`, drop and current density with
 the supply pads rated, utilization, the chip timing at the pins, the read-back
 of the hand-off views, and the scan shift, four-state reset check and loop
-latency on the routed netlists. The pending list is empty.
+latency on the routed netlists. The pending list is empty. The tag `v1.0`
+marks the commit that adds this release's records and documents to 71168ac;
+no input of the layout or of sign-off differs between the two.
 
 ## RTL freeze
 
