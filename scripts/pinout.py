@@ -7,6 +7,8 @@ import subprocess
 import sys
 import textwrap
 
+from utilization import macro_sizes
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # the ring seen from the top, counter-clockwise from pin 1 at the top-left corner
@@ -92,25 +94,6 @@ class Failure(Exception):
 
 def relative(path):
     return os.path.relpath(os.path.abspath(path), ROOT)
-
-
-def read_lefs(paths):
-    macros = {}
-    for path in paths:
-        name = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if words[:1] == ["MACRO"] and len(words) == 2:
-                    name = words[1]
-                    macros[name] = {"class": "", "size": None}
-                elif name and words[:1] == ["CLASS"] and not macros[name]["class"]:
-                    macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-                elif name and words[:1] == ["SIZE"]:
-                    macros[name]["size"] = (float(words[1]), float(words[3]))
-                elif name and words[:2] == ["END", name]:
-                    name = None
-    return macros
 
 
 def unescape(name):
@@ -453,20 +436,18 @@ def read_currents(path):
         raise Failure(f"no power grid report at {path}")
     currents = {}
     totals = {}
-    for line in open(path):
-        match = re.match(r"(PASS|FAIL) pads/(\w+)/\w+: (\d+) supply pads carry ([\d.]+) mA of the ([\d.]+) mA", line)
-        if not match:
-            continue
-        if match.group(1) != "PASS":
-            raise Failure(f"the power grid check failed its pad currents of {match.group(2)}")
-        totals[match.group(2)] = (float(match.group(4)), float(match.group(5)))
-    for line in open(path):
-        match = re.match(r"(PASS|FAIL) pad_em/(\w+)/(\S+)/\w+: ([\d.]+) mA, ([\d.]+)% of the ([\d.]+) mA", line)
-        if not match:
-            continue
-        if match.group(1) != "PASS":
-            raise Failure(f"the power grid check failed the rating of {match.group(3)}")
-        currents[match.group(3)] = (float(match.group(4)), float(match.group(6)), float(match.group(5)))
+    with open(path) as report:
+        for line in report:
+            total = re.match(r"(PASS|FAIL) pads/(\w+)/\w+: (\d+) supply pads carry ([\d.]+) mA of the ([\d.]+) mA", line)
+            pad = re.match(r"(PASS|FAIL) pad_em/(\w+)/(\S+)/\w+: ([\d.]+) mA, ([\d.]+)% of the ([\d.]+) mA", line)
+            if total:
+                if total.group(1) != "PASS":
+                    raise Failure(f"the power grid check failed its pad currents of {total.group(2)}")
+                totals[total.group(2)] = (float(total.group(4)), float(total.group(5)))
+            elif pad:
+                if pad.group(1) != "PASS":
+                    raise Failure(f"the power grid check failed the rating of {pad.group(3)}")
+                currents[pad.group(3)] = (float(pad.group(4)), float(pad.group(6)), float(pad.group(5)))
     for rail in CORE_RAILS:
         if rail not in totals:
             raise Failure(f"{path} gives no pad currents of {rail}")
@@ -518,7 +499,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        macros = read_lefs(args.lef)
+        macros = macro_sizes(args.lef)
         interface_ports, order, budgets = read_interface(args.interface)
         units, die, components, ports, connections, loads = read_def(
             args.layout, lambda master: master.startswith(("sg13g2_IOPad", "bondpad")))
