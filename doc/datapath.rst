@@ -198,12 +198,14 @@ and just after it, whichever polarizations fed them, and ``dd`` is formed
 when decision ``k+1`` arrives. ``NDA_SIGN`` is applied before the 16-bit
 saturation.
 
-The loop filter has a 32-bit integrator:
+The loop filter has a 32-bit integrator held to 64 steps of ``adj``:
 
 .. code-block:: text
 
-   integ = sat32(integ + (e <<< TIMING_KI))
+   integ = clamp(integ + (e <<< TIMING_KI), -2^22, 2^22 - 1)
    adj   = clamp((integ + (e <<< TIMING_KP)) >>> 16, -1024, 1023)
+
+Release 1.0 saturated the integrator at the 32-bit limits.
 
 Derotator
 ---------

@@ -503,6 +503,25 @@ Capture memory words hold I in bits 31 to 16 and Q in bits 15 to 0, each a
 the part's word count keep what an earlier capture wrote, and are undefined
 after power-up.
 
+Loop settings
+~~~~~~~~~~~~~
+
+A write to ``LOOP_CONFIG`` takes effect at the next update of each loop, and
+no loop state is cleared by it. The timing loop's ``adj`` spans -1,024 to
+1,023 steps of 15.3 ppm, and its integrator alone spans -64 to 64 steps
+(977 ppm), twice the input rate tolerance. After ``TIMING_KI`` or
+``TIMING_KP`` has been changed and set back to its reset value, with the input
+inside the operating range, the timing loops are back within 2,000 symbols
+(100 us at 20 Msym/s). From then on the output carries one bit for each
+symbol sent and no bit error, and the lock flags are high.
+
+The phase loop can leave a polarization unlocked after ``PHASE_KI`` has been
+raised and set back, because its frequency word may rest far outside the
+carrier offsets that it pulls in from. Its lock flag is then low, and a soft
+reset of the polarization (``CONTROL`` bit 0 or 1) restarts its loops. A
+weight held at 4,095 by a weak signal returns within 26 us once the signal is
+back (:doc:`specification`, Carrier and gain recovery).
+
 Lock detectors
 --------------
 

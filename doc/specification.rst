@@ -208,6 +208,27 @@ early decisions (+1 or -1), ``DD_SIGN[0] = DD_SIGN`` and
 ``DD_SIGN[1] = -DD_SIGN``. It changes back when lock is lost. The timing loop
 has no latency limit.
 
+The timing loop filter steps the interpolator by ``65536 + adj`` for each
+input sample, so one step of ``adj`` is 15.3 ppm of the interpolant rate, and
+``adj`` is clamped to -1,024 to 1,023 (1.56%). The input rate tolerance of
+500 ppm needs 33 steps. The integrator is held within -2^22 and 2^22 - 1,
+which is 64 steps (977 ppm) on its own, twice the tolerance. The proportional
+term can still take ``adj`` to either clamp for one update. While ``adj`` is
+held at a clamp the integrator goes on integrating, but only up to its own
+limits.
+In release 1.0 the integrator ran to its 32-bit limits, 16 times the range of
+``adj``, and after ``TIMING_KI`` had been 15 for 100 us both integrators rested
+near 1.1e9 with ``adj`` at 1,023, the interpolants 1.6% slow and every lock
+flag high.
+
+When ``TIMING_KI`` or ``TIMING_KP`` is changed and later set back to its
+reset value, with the input inside the operating range, each timing loop
+starts from at most 977 ppm off and pulls in again. From 2,000 symbols after
+the second write (100 us at 20 Msym/s) the interpolants keep pace with the
+input, so the output carries one bit for each symbol sent and no bit error,
+and the lock flags are high. The reference model pulls in from the clamp in about 1,000
+symbols.
+
 Carrier and gain recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -220,6 +241,18 @@ on-axis value. The gain loop is therefore a least-mean-squares combiner: it
 converges to weights in proportion to each polarization's signal amplitude
 over its noise, and holds the combined amplitude at the detector's reference
 level. A polarization without signal is weighted towards zero.
+
+The phase and gain loops keep their release 1.0 limits. The frequency word of
+the phase NCO saturates at its 24-bit limits, which the NCO uses whole, so it
+holds no state beyond its output. A frequency word left near a limit is far
+outside any carrier offset that the loop pulls in from, so after
+``PHASE_KI`` has been raised and set back a polarization can stay unlocked
+until its soft reset restarts its loops. Its lock flag is low while it does.
+The gain accumulator has 24 bits and the weight follows bits 22 to 11, so the
+weight is held at 4,095 while the accumulator lies above 2^23. From the top
+of the accumulator, with the signal at its normal level and ``GAIN_SHIFT`` at
+5, the weight leaves 4,095 within 26 us in the reference model with no bit
+error.
 
 Pairing the polarizations
 ~~~~~~~~~~~~~~~~~~~~~~~~~
