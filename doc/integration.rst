@@ -231,6 +231,54 @@ current density limits, which hold for 105 C. The pinout chapter (section
 Supply pins) lists every pad with its pin, side, current and rating. The
 ``IOVDD`` and ``IOVSS`` currents were not analyzed.
 
+Supply currents
+---------------
+
+Each core supply pair carries the workload's current, which is highest at the
+fast corner (1.32 V), 1.10 times that of the typical corner. The I/O supply
+pairs carry the pad drivers' current and the charge of the board load at the
+outputs. The figures are those of run 21 (``corner_currents.py``,
+``power_grid.py`` and ``io_supply.py``, :doc:`checks`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - rail
+     - all pads, typical
+     - all pads, fast
+     - highest pad, fast, and share of its rating
+   * - ``VDD``, 7 pads
+     - 55.75 mA
+     - 61.37 mA
+     - 14.35 mA, 5.3% (``u_pads/pad_east_vdd_0``)
+   * - ``VSS``, 7 pads
+     - 55.75 mA
+     - 61.37 mA
+     - 19.51 mA, 61.8% (``u_pads/pad_east_vss_0``)
+   * - ``IOVDD``, 6 pads
+     - 0.82 mA
+     - 0.90 mA
+     - 0.49 mA, 0.5% (``u_pads/pad_north_iovdd_1``)
+   * - ``IOVSS``, 6 pads
+     - 0.82 mA
+     - 0.90 mA
+     - 0.66 mA, 0.6% (``u_pads/pad_north_iovss_0``)
+
+The core pads on the west and east sides of the die carry most of the
+current, because the core grid conducts better in that direction. The static
+drop at the fast corner is 0.651% of 1.32 V on ``VDD``, and the drop along the
+pad ring is 13 uV on IOVDD, against 3% of each supply. The I/O currents take
+10 pF at every output and the toggle rates of the bench's workload run at
+20 Msym/s. A heavier board load raises them nearly in proportion, and the I/O
+pads' ratings would be reached only at about 200 times this current.
+
+The ratings use the PDK's current density limits, which are stated for
+105 °C only. The chip stays within them as long as a 125 °C limit is at least
+61.8% of the 105 °C one. The ``VSS`` pad ``u_pads/pad_east_vss_0`` is then the
+first item to fail, and the Metal1 of the standard cells' supply pins the next,
+at 52.8%. :doc:`checks` (Temperature) lists the factor of every rated item.
+
 Test mode and scan
 ------------------
 
