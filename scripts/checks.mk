@@ -91,6 +91,66 @@ akikiki-power-grid:
 	  --block u_core/u_trellis=$(TRELLIS_SIGNOFF) --total $(TOTAL_DROP_PCT) --pad-gds $(PAD_GDS) --layer-map $(LAYER_MAP) \
 	  $(addprefix --lef ,$(TOP_LEFS)) --current-scale $(CURRENT_SCALE) --report $(CHECKS)/power_grid/akikiki.txt
 
+# Core power of the workload at each corner, flat with the partition, from each level's own activity and
+# parasitics. The drop analysis of sign-off runs at the typical corner only, and its currents are scaled
+# to the corner that draws the most.
+CORNER_typ := typ_1p20V_25C
+POWER_ROLES := typ fast slow
+POWER := $(CHECKS)/corner_power
+
+# The router's timer read 53.9 mW of core power at the typical corner of run 21, where sign-off's
+# analysis and the open timer read 66.9 and 67.5 mW, because it gives the scan flip-flops a third less
+# internal power. The open timer is used, so that the corners scale sign-off's own currents.
+POWER_TIMER := sta
+
+# one power session at a corner: ROLE
+power_session = FLAT_TOP=akikiki FLAT_TOP_RUN=$(abspath $(AKIKIKI_SIGNOFF)) \
+  FLAT_BLOCK_RUNS="u_core/u_trellis=$(abspath $(TRELLIS_SIGNOFF))" FLAT_SDC=$(CURDIR)/constraints/akikiki.sdc \
+  FLAT_MODE=func FLAT_ROLE=$(1) FLAT_CORNER=$(CORNER_$(1)) FLAT_LIBS="$(LIBS_$(1))" FLAT_ROOT=$(CURDIR) \
+  FLAT_REPORTS=$(abspath $(POWER)) $(PIN_THREADS) $(POWER_TIMER) -no_splash -threads 4 -exit \
+  $(CURDIR)/scripts/corner_power.tcl > $(POWER)/corner_power_$(1).log 2>&1
+
+.PHONY: akikiki-corner-power akikiki-power-grid-worst
+
+akikiki-corner-power:
+	rm -rf $(POWER)
+	mkdir -p $(POWER)
+	status=0; \
+	$(foreach role,$(POWER_ROLES),$(call power_session,$(role)) || status=1; \
+	) grep -h -E '^(PASS|FAIL)' $(POWER)/corner_power_*.log; \
+	test $$status -eq 0
+	python3 scripts/corner_currents.py --logs $(foreach role,$(POWER_ROLES),$(POWER)/corner_power_$(role).log) \
+	  --typical $(CORNER_typ) --report $(POWER)/summary.txt --scale $(POWER)/scale.json
+
+akikiki-power-grid-worst: akikiki-corner-power
+	mkdir -p $(CHECKS)/power_grid
+	python3 scripts/power_grid.py --run $(AKIKIKI_SIGNOFF) --level akikiki_worst --share $(TOP_DROP_PCT) \
+	  --block u_core/u_trellis=$(TRELLIS_SIGNOFF) --total $(TOTAL_DROP_PCT) --pad-gds $(PAD_GDS) --layer-map $(LAYER_MAP) \
+	  $(addprefix --lef ,$(TOP_LEFS)) --scale-from $(POWER)/scale.json --current-scale $(CURRENT_SCALE) \
+	  --report $(CHECKS)/power_grid/akikiki_worst.txt
+
+# I/O supply of the pad ring, with each pad's current from the pad library at every corner and the
+# specification's board load at the outputs
+IO_DEF ?= $(AKIKIKI_SIGNOFF)/layout/final.def
+IO_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+IO_LIBS := $(CORNER_typ)=$(IO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(CORNER_fast)=$(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(CORNER_slow)=$(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib
+IO_LOAD_PF := 10
+IO_NOMINAL_V := 3.3
+IO_DROP_PCT := 3.0
+IO_CURRENT_SCALE ?= 1.0
+
+.PHONY: akikiki-io-supply
+
+akikiki-io-supply:
+	mkdir -p $(CHECKS)/power_grid
+	$(PIN_THREADS) python3 scripts/io_supply.py --run $(AKIKIKI_SIGNOFF) --def $(IO_DEF) \
+	  --lef $(PLATFORM_LEF_DIR)/sg13g2_tech.lef --lef $(PLATFORM_LEF_DIR)/sg13g2_io.lef \
+	  --pad-gds $(PAD_GDS) --layer-map $(LAYER_MAP) $(addprefix --liberty ,$(IO_LIBS)) --load $(IO_LOAD_PF) \
+	  --nominal $(IO_NOMINAL_V) --share $(IO_DROP_PCT) --current-scale $(IO_CURRENT_SCALE) \
+	  --report $(CHECKS)/power_grid/akikiki_io.txt
+
 # utilization of the final layouts; trellis keeps the bound of its placement check
 CHIP_UTILIZATION_PCT := 52.0
 TRELLIS_UTILIZATION_PCT := 60.0
@@ -109,7 +169,8 @@ akikiki-utilization:
 .PHONY: project-checks
 
 project-checks: trellis-flat-timing trellis-power-grid trellis-utilization \
-  akikiki-flat-timing akikiki-port-skew akikiki-power-grid akikiki-utilization
+  akikiki-flat-timing akikiki-port-skew akikiki-power-grid akikiki-power-grid-worst akikiki-io-supply \
+  akikiki-utilization
 
 # each check must fail on a planted fault: trellis runs with a fault each, a tightened clock, limits
 # and currents
@@ -138,6 +199,11 @@ project-checks-test:
 	$(call expect_failure,drop,trellis-power-grid TRELLIS_DROP_PCT=0.02,ir)
 	$(call expect_failure,no_voltage,trellis-power-grid TRELLIS_SIGNOFF=$(FAULTS)/no_voltage,inputs)
 	$(call expect_failure,utilization,akikiki-utilization CHIP_UTILIZATION_PCT=45,utilization)
+	$(call expect_failure,corner_spef,akikiki-corner-power AKIKIKI_SIGNOFF=$(FAULTS)/corner_spef POWER_ROLES=fast,inputs)
+	$(call expect_failure,io_open,akikiki-io-supply IO_DEF=$(FAULTS)/io_open.def,io_ring)
+	$(call expect_failure,io_drop,akikiki-io-supply IO_DROP_PCT=0.0002,io_ir)
+	$(call expect_failure,io_pad,akikiki-io-supply IO_CURRENT_SCALE=250,io_pad_em)
+	$(call expect_failure,io_rail,akikiki-io-supply IO_CURRENT_SCALE=3000,io_em)
 	@echo "PASS project-checks-test: every planted fault failed its check"
 
 flat-timing-tight:
@@ -146,6 +212,8 @@ flat-timing-tight:
 # pinout chapter from the final layout of the top and the power grid check of the same run
 PINOUT_DEF ?= $(AKIKIKI_RESULTS)/6_final.def
 PINOUT_CURRENTS ?= $(CHECKS)/power_grid/akikiki.txt
+PINOUT_WORST ?= $(CHECKS)/power_grid/akikiki_worst.txt
+PINOUT_IO ?= $(CHECKS)/power_grid/akikiki_io.txt
 PINOUT_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_io.lef $(PLATFORM_LEF_DIR)/bondpad_70x70.lef
 
 .PHONY: pinout pinout-test
@@ -153,7 +221,8 @@ PINOUT_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_io.lef $(PLATFORM_LEF_DIR)/bondpad_70x
 pinout:
 	@test -n "$(PINOUT_RUN)" || { echo "FAIL pinout: PINOUT_RUN names no run"; exit 1; }
 	python3 scripts/pinout.py --def $(PINOUT_DEF) $(addprefix --lef ,$(PINOUT_LEFS)) --sdc constraints/akikiki.sdc \
-	  --interface doc/interface.rst --currents $(PINOUT_CURRENTS) --run $(PINOUT_RUN) --rst doc/pinout.rst
+	  --interface doc/interface.rst --currents $(PINOUT_CURRENTS) --worst-currents $(PINOUT_WORST) \
+	  --io-currents $(PINOUT_IO) --run $(PINOUT_RUN) --rst doc/pinout.rst
 
 # the generator must stop on a copy of the final layout with two signal pads swapped
 pinout-test:

@@ -56,11 +56,13 @@ def read_lef(path, tech):
             while index < len(words) and words[index][:2] != ["END", "PROPERTYDEFINITIONS"]:
                 index += 1
         elif keyword == "LAYER" and len(line) == 2:
-            layer = {"name": line[1], "type": None, "density": None, "pitch": None}
+            layer = {"name": line[1], "type": None, "density": None, "pitch": None, "sheet": None}
             while index < len(words) and words[index][:2] != ["END", line[1]]:
                 item = words[index]
                 if item and item[0] == "TYPE":
                     layer["type"] = item[1]
+                if item[:2] == ["RESISTANCE", "RPERSQ"]:
+                    layer["sheet"] = float(item[2])
                 if item and item[0] == "PITCH":
                     layer["pitch"] = float(item[1])
                 if item and item[0] == "DCCURRENTDENSITY" and item[1] == "AVERAGE":
@@ -517,29 +519,36 @@ def rate_pad(master, pin, tech, layout, gds, landing):
     return binding[4], binding[0], table
 
 
+def pad_views(pad_gds, layer_map):
+    """The kit's pad GDS and its layer numbers, read once."""
+    if not pad_gds or not layer_map:
+        raise Failure("no pad GDS or layer map given")
+    key = (pad_gds, layer_map)
+    if key not in PAD_VIEWS:
+        for path in key:
+            if not os.path.exists(path):
+                raise Failure(f"{path} is missing")
+        try:
+            import klayout.db as db
+            layout = db.Layout()
+            layout.read(pad_gds)
+        except Exception as error:
+            raise Failure(f"{pad_gds} not read: {error}")
+        PAD_VIEWS[key] = (layout, gds_layers(layer_map))
+    return PAD_VIEWS[key]
+
+
 def pad_rating(master, pin, tech, args, landing):
-    """rate_pad for each pad cell and pin once, with the kit's pad GDS read on first use."""
+    """rate_pad for each pad cell, pin and landing layers once."""
     key = (master, pin, tuple(sorted(landing)))
-    if key not in RATINGS:
-        if not args.pad_gds or not args.layer_map:
-            raise Failure("no pad GDS or layer map given")
-        if "layout" not in RATINGS:
-            for path in (args.pad_gds, args.layer_map):
-                if not os.path.exists(path):
-                    raise Failure(f"{path} is missing")
-            try:
-                import klayout.db as db
-                layout = db.Layout()
-                layout.read(args.pad_gds)
-            except Exception as error:
-                raise Failure(f"{args.pad_gds} not read: {error}")
-            RATINGS["gds"] = gds_layers(args.layer_map)
-            RATINGS["layout"] = layout
-        RATINGS[key] = rate_pad(master, pin, tech, RATINGS["layout"], RATINGS["gds"], landing)
-    return RATINGS[key]
+    if key not in PAD_RATINGS:
+        layout, gds = pad_views(args.pad_gds, args.layer_map)
+        PAD_RATINGS[key] = rate_pad(master, pin, tech, layout, gds, landing)
+    return PAD_RATINGS[key]
 
 
-RATINGS = {}
+PAD_VIEWS = {}
+PAD_RATINGS = {}
 
 
 def cut_layer_between(tech, lower, upper):
@@ -549,6 +558,24 @@ def cut_layer_between(tech, lower, upper):
     first, second = sorted((order.index(lower), order.index(upper)))
     between = [name for name in order[first + 1:second] if tech["layers"][name]["type"] == "CUT"]
     return between[0] if len(between) == 1 else None
+
+
+def below(share):
+    """How many times the limit could fall before the share reaches it."""
+    if share <= 0 or share > 1:
+        return ""
+    return f", {1 / share:.0f} times below it" if share < 0.1 else f", {1 / share:.2f} times below it"
+
+
+def corner_scale(path):
+    """Corner, current ratio to the typical corner and supply, from the corner currents' file."""
+    try:
+        with open(path) as source:
+            figures = json.load(source)
+        corner = figures["corner"]
+        return corner, float(figures["scale"]), float(figures["corners"][corner]["volts"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Failure(f"no corner scale in {path}: {error}")
 
 
 def supply_of(run, net):
@@ -622,6 +649,7 @@ def main():
     parser.add_argument("--total", type=float, help="drop allowed from pads to the cells inside a block, percent")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then macro and pad LEFs")
     parser.add_argument("--current-scale", type=float, default=1.0, help="multiplies every current read")
+    parser.add_argument("--scale-from", help="corner currents: the typical analysis is scaled to the corner named")
     parser.add_argument("--pad-gds", help="the kit's GDS of the pad cells")
     parser.add_argument("--layer-map", help="the kit's map of layer names to GDS layers")
     parser.add_argument("--report", required=True)
@@ -641,12 +669,23 @@ def main():
         if not nets:
             raise Failure(f"no current file in {os.path.join(args.run, 'ir')}")
 
+        # The drop and the currents scale with the corner's current, and the drop is a share of its supply.
+        corner = ""
+        drop_scale = 1.0
+        if args.scale_from:
+            corner, drop_scale, corner_volts = corner_scale(args.scale_from)
+            args.current_scale *= drop_scale
+            corner = f", scaled {drop_scale:.4f} times to {corner}"
+
         # static drop against the shares
         level_drops, volts = drops(args.run, nets)
+        limit_volts = corner_volts if args.scale_from else volts
         for net in nets:
             (drop, where), _ = level_drops[net]
-            percent = 100.0 * drop / volts
-            verdict(percent <= args.share, f"ir/{net}", f"{percent:.3f}% ({1000 * drop:.2f} mV) at {where}, {args.share}% at most")
+            drop *= drop_scale
+            percent = 100.0 * drop / limit_volts
+            verdict(percent <= args.share, f"ir/{net}",
+                    f"{percent:.3f}% ({1000 * drop:.2f} mV) at {where}, {args.share}% at most{corner}")
         for entry in args.block:
             instance, run = entry.split("=", 1)
             block_drops, block_volts = drops(run, nets)
@@ -654,11 +693,13 @@ def main():
                 at_pins = level_drops[net][1].get(instance)
                 if at_pins is None:
                     raise Failure(f"{net}: no pin of {instance} in the voltage file of {args.level}")
-                inside = block_drops[net][0][0]
-                percent = 100.0 * at_pins / volts + 100.0 * inside / block_volts
+                at_pins *= drop_scale
+                inside = block_drops[net][0][0] * drop_scale
+                block_volts = limit_volts if args.scale_from else block_volts
+                percent = 100.0 * at_pins / limit_volts + 100.0 * inside / block_volts
                 verdict(percent <= args.total, f"ir_total/{net}",
                         f"{percent:.3f}% ({1000 * at_pins:.2f} mV at the pins of {instance} and {1000 * inside:.2f} mV inside), "
-                        f"{args.total}% at most")
+                        f"{args.total}% at most{corner}")
 
         # current density
         tech = {"layers": {}, "order": [], "vias": {}, "macros": {}}
@@ -760,7 +801,7 @@ def main():
                 layer = tech["layers"][kind.split()[0]]
                 unit = "per cut" if layer["type"] == "CUT" else "per um"
                 verdict(ratio <= 1.0, f"em/{net}/{kind.replace(' ', '_')}",
-                        f"{100 * ratio:.2f}% of {layer['density']} mA {unit}, worst {detail}")
+                        f"{100 * ratio:.2f}% of {layer['density']} mA {unit}{below(ratio)}, worst {detail}{corner}")
 
             # The analysis ties a pad cell's pins together with ideal links that the current file leaves out, so
             # the current of one pad is read where it leaves the pin on its bond pad.
@@ -769,7 +810,7 @@ def main():
                 fed = 1000.0 * sum(pad_current.values())
                 verdict(abs(fed - drawn) <= PAD_SUM_SHARE * drawn, f"pads/{net}",
                         f"{len(pads[net])} supply pads carry {fed:.2f} mA of the {drawn:.2f} mA that the log's total "
-                        f"power draws, {100 * PAD_SUM_SHARE:.0f}% apart at most")
+                        f"power draws, {100 * PAD_SUM_SHARE:.0f}% apart at most{corner}")
                 for name, master, pin, box, cell in sorted(pads[net]):
                     label = name.replace("\\", "")
                     try:
@@ -782,19 +823,19 @@ def main():
                                      f"{layer} {amount:.0f} cuts {value:.1f} mA" for layer, amount, unit, _, value in table)
                     verdict(current <= rating, f"pad_em/{net}/{label}",
                             f"{current:.2f} mA, {100 * current / rating:.2f}% of the {rating:.1f} mA of {master} "
-                            f"pin {pin}, bound by {binding} ({path})")
+                            f"pin {pin}{below(current / rating)}, bound by {binding} ({path}){corner}")
                     share, detail = ring_worst[name]
                     verdict(share <= 1.0 and detail != "no segment", f"ring/{net}/{label}",
-                            f"{100 * share:.2f}% of the limit, worst {detail}, core ring and pad straps within "
-                            f"{RING_REACH:.0f} um of the pad cell")
+                            f"{100 * share:.2f}% of the limit{below(share)}, worst {detail}, core ring and pad straps "
+                            f"within {RING_REACH:.0f} um of the pad cell{corner}")
 
             for instance, (milliwatts, report) in sorted(partitions.items()):
-                expected = milliwatts / volts
+                expected = milliwatts / volts * drop_scale
                 found = 1000.0 * into_block[instance]
                 verdict(abs(found - expected) <= PARTITION_SHARE * expected, f"partition/{net}/{instance}",
                         f"{found:.3f} mA crosses onto the supply pins of {instance} through {block_vias[instance]} "
                         f"segments, against {expected:.3f} mA from the {milliwatts:.3f} mW of {report} at {volts} V, "
-                        f"{100 * PARTITION_SHARE:.0f}% apart at most")
+                        f"{100 * PARTITION_SHARE:.0f}% apart at most{corner}")
     except Failure as error:
         verdict(False, "inputs", str(error))
 

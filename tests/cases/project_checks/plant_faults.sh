@@ -77,3 +77,14 @@ awk -F, -v OFS=, -v x="$1" -v y="$2" -v size="$3" '
   function inside(px, py) { return px >= x && px <= x + size && py >= y && py <= y + size }
   NR > 1 && ($1 "-" $4 == "TopMetal1-TopMetal2" || $1 "-" $4 == "TopMetal2-TopMetal1") && inside($2, $3) { $7 = 0 }
   { print }' "$top/ir/VDD.current.csv" > "$out/partition_current/ir/VDD.current.csv"
+
+# corner power without the fast corner's parasitics of the top
+mkdir -p "$out/corner_spef/layout" "$out/corner_spef/parasitics" "$out/corner_spef/activity"
+for file in "$top"/layout/final.v "$top"/parasitics/*.spef "$top"/activity/activity.tcl; do
+  ln -s "$file" "$out/corner_spef/${file#$top/}"
+done
+rm "$out/corner_spef/parasitics/fast_1p32V_m40C.spef"
+
+# the pad ring opened: one IOVDD pad left out of the final layout
+grep -v -F -- '- u_pads\/pad_north_iovdd_1 sg13g2_IOPadIOVdd ' "$top/layout/final.def" > "$out/io_open.def"
+[ $(($(wc -l < "$top/layout/final.def") - $(wc -l < "$out/io_open.def"))) -eq 1 ]

@@ -1,0 +1,166 @@
+set top $::env(FLAT_TOP)
+set corner $::env(FLAT_CORNER)
+set check "$top/$::env(FLAT_MODE)/$corner"
+
+proc fail {item detail} {
+  global check
+  puts "FAIL $item/$check: $detail"
+  exit 1
+}
+
+# inputs
+set netlists {}
+set parasitics {}
+foreach entry $::env(FLAT_BLOCK_RUNS) {
+  lassign [split $entry =] instance run
+  lappend netlists $run/layout/final.v
+  lappend parasitics [list $instance $run/parasitics/$corner.spef]
+}
+lappend netlists $::env(FLAT_TOP_RUN)/layout/final.v
+lappend parasitics [list {} $::env(FLAT_TOP_RUN)/parasitics/$corner.spef]
+set missing {}
+foreach file [concat $::env(FLAT_LIBS) $netlists [lmap entry $parasitics {lindex $entry 1}] $::env(FLAT_SDC)] {
+  if {![file readable $file]} {
+    lappend missing $file
+  }
+}
+if {[llength $missing]} {
+  fail inputs "missing [join $missing {, }]"
+}
+
+# design, flat with its blocks
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+foreach netlist $netlists {
+  read_verilog $netlist
+}
+link_design $top
+foreach entry $parasitics {
+  lassign $entry instance file
+  if {$instance eq ""} {
+    read_spef $file
+  } else {
+    read_spef -path [string map {/ \\/} $instance] $file
+  }
+}
+
+# loads and drivers of the pins, as the constraints set them
+set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
+set ::env(SIGNOFF_CORNER) $corner
+set ::env(SIGNOFF_ROLE) $::env(FLAT_ROLE)
+set here [pwd]
+cd $::env(FLAT_ROOT)
+foreach sdc $::env(FLAT_SDC) {
+  if {[catch {source $sdc} message]} {
+    fail constraints "$sdc: $message"
+  }
+}
+cd $here
+
+# Only the bond pads' nets and the supply nets may lack parasitics.
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unread]} {
+  fail parasitics "no annotation count in the timer's report"
+}
+set allowed [llength [get_ports *]]
+if {$unread > $allowed} {
+  fail parasitics "$unread drivers without parasitics, $allowed at most"
+}
+
+# Each level's activity comes from its own bench run and names its pins from that level down, so the
+# block's names get the instance path in front.
+proc read_activity {path prefix} {
+  global activity
+  if {![file readable $path]} {
+    fail inputs "missing $path"
+  }
+  set count 0
+  set source [open $path]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$} $line -> name rate duty]} {
+      set activity($prefix[string map {\\ {}} $name]) [list $rate $duty]
+      incr count
+    }
+  }
+  close $source
+  if {$count == 0} {
+    fail activity "no activity in $path"
+  }
+  return $count
+}
+
+array set activity {}
+set read [read_activity $::env(FLAT_TOP_RUN)/activity/activity.tcl ""]
+foreach entry $::env(FLAT_BLOCK_RUNS) {
+  lassign [split $entry =] instance run
+  incr read [read_activity $run/activity/activity.tcl "[string map {/ .} $instance]."]
+}
+
+# the files count transitions per second, the timer per ns
+set annotated 0
+set unannotated {}
+foreach pin [get_pins -hierarchical *] {
+  if {![$pin is_leaf] || [$pin is_pwr_gnd] || [[$pin instance] liberty_cell] eq "NULL"
+      || [get_property $pin direction] eq "internal"} {
+    continue
+  }
+  set name [string map {\\ {} / .} [get_full_name $pin]]
+  if {[info exists activity($name)]} {
+    lassign $activity($name) rate duty
+    set_power_activity -pins [get_full_name $pin] -density [expr {$rate * 1e-9}] -duty $duty
+    incr annotated
+  } elseif {[get_nets -quiet -of_objects $pin] ne ""} {
+    lappend unannotated [get_full_name $pin]
+  }
+}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[info exists activity($name)]} {
+    lassign $activity($name) rate duty
+    set_power_activity -input_ports [get_full_name $port] -density [expr {$rate * 1e-9}] -duty $duty
+  }
+}
+if {[llength $unannotated] > 0} {
+  fail activity "[llength $unannotated] connected pins without activity: [lrange $unannotated 0 4]"
+}
+
+# power by group; pads are left out of the core supply, as the drop analysis leaves them out
+set groups {core 0.0 block 0.0 sram 0.0 pads 0.0 leakage 0.0}
+set block_prefix {}
+foreach entry $::env(FLAT_BLOCK_RUNS) {
+  lappend block_prefix "[lindex [split $entry =] 0]/"
+}
+set table [open $::env(FLAT_REPORTS)/instances_$corner.tsv w]
+puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+foreach inst [sta::network_leaf_instances] {
+  set cell [get_property $inst ref_name]
+  lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage total
+  puts $table [join [list [string map {\\ {}} [get_full_name $inst]] $cell $internal $switching $leakage $total] \t]
+  if {[string match sg13g2_IOPad* $cell]} {
+    dict set groups pads [expr {[dict get $groups pads] + $total}]
+    continue
+  }
+  dict set groups core [expr {[dict get $groups core] + $total}]
+  dict set groups leakage [expr {[dict get $groups leakage] + $leakage}]
+  set name [string map {\\ {}} [get_full_name $inst]]
+  foreach prefix $block_prefix {
+    if {[string first $prefix $name] == 0} {
+      dict set groups block [expr {[dict get $groups block] + $total}]
+    }
+  }
+  if {[string match RM_IHPSG13_* $cell]} {
+    dict set groups sram [expr {[dict get $groups sram] + $total}]
+  }
+}
+close $table
+if {[dict get $groups core] <= 0.0} {
+  fail power "no core power"
+}
+puts [format "POWER %s core %.6e block %.6e sram %.6e pads %.6e leakage %.6e pins %d" $check \
+  [dict get $groups core] [dict get $groups block] [dict get $groups sram] [dict get $groups pads] \
+  [dict get $groups leakage] $annotated]
+puts [format "PASS corner_power/%s: %.3f mW in the core (%.3f mW in %s, %.3f mW in SRAMs, %.4f mW leakage), %.3f mW in the pads, %d pins annotated" \
+  $check [expr {1e3 * [dict get $groups core]}] [expr {1e3 * [dict get $groups block]}] \
+  [join $block_prefix ", "] [expr {1e3 * [dict get $groups sram]}] [expr {1e3 * [dict get $groups leakage]}] \
+  [expr {1e3 * [dict get $groups pads]}] $annotated]
