@@ -454,6 +454,36 @@ def read_currents(path):
     return currents, totals
 
 
+def read_io_currents(path):
+    """I/O supply pad currents and ratings, the corner that draws the most and its total, from the I/O check."""
+    if not os.path.isfile(path):
+        raise Failure(f"no I/O supply report at {path}")
+    currents = {}
+    worst = None
+    with open(path) as report:
+        for line in report:
+            if line.startswith("FAIL "):
+                raise Failure(f"the I/O supply check failed: {line.strip()[:200]}")
+            pad = re.match(r"PASS io_pad_em/(\w+)/(\S+)/\w+: ([\d.]+) mA, ([\d.]+)% of the ([\d.]+) mA", line)
+            total = re.match(r"PASS io_current/worst/\w+: (\S+) draws the most, ([\d.]+) mA", line)
+            if pad:
+                currents[pad.group(2)] = (float(pad.group(3)), float(pad.group(5)), float(pad.group(4)))
+            elif total:
+                worst = (total.group(1), float(total.group(2)))
+    if worst is None or not currents:
+        raise Failure(f"{path} gives no I/O pad currents")
+    return currents, worst
+
+
+def corner_of(path):
+    """The corner to which the power grid check scaled its currents."""
+    with open(path) as report:
+        match = re.search(r", scaled ([\d.]+) times to (\S+)$", report.read(), re.M)
+    if not match:
+        raise Failure(f"{path} names no corner")
+    return match.group(2), float(match.group(1))
+
+
 def table(header, rows, widths=None):
     lines = [".. list-table::", "   :header-rows: 1"]
     if widths:
@@ -494,6 +524,8 @@ def main():
     parser.add_argument("--sdc", required=True, help="constraints of the chip")
     parser.add_argument("--interface", required=True, help="interface chapter")
     parser.add_argument("--currents", required=True, help="report of the power grid check of the same run")
+    parser.add_argument("--worst-currents", help="report of the power grid check at the corner that draws the most")
+    parser.add_argument("--io-currents", help="report of the I/O supply check of the same run")
     parser.add_argument("--run", required=True, help="run that made the layout, as the run records name it")
     parser.add_argument("--rst", required=True, help="chapter to write")
     args = parser.parse_args()
@@ -536,6 +568,13 @@ def main():
             commands, objects = read_sdc(args.sdc, mode, ports)
             test_modes[mode] = port_constraints(commands, objects)
         currents, totals = read_currents(args.currents)
+        worst_currents, worst_corner = {}, None
+        if args.worst_currents:
+            worst_currents, _ = read_currents(args.worst_currents)
+            worst_corner = corner_of(args.worst_currents)
+        io_currents, io_worst = {}, None
+        if args.io_currents:
+            io_currents, io_worst = read_io_currents(args.io_currents)
     except (Failure, OSError) as error:
         print(f"FAIL pinout: {error}")
         return 1
@@ -620,19 +659,42 @@ def main():
         if pad["master"] not in SUPPLY_MASTERS:
             continue
         rail = pad["label"]
+        worst = "not analysed"
         if rail in CORE_RAILS:
-            if pad["instance"] not in currents:
-                print(f"FAIL pinout: no current of {pad['instance']} in {args.currents}")
+            if pad["instance"] not in currents or args.worst_currents and pad["instance"] not in worst_currents:
+                print(f"FAIL pinout: no current of {pad['instance']} in {args.currents} or {args.worst_currents}")
                 return 1
             current, rating, share = currents[pad['instance']]
-            current, rating = f"{current:.2f}", f"{rating:.1f} ({share:.1f}%)"
+            current, rating = f"{current:.2f} ({share:.1f}%)", f"{rating:.1f}"
+            if args.worst_currents:
+                worst = f"{worst_currents[pad['instance']][0]:.2f} ({worst_currents[pad['instance']][2]:.1f}%)"
+        elif args.io_currents:
+            if pad["instance"] not in io_currents:
+                print(f"FAIL pinout: no current of {pad['instance']} in {args.io_currents}")
+                return 1
+            current, rating, share = io_currents[pad['instance']]
+            current, rating = "", f"{rating:.1f}"
+            worst = f"{io_currents[pad['instance']][0]:.3f} ({share:.2f}%)"
         else:
             current, rating = "not analysed", ""
         supply_rows.append([str(number_of[pad["instance"]]), code(rail), code(pad["instance"]),
-                            pad["side"], current, rating])
+                            pad["side"], current, worst, rating])
 
     command = (f"make pinout PINOUT_DEF={relative(args.layout)} PINOUT_CURRENTS={relative(args.currents)} "
-               f"PINOUT_RUN={args.run}")
+               + (f"PINOUT_WORST={relative(args.worst_currents)} " if args.worst_currents else "")
+               + (f"PINOUT_IO={relative(args.io_currents)} " if args.io_currents else "")
+               + f"PINOUT_RUN={args.run}")
+    worst_text = "The corner that draws the most current was not analysed."
+    if worst_corner:
+        worst_text = (f"The core draws the most current at the corner {code(worst_corner[0])}, {worst_corner[1]:.2f} "
+                      f"times the typical corner's, and each pad's current and share at that corner are given "
+                      f"beside the typical figure.")
+    io_text = "The I/O supply pads were not analysed."
+    if io_worst:
+        io_text = (f"The I/O supply pads carry the current of the pad drivers and of the board load at the outputs. "
+                   f"At {code(io_worst[0])}, the corner that draws the most, the signal pads draw {io_worst[1]:.3f} mA "
+                   f"from IOVDD in all, and each I/O supply pad's share of it is found from the resistance of the "
+                   f"pad ring's rails (:doc:`checks`). The I/O pads are solved at that corner only.")
     drivers = " and ".join(sorted({code(port["driver"]) for port in constraints.values() if port.get("driver")}))
     core_currents = sorted(currents[pad["instance"]][0] for pad in pads if pad["label"] in CORE_RAILS)
     numbering = [[side, f"{first[side]} to {first[side] + PADS_PER_SIDE - 1}", order]
@@ -715,13 +777,15 @@ leaves its bond pad, as :doc:`checks` describes. They range from
 {core_currents[0]:.2f} to {core_currents[-1]:.2f} mA, and the pads carry {totals['VDD'][0]:.2f} mA on VDD and
 {totals['VSS'][0]:.2f} mA on VSS against the {totals['VDD'][1]:.2f} mA that the analysis draws in
 all, ``trellis`` included at the power of its own run. The current density
-check holds each pad to a rating from its own drawn metal (:doc:`checks`). The
-analysis covers VDD and VSS only, so the I/O supply pads have no figure.
+check holds each pad to a rating from its own drawn metal (:doc:`checks`).
+{worst_text} {io_text} The ratings hold at the PDK's current density limits
+for 105 C.
 
 Supply pads are placed in the order of their instance names, and an instance
 name does not tell the side of its pad.
 
-{table(["pin", "name", "pad instance", "side", "current (mA)", "rating (mA) and share"], supply_rows)}"""
+{table(["pin", "name", "pad instance", "side", "typical (mA) and share", "most current (mA) and share",
+        "rating (mA)"], supply_rows)}"""
     temporary = args.rst + ".new"
     with open(temporary, "w") as chapter:
         chapter.write(wrap(text))
