@@ -5,12 +5,14 @@ The sign-off command judges each level on its own and times the top with the
 ``trellis`` Liberty views. The scripts in ``scripts/`` cover the targets that it
 leaves out: flat timing of the whole chip, clock latency and skew across the
 hierarchy, the drop shares of the two levels, current density in the power
-grid, and the utilization of the final layout. They read only the folders of
+grid, the core supply at its worst corner, the I/O supply of the pad ring,
+and the utilization of the final layout. They read only the folders of
 whole sign-off runs, whose paths are the make variables ``TRELLIS_SIGNOFF`` and
 ``AKIKIKI_SIGNOFF`` (``scripts/checks.mk``). Each check prints one ``PASS`` or
 ``FAIL`` line per item and exits with an error on any failed item, on a missing
 file and on anything that it cannot read. The timing scripts run in the
-router's timer, as ``tools/README.rst`` lists.
+router's timer, as ``tools/README.rst`` lists. The corner power runs in the open
+timer, for the reason given under Core supply at its worst corner.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +45,26 @@ router's timer, as ``tools/README.rst`` lists.
        segment and via against the DC limit of its layer, each supply pad
        against the rating of its cell, and the current into ``trellis``
        against the power of its own run
+   * - ``akikiki-corner-power``
+     - ``corner_power.tcl``, ``corner_currents.py``
+     - ``layout/final.v``, ``parasitics/CORNER.spef`` and
+       ``activity/activity.tcl`` of both levels, and the cell, pad and SRAM
+       Liberty of each corner
+     - the core power of the workload at the typical, fast and slow corners,
+       and each corner's current against the typical corner's
+   * - ``akikiki-power-grid-worst``
+     - ``power_grid.py``
+     - as ``akikiki-power-grid``, with the ratio of the corner that draws the
+       most current
+     - the items of ``akikiki-power-grid`` at that corner's current
+   * - ``akikiki-io-supply``
+     - ``io_supply.py``
+     - ``layout/final.def`` (or the make variable ``IO_DEF``) and
+       ``activity/activity.tcl`` of the top's run, the technology and pad
+       LEF, and the PDK's pad GDS, layer map and pad Liberty of each corner
+     - the current of every pad cell on IOVDD and IOVSS, the drop along the
+       pad ring, its rails against their DC limits, and each I/O supply pad
+       against a rating from its own drawn metal
    * - ``trellis-utilization``, ``akikiki-utilization``
      - ``utilization.py``
      - ``layout/final.def`` of each run and the LEF
@@ -135,9 +157,10 @@ The limits are those of the SG13G2 Process Specification, section 2.15
 (Maximum Current Densities), which the technology LEF repeats as
 ``DCCURRENTDENSITY``. They hold for 11 years at 105 °C. The layout rules give
 no current limits, and the PDK gives none at 125 °C, so the checks hold the
-105 °C figures and the specification's 125 °C condition is not checked. No
-share of the grid, the ring or a pad in run 18 exceeds 55%, so a verdict would
-change only if the limits at 125 °C were below 55% of those at 105 °C.
+105 °C figures and the specification's 125 °C condition is not checked. Each
+item therefore prints the factor by which its limit could fall before the item
+fails, and Temperature below collects these factors at the corner that draws
+the most current.
 
 Supply pads
 ~~~~~~~~~~~
@@ -240,7 +263,7 @@ bond pad is a solid 70 um plate on every layer and meets the pad cell along
 the 70 um of its edge port, so it is no narrower than the cell. The drop
 analysis covers ``VDD`` and ``VSS`` only, so the I/O supply pads
 (``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``) carry no current in it and
-are not rated.
+are rated by the I/O supply check below.
 
 Each pad's current is held to the rating of its cell. The segments of the core
 ring and of the straps that join it to the pad ring within 80 um of a pad cell
@@ -295,69 +318,332 @@ segment and via of both levels was found.
      - 4.564 mA of 4.564 mA (5.476 mW at 1.2 V), 66 vias
      - 4.564 mA of 4.564 mA, 55 vias
 
-.. list-table::
+The supply pads of run 21 are listed under Core supply at its worst corner.
+
+Core supply at its worst corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's drop analysis draws the workload's power at the typical corner
+(1.20 V, 25 °C). A supply pad carries its highest current at high supply and
+high temperature, and the PDK has no corner with both. ``make
+akikiki-corner-power`` therefore computes the core power of the workload at
+the typical, fast (1.32 V, -40 °C) and slow (1.08 V, 125 °C) corners, flat with
+``trellis``, each level with the activity of its own bench run and its own
+extracted parasitics of that corner. The pad cells are left out, as the drop
+analysis leaves them out. The router's timer reads 53.9 mW at the typical
+corner of run 21, against 66.9 mW in sign-off's analysis and 67.5 mW in the
+open timer, because it gives the scan flip-flops about a third less internal
+power (20.4 against 32.3 mW). The open timer is used, so that the ratio between
+corners applies to sign-off's own currents.
+
+.. list-table:: Run 21, ``corner_currents.py``
+   :header-rows: 1
+
+   * - corner
+     - core power
+     - current per rail
+     - against typical
+   * - typical, 1.20 V, 25 °C
+     - 67.51 mW
+     - 56.26 mA
+     - 1.000
+   * - fast, 1.32 V, -40 °C
+     - 81.75 mW
+     - 61.93 mA
+     - 1.101
+   * - slow, 1.08 V, 125 °C
+     - 55.19 mW
+     - 51.10 mA
+     - 0.908
+
+The fast corner draws the most. Leakage is 0.065 mW at the slow corner and
+0.031 mW at the fast one, so even a leakage ten times the slow corner's would
+add about 0.5 mA per rail to the fast corner's current. This bound for high
+supply at high temperature is an estimate, not a view of the PDK.
+
+``make akikiki-power-grid-worst`` runs ``power_grid.py`` with ``--scale-from``
+on the typical analysis. Every current and every drop is multiplied by the
+worst corner's ratio, and each drop is taken as a share of that corner's
+supply. This assumes that the current spreads over the grid as it does at the
+typical corner. The partition and the SRAMs change by 1.20 and 1.30 between
+the two corners, against 1.21 for the whole core, so the error is small. In
+run 21 at the fast corner every item passes: the top's drop is 0.651% of
+1.32 V (8.59 mV on ``VDD``), the drop to the cells of ``trellis`` 0.618%, and
+the pads carry 61.37 mA on each rail.
+
+.. list-table:: Run 21, ``power_grid.py``, typical and scaled to the fast corner
    :header-rows: 1
 
    * - supply pad
-     - current
-     - share of the cell's rating
-     - highest share of the core ring and straps near it
+     - side
+     - typical
+     - fast
+     - share of the cell's rating at fast
+     - core ring and straps near it at fast
    * - ``u_pads/pad_east_vdd_0``
-     - 12.61 mA
-     - 4.67%
-     - 1.81%, TopMetal1 ring
+     - west
+     - 13.04 mA
+     - 14.35 mA
+     - 5.32%
+     - 2.09%, TopMetal1
    * - ``u_pads/pad_east_vdd_1``
-     - 9.36 mA
-     - 3.47%
-     - 2.72%, TopMetal2 strap
-   * - ``u_pads/pad_east_vdd_2``
-     - 2.86 mA
-     - 1.06%
-     - 0.48%, TopMetal2 ring
-   * - ``u_pads/pad_north_vdd_0``
-     - 1.87 mA
-     - 0.69%
-     - 1.17%, TopMetal2 ring
-   * - ``u_pads/pad_south_vdd_0``
-     - 8.25 mA
-     - 3.06%
-     - 1.81%, TopMetal1 ring
-   * - ``u_pads/pad_west_vdd_0``
-     - 8.54 mA
-     - 3.16%
-     - 1.62%, TopMetal1 ring
+     - west
+     - 9.46 mA
+     - 10.41 mA
+     - 3.86%
+     - 3.00%, TopMetal2
    * - ``u_pads/pad_west_vdd_1``
-     - 12.08 mA
-     - 4.47%
-     - 2.19%, TopMetal1 ring
+     - east
+     - 11.88 mA
+     - 13.08 mA
+     - 4.84%
+     - 2.38%, TopMetal1
+   * - ``u_pads/pad_west_vdd_0``
+     - east
+     - 8.31 mA
+     - 9.15 mA
+     - 3.39%
+     - 1.86%, TopMetal1
+   * - ``u_pads/pad_south_vdd_0``
+     - east
+     - 8.28 mA
+     - 9.12 mA
+     - 3.38%
+     - 2.02%, TopMetal1
+   * - ``u_pads/pad_east_vdd_2``
+     - south
+     - 2.92 mA
+     - 3.21 mA
+     - 1.19%
+     - 0.54%, TopMetal2
+   * - ``u_pads/pad_north_vdd_0``
+     - north
+     - 1.86 mA
+     - 2.05 mA
+     - 0.76%
+     - 1.27%, TopMetal2
    * - ``u_pads/pad_east_vss_0``
-     - 17.35 mA
-     - 54.90%
-     - 2.42%, TopMetal1 ring
-   * - ``u_pads/pad_east_vss_1``
-     - 2.49 mA
-     - 7.88%
-     - 0.66%, TopMetal2 ring
-   * - ``u_pads/pad_east_vss_2``
-     - 2.43 mA
-     - 7.68%
-     - 2.40%, TopMetal1 ring
-   * - ``u_pads/pad_north_vss_0``
-     - 5.32 mA
-     - 16.82%
-     - 0.52%, TopMetal2 ring
-   * - ``u_pads/pad_south_vss_0``
-     - 7.28 mA
-     - 23.05%
-     - 1.29%, TopMetal1 ring
-   * - ``u_pads/pad_south_vss_1``
-     - 9.00 mA
-     - 28.47%
-     - 2.11%, TopMetal1 ring
+     - west
+     - 17.73 mA
+     - 19.51 mA
+     - **61.75%**
+     - 2.71%, TopMetal1
    * - ``u_pads/pad_west_vss_0``
-     - 11.70 mA
-     - 37.04%
-     - 1.90%, TopMetal1 ring
+     - east
+     - 11.62 mA
+     - 12.79 mA
+     - 40.47%
+     - 2.15%, TopMetal1
+   * - ``u_pads/pad_south_vss_1``
+     - east
+     - 8.70 mA
+     - 9.57 mA
+     - 30.29%
+     - 2.24%, TopMetal1
+   * - ``u_pads/pad_south_vss_0``
+     - east
+     - 7.34 mA
+     - 8.08 mA
+     - 25.58%
+     - 1.41%, TopMetal1
+   * - ``u_pads/pad_north_vss_0``
+     - north
+     - 5.35 mA
+     - 5.89 mA
+     - 18.65%
+     - 0.60%, TopMetal2
+   * - ``u_pads/pad_east_vss_1``
+     - south
+     - 2.55 mA
+     - 2.81 mA
+     - 8.89%
+     - 0.74%, TopMetal2
+   * - ``u_pads/pad_east_vss_2``
+     - south
+     - 2.46 mA
+     - 2.71 mA
+     - 8.57%
+     - 2.68%, TopMetal1
+
+The pads on the west and east sides of the die carry 91% of the ``VDD`` current
+and 81% of the ``VSS`` current, while those on the north and south sides carry
+1.9 to 5.4 mA each. The cause lies in the grid, not in the pads' distance from the
+load. Given each instance's power in sign-off's analysis, the north pad of
+``VDD`` is the nearest pad to 27% of the core's power and carries 3% of its
+current, and the north pad of ``VSS`` is the nearest to 30% and carries 10%.
+The core ring runs on TopMetal1 on its west and east sides and on TopMetal2 on
+its north and south sides. The horizontal paths (TopMetal2 stripes of 2.2 um at
+a 75.6 um pitch, and the Metal1 rails of the rows, which reach the ring) give
+each rail an average sheet conductance of about 2.4 S, nearly twice the 1.4 S
+of the vertical TopMetal1 stripes, which alone end on the north and south
+sides. The 5 um ring adds 2.9 to 4.2 mOhm per um along itself, so little
+current travels round it from the west and east sides to the north and south
+pads. The one ``VSS`` pad on the west side therefore takes that side's whole
+``VSS`` current.
+
+The straps and the ring next to every pad carry at most 3.0% of their limit, so
+they do not set the spread, and more or wider straps would not even it out.
+A second ``VSS`` pad on the west side would share the highest current, and
+denser TopMetal1 stripes or a wider ring would move current to the north and
+south pads. Neither change was made or analysed, and the layout is as run 21
+built it.
+
+Temperature
+~~~~~~~~~~~
+
+The PDK states its DC current density limits for 105 °C only, and the checks
+hold those limits. The specification's 125 °C condition is therefore not
+checked, and no limit at 125 °C is assumed. For an integrator with a 125 °C
+rule, the table gives the factor by which each limit could fall before its
+item fails, at the fast corner's currents of run 21 (``power_grid.py`` and
+``io_supply.py``). The factor of each core supply pad is 100 divided by its
+share in the table above.
+
+.. list-table:: Run 21, fast corner
+   :header-rows: 1
+
+   * - item
+     - highest share of the 105 °C limit
+     - factor
+   * - ``sg13g2_IOPadVss`` (``u_pads/pad_east_vss_0``, Metal4 rail)
+     - 61.75%
+     - 1.62
+   * - ``sg13g2_IOPadVdd`` (``u_pads/pad_east_vdd_0``, TopMetal1 rail)
+     - 5.32%
+     - 18.8
+   * - grid, Metal1 in cell pins (``VDD``)
+     - 52.84%
+     - 1.89
+   * - grid, Metal1 rails (``VDD``)
+     - 42.03%
+     - 2.38
+   * - grid, vias (TopVia2, ``VDD``)
+     - 7.99%
+     - 12.5
+   * - core ring and straps near a pad
+     - 3.00%
+     - 33
+   * - ``sg13g2_IOPadIOVss`` (``u_pads/pad_north_iovss_0``, Metal2 strap)
+     - 0.57%
+     - 175
+   * - ``sg13g2_IOPadIOVdd`` (``u_pads/pad_north_iovdd_1``, Metal3 to Metal5
+       rails)
+     - 0.49%
+     - 206
+   * - pad ring rails, IOVSS and IOVDD
+     - 0.040%
+     - 2,501
+
+The chip passes a 125 °C rule whose limits are at least 61.8% of the 105 °C
+ones. Below that, the ``VSS`` pad ``u_pads/pad_east_vss_0`` fails first and
+the Metal1 of the standard cells' supply pins next, at 53%.
+
+I/O supply
+----------
+
+The pad ring's IOVDD and IOVSS run through the pad cells, fillers and
+corners themselves, on rails that every cell abuts, and the 6 IOVDD and IOVSS
+pairs feed them. The drop analysis of sign-off covers only ``VDD`` and
+``VSS``, so ``io_supply.py`` finds the currents, solves the ring and rates the
+supply pads itself.
+
+The current of every pad cell on IOVDD is taken from the PDK's pad library
+(``sg13g2_io``) at each of its three corners: typical (3.3 V, 25 °C), fast
+(3.6 V, -40 °C) and slow (3.0 V, 125 °C). The assumptions and their sources
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - taken as
+     - source
+   * - energy inside a pad per transition
+     - the internal power tables of every pin that relate to ``iovdd``, read
+       at the board load for the pad pin of an output and as the highest value
+       elsewhere, and the highest over input slews. A rising and a falling
+       transition are summed, and a pair below zero counts as zero
+     - the pad library's Liberty views, one per corner
+   * - leakage on IOVDD
+     - the highest of the cell's leakage states that relate to ``iovdd``
+     - as above
+   * - board load
+     - 10 pF at every output, charged from IOVDD on each rising transition
+     - :doc:`interface`, its opening paragraph
+   * - transitions
+     - the activity of each pad's ``pad`` pin in the workload bench of the
+       sign-off run (``test=workload`` at 20 Msym/s)
+     - the run's ``activity/activity.tcl``
+   * - IOVSS current of a pad
+     - equal to its IOVDD current, because the charge drawn from IOVDD
+       returns through the driver and the load to IOVSS
+     - charge conservation
+   * - supply
+     - each supply pad holds the rails at the cell's centre at the supply.
+       The bond pad, the bond wire and the package are outside the analysis
+     - a limit of the method
+
+The bench's activity is averaged over its whole run of 1,290.88 us, which
+includes 171.58 us of start-up before the output runs. ``out_clk`` toggles
+34.8 million times a second in that average against 40 million in steady
+traffic at 20 Msym/s, so the steady load current of the outputs is about 15%
+higher than the one used. The margins below are far larger than that.
+
+Each cell of the ring is found in the final layout, and the ring must close
+round the die from corner to corner with every cell abutting the next. Every
+rail is measured in the PDK's GDS view of its cell as the narrowest total width
+of the drawn metal along the cell, on each layer where the pad LEF gives the
+pin a rail across the cell. IOVDD has two rails of 25.5 um on Metal3 to
+TopMetal1 and two of 22.5 um on TopMetal2. IOVSS has 59 um on Metal3 to
+TopMetal1 and 50 um on TopMetal2. A corner cell carries the rail round a path
+of twice its size less the rail's distance from the outer edge (175.5 um for
+IOVDD). The layers of a rail are taken in parallel, each by its sheet
+resistance from the technology LEF (``RESISTANCE RPERSQ``), because the supply
+pad cells tie them with 760 to 975 cuts per layer pair. The ties inside the
+other cells were not checked. A layer left untied over a stretch would carry
+less than its share there and raise the drop, which the margin below covers
+many times over. The network is solved with nodes at every cell edge and
+centre, the current of each pad entering at its centre. The drop at every pad
+and the current of every supply pad follow. The drop is held to 3% of the
+nominal 3.3 V at the corner that draws the most current. Each layer of a rail
+carries its share of the current by its conductance and is held to its width
+times its DC limit.
+
+Each I/O supply pad is rated as the core supply pads are, from its own drawn
+metal. From the strap that joins the bond pad edge to the rails, the current
+is followed to the rail farthest from it, and every layer and cut layer on the
+way is held alone to the whole current of the pad. ``sg13g2_IOPadIOVdd`` has a
+TopMetal2 strap of 54.99 um (879.8 mA), and its Metal5, Metal4 and Metal3
+rails (51 um, 102.0 mA) bind. ``sg13g2_IOPadIOVss`` has a Metal2 strap of
+57.93 um, which binds at 115.9 mA, and climbs to a TopMetal2 rail of 50 um
+(800.0 mA).
+
+.. list-table:: Run 21, ``io_supply.py``
+   :header-rows: 1
+
+   * - item
+     - IOVDD
+     - IOVSS
+   * - current of the signal pads, typical, fast, slow
+     - 0.821, 0.904, 0.742 mA
+     - the same
+   * - of which into the 10 pF board loads, fast
+     - 0.788 mA
+     - the same
+   * - highest drop, fast
+     - 12.67 uV (0.00038%), at ``u_pads/pad_out_clk``
+     - 9.06 uV (0.00027%), at ``u_pads/pad_out_clk``
+   * - highest share of a rail's limit
+     - 0.034%, Metal3 in a filler on the north side
+     - 0.040%, Metal3 in the ``out_clk`` pad
+   * - highest pad current and share of its rating
+     - 0.494 mA, 0.485% (``u_pads/pad_north_iovdd_1``)
+     - 0.661 mA, 0.570% (``u_pads/pad_north_iovss_0``)
+
+The fast corner draws the most. Nearly all of the current is that of the
+outputs on the north side, so the two north IOVDD and IOVSS pairs carry it,
+and the other supply pads carry under 2 uA each. The pinout chapter lists
+every pad's current and rating.
 
 Utilization
 -----------
@@ -425,5 +711,19 @@ Planted faults
      - drop, ``inputs``
    * - chip utilization bound tightened to 45%
      - utilization, 47.2%
+   * - fast corner parasitics of the top left out
+     - corner power, ``inputs``
+   * - IOVDD pad ``u_pads/pad_north_iovdd_1`` left out of the top's layout
+     - I/O supply, ``io_ring``, the ring open for 80 um on the north side
+       (run 21)
+   * - I/O drop share tightened to 0.0002%
+     - I/O supply, ``io_ir``, 0.00038% on IOVDD and 0.00027% on IOVSS
+       (run 21)
+   * - every I/O current taken 250 times
+     - I/O supply, ``io_pad_em``, 123.56 mA at 121.1% of the 102.0 mA rating
+       (``u_pads/pad_north_iovdd_1``, run 21)
+   * - every I/O current taken 3,000 times
+     - I/O supply, ``io_em``, Metal3 at 102.6% on IOVDD and 119.9% on IOVSS
+       (run 21)
 
 Run 14 has the figures of both levels.
