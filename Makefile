@@ -31,7 +31,7 @@ define stamp
 endef
 
 .PHONY: FORCE all place check check-plan-test scan-check-test scan-shift scan-shift-test trellis-views trellis-cts trellis-grt trellis-route trellis-final akikiki-cts akikiki-grt akikiki-route akikiki-final akikiki-fill trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
-  akikiki-place akikiki-eco akikiki-views handoff signoff release-check trellis-signoff akikiki-signoff scan-shift-final xcheck-final loop-latency-final counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
+  akikiki-place akikiki-eco akikiki-views handoff signoff release-check eco-ci trellis-signoff akikiki-signoff scan-shift-final xcheck-final loop-latency-final counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
 FORCE:
 
 all: place
@@ -196,6 +196,7 @@ $(AKIKIKI)/final.done: $(AKIKIKI)/final.inputs $(AKIKIKI)/eco.done
 	touch $@
 
 include flow/fill.mk
+include flow/functional_eco.mk
 
 $(AKIKIKI)/abstract.inputs: $(AKIKIKI)/final.done FORCE
 	$(call stamp,$@,flow/abstract.tcl constraints/akikiki.sdc constraints/akikiki_views.sdc)
@@ -204,12 +205,16 @@ $(AKIKIKI)/abstract.done: $(AKIKIKI)/abstract.inputs $(AKIKIKI)/final.done
 	$(call views,akikiki)
 	touch $@
 
-# hand-off views of both levels, with their checksums
-HANDOFF := $(FLOW_BUILD)/handoff
-# the netlist and its parasitics come from one session, so that each names the same instances
+# hand-off views of both levels, with their checksums; HANDOFF_TOP names the flow folder of the chip
+# (akikiki for release 1.0, akikiki_eco for the ECO release)
+HANDOFF ?= $(FLOW_BUILD)/handoff
+HANDOFF_TOP ?= akikiki
+HANDOFF_TOP_RESULTS = $(FLOW_BUILD)/$(HANDOFF_TOP)/results/ihp-sg13g2/akikiki/base
+# LEVEL, GDS, CONSTRAINTS, FLOW FOLDER; the netlist and its parasitics come from one session, so
+# that each names the same instances
 handoff_level = mkdir -p $(HANDOFF)/$(1) && cp $(2) $(HANDOFF)/$(1)/$(1).gds \
-  && cp $(FLOW_BUILD)/$(1)/abstract/$(1).lef $(FLOW_BUILD)/$(1)/abstract/$(1)_*.lib $(HANDOFF)/$(1)/ \
-  && $(call layout,$(1),run RUN_SCRIPT=$(CURDIR)/flow/handoff_netlist.tcl RUN_LOG_NAME_STEM=6_4_handoff \
+  && cp $(FLOW_BUILD)/$(4)/abstract/$(1).lef $(FLOW_BUILD)/$(4)/abstract/$(1)_*.lib $(HANDOFF)/$(1)/ \
+  && $(call layout,$(4),run RUN_SCRIPT=$(CURDIR)/flow/handoff_netlist.tcl RUN_LOG_NAME_STEM=6_4_handoff \
     HANDOFF_NETLIST=$(abspath $(HANDOFF))/$(1)/$(1).v HANDOFF_SPEF=$(abspath $(HANDOFF))/$(1)/$(1).spef) \
   && cp $(3) $(HANDOFF)/$(1)/
 
@@ -217,11 +222,11 @@ $(FLOW_BUILD)/handoff.inputs: FORCE
 	$(call stamp,$@,flow/handoff_netlist.tcl constraints/trellis.sdc constraints/trellis_views.sdc \
 	  constraints/akikiki.sdc constraints/akikiki_views.sdc)
 
-$(HANDOFF)/SHA256SUMS: $(TRELLIS)/abstract.done $(AKIKIKI)/abstract.done $(AKIKIKI_RESULTS)/6_filled.gds \
-  $(FLOW_BUILD)/handoff.inputs
+$(HANDOFF)/SHA256SUMS: $(TRELLIS)/abstract.done $(FLOW_BUILD)/$(HANDOFF_TOP)/abstract.done \
+  $(HANDOFF_TOP_RESULTS)/6_filled.gds $(FLOW_BUILD)/handoff.inputs
 	rm -rf $(HANDOFF)
-	$(call handoff_level,trellis,$(TRELLIS_RESULTS)/6_final.gds,constraints/trellis.sdc constraints/trellis_views.sdc)
-	$(call handoff_level,akikiki,$(AKIKIKI_RESULTS)/6_filled.gds,constraints/akikiki.sdc constraints/akikiki_views.sdc)
+	$(call handoff_level,trellis,$(TRELLIS_RESULTS)/6_final.gds,constraints/trellis.sdc constraints/trellis_views.sdc,trellis)
+	$(call handoff_level,akikiki,$(HANDOFF_TOP_RESULTS)/6_filled.gds,constraints/akikiki.sdc constraints/akikiki_views.sdc,$(HANDOFF_TOP))
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 	cat $@
 
@@ -230,6 +235,8 @@ handoff: $(HANDOFF)/SHA256SUMS
 # read-back of the hand-off folder as it stands, each view in the tool that consumes it
 HANDOFF_CHECK ?= build/checks/handoff
 HANDOFF_LEVELS ?= trellis akikiki
+HANDOFF_DEF_trellis = $(TRELLIS_RESULTS)/6_final.def
+HANDOFF_DEF_akikiki = $(HANDOFF_TOP_RESULTS)/6_final.def
 # codes of the timer's message for a Liberty output without arcs, which the check judges per pin
 HANDOFF_ARC_MESSAGES ?=
 LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -242,7 +249,7 @@ handoff-check:
 	rm -rf $(HANDOFF_CHECK)
 	mkdir -p $(HANDOFF_CHECK)
 	$(PIN_THREADS) $(PYTHON_EXE) scripts/handoff_check.py --handoff $(HANDOFF) --chip akikiki \
-	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(FLOW_BUILD)/$(level)/results/ihp-sg13g2/$(level)/base/6_final.def) \
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF_DEF_$(level))) \
 	  --timer $(TIMER_EXE) --lefs "$(TOP_LEFS:$(TRELLIS)/abstract/trellis.lef=)" \
 	  $(foreach corner,slow typ fast,--libs "$(corner)=$(LIBS_$(corner))") --metal-only "$(FLAT_METAL_ONLY)" \
 	  --arc-messages "$(HANDOFF_ARC_MESSAGES)" --work $(HANDOFF_CHECK) | tee $(HANDOFF_CHECK)/summary.txt
@@ -408,47 +415,66 @@ scan-shift-test: $(TRELLIS_RESULTS)/3_place.v
 	grep -q 'chain 1: 512 of 512 bits lost or flipped' $(SCAN_SHIFT)/broken/run.log
 	grep -q 'FAIL scan_shift trellis' $(SCAN_SHIFT)/broken/run.log
 
+# the routed chip that the final checks read: release 1.0's by default, the ECO's with
+# CHIP_WORK=$(ECO) CHIP_RESULTS=$(ECO_RESULTS)
+CHIP_WORK ?= $(AKIKIKI)
+CHIP_RESULTS ?= $(AKIKIKI_RESULTS)
+
 # scan shift through every chain of the routed netlists
-scan-shift-final: $(TRELLIS)/final.done $(AKIKIKI)/final.done
+scan-shift-final: $(TRELLIS)/final.done $(CHIP_WORK)/final.done
 	sh tests/cases/scan_shift/shift.sh trellis $(TRELLIS_RESULTS)/6_final.v $(TRELLIS_RESULTS)/scan_chains.txt $(SCAN_SHIFT)/trellis-final
-	sh tests/cases/scan_shift/shift.sh akikiki $(AKIKIKI_RESULTS)/6_final.v $(AKIKIKI_RESULTS)/scan_chains.txt $(SCAN_SHIFT)/akikiki-final \
+	sh tests/cases/scan_shift/shift.sh akikiki $(CHIP_RESULTS)/6_final.v $(CHIP_RESULTS)/scan_chains.txt $(SCAN_SHIFT)/akikiki-final \
 	  $(TRELLIS_RESULTS)/6_final.v
 
 # four-state reset check of the routed netlists
-xcheck-final: $(TRELLIS)/final.done $(AKIKIKI)/final.done
-	FLOW_BUILD=$(FLOW_BUILD) $(PIN_THREADS) sh tests/cases/xcheck/xcheck.sh final
+xcheck-final: $(TRELLIS)/final.done $(CHIP_WORK)/final.done
+	FLOW_BUILD=$(FLOW_BUILD) XCHECK_TOP_NETLIST=$(CHIP_RESULTS)/6_final.v $(PIN_THREADS) sh tests/cases/xcheck/xcheck.sh final
 
 # combining loop latency on the routed netlists
-loop-latency-final: $(TRELLIS)/final.done $(AKIKIKI)/final.done
-	sh tests/cases/loop_latency/netlist.sh $(AKIKIKI_RESULTS)/6_final.v $(TRELLIS_RESULTS)/6_final.v $(FLOW_BUILD)/loop_latency
+loop-latency-final: $(TRELLIS)/final.done $(CHIP_WORK)/final.done
+	sh tests/cases/loop_latency/netlist.sh $(CHIP_RESULTS)/6_final.v $(TRELLIS_RESULTS)/6_final.v $(FLOW_BUILD)/loop_latency
 
 # Sign-off from the sources: both levels are built to their hand-off views, each is judged by the
 # sign-off command, and the project checks run on those runs. Every step runs whatever an earlier
-# one gave, and the target fails at the end if any did.
+# one gave, and the target fails at the end if any did. RELEASE=1.0 signs off release 1.0's top,
+# the default its ECO release 1.1, whose build starts from release 1.0's routed top.
+RELEASE ?= 1.1
 SIGNOFF_OUT := build/signoff
 SIGNOFF_ARGS ?=
+ifeq ($(RELEASE),1.0)
+CHIP_CONFIG := signoff/akikiki.toml
+CHIP_SIGNOFF := $(SIGNOFF_OUT)/akikiki
+RELEASE_VARS :=
+else
+CHIP_CONFIG := signoff/akikiki_eco.toml
+CHIP_SIGNOFF := $(SIGNOFF_OUT)/akikiki_eco
+RELEASE_VARS = CHIP_WORK=$(ECO) CHIP_RESULTS=$(ECO_RESULTS) HANDOFF=$(FLOW_BUILD)/handoff_eco HANDOFF_TOP=akikiki_eco \
+  PINOUT_DEF=$(ECO_RESULTS)/6_final.def
+endif
 SIGNOFF_STEPS := handoff handoff-check trellis-signoff akikiki-signoff project-checks chip-timing \
   scan-shift-final xcheck-final loop-latency-final
 
 trellis-signoff:
 	$(PIN_THREADS) signoff run signoff/trellis.toml -j $(THREADS) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/trellis $(SIGNOFF_ARGS)
 
-akikiki-signoff:
-	$(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) -D flow=$(FLOW_BUILD) \
-	  -D trellis_signoff=$(SIGNOFF_OUT)/trellis --out $(SIGNOFF_OUT)/akikiki $(SIGNOFF_ARGS)
+# the chip's sign-off builds what its configuration reads: release 1.0's top, or the ECO's with its
+# patched sources
+akikiki-signoff: $(if $(filter 1.0,$(RELEASE)),$(AKIKIKI_RESULTS)/6_filled.gds,$(ECO_RESULTS)/6_filled.gds build/eco/sources.done)
+	$(PIN_THREADS) signoff run $(CHIP_CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD) \
+	  -D trellis_signoff=$(SIGNOFF_OUT)/trellis --out $(CHIP_SIGNOFF) $(SIGNOFF_ARGS)
 
 # the release bars on the build that make signoff left; a release run can't write the record, so
 # make signoff with SIGNOFF_ARGS=--record comes first
 release-check:
 	$(PIN_THREADS) signoff run signoff/trellis.toml -j $(THREADS) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/trellis-release --release
-	$(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) -D flow=$(FLOW_BUILD) \
-	  -D trellis_signoff=$(SIGNOFF_OUT)/trellis --out $(SIGNOFF_OUT)/akikiki-release --release
+	$(PIN_THREADS) signoff run $(CHIP_CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD) \
+	  -D trellis_signoff=$(SIGNOFF_OUT)/trellis --out $(CHIP_SIGNOFF)-release --release
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step TRELLIS_SIGNOFF=$(SIGNOFF_OUT)/trellis AKIKIKI_SIGNOFF=$(SIGNOFF_OUT)/akikiki \
+	  $(MAKE) --no-print-directory $$step TRELLIS_SIGNOFF=$(SIGNOFF_OUT)/trellis AKIKIKI_SIGNOFF=$(CHIP_SIGNOFF) $(RELEASE_VARS) \
 	    > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	  tail -3 $(SIGNOFF_OUT)/$$step.log; \
 	done; \
@@ -472,6 +498,15 @@ ci:
 	$(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) --early $(AKIKIKI_RESULTS)/3_place.def --out $(SIGNOFF_CI)/akikiki-early
 	$(MAKE) --no-print-directory trellis-check akikiki-check
 	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory eco-ci
+
+# the ECO release's bench, model and unit tests on the patched sources, and its new cones
+eco-ci: build/eco/sources.done
+	$(PIN_THREADS) signoff run signoff/akikiki_eco.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_CI)/eco-bench
+	python3 $(ECO_SRC)/model/demod.py --check
+	failed=""; for test in $(ECO_SRC)/tests/cases/*/run.sh; do echo "== $$test"; sh $$test || failed="$$failed $$test"; done; \
+	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	$(MAKE) --no-print-directory eco-cones
 
 # project checks on the sign-off runs
 include scripts/checks.mk

@@ -585,6 +585,78 @@ drive, is left out of both designs. Registers are matched freely,
 because placement rebuilds small cones of logic during repair. A netlist with
 one ``nand2`` cell changed to a ``nor2`` was found not equal.
 
+Functional ECO
+--------------
+
+Release 1.1 changes the RTL of release 1.0 by an ECO on its routed top, not
+by a new layout. The RTL and the flow of release 1.0 stay as they are, so
+``make`` still builds release 1.0's database, and the change is a pair of
+patches in ``eco/timing-integrator/``: ``check.patch`` adds the bench,
+model and unit test checks, and ``fix.patch`` changes ``rtl/loop_filter.sv``.
+``make eco-sources`` applies both to a copy of the sources in
+``build/eco/src``, with a design description of its own, which the sign-off
+configuration ``signoff/akikiki_eco.toml`` reads. ``trellis`` is not changed.
+
+The ECO runs in a flow folder of its own, ``akikiki_eco``, whose settings are
+those of ``akikiki``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - make target
+     - what it does
+   * - synthesis
+     - ``eco-synth``
+     - synthesizes the patched RTL with the top's own script and settings
+   * - cones
+     - ``eco-cones``
+     - ``flow/eco_cones.py`` walks back from the D pin of each register that
+       ``eco/timing-integrator/registers.txt`` names (the 64 integrator
+       registers, the only readers of the changed logic) to registers, pads,
+       macros and ports, and writes those cones as data for the layout step
+   * - ECO
+     - ``eco-route``
+     - ``flow/functional_eco.tcl`` on release 1.0's final database, below
+   * - final
+     - ``eco-final``, ``eco-fill``, ``eco-views``
+     - the final stage, GDS, fill and timing views, as for release 1.0
+
+``flow/functional_eco.tcl`` disconnects the D pin of each named register, and
+removes every gate that nothing reads any more, round after round, with the
+antenna diodes of the nets that go with them. It then builds the new cones:
+register names match between the two netlists, so each leaf of a new cone is
+joined to the net of the same register's pin, while gates and internal nets
+are new (``eco_cell_N``, ``eco_net_N``). Each new cell starts at the mean
+place of the old cells that it meets, spreads into the free sites around by
+an incremental global placement, and is legalized. Every cell of release 1.0
+is locked during both and put back where it stood after them. Repair of slew,
+load and setup then runs on placement estimates, with every old cell and
+every unchanged net held untouched, so that only new cells are sized and
+buffers go only on the nets that changed. The nets that changed are routed
+again by an incremental global route and a detailed route over the routed
+top, with antenna repair after it where ``check_antennas`` finds a violation.
+The step stops with an error when any old cell outside the old cones has moved,
+been resized or been lost, and its report
+(``5_6_functional_eco.rpt``) lists each removed cell.
+
+``make eco-except`` writes the removed cells into
+``signoff/akikiki_eco_except.toml``, which is committed. Sign-off compares
+the ECO layout with release 1.0's final DEF under ``[frozen]`` (ports, pins,
+pin order, outline, clock tree and placement), with those cells excepted.
+
+The change could not be made in metal alone, because release 1.0 has no spare
+cells. The new cones, as synthesized, take 999 cells after repair against the
+845 that they replace, since synthesis builds the whole adder of each
+integrator again. The clamp alone, drawn by hand behind the old adder, needs a
+test of the upper 11 bits of the 33-bit sum and a forced value on each of the
+32 bits, about 100 gates for each polarization. A later release that is to
+take such a change in metal alone needs spare gates placed after global
+placement near each polarization's error detector (NAND, NOR, AOI, OAI,
+inverters and multiplexers with tied inputs, held by ``dont_touch``, in the
+order of 200 for each), and filler cells without decaps, so that the base
+layers stay unchanged.
+
 Continuous integration
 ----------------------
 

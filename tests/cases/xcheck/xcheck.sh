@@ -78,7 +78,7 @@ run_view() {
       "$root/tools/simulate_netlist" files.f tb_xcheck 1 > run.log 2>&1
       ;;
     final)
-      top_netlist=$flow/akikiki/results/ihp-sg13g2/akikiki/base/6_final.v
+      top_netlist=${XCHECK_TOP_NETLIST:-$flow/akikiki/results/ihp-sg13g2/akikiki/base/6_final.v}
       trellis_netlist=$flow/trellis/results/ihp-sg13g2/trellis/base/6_final.v
       need "$top_netlist" "$trellis_netlist" || return 1
       { models; echo "$top_netlist"; echo "$trellis_netlist"; bench; } > files.f
