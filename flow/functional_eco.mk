@@ -23,6 +23,26 @@ build/eco/sources.done: build/eco/sources.inputs
 
 eco-sources: build/eco/sources.done
 
+# The bench of the ECO release on the RTL of release 1.0: a copy with the check patch alone, whose
+# bench must fail on the timing gain check and on nothing else.
+ECO_CHECK_SRC := build/eco/check-only
+
+build/eco/check-only.done: build/eco/sources.inputs
+	rm -rf $(ECO_CHECK_SRC)
+	mkdir -p $(ECO_CHECK_SRC)
+	cp -r --parents $(ECO_SOURCES) $(ECO_CHECK_SRC)/
+	patch -d $(ECO_CHECK_SRC) -p1 --no-backup-if-mismatch < eco/$(ECO_NAME)/check.patch
+	python3 scripts/eco_design.py design.json $(ECO_CHECK_SRC) $(ECO_CHECK_SRC)/design.json
+	touch $@
+
+eco-check-on-1.0: build/eco/check-only.done
+	$(PIN_THREADS) signoff run signoff/akikiki_eco.toml -j $(THREADS) --only bench -D eco_src=$(ECO_CHECK_SRC) \
+	  --out build/signoff/eco-check-1.0 > build/eco/check-on-1.0.log 2>&1; status=$$?; \
+	  grep -h 'ERROR timing gain' build/signoff/eco-check-1.0/bench/run.*.log; grep -E '^(PASS|FAIL) ' build/eco/check-on-1.0.log; \
+	  test $$status -ne 0 && grep -q '^FAIL  bench .* 17 of 18' build/eco/check-on-1.0.log \
+	    && grep -q 'ERROR timing gain' build/signoff/eco-check-1.0/bench/run.test=spi.log
+	@echo "PASS eco-check-on-1.0: the timing gain check fails on release 1.0's RTL and nothing else does"
+
 # synthesis of the new RTL, as the top's own
 $(ECO)/synth.inputs: build/eco/sources.done FORCE
 	$(call stamp,$@,$(ECO_RTL) constraints/akikiki.sdc tools/synth.tcl tools/tools.mk)
@@ -68,7 +88,7 @@ eco-cones: $(ECO)/cones.tcl
 eco-route: $(ECO)/eco.done
 eco-final: $(ECO)/final.done
 
-.PHONY: eco-sources eco-synth eco-cones eco-route eco-final
+.PHONY: eco-sources eco-check-on-1.0 eco-synth eco-cones eco-route eco-final
 
 $(eval $(call fill_rules,$(ECO),$(ECO_RESULTS)))
 

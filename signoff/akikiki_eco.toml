@@ -3,9 +3,10 @@ name = "akikiki"
 
 # release 1.1: the RTL and bench of release 1.0 with the ECO's patches, and the top of release 1.0
 # with the ECO applied
-design = "build/eco/src/design.json"
+design = "$eco_src/design.json"
 
 [vars]
+eco_src = "build/eco/src"
 flow = "build/flow"
 trellis_signoff = "build/signoff/trellis"
 
