@@ -336,6 +336,15 @@ open timer, because it gives the scan flip-flops about a third less internal
 power (20.4 against 32.3 mW). The open timer is used, so that the ratio between
 corners applies to sign-off's own currents.
 
+A session fails on a missing file, on a connected pin without activity, and on
+a driver of the top without parasitics other than the port nets, which meet
+their pads and bond pads where the pins touch. The open timer's report does not
+see nets missing from the partition's parasitics, which it reads onto the
+instance: a copy of ``trellis`` with 20 nets cut from its slow corner
+parasitics passed. The flat timing check reads the same files at the slow and
+fast corners and fails on such a copy, but no check of the project reads the
+partition's typical corner parasitics for completeness.
+
 .. list-table:: Run 21, ``corner_currents.py``
    :header-rows: 1
 
@@ -713,6 +722,8 @@ Planted faults
      - utilization, 47.2%
    * - fast corner parasitics of the top left out
      - corner power, ``inputs``
+   * - 20 nets cut out of the top's slow corner parasitics
+     - corner power, ``parasitics``, 20 drivers without parasitics (run 21)
    * - IOVDD pad ``u_pads/pad_north_iovdd_1`` left out of the top's layout
      - I/O supply, ``io_ring``, the ring open for 80 um on the north side
        (run 21)

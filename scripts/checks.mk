@@ -200,6 +200,7 @@ project-checks-test:
 	$(call expect_failure,no_voltage,trellis-power-grid TRELLIS_SIGNOFF=$(FAULTS)/no_voltage,inputs)
 	$(call expect_failure,utilization,akikiki-utilization CHIP_UTILIZATION_PCT=45,utilization)
 	$(call expect_failure,corner_spef,akikiki-corner-power AKIKIKI_SIGNOFF=$(FAULTS)/corner_spef POWER_ROLES=fast,inputs)
+	$(call expect_failure,corner_cut,akikiki-corner-power AKIKIKI_SIGNOFF=$(FAULTS)/corner_cut POWER_ROLES=slow,parasitics)
 	$(call expect_failure,io_open,akikiki-io-supply IO_DEF=$(FAULTS)/io_open.def,io_ring)
 	$(call expect_failure,io_drop,akikiki-io-supply IO_DROP_PCT=0.0002,io_ir)
 	$(call expect_failure,io_pad,akikiki-io-supply IO_CURRENT_SCALE=250,io_pad_em)

@@ -58,14 +58,19 @@ foreach sdc $::env(FLAT_SDC) {
 }
 cd $here
 
-# Only the bond pads' nets and the supply nets may lack parasitics.
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unread]} {
+# Only the nets of the ports, which meet their pads and bond pads where the pins touch, may lack parasitics.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.(.*)Found \d+ partially} $annotation -> unread names]} {
   fail parasitics "no annotation count in the timer's report"
 }
-set allowed [llength [get_ports *]]
-if {$unread > $allowed} {
-  fail parasitics "$unread drivers without parasitics, $allowed at most"
+set unexpected {}
+foreach name [regexp -all -inline {\S+} $names] {
+  if {[string first / $name] >= 0 && ![regexp {^u_pads\\?/pad_\w+/pad$} $name]} {
+    lappend unexpected $name
+  }
+}
+if {[llength $unexpected]} {
+  fail parasitics "[llength $unexpected] drivers without parasitics: [lrange $unexpected 0 4]"
 }
 
 # Each level's activity comes from its own bench run and names its pins from that level down, so the
@@ -125,7 +130,7 @@ if {[llength $unannotated] > 0} {
   fail activity "[llength $unannotated] connected pins without activity: [lrange $unannotated 0 4]"
 }
 
-# power by group; pads are left out of the core supply, as the drop analysis leaves them out
+# power by group, without the pads, which the drop analysis leaves out
 set groups {core 0.0 block 0.0 sram 0.0 pads 0.0 leakage 0.0}
 set block_prefix {}
 foreach entry $::env(FLAT_BLOCK_RUNS) {

@@ -88,3 +88,10 @@ rm "$out/corner_spef/parasitics/fast_1p32V_m40C.spef"
 # the pad ring opened: one IOVDD pad left out of the final layout
 grep -v -F -- '- u_pads\/pad_north_iovdd_1 sg13g2_IOPadIOVdd ' "$top/layout/final.def" > "$out/io_open.def"
 [ $(($(wc -l < "$top/layout/final.def") - $(wc -l < "$out/io_open.def"))) -eq 1 ]
+
+# corner power with 20 nets cut out of the top's slow corner parasitics
+mkdir -p "$out/corner_cut/layout" "$out/corner_cut/parasitics" "$out/corner_cut/activity"
+ln -s "$top/layout/final.v" "$out/corner_cut/layout/final.v"
+ln -s "$top/activity/activity.tcl" "$out/corner_cut/activity/activity.tcl"
+awk '/^\*D_NET/ { nets++ } nets >= 1000 && nets <= 1019 { next } { print }' "$top/parasitics/slow_1p08V_125C.spef" \
+  > "$out/corner_cut/parasitics/slow_1p08V_125C.spef"
