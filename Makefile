@@ -251,7 +251,7 @@ handoff-check:
 	$(PIN_THREADS) $(PYTHON_EXE) scripts/handoff_check.py --handoff $(HANDOFF) --chip akikiki \
 	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF_DEF_$(level))) \
 	  --timer $(TIMER_EXE) --lefs "$(TOP_LEFS:$(TRELLIS)/abstract/trellis.lef=)" \
-	  $(foreach corner,slow typ fast,--libs "$(corner)=$(LIBS_$(corner))") --metal-only "$(FLAT_METAL_ONLY)" \
+	  $(foreach corner,slow typ fast,--libs "$(corner)=$(LIBS_$(corner))") \
 	  --arc-messages "$(HANDOFF_ARC_MESSAGES)" --work $(HANDOFF_CHECK) | tee $(HANDOFF_CHECK)/summary.txt
 
 # each planted fault must fail its own view with its own cause: FAULT, LEVELS, VIEW, TEXT

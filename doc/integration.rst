@@ -106,7 +106,8 @@ failed view and on a view that gives no figure. The make variables
    * - netlist
      - linked at each corner with the kit's LEF and Liberty and the
        partition's own views. No instance may lack a LEF master or a timing
-       model, except the bond pads, which are metal only
+       model. The bond pads, which have no timing view, are not in the
+       netlist
    * - SPEF
      - read onto the linked netlist. No warning, and no driver without
        parasitics or with them in part

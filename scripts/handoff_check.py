@@ -36,7 +36,6 @@ def parse_args():
     parser.add_argument("--timer", required=True)
     parser.add_argument("--lefs", required=True, help="kit LEF files, technology first")
     parser.add_argument("--libs", action="append", required=True, help="CORNER=kit Liberty files")
-    parser.add_argument("--metal-only", default="bondpad_70x70")
     parser.add_argument("--arc-messages", default="",
                         help="message codes of the timer for an output without a timing arc")
     parser.add_argument("--work", required=True, type=Path)
@@ -296,7 +295,7 @@ def main():
         outputs = []
         base = {
             "HANDOFF_LEVEL": level, "HANDOFF_FOLDER": str(args.handoff), "HANDOFF_PART": "netlist",
-            "HANDOFF_LEFS": args.lefs, "HANDOFF_BLOCKS": " ".join(blocks), "HANDOFF_METAL_ONLY": args.metal_only,
+            "HANDOFF_LEFS": args.lefs, "HANDOFF_BLOCKS": " ".join(blocks),
             "HANDOFF_ARC_MESSAGES": args.arc_messages,
         }
         sdcs = [(f"{level}.sdc", mode) for mode in MODES] + [(f"{level}_views.sdc", "func")]

@@ -127,16 +127,13 @@ if {![read_view $level/netlist {read_verilog $folder/$level/$level.v; link_desig
   exit 1
 }
 set leaves 0
-set metal_only 0
 set unlinked {}
 foreach inst [get_cells -hierarchical *] {
   if {![$inst is_leaf]} {
     continue
   }
   incr leaves
-  if {[get_property $inst ref_name] in $::env(HANDOFF_METAL_ONLY)} {
-    incr metal_only
-  } elseif {[$inst liberty_cell] eq "NULL"} {
+  if {[$inst liberty_cell] eq "NULL"} {
     lappend unlinked [get_full_name $inst]
   }
 }
@@ -149,7 +146,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $unlinked] || $unmastered} {
   report_view $level/netlist FAIL "$corner: [llength $unlinked] instances without a timing model ([lrange $unlinked 0 4]), $unmastered without a LEF master"
 } else {
-  report_view $level/netlist PASS "$corner: $leaves instances linked, $metal_only of them metal only"
+  report_view $level/netlist PASS "$corner: $leaves instances linked"
 }
 set ports {}
 foreach port [get_ports *] {
