@@ -119,3 +119,12 @@ eco-except: $(ECO)/eco.done
 	grep -c '^  "' signoff/akikiki_eco_except.toml
 
 .PHONY: eco-except
+
+# pictures of the ECO release: the routed chip, and the cells that the ECO removed and added
+runs/%-akikiki-eco-routed.png: $(ECO)/final.done
+	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=5 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(ECO)/picture.log 2>&1
+
+runs/%-akikiki-eco-map.png: $(ECO)/final.done scripts/eco_map.py
+	python3 scripts/eco_map.py --start $(AKIKIKI_RESULTS)/6_final.def --final $(ECO_RESULTS)/6_final.def \
+	  --area 850 800 1700 1750 --scale 0.8 --png $@
