@@ -452,7 +452,7 @@ RELEASE_VARS = CHIP_WORK=$(ECO) CHIP_RESULTS=$(ECO_RESULTS) HANDOFF=$(FLOW_BUILD
   PINOUT_DEF=$(ECO_RESULTS)/6_final.def
 endif
 SIGNOFF_STEPS := handoff handoff-check trellis-signoff akikiki-signoff project-checks chip-timing \
-  scan-shift-final xcheck-final loop-latency-final
+  scan-shift-final xcheck-final loop-latency-final $(if $(filter 1.0,$(RELEASE)),,eco-check-on-1.0)
 
 trellis-signoff:
 	$(PIN_THREADS) signoff run signoff/trellis.toml -j $(THREADS) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/trellis $(SIGNOFF_ARGS)
