@@ -229,8 +229,9 @@ for ``sg13g2_IOPadVss``, whose Metal4 rail binds. The highest share is 56.1%
 (17.73 mA on the ``VSS`` pad ``u_pads/pad_east_vss_0``), and the core ring
 next to every pad stays under 3% of its limit. These ratings use the kit's
 current density limits, which hold for 105 C. The pinout chapter (section
-Supply pins) lists every pad with its pin, side, current and rating. The
-``IOVDD`` and ``IOVSS`` currents were not analyzed.
+Supply pins) lists every pad with its pin, side, current and rating, and the
+next section gives every rail at its worst corner, ``IOVDD`` and ``IOVSS``
+among them.
 
 Supply currents
 ---------------
@@ -377,8 +378,10 @@ Known limitations
      - run 21, a probe outside the constraints
    * - current limits at 125 C
      - the kit gives its current density limits for 105 C only. The highest
-       share of a supply pad rating is 56.1% at those limits
-     - run 21 (:doc:`checks`)
+       share of a supply pad rating is 61.8% at those limits with the fast
+       corner's current, so a 125 C limit must be at least 61.8% of the
+       105 C one
+     - run 21 (:doc:`checks`, Temperature)
    * - the fast corner's SRAM view
      - the kit has no SRAM view at -40 C, so the fast corner reads it at
        -55 C. The top's worst hold path ends at an SRAM input
@@ -485,5 +488,4 @@ failed as listed.
      - ``trellis/sdc``: one warning, port ``core_clock`` not found
 
 Not checked: the GDS against the kit's DRC and LVS decks (sign-off ran both
-on the same layout), the Liberty views' figures against flat timing, and the
-``IOVDD`` supply.
+on the same layout) and the Liberty views' figures against flat timing.
