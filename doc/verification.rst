@@ -133,13 +133,17 @@ judges no bits (see Exact run).
        throughout; every register; short, long and cut frames; ``rst_n``
        pulsed in a write, in a read header and in read data; ``rst_n`` alone
        in mid-traffic with a read in the next core cycle; ``spi_csn`` cutting
-       a write in mid-traffic
+       a write in mid-traffic; then, on the locked link, ``TIMING_KI`` at 15
+       for 100 us and back to 4 (release 1.1)
      - reset values, field widths, read-only and unused addresses, the
        turnaround and status bits, ``out_irq`` on a lock change and its
-       clear, outputs in reset, the stream after ``rst_n``
+       clear, outputs in reset, the stream after ``rst_n``; from 2,000
+       symbols after ``TIMING_KI`` is set back, 2,000 symbols of output bits
+       against the symbols sent, the bits, the lock flags and FIFO events
      - every read as specified; a frame cut by ``rst_n`` or ``spi_csn``
        writes nothing and reads 0 without status bit 7; clean after each
-       reset
+       reset; 2,000 output bits within 8 for the 2,000 symbols, clean, lock
+       flags high throughout the window, no FIFO event
    * - ``test=restart``
      - LHCP alone, then RHCP started late on a clock 50 ppm from LHCP;
        each polarization's soft reset set and released
@@ -411,8 +415,9 @@ after the release find the history entry of count 0 and steer the RHCP
 loops. In the mutant run above ``RHCP_TRACK`` read 0x000803F1 where it must
 keep 0x00000400.
 
-Six survivors remain. No proof was run for any of them, so each is argued,
-not proved:
+Six survivors of the main bench remain in each release, five of them in
+both. No proof was run for any of them. Each is argued, not proved, but for
+release 1.1's new bound, which the error detector's unit test catches:
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +444,7 @@ not proved:
        fault moves their difference from 0 to -1 at most
      - argued, not proved
    * - LHCP timing loop filter, bound of the negative saturation moved by
-       2^24
+       2^24 (release 1.0)
      - only an integrator within 2^24 of -2^31 differs, ``adj`` is clamped
        at -1,024 there either way, and the timing loop removes the offset
        left when the integrator returns. An input that holds the
@@ -447,7 +452,12 @@ not proved:
        the symmetry check with ``TIMING_KI`` at 14 or 15 for 40 to 100 us,
        at sample clock periods from 23 to 27.5 ns, drove both integrators
        towards the positive bound, and none caught the fault
-     - argued, not proved
+     - argued, not proved; gone in release 1.1
+   * - LHCP timing loop filter, lower bound compared at -2^22 + 16
+       (release 1.1)
+     - the bound moves by 16 LSB of the integrator, and with ``TIMING_KP``
+       at 4 or more ``adj`` is the same either way
+     - caught by the error detector's unit test, not by the main bench
    * - LHCP squaring pass flag without reset
      - a power-up value of 1 lasts one cycle after reset and starts one pass
        on zero operands, which adds nothing
@@ -473,15 +483,28 @@ as ``dec_mine`` at core cycle 44 or 46. With a zero sample in that head, as
 in the first case, the loops do not move, which is why the first case
 passed. The three registers now reset to 47, and both cases pass.
 
-The trials for the loop filter bound also showed a weakness of the timing
-loop, seen through a probe of the integrator in a debug copy of the bench
-and not turned into a check. After 100 us with ``TIMING_KI`` at 15 and the
-sample clock at its nominal rate, ``TIMING_KI`` was set back to its reset
-value of 4. The integrators then stayed near 1.1e9 for the 100 us that
-followed, with ``adj`` held at 1,023, while all three lock flags stayed high.
-The interpolants then run 1.6% slow against the symbols, and whether bits
-were lost in that state was not checked. ``TIMING_KI`` at 8 kept the
-integrator within 2^23 of zero.
+The trials for the loop filter bound of release 1.0 also showed that its
+timing loop wound up: after 100 us with ``TIMING_KI`` at 15 and a return to 4,
+the integrators stayed near 1.1e9 with ``adj`` at 1,023 and every lock flag
+high. Release 1.1 holds the integrator to 64 steps of ``adj`` (specification,
+Timing recovery), and the last part of ``test=spi`` checks the
+re-acquisition. On release 1.0's RTL that part fails (2,021 output bits for
+2,000 symbols, 5 bit errors, lock flags 001; run 22), and with seeds 2 to 6
+it delivered 1,972 to 1,975 bits with every lock flag high. The reference
+model's case ``TIMING_KI 15 and back`` and the error detector's unit test
+fail on release 1.0's limits as well.
+
+Release 1.1's bench is release 1.0's with the ECO's check patch
+(:doc:`flow`, Functional ECO). On the patched sources it catches 26 of 30
+mutants over all modules and 18 of 20 in control logic (run 23). The draw
+differs from release 1.0's where the loop filter changed: the survivor of
+the old negative bound is gone, and a new one takes its place, the LHCP
+lower bound compared at -2^22 + 16 (bit 4 of the constant inverted). With
+``TIMING_KI`` and ``TIMING_KP`` both 4 or more, as every run of the bench
+sets them, that bound differs by at most 15 LSB, which never changes ``adj``.
+The error detector's unit test brings the integrator within 16 LSB of each
+limit with ``TIMING_KP`` at 0 and catches it (``adj at cycle 1588: -65,
+model -64``), but sign-off counts the main bench alone.
 
 The run at commit 689ccf5 reaches 97.9% of the RTL's lines (1,330 of 1,358)
 and 96.7% of its branches (556 of 575) with the link bench alone (bar 90%).
@@ -824,8 +847,11 @@ and the release bars pass at both levels.
 
 These weaknesses and misses are open:
 
-- The timing loop integrator winds up after ``TIMING_KI`` is set back from
-  15, and no check covers it.
+- After ``PHASE_KI`` is raised and set back, a polarization can stay
+  unlocked until its soft reset (specification, Carrier and gain recovery).
+  This rests on the reference model; no run of the bench drives it.
+- The gain accumulator holds the weight at 4,095 for up to 26 us after it
+  has been driven to its top. This rests on the reference model alone.
 - Six survivors of the top and one mutant of an earlier draw of the
   partition are argued, not proved. The partition's draws of ``--seed`` 2
   to 5 have not been run with the partition bench as the main bench.
