@@ -199,3 +199,13 @@ the uncertainty of the specification.
      - 0
      - 0
      - 936,786
+   * - :doc:`22-eco`
+     - the timing integrator ECO on release 1.0's routed top, on the working
+       build: the check fails on release 1.0's RTL, the ECO moves no old
+       cell, and a trial sign-off of the ECO layout passes
+     - 0.075
+     - 0
+     - 0.092
+     - 0
+     - 0
+     - 938,390
