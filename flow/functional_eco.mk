@@ -9,16 +9,17 @@ ECO_RESULTS := $(ECO)/results/ihp-sg13g2/akikiki/base
 ECO_SOURCES := $(RTL) $(sort $(wildcard tb/*.sv model/*.py model/*.txt)) $(shell find tests/cases -type f | sort) design.json \
   tools/simulate tools/simulate_netlist
 
-# patched copy of the sources, with a design description of its own
+# Patched copy of the sources. Its design.json serves the tests that run inside the copy, and
+# signoff_design.json, with paths from the project's root, the sign-off configuration.
 build/eco/sources.inputs: FORCE
-	$(call stamp,$@,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py)
+	$(call stamp,$@,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py flow/functional_eco.mk)
 
 build/eco/sources.done: build/eco/sources.inputs
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r --parents $(ECO_SOURCES) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(ECO_SRC) $(ECO_SRC)/design.json
+	python3 scripts/eco_design.py design.json $(ECO_SRC) $(ECO_SRC)/signoff_design.json
 	touch $@
 
 eco-sources: build/eco/sources.done
@@ -32,7 +33,7 @@ build/eco/check-only.done: build/eco/sources.inputs
 	mkdir -p $(ECO_CHECK_SRC)
 	cp -r --parents $(ECO_SOURCES) $(ECO_CHECK_SRC)/
 	patch -d $(ECO_CHECK_SRC) -p1 --no-backup-if-mismatch < eco/$(ECO_NAME)/check.patch
-	python3 scripts/eco_design.py design.json $(ECO_CHECK_SRC) $(ECO_CHECK_SRC)/design.json
+	python3 scripts/eco_design.py design.json $(ECO_CHECK_SRC) $(ECO_CHECK_SRC)/signoff_design.json
 	touch $@
 
 eco-check-on-1.0: build/eco/check-only.done

@@ -3,7 +3,7 @@ name = "akikiki"
 
 # release 1.1: the RTL and bench of release 1.0 with the ECO's patches, and the top of release 1.0
 # with the ECO applied
-design = "$eco_src/design.json"
+design = "$eco_src/signoff_design.json"
 
 [vars]
 eco_src = "build/eco/src"
