@@ -1,6 +1,6 @@
 name,figure,value
 akikiki,bench_msym_per_s,20
-akikiki,cell_area_um2,936786
+akikiki,cell_area_um2,938393
 akikiki,core_area_um2,2.96621e+06
 akikiki,die_area_um2,5.97802e+06
 akikiki,excepted_endpoints,962
@@ -9,11 +9,11 @@ akikiki,hold_slack_ns,0.091587
 akikiki,max_delays_ns,16.51
 akikiki,multicycles,6
 akikiki,period_ns,8.51
-akikiki,power_mw,69.6892
+akikiki,power_mw,69.7314
 akikiki,setup_slack_ns,0.075396
-akikiki,synth_cells,53342
+akikiki,synth_cells,53462
 akikiki,timed_endpoints,62767
-akikiki,wire_length_um,2.29241e+06
+akikiki,wire_length_um,2.32394e+06
 trellis,bench_cycles,23511
 trellis,bench_msym_per_s,20.0007
 trellis,cell_area_um2,89468.1
