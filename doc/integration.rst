@@ -7,8 +7,14 @@ partition ``trellis``. The pins, the pad order and the board budgets are in
 :doc:`pinout`, and the timing of the whole chip from its pins through the pad
 cells is in :doc:`chip_timing`.
 
-The views are those of release 1.0, run 21 (commit 71168ac), in which both
+The views are those of release 1.1, run 23 (commit 4c3fd03), in which both
 levels are signed off (SIGNOFF PASS, and the release bars pass at both levels).
+Release 1.1 is release 1.0 (run 21, commit 71168ac) with one functional ECO on
+its routed top: the timing loop integrator is held within 64 steps of its
+step adjustment, so that the timing loops pull in again after a loop setting
+has been changed and set back (:doc:`interface`, Loop settings). ``trellis``,
+the pins, the pad ring, the outline and the clock tree are those of release
+1.0, and every other cell stands where release 1.0 placed it.
 
 Hand-off views
 --------------
@@ -28,32 +34,32 @@ and lists their checksums in ``SHA256SUMS``. The chip's views are in
      - tape-out stream: the routed top with the routed ``trellis``, the kit's
        seal ring, and fill on Activ, GatPoly, Metal1 to Metal5, TopMetal1
        and TopMetal2
-     - no corner; the filled GDS of run 21
+     - no corner; the filled GDS of run 23
    * - ``akikiki.lef``
      - abstract for the package or the next level: a 2,445 x 2,445 um
        block with the 38 signal pins on their bond pads (TopMetal2) and the
        supply pins ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``
-     - no corner; written from the final database of run 21
+     - no corner; written from the final database of run 23
    * - ``akikiki_slow.lib``, ``akikiki_typ.lib``, ``akikiki_fast.lib``
      - timing model of the chip in mode ``func``, with the board's drivers
        left to the user
      - 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C; each written from
-       the final database of run 21 with the extraction of the kit's RC
+       the final database of run 23 with the extraction of the kit's RC
        rules and ``akikiki_views.sdc``
    * - ``akikiki.v``
      - routed netlist, for gate-level simulation and timing
-     - no corner; run 21. Cells without a signal pin (fillers, corner and
+     - no corner; run 23. Cells without a signal pin (fillers, corner and
        pad fillers) are left out, and so are the bond pads, which have no
        timing view. The antenna diodes stay, because they load their nets
    * - ``akikiki.spef``
      - parasitics of the routed top, written in the same session as the
        netlist, so that both name the same instances
      - one extraction with the kit's RC rules, as at the typical corner,
-       not one per corner; run 21
+       not one per corner; run 23
    * - ``akikiki.sdc``
      - constraints of every mode, chosen by the variable ``SIGNOFF_MODE``
        (``func`` when unset, ``shift``, ``capture``)
-     - the file that sign-off read in run 21
+     - the file that sign-off read in run 23
    * - ``akikiki_views.sdc``
      - ``akikiki.sdc`` without the board's driving cells and without the
        generated clocks ``bit_clk`` and ``out_clk``, as the Liberty views
@@ -351,13 +357,17 @@ Known limitations
    * - limitation
      - figure
      - source
-   * - the timing loop integrator winds up
-     - after 100 us with ``TIMING_KI`` at 15 and a return to 4, both
-       integrators stayed near 1.1e9 and ``adj`` at 1,023 for the next
-       100 us with every lock flag high, and the interpolants ran 1.6% slow.
-       ``TIMING_KI`` at 8 kept the integrator within 2^23 of zero
-     - a probe of the bench (Verification, Mutants and coverage); not a
-       check
+   * - the phase loop after a ``PHASE_KI`` excursion
+     - after ``PHASE_KI`` at 15 for 100 us and a return to 2, the frequency
+       words rested near their limits and the polarizations stayed unlocked
+       for the next 400 us, with their lock flags low. A soft reset restarts
+       the loops
+     - the reference model (:doc:`specification`, Carrier and gain recovery);
+       no bench run
+   * - the gain accumulator above the weight's top
+     - driven to its top, the accumulator holds the weight at 4,095 for up to
+       26 us once the signal is back, with no bit error
+     - the reference model; no bench run
    * - one polarization alone makes bit errors
      - LHCP alone at Eb/N0 12 dB gave 2 errors in 11,076 bits (near 1e-4),
        because the detector works on unfiltered interpolants. Both
@@ -390,15 +400,20 @@ Known limitations
      - rest on the flow's nominal extraction rules
      - run 21
 
-After ``TIMING_KI`` has been set above 8 and lowered again, a soft reset of
-each polarization (``CONTROL`` bits 0 and 1) restarts its loops. This
-follows from the specification and has not been simulated.
+Release 1.0's timing loop wound up: after ``TIMING_KI`` had been held at 15
+and set back to 4, the integrators rested at their limit with every lock flag
+high and the interpolants 1.6% slow, a false lock. Release 1.1 re-acquires
+within 2,000 symbols (the bench's ``test=spi``, run 23). With release 1.0 a
+soft reset of each polarization (``CONTROL`` bits 0 and 1) after such a
+change restarts its loops; this follows from the specification and was not
+simulated.
 
 Release record
 --------------
 
 ``make signoff`` runs ``make handoff-check`` on the hand-off folder of the
-build. In run 21 every view passed.
+build. In run 23 every view of release 1.1 passed, as every view of release
+1.0 did in run 21. The figures are run 23's.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +446,7 @@ build. In run 21 every view passed.
      - one clock in each mode, sourced without warning
    * - ``akikiki`` GDS
      - PASS
-     - 382,263 placed cells as the DEF, die 2,445 x 2,445 um, seal ring,
+     - 381,965 placed cells as the DEF, die 2,445 x 2,445 um, seal ring,
        fill on every fill layer
    * - ``akikiki`` LEF
      - PASS
@@ -443,10 +458,10 @@ build. In run 21 every view passed.
        scan outputs, which ``func`` holds low
    * - ``akikiki`` netlist
      - PASS
-     - 60,539 instances linked at every corner
+     - 60,693 instances linked at every corner
    * - ``akikiki`` SPEF
      - PASS
-     - every driver of 60,653 nets annotated, no warning
+     - every driver of 60,807 nets annotated, no warning
    * - ``akikiki`` SDC
      - PASS
      - 7 clocks in ``func``, 1 in ``shift`` and ``capture``, sourced without
