@@ -707,9 +707,16 @@ started alone, on 8 threads pinned to processors 0 to 7.
    * - scan shift through every chain of both placed levels
      - ``make scan-shift``
      - 7
+   * - release 1.1's sources: lock, design, bench and mutants, the model's
+       check, the unit tests, the four-state reset check of the RTL, and the
+       ECO's synthesis and cones
+     - ``make eco-ci``
+     - about 390
 
-The whole target took 4 to 5 minutes from a fresh clone, against the aim of
-20, when the views were written from the placed ``trellis``. Routing the block
+The whole target took 15.5 minutes from a fresh clone at commit b3e9bda, with
+an empty home folder, against the aim of 20; the two mutant runs take about 5
+minutes each. It took 4 to 5 minutes before mutants joined it, when the views
+were written from the placed ``trellis``. Routing the block
 first adds about 45 s (run 10). The top is placed but not proved equal
 to its RTL in CI. Its early sign-off reads the placed DEF, because the
 exceptions for the scan paths of the SPI drop flag match only once the chains
@@ -722,7 +729,12 @@ Sign-off from the sources
 ``make signoff`` builds both levels from the sources to their hand-off views,
 runs the sign-off command on ``trellis`` and then on ``akikiki`` (with the
 ``trellis`` run as its block run), and then the project's own checks on those
-runs and on the routed netlists. Every step runs whatever an earlier one gave,
+runs and on the routed netlists. By default it builds release 1.1: the top of
+release 1.0, the ECO on it in the flow folder ``akikiki_eco``, the hand-off
+views of that layout in ``build/flow/handoff_eco``, and its sign-off with
+``signoff/akikiki_eco.toml`` into ``build/signoff/akikiki_eco``.
+``RELEASE=1.0`` builds and signs off release 1.0 with
+``signoff/akikiki.toml`` instead. Every step runs whatever an earlier one gave,
 so the target also serves while some results are dirty. Each step's output is
 in ``build/signoff/STEP.log``, and the target fails at the end when any step
 failed.
@@ -753,6 +765,9 @@ failed.
      - the four-state reset check on the routed netlists
    * - ``loop-latency-final``
      - the combining loop's latency on the routed netlists
+   * - ``eco-check-on-1.0``
+     - release 1.1 only: its bench on release 1.0's RTL, which must fail on
+       the timing gain check of ``test=spi`` and nothing else
 
 A release adds ``make release-check``, the sign-off command's release bars at
 both levels on the same build, into ``build/signoff/LEVEL-release``. A release
