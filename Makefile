@@ -500,12 +500,14 @@ ci:
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory eco-ci
 
-# the ECO release's bench, model and unit tests on the patched sources, and its new cones
+# the ECO release's bench, model, unit tests and four-state reset check on the patched sources, and
+# its new cones
 eco-ci: build/eco/sources.done
 	$(PIN_THREADS) signoff run signoff/akikiki_eco.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_CI)/eco-bench
 	python3 $(ECO_SRC)/model/demod.py --check
 	failed=""; for test in $(ECO_SRC)/tests/cases/*/run.sh; do echo "== $$test"; sh $$test || failed="$$failed $$test"; done; \
 	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	$(PIN_THREADS) sh $(ECO_SRC)/tests/cases/xcheck/xcheck.sh rtl
 	$(MAKE) --no-print-directory eco-cones
 
 # project checks on the sign-off runs
