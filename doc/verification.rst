@@ -843,7 +843,12 @@ release at commit 71168ac with the combiner's reset fix and the second
 symmetry case, repeated all of them on one commit with the same figures: the
 top's twelve runs and the partition's two pass on the RTL and, from three
 random starts and all ones, on the synthesized and routed netlists of run 21,
-and the release bars pass at both levels.
+and the release bars pass at both levels. Run 23, release 1.1 at commit
+4c3fd03, ran the same on the ECO release's sources: the top's twelve runs
+pass on the RTL and, from three random starts and all ones, on the
+synthesized and routed netlists of the ECO, its bench catches 26 of 30 and 18
+of 20 mutants and reaches 98.2% of lines and 97.0% of branches, and the
+release bars pass at both levels.
 
 These weaknesses and misses are open:
 

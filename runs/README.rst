@@ -209,3 +209,14 @@ the uncertainty of the specification.
      - 0
      - 0
      - 938,390
+   * - :doc:`23-release`
+     - release 1.1: release 1.0 rebuilt from a clean clone and the ECO
+       applied to its routed top; SIGNOFF PASS at both levels with the top
+       frozen against release 1.0, the release bars pass at both, and every
+       project check passes
+     - 0.075 (``trellis`` 0.512)
+     - 0
+     - 0.092 (``trellis`` 0.142)
+     - 0
+     - 0
+     - 938,393
