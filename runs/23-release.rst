@@ -132,8 +132,10 @@ table above says otherwise:
    PASS xcheck: no control output unknown in 23054 core cycles from reset
    LOOP LATENCY 11 cycles, limit 12
 
-The hand-off views of release 1.1 (``build/flow/handoff_eco``) passed all 17
-read-back items. The pinout chapter, generated again from this layout, keeps
+``make project-checks-test`` on run 23's sign-off runs afterwards saw each of
+its 19 planted faults fail its own check, the six of the I/O supply and the
+corner power among them. The hand-off views of release 1.1
+(``build/flow/handoff_eco``) passed all 17 read-back items. The pinout chapter, generated again from this layout, keeps
 every pad, pin and side; only the supply currents move, by 0.02 mA at most.
 
 Not run or not changed
