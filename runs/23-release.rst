@@ -138,6 +138,23 @@ corner power among them. The hand-off views of release 1.1
 (``build/flow/handoff_eco``) passed all 17 read-back items. The pinout chapter, generated again from this layout, keeps
 every pad, pin and side; only the supply currents move, by 0.02 mA at most.
 
+Release 1.0 rebuilt
+-------------------
+
+On the working build at commit 65dad26, ``make signoff RELEASE=1.0`` rebuilt
+and signed off release 1.0 with ``signoff/akikiki.toml``:
+
+::
+
+   SIGNOFF PASS trellis: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS akikiki: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its record check compared with release 1.1's figures and passed within 2%.
+Every project check, the scan shift, the four-state reset check and the loop
+latency passed. The chip timing step stopped at first on a chapter file that
+the command line named and that did not exist, and passed when run again
+with that file in place; its tables equal run 21's.
+
 Not run or not changed
 ----------------------
 
