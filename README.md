@@ -190,7 +190,9 @@ then runs the release bars of both levels on the same build.
 Release 1.0 is built again by `make signoff RELEASE=1.0` (and
 `make release-check RELEASE=1.0`) on this checkout, whose `rtl/` and layout
 scripts are release 1.0's, or from the tag `v1.0`. Its top rebuilds to the
-same DEF as run 21. The stages are described in [doc/flow.rst](doc/flow.rst)
+same DEF as run 21, and `make signoff RELEASE=1.0` passed once more on the
+working build ([run 23 record](runs/23-release.rst)); `make release-check
+RELEASE=1.0` was not run again. The stages are described in [doc/flow.rst](doc/flow.rst)
 and the project checks in [doc/checks.rst](doc/checks.rst).
 
 The project needs the installed `signoff` command (its sign-off), the IHP
