@@ -34,7 +34,7 @@ that adds this release's records and documents. The commits after 4c3fd03
 rename the sign-off's design description of the patched sources and change
 CI, records and documents; none changes the layout, the ECO or what sign-off
 judges. Release 1.0 is run 21
-([record](runs/21-release.rst)), tag `v1.0`.
+([record](runs/21-release.rst)), tag `v1.0` on commit 725e77c.
 
 ## Changes in release 1.1
 
@@ -189,7 +189,7 @@ then runs the release bars of both levels on the same build.
 
 Release 1.0 is built again by `make signoff RELEASE=1.0` (and
 `make release-check RELEASE=1.0`) on this checkout, whose `rtl/` and layout
-scripts are release 1.0's, or from the tag `v1.0`. Its top rebuilds to the
+scripts are release 1.0's, or from the tag `v1.0` (commit 725e77c). Its top rebuilds to the
 same DEF as run 21, and `make signoff RELEASE=1.0` passed once more on the
 working build ([run 23 record](runs/23-release.rst)); `make release-check
 RELEASE=1.0` was not run again. The stages are described in [doc/flow.rst](doc/flow.rst)
