@@ -268,11 +268,9 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
-set start_nets [dict create]
 foreach net [$block getNets] {
   if {![dict exists $changed_nets [$net getName]] && ![string match eco_net_* [$net getName]]} {
     $net setDoNotTouch 1
-    dict set start_nets [$net getName] 1
   }
 }
 estimate_parasitics -placement
@@ -315,11 +313,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_drc.rpt -droute_end_iter 
 # antenna repair on the routed wires, its diodes legalized like the new cells
 set round 0
 while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  foreach inst [$block getInsts] {
-    if {[dict exists $status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
+  hold_start_cells $block $status
   repair_antennas
   legalize_new $block $status $places
   detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_drc.rpt -droute_end_iter 64 -verbose 1
