@@ -444,22 +444,26 @@ SIGNOFF_ARGS ?=
 ifeq ($(RELEASE),1.0)
 CHIP_CONFIG := signoff/akikiki.toml
 CHIP_SIGNOFF := $(SIGNOFF_OUT)/akikiki
+CHIP_INPUTS := $(AKIKIKI_RESULTS)/6_filled.gds
+RELEASE_STEPS :=
 RELEASE_VARS :=
 else
 CHIP_CONFIG := signoff/akikiki_eco.toml
 CHIP_SIGNOFF := $(SIGNOFF_OUT)/akikiki_eco
+CHIP_INPUTS := $(ECO_RESULTS)/6_filled.gds build/eco/sources.done
+RELEASE_STEPS := eco-check-on-1.0
 RELEASE_VARS = CHIP_WORK=$(ECO) CHIP_RESULTS=$(ECO_RESULTS) HANDOFF=$(FLOW_BUILD)/handoff_eco HANDOFF_TOP=akikiki_eco \
   PINOUT_DEF=$(ECO_RESULTS)/6_final.def
 endif
 SIGNOFF_STEPS := handoff handoff-check trellis-signoff akikiki-signoff project-checks chip-timing \
-  scan-shift-final xcheck-final loop-latency-final $(if $(filter 1.0,$(RELEASE)),,eco-check-on-1.0)
+  scan-shift-final xcheck-final loop-latency-final $(RELEASE_STEPS)
 
 trellis-signoff:
 	$(PIN_THREADS) signoff run signoff/trellis.toml -j $(THREADS) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/trellis $(SIGNOFF_ARGS)
 
 # the chip's sign-off builds what its configuration reads: release 1.0's top, or the ECO's with its
 # patched sources
-akikiki-signoff: $(if $(filter 1.0,$(RELEASE)),$(AKIKIKI_RESULTS)/6_filled.gds,$(ECO_RESULTS)/6_filled.gds build/eco/sources.done)
+akikiki-signoff: $(CHIP_INPUTS)
 	$(PIN_THREADS) signoff run $(CHIP_CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD) \
 	  -D trellis_signoff=$(SIGNOFF_OUT)/trellis --out $(CHIP_SIGNOFF) $(SIGNOFF_ARGS)
 
