@@ -14,13 +14,18 @@ ECO_SOURCES := $(RTL) $(sort $(wildcard tb/*.sv model/*.py model/*.txt)) $(shell
 build/eco/sources.inputs: FORCE
 	$(call stamp,$@,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py flow/functional_eco.mk)
 
-build/eco/sources.done: build/eco/sources.inputs
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r --parents $(ECO_SOURCES) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(ECO_SRC) $(ECO_SRC)/signoff_design.json
+# FOLDER, PATCHES
+define patched_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r --parents $(ECO_SOURCES) $(1)/
+	for patch in $(2); do patch -d $(1) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(1) $(1)/signoff_design.json
 	touch $@
+endef
+
+build/eco/sources.done: build/eco/sources.inputs
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 eco-sources: build/eco/sources.done
 
@@ -29,12 +34,7 @@ eco-sources: build/eco/sources.done
 ECO_CHECK_SRC := build/eco/check-only
 
 build/eco/check-only.done: build/eco/sources.inputs
-	rm -rf $(ECO_CHECK_SRC)
-	mkdir -p $(ECO_CHECK_SRC)
-	cp -r --parents $(ECO_SOURCES) $(ECO_CHECK_SRC)/
-	patch -d $(ECO_CHECK_SRC) -p1 --no-backup-if-mismatch < eco/$(ECO_NAME)/check.patch
-	python3 scripts/eco_design.py design.json $(ECO_CHECK_SRC) $(ECO_CHECK_SRC)/signoff_design.json
-	touch $@
+	$(call patched_copy,$(ECO_CHECK_SRC),eco/$(ECO_NAME)/check.patch)
 
 eco-check-on-1.0: build/eco/check-only.done
 	$(PIN_THREADS) signoff run signoff/akikiki_eco.toml -j $(THREADS) --only bench -D eco_src=$(ECO_CHECK_SRC) \
