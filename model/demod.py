@@ -32,6 +32,9 @@ DECISION_TO_PHASE = 3
 DECISION_TO_WEIGHT = 4
 DECISION_TO_TIMING = 4
 
+# timing loop integrator, 64 steps of adj
+INTEGRATOR_LIMIT = 1 << 22
+
 
 def sat(value, bits):
     high = (1 << (bits - 1)) - 1
@@ -191,7 +194,8 @@ class LoopFilter:
         self.adj = 0
 
     def step(self, error):
-        self.integ = sat(self.integ + (error << self.ki), 32)
+        self.integ = clamp(self.integ + (error << self.ki), -INTEGRATOR_LIMIT,
+                           INTEGRATOR_LIMIT - 1)
         self.adj = clamp((self.integ + (error << self.kp)) >> 16, -1024, 1023)
         return self.adj
 
@@ -710,6 +714,53 @@ def restart_actions(side, at_us, hold_us):
             int((at_us + hold_us) * 1e-6 * CORE_HZ): start}
 
 
+def timing_gain_return(config=None, window_symbols=2000):
+    """TIMING_KI at 15 from 100 us to 200 us, judged from 2,000 symbols later.
+
+    Every symbol sent in the window must come out as one bit, without error,
+    with all three lock flags high throughout.
+    """
+    def cycle(us):
+        return int(us * 1e-6 * CORE_HZ)
+
+    def timing_ki(value):
+        def write(rx):
+            rx.config["TIMING_KI"] = value
+            for p in rx.pol.values():
+                p.loop.ki = value
+        return write
+
+    marks = {}
+
+    def mark(name):
+        def record(rx):
+            marks[name] = len(rx.bits)
+        return record
+
+    window_us = window_symbols / 20.0
+    opens = 200.0 + window_us
+    closes = opens + window_us
+    actions = {cycle(100.0): timing_ki(15), cycle(200.0): timing_ki(4),
+               cycle(opens): mark("opens"), cycle(closes): mark("closes")}
+    scenario = Scenario(bits=int((closes + 30.0) * 20) + 40, sample_ppm=(0.0, 0.0))
+    result = run_case("TIMING_KI 15 and back", scenario, config=config,
+                      actions=actions, quiet=True)
+    receiver = result["receiver"]
+    rows = [row for row in receiver.trace
+            if cycle(opens) <= row[0] <= cycle(closes)]
+    count = marks["closes"] - marks["opens"]
+    found = count_errors(scenario.data, receiver.bits[:marks["closes"]],
+                         marks["opens"])
+    errors = None if found is None else found[0]
+    locked = all(row[1] and row[2] and row[6] for row in rows)
+    print(f"TIMING_KI 15 and back: {count} bits for {window_symbols} symbols "
+          f"sent from {opens:.0f} us, {errors} errors, lock flags "
+          f"{'high' if locked else 'low'} in the window, adj "
+          f"{rows[0][5]} {rows[0][9]} at its start, integrators "
+          f"{receiver.pol['l'].loop.integ} {receiver.pol['r'].loop.integ}")
+    return abs(count - window_symbols) <= 8 and errors == 0 and locked
+
+
 def passed(result, lock_us=100.0, bits=10000):
     return result["lock_us"] is not None and result["lock_us"] <= lock_us \
         and result["errors"] == 0 and result["bits"] >= bits
@@ -779,6 +830,9 @@ def check(config=None):
         and rejoin_us <= 100.0 and paired_after > 0 \
         and receiver.pol["r"].gain.weight >= 512
     failures += judge("RHCP restart at 200 us", restart_ok, misses)
+
+    failures += judge("TIMING_KI 15 and back", timing_gain_return(config),
+                      misses)
 
     print("check", "FAIL" if failures else "PASS")
     return failures

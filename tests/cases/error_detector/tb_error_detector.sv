@@ -78,6 +78,9 @@ module tb_error_detector;
   longint mid_real = 0;
   longint mid_imaginary = 0;
 
+  // the integrator is held to 64 steps of adj
+  localparam longint INTEGRATOR_LIMIT = longint'(1) <<< 22;
+
   longint integrator_model = 0;
   longint proportional_model = 0;
   bit adj_pending = 0;
@@ -94,12 +97,22 @@ module tb_error_detector;
   int directed_used = 0;
   int free_used = 0;
   int adj_limited = 0;
+  int integrator_high = 0;
+  int integrator_low = 0;
 
   function automatic longint sat(longint value, int bits);
     longint top = (longint'(1) <<< (bits - 1)) - 1;
     if (value > top) return top;
     if (value < -top - 1) return -top - 1;
     return value;
+  endfunction
+
+  function automatic longint integrate(longint integrator, int error, int shift);
+    longint sum;
+    sum = integrator + (longint'(error) <<< shift);
+    if (sum > INTEGRATOR_LIMIT - 1) return INTEGRATOR_LIMIT - 1;
+    if (sum < -INTEGRATOR_LIMIT) return -INTEGRATOR_LIMIT;
+    return sum;
   endfunction
 
   function automatic int on_axis(int parity, int i, int q);
@@ -133,19 +146,21 @@ module tb_error_detector;
       adj_pending = 0;
       if (locked) begin
         if (directed_expected.size() > 0 && directed_expected[0].cycle == cycle) begin
-          integrator_model = sat(integrator_model + (longint'(directed_expected[0].value) <<< timing_ki), 32);
+          integrator_model = integrate(integrator_model, directed_expected[0].value, timing_ki);
           proportional_model = longint'(directed_expected[0].value) <<< timing_kp;
           adj_pending = 1;
           directed_used++;
         end
       end else begin
         if (free_expected.size() > 0 && free_expected[0].cycle == cycle) begin
-          integrator_model = sat(integrator_model + (longint'(free_expected[0].value) <<< timing_ki), 32);
+          integrator_model = integrate(integrator_model, free_expected[0].value, timing_ki);
           proportional_model = longint'(free_expected[0].value) <<< timing_kp;
           adj_pending = 1;
           free_used++;
         end
       end
+      if (adj_pending && integrator_model == INTEGRATOR_LIMIT - 1) integrator_high++;
+      if (adj_pending && integrator_model == -INTEGRATOR_LIMIT) integrator_low++;
       while (directed_expected.size() > 0 && directed_expected[0].cycle <= cycle) void'(directed_expected.pop_front());
       while (free_expected.size() > 0 && free_expected[0].cycle <= cycle) void'(free_expected.pop_front());
 
@@ -378,12 +393,72 @@ module tb_error_detector;
     interp_flag = 1'b1;
   endtask
 
+  // Full-scale errors at TIMING_KI 15 take the integrator to one limit, and at 4 back across to the
+  // other. adj must leave its clamp as soon as the integrator does.
+  task automatic integrator_limits();
+    timing_kp = 4'd13;
+    for (int pass = 0; pass < 2; pass++) begin
+      timing_ki = 4'd15;
+      free_extremes(40, pass == 0);
+      timing_ki = 4'd4;
+      free_extremes(60, pass != 0);
+    end
+  endtask
+
+  // Decision-directed errors of chosen values, each integrated with its own TIMING_KI. Decision k
+  // carries the off-axis value and its error is formed when decision k+1 arrives, so the decisions
+  // run +1, +1, -1, -1 to keep d[k-1] - d[k+1] away from 0.
+  task automatic directed_errors(input int values[], input int shifts[]);
+    int count;
+    count = values.size();
+    locked = 1'b1;
+    interp_valid = 1'b0;
+    for (int k = 0; k <= count + 1; k++) begin
+      int off;
+      int slope;
+      off = 0;
+      if (k >= 1 && k <= count) begin
+        slope = ((k - 1) % 4 < 2 ? 1 : -1) - ((k + 1) % 4 < 2 ? 1 : -1);
+        off = values[k - 1] / (2 * slope * DD_SIGN);
+      end
+      if (k >= 2) timing_ki = 4'(shifts[k - 2]);
+      xd_valid = 1'b1;
+      xd_ontime = 1'b1;
+      xd_count = 8'(2 * k);
+      xd_i = 12'sd0;
+      xd_q = 12'(off);
+      @(negedge clk);
+      xd_valid = 1'b0;
+      @(negedge clk);
+      dec_valid = 1'b1;
+      dec_bit = k % 4 < 2;
+      dec_parity = 1'b0;
+      dec_mine = 1'b1;
+      dec_count = 8'(2 * k);
+      dec_err = 12'sd0;
+      @(negedge clk);
+      dec_valid = 1'b0;
+      repeat (3) @(negedge clk);
+    end
+  endtask
+
+  // The integrator is set on each limit at TIMING_KI 15, then brought within 16 LSB of it in steps
+  // of 4 at TIMING_KI 0. With TIMING_KP at 0 the last step puts the total within one LSB of a step
+  // of adj, so a limit that is compared a few LSB off moves adj by one.
+  task automatic limit_edges();
+    timing_kp = 4'd0;
+    directed_errors('{-400, -400, 20, -12, -4, 400, 400, -20, 12, 4},
+                    '{15, 15, 0, 0, 0, 15, 15, 0, 0, 0});
+  endtask
+
   initial begin
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     restart();
     free_extremes(60, 1'b1);
     free_extremes(120, 1'b0);
+    integrator_limits();
+    limit_edges();
 
     run(4000, 6, 0, 5);
     run(4000, 15, 15, 5);
@@ -393,9 +468,9 @@ module tb_error_detector;
     run(3000, 12, 2, 10);
 
     repeat (8) @(negedge clk);
-    $display("error_detector: %0d phase, %0d gain, %0d agree, %0d decision-free (%0d at a limit) checked; %0d misses, %0d directed and %0d free errors filtered, %0d cycles at the adj limit, %0d errors",
-             phase_checked, gain_checked, agree_checked, free_checked, free_limited, misses_seen, directed_used, free_used, adj_limited, errors);
-    if (errors != 0 || phase_checked < 1000 || free_checked < 1000 || free_limited < 100 || misses_seen < 100 || directed_used < 500 || free_used < 500 || adj_limited == 0) begin
+    $display("error_detector: %0d phase, %0d gain, %0d agree, %0d decision-free (%0d at a limit) checked; %0d misses, %0d directed and %0d free errors filtered, %0d cycles at the adj limit, %0d and %0d updates at the integrator limits, %0d errors",
+             phase_checked, gain_checked, agree_checked, free_checked, free_limited, misses_seen, directed_used, free_used, adj_limited, integrator_high, integrator_low, errors);
+    if (errors != 0 || phase_checked < 1000 || free_checked < 1000 || free_limited < 100 || misses_seen < 100 || directed_used < 500 || free_used < 500 || adj_limited == 0 || integrator_high == 0 || integrator_low == 0) begin
       $fatal(1, "error_detector test failed");
     end
     $display("PASS");
