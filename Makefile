@@ -403,17 +403,24 @@ scan-shift: $(TRELLIS_RESULTS)/3_place.v $(AKIKIKI_RESULTS)/3_place.v
 	sh tests/cases/scan_shift/shift.sh akikiki $(AKIKIKI_RESULTS)/3_place.v $(AKIKIKI_RESULTS)/scan_chains.txt $(SCAN_SHIFT)/akikiki \
 	  $(TRELLIS_RESULTS)/3_place.v
 
-# the shift must fail on a copy of the trellis netlist with a register cut out of one chain and an
-# inverter put into the other
+# the shift must fail at both drive times on a copy of the trellis netlist with a register cut out of
+# one chain and an inverter put into the other, and the capture check on a copy with scan_en tied high
 scan-shift-test: $(TRELLIS_RESULTS)/3_place.v
-	mkdir -p $(SCAN_SHIFT)/broken
+	mkdir -p $(SCAN_SHIFT)/broken $(SCAN_SHIFT)/stuck
 	python3 tests/cases/scan_shift/break_chain.py $(TRELLIS_RESULTS)/3_place.v $(TRELLIS_RESULTS)/scan_chains.txt \
 	  $(SCAN_SHIFT)/broken/trellis.v
 	! sh tests/cases/scan_shift/shift.sh trellis $(SCAN_SHIFT)/broken/trellis.v $(TRELLIS_RESULTS)/scan_chains.txt \
 	  $(SCAN_SHIFT)/broken > $(SCAN_SHIFT)/broken.log
-	grep -q 'chain 0: .* came out whole after' $(SCAN_SHIFT)/broken/run.log
-	grep -q 'chain 1: 512 of 512 bits lost or flipped' $(SCAN_SHIFT)/broken/run.log
-	grep -q 'FAIL scan_shift trellis' $(SCAN_SHIFT)/broken/run.log
+	sed "s/(scan_en)/(1'b1)/" $(TRELLIS_RESULTS)/3_place.v > $(SCAN_SHIFT)/stuck/trellis.v
+	! sh tests/cases/scan_shift/shift.sh trellis $(SCAN_SHIFT)/stuck/trellis.v $(TRELLIS_RESULTS)/scan_chains.txt \
+	  $(SCAN_SHIFT)/stuck > $(SCAN_SHIFT)/stuck.log
+	for drive in 8 12; do \
+	  grep -q 'chain 0: .* came out whole after' $(SCAN_SHIFT)/broken/drive_$${drive}ns/run.log && \
+	  grep -q 'chain 1: 512 of 512 bits lost or flipped' $(SCAN_SHIFT)/broken/drive_$${drive}ns/run.log && \
+	  grep -q "FAIL scan_shift trellis at $$drive ns: .* lost or flipped" $(SCAN_SHIFT)/broken/drive_$${drive}ns/run.log && \
+	  grep -q "FAIL scan_shift trellis at $$drive ns: the capture cycle changed 0 and 0 bits" \
+	    $(SCAN_SHIFT)/stuck/drive_$${drive}ns/run.log || exit 1; \
+	done
 
 # the routed chip that the final checks read: release 1.0's by default, the ECO's with
 # CHIP_WORK=$(ECO) CHIP_RESULTS=$(ECO_RESULTS)

@@ -33,25 +33,33 @@ if [ "$registers" -ne "$listed" ]; then
   exit 1
 fi
 
+# both ends of the tester's drive window
 mkdir -p "$work"
-cd "$work"
-{
-  echo "+define+FUNCTIONAL"
-  echo "-v $cells/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  echo "-v $cells/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  if [ "$level" = akikiki ]; then
-    echo "-v $cells/sg13g2_io/verilog/sg13g2_io.v"
-    echo "-v $cells/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
-    echo "-v $cells/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    echo "-v $here/bondpad_70x70.sv"
-    echo "$trellis"
-  fi
-  echo "$netlist"
-  echo "$here/scan_chain_check.sv"
-  echo "$here/tb_scan_$level.sv"
-  echo "-G CHAIN0=$chain0"
-  echo "-G CHAIN1=$chain1"
-} > files.f
-"$root/tools/simulate_netlist" files.f "tb_scan_$level" "$seed" > run.log 2>&1 || true
-grep -v 'has no time unit' run.log | tail -20
-grep -q "^PASS scan_shift $level" run.log
+work=$(cd "$work" && pwd)
+status=0
+for drive in 8 12; do
+  mkdir -p "$work/drive_${drive}ns"
+  cd "$work/drive_${drive}ns"
+  {
+    echo "+define+FUNCTIONAL"
+    echo "-v $cells/sg13g2_stdcell/verilog/sg13g2_udp.v"
+    echo "-v $cells/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    if [ "$level" = akikiki ]; then
+      echo "-v $cells/sg13g2_io/verilog/sg13g2_io.v"
+      echo "-v $cells/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
+      echo "-v $cells/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+      echo "-v $here/bondpad_70x70.sv"
+      echo "$trellis"
+    fi
+    echo "$netlist"
+    echo "$here/scan_chain_check.sv"
+    echo "$here/tb_scan_$level.sv"
+    echo "-G CHAIN0=$chain0"
+    echo "-G CHAIN1=$chain1"
+    echo "-G DRIVE=$drive"
+  } > files.f
+  "$root/tools/simulate_netlist" files.f "tb_scan_$level" "$seed" > run.log 2>&1 || true
+  grep -v 'has no time unit' run.log | tail -20
+  grep -q "^PASS scan_shift $level at $drive ns" run.log || status=1
+done
+exit $status
