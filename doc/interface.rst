@@ -163,20 +163,22 @@ Board budgets
    * - ``rst_n``
      - all
      - asynchronous, bounded by a maximum delay to its synchronizers
-   * - every pin
+   * - every input but ``core_clk``, ``scan_en`` included
      - ``shift``, ``capture``
-     - tester inputs and outputs at 25% of the 40 ns period
-   * - ``scan_en``, ``test_mode``
+     - driven 8 to 12 ns after the rising edge of ``core_clk`` (10 ns within
+       2 ns): input delay 8 to 12 ns, 20% to 30% of the 40 ns period
+   * - every output
      - ``shift``, ``capture``
-     - ``test_mode`` static through a test; ``scan_en`` changes from 3 to
-       10 ns after a rising edge of ``core_clk``, or with the clock stopped
+     - strobed in the last quarter of the period: output delay 0 to 10 ns
+   * - ``test_mode``
+     - ``shift``, ``capture``
+     - static through a test
 
-The constraints hold ``scan_en`` and ``test_mode`` by case analysis in every
-mode, so no sign-off check times them. Timed as a tester input that may change
-at the rising edge itself, ``scan_en`` misses hold at its scan enable pins by
-1.97 ns at the slow corner, because the clock reaches those registers 2.69 ns
-after the ``core_clk`` pin and the enable tree takes less (:doc:`chip_timing`,
-run 21). A change 3 ns after the edge keeps 1.03 ns of that hold.
+The drive window and the strobe count from the rising edge of ``core_clk`` at
+its pin. ``scan_en`` changes between ``shift`` and ``capture`` in the same
+window as the other inputs, and in ``capture`` it is timed to every scan
+multiplexer and clock gate that it reaches. In ``shift`` the constraints hold
+it high by case analysis, and they hold ``test_mode`` high in both test modes.
 
 Output bit clock
 ----------------

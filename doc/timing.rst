@@ -104,8 +104,9 @@ The budgets of the pin table in :doc:`interface` are given at the pins of
 ``akikiki``, from the clock ports, with 10 pF on every output. Sample data
 carries a delay on both edges of its clock, because the I and Q registers
 take opposite edges. The SPI inputs and ``spi_miso`` count from the falling
-edge of ``spi_sclk``. In ``shift`` and ``capture`` every input and output is
-given 25% of the 40 ns period against ``core_clk``.
+edge of ``spi_sclk``. In ``shift`` and ``capture`` every input has an input
+delay of 8 to 12 ns against ``core_clk`` (20% to 30% of the 40 ns period), and
+every output an output delay of 0 to 10 ns.
 
 Every input, clocks included, is driven by ``sg13g2_IOPadOut16mA`` in every
 mode, as the board is taken to drive the chip with outputs like its own.
@@ -126,8 +127,10 @@ Exceptions
      - modes
      - reason
    * - case analysis on ``test_mode`` and ``scan_en``
-     - all
-     - the mode sets both
+     - all, but ``scan_en`` of ``akikiki`` in ``capture``
+     - the mode sets both. The tester changes the chip's ``scan_en`` in the
+       window of its other inputs, so ``capture`` times it to every scan
+       multiplexer and clock gate
    * - ``set_max_delay`` of 8.51 ns with ``-ignore_clock_latency`` and a
        hold false path between ``core_clk`` and each of ``lhcp_clk``,
        ``rhcp_clk`` and ``spi_sclk``, both ways

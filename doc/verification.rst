@@ -792,6 +792,75 @@ unknown throughout, because the alignment banks are bypassed at the reset
 delays and no capture is armed. The check says nothing about them, nor about
 the modes ``shift`` and ``capture`` or SPI traffic.
 
+Scan shift
+----------
+
+``tests/cases/scan_shift/shift.sh`` runs a level's netlists in the
+four-state simulator with the kit's cell, pad and SRAM models and their
+specify blocks off. The testbench takes the tester's part. It drives every
+input, ``scan_en`` included, at one drive time after each rising edge of the
+40 ns test clock, and strobes ``scan_out`` 35 ns after the edge. The scan
+inputs carry 512 random bits, and every other input takes a random level in
+every cycle. With ``test_mode`` high the bench shifts, runs one capture cycle
+(``scan_en`` low from the drive time of one cycle to that of the next), and
+shifts again. Each bit must come out of its chain exactly its shift cycles
+later in both shifts, the number of which comes from the stitch's chain file,
+whose lengths must add up to the scan registers of the netlists. The first
+shift leaves every chain full of ones, so the run also fails when the capture
+cycle changes no bit of a chain. Every level runs twice, with the drive at
+8 ns and at 12 ns, the two ends of the tester's window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlists
+     - at 8 ns
+     - at 12 ns
+     - bits changed by the capture (chain 0, chain 1)
+   * - placed ``trellis``
+     - pass
+     - pass
+     - 104, 43
+   * - placed ``akikiki`` and ``trellis``
+     - pass
+     - pass
+     - 895 (96 unknown), 706
+   * - routed ``trellis`` of run 23
+     - pass
+     - pass
+     - 104, 43
+   * - routed ``akikiki`` of run 23, release 1.0 and release 1.1
+     - pass
+     - pass
+     - 895 (96 unknown), 706 in both
+   * - placed ``trellis`` with a register cut out of chain 0 and an inverter
+       in chain 1
+     - fails, as it must
+     - fails, as it must
+     - not judged
+   * - placed ``trellis`` with ``scan_en`` tied high at its loads
+     - fails, as it must
+     - fails, as it must
+     - 0, 0
+
+The placed netlists were written from the placed databases of the working
+build, whose routed netlists are those of run 23. ``make scan-shift-test``
+runs the two planted faults. A drive at 25 ns, after the falling edge, was
+run once on the placed top and lost 536 of the 1,024 bits of each chain,
+because the falling-edge registers at the chain heads then take each bit a
+cycle late.
+
+The simulation has no delays, so a change at 8 ns and one at 12 ns both
+settle before the falling edge at 20 ns, and the two runs give the same
+figures. They show that the chains shift, capture and shift again with every
+input and ``scan_en`` changed anywhere in the window, that the falling-edge
+heads take the tester's bit in the cycle that drives it, and that no other
+input disturbs the shift. They do not show setup or hold at any register or
+scan enable. Those rest on static timing in ``shift`` and ``capture`` with
+the input delay of 8 to 12 ns. The captured values are not compared with
+anything, and the 96 bits of chain 0 that are unknown after the capture have
+not been traced to their registers.
+
 Combining loop on the routed netlists
 -------------------------------------
 
@@ -862,6 +931,9 @@ These weaknesses and misses are open:
   to 5 have not been run with the partition bench as the main bench.
 - The limits of the bench above stand, among them the lowest symbol rate,
   which is not run.
+- The scan shift simulation has no delays, so it says nothing of timing at
+  either end of the tester's window, and it does not judge the captured
+  values.
 
 Before the RTL was complete, the link bench's stimulus and checkers were
 run against a behavioural stand-in of the pins, which showed that each kind
