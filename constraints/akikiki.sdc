@@ -4,7 +4,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # test controls
-# test_mode and scan_en are tied off by the mode under analysis
+# test_mode is tied off by the mode under analysis, and scan_en in func and shift. In capture the
+# tester drives scan_en like any other input, so it is timed there to every scan multiplexer and
+# clock gate that it reaches.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
@@ -13,7 +15,6 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
 } else {
   set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 0 [get_ports scan_en]
 }
 
 # core_clk
@@ -157,10 +158,12 @@ if {$mode eq "func"} {
   }
 } else {
   # tester interface
+  # the tester drives every input 8 to 12 ns after the test clock's rising edge at the pins, and
+  # strobes the outputs in the last quarter of its cycle
   set tester_inputs [get_ports {lhcp_* rhcp_* spi_sclk spi_csn spi_mosi rst_n scan_en test_mode}]
+  set_input_delay -clock core_clk -max [expr {0.30 * $core_period}] $tester_inputs
+  set_input_delay -clock core_clk -min [expr {0.20 * $core_period}] $tester_inputs
   set tester_share [expr {0.25 * $core_period}]
-  set_input_delay -clock core_clk -max $tester_share $tester_inputs
-  set_input_delay -clock core_clk -min 0.0 $tester_inputs
   set_output_delay -clock core_clk -max $tester_share [all_outputs]
   set_output_delay -clock core_clk -min 0.0 [all_outputs]
 }

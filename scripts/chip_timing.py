@@ -16,7 +16,8 @@ FUNC_BUDGETS = [
     (r"rst_n$", {"bound": 8.51, "text": "bounded to one core period"}),
 ]
 TEST_BUDGETS = [
-    (r".", {"a": 0.0, "b": 10.0, "od_max": 10.0, "od_min": 0.0, "text": "25% of the 40 ns period"}),
+    (r".", {"a": 8.0, "b": 12.0, "od_max": 10.0, "od_min": 0.0,
+            "text": "inputs 8 to 12 ns after the test clock's rising edge, outputs strobed in the last quarter"}),
 ]
 INTERFACES = [
     ("lhcp", "LHCP samples"),
@@ -26,10 +27,14 @@ INTERFACES = [
     ("status", "Status outputs"),
     ("reset", "Chip reset"),
     ("test", "Test pins"),
-    ("probe", "Probe outside the constraints"),
 ]
 EDGE = {"rise": "rising", "fall": "falling"}
 TOLERANCE = 0.002
+
+# The double data rate sample window must be centred: each side's margin at least WINDOW_SIDE and the
+# two sides within WINDOW_SPREAD of each other, at every corner, on both edges and both polarizations.
+WINDOW_SIDE = 1.5
+WINDOW_SPREAD = 1.0
 
 
 class Unreadable(Exception):
@@ -178,7 +183,6 @@ def main():
     args = parser.parse_args()
 
     failures = []
-    probes = []
     try:
         rows = read_tables(args.tables, args.modes, args.roles)
 
@@ -214,8 +218,7 @@ def main():
                             failures.append(f"{mode} {role} {pins} {side}: margin {margin:.3f} to the board budget "
                                             f"against slack {slack:.3f} ns, so the constraint is not the budget")
                         if slack < 0:
-                            message = f"{mode} {role} {pins} {side}: slack {slack:.3f} ns"
-                            (probes if interface == "probe" else failures).append(message)
+                            failures.append(f"{mode} {role} {pins} {side}: slack {slack:.3f} ns")
                         figures[(role, side)] = (slack, figure, given, margin, row)
                 by_mode[mode] = figures
             results.append((interface, pins, by_mode))
@@ -244,6 +247,30 @@ def main():
     lines += ["Worst slack by interface", "~~~~~~~~~~~~~~~~~~~~~~~~", ""]
     lines += rst_table(["interface"] + [f"{side} {role} (ns)" for side in ("setup", "hold") for role in args.roles],
                        worst_lines)
+
+    # sample windows
+    window_lines = []
+    for interface, pins, by_mode in results:
+        if interface not in ("lhcp", "rhcp") or "func" not in by_mode:
+            continue
+        for role in args.roles:
+            setup = by_mode["func"].get((role, "setup"))
+            hold = by_mode["func"].get((role, "hold"))
+            if setup is None or hold is None:
+                failures.append(f"{pins} {role}: no setup or hold margin at the pins")
+                continue
+            spread = setup[3] - hold[3]
+            centred = min(setup[3], hold[3]) >= WINDOW_SIDE and abs(spread) <= WINDOW_SPREAD
+            if not centred:
+                failures.append(f"{pins} {role}: setup margin {setup[3]:.3f} and hold margin {hold[3]:.3f} ns, "
+                                f"at least {WINDOW_SIDE} a side and within {WINDOW_SPREAD} of each other needed")
+            window_lines.append([pin_label(pins), role, f"{setup[3]:.3f}", f"{hold[3]:.3f}", f"{spread:.3f}",
+                                 "yes" if centred else "no"])
+    lines += ["Sample windows", "~~~~~~~~~~~~~~", "",
+              f"Each side of every sample window must keep at least {WINDOW_SIDE} ns to the board budget, and the "
+              f"two sides may differ by {WINDOW_SPREAD} ns at most.", ""]
+    lines += rst_table(["pins", "corner", "setup margin (ns)", "hold margin (ns)", "setup less hold (ns)", "centred"],
+                       window_lines)
 
     for interface, title in INTERFACES:
         mine = [(pins, by_mode) for i, pins, by_mode in results if i == interface]
@@ -308,8 +335,6 @@ def main():
         with open(args.doc, "w") as handle:
             handle.write(document[:start] + text + "\n" + document[end:])
 
-    for message in probes:
-        print(f"MISS chip_timing/probe: {message}")
     if failures:
         for message in failures:
             print(f"FAIL chip_timing: {message}")

@@ -1,4 +1,9 @@
-source [file join [file dirname [info script]] flat_load.tcl]
+# the routed levels with their parasitics, or the top before routing
+if {[info exists ::env(FLAT_DB)]} {
+  source [file join [file dirname [info script]] placed_load.tcl]
+} else {
+  source [file join [file dirname [info script]] flat_load.tcl]
+}
 
 set reports $::env(FLAT_REPORTS)
 file mkdir $reports
@@ -39,8 +44,13 @@ if {$mode eq "func"} {
     {test "spi_sclk, spi_csn, spi_mosi" in {-from [get_ports {spi_sclk spi_csn spi_mosi}]} path path}
     {test rst_n in {-from [get_ports rst_n]} path path}
     {test "out_data, out_clk, out_lock[2:0], out_irq, spi_miso" out {-to [get_ports {out_data out_clk out_lock* out_irq spi_miso}]} path path}
-    {test scan_en constant {-from [get_ports scan_en]} none none}
     {test test_mode constant {-from [get_ports test_mode]} none none}
+  }
+  # scan_en is a tester input in capture and held high in shift
+  if {$mode eq "capture"} {
+    lappend rows {test scan_en in {-from [get_ports scan_en]} path path}
+  } else {
+    lappend rows {test scan_en constant {-from [get_ports scan_en]} none none}
   }
 }
 
@@ -178,14 +188,6 @@ foreach entry $rows {
   lassign $entry interface row kind filter setup hold
   time_row $interface $row $kind $filter $setup max
   time_row $interface $row $kind $filter $hold min
-}
-
-# scan_en switches between shift and capture, but both modes hold it by case analysis; with that lifted
-# its paths to the scan enables are timed as a tester input, as a probe outside the constraints
-if {$mode ne "func"} {
-  unset_case_analysis [get_ports scan_en]
-  time_row probe "scan_en, case analysis lifted" in {-from [get_ports scan_en]} path max
-  time_row probe "scan_en, case analysis lifted" in {-from [get_ports scan_en]} path min
 }
 
 close $table
