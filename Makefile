@@ -43,7 +43,9 @@ TRELLIS_RESULTS := $(TRELLIS)/results/ihp-sg13g2/trellis/base
 COMMON_FLOW := flow/common.tcl flow/tracks.tcl flow/fastroute.tcl flow/place_repair.tcl
 SCAN_FLOW := flow/scan_common.tcl flow/scan_stitch.tcl
 TRELLIS_FLOW := flow/trellis/config.mk $(wildcard flow/trellis/*.tcl) $(COMMON_FLOW)
-LATE_FLOW := flow/tree_repair.tcl flow/stage_report.tcl flow/block_antennas.tcl flow/pad_registers.tcl flow/early_clocks.tcl flow/test_modes.tcl
+LATE_FLOW := flow/tree_repair.tcl flow/stage_report.tcl
+TOP_LATE_FLOW := $(LATE_FLOW) flow/block_antennas.tcl flow/pad_registers.tcl flow/early_clocks.tcl flow/sample_clocks.tcl \
+  flow/test_modes.tcl
 
 $(TRELLIS)/synth.inputs: FORCE
 	$(call stamp,$@,$(RTL) constraints/trellis.sdc tools/synth.tcl tools/tools.mk)
@@ -142,7 +144,7 @@ $(AKIKIKI)/floorplan.done: $(AKIKIKI)/floorplan.inputs
 	touch $@
 
 $(AKIKIKI)/place.inputs: $(AKIKIKI)/floorplan.done FORCE
-	$(call stamp,$@,$(AKIKIKI)/floorplan.inputs flow/placed_report.tcl $(SCAN_FLOW) $(TRELLIS_RESULTS)/scan_chains.txt)
+	$(call stamp,$@,$(AKIKIKI)/floorplan.inputs flow/placed_report.tcl $(SCAN_FLOW) flow/sample_registers.tcl $(TRELLIS_RESULTS)/scan_chains.txt)
 
 $(AKIKIKI)/place.done: $(AKIKIKI)/place.inputs
 	$(call layout,akikiki,do-place)
@@ -150,7 +152,7 @@ $(AKIKIKI)/place.done: $(AKIKIKI)/place.inputs
 	touch $@
 
 $(AKIKIKI)/cts.inputs: $(AKIKIKI)/place.done FORCE
-	$(call stamp,$@,$(AKIKIKI)/place.inputs $(LATE_FLOW) flow/akikiki/route.mk)
+	$(call stamp,$@,$(AKIKIKI)/place.inputs $(TOP_LATE_FLOW) flow/akikiki/route.mk)
 
 $(AKIKIKI)/cts.done: $(AKIKIKI)/cts.inputs
 	$(call layout,akikiki,do-cts)

@@ -86,44 +86,8 @@ foreach register $::pad_registers {
   incr early
 }
 
-# The sample pads pass a falling edge about 0.8 ns later than a rising one at the slow corner, so
-# the falling-edge sample registers lag the mean of their clock by 0.76 ns, over the 0.75 ns that
-# the port budget allows. They take their clock from an earlier net of their branch, up to 8 on a
-# cell, and the inverters that clocked them one by one are removed.
-set shift $::env(SAMPLE_CLOCK_SHIFT)
-
-foreach side {lhcp rhcp} {
-  set names [lsort [lmap cell [get_cells -quiet "u_core/u_${side}/u_capture_in/*_DFF_N*"] {
-    [sta::sta_to_db_inst $cell] getName
-  }]]
-  set registers [lmap name $names {$::block findInst $name}]
-  if {[llength $registers] == 0} {
-    error "no falling-edge sample register in u_core/u_${side}/u_capture_in"
-  }
-  set arrivals [lmap register $registers {get_property [get_pins "[$register getName]/CLK"] arrival_max_rise}]
-  set target [expr {[tcl::mathfunc::min {*}$arrivals] - $shift}]
-  set groups [expr {([llength $registers] + $::fanout_limit - 1) / $::fanout_limit}]
-  set clock_pin [[lindex $registers 0] findITerm CLK]
-  lassign [early_tap [$clock_pin getNet] $target $groups 0] tap arrival inverted
-  if {$tap eq ""} {
-    error "no net of the $side sample clock comes $shift ns before its falling-edge registers"
-  }
-
-  set index 0
-  set removed 0
-  foreach register $registers {
-    if {$index % $::fanout_limit == 0} {
-      set branch [early_branch $tap $inverted ${side}_sample_fall_[expr {$index / $::fanout_limit}]]
-    }
-    set clock_pin [$register findITerm CLK]
-    set old [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $branch
-    incr removed [early_prune $old]
-    incr index
-  }
-  puts "$side: $index falling-edge sample registers clocked from [$tap getName] at [format %.3f $arrival] ns, [expr {$inverted ? {inverted} : {buffered}}], instead of [format %.3f [tcl::mathfunc::min {*}$arrivals]] ns, $removed tree cells left without loads removed"
-}
+# sample clocks
+source $::env(FLOW_DIR)/sample_clocks.tcl
 
 global_connect
 source $::env(FLOW_DIR)/tree_repair.tcl

@@ -245,3 +245,28 @@ chip-timing:
 	python3 scripts/chip_timing.py --modes $(MODES) --roles $(ROLES) --runs "$(AKIKIKI_SIGNOFF) and $(TRELLIS_SIGNOFF)" \
 	  --tables $(foreach mode,$(MODES),$(foreach role,$(ROLES),$(CHECKS)/chip_timing/chip_timing_$(mode)_$(role).tsv)) \
 	  --report $(CHECKS)/chip_timing/chip_timing.rst --doc $(CHIP_TIMING_DOC)
+
+# The same pin rows on the top's database before routing, with the clock tree built, wires estimated
+# from placement and trellis by its timing views, so that the pin windows are judged before routing.
+# The chapter is left as it is.
+PLACED_DB ?= $(AKIKIKI_RESULTS)/4_cts.odb
+PLACED_TIMING := $(CHECKS)/chip_timing_placed
+
+placed_session = FLAT_TOP=akikiki FLAT_DB=$(abspath $(PLACED_DB)) FLAT_RC=$(PLATFORM_DIR)/setRC.tcl \
+  FLAT_SDC=$(abspath constraints/akikiki.sdc) FLAT_MODE=$(1) FLAT_ROLE=$(2) FLAT_CORNER=$(CORNER_$(2)) \
+  FLAT_LIBS="$(LIBS_$(2)) $(TRELLIS)/abstract/trellis_$(2).lib" FLAT_ROOT=$(CURDIR) FLAT_REPORTS=$(abspath $(PLACED_TIMING)) \
+  $(PIN_THREADS) $(TIMER_EXE) -no_splash -threads 4 -exit $(CURDIR)/scripts/chip_timing.tcl \
+  > $(PLACED_TIMING)/chip_timing_$(1)_$(2).log 2>&1
+
+.PHONY: chip-timing-placed
+
+chip-timing-placed:
+	rm -rf $(PLACED_TIMING)
+	mkdir -p $(PLACED_TIMING)
+	status=0; \
+	$(foreach mode,$(MODES),$(foreach role,$(ROLES),$(call placed_session,$(mode),$(role)) || status=1; \
+	)) grep -h -E '^(PASS|FAIL)' $(PLACED_TIMING)/chip_timing_*.log; \
+	test $$status -eq 0
+	python3 scripts/chip_timing.py --modes $(MODES) --roles $(ROLES) --runs "$(PLACED_DB) before routing" \
+	  --tables $(foreach mode,$(MODES),$(foreach role,$(ROLES),$(PLACED_TIMING)/chip_timing_$(mode)_$(role).tsv)) \
+	  --report $(PLACED_TIMING)/chip_timing.rst

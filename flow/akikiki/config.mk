@@ -49,7 +49,7 @@ export PDN_TCL = $(FLOW_DIR)/akikiki/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/akikiki/global_place.tcl
 export TRELLIS_SCAN = $(WORK_HOME)/../trellis/results/ihp-sg13g2/trellis/base/scan_chains.txt
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1

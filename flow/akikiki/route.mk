@@ -13,7 +13,6 @@ export POST_CTS_TCL = $(FLOW_DIR)/early_clocks.tcl
 # The status registers take trellis decisions, so their clock is held to the block's port budget of
 # 0.5 ns from the mean; at 0.5 they sat 0.514 ns early on the 2,445 um die.
 export EARLY_CLOCK_SHIFT = 0.4
-export SAMPLE_CLOCK_SHIFT = 0.35
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/akikiki.sdc
 
 # hold into the SRAM inputs takes the larger margin, and the test modes, which are repaired after

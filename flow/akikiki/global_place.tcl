@@ -1,0 +1,8 @@
+# sample registers by their pads, then the chains by location
+source $::env(FLOW_DIR)/sample_registers.tcl
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# no repair cell joins a sample pad to its registers
+foreach net $::sample_nets {
+  $net setDoNotTouch 1
+}

@@ -1,0 +1,52 @@
+# reads the top's database before routing at one mode and corner, trellis by its timing view and the
+# wires estimated from placement, so that the pin windows can be judged before the routes exist
+set top $::env(FLAT_TOP)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set check "$top/$mode/$corner"
+
+proc fail {item detail} {
+  global check
+  puts "FAIL $item/$check: $detail"
+  exit 1
+}
+
+set missing {}
+foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_DB) $::env(FLAT_SDC)] {
+  if {![file readable $file]} {
+    lappend missing $file
+  }
+}
+if {[llength $missing]} {
+  fail inputs "missing [join $missing {, }]"
+}
+
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(FLAT_DB)
+
+# constraints, as sign-off reads them
+set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
+set ::env(SIGNOFF_ROLE) $::env(FLAT_ROLE)
+set ::clock_tree_built 1
+set here [pwd]
+cd $::env(FLAT_ROOT)
+foreach sdc $::env(FLAT_SDC) {
+  if {[catch {source $sdc} message]} {
+    fail constraints "$sdc: $message"
+  }
+}
+cd $here
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set ::sta_recovery_removal_checks_enabled 1
+set ::sta_gated_clock_checks_enabled 1
+
+source $::env(FLAT_RC)
+estimate_parasitics -placement
