@@ -35,48 +35,46 @@ make_fake_io_site -name IOLibSite -width 1 -height $::env(IO_LENGTH)
 make_fake_io_site -name IOLibCSite -width $::env(IO_LENGTH) -height $::env(IO_LENGTH)
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $offset
 
-# signal pads by the port on their pad pin, supply pads in name order
+# every pad by its name, pad_<side>_<position>_<port or supply>
 set block [ord::get_db_block]
-set spare {}
-foreach master [dict values $supply_masters] {
-  dict set spare $master {}
-}
+set unplaced {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $spare $master]} {
-    dict set spare $master [lsort [concat [dict get $spare $master] [list [$inst getName]]]]
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    dict set unplaced [string map {\\/ /} [$inst getName]] $inst
   }
-}
-proc pad_of_port {block port} {
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
-      return [[$iterm getInst] getName]
-    }
-  }
-  error "no pad drives or reads port $port"
 }
 set all_pads {}
 foreach {row names} $sides {
+  set side [string tolower [string range $row 3 end]]
+  set position 0
   set pads {}
   foreach name $names {
+    incr position
+    set what [string tolower [regsub -all {\[(\d+)\]} $name {_\1}]]
+    set pad [format "u_pads/pad_%s_%02d_%s" $side $position $what]
+    if {![dict exists $unplaced $pad]} {
+      error "no pad $pad at position $position of $row"
+    }
+    set inst [dict get $unplaced $pad]
+    dict unset unplaced $pad
+    set master [[$inst getMaster] getName]
     if {[dict exists $supply_masters $name]} {
-      set master [dict get $supply_masters $name]
-      dict set spare $master [lassign [dict get $spare $master] pad]
-      if {$pad eq ""} {
-        error "too few $master pads for $row"
+      if {$master ne [dict get $supply_masters $name]} {
+        error "$pad is a $master, not a $name pad"
       }
     } else {
-      set pad [pad_of_port $block $name]
+      set pad_net [[$inst findITerm pad] getNet]
+      if {$pad_net eq "NULL" || [lsearch -exact [lmap bterm [$pad_net getBTerms] {$bterm getName}] $name] < 0} {
+        error "$pad is not the pad of port $name"
+      }
     }
-    lappend pads $pad
+    lappend pads [$inst getName]
   }
   place_pads -row $row {*}$pads
   lappend all_pads {*}$pads
 }
-foreach master [dict values $supply_masters] {
-  if {[llength [dict get $spare $master]]} {
-    error "$master pads left unplaced: [dict get $spare $master]"
-  }
+if {[dict size $unplaced]} {
+  error "pads outside the pad order: [dict keys $unplaced]"
 }
 
 place_corners sg13g2_Corner
