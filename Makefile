@@ -323,7 +323,8 @@ check-plan-test: $(AKIKIKI)/place.done
 	  test $$status -ne 0 && grep -q '^FAIL keepout_cells' $(AKIKIKI)/bad_floorplan.log \
 	    && grep -q '^FAIL scan_registers' $(AKIKIKI)/bad_floorplan.log \
 	    && grep -q '^FAIL macro_.*R90' $(AKIKIKI)/bad_floorplan.log \
-	    && grep -q '^FAIL outline' $(AKIKIKI)/bad_floorplan.log
+	    && grep -q '^FAIL outline' $(AKIKIKI)/bad_floorplan.log \
+	    && grep -q '^FAIL pad_names_left: 15 of 16 .*u_pads/pad_east_vdd_0 at position 6' $(AKIKIKI)/bad_floorplan.log
 
 # the scan checks must find the chain faults planted in a copy of the placed top
 scan-check-test: $(AKIKIKI)/place.done trellis-check

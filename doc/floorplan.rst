@@ -115,9 +115,14 @@ Pad ring
 
 The pads stand in the order of the pad table in :doc:`interface`, spread
 evenly over each side, with I/O fillers between all pads so that no two supply
-pads abut. Signal pads are found by the top port on their ``pad`` pin. Supply
-pads are taken in the order of their instance names, which is free, because
-pads of one kind are alike.
+pads abut. Every pad instance is named ``pad_<side>_<position>_<pin>``, where
+the position counts from 01 along the side in the order of that table and the
+pin is the port (``lhcp_data[4]`` as ``lhcp_data_4``) or the supply in lower
+case. The pad placement takes each pad by that name and stops if it is
+missing, is of the wrong kind, or is not the pad of its port. The floorplan
+check of the placed top fails ``pad_names_<side>`` on any pad whose name does
+not give its placed side and position, and ``make check-plan-test`` sees it
+fail on a copy in which the sixth west pad carries another name.
 
 Power grid
 ----------

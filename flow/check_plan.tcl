@@ -429,19 +429,35 @@ if {$level eq "trellis"} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set name [path_of $inst]
     if {$x < [$core xMin]} {
-      dict lappend found left [list $y $label]
+      dict lappend found left [list $y $label $name]
     } elseif {$x > [$core xMax]} {
-      dict lappend found right [list $y $label]
+      dict lappend found right [list $y $label $name]
     } elseif {$y < [$core yMin]} {
-      dict lappend found bottom [list $x $label]
+      dict lappend found bottom [list $x $label $name]
     } else {
-      dict lappend found top [list $x $label]
+      dict lappend found top [list $x $label $name]
     }
   }
+  set compass {left west bottom south top north right east}
   foreach side {left bottom top right} {
-    set order [lmap pair [lsort -integer -index 0 [dict get $found $side]] {lindex $pair 1}]
+    set pads [lsort -integer -index 0 [dict get $found $side]]
+    set order [lmap pad $pads {lindex $pad 1}]
     verdict [expr {$order eq [list {*}[dict get $expected $side]]}] pads_$side "[llength $order] pads: $order"
+
+    # instance names by side, position and pin
+    set misnamed {}
+    set position 0
+    foreach pad $pads {
+      incr position
+      set what [string tolower [regsub -all {\[(\d+)\]} [lindex $pad 1] {_\1}]]
+      if {[lindex $pad 2] ne [format "u_pads/pad_%s_%02d_%s" [dict get $compass $side] $position $what]} {
+        lappend misnamed "[lindex $pad 2] at position $position"
+      }
+    }
+    verdict [expr {[llength $misnamed] == 0}] pad_names_$side \
+      "[expr {[llength $pads] - [llength $misnamed]}] of [llength $pads] named by side, position and pin $misnamed"
   }
 
   # macros: SRAMs never turned by 90 degrees, pins towards their logic, each in its region

@@ -18,6 +18,13 @@ $cell setLocation [expr {[$core xMax] - 50000}] [expr {[$core yMax] - 50000}]
 $cell setPlacementStatus PLACED
 odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dfrbpq_1] fault_register
 
+# a supply pad under the name that release 1.1 gave the sixth west pad
+foreach inst [$block getInsts] {
+  if {[string map {\\/ /} [$inst getName]] eq "u_pads/pad_west_06_vdd"} {
+    $inst rename {u_pads\/pad_east_vdd_0}
+  }
+}
+
 # the die of the outline before the whole chip was synthesized
 $block setDieArea [odb::new_Rect 0 0 [ord::microns_to_dbu 2500] [ord::microns_to_dbu 2500]]
 
