@@ -41,9 +41,9 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 # The output pads' own slew and load limits (2.1 pF at the slow corner) lie below the 10 pF board
 # load of the specification, which their timing tables cover, so their pins are held to the tables.
 [[timing.macro_pin]]
-name = ["u_pads/pad_out_clk/pad", "u_pads/pad_out_data/pad", "u_pads/pad_out_irq/pad", "u_pads/pad_out_lock_0/pad",
-  "u_pads/pad_out_lock_1/pad", "u_pads/pad_out_lock_2/pad", "u_pads/pad_scan_out_0/pad", "u_pads/pad_scan_out_1/pad",
-  "u_pads/pad_spi_miso/pad"]
+name = ["u_pads/pad_north_04_spi_miso/pad", "u_pads/pad_north_09_out_clk/pad", "u_pads/pad_north_10_out_data/pad",
+  "u_pads/pad_north_13_out_lock_0/pad", "u_pads/pad_north_14_out_lock_1/pad", "u_pads/pad_north_15_out_lock_2/pad",
+  "u_pads/pad_north_16_out_irq/pad", "u_pads/pad_east_13_scan_out_0/pad", "u_pads/pad_east_14_scan_out_1/pad"]
 reason = "board load of 10 pF on every output, beyond the pad's Liberty limits but within its delay tables"
 
 # clock-loss monitors

@@ -30,7 +30,7 @@ if ! generate "$layout" original; then
 fi
 
 # north pads 9 and 10 exchanged
-python3 "$here/swap_pads.py" "$layout" "$work/swapped.def" u_pads/pad_out_clk u_pads/pad_out_data || exit 1
+python3 "$here/swap_pads.py" "$layout" "$work/swapped.def" u_pads/pad_north_09_out_clk u_pads/pad_north_10_out_data || exit 1
 generate "$work/swapped.def" swapped
 status=$?
 cat "$work/swapped.log"

@@ -58,9 +58,9 @@ corner() {
   grep -m1 -F -- "- $1 " "$top/layout/final.def" | awk -v units="$units" '{ print $(NF - 4) / units, $(NF - 3) / units }'
 }
 
-# one supply pad overloaded: every segment on the bond pad of pad_east_vss_0 carries 20 times its current
+# one supply pad overloaded: every segment on the bond pad of pad_west_07_vss carries 20 times its current
 copy_top pad_overload
-set -- $(corner 'IO_BOND_u_pads\/pad_east_vss_0')
+set -- $(corner 'IO_BOND_u_pads\/pad_west_07_vss')
 [ $# -eq 2 ]
 rm "$out/pad_overload/ir/VSS.current.csv"
 awk -F, -v OFS=, -v x="$1" -v y="$2" '
@@ -86,7 +86,7 @@ done
 rm "$out/corner_spef/parasitics/fast_1p32V_m40C.spef"
 
 # the pad ring opened: one IOVDD pad left out of the final layout
-grep -v -F -- '- u_pads\/pad_north_iovdd_1 sg13g2_IOPadIOVdd ' "$top/layout/final.def" > "$out/io_open.def"
+grep -v -F -- '- u_pads\/pad_north_11_iovdd sg13g2_IOPadIOVdd ' "$top/layout/final.def" > "$out/io_open.def"
 [ $(($(wc -l < "$top/layout/final.def") - $(wc -l < "$out/io_open.def"))) -eq 1 ]
 
 # corner power with 20 nets cut out of the top's slow corner parasitics
