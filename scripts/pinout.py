@@ -781,8 +781,9 @@ check holds each pad to a rating from its own drawn metal (:doc:`checks`).
 {worst_text} {io_text} The ratings hold at the PDK's current density limits
 for 105 C.
 
-Supply pads are placed in the order of their instance names, and an instance
-name does not tell the side of its pad.
+Every pad instance is named by its side and its position along that side,
+counted from the south on the west and east sides and from the west on the
+south and north sides (``u_pads/pad_west_06_vdd`` is pin 11).
 
 {table(["pin", "name", "pad instance", "side", "typical (mA) and share", "most current (mA) and share",
         "rating (mA)"], supply_rows)}"""
