@@ -389,85 +389,85 @@ the pads carry 61.37 mA on each rail.
      - fast
      - share of the cell's rating at fast
      - core ring and straps near it at fast
-   * - ``u_pads/pad_east_vdd_0``
+   * - ``u_pads/pad_west_06_vdd``
      - west
      - 13.04 mA
      - 14.35 mA
      - 5.32%
      - 2.09%, TopMetal1
-   * - ``u_pads/pad_east_vdd_1``
+   * - ``u_pads/pad_west_16_vdd``
      - west
      - 9.46 mA
      - 10.41 mA
      - 3.86%
      - 3.00%, TopMetal2
-   * - ``u_pads/pad_west_vdd_1``
+   * - ``u_pads/pad_east_11_vdd``
      - east
      - 11.88 mA
      - 13.08 mA
      - 4.84%
      - 2.38%, TopMetal1
-   * - ``u_pads/pad_west_vdd_0``
+   * - ``u_pads/pad_east_07_vdd``
      - east
      - 8.31 mA
      - 9.15 mA
      - 3.39%
      - 1.86%, TopMetal1
-   * - ``u_pads/pad_south_vdd_0``
+   * - ``u_pads/pad_east_03_vdd``
      - east
      - 8.28 mA
      - 9.12 mA
      - 3.38%
      - 2.02%, TopMetal1
-   * - ``u_pads/pad_east_vdd_2``
+   * - ``u_pads/pad_south_07_vdd``
      - south
      - 2.92 mA
      - 3.21 mA
      - 1.19%
      - 0.54%, TopMetal2
-   * - ``u_pads/pad_north_vdd_0``
+   * - ``u_pads/pad_north_05_vdd``
      - north
      - 1.86 mA
      - 2.05 mA
      - 0.76%
      - 1.27%, TopMetal2
-   * - ``u_pads/pad_east_vss_0``
+   * - ``u_pads/pad_west_07_vss``
      - west
      - 17.73 mA
      - 19.51 mA
      - **61.75%**
      - 2.71%, TopMetal1
-   * - ``u_pads/pad_west_vss_0``
+   * - ``u_pads/pad_east_12_vss``
      - east
      - 11.62 mA
      - 12.79 mA
      - 40.47%
      - 2.15%, TopMetal1
-   * - ``u_pads/pad_south_vss_1``
+   * - ``u_pads/pad_east_08_vss``
      - east
      - 8.70 mA
      - 9.57 mA
      - 30.29%
      - 2.24%, TopMetal1
-   * - ``u_pads/pad_south_vss_0``
+   * - ``u_pads/pad_east_04_vss``
      - east
      - 7.34 mA
      - 8.08 mA
      - 25.58%
      - 1.41%, TopMetal1
-   * - ``u_pads/pad_north_vss_0``
+   * - ``u_pads/pad_north_06_vss``
      - north
      - 5.35 mA
      - 5.89 mA
      - 18.65%
      - 0.60%, TopMetal2
-   * - ``u_pads/pad_east_vss_1``
+   * - ``u_pads/pad_south_06_vss``
      - south
      - 2.55 mA
      - 2.81 mA
      - 8.89%
      - 0.74%, TopMetal2
-   * - ``u_pads/pad_east_vss_2``
+   * - ``u_pads/pad_south_16_vss``
      - south
      - 2.46 mA
      - 2.71 mA
@@ -514,10 +514,10 @@ share in the table above.
    * - item
      - highest share of the 105 °C limit
      - factor
-   * - ``sg13g2_IOPadVss`` (``u_pads/pad_east_vss_0``, Metal4 rail)
+   * - ``sg13g2_IOPadVss`` (``u_pads/pad_west_07_vss``, Metal4 rail)
      - 61.75%
      - 1.62
-   * - ``sg13g2_IOPadVdd`` (``u_pads/pad_east_vdd_0``, TopMetal1 rail)
+   * - ``sg13g2_IOPadVdd`` (``u_pads/pad_west_06_vdd``, TopMetal1 rail)
      - 5.32%
      - 18.8
    * - grid, Metal1 in cell pins (``VDD``)
@@ -532,10 +532,10 @@ share in the table above.
    * - core ring and straps near a pad
      - 3.00%
      - 33
-   * - ``sg13g2_IOPadIOVss`` (``u_pads/pad_north_iovss_0``, Metal2 strap)
+   * - ``sg13g2_IOPadIOVss`` (``u_pads/pad_north_08_iovss``, Metal2 strap)
      - 0.57%
      - 175
-   * - ``sg13g2_IOPadIOVdd`` (``u_pads/pad_north_iovdd_1``, Metal3 to Metal5
+   * - ``sg13g2_IOPadIOVdd`` (``u_pads/pad_north_11_iovdd``, Metal3 to Metal5
        rails)
      - 0.49%
      - 206
@@ -544,7 +544,7 @@ share in the table above.
      - 2,501
 
 The chip passes a 125 °C rule whose limits are at least 61.8% of the 105 °C
-ones. Below that, the ``VSS`` pad ``u_pads/pad_east_vss_0`` fails first and
+ones. Below that, the ``VSS`` pad ``u_pads/pad_west_07_vss`` fails first and
 the Metal1 of the standard cells' supply pins next, at 53%.
 
 I/O supply
@@ -640,14 +640,14 @@ rails (51 um, 102.0 mA) bind. ``sg13g2_IOPadIOVss`` has a Metal2 strap of
      - 0.788 mA
      - the same
    * - highest drop, fast
-     - 12.67 uV (0.00038%), at ``u_pads/pad_out_clk``
-     - 9.06 uV (0.00027%), at ``u_pads/pad_out_clk``
+     - 12.67 uV (0.00038%), at ``u_pads/pad_north_09_out_clk``
+     - 9.06 uV (0.00027%), at ``u_pads/pad_north_09_out_clk``
    * - highest share of a rail's limit
      - 0.034%, Metal3 in a filler on the north side
      - 0.040%, Metal3 in the ``out_clk`` pad
    * - highest pad current and share of its rating
-     - 0.494 mA, 0.485% (``u_pads/pad_north_iovdd_1``)
-     - 0.661 mA, 0.570% (``u_pads/pad_north_iovss_0``)
+     - 0.494 mA, 0.485% (``u_pads/pad_north_11_iovdd``)
+     - 0.661 mA, 0.570% (``u_pads/pad_north_08_iovss``)
 
 The fast corner draws the most. Nearly all of the current is that of the
 outputs on the north side, so the two north IOVDD and IOVSS pairs carry it,
@@ -707,7 +707,7 @@ Planted faults
    * - the Via1 arrays of the ``trellis`` grid left out of its layout, but
        the last of each rail
      - current density, ``em_shapes``, 615 segments of each rail unmatched
-   * - every segment on the bond pad of ``u_pads/pad_east_vss_0`` in the top's
+   * - every segment on the bond pad of ``u_pads/pad_west_07_vss`` in the top's
        run taken 20 times
      - current density, ``pad_em``, 346.97 mA at 1098% of the 31.6 mA rating
        (run 18), and the pads' sum
@@ -724,7 +724,7 @@ Planted faults
      - corner power, ``inputs``
    * - 20 nets cut out of the top's slow corner parasitics
      - corner power, ``parasitics``, 20 drivers without parasitics (run 21)
-   * - IOVDD pad ``u_pads/pad_north_iovdd_1`` left out of the top's layout
+   * - IOVDD pad ``u_pads/pad_north_11_iovdd`` left out of the top's layout
      - I/O supply, ``io_ring``, the ring open for 80 um on the north side
        (run 21)
    * - I/O drop share tightened to 0.0002%
@@ -732,7 +732,7 @@ Planted faults
        (run 21)
    * - every I/O current taken 250 times
      - I/O supply, ``io_pad_em``, 123.56 mA at 121.1% of the 102.0 mA rating
-       (``u_pads/pad_north_iovdd_1``, run 21)
+       (``u_pads/pad_north_11_iovdd``, run 21)
    * - every I/O current taken 3,000 times
      - I/O supply, ``io_em``, Metal3 at 102.6% on IOVDD and 119.9% on IOVSS
        (run 21)

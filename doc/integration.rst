@@ -232,7 +232,7 @@ pad, 55.75 mA in all on each rail, which is the analysis' power at 1.2 V
 without the pads' own 2.79 mW. The current density check holds each pad to a
 rating from its own drawn metal: 270 mA for ``sg13g2_IOPadVdd`` and 31.6 mA
 for ``sg13g2_IOPadVss``, whose Metal4 rail binds. The highest share is 56.1%
-(17.73 mA on the ``VSS`` pad ``u_pads/pad_east_vss_0``), and the core ring
+(17.73 mA on the ``VSS`` pad ``u_pads/pad_west_07_vss``), and the core ring
 next to every pad stays under 3% of its limit. These ratings use the kit's
 current density limits, which hold for 105 C. The pinout chapter (section
 Supply pins) lists every pad with its pin, side, current and rating, and the
@@ -259,19 +259,19 @@ outputs. The figures are those of run 21 (``corner_currents.py``,
    * - ``VDD``, 7 pads
      - 55.75 mA
      - 61.37 mA
-     - 14.35 mA, 5.3% (``u_pads/pad_east_vdd_0``)
+     - 14.35 mA, 5.3% (``u_pads/pad_west_06_vdd``)
    * - ``VSS``, 7 pads
      - 55.75 mA
      - 61.37 mA
-     - 19.51 mA, 61.8% (``u_pads/pad_east_vss_0``)
+     - 19.51 mA, 61.8% (``u_pads/pad_west_07_vss``)
    * - ``IOVDD``, 6 pads
      - 0.82 mA
      - 0.90 mA
-     - 0.49 mA, 0.5% (``u_pads/pad_north_iovdd_1``)
+     - 0.49 mA, 0.5% (``u_pads/pad_north_11_iovdd``)
    * - ``IOVSS``, 6 pads
      - 0.82 mA
      - 0.90 mA
-     - 0.66 mA, 0.6% (``u_pads/pad_north_iovss_0``)
+     - 0.66 mA, 0.6% (``u_pads/pad_north_08_iovss``)
 
 The core pads on the west and east sides of the die carry most of the
 current, because the core grid conducts better in that direction. The static
@@ -283,7 +283,7 @@ pads' ratings would be reached only at about 200 times this current.
 
 The ratings use the PDK's current density limits, which are stated for
 105 °C only. The chip stays within them as long as a 125 °C limit is at least
-61.8% of the 105 °C one. The ``VSS`` pad ``u_pads/pad_east_vss_0`` is then the
+61.8% of the 105 °C one. The ``VSS`` pad ``u_pads/pad_west_07_vss`` is then the
 first item to fail, and the Metal1 of the standard cells' supply pins the next,
 at 52.8%. :doc:`checks` (Temperature) lists the factor of every rated item.
 

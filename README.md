@@ -127,7 +127,7 @@ Release 1.1 carries these known limitations and weaknesses. The
   only from 3 ns after the edge.
 - The kit states its current density limits for 105 C only, so the 125 C
   condition is not checked. The highest share, 61.8% of the `VSS` pad
-  `u_pads/pad_east_vss_0` at the fast corner's current, means that a 125 C
+  `u_pads/pad_west_07_vss` at the fast corner's current, means that a 125 C
   limit must be at least 61.8% of the 105 C one. The worst-corner figures
   scale the typical drop analysis by the fast corner's power; no drop
   analysis ran at the fast corner.
@@ -153,9 +153,6 @@ Release 1.1 carries these known limitations and weaknesses. The
   in the reference model, because the detector works on unfiltered
   interpolants. The model check lists it as a miss.
 - `trellis` timing views rest on the flow's nominal extraction rules.
-- Supply pad instance names do not follow their sides (for example
-  `pad_east_vdd_0` sits on the west side); the pinout chapter gives each
-  pad's real side.
 
 ## Building and testing
 
