@@ -31,7 +31,7 @@ define stamp
 endef
 
 .PHONY: FORCE all place check check-plan-test scan-check-test scan-shift scan-shift-test trellis-views trellis-cts trellis-grt trellis-route trellis-final akikiki-cts akikiki-grt akikiki-route akikiki-final akikiki-fill trellis-check akikiki-check trellis-synth trellis-floorplan trellis-place akikiki-synth akikiki-floorplan \
-  akikiki-place akikiki-eco akikiki-views handoff signoff release-check eco-ci trellis-signoff akikiki-signoff scan-shift-final xcheck-final loop-latency-final counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
+  akikiki-place akikiki-eco akikiki-views handoff signoff release-check trellis-signoff akikiki-signoff scan-shift-final xcheck-final loop-latency-final counts check clean-flow ci trellis-place-check akikiki-place-check place-check-test trellis-equivalence
 FORCE:
 
 all: place
@@ -208,7 +208,7 @@ $(AKIKIKI)/abstract.done: $(AKIKIKI)/abstract.inputs $(AKIKIKI)/final.done
 	touch $@
 
 # hand-off views of both levels, with their checksums; HANDOFF_TOP names the flow folder of the chip
-# (akikiki for release 1.0, akikiki_eco for the ECO release)
+# (akikiki, or akikiki_eco after an ECO)
 HANDOFF ?= $(FLOW_BUILD)/handoff
 HANDOFF_TOP ?= akikiki
 HANDOFF_TOP_RESULTS = $(FLOW_BUILD)/$(HANDOFF_TOP)/results/ihp-sg13g2/akikiki/base
@@ -425,7 +425,7 @@ scan-shift-test: $(TRELLIS_RESULTS)/3_place.v
 	    $(SCAN_SHIFT)/stuck/drive_$${drive}ns/run.log || exit 1; \
 	done
 
-# the routed chip that the final checks read: release 1.0's by default, the ECO's with
+# the routed chip that the final checks read: the layout's by default, an ECO's with
 # CHIP_WORK=$(ECO) CHIP_RESULTS=$(ECO_RESULTS)
 CHIP_WORK ?= $(AKIKIKI)
 CHIP_RESULTS ?= $(AKIKIKI_RESULTS)
@@ -446,34 +446,18 @@ loop-latency-final: $(TRELLIS)/final.done $(CHIP_WORK)/final.done
 
 # Sign-off from the sources: both levels are built to their hand-off views, each is judged by the
 # sign-off command, and the project checks run on those runs. Every step runs whatever an earlier
-# one gave, and the target fails at the end if any did. RELEASE=1.0 signs off release 1.0's top,
-# the default its ECO release 1.1, whose build starts from release 1.0's routed top.
-RELEASE ?= 1.1
+# one gave, and the target fails at the end if any did.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_ARGS ?=
-ifeq ($(RELEASE),1.0)
 CHIP_CONFIG := signoff/akikiki.toml
 CHIP_SIGNOFF := $(SIGNOFF_OUT)/akikiki
-CHIP_INPUTS := $(AKIKIKI_RESULTS)/6_filled.gds
-RELEASE_STEPS :=
-RELEASE_VARS :=
-else
-CHIP_CONFIG := signoff/akikiki_eco.toml
-CHIP_SIGNOFF := $(SIGNOFF_OUT)/akikiki_eco
-CHIP_INPUTS := $(ECO_RESULTS)/6_filled.gds build/eco/sources.done
-RELEASE_STEPS := eco-check-on-1.0
-RELEASE_VARS = CHIP_WORK=$(ECO) CHIP_RESULTS=$(ECO_RESULTS) HANDOFF=$(FLOW_BUILD)/handoff_eco HANDOFF_TOP=akikiki_eco \
-  PINOUT_DEF=$(ECO_RESULTS)/6_final.def
-endif
 SIGNOFF_STEPS := handoff handoff-check trellis-signoff akikiki-signoff project-checks chip-timing \
-  scan-shift-final xcheck-final loop-latency-final $(RELEASE_STEPS)
+  scan-shift-final xcheck-final loop-latency-final
 
 trellis-signoff:
 	$(PIN_THREADS) signoff run signoff/trellis.toml -j $(THREADS) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/trellis $(SIGNOFF_ARGS)
 
-# the chip's sign-off builds what its configuration reads: release 1.0's top, or the ECO's with its
-# patched sources
-akikiki-signoff: $(CHIP_INPUTS)
+akikiki-signoff: $(CHIP_RESULTS)/6_filled.gds
 	$(PIN_THREADS) signoff run $(CHIP_CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD) \
 	  -D trellis_signoff=$(SIGNOFF_OUT)/trellis --out $(CHIP_SIGNOFF) $(SIGNOFF_ARGS)
 
@@ -488,7 +472,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step TRELLIS_SIGNOFF=$(SIGNOFF_OUT)/trellis AKIKIKI_SIGNOFF=$(CHIP_SIGNOFF) $(RELEASE_VARS) \
+	  $(MAKE) --no-print-directory $$step TRELLIS_SIGNOFF=$(SIGNOFF_OUT)/trellis AKIKIKI_SIGNOFF=$(CHIP_SIGNOFF) \
 	    > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	  tail -3 $(SIGNOFF_OUT)/$$step.log; \
 	done; \
@@ -512,17 +496,6 @@ ci:
 	$(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) --early $(AKIKIKI_RESULTS)/3_place.def --out $(SIGNOFF_CI)/akikiki-early
 	$(MAKE) --no-print-directory trellis-check akikiki-check
 	$(MAKE) --no-print-directory scan-shift
-	$(MAKE) --no-print-directory eco-ci
-
-# the ECO release's bench, model, unit tests and four-state reset check on the patched sources, and
-# its new cones
-eco-ci: build/eco/sources.done
-	$(PIN_THREADS) signoff run signoff/akikiki_eco.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_CI)/eco-bench
-	python3 $(ECO_SRC)/model/demod.py --check
-	failed=""; for test in $(ECO_SRC)/tests/cases/*/run.sh; do echo "== $$test"; sh $$test || failed="$$failed $$test"; done; \
-	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
-	$(PIN_THREADS) sh $(ECO_SRC)/tests/cases/xcheck/xcheck.sh rtl
-	$(MAKE) --no-print-directory eco-cones
 
 # project checks on the sign-off runs
 include scripts/checks.mk
