@@ -168,9 +168,20 @@ akikiki-utilization:
 
 .PHONY: project-checks
 
+# Every pad input path of the chip is counted, and no delay cell, buffer or inverter may stand
+# between a sample pad and its registers, whose window at the pins is set by placement and the
+# sample clock's own branches.
+PAD_PATHS_NETLIST ?= $(AKIKIKI_SIGNOFF)/layout/final.v
+
+.PHONY: akikiki-pad-paths
+
+akikiki-pad-paths:
+	mkdir -p $(CHECKS)/pad_paths
+	python3 scripts/pad_paths.py --netlist $(PAD_PATHS_NETLIST) --label akikiki --report $(CHECKS)/pad_paths/akikiki.tsv
+
 project-checks: trellis-flat-timing trellis-power-grid trellis-utilization \
   akikiki-flat-timing akikiki-port-skew akikiki-power-grid akikiki-power-grid-worst akikiki-io-supply \
-  akikiki-utilization
+  akikiki-utilization akikiki-pad-paths
 
 # each check must fail on a planted fault: trellis runs with a fault each, a tightened clock, limits
 # and currents
@@ -197,6 +208,8 @@ project-checks-test:
 	$(call expect_failure,pad_overload,akikiki-power-grid AKIKIKI_SIGNOFF=$(FAULTS)/pad_overload,pad_em)
 	$(call expect_failure,partition_current,akikiki-power-grid AKIKIKI_SIGNOFF=$(FAULTS)/partition_current,partition)
 	$(call expect_failure,drop,trellis-power-grid TRELLIS_DROP_PCT=0.02,ir)
+	python3 tests/cases/project_checks/plant_delay.py $(PAD_PATHS_NETLIST) $(FAULTS)/sample_delay.v 'lhcp_data[3]'
+	$(call expect_failure,sample_delay,akikiki-pad-paths PAD_PATHS_NETLIST=$(FAULTS)/sample_delay.v,pad_paths)
 	$(call expect_failure,no_voltage,trellis-power-grid TRELLIS_SIGNOFF=$(FAULTS)/no_voltage,inputs)
 	$(call expect_failure,utilization,akikiki-utilization CHIP_UTILIZATION_PCT=45,utilization)
 	$(call expect_failure,corner_spef,akikiki-corner-power AKIKIKI_SIGNOFF=$(FAULTS)/corner_spef POWER_ROLES=fast,inputs)
