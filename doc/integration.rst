@@ -14,7 +14,10 @@ its routed top: the timing loop integrator is held within 64 steps of its
 step adjustment, so that the timing loops pull in again after a loop setting
 has been changed and set back (:doc:`interface`, Loop settings). ``trellis``,
 the pins, the pad ring, the outline and the clock tree are those of release
-1.0, and every other cell stands where release 1.0 placed it.
+1.0, and every other cell stands where release 1.0 placed it. The fix has
+since been made in the RTL itself, and ``make signoff`` builds and signs off
+one layout from it, so the views that follow release 1.1 come from a new
+layout, not from an ECO.
 
 Hand-off views
 --------------
@@ -312,12 +315,13 @@ Test mode and scan
 
 In test mode every register runs on ``core_clk`` through the clock
 multiplexers, and the reset synchronizers pass ``rst_n`` straight through.
-Every register is a scan register. The tester's inputs and outputs are
-constrained to 25% of the 40 ns period (10 ns) against ``core_clk``.
-``test_mode`` stays static through a test, and ``scan_en`` changes only in
-the window after a rising edge of ``core_clk`` that :doc:`interface` gives
-(Board budgets), because the scan enable tree is faster than the clock tree.
-In functional mode both scan outputs are held low.
+Every register is a scan register. The tester drives every input, ``rst_n``
+and ``scan_en`` included, 8 to 12 ns after a rising edge of ``core_clk`` at
+the pins, and strobes the outputs in the last quarter of the 40 ns period
+(:doc:`interface`, Board budgets). ``test_mode`` stays static through a test.
+``scan_en`` changes between shift and capture in the same window as the other
+inputs, and the constraints time it in ``capture`` to every scan multiplexer
+and clock gate. In functional mode both scan outputs are held low.
 
 .. list-table::
    :header-rows: 1
@@ -343,9 +347,12 @@ In functional mode both scan outputs are held low.
 
 The falling-edge head register takes each bit at the falling edge of the
 cycle in which the tester drives it, so a chain delivers each bit one shift
-cycle before its length in registers. Run 21 shifted 512 random bits
-through both chains of the routed netlists. No test patterns are delivered
-with the chip.
+cycle before its length in registers. The scan shift simulation shifts 512
+random bits through both chains, runs one capture cycle and shifts again,
+with every input driven once at 8 ns and once at 12 ns after the edge. Run
+23's routed netlists pass at both drive times (:doc:`verification`, Scan
+shift). That simulation has no delays, so timing inside the window rests on
+static timing alone. No test patterns are delivered with the chip.
 
 Known limitations
 -----------------
@@ -381,11 +388,14 @@ Known limitations
      - 0.08 ns at ``rhcp_data`` at the slow corner, because the test modes'
        hold repair put about 3 ns of delay cells on these paths
      - run 21 (:doc:`chip_timing`)
-   * - ``scan_en`` is not timed by sign-off
-     - the modes hold it by case analysis. Changed at a rising edge of
-       ``core_clk`` it misses hold at its enables by 1.97 ns, so the tester
-       must change it from 3 ns after the edge (:doc:`interface`)
-     - run 21, a probe outside the constraints
+   * - the test modes' timing of run 23
+     - run 23 was signed off against the earlier tester budget (0 to 10 ns
+       on every pin) with ``scan_en`` held by case analysis in ``capture``.
+       Its layout has not been timed against the window of 8 to 12 ns, and
+       its worst tester input path, ``rst_n`` to a falling-edge register,
+       needs the pin to settle 9.41 ns before the falling edge, where the
+       window leaves 8 ns
+     - run 23 (:doc:`chip_timing`)
    * - current limits at 125 C
      - the kit gives its current density limits for 105 C only. The highest
        share of a supply pad rating is 61.8% at those limits with the fast
