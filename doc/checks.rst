@@ -669,16 +669,22 @@ Routed netlists
 
 Three checks run on the routed netlists of both levels (``6_final.v``), which
 the flow writes and sign-off reads. ``make scan-shift-final`` shifts 512
-random bits through every chain, ``make xcheck-final`` runs the four-state
-reset check, in which no control output may be unknown after reset, and
-``make loop-latency-final`` measures the combining loop on the gate-level
-netlists with the kit's cell models, against the limit of 12 core cycles.
-The bench of the last names its probes by register, and finds each
-register's cell kind in the netlists, since synthesis names a register after
-its reset polarity too. Each was seen to fail on a bad input: a broken chain
-(scan shift), a register left without its reset in a copy of the RTL (reset
-check, run 09), and two registers added on the decision nets (loop latency,
-13 cycles). All three pass on the routed netlists of runs 17 and 18.
+random bits through every chain, runs one capture cycle and shifts again, once
+with every input and ``scan_en`` driven 8 ns after each rising edge of the
+test clock and once 12 ns after it (:doc:`verification`, Scan shift). ``make
+xcheck-final`` runs the four-state reset check, in which no control output may
+be unknown after reset, and ``make loop-latency-final`` measures the combining
+loop on the gate-level netlists with the kit's cell models, against the limit
+of 12 core cycles. The bench of the last names its probes by register, and
+finds each register's cell kind in the netlists, since synthesis names a
+register after its reset polarity too. Each was seen to fail on a bad input: a
+broken chain and ``scan_en`` tied high at its loads (scan shift, on the placed
+``trellis``), a register left without its reset in a copy of the RTL (reset
+check, run 09), and two registers added on the decision nets (loop latency, 13
+cycles). All three pass on the routed netlists of runs 17 and 18, when the
+scan shift still shifted alone with its scan inputs driven at 10 ns, and the
+scan shift with its capture cycle passes at both drive times on the routed
+netlists of run 23.
 
 Planted faults
 --------------
