@@ -53,6 +53,14 @@ SCAN_ROLES = {
     "test_mode": "1 in ``shift`` and ``capture``",
 }
 
+# levels of the mode pins from the specification, each held by case analysis or timed as a tester input
+MODE_LEVELS = {
+    "func": {"test_mode": "0", "scan_en": "0"},
+    "shift": {"test_mode": "1", "scan_en": "1"},
+    "capture": {"test_mode": "1", "scan_en": "0"},
+}
+FRACTIONS = {0.25: "quarter", 0.5: "half"}
+
 # Every SDC command is replaced by one that prints its arguments, and object queries return tagged
 # patterns, so that the constraints are read by Tcl itself with their variables and mode branches.
 SDC_READER = r"""
@@ -484,6 +492,118 @@ def corner_of(path):
     return match.group(2), float(match.group(1))
 
 
+def mode_levels(modes):
+    """The mode table's rows, each level checked against the case analysis or the input delay of its mode."""
+    rows = []
+    for mode, (mode_clocks, mode_constraints) in modes:
+        if "core_clk" not in mode_clocks:
+            raise Failure(f"the constraints of {mode} have no clock core_clk")
+        levels = []
+        for pin in ("test_mode", "scan_en"):
+            level = MODE_LEVELS[mode][pin]
+            found = mode_constraints.get(pin, {})
+            if "case" in found and found["case"] != level:
+                raise Failure(f"the constraints hold {pin} at {found['case']} in {mode}, the specification at {level}")
+            if "case" not in found and "set_input_delay" not in found:
+                raise Failure(f"{pin} is neither held nor timed in {mode}")
+            levels.append(level)
+        rows.append([code(mode)] + levels + [f"{number(mode_clocks['core_clk']['period'])} ns"])
+    return rows
+
+
+def mode_list(modes, joiner=", "):
+    return joiner.join(code(mode) for mode in modes)
+
+
+def tester_budgets(test_modes, ports, func_constraints, func_clock_ports):
+    """The test modes' window at the pins, as a sentence and a table, from the constraints of each test mode."""
+    clock_names = {name for mode_clocks, _ in test_modes.values() for name in mode_clocks}
+    if len(clock_names) != 1:
+        raise Failure(f"the test modes have the clocks {', '.join(sorted(clock_names)) or 'none'}, not one")
+    clock = clock_names.pop()
+    periods = {mode_clocks[clock]["period"] for mode_clocks, _ in test_modes.values()}
+    if len(periods) != 1 or None in periods:
+        raise Failure(f"{clock} has no single period in the test modes")
+    period = periods.pop()
+    clock_port = next(iter(test_modes.values()))[0][clock]["port"]
+    inputs = [name for name, port in ports.items() if port[0] == "INPUT" and port[1] not in ("POWER", "GROUND")
+              and name != clock_port]
+    outputs = [name for name, port in ports.items() if port[0] == "OUTPUT"]
+
+    # each pin's delay span per mode, and its case values
+    spans = {}
+    held = {}
+    for mode, (_, mode_constraints) in test_modes.items():
+        for name in inputs + outputs:
+            found = mode_constraints.get(name, {})
+            command = "set_input_delay" if name in inputs else "set_output_delay"
+            if "case" in found:
+                held.setdefault((name, found["case"]), []).append(mode)
+            if command not in found:
+                if "case" in found:
+                    continue
+                raise Failure(f"{name} has no {command.split('_')[1]} delay in {mode}")
+            entry = found[command]
+            if list(entry) != [(clock, "rising")]:
+                raise Failure(f"{name} is timed in {mode} against {', '.join(f'{c} {e}' for c, e in entry)}, "
+                              f"not the rising edge of {clock} alone")
+            limits = entry[(clock, "rising")]
+            if "-min" not in limits or "-max" not in limits:
+                raise Failure(f"{name} has no minimum or no maximum delay in {mode}")
+            spans.setdefault(name, {})[mode] = (limits["-min"], limits["-max"])
+
+    # pins that share their spans in the same modes make one row
+    groups = {}
+    for name, by_mode in spans.items():
+        key = (name in inputs, tuple(sorted(by_mode.items())))
+        groups.setdefault(key, []).append(name)
+    always_held = {name for (name, _), modes in held.items() if len(modes) == len(test_modes)}
+    # inputs held or bounded as asynchronous in func, which the test modes time like the others
+    special = {name for name, found in func_constraints.items() if ("case" in found or "bound" in found)
+               and name not in func_clock_ports}
+
+    def pins_text(names, is_input):
+        every = inputs if is_input else outputs
+        if sorted(names) != sorted(every):
+            return ", ".join(code(name) for name in sorted(names))
+        included = [code(name) for name in sorted(names) if name in special and name not in always_held]
+        kind = "every input" if is_input else "every output"
+        if not included:
+            return kind
+        listed = included[0] if len(included) == 1 else ", ".join(included[:-1]) + " and " + included[-1]
+        return f"{kind}, {listed} included"
+
+    def percent(value):
+        return f"{round(100 * value / period, 1):g}%"
+
+    delay_rows = {True: [], False: []}
+    window = {}
+    for (is_input, by_mode), names in sorted(groups.items(), key=lambda item: (not item[0][0], item[1])):
+        for low, high in sorted({span for _, span in by_mode}):
+            modes = [mode for mode in test_modes if dict(by_mode).get(mode) == (low, high)]
+            budget = f"{'input' if is_input else 'output'} delay {number(low)} to {number(high)} ns"
+            if is_input:
+                budget += f" ({percent(low)} to {percent(high)} of the period)"
+            delay_rows[is_input].append([pins_text(names, is_input), mode_list(modes), budget])
+            if sorted(names) == sorted(inputs if is_input else outputs) and len(modes) == len(test_modes):
+                window[is_input] = (low, high)
+    held_rows = [[code(name), mode_list(modes), f"held at {value}"] for (name, value), modes in sorted(held.items())]
+
+    sentences = [f"In {mode_list(test_modes, ' and ')} every pin but {code(clock)} is timed against the rising edge of "
+                 f"{code(clock)} at its pin."]
+    if True in window:
+        low, high = window[True]
+        sentences.append(f"The tester drives every input {number(low)} to {number(high)} ns after that edge")
+    else:
+        sentences.append("The tester drives the inputs in the windows below")
+    if False in window and window[False][0] == 0 and window[False][1] / period in FRACTIONS:
+        sentences[-1] += (f" and strobes the outputs in the last {FRACTIONS[window[False][1] / period]} of the "
+                          f"{number(period)} ns period.")
+    else:
+        sentences[-1] += " and strobes the outputs as the output delays below allow."
+    return " ".join(sentences), delay_rows[True] + held_rows + delay_rows[False]
+
+
 def table(header, rows, widths=None):
     lines = [".. list-table::", "   :header-rows: 1"]
     if widths:
@@ -567,6 +687,9 @@ def main():
         for mode in ("shift", "capture"):
             commands, objects = read_sdc(args.sdc, mode, ports)
             test_modes[mode] = port_constraints(commands, objects)
+        mode_rows = mode_levels([("func", (clocks, constraints))] + list(test_modes.items()))
+        tester_text, tester_rows = tester_budgets(test_modes, ports, constraints,
+                                                  {clock["port"] for clock in clocks.values() if clock["port"]})
         currents, totals = read_currents(args.currents)
         worst_currents, worst_corner = {}, None
         if args.worst_currents:
@@ -641,17 +764,6 @@ def main():
             unstated.append(label)
         load = f"{number(found['load'])} pF" if "load" in found else ""
         budget_rows.append([str(number_of[pad["instance"]]), code(label), reference, delay, window, load])
-
-    # test modes
-    mode_rows = []
-    for mode, (mode_clocks, mode_constraints) in [("func", (clocks, constraints))] + list(test_modes.items()):
-        mode_rows.append([code(mode), mode_constraints.get("test_mode", {}).get("case", ""),
-                          mode_constraints.get("scan_en", {}).get("case", ""),
-                          f"{number(mode_clocks['core_clk']['period'])} ns"])
-    tester = sorted({(limits.get("-min", 0.0), limits.get("-max", 0.0)) for _, mode_constraints in test_modes.values()
-                     for port in mode_constraints.values()
-                     for command in ("set_input_delay", "set_output_delay") if command in port
-                     for limits in port[command].values()})
 
     # supply pins
     supply_rows = []
@@ -764,10 +876,9 @@ window is the one that :doc:`interface` states for the same pins. Every input is
 {drivers}, and every output as loaded by the capacitance given.
 
 {table(["pin", "name", "reference", "budget", "window", "load"], budget_rows)}{missing_windows}
-In ``shift`` and ``capture`` every input and output except ``core_clk`` has a
-delay of {" or ".join(f"{number(low)} to {number(high)} ns" for low, high in tester)} against the rising edge of ``core_clk``, which is 25%
-of its 40 ns period.
+{tester_text}
 
+{table(["pins", "mode", "budget"], tester_rows)}
 Supply pins
 -----------
 
