@@ -212,14 +212,21 @@ through a buffer beside that net's driver, before the tree hook repairs hold
 on the paths that leave them. Forwarded and pad paths are judged with the slow
 corner alone loaded, as sign-off times them.
 
-The sample pads pass a falling edge about 0.8 ns later than a rising one at
-the slow corner, so the eleven falling-edge registers of each sample unit,
-clocked by that edge through an inverter each, lagged the mean of their clock
-by 0.76 ns against the 0.75 ns that the port budget allows (run 13). The same
-hook clocks them from a net of their branch that comes ``SAMPLE_CLOCK_SHIFT``
-(0.35 ns) earlier, through one buffer or inverter for up to eight registers,
-and removes the inverters that clocked them one by one (run 16). Every tap
-keeps the fanout limit of 8.
+The sample capture registers are placed and clocked by design, as the timing
+chapter derives (:doc:`timing`, Sample window). Right after global placement,
+``flow/sample_registers.tcl`` moves each rising-edge sample register beside
+its data pad, and the falling-edge ones and the test multiplexer of each
+sample clock beside the clock pad, before the chains are stitched by
+location. The nets from the sample pads are then closed to repair
+(``dont_touch``), so that no buffer or delay cell joins a pad to its
+registers. Once the tree is built, ``flow/sample_clocks.tcl`` (sourced by the
+tree hook) takes up the tree cells between each clock pad and its
+multiplexer, gives the clock-loss monitor a buffer of its own beside the pad,
+and clocks the twenty sample registers and the chain head on a sample pad
+from their own branches: a trunk buffer beside the multiplexer, which also
+drives the domain's tree, a buffer at the middle of each half of the
+rising-edge registers, and an inverter beside the multiplexer for each half of
+the falling-edge ones. Tree cells left without loads are removed (run 25).
 
 The constraints that the flow reads are those of ``func``, which leave out the
 hold and removal checks of the tester's inputs and of the reset bypass in
@@ -525,15 +532,23 @@ fails ``scan_edges_0``, ``scan_chain_1``, ``scan_coverage`` and
 ``scan_balance``.
 
 ``make scan-shift`` (``tests/cases/scan_shift``) writes the placed netlists and
-simulates them with the kit's cell models, both scan inputs driven with 512
-random bits while ``test_mode`` and ``scan_en`` are high. Each bit must come
-out of its chain exactly its chain's shift cycles later, the number of which
-the test takes from the stitch's chain file, whose lengths must add up to the
-scan registers of the netlists. The same script runs on routed netlists.
+simulates them with the kit's cell models. With ``test_mode`` high, the
+testbench shifts 512 random bits into both scan inputs, drops ``scan_en`` for
+one capture cycle and shifts again, while every other input takes a random
+level in every cycle. Each level runs twice, with every input and ``scan_en``
+driven 8 ns and then 12 ns after the rising edge of the 40 ns test clock, and
+``scan_out`` is strobed 35 ns after the edge. In both shifts each bit must
+come out of its chain exactly its chain's shift cycles later, the number of
+which the test takes from the stitch's chain file, whose lengths must add up
+to the scan registers of the netlists. The capture must change at least one
+bit of every chain. The same script runs on routed netlists.
 ``make scan-shift-test`` cuts one register out of chain 0 of a copy of the
-placed ``trellis`` netlist and puts an inverter into chain 1, and passes only
-when the shift fails on both. The netlists are simulated without delays. Run
-11 also passed the routed ``trellis`` netlist, behind its clock tree.
+placed ``trellis`` netlist and puts an inverter into chain 1, and ties
+``scan_en`` high at its loads in a second copy. It passes only when the shift
+fails on both chains of the first copy and the capture check fails on the
+second, at both drive times. The netlists are simulated without delays. Run 11
+passed the routed ``trellis`` netlist, behind its clock tree, with the earlier
+shift alone.
 
 Placement checks
 ----------------
@@ -588,14 +603,19 @@ one ``nand2`` cell changed to a ``nor2`` was found not equal.
 Functional ECO
 --------------
 
-Release 1.1 changes the RTL of release 1.0 by an ECO on its routed top, not
-by a new layout. The RTL and the flow of release 1.0 stay as they are, so
-``make`` still builds release 1.0's database, and the change is a pair of
-patches in ``eco/timing-integrator/``: ``check.patch`` adds the bench,
-model and unit test checks, and ``fix.patch`` changes ``rtl/loop_filter.sv``.
-``make eco-sources`` applies both to a copy of the sources in
-``build/eco/src``, with a design description of its own, which the sign-off
-configuration ``signoff/akikiki_eco.toml`` reads. ``trellis`` is not changed.
+Release 1.1 changed the RTL of release 1.0 by an ECO on its routed top (tag
+``v1.1``). Its fix is part of ``rtl/`` from release 1.2 on, which was laid
+out again, and the ECO's patches and sign-off configuration went with it. The
+stage that made it stays for the next change that has to be made on a routed
+top without a new layout. It is driven by ``ECO_NAME``: the patches
+``eco/NAME/check.patch`` (the failing test) and ``eco/NAME/fix.patch`` (the
+RTL change), the list of registers whose fan-in cones change
+(``eco/NAME/registers.txt``) and a sign-off configuration of its own,
+``signoff/akikiki_eco.toml``, with a ``[frozen]`` table against the release's
+final DEF. The release's sources stay as they are, so that ``make`` still
+builds its database, and ``make eco-sources ECO_NAME=NAME`` applies the
+patches to a copy in ``build/eco/src``. ``make eco-check-on-release`` runs the
+ECO's bench on the release's RTL, where it must fail.
 
 The ECO runs in a flow folder of its own, ``akikiki_eco``, whose settings are
 those of ``akikiki``:
@@ -611,16 +631,15 @@ those of ``akikiki``:
      - synthesizes the patched RTL with the top's own script and settings
    * - cones
      - ``eco-cones``
-     - ``flow/eco_cones.py`` walks back from the D pin of each register that
-       ``eco/timing-integrator/registers.txt`` names (the 64 integrator
-       registers, the only readers of the changed logic) to registers, pads,
-       macros and ports, and writes those cones as data for the layout step
+     - ``flow/eco_cones.py`` walks back from the D pin of each listed
+       register to registers, pads, macros and ports, and writes those cones
+       as data for the layout step
    * - ECO
      - ``eco-route``
-     - ``flow/functional_eco.tcl`` on release 1.0's final database, below
+     - ``flow/functional_eco.tcl`` on the release's final database, below
    * - final
      - ``eco-final``, ``eco-fill``, ``eco-views``
-     - the final stage, GDS, fill and timing views, as for release 1.0
+     - the final stage, GDS, fill and timing views, as for the release
 
 ``flow/functional_eco.tcl`` disconnects the D pin of each named register, and
 removes every gate that nothing reads any more, round after round, with the
@@ -629,33 +648,26 @@ register names match between the two netlists, so each leaf of a new cone is
 joined to the net of the same register's pin, while gates and internal nets
 are new (``eco_cell_N``, ``eco_net_N``). Each new cell starts at the mean
 place of the old cells that it meets, spreads into the free sites around by
-an incremental global placement, and is legalized. Every cell of release 1.0
-is locked during both and put back where it stood after them. Repair of slew,
-load and setup then runs on placement estimates, with every old cell and
-every unchanged net held untouched, so that only new cells are sized and
-buffers go only on the nets that changed. The nets that changed are routed
-again by an incremental global route and a detailed route over the routed
-top, with antenna repair after it where ``check_antennas`` finds a violation.
-The step stops with an error when any old cell outside the old cones has moved,
-been resized or been lost, and its report
-(``5_6_functional_eco.rpt``) lists each removed cell.
+an incremental global placement, and is legalized. Every old cell is locked
+during both and put back where it stood after them. Repair of slew, load and
+setup then runs on placement estimates, with every old cell and every
+unchanged net held untouched, so that only new cells are sized and buffers go
+only on the nets that changed. The nets that changed are routed again by an
+incremental global route and a detailed route over the routed top, with
+antenna repair after it where ``check_antennas`` finds a violation. The step
+stops with an error when any old cell outside the old cones has moved, been
+resized or been lost, and its report (``5_6_functional_eco.rpt``) lists each
+removed cell. ``make eco-except`` writes those cells into
+``signoff/akikiki_eco_except.toml`` for the ``[frozen]`` check.
 
-``make eco-except`` writes the removed cells into
-``signoff/akikiki_eco_except.toml``, which is committed. Sign-off compares
-the ECO layout with release 1.0's final DEF under ``[frozen]`` (ports, pins,
-pin order, outline, clock tree and placement), with those cells excepted.
-
-The change could not be made in metal alone, because release 1.0 has no spare
-cells. The new cones, as synthesized, take 999 cells after repair against the
-845 that they replace, since synthesis builds the whole adder of each
-integrator again. The clamp alone, drawn by hand behind the old adder, needs a
-test of the upper 11 bits of the 33-bit sum and a forced value on each of the
-32 bits, about 100 gates for each polarization. A later release that is to
+In release 1.1 the new cones of the 64 timing integrator registers took 999
+cells against the 845 that they replaced, and the change could not be made in
+metal alone, because release 1.0 has no spare cells. Release 1.2 has none
+either, since the outline at 52% leaves no room for them. A release that is to
 take such a change in metal alone needs spare gates placed after global
-placement near each polarization's error detector (NAND, NOR, AOI, OAI,
-inverters and multiplexers with tied inputs, held by ``dont_touch``, in the
-order of 200 for each), and filler cells without decaps, so that the base
-layers stay unchanged.
+placement near the logic that may change (NAND, NOR, AOI, OAI, inverters and
+multiplexers with tied inputs, held by ``dont_touch``), and filler cells
+without decaps, so that the base layers stay unchanged.
 
 Continuous integration
 ----------------------
@@ -707,11 +719,6 @@ started alone, on 8 threads pinned to processors 0 to 7.
    * - scan shift through every chain of both placed levels
      - ``make scan-shift``
      - 7
-   * - release 1.1's sources: lock, design, bench and mutants, the model's
-       check, the unit tests, the four-state reset check of the RTL, and the
-       ECO's synthesis and cones
-     - ``make eco-ci``
-     - about 390
 
 The whole target took 15.5 minutes from a fresh clone at commit b3e9bda, with
 an empty home folder, against the aim of 20; the two mutant runs take about 5
@@ -729,12 +736,8 @@ Sign-off from the sources
 ``make signoff`` builds both levels from the sources to their hand-off views,
 runs the sign-off command on ``trellis`` and then on ``akikiki`` (with the
 ``trellis`` run as its block run), and then the project's own checks on those
-runs and on the routed netlists. By default it builds release 1.1: the top of
-release 1.0, the ECO on it in the flow folder ``akikiki_eco``, the hand-off
-views of that layout in ``build/flow/handoff_eco``, and its sign-off with
-``signoff/akikiki_eco.toml`` into ``build/signoff/akikiki_eco``.
-``RELEASE=1.0`` builds and signs off release 1.0 with
-``signoff/akikiki.toml`` instead. Every step runs whatever an earlier one gave,
+runs and on the routed netlists, with ``signoff/akikiki.toml`` into
+``build/signoff/akikiki``. Every step runs whatever an earlier one gave,
 so the target also serves while some results are dirty. Each step's output is
 in ``build/signoff/STEP.log``, and the target fails at the end when any step
 failed.
@@ -760,14 +763,12 @@ failed.
      - the timing of every pin against its board budget, which writes the
        tables of the chip timing chapter
    * - ``scan-shift-final``
-     - a shift of 512 bits through every chain of the routed netlists
+     - a shift, a capture and a shift through every chain of the routed
+       netlists, with the inputs driven 8 and then 12 ns after the edge
    * - ``xcheck-final``
      - the four-state reset check on the routed netlists
    * - ``loop-latency-final``
      - the combining loop's latency on the routed netlists
-   * - ``eco-check-on-1.0``
-     - release 1.1 only: its bench on release 1.0's RTL, which must fail on
-       the timing gain check of ``test=spi`` and nothing else
 
 A release adds ``make release-check``, the sign-off command's release bars at
 both levels on the same build, into ``build/signoff/LEVEL-release``. A release

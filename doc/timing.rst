@@ -117,6 +117,59 @@ being the reference of ``out_data``. ``rst_n`` has a zero input delay on
 ``core_clk`` only to give its paths a start, and its bound below replaces the
 check.
 
+Sample window
+-------------
+
+A sample is valid from 4 ns before to 4 ns after each edge of its clock at
+the pins. Of those 8 ns the capture register takes its setup and hold time
+and the clock uncertainty (0.25 ns against setup, 0.05 ns against hold), so
+the window is centred when the register's clock pin sees the edge as long
+after the pin as its data arrive on average, plus half the setup time less
+the hold time and half the difference of the uncertainties:
+
+.. math::
+
+   t_{clock} = \frac{t_{data,rise} + t_{data,fall}}{2} + \frac{t_{setup} - t_{hold} + 0.2}{2}
+
+The input pad sets both sides. At the slow corner ``sg13g2_IOPadIn`` passes a
+rising edge in 0.12 to 0.18 ns and a falling one in 0.86 to 1.11 ns, with the
+slew that the 16 mA board driver gives; at the fast corner 0.05 to 0.07 ns
+and 0.39 to 0.49 ns. The scan register ``sg13g2_sdfrbpq`` needs 0.43 to
+0.48 ns of setup and -0.28 ns of hold at the slow corner, 0.15 to 0.19 and
+-0.11 ns at the fast one. The clock must therefore reach a capture register
+about 1.0 to 1.2 ns after its pin at the slow corner and 0.4 to 0.5 ns at the
+fast one, and a margin of 1.5 ns a side, with the sides within 1 ns of each
+other, leaves it about 0.5 ns of play at the slow corner.
+
+A register on the rising edge takes the pad's rising edge, so its clock has
+that time for the test multiplexer and a branch. A register on the falling
+edge takes the pad's falling edge, which already spends 0.86 to 0.95 ns of it,
+and sees the pin about 0.8 ns late through the pad alone. The layout places
+the registers and builds their clocks from these figures:
+
+- Each rising-edge register sits beside its data pad, so that its data
+  arrive within 0.03 ns of the pad. Its clock comes from the test
+  multiplexer beside the clock pad through a buffer beside the multiplexer
+  and one buffer at the middle of each half of the pads, 0.9 to 1.0 ns after
+  the pin at the slow corner.
+- The falling-edge registers sit beside the multiplexer, and one inverter
+  beside it drives each half of them, so that their clock leaves the
+  multiplexer 0.07 to 0.14 ns before it reaches them. Their data cross up to
+  about 750 um from the pads, which adds up to 0.14 ns to the late side.
+- The clock pad drives the multiplexer alone, the clock-loss monitor through
+  a buffer of its own, so that the pad's load and its falling edge stay
+  short. The nets from the sample pads are closed to repair, so no buffer or
+  delay cell joins a pad to its registers.
+- The head of each scan chain takes its scan input from a sample pad, and
+  is clocked from the same branches, so that its scan input has the same
+  window.
+
+The domain's own tree, 1.5 ns or more, clocks the rest of each sample clock
+domain, and the paths from the capture registers into it are repaired like
+any other. With every cell placed and the tree built, the chip timing script
+read margins of 2.85 to 3.70 ns a side, with the sides at most 0.58 ns apart
+(run 25). The routed figures are those of :doc:`chip_timing`.
+
 Exceptions
 ----------
 

@@ -36,6 +36,17 @@ proc ::sample_polarity {net top} {
   return [expr {$inversions % 2}]
 }
 
+# a place INWARD microns into the core from the multiplexer and ALONG_OFFSET microns along its pad
+# row; ALONG is 1 where the pads run upright
+proc ::sample_place {mux along inward along_offset} {
+  lassign [$mux getLocation] x y
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {$along} {
+    return [list [expr {$x + round($inward * $micron)}] [expr {$y + round($along_offset * $micron)}]]
+  }
+  return [list [expr {$x + round($along_offset * $micron)}] [expr {$y + round($inward * $micron)}]]
+}
+
 proc ::sample_cell {block master name x y input} {
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $cell setLocation $x $y
@@ -155,7 +166,10 @@ foreach polarization {lhcp rhcp} {
     if {![$iterm isInputSignal]} continue
     set iterm
   }]
-  set trunk [sample_cell $block sg13g2_buf_16 ${polarization}_sample_trunk $mux_x $mux_y $mux_output]
+  # the strong drivers stand apart, on rail segments of their own, so that no Metal1 rail near the
+  # core ring feeds them all
+  lassign [sample_place $mux $along 30 0] x y
+  set trunk [sample_cell $block sg13g2_buf_16 ${polarization}_sample_trunk $x $y $mux_output]
   foreach iterm $tree_loads {
     $iterm disconnect
     $iterm connect $trunk
@@ -172,11 +186,24 @@ foreach polarization {lhcp rhcp} {
       incr x $register_x
       incr y $register_y
     }
-    set x [expr {$edge eq "fall" ? $mux_x : $x / [llength $registers]}]
-    set y [expr {$edge eq "fall" ? $mux_y : $y / [llength $registers]}]
+    set x [expr {$x / [llength $registers]}]
+    set y [expr {$y / [llength $registers]}]
+    set side [expr {$half eq "low" ? -1 : 1}]
+    if {$edge eq "fall"} {
+      lassign [sample_place $mux $along 10 [expr {15 * $side}]] x y
+    }
     set master [expr {$edge eq "fall" ? "sg13g2_inv_8" : "sg13g2_buf_8"}]
-    set branch [sample_cell $block $master ${polarization}_sample_${edge}_$half $x $y \
-      [expr {$edge eq "fall" ? $mux_output : $trunk}]]
+    # Port registers must sit within 0.75 ns of the mean arrival of their clock's registers, and the
+    # domain's tree reaches the rest about 1.8 ns after the pin at the slow corner. The rising-edge
+    # registers therefore take one more buffer beside the trunk, which also brings their window
+    # nearer its centre.
+    if {$edge eq "fall"} {
+      set source $mux_output
+    } else {
+      lassign [sample_place $mux $along 45 [expr {12 * $side}]] lead_x lead_y
+      set source [sample_cell $block sg13g2_buf_2 ${polarization}_sample_rise_${half}_lead $lead_x $lead_y $trunk]
+    }
+    set branch [sample_cell $block $master ${polarization}_sample_${edge}_$half $x $y $source]
     foreach register $registers {
       set clock_pin [$register findITerm CLK]
       set old [$clock_pin getNet]
