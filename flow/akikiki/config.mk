@@ -45,6 +45,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/akikiki/macros.tcl
 export MACRO_PLACE_HALO = 20 20
 export TAPCELL_TCL = $(FLOW_DIR)/akikiki/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/akikiki/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/akikiki/pad_straps.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
