@@ -145,5 +145,43 @@ Power grid
    * - ``akikiki``
      - TopMetal2 to TopMetal1
      - vias onto the ``trellis`` supply pins
+   * - ``akikiki``
+     - TopMetal1, TopMetal2
+     - each upright stripe carried on past the ring into its rail in the pad
+       cells on the north and south sides, ``VSS`` on TopMetal1 and ``VDD``
+       on TopMetal2 with a column of TopVia2 cuts
 
 Signals route on Metal2 to Metal5 at both levels, with Metal1 inside the cells.
+
+The ring's straps to the pad ring are drawn by the grid generator on the west
+and east sides only. There the ring runs on TopMetal1, and straps on TopMetal2
+cross it to the TopMetal1 rails of the pad cells. On the north and south sides
+the ring runs on TopMetal2 and no strap was drawn, so the supply pads there
+were fed only along the pad ring's rails from the corners. The level paths of
+the grid (TopMetal2 straps and the Metal1 rails) then carried most of the
+current to the west and east pads. The one ``VSS`` pad on the west side drew
+19.5 mA at the fast corner in release 1.1, 61.8% of the 31.6 mA rating of its
+cell, and the Metal1 of the cell rails near the west and east rings carried up
+to 52.8% of its limit.
+
+Release 1.2 holds every supply pad and grid item to 50% of its 105 °C limit
+at the fast corner, which is 15.8 mA for a ``VSS`` pad. The seven ``VSS`` pads
+share 61.4 mA, 8.8 mA each on average, so a pad may draw 1.8 times its even
+share. Joining the north and south pads to the grid is enough for that. Each
+upright stripe is carried on past the ring to the rail of its net in the pad
+cell beyond (``flow/akikiki/pad_straps.tcl``). A ``VSS`` stripe runs on in
+TopMetal1 into the pad cells' ``vss`` rail, which lies next to the core. A
+``VDD`` stripe would cross that rail, so it runs on in TopMetal2 from the
+``VDD`` ring over the ``vss`` rail and drops onto the ``vdd`` rail through
+eight TopVia2 cuts. No ``VDD`` strap is drawn over the ``VDD`` pad cells, whose
+own TopMetal2 reaches that rail. The straps keep the stripes' 2.2 um, good for
+33 mA on either metal. They lie outside the core and cost no routing track.
+With them the highest ``VSS`` pad draws an estimated 44.3% of its rating (the
+north pad) and the Metal1 of the cells 42.0%.
+
+The stripes keep their 75.6 um pitch and the ring its 5 um. Halving the
+TopMetal1 pitch moved the west pad from 61.8% to 61.3% and the Metal1 of the
+cells from 52.8% to 51.9%, and took 4.8% of the Metal2 routing resource for its
+via stacks. A ring of 10 um moved the west pad to 62.3%, because the ring is
+not where the current is held back. :doc:`../runs/24-grid-at-placement` gives
+the shares of every pad for each of these grids.
