@@ -99,7 +99,12 @@ the macro script derives from the core edges, as placed in run 17.
      - inputs south, decisions west, data bits north, clock, reset and scan east
 
 The LHCP banks leave a 200 um channel between them at the height of the
-``lhcp_clk`` pad, which is the eighth pad of the west side. SRAMs sit 60 um
+``lhcp_clk`` pad, which is the eighth pad of the west side. The sample
+capture registers are placed by the flow rather than by the placer: each
+rising-edge register beside its data pad, and the falling-edge registers with
+the sample clock's test multiplexer beside the clock pad, in that channel on
+the west side and at the middle of the south side (:doc:`timing`, Sample
+window). SRAMs sit 60 um
 apart and flush with the core edge. Rows stop 20 um short of every macro. The
 SRAM pins lie along one long edge, so each bank is mirrored rather than turned
 to face its logic.
