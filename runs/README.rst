@@ -220,3 +220,25 @@ the uncertainty of the specification.
      - 0
      - 0
      - 938,393
+   * - :doc:`24-grid-at-placement`
+     - grids tried at placement and judged by sign-off's drop analysis on
+       run 23's routed cells: straps from the ring to the north and south
+       pads bring every supply pad and grid item under 50% at the fast
+       corner's current
+     - not run
+     - not run
+     - not run
+     - 1 (no strap change), 1 (chosen)
+     - not run
+     - 938,393 (run 23's cells)
+   * - :doc:`25-sample-window`
+     - sample capture placed and clocked by design, judged at the clock
+       tree stage in four attempts; the first routed layout's trial sign-off
+       failed port skew (0.887 ns against 0.75) and read 74.7% of the Metal1
+       cell-pin limit beside the clock pad, both mended by the next attempt
+     - 0.831
+     - 0
+     - 0.106
+     - 0
+     - 0
+     - 932,654
