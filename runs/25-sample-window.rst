@@ -55,10 +55,35 @@ scan input from a sample pad and was clocked by the domain's tree, so its
 scan input had the tree's latency. Clocking it from the falling branch
 mended that.
 
+Trial sign-off
+--------------
+
+The layout of attempt 4 was routed and signed off on trial (not a release
+run; its GDS was stale, so DRC and LVS failed on that alone). Its routed
+windows were centred (setup less hold -0.48 to 0.69 ns), and two items
+failed:
+
+::
+
+   fail port_skew/func/slow_1p08V_125C/lhcp_clk: 0.88652 ns (at most 0.75),
+     u_core/u_lhcp/u_capture_in/in_phase[7]$_DFF_PN0_/CLK at 0.8817, mean 1.768; 10 of 21 port registers over
+   PASS em/VDD/Metal1_in_cells/akikiki: 74.73% of 1.0 mA per um, ... at (375.825, 1161.2)
+
+The port budget counts from the mean clock arrival of all registers of the
+sample clock, 1.77 ns at the slow corner with the domain's tree, and the
+rising-edge registers sat at 0.88 ns. They now take one more buffer beside
+the trunk, which puts them about 0.3 ns later and their window nearer its
+centre. The trunk, the falling-edge inverters, the multiplexer and the
+domain's root inverter had all been legalized into the four rows next to the
+core ring beside the clock pad, whose Metal1 rail carried 0.194 mA against
+the cell pins' 0.26; the drivers now stand 10 to 45 um apart on rail segments
+of their own. Both changes were judged again at the clock tree stage (sides
+within 0.60 ns); the routed figures are those of the release run.
+
 Results
 -------
 
-Attempt 4, at the clock tree stage:
+Attempt 4 as first built, at the clock tree stage:
 
 .. list-table::
    :header-rows: 1
