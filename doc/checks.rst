@@ -6,7 +6,7 @@ The sign-off command judges each level on its own and times the top with the
 leaves out: flat timing of the whole chip, clock latency and skew across the
 hierarchy, the drop shares of the two levels, current density in the power
 grid, the core supply at its worst corner, the I/O supply of the pad ring,
-and the utilization of the final layout. They read only the folders of
+the utilization of the final layout, and the cells on the pads' input paths. They read only the folders of
 whole sign-off runs, whose paths are the make variables ``TRELLIS_SIGNOFF`` and
 ``AKIKIKI_SIGNOFF`` (``scripts/checks.mk``). Each check prints one ``PASS`` or
 ``FAIL`` line per item and exits with an error on any failed item, on a missing
@@ -69,6 +69,12 @@ timer, for the reason given under Core supply at its worst corner.
      - ``utilization.py``
      - ``layout/final.def`` of each run and the LEF
      - utilization of the final layout
+   * - ``akikiki-pad-paths``
+     - ``pad_paths.py``
+     - ``layout/final.v`` of the top's run (or the make variable
+       ``PAD_PATHS_NETLIST``)
+     - the delay cells, buffers and inverters behind every input pad, and
+       that no such cell stands between a sample pad and its registers
    * - ``project-checks``
      -
      -
@@ -742,5 +748,9 @@ Planted faults
    * - every I/O current taken 3,000 times
      - I/O supply, ``io_em``, Metal3 at 102.6% on IOVDD and 119.9% on IOVSS
        (run 21)
+   * - a delay cell put between the pad of ``lhcp_data[3]`` and one of its
+       registers in a copy of the top's netlist
+     - pad paths, ``lhcp_data[3]``, 1 delay cell (run 25's first routed
+       layout)
 
 Run 14 has the figures of both levels.
