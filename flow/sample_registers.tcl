@@ -73,8 +73,22 @@ foreach polarization {lhcp rhcp} {
     error "no clock multiplexer for ${polarization}_clk"
   }
   lassign [beside_pad $pad $core $inset] x y
-  foreach cell [concat [list $mux] $falling] {
-    $cell setLocation $x $y
+  $mux setLocation $x $y
+  incr moved
+
+  # The falling-edge registers stand 40 um into the core and 5 um apart along the pad row, so that
+  # the Metal1 rails between the core ring and the first stripes do not feed them all.
+  set upright [expr {$polarization eq "lhcp"}]
+  lassign [beside_pad $pad $core [expr {4 * $inset}]] x y
+  set step [expr {$inset / 2}]
+  set offset [expr {-$step * ([llength $falling] - 1) / 2}]
+  foreach register $falling {
+    if {$upright} {
+      $register setLocation $x [expr {$y + $offset}]
+    } else {
+      $register setLocation [expr {$x + $offset}] $y
+    }
+    incr offset $step
     incr moved
   }
 }
