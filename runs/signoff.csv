@@ -1,19 +1,19 @@
 name,figure,value
 akikiki,bench_msym_per_s,20
-akikiki,cell_area_um2,938393
+akikiki,cell_area_um2,934750
 akikiki,core_area_um2,2.96621e+06
 akikiki,die_area_um2,5.97802e+06
-akikiki,excepted_endpoints,962
-akikiki,exceptions,31
-akikiki,hold_slack_ns,0.091587
+akikiki,excepted_endpoints,1010
+akikiki,exceptions,30
+akikiki,hold_slack_ns,0.093776
 akikiki,max_delays_ns,16.51
 akikiki,multicycles,6
 akikiki,period_ns,8.51
-akikiki,power_mw,69.7314
-akikiki,setup_slack_ns,0.075396
+akikiki,power_mw,69.8862
+akikiki,setup_slack_ns,0.860103
 akikiki,synth_cells,53462
-akikiki,timed_endpoints,62767
-akikiki,wire_length_um,2.32394e+06
+akikiki,timed_endpoints,69896
+akikiki,wire_length_um,2.33835e+06
 trellis,bench_cycles,23511
 trellis,bench_msym_per_s,20.0007
 trellis,cell_area_um2,89468.1
