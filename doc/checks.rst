@@ -293,38 +293,38 @@ on ``VSS`` against 4.564 mA. That current is the through current of the pins.
 Results
 ~~~~~~~
 
-The figures below come from run 18's sign-off of the top, in which every
-segment and via of both levels was found.
+The figures below come from run 26's sign-off of the top (release 1.2), in
+which every segment and via of both levels was found.
 
-.. list-table::
+.. list-table:: Run 26, ``power_grid.py``, typical corner
    :header-rows: 1
 
    * - item
      - ``VDD``
      - ``VSS``
    * - worst drop at the top
-     - 0.655% (7.86 mV)
-     - 0.513% (6.15 mV)
+     - 0.520% (6.24 mV)
+     - 0.398% (4.77 mV)
    * - drop at the ``trellis`` pins and inside
-     - 0.617%
-     - 0.520%
+     - 0.517%
+     - 0.423%
    * - segments and vias, of them in cell pins
-     - 345,024, 32,634
-     - 334,183, 32,651
+     - 346,167, 33,233
+     - 335,216, 33,228
    * - highest share of a limit
-     - 52.1%, Metal1 in cell pins
-     - 53.7%, Metal1 in cell pins
+     - 38.7%, Metal1 in cell pins
+     - 35.7%, Metal1 in cell pins
    * - highest share on a via array
-     - 7.25%, TopVia2, 2 cuts
-     - 6.79%, TopVia2, 2 cuts
+     - 5.05%, TopVia2, 2 cuts
+     - 5.49%, TopVia1, 4 cuts
    * - supply pads, sum against the log
-     - 7 pads, 55.57 of 55.58 mA
-     - 7 pads, 55.57 of 55.58 mA
+     - 7 pads, 55.86 of 55.83 mA
+     - 7 pads, 55.86 of 55.83 mA
    * - current onto the ``trellis`` pins
-     - 4.564 mA of 4.564 mA (5.476 mW at 1.2 V), 66 vias
-     - 4.564 mA of 4.564 mA, 55 vias
+     - 4.569 mA of 4.569 mA (5.483 mW at 1.2 V), 66 segments
+     - 4.569 mA of 4.569 mA, 55 segments
 
-The supply pads of run 21 are listed under Core supply at its worst corner.
+The supply pads of run 26 are listed under Core supply at its worst corner.
 
 Core supply at its worst corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -351,7 +351,7 @@ parasitics passed. The flat timing check reads the same files at the slow and
 fast corners and fails on such a copy, but no check of the project reads the
 partition's typical corner parasitics for completeness.
 
-.. list-table:: Run 21, ``corner_currents.py``
+.. list-table:: Run 26, ``corner_currents.py``
    :header-rows: 1
 
    * - corner
@@ -359,19 +359,19 @@ partition's typical corner parasitics for completeness.
      - current per rail
      - against typical
    * - typical, 1.20 V, 25 °C
-     - 67.51 mW
-     - 56.26 mA
-     - 1.000
+     - 67.62 mW
+     - 56.35 mA
+     - 1.0000
    * - fast, 1.32 V, -40 °C
-     - 81.75 mW
-     - 61.93 mA
-     - 1.101
+     - 81.85 mW
+     - 62.01 mA
+     - 1.1005
    * - slow, 1.08 V, 125 °C
-     - 55.19 mW
-     - 51.10 mA
-     - 0.908
+     - 55.29 mW
+     - 51.19 mA
+     - 0.9085
 
-The fast corner draws the most. Leakage is 0.065 mW at the slow corner and
+The fast corner draws the most. Leakage is 0.064 mW at the slow corner and
 0.031 mW at the fast one, so even a leakage ten times the slow corner's would
 add about 0.5 mA per rail to the fast corner's current. This bound for high
 supply at high temperature is an estimate, not a view of the PDK.
@@ -382,11 +382,11 @@ worst corner's ratio, and each drop is taken as a share of that corner's
 supply. This assumes that the current spreads over the grid as it does at the
 typical corner. The partition and the SRAMs change by 1.20 and 1.30 between
 the two corners, against 1.21 for the whole core, so the error is small. In
-run 21 at the fast corner every item passes: the top's drop is 0.651% of
-1.32 V (8.59 mV on ``VDD``), the drop to the cells of ``trellis`` 0.618%, and
-the pads carry 61.37 mA on each rail.
+run 26 at the fast corner every item passes: the top's drop is 0.520% of
+1.32 V (6.87 mV on ``VDD``), the drop to the cells of ``trellis`` 0.518%, and
+the pads carry 61.47 mA on each rail.
 
-.. list-table:: Run 21, ``power_grid.py``, typical and scaled to the fast corner
+.. list-table:: Run 26, ``power_grid.py``, typical and scaled to the fast corner
    :header-rows: 1
 
    * - supply pad
@@ -397,111 +397,102 @@ the pads carry 61.37 mA on each rail.
      - core ring and straps near it at fast
    * - ``u_pads/pad_west_06_vdd``
      - west
-     - 13.04 mA
-     - 14.35 mA
-     - 5.32%
-     - 2.09%, TopMetal1
+     - 8.96 mA
+     - 9.87 mA
+     - 3.65%
+     - 1.41%, TopMetal1
    * - ``u_pads/pad_west_16_vdd``
      - west
-     - 9.46 mA
-     - 10.41 mA
-     - 3.86%
-     - 3.00%, TopMetal2
+     - 6.84 mA
+     - 7.53 mA
+     - 2.79%
+     - 0.97%, TopMetal2
    * - ``u_pads/pad_east_11_vdd``
      - east
-     - 11.88 mA
-     - 13.08 mA
-     - 4.84%
-     - 2.38%, TopMetal1
+     - 9.44 mA
+     - 10.39 mA
+     - 3.85%
+     - 1.78%, TopMetal1
    * - ``u_pads/pad_east_07_vdd``
      - east
-     - 8.31 mA
-     - 9.15 mA
-     - 3.39%
-     - 1.86%, TopMetal1
+     - 6.57 mA
+     - 7.23 mA
+     - 2.68%
+     - 1.44%, TopMetal1
    * - ``u_pads/pad_east_03_vdd``
      - east
-     - 8.28 mA
-     - 9.12 mA
-     - 3.38%
-     - 2.02%, TopMetal1
+     - 6.63 mA
+     - 7.30 mA
+     - 2.70%
+     - 1.22%, TopMetal1
    * - ``u_pads/pad_south_07_vdd``
      - south
-     - 2.92 mA
-     - 3.21 mA
-     - 1.19%
-     - 0.54%, TopMetal2
+     - 8.86 mA
+     - 9.75 mA
+     - 3.61%
+     - 3.63%, TopMetal2
    * - ``u_pads/pad_north_05_vdd``
      - north
-     - 1.86 mA
-     - 2.05 mA
-     - 0.76%
-     - 1.27%, TopMetal2
+     - 8.55 mA
+     - 9.41 mA
+     - 3.48%
+     - 3.66%, TopMetal2
    * - ``u_pads/pad_west_07_vss``
      - west
-     - 17.73 mA
-     - 19.51 mA
-     - **61.75%**
-     - 2.71%, TopMetal1
+     - 11.25 mA
+     - 12.38 mA
+     - 39.18%
+     - 1.84%, TopMetal1
    * - ``u_pads/pad_east_12_vss``
      - east
-     - 11.62 mA
-     - 12.79 mA
-     - 40.47%
-     - 2.15%, TopMetal1
+     - 8.21 mA
+     - 9.03 mA
+     - 28.59%
+     - 1.32%, TopMetal1
    * - ``u_pads/pad_east_08_vss``
      - east
-     - 8.70 mA
-     - 9.57 mA
-     - 30.29%
-     - 2.24%, TopMetal1
+     - 6.59 mA
+     - 7.25 mA
+     - 22.95%
+     - 1.68%, TopMetal1
    * - ``u_pads/pad_east_04_vss``
      - east
-     - 7.34 mA
-     - 8.08 mA
-     - 25.58%
-     - 1.41%, TopMetal1
+     - 4.24 mA
+     - 4.66 mA
+     - 14.75%
+     - 1.09%, TopMetal1
    * - ``u_pads/pad_north_06_vss``
      - north
-     - 5.35 mA
-     - 5.89 mA
-     - 18.65%
-     - 0.60%, TopMetal2
+     - 12.65 mA
+     - 13.93 mA
+     - **44.07%**
+     - 0.31%, TopMetal2
    * - ``u_pads/pad_south_06_vss``
      - south
-     - 2.55 mA
-     - 2.81 mA
-     - 8.89%
-     - 0.74%, TopMetal2
+     - 8.59 mA
+     - 9.46 mA
+     - 29.93%
+     - 0.20%, TopMetal2
    * - ``u_pads/pad_south_16_vss``
      - south
-     - 2.46 mA
-     - 2.71 mA
-     - 8.57%
-     - 2.68%, TopMetal1
+     - 4.33 mA
+     - 4.76 mA
+     - 15.07%
+     - 0.50%, TopMetal2
 
-The pads on the west and east sides of the die carry 91% of the ``VDD`` current
-and 81% of the ``VSS`` current, while those on the north and south sides carry
-1.9 to 5.4 mA each. The cause lies in the grid, not in the pads' distance from the
-load. Given each instance's power in sign-off's analysis, the north pad of
-``VDD`` is the nearest pad to 27% of the core's power and carries 3% of its
-current, and the north pad of ``VSS`` is the nearest to 30% and carries 10%.
-The core ring runs on TopMetal1 on its west and east sides and on TopMetal2 on
-its north and south sides. The horizontal paths (TopMetal2 stripes of 2.2 um at
-a 75.6 um pitch, and the Metal1 rails of the rows, which reach the ring) give
-each rail an average sheet conductance of about 2.4 S, nearly twice the 1.4 S
-of the vertical TopMetal1 stripes, which alone end on the north and south
-sides. The 5 um ring adds 2.9 to 4.2 mOhm per um along itself, so little
-current travels round it from the west and east sides to the north and south
-pads. The one ``VSS`` pad on the west side therefore takes that side's whole
-``VSS`` current.
+Every supply pad stays below 50% of its rating at the fast corner. The north
+and south pads carry 31% of the ``VDD`` current and 46% of the ``VSS``
+current, and the highest share is that of the north ``VSS`` pad. The core
+ring and the straps next to every pad carry at most 3.7% of their limit.
 
-The straps and the ring next to every pad carry at most 3.0% of their limit, so
-they do not set the spread, and more or wider straps would not even it out.
-A second ``VSS`` pad on the west side would share the highest current, and
-denser TopMetal1 stripes or a wider ring would move current to the north and
-south pads. Neither change was made or analysed, and the layout is as run 21
-built it.
+The grid was changed for release 1.2 to reach that spread. With the grid of
+releases 1.0 and 1.1, the west and east pads carried 91% of the ``VDD``
+current and 81% of the ``VSS`` current in run 21, and the one ``VSS`` pad on
+the west side 61.75% of its rating. The grid generator had drawn no strap from the core
+ring to the north and south pads, so these were fed only along the pad ring's
+rails. Each upright stripe now runs on past the ring into the pad rails on
+those sides (:doc:`floorplan`, Power grid), and
+:doc:`../runs/24-grid-at-placement` gives the grids that were tried.
 
 Temperature
 ~~~~~~~~~~~
@@ -510,34 +501,35 @@ The PDK states its DC current density limits for 105 °C only, and the checks
 hold those limits. The specification's 125 °C condition is therefore not
 checked, and no limit at 125 °C is assumed. For an integrator with a 125 °C
 rule, the table gives the factor by which each limit could fall before its
-item fails, at the fast corner's currents of run 21 (``power_grid.py`` and
+item fails, at the fast corner's currents of run 26 (``power_grid.py`` and
 ``io_supply.py``). The factor of each core supply pad is 100 divided by its
 share in the table above.
 
-.. list-table:: Run 21, fast corner
+.. list-table:: Run 26, fast corner
    :header-rows: 1
 
    * - item
      - highest share of the 105 °C limit
      - factor
-   * - ``sg13g2_IOPadVss`` (``u_pads/pad_west_07_vss``, Metal4 rail)
-     - 61.75%
-     - 1.62
-   * - ``sg13g2_IOPadVdd`` (``u_pads/pad_west_06_vdd``, TopMetal1 rail)
-     - 5.32%
-     - 18.8
+   * - ``sg13g2_IOPadVss`` (``u_pads/pad_north_06_vss``, Metal4 rail)
+     - 44.07%
+     - 2.27
+   * - ``sg13g2_IOPadVdd`` (``u_pads/pad_east_11_vdd``, TopMetal1 rail)
+     - 3.85%
+     - 26
    * - grid, Metal1 in cell pins (``VDD``)
-     - 52.84%
-     - 1.89
+     - 42.54%
+     - 2.35
    * - grid, Metal1 rails (``VDD``)
-     - 42.03%
-     - 2.38
-   * - grid, vias (TopVia2, ``VDD``)
-     - 7.99%
-     - 12.5
-   * - core ring and straps near a pad
-     - 3.00%
-     - 33
+     - 40.87%
+     - 2.45
+   * - grid, vias (TopVia1, ``VSS``)
+     - 6.04%
+     - 17
+   * - core ring and straps near a pad (``u_pads/pad_north_05_vdd``,
+       TopMetal2)
+     - 3.66%
+     - 27
    * - ``sg13g2_IOPadIOVss`` (``u_pads/pad_north_08_iovss``, Metal2 strap)
      - 0.57%
      - 175
@@ -549,9 +541,10 @@ share in the table above.
      - 0.040%
      - 2,501
 
-The chip passes a 125 °C rule whose limits are at least 61.8% of the 105 °C
-ones. Below that, the ``VSS`` pad ``u_pads/pad_west_07_vss`` fails first and
-the Metal1 of the standard cells' supply pins next, at 53%.
+The chip passes a 125 °C rule whose limits are at least 44.1% of the 105 °C
+ones. Below that, the ``VSS`` pad ``u_pads/pad_north_06_vss`` fails first and
+the Metal1 of the standard cells' supply pins next, at 42.5%. In run 21 the
+bound was 61.8%, set by the west ``VSS`` pad.
 
 I/O supply
 ----------
@@ -633,7 +626,7 @@ rails (51 um, 102.0 mA) bind. ``sg13g2_IOPadIOVss`` has a Metal2 strap of
 57.93 um, which binds at 115.9 mA, and climbs to a TopMetal2 rail of 50 um
 (800.0 mA).
 
-.. list-table:: Run 21, ``io_supply.py``
+.. list-table:: Run 26, ``io_supply.py``
    :header-rows: 1
 
    * - item
@@ -657,8 +650,8 @@ rails (51 um, 102.0 mA) bind. ``sg13g2_IOPadIOVss`` has a Metal2 strap of
 
 The fast corner draws the most. Nearly all of the current is that of the
 outputs on the north side, so the two north IOVDD and IOVSS pairs carry it,
-and the other supply pads carry under 2 uA each. The pinout chapter lists
-every pad's current and rating.
+and the other supply pads carry under 2 uA each. Run 21 gave the same
+figures. The pinout chapter lists every pad's current and rating.
 
 Utilization
 -----------
@@ -688,9 +681,10 @@ broken chain and ``scan_en`` tied high at its loads (scan shift, on the placed
 ``trellis``), a register left without its reset in a copy of the RTL (reset
 check, run 09), and two registers added on the decision nets (loop latency, 13
 cycles). All three pass on the routed netlists of runs 17 and 18, when the
-scan shift still shifted alone with its scan inputs driven at 10 ns, and the
-scan shift with its capture cycle passes at both drive times on the routed
-netlists of run 23.
+scan shift still shifted alone with its scan inputs driven at 10 ns. The scan
+shift with its capture cycle passes at both drive times on the routed
+netlists of runs 23 and 26, and in run 26 the reset check and the loop
+latency (11 cycles) pass as well.
 
 Planted faults
 --------------
