@@ -7,17 +7,32 @@ partition ``trellis``. The pins, the pad order and the board budgets are in
 :doc:`pinout`, and the timing of the whole chip from its pins through the pad
 cells is in :doc:`chip_timing`.
 
-The views are those of release 1.1, run 23 (commit 4c3fd03), in which both
-levels are signed off (SIGNOFF PASS, and the release bars pass at both levels).
-Release 1.1 is release 1.0 (run 21, commit 71168ac) with one functional ECO on
-its routed top: the timing loop integrator is held within 64 steps of its
-step adjustment, so that the timing loops pull in again after a loop setting
-has been changed and set back (:doc:`interface`, Loop settings). ``trellis``,
-the pins, the pad ring, the outline and the clock tree are those of release
-1.0, and every other cell stands where release 1.0 placed it. The fix has
-since been made in the RTL itself, and ``make signoff`` builds and signs off
-one layout from it, so the views that follow release 1.1 come from a new
-layout, not from an ECO.
+The views are those of release 1.2, run 26 (commit 4ffc0cd), in which both
+levels are signed off (SIGNOFF PASS) and every project check passes. Release
+1.2 is a new layout of the top. Its ``trellis`` is that of release 1.0, and its
+pins, pad order and outline are those of the earlier releases. Against release
+1.1 it changes the following:
+
+- The fix of release 1.1 is part of the RTL.
+- Every tester input is driven 8 to 12 ns after the rising edge of the test
+  clock, and ``scan_en`` is timed in ``capture`` (Test mode and scan below).
+- The sample capture registers are placed and clocked by design, and no cell
+  stands between a sample pad and its registers (:doc:`timing`, Sample
+  window).
+- The pad instances are named by side and position (:doc:`floorplan`, Pad
+  ring).
+- The core grid is strapped from the core ring to the north and south pads,
+  which holds every supply pad and grid item under 50% of its 105 C limit at
+  the fast corner (:doc:`floorplan`, Power grid).
+
+Release 1.0 is run 21 (commit 71168ac). Release 1.1 is run 23 (commit
+4c3fd03), which is release 1.0 with one functional ECO on its routed top: the
+timing loop integrator is held within 64 steps of its step adjustment, so that
+the timing loops pull in again after a loop setting has been changed and set
+back (:doc:`interface`, Loop settings). Its ``trellis``, pins, pad ring,
+outline and clock tree are those of release 1.0. ``make signoff`` builds and
+signs off the one layout of the current sources, so releases 1.0 and 1.1 are
+built from the tags ``v1.0`` and ``v1.1``.
 
 Hand-off views
 --------------
@@ -37,32 +52,32 @@ and lists their checksums in ``SHA256SUMS``. The chip's views are in
      - tape-out stream: the routed top with the routed ``trellis``, the kit's
        seal ring, and fill on Activ, GatPoly, Metal1 to Metal5, TopMetal1
        and TopMetal2
-     - no corner; the filled GDS of run 23
+     - no corner; the filled GDS of run 26
    * - ``akikiki.lef``
      - abstract for the package or the next level: a 2,445 x 2,445 um
        block with the 38 signal pins on their bond pads (TopMetal2) and the
        supply pins ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``
-     - no corner; written from the final database of run 23
+     - no corner; written from the final database of run 26
    * - ``akikiki_slow.lib``, ``akikiki_typ.lib``, ``akikiki_fast.lib``
      - timing model of the chip in mode ``func``, with the board's drivers
        left to the user
      - 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C; each written from
-       the final database of run 23 with the extraction of the kit's RC
+       the final database of run 26 with the extraction of the kit's RC
        rules and ``akikiki_views.sdc``
    * - ``akikiki.v``
      - routed netlist, for gate-level simulation and timing
-     - no corner; run 23. Cells without a signal pin (fillers, corner and
+     - no corner; run 26. Cells without a signal pin (fillers, corner and
        pad fillers) are left out, and so are the bond pads, which have no
        timing view. The antenna diodes stay, because they load their nets
    * - ``akikiki.spef``
      - parasitics of the routed top, written in the same session as the
        netlist, so that both name the same instances
      - one extraction with the kit's RC rules, as at the typical corner,
-       not one per corner; run 23
+       not one per corner; run 26
    * - ``akikiki.sdc``
      - constraints of every mode, chosen by the variable ``SIGNOFF_MODE``
        (``func`` when unset, ``shift``, ``capture``)
-     - the file that sign-off read in run 23
+     - the file that sign-off read in run 26
    * - ``akikiki_views.sdc``
      - ``akikiki.sdc`` without the board's driving cells and without the
        generated clocks ``bit_clk`` and ``out_clk``, as the Liberty views
@@ -157,6 +172,10 @@ Clocks
      - output. High for 3 core cycles (25.5 ns) and low for 2 or more, so a
        single period can be 23.5 MHz above 19.58 Msym/s
 
+In run 26 every sample window has a margin of 2.84 ns or more to those 4 ns
+on each side of the edge, at both corners (:doc:`chip_timing`, Sample
+windows).
+
 A sample clock with no edge for 64 core cycles (545 ns) is declared lost,
 and its polarization is held as in soft reset until the clock has run again
 for 64 core cycles. The bench has run the chip with the core clock 100 ppm
@@ -224,19 +243,19 @@ The core runs from ``VDD`` at 1.2 V (1.08 to 1.32 V over the corners) on
 drivers run from ``IOVDD`` on 6 ``IOVDD`` and ``IOVSS`` pairs, at 3.3 V in
 the pad library's typical corner.
 
-In run 21 the chip draws 69.7 mW on the testbench's ``test=workload`` run
+In run 26 the chip draws 69.89 mW on the testbench's ``test=workload`` run
 at the typical corner (1.20 V, 25 C). Of this, 5.48 mW is in ``trellis``,
-counted with the power of its own bench's workload, 2.99 mW in the six SRAMs
-and 2.79 mW in the pads. The static drop at the top is 0.650% (7.80 mV), and
-0.617% from the pads to the cells of ``trellis``.
+counted with the power of its own bench's workload, 3.00 mW in the six SRAMs
+and 2.86 mW in the pads. The static drop at the top is 0.520% (6.24 mV), and
+0.517% from the pads to the cells of ``trellis``.
 
-The drop analysis of run 21 puts 1.86 to 17.73 mA through each core supply
-pad, 55.75 mA in all on each rail, which is the analysis' power at 1.2 V
-without the pads' own 2.79 mW. The current density check holds each pad to a
+The drop analysis of run 26 puts 4.24 to 12.65 mA through each core supply
+pad, 55.86 mA in all on each rail, which is the analysis' power at 1.2 V
+without the pads' own 2.86 mW. The current density check holds each pad to a
 rating from its own drawn metal: 270 mA for ``sg13g2_IOPadVdd`` and 31.6 mA
-for ``sg13g2_IOPadVss``, whose Metal4 rail binds. The highest share is 56.1%
-(17.73 mA on the ``VSS`` pad ``u_pads/pad_west_07_vss``), and the core ring
-next to every pad stays under 3% of its limit. These ratings use the kit's
+for ``sg13g2_IOPadVss``, whose Metal4 rail binds. The highest share is 40.05%
+(12.65 mA on the ``VSS`` pad ``u_pads/pad_north_06_vss``), and the core ring
+next to every pad stays under 4% of its limit. These ratings use the kit's
 current density limits, which hold for 105 C. The pinout chapter (section
 Supply pins) lists every pad with its pin, side, current and rating, and the
 next section gives every rail at its worst corner, ``IOVDD`` and ``IOVSS``
@@ -248,7 +267,7 @@ Supply currents
 Each core supply pair carries the workload's current, which is highest at the
 fast corner (1.32 V), 1.10 times that of the typical corner. The I/O supply
 pairs carry the pad drivers' current and the charge of the board load at the
-outputs. The figures are those of run 21 (``corner_currents.py``,
+outputs. The figures are those of run 26 (``corner_currents.py``,
 ``power_grid.py`` and ``io_supply.py``, :doc:`checks`).
 
 .. list-table::
@@ -260,13 +279,13 @@ outputs. The figures are those of run 21 (``corner_currents.py``,
      - all pads, fast
      - highest pad, fast, and share of its rating
    * - ``VDD``, 7 pads
-     - 55.75 mA
-     - 61.37 mA
-     - 14.35 mA, 5.3% (``u_pads/pad_west_06_vdd``)
+     - 55.86 mA
+     - 61.47 mA
+     - 10.39 mA, 3.8% (``u_pads/pad_east_11_vdd``)
    * - ``VSS``, 7 pads
-     - 55.75 mA
-     - 61.37 mA
-     - 19.51 mA, 61.8% (``u_pads/pad_west_07_vss``)
+     - 55.86 mA
+     - 61.47 mA
+     - 13.93 mA, 44.1% (``u_pads/pad_north_06_vss``)
    * - ``IOVDD``, 6 pads
      - 0.82 mA
      - 0.90 mA
@@ -276,9 +295,10 @@ outputs. The figures are those of run 21 (``corner_currents.py``,
      - 0.90 mA
      - 0.66 mA, 0.6% (``u_pads/pad_north_08_iovss``)
 
-The core pads on the west and east sides of the die carry most of the
-current, because the core grid conducts better in that direction. The static
-drop at the fast corner is 0.651% of 1.32 V on ``VDD``, and the drop along the
+Every side's core pads take a part of the current, because the grid's upright
+stripes run on into the pad rails on the north and south sides. Those pads
+carry 31% of the ``VDD`` current and 46% of the ``VSS`` current. The static
+drop at the fast corner is 0.520% of 1.32 V on ``VDD``, and the drop along the
 pad ring is 13 uV on IOVDD, against 3% of each supply. The I/O currents take
 10 pF at every output and the toggle rates of the bench's workload run at
 20 Msym/s. A heavier board load raises them nearly in proportion, and the I/O
@@ -286,9 +306,10 @@ pads' ratings would be reached only at about 200 times this current.
 
 The ratings use the PDK's current density limits, which are stated for
 105 °C only. The chip stays within them as long as a 125 °C limit is at least
-61.8% of the 105 °C one. The ``VSS`` pad ``u_pads/pad_west_07_vss`` is then the
-first item to fail, and the Metal1 of the standard cells' supply pins the next,
-at 52.8%. :doc:`checks` (Temperature) lists the factor of every rated item.
+44.1% of the 105 °C one. The ``VSS`` pad ``u_pads/pad_north_06_vss`` is then
+the first item to fail, and the Metal1 of the standard cells' supply pins the
+next, at 42.5%. :doc:`checks` (Temperature) lists the factor of every rated
+item.
 
 Test mode and scan
 ------------------
@@ -323,6 +344,13 @@ the pins, and strobes the outputs in the last quarter of the 40 ns period
 inputs, and the constraints time it in ``capture`` to every scan multiplexer
 and clock gate. In functional mode both scan outputs are held low.
 
+Run 26 is signed off against these limits. Its worst tester input at the
+pins is ``rst_n``, which must settle 3.30 ns before the falling edge of
+``core_clk`` at the slow corner, 4.70 ns inside the 8 ns that the window
+leaves. ``scan_en`` keeps 4.97 ns of setup and 6.60 ns of hold in
+``capture``, and the outputs are valid 8.89 ns after the falling edge, 1.11 ns
+before the strobe (:doc:`chip_timing`, Test pins).
+
 .. list-table::
    :header-rows: 1
 
@@ -350,7 +378,7 @@ cycle in which the tester drives it, so a chain delivers each bit one shift
 cycle before its length in registers. The scan shift simulation shifts 512
 random bits through both chains, runs one capture cycle and shifts again,
 with every input driven once at 8 ns and once at 12 ns after the edge. Run
-23's routed netlists pass at both drive times (:doc:`verification`, Scan
+26's routed netlists pass at both drive times (:doc:`verification`, Scan
 shift). That simulation has no delays, so timing inside the window rests on
 static timing alone. No test patterns are delivered with the chip.
 
@@ -384,24 +412,12 @@ Known limitations
      - 57,956 logic cells against about 32,000. The two polarization
        pipelines hold 44,721 of them against about 17,000 planned
      - runs 21 and 06
-   * - the rising-edge sample setup is thin
-     - 0.08 ns at ``rhcp_data`` at the slow corner, because the test modes'
-       hold repair put about 3 ns of delay cells on these paths
-     - run 21 (:doc:`chip_timing`)
-   * - the test modes' timing of run 23
-     - run 23 was signed off against the earlier tester budget (0 to 10 ns
-       on every pin) with ``scan_en`` held by case analysis in ``capture``.
-       Its layout has not been timed against the window of 8 to 12 ns, and
-       its worst tester input path, ``rst_n`` to a falling-edge register,
-       needs the pin to settle 9.41 ns before the falling edge, where the
-       window leaves 8 ns
-     - run 23 (:doc:`chip_timing`)
    * - current limits at 125 C
      - the kit gives its current density limits for 105 C only. The highest
-       share of a supply pad rating is 61.8% at those limits with the fast
-       corner's current, so a 125 C limit must be at least 61.8% of the
+       share of a supply pad rating is 44.1% at those limits with the fast
+       corner's current, so a 125 C limit must be at least 44.1% of the
        105 C one
-     - run 21 (:doc:`checks`, Temperature)
+     - run 26 (:doc:`checks`, Temperature)
    * - the fast corner's SRAM view
      - the kit has no SRAM view at -40 C, so the fast corner reads it at
        -55 C. The top's worst hold path ends at an SRAM input
@@ -413,7 +429,8 @@ Known limitations
 Release 1.0's timing loop wound up: after ``TIMING_KI`` had been held at 15
 and set back to 4, the integrators rested at their limit with every lock flag
 high and the interpolants 1.6% slow, a false lock. Release 1.1 re-acquires
-within 2,000 symbols (the bench's ``test=spi``, run 23). With release 1.0 a
+within 2,000 symbols (the bench's ``test=spi``, run 23), and release 1.2
+holds the same fix in its RTL. With release 1.0 a
 soft reset of each polarization (``CONTROL`` bits 0 and 1) after such a
 change restarts its loops; this follows from the specification and was not
 simulated.
@@ -422,8 +439,9 @@ Release record
 --------------
 
 ``make signoff`` runs ``make handoff-check`` on the hand-off folder of the
-build. In run 23 every view of release 1.1 passed, as every view of release
-1.0 did in run 21. The figures are run 23's.
+build. In run 26 all 17 views of release 1.2 passed, as every view of
+release 1.0 did in run 21 and of release 1.1 in run 23. The figures are run
+26's.
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +474,7 @@ build. In run 23 every view of release 1.1 passed, as every view of release
      - one clock in each mode, sourced without warning
    * - ``akikiki`` GDS
      - PASS
-     - 381,965 placed cells as the DEF, die 2,445 x 2,445 um, seal ring,
+     - 382,517 placed cells as the DEF, die 2,445 x 2,445 um, seal ring,
        fill on every fill layer
    * - ``akikiki`` LEF
      - PASS
@@ -468,10 +486,10 @@ build. In run 23 every view of release 1.1 passed, as every view of release
        scan outputs, which ``func`` holds low
    * - ``akikiki`` netlist
      - PASS
-     - 60,693 instances linked at every corner
+     - 60,259 instances linked at every corner
    * - ``akikiki`` SPEF
      - PASS
-     - every driver of 60,807 nets annotated, no warning
+     - every driver of 60,381 nets annotated, no warning
    * - ``akikiki`` SDC
      - PASS
      - 7 clocks in ``func``, 1 in ``shift`` and ``capture``, sourced without
@@ -483,9 +501,10 @@ and its SPEF named 169 instances (131 antenna diodes and 38 bond pads) that
 its netlist left out. The views now drop the forwarded clocks, and the
 netlist and the SPEF are written from one session (:doc:`flow`).
 
-``make handoff-check-test`` plants one fault per view in copies of the same
-folder and needs each to fail its own view with its own cause. Every fault
-failed as listed.
+``make handoff-check-test`` plants one fault per view in copies of the
+hand-off folder and needs each to fail its own view with its own cause. On
+run 21's hand-off every fault failed as listed. It is not part of ``make
+signoff`` and was not run on run 26's hand-off.
 
 .. list-table::
    :header-rows: 1
