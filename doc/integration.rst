@@ -503,8 +503,8 @@ netlist and the SPEF are written from one session (:doc:`flow`).
 
 ``make handoff-check-test`` plants one fault per view in copies of the
 hand-off folder and needs each to fail its own view with its own cause. On
-run 21's hand-off every fault failed as listed. It is not part of ``make
-signoff`` and was not run on run 26's hand-off.
+run 21's hand-off and on run 26's every fault failed as listed. It is not
+part of ``make signoff``, and was run on run 26's build after it.
 
 .. list-table::
    :header-rows: 1
