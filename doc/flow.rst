@@ -720,9 +720,12 @@ started alone, on 8 threads pinned to processors 0 to 7.
      - ``make scan-shift``
      - 7
 
-The whole target took 15.5 minutes from a fresh clone at commit b3e9bda, with
-an empty home folder, against the aim of 20; the two mutant runs take about 5
-minutes each. It took 4 to 5 minutes before mutants joined it, when the views
+The whole target took 12.6 minutes from a fresh clone at commit 8d34ca7
+(release 1.2's records), with an empty home folder, against the aim of 20,
+and 15.5 minutes at commit b3e9bda, when it also ran release 1.1's ECO
+sources; the mutant run takes about 5 minutes. The times in the
+table are those of b3e9bda; the scan shift now runs each level at two drive
+times and takes about 45 s. It took 4 to 5 minutes before mutants joined it, when the views
 were written from the placed ``trellis``. Routing the block
 first adds about 45 s (run 10). The top is placed but not proved equal
 to its RTL in CI. Its early sign-off reads the placed DEF, because the
