@@ -242,3 +242,14 @@ the uncertainty of the specification.
      - 0
      - 0
      - 932,654
+   * - :doc:`26-release`
+     - release 1.2: the top laid out again from a clean clone; SIGNOFF PASS
+       at both levels under the new test-mode limits, every sample window
+       centred, every supply pad and grid item under 50% at the fast
+       corner's current, and every project check passes
+     - 0.860 (``trellis`` 0.512)
+     - 0
+     - 0.094 (``trellis`` 0.142)
+     - 0
+     - 0
+     - 934,750
