@@ -202,11 +202,12 @@ judges no bits (see Exact run).
      - clean in every mode; the left-out part of a single-polarization
        capture ends at once with no words
    * - ``test=exact``
-     - fixed patterns and the noiseless link in six parts, with a reset of
-       the chip before the third, fourth and sixth
+     - fixed patterns and the noiseless link in seven parts, with a reset
+       of the chip before the third, fourth and sixth
      - first capture words after a restart, zero and noise input, a frame
        across a test mode exit, a late SPI answer, the RHCP tracker while
-       LHCP alone is combined, captures of one link on both polarizations
+       LHCP alone is combined, captures of one link on both polarizations,
+       also with both timing integrators at their lower limit
      - every part passes as given in the table of the exact run
 
 Readings of the specification
@@ -315,6 +316,16 @@ checker runs throughout.
        lock, ``CAPTURE_COUNT`` and capture words 0 to 31 of both memories
      - 512 words in each part, and every LHCP word equal to the RHCP word
        at its address
+   * - timing limit
+     - the symmetry part's link goes on, with both sample clocks 980 ppm
+       slow for 400 us, the reset loop settings for the first 100 us and
+       ``TIMING_KP`` and ``TIMING_KI`` at 0 after them. The clocks then
+       return to their rate with ``TIMING_KP`` at 15 for 200 us, and the
+       reset loop settings follow
+     - a capture, ``CAPTURE_COUNT`` and capture words 0 to 63 of both
+       memories, then the lock flags 2,000 symbols after the reset settings
+     - 512 words in each part, every LHCP word equal to the RHCP word at
+       its address, and all three lock flags high
 
 The first capture words after a restart are exact because nothing has yet
 returned to the polarization. The restarted delay must take 200 samples
@@ -359,6 +370,21 @@ outside its range only to reach the late-answer status.
 In the left-out part no decision uses an RHCP sample, because LHCP alone is
 combined, so RHCP's loops must keep their reset values although its pipeline
 runs on noise.
+
+The timing limit part rests both timing integrators on their lower limit of
+-2^22. At 980 ppm slow the input lies just past the 977 ppm that the
+integrator covers alone, and outside the input rate tolerance, which the
+symmetry rule does not depend on. With both timing gains at 0 an update
+moves the integrator by the error itself, not by a multiple of 16 of it, and
+at the limit ``adj`` follows the sign of the error, so the integrator leaves
+the limit by a few LSB and returns to it many times. A limit compared a few
+LSB off would then move ``adj`` of one polarization alone by one step now and then, and its interpolants by a
+fraction of a step of ``mu``. ``TIMING_KP`` at 15 turns such a small timing
+offset into larger steps of ``adj``, so that more captured words show it.
+The catch is a matter of chance for each seed. On a copy of the RTL with the
+LHCP limit compared at -2^22 + 16, 2 to 10 of the 64 pairs differed with
+seeds 1 to 8 in Verilator, and the RTL as it stands passed with the same
+seeds.
 
 Mutants and coverage
 --------------------
@@ -416,8 +442,9 @@ loops. In the mutant run above ``RHCP_TRACK`` read 0x000803F1 where it must
 keep 0x00000400.
 
 Six survivors of the main bench remain in each release, five of them in
-both. No proof was run for any of them. Each is argued, not proved, but for
-release 1.1's new bound, which the error detector's unit test catches:
+both. No proof was run for any of them. Each is argued, not proved,
+but for release 1.1's new bound, which the error detector's unit test
+catches and the timing limit part of ``test=exact`` now catches too:
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +484,8 @@ release 1.1's new bound, which the error detector's unit test catches:
        (release 1.1)
      - the bound moves by 16 LSB of the integrator, and with ``TIMING_KP``
        at 4 or more ``adj`` is the same either way
-     - caught by the error detector's unit test, not by the main bench
+     - caught by the error detector's unit test, and by ``test=exact``
+       since its timing limit part
    * - LHCP squaring pass flag without reset
      - a power-up value of 1 lasts one cycle after reset and starts one pass
        on zero operands, which adds nothing
@@ -504,7 +532,13 @@ lower bound compared at -2^22 + 16 (bit 4 of the constant inverted). With
 sets them, that bound differs by at most 15 LSB, which never changes ``adj``.
 The error detector's unit test brings the integrator within 16 LSB of each
 limit with ``TIMING_KP`` at 0 and catches it (``adj at cycle 1588: -65,
-model -64``), but sign-off counts the main bench alone.
+model -64``), but sign-off counts the main bench alone. The timing limit
+part of ``test=exact`` now brings the main bench there too.
+``signoff run signoff/akikiki.toml -j 4 --only lock,design,bench,mutants``
+on commit ec5005b, which adds that part, catches 27 of 30 mutants over all modules
+and 18 of 20 in control logic, against 26 and 18 on commit 271616b without
+it, with the same draw. ``test=exact`` catches the bound, and the five other
+survivors are those of the table.
 
 The run at commit 689ccf5 reaches 97.9% of the RTL's lines (1,330 of 1,358)
 and 96.7% of its branches (556 of 575) with the link bench alone (bar 90%).
@@ -917,7 +951,11 @@ and the release bars pass at both levels. Run 23, release 1.1 at commit
 pass on the RTL and, from three random starts and all ones, on the
 synthesized and routed netlists of the ECO, its bench catches 26 of 30 and 18
 of 20 mutants and reaches 98.2% of lines and 97.0% of branches, and the
-release bars pass at both levels.
+release bars pass at both levels. With the timing limit part, on commit
+ec5005b, the twelve runs took 11.2 s of Verilator time together, of which
+``test=exact`` took 1.6 s for 1,955 us of simulated time (7.6 s and 0.5 s
+for 891 us in the same kind of run without it, at another load of the
+machine).
 
 These weaknesses and misses are open:
 
@@ -926,9 +964,13 @@ These weaknesses and misses are open:
   This rests on the reference model; no run of the bench drives it.
 - The gain accumulator holds the weight at 4,095 for up to 26 us after it
   has been driven to its top. This rests on the reference model alone.
-- Six survivors of the top and one mutant of an earlier draw of the
+- Five survivors of the top and one mutant of an earlier draw of the
   partition are argued, not proved. The partition's draws of ``--seed`` 2
   to 5 have not been run with the partition bench as the main bench.
+- The timing limit part catches a lower integrator limit compared a few LSB
+  off only by chance on each seed. Seeds 1 to 8 caught it.
+- The timing limit part's check that all three lock flags are high after
+  the reset settings return has not been seen to fail on a bad input.
 - The limits of the bench above stand, among them the lowest symbol rate,
   which is not run.
 - The scan shift simulation has no delays, so it says nothing of timing at
@@ -944,4 +986,6 @@ the run at commit 689ccf5 make the test mode exit, zero input, first words,
 left-out and symmetry parts of ``test=exact`` fail. The late read's checks
 were seen to fail on a mutant whose held SPI answer is never loaded while
 they were a run of the separate exact bench, and have not been seen to fail
-since they moved into ``test=exact``.
+since they moved into ``test=exact``. The timing limit part fails on the
+copy of the RTL with the LHCP lower limit compared at -2^22 + 16, with 6 of
+64 pairs differing under sign-off's bench and 4 in the simulator (seed 1).
