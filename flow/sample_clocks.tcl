@@ -126,12 +126,11 @@ foreach polarization {lhcp rhcp} {
     }
   }
 
-  # sample registers by clock polarity and by the half of the pads that they sit at
+  # sample registers by clock polarity
   set mux_output [[$mux findITerm X] getNet]
-  lassign [$mux getLocation] mux_x mux_y
   set along [expr {$polarization eq "lhcp" ? 1 : 0}]
   # the head of a scan chain takes its scan input from a sample pad, so it is clocked like them
-  set groups [dict create]
+  set edges [dict create]
   set count 0
   foreach bterm [$block getBTerms] {
     if {![string match "${polarization}_data\\\[*" [$bterm getName]]} continue
@@ -149,14 +148,25 @@ foreach polarization {lhcp rhcp} {
         if {$polarity < 0} {
           error "[$register getName] is not clocked through buffers and inverters from the multiplexer"
         }
-        set position [lindex [$register getLocation] $along]
-        set half [expr {$position < [lindex [list $mux_x $mux_y] $along] ? "low" : "high"}]
-        dict lappend groups [list [expr {$polarity ? "fall" : "rise"}] $half] $register
+        set location [$register getLocation]
+        dict lappend edges [expr {$polarity ? "fall" : "rise"}] \
+          [list [lindex $location $along] [lindex $location [expr {1 - $along}]] [$register getName] $register]
       }
     }
   }
   if {$count != 20} {
     error "$polarization has $count sample registers"
+  }
+
+  # Each edge's registers are split into halves by their place along the pad row. The falling-edge
+  # registers stand in a stack near the clock pad, so a split at the multiplexer's place could put
+  # them all on one branch.
+  set groups [dict create]
+  dict for {edge entries} $edges {
+    set sorted [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $entries]]]
+    set low [expr {([llength $sorted] + 1) / 2}]
+    dict set groups [list $edge low] [lmap entry [lrange $sorted 0 [expr {$low - 1}]] {lindex $entry 3}]
+    dict set groups [list $edge high] [lmap entry [lrange $sorted $low end] {lindex $entry 3}]
   }
 
   # A trunk beside the multiplexer drives the domain's tree and a buffer at the middle of each group
