@@ -44,8 +44,8 @@ COMMON_FLOW := flow/common.tcl flow/tracks.tcl flow/fastroute.tcl flow/place_rep
 SCAN_FLOW := flow/scan_common.tcl flow/scan_stitch.tcl
 TRELLIS_FLOW := flow/trellis/config.mk $(wildcard flow/trellis/*.tcl) $(COMMON_FLOW)
 LATE_FLOW := flow/tree_repair.tcl flow/stage_report.tcl
-TOP_LATE_FLOW := $(LATE_FLOW) flow/block_antennas.tcl flow/pad_registers.tcl flow/early_clocks.tcl flow/sample_clocks.tcl \
-  flow/test_modes.tcl
+TOP_LATE_FLOW := $(LATE_FLOW) flow/block_antennas.tcl flow/pad_registers.tcl flow/clock_gates.tcl flow/early_clocks.tcl \
+  flow/sample_clocks.tcl flow/test_modes.tcl
 
 $(TRELLIS)/synth.inputs: FORCE
 	$(call stamp,$@,$(RTL) constraints/trellis.sdc tools/synth.tcl tools/tools.mk)

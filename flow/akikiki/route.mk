@@ -3,8 +3,9 @@
 # Unbounded, the tree builder spends skew on setup paths, so the skew is bounded to 0.3 ns.
 export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.3
 
-# the registers of the status outputs and out_clk are moved to their pads before the tree is built
-export PRE_CTS_TCL = $(FLOW_DIR)/pad_registers.tcl
+# the clock gates are moved to their registers, and the registers of the status outputs and out_clk to
+# their pads, before the tree is built
+export PRE_CTS_TCL = $(FLOW_DIR)/akikiki/pre_cts.tcl
 
 # setup and hold are repaired in the hook once the tree is built, with the constraints read again,
 # after the registers of the status outputs and out_clk have been moved to an earlier clock
