@@ -41,7 +41,7 @@ place: trellis-place akikiki-place
 TRELLIS := $(FLOW_BUILD)/trellis
 TRELLIS_RESULTS := $(TRELLIS)/results/ihp-sg13g2/trellis/base
 COMMON_FLOW := flow/common.tcl flow/tracks.tcl flow/fastroute.tcl flow/place_repair.tcl
-SCAN_FLOW := flow/scan_common.tcl flow/scan_stitch.tcl
+SCAN_FLOW := flow/scan_common.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
 TRELLIS_FLOW := flow/trellis/config.mk $(wildcard flow/trellis/*.tcl) $(COMMON_FLOW)
 LATE_FLOW := flow/tree_repair.tcl flow/stage_report.tcl
 TOP_LATE_FLOW := $(LATE_FLOW) flow/block_antennas.tcl flow/pad_registers.tcl flow/clock_gates.tcl flow/early_clocks.tcl \

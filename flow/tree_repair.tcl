@@ -3,6 +3,13 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
+# the spare registers are on the tree now, and repair leaves them as they are
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # the scan stitching joins scan_in straight to the first register of its chain, so every input that
 # meets logic directly, not through a buffer or a pad cell, gets a buffer at its pin
 foreach bterm [[ord::get_db_block] getBTerms] {

@@ -51,6 +51,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/akikiki/pad_straps.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/akikiki/global_place.tcl
+# every logic cell within 200 um of a spare module
+export SPARE_REACH = 200
 export TRELLIS_SCAN = $(WORK_HOME)/../trellis/results/ihp-sg13g2/trellis/base/scan_chains.txt
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1

@@ -1,5 +1,6 @@
-# sample registers by their pads, then the chains by location
+# sample registers by their pads, the spare modules clear of them, then the chains by location
 source $::env(FLOW_DIR)/sample_registers.tcl
+source $::env(FLOW_DIR)/spare_cells.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # no repair cell joins a sample pad to its registers

@@ -28,7 +28,9 @@ export PDN_TCL = $(FLOW_DIR)/trellis/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/trellis/global_place.tcl
+# every logic cell within 200 um of a spare module
+export SPARE_REACH = 200
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 include $(PROJECT_DIR)/flow/trellis/route.mk

@@ -1,0 +1,3 @@
+# spare modules first, so that their registers join the chains
+source $::env(FLOW_DIR)/spare_cells.tcl
+source $::env(FLOW_DIR)/scan_stitch.tcl
