@@ -212,23 +212,29 @@ $(AKIKIKI)/abstract.done: $(AKIKIKI)/abstract.inputs $(AKIKIKI)/final.done
 HANDOFF ?= $(FLOW_BUILD)/handoff
 HANDOFF_TOP ?= akikiki
 HANDOFF_TOP_RESULTS = $(FLOW_BUILD)/$(HANDOFF_TOP)/results/ihp-sg13g2/akikiki/base
-# LEVEL, GDS, CONSTRAINTS, FLOW FOLDER; the netlist and its parasitics come from one session, so
-# that each names the same instances
+# LEVEL, GDS, CONSTRAINTS, FLOW FOLDER, FINAL DEF, LEF; the netlist and its parasitics come from one
+# session, so that each names the same instances. The spare list stops the hand-off on a layout without
+# spares or with an incomplete module, and leaves their reach to the project checks.
 handoff_level = mkdir -p $(HANDOFF)/$(1) && cp $(2) $(HANDOFF)/$(1)/$(1).gds \
   && cp $(FLOW_BUILD)/$(4)/abstract/$(1).lef $(FLOW_BUILD)/$(4)/abstract/$(1)_*.lib $(HANDOFF)/$(1)/ \
   && $(call layout,$(4),run RUN_SCRIPT=$(CURDIR)/flow/handoff_netlist.tcl RUN_LOG_NAME_STEM=6_4_handoff \
     HANDOFF_NETLIST=$(abspath $(HANDOFF))/$(1)/$(1).v HANDOFF_SPEF=$(abspath $(HANDOFF))/$(1)/$(1).spef) \
-  && cp $(3) $(HANDOFF)/$(1)/
+  && cp $(3) $(HANDOFF)/$(1)/ \
+  && python3 scripts/spare_cells.py --level $(1) --def $(5) $(addprefix --lef ,$(6)) --items modules \
+    --csv $(HANDOFF)/$(1)/$(1)_spares.csv
 
 $(FLOW_BUILD)/handoff.inputs: FORCE
-	$(call stamp,$@,flow/handoff_netlist.tcl constraints/trellis.sdc constraints/trellis_views.sdc \
+	$(call stamp,$@,flow/handoff_netlist.tcl scripts/spare_cells.py scripts/layout_reader.py \
+	  constraints/trellis.sdc constraints/trellis_views.sdc \
 	  constraints/akikiki.sdc constraints/akikiki_views.sdc)
 
 $(HANDOFF)/SHA256SUMS: $(TRELLIS)/abstract.done $(FLOW_BUILD)/$(HANDOFF_TOP)/abstract.done \
   $(HANDOFF_TOP_RESULTS)/6_filled.gds $(FLOW_BUILD)/handoff.inputs
 	rm -rf $(HANDOFF)
-	$(call handoff_level,trellis,$(TRELLIS_RESULTS)/6_final.gds,constraints/trellis.sdc constraints/trellis_views.sdc,trellis)
-	$(call handoff_level,akikiki,$(HANDOFF_TOP_RESULTS)/6_filled.gds,constraints/akikiki.sdc constraints/akikiki_views.sdc,$(HANDOFF_TOP))
+	$(call handoff_level,trellis,$(TRELLIS_RESULTS)/6_final.gds,constraints/trellis.sdc constraints/trellis_views.sdc,trellis,\
+	  $(TRELLIS_RESULTS)/6_final.def,$(KIT_LEFS))
+	$(call handoff_level,akikiki,$(HANDOFF_TOP_RESULTS)/6_filled.gds,constraints/akikiki.sdc constraints/akikiki_views.sdc,$(HANDOFF_TOP),\
+	  $(HANDOFF_TOP_RESULTS)/6_final.def,$(TOP_LEFS))
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 	cat $@
 
@@ -272,6 +278,7 @@ handoff-check-test:
 	$(call expect_handoff_failure,netlist_unlinked,trellis,trellis/netlist,sg13g2_sdfrbpq_missing)
 	$(call expect_handoff_failure,spef_truncated,trellis,trellis/spef,drivers without parasitics)
 	$(call expect_handoff_failure,sdc_renamed,trellis,trellis/sdc,core_clock)
+	$(call expect_handoff_failure,spares_master,trellis,trellis/spares,listed as sg13g2_inv_2)
 	@echo "PASS handoff-check-test: every planted fault failed its view"
 
 akikiki-views: $(AKIKIKI)/abstract.done

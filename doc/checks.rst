@@ -6,8 +6,9 @@ The sign-off command judges each level on its own and times the top with the
 leaves out: flat timing of the whole chip, clock latency and skew across the
 hierarchy, the drop shares of the two levels, current density in the power
 grid, the core supply at its worst corner, the I/O supply of the pad ring,
-the utilization of the final layout, and the cells on the pads' input paths. They read only the folders of
-whole sign-off runs, whose paths are the make variables ``TRELLIS_SIGNOFF`` and
+the utilization of the final layout, the spare cells, and the cells on the
+pads' input paths. They read only the folders of whole sign-off runs, whose
+paths are the make variables ``TRELLIS_SIGNOFF`` and
 ``AKIKIKI_SIGNOFF`` (``scripts/checks.mk``). Each check prints one ``PASS`` or
 ``FAIL`` line per item and exits with an error on any failed item, on a missing
 file and on anything that it cannot read. The timing scripts run in the
@@ -75,10 +76,21 @@ timer, for the reason given under Core supply at its worst corner.
        ``PAD_PATHS_NETLIST``)
      - the delay cells, buffers and inverters behind every input pad, and
        that no such cell stands between a sample pad and its registers
+   * - ``trellis-spares``, ``akikiki-spares``
+     - ``spare_cells.py``
+     - ``layout/final.def`` of each run and the LEF
+     - the spare modules, the distance from every logic cell to the nearest
+       module, and that no spare stands over a macro or in the keep-out
    * - ``project-checks``
      -
      -
      - all of the above
+   * - ``base-layers``
+     - ``base_layers.py``
+     - the GDS of a release and of a change in metal alone (make variables
+       ``BASE_GDS`` and ``ECO_GDS``), the PDK's layer map and KLayout layer
+       properties
+     - that every base layer of the two files is the same
    * - ``project-checks-test``
      - ``tests/cases/project_checks/plant_faults.sh``
      - faulty copies of the ``trellis`` run, tightened limits
@@ -663,6 +675,79 @@ The floorplan check cannot serve the final layout: it stops on a routed
 database at its search for signal wires above Metal5. ``trellis`` is held to
 the bound of its placement check, 60%, and the chip to 52%.
 
+Spare cells
+-----------
+
+Each level carries spare modules for changes in metal alone. A module is a
+row of 11 cells, each named ``spare_NN_KIND`` after the module's index at its
+level, and all of them are FIXED.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+   * - ``inv_a``, ``inv_b``
+     - ``sg13g2_inv_1``
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+   * - ``aoi21``
+     - ``sg13g2_a21oi_1``
+   * - ``oai21``
+     - ``sg13g2_o21ai_1``
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+   * - ``tielo_a``, ``tielo_b``
+     - ``sg13g2_tielo``
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+
+``spare_cells.py`` judges three items on the final DEF of a level.
+``spare_modules`` counts the modules and fails when there are none, when a
+module lacks a kind, holds one twice or has a cell on another master, when a
+spare is not FIXED or a module spans more than one row, and on an instance
+named ``spare_`` that is no spare kind. ``spare_reach`` takes every standard
+cell but fillers, decaps, antenna diodes and the spares as a logic cell, and
+fails when the centre of any logic cell lies more than 200 um (make variable
+``SPARE_REACH_UM``) from the centre of the nearest module. It prints the
+largest distance, the cell where it occurs and the count of logic cells
+beyond the limit. ``spare_clear`` fails on a spare cell that overlaps a
+macro (the SRAMs, and ``trellis`` at the top) or, at the top, the 250 um
+keep-out in the northeast corner of the core. The cells of ``trellis`` are
+judged in its own run only. The same script writes the spare list of the
+hand-off (:doc:`integration`).
+
+Base layers
+-----------
+
+A change in metal alone must leave every layer up to and including the
+contacts as it is. ``make base-layers`` compares the GDS of the release
+(``BASE_GDS``) with that of the change (``ECO_GDS``) in KLayout, one layer
+and datatype at a time. It reads these two files, not a sign-off run. The
+PDK's layer map sorts the layers. Every datatype of Metal1 to Metal5, Via1
+to Via4, TopVia1, TopVia2, TopMetal1 and TopMetal2 is left out, and every
+other layer with a shape in either file is compared, a layer that the map
+does not name included. The map does not name Passiv, so the passivation
+openings are compared too. The names in the report come from the PDK's
+KLayout layer properties.
+
+Each layer is flattened into a region of KLayout's hierarchical mode, and
+the two regions are compared by XOR, so a shape counts as changed only where
+the drawn area of the layer changes. The labels on a layer are compared by
+text and place. A layer that holds shapes in one file only fails. Each layer
+prints its shape count with ``PASS`` or ``FAIL``, and a last line gives the
+verdict. Each file must have exactly one top cell.
+
+The fill on Activ and GatPoly is a base layer, so a change whose fill step
+redraws it fails. ``make base-layers-test`` makes two copies of
+``BASE_GDS``, one with a logic cell moved by one site (0.48 um) and one with
+a Metal2 rectangle added. The release against itself and against the added
+Metal2 must pass, and the moved cell must fail on Activ.
+
 Routed netlists
 ---------------
 
@@ -746,5 +831,8 @@ Planted faults
        registers in a copy of the top's netlist
      - pad paths, ``lhcp_data[3]``, 1 delay cell (run 25's first routed
        layout)
+   * - the 11 cells of spare module 00 taken out of the final layout of
+       ``trellis``
+     - spares, ``spare_reach``
 
 Run 14 has the figures of both levels.

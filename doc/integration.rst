@@ -84,6 +84,13 @@ and lists their checksums in ``SHA256SUMS``. The chip's views are in
        were written. ``out_clk`` is then an output of ``core_clk`` with an
        arc of its own, like the status outputs
      - as above
+   * - ``akikiki_spares.csv``
+     - the spare cells of the top for a change in metal alone: instance,
+       cell, lower left corner in um, orientation and module, one cell a
+       line under a comment line that names its generator
+     - no corner; written from the final DEF by ``scripts/spare_cells.py``,
+       which stops the hand-off on a layout without spares or with an
+       incomplete module
 
 The ``trellis/`` folder holds the same set for the partition. Its GDS has no
 seal ring and no fill of its own, because the top places both. Its
@@ -138,6 +145,11 @@ failed view and on a view that gives no figure. The make variables
    * - SDC
      - sourced in ``func``, ``shift`` and ``capture`` at every corner, and
        the views' file in ``func``, with no warning or error
+   * - spares
+     - the list parses, with its comment line and header. Every listed cell
+       is in the level's final DEF with the same cell, place and
+       orientation, belongs to the module that the line names, and every
+       spare cell of the DEF is listed
 
 A read that stops, and any warning of the timer or of KLayout on a hand-off
 view, fails that view. Warnings on the kit's own LEF files are not judged.
@@ -504,7 +516,10 @@ netlist and the SPEF are written from one session (:doc:`flow`).
 ``make handoff-check-test`` plants one fault per view in copies of the
 hand-off folder and needs each to fail its own view with its own cause. On
 run 21's hand-off and on run 26's every fault failed as listed. It is not
-part of ``make signoff``, and was run on run 26's build after it.
+part of ``make signoff``, and was run on run 26's build after it. The fault
+of the spare list came after run 26, and so far only the read-back of the
+list alone has been seen to fail on it, not a whole ``make
+handoff-check-test``.
 
 .. list-table::
    :header-rows: 1
@@ -530,6 +545,10 @@ part of ``make signoff``, and was run on run 26's build after it.
      - ``trellis/spef``: 2,229 drivers without parasitics
    * - ``core_clk`` renamed ``core_clock`` in ``trellis.sdc``
      - ``trellis/sdc``: one warning, port ``core_clock`` not found
+   * - the first inverter of ``trellis_spares.csv`` listed as
+       ``sg13g2_inv_2``
+     - ``trellis/spares``: listed as ``sg13g2_inv_2``, ``sg13g2_inv_1`` in
+       the DEF
 
 Not checked: the GDS against the kit's DRC and LVS decks (sign-off ran both
 on the same layout) and the Liberty views' figures against flat timing.

@@ -166,6 +166,24 @@ akikiki-utilization:
 	  --block $(TRELLIS_SIGNOFF)/layout/final.def $(addprefix --lef ,$(TOP_LEFS)) \
 	  --keepout $$(sed -n 's/^export KEEPOUT_SIZE = //p' flow/akikiki/config.mk) --limit $(CHIP_UTILIZATION_PCT)
 
+# Spare modules of the final layouts, for changes in metal alone. Every logic cell must lie within
+# SPARE_REACH_UM of the centre of a module, and no spare may stand over a macro or in the keep-out.
+# The flow places the modules for 200 um after global placement; legalization then moves some cells
+# into the foot of the channel between the south SRAMs, where the RHCP sample cluster keeps modules
+# out, so the final layout is held to 220 um.
+SPARE_REACH_UM := 220
+
+.PHONY: trellis-spares akikiki-spares
+
+trellis-spares:
+	python3 scripts/spare_cells.py --level trellis --def $(TRELLIS_SIGNOFF)/layout/final.def \
+	  $(addprefix --lef ,$(KIT_LEFS)) --limit $(SPARE_REACH_UM)
+
+akikiki-spares:
+	python3 scripts/spare_cells.py --level akikiki --def $(AKIKIKI_SIGNOFF)/layout/final.def \
+	  $(addprefix --lef ,$(TOP_LEFS)) --keepout $$(sed -n 's/^export KEEPOUT_SIZE = //p' flow/akikiki/config.mk) \
+	  --limit $(SPARE_REACH_UM)
+
 .PHONY: project-checks
 
 # Every pad input path of the chip is counted, and no delay cell, buffer or inverter may stand
@@ -179,9 +197,9 @@ akikiki-pad-paths:
 	mkdir -p $(CHECKS)/pad_paths
 	python3 scripts/pad_paths.py --netlist $(PAD_PATHS_NETLIST) --label akikiki --report $(CHECKS)/pad_paths/akikiki.tsv
 
-project-checks: trellis-flat-timing trellis-power-grid trellis-utilization \
+project-checks: trellis-flat-timing trellis-power-grid trellis-utilization trellis-spares \
   akikiki-flat-timing akikiki-port-skew akikiki-power-grid akikiki-power-grid-worst akikiki-io-supply \
-  akikiki-utilization akikiki-pad-paths
+  akikiki-utilization akikiki-pad-paths akikiki-spares
 
 # each check must fail on a planted fault: trellis runs with a fault each, a tightened clock, limits
 # and currents
@@ -212,6 +230,7 @@ project-checks-test:
 	$(call expect_failure,sample_delay,akikiki-pad-paths PAD_PATHS_NETLIST=$(FAULTS)/sample_delay.v,pad_paths)
 	$(call expect_failure,no_voltage,trellis-power-grid TRELLIS_SIGNOFF=$(FAULTS)/no_voltage,inputs)
 	$(call expect_failure,utilization,akikiki-utilization CHIP_UTILIZATION_PCT=45,utilization)
+	$(call expect_failure,spare_gap,trellis-spares TRELLIS_SIGNOFF=$(FAULTS)/spare_gap,spare_reach)
 	$(call expect_failure,corner_spef,akikiki-corner-power AKIKIKI_SIGNOFF=$(FAULTS)/corner_spef POWER_ROLES=fast,inputs)
 	$(call expect_failure,corner_cut,akikiki-corner-power AKIKIKI_SIGNOFF=$(FAULTS)/corner_cut POWER_ROLES=slow,parasitics)
 	$(call expect_failure,io_open,akikiki-io-supply IO_DEF=$(FAULTS)/io_open.def,io_ring)
@@ -222,6 +241,35 @@ project-checks-test:
 
 flat-timing-tight:
 	$(call flat_timing,trellis,$(TRELLIS_SIGNOFF),,$(TIGHT_SDC),$(CHECKS)/flat/trellis)
+
+# Base layers of a change in metal alone: every layer up to and including contacts must equal the
+# release's. The layer map sorts the layers, and a layer that it does not name is compared.
+BASE_GDS ?= $(AKIKIKI_RESULTS)/6_filled.gds
+ECO_GDS ?= $(FLOW_BUILD)/akikiki_spare_eco/results/ihp-sg13g2/akikiki/base/6_filled.gds
+LAYER_NAMES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+BASE_LAYERS_TEST := $(CHECKS)/base_layers_test
+
+.PHONY: base-layers base-layers-test
+
+base-layers:
+	$(PIN_THREADS) $(PYTHON_EXE) scripts/base_layers.py --base $(BASE_GDS) --eco $(ECO_GDS) \
+	  --layer-map $(LAYER_MAP) --layer-names $(LAYER_NAMES) --threads $(THREADS)
+
+# the release must pass against itself and against a copy with a Metal2 rectangle added, and fail on
+# Activ against a copy with one cell moved by one site
+base-layers-test:
+	rm -rf $(BASE_LAYERS_TEST)
+	$(PIN_THREADS) $(PYTHON_EXE) tests/cases/base_layers/make_copies.py $(BASE_GDS) $(BASE_LAYERS_TEST)
+	$(MAKE) --no-print-directory base-layers ECO_GDS=$(BASE_GDS) > $(BASE_LAYERS_TEST)/same.log 2>&1; status=$$?; \
+	  grep -h '^PASS base_layers:' $(BASE_LAYERS_TEST)/same.log && test $$status -eq 0
+	$(MAKE) --no-print-directory base-layers ECO_GDS=$(BASE_LAYERS_TEST)/extra_metal2.gds \
+	  > $(BASE_LAYERS_TEST)/extra_metal2.log 2>&1; status=$$?; \
+	  grep -h '^PASS base_layers:' $(BASE_LAYERS_TEST)/extra_metal2.log && test $$status -eq 0
+	$(MAKE) --no-print-directory base-layers ECO_GDS=$(BASE_LAYERS_TEST)/moved_cell.gds \
+	  > $(BASE_LAYERS_TEST)/moved_cell.log 2>&1; status=$$?; \
+	  grep -h '^FAIL base_layers' $(BASE_LAYERS_TEST)/moved_cell.log; \
+	  test $$status -ne 0 && grep -q '^FAIL base_layers/Activ.drawing 1/0' $(BASE_LAYERS_TEST)/moved_cell.log
+	@echo "PASS base-layers-test: the same and the added Metal2 passed, the moved cell failed"
 
 # pinout chapter from the final layout of the top and the power grid check of the same run
 PINOUT_DEF ?= $(AKIKIKI_RESULTS)/6_final.def

@@ -1,76 +1,28 @@
 #!/usr/bin/env python3
 """Utilization of the final layout: standard cells of every level and the SRAMs over the core less the keep-out."""
 import argparse
-import re
 import sys
 
-
-def macro_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if words[:1] in (["MACRO"], ["SITE"]) and len(words) == 2:
-                    name = words[1]
-                    sizes[name] = {"class": None, "size": None}
-                elif name and words[:1] == ["CLASS"] and sizes[name]["class"] is None:
-                    sizes[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-                elif name and words[:1] == ["SIZE"]:
-                    sizes[name]["size"] = (float(words[1]), float(words[3]))
-                elif words[:2] == ["END", name]:
-                    name = None
-    return sizes
+from layout_reader import Layout, macro_sizes
 
 
 def read_layout(path, sizes, site_name):
     """Core from the rows, and the area of each master placed."""
-    units = None
-    rows = []
+    layout = Layout(path)
+    core = layout.core(sizes, site_name) if layout.units is not None else None
+    if core is None:
+        raise SystemExit(f"FAIL inputs: {path} has no units or no rows")
     areas = {}
     unknown = set()
-    with open(path) as layout:
-        inside = False
-        statement = ""
-        for line in layout:
-            if units is None:
-                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
-                if match:
-                    units = float(match.group(1))
-            if line.startswith("ROW ") and line.split()[2] == site_name:
-                words = line.split()
-                x, y, count_x, count_y, step_x, step_y = (int(words[i]) for i in (3, 4, 7, 9, 11, 12))
-                site = sizes.get(words[2], {}).get("size")
-                if site is None:
-                    raise SystemExit(f"FAIL inputs: site {words[2]} of {path} is in no LEF")
-                rows.append((x, y, x + max(count_x - 1, 0) * step_x + site[0] * units,
-                             y + max(count_y - 1, 0) * step_y + site[1] * units))
-            if line.startswith("COMPONENTS"):
-                inside = True
-                continue
-            if line.startswith("END COMPONENTS"):
-                break
-            if inside:
-                statement += line
-                if statement.rstrip().endswith(";"):
-                    words = statement.split()
-                    statement = ""
-                    master = words[2]
-                    if master not in sizes or sizes[master]["size"] is None:
-                        unknown.add(master)
-                        continue
-                    width, height = sizes[master]["size"]
-                    areas[master] = areas.get(master, 0.0) + width * height
-    if units is None or not rows:
-        raise SystemExit(f"FAIL inputs: {path} has no units or no rows")
+    for item in layout.components:
+        if item.master not in sizes or sizes[item.master]["size"] is None:
+            unknown.add(item.master)
+            continue
+        width, height = sizes[item.master]["size"]
+        areas[item.master] = areas.get(item.master, 0.0) + width * height
     if unknown:
         raise SystemExit(f"FAIL inputs: masters of {path} in no LEF: {sorted(unknown)[:5]}")
-    x0 = min(row[0] for row in rows) / units
-    y0 = min(row[1] for row in rows) / units
-    x1 = max(row[2] for row in rows) / units
-    y1 = max(row[3] for row in rows) / units
-    return (x0, y0, x1, y1), areas
+    return tuple(value / layout.units for value in core), areas
 
 
 def cell_area(areas, sizes):

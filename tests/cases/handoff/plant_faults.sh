@@ -73,3 +73,10 @@ copy sdc_renamed
 rm "$out/sdc_renamed/trellis/trellis.sdc"
 sed 's/get_ports core_clk/get_ports core_clock/' "$handoff/trellis/trellis.sdc" > "$out/sdc_renamed/trellis/trellis.sdc"
 grep -q 'get_ports core_clock' "$out/sdc_renamed/trellis/trellis.sdc"
+
+# a listed spare on another master than the layout's
+copy spares_master
+rm "$out/spares_master/trellis/trellis_spares.csv"
+awk -F, -v OFS=, '!done && $2 == "sg13g2_inv_1" { $2 = "sg13g2_inv_2"; done = 1 } { print }' \
+  "$handoff/trellis/trellis_spares.csv" > "$out/spares_master/trellis/trellis_spares.csv"
+grep -q ',sg13g2_inv_2,' "$out/spares_master/trellis/trellis_spares.csv"

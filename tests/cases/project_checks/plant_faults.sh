@@ -41,6 +41,18 @@ copy no_via1
 rm "$out/no_via1/layout/final.def"
 sed '/^SPECIALNETS/,/^END SPECIALNETS/{/ via1_2_[^;]*$/d}' "$run/layout/final.def" > "$out/no_via1/layout/final.def"
 
+# the cells of spare module 00 taken out of the final layout, so that the logic around it has no module near
+mkdir -p "$out/spare_gap/layout"
+awk '
+  function spare() { return section && $1 == "-" && $2 ~ /^([^ ]*\/)?spare_00_[a-z0-9_]+$/ }
+  /^COMPONENTS / { section = 1 }
+  /^END COMPONENTS/ { section = 0 }
+  FNR == NR { removed += spare(); next }
+  /^COMPONENTS / { print "COMPONENTS", $2 - removed, ";"; next }
+  spare() { next }
+  { print }
+  END { if (removed != 11) exit 1 }' "$run/layout/final.def" "$run/layout/final.def" > "$out/spare_gap/layout/final.def"
+
 # faulty copies of the top's drop analysis, when the top's run is given as a third argument
 [ -n "$3" ] || exit 0
 top=$(readlink -f "$3")
