@@ -107,6 +107,7 @@ POWER_TIMER := sta
 power_session = FLAT_TOP=akikiki FLAT_TOP_RUN=$(abspath $(AKIKIKI_SIGNOFF)) \
   FLAT_BLOCK_RUNS="u_core/u_trellis=$(abspath $(TRELLIS_SIGNOFF))" FLAT_SDC=$(CURDIR)/constraints/akikiki.sdc \
   FLAT_MODE=func FLAT_ROLE=$(1) FLAT_CORNER=$(CORNER_$(1)) FLAT_LIBS="$(LIBS_$(1))" FLAT_ROOT=$(CURDIR) \
+  FLAT_METAL_ONLY="$(FLAT_METAL_ONLY)" \
   FLAT_REPORTS=$(abspath $(POWER)) $(PIN_THREADS) $(POWER_TIMER) -no_splash -threads 4 -exit \
   $(CURDIR)/scripts/corner_power.tcl > $(POWER)/corner_power_$(1).log 2>&1
 

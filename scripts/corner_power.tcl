@@ -1,62 +1,8 @@
-set top $::env(FLAT_TOP)
-set corner $::env(FLAT_CORNER)
-set check "$top/$::env(FLAT_MODE)/$corner"
+source [file join [file dirname [info script]] flat_read.tcl]
 
-proc fail {item detail} {
-  global check
-  puts "FAIL $item/$check: $detail"
-  exit 1
-}
-
-# inputs
-set netlists {}
-set parasitics {}
-foreach entry $::env(FLAT_BLOCK_RUNS) {
-  lassign [split $entry =] instance run
-  lappend netlists $run/layout/final.v
-  lappend parasitics [list $instance $run/parasitics/$corner.spef]
-}
-lappend netlists $::env(FLAT_TOP_RUN)/layout/final.v
-lappend parasitics [list {} $::env(FLAT_TOP_RUN)/parasitics/$corner.spef]
-set missing {}
-foreach file [concat $::env(FLAT_LIBS) $netlists [lmap entry $parasitics {lindex $entry 1}] $::env(FLAT_SDC)] {
-  if {![file readable $file]} {
-    lappend missing $file
-  }
-}
-if {[llength $missing]} {
-  fail inputs "missing [join $missing {, }]"
-}
-
-# design, flat with its blocks
-foreach lib $::env(FLAT_LIBS) {
-  read_liberty $lib
-}
-foreach netlist $netlists {
-  read_verilog $netlist
-}
-link_design $top
-foreach entry $parasitics {
-  lassign $entry instance file
-  if {$instance eq ""} {
-    read_spef $file
-  } else {
-    read_spef -path [string map {/ \\/} $instance] $file
-  }
-}
-
-# loads and drivers of the pins, as the constraints set them
-set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
-set ::env(SIGNOFF_CORNER) $corner
-set ::env(SIGNOFF_ROLE) $::env(FLAT_ROLE)
-set here [pwd]
-cd $::env(FLAT_ROOT)
-foreach sdc $::env(FLAT_SDC) {
-  if {[catch {source $sdc} message]} {
-    fail constraints "$sdc: $message"
-  }
-}
-cd $here
+# Loads and drivers of the pins, as the constraints set them. Power is read on the wires as they are,
+# so neither propagated clocks nor on-chip variation are set.
+source [file join [file dirname [info script]] flat_sdc.tcl]
 
 # Only the nets of the ports, which meet their pads and bond pads where the pins touch, may lack parasitics.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}

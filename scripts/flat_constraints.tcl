@@ -1,16 +1,5 @@
-# the level's constraints as sign-off reads them, with clocks propagated and on-chip variation
-set ::env(SIGNOFF_MODE) $mode
-set ::env(SIGNOFF_CORNER) $corner
-set ::env(SIGNOFF_ROLE) $::env(FLAT_ROLE)
-set ::clock_tree_built 1
-set here [pwd]
-cd $::env(FLAT_ROOT)
-foreach sdc $::env(FLAT_SDC) {
-  if {[catch {source $sdc} message]} {
-    fail constraints "$sdc: $message"
-  }
-}
-cd $here
+# the level's constraints, with clocks propagated and on-chip variation
+source [file join [file dirname [info script]] flat_sdc.tcl]
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock
