@@ -5,12 +5,12 @@ source [file join [file dirname [info script]] flat_read.tcl]
 source [file join [file dirname [info script]] flat_sdc.tcl]
 
 # Only the nets of the ports, which meet their pads and bond pads where the pins touch, may lack parasitics.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers\.(.*)Found \d+ partially} $annotation -> unread names]} {
-  fail parasitics "no annotation count in the timer's report"
+source [file join [file dirname [info script]] annotation.tcl]
+if {[catch {unannotated_drivers} drivers]} {
+  fail parasitics $drivers
 }
 set unexpected {}
-foreach name [regexp -all -inline {\S+} $names] {
+foreach name [lindex $drivers 0] {
   if {[string first / $name] >= 0 && ![regexp {^u_pads\\?/pad_\w+/pad$} $name]} {
     lappend unexpected $name
   }

@@ -7,11 +7,11 @@ source [file join [file dirname [info script]] flat_constraints.tcl]
 # Loads set by the constraints are timed right only once the parasitics are read again.
 read_parasitics
 
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers\.\s*(.*)Found (\d+) partially unannotated drivers\.\s*(.*)$} $annotation \
-        -> unannotated missing partial partly]} {
-  fail parasitics "no annotation count in the timer's report"
+source [file join [file dirname [info script]] annotation.tcl]
+if {[catch {unannotated_drivers} drivers]} {
+  fail parasitics $drivers
 }
+lassign $drivers missing partly
 
 # A port joins its pad cell and bond pad where their pins meet, with no wire of its own to extract.
 proc on_bond_pad {name} {

@@ -43,6 +43,8 @@ proc read_view {view script {judged {}}} {
   return 0
 }
 
+source [file join [file dirname [info script]] annotation.tcl]
+
 # kit views, which are not judged here
 foreach lef $::env(HANDOFF_LEFS) {
   read_lef $lef
@@ -156,10 +158,10 @@ puts "PORTS $level [join [lsort $ports]]"
 
 # parasitics
 if {[read_view $level/spef [list read_spef $folder/$level/$level.spef]]} {
-  with_output_to_variable annotation {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers\..*Found (\d+) partially unannotated drivers\.} $annotation -> none partial]} {
-    report_view $level/spef FAIL "no annotation count in the timer's report"
-  } elseif {$none || $partial} {
+  if {[catch {unannotated_drivers} drivers]} {
+    report_view $level/spef FAIL $drivers
+  } elseif {[llength [lindex $drivers 0]] || [llength [lindex $drivers 1]]} {
+    lassign [lmap names $drivers {llength $names}] none partial
     report_view $level/spef FAIL "$none drivers without parasitics, $partial with them in part"
   } else {
     report_view $level/spef PASS "every driver of [llength [get_nets *]] nets annotated"
