@@ -678,9 +678,10 @@ the bound of its placement check, 60%, and the chip to 52%.
 Spare cells
 -----------
 
-Each level carries spare modules for changes in metal alone. A module is a
-row of 11 cells, each named ``spare_NN_KIND`` after the module's index at its
-level, and all of them are FIXED.
+Each level carries spare modules for changes in metal alone
+(:doc:`floorplan`, Spare cells). A module is a block of 11 cells in three
+rows, each named ``spare_NN_KIND`` after the module's index at its level, and
+all of them are FIXED.
 
 .. list-table::
    :header-rows: 1
@@ -709,11 +710,13 @@ level, and all of them are FIXED.
 ``spare_cells.py`` judges three items on the final DEF of a level.
 ``spare_modules`` counts the modules and fails when there are none, when a
 module lacks a kind, holds one twice or has a cell on another master, when a
-spare is not FIXED or a module spans more than one row, and on an instance
+spare is not FIXED or a module spans more than three rows, and on an instance
 named ``spare_`` that is no spare kind. ``spare_reach`` takes every standard
 cell but fillers, decaps, antenna diodes and the spares as a logic cell, and
-fails when the centre of any logic cell lies more than 200 um (make variable
-``SPARE_REACH_UM``) from the centre of the nearest module. It prints the
+fails when the centre of any logic cell lies more than 220 um (make variable
+``SPARE_REACH_UM``) from the centre of the nearest module. The flow aims at
+200 um after global placement, and legalization later moves some cells
+further. It prints the
 largest distance, the cell where it occurs and the count of logic cells
 beyond the limit. ``spare_clear`` fails on a spare cell that overlaps a
 macro (the SRAMs, and ``trellis`` at the top) or, at the top, the 250 um

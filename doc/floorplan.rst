@@ -115,6 +115,83 @@ has no rows, a placement blockage, and routing obstructions on Metal1 to
 Metal5, so only TopMetal1 and TopMetal2 straps cross it. The fill keeps out of
 it on every layer below TopMetal1 too.
 
+Spare cells
+-----------
+
+Both levels carry spare modules, so that a functional fix after tape-out can
+be wired in the metal and via layers alone (:doc:`flow`, Metal-only ECO). A
+module holds what a typical late fix needs: two inverters, a two-input NAND
+and NOR, an AOI21 and an OAI21 for a gate with a term more, a two-input
+multiplexer for a select, and one scan register on ``core_clk`` for a new
+state bit. Every input is held by a tie cell. The kit's fanout limit of 8
+takes three tie cells for the 17 inputs, so the register's reset input and
+the AOI and NAND share a tie-high cell and the other inputs two tie-low cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - cells
+     - width (um)
+   * - 1
+     - ``sg13g2_sdfrbpq_1`` (data tied low, reset tied high), ``sg13g2_tiehi``
+     - 18.72
+   * - 2
+     - ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_nand2_1``, ``sg13g2_tielo``
+     - 17.28
+   * - 3
+     - ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, ``sg13g2_tielo``
+     - 6.72
+
+The cells come to 146.97 um2. Three rows make the module 18.72 um wide, so
+that it also fits between two macros whose rows stop 20 um short of each.
+
+The modules stand on the fewest equal tiles whose half diagonal is within
+200 um, at the tile's centre or at the nearest free place in the tile. A
+tile without logic gets none. Macros with a 20 um margin, the keep-out and
+60 um around each sample capture register and test multiplexer are not free.
+The positions are taken after global placement, from the cells as placed
+then. Where logic still lies beyond 190 um of every module, a module is added
+at the free place nearest to its farthest cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - core (um)
+     - tiles
+     - tile (um)
+     - half diagonal (um)
+     - modules
+     - area (um2)
+   * - ``akikiki``
+     - 1,724.6 x 1,719.9
+     - 6 x 7
+     - 287.4 x 245.7
+     - 189.1
+     - 42
+     - 6,173
+   * - ``trellis``
+     - 419.5 x 419.6
+     - 2 x 2
+     - 209.8 x 209.8
+     - 148.3
+     - 4
+     - 588
+
+The 6,761 um2 of both levels add 0.23% to the utilization. Release 1.2 stood
+at 51.66% (run 26) against 52.0%, which left 9,870 um2. A tile grid of 280 um
+at the top (7 x 7 tiles, 47 modules) was tried first and reached 51.95% with
+the rest of the layout, too near the bound.
+
+Legalization moves some cells after the modules are placed. At the foot of
+the channel between the south SRAMs, where the RHCP sample capture registers
+keep modules out, cells end up to about 215 um from the nearest module, so
+the final layout is held to 220 um (:doc:`checks`, Spare cells). The spare
+register of each module is taken into the clock tree and the scan chains like
+any other register (:doc:`flow`, Spare cells).
+
 Pad ring
 --------
 

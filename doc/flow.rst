@@ -24,8 +24,8 @@ Stages
      - outline, pads, SRAMs, keep-out, scan registers and the power grid
    * - placement
      - ``trellis-place``, ``akikiki-place``
-     - global placement, repair, detailed placement and the placed timing
-       report
+     - global placement, spare modules, scan chains, repair, detailed
+       placement and the placed timing report
    * - clock tree
      - ``trellis-cts``, ``akikiki-cts``
      - the clock tree, port buffers, and setup and hold repair against the
@@ -159,6 +159,28 @@ rounds of antenna repair) are left out.
      - The platform's tracks miss the cells' grid, and a crowded Metal2
        slows detailed routing (below).
 
+Spare cells
+-----------
+
+Right after global placement, and before the scan chains are stitched,
+``flow/spare_cells.tcl`` places the spare modules of the level
+(:doc:`floorplan`, Spare cells; ``SPARE_REACH`` in each level's
+``config.mk``). Their cells are created FIRM, so nothing moves them, and the
+detailed placer legalizes the other cells around them. The gates, the tie
+cells and the tie nets are marked ``dont_touch`` at once, so that repair never
+resizes, buffers or removes them. A ``dont_touch`` register would stop the tree
+builder, so the spare register is marked once the tree is built
+(``flow/tree_repair.tcl``). The spare outputs stay unconnected, and filler
+cells stay plain fill.
+
+The spare register's data input is tied low and its reset input high. Its
+clock pin joins ``core_clk`` before the tree is built, at the core side of the
+pad at the top, so the tree builder reaches it like any register, and an ECO
+that uses it changes no part of the tree. Its scan enable joins the net of the
+nearest register, which repair splits into the enable tree with the rest. The
+scan stitching then takes it into a chain like any register, and the chains'
+balance counts it (:doc:`checks`, Scan chains).
+
 Clock tree and routing
 ----------------------
 
@@ -205,7 +227,12 @@ the pad, and gives the register's other loads a buffer of their own beside it.
 The tree builder is bounded to 0.3 ns of skew, and still reaches the registers
 2.1 ns after the pin on average at the slow corner, and up to 2.9 ns, because
 the branches behind the two polarization clock gates set the latency of the
-whole tree (run 13). Once the tree
+whole tree (run 13). Placement sees each of those gates only through its
+enable, since its net to 2,401 registers weighs almost nothing, and in the
+first layout of release 1.3 it left the RHCP gate 400 um north of the RHCP
+registers, which made the whole tree 0.5 ns later. Before the tree is built,
+``flow/clock_gates.tcl`` therefore moves each clock gate with 64 registers or
+more to the middle of the registers that it clocks (run 27). Once the tree
 is built, ``flow/early_clocks.tcl`` therefore clocks these five registers from
 a net of their own branch that comes ``EARLY_CLOCK_SHIFT`` (0.4 ns) earlier,
 through a buffer beside that net's driver, before the tree hook repairs hold
@@ -226,7 +253,11 @@ and clocks the twenty sample registers and the chain head on a sample pad
 from their own branches: a trunk buffer beside the multiplexer, which also
 drives the domain's tree, a buffer at the middle of each half of the
 rising-edge registers, and an inverter beside the multiplexer for each half of
-the falling-edge ones. Tree cells left without loads are removed (run 25).
+the falling-edge ones. Each edge's registers are halved by their order along
+the pad row, since the falling-edge ones stand in a stack that the legalizer
+may put wholly on one side of the multiplexer (11 on one branch against the 8
+allowed, in the first layout of release 1.3). Tree cells left without loads
+are removed (run 25).
 
 The constraints that the flow reads are those of ``func``, which leave out the
 hold and removal checks of the tester's inputs and of the reset bypass in
@@ -599,6 +630,16 @@ scan inputs, and ``scan_out``, which the RTL ties low and the stitched chains
 drive, is left out of both designs. Registers are matched freely,
 because placement rebuilds small cones of logic during repair. A netlist with
 one ``nand2`` cell changed to a ``nor2`` was found not equal.
+
+The spares are placed before the netlist that sign-off compares with the
+RTL, so its ``equiv`` and ``rtl`` checks read them. Both match registers by
+name and prove the next state of every register and output of the
+synthesized netlist or the RTL with ``scan_en`` held low. A spare register
+has no counterpart there, and with the scan enable low its output reaches no
+compared register or output, since it feeds only the scan input of the next
+register in its chain. The spare gates drive nothing. So the comparison
+leaves the spares out and passes with them in (``trellis``: 749 of 749
+registers proved in ``equiv``, run 27).
 
 Functional ECO
 --------------
