@@ -253,3 +253,15 @@ the uncertainty of the specification.
      - 0
      - 0
      - 934,750
+   * - :doc:`27-spare-grid`
+     - spare modules at both levels, judged at the clock tree stage in four
+       attempts; the RHCP clock gate placed 424 um from its registers made
+       the core_clk tree 0.5 ns late, and gates now move to their registers
+       before the tree; three-row modules on 6 x 7 tiles keep the final
+       layout at 51.98% and every logic cell within 213.4 um of a module
+     - 0.944 (trial, ``trellis`` 0.432)
+     - 0
+     - 0.090 (trial, ``trellis`` 0.149)
+     - 0
+     - not run
+     - 940,790
