@@ -35,8 +35,11 @@ proc chain_registers {net count} {
   return $registers
 }
 
+# the flow closes the sample pads' nets to repair, so they are opened for the fault
 proc connect_scan {inst net} {
   set pin [$inst findITerm SCD]
+  [$pin getNet] setDoNotTouch 0
+  $net setDoNotTouch 0
   $pin disconnect
   $pin connect $net
 }
