@@ -199,6 +199,7 @@ $(AKIKIKI)/final.done: $(AKIKIKI)/final.inputs $(AKIKIKI)/eco.done
 
 include flow/fill.mk
 include flow/functional_eco.mk
+include flow/spare_eco.mk
 
 $(AKIKIKI)/abstract.inputs: $(AKIKIKI)/final.done FORCE
 	$(call stamp,$@,flow/abstract.tcl constraints/akikiki.sdc constraints/akikiki_views.sdc)

@@ -710,6 +710,98 @@ placement near the logic that may change (NAND, NOR, AOI, OAI, inverters and
 multiplexers with tied inputs, held by ``dont_touch``), and filler cells
 without decaps, so that the base layers stay unchanged.
 
+Metal-only ECO on spare cells
+-----------------------------
+
+A release with spare modules can take a small change of its RTL in the metal
+layers alone. The change is given as a patch to the RTL (``rtl.patch``) and a
+list of the registers whose fan-in cones it changes (``registers.txt``), both
+in one folder, which ``SPARE_ECO_CHANGE`` names. ``tests/cases/metal_eco``
+holds a planted change of this kind, kept as a test of the stage: the
+interrupt output ``out_irq`` is taken from the status register
+(``irq_status & irq_mask``) in place of its next state, so that only the
+cone of ``u_core/u_lock/irq`` changes. The stage runs in the flow folder
+``akikiki_spare_eco`` on a copy of the final database of ``akikiki``, or of
+the flow folder that ``SPARE_ECO_RELEASE`` names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - make target
+     - what it does
+   * - sources
+     - ``spare-eco-sources``
+     - applies the patch to a copy of the sources in ``build/spare_eco/src``
+   * - synthesis
+     - ``spare-eco-synth``
+     - synthesizes the copy with the top's own script, with every
+       combinational cell that no spare module holds, and every drive above
+       the weakest, on the dont-use list (``SPARE_ECO_DONT_USE``)
+   * - cones
+     - ``spare-eco-cones``
+     - ``flow/eco_cones.py``, as for the functional ECO
+   * - ECO
+     - ``spare-eco-route``
+     - ``flow/spare_eco.tcl`` on the release's final database, below
+   * - final
+     - ``spare-eco-final``, ``spare-eco-fill``
+     - the final stage, GDS and fill, as for the release
+
+The synthesis can't run without a buffer, so ``sg13g2_buf_1`` stays usable,
+and the stage stops if a new cone holds one. ``flow/spare_eco.tcl`` takes the
+mean place of the old cells that each new cell meets, by the same procedure
+as the functional ECO (``flow/eco_common.tcl``), and gives each gate the free
+spare of its kind nearest that place, by Manhattan distance. A spare is free
+while its output is unconnected. A constant of a new cone joins the nearest
+spare tie net of its kind that keeps at most 8 loads. When no free spare lies
+within ``SPARE_ECO_REACH`` (400 um by default, against tiles of 287 x 246 um
+at the top), the stage stops and names the cell, its kind, the nearest free
+spare and its distance. The cells of the old cones stay in place, and the old
+D net keeps its driver. The spares' inputs leave their tie nets, the cones
+are wired, and the wires of every changed net are taken up before an
+incremental global route and a detailed route. The dont_touch of the spares,
+their tie nets and the leaf nets is lifted only while they are wired. No
+filler, diode or buffer is added, so a router marker, an antenna violation on
+a changed net, or more violations in all than at the start, stops the stage.
+At the end every cell is compared with the start database by name, master, place,
+orientation and status, and any difference stops the stage. The report
+``5_6_spare_eco.rpt`` lists each spare used with its distance, the wire
+length added, and the worst slack of every mode at both corners on the
+flow's extraction.
+
+The ECO's sign-off configuration, ``signoff/akikiki_spare_eco.toml``, reads
+the patched copy and its synthesis, and holds a ``[frozen]`` table against the
+release's final DEF with no exception.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - passes when
+   * - frozen
+     - ``spare-eco-frozen``
+     - ports, pins, pin order, outline, clock tree, placement and base
+       layers are those of the release
+   * - equivalence
+     - ``spare-eco-equivalence``
+     - sign-off's ``equiv`` and ``rtl`` pass against the patched RTL and its
+       synthesis
+   * - equivalence against the release
+     - ``spare-eco-equivalence-on-release``
+     - both fail against the release's RTL and synthesis
+   * - base layers
+     - ``spare-eco-base-layers``
+     - every base layer of the ECO's filled GDS equals the release's
+   * - a moved cell
+     - ``spare-eco-moved-cell-test``
+     - the base-layer check fails on a copy of the ECO's GDS with one cell
+       moved by one site
+   * - reach
+     - ``spare-eco-reach-test``
+     - the stage stops with a reach of 5 um, naming the nearest free spare
+
 Continuous integration
 ----------------------
 

@@ -1,3 +1,21 @@
+# sources that an ECO copies and patches, and the cell views of its cone finder; a copy's
+# design.json serves the tests that run inside it, and signoff_design.json, with paths from the
+# project's root, the sign-off configuration
+ECO_SOURCES := $(RTL) $(sort $(wildcard tb/*.sv model/*.py model/*.txt)) $(shell find tests/cases -type f | sort) design.json \
+  tools/simulate tools/simulate_netlist
+ECO_CONE_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef $(PLATFORM_LEF_DIR)/sg13g2_io.lef \
+  $(SRAM_DIR)/lef/$(SRAM).lef $(TRELLIS)/abstract/trellis.lef
+
+# FOLDER, PATCHES
+define patched_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r --parents $(ECO_SOURCES) $(1)/
+	for patch in $(2); do patch -d $(1) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(1) $(1)/signoff_design.json
+	touch $@
+endef
+
 # A functional ECO on the routed top of the release in build/flow/akikiki, kept for the next one:
 # make eco-final ECO_NAME=NAME, with eco/NAME/check.patch (the failing test), eco/NAME/fix.patch (the
 # RTL change) and eco/NAME/registers.txt (the registers whose fan-in cones are replaced), and the ECO's
@@ -11,23 +29,10 @@ ECO_SRC := build/eco/src
 ECO_RTL := $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO := $(FLOW_BUILD)/akikiki_eco
 ECO_RESULTS := $(ECO)/results/ihp-sg13g2/akikiki/base
-ECO_SOURCES := $(RTL) $(sort $(wildcard tb/*.sv model/*.py model/*.txt)) $(shell find tests/cases -type f | sort) design.json \
-  tools/simulate tools/simulate_netlist
 
-# Patched copy of the sources. Its design.json serves the tests that run inside the copy, and
-# signoff_design.json, with paths from the project's root, the sign-off configuration.
+# patched copy of the sources
 build/eco/sources.inputs: FORCE
 	$(call stamp,$@,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py flow/functional_eco.mk)
-
-# FOLDER, PATCHES
-define patched_copy
-	rm -rf $(1)
-	mkdir -p $(1)
-	cp -r --parents $(ECO_SOURCES) $(1)/
-	for patch in $(2); do patch -d $(1) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(1) $(1)/signoff_design.json
-	touch $@
-endef
 
 build/eco/sources.done: build/eco/sources.inputs
 	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
@@ -54,9 +59,6 @@ $(ECO)/synth.done: $(ECO)/synth.inputs
 	touch $@
 
 # fan-in cones of the changed registers in the new netlist
-ECO_CONE_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef $(PLATFORM_LEF_DIR)/sg13g2_io.lef \
-  $(SRAM_DIR)/lef/$(SRAM).lef $(TRELLIS)/abstract/trellis.lef
-
 $(ECO)/cones.tcl: $(ECO)/synth.done flow/eco_cones.py eco/$(ECO_NAME)/registers.txt
 	python3 flow/eco_cones.py --netlist $(ECO)/synth/akikiki.v $(addprefix --lef ,$(ECO_CONE_LEFS)) \
 	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --registers eco/$(ECO_NAME)/registers.txt \

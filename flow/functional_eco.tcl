@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_6_eco_start.odb 5_6_eco_start.sdc
 source $::env(FLOW_DIR)/test_modes.tcl
 source $::env(FASTROUTE_TCL)
+source $::env(FLOW_DIR)/eco_common.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -155,9 +156,7 @@ foreach entry $eco_registers {
 global_connect
 note "added [llength $added] cells in [llength $eco_nets] new nets"
 
-# A new cell starts at the mean place of the old cells that it meets, through the nets that drive
-# it or that it drives; cells that meet only new cells take the mean of those, a few times over.
-set position [dict create]
+# each new cell starts at the mean place of the old cells that it meets
 proc old_neighbours {inst} {
   set points {}
   foreach iterm [$inst getITerms] {
@@ -175,54 +174,29 @@ proc old_neighbours {inst} {
   }
   return $points
 }
+set names {}
+set old_points [dict create]
+set links [dict create]
 foreach inst $added {
-  dict set position [$inst getName] [old_neighbours $inst]
-}
-set place [dict create]
-foreach inst $added {
-  set points [dict get $position [$inst getName]]
-  if {[llength $points] > 0} {
-    set x 0
-    set y 0
-    foreach point $points {
-      set x [expr {$x + [lindex $point 0]}]
-      set y [expr {$y + [lindex $point 1]}]
-    }
-    dict set place [$inst getName] [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-  }
-}
-for {set round 0} {$round < 20} {incr round} {
-  foreach inst $added {
-    if {[llength [dict get $position [$inst getName]]] > 0} {
+  set name [$inst getName]
+  lappend names $name
+  dict set old_points $name [old_neighbours $inst]
+  set others {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set x 0
-    set y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getName] ne $name} {
+        lappend others [[$other getInst] getName]
       }
-      foreach other [$net getITerms] {
-        set name [[$other getInst] getName]
-        if {$name ne [$inst getName] && [dict exists $place $name]} {
-          lassign [dict get $place $name] px py
-          set x [expr {$x + $px}]
-          set y [expr {$y + $py}]
-          incr count
-        }
-      }
-    }
-    if {$count > 0} {
-      dict set place [$inst getName] [list [expr {$x / $count}] [expr {$y / $count}]]
     }
   }
+  dict set links $name $others
 }
+set place [eco_mean_places $names $old_points $links]
 foreach inst $added {
-  if {![dict exists $place [$inst getName]]} {
-    error "eco: [$inst getName] meets no placed cell"
-  }
   lassign [dict get $place [$inst getName]] x y
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
@@ -355,13 +329,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# slack on the extracted routes, in every mode at both corners
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-foreach scene {slow fast shift_slow shift_fast capture_slow capture_fast} {
-  foreach delay {max min} {
-    with_output_to_variable text {report_checks -scene $scene -path_delay $delay -format slack_only -digits 3}
-    note "worst $delay slack, $scene: [tcl::mathfunc::min {*}[regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text]]"
-  }
+foreach line [eco_worst_slacks] {
+  note $line
 }
 report_checks -scene slow -path_delay max -through [get_pins eco_*/*] -fields {slew cap fanout} -digits 3 \
   > $::env(REPORTS_DIR)/5_6_eco_setup.rpt

@@ -1,0 +1,136 @@
+# Metal-only ECO on the spare cells of a routed release: make spare-eco-final SPARE_ECO_CHANGE=FOLDER,
+# where FOLDER holds rtl.patch (the RTL change) and registers.txt (the registers whose fan-in cones
+# change). The patched copy is synthesized from the spare kinds alone, and its new cones are wired
+# into free spares of the release's final database. The ECO has its own sign-off configuration,
+# signoff/akikiki_spare_eco.toml.
+SPARE_ECO_CHANGE ?=
+ifneq ($(SPARE_ECO_CHANGE),)
+SPARE_ECO := $(FLOW_BUILD)/akikiki_spare_eco
+SPARE_ECO_RESULTS := $(SPARE_ECO)/results/ihp-sg13g2/akikiki/base
+SPARE_ECO_REPORTS := $(SPARE_ECO)/reports/ihp-sg13g2/akikiki/base
+SPARE_ECO_SRC := build/spare_eco/src
+SPARE_ECO_RELEASE_SRC := build/spare_eco/release-src
+SPARE_ECO_RTL := $(patsubst $(RTL_DIR)/%,$(SPARE_ECO_SRC)/rtl/%,$(RTL))
+
+# the release's flow folder, whose final database takes the change
+SPARE_ECO_RELEASE ?= $(AKIKIKI)
+SPARE_ECO_RELEASE_RESULTS := $(SPARE_ECO_RELEASE)/results/ihp-sg13g2/akikiki/base
+
+# Largest Manhattan distance, in um, from the place that a new cell would take to the spare that
+# it gets. Spare modules stand about 290 um apart on a side, so 400 um reaches several of them.
+SPARE_ECO_REACH ?= 400
+
+# patched copy of the sources, and a copy without the patch for the comparison that must fail
+build/spare_eco/sources.inputs: FORCE
+	$(call stamp,$@,$(ECO_SOURCES) $(SPARE_ECO_CHANGE)/rtl.patch scripts/eco_design.py flow/spare_eco.mk)
+
+build/spare_eco/src.done: build/spare_eco/sources.inputs
+	$(call patched_copy,$(SPARE_ECO_SRC),$(SPARE_ECO_CHANGE)/rtl.patch)
+
+build/spare_eco/release-src.done: build/spare_eco/sources.inputs
+	$(call patched_copy,$(SPARE_ECO_RELEASE_SRC),)
+
+# Synthesis of the new RTL with every combinational cell that no spare module holds, and every
+# drive above the weakest, on the dont-use list, so that the new cones are built of spare kinds.
+SPARE_ECO_DONT_USE := sg13g2_a21o_* sg13g2_a21oi_2 sg13g2_a221oi_* sg13g2_a22oi_* sg13g2_and* sg13g2_buf_2 \
+  sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_mux2_2 \
+  sg13g2_mux4_* sg13g2_nand2_2 sg13g2_nand2b_* sg13g2_nand3* sg13g2_nand4_* sg13g2_nor2_2 sg13g2_nor2b_* \
+  sg13g2_nor3_* sg13g2_nor4_* sg13g2_or* sg13g2_xnor2_* sg13g2_xor2_*
+
+$(SPARE_ECO)/synth.inputs: build/spare_eco/src.done FORCE
+	$(call stamp,$@,$(SPARE_ECO_RTL) constraints/akikiki.sdc tools/synth.tcl tools/tools.mk flow/spare_eco.mk)
+
+$(SPARE_ECO)/synth.done: SYNTH_DONT_USE += $(SPARE_ECO_DONT_USE)
+$(SPARE_ECO)/synth.done: $(SPARE_ECO)/synth.inputs
+	$(call synthesize,akikiki,$(SPARE_ECO_RTL),trellis,constraints/akikiki.sdc,$(TOP_SLOW_LIBS),$(SPARE_ECO)/synth,$(SPARE_ECO)/synth/reports,0)
+	touch $@
+
+$(SPARE_ECO)/cones.tcl: $(SPARE_ECO)/synth.done flow/eco_cones.py $(SPARE_ECO_CHANGE)/registers.txt
+	python3 flow/eco_cones.py --netlist $(SPARE_ECO)/synth/akikiki.v $(addprefix --lef ,$(ECO_CONE_LEFS)) \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --registers $(SPARE_ECO_CHANGE)/registers.txt \
+	  --output $@ | tee $(SPARE_ECO)/cones.log
+
+# the ECO on a copy of the release's final database
+$(SPARE_ECO)/reach.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(SPARE_ECO_REACH)" | cmp -s - $@ || echo "$(SPARE_ECO_REACH)" > $@
+
+$(SPARE_ECO)/eco.inputs: $(SPARE_ECO)/cones.tcl $(SPARE_ECO)/reach.txt FORCE
+	$(call stamp,$@,flow/spare_eco.tcl flow/eco_common.tcl $(SPARE_ECO)/cones.tcl $(SPARE_ECO)/reach.txt \
+	  $(SPARE_ECO_RELEASE_RESULTS)/6_final.odb)
+
+$(SPARE_ECO)/eco.done: $(SPARE_ECO)/eco.inputs
+	mkdir -p $(SPARE_ECO_RESULTS)
+	cp $(SPARE_ECO_RELEASE_RESULTS)/6_final.odb $(SPARE_ECO_RESULTS)/5_6_spare_start.odb
+	cp $(SPARE_ECO_RELEASE_RESULTS)/6_final.sdc $(SPARE_ECO_RESULTS)/5_6_spare_start.sdc
+	$(call layout,akikiki_spare_eco,run RUN_SCRIPT=$(CURDIR)/flow/spare_eco.tcl RUN_LOG_NAME_STEM=5_6_spare_eco \
+	  ECO_CONES=$(SPARE_ECO)/cones.tcl SPARE_ECO_REACH=$(SPARE_ECO_REACH))
+	cp $(SPARE_ECO_RESULTS)/5_6_spare_eco.odb $(SPARE_ECO_RESULTS)/5_route.odb
+	cp $(SPARE_ECO_RESULTS)/5_6_spare_start.sdc $(SPARE_ECO_RESULTS)/5_route.sdc
+	cp $(SPARE_ECO_RELEASE_RESULTS)/scan_chains.txt $(SPARE_ECO_RESULTS)/scan_chains.txt
+	touch $@
+
+# the final stage and the fill, as in the release
+$(SPARE_ECO)/sealring.gds: $(SPARE_ECO_RELEASE)/sealring.gds
+	cp $< $@
+
+$(SPARE_ECO)/final.done: $(SPARE_ECO)/eco.done $(SPARE_ECO)/sealring.gds
+	$(call layout,akikiki_spare_eco,do-finish do-gds)
+	$(call layout,akikiki_spare_eco,run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_2_final_report STAGE=6_final)
+	touch $@
+
+$(eval $(call fill_rules,$(SPARE_ECO),$(SPARE_ECO_RESULTS)))
+
+spare-eco-sources: build/spare_eco/src.done
+spare-eco-synth: $(SPARE_ECO)/synth.done
+spare-eco-cones: $(SPARE_ECO)/cones.tcl
+spare-eco-route: $(SPARE_ECO)/eco.done
+spare-eco-final: $(SPARE_ECO)/final.done
+spare-eco-fill: $(SPARE_ECO_RESULTS)/6_filled.gds
+
+.PHONY: spare-eco-sources spare-eco-synth spare-eco-cones spare-eco-route spare-eco-final spare-eco-fill
+
+# sign-off of the ECO, one run for each group of checks
+SPARE_ECO_CONFIG := signoff/akikiki_spare_eco.toml
+SPARE_ECO_SIGNOFF := build/signoff/spare-eco
+
+spare-eco-frozen: $(SPARE_ECO)/final.done
+	$(PIN_THREADS) signoff run $(SPARE_ECO_CONFIG) -j $(THREADS) --only frozen --out $(SPARE_ECO_SIGNOFF)-frozen
+
+spare-eco-equivalence: $(SPARE_ECO)/final.done build/spare_eco/src.done
+	$(PIN_THREADS) signoff run $(SPARE_ECO_CONFIG) -j $(THREADS) --only equiv,rtl --out $(SPARE_ECO_SIGNOFF)-equivalence
+
+# the ECO's netlist against the release's RTL and synthesis: both comparisons must fail
+spare-eco-equivalence-on-release: $(SPARE_ECO)/final.done build/spare_eco/release-src.done
+	! $(PIN_THREADS) signoff run $(SPARE_ECO_CONFIG) -j $(THREADS) --only equiv,rtl \
+	  -D eco_src=$(SPARE_ECO_RELEASE_SRC) -D eco_synth=$(SPARE_ECO_RELEASE)/synth/akikiki.v \
+	  --out $(SPARE_ECO_SIGNOFF)-on-release > build/spare_eco/on-release.log 2>&1
+	grep -E '^ *(PASS|FAIL) ' build/spare_eco/on-release.log
+	grep -q -E '^ *FAIL +equiv ' build/spare_eco/on-release.log && grep -q -E '^ *FAIL +rtl ' build/spare_eco/on-release.log
+
+.PHONY: spare-eco-frozen spare-eco-equivalence spare-eco-equivalence-on-release
+
+# base layers of the ECO's final GDS against the release's, and of a copy with one cell moved by
+# one site, which must fail
+SPARE_ECO_MOVED := build/spare_eco/moved_cell
+
+spare-eco-base-layers: $(SPARE_ECO_RESULTS)/6_filled.gds
+	$(MAKE) --no-print-directory base-layers BASE_GDS=$(SPARE_ECO_RELEASE_RESULTS)/6_filled.gds \
+	  ECO_GDS=$(SPARE_ECO_RESULTS)/6_filled.gds
+
+spare-eco-moved-cell-test: $(SPARE_ECO_RESULTS)/6_filled.gds
+	rm -rf $(SPARE_ECO_MOVED)
+	$(PIN_THREADS) $(PYTHON_EXE) tests/cases/base_layers/make_copies.py $(SPARE_ECO_RESULTS)/6_filled.gds $(SPARE_ECO_MOVED)
+	$(MAKE) --no-print-directory base-layers BASE_GDS=$(SPARE_ECO_RELEASE_RESULTS)/6_filled.gds \
+	  ECO_GDS=$(SPARE_ECO_MOVED)/moved_cell.gds > $(SPARE_ECO_MOVED).log 2>&1; status=$$?; \
+	  grep -h '^FAIL base_layers' $(SPARE_ECO_MOVED).log; test $$status -ne 0 && grep -q '^FAIL base_layers' $(SPARE_ECO_MOVED).log
+
+# the stage must stop, naming the cell, its kind and the nearest free spare, when nothing is in reach
+spare-eco-reach-test: $(SPARE_ECO)/eco.done
+	! $(call layout,akikiki_spare_eco,run RUN_SCRIPT=$(CURDIR)/flow/spare_eco.tcl RUN_LOG_NAME_STEM=5_6_spare_reach_test \
+	  ECO_CONES=$(SPARE_ECO)/cones.tcl SPARE_ECO_REACH=5) > $(SPARE_ECO)/reach_test.log 2>&1
+	grep -h 'FAIL eco_cell_.*: the nearest free spare, spare_.* um away, beyond the reach of 5 um' \
+	  $(SPARE_ECO_REPORTS)/5_6_spare_reach_test.rpt
+
+.PHONY: spare-eco-base-layers spare-eco-moved-cell-test spare-eco-reach-test
+endif
