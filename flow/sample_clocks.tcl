@@ -223,4 +223,31 @@ foreach polarization {lhcp rhcp} {
     }
   }
   puts "$polarization: [llength [concat {*}[dict values $groups]]] registers on sample pads, $count of them sample registers, on [dict size $groups] branches of their own, $removed tree cells removed"
+
+  # The core_clk tree may balance the multiplexer's test input with a chain of buffers beside it.
+  # Those cells switch at the core clock, and on the Metal1 rails between the core ring and the
+  # first stripes they took 57% of the rail's current limit at the fast corner beside the LHCP
+  # multiplexer, so every core_clk tree cell within 30 um of the multiplexer moves 40 um further in.
+  set core_root ""
+  foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_IOPadIn"} {
+      set core_root [[[$iterm getInst] findITerm p2c] getNet]
+    }
+  }
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$mux getLocation] mux_x mux_y
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match "clkbuf_*_[$core_root getName]" [$inst getName]]} {
+      continue
+    }
+    set place [$inst getLocation]
+    set offset_along [expr {([lindex $place $along] - [lindex [list $mux_x $mux_y] $along]) / double($micron)}]
+    set offset_in [expr {abs([lindex $place [expr {1 - $along}]] - [lindex [list $mux_x $mux_y] [expr {1 - $along}]]) / double($micron)}]
+    if {abs($offset_along) < 30 && $offset_in < 30} {
+      $inst setLocation {*}[sample_place $mux $along [expr {40 + $offset_in}] $offset_along]
+      incr moved
+    }
+  }
+  puts "$polarization: $moved core_clk tree cells moved 40 um in from the test multiplexer"
 }
