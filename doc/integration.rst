@@ -394,6 +394,31 @@ with every input driven once at 8 ns and once at 12 ns after the edge. Run
 shift). That simulation has no delays, so timing inside the window rests on
 static timing alone. No test patterns are delivered with the chip.
 
+Spare cells
+-----------
+
+Both levels carry spare modules for a functional fix in the metal and via
+layers alone (:doc:`floorplan`, Spare cells): 42 at the top and 4 in
+``trellis``, each with two inverters, a NAND2, a NOR2, an AOI21, an OAI21, a
+two-input multiplexer and a scan register, every input held by a tie cell.
+``akikiki_spares.csv`` and ``trellis_spares.csv`` list every spare cell with
+its master, place, orientation and module. A gate is free while its output
+pin is unconnected. A fix takes the free gates nearest the logic that it
+changes, lifts their inputs off the tie nets and wires them, and routes again
+only the nets that change. The project's metal-only ECO stage does this from
+an RTL patch (:doc:`flow`, Metal-only ECO on spare cells), and the change is
+accepted only when sign-off's ``[frozen]`` check against the release's DEF
+passes with no exception and every base layer of the new GDS equals the
+release's (:doc:`checks`, Base layers).
+
+The spare registers are clocked by ``core_clk`` from the tree like any other
+register and are on the scan chains, so a test program counts them: each
+shifts like any chain register and captures 0, its data input being tied low.
+A fix that uses one as a new state bit rewires its data input and output, and
+keeps its clock and its place in the chain. Each tie cell drives 8 inputs at
+most, the kit's fanout limit, which a fix that takes a constant from a spare
+tie net must keep.
+
 Known limitations
 -----------------
 

@@ -118,5 +118,17 @@ failed both SPEF views on the spare gates' outputs, which have no net (28 in
 ``trellis``, 294 at the top); the project's parasitics checks no longer count
 an output without a net.
 
+The whole trial sign-off of attempt 4 passed every check at both levels but
+the top's record, whose excepted endpoints rose by the spare registers, and
+every project check passed. One figure broke the release's aim of 50% of a
+limit at the fast corner's current: the Metal1 rail in the pins of the LHCP
+sample multiplexer read 57.2%. The tree builder had balanced the
+multiplexer's test input with a chain of nine core_clk buffers beside it, on
+the rails between the core ring and the first stripes. Those cells now move
+40 um into the core after the tree is built (``flow/sample_clocks.tcl``), and
+the highest grid item read 41.7% on the layout that followed, with the
+highest supply pad at 44.7% (``pad_north_06_vss``), setup +0.946 ns and hold
++0.091 ns in sign-off's timing checks, and the sample windows as before.
+
 Not done: a grid of 6 x 6 tiles (half diagonal 203 um, about 36 modules)
 would leave about 880 um2 more room, and was not tried.
