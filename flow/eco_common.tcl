@@ -59,3 +59,25 @@ proc eco_worst_slacks {} {
   }
   return $lines
 }
+
+# The net of a leaf of a new cone: a port's net, or the net on the pin of an old cell, which gets one
+# if it has none. INDEX numbers a net that is made.
+proc eco_leaf_net {block kind owner pin index} {
+  if {$kind eq "port"} {
+    return [[$block findBTerm $owner] getNet]
+  }
+  set inst [$block findInst $owner]
+  if {$inst eq "NULL"} {
+    return -code error "leaf $owner is not in the start database"
+  }
+  if {[[$inst getMaster] getName] eq "trellis"} {
+    return -code error "a new gate reads trellis $pin directly and would need an antenna diode"
+  }
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block eco_leaf_$index]
+    $iterm connect $net
+  }
+  return $net
+}

@@ -112,22 +112,8 @@ foreach cell $removed {
 set nets [dict create]
 foreach entry $eco_leaves {
   lassign $entry name kind owner pin
-  if {$kind eq "port"} {
-    set net [[$block findBTerm $owner] getNet]
-  } else {
-    set inst [$block findInst $owner]
-    if {$inst eq "NULL"} {
-      error "eco: leaf $owner is not in the start database"
-    }
-    if {[[$inst getMaster] getName] eq "trellis"} {
-      error "eco: a new gate reads trellis $pin directly and would need an antenna diode"
-    }
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block eco_leaf_[dict size $nets]]
-      $iterm connect $net
-    }
+  if {[catch {eco_leaf_net $block $kind $owner $pin [dict size $nets]} net]} {
+    error "eco: $net"
   }
   dict set nets $name $net
   dict set changed_nets [$net getName] $net

@@ -92,22 +92,8 @@ set leaves [dict create]
 set held {}
 foreach entry $eco_leaves {
   lassign $entry name kind owner pin
-  if {$kind eq "port"} {
-    set net [[$block findBTerm $owner] getNet]
-  } else {
-    set inst [$block findInst $owner]
-    if {$inst eq "NULL"} {
-      stop "leaf $owner is not in the start database"
-    }
-    if {[[$inst getMaster] getName] eq "trellis"} {
-      stop "a new gate reads trellis $pin directly and would need an antenna diode"
-    }
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block eco_leaf_[dict size $nets]]
-      $iterm connect $net
-    }
+  if {[catch {eco_leaf_net $block $kind $owner $pin [dict size $nets]} net]} {
+    stop $net
   }
   if {[$net isDoNotTouch]} {
     lappend held $net
