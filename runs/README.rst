@@ -265,3 +265,22 @@ the uncertainty of the specification.
      - 0
      - not run
      - 940,790
+   * - :doc:`28-release`
+     - release 1.3: spares at both levels from a clean clone; SIGNOFF PASS
+       and release bars at both levels, every project check passes
+     - 0.946 (``trellis`` 0.432)
+     - 0
+     - 0.091 (``trellis`` 0.149)
+     - 0
+     - 0
+     - 940,823
+   * - :doc:`29-spare-eco`
+     - metal-only ECO of a planted change on release 1.3: 9 spares, 27 nets
+       routed again, 2,693 um of wire, no cell changed; frozen and base
+       layers pass, equivalence holds against the change and fails without it
+     - 0.296 (flow's extraction)
+     - 0
+     - 0.105 (flow's extraction)
+     - 0
+     - 0 router markers
+     - 940,823
