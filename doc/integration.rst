@@ -7,11 +7,12 @@ partition ``trellis``. The pins, the pad order and the board budgets are in
 :doc:`pinout`, and the timing of the whole chip from its pins through the pad
 cells is in :doc:`chip_timing`.
 
-The views are those of release 1.2, run 26 (commit 4ffc0cd), in which both
+The views are those of release 1.3, run 28 (commit 7c037e5), in which both
 levels are signed off (SIGNOFF PASS) and every project check passes. Release
-1.2 is a new layout of the top. Its ``trellis`` is that of release 1.0, and its
-pins, pad order and outline are those of the earlier releases. Against release
-1.1 it changes the following:
+1.3 lays both levels out again with spare cells (Spare cells below), with
+the pins, pad order, pad cells, outline, clocks, modes and RTL of release
+1.2. Release 1.2 (run 26, commit 4ffc0cd, tag ``v1.2``) changed the
+following against release 1.1:
 
 - The fix of release 1.1 is part of the RTL.
 - Every tester input is driven 8 to 12 ns after the rising edge of the test
@@ -52,32 +53,32 @@ and lists their checksums in ``SHA256SUMS``. The chip's views are in
      - tape-out stream: the routed top with the routed ``trellis``, the kit's
        seal ring, and fill on Activ, GatPoly, Metal1 to Metal5, TopMetal1
        and TopMetal2
-     - no corner; the filled GDS of run 26
+     - no corner; the filled GDS of run 28
    * - ``akikiki.lef``
      - abstract for the package or the next level: a 2,445 x 2,445 um
        block with the 38 signal pins on their bond pads (TopMetal2) and the
        supply pins ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``
-     - no corner; written from the final database of run 26
+     - no corner; written from the final database of run 28
    * - ``akikiki_slow.lib``, ``akikiki_typ.lib``, ``akikiki_fast.lib``
      - timing model of the chip in mode ``func``, with the board's drivers
        left to the user
      - 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C; each written from
-       the final database of run 26 with the extraction of the kit's RC
+       the final database of run 28 with the extraction of the kit's RC
        rules and ``akikiki_views.sdc``
    * - ``akikiki.v``
      - routed netlist, for gate-level simulation and timing
-     - no corner; run 26. Cells without a signal pin (fillers, corner and
+     - no corner; run 28. Cells without a signal pin (fillers, corner and
        pad fillers) are left out, and so are the bond pads, which have no
        timing view. The antenna diodes stay, because they load their nets
    * - ``akikiki.spef``
      - parasitics of the routed top, written in the same session as the
        netlist, so that both name the same instances
      - one extraction with the kit's RC rules, as at the typical corner,
-       not one per corner; run 26
+       not one per corner; run 28
    * - ``akikiki.sdc``
      - constraints of every mode, chosen by the variable ``SIGNOFF_MODE``
        (``func`` when unset, ``shift``, ``capture``)
-     - the file that sign-off read in run 26
+     - the file that sign-off read in run 28
    * - ``akikiki_views.sdc``
      - ``akikiki.sdc`` without the board's driving cells and without the
        generated clocks ``bit_clk`` and ``out_clk``, as the Liberty views
@@ -184,7 +185,7 @@ Clocks
      - output. High for 3 core cycles (25.5 ns) and low for 2 or more, so a
        single period can be 23.5 MHz above 19.58 Msym/s
 
-In run 26 every sample window has a margin of 2.84 ns or more to those 4 ns
+In run 28 every sample window has a margin of 2.82 ns or more to those 4 ns
 on each side of the edge, at both corners (:doc:`chip_timing`, Sample
 windows).
 
@@ -255,18 +256,18 @@ The core runs from ``VDD`` at 1.2 V (1.08 to 1.32 V over the corners) on
 drivers run from ``IOVDD`` on 6 ``IOVDD`` and ``IOVSS`` pairs, at 3.3 V in
 the pad library's typical corner.
 
-In run 26 the chip draws 69.89 mW on the testbench's ``test=workload`` run
-at the typical corner (1.20 V, 25 C). Of this, 5.48 mW is in ``trellis``,
-counted with the power of its own bench's workload, 3.00 mW in the six SRAMs
-and 2.86 mW in the pads. The static drop at the top is 0.520% (6.24 mV), and
-0.517% from the pads to the cells of ``trellis``.
+In run 28 the chip draws 70.46 mW on the testbench's ``test=workload`` run
+at the typical corner (1.20 V, 25 C). Of this, 5.51 mW is in ``trellis``,
+counted with the power of its own bench's workload. The static drop at the
+top is 0.519% (6.23 mV), and 0.515% from the pads to the cells of
+``trellis``.
 
-The drop analysis of run 26 puts 4.24 to 12.65 mA through each core supply
-pad, 55.86 mA in all on each rail, which is the analysis' power at 1.2 V
-without the pads' own 2.86 mW. The current density check holds each pad to a
+The drop analysis of run 28 puts 4.29 to 12.84 mA through each core supply
+pad, 56.34 mA in all on each rail, which is the analysis' power at 1.2 V
+without the pads' own power. The current density check holds each pad to a
 rating from its own drawn metal: 270 mA for ``sg13g2_IOPadVdd`` and 31.6 mA
-for ``sg13g2_IOPadVss``, whose Metal4 rail binds. The highest share is 40.05%
-(12.65 mA on the ``VSS`` pad ``u_pads/pad_north_06_vss``), and the core ring
+for ``sg13g2_IOPadVss``, whose Metal4 rail binds. The highest share is 40.63%
+(12.84 mA on the ``VSS`` pad ``u_pads/pad_north_06_vss``), and the core ring
 next to every pad stays under 4% of its limit. These ratings use the kit's
 current density limits, which hold for 105 C. The pinout chapter (section
 Supply pins) lists every pad with its pin, side, current and rating, and the
@@ -279,7 +280,7 @@ Supply currents
 Each core supply pair carries the workload's current, which is highest at the
 fast corner (1.32 V), 1.10 times that of the typical corner. The I/O supply
 pairs carry the pad drivers' current and the charge of the board load at the
-outputs. The figures are those of run 26 (``corner_currents.py``,
+outputs. The figures are those of run 28 (``corner_currents.py``,
 ``power_grid.py`` and ``io_supply.py``, :doc:`checks`).
 
 .. list-table::
@@ -291,13 +292,13 @@ outputs. The figures are those of run 26 (``corner_currents.py``,
      - all pads, fast
      - highest pad, fast, and share of its rating
    * - ``VDD``, 7 pads
-     - 55.86 mA
-     - 61.47 mA
-     - 10.39 mA, 3.8% (``u_pads/pad_east_11_vdd``)
+     - 56.34 mA
+     - 61.99 mA
+     - 10.29 mA, 3.8% (``u_pads/pad_east_11_vdd``)
    * - ``VSS``, 7 pads
-     - 55.86 mA
-     - 61.47 mA
-     - 13.93 mA, 44.1% (``u_pads/pad_north_06_vss``)
+     - 56.34 mA
+     - 61.99 mA
+     - 14.13 mA, 44.7% (``u_pads/pad_north_06_vss``)
    * - ``IOVDD``, 6 pads
      - 0.82 mA
      - 0.90 mA
@@ -308,8 +309,9 @@ outputs. The figures are those of run 26 (``corner_currents.py``,
      - 0.66 mA, 0.6% (``u_pads/pad_north_08_iovss``)
 
 Every side's core pads take a part of the current, because the grid's upright
-stripes run on into the pad rails on the north and south sides. Those pads
-carry 31% of the ``VDD`` current and 46% of the ``VSS`` current. The static
+stripes run on into the pad rails on the north and south sides. In run 26
+those pads carried 31% of the ``VDD`` current and 46% of the ``VSS``
+current; run 28's shares were not worked out. The static
 drop at the fast corner is 0.520% of 1.32 V on ``VDD``, and the drop along the
 pad ring is 13 uV on IOVDD, against 3% of each supply. The I/O currents take
 10 pF at every output and the toggle rates of the bench's workload run at
@@ -318,9 +320,9 @@ pads' ratings would be reached only at about 200 times this current.
 
 The ratings use the PDK's current density limits, which are stated for
 105 °C only. The chip stays within them as long as a 125 °C limit is at least
-44.1% of the 105 °C one. The ``VSS`` pad ``u_pads/pad_north_06_vss`` is then
+44.7% of the 105 °C one. The ``VSS`` pad ``u_pads/pad_north_06_vss`` is then
 the first item to fail, and the Metal1 of the standard cells' supply pins the
-next, at 42.5%. :doc:`checks` (Temperature) lists the factor of every rated
+next, at 41.7%. :doc:`checks` (Temperature) lists the factor of every rated
 item.
 
 Test mode and scan
@@ -356,11 +358,11 @@ the pins, and strobes the outputs in the last quarter of the 40 ns period
 inputs, and the constraints time it in ``capture`` to every scan multiplexer
 and clock gate. In functional mode both scan outputs are held low.
 
-Run 26 is signed off against these limits. Its worst tester input at the
-pins is ``rst_n``, which must settle 3.30 ns before the falling edge of
+Runs 26 and 28 are signed off against these limits. In run 26 the worst
+tester input at the pins is ``rst_n``, which must settle 3.30 ns before the falling edge of
 ``core_clk`` at the slow corner, 4.70 ns inside the 8 ns that the window
-leaves. ``scan_en`` keeps 4.97 ns of setup and 6.60 ns of hold in
-``capture``, and the outputs are valid 8.89 ns after the falling edge, 1.11 ns
+leaves. ``scan_en`` keeps 2.45 ns of setup and 6.51 ns of hold in
+``capture`` in run 28 (4.97 and 6.60 ns in run 26), and the outputs are valid 8.89 ns after the falling edge, 1.11 ns
 before the strobe (:doc:`chip_timing`, Test pins).
 
 .. list-table::
@@ -375,15 +377,15 @@ before the strobe (:doc:`chip_timing`, Test pins).
    * - 0
      - ``lhcp_data[0]``
      - ``scan_out[0]``
-     - 3,938, of which 375 in ``trellis``
+     - 3,961, of which 377 in ``trellis``
      - 11
-     - 3,937
+     - 3,960
    * - 1
      - ``rhcp_data[0]``
      - ``scan_out[1]``
-     - 3,938, of which 374 in ``trellis``
+     - 3,961, of which 376 in ``trellis``
      - 12
-     - 3,937
+     - 3,960
 
 The falling-edge head register takes each bit at the falling edge of the
 cycle in which the tester drives it, so a chain delivers each bit one shift
@@ -451,10 +453,10 @@ Known limitations
      - runs 21 and 06
    * - current limits at 125 C
      - the kit gives its current density limits for 105 C only. The highest
-       share of a supply pad rating is 44.1% at those limits with the fast
-       corner's current, so a 125 C limit must be at least 44.1% of the
+       share of a supply pad rating is 44.7% at those limits with the fast
+       corner's current, so a 125 C limit must be at least 44.7% of the
        105 C one
-     - run 26 (:doc:`checks`, Temperature)
+     - run 28 (:doc:`checks`, Temperature)
    * - the fast corner's SRAM view
      - the kit has no SRAM view at -40 C, so the fast corner reads it at
        -55 C. The top's worst hold path ends at an SRAM input
@@ -476,9 +478,8 @@ Release record
 --------------
 
 ``make signoff`` runs ``make handoff-check`` on the hand-off folder of the
-build. In run 26 all 17 views of release 1.2 passed, as every view of
-release 1.0 did in run 21 and of release 1.1 in run 23. The figures are run
-26's.
+build. In run 28 all 19 views of release 1.3 passed, the spare lists of
+both levels among them, as all 17 of release 1.2 did in run 26.
 
 .. list-table::
    :header-rows: 1
@@ -541,10 +542,9 @@ netlist and the SPEF are written from one session (:doc:`flow`).
 ``make handoff-check-test`` plants one fault per view in copies of the
 hand-off folder and needs each to fail its own view with its own cause. On
 run 21's hand-off and on run 26's every fault failed as listed. It is not
-part of ``make signoff``, and was run on run 26's build after it. The fault
-of the spare list came after run 26, and so far only the read-back of the
-list alone has been seen to fail on it, not a whole ``make
-handoff-check-test``.
+part of ``make signoff``. On the build of run 27's trial sign-off every
+fault failed as listed, that of the spare list included; it was not run on
+run 28's build.
 
 .. list-table::
    :header-rows: 1

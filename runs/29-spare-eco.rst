@@ -6,7 +6,7 @@ was run on the planted change of ``tests/cases/metal_eco``: the interrupt
 register ``u_core/u_lock/irq`` takes ``irq_status & irq_mask`` in place of
 the next status, so that only its fan-in cone changes. It ran with
 ``SPARE_ECO_CHANGE=tests/cases/metal_eco`` on the working build at commit
-514b21a, whose final DEFs of both levels equal those of release 1.3 (run 28)
+7c037e5 (its route step again at 48200ae, with the same report), whose final DEFs of both levels equal those of release 1.3 (run 28)
 byte for byte, and the base layers were compared with the filled GDS of run
 28's clean clone. This is a test of the stage, not a release.
 
