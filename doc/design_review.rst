@@ -161,3 +161,60 @@ Cases of the second reading
      - The flag is cleared by the high level of ``spi_csn`` once ``rst_n``
        is high, so only a frame that ``rst_n`` cut is dropped.
      - bench ``test=spi``
+
+Review of the area recovery plan
+--------------------------------
+
+A plan to shrink the top to about 27,300 cells by cheaper arithmetic and to
+lay both levels out on a smaller outline with spare cells was reviewed once,
+by a reviewer who had the requirements, the plan, the first review, the
+locked limits and the released design. It was set aside on these findings
+and replaced by release 1.3, spare cells and a metal-only ECO stage in the
+released outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - Three of the six levers are already in the RTL (one quarter-wave
+       table with sign folding, one interpolator product with an 8-bit
+       ``mu``, ``abs(I) + abs(Q)`` in the AGC), so the top would stay near
+       36,400 cells.
+     - high
+     - area recovery set aside
+     - none, plan withdrawn
+   * - T2
+     - 17.5 um2 a cell misjudges the mix: scan flip-flops stay at 63.5 um2,
+       so 27,300 cells need a 1,500 um core, not 1,450.
+     - medium
+     - set aside with the plan; an outline is derived only from a routed
+       layout
+     - none, plan withdrawn
+   * - T3
+     - A skew FIFO of 1 or 2 entries drops interpolants, since one can wait
+       nearly four sample periods at 40 Msps.
+     - medium
+     - set aside with the plan
+     - none, plan withdrawn
+   * - T4
+     - Spare flip-flops outside the chains break full scan and the chain
+       checks, and spares written as RTL would be logic with no function.
+     - high
+     - every spare register is a scan register with its data input tied
+       low, stitched into a chain and counted in the balance; the spares are
+       placed by the flow after global placement, and the comparison with
+       the RTL passes with them in
+     - run 28: chain checks, scan shift at 8 and 12 ns, ``equiv`` and
+       ``rtl`` at both levels
+   * - T5
+     - A smaller die moves every bond pad and the keep-out, so the test
+       program's probe card no longer lands.
+     - high
+     - release 1.3 keeps the die, core, keep-out and pad ring
+     - run 28: outline goals and the floorplan check
