@@ -523,7 +523,9 @@ so no lockup latch is needed.
      - 11
      - 3,936
 
-The figures are those of run 11. A chain whose head is a falling-edge register
+The figures are those of run 11. In run 28, with the spare registers, the
+top's chains hold 3,961 cells each, 377 and 376 of them in ``trellis``. A
+chain whose head is a falling-edge register
 takes its first bit at the falling edge of the cycle that drives it, so it
 delivers each bit one shift cycle before its length.
 
@@ -703,12 +705,9 @@ removed cell. ``make eco-except`` writes those cells into
 
 In release 1.1 the new cones of the 64 timing integrator registers took 999
 cells against the 845 that they replaced, and the change could not be made in
-metal alone, because release 1.0 has no spare cells. Release 1.2 has none
-either, since the outline at 52% leaves no room for them. A release that is to
-take such a change in metal alone needs spare gates placed after global
-placement near the logic that may change (NAND, NOR, AOI, OAI, inverters and
-multiplexers with tied inputs, held by ``dont_touch``), and filler cells
-without decaps, so that the base layers stay unchanged.
+metal alone, because release 1.0 has no spare cells, nor has release 1.2.
+Release 1.3 carries them, and a small change goes through the metal-only ECO
+stage below.
 
 Metal-only ECO on spare cells
 -----------------------------
