@@ -95,18 +95,25 @@ Figures that worsened
 ---------------------
 
 - ``trellis`` setup fell by 0.08 ns and the flat chip timing's setup, whose
-  worst path lies inside ``trellis``, with it. The block was laid out again
-  around its four fixed spare modules; the path was not examined further.
+  worst path lies inside ``trellis``, with it. The worst register path is
+  still the one from the symbol parity register through the branch metric
+  sums (+0.523 ns in run 26, where an output path set the figure). Its
+  logic takes 0.08 ns longer in 33 cells against 29, as repair built it
+  again around the four fixed spare modules, and its clocks moved by less
+  than 10 ps (:doc:`30-rebuild`).
 - Hold at the top fell by 3 ps, and still ends at an SRAM input read at
   -55 C.
 - The LHCP port skew rose to 0.544 ns against 0.75, the RHCP one fell to
-  0.300 ns.
+  0.300 ns. Both follow the capture FIFO's 176 write-side registers, which
+  set the clock's mean arrival: the tree gave the LHCP ones 0.11 ns more
+  latency and the RHCP ones 0.29 ns less, while the sample registers arrive
+  within 0.02 ns of release 1.2's (:doc:`30-rebuild`).
 - The sample windows lost 0.02 ns on their smallest side and their sides
   moved 0.01 ns further apart, within 1.5 ns and 1 ns.
-- ``scan_en`` keeps 2.45 ns of setup in ``capture`` against 4.97 ns; the
-  enable tree is rebuilt by repair in every layout and now reaches the spare
-  registers too, and the longer path to the LHCP chain head was not looked
-  into.
+- ``scan_en`` keeps 2.45 ns of setup in ``capture`` against 4.97 ns. The
+  flow leaves ``scan_en`` untimed and only capacitance repair buffers it, in
+  chains whose depth follows the placement. It now reaches the LHCP sample
+  register ``pair_taken`` through 27 buffers against 13 (:doc:`30-rebuild`).
 - The highest supply pad rose from 44.1% to 44.7% at the fast corner's
   current, with 0.57 mW more of power.
 - Utilization rose to 51.98% against 52.0%, which leaves about 640 um2.

@@ -284,3 +284,14 @@ the uncertainty of the specification.
      - 0
      - 0 router markers
      - 940,823
+   * - :doc:`30-rebuild`
+     - release 1.3 built again from a clean clone of ac5e4c7 on another
+       machine: the same DEFs, SIGNOFF PASS and release bars at both levels;
+       release 1.2 laid out again from ``v1.2`` with run 26's DEFs; causes of
+       the figures that worsened
+     - 0.946 (``trellis`` 0.432)
+     - 0
+     - 0.091 (``trellis`` 0.149)
+     - 0
+     - 0
+     - 940,823

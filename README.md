@@ -29,6 +29,13 @@ both levels out again with spare cells. Both levels are signed off:
 `trellis` and `akikiki` end SIGNOFF PASS under the specification's limits,
 and `make release-check` passes the release bars of both levels on the same
 build ([release record](runs/28-release.rst)). Every project check passes.
+The top's bench is one mutant above the release bar of all modules (27 of 30
+against 26) and four above that of control logic (18 of 20 against 14), and
+`trellis` is three and six above (29 of 30, 20 of 20). Run 30 built the
+release again from a clean checkout of ac5e4c7 on another machine, with the
+same DEFs at both levels, SIGNOFF PASS and the release bars passing, and
+found the causes of the figures that worsened
+([run 30](runs/30-rebuild.rst)).
 The metal-only ECO stage was shown on a planted change on a build with the
 release's DEFs ([run 29](runs/29-spare-eco.rst)). The commits after 7c037e5
 add this release's records and documents and one change to the ECO scripts,
@@ -183,8 +190,10 @@ Release 1.3 carries these known limitations and weaknesses. The
   211 um from a spare module, over the 200 um that the flow aims at; the
   check holds the final layout to 220 um.
 - `scan_en` keeps 2.45 ns of setup in `capture` against 4.97 ns in release
-  1.2, and the LHCP port skew rose from 0.433 to 0.544 ns; the cause of
-  either was not looked into.
+  1.2, because the flow leaves it untimed and only capacitance repair buffers
+  it, now in 27 stages to the LHCP sample registers. The LHCP port skew rose
+  from 0.433 to 0.544 ns with the latency of the capture FIFO's write side,
+  not of the sample registers (run 30). Neither is bounded by the flow.
 - The chip is 1.8 times the planned cell count. The two polarization
   pipelines hold 44,721 cells against about 17,000 planned, mostly the error
   detectors, derotators and interpolators (run 06).
