@@ -207,7 +207,8 @@ judges no bits (see Exact run).
      - first capture words after a restart, zero and noise input, a frame
        across a test mode exit, a late SPI answer, the RHCP tracker while
        LHCP alone is combined, captures of one link on both polarizations,
-       also with both timing integrators at their lower limit
+       also with both timing integrators at their lower limit, and the
+       output after the timing loops pull in from that limit
      - every part passes as given in the table of the exact run
 
 Readings of the specification
@@ -260,8 +261,8 @@ specification makes exact. The sample driver sends zero words, two fixed
 words in turn, Gaussian noise or the LHCP link, always with the board timing
 of the link. The parts below run in this order, and the chip is reset
 (``rst_n`` low for 200 ns) before the zero input, the first words and the
-symmetry part. The bit checker is not enabled in this run, while the output
-checker runs throughout.
+symmetry part. The bit checker is enabled only in the timing limit part, while
+the output checker runs throughout.
 
 .. list-table::
    :header-rows: 1
@@ -324,8 +325,12 @@ checker runs throughout.
        reset loop settings follow
      - a capture, ``CAPTURE_COUNT`` and capture words 0 to 63 of both
        memories, then the lock flags 2,000 symbols after the reset settings
+       and, in the 2,000 symbols after that, the output bits against the
+       symbols sent, the bits, the lock flags and FIFO events
      - 512 words in each part, every LHCP word equal to the RHCP word at
-       its address, and all three lock flags high
+       its address, all three lock flags high 2,000 symbols after the reset
+       settings and throughout the window, 2,000 output bits within 8 for
+       the 2,000 symbols, clean, and no FIFO event
 
 The first capture words after a restart are exact because nothing has yet
 returned to the polarization. The restarted delay must take 200 samples
@@ -385,6 +390,58 @@ The catch is a matter of chance for each seed. On a copy of the RTL with the
 LHCP limit compared at -2^22 + 16, 2 to 10 of the 64 pairs differed with
 seeds 1 to 8 in Verilator, and the RTL as it stands passed with the same
 seeds.
+
+When the reset loop settings return, the sample clocks are back at their
+rate, so both timing loops start 977 ppm from the input and must pull in as
+after any change of ``TIMING_KI`` or ``TIMING_KP`` (:doc:`interface`, Loop
+settings). The bit checker is enabled with the write and held, and 2,000
+symbols later the part judges a window of 2,000 symbols exactly as the last
+part of ``test=spi`` does. The output bits carry the check, not the lock
+flags. Both polarizations carry the same words, so the sign of each agrees
+with the combined decision whatever the timing, and without noise the
+detector's error stays below 256 for most decisions even while the
+interpolants slip. On a copy of the RTL that holds ``adj`` at -1,024 from
+the first time the integrator reaches its lower limit, the window held 6 bit
+errors and realignments, and all three flags stayed high throughout it. A
+loop that does not pull in slips a symbol about once in 1,000 symbols at
+977 ppm, and each slip is a bit error and a realignment of the checker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - copy (seed 1 unless stated)
+     - timing limit part
+   * - RTL as it stands, seeds 1 to 8
+     - passes, with 2,000 output bits, a clean window and flags 111
+       throughout
+   * - ``adj`` no longer updated once the integrator has reached -2^22
+       (tests/cases/timing_limit_lock/held_adj.patch)
+     - fails, as it must. ``adj`` stays at -113, and the window has 5 bit
+       errors and 5 realignments (3 to 5 with seeds 2 to 8), 2,003 output
+       bits and the detector flag low at its end
+   * - the bench with zero samples on both polarizations from the return of
+       the reset settings (tests/cases/timing_limit_lock/zero_input.patch)
+     - fails, as it must. The lock flags read 011 2,000 symbols after the
+       reset settings, because the detector flag has fallen
+   * - integrator held at -2^22 once it has reached it
+     - passes, because the proportional term alone keeps pace and the
+       window is clean
+   * - lower integrator limit removed
+     - passes. At 980 ppm the integrator settles just past the limit (about
+       -4.5e6 at most) and pulls in as the design does
+   * - lower integrator limit set to +2^22 in place of -2^22
+     - passes. The loop slips at 980 ppm, where no bit is judged, and pulls
+       in from inside the limits after the return
+
+``tests/cases/timing_limit_lock/run.sh`` builds the first two copies with the
+options of sign-off, runs ``test=exact`` on each, and fails unless the first
+prints the bit error line of the window and the second the lock flag line.
+No copy of the RTL was found that makes the lock flag check fail. Faults of
+the timing loop leave the flags high, as above, and a flag that stays low
+from reset makes each symmetry part wait out its 400 us, so the watchdog ends
+the run at 2,500 us before it reaches the check (seen with the detector's
+error limit compared without its minus sign).
 
 Mutants and coverage
 --------------------
@@ -538,7 +595,11 @@ part of ``test=exact`` now brings the main bench there too.
 on commit ec5005b, which adds that part, catches 27 of 30 mutants over all modules
 and 18 of 20 in control logic, against 26 and 18 on commit 271616b without
 it, with the same draw. ``test=exact`` catches the bound, and the five other
-survivors are those of the table.
+survivors are those of the table. On commit aaef537, which adds the pull-in
+window to the timing limit part, the same command gave 27 of 30 and 18 of 20
+again (300 s for the mutants, run on the same sources before one comment of
+the bench was reworded), with the bound caught by ``test=exact`` and the same
+five survivors.
 
 The run at commit 689ccf5 reaches 97.9% of the RTL's lines (1,330 of 1,358)
 and 96.7% of its branches (556 of 575) with the link bench alone (bar 90%).
@@ -955,7 +1016,10 @@ release bars pass at both levels. With the timing limit part, on commit
 ec5005b, the twelve runs took 11.2 s of Verilator time together, of which
 ``test=exact`` took 1.6 s for 1,955 us of simulated time (7.6 s and 0.5 s
 for 891 us in the same kind of run without it, at another load of the
-machine).
+machine). On commit aaef537, which adds the pull-in window to that part,
+``signoff run signoff/akikiki.toml -j 4 --only lock,design,bench`` passed
+all twelve runs in 6.2 s of Verilator time together, of which
+``test=exact`` took 0.9 s for 2,060 us of simulated time.
 
 These weaknesses and misses are open:
 
@@ -969,8 +1033,12 @@ These weaknesses and misses are open:
   to 5 have not been run with the partition bench as the main bench.
 - The timing limit part catches a lower integrator limit compared a few LSB
   off only by chance on each seed. Seeds 1 to 8 caught it.
-- The timing limit part's check that all three lock flags are high after
-  the reset settings return has not been seen to fail on a bad input.
+- The timing limit part's check that all three lock flags are high 2,000
+  symbols after the reset settings has been seen to fail only on a copy of
+  the bench. No copy of the RTL was found that reaches it (see Exact run).
+- The timing limit part passes an integrator held at its lower limit once
+  reached, a lower integrator limit removed, and one set to +2^22, because
+  the output stays clean after the return in each (see Exact run).
 - The limits of the bench above stand, among them the lowest symbol rate,
   which is not run.
 - The scan shift simulation has no delays, so it says nothing of timing at
@@ -989,3 +1057,5 @@ they were a run of the separate exact bench, and have not been seen to fail
 since they moved into ``test=exact``. The timing limit part fails on the
 copy of the RTL with the LHCP lower limit compared at -2^22 + 16, with 6 of
 64 pairs differing under sign-off's bench and 4 in the simulator (seed 1).
+Its pull-in window fails on ``held_adj.patch`` and its lock flag check on
+the bench copy of ``zero_input.patch`` (see Exact run).
