@@ -1019,7 +1019,11 @@ for 891 us in the same kind of run without it, at another load of the
 machine). On commit aaef537, which adds the pull-in window to that part,
 ``signoff run signoff/akikiki.toml -j 4 --only lock,design,bench`` passed
 all twelve runs in 6.2 s of Verilator time together, of which
-``test=exact`` took 0.9 s for 2,060 us of simulated time.
+``test=exact`` took 0.9 s for 2,060 us of simulated time. With that bench,
+``--only lock,design,bench,coverage,gatesim`` on run 30's build of release
+1.3 passed every run on the RTL and, from three random starts and all ones,
+on the synthesized and routed netlists, with 98.2% of lines and 97.0% of
+branches as before.
 
 These weaknesses and misses are open:
 

@@ -295,3 +295,13 @@ the uncertainty of the specification.
      - 0
      - 0
      - 940,823
+   * - :doc:`31-spare-eco-signoff`
+     - metal-only ECO of the planted change on run 30's build under every
+       check of its sign-off: all pass but the record's cell count, which
+       reads the synthesis from spare kinds
+     - 0.944
+     - 0
+     - 0.091
+     - 0
+     - 0
+     - 940,823

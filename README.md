@@ -40,7 +40,16 @@ The metal-only ECO stage was shown on a planted change on a build with the
 release's DEFs ([run 29](runs/29-spare-eco.rst)). The commits after 7c037e5
 add this release's records and documents and one change to the ECO scripts,
 which gave the planted change the same report; none of them changes what the
-layout or sign-off reads. The tag `v1.3` marks the commit that adds them.
+layout or sign-off reads. The tag `v1.3` marks the commit that adds them (b497663).
+
+After the tag, the main bench's timing limit part gained a window that
+judges the output after the timing loops pull in from their lower limit
+(commit aaef537). It catches a loop whose output freezes at that limit,
+which the bench passed before, and `tests/cases/timing_limit_lock` shows it
+failing. On run 30's build the bench, coverage and gate-level runs of
+sign-off pass with it (98.2% of lines, 97.0% of branches, as in release
+1.3), and the mutant figures stay at 27 of 30 and 18 of 20. Run 31 ran the
+whole sign-off on the metal-only ECO of the planted change.
 
 Release 1.2 is run 26 (tag `v1.2`, commit 271616b), release 1.1 is run 23
 (tag `v1.1`, commit 9c54c60), release 1.0's top with one functional ECO, and
@@ -178,14 +187,20 @@ Release 1.3 carries these known limitations and weaknesses. The
 - Five mutant survivors of the top and one of `trellis` (an earlier draw)
   are argued, not proved. The main bench catches the timing integrator's
   lower clamp mutant by chance on each seed (seeds 1 to 8 caught it).
+- The timing limit part's lock flag check was seen to fail only on a copy of
+  the bench, and the part passes an integrator held at its lower limit, that
+  limit removed, or set to +2^22, since the output stays clean after the
+  return in each ([verification](doc/verification.rst), Exact run).
 - After `PHASE_KI` is raised and set back, a polarization can stay unlocked,
   with its lock flag low, until its soft reset; the gain accumulator can hold
   the weight at its top for up to 26 us. Both rest on the reference model.
 - Utilization stands at 51.98% against 52.0%, about 640 um2 of room. The
   metal-only ECO stage maps combinational cones only: a change that needs a
-  new register, or a cell kind that no module holds, stops it. The planted
-  change was checked by sign-off's frozen and equivalence checks and the
-  base-layer check, not by a whole sign-off or a bench test of its own.
+  new register, or a cell kind that no module holds, stops it. The old
+  cone stays in place, driving nothing. On the planted change every check of
+  sign-off passes but the record, whose cell count reads the synthesis from
+  spare kinds (63,631 cells against 53,462, run 31), and the change has no
+  bench test of its own.
 - A few cells at the foot of the channel between the south SRAMs lie up to
   211 um from a spare module, over the 200 um that the flow aims at; the
   check holds the final layout to 220 um.
