@@ -90,6 +90,11 @@ spare-eco-fill: $(SPARE_ECO_RESULTS)/6_filled.gds
 
 .PHONY: spare-eco-sources spare-eco-synth spare-eco-cones spare-eco-route spare-eco-final spare-eco-fill
 
+# picture of the routed chip after the ECO
+runs/%-akikiki-spare-eco-routed.png: $(SPARE_ECO)/final.done
+	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(SPARE_ECO_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=5 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(SPARE_ECO)/picture.log 2>&1
+
 # sign-off of the ECO, one run for each group of checks
 SPARE_ECO_CONFIG := signoff/akikiki_spare_eco.toml
 SPARE_ECO_SIGNOFF := build/signoff/spare-eco

@@ -71,5 +71,13 @@ the configuration and the record are left as they are.
      - 30 (SIGNOFF PASS)
      - 31, record failed
 
+.. image:: 31-akikiki-spare-eco-routed.png
+   :width: 420
+   :alt: akikiki routed after the metal-only ECO of the planted change
+
+The picture is the ECO's final DEF, drawn by the command of the rule
+``runs/%-akikiki-spare-eco-routed.png`` in the ECO's make file. At this scale
+it can't be told from release 1.3's, since only 27 nets changed.
+
 The planted change still has no bench test of its own: the bench passes on
 the patched RTL, so no run of it tells the change from the release.
