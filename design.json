@@ -7,7 +7,6 @@
     "rtl/reset_sync.sv",
     "rtl/clock_mux.sv",
     "rtl/reset_mux.sv",
-    "rtl/clock_gate.sv",
     "rtl/clock_buffer.sv",
     "rtl/sram_512x32.sv",
     "rtl/async_fifo.sv",

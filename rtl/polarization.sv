@@ -6,8 +6,6 @@ module polarization
   input  logic                           sample_clk,
   input  logic                           sample_rst_n,
   input  logic [PAD_WIDTH-1:0]           data_in,
-  input  logic                           scan_en,
-  input  logic                           test_mode,
 
   input  logic [9:0]                     delay,
   input  logic [3:0]                     phase_kp,
@@ -40,31 +38,6 @@ module polarization
   output logic signed [PHASE_WIDTH-1:0]  frequency
 );
 
-  // pipeline clock
-
-  logic running;
-  logic pipe_clk;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      running <= 1'b0;
-    end else begin
-      running <= 1'b1;
-    end
-  end
-
-  // the gate is held open in test mode so that capture cycles reach the
-  // whole pipeline whatever the state of the running register
-  // It is also open while the reset is asserted. A reset that is low from
-  // power-up gives the pipeline registers no edge, and a simulator that starts
-  // them at 0 would then never load their reset values.
-  clock_gate u_gate (
-    .clk_in  (clk),
-    .enable  (running || !rst_n || test_mode),
-    .scan_en (scan_en),
-    .clk_out (pipe_clk)
-  );
-
   // front end
 
   logic                        pop_ready;
@@ -79,7 +52,7 @@ module polarization
     .sample_clk   (sample_clk),
     .sample_rst_n (sample_rst_n),
     .data_in      (data_in),
-    .clk          (pipe_clk),
+    .clk          (clk),
     .rst_n        (rst_n),
     .pop_ready    (pop_ready),
     .word_valid   (word_valid),
@@ -88,7 +61,7 @@ module polarization
   );
 
   dc_agc u_dc_agc (
-    .clk       (pipe_clk),
+    .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (word_valid),
     .in_i      (word_i),
@@ -109,7 +82,7 @@ module polarization
   logic [PERIOD_WIDTH-1:0]     delayed_period;
 
   align_delay u_delay (
-    .clk        (pipe_clk),
+    .clk        (clk),
     .rst_n      (rst_n),
     .delay      (delay),
     .now        (now),
@@ -134,7 +107,7 @@ module polarization
   logic signed [10:0]             adj;
 
   interpolator u_interp (
-    .clk        (pipe_clk),
+    .clk        (clk),
     .rst_n      (rst_n),
     .in_valid   (delayed_valid),
     .in_i       (delayed_i),
@@ -165,7 +138,7 @@ module polarization
   logic [STAMP_WIDTH-1:0]         xd_stamp;
 
   derotator u_derot (
-    .clk         (pipe_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
     .in_valid    (interp_valid),
     .in_i        (interp_i),
@@ -187,7 +160,7 @@ module polarization
   );
 
   gain_tracker u_gain (
-    .clk        (pipe_clk),
+    .clk        (clk),
     .rst_n      (rst_n),
     .in_valid   (xd_valid),
     .in_i       (xd_i),
@@ -208,7 +181,7 @@ module polarization
   );
 
   error_detector u_errdet (
-    .clk           (pipe_clk),
+    .clk           (clk),
     .rst_n         (rst_n),
     .interp_valid  (interp_valid),
     .interp_i      (interp_i),

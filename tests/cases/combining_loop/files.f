@@ -16,6 +16,5 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 ../../../rtl/gain_tracker.sv
 ../../../rtl/loop_filter.sv
 ../../../rtl/error_detector.sv
-../../../rtl/clock_gate.sv
 ../../../rtl/polarization.sv
 tb_combining_loop.sv
