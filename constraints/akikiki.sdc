@@ -3,6 +3,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
+# Synthesis turns register enables into clock gates only where every clock starts at a port and no
+# reset path carries an exception. It therefore reads this file without the clocks on inner pins
+# (spi_frame, bit_clk, out_clk) and without the reset's bound, which it would time as ordinary paths.
+# Layout and sign-off read all of it.
+set synthesis [expr {[info exists ::env(SYNTHESIS)] && $::env(SYNTHESIS)}]
+
 # test controls
 # test_mode is tied off by the mode under analysis, and scan_en in func and shift. In capture the
 # tester drives scan_en like any other input, so it is timed there to every scan multiplexer and
@@ -33,19 +39,21 @@ if {$mode eq "func"} {
   # spi_sclk
   create_clock -name spi_sclk -period 40.0 [get_ports spi_sclk]
 
-  # spi_frame
-  # The drop flag of the SPI slave is clocked by the falling edge of spi_csn through the frame clock mux,
-  # so a clock of its own sits on the mux input that the inverted spi_csn drives. It rises where spi_csn
-  # falls, and its shortest whole period is a 48-bit frame at 25 MHz followed by the 50 ns gap.
-  create_clock -name spi_frame -period 1970.0 -waveform {0.0 1920.0} \
-    [get_pins u_core/u_spi/u_frame_clk_mux/u_cell/A0]
+  if {!$synthesis} {
+    # spi_frame
+    # The drop flag of the SPI slave is clocked by the falling edge of spi_csn through the frame clock mux,
+    # so a clock of its own sits on the mux input that the inverted spi_csn drives. It rises where spi_csn
+    # falls, and its shortest whole period is a 48-bit frame at 25 MHz followed by the 50 ns gap.
+    create_clock -name spi_frame -period 1970.0 -waveform {0.0 1920.0} \
+      [get_pins u_core/u_spi/u_frame_clk_mux/u_cell/A0]
 
-  # bit_clk and out_clk
-  # the shortest bit clock period is high for 3 core cycles and low for 2
-  create_generated_clock -name bit_clk -source [get_ports core_clk] -edges {1 7 11} \
-    [get_pins u_core/u_bitout/u_bit_clk_buf/u_cell/X]
-  create_generated_clock -name out_clk -source [get_pins u_core/u_bitout/u_bit_clk_buf/u_cell/X] \
-    -master_clock bit_clk -divide_by 1 [get_ports out_clk]
+    # bit_clk and out_clk
+    # the shortest bit clock period is high for 3 core cycles and low for 2
+    create_generated_clock -name bit_clk -source [get_ports core_clk] -edges {1 7 11} \
+      [get_pins u_core/u_bitout/u_bit_clk_buf/u_cell/X]
+    create_generated_clock -name out_clk -source [get_pins u_core/u_bitout/u_bit_clk_buf/u_cell/X] \
+      -master_clock bit_clk -divide_by 1 [get_ports out_clk]
+  }
 }
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
@@ -86,12 +94,14 @@ if {$mode eq "func"} {
   set_output_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports spi_miso]
 
   # data output
-  set_output_delay -clock out_clk -max 10.0 [get_ports out_data]
-  set_output_delay -clock out_clk -min -10.0 [get_ports out_data]
-  # out_data is loaded only in the core cycle in which bit_clk falls, so setup counts from
-  # that edge, 2 core cycles before the rising edge, and hold from the next falling edge
-  set_multicycle_path -setup -start 2 -to [get_ports out_data]
-  set_multicycle_path -hold -start 4 -to [get_ports out_data]
+  if {!$synthesis} {
+    set_output_delay -clock out_clk -max 10.0 [get_ports out_data]
+    set_output_delay -clock out_clk -min -10.0 [get_ports out_data]
+    # out_data is loaded only in the core cycle in which bit_clk falls, so setup counts from
+    # that edge, 2 core cycles before the rising edge, and hold from the next falling edge
+    set_multicycle_path -setup -start 2 -to [get_ports out_data]
+    set_multicycle_path -hold -start 4 -to [get_ports out_data]
+  }
 
   # status outputs
   # out_clk carries a generated clock, and is held like the status outputs to leave within one core
@@ -105,8 +115,15 @@ if {$mode eq "func"} {
   # resets alone, so its paths are bounded to one core period and have no hold check. The zero input
   # delay only gives the paths a start, and the bound replaces its check.
   set_input_delay -clock core_clk 0.0 [get_ports rst_n]
-  set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
-  set_false_path -hold -from [get_ports rst_n]
+  if {!$synthesis} {
+    set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+  }
+  # synthesis keeps the hold multiplexer of every register whose reset an untimed input reaches,
+  # and test_mode reaches them all through the reset bypass
+  if {$synthesis} {
+    set_input_delay -clock core_clk 0.0 [get_ports test_mode]
+  }
 
   # sample FIFOs
   # Gray pointers and held FIFO words pass through synchronizers, so each crossing is bounded to one
@@ -142,8 +159,10 @@ if {$mode eq "func"} {
   # spi_csn within 10 ns of a falling spi_sclk edge, so the first rising edge comes at least 10 ns after
   # it. The release is bounded to 8 ns from the flag's clock pin, which leaves 2 ns for the pad and the
   # frame clock mux, and has no removal check.
-  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_frame] -to [get_clocks spi_sclk]
-  set_false_path -hold -from [get_clocks spi_frame] -to [get_clocks spi_sclk]
+  if {!$synthesis} {
+    set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_frame] -to [get_clocks spi_sclk]
+    set_false_path -hold -from [get_clocks spi_frame] -to [get_clocks spi_sclk]
+  }
 
   # drop flag scan data
   # The scan chain into and out of the drop flag carries data only in shift, where the flag runs on
