@@ -38,11 +38,20 @@ read_rtl {*}$rtl_options {*}$::env(SYNTH_SOURCES)
 link_design
 
 set ::env(SIGNOFF_MODE) func
+set ::env(SYNTHESIS) 1
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # the estimate aims inside the clock, because the scan swap, the derates and the wires of the
 # placed block take time that it does not see
 set_layout_estimate -figures [list aim $::env(SYNTH_AIM)]
+
+# enables of 8 bits or more become clock gates with their test pin tied low, which the netlist step
+# after synthesis wires to the scan enable and the registers' reset
+set gating [list -cells sg13g2_slgcp_1 -min_bits 8]
+if {[llength $::env(SYNTH_UNGATED)]} {
+  lappend gating -except $::env(SYNTH_UNGATED)
+}
+set_clock_gating {*}$gating
 
 synthesize -effort $::env(SYNTH_EFFORT)
 
@@ -51,6 +60,8 @@ if {$::env(SYNTH_HIERARCHY)} {
 } else {
   write_netlist $output
 }
+# the equivalence job reads the gates as enables through these hints
+write_hints $reports/hints
 report_cell_usage > $reports/cells.txt
 report_design_area > $reports/area.txt
 report_checks -path_count 20 > $reports/timing.txt

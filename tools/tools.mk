@@ -13,15 +13,17 @@ HANDOFF_ARC_MESSAGES := STA-9716
 TOOLS_DIR := $(CURDIR)/tools
 SIGNOFF_SDC_DIR := /opt/signoff
 
-# synthesize LEVEL, SOURCES, BLACKBOXES, SDC, LIBS, OUTPUT, REPORTS
+# synthesize LEVEL, SOURCES, BLACKBOXES, SDC, LIBS, OUTPUT, REPORTS, HIERARCHY; the netlist step
+# after it wires the test pins of the inferred clock gates
 define synthesize
 	mkdir -p $(6) $(7)
 	cd $(7) && SYNTH_TOP=$(1) SYNTH_SOURCES="$(abspath $(2))" SYNTH_BLACKBOXES="$(3)" \
 	  SYNTH_SDC=$(abspath $(4)) SYNTH_LIBS="$(5)" SYNTH_LEFS="$(SYNTH_LEFS)" \
-	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_OUTPUT=$(abspath $(6))/$(1).v SYNTH_REPORTS=$(abspath $(7)) \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_UNGATED="$(SYNTH_UNGATED_$(1))" SYNTH_OUTPUT=$(abspath $(6))/$(1).mapped.v SYNTH_REPORTS=$(abspath $(7)) \
 	  SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_AIM=$(SYNTH_AIM) SYNTH_HIERARCHY=$(8) \
 	  $(PIN_THREADS) $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(abspath $(7))/synth.log 2>&1 \
 	  || { tail -30 $(abspath $(7))/synth.log; exit 1; }
+	python3 scripts/gate_test_pins.py $(6)/$(1).mapped.v $(6)/$(1).v
 endef
 
 SYNTH_EFFORT ?= 2
@@ -39,12 +41,14 @@ endef
 EQUIVALENCE_EXE := eqcheck
 EQUIVALENCE_WALL ?= 900
 
-# prove NETLIST equal to the RTL: LEVEL, SOURCES, NETLIST, LIBS, FOLDER, HELD INPUTS, OUTPUTS LEFT OUT
+# prove NETLIST equal to the RTL: LEVEL, SOURCES, NETLIST, LIBS, FOLDER, HELD INPUTS, OUTPUTS LEFT OUT,
+# HINTS of the synthesis that made the netlist, by which its clock gates are read as enables
 # the checker refuses paths through a link and inputs beside its job, so it runs in the real folder
 # with its inputs one folder below
 define equivalence
 	rm -rf $(5)
 	mkdir -p $(5)/inputs
+	cp -r $(8) $(5)/inputs/hints
 	python3 $(TOOLS_DIR)/drop_outputs.py $(3) $(5)/inputs/$(1).v $(7)
 	cd $$(readlink -f $(5)) && $(SYNTH_EXE) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) \
 	  $(foreach port,$(7),--remove-port $(port)) -o inputs/reference.v --findings inputs/findings.txt $(abspath $(2)) > reference.log 2>&1 \
@@ -55,6 +59,7 @@ define equivalence
 	  'verilog_design1_top: $(1)' 'verilog_design2_top: $(1)' \
 	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(4),'$(lib)'))]" \
 	  'mode: replace' 'golden_x: free' 'coarse_cells: true' \
+	  'clock_gates: as_enables' "hints: ['inputs/hints']" \
 	  "clock: ['core_clk']" 'constants: {$(6)}' \
 	  'threads: $(THREADS)' 'budget_wall_s: $(EQUIVALENCE_WALL)' \
 	  'report_json: report.json' 'log_file: equivalence.log' > $(5)/job.yaml
