@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
     incr gates
   }
 }
-verdict [expr {$level eq "trellis" || $gates > 0}] clock_gates "$gates sg13g2_slgcp_1 gates"
+verdict [expr {$gates > 0}] clock_gates "$gates sg13g2_slgcp_1 gates"
 
 # scan chains
 source $::env(FLOW_DIR)/scan_common.tcl
@@ -85,7 +85,8 @@ proc chain_loads {net {inverted 0}} {
     }
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
-    if {[pass_through $inst]} {
+    # the test enable cells of the clock gates pass the scan enable on, with the registers' reset
+    if {[pass_through $inst] || ($pin eq "A_N" && [string match gate_test_enable_*_cell [$inst getName]])} {
       set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -281,7 +282,7 @@ while {[llength $queue]} {
   }
   set widest [expr {max($widest, $fanout)}]
 }
-set expected_sinks [expr {$scan_total + ($level eq "akikiki" ? $gates + 1 : 0)}]
+set expected_sinks [expr {$scan_total + $gates + ($level eq "akikiki" ? 1 : 0)}]
 verdict [expr {$sinks == $expected_sinks && $inverted_sinks == 0 && $widest <= 8 && [llength $foreign] == 0}] scan_enable \
   "$sinks of $expected_sinks enable pins on a buffer tree, $inverted_sinks inverted, fanout at most $widest (8 at most),\
   other loads: [llength $foreign] [lrange $foreign 0 3]"

@@ -1,8 +1,8 @@
-# Each clock gate with registers of its own is moved to the middle of the registers that it clocks,
-# so that its branch of the tree starts where they are. Placement sees the gate only through its
-# enable, since the net to thousands of registers weighs almost nothing, and left the RHCP gate up to
-# 400 um from the RHCP registers, which made the whole core_clk tree 0.5 ns later.
+# Each clock gate is moved to the middle of the registers that it clocks, so that its branch of the
+# tree starts where they are. Placement sees a gate mainly through its enable, and once left a gate
+# of thousands of registers 400 um from them, which made the whole core_clk tree 0.5 ns later.
 set block [ord::get_db_block]
+set moved 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
@@ -17,12 +17,12 @@ foreach inst [$block getInsts] {
       lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
   }
-  if {[llength $xs] < 64} {
+  if {![llength $xs]} {
     continue
   }
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   $inst setLocation $x $y
-  puts "clock gate [$inst getName] moved to the middle of its [llength $xs] registers,\
-    [format %.0f [ord::dbu_to_microns $x]] [format %.0f [ord::dbu_to_microns $y]] um"
+  incr moved
 }
+puts "$moved clock gates moved to the middle of their registers"

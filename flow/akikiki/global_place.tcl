@@ -2,6 +2,7 @@
 source $::env(FLOW_DIR)/sample_registers.tcl
 source $::env(FLOW_DIR)/spare_cells.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
 
 # no repair cell joins a sample pad to its registers
 foreach net $::sample_nets {

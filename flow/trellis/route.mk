@@ -1,7 +1,11 @@
 # clock tree
-# the kit's fanout limit of 8 holds on clock nets too, so a leaf buffer drives 8 registers at most
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The kit's fanout limit of 8 holds on clock nets too, so a leaf buffer drives 8 registers at most.
+# The skew is bounded as at the top, because the tree builder otherwise spends it on setup paths,
+# and the gated and free branches must stay within the port budgets.
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.15
+
+# the clock gates are moved to their registers before the tree is built
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_gates.tcl
 
 # the port budgets count from the built tree, so setup and hold are repaired in the hook, after the
 # constraints are read again
