@@ -50,17 +50,18 @@ eco-check-on-release: build/eco/check-only.done
 	  --out build/signoff/eco-check-release > build/eco/check-on-release.log 2>&1
 	grep -E '^(PASS|FAIL) ' build/eco/check-on-release.log
 
-# synthesis of the new RTL, as the top's own
+# synthesis of the new RTL, as the top's own, clock gating included
 $(ECO)/synth.inputs: build/eco/sources.done FORCE
-	$(call stamp,$@,$(ECO_RTL) constraints/akikiki.sdc tools/synth.tcl tools/tools.mk)
+	$(call stamp,$@,$(ECO_RTL) constraints/akikiki.sdc tools/synth.tcl tools/tools.mk scripts/gate_test_pins.py)
 
 $(ECO)/synth.done: $(ECO)/synth.inputs
 	$(call synthesize,akikiki,$(ECO_RTL),trellis,constraints/akikiki.sdc,$(TOP_SLOW_LIBS),$(ECO)/synth,$(ECO)/synth/reports,0)
 	touch $@
 
-# fan-in cones of the changed registers in the new netlist
-$(ECO)/cones.tcl: $(ECO)/synth.done flow/eco_cones.py eco/$(ECO_NAME)/registers.txt
-	python3 flow/eco_cones.py --netlist $(ECO)/synth/akikiki.v $(addprefix --lef ,$(ECO_CONE_LEFS)) \
+# fan-in cones of the changed registers in the new netlist, with its clock gates held against the release's
+$(ECO)/cones.tcl: $(ECO)/synth.done flow/eco_cones.py eco/$(ECO_NAME)/registers.txt $(AKIKIKI)/synth/akikiki.v
+	python3 flow/eco_cones.py --netlist $(ECO)/synth/akikiki.v --release $(AKIKIKI)/synth/akikiki.v \
+	  $(addprefix --lef ,$(ECO_CONE_LEFS)) \
 	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --registers eco/$(ECO_NAME)/registers.txt \
 	  --output $@ | tee $(ECO)/cones.log
 

@@ -28,23 +28,44 @@ note "start: [dict size $places] instances without fillers, [llength [$block get
 
 global_route -start_incremental
 
-# registers whose next state changes, and their new cones
+# data pins of the registers whose next state changes, and enable pins of the clock gates whose
+# enable changes; a pin that a leaf of the new cones already drives stays as it is
 source $::env(ECO_CONES)
 set changed_nets [dict create]
 set dead_nets {}
-foreach entry $eco_registers {
-  lassign $entry name d_net
+set leaf_nets [dict create]
+foreach entry $eco_leaves {
+  lassign $entry name kind owner pin
+  if {$kind eq "port"} {
+    set net [[$block findBTerm $owner] getNet]
+  } elseif {[set inst [$block findInst $owner]] ne "NULL"} {
+    set net [[$inst findITerm $pin] getNet]
+  } else {
+    continue
+  }
+  if {$net ne "NULL"} {
+    dict set leaf_nets $name [$net getName]
+  }
+}
+set moved_pins {}
+foreach entry $eco_pins {
+  lassign $entry name pin new_net
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "eco: register $name is not in the start database"
+    error "eco: $name is not in the start database"
   }
-  set iterm [$inst findITerm D]
+  set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
+  if {$net ne "NULL" && [dict exists $leaf_nets $new_net] && [dict get $leaf_nets $new_net] eq [$net getName]} {
+    continue
+  }
   if {$net ne "NULL"} {
     lappend dead_nets [$net getName]
   }
   $iterm disconnect
+  lappend moved_pins $entry
 }
+note "pins moved to new nets: [llength $moved_pins] of [llength $eco_pins]"
 
 # old cones: a gate goes once nothing reads it, and its inputs are looked at in turn
 proc net_loads {net} {
@@ -133,10 +154,10 @@ foreach entry $eco_cells {
   }
   lappend added $inst
 }
-foreach entry $eco_registers {
-  lassign $entry name d_net
-  set net [dict get $nets $d_net]
-  [[$block findInst $name] findITerm D] connect $net
+foreach entry $moved_pins {
+  lassign $entry name pin new_net
+  set net [dict get $nets $new_net]
+  [[$block findInst $name] findITerm $pin] connect $net
   dict set changed_nets [$net getName] $net
 }
 global_connect

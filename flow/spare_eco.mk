@@ -8,8 +8,9 @@ ifneq ($(SPARE_ECO_CHANGE),)
 SPARE_ECO := $(FLOW_BUILD)/akikiki_spare_eco
 SPARE_ECO_RESULTS := $(SPARE_ECO)/results/ihp-sg13g2/akikiki/base
 SPARE_ECO_REPORTS := $(SPARE_ECO)/reports/ihp-sg13g2/akikiki/base
-SPARE_ECO_SRC := build/spare_eco/src
-SPARE_ECO_RELEASE_SRC := build/spare_eco/release-src
+SPARE_ECO_WORK ?= build/spare_eco
+SPARE_ECO_SRC := $(SPARE_ECO_WORK)/src
+SPARE_ECO_RELEASE_SRC := $(SPARE_ECO_WORK)/release-src
 SPARE_ECO_RTL := $(patsubst $(RTL_DIR)/%,$(SPARE_ECO_SRC)/rtl/%,$(RTL))
 
 # the release's flow folder, whose final database takes the change
@@ -21,32 +22,38 @@ SPARE_ECO_RELEASE_RESULTS := $(SPARE_ECO_RELEASE)/results/ihp-sg13g2/akikiki/bas
 SPARE_ECO_REACH ?= 400
 
 # patched copy of the sources, and a copy without the patch for the comparison that must fail
-build/spare_eco/sources.inputs: FORCE
+$(SPARE_ECO_WORK)/sources.inputs: FORCE
 	$(call stamp,$@,$(ECO_SOURCES) $(SPARE_ECO_CHANGE)/rtl.patch scripts/eco_design.py flow/spare_eco.mk)
 
-build/spare_eco/src.done: build/spare_eco/sources.inputs
+$(SPARE_ECO_WORK)/src.done: $(SPARE_ECO_WORK)/sources.inputs
 	$(call patched_copy,$(SPARE_ECO_SRC),$(SPARE_ECO_CHANGE)/rtl.patch)
 
-build/spare_eco/release-src.done: build/spare_eco/sources.inputs
+$(SPARE_ECO_WORK)/release-src.done: $(SPARE_ECO_WORK)/sources.inputs
 	$(call patched_copy,$(SPARE_ECO_RELEASE_SRC),)
 
 # Synthesis of the new RTL with every combinational cell that no spare module holds, and every
 # drive above the weakest, on the dont-use list, so that the new cones are built of spare kinds.
+# Clock gating keeps the release's settings, and the cone step compares the copy's gates with the
+# release's. Leaving the changed registers ungated instead would not serve, because in the layout
+# they stay behind the release's gate, whose old enable would still hold them.
 SPARE_ECO_DONT_USE := sg13g2_a21o_* sg13g2_a21oi_2 sg13g2_a221oi_* sg13g2_a22oi_* sg13g2_and* sg13g2_buf_2 \
   sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_mux2_2 \
   sg13g2_mux4_* sg13g2_nand2_2 sg13g2_nand2b_* sg13g2_nand3* sg13g2_nand4_* sg13g2_nor2_2 sg13g2_nor2b_* \
   sg13g2_nor3_* sg13g2_nor4_* sg13g2_or* sg13g2_xnor2_* sg13g2_xor2_*
 
-$(SPARE_ECO)/synth.inputs: build/spare_eco/src.done FORCE
-	$(call stamp,$@,$(SPARE_ECO_RTL) constraints/akikiki.sdc tools/synth.tcl tools/tools.mk flow/spare_eco.mk)
+$(SPARE_ECO)/synth.inputs: $(SPARE_ECO_WORK)/src.done FORCE
+	$(call stamp,$@,$(SPARE_ECO_RTL) constraints/akikiki.sdc tools/synth.tcl tools/tools.mk scripts/gate_test_pins.py \
+	  flow/spare_eco.mk)
 
 $(SPARE_ECO)/synth.done: SYNTH_DONT_USE += $(SPARE_ECO_DONT_USE)
 $(SPARE_ECO)/synth.done: $(SPARE_ECO)/synth.inputs
 	$(call synthesize,akikiki,$(SPARE_ECO_RTL),trellis,constraints/akikiki.sdc,$(TOP_SLOW_LIBS),$(SPARE_ECO)/synth,$(SPARE_ECO)/synth/reports,0)
 	touch $@
 
-$(SPARE_ECO)/cones.tcl: $(SPARE_ECO)/synth.done flow/eco_cones.py $(SPARE_ECO_CHANGE)/registers.txt
-	python3 flow/eco_cones.py --netlist $(SPARE_ECO)/synth/akikiki.v $(addprefix --lef ,$(ECO_CONE_LEFS)) \
+$(SPARE_ECO)/cones.tcl: $(SPARE_ECO)/synth.done flow/eco_cones.py $(SPARE_ECO_CHANGE)/registers.txt \
+  $(SPARE_ECO_RELEASE)/synth/akikiki.v
+	python3 flow/eco_cones.py --netlist $(SPARE_ECO)/synth/akikiki.v --release $(SPARE_ECO_RELEASE)/synth/akikiki.v \
+	  $(addprefix --lef ,$(ECO_CONE_LEFS)) \
 	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --registers $(SPARE_ECO_CHANGE)/registers.txt \
 	  --output $@ | tee $(SPARE_ECO)/cones.log
 
@@ -81,7 +88,7 @@ $(SPARE_ECO)/final.done: $(SPARE_ECO)/eco.done $(SPARE_ECO)/sealring.gds
 
 $(eval $(call fill_rules,$(SPARE_ECO),$(SPARE_ECO_RESULTS)))
 
-spare-eco-sources: build/spare_eco/src.done
+spare-eco-sources: $(SPARE_ECO_WORK)/src.done
 spare-eco-synth: $(SPARE_ECO)/synth.done
 spare-eco-cones: $(SPARE_ECO)/cones.tcl
 spare-eco-route: $(SPARE_ECO)/eco.done
@@ -102,22 +109,22 @@ SPARE_ECO_SIGNOFF := build/signoff/spare-eco
 spare-eco-frozen: $(SPARE_ECO)/final.done
 	$(PIN_THREADS) signoff run $(SPARE_ECO_CONFIG) -j $(THREADS) --only frozen --out $(SPARE_ECO_SIGNOFF)-frozen
 
-spare-eco-equivalence: $(SPARE_ECO)/final.done build/spare_eco/src.done
+spare-eco-equivalence: $(SPARE_ECO)/final.done $(SPARE_ECO_WORK)/src.done
 	$(PIN_THREADS) signoff run $(SPARE_ECO_CONFIG) -j $(THREADS) --only equiv,rtl --out $(SPARE_ECO_SIGNOFF)-equivalence
 
 # the ECO's netlist against the release's RTL and synthesis: both comparisons must fail
-spare-eco-equivalence-on-release: $(SPARE_ECO)/final.done build/spare_eco/release-src.done
+spare-eco-equivalence-on-release: $(SPARE_ECO)/final.done $(SPARE_ECO_WORK)/release-src.done
 	! $(PIN_THREADS) signoff run $(SPARE_ECO_CONFIG) -j $(THREADS) --only equiv,rtl \
 	  -D eco_src=$(SPARE_ECO_RELEASE_SRC) -D eco_synth=$(SPARE_ECO_RELEASE)/synth/akikiki.v \
-	  --out $(SPARE_ECO_SIGNOFF)-on-release > build/spare_eco/on-release.log 2>&1
-	grep -E '^ *(PASS|FAIL) ' build/spare_eco/on-release.log
-	grep -q -E '^ *FAIL +equiv ' build/spare_eco/on-release.log && grep -q -E '^ *FAIL +rtl ' build/spare_eco/on-release.log
+	  --out $(SPARE_ECO_SIGNOFF)-on-release > $(SPARE_ECO_WORK)/on-release.log 2>&1
+	grep -E '^ *(PASS|FAIL) ' $(SPARE_ECO_WORK)/on-release.log
+	grep -q -E '^ *FAIL +equiv ' $(SPARE_ECO_WORK)/on-release.log && grep -q -E '^ *FAIL +rtl ' $(SPARE_ECO_WORK)/on-release.log
 
 .PHONY: spare-eco-frozen spare-eco-equivalence spare-eco-equivalence-on-release
 
 # base layers of the ECO's final GDS against the release's, and of a copy with one cell moved by
 # one site, which must fail
-SPARE_ECO_MOVED := build/spare_eco/moved_cell
+SPARE_ECO_MOVED := $(SPARE_ECO_WORK)/moved_cell
 
 spare-eco-base-layers: $(SPARE_ECO_RESULTS)/6_filled.gds
 	$(MAKE) --no-print-directory base-layers BASE_GDS=$(SPARE_ECO_RELEASE_RESULTS)/6_filled.gds \
@@ -139,3 +146,18 @@ spare-eco-reach-test: $(SPARE_ECO)/eco.done
 
 .PHONY: spare-eco-base-layers spare-eco-moved-cell-test spare-eco-reach-test
 endif
+
+# The planted change on a gated register (tests/cases/metal_eco_gated) takes the response data's
+# load condition apart from that of the response status, which shares its gate in the release. The
+# cone step must refuse it, naming the registers and both gates, in a folder of its own.
+SPARE_ECO_GATED_WORK ?= build/spare_eco_gated
+
+spare-eco-gated-test:
+	@mkdir -p $(SPARE_ECO_GATED_WORK)
+	! $(MAKE) --no-print-directory spare-eco-cones SPARE_ECO_CHANGE=tests/cases/metal_eco_gated \
+	  SPARE_ECO_WORK=$(SPARE_ECO_GATED_WORK) SPARE_ECO=$(FLOW_BUILD)/akikiki_spare_eco_gated \
+	  > $(SPARE_ECO_GATED_WORK)/cones_test.log 2>&1
+	grep -E '^eco_cones: FAIL register u_core/u_spi/rsp_data_held\[0\]\S* and 31 other listed registers: the change moves their load condition, which in the release is the enable of clock gate \S+, shared by 41 registers on 6 gates, and in the patched copy that of \S+, shared by 32 registers on 4 gates; a metal-only change cannot split or join clock gates$$' \
+	  $(SPARE_ECO_GATED_WORK)/cones_test.log
+
+.PHONY: spare-eco-gated-test

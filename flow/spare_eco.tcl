@@ -101,30 +101,40 @@ foreach entry $eco_leaves {
   }
   dict set nets $name $net
   dict set leaves $name 1
-  dict set changed_nets [$net getName] $net
 }
 foreach entry $eco_nets {
   lassign $entry name index
   dict set nets $name [odb::dbNet_create $block eco_net_$index]
 }
 
-# The old cones stay where they are. A D net that loses its register keeps its driver and loses
-# its wires.
-set register_places [dict create]
-foreach entry $eco_registers {
-  lassign $entry name d_net
+# The old cones stay where they are. A data or enable net that loses its pin keeps its driver and
+# loses its wires. A pin that is already on its new net, such as a data pin that a register's output
+# drives in both netlists, stays as it is.
+set pin_places [dict create]
+set moved_pins {}
+foreach entry $eco_pins {
+  lassign $entry name pin new_net
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    stop "register $name is not in the start database"
+    stop "$name is not in the start database"
   }
-  set iterm [$inst findITerm D]
+  set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
+  if {$net ne "NULL" && $net eq [dict get $nets $new_net]} {
+    continue
+  }
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
   if {$net ne "NULL"} {
     dict set changed_nets [$net getName] $net
   }
   $iterm disconnect
-  dict lappend register_places $d_net [$inst getLocation]
+  lappend moved_pins $entry
+  dict lappend pin_places $new_net [$inst getLocation]
 }
+note "pins moved to new nets: [llength $moved_pins] of [llength $eco_pins]"
 
 # where each new cell would sit: the mean place of the old cells that it meets
 set gates {}
@@ -145,8 +155,8 @@ foreach entry $eco_cells {
   set points {}
   foreach {pin net} $connections {
     dict lappend cell_nets $net $name
-    if {[dict exists $register_places $net]} {
-      lappend points {*}[dict get $register_places $net]
+    if {[dict exists $pin_places $net]} {
+      lappend points {*}[dict get $pin_places $net]
     } elseif {[dict exists $leaves $net]} {
       foreach iterm [[dict get $nets $net] getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -250,8 +260,8 @@ foreach entry $eco_cells {
   }
   set output [lindex $connections 1]
   set loads [expr {[llength [dict get $cell_nets $output]] - 1}]
-  if {[dict exists $register_places $output]} {
-    incr loads [llength [dict get $register_places $output]]
+  if {[dict exists $pin_places $output]} {
+    incr loads [llength [dict get $pin_places $output]]
   }
   lassign [dict get $place $name] x y
   set best ""
@@ -283,7 +293,7 @@ foreach entry $eco_cells {
   note "tie $name $master [$best getName] [format %.1f [ord::dbu_to_microns $best_distance]] um"
 }
 
-# wiring of the spares and the registers
+# wiring of the spares, the registers and the clock gates
 dict for {name entry} $mapped {
   lassign $entry spare connections distance
   foreach {pin net_name} $connections {
@@ -293,10 +303,10 @@ dict for {name entry} $mapped {
   }
   note "spare $name [[$spare getMaster] getName] [$spare getName] [format %.1f [ord::dbu_to_microns $distance]] um"
 }
-foreach entry $eco_registers {
-  lassign $entry name d_net
-  set net [dict get $nets $d_net]
-  [[$block findInst $name] findITerm D] connect $net
+foreach entry $moved_pins {
+  lassign $entry name pin new_net
+  set net [dict get $nets $new_net]
+  [[$block findInst $name] findITerm $pin] connect $net
   dict set changed_nets [$net getName] $net
 }
 foreach object $held {
