@@ -36,6 +36,26 @@ foreach inst [$block getInsts] {
 }
 puts "placed $::antenna_diodes antenna diodes at the trellis pins and the gates that it drives"
 
+# The sample pad nets keep no repair cell, so the router's antenna repair leaves them alone, and one
+# reached 210 on Metal5 against 200 (run 32). A diode stands beside each of their registers.
+set sample_diodes $::antenna_diodes
+foreach pad [$block getInsts] {
+  if {![string match *_?hcp_data_* [$pad getName]] || [[$pad getMaster] getName] ne "sg13g2_IOPadIn"} {
+    continue
+  }
+  set net [[$pad findITerm p2c] getNet]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [$load getInst] ne $pad} {
+      lassign [[$load getInst] getLocation] x y
+      add_diode $block $diode $net $x $y
+    }
+  }
+  $net setDoNotTouch $kept
+}
+puts "placed [expr {$::antenna_diodes - $sample_diodes}] antenna diodes at the sample registers"
+
 global_connect
 detailed_placement
 check_placement -verbose
