@@ -140,8 +140,7 @@ clock-gated.
      - branch metrics, add-compare-select, survivor paths, early decision
 
 Library cells and macros are reached only through wrappers:
-``sram_512x32`` (the SRAM), ``clock_gate`` (``sg13g2_slgcp_1``),
-``clock_mux`` (``sg13g2_mux2_2``), ``reset_mux`` (``sg13g2_mux2_2``, the test
+``sram_512x32`` (the SRAM), ``clock_mux`` (``sg13g2_mux2_2``), ``reset_mux`` (``sg13g2_mux2_2``, the test
 bypass of each reset), ``clock_buffer`` (``sg13g2_buf_8``) and ``sync_cell`` (a
 two-register synchronizer). A reset bypass is one mux cell because synthesis
 builds a multiplexer from gates that can keep a redundant product of
@@ -594,7 +593,9 @@ clock branches (sample FIFOs, SPI handshake) is timed and repaired. Every
 register is a scan register. In test mode the clock muxes put every register
 on ``core_clk``, the reset synchronizers pass ``rst_n`` straight through, and
 ``scan_out`` is driven by the chains; in functional mode ``scan_out`` is held
-low. Clock gates are ``sg13g2_slgcp_1`` with their scan enable on ``scan_en``.
+low. Clock gates are ``sg13g2_slgcp_1``. Each gate's test pin takes
+``scan_en`` or the inverted reset of its registers, so every register shifts,
+and in ``capture`` each gate follows its enable.
 
 There are two chains, ``lhcp_data[0]`` to ``scan_out[0]`` and ``rhcp_data[0]``
 to ``scan_out[1]``, balanced within 5% and stitched by location. Each passes
@@ -653,6 +654,46 @@ grid. Each SRAM gets Metal5 straps across its Metal4 supply pins.
 
 Power
 -----
+
+Registers are clock-gated by the enables that they have in the RTL. Synthesis
+turns every enable that loads 8 register bits or more on ``core_clk`` into
+``sg13g2_slgcp_1`` gates, in place of the hold multiplexers, so every register
+holds the same value in every cycle as without gates. Registers on the pad
+clocks and ``spi_sclk`` (the sample registers and the capture FIFO write side)
+are not gated. The configuration registers keep their multiplexers, because
+their enables decode the SPI request held across the clock crossing. In
+``trellis`` the port registers (``dec_*``, ``out_*``) are not gated, so no gate
+adds to the partition's port skew.
+
+Each gate is open while the reset of its registers is asserted. A reset that is
+low from power-up gives a register no edge of its own, and without an open gate
+a register whose enable resets to 0 would keep its power-up value.
+
+.. list-table:: Workload power before gating, and the estimate after it
+   :header-rows: 1
+
+   * - part
+     - release 1.3 (run 28)
+     - estimate with gating
+   * - register groups of the top, with their multiplexers and gates
+     - 25.0 mW in gated groups
+     - 17.2 mW saved
+   * - clock tree of the top, leaf level
+     - 14.1 mW in all
+     - 5.4 mW saved
+   * - ``trellis`` as a whole
+     - 5.51 mW
+     - 2.67 mW
+   * - ``akikiki`` workload
+     - 70.46 mW
+     - 44.9 mW
+
+The estimate takes each gated group's register internal power times the share
+of cycles in which its enable is low, adds its multiplexers' power, and takes
+off one gate. It reads run 30's activity of ``test=workload`` at the typical
+corner, and counts a register's whole internal power as stopping with its
+clock. ``scripts/power_groups.py`` prints it by unit and by enable. The workload
+limit is 56.4 mW, 20% below release 1.3.
 
 Static IR drop is within 3% per rail, shared as 2% at ``akikiki`` (pads to
 every cell and to the partition's pins) and 1% inside ``trellis``. Every grid
