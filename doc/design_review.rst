@@ -218,3 +218,80 @@ released outline.
      - high
      - release 1.3 keeps the die, core, keep-out and pad ring
      - run 28: outline goals and the floorplan check
+
+Review of the clock gating plan
+-------------------------------
+
+The plan of release 1.4, to gate registers by their own enables at both
+levels for the workload's power, was reviewed once by a reviewer who had the
+requirements, the plan, the released design's documents, RTL, constraints,
+flow and sign-off configurations. The reviewer read only and ran nothing. The
+plan stands with the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - U1
+     - A gate whose enable is low during reset stays shut while the reset
+       is low. Registers that load on valids that reset to 0 (gain tracker
+       weight and accumulator, AGC gain, alignment period estimate) then get
+       no edge from a reset that is low from power-up, and keep their random
+       start values.
+     - high
+     - every gate's test pin takes ``scan_en`` or the inverted reset of its
+       registers (``scripts/gate_test_pins.py``), so the gate is open while
+       that reset is asserted
+     - run 33: sign-off's gate-level runs from three random starts and all
+       ones on the synthesized and final netlists at both levels, and the
+       four-state reset check
+   * - U2
+     - ``trellis`` keeps 0.118 ns of its 0.5 ns port skew budget. A gate adds
+       0.22 to 0.59 ns at the slow corner, the partition's tree had no skew
+       bound, and the gate placement step ran only at the top, for gates of
+       64 registers or more.
+     - high
+     - the partition's port registers stay ungated
+       (``SYNTH_UNGATED_trellis``), its tree is bounded to 0.15 ns of skew,
+       and every gate at both levels is moved to the middle of its
+       registers before the tree
+     - run 32 placed and routed, then run 33: port skew across ``trellis``,
+       setup of the parity to branch metric path, sign-off's gating checks
+   * - U3
+     - The project's equivalence job for the placed ``trellis`` compared
+       clock gates as cells and had no synthesis hints, so it failed once
+       ``trellis`` had inferred gates.
+     - medium
+     - the job reads gates as enables with the hints that synthesis writes,
+       and holds ``rst_n`` high, because the checker does not pair the gates'
+       reset opening with the registers' asynchronous reset; the reset is
+       left to sign-off's ``equiv`` and ``rtl``
+     - ``make ci`` from a clean clone (``trellis-equivalence``)
+   * - U4
+     - The metal-only ECO stage walked back from each register's data pin,
+       treated a gate as a register, and synthesized its copy with gates of
+       its own choosing, so a change to a gated register's load condition
+       was not mapped, and the planted change on the ungated ``irq`` would
+       still pass.
+     - high
+     - both ECO stages synthesize the copy with the release's gating
+       settings, and the cone step compares the copy's gates with the
+       release's: an enable that changes on the same registers is built on
+       spares and rewired, and a change that splits or joins a gate is
+       refused with the registers, the gates and the reason
+     - the planted change on ``irq`` again, and
+       ``make spare-eco-gated-test`` on ``tests/cases/metal_eco_gated``
+   * - U5
+     - The configuration registers' enables decode the SPI request held
+       across the clock crossing, on paths with constraint exceptions, where
+       synthesis keeps the hold multiplexer, so the plan counted gates that
+       synthesis will not make.
+     - low
+     - dropped from the gate list and from the estimate
+     - the gate list of the synthesis (no gate on the configuration
+       registers) against the estimate of the specification's power section

@@ -69,6 +69,20 @@ Synthesis aims at 0.88 of the clock period. The scan swap after synthesis adds
 about 0.13 ns of setup to every register, and the 5% derates and the placed
 wires take more, so a netlist built to the full period misses it once placed.
 
+Synthesis turns each register enable of 8 bits or more on ``core_clk`` into
+``sg13g2_slgcp_1`` gates, of up to about 8 registers each (775 gates for 5,680
+bits at the top and 84 for 660 bits in ``trellis`` in run 32).
+``SYNTH_UNGATED_trellis`` keeps the partition's port registers ungated. Gates
+are inferred only where every clock starts at a port and no reset path carries
+an exception, so synthesis reads the top's constraints with ``SYNTHESIS=1``,
+which leaves out ``spi_frame``, ``bit_clk`` and ``out_clk`` and the bound on
+``rst_n``, and gives ``test_mode`` an input delay. Without that it inferred no
+gate at all. Synthesis ties the test pin of each gate low, and
+``scripts/gate_test_pins.py`` then drives it from ``scan_en`` or the inverted
+reset of the gate's registers, through one ``sg13g2_nand2b_1`` for each reset
+net (four at the top, one in ``trellis``). Synthesis also writes the hints by
+which the equivalence job reads the gates as enables.
+
 After global placement the placement stage repairs slew, capacitance and
 fanout, and then setup (``flow/place_repair.tcl``). Detailed placement follows,
 so the repaired cells are legalized with the rest. Hold is not repaired until
@@ -231,8 +245,9 @@ whole tree (run 13). Placement sees each of those gates only through its
 enable, since its net to 2,401 registers weighs almost nothing, and in the
 first layout of release 1.3 it left the RHCP gate 400 um north of the RHCP
 registers, which made the whole tree 0.5 ns later. Before the tree is built,
-``flow/clock_gates.tcl`` therefore moves each clock gate with 64 registers or
-more to the middle of the registers that it clocks (run 27). Once the tree
+``flow/clock_gates.tcl`` therefore moves each clock gate to the middle of the
+registers that it clocks (run 27), at both levels since release 1.4, and the
+tree of ``trellis`` is bounded to 0.15 ns of skew. Once the tree
 is built, ``flow/early_clocks.tcl`` therefore clocks these five registers from
 a net of their own branch that comes ``EARLY_CLOCK_SHIFT`` (0.4 ns) earlier,
 through a buffer beside that net's driver, before the tree hook repairs hold
@@ -487,8 +502,12 @@ The RTL ties ``scan_out`` low. The top replaces the tie of each scan output
 pad with an ``sg13g2_and2_1`` of the chain end and ``test_mode``, placed next
 to the pad, so ``scan_out`` stays low in ``func``. In ``trellis`` the buffer
 that synthesis put on each ``scan_out`` port takes the chain end in place of
-its tie. The scan enable gets the buffer tree that the placement repair builds
-for the kit's fanout limit of 8. The registers of the test clock branches
+its tie. Right after the chains are stitched, ``flow/scan_enable_tree.tcl``
+builds the trees of the scan enable and of the gates' test enables: it removes
+the buffers that earlier repair put on each net, splits the loads by location
+into clusters of 8 at most, and puts a buffer in the middle of each cluster,
+level by level up to the driver. The capacitance repair had built chains of up
+to 27 buffers on ``scan_en`` (run 30). The registers of the test clock branches
 (``lhcp_clk``, ``rhcp_clk``, ``spi_sclk`` and the SPI frame clock) share the
 chains with the core registers, since every register runs on ``core_clk`` in
 test mode. No chain passes from a rising-edge register to a falling-edge one,
@@ -555,8 +574,9 @@ segment lengths.
    * - ``scan_balance``
      - the two chains differ by 5% of the longer at most
    * - ``scan_enable``
-     - every scan enable pin, and at the top the clock gates and ``trellis``,
-       hangs on a buffer tree from ``scan_en`` with a fanout of 8 at most
+     - every scan enable pin and the test pin of every clock gate, and at the
+       top ``trellis``, hang on a buffer tree from ``scan_en`` with a fanout of
+       8 at most, through the gates' test enable cells
 
 ``make scan-check-test`` plants two faults in a copy of the placed top (a
 falling-edge register moved behind a rising one in chain 0, and a register in
@@ -671,12 +691,14 @@ those of ``akikiki``:
      - what it does
    * - synthesis
      - ``eco-synth``
-     - synthesizes the patched RTL with the top's own script and settings
+     - synthesizes the patched RTL with the top's own script and settings,
+       clock gating included
    * - cones
      - ``eco-cones``
-     - ``flow/eco_cones.py`` walks back from the D pin of each listed
-       register to registers, pads, macros and ports, and writes those cones
-       as data for the layout step
+     - ``flow/eco_cones.py`` compares the copy's clock gates with the
+       release's, walks back from the D pin of each listed register, and from
+       the enable pin of each gate whose enable changed, to registers, pads,
+       macros and ports, and writes those cones as data for the layout step
    * - ECO
      - ``eco-route``
      - ``flow/functional_eco.tcl`` on the release's final database, below
@@ -685,6 +707,7 @@ those of ``akikiki``:
      - the final stage, GDS, fill and timing views, as for the release
 
 ``flow/functional_eco.tcl`` disconnects the D pin of each named register, and
+the enable pin of each clock gate whose enable is built anew, and
 removes every gate that nothing reads any more, round after round, with the
 antenna diodes of the nets that go with them. It then builds the new cones:
 register names match between the two netlists, so each leaf of a new cone is
@@ -719,7 +742,12 @@ in one folder, which ``SPARE_ECO_CHANGE`` names. ``tests/cases/metal_eco``
 holds a planted change of this kind, kept as a test of the stage: the
 interrupt output ``out_irq`` is taken from the status register
 (``irq_status & irq_mask``) in place of its next state, so that only the
-cone of ``u_core/u_lock/irq`` changes. The stage runs in the flow folder
+cone of ``u_core/u_lock/irq``, an ungated register, changes.
+``tests/cases/metal_eco_gated`` holds a second one on gated registers: the
+held response data ``u_core/u_spi/rsp_data_held`` is no longer loaded on a
+busy response, while the held status and toggle still are. In the release
+all 41 share one enable on 6 gates, so the change would split them, and the
+cone step refuses it. The stage runs in the flow folder
 ``akikiki_spare_eco`` on a copy of the final database of ``akikiki``, or of
 the flow folder that ``SPARE_ECO_RELEASE`` names.
 
@@ -732,14 +760,16 @@ the flow folder that ``SPARE_ECO_RELEASE`` names.
    * - sources
      - ``spare-eco-sources``
      - applies the patch to a copy of the sources in ``build/spare_eco/src``
+       (``SPARE_ECO_WORK`` names another folder than ``build/spare_eco``)
    * - synthesis
      - ``spare-eco-synth``
-     - synthesizes the copy with the top's own script, with every
-       combinational cell that no spare module holds, and every drive above
-       the weakest, on the dont-use list (``SPARE_ECO_DONT_USE``)
+     - synthesizes the copy with the top's own script and gating settings,
+       with every combinational cell that no spare module holds, and every
+       drive above the weakest, on the dont-use list (``SPARE_ECO_DONT_USE``)
    * - cones
      - ``spare-eco-cones``
-     - ``flow/eco_cones.py``, as for the functional ECO
+     - ``flow/eco_cones.py`` against the synthesis of the release that
+       ``SPARE_ECO_RELEASE`` names, as for the functional ECO
    * - ECO
      - ``spare-eco-route``
      - ``flow/spare_eco.tcl`` on the release's final database, below
@@ -756,8 +786,10 @@ while its output is unconnected. A constant of a new cone joins the nearest
 spare tie net of its kind that keeps at most 8 loads. When no free spare lies
 within ``SPARE_ECO_REACH`` (400 um by default, against tiles of 287 x 246 um
 at the top), the stage stops and names the cell, its kind, the nearest free
-spare and its distance. The cells of the old cones stay in place, and the old
-D net keeps its driver. The spares' inputs leave their tie nets, the cones
+spare and its distance. The cells of the old cones stay in place, and an old
+D or enable net keeps its driver. A pin that is already on its new net, such
+as a D pin that another register drives directly in both netlists, is left as
+it is. The spares' inputs leave their tie nets, the cones
 are wired, and the wires of every changed net are taken up before an
 incremental global route and a detailed route. The dont_touch of the spares,
 their tie nets and the leaf nets is lifted only while they are wired. No
@@ -800,6 +832,52 @@ release's final DEF with no exception.
    * - reach
      - ``spare-eco-reach-test``
      - the stage stops with a reach of 5 um, naming the nearest free spare
+   * - a gated register
+     - ``spare-eco-gated-test``
+     - the cone step refuses ``tests/cases/metal_eco_gated``, naming the
+       registers, the release's gate and the copy's, in a folder of its own
+       (``SPARE_ECO_GATED_WORK``); it needs no ``SPARE_ECO_CHANGE``
+
+Clock gates in an ECO
+---------------------
+
+From release 1.4 on, synthesis turns the enables of 8 register bits or more
+into clock gates. A gated register's D pin then carries only its data, and its
+load condition is the enable of its gate, which it shares with every register
+on the same enable net. Both ECO stages keep every gate of the release, so
+each synthesizes its patched copy with the release's gating settings, and the
+cone step (``flow/eco_cones.py``) reads the release's synthesized netlist
+beside the copy's and compares the registers behind each enable. A copy whose
+changed registers were left ungated would not serve, because in the layout
+they stay behind the release's gate and its old enable would still hold them.
+
+For every listed register the cone step requires the same gating in both
+netlists, and refuses the change otherwise, with a line that names the
+registers, the gates and the reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy against release
+     - cone step
+   * - same registers behind the enable, same enable function
+     - only the D cones are built
+   * - same registers behind the enable, enable changed
+     - the copy's enable cone is built too, and the enable pin of every
+       release gate on that enable is moved to it
+   * - the register changes enable group, so gates would be split or joined
+     - refused
+   * - the release gates the register and the copy does not, or the reverse
+     - refused
+   * - an enable changes, or a group differs, and none of its registers is
+       listed
+     - refused
+
+Two enables are compared over their leaves, which have the same names in both
+netlists, on every input pattern when they have 20 leaves or fewer. A larger
+enable is only simulated on 4,096 random patterns, so it is never taken as
+equal: a listed register's larger enable is always built anew, and the count
+of unlisted ones is printed. The stage exits with an error on any refusal.
 
 Continuous integration
 ----------------------
