@@ -47,11 +47,29 @@ LATE_FLOW := flow/tree_repair.tcl flow/stage_report.tcl flow/clock_gates.tcl
 TOP_LATE_FLOW := $(LATE_FLOW) flow/block_antennas.tcl flow/pad_registers.tcl flow/early_clocks.tcl \
   flow/sample_clocks.tcl flow/test_modes.tcl
 
+# workload activity at the ports of both levels, by which synthesis chooses the clock gates
+ACTIVITY := $(FLOW_BUILD)/activity
+SYNTH_ACTIVITY := $(ACTIVITY)/workload.vcd
+SYNTH_ACTIVITY_SCOPE_akikiki := akikiki_tb.dut
+SYNTH_ACTIVITY_SCOPE_trellis := akikiki_tb.dut.u_core.u_trellis
+BENCH := $(addprefix tb/,soqpsk_pkg.sv sample_driver.sv spi_host.sv bit_checker.sv output_checker.sv akikiki_tb.sv)
+KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilog/sg13g2_udp.v \
+  sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_io/verilog/sg13g2_io.v \
+  sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v)
+
+$(ACTIVITY)/activity.inputs: FORCE
+	$(call stamp,$@,$(RTL) $(BENCH) flow/workload_activity.sv tools/simulate_activity tools/tools.mk)
+
+$(SYNTH_ACTIVITY): $(ACTIVITY)/activity.inputs
+	printf '%s\n' $(KIT_MODELS) $(abspath $(RTL) $(BENCH) flow/workload_activity.sv) > $(ACTIVITY)/files.f
+	$(call workload_activity,$(ACTIVITY)/files.f,$(ACTIVITY)/run,+test=workload +period_ns=8.51)
+	mv $(ACTIVITY)/run/workload.vcd $@
+
 # the partition's port registers keep their hold multiplexers, so that no clock gate adds to its port skew
 SYNTH_UNGATED_trellis := dec_* out_*
 
-$(TRELLIS)/synth.inputs: FORCE
-	$(call stamp,$@,$(RTL) constraints/trellis.sdc tools/synth.tcl tools/tools.mk scripts/gate_test_pins.py)
+$(TRELLIS)/synth.inputs: $(SYNTH_ACTIVITY) FORCE
+	$(call stamp,$@,$(RTL) constraints/trellis.sdc tools/synth.tcl tools/tools.mk scripts/gate_test_pins.py $(SYNTH_ACTIVITY))
 
 $(TRELLIS)/synth.done: $(TRELLIS)/synth.inputs
 	$(call synthesize,trellis,$(RTL),,constraints/trellis.sdc,$(SLOW_LIBS),$(TRELLIS)/synth,$(TRELLIS)/synth/reports,0)
@@ -128,8 +146,8 @@ AKIKIKI := $(FLOW_BUILD)/akikiki
 AKIKIKI_RESULTS := $(AKIKIKI)/results/ihp-sg13g2/akikiki/base
 AKIKIKI_FLOW := flow/akikiki/config.mk $(wildcard flow/akikiki/*.tcl) $(COMMON_FLOW)
 
-$(AKIKIKI)/synth.inputs: FORCE
-	$(call stamp,$@,$(RTL) constraints/akikiki.sdc tools/synth.tcl tools/tools.mk scripts/gate_test_pins.py)
+$(AKIKIKI)/synth.inputs: $(SYNTH_ACTIVITY) FORCE
+	$(call stamp,$@,$(RTL) constraints/akikiki.sdc tools/synth.tcl tools/tools.mk scripts/gate_test_pins.py $(SYNTH_ACTIVITY))
 
 $(AKIKIKI)/synth.done: $(AKIKIKI)/synth.inputs
 	$(call synthesize,akikiki,$(RTL),trellis,constraints/akikiki.sdc,$(TOP_SLOW_LIBS),$(AKIKIKI)/synth,$(AKIKIKI)/synth/reports,0)

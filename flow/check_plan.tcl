@@ -85,8 +85,7 @@ proc chain_loads {net {inverted 0}} {
     }
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
-    # the test enable cells of the clock gates pass the scan enable on, with the registers' reset
-    if {[pass_through $inst] || ($pin eq "A_N" && [string match gate_test_enable_*_cell [$inst getName]])} {
+    if {[pass_through $inst]} {
       set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -266,7 +265,8 @@ while {[llength $queue]} {
     incr fanout
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
-    if {[pass_through $inst]} {
+    # the test enable cells of the clock gates pass the scan enable on, with the registers' reset
+    if {[pass_through $inst] || ($pin eq "A_N" && [string match gate_test_enable_*_cell [$inst getName]])} {
       set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

@@ -50,9 +50,10 @@ eco-check-on-release: build/eco/check-only.done
 	  --out build/signoff/eco-check-release > build/eco/check-on-release.log 2>&1
 	grep -E '^(PASS|FAIL) ' build/eco/check-on-release.log
 
-# synthesis of the new RTL, as the top's own, clock gating included
-$(ECO)/synth.inputs: build/eco/sources.done FORCE
-	$(call stamp,$@,$(ECO_RTL) constraints/akikiki.sdc tools/synth.tcl tools/tools.mk scripts/gate_test_pins.py)
+# synthesis of the new RTL, as the top's own, clock gating included, on the release's workload activity
+$(ECO)/synth.inputs: build/eco/sources.done $(SYNTH_ACTIVITY) FORCE
+	$(call stamp,$@,$(ECO_RTL) constraints/akikiki.sdc tools/synth.tcl tools/tools.mk scripts/gate_test_pins.py \
+	  $(SYNTH_ACTIVITY))
 
 $(ECO)/synth.done: $(ECO)/synth.inputs
 	$(call synthesize,akikiki,$(ECO_RTL),trellis,constraints/akikiki.sdc,$(TOP_SLOW_LIBS),$(ECO)/synth,$(ECO)/synth/reports,0)

@@ -41,11 +41,15 @@ SPARE_ECO_DONT_USE := sg13g2_a21o_* sg13g2_a21oi_2 sg13g2_a221oi_* sg13g2_a22oi_
   sg13g2_mux4_* sg13g2_nand2_2 sg13g2_nand2b_* sg13g2_nand3* sg13g2_nand4_* sg13g2_nor2_2 sg13g2_nor2b_* \
   sg13g2_nor3_* sg13g2_nor4_* sg13g2_or* sg13g2_xnor2_* sg13g2_xor2_*
 
-$(SPARE_ECO)/synth.inputs: $(SPARE_ECO_WORK)/src.done FORCE
+# the gates are chosen on the release's workload activity, as the release's were
+SPARE_ECO_ACTIVITY := $(dir $(SPARE_ECO_RELEASE))activity/workload.vcd
+
+$(SPARE_ECO)/synth.inputs: $(SPARE_ECO_WORK)/src.done $(SPARE_ECO_ACTIVITY) FORCE
 	$(call stamp,$@,$(SPARE_ECO_RTL) constraints/akikiki.sdc tools/synth.tcl tools/tools.mk scripts/gate_test_pins.py \
-	  flow/spare_eco.mk)
+	  flow/spare_eco.mk $(SPARE_ECO_ACTIVITY))
 
 $(SPARE_ECO)/synth.done: SYNTH_DONT_USE += $(SPARE_ECO_DONT_USE)
+$(SPARE_ECO)/synth.done: SYNTH_ACTIVITY := $(SPARE_ECO_ACTIVITY)
 $(SPARE_ECO)/synth.done: $(SPARE_ECO)/synth.inputs
 	$(call synthesize,akikiki,$(SPARE_ECO_RTL),trellis,constraints/akikiki.sdc,$(TOP_SLOW_LIBS),$(SPARE_ECO)/synth,$(SPARE_ECO)/synth/reports,0)
 	touch $@
