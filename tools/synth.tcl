@@ -53,7 +53,9 @@ if {[llength $::env(SYNTH_UNGATED)]} {
 }
 set_clock_gating {*}$gating
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# the gates are chosen on the workload's port activity, with a weight on power
+read_activity -scope $::env(SYNTH_ACTIVITY_SCOPE) -clock core_clk $::env(SYNTH_ACTIVITY)
+synthesize -effort $::env(SYNTH_EFFORT) -power 1
 
 if {$::env(SYNTH_HIERARCHY)} {
   write_netlist -flat -paths $output

@@ -19,11 +19,21 @@ define synthesize
 	mkdir -p $(6) $(7)
 	cd $(7) && SYNTH_TOP=$(1) SYNTH_SOURCES="$(abspath $(2))" SYNTH_BLACKBOXES="$(3)" \
 	  SYNTH_SDC=$(abspath $(4)) SYNTH_LIBS="$(5)" SYNTH_LEFS="$(SYNTH_LEFS)" \
-	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_UNGATED="$(SYNTH_UNGATED_$(1))" SYNTH_OUTPUT=$(abspath $(6))/$(1).mapped.v SYNTH_REPORTS=$(abspath $(7)) \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_UNGATED="$(SYNTH_UNGATED_$(1))" SYNTH_ACTIVITY=$(abspath $(SYNTH_ACTIVITY)) SYNTH_ACTIVITY_SCOPE=$(SYNTH_ACTIVITY_SCOPE_$(1)) SYNTH_OUTPUT=$(abspath $(6))/$(1).mapped.v SYNTH_REPORTS=$(abspath $(7)) \
 	  SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_AIM=$(SYNTH_AIM) SYNTH_HIERARCHY=$(8) \
 	  $(PIN_THREADS) $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(abspath $(7))/synth.log 2>&1 \
 	  || { tail -30 $(abspath $(7))/synth.log; exit 1; }
 	python3 scripts/gate_test_pins.py $(6)/$(1).mapped.v $(6)/$(1).v
+endef
+
+# workload activity: the bench's workload run beside a second top that dumps ports
+# FILELIST, FOLDER, PLUSARGS
+define workload_activity
+	rm -rf $(2)
+	mkdir -p $(2)
+	cd $(2) && $(PIN_THREADS) $(TOOLS_DIR)/simulate_activity $(abspath $(1)) akikiki_tb workload_activity $(3) \
+	  > sim.log 2>&1 || { tail -20 sim.log; exit 1; }
+	grep -q '^BENCH PASS' $(2)/sim.log || { tail -20 $(2)/sim.log; exit 1; }
 endef
 
 SYNTH_EFFORT ?= 2
