@@ -284,7 +284,7 @@ def main():
 
     def gate_name(groups, enable):
         gates, members = groups[enable]
-        return f"{min(gates)}, shared by {len(members)} registers on {len(gates)} gates"
+        return f"{min(gates)}, shared by {len(members)} registers on {len(gates)} gate{'' if len(gates) == 1 else 's'}"
 
     moved = {}
     for name in registers:
