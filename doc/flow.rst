@@ -69,10 +69,15 @@ Synthesis aims at 0.88 of the clock period. The scan swap after synthesis adds
 about 0.13 ns of setup to every register, and the 5% derates and the placed
 wires take more, so a netlist built to the full period misses it once placed.
 
-Synthesis turns each register enable of 8 bits or more on ``core_clk`` into
-``sg13g2_slgcp_1`` gates, of up to about 8 registers each (775 gates for 5,680
-bits at the top and 84 for 660 bits in ``trellis`` in run 32).
-``SYNTH_UNGATED_trellis`` keeps the partition's port registers ungated. Gates
+Synthesis turns register enables of 8 bits or more on ``core_clk`` into
+``sg13g2_slgcp_1`` gates, chosen with a weight on power from the toggles of
+the workload at the ports (145 gates for 5,698 bits at the top and 84 for 660
+bits in ``trellis`` in run 33). The toggles come from the main bench's
+``test=workload`` run beside ``flow/workload_activity.sv``, which dumps the
+ports of the chip and of the partition. Without them synthesis took a gate of
+about 8 registers at a time, 775 at the top (run 32). The tree behind each
+gate is left to the layout. ``SYNTH_UNGATED_trellis`` keeps the partition's
+port registers ungated. Gates
 are inferred only where every clock starts at a port and no reset path carries
 an exception, so synthesis reads the top's constraints with ``SYNTHESIS=1``,
 which leaves out ``spi_frame``, ``bit_clk`` and ``out_clk`` and the bound on

@@ -256,19 +256,22 @@ The core runs from ``VDD`` at 1.2 V (1.08 to 1.32 V over the corners) on
 drivers run from ``IOVDD`` on 6 ``IOVDD`` and ``IOVSS`` pairs, at 3.3 V in
 the pad library's typical corner.
 
-In run 28 the chip draws 70.46 mW on the testbench's ``test=workload`` run
-at the typical corner (1.20 V, 25 C). Of this, 5.51 mW is in ``trellis``,
-counted with the power of its own bench's workload. The static drop at the
-top is 0.519% (6.23 mV), and 0.515% from the pads to the cells of
+In run 33 the chip draws 43.66 mW on the testbench's ``test=workload`` run
+at the typical corner (1.20 V, 25 C), with its registers clock-gated by their
+enables. Of this, 3.11 mW is in ``trellis``, counted with the power of its
+own bench's workload. Release 1.3 drew 70.46 mW. A workload that keeps the
+stages busier, or the functional clock running without samples, draws
+between these, since a gate opens only on its registers' enable. The static
+drop at the top is 0.346% (4.15 mV), and 0.332% from the pads to the cells of
 ``trellis``.
 
-The drop analysis of run 28 puts 4.29 to 12.84 mA through each core supply
-pad, 56.34 mA in all on each rail, which is the analysis' power at 1.2 V
+The drop analysis of run 33 puts 2.41 to 7.59 mA through each core supply
+pad, 34.00 mA in all on each rail, which is the analysis' power at 1.2 V
 without the pads' own power. The current density check holds each pad to a
 rating from its own drawn metal: 270 mA for ``sg13g2_IOPadVdd`` and 31.6 mA
-for ``sg13g2_IOPadVss``, whose Metal4 rail binds. The highest share is 40.63%
-(12.84 mA on the ``VSS`` pad ``u_pads/pad_north_06_vss``), and the core ring
-next to every pad stays under 4% of its limit. These ratings use the kit's
+for ``sg13g2_IOPadVss``, whose Metal4 rail binds. The highest share is 24.0%
+(7.59 mA on the ``VSS`` pad ``u_pads/pad_north_06_vss``), and the core ring
+next to every pad stays under 3% of its limit. These ratings use the kit's
 current density limits, which hold for 105 C. The pinout chapter (section
 Supply pins) lists every pad with its pin, side, current and rating, and the
 next section gives every rail at its worst corner, ``IOVDD`` and ``IOVSS``
@@ -280,7 +283,7 @@ Supply currents
 Each core supply pair carries the workload's current, which is highest at the
 fast corner (1.32 V), 1.10 times that of the typical corner. The I/O supply
 pairs carry the pad drivers' current and the charge of the board load at the
-outputs. The figures are those of run 28 (``corner_currents.py``,
+outputs. The figures are those of run 33 (``corner_currents.py``,
 ``power_grid.py`` and ``io_supply.py``, :doc:`checks`).
 
 .. list-table::
@@ -292,13 +295,13 @@ outputs. The figures are those of run 28 (``corner_currents.py``,
      - all pads, fast
      - highest pad, fast, and share of its rating
    * - ``VDD``, 7 pads
-     - 56.34 mA
-     - 61.99 mA
-     - 10.29 mA, 3.8% (``u_pads/pad_east_11_vdd``)
+     - 34.00 mA
+     - 37.58 mA
+     - 6.32 mA, 2.3% (``u_pads/pad_west_06_vdd``)
    * - ``VSS``, 7 pads
-     - 56.34 mA
-     - 61.99 mA
-     - 14.13 mA, 44.7% (``u_pads/pad_north_06_vss``)
+     - 34.00 mA
+     - 37.58 mA
+     - 8.39 mA, 26.5% (``u_pads/pad_north_06_vss``)
    * - ``IOVDD``, 6 pads
      - 0.82 mA
      - 0.90 mA
@@ -311,8 +314,8 @@ outputs. The figures are those of run 28 (``corner_currents.py``,
 Every side's core pads take a part of the current, because the grid's upright
 stripes run on into the pad rails on the north and south sides. In run 26
 those pads carried 31% of the ``VDD`` current and 46% of the ``VSS``
-current; run 28's shares were not worked out. The static
-drop at the fast corner is 0.520% of 1.32 V on ``VDD``, and the drop along the
+current; later runs' shares were not worked out. The static
+drop at the fast corner is 0.348% of 1.32 V on ``VDD``, and the drop along the
 pad ring is 13 uV on IOVDD, against 3% of each supply. The I/O currents take
 10 pF at every output and the toggle rates of the bench's workload run at
 20 Msym/s. A heavier board load raises them nearly in proportion, and the I/O
@@ -320,9 +323,9 @@ pads' ratings would be reached only at about 200 times this current.
 
 The ratings use the PDK's current density limits, which are stated for
 105 °C only. The chip stays within them as long as a 125 °C limit is at least
-44.7% of the 105 °C one. The ``VSS`` pad ``u_pads/pad_north_06_vss`` is then
-the first item to fail, and the Metal1 of the standard cells' supply pins the
-next, at 41.7%. :doc:`checks` (Temperature) lists the factor of every rated
+34.1% of the 105 °C one. The Metal1 of the standard cells' supply pins is then
+the first item to fail, and the ``VSS`` pad ``u_pads/pad_north_06_vss`` the
+next, at 26.5%. :doc:`checks` (Temperature) lists the factor of every rated
 item.
 
 Test mode and scan

@@ -656,8 +656,9 @@ Power
 -----
 
 Registers are clock-gated by the enables that they have in the RTL. Synthesis
-turns every enable that loads 8 register bits or more on ``core_clk`` into
-``sg13g2_slgcp_1`` gates, in place of the hold multiplexers, so every register
+turns enables that load 8 register bits or more on ``core_clk`` into
+``sg13g2_slgcp_1`` gates, chosen on the workload's activity, in place of the
+hold multiplexers, so every register
 holds the same value in every cycle as without gates. Registers on the pad
 clocks and ``spi_sclk`` (the sample registers and the capture FIFO write side)
 are not gated. The configuration registers keep their multiplexers, because

@@ -601,6 +601,15 @@ again (300 s for the mutants, run on the same sources before one comment of
 the bench was reworded), with the bound caught by ``test=exact`` and the same
 five survivors.
 
+Release 1.4 removes the two pipeline clock gates, whose two mutants ``test=exact``
+caught. The draw gives their places to two new mutants: a constant bit of the
+RHCP error detector's last-pass compare, which ``test=exact`` catches, and
+bit 43 of a word written into the RHCP combiner FIFO stuck at 0, which
+survives. Sign-off of run 33 catches 26 of 30 over all modules, the bar
+exactly, and 18 of 20 in control logic. The bench is held at release 1.3's
+for this release, so the new survivor has no test yet and is neither argued
+nor proved; it stays an open item.
+
 The run at commit 689ccf5 reaches 97.9% of the RTL's lines (1,330 of 1,358)
 and 96.7% of its branches (556 of 575) with the link bench alone (bar 90%).
 No exclusion is used. Every branch still open is a saturation or

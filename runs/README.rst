@@ -305,3 +305,23 @@ the uncertainty of the specification.
      - 0
      - 0
      - 940,823
+   * - :doc:`32-clock-gating`
+     - first clock-gated layout (775 gates at the top) through sign-off in
+       the working build: ``trellis`` fails only ``record``, the top also
+       ``antenna`` on a sample pad net, fixed by diodes
+     - 0.669
+     - 0
+     - 0.103
+     - 0
+     - 0
+     - 887,739
+   * - :doc:`33-release`
+     - release 1.4: gates chosen on the workload's activity (145 at the top,
+       84 in ``trellis``), SIGNOFF PASS at both levels from a clean clone,
+       both release bars pass, 43.66 mW
+     - 0.549
+     - 0
+     - 0.103
+     - 0
+     - 0
+     - 875,461

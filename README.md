@@ -8,7 +8,7 @@ weights and detects the data with one trellis detector. The core clock is
 117.5 MHz. The chip has six 512x32 SRAMs, a 64-pad ring and one hardened
 partition, `trellis`, at the centre of the core.
 
-<img src="runs/28-akikiki-routed.png" width="420" alt="akikiki routed, release 1.3, run 28">
+<img src="runs/33-akikiki-routed.png" width="420" alt="akikiki routed, release 1.4, run 33">
 
 The specification is in [doc/](doc/specification.rst): the design, the
 [interface](doc/interface.rst) with ports, SPI frame and registers, the
@@ -23,39 +23,55 @@ Each run that decided something has a record in [runs/](runs/README.rst).
 
 ## Status
 
-Release 1.3 is run 28, built from a clean checkout of commit 7c037e5 by
-`make signoff SIGNOFF_ARGS=--record` (45 minutes on 8 threads). It lays
-both levels out again with spare cells. Both levels are signed off:
-`trellis` and `akikiki` end SIGNOFF PASS under the specification's limits,
-and `make release-check` passes the release bars of both levels on the same
-build ([release record](runs/28-release.rst)). Every project check passes.
-The top's bench is one mutant above the release bar of all modules (27 of 30
-against 26) and four above that of control logic (18 of 20 against 14), and
-`trellis` is three and six above (29 of 30, 20 of 20). Run 30 built the
-release again from a clean checkout of ac5e4c7 on another machine, with the
-same DEFs at both levels, SIGNOFF PASS and the release bars passing, and
-found the causes of the figures that worsened
-([run 30](runs/30-rebuild.rst)).
-The metal-only ECO stage was shown on a planted change on a build with the
-release's DEFs ([run 29](runs/29-spare-eco.rst)). The commits after 7c037e5
-add this release's records and documents and one change to the ECO scripts,
-which gave the planted change the same report; none of them changes what the
-layout or sign-off reads. The tag `v1.3` marks the commit that adds them (b497663).
+Release 1.4 is run 33, built from a clean checkout of commit 8a009d4 by
+`make signoff SIGNOFF_ARGS=--record` (37 minutes on 8 threads). It gates the
+registers of both levels by their own enables and lays both levels out
+again. Both levels are signed off: `trellis` and `akikiki` end SIGNOFF PASS
+under the specification's limits, and `make release-check` passes the release
+bars of both levels on the same build ([release record](runs/33-release.rst)).
+Every project check passes. The workload draws 43.66 mW against 70.46 mW in
+release 1.3 (limit 56.4 mW). The top's bench meets the release bar of all
+modules exactly (26 of 30 against 26) and is four above that of control logic
+(18 of 20 against 14); `trellis` is three and six above (29 of 30, 20 of 20).
+The benches of both levels are held at release 1.3's for this release. The
+metal-only ECO stage was shown on the planted change and on a second one on
+gated registers, which it refuses, on a build with the release's DEFs. The
+commits after 8a009d4 add this release's records and documents and two
+changes to the ECO scripts (a message and the base-layer check's
+prerequisite); none of them changes what the layout or sign-off reads. The
+tag `v1.4` marks the commit that adds them.
 
-After the tag, the main bench's timing limit part gained a window that
-judges the output after the timing loops pull in from their lower limit
-(commit aaef537). It catches a loop whose output freezes at that limit,
-which the bench passed before, and `tests/cases/timing_limit_lock` shows it
-failing. On run 30's build the bench, coverage and gate-level runs of
-sign-off pass with it (98.2% of lines, 97.0% of branches, as in release
-1.3), and the mutant figures stay at 27 of 30 and 18 of 20. Run 31 ran the
-whole sign-off on the metal-only ECO of the planted change.
+Release 1.3 is run 28 (tag `v1.3`, commit b497663), release 1.2 is run 26
+(tag `v1.2`, commit 271616b), release 1.1 is run 23 (tag `v1.1`, commit
+9c54c60), release 1.0's top with one functional ECO, and release 1.0 is run
+21 (tag `v1.0`, commit 725e77c). Releases 1.0 and 1.1 were signed off against
+the test-mode limits in force then, under which the tester could change an
+input at the test clock's edge.
 
-Release 1.2 is run 26 (tag `v1.2`, commit 271616b), release 1.1 is run 23
-(tag `v1.1`, commit 9c54c60), release 1.0's top with one functional ECO, and
-release 1.0 is run 21 (tag `v1.0`, commit 725e77c). Releases 1.0 and 1.1
-were signed off against the test-mode limits in force then, under which the
-tester could change an input at the test clock's edge.
+## Changes in release 1.4
+
+- Clock gating at both levels: synthesis turns register enables of 8 bits or
+  more into `sg13g2_slgcp_1` gates, chosen with a weight on power from the
+  workload's toggles at the ports (145 gates for 5,698 of 7,125 bits at the
+  top, 84 for 660 of 749 in `trellis`). The pad clock registers, the
+  configuration registers and the partition's port registers stay ungated.
+  Each gate's test pin takes `scan_en` or the inverted reset of its
+  registers, so every register shifts and every gate is open in reset. The
+  two polarization gates of release 1.3, open in every cycle, are gone
+  ([specification](doc/specification.rst), Power; [flow](doc/flow.rst)).
+- Every gate is moved to the middle of its registers before the tree at both
+  levels, and the tree of `trellis` is bounded to 0.15 ns of skew.
+- The scan enable and the gates' test enables reach their pins through
+  trees that the flow builds by location, in place of capacitance repair
+  chains; `scan_en`'s capture setup is 5.20 ns (2.45 ns in release 1.3).
+- An antenna diode stands beside each sample register.
+- The equivalence job of the placed `trellis` reads the gates as enables
+  through the hints of synthesis, with `rst_n` held high.
+- Both ECO stages synthesize their copy with the release's gating, and the
+  cone step compares the copy's gates with the release's: a changed enable
+  on the same registers is built on spares, a change that splits or joins a
+  gate is refused with its reason (`tests/cases/metal_eco_gated`).
+- Open items now stand in `tb/pending`.
 
 ## Changes in release 1.3
 
@@ -110,20 +126,20 @@ tester could change an input at the test clock's edge.
 
 ## RTL
 
-The RTL in `rtl/` is release 1.2's and 1.3's, frozen at commit 3c12ec8
-(release 1.1's fix folded in) with the pad instances renamed at commit
-4c11aab. Every later
+The RTL in `rtl/` is release 1.2's, frozen at commit 3c12ec8 (release 1.1's
+fix folded in), with the pad instances renamed at commit 4c11aab and the
+polarization clock gates removed at commit 94065aa (release 1.4). Every later
 change needs a reason from a report, a review or a failing test, written in
 its commit and in its run record.
 
 | figure | `trellis` | `akikiki` (top, without `trellis`) |
 |---|---|---|
-| cells at synthesis, as sign-off counts them | 4,652 (749 registers) | 53,462 (7,127 registers), 64 pads, 6 SRAMs |
-| standard-cell area, final layout (run 28) | 90,176 um2 | 940,823 um2 |
+| cells at synthesis, as sign-off counts them (run 33) | 3,579 (749 registers, 84 clock gates) | 43,343 (7,125 registers, 145 clock gates), 64 pads, 6 SRAMs |
+| standard-cell area, final layout (run 33) | 84,738 um2 | 875,461 um2 |
 | SRAM area | | 478,319 um2 (six 416.64 x 191.34 um) |
 | die | 440 x 440 um | 2,445 x 2,445 um |
 | core | 419.5 x 419.6 um | 1,724.6 x 1,719.9 um, northeast keep-out 250 x 250 um |
-| utilization, final layout (run 28) | 51.2% of its core | 51.98% of the core less the keep-out (52% target) |
+| utilization, final layout (run 33) | 48.1% of its core | 49.5% of the core less the keep-out, against the 52% that sized the outline |
 
 The outline is derived in the [floorplan chapter](doc/floorplan.rst) from the
 routed layout of run 16: 1,504,241 um2 of cells and SRAMs at 52%, plus the
@@ -132,60 +148,66 @@ on each side. Sign-off holds it as a goal at both levels.
 
 ## Targets and results
 
-All figures are from run 28 (release 1.3, commit 7c037e5) unless the row says
+All figures are from run 33 (release 1.4, commit 8a009d4) unless the row says
 otherwise.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, `trellis` | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.432 ns, hold +0.149 ns at sign-off |
-| core clock, `akikiki` routed | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.946 ns, hold +0.091 ns (SRAM at -55 C), every mode and corner at sign-off |
-| flat chip timing | both corners, every mode | met in every mode: setup +0.432 ns, hold +0.091 ns |
-| board budgets at the pins | every pin, both corners | met with 0.62 ns or more ([chip timing](doc/chip_timing.rst)) |
-| sample window at the pins | 4 ns either side of each edge | centred by design: 2.82 ns or more a side at both corners, on both edges and both polarizations, the sides within 0.73 ns |
-| tester timing, test modes | inputs 8 to 12 ns after the edge, outputs in the last quarter | met; `scan_en` timed in `capture` with 2.45 ns of setup and 6.51 ns of hold |
-| port skew at the sample and SPI pins | 3% of the period or 0.5 ns | `lhcp_clk` 0.544 ns, `rhcp_clk` 0.300 ns against 0.75; `spi_sclk` 0.769 ns against 1.2 |
-| port skew across `trellis` | 0.5 ns | offset 0.377 ns at a port register, 0.382 ns between registers, at the slow corner |
+| core clock, `trellis` | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.439 ns, hold +0.122 ns at sign-off |
+| core clock, `akikiki` routed | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.549 ns, hold +0.103 ns (SRAM at -55 C), every mode and corner at sign-off; setup +0.946 in release 1.3, before the deeper gated tree ([run 33](runs/33-release.rst)) |
+| flat chip timing | both corners, every mode | met in every mode: setup +0.397 ns, hold +0.103 ns |
+| board budgets at the pins | every pin, both corners | met with 0.55 ns or more, at `out_lock[0]` ([chip timing](doc/chip_timing.rst)) |
+| sample window at the pins | 4 ns either side of each edge | centred by design: 2.82 ns or more a side at both corners, on both edges and both polarizations, the sides within 0.71 ns |
+| tester timing, test modes | inputs 8 to 12 ns after the edge, outputs in the last quarter | met; `scan_en` timed in `capture` with 5.20 ns of setup and 6.27 ns of hold, through the flow's tree |
+| port skew at the sample and SPI pins | 3% of the period or 0.5 ns | `lhcp_clk` 0.468 ns, `rhcp_clk` 0.416 ns against 0.75; `spi_sclk` 0.784 ns against 1.2 |
+| port skew across `trellis` | 0.5 ns | offset 0.232 ns at a port register, 0.270 ns between registers, at the slow corner |
 | throughput, `FIGURE msym_per_s` | at least 20.00 | 20.00 |
+| workload power, typical corner | at most 56.4 mW (20% below release 1.3) | 43.66 mW (70.46 in release 1.3); `trellis` 3.11 mW (5.51) |
+| clock gating | idle stages gated at both levels | 145 gates for 5,698 of 7,125 register bits at the top, 84 for 660 of 749 in `trellis`, chosen on the workload's activity |
 | combining loop | at most 12 core cycles | 11 cycles on the RTL and on the routed netlists |
 | timing loop re-acquisition | within 2,000 symbols after a loop setting is set back | 2,000 output bits for 2,000 symbols, no bit error, lock flags high (`test=spi`) |
 | testbench | every run passes | every run of both levels passes on the RTL and on the synthesized and routed netlists (sign-off's bench and gate-level items: top 18 and 24, `trellis` 5 and 4) |
-| mutants at the release, main bench alone | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; `trellis` 29 of 30, 20 of 20 |
-| coverage, main bench alone | 90% of lines and of branches | top lines 98.2%, branches 97.0%; `trellis` 100% and 100% |
+| mutants at the release, main bench alone | 26 of 30, 14 of 20 in control | top 26 of 30 (at the bar), 18 of 20; `trellis` 29 of 30, 20 of 20 |
+| coverage, main bench alone | 90% of lines and of branches | top lines 98.4%, branches 97.2%; `trellis` 100% and 100% |
 | clock-domain crossings | every crossing listed | every crossing listed and passed at both levels |
-| logic cells | about 32,000, `STATES` nearest | 58,114 at synthesis (53,462 top, 4,652 `trellis`), `STATES` = 4 |
-| die and core | frozen outline, 52% utilization at the end | die 2,445 um (5,978,025 um2), core 1,725 um, 51.98% routed with the spares |
-| spare cells | every logic cell within about 200 um of a module, inside 52.0% | top 42 modules, 211.4 um at most; `trellis` 4, 145.8 um at most (bound 220 um at the final layout, [floorplan](doc/floorplan.rst)) |
-| metal-only ECO | frozen base layers on a planted change | 9 spares used, 27 nets routed again, 0 cells changed; `[frozen]` and the base-layer check pass, equivalence fails against the release (run 29) |
+| logic cells | about 32,000, `STATES` nearest | 46,922 at synthesis (43,343 top, 3,579 `trellis`), `STATES` = 4 |
+| die and core | frozen outline, 52% utilization at the end | die 2,445 um (5,978,025 um2), core 1,725 um, 49.5% routed with the spares (51.98% in release 1.3, the saved area left empty) |
+| spare cells | every logic cell within about 200 um of a module, inside 52.0% | top 42 modules, 213.8 um at most; `trellis` 4, 146.3 um at most (bound 220 um at the final layout, [floorplan](doc/floorplan.rst)) |
+| metal-only ECO | frozen base layers on a planted change | on release 1.4: 10 spares used, 28 nets routed again, 0 cells changed; `[frozen]` and the base-layer check pass, equivalence fails against the release; a change on gated registers is refused with its reason (run 33) |
 | signals on Metal1 to Metal5 | no signal wire on TopMetal1 or TopMetal2 | 0 um on each (sign-off goals) |
-| scan | two chains balanced within 5% | 3,961 and 3,961 cells with the spare registers; a shift, a capture and a shift pass the routed netlists with the inputs at 8 and at 12 ns |
+| scan | two chains balanced within 5% | 3,960 and 3,960 cells with the spare registers; a shift, a capture and a shift pass the routed netlists with the inputs at 8 and at 12 ns |
 | four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the routed netlists |
 | keep-out, pin sides, pad names, SRAM orientation | northeast 250 um empty, the plan's pad order, no 90-degree SRAM | floorplan check passes, every pad named by its side and position |
 | sample pad paths | no hold repair cell | no cell between a sample pad and its registers (pad path check) |
-| static IR drop | 2% top, 1% `trellis`, 3% in all | top 0.520% at 70.5 mW at the fast corner's current; `trellis` 0.032%; 0.515% from the pads to the cells of `trellis` |
-| current density | grid and supply pads within the DC limits | at the fast corner's current (1.10 times typical) and the kit's 105 C limits: core supply pads highest 44.7% (`u_pads/pad_north_06_vss`), grid highest 41.7% (Metal1 in cell pins), I/O supply pads 0.57% at most |
+| static IR drop | 2% top, 1% `trellis`, 3% in all | top 0.348% at the fast corner's current; `trellis` 0.035%; 0.334% from the pads to the cells of `trellis` |
+| current density | grid and supply pads within the DC limits | at the fast corner's current (1.10 times typical) and the kit's 105 C limits: core supply pads highest 26.5% (`u_pads/pad_north_06_vss`), grid highest 34.1% (Metal1 in cell pins), I/O supply pads 0.57% at most |
 | DRC and LVS | clean, no waiver | both levels: 0 DRC markers (the kit's extra rules left out at the top), LVS clean |
 | hand-off views | each view read by its consumer | 19 of 19 pass, the spare lists included |
 
 ## Open items
 
-Release 1.3 carries these known limitations and weaknesses. The
+Release 1.4 carries these known limitations and weaknesses. Open items of
+sign-off would stand in `tb/pending`; none is open. The
 [integration notes](doc/integration.rst) give those that a user meets.
 
 - The kit states its current density limits for 105 C only, so the 125 C
   condition is not checked. The highest share at the fast corner's current
-  is 44.7%, so a 125 C limit of at least 44.7% of the 105 C one is met. The
+  is 34.1%, so a 125 C limit of at least 34.1% of the 105 C one is met. The
   fast corner's figures scale the typical drop analysis by the fast corner's
   power; no drop analysis ran at the fast corner.
-- The falling-edge side of each sample window leans 0.56 to 0.73 ns towards
+- The falling-edge side of each sample window leans 0.59 to 0.71 ns towards
   setup at the slow corner, because the input pad passes a falling edge about
   0.8 ns later than a rising one and the falling-edge registers take that
   edge as their clock ([timing](doc/timing.rst), Sample window).
 - The fast corner reads the SRAM at -55 C, for want of a -40 C view; the top's
   worst hold path ends at an SRAM input.
 - Sign-off's comparison of the top's RTL with its netlist is not a full proof:
-  847 of 22,423 compare points rest on 20,000 random cycles.
-- Five mutant survivors of the top and one of `trellis` (an earlier draw)
-  are argued, not proved. The main bench catches the timing integrator's
+  594 of 22,415 compare points rest on 20,000 random cycles.
+- Six mutant survivors of the top and one of `trellis` (an earlier draw)
+  are argued, not proved. The new one, bit 43 of a word written into the
+  RHCP combiner FIFO stuck at 0, came with the draws that replaced the two
+  mutants of the removed polarization gate; the bench is held at release
+  1.3's, so it has no test yet, and the top meets the bar of 26 exactly. The main bench catches the timing integrator's
   lower clamp mutant by chance on each seed (seeds 1 to 8 caught it).
 - The timing limit part's lock flag check was seen to fail only on a copy of
   the bench, and the part passes an integrator held at its lower limit, that
@@ -194,21 +216,26 @@ Release 1.3 carries these known limitations and weaknesses. The
 - After `PHASE_KI` is raised and set back, a polarization can stay unlocked,
   with its lock flag low, until its soft reset; the gain accumulator can hold
   the weight at its top for up to 26 us. Both rest on the reference model.
-- Utilization stands at 51.98% against 52.0%, about 640 um2 of room. The
-  metal-only ECO stage maps combinational cones only: a change that needs a
+- The metal-only ECO stage maps combinational cones only: a change that needs a
   new register, or a cell kind that no module holds, stops it. The old
   cone stays in place, driving nothing. On the planted change every check of
   sign-off passes but the record, whose cell count reads the synthesis from
   spare kinds (63,631 cells against 53,462, run 31), and the change has no
-  bench test of its own.
+  bench test of its own. A change that splits or joins a clock gate's
+  registers is refused; an enable changed on the same registers is mapped,
+  which was run once by hand and is not kept as a test. Enables of more than
+  20 inputs are compared on random patterns only. The functional ECO stage
+  was not run with clock gates.
 - A few cells at the foot of the channel between the south SRAMs lie up to
-  211 um from a spare module, over the 200 um that the flow aims at; the
+  214 um from a spare module, over the 200 um that the flow aims at; the
   check holds the final layout to 220 um.
-- `scan_en` keeps 2.45 ns of setup in `capture` against 4.97 ns in release
-  1.2, because the flow leaves it untimed and only capacitance repair buffers
-  it, now in 27 stages to the LHCP sample registers. The LHCP port skew rose
-  from 0.433 to 0.544 ns with the latency of the capture FIFO's write side,
-  not of the sample registers (run 30). Neither is bounded by the flow.
+- The project's equivalence job for the placed `trellis` holds `rst_n` high,
+  because the checker does not pair the gates' opening in reset with the
+  registers' asynchronous reset; it proves the function out of reset only.
+- The gates deepen the `core_clk` tree by 0.26 ns at the top, which takes
+  0.40 ns of setup from the status outputs (+0.549 ns) against release 1.3.
+  Synthesis infers gates only from a reading of the top's constraints without
+  the clocks on inner pins and the bound on `rst_n` (`SYNTHESIS=1`).
 - The chip is 1.8 times the planned cell count. The two polarization
   pipelines hold 44,721 cells against about 17,000 planned, mostly the error
   detectors, derotators and interpolators (run 06).
@@ -243,27 +270,28 @@ builds both levels from the sources to GDS and their hand-off views
 constraints, with checksums). It reads each hand-off view back, runs the
 whole sign-off of `trellis` and then of `akikiki`, then the project checks,
 the chip timing at the pins, the scan shift, the four-state reset check and
-the loop latency on the routed netlists. It took 45 minutes on 8 threads
-(run 28). `make release-check` then runs the release bars of both levels on
+the loop latency on the routed netlists. It took 37 minutes on 8 threads
+(run 33). `make release-check` then runs the release bars of both levels on
 the same build. `make chip-timing-placed` judges the pin windows on the
 database after the clock tree stage, before routing.
 
-Earlier releases are built from their tags: `git checkout v1.2` (commit
-271616b) and `make signoff` builds release 1.2, `git checkout v1.0` (commit
+Earlier releases are built from their tags: `git checkout v1.3` (commit
+b497663) and `make signoff` builds release 1.3 (runs 28 and 30), `git checkout
+v1.2` (commit 271616b) and `make signoff` builds release 1.2, `git checkout v1.0` (commit
 725e77c) and `make signoff` builds release 1.0, and `git checkout v1.1`
 (commit 9c54c60) and `make signoff` builds release 1.1, release 1.0's top
 with the ECO (`make signoff RELEASE=1.0` there builds release 1.0 too).
 Releases 1.0 and 1.1 were signed off against the test-mode limits then in
 force (every tester input at 0 to 25% of the period, `scan_en` held by case
-analysis). None of them was rebuilt for release 1.3; release 1.2's layout
-was rebuilt from `v1.2` on this machine at the start of release 1.3 with run
-26's DEFs.
+analysis). None of them was rebuilt for release 1.4; release 1.3 was last
+rebuilt from a clean clone in run 30.
 
 The metal-only ECO stage runs on a built release with
 `make spare-eco-fill SPARE_ECO_CHANGE=tests/cases/metal_eco` and its checks
 (`spare-eco-frozen`, `spare-eco-equivalence`,
 `spare-eco-equivalence-on-release`, `spare-eco-base-layers`,
-`spare-eco-moved-cell-test`, `spare-eco-reach-test`). The stages are described in
+`spare-eco-moved-cell-test`, `spare-eco-reach-test`), and `make
+spare-eco-gated-test` shows it refusing the change on gated registers. The stages are described in
 [doc/flow.rst](doc/flow.rst) and the project checks in
 [doc/checks.rst](doc/checks.rst).
 
