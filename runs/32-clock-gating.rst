@@ -33,6 +33,35 @@ constraints blocked it. Once they were fixed it was not tried again in this
 run, which keeps one gate of about 8 registers at a time. Run 33 takes the
 gates with a weight on power from the workload's activity.
 
+Power before gating
+-------------------
+
+``scripts/power_groups.py`` on run 30's sign-off power run (release 1.3's
+layout, ``test=workload``, typical corner) splits the 70.46 mW by unit and by
+register enable, with the enable's share of cycles from the activity of its
+hold multiplexer's select. Register internal power is 32.49 mW and the clock
+tree 14.06 mW. Most stages hold a new sample in 34% of the cycles and the
+detector's groups in 17%; the enables of the held SPI response and of one
+combiner FIFO entry are high in fewer than 1%.
+
+.. code-block:: text
+
+   unit                         reg int   reg sw    clock    logic    macro    total
+   u_core/u_combiner              5.565    0.195    2.253    1.311    0.000    9.326
+   u_core/u_lhcp/u_errdet         4.325    0.166    1.921    1.356    0.000    7.770
+   u_core/u_lhcp/u_derot          1.759    0.089    0.732    1.380    0.000    3.961
+   u_core/u_lhcp/u_interp         1.704    0.083    0.752    0.628    0.000    3.167
+   enable                                        bits  reg int uW   duty  saving uW
+   hold !u_core/u_lhcp/u_delay/out_valid          179       846.6  0.340      576.5
+   hold !u_core/u_lhcp/u_derot/second_pass        105       499.4  0.340      341.9
+   hold !u_core/u_regs/rsp_valid                   41       203.2  0.000      196.8
+
+The estimate after gating, 44.9 mW for the chip and 2.67 mW for ``trellis``,
+is in the specification's power section. It counts a register's whole
+internal power as stopping with its clock; for a quiet ``sg13g2_sdfrbpq_1``
+the kit's tables put about half of it at the clock pin, so it may overstate
+the registers' share of the saving.
+
 Test pins, trees and names
 --------------------------
 
