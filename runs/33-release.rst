@@ -32,6 +32,11 @@ cycle after reset, and kept they would stand in series before the new gates.
 Run 32 took a gate for every 8 registers or so (775 at the top) and drew
 47.57 mW, against 43.66 mW here.
 
+Every gate's enable is timed at the gate's own clock pin, with the 5% derates
+and 250 ps of uncertainty: at the slow corner the worst enable keeps 1.42 ns
+of setup at the top (``u_core/u_lhcp/u_delay/clockgate$_1``), and in
+``trellis`` the worst enable keeps 4.92 ns and the worst test pin 2.27 ns (from ``rst_n``).
+
 .. code-block:: text
 
    module akikiki: 145 clock gates for 5698 bits, of which 0 keep a multiplexer; no gate for 260 bits in small sets
