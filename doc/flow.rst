@@ -751,8 +751,11 @@ cone of ``u_core/u_lock/irq``, an ungated register, changes.
 ``tests/cases/metal_eco_gated`` holds a second one on gated registers: the
 held response data ``u_core/u_spi/rsp_data_held`` is no longer loaded on a
 busy response, while the held status and toggle still are. In the release
-all 41 share one enable on 6 gates, so the change would split them, and the
-cone step refuses it. The stage runs in the flow folder
+all 41 share one enable and one gate, so the change would split them, and the
+cone step refuses it. ``tests/cases/metal_eco_enable`` holds a third, which
+leaves all 41 unloaded on a busy response: the gate keeps its registers, so
+the cone step builds the new enable on spares and the gate's enable pin moves
+to it. The stage runs in the flow folder
 ``akikiki_spare_eco`` on a copy of the final database of ``akikiki``, or of
 the flow folder that ``SPARE_ECO_RELEASE`` names.
 
@@ -842,6 +845,11 @@ release's final DEF with no exception.
      - the cone step refuses ``tests/cases/metal_eco_gated``, naming the
        registers, the release's gate and the copy's, in a folder of its own
        (``SPARE_ECO_GATED_WORK``); it needs no ``SPARE_ECO_CHANGE``
+   * - a gate's enable
+     - ``spare-eco-enable-test``
+     - the cone step builds the changed enable of ``tests/cases/metal_eco_enable``
+       anew for the gate of the 41 registers, in a folder of its own
+       (``SPARE_ECO_ENABLE_WORK``)
 
 Clock gates in an ECO
 ---------------------

@@ -165,3 +165,18 @@ spare-eco-gated-test:
 	  $(SPARE_ECO_GATED_WORK)/cones_test.log
 
 .PHONY: spare-eco-gated-test
+
+# The planted change on a gate's enable (tests/cases/metal_eco_enable) leaves the held SPI response
+# unloaded on a busy response, for all the registers that share its gate. The cone step must build
+# the new enable on spares and move the gate's enable pin to it.
+SPARE_ECO_ENABLE_WORK ?= build/spare_eco_enable
+
+spare-eco-enable-test:
+	@mkdir -p $(SPARE_ECO_ENABLE_WORK)
+	$(MAKE) --no-print-directory spare-eco-cones SPARE_ECO_CHANGE=tests/cases/metal_eco_enable \
+	  SPARE_ECO_WORK=$(SPARE_ECO_ENABLE_WORK) SPARE_ECO=$(FLOW_BUILD)/akikiki_spare_eco_enable \
+	  > $(SPARE_ECO_ENABLE_WORK)/cones_test.log 2>&1
+	grep -E '^eco_cones: .*u_core/u_spi/clockgate\S*.*changed, built anew on its gates' $(SPARE_ECO_ENABLE_WORK)/cones_test.log
+	grep -E '^eco_cones: 41 registers, 1 clock gate enables' $(SPARE_ECO_ENABLE_WORK)/cones_test.log
+
+.PHONY: spare-eco-enable-test
