@@ -286,6 +286,8 @@ plan stands with the fixes below.
        refused with the registers, the gates and the reason
      - the planted change on ``irq`` again, and
        ``make spare-eco-gated-test`` on ``tests/cases/metal_eco_gated``
+       (refused) and ``make spare-eco-enable-test`` on
+       ``tests/cases/metal_eco_enable`` (mapped, run 33)
    * - U5
      - The configuration registers' enables decode the SPI request held
        across the clock crossing, on paths with constraint exceptions, where

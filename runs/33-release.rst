@@ -212,11 +212,15 @@ requires:
 
 The base-layer check first compared the ECO with a filled GDS of run 32 that
 the working build still held, and found 12 of 21 layers equal; it now makes
-the release's filled GDS before it compares. An enable change on unchanged
-registers, which the stage builds on spares and wires to the gates' enable
-pins, was run once by hand on run 32's build (3 spares, 6 gate pins moved) and
-is not kept as a test. The functional ECO stage was not run: there is no
-functional change to make.
+the release's filled GDS before it compares. A third planted change
+(``tests/cases/metal_eco_enable``) changes the enable of the gate that the 41
+registers share without splitting it: the cone step builds it anew of 2
+cells (``make spare-eco-enable-test``), and the stage maps them onto 2 spares,
+moves the gate's enable pin, routes 12 nets again and adds 245.7 um of wire,
+with no cell changed. ``[frozen]`` passes 7 of 7 on it, and ``equiv`` and
+``rtl`` pass against its patched RTL and fail against the release's. The functional ECO stage was not run:
+there is no functional change to make, and it has no sign-off configuration
+now.
 
 Not checked
 -----------

@@ -70,7 +70,8 @@ input at the test clock's edge.
 - Both ECO stages synthesize their copy with the release's gating, and the
   cone step compares the copy's gates with the release's: a changed enable
   on the same registers is built on spares, a change that splits or joins a
-  gate is refused with its reason (`tests/cases/metal_eco_gated`).
+  gate is refused with its reason (`tests/cases/metal_eco_gated`,
+  `tests/cases/metal_eco_enable`).
 - Open items now stand in `tb/pending`.
 
 ## Changes in release 1.3
@@ -173,7 +174,7 @@ otherwise.
 | logic cells | about 32,000, `STATES` nearest | 46,922 at synthesis (43,343 top, 3,579 `trellis`), `STATES` = 4 |
 | die and core | frozen outline, 52% utilization at the end | die 2,445 um (5,978,025 um2), core 1,725 um, 49.5% routed with the spares (51.98% in release 1.3, the saved area left empty) |
 | spare cells | every logic cell within about 200 um of a module, inside 52.0% | top 42 modules, 213.8 um at most; `trellis` 4, 146.3 um at most (bound 220 um at the final layout, [floorplan](doc/floorplan.rst)) |
-| metal-only ECO | frozen base layers on a planted change | on release 1.4: 10 spares used, 28 nets routed again, 0 cells changed; `[frozen]` and the base-layer check pass, equivalence fails against the release; a change on gated registers is refused with its reason (run 33) |
+| metal-only ECO | frozen base layers on a planted change | on release 1.4: 10 spares used, 28 nets routed again, 0 cells changed; `[frozen]` and the base-layer check pass, equivalence fails against the release; a change that splits a gate is refused with its reason, one that changes a gate's enable maps onto 2 spares with `[frozen]`, `equiv` and `rtl` passing (run 33) |
 | signals on Metal1 to Metal5 | no signal wire on TopMetal1 or TopMetal2 | 0 um on each (sign-off goals) |
 | scan | two chains balanced within 5% | 3,960 and 3,960 cells with the spare registers; a shift, a capture and a shift pass the routed netlists with the inputs at 8 and at 12 ns |
 | four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the routed netlists |
@@ -222,8 +223,8 @@ sign-off would stand in `tb/pending`; none is open. The
   sign-off passes but the record, whose cell count reads the synthesis from
   spare kinds (63,631 cells against 53,462, run 31), and the change has no
   bench test of its own. A change that splits or joins a clock gate's
-  registers is refused; an enable changed on the same registers is mapped,
-  which was run once by hand and is not kept as a test. Enables of more than
+  registers is refused; an enable changed on the same registers is mapped
+  (`tests/cases/metal_eco_enable`). Enables of more than
   20 inputs are compared on random patterns only. The functional ECO stage
   was not run with clock gates.
 - A few cells at the foot of the channel between the south SRAMs lie up to
@@ -291,7 +292,8 @@ The metal-only ECO stage runs on a built release with
 (`spare-eco-frozen`, `spare-eco-equivalence`,
 `spare-eco-equivalence-on-release`, `spare-eco-base-layers`,
 `spare-eco-moved-cell-test`, `spare-eco-reach-test`), and `make
-spare-eco-gated-test` shows it refusing the change on gated registers. The stages are described in
+spare-eco-gated-test` and `make spare-eco-enable-test` show it refusing a
+change that splits a gate and mapping one that changes a gate's enable. The stages are described in
 [doc/flow.rst](doc/flow.rst) and the project checks in
 [doc/checks.rst](doc/checks.rst).
 
