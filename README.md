@@ -36,9 +36,10 @@ modules exactly (26 of 30 against 26) and is four above that of control logic
 The benches of both levels are held at release 1.3's for this release. The
 metal-only ECO stage was shown on the planted change and on a second one on
 gated registers, which it refuses, on a build with the release's DEFs. The
-commits after 8a009d4 add this release's records and documents and two
+commits after 8a009d4 add this release's records and documents, two
 changes to the ECO scripts (a message and the base-layer check's
-prerequisite); none of them changes what the layout or sign-off reads. The
+prerequisite) and a third planted ECO change; none of them changes what the
+layout or sign-off reads. The
 tag `v1.4` marks the commit that adds them.
 
 Release 1.3 is run 28 (tag `v1.3`, commit b497663), release 1.2 is run 26
