@@ -4,14 +4,14 @@ Run 32: first clock-gated layout
 The first layout of release 1.4 at both levels, in the working build, with
 synthesis inferring clock gates from the register enables. It ran from
 synthesis to sign-off several times while the flow was brought up. The
-figures below are those of the last pass, at commit 20817d4 with the files
-of 9adfb50 and ea42598 not yet in.
+figures below are those of the last pass, at commit 20817d4, before the
+antenna diodes of 9adfb50, with 775 gates at the top.
 
 Synthesis
 ---------
 
-The first synthesis of the top with ``set_clock_gating`` put in no gate at
-all (``no clock gates: no enable can be taken``), while ``trellis`` got 84
+The first synthesis of the top with clock gating on put in no gate at all,
+reporting that no enable could be taken, while ``trellis`` got 84
 and the core alone, under a one-clock constraint file, 1,210. Taking the
 top's constraints apart showed three causes, each enough alone: the clocks
 on inner pins (``spi_frame`` on the frame clock mux, ``bit_clk`` and
@@ -22,11 +22,7 @@ reset bypass muxes. Synthesis now reads the constraints with
 (commit 93bb698). The top then gets 775 gates for 5,680 bits, and
 ``trellis`` 84 for 660, with its port registers left out.
 
-.. code-block:: text
-
-   module akikiki: 775 clock gates for 5680 bits, of which 0 keep a multiplexer; no gate for 90 bits
-     in small sets and 188 with a late or untimed enable
-   43529 cells, 7125 of them registers, area 2107873.5 (53894 cells, 2175962.6 before)
+The synthesis log lines of both runs are in ``tools/log_excerpts.rst``.
 
 Synthesis with a weight on power put in no gate at the top as long as the
 constraints blocked it. Once they were fixed it was not tried again in this
@@ -80,7 +76,7 @@ gate-level runs of ``trellis`` could not run. The buffers are now named
 
 The project's equivalence job for the placed ``trellis`` failed as review
 finding U3 foretold, with every gated register unpaired. With the hints of
-synthesis and ``clock_gates: as_enables`` it still failed on the test
+synthesis, reading the gates as enables, it still failed on the test
 enable cell, because the job does not pair the gate's opening in reset with
 the registers' asynchronous reset. Held at ``rst_n = 1`` it passes in 3 s.
 The synthesized netlist before the test pin step passes with the hints and

@@ -37,10 +37,7 @@ and 250 ps of uncertainty: at the slow corner the worst enable keeps 1.42 ns
 of setup at the top (``u_core/u_lhcp/u_delay/clockgate$_1``), and in
 ``trellis`` the worst enable keeps 4.92 ns and the worst test pin 2.27 ns (from ``rst_n``).
 
-.. code-block:: text
-
-   module akikiki: 145 clock gates for 5698 bits, of which 0 keep a multiplexer; no gate for 260 bits in small sets
-   module trellis: 84 clock gates for 660 bits, of which 0 keep a multiplexer; no gate for 7 bits in small sets
+The synthesis report's lines are in ``tools/log_excerpts.rst``.
 
 Power
 -----
