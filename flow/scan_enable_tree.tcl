@@ -25,6 +25,10 @@ proc move_load {iterm net} {
   $inst setDoNotTouch $kept
 }
 
+proc repeater_output {inst} {
+  return [$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+}
+
 # buffers and inverter pairs that earlier repair put on the net go first
 proc tree_loads {net inverted} {
   set loads {}
@@ -36,8 +40,7 @@ proc tree_loads {net inverted} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
-      set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
-      lassign [tree_loads [$output getNet] [expr {$inverted ^ ($kind eq "inv")}]] below below_cells
+      lassign [tree_loads [[repeater_output $inst] getNet] [expr {$inverted ^ ($kind eq "inv")}]] below below_cells
       lappend loads {*}$below
       lappend cells $inst {*}$below_cells
     } else {
@@ -61,11 +64,9 @@ proc remove_buffers {net} {
     move_load [lindex $load 0] $net
   }
   foreach inst $cells {
-    set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? [$pin getNet] : [continue]}}]
+    set output [[repeater_output $inst] getNet]
     odb::dbInst_destroy $inst
-    foreach output $outputs {
-      odb::dbNet_destroy $output
-    }
+    odb::dbNet_destroy $output
   }
 }
 
@@ -113,14 +114,12 @@ proc build_fanout_tree {net prefix} {
   puts "fanout tree on [$net getName]: $count buffers in $level levels"
 }
 
+# the scan enable enters the top through its pad
 set block [ord::get_db_block]
-set scan_port [$block findBTerm scan_en]
-set scan_enable [$scan_port getNet]
-foreach iterm [$scan_enable getITerms] {
-  set pad [$iterm getInst]
-  if {[string match sg13g2_IOPadIn* [[$pad getMaster] getName]]} {
-    set scan_enable [[$pad findITerm p2c] getNet]
-  }
+if {$::env(DESIGN_NAME) eq "trellis"} {
+  set scan_enable [[$block findBTerm scan_en] getNet]
+} else {
+  set scan_enable [pad_core_net $block scan_en]
 }
 
 # the test enables first, so that their cells are placed loads of the scan enable tree
