@@ -38,8 +38,9 @@ metal-only ECO stage was shown on the planted change and on a second one on
 gated registers, which it refuses, on a build with the release's DEFs. The
 commits after 8a009d4 add this release's records and documents, two
 changes to the ECO scripts (a message and the base-layer check's
-prerequisite) and a third planted ECO change; none of them changes what the
-layout or sign-off reads. The
+prerequisite), a third planted ECO change, and a rewrite of the scan enable
+tree script after which both levels' placed DEFs are byte for byte the same
+(fd2d135); none of them changes what sign-off reads. The
 tag `v1.4` marks the commit that adds them.
 
 Release 1.3 is run 28 (tag `v1.3`, commit b497663), release 1.2 is run 26
