@@ -150,6 +150,51 @@ class Netlist:
             pending.extend(self.inputs(name))
         return cells, leaves
 
+    def bypass_buffers(self, texts):
+        """Reconnects the loads of every buffer and inverter pair to the net that it repeats, so that
+        no new cone spends spares on the repeaters of a fan-out tree. Returns the count bypassed."""
+        def repeated(net):
+            if net not in self.drivers:
+                return None
+            name, pin = self.drivers[net]
+            master, pins = self.instances[name]
+            if not self.combinational(master):
+                return None
+            inputs = self.inputs(name)
+            if len(inputs) != 1:
+                return None
+            text = texts.get((master, pin), "").replace(" ", "")
+            input_pin = [p for p in pins if pins[p] == inputs[0]][0]
+            if text == input_pin:
+                return inputs[0]
+            if text in (f"!{input_pin}", f"!({input_pin})"):
+                before = self.drivers.get(inputs[0])
+                if before:
+                    inner = self.instances[before[0]]
+                    inner_inputs = self.inputs(before[0])
+                    inner_text = texts.get((inner[0], before[1]), "").replace(" ", "")
+                    if self.combinational(inner[0]) and len(inner_inputs) == 1:
+                        inner_pin = [p for p in inner[1] if inner[1][p] == inner_inputs[0]][0]
+                        if inner_text in (f"!{inner_pin}", f"!({inner_pin})"):
+                            return inner_inputs[0]
+            return None
+
+        source = {}
+        for net in self.drivers:
+            found = repeated(net)
+            if found is not None:
+                source[net] = found
+        for net in list(source):
+            seen = set()
+            while source[net] in source and source[net] not in seen:
+                seen.add(source[net])
+                source[net] = source[source[net]]
+        for name, (master, pins) in self.instances.items():
+            for pin, net in pins.items():
+                if net in source and self.directions[master].get(pin) == "INPUT":
+                    pins[pin] = source[net]
+        return len(source)
+
     def clock_gates(self, gate_cells):
         """Gates and registers behind them, grouped by the net on the gates' enable pin."""
         by_clock = {pins["GCLK"]: name for name, (master, pins) in self.instances.items()
@@ -259,6 +304,7 @@ def main():
     sequential, gate_cells, texts = read_liberty(args.liberty)
     functions = {key: compile_function(text) for key, text in texts.items()}
     copy = Netlist(args.netlist, directions, sequential)
+    bypassed = copy.bypass_buffers(texts)
     release = Netlist(args.release, directions, sequential)
     patterns = [line.split("#")[0].strip() for line in open(args.registers)]
     patterns = [p for p in patterns if p]
@@ -278,6 +324,7 @@ def main():
     copy_groups, copy_behind = copy.clock_gates(gate_cells)
     copy_by_registers = {frozenset(group[1]): enable for enable, group in copy_groups.items()}
     release_by_registers = {frozenset(group[1]): enable for enable, group in release_groups.items()}
+    print(f"eco_cones: {bypassed} buffer outputs and inverter pairs of the patched copy bypassed")
     print(f"eco_cones: clock gates: {sum(len(g[0]) for g in release_groups.values())} on "
           f"{len(release_groups)} enables in the release, {sum(len(g[0]) for g in copy_groups.values())} on "
           f"{len(copy_groups)} enables in the patched copy")
@@ -344,8 +391,23 @@ def main():
             print(f"eco_cones: FAIL {text}")
         sys.exit(f"eco_cones: {len(refusals)} changes cannot be made on the release's clock gates")
 
-    # cones of the new data and enable pins
-    pins = [(name, "D", copy.instances[name][1]["D"]) for name in registers]
+    # A listed register whose data cone computes what the release's does keeps the release's cone,
+    # so that a change of the load condition alone takes no spare for the data path. Cones of more
+    # than 20 leaves are compared on random patterns, and sign-off's equivalence check proves them.
+    pins = []
+    kept = {"equal": 0, "untested": 0}
+    for name in registers:
+        new_net = copy.instances[name][1]["D"]
+        old_net = release.instances[name][1].get("D") if name in release.instances else None
+        verdict = "differ" if old_net is None else same_function(release, old_net, copy, new_net, functions)
+        if verdict == "differ":
+            pins.append((name, "D", new_net))
+        else:
+            kept[verdict] += 1
+    if kept["equal"] or kept["untested"]:
+        print(f"eco_cones: {kept['equal']} data cones equal to the release's on every pattern and "
+              f"{kept['untested']} on random patterns only, kept as they are")
+    data_pins = len(pins)
     for enable, new in sorted(rebuilt.items()):
         pins += [(gate, "GATE", new) for gate in sorted(release_groups[enable][0])]
     cone, leaves = copy.cone([net for _, _, net in pins])
@@ -377,7 +439,7 @@ def main():
             out.write(f"  {{{index} {master} {{{connections}}}}}\n")
         out.write("}\n")
 
-    print(f"eco_cones: {len(registers)} registers, {len(pins) - len(registers)} clock gate enables, "
+    print(f"eco_cones: {len(registers)} registers, {len(pins) - data_pins} clock gate enables, "
           f"{len(cone)} cells, {len(leaves)} leaf nets, {len(internal)} new nets")
 
 
