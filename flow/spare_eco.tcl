@@ -55,6 +55,14 @@ set kinds {
   sg13g2_mux2_1 mux2
 }
 set tie_kinds {sg13g2_tielo {tielo_a tielo_b} sg13g2_tiehi tiehi}
+
+# A NAND2 may also take an OAI21 spare, whose A2 stays on its tie-low, and a NOR2 an AOI21 spare,
+# whose A2 stays on its tie-high. Each entry gives the spare's master, the cell's pins on the
+# spare's, the pin that keeps its tie and the tie's master.
+set stand_ins {
+  sg13g2_nand2_1 {sg13g2_o21ai_1 {A A1 B B1 Y Y} A2 sg13g2_tielo}
+  sg13g2_nor2_1 {sg13g2_a21oi_1 {A A1 B B1 Y Y} A2 sg13g2_tiehi}
+}
 set tie_outputs {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
 set free [dict create]
 foreach master [dict keys $kinds] {
@@ -181,24 +189,44 @@ foreach entry $eco_cells {
 }
 set place [eco_mean_places [concat $gates $ties] $old_points $links]
 
-# each gate takes the nearest free spare of its kind within reach, by Manhattan distance
+# Each gate takes the nearest free spare of its kind, or of its stand-in kind, within reach, by
+# Manhattan distance. Gates without a stand-in choose first, so that a NAND2 or NOR2 does not take
+# the last AOI21 or OAI21 that one of them needs.
 set reach [ord::microns_to_dbu $::env(SPARE_ECO_REACH)]
 set mapped [dict create]
+set first {}
+set second {}
 foreach entry $eco_cells {
   lassign $entry index master connections
-  set name eco_cell_$index
-  if {$name ni $gates} {
+  if {"eco_cell_$index" ni $gates} {
     continue
+  }
+  if {[dict exists $stand_ins $master]} {
+    lappend second $entry
+  } else {
+    lappend first $entry
+  }
+}
+foreach entry [concat $first $second] {
+  lassign $entry index master connections
+  set name eco_cell_$index
+  set choices [list [list $master {} {} {}]]
+  if {[dict exists $stand_ins $master]} {
+    lappend choices [dict get $stand_ins $master]
   }
   lassign [dict get $place $name] x y
   set best ""
   set best_distance -1
-  foreach spare [dict get $free $master] {
-    lassign [$spare getLocation] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $spare
-      set best_distance $distance
+  foreach choice $choices {
+    lassign $choice kind pin_map kept kept_tie
+    foreach spare [dict get $free $kind] {
+      lassign [$spare getLocation] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $spare
+        set best_choice $choice
+        set best_distance $distance
+      }
     }
   }
   if {$best eq ""} {
@@ -209,8 +237,28 @@ foreach entry $eco_cells {
       the nearest free spare, [$best getName], is [format %.1f [ord::dbu_to_microns $best_distance]] um away,\
       beyond the reach of $::env(SPARE_ECO_REACH) um"
   }
-  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
-  dict set mapped $name [list $best $connections $best_distance]
+  lassign $best_choice kind pin_map kept kept_tie
+  if {$kept ne ""} {
+    set tie_net [[$best findITerm $kept] getNet]
+    set tie_master ""
+    if {$tie_net ne "NULL"} {
+      foreach iterm [$tie_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set tie_master [[[$iterm getInst] getMaster] getName]
+        }
+      }
+    }
+    if {$tie_master ne $kept_tie} {
+      stop "$name ($master) on [$best getName]: its pin $kept is not on a $kept_tie net"
+    }
+    set spare_connections {}
+    foreach {pin net} $connections {
+      lappend spare_connections [dict get $pin_map $pin] $net
+    }
+    set connections $spare_connections
+  }
+  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+  dict set mapped $name [list $best $connections $best_distance $kept $master]
 }
 
 # The spares and their tie nets are held by dont_touch, which is lifted while they are wired and
@@ -229,12 +277,12 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 
-# spare inputs leave their tie nets before the cones are wired
+# spare inputs leave their tie nets before the cones are wired, but for the pin that a stand-in keeps
 dict for {name entry} $mapped {
-  lassign $entry spare
+  lassign $entry spare connections distance kept
   foreach iterm [$spare getITerms] {
     set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL"} {
+    if {[$iterm isInputSignal] && $net ne "NULL" && [[$iterm getMTerm] getName] ne $kept} {
       dict set changed_nets [$net getName] $net
       $iterm disconnect
     }
@@ -295,13 +343,14 @@ foreach entry $eco_cells {
 
 # wiring of the spares, the registers and the clock gates
 dict for {name entry} $mapped {
-  lassign $entry spare connections distance
+  lassign $entry spare connections distance kept master
   foreach {pin net_name} $connections {
     set net [dict get $nets $net_name]
     [$spare findITerm $pin] connect $net
     dict set changed_nets [$net getName] $net
   }
-  note "spare $name [[$spare getMaster] getName] [$spare getName] [format %.1f [ord::dbu_to_microns $distance]] um"
+  set stand_in [expr {$kept eq "" ? "" : ", standing in for $master with $kept tied"}]
+  note "spare $name [[$spare getMaster] getName] [$spare getName] [format %.1f [ord::dbu_to_microns $distance]] um$stand_in"
 }
 foreach entry $moved_pins {
   lassign $entry name pin new_net
