@@ -12,7 +12,7 @@ define patched_copy
 	mkdir -p $(1)
 	cp -r --parents $(ECO_SOURCES) $(1)/
 	for patch in $(2); do patch -d $(1) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(1) $(1)/signoff_design.json
+	python3 scripts/eco_design.py $(1)/design.json $(1) $(1)/signoff_design.json
 	touch $@
 endef
 

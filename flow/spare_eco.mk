@@ -1,8 +1,10 @@
 # Metal-only ECO on the spare cells of a routed release: make spare-eco-final SPARE_ECO_CHANGE=FOLDER,
-# where FOLDER holds rtl.patch (the RTL change) and registers.txt (the registers whose fan-in cones
-# change). The patched copy is synthesized from the spare kinds alone, and its new cones are wired
-# into free spares of the release's final database. The ECO has its own sign-off configuration,
-# signoff/akikiki_spare_eco.toml.
+# where FOLDER holds rtl.patch (the RTL change), registers.txt (the registers whose fan-in cones or
+# load conditions change) and, for a change that ships, check.patch (its bench and model), the
+# bench runs that the release's RTL must fail (release_failures.txt) and the checksums of the
+# release's final DEFs (base.sha256). The patched copy is synthesized from the spare kinds alone,
+# and its new cones are wired into free spares of the release's final database. The ECO has its own
+# sign-off configuration, signoff/akikiki_spare_eco.toml.
 SPARE_ECO_CHANGE ?=
 ifneq ($(SPARE_ECO_CHANGE),)
 SPARE_ECO := $(FLOW_BUILD)/akikiki_spare_eco
@@ -18,18 +20,28 @@ SPARE_ECO_RELEASE ?= $(AKIKIKI)
 SPARE_ECO_RELEASE_RESULTS := $(SPARE_ECO_RELEASE)/results/ihp-sg13g2/akikiki/base
 
 # Largest Manhattan distance, in um, from the place that a new cell would take to the spare that
-# it gets. Spare modules stand about 290 um apart on a side, so 400 um reaches several of them.
-SPARE_ECO_REACH ?= 400
+# it gets. Spare modules stand about 290 um apart on a side, so 400 um reaches several of them. A
+# change may set a wider reach of its own in FOLDER/reach_um, where sign-off timing of its new
+# paths allows it.
+SPARE_ECO_REACH ?= $(or $(shell cat $(SPARE_ECO_CHANGE)/reach_um 2>/dev/null),400)
 
-# patched copy of the sources, and a copy without the patch for the comparison that must fail
+SPARE_ECO_CHECK_PATCH := $(wildcard $(SPARE_ECO_CHANGE)/check.patch)
+SPARE_ECO_CHECK_SRC := $(SPARE_ECO_WORK)/check-src
+
+# patched copy of the sources, a copy without the patches for the comparison that must fail, and a
+# copy with the bench change alone, on which the release's RTL must fail
 $(SPARE_ECO_WORK)/sources.inputs: FORCE
-	$(call stamp,$@,$(ECO_SOURCES) $(SPARE_ECO_CHANGE)/rtl.patch scripts/eco_design.py flow/spare_eco.mk)
+	$(call stamp,$@,$(ECO_SOURCES) $(SPARE_ECO_CHANGE)/rtl.patch $(SPARE_ECO_CHECK_PATCH) scripts/eco_design.py flow/functional_eco.mk \
+	  flow/spare_eco.mk)
 
 $(SPARE_ECO_WORK)/src.done: $(SPARE_ECO_WORK)/sources.inputs
-	$(call patched_copy,$(SPARE_ECO_SRC),$(SPARE_ECO_CHANGE)/rtl.patch)
+	$(call patched_copy,$(SPARE_ECO_SRC),$(SPARE_ECO_CHECK_PATCH) $(SPARE_ECO_CHANGE)/rtl.patch)
 
 $(SPARE_ECO_WORK)/release-src.done: $(SPARE_ECO_WORK)/sources.inputs
 	$(call patched_copy,$(SPARE_ECO_RELEASE_SRC),)
+
+$(SPARE_ECO_WORK)/check-src.done: $(SPARE_ECO_WORK)/sources.inputs
+	$(call patched_copy,$(SPARE_ECO_CHECK_SRC),$(SPARE_ECO_CHECK_PATCH))
 
 # Synthesis of the new RTL with every combinational cell that no spare module holds, and every
 # drive above the weakest, on the dont-use list, so that the new cones are built of spare kinds.
@@ -92,14 +104,23 @@ $(SPARE_ECO)/final.done: $(SPARE_ECO)/eco.done $(SPARE_ECO)/sealring.gds
 
 $(eval $(call fill_rules,$(SPARE_ECO),$(SPARE_ECO_RESULTS)))
 
+# timing views of the chip after the ECO, each corner in a session of its own
+$(SPARE_ECO)/abstract.inputs: $(SPARE_ECO)/final.done FORCE
+	$(call stamp,$@,flow/abstract.tcl constraints/akikiki.sdc constraints/akikiki_views.sdc)
+
+$(SPARE_ECO)/abstract.done: $(SPARE_ECO)/abstract.inputs $(SPARE_ECO)/final.done
+	$(call views,akikiki_spare_eco)
+	touch $@
+
 spare-eco-sources: $(SPARE_ECO_WORK)/src.done
+spare-eco-views: $(SPARE_ECO)/abstract.done
 spare-eco-synth: $(SPARE_ECO)/synth.done
 spare-eco-cones: $(SPARE_ECO)/cones.tcl
 spare-eco-route: $(SPARE_ECO)/eco.done
 spare-eco-final: $(SPARE_ECO)/final.done
 spare-eco-fill: $(SPARE_ECO_RESULTS)/6_filled.gds
 
-.PHONY: spare-eco-sources spare-eco-synth spare-eco-cones spare-eco-route spare-eco-final spare-eco-fill
+.PHONY: spare-eco-sources spare-eco-views spare-eco-synth spare-eco-cones spare-eco-route spare-eco-final spare-eco-fill
 
 # picture of the routed chip after the ECO
 runs/%-akikiki-spare-eco-routed.png: $(SPARE_ECO)/final.done
@@ -148,7 +169,23 @@ spare-eco-reach-test: $(SPARE_ECO)/eco.done
 	grep -h 'FAIL eco_cell_.*: the nearest free spare, spare_.* um away, beyond the reach of 5 um' \
 	  $(SPARE_ECO_REPORTS)/5_6_spare_reach_test.rpt
 
-.PHONY: spare-eco-base-layers spare-eco-moved-cell-test spare-eco-reach-test
+# The change's bench on the release's RTL: exactly the runs in FOLDER/release_failures.txt must fail.
+SPARE_ECO_CHECK_OUT := $(SPARE_ECO_SIGNOFF)-check-on-release
+
+spare-eco-check-on-release: $(SPARE_ECO_WORK)/check-src.done
+	test -f $(SPARE_ECO_CHANGE)/release_failures.txt
+	! $(PIN_THREADS) signoff run $(SPARE_ECO_CONFIG) -j $(THREADS) --only bench -D eco_src=$(SPARE_ECO_CHECK_SRC) \
+	  --out $(SPARE_ECO_CHECK_OUT) > $(SPARE_ECO_WORK)/check-on-release.log 2>&1
+	grep -E '^ *(PASS|FAIL) +bench|^ *fail ' $(SPARE_ECO_WORK)/check-on-release.log
+	grep -oE '^ *fail +run/[^:]+' $(SPARE_ECO_WORK)/check-on-release.log | awk '{print $$2}' | sort > $(SPARE_ECO_WORK)/check-on-release.failed
+	grep -v '^#' $(SPARE_ECO_CHANGE)/release_failures.txt | sort | diff - $(SPARE_ECO_WORK)/check-on-release.failed
+
+# the release's final DEFs, rebuilt from the sources, against the checksums of the release
+base-checksums: $(AKIKIKI)/final.done $(TRELLIS)/final.done
+	test -f $(SPARE_ECO_CHANGE)/base.sha256
+	cd $(FLOW_BUILD) && grep -v '^#' $(CURDIR)/$(SPARE_ECO_CHANGE)/base.sha256 | sha256sum --check
+
+.PHONY: spare-eco-base-layers spare-eco-moved-cell-test spare-eco-reach-test spare-eco-check-on-release base-checksums
 endif
 
 # The planted change on a gated register (tests/cases/metal_eco_gated) takes the response data's

@@ -332,3 +332,16 @@ chip-timing-placed:
 	python3 scripts/chip_timing.py --modes $(MODES) --roles $(ROLES) --runs "$(PLACED_DB) before routing" \
 	  --tables $(foreach mode,$(MODES),$(foreach role,$(ROLES),$(PLACED_TIMING)/chip_timing_$(mode)_$(role).tsv)) \
 	  --report $(PLACED_TIMING)/chip_timing.rst
+
+# Setup of the named clock gates' enables at the gate's own clock pin, at each corner in mode func,
+# with the paths in full: make gate-enables GATE_ENABLE_CELLS='PATTERN'.
+GATE_ENABLE_CELLS ?= u_core/u_*hcp/u_derot/clockgate*
+
+.PHONY: gate-enables
+
+gate-enables:
+	rm -rf $(CHECKS)/gate_enables
+	mkdir -p $(CHECKS)/gate_enables
+	status=0; \
+	$(foreach role,$(ROLES),GATE_ENABLE_CELLS='$(GATE_ENABLE_CELLS)' $(call flat_session,akikiki,$(AKIKIKI_SIGNOFF),u_core/u_trellis=$(abspath $(TRELLIS_SIGNOFF)),constraints/akikiki.sdc,func,$(role),gate_enables.tcl,$(CHECKS)/gate_enables) || status=1; \
+	) grep -h -E '^(gate_enable|FAIL)' $(CHECKS)/gate_enables/gate_enables_*.log; test $$status -eq 0

@@ -1,8 +1,9 @@
 include = ["signoff/akikiki.limits.toml", "signoff/akikiki_common.toml"]
 name = "akikiki"
 
-# the release's top with a metal-only ECO on its spare cells, against the patched RTL and its
-# synthesis from spare kinds; -D points both at the release's for the comparison that must fail
+# Release 1.5: release 1.4's top with the metal-only ECO of eco/frequency-bound on its spare cells,
+# against the patched RTL and its synthesis from spare kinds. -D points both at release 1.4's for
+# the comparison that must fail, or at another change's copy for a planted change.
 design = "$eco_src/signoff_design.json"
 
 [vars]
