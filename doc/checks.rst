@@ -91,6 +91,19 @@ timer, for the reason given under Core supply at its worst corner.
        ``BASE_GDS`` and ``ECO_GDS``), the PDK's layer map and KLayout layer
        properties
      - that every base layer of the two files is the same
+   * - ``base-checksums``
+     - ``sha256sum --check``
+     - the final DEFs of both levels and the change's ``base.sha256``
+     - that the rebuilt release is the one that the change was made on (run
+       33's DEFs for release 1.5); a copy of the list with one digit changed
+       fails it
+   * - ``gate-enables``
+     - ``gate_enables.tcl`` with ``flat_load.tcl``
+     - as flat timing, mode ``func``, for the gates that
+       ``GATE_ENABLE_CELLS`` names (the frequency words' by default)
+     - reports, and does not judge, the setup of each gate's enable at the
+       gate's own clock pin, with the full path in
+       ``gate_enables/gate_enables_func_CORNER.rpt``
    * - ``project-checks-test``
      - ``tests/cases/project_checks/plant_faults.sh``
      - faulty copies of the ``trellis`` run, tightened limits

@@ -227,10 +227,13 @@ For each phase error ``ep``, in the same cycle as any interpolant step:
 
 .. code-block:: text
 
-   theta = theta + (ep <<< PHASE_KP)
-   freq  = sat24(freq + (ep <<< PHASE_KI))
+   theta   = theta + (ep <<< PHASE_KP)
+   outside = freq[23:16] not all equal                   freq outside -2^16 to 2^16 - 1
+   freq    = sat24(freq + (ep <<< PHASE_KI))             unless outside and ep[11] == freq[23]
 
-When both fall in one cycle, ``theta`` takes both steps, and the interpolant
+``outside`` and the sign comparison read the registers ``freq`` and ``ep``,
+so a refused update leaves ``freq`` as it was and ``theta`` still takes its
+step. When both fall in one cycle, ``theta`` takes both steps, and the interpolant
 step uses ``freq`` from before the phase error.
 
 ``c`` and ``s`` come from one table read a cycle, ``c`` in the cycle in which

@@ -297,3 +297,82 @@ plan stands with the fixes below.
      - dropped from the gate list and from the estimate
      - the gate list of the synthesis (no gate on the configuration
        registers) against the estimate of the specification's power section
+
+Review of the frequency bound plan
+----------------------------------
+
+The plan of release 1.5, to bound each derotator's frequency word and to
+deliver the change as a metal-only ECO of release 1.4, was reviewed once by a
+reviewer who had the requirements, the plan, and the released design's RTL,
+documents and ECO scripts. The reviewer read only and ran nothing, and did
+not read the model, the bench, the constraints or the release's netlist. The
+plan stands with the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - The stage rebuilds the whole cone of a changed enable back to
+       registers and ports. A test on the word's next value (bits 23 to m of
+       ``sat24(freq + (ep <<< PHASE_KI))``) has 41 leaves and takes the
+       shifter, the adder and the saturation with it, several hundred cells a
+       derotator against 294 spare gates, so the stage stops for want of
+       spares at any reach.
+     - high
+     - the enable reads register outputs only, bits 23 to 16 of ``freq`` and
+       the sign of ``ep``; the cone step keeps a data cone that computes the
+       release's function, so only the enable is built (33 cells for both
+       derotators), and the cells were counted against the spares within
+       reach before the release was built
+     - run 34: cells and spares within reach; run 35: the stage's cells,
+       spares and nets, ``[frozen]``, base layers and equivalence of the
+       patched top
+   * - V2
+     - With ``rtl/`` patched, a clean ``make signoff`` lays out a design that
+       was never released, the patch step finds its patch applied, the
+       comparison against the release cannot fail, and a changed workload
+       bench shifts the activity that chose release 1.4's gates.
+     - high
+     - ``rtl/``, the constraints, the flow and the workload activity stay at
+       release 1.4's; the RTL patch, the register list and the bench and model
+       change stand in ``eco/frequency-bound``, applied to a copy
+     - run 35: the rebuilt base DEFs against run 33's checksums
+       (``base-checksums``), and ``equiv`` and ``rtl`` of the patched top
+       passing against the patched RTL and failing against release 1.4's
+   * - V3
+     - A bound sized for one polarization returning beside a locked partner
+       fails when both fade or when one runs alone: no correct decisions come
+       from a partner, so the loop pulls in from a much smaller range.
+     - high
+     - m is chosen in the model so that one polarization alone pulls in from
+       either bound plus one step to either edge of the range, and both from
+       opposite bounds, within stated numbers of symbols (10,000 and 4,000)
+     - run 34 and the model's check (10 pull-in cases); the bench's fade
+       runs (``test=fade``)
+   * - V4
+     - A range test on the word's next value is fooled at ``PHASE_KI`` = 15,
+       where the sum passes multiples of 2^24, and a rule that refuses every
+       update leaving the bound then refuses every later one, so the word
+       stays at its limit.
+     - high
+     - the rule refuses only an outward update while the word itself lies
+       outside the bound, so a word outside walks back on inward updates
+     - the ``PHASE_KI`` excursion of ``test=spi``, failing on release 1.4's
+       RTL and passing on the patch; the derotator's unit test at the bound
+       and at the limits
+   * - V5
+     - A test on the late sum adds a tree of weak spare cells, tiles apart,
+       to the word's data path, captured at the gate's clock pin 0.22 to
+       0.59 ns ahead of its registers, 1.5 to 2.5 ns that the plan never
+       budgeted.
+     - medium
+     - the enable starts at register outputs; its slack was read from
+       release 1.4's sign-off first (6.766 and 6.954 ns)
+     - run 35: sign-off timing of the patched top, and the new enable paths
+       named with their slack at the gates' clock pins

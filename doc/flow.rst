@@ -701,9 +701,10 @@ those of ``akikiki``:
    * - cones
      - ``eco-cones``
      - ``flow/eco_cones.py`` compares the copy's clock gates with the
-       release's, walks back from the D pin of each listed register, and from
-       the enable pin of each gate whose enable changed, to registers, pads,
-       macros and ports, and writes those cones as data for the layout step
+       release's, walks back from the D pin of each listed register whose
+       data cone differs from the release's, and from the enable pin of each
+       gate whose enable changed, to registers, pads, macros and ports, and
+       writes those cones as data for the layout step
    * - ECO
      - ``eco-route``
      - ``flow/functional_eco.tcl`` on the release's final database, below
@@ -742,8 +743,14 @@ Metal-only ECO on spare cells
 
 A release with spare modules can take a small change of its RTL in the metal
 layers alone. The change is given as a patch to the RTL (``rtl.patch``) and a
-list of the registers whose fan-in cones it changes (``registers.txt``), both
-in one folder, which ``SPARE_ECO_CHANGE`` names. ``tests/cases/metal_eco``
+list of the registers whose fan-in cones or load conditions it changes
+(``registers.txt``), both in one folder, which ``SPARE_ECO_CHANGE`` names. A
+change that ships also holds its bench and model change (``check.patch``),
+the bench runs that the release's RTL must fail (``release_failures.txt``),
+the checksums of the release's final DEFs (``base.sha256``) and, where it
+needs one, a reach of its own (``reach_um``). ``eco/frequency-bound`` is
+release 1.5's change and the default of ``SPARE_ECO_CHANGE``.
+``tests/cases/metal_eco``
 holds a planted change of this kind, kept as a test of the stage: the
 interrupt output ``out_irq`` is taken from the status register
 (``irq_status & irq_mask``) in place of its next state, so that only the
@@ -785,12 +792,22 @@ the flow folder that ``SPARE_ECO_RELEASE`` names.
      - ``spare-eco-final``, ``spare-eco-fill``
      - the final stage, GDS and fill, as for the release
 
-The synthesis can't run without a buffer, so ``sg13g2_buf_1`` stays usable,
-and the stage stops if a new cone holds one. ``flow/spare_eco.tcl`` takes the
+The synthesis can't run without a buffer, so ``sg13g2_buf_1`` stays usable.
+The cone step joins the loads of every buffer and inverter pair of the copy
+to the net that it repeats, so no new cone spends spares on a fan-out tree,
+and the stage stops if a cone still holds a buffer. A listed register whose
+data cone computes the release's function keeps the release's cone, so a
+change of a load condition alone takes spares only for the new enable. The
+cones are compared over their leaves on every pattern up to 20 leaves and on
+4,096 random patterns above, and sign-off's equivalence check proves the
+result. ``flow/spare_eco.tcl`` takes the
 mean place of the old cells that each new cell meets, by the same procedure
 as the functional ECO (``flow/eco_common.tcl``), and gives each gate the free
-spare of its kind nearest that place, by Manhattan distance. A spare is free
-while its output is unconnected. A constant of a new cone joins the nearest
+spare of its kind nearest that place, by Manhattan distance. A NAND2 may also
+take an OAI21 spare and a NOR2 an AOI21 spare. The spare's A2 then stays on
+its tie, low for the OAI21 and high for the AOI21, which makes it the
+two-input gate, and the stage checks that tie before wiring. Gates with no
+such stand-in choose first. A spare is free while its output is unconnected. A constant of a new cone joins the nearest
 spare tie net of its kind that keeps at most 8 loads. When no free spare lies
 within ``SPARE_ECO_REACH`` (400 um by default, against tiles of 287 x 246 um
 at the top), the stage stops and names the cell, its kind, the nearest free
@@ -845,6 +862,14 @@ release's final DEF with no exception.
      - the cone step refuses ``tests/cases/metal_eco_gated``, naming the
        registers, the release's gate and the copy's, in a folder of its own
        (``SPARE_ECO_GATED_WORK``); it needs no ``SPARE_ECO_CHANGE``
+   * - the change's bench on the release
+     - ``spare-eco-check-on-release``
+     - the bench with ``check.patch`` alone on the release's RTL fails
+       exactly the runs of ``release_failures.txt``
+   * - the release's layouts
+     - ``base-checksums``
+     - the final DEFs of both levels, rebuilt from the sources, match
+       ``base.sha256``
    * - a gate's enable
      - ``spare-eco-enable-test``
      - the cone step builds the changed enable of ``tests/cases/metal_eco_enable``
@@ -874,7 +899,7 @@ registers, the gates and the reason:
    * - copy against release
      - cone step
    * - same registers behind the enable, same enable function
-     - only the D cones are built
+     - only the D cones that differ from the release's are built
    * - same registers behind the enable, enable changed
      - the copy's enable cone is built too, and the enable pin of every
        release gate on that enable is moved to it
@@ -962,8 +987,13 @@ Sign-off from the sources
 ``make signoff`` builds both levels from the sources to their hand-off views,
 runs the sign-off command on ``trellis`` and then on ``akikiki`` (with the
 ``trellis`` run as its block run), and then the project's own checks on those
-runs and on the routed netlists, with ``signoff/akikiki.toml`` into
-``build/signoff/akikiki``. Every step runs whatever an earlier one gave,
+runs and on the routed netlists. For release 1.5, the default, the top is
+release 1.4's routed layout with the metal-only change of
+``eco/frequency-bound`` (``SPARE_ECO_CHANGE``) made on it, in the flow folder
+``akikiki_spare_eco``, and it is judged by ``signoff/akikiki_spare_eco.toml``
+into ``build/signoff/akikiki_spare_eco``, against the patched copy of the
+sources. ``RELEASE=1.4`` judges release 1.4's top by ``signoff/akikiki.toml``
+into ``build/signoff/akikiki`` instead. Every step runs whatever an earlier one gave,
 so the target also serves while some results are dirty. Each step's output is
 in ``build/signoff/STEP.log``, and the target fails at the end when any step
 failed.
@@ -995,8 +1025,22 @@ failed.
      - the four-state reset check on the routed netlists
    * - ``loop-latency-final``
      - the combining loop's latency on the routed netlists
+   * - ``base-checksums``
+     - release 1.5: the rebuilt final DEFs of release 1.4 against run 33's
+   * - ``spare-eco-base-layers``
+     - release 1.5: every base layer of the patched top's filled GDS against
+       release 1.4's
+   * - ``spare-eco-equivalence-on-release``
+     - release 1.5: ``equiv`` and ``rtl`` of the patched top against release
+       1.4's RTL and synthesis, which must both fail
+   * - ``spare-eco-check-on-release``
+     - release 1.5: the change's bench on release 1.4's RTL, which must fail
+       exactly ``test=spi`` and ``test=fade``
 
-A release adds ``make release-check``, the sign-off command's release bars at
+The final, project, scan, reset and latency steps read the patched top's
+layout, netlists and sign-off run, and the hand-off holds its views
+(``build/flow/handoff_eco``). ``trellis`` keeps release 1.4's layout and
+views. A release adds ``make release-check``, the sign-off command's release bars at
 both levels on the same build, into ``build/signoff/LEVEL-release``. A release
 run compares its figures with ``runs/signoff.csv`` and cannot write them, so
 the record comes from ``make signoff SIGNOFF_ARGS=--record`` first.

@@ -517,12 +517,18 @@ inside the operating range, the timing loops are back within 2,000 symbols
 (100 us at 20 Msym/s). From then on the output carries one bit for each
 symbol sent and no bit error, and the lock flags are high.
 
-The phase loop can leave a polarization unlocked after ``PHASE_KI`` has been
-raised and set back, because its frequency word may rest far outside the
-carrier offsets that it pulls in from. Its lock flag is then low, and a soft
-reset of the polarization (``CONTROL`` bit 0 or 1) restarts its loops. A
-weight held at 4,095 by a weak signal returns within 26 us once the signal is
-back (:doc:`specification`, Carrier and gain recovery).
+Each frequency word is held within one update of -2^16 to 2^16 - 1, the
+carrier range of 0.5% of the symbol rate with margin (:doc:`specification`,
+Carrier and gain recovery). After ``PHASE_KI`` has been raised and set back
+to its reset value, or after one or both polarizations have faded to noise
+and returned, with the carrier inside that range, each polarization pulls in
+again. From 2.5 ms after the write or 1 ms after the return, the output
+carries one bit for each symbol sent and no bit error, and the lock flags
+are high. A ``PHASE_KI`` of 15 can leave a word near a quarter turn per
+interpolant, from where a polarization on a clean link may not return. Its
+lock flag then stays low, and a soft reset of the polarization (``CONTROL``
+bit 0 or 1) restarts its loops. A weight held at 4,095 by a weak signal
+returns within 26 us once the signal is back.
 
 Lock detectors
 --------------

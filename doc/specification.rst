@@ -242,12 +242,39 @@ converges to weights in proportion to each polarization's signal amplitude
 over its noise, and holds the combined amplitude at the detector's reference
 level. A polarization without signal is weighted towards zero.
 
-The phase and gain loops keep their release 1.0 limits. The frequency word of
-the phase NCO saturates at its 24-bit limits, which the NCO uses whole, so it
-holds no state beyond its output. A frequency word left near a limit is far
-outside any carrier offset that the loop pulls in from, so after
-``PHASE_KI`` has been raised and set back a polarization can stay unlocked
-until its soft reset restarts its loops. Its lock flag is low while it does.
+The frequency word of each phase NCO is 24 bits wide, and the NCO uses it
+whole, so it spans half a turn per interpolant either way (one unit is
+2^-23 of the symbol rate). The chip tracks carrier offsets within 0.5% of
+the symbol rate either way (100 kHz at 20 Msym/s, a word of 41,943). Each
+word is held near that range by conditional integration. While it lies
+outside -2^16 to 2^16 - 1 (0.78% of the symbol rate), an update whose phase
+error has the word's sign, and so points further out, is not applied. Every
+other update is applied as before, with saturation at the 24-bit limits. A
+word outside the bound therefore never moves further out and walks back on
+inward updates, and one update can carry it past the bound by at most one
+step (8,188 at the reset value of ``PHASE_KI``, up to the 24-bit limit at
+15). The proportional term and ``theta`` are unchanged.
+
+From either bound plus one step, one polarization alone, with no locked
+partner, pulls in to a carrier at either edge of the range within 10,000
+symbols at the reset loop settings, and both polarizations together from
+opposite bounds within 4,000 symbols. In the reference model the slowest
+cases took 5,131 and 1,307 symbols. The bound follows from the range: 2^16
+is the smallest power of two above 41,943, and a bound of 2^17 took up to
+25,382 symbols for one polarization alone. Without the bound one polarization alone
+pulls in from about 90,000 (1.07% of the symbol rate), so in release 1.4 a
+word thrown out by a ``PHASE_KI`` excursion, or walked away by noise while
+its polarization faded, could rest beyond that range, and the polarization
+stayed unlocked until its soft reset.
+
+A ``PHASE_KI`` of 15 can still throw a word near a quarter turn per
+interpolant (a word near 2^22), from where it comes back only on inward
+updates. At a high signal-to-noise ratio the proportional term can hold the
+carrier there at a static phase error, so that every update of the word
+points outward and is refused, and the polarization then stays unlocked
+until its soft reset. The reference model met this in 6 of 24 seeds at
+Eb/N0 28 dB and in none at 12 dB.
+
 The gain accumulator has 24 bits and the weight follows bits 22 to 11, so the
 weight is held at 4,095 while the accumulator lies above 2^23. From the top
 of the accumulator, with the signal at its normal level and ``GAIN_SHIFT`` at

@@ -134,16 +134,18 @@ judges no bits (see Exact run).
        pulsed in a write, in a read header and in read data; ``rst_n`` alone
        in mid-traffic with a read in the next core cycle; ``spi_csn`` cutting
        a write in mid-traffic; then, on the locked link, ``TIMING_KI`` at 15
-       for 100 us and back to 4 (release 1.1)
+       for 100 us and back to 4 (release 1.1), and ``PHASE_KI`` at 15 for
+       100 us and back to 2 (release 1.5)
      - reset values, field widths, read-only and unused addresses, the
        turnaround and status bits, ``out_irq`` on a lock change and its
        clear, outputs in reset, the stream after ``rst_n``; from 2,000
        symbols after ``TIMING_KI`` is set back, 2,000 symbols of output bits
-       against the symbols sent, the bits, the lock flags and FIFO events
+       against the symbols sent, the bits, the lock flags and FIFO events;
+       the same over 4,000 symbols from 2.5 ms after ``PHASE_KI`` is set back
      - every read as specified; a frame cut by ``rst_n`` or ``spi_csn``
        writes nothing and reads 0 without status bit 7; clean after each
-       reset; 2,000 output bits within 8 for the 2,000 symbols, clean, lock
-       flags high throughout the window, no FIFO event
+       reset; in each window one output bit for each symbol within 8, clean,
+       lock flags high throughout, no FIFO event
    * - ``test=restart``
      - LHCP alone, then RHCP started late on a clock 50 ppm from LHCP;
        each polarization's soft reset set and released
@@ -153,16 +155,20 @@ judges no bits (see Exact run).
        back; both weights at least 128; capture of 512 words each, cophased
    * - ``test=clockloss``
      - each sample clock stopped for 1 us; the LHCP clock stopped 3 us into
-       a capture
+       a capture; then each sample clock stopped for 1 ms in turn
      - ``out_irq`` and ``CLOCK_LOSS``, the lock flag, ``STATUS`` once the
-       clock is back, the stream, capture counts and flags
+       clock is back, the stream, capture counts and flags; ``STATUS``
+       during the long stops, the stream on the other polarization, relock
      - clean after each stop; LHCP part short with 1 to 511 words, RHCP
-       part 512 words
-   * - ``test=clockloss_long``
-     - each sample clock stopped for 1 ms in turn
-     - ``STATUS`` during the stop, the stream on the other polarization,
-       relock
-     - clean for 850 us on one polarization and after each return
+       part 512 words; clean for 850 us on one polarization and after each
+       return
+   * - ``test=fade``
+     - on the locked link, LHCP's signal replaced by noise of 40 LSB for
+       1.5 ms, then both polarizations' for 1.5 ms (release 1.5)
+     - the lock flags at the end of each fade, and 4,000 symbols of output
+       from 1 ms after each return, as for ``test=spi``
+     - each faded polarization's flag low at the end of the fade; each
+       window as for ``test=spi``
    * - ``test=residual``
      - RHCP 37.3 samples behind with a delay of 37, sample clocks at -200
        and +200 ppm from twice the symbol rate, 12 sample slips in the
@@ -192,9 +198,13 @@ judges no bits (see Exact run).
        0.8
    * - ``test=delays``
      - RHCP 1022.3 samples behind; delays 1022 and 0, then 1023 and 1
-       written while samples flow
-     - read-back, relock, the stream, capture
-     - clean with each pair of delays; capture 512 words each
+       written while samples flow; then four more such changes 2^14 core
+       cycles apart (release 1.5)
+     - read-back, relock, the stream, capture; after each of the four
+       changes, a capture armed 40 us later
+     - clean with each pair of delays; capture 512 words each; each later
+       capture fills both parts within 25.6 us, twice its own time, with
+       cophased words
    * - ``test=modes``
      - the twelve changes between the four combiner modes, in the order 0,
        1, 0, 2, 0, 3, 1, 2, 1, 3, 2, 3, 0
@@ -210,6 +220,42 @@ judges no bits (see Exact run).
        also with both timing integrators at their lower limit, and the
        output after the timing loops pull in from that limit
      - every part passes as given in the table of the exact run
+
+Release 1.5 runs
+~~~~~~~~~~~~~~~~
+
+Release 1.5's bench is part of its metal-only change and stands in
+``eco/frequency-bound/check.patch``, so ``tb/`` holds release 1.4's, whose own
+runs do not include those that its RTL must fail. Sign-off takes at most 12
+runs, so the long clock stops of release 1.4's ``test=clockloss_long`` now
+end ``test=clockloss``, and the ``PHASE_KI`` excursion ends ``test=spi``.
+With the check patch alone on release 1.4's RTL, ``test=spi`` and
+``test=fade`` fail and the other ten runs pass (``make
+spare-eco-check-on-release``). There ``test=spi`` loses the output
+(``phase gain: output bits not found in the transmitted data``, lock flags
+000) with both words near the 24-bit limits, and ``test=fade`` does so after
+the fade of both. The patched RTL passed both at bench seeds 1 to 6, its
+words back within 100 of the carrier 0.28 to 1.65 ms after ``PHASE_KI`` was
+set back.
+
+The fade noise is 40 LSB a component, about that of a link at Eb/N0 12 dB at
+the bench's amplitudes, the noise of the reference model's channel. At the
+link's own 9 and 7 LSB the AGC stops at its gain limit of 256, the loops see
+a third of their normal noise, and the words walk too slowly for a fade of a
+few milliseconds to show the fault.
+
+The LHCP fade alone does not fail on release 1.4 at the sign-off seed. While
+LHCP fades, RHCP makes the decisions, and LHCP's word walks only to about
+1,660 (as ``LHCP_TRACK`` reads it, bits 23 to 8) in 3 ms, from where release
+1.4 pulls it in. No fade from 500 to 3,000 us failed it at seed 1, and it
+failed only at seed 4 of 6, from 1.5 ms. The run is kept, and the fault of a
+one-polarization fade rests on the reference model (seed 6, 5 ms, 15 dB).
+The weight of a polarization after its fade is not judged: LHCP's was 69 at
+the window on both RTLs, against about 250 before the fade.
+
+The gate-level runs of sign-off start from different random states, but the
+bench's noise follows its own ``+seed``, which is 1 in every run, so they
+repeat the RTL run's noise.
 
 Readings of the specification
 -----------------------------
@@ -497,6 +543,19 @@ every tag carries an RHCP count of 0. With the fault, the first 32 counts
 after the release find the history entry of count 0 and steer the RHCP
 loops. In the mutant run above ``RHCP_TRACK`` read 0x000803F1 where it must
 keep 0x00000400.
+
+Release 1.5's bench (the patched copy) catches 27 of 30 mutants of all
+modules and 18 of 20 in control, with one and two others proved equivalent.
+The survivor of release 1.4, bit 43 of the word written into slot 5 of the
+RHCP skew FIFO stuck at 0, is caught by the delay restarts of ``test=delays``.
+Bit 43 is bit 19 of the RHCP stamp, so the fault acts in alternate spans of
+279 us, and slot 5 fills only when RHCP waits six deep for LHCP after a
+restart. In such a span the FIFO stays full and nearly every RHCP head is
+removed as too old. Release 1.4's bench waited up to 400 us for the stream
+after each delay change, and the stream came back once the span ended (586 us
+with the mutant against 325 us without). The capture after each restart must
+now fill both parts within 25.6 us, and with the mutant the RHCP parts of the
+second and third restarts held 115 and 104 words.
 
 Six survivors of the main bench remain in each release, five of them in
 both. No proof was run for any of them. Each is argued, not proved,
