@@ -67,7 +67,7 @@ $(SPARE_ECO)/synth.done: $(SPARE_ECO)/synth.inputs
 	touch $@
 
 $(SPARE_ECO)/cones.tcl: $(SPARE_ECO)/synth.done flow/eco_cones.py $(SPARE_ECO_CHANGE)/registers.txt \
-  $(SPARE_ECO_RELEASE)/synth/akikiki.v
+  $(SPARE_ECO_RELEASE)/synth.done
 	python3 flow/eco_cones.py --netlist $(SPARE_ECO)/synth/akikiki.v --release $(SPARE_ECO_RELEASE)/synth/akikiki.v \
 	  $(addprefix --lef ,$(ECO_CONE_LEFS)) \
 	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --registers $(SPARE_ECO_CHANGE)/registers.txt \
@@ -78,7 +78,7 @@ $(SPARE_ECO)/reach.txt: FORCE
 	@mkdir -p $(dir $@)
 	@echo "$(SPARE_ECO_REACH)" | cmp -s - $@ || echo "$(SPARE_ECO_REACH)" > $@
 
-$(SPARE_ECO)/eco.inputs: $(SPARE_ECO)/cones.tcl $(SPARE_ECO)/reach.txt FORCE
+$(SPARE_ECO)/eco.inputs: $(SPARE_ECO)/cones.tcl $(SPARE_ECO)/reach.txt $(SPARE_ECO_RELEASE)/final.done FORCE
 	$(call stamp,$@,flow/spare_eco.tcl flow/eco_common.tcl $(SPARE_ECO)/cones.tcl $(SPARE_ECO)/reach.txt \
 	  $(SPARE_ECO_RELEASE_RESULTS)/6_final.odb)
 
