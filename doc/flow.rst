@@ -967,8 +967,16 @@ started alone, on 8 threads pinned to processors 0 to 7.
    * - scan shift through every chain of both placed levels
      - ``make scan-shift``
      - 7
+   * - release 1.5's change: bench and mutants of the patched copy, its
+       model, unit tests and four-state reset check, its cones, and its bench
+       on release 1.4's RTL
+     - ``make eco-ci``
+     - about 390
 
-The whole target took 12.6 minutes from a fresh clone at commit 8d34ca7
+At commit 5e96a32 (release 1.5) ``.ci/run`` took 14 minutes 57 seconds from a
+fresh clone with an empty home folder, against 8 minutes 24 seconds at
+release 1.4; the steps of release 1.5's change take the difference, about
+half of it in the patched copy's mutants. The whole target took 12.6 minutes from a fresh clone at commit 8d34ca7
 (release 1.2's records), with an empty home folder, against the aim of 20,
 and 15.5 minutes at commit b3e9bda, when it also ran release 1.1's ECO
 sources; the mutant run takes about 5 minutes. The times in the

@@ -7,11 +7,19 @@ partition ``trellis``. The pins, the pad order and the board budgets are in
 :doc:`pinout`, and the timing of the whole chip from its pins through the pad
 cells is in :doc:`chip_timing`.
 
-The views are those of release 1.3, run 28 (commit 7c037e5), in which both
+The views are those of release 1.5, run 35 (commit 6bcd1e0), in which both
 levels are signed off (SIGNOFF PASS) and every project check passes. Release
-1.3 lays both levels out again with spare cells (Spare cells below), with
-the pins, pad order, pad cells, outline, clocks, modes and RTL of release
-1.2. Release 1.2 (run 26, commit 4ffc0cd, tag ``v1.2``) changed the
+1.5 is release 1.4 (run 33, commit 8a009d4) with one change in the metal and
+via layers of the top: each derotator's frequency word is held near the
+carrier range, so that the phase loops pull in again after a ``PHASE_KI``
+excursion or a fade (:doc:`interface`, Loop settings). The change takes 33
+spare cells (Spare cells below). Every cell, every base layer, the pins, pad
+ring, outline and clock tree, and ``trellis`` with its views are those of
+release 1.4. Release 1.4 gates idle registers by their own enables at both
+levels and lays both levels out again on release 1.3's pins, pad ring and
+outline. Release 1.3 (run 28, commit 7c037e5) lays both levels out again with
+spare cells, with the pins, pad order, pad cells, outline, clocks, modes and
+RTL of release 1.2. Release 1.2 (run 26, commit 4ffc0cd, tag ``v1.2``) changed the
 following against release 1.1:
 
 - The fix of release 1.1 is part of the RTL.
@@ -256,17 +264,17 @@ The core runs from ``VDD`` at 1.2 V (1.08 to 1.32 V over the corners) on
 drivers run from ``IOVDD`` on 6 ``IOVDD`` and ``IOVSS`` pairs, at 3.3 V in
 the pad library's typical corner.
 
-In run 33 the chip draws 43.66 mW on the testbench's ``test=workload`` run
+In run 35 the chip draws 43.67 mW on the testbench's ``test=workload`` run
 at the typical corner (1.20 V, 25 C), with its registers clock-gated by their
-enables. Of this, 3.11 mW is in ``trellis``, counted with the power of its
+enables (43.66 mW in release 1.4). Of this, 3.11 mW is in ``trellis``, counted with the power of its
 own bench's workload. Release 1.3 drew 70.46 mW. A workload that keeps the
 stages busier, or the functional clock running without samples, draws
 between these, since a gate opens only on its registers' enable. The static
 drop at the top is 0.346% (4.15 mV), and 0.332% from the pads to the cells of
 ``trellis``.
 
-The drop analysis of run 33 puts 2.41 to 7.59 mA through each core supply
-pad, 34.00 mA in all on each rail, which is the analysis' power at 1.2 V
+The drop analysis of run 35 puts 2.41 to 7.59 mA through each core supply
+pad, 34.01 mA in all on each rail, which is the analysis' power at 1.2 V
 without the pads' own power. The current density check holds each pad to a
 rating from its own drawn metal: 270 mA for ``sg13g2_IOPadVdd`` and 31.6 mA
 for ``sg13g2_IOPadVss``, whose Metal4 rail binds. The highest share is 24.0%
@@ -283,7 +291,7 @@ Supply currents
 Each core supply pair carries the workload's current, which is highest at the
 fast corner (1.32 V), 1.10 times that of the typical corner. The I/O supply
 pairs carry the pad drivers' current and the charge of the board load at the
-outputs. The figures are those of run 33 (``corner_currents.py``,
+outputs. The figures are those of run 35 (``corner_currents.py``,
 ``power_grid.py`` and ``io_supply.py``, :doc:`checks`).
 
 .. list-table::
@@ -295,12 +303,12 @@ outputs. The figures are those of run 33 (``corner_currents.py``,
      - all pads, fast
      - highest pad, fast, and share of its rating
    * - ``VDD``, 7 pads
-     - 34.00 mA
-     - 37.58 mA
+     - 34.01 mA
+     - 37.59 mA
      - 6.32 mA, 2.3% (``u_pads/pad_west_06_vdd``)
    * - ``VSS``, 7 pads
-     - 34.00 mA
-     - 37.58 mA
+     - 34.01 mA
+     - 37.59 mA
      - 8.39 mA, 26.5% (``u_pads/pad_north_06_vss``)
    * - ``IOVDD``, 6 pads
      - 0.82 mA
@@ -416,6 +424,12 @@ accepted only when sign-off's ``[frozen]`` check against the release's DEF
 passes with no exception and every base layer of the new GDS equals the
 release's (:doc:`checks`, Base layers).
 
+Release 1.5's change uses 33 of the top's 294 spare gates, in modules 27,
+28, 29, 32, 33, 34, 35, 40 and 41 by the register file, and no spare
+register (:doc:`../runs/35-release` lists each gate). The spare lists of the
+hand-off name every spare, used or not, so the next change must take its free
+gates from the final DEF, where a used gate's output is connected.
+
 The spare registers are clocked by ``core_clk`` from the tree like any other
 register and are on the scan chains, so a test program counts them: each
 shifts like any chain register and captures 0, its data input being tied low.
@@ -434,13 +448,15 @@ Known limitations
    * - limitation
      - figure
      - source
-   * - the phase loop after a ``PHASE_KI`` excursion
-     - after ``PHASE_KI`` at 15 for 100 us and a return to 2, the frequency
-       words rested near their limits and the polarizations stayed unlocked
-       for the next 400 us, with their lock flags low. A soft reset restarts
-       the loops
-     - the reference model (:doc:`specification`, Carrier and gain recovery);
-       no bench run
+   * - the phase loop after a ``PHASE_KI`` excursion on a clean link
+     - after ``PHASE_KI`` at 15 for 100 us and a return to 2, a frequency
+       word can rest near a quarter turn per interpolant, where every update
+       points outward and is refused, and the polarization stays unlocked
+       with its lock flag low: 6 of 24 model seeds at Eb/N0 28 dB, none of 24
+       at 12 dB; the bench's link relocked within 1.65 ms at seeds 1 to 6. A
+       soft reset restarts the loops
+     - the reference model (:doc:`specification`, Carrier and gain
+       recovery) and the bench's ``test=spi``
    * - the gain accumulator above the weight's top
      - driven to its top, the accumulator holds the weight at 4,095 for up to
        26 us once the signal is back, with no bit error

@@ -665,9 +665,11 @@ caught. The draw gives their places to two new mutants: a constant bit of the
 RHCP error detector's last-pass compare, which ``test=exact`` catches, and
 bit 43 of a word written into the RHCP combiner FIFO stuck at 0, which
 survives. Sign-off of run 33 catches 26 of 30 over all modules, the bar
-exactly, and 18 of 20 in control logic. The bench is held at release 1.3's
-for this release, so the new survivor has no test yet and is neither argued
-nor proved; it stays an open item.
+exactly, and 18 of 20 in control logic. The bench was held at release 1.3's
+for that release. Release 1.5's bench catches it (above), and sign-off of
+run 35 catches 27 of 30 and 18 of 20 on the patched RTL, with survivors 4,
+14, 15, 98 and 99, and reaches 98.8% of lines (1,337 of 1,353) and 97.7% of
+branches (560 of 573).
 
 The run at commit 689ccf5 reaches 97.9% of the RTL's lines (1,330 of 1,358)
 and 96.7% of its branches (556 of 575) with the link bench alone (bar 90%).

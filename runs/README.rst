@@ -325,3 +325,24 @@ the uncertainty of the specification.
      - 0
      - 0
      - 875,461
+   * - :doc:`34-frequency-bound`
+     - release 1.4 measured for the frequency bound: the fault in the model
+       and the bench, m = 16, one gate of 24 registers per word with 6.766
+       and 6.954 ns of enable setup, 33 cells against the spares in reach:
+       metal-only
+     - 0.549
+     - 0
+     - 0.103
+     - 0
+     - 0
+     - 875,461
+   * - :doc:`35-release`
+     - release 1.5: release 1.4 rebuilt (base DEFs equal run 33's), the
+       frequency bound on 33 spares, 73 nets routed again, SIGNOFF PASS at
+       both levels from a clean clone, both release bars pass
+     - 0.548
+     - 0
+     - 0.103
+     - 0
+     - 0
+     - 875,461

@@ -9,11 +9,11 @@ akikiki,hold_slack_ns,0.102985
 akikiki,max_delays_ns,16.51
 akikiki,multicycles,6
 akikiki,period_ns,8.51
-akikiki,power_mw,43.6608
-akikiki,setup_slack_ns,0.549083
-akikiki,synth_cells,43343
+akikiki,power_mw,43.6742
+akikiki,setup_slack_ns,0.547709
+akikiki,synth_cells,53814
 akikiki,timed_endpoints,70635
-akikiki,wire_length_um,2.07405e+06
+akikiki,wire_length_um,2.09007e+06
 trellis,bench_cycles,23511
 trellis,bench_msym_per_s,20.0007
 trellis,cell_area_um2,84737.9
