@@ -36,9 +36,9 @@ both levels on the same build ([release record](runs/35-release.rst), and
 [run 34](runs/34-frequency-bound.rst) for the measurements that chose the
 bound and the delivery). Every project check passes. The bench of release
 1.5 fails on release 1.4's RTL in exactly its two new runs and passes on the
-patch; the top catches 27 of 30 mutants (bar 26). The tag `v1.5` marks the
-commit that adds this release's records and documents to 5e96a32; none of
-them changes what sign-off reads.
+patch; the top catches 27 of 30 mutants (bar 26). The tag `v1.5` marks
+commit ca2aa69, which adds this release's records and documents to 5e96a32; none
+of them changes what sign-off reads.
 
 Release 1.4 is run 33 (tag `v1.4`, commit 921591f, built from 8a009d4),
 release 1.3 is run 28 (tag `v1.3`, commit b497663), release 1.2 is run 26
