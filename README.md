@@ -337,8 +337,8 @@ database after the clock tree stage, before routing.
 Release 1.4 builds from this commit with `make signoff RELEASE=1.4`, which
 signs off release 1.4's top (the same layouts) with release 1.4's bench; its
 record check then compares against release 1.5's figures in
-`runs/signoff.csv` and fails on the cell count, which release 1.5 reads from
-the copy synthesized from spare kinds. With its own record it builds from its
+`runs/signoff.csv`, so it is expected to fail on the cell count, which
+release 1.5 reads from the copy synthesized from spare kinds (not run). With its own record it builds from its
 tag, `git checkout v1.4` (commit 921591f) and `make signoff`. Earlier
 releases are built from their tags: `git checkout v1.3` (commit
 b497663) and `make signoff` builds release 1.3 (runs 28 and 30), `git checkout
