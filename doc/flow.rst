@@ -746,9 +746,9 @@ layers alone. The change is given as a patch to the RTL (``rtl.patch``) and a
 list of the registers whose fan-in cones or load conditions it changes
 (``registers.txt``), both in one folder, which ``SPARE_ECO_CHANGE`` names. A
 change that ships also holds its bench and model change (``check.patch``),
-the bench runs that the release's RTL must fail (``release_failures.txt``),
-the checksums of the release's final DEFs (``base.sha256``) and, where it
-needs one, a reach of its own (``reach_um``). ``eco/frequency-bound`` is
+the bench runs that the release's RTL must fail (``release_failures.txt``) and
+the checksums of the release's final DEFs (``base.sha256``).
+``eco/frequency-bound`` is
 release 1.5's change and the default of ``SPARE_ECO_CHANGE``.
 ``tests/cases/metal_eco``
 holds a planted change of this kind, kept as a test of the stage: the

@@ -20,10 +20,8 @@ SPARE_ECO_RELEASE ?= $(AKIKIKI)
 SPARE_ECO_RELEASE_RESULTS := $(SPARE_ECO_RELEASE)/results/ihp-sg13g2/akikiki/base
 
 # Largest Manhattan distance, in um, from the place that a new cell would take to the spare that
-# it gets. Spare modules stand about 290 um apart on a side, so 400 um reaches several of them. A
-# change may set a wider reach of its own in FOLDER/reach_um, where sign-off timing of its new
-# paths allows it.
-SPARE_ECO_REACH ?= $(or $(shell cat $(SPARE_ECO_CHANGE)/reach_um 2>/dev/null),400)
+# it gets. Spare modules stand about 290 um apart on a side, so 400 um reaches several of them.
+SPARE_ECO_REACH ?= 400
 
 SPARE_ECO_CHECK_PATCH := $(wildcard $(SPARE_ECO_CHANGE)/check.patch)
 SPARE_ECO_CHECK_SRC := $(SPARE_ECO_WORK)/check-src
