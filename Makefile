@@ -221,11 +221,6 @@ $(AKIKIKI)/final.done: $(AKIKIKI)/final.inputs $(AKIKIKI)/eco.done
 include flow/fill.mk
 include flow/functional_eco.mk
 
-# release 1.5 is release 1.4's layout with this metal-only change on the top's spares
-RELEASE ?= 1.5
-ifneq ($(RELEASE),1.4)
-SPARE_ECO_CHANGE ?= eco/frequency-bound
-endif
 include flow/spare_eco.mk
 
 $(AKIKIKI)/abstract.inputs: $(AKIKIKI)/final.done FORCE
@@ -484,33 +479,18 @@ loop-latency-final: $(TRELLIS)/final.done $(CHIP_WORK)/final.done
 
 # Sign-off from the sources: both levels are built to their hand-off views, each is judged by the
 # sign-off command, and the project checks run on those runs. Every step runs whatever an earlier
-# one gave, and the target fails at the end if any did. The default signs off release 1.5, release
-# 1.4's layouts with the metal-only ECO of eco/frequency-bound on the top; RELEASE=1.4 signs off
-# release 1.4's top alone.
+# one gave, and the target fails at the end if any did.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_ARGS ?=
-ifeq ($(RELEASE),1.4)
 CHIP_CONFIG := signoff/akikiki.toml
 CHIP_SIGNOFF := $(SIGNOFF_OUT)/akikiki
-RELEASE_VARS :=
-RELEASE_STEPS :=
 CHIP_GDS := $(AKIKIKI_RESULTS)/6_filled.gds
-else
-CHIP_CONFIG := signoff/akikiki_spare_eco.toml
-CHIP_SIGNOFF := $(SIGNOFF_OUT)/akikiki_spare_eco
-RELEASE_VARS = CHIP_WORK=$(SPARE_ECO) CHIP_RESULTS=$(SPARE_ECO_RESULTS) \
-  HANDOFF=$(FLOW_BUILD)/handoff_eco HANDOFF_TOP=akikiki_spare_eco PINOUT_DEF=$(SPARE_ECO_RESULTS)/6_final.def
-RELEASE_STEPS := base-checksums spare-eco-base-layers spare-eco-equivalence-on-release spare-eco-check-on-release
-CHIP_GDS := $(SPARE_ECO_RESULTS)/6_filled.gds $(SPARE_ECO_WORK)/src.done
-endif
 SIGNOFF_STEPS := handoff handoff-check trellis-signoff akikiki-signoff project-checks chip-timing \
-  scan-shift-final xcheck-final loop-latency-final $(RELEASE_STEPS)
+  scan-shift-final xcheck-final loop-latency-final
 
 trellis-signoff:
 	$(PIN_THREADS) signoff run signoff/trellis.toml -j $(THREADS) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/trellis $(SIGNOFF_ARGS)
 
-# the chip's sign-off builds what its configuration reads: release 1.4's top, or the ECO's with its
-# patched sources
 akikiki-signoff: $(CHIP_GDS)
 	$(PIN_THREADS) signoff run $(CHIP_CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD) \
 	  -D trellis_signoff=$(SIGNOFF_OUT)/trellis --out $(CHIP_SIGNOFF) $(SIGNOFF_ARGS)
@@ -526,7 +506,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step TRELLIS_SIGNOFF=$(SIGNOFF_OUT)/trellis AKIKIKI_SIGNOFF=$(CHIP_SIGNOFF) $(RELEASE_VARS) \
+	  $(MAKE) --no-print-directory $$step TRELLIS_SIGNOFF=$(SIGNOFF_OUT)/trellis AKIKIKI_SIGNOFF=$(CHIP_SIGNOFF) \
 	    > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	  tail -3 $(SIGNOFF_OUT)/$$step.log; \
 	done; \
@@ -550,20 +530,6 @@ ci:
 	$(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) --early $(AKIKIKI_RESULTS)/3_place.def --out $(SIGNOFF_CI)/akikiki-early
 	$(MAKE) --no-print-directory trellis-check akikiki-check
 	$(MAKE) --no-print-directory scan-shift
-	$(if $(filter 1.4,$(RELEASE)),,$(MAKE) --no-print-directory eco-ci)
-
-# Release 1.5's bench, mutants, model, unit tests and four-state reset check on the patched sources,
-# its new cones, and its bench on release 1.4's RTL, where exactly the change's own runs must fail
-eco-ci: $(SPARE_ECO_WORK)/src.done
-	$(PIN_THREADS) signoff run $(SPARE_ECO_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_CI)/eco-bench
-	python3 $(SPARE_ECO_SRC)/model/demod.py --check
-	failed=""; for test in $(SPARE_ECO_SRC)/tests/cases/*/run.sh; do echo "== $$test"; sh $$test || failed="$$failed $$test"; done; \
-	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
-	$(PIN_THREADS) sh $(SPARE_ECO_SRC)/tests/cases/xcheck/xcheck.sh rtl
-	$(MAKE) --no-print-directory spare-eco-cones
-	$(MAKE) --no-print-directory spare-eco-check-on-release
-
-.PHONY: eco-ci
 
 # project checks on the sign-off runs
 include scripts/checks.mk

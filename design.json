@@ -81,13 +81,13 @@
       "+test=spi",
       "+test=restart",
       "+test=clockloss",
-      "+test=clockloss_long",
       "+test=residual",
       "+test=tolerance",
       "+test=bitclock",
       "+test=capture",
       "+test=delays",
       "+test=modes",
+      "+test=fade",
       "+test=exact"
     ],
     "seconds": 40,

@@ -35,6 +35,18 @@ DECISION_TO_TIMING = 4
 # timing loop integrator, 64 steps of adj
 INTEGRATOR_LIMIT = 1 << 22
 
+# frequency word bound, B = 2 ** FREQUENCY_BOUND_BITS
+FREQUENCY_BOUND_BITS = 16
+
+# carrier offsets tracked, up to 0.5 % of the symbol rate either way
+CARRIER_RANGE = 0.005
+
+# settling allowed before a judged window opens
+EXCURSION_SETTLE_US = 1500.0
+FADE_SETTLE_US = 200.0
+ALONE_PULL_IN_SYMBOLS = 10000
+BOTH_PULL_IN_SYMBOLS = 4000
+
 
 def sat(value, bits):
     high = (1 << (bits - 1)) - 1
@@ -201,6 +213,9 @@ class LoopFilter:
 
 
 class Derotator:
+    # None runs release 1.4, whose word moves up to its 24-bit limits
+    bound_bits = FREQUENCY_BOUND_BITS
+
     def __init__(self, config):
         self.kp = config["PHASE_KP"]
         self.ki = config["PHASE_KI"]
@@ -218,6 +233,12 @@ class Derotator:
 
     def correct(self, error):
         self.theta = (self.theta + (error << self.kp)) & 0xFFFFFF
+
+        # outside the bound, an error that points further out is dropped
+        if self.bound_bits is not None:
+            high = self.freq >> self.bound_bits
+            if high not in (0, -1) and (error < 0) == (self.freq < 0):
+                return
         self.freq = sat(self.freq + (error << self.ki), 24)
 
 
@@ -621,7 +642,7 @@ class Scenario:
     def __init__(self, bits=12000, symbol_rate=20e6, seed=1, ebn0_db=12.0,
                  feed_difference=37.3, sample_ppm=(10.0, -10.0),
                  symbol_ppm=0.0, carrier_hz=50e3, phases=(0.4, 2.3),
-                 amplitudes=(240.0, 120.0)):
+                 amplitudes=(240.0, 120.0), fades=()):
         rng = np.random.default_rng(seed)
         self.data = rng.integers(0, 2, bits)
         self.symbol_rate = symbol_rate * (1 + symbol_ppm * 1e-6)
@@ -637,6 +658,13 @@ class Scenario:
             x = soqpsk.baseband(self.data, t)
             x = x * np.exp(1j * (phases[k] + 2 * np.pi * carrier_hz * when))
             x = amplitudes[k] * x
+
+            # a fade removes the signal and leaves the noise at its level
+            for fade_side, start_us, stop_us in fades:
+                if fade_side == side:
+                    faded = (when >= start_us * 1e-6) & (when < stop_us * 1e-6)
+                    x[faded] = 0.0
+
             if ebn0_db is not None:
                 variance = amplitudes[k] ** 2 * (sample_rate / self.symbol_rate) \
                     / 10 ** (ebn0_db / 10)
@@ -714,15 +742,59 @@ def restart_actions(side, at_us, hold_us):
             int((at_us + hold_us) * 1e-6 * CORE_HZ): start}
 
 
-def timing_gain_return(config=None, window_symbols=2000):
-    """TIMING_KI at 15 from 100 us to 200 us, judged from 2,000 symbols later.
+def cycle_at(us):
+    return int(us * 1e-6 * CORE_HZ)
+
+
+def bits_until(us, symbol_rate=20e6):
+    """Scenario length that runs 30 us past a time in us."""
+    return int((us + 30.0) * symbol_rate * 1e-6) + 40
+
+
+def window_case(name, scenario, actions, opens_us, window_symbols=2000,
+                config=None, lock_columns=(1, 2, 6)):
+    """Output bits and lock flags over window_symbols sent from opens_us.
 
     Every symbol sent in the window must come out as one bit, without error,
-    with all three lock flags high throughout.
+    with every flag in lock_columns high throughout.
     """
-    def cycle(us):
-        return int(us * 1e-6 * CORE_HZ)
+    marks = {}
 
+    def mark(key):
+        def record(rx):
+            marks[key] = len(rx.bits)
+        return record
+
+    closes_us = opens_us + window_symbols / scenario.symbol_rate * 1e6
+    actions = dict(actions)
+    actions[cycle_at(opens_us)] = mark("opens")
+    actions[cycle_at(closes_us)] = mark("closes")
+    result = run_case(name, scenario, config=config, actions=actions,
+                      lock_columns=lock_columns, quiet=True)
+    receiver = result["receiver"]
+    rows = [row for row in receiver.trace
+            if cycle_at(opens_us) <= row[0] <= cycle_at(closes_us)]
+    count = marks["closes"] - marks["opens"]
+    found = count_errors(scenario.data, receiver.bits[:marks["closes"]],
+                         marks["opens"])
+    errors = None if found is None else found[0]
+    locked = bool(rows) and all(all(row[c] for c in lock_columns)
+                                for row in rows)
+    ok = abs(count - window_symbols) <= 8 and errors == 0 and locked
+    return dict(name=name, count=count, errors=errors, locked=locked, ok=ok,
+                rows=rows, receiver=receiver, opens_us=opens_us,
+                window_symbols=window_symbols)
+
+
+def window_line(result):
+    return (f"{result['name']}: {result['count']} bits for "
+            f"{result['window_symbols']} symbols sent from "
+            f"{result['opens_us']:.0f} us, {result['errors']} errors, lock "
+            f"flags {'high' if result['locked'] else 'low'} in the window")
+
+
+def timing_gain_return(config=None, window_symbols=2000):
+    """TIMING_KI at 15 from 100 us to 200 us, judged 2,000 symbols later."""
     def timing_ki(value):
         def write(rx):
             rx.config["TIMING_KI"] = value
@@ -730,35 +802,56 @@ def timing_gain_return(config=None, window_symbols=2000):
                 p.loop.ki = value
         return write
 
-    marks = {}
-
-    def mark(name):
-        def record(rx):
-            marks[name] = len(rx.bits)
-        return record
-
-    window_us = window_symbols / 20.0
-    opens = 200.0 + window_us
-    closes = opens + window_us
-    actions = {cycle(100.0): timing_ki(15), cycle(200.0): timing_ki(4),
-               cycle(opens): mark("opens"), cycle(closes): mark("closes")}
-    scenario = Scenario(bits=int((closes + 30.0) * 20) + 40, sample_ppm=(0.0, 0.0))
-    result = run_case("TIMING_KI 15 and back", scenario, config=config,
-                      actions=actions, quiet=True)
+    opens = 200.0 + window_symbols / 20.0
+    closes = opens + window_symbols / 20.0
+    actions = {cycle_at(100.0): timing_ki(15), cycle_at(200.0): timing_ki(4)}
+    scenario = Scenario(bits=bits_until(closes), sample_ppm=(0.0, 0.0))
+    result = window_case("TIMING_KI 15 and back", scenario, actions, opens,
+                         window_symbols, config)
     receiver = result["receiver"]
-    rows = [row for row in receiver.trace
-            if cycle(opens) <= row[0] <= cycle(closes)]
-    count = marks["closes"] - marks["opens"]
-    found = count_errors(scenario.data, receiver.bits[:marks["closes"]],
-                         marks["opens"])
-    errors = None if found is None else found[0]
-    locked = all(row[1] and row[2] and row[6] for row in rows)
-    print(f"TIMING_KI 15 and back: {count} bits for {window_symbols} symbols "
-          f"sent from {opens:.0f} us, {errors} errors, lock flags "
-          f"{'high' if locked else 'low'} in the window, adj "
-          f"{rows[0][5]} {rows[0][9]} at its start, integrators "
-          f"{receiver.pol['l'].loop.integ} {receiver.pol['r'].loop.integ}")
-    return abs(count - window_symbols) <= 8 and errors == 0 and locked
+    rows = result["rows"]
+    print(f"{window_line(result)}, adj {rows[0][5]} {rows[0][9]} at its "
+          f"start, integrators {receiver.pol['l'].loop.integ} "
+          f"{receiver.pol['r'].loop.integ}")
+    return result["ok"]
+
+
+def set_phase_ki(rx, value):
+    rx.config["PHASE_KI"] = value
+    for p in rx.pol.values():
+        p.derot.ki = value
+
+
+def phase_ki_actions(at_us, hold_us, raised=15):
+    """PHASE_KI raised for hold_us, then set back to the value before."""
+    saved = {}
+
+    def write(rx):
+        saved["value"] = rx.config["PHASE_KI"]
+        set_phase_ki(rx, raised)
+
+    def restore(rx):
+        set_phase_ki(rx, saved["value"])
+
+    return {cycle_at(at_us): write, cycle_at(at_us + hold_us): restore}
+
+
+def fade_scenario(sides, at_us, length_us, until_us, seed=1, **settings):
+    fades = tuple((side, at_us, at_us + length_us) for side in sides)
+    return Scenario(bits=bits_until(until_us), seed=seed, fades=fades,
+                    **settings)
+
+
+def pull_in_actions(starts):
+    """Frequency words preset at cycle 0, and None for a side not fed."""
+    def preset(rx):
+        for side, start in starts.items():
+            if start is None:
+                rx.pol[side].feeding = False
+            else:
+                rx.pol[side].derot.freq = start
+
+    return {0: preset}
 
 
 def passed(result, lock_us=100.0, bits=10000):
@@ -790,6 +883,96 @@ def judge(name, ok, misses):
         print(f"{name}: listed miss ({misses[name]})")
         return 0
     return 0 if ok else 1
+
+
+def phase_ki_return(config=None, name="PHASE_KI 15 and back", seed=1,
+                    ebn0_db=12.0):
+    """PHASE_KI at 15 from 100 us to 200 us, then back."""
+    opens = 200.0 + EXCURSION_SETTLE_US
+    scenario = Scenario(bits=bits_until(opens + 100.0), seed=seed,
+                        ebn0_db=ebn0_db)
+    result = window_case(name, scenario, phase_ki_actions(100.0, 100.0),
+                         opens, config=config)
+    return report_window(result)
+
+
+def fade_return(name, sides, length_us, seed=1, ebn0_db=12.0, config=None):
+    """Signal of sides faded to noise from 100 us for length_us."""
+    opens = 100.0 + length_us + FADE_SETTLE_US
+    scenario = fade_scenario(sides, 100.0, length_us, opens + 100.0,
+                             seed=seed, ebn0_db=ebn0_db)
+    result = window_case(name, scenario, {}, opens, config=config)
+    return report_window(result)
+
+
+def pull_in_case(name, starts, carrier_hz, symbols, seed=2, ebn0_db=12.0,
+                 config=None):
+    """Words preset at start, None for a side not fed.
+
+    Besides the window, the mean word of each side fed must lie within one
+    step of the carrier, because the proportional path alone can hold a
+    carrier that the word cannot reach, at a static phase offset.
+    """
+    opens = symbols / 20.0
+    scenario = Scenario(bits=bits_until(opens + 100.0), seed=seed,
+                        ebn0_db=ebn0_db, carrier_hz=carrier_hz)
+    columns = [1]
+    for side, start in starts.items():
+        if start is None:
+            scenario.arrivals.pop(side)
+        else:
+            columns.append(2 if side == "l" else 6)
+    result = window_case(name, scenario, pull_in_actions(starts), opens,
+                         config=config, lock_columns=tuple(columns))
+    carrier_word = carrier_hz / 20e6 * (1 << 23)
+    means = []
+    for side, start in starts.items():
+        if start is not None and result["rows"]:
+            column = 4 if side == "l" else 8
+            means.append(round(sum(row[column] for row in result["rows"])
+                               / len(result["rows"])))
+    on_carrier = len(means) == len(columns) - 1 and all(
+        abs(mean - carrier_word) <= 2047 << 2 for mean in means)
+    print(f"{window_line(result)}, mean words "
+          f"{' '.join(str(mean) for mean in means)} for a carrier at "
+          f"{carrier_word:.0f}")
+    return result["ok"] and on_carrier
+
+
+def report_window(result):
+    row = result["rows"][0] if result["rows"] else None
+    words = "" if row is None else f", words {row[4]} {row[8]} at its start"
+    print(window_line(result) + words)
+    return result["ok"]
+
+
+def bound_cases(config, misses):
+    """Pull-in from either bound plus one step to either edge of the range."""
+    failures = 0
+    ki = dict(LOOP_CONFIG, **(config or {}))["PHASE_KI"]
+    bound = 1 << FREQUENCY_BOUND_BITS
+    high = bound - 1 + (2047 << ki)
+    low = -bound - (2048 << ki)
+    edge_hz = CARRIER_RANGE * 20e6
+
+    # one polarization at 15 dB, above the error floor of the detector alone
+    for side, other in (("l", "r"), ("r", "l")):
+        for start in (high, low):
+            for carrier in (edge_hz, -edge_hz):
+                name = (f"{side.upper()}HCP alone from {start} to "
+                        f"{carrier / 1e3:+.0f} kHz")
+                ok = pull_in_case(name, {side: start, other: None}, carrier,
+                                  ALONE_PULL_IN_SYMBOLS, ebn0_db=15.0,
+                                  config=config)
+                failures += judge(name, ok, misses)
+
+    for starts, carrier in (((low, high), edge_hz), ((high, low), -edge_hz)):
+        name = (f"both from {starts[0]} and {starts[1]} to "
+                f"{carrier / 1e3:+.0f} kHz")
+        ok = pull_in_case(name, dict(zip("lr", starts)), carrier,
+                          BOTH_PULL_IN_SYMBOLS, seed=1, config=config)
+        failures += judge(name, ok, misses)
+    return failures
 
 
 def check(config=None):
@@ -834,6 +1017,23 @@ def check(config=None):
     failures += judge("TIMING_KI 15 and back", timing_gain_return(config),
                       misses)
 
+    failures += judge("PHASE_KI 15 and back", phase_ki_return(config), misses)
+    name = "PHASE_KI 15 and back at 28 dB"
+    failures += judge(name, phase_ki_return(config, name, seed=2, ebn0_db=28.0),
+                      misses)
+
+    # release 1.4 stays unlocked after this fade in some seeds only, seed 6
+    # among them, and at 15 dB the window is clear of the error floor of RHCP
+    # alone, which carries the output while the LHCP weight recovers
+    failures += judge("LHCP faded and back",
+                      fade_return("LHCP faded and back", "l", 5000.0, seed=6,
+                                  ebn0_db=15.0, config=config), misses)
+    failures += judge("both faded and back",
+                      fade_return("both faded and back", "lr", 3000.0,
+                                  config=config), misses)
+
+    failures += bound_cases(config, misses)
+
     print("check", "FAIL" if failures else "PASS")
     return failures
 
@@ -844,7 +1044,11 @@ def main():
     parser.add_argument("--set", action="append", default=[],
                         metavar="NAME=VALUE",
                         help="override a LOOP_CONFIG field or a sign constant")
+    parser.add_argument("--unbounded", action="store_true",
+                        help="frequency words without the release 1.5 bound")
     args = parser.parse_args()
+    if args.unbounded:
+        Derotator.bound_bits = None
     config = {}
     for item in args.set:
         name, value = item.split("=")

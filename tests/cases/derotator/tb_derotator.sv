@@ -4,6 +4,11 @@ module tb_derotator;
 
   localparam int LATENCY = 4;
 
+  // must equal FREQUENCY_BOUND_BITS of the derotator
+  parameter int FREQUENCY_BOUND_BITS = 16;
+  localparam longint BOUND = longint'(1) <<< FREQUENCY_BOUND_BITS;
+  localparam longint WORD_TOP = (longint'(1) <<< 23) - 1;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic in_valid = 1'b0;
@@ -43,6 +48,11 @@ module tb_derotator;
   int cycle = 0;
   int errors = 0;
   int checked = 0;
+  int directed = 0;
+  int refused_above = 0;
+  int refused_below = 0;
+  int inward_above = 0;
+  int inward_below = 0;
 
   function automatic int sat(longint value, int bits);
     longint top = (longint'(1) <<< (bits - 1)) - 1;
@@ -85,8 +95,21 @@ module tb_derotator;
         next_theta += frequency_model;
       end
       if (phase_valid) begin
+        bit above;
+        bit below;
+        bit outward;
         next_theta += longint'(phase_error) <<< phase_kp;
-        frequency_model = sat(frequency_model + (longint'(phase_error) <<< phase_ki), 24);
+        above = frequency_model > BOUND - 1;
+        below = frequency_model < -BOUND;
+        outward = (phase_error < 0) == (frequency_model < 0);
+        if ((above || below) && outward) begin
+          if (above) refused_above++;
+          else refused_below++;
+        end else begin
+          if (above) inward_above++;
+          if (below) inward_below++;
+          frequency_model = sat(frequency_model + (longint'(phase_error) <<< phase_ki), 24);
+        end
       end
       theta_model = next_theta & 64'hFFFFFF;
     end
@@ -148,6 +171,123 @@ module tb_derotator;
     phase_valid = 1'b0;
   endtask
 
+  // one frequency update, then a sample that sees its proportional term
+  task automatic update(int error, int ki, bit refused, string label);
+    longint previous;
+    longint expected;
+    @(negedge clk);
+    previous = frequency;
+    in_valid = 1'b0;
+    phase_valid = 1'b1;
+    phase_error = 12'(error);
+    phase_ki = 4'(ki);
+    @(negedge clk);
+    phase_valid = 1'b0;
+    in_valid = 1'b1;
+    in_i = 12'(extreme_sample());
+    in_q = 12'(extreme_sample());
+    in_ontime = 1'($urandom);
+    in_count = 8'($urandom);
+    in_stamp = 24'($urandom);
+    expected = refused ? previous : sat(previous + (longint'(error) <<< ki), 24);
+    if (frequency !== 24'(expected)) begin
+      $error("%s: word %0d, expected %0d (was %0d, error %0d, ki %0d)", label, frequency, expected, previous, error, ki);
+      errors++;
+    end
+    directed++;
+  endtask
+
+  // steps toward an inside target are inward or inside, so none is refused
+  task automatic walk_to(longint target);
+    repeat (32) begin
+      longint difference;
+      longint magnitude;
+      int ki;
+      difference = target - longint'(frequency);
+      if (difference == 0) break;
+      magnitude = difference < 0 ? -difference : difference;
+      ki = 0;
+      while ((magnitude >> ki) > 2047 && ki < 15) ki++;
+      magnitude = magnitude >> ki;
+      if (magnitude > 2047) magnitude = 2047;
+      update(difference < 0 ? -int'(magnitude) : int'(magnitude), ki, 1'b0, "walk");
+    end
+    if (longint'(frequency) != target) begin
+      $error("walk: word %0d, target %0d", frequency, target);
+      errors++;
+    end
+  endtask
+
+  task automatic walk_back(int error, string label);
+    int steps = 0;
+    while ((longint'(frequency) > BOUND - 1 || longint'(frequency) < -BOUND) && steps < 16) begin
+      update(error, 15, 1'b0, label);
+      steps++;
+    end
+    if (longint'(frequency) > BOUND - 1 || longint'(frequency) < -BOUND) begin
+      $error("%s: word %0d still outside after %0d steps", label, frequency, steps);
+      errors++;
+    end
+  endtask
+
+  task automatic bound_checks();
+    phase_kp = 4'd15;
+
+    // upper edge
+    walk_to(BOUND - 1);
+    update(1, 0, 1'b0, "outward at B - 1");
+    update(1, 0, 1'b1, "outward at B");
+    update(2047, 15, 1'b1, "outward at B, ki 15");
+    update(0, 0, 1'b1, "zero at B");
+    update(-1, 0, 1'b0, "inward at B");
+    update(1, 0, 1'b0, "outward at B - 1 again");
+
+    // lower edge
+    walk_to(-BOUND);
+    update(-1, 0, 1'b0, "outward at -B");
+    update(-1, 0, 1'b1, "outward at -B - 1");
+    update(-2048, 15, 1'b1, "outward at -B - 1, ki 15");
+    update(0, 0, 1'b0, "zero at -B - 1");
+    update(1, 0, 1'b0, "inward at -B - 1");
+    update(-1, 0, 1'b0, "outward at -B again");
+
+    // one step from zero to the upper limit
+    walk_to(0);
+    update(2047, 15, 1'b0, "outward from zero, ki 15");
+    if (longint'(frequency) != WORD_TOP) begin
+      $error("upper limit: word %0d", frequency);
+      errors++;
+    end
+    update(2047, 15, 1'b1, "outward at upper limit");
+    update(1, 15, 1'b1, "small outward at upper limit");
+    update(0, 15, 1'b1, "zero at upper limit");
+    update(-1, 15, 1'b0, "inward at upper limit");
+    walk_back(-64, "walk back from above");
+
+    // one step from zero to the lower limit
+    walk_to(0);
+    update(-2048, 15, 1'b0, "outward from zero, ki 15");
+    if (longint'(frequency) != -WORD_TOP - 1) begin
+      $error("lower limit: word %0d", frequency);
+      errors++;
+    end
+    update(-2048, 15, 1'b1, "outward at lower limit");
+    update(-1, 15, 1'b1, "small outward at lower limit");
+    update(0, 15, 1'b0, "zero at lower limit");
+    update(1, 15, 1'b0, "inward at lower limit");
+    walk_back(64, "walk back from below");
+
+    // inward steps that cross to the far limit
+    walk_to(0);
+    update(2047, 15, 1'b0, "to upper limit");
+    update(-2048, 15, 1'b0, "upper limit to lower limit");
+    update(2047, 15, 1'b0, "lower limit to upper limit");
+    walk_to(0);
+
+    @(negedge clk);
+    in_valid = 1'b0;
+  endtask
+
   initial begin
     for (int index = 0; index < 1024; index++) begin
       real ideal;
@@ -163,6 +303,7 @@ module tb_derotator;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
+    bound_checks();
     run(3000, 6, 1, 20, 2047);
     run(3000, 15, 15, 5, 2047);
     run(3000, 0, 0, 50, 300);
@@ -174,7 +315,12 @@ module tb_derotator;
       $error("%0d outputs missing", pending.size());
       errors++;
     end
-    $display("derotator: %0d outputs checked, %0d errors", checked, errors);
+    $display("derotator: %0d outputs checked, %0d directed updates, %0d errors", checked, directed, errors);
+    $display("derotator: refused %0d above and %0d below, inward %0d above and %0d below", refused_above, refused_below, inward_above, inward_below);
+    if (refused_above == 0 || refused_below == 0 || inward_above == 0 || inward_below == 0) begin
+      $error("bound not exercised on both sides");
+      errors++;
+    end
     if (errors != 0 || checked < 5000) begin
       $fatal(1, "derotator test failed");
     end
