@@ -229,12 +229,12 @@ the RHCP feed 37.3 samples behind LHCP. Every clock runs throughout.
      - ``rst_n`` low, then high
      - low from 1 ns to 200 ns (about 23 core cycles)
    * - 2
-     - write ``LHCP_DELAY`` (0x0002) with the whole samples by which LHCP
-       arrives first
+     - write ``LHCP_DELAY`` (0x0002) with the feed path difference by which
+       LHCP arrives first, in samples, rounded to the nearest whole sample
      - 37, from 300 ns
    * - 3
-     - write ``RHCP_DELAY`` (0x0003) with the whole samples by which RHCP
-       arrives first
+     - write ``RHCP_DELAY`` (0x0003) with the feed path difference by which
+       RHCP arrives first, in samples, rounded to the nearest whole sample
      - 0
    * - 4
      - wait for ``out_lock`` to read 111

@@ -374,7 +374,9 @@ Register fields
    * - ``LHCP_DELAY``, ``RHCP_DELAY``
      - 9:0
      - ``DELAY``
-     - alignment delay in samples, 0 to 1,023
+     - alignment delay in samples, 0 to 1,023: the feed path difference by
+       which this polarization arrives first, in samples of its own clock,
+       rounded to the nearest whole sample
    * - ``LOOP_CONFIG``
      - 3:0
      - ``PHASE_KP``
@@ -540,6 +542,19 @@ or more and unlocked after a block with fewer than 200, or at once when it
 stops feeding. The detector counts the decisions whose error ``|err|`` is below
 256; it is locked after a block with 224 or more and unlocked after a block
 with fewer than 192, or at once when neither polarization is feeding.
+
+A flag that falls at once is low from the second ``core_clk`` rising edge
+after its polarization's ``CLOCK_LOST`` bit rises, and from at most the
+seventh ``core_clk`` rising edge after the 48th ``spi_sclk`` rising edge of a
+``CONTROL`` write that resets the polarization or leaves it out (six edges
+through the request synchronizer, the register and the flag, and one more
+when the synchronizer's first stage misses the request). The detector flag
+falls at the same edge as the flag of the polarization that stopped last.
+
+While one polarization stops, restarts or returns, the other polarization's
+flag and the detector flag follow their own block counts. The detector flag
+can fall for a block or two after one polarization stops or returns, while
+the weights settle.
 
 A block ends with its 256th decision. A polarization's agreement reaches the
 lock detector a few cycles after the decision it belongs to, so the last
