@@ -81,9 +81,14 @@ is ``gm = gacc[23:12]`` (the gain is ``gm / 16``).
    y    = sat16((d * gm) >>> 4)                 for I and Q
    m    = |yI| + |yQ|
    e    = 12288 - m
-   gacc = clamp(gacc + (e >>> AGC_SHIFT), 4096, 2^24 - 1)
+   gacc = gacc >> 3                              if yI or yQ was limited
+   gacc = clamp(gacc + (e >>> AGC_SHIFT), 4096, 2^24 - 1)    otherwise
 
-``AGC_SHIFT`` is the register field ``LOOP_CONFIG.AGC_SHIFT``. A sample
+An output is limited when ``|(d * gm) >>> 4|`` is 32,768 or more. The cut
+by 8 takes the gain from its top to the level of a 300 LSB envelope in one
+sample, where the envelope error of a clipped output would take about 14 us.
+A limited output needs ``gm`` of 256 or more, so the cut never reaches the
+floor. ``AGC_SHIFT`` is the register field ``LOOP_CONFIG.AGC_SHIFT``. A sample
 leaves the stage 3 cycles after it enters, and its update of ``gacc`` is
 complete before the next sample is multiplied.
 
@@ -105,6 +110,8 @@ cycle, reset to 47 (2.94 cycles).
    pred = ts + P
    err  = signed24(now - pred)
    if |err| > 128 or this is the first sample since reset:
+       if the sample before was stamped by this branch and now - ts < 2^16:
+           pacc = (now - ts) << 8
        ts   = now
    else:
        ts   = pred + (err >>> 3)
@@ -117,6 +124,12 @@ output appears 4 cycles after the input that it accompanies, at every delay.
 ``now`` is the counter in the cycle before the output appears, and the period
 sent with a sample is ``P`` after that sample's update. The first sample since
 reset is the first output after reset.
+
+Two jumps in a row load the period from the interval between them, so that
+the period is learnt at every symbol rate from 2 to 20 Msym/s (29.4 to 2.94
+cycles at 117.5 MHz), far outside the tracking range of 8 cycles. A single
+jump, such as the first sample after a delay refill or a stopped clock, leaves
+the period alone, because its interval can span the gap.
 
 Interpolator and timing NCO
 ---------------------------
@@ -227,13 +240,10 @@ For each phase error ``ep``, in the same cycle as any interpolant step:
 
 .. code-block:: text
 
-   theta   = theta + (ep <<< PHASE_KP)
-   outside = freq[23:16] not all equal                   freq outside -2^16 to 2^16 - 1
-   freq    = sat24(freq + (ep <<< PHASE_KI))             unless outside and ep[11] == freq[23]
+   theta = theta + (ep <<< PHASE_KP)
+   freq  = clamp(freq + (ep <<< PHASE_KI), -2^16, 2^16 - 1)
 
-``outside`` and the sign comparison read the registers ``freq`` and ``ep``,
-so a refused update leaves ``freq`` as it was and ``theta`` still takes its
-step. When both fall in one cycle, ``theta`` takes both steps, and the interpolant
+When both fall in one cycle, ``theta`` takes both steps, and the interpolant
 step uses ``freq`` from before the phase error.
 
 ``c`` and ``s`` come from one table read a cycle, ``c`` in the cycle in which
@@ -298,7 +308,6 @@ polarization in use. The tag that travels with a combined interpolant is
 signed24(tsL - tsR)`` and ``P`` the larger of the two sample period
 estimates, two heads are paired when their flags agree and ``|dt| < P``. Two
 heads whose flags differ are close when ``|dt| < P / 2`` (``P >> 1``). The
-master for the on-time flag is LHCP while it feeds, otherwise RHCP. The
 stamps of the two heads are compared in one cycle and acted on in the next, so a decision on two heads takes two cycles, still more than one
 pair in the 2.94 cycles of the 40.02 Msps peak. The decisions are:
 
@@ -314,8 +323,18 @@ pair in the 2.94 cycles of the 40.02 Msps peak. The decisions are:
    * - both present, neither of the above
      - the head with the older stamp is removed
    * - one present
-     - removed once it has waited more than four of its sample periods
-       (``P / 4`` core cycles) with the other FIFO empty
+     - removed once the other polarization has delivered nothing for more
+       than four sample periods (``P / 4`` core cycles)
+
+The master for the on-time flag is held in one register, LHCP after reset.
+The role passes to the other polarization when that polarization is
+delivering and the master either has delivered nothing for more than three
+sample periods (``P / 8 + P / 16`` core cycles) or carries less than a quarter
+of the other's combining weight (``4 * w_master < w_other``). A hand-over
+therefore comes one period before the lone heads of the new master would
+expire. A polarization that returns after a restart, a delay refill or a clock
+loss is paired with the master and takes its flags, so the combined stream
+keeps its flag phase.
 
 In automatic mode a removed head of the master goes out alone with its own
 flag and tag, like a head in a single-polarization mode, and a removed head
@@ -331,26 +350,36 @@ one partner. Keeping the master's unpaired heads keeps its symbol sequence
 whole while the other polarization restarts, so the detector never loses a
 symbol to the pairing.
 
-With the window of a whole period, wrong flags on the other polarization
-show as pairs that lie more than half a period apart (an on-time interpolant
-paired with the mid interpolant beside its true partner) rather than as
-close heads of different flags. Stamp jitter also brings a head of the other
-flag within half a period now and then. Flag errors are therefore judged by
-a count of 0 to 16: close heads of different flags and pairs with
-``|dt| >= P / 2`` count up, pairs with ``|dt| < P / 2`` count down. When an
-event that counts up finds the count at 16, a flag swap is sent to the
-interpolator of the other polarization and the count restarts. No further
-swap is sent until a pair with ``|dt| < P / 2`` succeeds, because
-interpolants already between the interpolator and the combiner still carry
-the old flags. After a half-symbol slip about 20 pairs are formed one
-interpolant apart before the flags are put right.
+Flag errors are judged from where the other polarization's interpolant of the
+master's flag lies. Each pair gives its ``dt``, and each close head of the
+other flag gives ``dt + P`` when LHCP is the older and ``dt - P`` otherwise,
+which is the position of its neighbour. These offsets are averaged in a 23-bit
+accumulator ``oacc`` with the mean ``m = oacc >>> 5``:
 
-The wait of a
-lone head is counted from the cycle in which it became alone, not from its
-stamp, because at 40 Msps an interpolant can reach the combiner close to
-four sample periods after its stamp (up to one period waiting for the next
-sample, then the interpolator, derotator and gain tracker pipelines) and would
-otherwise be dropped before its partner arrived.
+.. code-block:: text
+
+   oacc = oacc + offset - m                             at each pair or close head
+
+With right flags ``|m|`` is the residual fraction of a sample, up to
+``P / 2``, and with wrong flags it is one period less that fraction. A swap is
+sent to the interpolator of the other polarization when
+``|m| > P / 2 + P / 8 + P / 16`` (``(P >> 1) + (P >> 3) + (P >> 4)``) after at
+least 32 events. The accumulator and the event count restart at a swap, at a hand-over and whenever the polarizations
+are not paired. No further swap is sent until a pair with ``|dt| < P / 2``
+succeeds, because interpolants already between the interpolator and the
+combiner still carry the old flags. The limit leaves room for the wander of
+the mean, whose largest value with right flags and a residual of half a
+sample was 0.553 of a period (RTL of this release, 3 ms at 20 Msym/s, sample
+clocks 400 ppm apart, swaps disabled). Wrong flags therefore reach the limit
+for residuals below about 0.25 of a sample.
+
+The wait of a lone head is counted from the last interpolant that the other
+polarization delivered, not from the head's stamp, because at 40 Msps an
+interpolant can reach the combiner close to four sample periods after its
+stamp (up to one period waiting for the next sample, then the interpolator,
+derotator and gain tracker pipelines) and would otherwise be dropped before its
+partner arrived. While the other polarization delivers nothing, every head
+of the master goes out at once.
 
 In a single-polarization mode, and in automatic mode with one polarization
 feeding, every head of the polarization in use goes out alone with its own

@@ -196,11 +196,15 @@ it on the rising edge.
 The output starts once the detector has locked and the rate estimator has
 measured its bits for 16,384 core cycles (139 us) from the first bit after
 lock. Until then bits are discarded, ``out_clk`` stays low and ``out_data`` is
-0. The bit clock stops
-(low) when the output FIFO runs empty and restarts when it is half full. The
-first period after a start or a restart carries the value already on
-``out_data`` (0 after reset, the last bit sent after a stop), and the FIFO's
-bits follow from its falling edge.
+0. The output then fills the FIFO to 32 bits and runs. When the FIFO runs
+empty the bit clock stops (low), and the output starts again in the same way,
+with a new window that opens with the first bit that arrives while
+``out_lock[2]`` is high. It therefore follows a new symbol rate without
+``rst_n``. If ``out_lock[2]`` falls inside a window, that window is dropped
+and a new one opens with the first bit after the flag rises again. The first
+period after a start carries the value already on ``out_data`` (0 after
+reset, the last bit sent after a stop), and the FIFO's bits follow from its
+falling edge.
 
 SPI frame
 ---------
@@ -519,18 +523,15 @@ inside the operating range, the timing loops are back within 2,000 symbols
 (100 us at 20 Msym/s). From then on the output carries one bit for each
 symbol sent and no bit error, and the lock flags are high.
 
-Each frequency word is held within one update of -2^16 to 2^16 - 1, the
-carrier range of 0.5% of the symbol rate with margin (:doc:`specification`,
-Carrier and gain recovery). After ``PHASE_KI`` has been raised and set back
-to its reset value, or after one or both polarizations have faded to noise
+Each frequency word saturates at -2^16 and 2^16 - 1, the carrier range of
+0.5% of the symbol rate with margin (:doc:`specification`,
+Carrier and gain recovery). After ``PHASE_KI`` has been raised to any value
+and set back to its reset value, or after one or both polarizations have faded to noise
 and returned, with the carrier inside that range, each polarization pulls in
 again. From 2.5 ms after the write or 1 ms after the return, the output
 carries one bit for each symbol sent and no bit error, and the lock flags
-are high. A ``PHASE_KI`` of 15 can leave a word near a quarter turn per
-interpolant, from where a polarization on a clean link may not return. Its
-lock flag then stays low, and a soft reset of the polarization (``CONTROL``
-bit 0 or 1) restarts its loops. A weight held at 4,095 by a weak signal
-returns within 26 us once the signal is back.
+are high. A weight held at 4,095 by a weak
+signal returns within 26 us once the signal is back.
 
 Lock detectors
 --------------

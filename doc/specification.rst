@@ -246,34 +246,20 @@ The frequency word of each phase NCO is 24 bits wide, and the NCO uses it
 whole, so it spans half a turn per interpolant either way (one unit is
 2^-23 of the symbol rate). The chip tracks carrier offsets within 0.5% of
 the symbol rate either way (100 kHz at 20 Msym/s, a word of 41,943). Each
-word is held near that range by conditional integration. While it lies
-outside -2^16 to 2^16 - 1 (0.78% of the symbol rate), an update whose phase
-error has the word's sign, and so points further out, is not applied. Every
-other update is applied as before, with saturation at the 24-bit limits. A
-word outside the bound therefore never moves further out and walks back on
-inward updates, and one update can carry it past the bound by at most one
-step (8,188 at the reset value of ``PHASE_KI``, up to the 24-bit limit at
-15). The proportional term and ``theta`` are unchanged.
+word saturates at -2^16 and 2^16 - 1 (0.78% of the symbol rate), so no
+update at any ``PHASE_KI`` takes it further out. The proportional term and
+``theta`` are not bounded.
 
-From either bound plus one step, one polarization alone, with no locked
-partner, pulls in to a carrier at either edge of the range within 10,000
-symbols at the reset loop settings, and both polarizations together from
-opposite bounds within 4,000 symbols. In the reference model the slowest
-cases took 5,131 and 1,307 symbols. The bound follows from the range: 2^16
-is the smallest power of two above 41,943, and a bound of 2^17 took up to
-25,382 symbols for one polarization alone. Without the bound one polarization alone
-pulls in from about 90,000 (1.07% of the symbol rate), so in release 1.4 a
-word thrown out by a ``PHASE_KI`` excursion, or walked away by noise while
-its polarization faded, could rest beyond that range, and the polarization
-stayed unlocked until its soft reset.
-
-A ``PHASE_KI`` of 15 can still throw a word near a quarter turn per
-interpolant (a word near 2^22), from where it comes back only on inward
-updates. At a high signal-to-noise ratio the proportional term can hold the
-carrier there at a static phase error, so that every update of the word
-points outward and is refused, and the polarization then stays unlocked
-until its soft reset. The reference model met this in 6 of 24 seeds at
-Eb/N0 28 dB and in none at 12 dB.
+From either bound, one polarization alone, with no locked partner, pulls in
+to a carrier at either edge of the range within 10,000 symbols at the reset
+loop settings, and both polarizations together from opposite bounds within
+4,000 symbols. In the reference model the slowest cases took 5,131 and 1,318
+symbols. The bound follows from the range: 2^16 is the smallest power of two
+above 41,943, and a bound of 2^17 took up to 19,761 symbols for one
+polarization alone. Without the bound one polarization alone pulls in from
+about 90,000 (1.07% of the symbol rate), so a word thrown out by a
+``PHASE_KI`` excursion, or walked away by noise while its polarization
+faded, could rest beyond that range with its polarization unlocked.
 
 The gain accumulator has 24 bits and the weight follows bits 22 to 11, so the
 weight is held at 4,095 while the accumulator lies above 2^23. From the top
@@ -299,13 +285,20 @@ The combiner holds up to eight interpolants of each polarization in a skew
 FIFO. It pairs the two heads when their on-time flags agree and their stamps
 differ by less than one measured sample period. Where the flags differ and
 the stamps lie within half a period, the head of the other polarization is
-dropped. When such heads, and pairs more than half a period apart, outweigh
-the close pairs, the other polarization's interpolator is told to swap its
-flag, so the pairs take the flag of the master (LHCP while it feeds,
-otherwise RHCP). Any other head that
-cannot be paired is removed, the older first. In automatic mode a removed
-head of the master still goes out alone, so the master's symbol sequence
-stays whole while the other polarization restarts. Pairing needs no lock, no
+dropped. When the mean offset of the other polarization's interpolants of
+the master's flag lies more than eleven sixteenths of a period from the
+master's, the other polarization's interpolator is told to swap its flag, so
+the pairs take the flag of the master. The master is the polarization that carries the
+stream. It keeps the role while it delivers, and the role passes to the other
+polarization when the master stops delivering (a restart, a delay refill or
+a clock loss) or is weighted below a quarter of the other, so that a
+returning polarization pairs with the master and takes its flags, and a
+hand-over leaves the combined stream's flag phase as it was. Any other head
+that cannot be paired is removed, the older first, and a lone head is removed
+once the other polarization has delivered nothing for four sample periods. In
+automatic mode a removed head of the master still goes out alone, so the
+master's symbol sequence stays whole while the other polarization restarts.
+Pairing needs no lock, no
 count offset and no restart, so it survives a polarization restart, a change
 of alignment delay, a symbol slip in one timing loop and sample clocks of
 different frequency. The count of each
@@ -484,9 +477,13 @@ The pace is computed in core cycles. ``rate`` is an unsigned 32-bit register
 with 8 fractional bits and ``pace`` an unsigned 24-bit accumulator, so a step
 of 2^24 is one bit per core cycle. ``fill`` is the FIFO fill level (0 to 64)
 and ``e = fill - 32``. The rate estimator's window of 16,384 cycles opens with
-the first bit after the detector lock is set, because the bits before lock
-arrive with the gaps of acquisition and of alignment delays written after
-reset. Once the window has closed with ``n`` bits counted:
+the first bit that arrives while the detector lock is set, after reset and
+again after every underflow, because bits without lock arrive with the gaps
+of acquisition and of alignment delays written after reset. If the detector
+lock falls inside the window, the window closes without a result and opens
+again with the first bit after the lock is set again. Bits that arrive before
+the window has closed are discarded. Once the window has closed with ``n``
+bits counted:
 
 .. code-block:: text
 
@@ -509,11 +506,11 @@ keeps every carry at least 5 cycles from the one before. At a carry with a
 bit presented, ``out_clk`` rises for 3 cycles, and the next bit is taken from
 the FIFO in the cycle in which ``out_clk`` falls. A carry that finds no bit
 presented (the FIFO was empty at the last falling edge) is an underflow: the
-output stops with ``out_clk`` low and restarts once the FIFO holds 32 bits.
-The first period after a start or restart carries the ``out_data`` that is
-already there (0 after reset, the last bit sent after an underflow), so that
-``out_data`` never changes away from a falling edge. The rate estimate and
-the integral term hold their values while the output is stopped.
+output stops with ``out_clk`` low, the FIFO is emptied, and the output starts
+again as after reset, with a new rate window, so that it follows a new symbol
+rate without ``rst_n``. The first period after a start carries the
+``out_data`` that is already there (0 after reset, the last bit sent after an
+underflow), so that ``out_data`` never changes away from a falling edge.
 
 In the bit output's unit testbench the mean output rate stays within 22 ppm
 of the input at 20 Msym/s over 1 ms, the fill level stays within 31 to 33,

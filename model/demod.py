@@ -136,9 +136,13 @@ class DcAgc:
             self.acc[k] = sat(self.acc[k] + value, 22)
             d.append(value)
         gm = self.gacc >> 12
-        y = [sat((v * gm) >> 4, 16) for v in d]
+        scaled = [(v * gm) >> 4 for v in d]
+        y = [sat(v, 16) for v in scaled]
         error = 12288 - (abs(y[0]) + abs(y[1]))
-        self.gacc = clamp(self.gacc + (error >> self.shift), 4096, (1 << 24) - 1)
+        if any(abs(v) >= 1 << 15 for v in scaled):
+            self.gacc >>= 3
+        else:
+            self.gacc = clamp(self.gacc + (error >> self.shift), 4096, (1 << 24) - 1)
         return y
 
 
@@ -149,6 +153,7 @@ class AlignDelay:
         self.ts = 0
         self.pacc = 47 << 8
         self.first = True
+        self.jumped = False
 
     def step(self, sample, now):
         self.line.append(sample)
@@ -160,9 +165,15 @@ class AlignDelay:
         predicted = (self.ts + period) & 0xFFFFFF
         error = signed(now - predicted, 24)
         if self.first or abs(error) > 128:
+            # two jumps in a row load the period from the interval between them
+            interval = (now - self.ts) & 0xFFFFFF
+            if self.jumped and interval < 1 << 16:
+                self.pacc = interval << 8
             self.ts = now
             self.first = False
+            self.jumped = True
         else:
+            self.jumped = False
             self.ts = (predicted + (error >> 3)) & 0xFFFFFF
             self.pacc = (self.pacc + error) & 0xFFFFFF
         return out, self.ts, (self.pacc >> 8) & 0xFFFF
@@ -233,13 +244,8 @@ class Derotator:
 
     def correct(self, error):
         self.theta = (self.theta + (error << self.kp)) & 0xFFFFFF
-
-        # outside the bound, an error that points further out is dropped
-        if self.bound_bits is not None:
-            high = self.freq >> self.bound_bits
-            if high not in (0, -1) and (error < 0) == (self.freq < 0):
-                return
-        self.freq = sat(self.freq + (error << self.ki), 24)
+        bits = 24 if self.bound_bits is None else self.bound_bits + 1
+        self.freq = sat(self.freq + (error << self.ki), bits)
 
 
 class GainTracker:
@@ -444,12 +450,22 @@ class Trellis:
 
 
 class Combiner:
+    QUIET_LIMIT = (1 << 14) - 1
+
     def __init__(self, automatic=True):
         self.fifo = {"l": [], "r": []}
-        self.wait = 0
+        self.quiet = {"l": self.QUIET_LIMIT, "r": self.QUIET_LIMIT}
+        self.master = "l"
         self.swap_hold = False
+        self.offset = 0
+        self.judged = 0
         self.period = {"l": 47, "r": 47}
+        self.weight = {"l": 1 << 10, "r": 1 << 10}
         self.automatic = automatic
+
+    def deliver(self, side, entry):
+        self.fifo[side].append(entry)
+        self.quiet[side] = -1
 
     def alone(self, side):
         h = self.fifo[side].pop(0)
@@ -463,45 +479,69 @@ class Combiner:
         self.fifo[side].pop(0)
         return None
 
+    def restart_judgement(self):
+        self.offset = 0
+        self.judged = 0
+
+    def judge(self, sample, period):
+        """Mean offset of the other polarization's interpolant of the master's flag."""
+        self.offset += sample - (self.offset >> 5)
+        self.judged = min(self.judged + 1, 32)
+        mean = self.offset >> 5
+        return (self.judged == 32 and not self.swap_hold
+                and abs(mean) > (period >> 1) + (period >> 3) + (period >> 4))
+
     def step(self, use_l, use_r, l_feeding):
         out = None
         swap = None
         fl, fr = self.fifo["l"], self.fifo["r"]
-        master = "l" if l_feeding else "r"
+        period = max(self.period["l"], self.period["r"])
+        for side in ("l", "r"):
+            self.quiet[side] = min(self.quiet[side] + 1, self.QUIET_LIMIT)
+        other = {"l": "r", "r": "l"}
+        master = self.master
+        stopped = {side: self.quiet[side] > (period >> 3) + (period >> 4)
+                   for side in ("l", "r")}
+        faded = {side: 4 * self.weight[side] < self.weight[other[side]]
+                 for side in ("l", "r")}
+        if not stopped[other[master]] and (stopped[master] or faded[master]):
+            self.master = other[master]
+            self.restart_judgement()
         if not use_l:
             fl.clear()
         if not use_r:
             fr.clear()
+        if not (use_l and use_r):
+            self.restart_judgement()
         if use_l and use_r:
             if fl and fr:
-                self.wait = 0
                 hl, hr = fl[0], fr[0]
                 difference = signed(hl[4] - hr[4], 24)
-                period = max(self.period["l"], self.period["r"])
                 near = -(period >> 1) < difference < period >> 1
+                sample = None
                 if hl[2] == hr[2] and -period < difference < period:
                     fl.pop(0)
                     fr.pop(0)
-                    self.swap_hold = False
+                    if near:
+                        self.swap_hold = False
+                    sample = difference
                     out = (sat(hl[0] + hr[0], 12), sat(hl[1] + hr[1], 12),
                            hl[2], (True, hl[3], True, hr[3]))
                 elif near:
-                    side = "r" if master == "l" else "l"
-                    self.fifo[side].pop(0)
-                    if not self.swap_hold:
-                        swap = side
-                        self.swap_hold = True
+                    self.fifo[other[master]].pop(0)
+                    sample = difference + (period if difference < 0 else -period)
                 else:
                     out = self.remove("l" if difference < 0 else "r", master)
+                if self.swap_hold:
+                    self.restart_judgement()
+                elif sample is not None and self.judge(sample, period):
+                    swap = other[master]
+                    self.swap_hold = True
+                    self.restart_judgement()
             elif fl or fr:
                 side = "l" if fl else "r"
-                if self.wait > self.period[side] >> 2:
+                if self.quiet[other[side]] > period >> 2:
                     out = self.remove(side, master)
-                    self.wait = 0
-                else:
-                    self.wait += 1
-            else:
-                self.wait = 0
         elif use_l and fl:
             out = self.alone("l")
         elif use_r and fr:
@@ -591,13 +631,14 @@ class Receiver:
                 return
             zi, zq = p.gain.step(di, dq)
             self.combiner.period[side] = p.period
+            self.combiner.weight[side] = p.gain.weight
             self.schedule(cycle + GAIN_LATENCY,
                           ("push", side, (zi, zq, ontime, count, stamp),
                            generation))
         elif kind == "push":
             side, entry, generation = item[1:]
             if generation == self.pol[side].generation:
-                self.combiner.fifo[side].append(entry)
+                self.combiner.deliver(side, entry)
         elif kind == "trellis":
             i, q, ontime, tag = item[1:]
             result = self.trellis.interpolant(i, q, ontime, tag)
@@ -946,13 +987,35 @@ def report_window(result):
     return result["ok"]
 
 
+def agc_return(config=None, samples=2000):
+    """AGC from the top of its gain to a 300 LSB envelope in one step.
+
+    At most two samples may leave the AGC limited, and the envelope must be
+    within 10% of its target over the last quarter.
+    """
+    agc = DcAgc(dict(LOOP_CONFIG, **(config or {})))
+    agc.gacc = (1 << 24) - 1
+    rng = np.random.default_rng(1)
+    limited = 0
+    envelopes = []
+    for n in range(samples):
+        angle = 2 * np.pi * n / 7.3 + 0.2 * rng.standard_normal()
+        y = agc.step(int(round(300 * np.cos(angle))),
+                     int(round(300 * np.sin(angle))))
+        limited += max(y[0], -y[0] - 1, y[1], -y[1] - 1) >= 32767
+        envelopes.append(abs(y[0]) + abs(y[1]))
+    tail = float(np.mean(envelopes[-samples // 4:]))
+    print(f"AGC from its top: {limited} limited outputs, mean envelope "
+          f"{tail:.0f} over the last {samples // 4} samples for 12288")
+    return limited <= 2 and abs(tail - 12288) <= 1229
+
+
 def bound_cases(config, misses):
-    """Pull-in from either bound plus one step to either edge of the range."""
+    """Pull-in from either bound to either edge of the range."""
     failures = 0
-    ki = dict(LOOP_CONFIG, **(config or {}))["PHASE_KI"]
     bound = 1 << FREQUENCY_BOUND_BITS
-    high = bound - 1 + (2047 << ki)
-    low = -bound - (2048 << ki)
+    high = bound - 1
+    low = -bound
     edge_hz = CARRIER_RANGE * 20e6
 
     # one polarization at 15 dB, above the error floor of the detector alone
@@ -1033,6 +1096,7 @@ def check(config=None):
                                   config=config), misses)
 
     failures += bound_cases(config, misses)
+    failures += judge("AGC from its top", agc_return(config), misses)
 
     print("check", "FAIL" if failures else "PASS")
     return failures
@@ -1045,7 +1109,7 @@ def main():
                         metavar="NAME=VALUE",
                         help="override a LOOP_CONFIG field or a sign constant")
     parser.add_argument("--unbounded", action="store_true",
-                        help="frequency words without the release 1.5 bound")
+                        help="frequency words without the bound")
     args = parser.parse_args()
     if args.unbounded:
         Derotator.bound_bits = None

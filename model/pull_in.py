@@ -14,7 +14,6 @@ SYMBOL_RATE = 20e6
 
 # largest step of the word at PHASE_KI = 2
 STEP_UP = 2047 << 2
-STEP_DOWN = -2048 << 2
 
 
 def carrier_hz(word):
@@ -106,8 +105,8 @@ def pull_in_range(args):
 def from_bounds(args):
     """Each polarization alone from either bound to either edge, then both."""
     bound = 1 << args.bound_bits
-    high = bound - 1 + STEP_UP
-    low = -bound + STEP_DOWN
+    high = bound - 1
+    low = -bound
     edge = round(args.range_percent / 100 * (1 << 23))
     jobs = []
     for seed in args.seeds:
@@ -207,7 +206,7 @@ def main():
     parser.add_argument("--bound-bits", type=int,
                         default=demod.FREQUENCY_BOUND_BITS)
     parser.add_argument("--unbounded", action="store_true",
-                        help="frequency words without the release 1.5 bound")
+                        help="frequency words without the bound")
     parser.add_argument("--range-percent", type=float,
                         default=demod.CARRIER_RANGE * 100,
                         help="carrier range, percent of the symbol rate")

@@ -241,6 +241,8 @@ module akikiki_core
     .r_count   (r_count),
     .r_stamp   (r_stamp),
     .r_period  (r_period),
+    .l_weight  (l_weight),
+    .r_weight  (r_weight),
     .l_swap    (l_swap),
     .r_swap    (r_swap),
     .c_valid   (c_valid),

@@ -131,13 +131,21 @@ module align_delay
   logic [STAMP_WIDTH-1:0]        period_acc;
   logic [STAMP_WIDTH-1:0]        predicted;
   logic                          stamped;
+  logic                          jumped;
   logic [STAMP_WIDTH-1:0]        now_stamp;
   logic signed [STAMP_WIDTH-1:0] stamp_error;
   logic                          stamp_jump;
+  logic [STAMP_WIDTH-1:0]        interval;
+  logic                          relearn;
 
   assign now_stamp = {now, 4'b0};
   assign stamp_error = now_stamp - predicted;
   assign stamp_jump = stamp_error > 24'sd128 || stamp_error < -24'sd128 || !stamped;
+
+  // The period is loaded only from two jumps in a row, because the interval after a single jump
+  // can span a gap in the stream (a delay refill or a stopped clock) rather than one sample.
+  assign interval = now_stamp - stamp;
+  assign relearn = jumped && interval[STAMP_WIDTH-1:STAMP_WIDTH-8] == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,6 +153,7 @@ module align_delay
       period_acc <= PERIOD_RESET;
       predicted <= '0;
       stamped <= 1'b0;
+      jumped <= 1'b0;
       out_valid <= 1'b0;
       out_i <= '0;
       out_q <= '0;
@@ -153,8 +162,12 @@ module align_delay
       out_valid <= emit[2];
       if (emit[2]) begin
         stamped <= 1'b1;
+        jumped <= stamp_jump;
         if (stamp_jump) begin
           stamp <= now_stamp;
+          if (relearn) begin
+            period_acc <= {interval[STAMP_WIDTH-9:0], 8'b0};
+          end
         end else begin
           stamp <= predicted + STAMP_WIDTH'(stamp_error >>> 3);
           period_acc <= period_acc + stamp_error;

@@ -58,10 +58,14 @@ module bit_output (
       if (push) begin
         write_pointer <= write_pointer + 6'd1;
       end
-      if (pop) begin
+      if (state == WAIT_DATA) begin
+        read_pointer <= write_pointer;
+      end else if (pop) begin
         read_pointer <= read_pointer + 6'd1;
       end
-      if (push && !pop) begin
+      if (state == WAIT_DATA) begin
+        fill <= '0;
+      end else if (push && !pop) begin
         fill <= fill + 7'd1;
       end else if (pop && !push) begin
         fill <= fill - 7'd1;
@@ -85,6 +89,9 @@ module bit_output (
       if (in_valid) begin
         bit_count <= bit_count + 1'b1;
       end
+    end else begin
+      window_count <= '0;
+      bit_count <= '0;
     end
   end
 
@@ -179,9 +186,10 @@ module bit_output (
   );
 
   // start and stop
-  // The rate window opens with the first bit after the detector has locked.
-  // Bits before lock come with the gaps of acquisition and of the delays
-  // written after reset, which would leave the rate estimate short.
+  // The rate window opens with the first bit that comes while the detector is
+  // locked, after reset and again after the output has run dry, and a loss of
+  // lock inside the window closes it unused. Bits without lock come with the
+  // gaps of acquisition, which would leave the rate estimate short.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= WAIT_DATA;
@@ -192,9 +200,15 @@ module bit_output (
       underflow_event <= due && !presented;
       case (state)
         WAIT_DATA: if (in_valid && locked) state <= MEASURE;
-        MEASURE: if (window_end) state <= FILLING;
+        MEASURE: begin
+          if (!locked) begin
+            state <= WAIT_DATA;
+          end else if (window_end) begin
+            state <= FILLING;
+          end
+        end
         FILLING: if (fill >= HALF) state <= RUNNING;
-        RUNNING: if (due && !presented) state <= FILLING;
+        RUNNING: if (due && !presented) state <= WAIT_DATA;
         default: state <= WAIT_DATA;
       endcase
     end

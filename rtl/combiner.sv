@@ -20,6 +20,8 @@ module combiner
   input  logic [COUNT_WIDTH-1:0]         r_count,
   input  logic [STAMP_WIDTH-1:0]         r_stamp,
   input  logic [PERIOD_WIDTH-1:0]        r_period,
+  input  logic [WEIGHT_WIDTH-1:0]        l_weight,
+  input  logic [WEIGHT_WIDTH-1:0]        r_weight,
   output logic                           l_swap,
   output logic                           r_swap,
   output logic                           c_valid,
@@ -38,8 +40,11 @@ module combiner
 
   localparam int ENTRY_WIDTH = 1 + COUNT_WIDTH + STAMP_WIDTH + 2 * SAMPLE_WIDTH;
   localparam int WAIT_WIDTH = PERIOD_WIDTH - 2;
-  localparam int FAR_PAIRS = 16;
-  localparam int FAR_WIDTH = $clog2(FAR_PAIRS + 1);
+  localparam int JUDGED = 32;
+  localparam int JUDGED_WIDTH = $clog2(JUDGED + 1);
+  localparam int OFFSET_WIDTH = PERIOD_WIDTH + 2;
+  localparam int OFFSET_SHIFT = 5;
+  localparam int ACC_WIDTH = OFFSET_WIDTH + OFFSET_SHIFT;
 
   // mode decode
   logic [1:0] mode_previous;
@@ -153,12 +158,16 @@ module combiner
   logic [PERIOD_WIDTH-1:0] l_period_held;
   logic [PERIOD_WIDTH-1:0] r_period_held;
   logic [PERIOD_WIDTH-1:0] window;
+  logic [PERIOD_WIDTH-1:0] handover_wait;
+  logic [PERIOD_WIDTH-1:0] offset_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       l_period_held <= PERIOD_RESET;
       r_period_held <= PERIOD_RESET;
       window <= PERIOD_RESET;
+      handover_wait <= PERIOD_RESET;
+      offset_limit <= PERIOD_RESET;
     end else begin
       if (l_valid) begin
         l_period_held <= l_period;
@@ -171,6 +180,8 @@ module combiner
       end else begin
         window <= r_period_held;
       end
+      handover_wait <= (window >> 3) + (window >> 4);
+      offset_limit <= (window >> 1) + (window >> 3) + (window >> 4);
     end
   end
 
@@ -183,6 +194,7 @@ module combiner
   logic within_half;
   logic l_older;
   logic flags_agree;
+  logic signed [STAMP_WIDTH:0] partner_offset;
 
   assign stamp_difference = l_head_stamp - r_head_stamp;
   assign difference_wide = (STAMP_WIDTH + 1)'(stamp_difference);
@@ -193,12 +205,25 @@ module combiner
   assign l_older = stamp_difference < 0;
   assign flags_agree = l_head_ontime == r_head_ontime;
 
+  // offset of the other polarization's interpolant of the master's flag, which lies one period
+  // beyond a close head of the other flag
+  always_comb begin
+    if (flags_agree) begin
+      partner_offset = difference_wide;
+    end else if (l_older) begin
+      partner_offset = difference_wide + period_wide;
+    end else begin
+      partner_offset = difference_wide - period_wide;
+    end
+  end
+
   // the comparison is registered and acted on in the next cycle, and is stale
   // for one cycle after either head changes
   logic compare_pair;
   logic compare_near;
   logic compare_close;
   logic compare_older;
+  logic signed [OFFSET_WIDTH-1:0] compare_offset;
   logic popped;
   logic l_head_seen;
   logic r_head_seen;
@@ -210,6 +235,7 @@ module combiner
       compare_near <= 1'b0;
       compare_close <= 1'b0;
       compare_older <= 1'b0;
+      compare_offset <= '0;
       popped <= 1'b0;
       l_head_seen <= 1'b0;
       r_head_seen <= 1'b0;
@@ -218,6 +244,7 @@ module combiner
       compare_near <= within_half;
       compare_close <= within_half && !flags_agree;
       compare_older <= l_older;
+      compare_offset <= OFFSET_WIDTH'(partner_offset);
       popped <= l_pop || r_pop;
       l_head_seen <= l_head_valid;
       r_head_seen <= r_head_valid;
@@ -226,30 +253,68 @@ module combiner
 
   assign compare_fresh = !popped && l_head_seen == l_head_valid && r_head_seen == r_head_valid;
 
-  // waiting head
-  logic [WAIT_WIDTH-1:0] wait_cycles;
+  // cycles since each polarization last delivered
+  logic [WAIT_WIDTH-1:0] l_quiet;
+  logic [WAIT_WIDTH-1:0] r_quiet;
   logic l_expired;
   logic r_expired;
-  logic waiting;
-
-  // the wait counts from the moment a head is alone, because an interpolant can
-  // reach the combiner up to four sample periods after its stamp at the peak rate
-  assign l_expired = wait_cycles > l_period_held[PERIOD_WIDTH-1:2];
-  assign r_expired = wait_cycles > r_period_held[PERIOD_WIDTH-1:2];
-  assign waiting = paired && (l_live != r_live) && !l_pop && !r_pop;
+  logic l_stopped;
+  logic r_stopped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wait_cycles <= '0;
-    end else if (!waiting) begin
-      wait_cycles <= '0;
-    end else if (wait_cycles != '1) begin
-      wait_cycles <= wait_cycles + 1'b1;
+      l_quiet <= '1;
+      r_quiet <= '1;
+    end else begin
+      if (l_valid && !l_flush) begin
+        l_quiet <= '0;
+      end else if (l_quiet != '1) begin
+        l_quiet <= l_quiet + 1'b1;
+      end
+      if (r_valid && !r_flush) begin
+        r_quiet <= '0;
+      end else if (r_quiet != '1) begin
+        r_quiet <= r_quiet + 1'b1;
+      end
+    end
+  end
+
+  // a lone head goes once the other polarization has delivered nothing for four periods, because an
+  // interpolant can reach the combiner up to four sample periods after its stamp at the peak rate
+  assign l_expired = r_quiet > window[PERIOD_WIDTH-1:2];
+  assign r_expired = l_quiet > window[PERIOD_WIDTH-1:2];
+
+  // three periods, so that a hand-over comes before the lone heads of the new master expire
+  assign l_stopped = PERIOD_WIDTH'(l_quiet) > handover_wait;
+  assign r_stopped = PERIOD_WIDTH'(r_quiet) > handover_wait;
+
+  // master for the on-time flag
+  logic l_faded;
+  logic r_faded;
+  logic master_l;
+  logic handover;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l_faded <= 1'b0;
+      r_faded <= 1'b0;
+    end else begin
+      l_faded <= {l_weight, 2'b0} < {2'b0, r_weight};
+      r_faded <= {r_weight, 2'b0} < {2'b0, l_weight};
+    end
+  end
+
+  assign handover = master_l ? !r_stopped && (l_stopped || l_faded) : !l_stopped && (r_stopped || r_faded);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      master_l <= 1'b1;
+    end else if (handover) begin
+      master_l <= !master_l;
     end
   end
 
   // decision
-  logic master_l;
   logic master_alone;
   logic swap_hold;
   logic emit;
@@ -259,9 +324,7 @@ module combiner
   logic swap_r;
   logic l_remove;
   logic r_remove;
-  logic far_limit;
-
-  assign master_l = l_feeding;
+  logic flag_error;
 
   // in automatic mode a removed head of the master still goes out alone
   assign master_alone = mode == MODE_AUTO;
@@ -284,13 +347,13 @@ module combiner
           r_pop = 1'b1;
           emit_l = 1'b1;
           emit_r = 1'b1;
-          swap_l = far_limit && !master_l && !swap_hold;
-          swap_r = far_limit && master_l && !swap_hold;
+          swap_l = flag_error && !master_l && !swap_hold;
+          swap_r = flag_error && master_l && !swap_hold;
         end else if (compare_close) begin
           l_pop = !master_l;
           r_pop = master_l;
-          swap_l = far_limit && !master_l && !swap_hold;
-          swap_r = far_limit && master_l && !swap_hold;
+          swap_l = flag_error && !master_l && !swap_hold;
+          swap_r = flag_error && master_l && !swap_hold;
         end else begin
           l_remove = compare_older;
           r_remove = !compare_older;
@@ -331,27 +394,42 @@ module combiner
     end
   end
 
-  // Flag errors are judged over many heads, because stamp jitter can bring a
-  // head of the other flag within half a period now and then. Close heads of
-  // different flags, and pairs that lie more than half a period apart, count
-  // up; close pairs count down. The swap goes out when the count is full.
-  logic flag_mismatch;
+  // Flag errors are judged from the mean offset over pairs and close heads of the other flag,
+  // because single stamps and the timing loops wander too far near a residual of half a sample.
+  // The limit of eleven sixteenths of a period leaves room for the wander of the mean there.
+  logic judged_event;
+  logic signed [ACC_WIDTH-1:0] offset_acc;
+  logic signed [OFFSET_WIDTH-1:0] offset_mean;
+  logic [OFFSET_WIDTH-1:0] offset_size;
+  logic [JUDGED_WIDTH-1:0] judged;
 
-  assign flag_mismatch = l_live && r_live && compare_fresh && compare_close;
-
-  logic [FAR_WIDTH-1:0] far_pairs;
-
-  assign far_limit = far_pairs == FAR_WIDTH'(FAR_PAIRS);
+  assign judged_event = (emit_l && emit_r) || (l_live && r_live && compare_fresh && compare_close);
+  assign offset_mean = OFFSET_WIDTH'(offset_acc >>> OFFSET_SHIFT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      far_pairs <= '0;
-    end else if (!paired || swap_hold || swap_l || swap_r) begin
-      far_pairs <= '0;
-    end else if ((emit_l && emit_r && !compare_near) || flag_mismatch) begin
-      far_pairs <= far_pairs + 1'b1;
-    end else if (emit_l && emit_r && far_pairs != '0) begin
-      far_pairs <= far_pairs - 1'b1;
+      offset_acc <= '0;
+      judged <= '0;
+    end else if (!paired || swap_hold || swap_l || swap_r || handover) begin
+      offset_acc <= '0;
+      judged <= '0;
+    end else if (judged_event) begin
+      offset_acc <= offset_acc + ACC_WIDTH'(compare_offset) - ACC_WIDTH'(offset_mean);
+      if (judged != JUDGED_WIDTH'(JUDGED)) begin
+        judged <= judged + 1'b1;
+      end
+    end
+  end
+
+  // the judgement is registered, and waits for a full set of events after each restart of the mean
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_size <= '0;
+      flag_error <= 1'b0;
+    end else begin
+      offset_size <= offset_mean < 0 ? OFFSET_WIDTH'(-offset_mean) : OFFSET_WIDTH'(offset_mean);
+      flag_error <= judged == JUDGED_WIDTH'(JUDGED) && offset_size > OFFSET_WIDTH'(offset_limit)
+                    && !swap_l && !swap_r;
     end
   end
 

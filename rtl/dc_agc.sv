@@ -21,6 +21,7 @@ module dc_agc
   localparam logic [GAIN_WIDTH-1:0] GAIN_RESET = 24'h100000;
   localparam logic [GAIN_WIDTH-1:0] GAIN_FLOOR = 24'd4096;
   localparam int ENVELOPE_TARGET = 12288;
+  localparam int CLIP_SHIFT = 3;
 
   // pace: the next sample may be taken two cycles after the last
   always_ff @(posedge clk or negedge rst_n) begin
@@ -101,6 +102,7 @@ module dc_agc
   logic [AGC_WIDTH-1:0] magnitude_out_q;
   logic                 negative_out_i;
   logic                 negative_out_q;
+  logic                 limited;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,6 +111,7 @@ module dc_agc
       magnitude_out_q <= '0;
       negative_out_i <= 1'b0;
       negative_out_q <= 1'b0;
+      limited <= 1'b0;
     end else begin
       scaled_valid <= dc_valid;
       if (dc_valid) begin
@@ -116,11 +119,15 @@ module dc_agc
         magnitude_out_q <= limit_magnitude(scaled_q, negative_in_q);
         negative_out_i <= negative_in_i;
         negative_out_q <= negative_in_q;
+        limited <= scaled_i[PRODUCT_WIDTH-5:AGC_WIDTH-1] != '0 || scaled_q[PRODUCT_WIDTH-5:AGC_WIDTH-1] != '0;
       end
     end
   end
 
   // gain update and output sign
+  // A limited output cuts the gain by 8 in one step, because the envelope error of a clipped
+  // output is too small to bring the gain down from its top within microseconds. Only a mantissa
+  // of 256 or more can clip, so the cut never reaches the floor.
   logic signed [AGC_WIDTH+1:0]  envelope_error;
   logic signed [AGC_WIDTH+1:0]  gain_step;
   logic signed [GAIN_WIDTH+1:0] gain_sum;
@@ -132,7 +139,9 @@ module dc_agc
                    - (AGC_WIDTH+2)'(magnitude_out_q);
     gain_step = envelope_error >>> agc_shift;
     gain_sum = (GAIN_WIDTH+2)'(gain) + (GAIN_WIDTH+2)'(gain_step);
-    if (gain_sum < $signed((GAIN_WIDTH+2)'(GAIN_FLOOR))) begin
+    if (limited) begin
+      gain_next = gain >> CLIP_SHIFT;
+    end else if (gain_sum < $signed((GAIN_WIDTH+2)'(GAIN_FLOOR))) begin
       gain_next = GAIN_FLOOR;
     end else if (gain_sum[GAIN_WIDTH]) begin
       gain_next = '1;

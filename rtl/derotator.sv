@@ -48,7 +48,6 @@ module derotator
   logic signed [PHASE_WIDTH-1:0] kp_term;
   logic signed [PHASE_WIDTH+2:0] ki_term;
   logic signed [PHASE_WIDTH+3:0] frequency_sum;
-  logic signed [PHASE_WIDTH-1:0] frequency_next;
   logic [PHASE_WIDTH-1:0]        frequency_step;
   logic [PHASE_WIDTH-1:0]        phase_step;
 
@@ -56,29 +55,25 @@ module derotator
   assign ki_term = (PHASE_WIDTH + 3)'(phase_error) <<< phase_ki;
   assign frequency_sum = (PHASE_WIDTH + 4)'(frequency) + (PHASE_WIDTH + 4)'(ki_term);
 
+  // frequency word saturated at the bound
+  // the word holds only the bits that the bound leaves, and is sign-extended where it is used
+  localparam int FREQUENCY_BOUND_BITS = 16;
+  localparam int FREQUENCY_WIDTH = FREQUENCY_BOUND_BITS + 1;
+
+  logic signed [FREQUENCY_WIDTH-1:0] frequency_word;
+  logic signed [FREQUENCY_WIDTH-1:0] frequency_next;
+
   always_comb begin
-    if (frequency_sum > (2 ** (PHASE_WIDTH - 1)) - 1) begin
-      frequency_next = {1'b0, {(PHASE_WIDTH - 1){1'b1}}};
-    end else if (frequency_sum < -(2 ** (PHASE_WIDTH - 1))) begin
-      frequency_next = {1'b1, {(PHASE_WIDTH - 1){1'b0}}};
+    if (frequency_sum > (2 ** FREQUENCY_BOUND_BITS) - 1) begin
+      frequency_next = FREQUENCY_WIDTH'((2 ** FREQUENCY_BOUND_BITS) - 1);
+    end else if (frequency_sum < -(2 ** FREQUENCY_BOUND_BITS)) begin
+      frequency_next = FREQUENCY_WIDTH'(-(2 ** FREQUENCY_BOUND_BITS));
     end else begin
-      frequency_next = frequency_sum[PHASE_WIDTH-1:0];
+      frequency_next = frequency_sum[FREQUENCY_WIDTH-1:0];
     end
   end
 
-  // frequency word held in range
-  // outside -2^FREQUENCY_BOUND_BITS to 2^FREQUENCY_BOUND_BITS - 1 an update whose phase error points
-  // further out is refused, so the word walks back on inward steps alone; the refusal reads register
-  // outputs only, which keeps the clock gate's enable short
-  localparam int FREQUENCY_BOUND_BITS = 16;
-
-  logic frequency_outside;
-  logic frequency_refused;
-
-  assign frequency_outside = frequency[PHASE_WIDTH-1:FREQUENCY_BOUND_BITS]
-                             != {(PHASE_WIDTH - FREQUENCY_BOUND_BITS){frequency[PHASE_WIDTH-1]}};
-  assign frequency_refused = frequency_outside && (phase_error[SAMPLE_WIDTH-1] == frequency[PHASE_WIDTH-1]);
-
+  assign frequency = PHASE_WIDTH'(frequency_word);
   assign frequency_step = in_valid ? frequency : '0;
   assign phase_step = phase_valid ? kp_term : '0;
 
@@ -87,11 +82,11 @@ module derotator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       theta <= '0;
-      frequency <= '0;
+      frequency_word <= '0;
     end else begin
       theta <= theta + frequency_step + phase_step;
-      if (phase_valid && !frequency_refused) begin
-        frequency <= frequency_next;
+      if (phase_valid) begin
+        frequency_word <= frequency_next;
       end
     end
   end

@@ -19,8 +19,11 @@ for n in range(samples):
     if change_points and n == change_points[0]:
         change_points.pop(0)
         delays.append((cycle - random.randint(0, 1), random.choice(special + [random.randint(0, 1023)])))
-    # mostly the 40 Msps cadence, with bursts at two cycles and rare long gaps
-    cycle += random.choice([2, 2, 3, 3, 3, 4]) if random.random() > 0.01 else random.randint(5, 40)
+    # mostly the 40 Msps cadence, with bursts at two cycles and rare long gaps, then the 4 Msps cadence
+    if n < samples * 3 // 4:
+        cycle += random.choice([2, 2, 3, 3, 3, 4]) if random.random() > 0.01 else random.randint(5, 40)
+    else:
+        cycle += random.choice([29, 29, 30])
     inputs.append((cycle, random.randint(-32768, 32767), random.randint(-32768, 32767)))
 
 def delay_at(c):
@@ -34,7 +37,7 @@ def delay_at(c):
 out = []
 active = 0
 regime = 0
-ts, pacc, started = 0, 47 << 8, False
+ts, pacc, started, jumped = 0, 47 << 8, False, False
 for n, (c, i, q) in enumerate(inputs):
     d = delay_at(c)
     if n % 2 == 0 and d != active:
@@ -48,12 +51,20 @@ for n, (c, i, q) in enumerate(inputs):
         if err >= 1 << 23:
             err -= 1 << 24
         if abs(err) > 128 or not started:
+            interval = (now - ts) & M24
+            if jumped and interval < 1 << 16:
+                pacc = interval << 8
             ts = now
+            jumped = True
         else:
+            jumped = False
             ts = (pred + (err >> 3)) & M24
             pacc = (pacc + err) & M24
         started = True
         out.append((c + 4, src[1], src[2], ts, pacc >> 8))
+
+# the 4 Msps period must have been learnt by the last output
+assert 28 * 16 <= out[-1][4] <= 31 * 16, "period %d at the last output" % out[-1][4]
 
 with open("inputs.txt", "w") as f:
     for c, i, q in inputs:

@@ -200,6 +200,50 @@ module tb_bit_output;
     measure(300.0, "after restart");
     if (underflows != 0 || overflows != 0) fail("FIFO events after the restart");
 
+    // input and lock lost, then a new symbol rate without rst_n
+    locked = 1'b0;
+    source_on = 1'b0;
+    wait (underflow_event);
+    #20_000;
+    symbol_rate_mhz = 8.0;
+    source_on = 1'b1;
+    #50_000;
+    if (running || out_clk !== 1'b0) fail("output ran before the detector locked again");
+    locked = 1'b1;
+    #(5000 * core_period_ns);
+    if (running) fail("output ran inside the rate window");
+
+    // a loss of lock inside the window closes it
+    locked = 1'b0;
+    #(2000 * core_period_ns);
+    locked = 1'b1;
+    started = $realtime;
+    wait (running);
+    $display("output started %0.1f us after lock returned", ($realtime - started) / 1000.0);
+    if ($realtime - started < 16384 * core_period_ns) fail("started before a whole window after lock returned");
+    if (fill !== 7'd32) fail($sformatf("started at fill %0d at 8 Msym/s", fill));
+    #300_000;
+    overflows = 0;
+    underflows = 0;
+    measure(1000.0, "8 Msym/s after running dry");
+    if (overflows != 0 || underflows != 0) fail($sformatf("%0d overflows, %0d underflows at 8 Msym/s", overflows, underflows));
+
+    // back to 20 Msym/s the same way
+    locked = 1'b0;
+    source_on = 1'b0;
+    wait (underflow_event);
+    #20_000;
+    symbol_rate_mhz = 20.0;
+    source_on = 1'b1;
+    #20_000;
+    locked = 1'b1;
+    wait (running);
+    #300_000;
+    overflows = 0;
+    underflows = 0;
+    measure(1000.0, "20 Msym/s after running dry");
+    if (overflows != 0 || underflows != 0) fail($sformatf("%0d overflows, %0d underflows at 20 Msym/s", overflows, underflows));
+
     // a flood overflows
     @(negedge clk) flood = 1'b1;
     repeat (100) @(negedge clk);
@@ -262,7 +306,7 @@ module tb_bit_output;
   end
 
   initial begin
-    #10_000_000;
+    #20_000_000;
     $display("FAIL bit_output: time-out");
     $finish;
   end

@@ -7,7 +7,6 @@ module tb_derotator;
   // must equal FREQUENCY_BOUND_BITS of the derotator
   parameter int FREQUENCY_BOUND_BITS = 16;
   localparam longint BOUND = longint'(1) <<< FREQUENCY_BOUND_BITS;
-  localparam longint WORD_TOP = (longint'(1) <<< 23) - 1;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -49,10 +48,8 @@ module tb_derotator;
   int errors = 0;
   int checked = 0;
   int directed = 0;
-  int refused_above = 0;
-  int refused_below = 0;
-  int inward_above = 0;
-  int inward_below = 0;
+  int held_above = 0;
+  int held_below = 0;
 
   function automatic int sat(longint value, int bits);
     longint top = (longint'(1) <<< (bits - 1)) - 1;
@@ -95,21 +92,12 @@ module tb_derotator;
         next_theta += frequency_model;
       end
       if (phase_valid) begin
-        bit above;
-        bit below;
-        bit outward;
+        longint sum;
         next_theta += longint'(phase_error) <<< phase_kp;
-        above = frequency_model > BOUND - 1;
-        below = frequency_model < -BOUND;
-        outward = (phase_error < 0) == (frequency_model < 0);
-        if ((above || below) && outward) begin
-          if (above) refused_above++;
-          else refused_below++;
-        end else begin
-          if (above) inward_above++;
-          if (below) inward_below++;
-          frequency_model = sat(frequency_model + (longint'(phase_error) <<< phase_ki), 24);
-        end
+        sum = frequency_model + (longint'(phase_error) <<< phase_ki);
+        if (sum > BOUND - 1) held_above++;
+        if (sum < -BOUND) held_below++;
+        frequency_model = sat(sum, FREQUENCY_BOUND_BITS + 1);
       end
       theta_model = next_theta & 64'hFFFFFF;
     end
@@ -172,7 +160,7 @@ module tb_derotator;
   endtask
 
   // one frequency update, then a sample that sees its proportional term
-  task automatic update(int error, int ki, bit refused, string label);
+  task automatic update(int error, int ki, string label);
     longint previous;
     longint expected;
     @(negedge clk);
@@ -189,7 +177,7 @@ module tb_derotator;
     in_ontime = 1'($urandom);
     in_count = 8'($urandom);
     in_stamp = 24'($urandom);
-    expected = refused ? previous : sat(previous + (longint'(error) <<< ki), 24);
+    expected = sat(previous + (longint'(error) <<< ki), FREQUENCY_BOUND_BITS + 1);
     if (frequency !== 24'(expected)) begin
       $error("%s: word %0d, expected %0d (was %0d, error %0d, ki %0d)", label, frequency, expected, previous, error, ki);
       errors++;
@@ -197,7 +185,7 @@ module tb_derotator;
     directed++;
   endtask
 
-  // steps toward an inside target are inward or inside, so none is refused
+  // steps toward a target inside the bound
   task automatic walk_to(longint target);
     repeat (32) begin
       longint difference;
@@ -210,22 +198,10 @@ module tb_derotator;
       while ((magnitude >> ki) > 2047 && ki < 15) ki++;
       magnitude = magnitude >> ki;
       if (magnitude > 2047) magnitude = 2047;
-      update(difference < 0 ? -int'(magnitude) : int'(magnitude), ki, 1'b0, "walk");
+      update(difference < 0 ? -int'(magnitude) : int'(magnitude), ki, "walk");
     end
     if (longint'(frequency) != target) begin
       $error("walk: word %0d, target %0d", frequency, target);
-      errors++;
-    end
-  endtask
-
-  task automatic walk_back(int error, string label);
-    int steps = 0;
-    while ((longint'(frequency) > BOUND - 1 || longint'(frequency) < -BOUND) && steps < 16) begin
-      update(error, 15, 1'b0, label);
-      steps++;
-    end
-    if (longint'(frequency) > BOUND - 1 || longint'(frequency) < -BOUND) begin
-      $error("%s: word %0d still outside after %0d steps", label, frequency, steps);
       errors++;
     end
   endtask
@@ -235,53 +211,29 @@ module tb_derotator;
 
     // upper edge
     walk_to(BOUND - 1);
-    update(1, 0, 1'b0, "outward at B - 1");
-    update(1, 0, 1'b1, "outward at B");
-    update(2047, 15, 1'b1, "outward at B, ki 15");
-    update(0, 0, 1'b1, "zero at B");
-    update(-1, 0, 1'b0, "inward at B");
-    update(1, 0, 1'b0, "outward at B - 1 again");
+    update(1, 0, "outward at B - 1");
+    update(2047, 15, "outward at B - 1, ki 15");
+    update(0, 0, "zero at B - 1");
+    update(-1, 0, "inward at B - 1");
+    update(1, 0, "outward at B - 2");
+    update(1, 0, "outward at B - 1 again");
 
     // lower edge
     walk_to(-BOUND);
-    update(-1, 0, 1'b0, "outward at -B");
-    update(-1, 0, 1'b1, "outward at -B - 1");
-    update(-2048, 15, 1'b1, "outward at -B - 1, ki 15");
-    update(0, 0, 1'b0, "zero at -B - 1");
-    update(1, 0, 1'b0, "inward at -B - 1");
-    update(-1, 0, 1'b0, "outward at -B again");
+    update(-1, 0, "outward at -B");
+    update(-2048, 15, "outward at -B, ki 15");
+    update(0, 0, "zero at -B");
+    update(1, 0, "inward at -B");
+    update(-1, 0, "outward at -B + 1");
+    update(-1, 0, "outward at -B again");
 
-    // one step from zero to the upper limit
+    // one step from zero to either edge, and from edge to edge
     walk_to(0);
-    update(2047, 15, 1'b0, "outward from zero, ki 15");
-    if (longint'(frequency) != WORD_TOP) begin
-      $error("upper limit: word %0d", frequency);
-      errors++;
-    end
-    update(2047, 15, 1'b1, "outward at upper limit");
-    update(1, 15, 1'b1, "small outward at upper limit");
-    update(0, 15, 1'b1, "zero at upper limit");
-    update(-1, 15, 1'b0, "inward at upper limit");
-    walk_back(-64, "walk back from above");
-
-    // one step from zero to the lower limit
+    update(2047, 15, "outward from zero, ki 15");
+    update(-2048, 15, "upper edge to lower edge");
+    update(2047, 15, "lower edge to upper edge");
     walk_to(0);
-    update(-2048, 15, 1'b0, "outward from zero, ki 15");
-    if (longint'(frequency) != -WORD_TOP - 1) begin
-      $error("lower limit: word %0d", frequency);
-      errors++;
-    end
-    update(-2048, 15, 1'b1, "outward at lower limit");
-    update(-1, 15, 1'b1, "small outward at lower limit");
-    update(0, 15, 1'b0, "zero at lower limit");
-    update(1, 15, 1'b0, "inward at lower limit");
-    walk_back(64, "walk back from below");
-
-    // inward steps that cross to the far limit
-    walk_to(0);
-    update(2047, 15, 1'b0, "to upper limit");
-    update(-2048, 15, 1'b0, "upper limit to lower limit");
-    update(2047, 15, 1'b0, "lower limit to upper limit");
+    update(-2048, 15, "outward from zero to the lower edge");
     walk_to(0);
 
     @(negedge clk);
@@ -316,8 +268,8 @@ module tb_derotator;
       errors++;
     end
     $display("derotator: %0d outputs checked, %0d directed updates, %0d errors", checked, directed, errors);
-    $display("derotator: refused %0d above and %0d below, inward %0d above and %0d below", refused_above, refused_below, inward_above, inward_below);
-    if (refused_above == 0 || refused_below == 0 || inward_above == 0 || inward_below == 0) begin
+    $display("derotator: word held at the bound %0d times above and %0d below", held_above, held_below);
+    if (held_above == 0 || held_below == 0) begin
       $error("bound not exercised on both sides");
       errors++;
     end

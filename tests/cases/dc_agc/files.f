@@ -1,0 +1,3 @@
+../../../rtl/demod_pkg.sv
+../../../rtl/dc_agc.sv
+tb_dc_agc.sv
