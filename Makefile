@@ -502,6 +502,26 @@ release-check:
 	$(PIN_THREADS) signoff run $(CHIP_CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD) \
 	  -D trellis_signoff=$(SIGNOFF_OUT)/trellis --out $(CHIP_SIGNOFF)-release --release
 
+# The bench on release 1.5's RTL, which is rtl/ at tag v1.5 (commit ca2aa69) with that commit's
+# eco/frequency-bound/rtl.patch: exactly the runs in tests/cases/previous_release/failures.txt must
+# fail, each on a fault that this release mends.
+PREVIOUS_RELEASE_COMMIT := ca2aa69
+PREVIOUS_RELEASE := build/previous_release
+
+previous-release-bench:
+	rm -rf $(PREVIOUS_RELEASE)
+	mkdir -p $(PREVIOUS_RELEASE)/src
+	git archive $(PREVIOUS_RELEASE_COMMIT) rtl eco/frequency-bound/rtl.patch | tar -x -C $(PREVIOUS_RELEASE)/src
+	patch -d $(PREVIOUS_RELEASE)/src -p1 < $(PREVIOUS_RELEASE)/src/eco/frequency-bound/rtl.patch
+	cp -r design.json tb signoff doc model $(PREVIOUS_RELEASE)/src/
+	! (cd $(PREVIOUS_RELEASE)/src && $(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) --only design,bench \
+	  --out $(abspath $(PREVIOUS_RELEASE))/bench) > $(PREVIOUS_RELEASE)/bench.log 2>&1
+	grep -E '^ *(PASS|FAIL) +bench|^ *fail ' $(PREVIOUS_RELEASE)/bench.log
+	grep -oE '^ *fail +run/[^:]+' $(PREVIOUS_RELEASE)/bench.log | awk '{print $$2}' | sort > $(PREVIOUS_RELEASE)/failed.txt
+	grep -v '^#' tests/cases/previous_release/failures.txt | sort | diff - $(PREVIOUS_RELEASE)/failed.txt
+
+.PHONY: previous-release-bench
+
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
