@@ -448,19 +448,11 @@ Known limitations
    * - limitation
      - figure
      - source
-   * - the phase loop after a ``PHASE_KI`` excursion on a clean link
-     - after ``PHASE_KI`` at 15 for 100 us and a return to 2, a frequency
-       word can rest near a quarter turn per interpolant, where every update
-       points outward and is refused, and the polarization stays unlocked
-       with its lock flag low: 6 of 24 model seeds at Eb/N0 28 dB, none of 24
-       at 12 dB; the bench's link relocked within 1.65 ms at seeds 1 to 6. A
-       soft reset restarts the loops
-     - the reference model (:doc:`specification`, Carrier and gain
-       recovery) and the bench's ``test=spi``
    * - the gain accumulator above the weight's top
      - driven to its top, the accumulator holds the weight at 4,095 for up to
        26 us once the signal is back, with no bit error
-     - the reference model; no bench run
+     - the reference model; the bench's ``test=workload`` (a return in one
+       step from 8 LSB, 60 us judged)
    * - one polarization alone makes bit errors
      - LHCP alone at Eb/N0 12 dB gave 2 errors in 11,076 bits (near 1e-4),
        because the detector works on unfiltered interpolants. Both

@@ -193,10 +193,10 @@ pins it changes about 2 ns after ``out_clk`` falls, and the window there is
 uncertainty counted against it (:doc:`chip_timing`, run 21). The host samples
 it on the rising edge.
 
-The output starts once the detector has locked and the rate estimator has
+The output starts once the detector has locked, the rate estimator has
 measured its bits for 16,384 core cycles (139 us) from the first bit after
-lock. Until then bits are discarded, ``out_clk`` stays low and ``out_data`` is
-0. The output then fills the FIFO to 32 bits and runs. When the FIFO runs
+lock, and the FIFO then holds 32 bits. The bits of the window are discarded,
+and until the start ``out_clk`` stays low and ``out_data`` is 0. When the FIFO runs
 empty the bit clock stops (low), and the output starts again in the same way,
 with a new window that opens with the first bit that arrives while
 ``out_lock[2]`` is high. It therefore follows a new symbol rate without

@@ -162,7 +162,10 @@ phase loops of both polarizations slipped together. The window is now one
 sample period for heads whose flags agree, as :doc:`datapath` (Combiner)
 gives. A restart of RHCP also dropped the LHCP heads that waited for it,
 which shifted the output by two bits, so in automatic mode the master's
-unpaired heads now go out alone.
+unpaired heads now go out alone. The model's combiner follows the rules of
+:doc:`datapath` (Combiner) for the held master, the lone head and the mean
+offset of the flag judgement, and its alignment delay loads the sample
+period as the RTL does, but neither is cycle-exact.
 
 .. list-table::
    :header-rows: 1
@@ -200,111 +203,78 @@ and 5,143 in 11,106 with LHCP alone, and exits with 1.
 Frequency bound
 ~~~~~~~~~~~~~~~
 
-Release 1.5's model is part of its metal-only change and stands in
-``eco/frequency-bound/check.patch`` beside the RTL patch, so ``model/`` holds
-release 1.4's. ``make spare-eco-sources`` writes the patched copy to
-``build/spare_eco/src``, where the commands below run. The derotator refuses an update of its frequency word that points further
-out while the word lies outside -2^m to 2^m - 1, with m =
+The derotator saturates its frequency word at -2^m and 2^m - 1, with m =
 ``FREQUENCY_BOUND_BITS`` = 16, as :doc:`datapath` (Derotator) gives.
-``demod.py --unbounded`` runs release 1.4, whose word moves up to its 24-bit
-limits. ``Scenario(fades=...)`` sets the signal of a polarization to zero
-over a time span and leaves its noise at the nominal level. ``pull_in.py``
-measures the pull-in from a preset word (``range``, ``bounds``), after a
-``PHASE_KI`` excursion (``excursion``) and after a fade (``fade``), over
-several seeds on 4 processes. One word unit is 2^-23 of the symbol rate.
-Every figure below is at 20 Msym/s with the reset values of ``LOOP_CONFIG``.
+``demod.py --unbounded`` runs the word up to its 24-bit limits instead.
+``Scenario(fades=...)`` sets the signal of a polarization to zero over a time
+span and leaves its noise at the nominal level. ``pull_in.py`` measures the
+pull-in from a preset word (``range``, ``bounds``), after a ``PHASE_KI``
+excursion (``excursion``) and after a fade (``fade``), over several seeds on 4
+processes. One word unit is 2^-23 of the symbol rate. Every figure below is
+at 20 Msym/s with the reset values of ``LOOP_CONFIG``.
 
 .. list-table::
    :header-rows: 1
 
    * - measurement (``pull_in.py``)
-     - release 1.4 (``--unbounded``)
-     - m = 16
+     - 24-bit word (``--unbounded``)
+     - saturated at 2^16
    * - ``PHASE_KI`` 15 from 100 to 200 us, 8 seeds, 12 dB (``excursion``)
      - both words swing over the whole 24-bit range and rest near the limits
        (-8,017,004 and -8,308,748 at 3 ms), flags low to 3 ms, 936 to 973
        errors in a window of 2,000 bits
-     - 24 of 24 seeds settled within 916 us
+     - 8 of 8: words at the bounds during the excursion, flags high from the
+       return, 0 errors in the window from 1 ms
    * - the same at 28 dB, 24 seeds
      - not run
-     - 18 settled within 2,259 us, 6 still unlocked at 3.8 ms, words near
-       2^22
-   * - LHCP faded for 1, 2, 3, 5 and 10 ms, 8 seeds, 12 dB (``fade``)
-     - word more than 90,000 from the carrier 52 to 707 us into the fade,
-       up to -891,000 and 383,000 at 3 ms; 0, 0, 2, 2 and 3 of 8 seeds
-       unlocked after the return
-     - every run settled within 37 us of the return
-   * - both faded for 0.3, 0.5, 1 and 3 ms, 8 seeds, 12 dB
-     - word out of range 66 to 466 us into the fade; 0, 3, 5 and 8 of 8 seeds
-       unlocked after the return
-     - every run settled within 37 us of the return
+     - 24 of 24 as at 12 dB
    * - one polarization alone, from a preset word to a carrier at 0 or
        +-41,943, 3 seeds, 20,000 symbols (``range``)
      - pulls in from 90,000 (1.07% of the symbol rate), slowest 4,129
        symbols; fails from 100,000 in 2 of 9 trials
-     - every trial from up to 110,000 pulled in, slowest 3,105
-   * - one polarization alone, from -2^m - 8,192 or 2^m - 1 + 8,188 to
-       +-41,943, 8 seeds, 40,000 symbols (``bounds``)
      -
-     - 64 of 64, slowest 3,595 symbols (128 of 128 at 15 dB with 16
-       seeds, slowest 5,131); with m = 17, 9 of 64 took over 10,000 and the
-       slowest 25,382; with m = 15, none reached the carrier
-   * - both from opposite bounds to +-41,943, 8 seeds
+   * - one polarization alone, from -2^m or 2^m - 1 to 0 or +-41,943, 8
+       seeds, 12 dB (``bounds``)
      -
-     - 48 of 48, slowest 1,046 symbols (1,307 at 15 dB)
+     - 64 of 64, slowest 5,131 symbols (128 of 128 at 15 dB with 16 seeds,
+       slowest 3,595); with m = 17, 64 of 64, slowest 19,761
+   * - both from opposite bounds to 0 or +-41,943, 8 seeds, 12 dB
+     -
+     - 48 of 48, slowest 1,318 symbols (96 of 96 at 15 dB, slowest 1,057);
+       with m = 17, slowest 14,859
 
 ``demod.py --check`` adds the cases below to those above, each judged on a
 window of 2,000 symbols, which must give one bit each within 8, no bit
 error, and all flags high throughout. A pull-in case also needs the mean
 word of each polarization in the window within one step (8,188) of the
-carrier's. Without that condition m = 15 passes every case, because the
-proportional term alone can hold a carrier that the word does not reach, at a
-static phase error. The check takes about 40 s.
+carrier's, because the proportional term alone can hold a carrier that the
+word does not reach, at a static phase error. The check takes about 40 s.
 
 .. list-table::
    :header-rows: 1
 
    * - case
      - window opens
-     - m = 16
-     - ``--unbounded``
-   * - ``PHASE_KI`` 15 from 100 to 200 us, 12 dB
+   * - ``PHASE_KI`` 15 from 100 to 200 us, 12 dB, and the same at 28 dB
      - 1,500 us after the return
-     - 0 errors, flags high
-     - 936 errors, flags low
-   * - the same at 28 dB, seed 2
-     - 1,500 us after the return
-     - flags low, words -4,120,180 and 4,161,175 (listed miss)
-     - not a case of release 1.4
    * - LHCP faded for 5 ms, seed 6, 15 dB
      - 200 us after the return
-     - 0 errors, flags high
-     - flags low, LHCP word -365,708
    * - both faded for 3 ms, 12 dB
      - 200 us after the return
-     - 0 errors, flags high
-     - 911 errors, flags low
-   * - LHCP or RHCP alone from either bound plus one step to either edge
-       (8 cases), 15 dB
+   * - LHCP or RHCP alone from either bound to either edge (8 cases), 15 dB
      - 10,000 symbols
-     - 0 errors, flags high, words at the carrier
-     - one case fails (RHCP from 73,723 to -41,943)
    * - both from opposite bounds to either edge (2 cases), 12 dB
      - 4,000 symbols
-     - 0 errors, flags high, words at the carrier
-     - pass
 
-Release 1.4 fails the one-polarization fade in a few seeds only, seed 6 among
-them, so that case runs at seed 6. The 28 dB excursion is kept as a listed
-miss. There the proportional term holds the carrier at a static phase error
-near a quarter turn per interpolant, so every update of the word points
-outward and is refused. Saturating the word at the bound instead kept every
-flag high in 24 of 24 seeds at 12 and 28 dB with the same pull-in, but it
-changes the word's data input, which the metal-only change of release 1.5
-leaves as it is. The check was also run on wrong rules: with the sign test
-inverted all 13 new cases fail, with m = 15 ten fail and with m = 17 one. An
-error of 0 counted as negative changes no case, because a zero error does not
-move the word.
+Every case passes with the saturated word. With ``--unbounded`` the 12 dB
+excursion (936 errors), the LHCP fade (LHCP word -365,708) and the fade of
+both (911 errors) fail.
+
+The check's case "AGC from its top" holds the input at an envelope of 8 LSB
+until the gain reaches its limit and returns to 300 LSB in one step. It
+counts the AGC outputs that reach the 16-bit limit after the return: 1 with
+the gain cut of a limited output (:doc:`datapath`, DC removal), 440
+without it, where the check allows 2.
 
 Not modelled
 ~~~~~~~~~~~~
