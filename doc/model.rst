@@ -266,9 +266,10 @@ word does not reach, at a static phase error. The check takes about 40 s.
    * - both from opposite bounds to either edge (2 cases), 12 dB
      - 4,000 symbols
 
-Every case passes with the saturated word. With ``--unbounded`` the 12 dB
-excursion (936 errors), the LHCP fade (LHCP word -365,708) and the fade of
-both (911 errors) fail.
+Every case passes with the saturated word. With ``--unbounded`` the
+excursions at 12 and 28 dB (923 and 976 errors), the fade of both (929
+errors) and RHCP alone from -2^16 to the upper edge (930 errors) fail, and
+the LHCP fade passes.
 
 The check's case "AGC from its top" holds the input at an envelope of 8 LSB
 until the gain reaches its limit and returns to 300 LSB in one step. It
