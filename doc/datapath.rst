@@ -81,14 +81,16 @@ is ``gm = gacc[23:12]`` (the gain is ``gm / 16``).
    y    = sat16((d * gm) >>> 4)                 for I and Q
    m    = |yI| + |yQ|
    e    = 12288 - m
-   gacc = gacc >> 3                              if yI or yQ was limited
+   gacc = gacc >> 3                              if yI or yQ was limited in this
+                                                 sample and in the one before
    gacc = clamp(gacc + (e >>> AGC_SHIFT), 4096, 2^24 - 1)    otherwise
 
 An output is limited when ``|(d * gm) >>> 4|`` is 32,768 or more. The cut
 by 8 takes the gain from its top to the level of a 300 LSB envelope in one
 sample, where the envelope error of a clipped output would take about 14 us.
-A limited output needs ``gm`` of 256 or more, so the cut never reaches the
-floor. ``AGC_SHIFT`` is the register field ``LOOP_CONFIG.AGC_SHIFT``. A sample
+A single limited sample, such as an impulse, does not cut the gain, and the
+sample after a cut does not count as the first of a new pair. A limited
+output needs ``gm`` of 256 or more, so the cut never reaches the floor. ``AGC_SHIFT`` is the register field ``LOOP_CONFIG.AGC_SHIFT``. A sample
 leaves the stage 3 cycles after it enters, and its update of ``gacc`` is
 complete before the next sample is multiplied.
 
@@ -127,7 +129,10 @@ reset is the first output after reset.
 
 Two jumps in a row load the period from the interval between them, so that
 the period is learnt at every symbol rate from 2 to 20 Msym/s (29.4 to 2.94
-cycles at 117.5 MHz), far outside the tracking range of 8 cycles. A single
+cycles at 117.5 MHz), where the tracking range is 8 cycles either side of the
+estimate. A period within 8 cycles of the reset value (5.4 to 8.2 Msym/s) is
+tracked from the second sample on rather than loaded, and is learnt within
+about 450 samples. A single
 jump, such as the first sample after a delay refill or a stopped clock, leaves
 the period alone, because its interval can span the gap.
 

@@ -197,10 +197,12 @@ The output starts once the detector has locked, the rate estimator has
 measured its bits for 16,384 core cycles (139 us) from the first bit after
 lock, and the FIFO then holds 32 bits. The bits of the window are discarded,
 and until the start ``out_clk`` stays low and ``out_data`` is 0. When the FIFO runs
-empty the bit clock stops (low), and the output starts again in the same way,
-with a new window that opens with the first bit that arrives while
-``out_lock[2]`` is high. It therefore follows a new symbol rate without
-``rst_n``. If ``out_lock[2]`` falls inside a window, that window is dropped
+empty the bit clock stops (low). If ``out_lock[2]`` has fallen since the
+output last started, the output starts again in the same way, with a new
+window that opens with the first bit that arrives while ``out_lock[2]`` is
+high, so that it follows a new symbol rate without ``rst_n``; the bits of that
+window (2,789 at 20 Msym/s) are discarded. Otherwise it starts again once the
+FIFO holds 32 bits, at the rate already measured. If ``out_lock[2]`` falls inside a window, that window is dropped
 and a new one opens with the first bit after the flag rises again. The first
 period after a start carries the value already on ``out_data`` (0 after
 reset, the last bit sent after a stop), and the FIFO's bits follow from its
@@ -528,7 +530,7 @@ Each frequency word saturates at -2^16 and 2^16 - 1, the carrier range of
 Carrier and gain recovery). After ``PHASE_KI`` has been raised to any value
 and set back to its reset value, or after one or both polarizations have faded to noise
 and returned, with the carrier inside that range, each polarization pulls in
-again. From 2.5 ms after the write or 1 ms after the return, the output
+again. At 20 Msym/s, from 2.5 ms after the write or 1 ms after the return, the output
 carries one bit for each symbol sent and no bit error, and the lock flags
 are high. A weight held at 4,095 by a weak
 signal returns within 26 us once the signal is back.

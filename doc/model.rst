@@ -273,9 +273,9 @@ the LHCP fade passes.
 
 The check's case "AGC from its top" holds the input at an envelope of 8 LSB
 until the gain reaches its limit and returns to 300 LSB in one step. It
-counts the AGC outputs that reach the 16-bit limit after the return: 1 with
-the gain cut of a limited output (:doc:`datapath`, DC removal), 440
-without it, where the check allows 2.
+counts the AGC outputs that reach the 16-bit limit after the return: 2 with
+the gain cut of two limited outputs in a row (:doc:`datapath`, DC removal),
+440 without it, where the check allows 2.
 
 Not modelled
 ~~~~~~~~~~~~

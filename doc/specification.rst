@@ -478,7 +478,8 @@ with 8 fractional bits and ``pace`` an unsigned 24-bit accumulator, so a step
 of 2^24 is one bit per core cycle. ``fill`` is the FIFO fill level (0 to 64)
 and ``e = fill - 32``. The rate estimator's window of 16,384 cycles opens with
 the first bit that arrives while the detector lock is set, after reset and
-again after every underflow, because bits without lock arrive with the gaps
+again after an underflow if the detector lock has fallen since the output
+last started, because bits without lock arrive with the gaps
 of acquisition and of alignment delays written after reset. If the detector
 lock falls inside the window, the window closes without a result and opens
 again with the first bit after the lock is set again. Bits that arrive before
@@ -506,9 +507,14 @@ keeps every carry at least 5 cycles from the one before. At a carry with a
 bit presented, ``out_clk`` rises for 3 cycles, and the next bit is taken from
 the FIFO in the cycle in which ``out_clk`` falls. A carry that finds no bit
 presented (the FIFO was empty at the last falling edge) is an underflow: the
-output stops with ``out_clk`` low, the FIFO is emptied, and the output starts
-again as after reset, with a new rate window, so that it follows a new symbol
-rate without ``rst_n``. The first period after a start carries the
+output stops with ``out_clk`` low. If the detector lock has fallen since the
+output last started, the FIFO is emptied and the output starts again as after
+reset, with a new rate window, so that it follows a new symbol rate without
+``rst_n``. Otherwise the output starts again once the FIFO holds 32 bits, at
+the rate and integral term that it holds. A new symbol rate that comes
+without an underflow after a loss of lock, for example a higher rate that
+keeps the FIFO from running empty, is followed only by the integral term. The
+first period after a start carries the
 ``out_data`` that is already there (0 after reset, the last bit sent after an
 underflow), so that ``out_data`` never changes away from a falling edge.
 

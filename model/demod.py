@@ -128,6 +128,7 @@ class DcAgc:
         self.shift = config["AGC_SHIFT"]
         self.acc = [0, 0]
         self.gacc = 0x100000
+        self.limited = False
 
     def step(self, i, q):
         d = []
@@ -139,9 +140,12 @@ class DcAgc:
         scaled = [(v * gm) >> 4 for v in d]
         y = [sat(v, 16) for v in scaled]
         error = 12288 - (abs(y[0]) + abs(y[1]))
-        if any(abs(v) >= 1 << 15 for v in scaled):
+        limited = any(abs(v) >= 1 << 15 for v in scaled)
+        if limited and self.limited:
             self.gacc >>= 3
+            self.limited = False
         else:
+            self.limited = limited
             self.gacc = clamp(self.gacc + (error >> self.shift), 4096, (1 << 24) - 1)
         return y
 

@@ -185,11 +185,26 @@ module bit_output (
     .clk_out(out_clk)
   );
 
+  // detector lock lost since the output last started
+  logic lock_fell;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_fell <= 1'b0;
+    end else if (state == WAIT_DATA || state == MEASURE) begin
+      lock_fell <= 1'b0;
+    end else if (!locked) begin
+      lock_fell <= 1'b1;
+    end
+  end
+
   // start and stop
   // The rate window opens with the first bit that comes while the detector is
-  // locked, after reset and again after the output has run dry, and a loss of
-  // lock inside the window closes it unused. Bits without lock come with the
-  // gaps of acquisition, which would leave the rate estimate short.
+  // locked, and a loss of lock inside the window closes it unused, because bits
+  // without lock come with the gaps of acquisition. After an underflow the rate
+  // is measured again if the lock has fallen since the output started, because
+  // the link may have come back at a new symbol rate; otherwise the output
+  // refills at the rate already measured.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= WAIT_DATA;
@@ -208,7 +223,11 @@ module bit_output (
           end
         end
         FILLING: if (fill >= HALF) state <= RUNNING;
-        RUNNING: if (due && !presented) state <= WAIT_DATA;
+        RUNNING: begin
+          if (due && !presented) begin
+            state <= lock_fell ? WAIT_DATA : FILLING;
+          end
+        end
         default: state <= WAIT_DATA;
       endcase
     end

@@ -125,13 +125,18 @@ module dc_agc
   end
 
   // gain update and output sign
-  // A limited output cuts the gain by 8 in one step, because the envelope error of a clipped
-  // output is too small to bring the gain down from its top within microseconds. Only a mantissa
-  // of 256 or more can clip, so the cut never reaches the floor.
+  // Two limited outputs in a row cut the gain by 8 in one step, because the envelope error of a
+  // clipped output is too small to bring the gain down from its top within microseconds. A single
+  // limited output, as from an impulse, does not cut it. Only a mantissa of 256 or more can clip,
+  // so the cut never reaches the floor.
+  logic                         limited_before;
+  logic                         gain_cut;
   logic signed [AGC_WIDTH+1:0]  envelope_error;
   logic signed [AGC_WIDTH+1:0]  gain_step;
   logic signed [GAIN_WIDTH+1:0] gain_sum;
   logic [GAIN_WIDTH-1:0]        gain_next;
+
+  assign gain_cut = limited && limited_before;
 
   always_comb begin
     envelope_error = (AGC_WIDTH+2)'(ENVELOPE_TARGET)
@@ -139,7 +144,7 @@ module dc_agc
                    - (AGC_WIDTH+2)'(magnitude_out_q);
     gain_step = envelope_error >>> agc_shift;
     gain_sum = (GAIN_WIDTH+2)'(gain) + (GAIN_WIDTH+2)'(gain_step);
-    if (limited) begin
+    if (gain_cut) begin
       gain_next = gain >> CLIP_SHIFT;
     end else if (gain_sum < $signed((GAIN_WIDTH+2)'(GAIN_FLOOR))) begin
       gain_next = GAIN_FLOOR;
@@ -153,6 +158,7 @@ module dc_agc
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gain <= GAIN_RESET;
+      limited_before <= 1'b0;
       out_valid <= 1'b0;
       out_i <= '0;
       out_q <= '0;
@@ -160,6 +166,7 @@ module dc_agc
       out_valid <= scaled_valid;
       if (scaled_valid) begin
         gain <= gain_next;
+        limited_before <= limited && !gain_cut;
         out_i <= negative_out_i ? -$signed(magnitude_out_i) : $signed(magnitude_out_i);
         out_q <= negative_out_q ? -$signed(magnitude_out_q) : $signed(magnitude_out_q);
       end

@@ -76,6 +76,26 @@ module tb_dc_agc;
       errors++;
     end
 
+    // one full-scale sample on a weaker envelope: a single limited output keeps the gain
+    feed(100.0, 4000);
+    begin
+      logic [23:0] gain_before;
+      gain_before = dut.gain;
+      @(negedge clk);
+      in_valid = 1'b1;
+      in_i = PAD_WIDTH'(511);
+      in_q = PAD_WIDTH'(0);
+      @(negedge clk);
+      in_valid = 1'b0;
+      @(negedge clk);
+      feed(100.0, 4);
+      $display("dc_agc: gain %0d before a full-scale sample, %0d after", gain_before, dut.gain);
+      if (dut.gain < gain_before - (gain_before >> 4)) begin
+        $error("a single full-scale sample cut the gain from %0d to %0d", gain_before, dut.gain);
+        errors++;
+      end
+    end
+
     if (errors != 0) $fatal(1, "dc_agc test failed");
     $display("PASS");
     $finish;
