@@ -376,7 +376,10 @@ combiner still carry the old flags. The limit leaves room for the wander of
 the mean, whose largest value with right flags and a residual of half a
 sample was 0.553 of a period (RTL of this release, 3 ms at 20 Msym/s, sample
 clocks 400 ppm apart, swaps disabled). Wrong flags therefore reach the limit
-for residuals below about 0.25 of a sample.
+only for residuals below about 0.31 of a sample (0.34 at ``P`` = 47, where the
+limit is 30), and above that the combiner leaves them. With a residual near 0
+the offsets of wrong flags lie near ``+P`` and ``-P`` at random, so their mean
+can stay below the limit for thousands of events before a swap.
 
 The wait of a lone head is counted from the last interpolant that the other
 polarization delivered, not from the head's stamp, because at 40 Msps an

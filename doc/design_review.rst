@@ -376,3 +376,85 @@ plan stands with the fixes below.
        release 1.4's sign-off first (6.766 and 6.954 ns)
      - run 35: sign-off timing of the patched top, and the new enable paths
        named with their slack at the gates' clock pins
+
+Review of the release 1.6 rules
+-------------------------------
+
+Release 1.6 changes the rules of the combiner, the alignment delay's period
+estimate, the bit output's restart, the AGC and the frequency word. The
+changed rules were reviewed once by a reviewer who had the requirements and
+the changed chapters, read only, and worked the cases with small arithmetic
+models of their own. The reviewer did not run the bench, the model or the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - W1
+     - Wrong flags at a residual near 0: the offsets of wrong flags lie near
+       ``+P`` and ``-P`` with the sign set by stamp jitter, so their signed
+       mean stays below the limit; the reviewer's model took 67 to 15,234
+       events to swap, and in that time on-time interpolants are paired
+       with mid ones.
+     - medium
+     - none in this release; a mean of the offset's size would remove the
+       cancellation, but the swap cycles measured at residuals of 0.38 to
+       0.5 (run 36) follow the same mean, and that change was not run. Open
+       item
+     - none
+   * - W2
+     - Wrong flags at a residual of about 0.31 to 0.5 sample give a mean of
+       0.5 to 0.69 of a period, under the limit, so they are never swapped;
+       at 0.5 stamps alone cannot tell right from wrong flags.
+     - medium
+     - the band is stated in the specification (Pairing the polarizations)
+       and the datapath chapter (Combiner); closing it needs a test on the
+       data, not the stamps. Open item
+     - none
+   * - W3
+     - Every underflow started a new rate window, so an underflow with the
+       detector locked (a delay written in the mode that uses both
+       polarizations) cost 139 us and 2,789 bits, and a second gap inside
+       the window left the rate 10.8% low.
+     - medium
+     - the window restarts only after an underflow that follows a fall of
+       the detector lock; otherwise the output refills at the held rate. A
+       second gap inside a window after a loss of lock still biases the
+       rate. Open item
+     - the bit output's unit test (a restart with the lock held and one
+       after the lock fell)
+   * - W4
+     - A higher new symbol rate that arrives without an underflow is never
+       measured, and the integral term takes about 24 ms to follow it.
+     - medium
+     - stated in the specification (Clocks); a change of rate that stops
+       both sample clocks empties the FIFO after a loss of lock and is
+       measured. Open item
+     - the bench's ``test=bitclock`` (return at a new rate after both
+       clocks stop)
+   * - W5
+     - One full-scale sample on a 100 LSB envelope cut the gain by 8 and
+       left it more than 6 dB low for about 14 us.
+     - medium
+     - the gain is cut only on two limited outputs in a row
+     - the AGC's unit test (a single full-scale sample keeps the gain)
+   * - W6
+     - The loop settling times of the interface chapter are in
+       milliseconds, while the loops settle per symbol: at 2 Msym/s the
+       model's slowest pull-in from a bound takes 2.57 ms.
+     - medium
+     - the times are stated at 20 Msym/s beside the bounds in symbols
+     - the model's check at 20 Msym/s
+   * - W7
+     - A period within 8 cycles of the reset value (5.4 to 8.2 Msym/s) is
+       tracked rather than loaded, and took 289 to 434 samples to learn.
+     - low
+     - stated in the datapath chapter; the polarization is unlocked for
+       longer than that after a start
+     - none (no bench run between 5.4 and 8.2 Msym/s)

@@ -300,8 +300,9 @@ automatic mode a removed head of the master still goes out alone, so the
 master's symbol sequence stays whole while the other polarization restarts.
 Pairing needs no lock, no
 count offset and no restart, so it survives a polarization restart, a change
-of alignment delay, a symbol slip in one timing loop and sample clocks of
-different frequency. The count of each
+of alignment delay and sample clocks of different frequency. The flags are
+put right after a symbol slip in one timing loop only while the residual
+fraction is below about 0.3 of a sample (:doc:`datapath`, Combiner). The count of each
 interpolant is used only inside its own polarization, to find the sample that
 matches a returning decision.
 
