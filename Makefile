@@ -486,7 +486,7 @@ CHIP_CONFIG := signoff/akikiki.toml
 CHIP_SIGNOFF := $(SIGNOFF_OUT)/akikiki
 CHIP_GDS := $(AKIKIKI_RESULTS)/6_filled.gds
 SIGNOFF_STEPS := handoff handoff-check trellis-signoff akikiki-signoff project-checks chip-timing \
-  scan-shift-final xcheck-final loop-latency-final
+  scan-shift-final xcheck-final loop-latency-final previous-release-bench
 
 trellis-signoff:
 	$(PIN_THREADS) signoff run signoff/trellis.toml -j $(THREADS) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/trellis $(SIGNOFF_ARGS)
