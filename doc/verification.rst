@@ -120,8 +120,10 @@ judges no bits (see Exact run).
      - passes when
    * - ``test=workload``
      - both polarizations at 20 Msym/s, sample clocks at +15 and -15 ppm,
-       RHCP 37.3 samples behind, delays 37 and 0
-     - 1 ms of output after lock, the mean bit rate between the first and
+       RHCP 37.3 samples behind, delays 37 and 0; then both at Eb/N0 26 dB
+       dropped to 8 LSB with 0.5 LSB of noise until both weights read
+       4,095, and back to 300 LSB in one step
+     - 1 ms of output after lock, 60 us after the return, the mean bit rate between the first and
        last rising edge of the window (``FIGURE msym_per_s``), FIFO events,
        ``STATUS``, weights, frequency words, ``OUTPUT.FILL``
      - clean; mean rate no more than 100 ppm below the symbol rate; no
@@ -135,7 +137,7 @@ judges no bits (see Exact run).
        in mid-traffic with a read in the next core cycle; ``spi_csn`` cutting
        a write in mid-traffic; then, on the locked link, ``TIMING_KI`` at 15
        for 100 us and back to 4 (release 1.1), and ``PHASE_KI`` at 15 for
-       100 us and back to 2 (release 1.5)
+       100 us and back to 2
      - reset values, field widths, read-only and unused addresses, the
        turnaround and status bits, ``out_irq`` on a lock change and its
        clear, outputs in reset, the stream after ``rst_n``; from 2,000
@@ -148,11 +150,15 @@ judges no bits (see Exact run).
        lock flags high throughout, no FIFO event
    * - ``test=restart``
      - LHCP alone, then RHCP started late on a clock 50 ppm from LHCP;
-       each polarization's soft reset set and released
+       each polarization's soft reset set and released; RHCP reset and
+       released with a delay of 237, LHCP with its feed moved to a delay of
+       337; ``RHCP_DELAY`` rewritten from 237 to 637 while both run
      - lock flags, ``STATUS``, weights, the stream on one polarization and
        after the release, a capture after each release
      - clean on one polarization and after each release; lock and feeding
-       back; both weights at least 128; capture of 512 words each, cophased
+       back; both weights at least 128; capture of 512 words each, cophased;
+       the long releases and the first 15 us after the delay write judged
+       clean with ``out_clk`` never stopped for 8 symbols and no FIFO event
    * - ``test=clockloss``
      - each sample clock stopped for 1 us; the LHCP clock stopped 3 us into
        a capture; then each sample clock stopped for 1 ms in turn
@@ -164,17 +170,24 @@ judges no bits (see Exact run).
        return
    * - ``test=fade``
      - on the locked link, LHCP's signal replaced by noise of 40 LSB for
-       1.5 ms, then both polarizations' for 1.5 ms (release 1.5)
+       1.5 ms, then both polarizations' for 1.5 ms; after a reset, LHCP's
+       signal ramped to nothing over 50 us with its noise kept, 1.8 ms at
+       Eb/N0 25 dB; LHCP back, then ``RHCP_DELAY`` rewritten while LHCP is
+       weighted below a quarter; after a reset with LHCP as master, RHCP's
+       signal ramped to nothing likewise
      - the lock flags at the end of each fade, and 4,000 symbols of output
        from 1 ms after each return, as for ``test=spi``
      - each faded polarization's flag low at the end of the fade; each
-       window as for ``test=spi``
+       window as for ``test=spi``; each deep fade clean with no ``out_clk``
+       stop and no FIFO event, the other weight at least 128; the refill 400
+       bits within 8 for 400 symbols, ``out_clk`` never stopped
    * - ``test=residual``
      - RHCP 37.3 samples behind with a delay of 37, sample clocks at -200
        and +200 ppm from twice the symbol rate, 12 sample slips in the
-       window
-     - 800 us of output, FIFO events, ``STATUS``
-     - clean; no FIFO event
+       window; after a reset, 300.45 samples with a delay of 300 on clocks
+       at -150 and +150 ppm
+     - 800 us of output, FIFO events, ``STATUS``; 1 ms at the wide residual
+     - clean; no FIFO event; ``STATUS`` 0xE7
    * - ``test=tolerance``
      - core clock 100 ppm slow, symbol rate 100 ppm fast, sample clocks at
        +10 and -10 ppm
@@ -183,28 +196,35 @@ judges no bits (see Exact run).
      - clean with no lost bit; no FIFO event
    * - ``test=bitclock``
      - 20.01 Msym/s (sample clock 40.02 MHz); both sample clocks stopped
-       for 10 us
+       for 10 us; then both stopped for 200 us and back at 10 Msym/s
      - every ``out_clk`` high and low time, the mean bit rate, 5-cycle
        periods, ``out_clk`` while the output is empty, restart
      - mean rate within 100 ppm of the symbol rate; 5-cycle periods seen;
-       ``out_clk`` low with no input; clean after the restart
+       ``out_clk`` low with no input; clean after the restart, which measures
+       the rate again; at the new rate 300 us clean from 300 us after lock,
+       ``STATUS`` 0xE7
    * - ``test=capture``
      - captures in automatic mode, rearmed while filling, stopped, with
-       RHCP in soft reset, and in LHCP-only mode with RHCP running
+       RHCP in soft reset, and in LHCP-only mode with RHCP running; after a
+       reset, a link at 3.1 Msym/s with clocks at +75 and -75 ppm and 20
+       samples of feed difference
      - busy status of a memory read while filling, ``CAPTURE.ARM``, done
        interrupt, counts and short flags, the first and last 16 words
      - the capture restarts from word 0 when rearmed; counts and flags as
        specified; words sign-extended and LHCP with RHCP correlation above
-       0.8
+       0.8; at 3.1 Msym/s locked within 800 us, 600 us clean with no flag
+       falling, ``STATUS`` 0xE7
    * - ``test=delays``
      - RHCP 1022.3 samples behind; delays 1022 and 0, then 1023 and 1
        written while samples flow; then four more such changes 2^14 core
-       cycles apart (release 1.5)
+       cycles apart; then at Eb/N0 28 dB ``PHASE_KI`` at 15 for 100 us and
+       back to 2
      - read-back, relock, the stream, capture; after each of the four
        changes, a capture armed 40 us later
      - clean with each pair of delays; capture 512 words each; each later
        capture fills both parts within 25.6 us, twice its own time, with
-       cophased words
+       cophased words; lock flags 111 2.5 ms after ``PHASE_KI`` is set back
+       and 4,000 symbols clean
    * - ``test=modes``
      - the twelve changes between the four combiner modes, in the order 0,
        1, 0, 2, 0, 3, 1, 2, 1, 3, 2, 3, 0
@@ -221,37 +241,37 @@ judges no bits (see Exact run).
        output after the timing loops pull in from that limit
      - every part passes as given in the table of the exact run
 
-Release 1.5 runs
-~~~~~~~~~~~~~~~~
+Runs on release 1.5's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5's bench is part of its metal-only change and stands in
-``eco/frequency-bound/check.patch``, so ``tb/`` holds release 1.4's, whose own
-runs do not include those that its RTL must fail. Sign-off takes at most 12
-runs, so the long clock stops of release 1.4's ``test=clockloss_long`` now
-end ``test=clockloss``, and the ``PHASE_KI`` excursion ends ``test=spi``.
-With the check patch alone on release 1.4's RTL, ``test=spi`` and
-``test=fade`` fail and the other ten runs pass (``make
-spare-eco-check-on-release``). There ``test=spi`` loses the output
-(``phase gain: output bits not found in the transmitted data``, lock flags
-000) with both words near the 24-bit limits, and ``test=fade`` does so after
-the fade of both. The patched RTL passed both at bench seeds 1 to 6, its
-words back within 100 of the carrier 0.28 to 1.65 ms after ``PHASE_KI`` was
-set back.
+The phases added for the faults that release 1.6 mends fail on release
+1.5's RTL, and ``make previous-release-bench`` holds the bench to that: on
+rtl/ of tag ``v1.5`` with its frequency-bound patch, exactly
+``test=workload``, ``test=restart``, ``test=residual``, ``test=bitclock``,
+``test=capture``, ``test=delays`` and ``test=fade`` must fail
+(``tests/cases/previous_release/failures.txt``). Release 1.5 gave, in order:
+one wrong bit 3.4 us after the return from 8 LSB; ``out_clk`` stopped for
+5.2 to 8.6 us and up to 174 bits lost while one polarization restarted or
+refilled; 2 bit errors and 2 lost bits at the residual of 0.45; only 75 bits
+for 3,000 symbols at the new rate; lock flags 101 and ``STATUS`` 0xE5 at 3.1
+Msym/s; lock flags 001 after the ``PHASE_KI`` excursion at 28 dB; 8 bit errors
+and 8 realignments in the deep LHCP fade.
 
-The fade noise is 40 LSB a component, about that of a link at Eb/N0 12 dB at
-the bench's amplitudes, the noise of the reference model's channel. At the
-link's own 9 and 7 LSB the AGC stops at its gain limit of 256, the loops see
-a third of their normal noise, and the words walk too slowly for a fade of a
-few milliseconds to show the fault.
+Several of these failures need their exact settings. The wrong bit after
+the return came at one noise history in 21 tried, the stall after the
+excursion at one of 16, and the residual fault at 300.45 samples on clocks
+300 ppm apart, where 502.47, 570.38, 570.49, 502.5, 100.5 and 100.4 samples
+on the clock offsets of the fault reports were clean in this bench. The
+period fault at 3.1 Msym/s needs the two sample clocks 150 ppm apart. A
+change to an earlier phase of these runs can therefore make them pass on
+release 1.5 again, which ``make previous-release-bench`` would show.
 
-The LHCP fade alone does not fail on release 1.4 at the sign-off seed. While
-LHCP fades, RHCP makes the decisions, and LHCP's word walks only to about
-1,660 (as ``LHCP_TRACK`` reads it, bits 23 to 8) in 3 ms, from where release
-1.4 pulls it in. No fade from 500 to 3,000 us failed it at seed 1, and it
-failed only at seed 4 of 6, from 1.5 ms. The run is kept, and the fault of a
-one-polarization fade rests on the reference model (seed 6, 5 ms, 15 dB).
-The weight of a polarization after its fade is not judged: LHCP's was 69 at
-the window on both RTLs, against about 250 before the fade.
+The fade noise of the first two fades is 40 LSB a component, about that of a
+link at Eb/N0 12 dB at the bench's amplitudes, the noise of the reference
+model's channel. At the link's own 9 and 7 LSB the AGC stops at its gain
+limit of 256 and the words walk too slowly for a fade of a few milliseconds
+to show a fault. The weight of a polarization after those fades is not
+judged.
 
 The gate-level runs of sign-off start from different random states, but the
 bench's noise follows its own ``+seed``, which is 1 in every run, so they
@@ -1097,11 +1117,18 @@ branches as before.
 
 These weaknesses and misses are open:
 
-- After ``PHASE_KI`` is raised and set back, a polarization can stay
-  unlocked until its soft reset (specification, Carrier and gain recovery).
-  This rests on the reference model; no run of the bench drives it.
-- The gain accumulator holds the weight at 4,095 for up to 26 us after it
-  has been driven to its top. This rests on the reference model alone.
+- A deep fade of RHCP gave one realignment of the output, with no bit
+  error, in probes of ``test=fade`` at other places in the run, with RHCP
+  and with LHCP as master; the bench's own RHCP fade passes at its place.
+- The combiner's flag judgement leaves wrong flags at a residual of about
+  0.31 to 0.5 sample, and on some links with a residual of 0.38 to 0.5 it
+  sends a swap about every 18 us after the delayed polarization joins,
+  without a bit error in the runs made. No bench run starts with wrong flags
+  at such a residual.
+- The residual, excursion and weak-signal phases fail on release 1.5 only at
+  their exact settings (see Runs on release 1.5's RTL).
+- No bench run lies between 5.4 and 8.2 Msym/s, where the sample period is
+  tracked rather than loaded.
 - Five survivors of the top and one mutant of an earlier draw of the
   partition are argued, not proved. The partition's draws of ``--seed`` 2
   to 5 have not been run with the partition bench as the main bench.
