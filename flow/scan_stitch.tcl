@@ -140,6 +140,29 @@ proc gate_output {block db pad net test_mode index} {
   $gate setPlacementStatus PLACED
 }
 
+proc feeds_inst {net name} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getName] eq $name} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A partition segment never follows a register that also feeds the partition, because the
+# partition's timing model cannot take two of its inputs from one register. The segment moves
+# ahead of such registers.
+proc segment_after_free_register {elements partition} {
+  set position [lsearch -index 0 -glob $elements segment_*]
+  while {$position > 0 && [feeds_inst $::scan_output([lindex $elements $position-1 0]) $partition]} {
+    set segment [lindex $elements $position]
+    lset elements $position [lindex $elements $position-1]
+    lset elements $position-1 $segment
+    incr position -1
+  }
+  return $elements
+}
+
 proc remove_idle_ties {block} {
   foreach inst [$block getInsts] {
     if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
@@ -250,6 +273,9 @@ foreach chain $chains part $parts {
   set from [expr {[llength $heads] ? [lrange [lindex $heads end] 1 2] : [dict get $chain start]}]
   set body [settle_exits [serpentine $rising $from [dict get $chain end]]]
   set elements [concat $heads $body]
+  if {$level ne "trellis"} {
+    set elements [segment_after_free_register $elements [$partition getName]]
+  }
 
   # stitch
   set net [dict get $chain start_net]
