@@ -749,7 +749,9 @@ change that ships also holds its bench and model change (``check.patch``),
 the bench runs that the release's RTL must fail (``release_failures.txt``) and
 the checksums of the release's final DEFs (``base.sha256``).
 ``eco/frequency-bound`` is
-release 1.5's change and the default of ``SPARE_ECO_CHANGE``.
+release 1.5's change, which release 1.6 holds in its RTL; it stays outside
+the build and runs at commit 80536b2, where it is the default of
+``SPARE_ECO_CHANGE``. The default is now empty.
 ``tests/cases/metal_eco``
 holds a planted change of this kind, kept as a test of the stage: the
 interrupt output ``out_irq`` is taken from the status register
@@ -967,16 +969,10 @@ started alone, on 8 threads pinned to processors 0 to 7.
    * - scan shift through every chain of both placed levels
      - ``make scan-shift``
      - 7
-   * - release 1.5's change: bench and mutants of the patched copy, its
-       model, unit tests and four-state reset check, its cones, and its bench
-       on release 1.4's RTL
-     - ``make eco-ci``
-     - about 390
 
-At commit 5e96a32 (release 1.5) ``.ci/run`` took 14 minutes 57 seconds from a
-fresh clone with an empty home folder, against 8 minutes 24 seconds at
-release 1.4; the steps of release 1.5's change take the difference, about
-half of it in the patched copy's mutants. The whole target took 12.6 minutes from a fresh clone at commit 8d34ca7
+At commit ee97f31 (release 1.6) ``.ci/run`` took 11 minutes 44 seconds from a fresh
+clone with an empty home folder (14 minutes 57 seconds at release 1.5, whose
+patched copy ran its own bench and mutants). The whole target took 12.6 minutes from a fresh clone at commit 8d34ca7
 (release 1.2's records), with an empty home folder, against the aim of 20,
 and 15.5 minutes at commit b3e9bda, when it also ran release 1.1's ECO
 sources; the mutant run takes about 5 minutes. The times in the
@@ -995,13 +991,7 @@ Sign-off from the sources
 ``make signoff`` builds both levels from the sources to their hand-off views,
 runs the sign-off command on ``trellis`` and then on ``akikiki`` (with the
 ``trellis`` run as its block run), and then the project's own checks on those
-runs and on the routed netlists. For release 1.5, the default, the top is
-release 1.4's routed layout with the metal-only change of
-``eco/frequency-bound`` (``SPARE_ECO_CHANGE``) made on it, in the flow folder
-``akikiki_spare_eco``, and it is judged by ``signoff/akikiki_spare_eco.toml``
-into ``build/signoff/akikiki_spare_eco``, against the patched copy of the
-sources. ``RELEASE=1.4`` judges release 1.4's top by ``signoff/akikiki.toml``
-into ``build/signoff/akikiki`` instead. Every step runs whatever an earlier one gave,
+runs and on the routed netlists. Every step runs whatever an earlier one gave,
 so the target also serves while some results are dirty. Each step's output is
 in ``build/signoff/STEP.log``, and the target fails at the end when any step
 failed.
@@ -1033,22 +1023,12 @@ failed.
      - the four-state reset check on the routed netlists
    * - ``loop-latency-final``
      - the combining loop's latency on the routed netlists
-   * - ``base-checksums``
-     - release 1.5: the rebuilt final DEFs of release 1.4 against run 33's
-   * - ``spare-eco-base-layers``
-     - release 1.5: every base layer of the patched top's filled GDS against
-       release 1.4's
-   * - ``spare-eco-equivalence-on-release``
-     - release 1.5: ``equiv`` and ``rtl`` of the patched top against release
-       1.4's RTL and synthesis, which must both fail
-   * - ``spare-eco-check-on-release``
-     - release 1.5: the change's bench on release 1.4's RTL, which must fail
-       exactly ``test=spi`` and ``test=fade``
+   * - ``previous-release-bench``
+     - the bench on release 1.5's RTL (``rtl/`` of commit ca2aa69 with its
+       ``eco/frequency-bound/rtl.patch``), which must fail exactly the runs
+       of ``tests/cases/previous_release/failures.txt``
 
-The final, project, scan, reset and latency steps read the patched top's
-layout, netlists and sign-off run, and the hand-off holds its views
-(``build/flow/handoff_eco``). ``trellis`` keeps release 1.4's layout and
-views. A release adds ``make release-check``, the sign-off command's release bars at
+A release adds ``make release-check``, the sign-off command's release bars at
 both levels on the same build, into ``build/signoff/LEVEL-release``. A release
 run compares its figures with ``runs/signoff.csv`` and cannot write them, so
 the record comes from ``make signoff SIGNOFF_ARGS=--record`` first.

@@ -7,15 +7,20 @@ partition ``trellis``. The pins, the pad order and the board budgets are in
 :doc:`pinout`, and the timing of the whole chip from its pins through the pad
 cells is in :doc:`chip_timing`.
 
-The views are those of release 1.5, run 35 (commit 6bcd1e0), in which both
+The views are those of release 1.6, run 36 (commit ee97f31), in which both
 levels are signed off (SIGNOFF PASS) and every project check passes. Release
-1.5 is release 1.4 (run 33, commit 8a009d4) with one change in the metal and
-via layers of the top: each derotator's frequency word is held near the
-carrier range, so that the phase loops pull in again after a ``PHASE_KI``
-excursion or a fade (:doc:`interface`, Loop settings). The change takes 33
-spare cells (Spare cells below). Every cell, every base layer, the pins, pad
-ring, outline and clock tree, and ``trellis`` with its views are those of
-release 1.4. Release 1.4 gates idle registers by their own enables at both
+1.6 lays both levels out again on the pins, pad ring and outline of release
+1.3 with eight faults of release 1.5 mended in the RTL: the combiner keeps
+the master's symbols whole while the other polarization restarts, refills
+or fades, and judges flags from a mean offset, with which a residual of up
+to half a sample gave no bit error in the runs made; the
+sample period is learnt at every symbol rate; the output follows a new
+symbol rate without ``rst_n``; the AGC returns from below its reach without
+a bit error; and each frequency word saturates at the bound of the carrier
+range, so the phase loops pull in after any ``PHASE_KI`` excursion
+(:doc:`interface`, Output bit clock and Loop settings). Release 1.5 (run 35)
+made its frequency bound as a metal-only change of release 1.4, whose cells
+and base layers it kept. Release 1.4 gates idle registers by their own enables at both
 levels and lays both levels out again on release 1.3's pins, pad ring and
 outline. Release 1.3 (run 28, commit 7c037e5) lays both levels out again with
 spare cells, with the pins, pad order, pad cells, outline, clocks, modes and
@@ -42,6 +47,31 @@ back (:doc:`interface`, Loop settings). Its ``trellis``, pins, pad ring,
 outline and clock tree are those of release 1.0. ``make signoff`` builds and
 signs off the one layout of the current sources, so releases 1.0 and 1.1 are
 built from the tags ``v1.0`` and ``v1.1``.
+
+Size
+----
+
+The figures are those of run 36, as sign-off counts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``trellis``
+     - ``akikiki`` (without ``trellis``)
+   * - cells at synthesis
+     - 3,547 (749 registers, 84 clock gates)
+     - 44,599 (7,228 registers, 146 clock gates), 64 pads, 6 SRAMs
+   * - standard-cell area, final layout
+     - 84,607 um2
+     - 891,925 um2
+   * - utilization, final layout
+     - 48.1% of its core
+     - 50.1% of the core less the keep-out (52% at most)
+
+The chip holds 48,146 cells at synthesis against the 32,000 or so of the
+first estimate. The two polarization pipelines hold most of the difference
+(run 06).
 
 Hand-off views
 --------------
@@ -264,21 +294,21 @@ The core runs from ``VDD`` at 1.2 V (1.08 to 1.32 V over the corners) on
 drivers run from ``IOVDD`` on 6 ``IOVDD`` and ``IOVSS`` pairs, at 3.3 V in
 the pad library's typical corner.
 
-In run 35 the chip draws 43.67 mW on the testbench's ``test=workload`` run
+In run 36 the chip draws 43.15 mW on the testbench's ``test=workload`` run
 at the typical corner (1.20 V, 25 C), with its registers clock-gated by their
-enables (43.66 mW in release 1.4). Of this, 3.11 mW is in ``trellis``, counted with the power of its
+enables. Of this, 3.14 mW is in ``trellis``, counted with the power of its
 own bench's workload. Release 1.3 drew 70.46 mW. A workload that keeps the
 stages busier, or the functional clock running without samples, draws
 between these, since a gate opens only on its registers' enable. The static
-drop at the top is 0.346% (4.15 mV), and 0.332% from the pads to the cells of
+drop at the top is 0.319% (3.83 mV), and 0.312% from the pads to the cells of
 ``trellis``.
 
-The drop analysis of run 35 puts 2.41 to 7.59 mA through each core supply
-pad, 34.01 mA in all on each rail, which is the analysis' power at 1.2 V
+The drop analysis of run 36 puts 2.46 to 7.42 mA through each core supply
+pad, 33.38 mA in all on each rail, which is the analysis' power at 1.2 V
 without the pads' own power. The current density check holds each pad to a
 rating from its own drawn metal: 270 mA for ``sg13g2_IOPadVdd`` and 31.6 mA
-for ``sg13g2_IOPadVss``, whose Metal4 rail binds. The highest share is 24.0%
-(7.59 mA on the ``VSS`` pad ``u_pads/pad_north_06_vss``), and the core ring
+for ``sg13g2_IOPadVss``, whose Metal4 rail binds. The highest share is 23.5%
+(7.42 mA on the ``VSS`` pad ``u_pads/pad_north_06_vss``), and the core ring
 next to every pad stays under 3% of its limit. These ratings use the kit's
 current density limits, which hold for 105 C. The pinout chapter (section
 Supply pins) lists every pad with its pin, side, current and rating, and the
@@ -291,7 +321,7 @@ Supply currents
 Each core supply pair carries the workload's current, which is highest at the
 fast corner (1.32 V), 1.10 times that of the typical corner. The I/O supply
 pairs carry the pad drivers' current and the charge of the board load at the
-outputs. The figures are those of run 35 (``corner_currents.py``,
+outputs. The figures are those of run 36 (``corner_currents.py``,
 ``power_grid.py`` and ``io_supply.py``, :doc:`checks`).
 
 .. list-table::
@@ -303,27 +333,27 @@ outputs. The figures are those of run 35 (``corner_currents.py``,
      - all pads, fast
      - highest pad, fast, and share of its rating
    * - ``VDD``, 7 pads
-     - 34.01 mA
-     - 37.59 mA
-     - 6.32 mA, 2.3% (``u_pads/pad_west_06_vdd``)
+     - 33.39 mA
+     - 36.86 mA
+     - 6.17 mA, 2.3% (``u_pads/pad_east_11_vdd``)
    * - ``VSS``, 7 pads
-     - 34.01 mA
-     - 37.59 mA
-     - 8.39 mA, 26.5% (``u_pads/pad_north_06_vss``)
+     - 33.38 mA
+     - 36.85 mA
+     - 8.19 mA, 25.9% (``u_pads/pad_north_06_vss``)
    * - ``IOVDD``, 6 pads
-     - 0.82 mA
-     - 0.90 mA
-     - 0.49 mA, 0.5% (``u_pads/pad_north_11_iovdd``)
+     - 0.89 mA
+     - 0.98 mA
+     - 0.54 mA, 0.5% (``u_pads/pad_north_11_iovdd``)
    * - ``IOVSS``, 6 pads
-     - 0.82 mA
-     - 0.90 mA
-     - 0.66 mA, 0.6% (``u_pads/pad_north_08_iovss``)
+     - 0.89 mA
+     - 0.98 mA
+     - 0.72 mA, 0.6% (``u_pads/pad_north_08_iovss``)
 
 Every side's core pads take a part of the current, because the grid's upright
 stripes run on into the pad rails on the north and south sides. In run 26
 those pads carried 31% of the ``VDD`` current and 46% of the ``VSS``
 current; later runs' shares were not worked out. The static
-drop at the fast corner is 0.348% of 1.32 V on ``VDD``, and the drop along the
+drop at the fast corner is 0.321% of 1.32 V on ``VDD``, and the drop along the
 pad ring is 13 uV on IOVDD, against 3% of each supply. The I/O currents take
 10 pF at every output and the toggle rates of the bench's workload run at
 20 Msym/s. A heavier board load raises them nearly in proportion, and the I/O
@@ -331,9 +361,9 @@ pads' ratings would be reached only at about 200 times this current.
 
 The ratings use the PDK's current density limits, which are stated for
 105 °C only. The chip stays within them as long as a 125 °C limit is at least
-34.1% of the 105 °C one. The Metal1 of the standard cells' supply pins is then
+30.3% of the 105 °C one. The Metal1 of the standard cells' supply pins is then
 the first item to fail, and the ``VSS`` pad ``u_pads/pad_north_06_vss`` the
-next, at 26.5%. :doc:`checks` (Temperature) lists the factor of every rated
+next, at 25.9%. :doc:`checks` (Temperature) lists the factor of every rated
 item.
 
 Test mode and scan
@@ -424,11 +454,8 @@ accepted only when sign-off's ``[frozen]`` check against the release's DEF
 passes with no exception and every base layer of the new GDS equals the
 release's (:doc:`checks`, Base layers).
 
-Release 1.5's change uses 33 of the top's 294 spare gates, in modules 27,
-28, 29, 32, 33, 34, 35, 40 and 41 by the register file, and no spare
-register (:doc:`../runs/35-release` lists each gate). The spare lists of the
-hand-off name every spare, used or not, so the next change must take its free
-gates from the final DEF, where a used gate's output is connected.
+Release 1.6 uses no spare gate. The spare lists of the hand-off name every
+spare.
 
 The spare registers are clocked by ``core_clk`` from the tree like any other
 register and are on the scan chains, so a test program counts them: each
@@ -448,6 +475,19 @@ Known limitations
    * - limitation
      - figure
      - source
+   * - the combiner's flag judgement
+     - wrong flags are put right only below a residual of about 0.31
+       sample; on some links with a residual of 0.38 to 0.5 a flag swap is
+       sent about every 18 us, with no bit error in 3 ms runs
+     - :doc:`datapath` (Combiner), run 36
+   * - a deep fade of RHCP
+     - one realignment of the output, with no bit error, was seen in probes
+       of the bench's fade run
+     - run 36
+   * - a new symbol rate without an underflow
+     - a higher rate that keeps the output FIFO from running empty after a
+       loss of lock is followed by the integral term alone, in about 24 ms
+     - :doc:`specification` (Clocks)
    * - the gain accumulator above the weight's top
      - driven to its top, the accumulator holds the weight at 4,095 for up to
        26 us once the signal is back, with no bit error
@@ -459,15 +499,13 @@ Known limitations
        polarizations combined gave none in 11,065
      - the reference model's check (Reference model, Receiver)
    * - the chip is larger than planned
-     - 57,956 logic cells against about 32,000. The two polarization
-       pipelines hold 44,721 of them against about 17,000 planned
-     - runs 21 and 06
+     - the cells of Size above against about 32,000 planned; the two
+       polarization pipelines hold most of the difference
+     - run 06
    * - current limits at 125 C
-     - the kit gives its current density limits for 105 C only. The highest
-       share of a supply pad rating is 44.7% at those limits with the fast
-       corner's current, so a 125 C limit must be at least 44.7% of the
-       105 C one
-     - run 28 (:doc:`checks`, Temperature)
+     - the kit gives its current density limits for 105 C only; the share
+       that a 125 C limit must keep is given in Supplies and power
+     - :doc:`checks`, Temperature
    * - the fast corner's SRAM view
      - the kit has no SRAM view at -40 C, so the fast corner reads it at
        -55 C. The top's worst hold path ends at an SRAM input

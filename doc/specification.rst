@@ -6,10 +6,9 @@ left-circular (LHCP) and right-circular (RHCP) complex baseband from a dual
 downconverter at two samples per symbol, up to 20 Msym/s, tracks carrier
 phase, gain and symbol timing on each polarization, combines the two streams
 and detects the data with one trellis detector. The core clock is 117.5 MHz
-(8.51 ns). The chip is built in IHP SG13G2 with 57,956 logic cells at
-``STATES`` = 4 (53,304 in the top and 4,652 in ``trellis``, run 21), six 512x32
-single-port SRAMs and a 64-pad ring. Release 1.1 changes 64 registers' logic
-by an ECO, which adds 154 cells to the top (run 23).
+(8.51 ns). The chip is built in IHP SG13G2 at ``STATES`` = 4 with six 512x32
+single-port SRAMs and a 64-pad ring. The cell counts, areas and utilization
+of the current release stand once, in the integration notes (Size).
 
 The first estimate was about 32,000 cells. The two polarization pipelines
 alone take 44,721 cells against the 17,000 or so that the estimate allowed

@@ -691,6 +691,23 @@ run 35 catches 27 of 30 and 18 of 20 on the patched RTL, with survivors 4,
 14, 15, 98 and 99, and reaches 98.8% of lines (1,337 of 1,353) and 97.7% of
 branches (560 of 573).
 
+Sign-off of run 36 (release 1.6) catches 26 of 30 mutants of all modules,
+the bar exactly, and 16 of 20 in control logic, with survivors 4, 14, 15 and
+30, and 101, 102, 108 and 110, and reaches 98.6% of lines (1,405 of 1,425)
+and 97.7% of branches (590 of 604). The deep RHCP fade and the refill of RHCP
+while LHCP returns from a fade at the end of ``test=fade`` catch three new
+control mutants of the combiner: its quiet count of LHCP running ahead (95),
+LHCP judged faded while it is not (96), and a hand-over to RHCP while RHCP
+delivers nothing (109). Two others of the flag judgement survive: a close
+head of the other flag taken as no event (108) and a swap sent to LHCP while
+it is the master (110). No legal case at the ports was found that shows
+them, because with right flags and LHCP as master close heads of the other
+flag do not come. Survivor 30, release 1.4's bit 43 of the RHCP skew FIFO
+word, was caught by release 1.5's delay restarts and by this bench on the
+RTL before commit b2fff60 (the bit output's held-rate refill and the AGC's
+two-output rule), and survives after it. Why that commit hides it was not
+traced.
+
 The run at commit 689ccf5 reaches 97.9% of the RTL's lines (1,330 of 1,358)
 and 96.7% of its branches (556 of 575) with the link bench alone (bar 90%).
 No exclusion is used. Every branch still open is a saturation or
