@@ -346,3 +346,13 @@ the uncertainty of the specification.
      - 0
      - 0
      - 875,461
+   * - :doc:`36-release`
+     - release 1.6: both levels laid out again with eight faults of release
+       1.5 mended in the RTL, SIGNOFF PASS at both levels from a clean clone,
+       both release bars pass
+     - 0.611
+     - 0
+     - 0.099
+     - 0
+     - 0
+     - 891,925

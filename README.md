@@ -8,7 +8,7 @@ weights and detects the data with one trellis detector. The core clock is
 117.5 MHz. The chip has six 512x32 SRAMs, a 64-pad ring and one hardened
 partition, `trellis`, at the centre of the core.
 
-<img src="runs/35-akikiki-spare-eco-routed.png" width="420" alt="akikiki routed, release 1.5, run 35">
+<img src="runs/36-akikiki-routed.png" width="420" alt="akikiki routed, release 1.6, run 36">
 
 The specification is in [doc/](doc/specification.rst): the design, the
 [interface](doc/interface.rst) with ports, SPI frame and registers, the
@@ -23,30 +23,65 @@ Each run that decided something has a record in [runs/](runs/README.rst).
 
 ## Status
 
-Release 1.5 is run 35, built from a clean checkout of commit 5e96a32 by
-`make signoff SIGNOFF_ARGS=--record`. It rebuilds release 1.4's layouts,
-whose final DEFs equal run 33's byte for byte, and makes one change on the
-top in the metal and via layers alone: each derotator's frequency word is
-bounded, so that the phase loops pull in again after a `PHASE_KI` excursion
-or a fade. The change takes 33 of the top's 294 spare gates and routes 73
-nets again, and every cell and base layer is release 1.4's. Both levels are
-signed off: `trellis` and the patched `akikiki` end SIGNOFF PASS under the
-specification's limits, and `make release-check` passes the release bars of
-both levels on the same build ([release record](runs/35-release.rst), and
-[run 34](runs/34-frequency-bound.rst) for the measurements that chose the
-bound and the delivery). Every project check passes. The bench of release
-1.5 fails on release 1.4's RTL in exactly its two new runs and passes on the
-patch; the top catches 27 of 30 mutants (bar 26). The tag `v1.5` marks
-commit ca2aa69, which adds this release's records and documents to 5e96a32; none
-of them changes what sign-off reads.
+Release 1.6 is run 36, built from a clean checkout of commit ee97f31 by
+`make signoff SIGNOFF_ARGS=--record`. It lays both levels out again from
+`rtl/` with eight faults of release 1.5 mended: the master's symbols lost
+while the other polarization restarts or refills, a master taken before it
+delivers or kept while faded to noise, right flags swapped at a residual of
+up to half a sample, the sample period never learnt below about 5.4 Msym/s,
+the bit rate kept after a new symbol rate, a wrong bit after a fast return
+from below the AGC's reach, and the frequency word's stall after a
+`PHASE_KI` excursion. Both levels are signed off: `trellis` and `akikiki`
+end SIGNOFF PASS under the specification's limits, every project step
+passes, and `make release-check` passes the release bars of both levels on
+the same build. Each mended fault has a phase in the bench
+that fails on release 1.5's RTL, and `make previous-release-bench` holds the
+bench to exactly those failures ([release record](runs/36-release.rst)).
+The residual fault is mended only in part: no run made gives a bit error,
+but on some links with a residual of 0.38 to 0.5 sample the combiner still
+sends a flag swap about every 18 us, and wrong flags at a residual above
+about 0.31 sample stay. A deep RHCP fade realigned the output once in probes,
+and a rate change without an underflow is followed slowly (open items,
+below).
 
-Release 1.4 is run 33 (tag `v1.4`, commit 921591f, built from 8a009d4),
-release 1.3 is run 28 (tag `v1.3`, commit b497663), release 1.2 is run 26
-(tag `v1.2`, commit 271616b), release 1.1 is run 23 (tag `v1.1`, commit
-9c54c60), release 1.0's top with one functional ECO, and release 1.0 is run
-21 (tag `v1.0`, commit 725e77c). Releases 1.0 and 1.1 were signed off against
-the test-mode limits in force then, under which the tester could change an
-input at the test clock's edge.
+Release 1.5 is run 35 (tag `v1.5`, commit ca2aa69, built from 5e96a32), release
+1.4 is run 33 (tag `v1.4`, commit 921591f, built from 8a009d4), release 1.3
+is run 28 (tag `v1.3`, commit b497663), release 1.2 is run 26 (tag `v1.2`,
+commit 271616b), release 1.1 is run 23 (tag `v1.1`, commit 9c54c60), release
+1.0's top with one functional ECO, and release 1.0 is run 21 (tag `v1.0`,
+commit 725e77c). Releases 1.0 and 1.1 were signed off against the test-mode
+limits in force then, under which the tester could change an input at the
+test clock's edge.
+
+## Changes in release 1.6
+
+- Combiner ([datapath](doc/datapath.rst), Combiner): a lone head of the
+  master goes once the other polarization has delivered nothing for four
+  sample periods; the master for the on-time flag is held, and passes to the
+  other polarization only when it has delivered nothing for three periods or
+  is weighted below a quarter of the other (the gain trackers' weights now
+  reach the combiner); flags are judged from a running mean of the partner's
+  offset, with a limit of 11/16 of a period.
+- The alignment delay loads its sample period from two stamp jumps in a row,
+  so the period is learnt at every symbol rate from 2 to 20 Msym/s.
+- The bit output measures its rate again after an underflow that follows a
+  fall of the detector lock, and drops a rate window in which the lock falls;
+  an underflow with the lock held refills at the held rate
+  ([interface](doc/interface.rst), Output bit clock).
+- The AGC cuts its gain by 8 on two limited outputs in a row.
+- The frequency word saturates at -2^16 and 2^16 - 1 in a 17-bit register,
+  in `rtl/`; release 1.5's refusal of outward updates, made on spares, is
+  gone with its stall after `PHASE_KI` 15.
+- The bench gains a phase for each mended fault (no new run; sign-off takes
+  12), and the model follows the combiner, the alignment delay, the AGC and
+  the derotator. A review of the changed rules (W1 to W7,
+  [design review](doc/design_review.rst)) gave the bit output's held-rate
+  refill and the AGC's two-output rule.
+- Scan stitching moves a partition segment ahead of a register that also
+  feeds the partition.
+- Release 1.5's metal-only change and its checks (`eco/frequency-bound`,
+  `flow/spare_eco.mk`) stay in the tree outside the build and CI; they run
+  at commit 80536b2.
 
 ## Changes in release 1.5
 
@@ -150,22 +185,22 @@ input at the test clock's edge.
 
 ## RTL
 
-The RTL in `rtl/` is release 1.4's: release 1.2's, frozen at commit 3c12ec8
-(release 1.1's fix folded in), with the pad instances renamed at commit
-4c11aab and the polarization clock gates removed at commit 94065aa. Release
-1.5's change to `rtl/derotator.sv` stands in `eco/frequency-bound/rtl.patch`,
-applied to a copy by the build, until a release lays the base layers out
-again. Every later change needs a reason from a report, a review or a
-failing test, written in its commit and in its run record.
+The RTL in `rtl/` is release 1.6's: release 1.4's (release 1.2's, frozen at
+commit 3c12ec8, with the pad instances renamed at commit 4c11aab and the
+polarization clock gates removed at commit 94065aa) with release 1.5's
+frequency bound folded in at commit 5e2abc9 and the mends of release 1.6 at
+commits 8bfa999 and b2fff60. Every later change needs a reason from a
+report, a review or a failing test, written in its commit and in its run
+record.
 
 | figure | `trellis` | `akikiki` (top, without `trellis`) |
 |---|---|---|
-| cells at synthesis, as sign-off counts them (run 33) | 3,579 (749 registers, 84 clock gates) | 43,343 (7,125 registers, 145 clock gates), 64 pads, 6 SRAMs |
-| standard-cell area, final layout (run 33) | 84,738 um2 | 875,461 um2 |
+| cells at synthesis, as sign-off counts them (run 36) | 3,547 (749 registers, 84 clock gates) | 44,599 (7,228 registers, 146 clock gates), 64 pads, 6 SRAMs |
+| standard-cell area, final layout (run 36) | 84,607 um2 | 891,925 um2 |
 | SRAM area | | 478,319 um2 (six 416.64 x 191.34 um) |
 | die | 440 x 440 um | 2,445 x 2,445 um |
 | core | 419.5 x 419.6 um | 1,724.6 x 1,719.9 um, northeast keep-out 250 x 250 um |
-| utilization, final layout (run 33) | 48.1% of its core | 49.5% of the core less the keep-out, against the 52% that sized the outline |
+| utilization, final layout (run 36) | 48.1% of its core | 50.1% of the core less the keep-out, against the 52% that sized the outline |
 
 The outline is derived in the [floorplan chapter](doc/floorplan.rst) from the
 routed layout of run 16: 1,504,241 um2 of cells and SRAMs at 52%, plus the
@@ -174,133 +209,124 @@ on each side. Sign-off holds it as a goal at both levels.
 
 ## Targets and results
 
-All figures are from run 35 (release 1.5, commit 5e96a32) unless the row says
-otherwise. `trellis` keeps release 1.4's layout, so its figures are run 33's
-again.
+All figures are from run 36 (release 1.6, commit ee97f31) unless the row says
+otherwise.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, `trellis` | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.439 ns, hold +0.122 ns at sign-off |
-| core clock, `akikiki` routed | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.548 ns, hold +0.103 ns (SRAM at -55 C), every mode and corner at sign-off (+0.549 in release 1.4, +0.946 in release 1.3 before the deeper gated tree, [run 33](runs/33-release.rst)) |
-| flat chip timing | both corners, every mode | met in every mode: setup +0.397 ns, hold +0.103 ns |
-| board budgets at the pins | every pin, both corners | met with 0.547 ns or more, at the status outputs ([chip timing](doc/chip_timing.rst)) |
-| sample window at the pins | 4 ns either side of each edge | centred by design: 2.82 ns or more a side at both corners, on both edges and both polarizations, the sides within 0.71 ns |
-| tester timing, test modes | inputs 8 to 12 ns after the edge, outputs in the last quarter | met; `scan_en` timed in `capture` with 5.20 ns of setup and 6.27 ns of hold, through the flow's tree |
-| port skew at the sample and SPI pins | 3% of the period or 0.5 ns | `lhcp_clk` 0.468 ns, `rhcp_clk` 0.416 ns against 0.75; `spi_sclk` 0.783 ns against 1.2 |
-| port skew across `trellis` | 0.5 ns | offset 0.232 ns at a port register, 0.270 ns between registers, at the slow corner |
+| core clock, `trellis` | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.523 ns, hold +0.126 ns at sign-off |
+| core clock, `akikiki` routed | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.611 ns, hold +0.099 ns (SRAM at -55 C), every mode and corner at sign-off (+0.548 and +0.103 in release 1.5) |
+| flat chip timing | both corners, every mode | met in every mode: setup +0.600 ns, hold +0.097 ns |
+| board budgets at the pins | every pin, both corners | met with 0.600 ns or more, at `out_data`; status outputs 0.610 ns ([chip timing](doc/chip_timing.rst)) |
+| sample window at the pins | 4 ns either side of each edge | centred by design: 2.83 ns or more a side at both corners, on both edges and both polarizations, the sides within 0.71 ns |
+| tester timing, test modes | inputs 8 to 12 ns after the edge, outputs in the last quarter | met; `scan_en` timed in `capture` with 5.09 ns of setup and 6.41 ns of hold, through the flow's tree |
+| port skew at the sample and SPI pins | 3% of the period or 0.5 ns | `lhcp_clk` 0.343 ns, `rhcp_clk` 0.525 ns against 0.75; `spi_sclk` 0.791 ns against 1.2 |
+| port skew across `trellis` | 0.5 ns | offset 0.235 ns at a port register, 0.257 ns between registers, at the slow corner |
 | throughput, `FIGURE msym_per_s` | at least 20.00 | 20.00 |
-| workload power, typical corner | at most 56.4 mW (20% below release 1.3) | 43.67 mW (43.66 in release 1.4, 70.46 in release 1.3); `trellis` 3.11 mW (5.51 in release 1.3) |
-| clock gating | idle stages gated at both levels | 145 gates for 5,698 of 7,125 register bits at the top, 84 for 660 of 749 in `trellis`, chosen on the workload's activity (run 33) |
+| workload power, typical corner | at most 56.4 mW (20% below release 1.3) | 43.15 mW (43.67 in release 1.5, 70.46 in release 1.3); `trellis` 3.14 mW |
+| clock gating | idle stages gated at both levels | 146 gates at the top, 84 in `trellis`, chosen on the workload's activity |
 | combining loop | at most 12 core cycles | 11 cycles on the RTL and on the routed netlists |
 | timing loop re-acquisition | within 2,000 symbols after a loop setting is set back | 2,000 output bits for 2,000 symbols, no bit error, lock flags high (`test=spi`) |
-| testbench | every run passes | every run of both levels passes on the (patched) RTL and on the synthesized and routed netlists (sign-off's bench and gate-level items: top 18 and 24, `trellis` 5 and 4) |
-| carrier loop after a `PHASE_KI` excursion or a fade | release 1.4's fault gone: lock flags and output bits judged after a stated settling time | `test=spi` (excursion, 4,000 symbols from 2.5 ms after the write) and `test=fade` (LHCP, then both, 1.5 ms each, 4,000 symbols from 1 ms after the return) pass on the patched RTL and netlists and fail on release 1.4's RTL; the LHCP fade alone does not fail on release 1.4 at the sign-off seed, and a clean link can still stall after an excursion (open items) |
-| carrier range and frequency bound | pull-in from either bound, one polarization alone and both | 0.5% of the symbol rate either way, bound 2^16; the model pulls in one polarization alone within 5,131 symbols (stated 10,000) and both within 1,307 (4,000) ([run 34](runs/34-frequency-bound.rst)) |
-| mutants at the release, main bench alone | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20 (release 1.4's survivor caught); `trellis` 29 of 30, 20 of 20 |
-| coverage, main bench alone | 90% of lines and of branches | top lines 98.8%, branches 97.7%; `trellis` 100% and 100% |
+| carrier loop after a `PHASE_KI` excursion or a fade | lock flags and output bits judged after a stated settling time | `test=spi` (12 dB) and `test=delays` (28 dB) excursions, `test=fade` (fades of LHCP, of both, deep fades of LHCP and RHCP) pass; the 28 dB excursion fails on release 1.5 |
+| carrier range and frequency bound | pull-in from either bound, one polarization alone and both | 0.5% of the symbol rate either way, word saturated at 2^16; the model pulls in one polarization alone within 5,131 symbols (stated 10,000) and both within 1,318 (4,000) |
+| mended faults of release 1.5 | each fails on release 1.5's RTL and passes on release 1.6 | 7 runs of the bench fail on release 1.5's RTL, exactly those listed (`make previous-release-bench`); every run passes on the RTL and on the synthesized and routed netlists |
+| testbench | every run passes | every run of both levels passes on the RTL and on the synthesized and routed netlists (sign-off's bench and gate-level items: top 18 and 24, `trellis` 5 and 4) |
+| mutants at the release, main bench alone | 26 of 30, 14 of 20 in control | top 26 of 30, 16 of 20 (survivors 4, 14, 15, 30 and 101, 102, 108, 110); `trellis` 29 of 30, 20 of 20 |
+| coverage, main bench alone | 90% of lines and of branches | top lines 98.6%, branches 97.7%; `trellis` 100% and 100% |
 | clock-domain crossings | every crossing listed | every crossing listed and passed at both levels |
-| logic cells | about 32,000, `STATES` nearest | 46,922 at synthesis (43,343 top, 3,579 `trellis`, run 33), `STATES` = 4; sign-off of the patched top counts 53,814, its copy synthesized from spare kinds |
-| die and core | frozen outline, 52% utilization at the end | die 2,445 um (5,978,025 um2), core 1,725 um, 49.5% routed with the spares (51.98% in release 1.3, the saved area left empty) |
-| spare cells | every logic cell within about 200 um of a module, inside 52.0% | top 42 modules, 213.8 um at most, 33 of 294 gates used by release 1.5 (9 modules touched, no spare register); `trellis` 4, 146.3 um at most (bound 220 um at the final layout, [floorplan](doc/floorplan.rst)) |
-| metal-only ECO | release 1.5 in metal and vias alone | 33 spares (8 on stand-ins), 73 nets routed again, 16,043 um of wire, 0 cells changed, farthest 370 um (reach 400); `[frozen]` 7 of 7, base layers 21 of 21 against release 1.4's GDS, `equiv` and `rtl` pass against the patched RTL and fail against release 1.4's; new enables 1.888 ns (LHCP) and 3.379 ns (RHCP) of setup at the gates' clock pins, slow corner ([run 35](runs/35-release.rst)) |
-| signals on Metal1 to Metal5 | no signal wire on TopMetal1 or TopMetal2 | 0 um on each (sign-off goals); 2,090,074 um of signal wire |
-| scan | two chains balanced within 5% | 3,960 and 3,960 cells with the spare registers; a shift, a capture and a shift pass the routed netlists with the inputs at 8 and at 12 ns |
+| logic cells | about 32,000, `STATES` nearest | 48,146 at synthesis (44,599 top, 3,547 `trellis`), `STATES` = 4 |
+| die and core | frozen outline, 52% utilization at the end | die 2,445 um (5,978,025 um2), core 1,725 um, 50.1% routed with the spares |
+| spare cells | every logic cell within about 200 um of a module, inside 52.0% | top 42 modules, 213.8 um at most; `trellis` 4, 146.3 um at most (bound 220 um at the final layout, [floorplan](doc/floorplan.rst)) |
+| signals on Metal1 to Metal5 | no signal wire on TopMetal1 or TopMetal2 | 0 um on each (sign-off goals); 2,126,920 um of signal wire |
+| scan | two chains balanced within 5% | 4,012 and 4,011 cells with the spare registers and the `trellis` segments; a shift, a capture and a shift pass the routed netlists with the inputs at 8 and at 12 ns |
 | four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the routed netlists |
 | keep-out, pin sides, pad names, SRAM orientation | northeast 250 um empty, the plan's pad order, no 90-degree SRAM | floorplan check passes, every pad named by its side and position |
 | sample pad paths | no hold repair cell | no cell between a sample pad and its registers (pad path check) |
-| static IR drop | 2% top, 1% `trellis`, 3% in all | top 0.348% at the fast corner's current; `trellis` 0.035%; 0.332% from the pads to the cells of `trellis` |
-| current density | grid and supply pads within the DC limits | at the fast corner's current (1.10 times typical) and the kit's 105 C limits: core supply pads highest 26.5% (`u_pads/pad_north_06_vss`), grid highest 34.1% (Metal1 in cell pins), I/O supply pads 0.57% at most |
+| static IR drop | 2% top, 1% `trellis`, 3% in all | top 0.321% at the fast corner's current; `trellis` 0.021%; 0.314% from the pads to the cells of `trellis` |
+| current density | grid and supply pads within the DC limits | at the fast corner's current (1.10 times typical) and the kit's 105 C limits: core supply pads highest 25.9% (`u_pads/pad_north_06_vss`), grid highest 30.3% (Metal1 in cell pins), I/O supply pads 0.62% at most |
 | DRC and LVS | clean, no waiver | both levels: 0 DRC markers (the kit's extra rules left out at the top), LVS clean |
 | hand-off views | each view read by its consumer | 19 of 19 pass, the spare lists included |
 
 ## Open items
 
-Release 1.5 carries these known limitations and weaknesses. No item of
+Release 1.6 carries these known limitations and weaknesses. No item of
 sign-off is open; the project's own open items stand in `tb/pending` (the
-first two below). The [integration notes](doc/integration.rst) give those
+first four below). The [integration notes](doc/integration.rst) give those
 that a user meets.
 
-- The `PHASE_KI` item of release 1.4 is restated, not closed. After
-  `PHASE_KI` has been 15 and is set back, a word can rest near a quarter turn
-  per interpolant (near 2^22). On a clean link the proportional term then
-  holds the carrier at a static phase error, every update of the word points
-  outward and the bound refuses it, so the polarization stays unlocked until
-  its soft reset: 6 of 24 model seeds at Eb/N0 28 dB, none of 24 at 12 dB, and
-  none of the bench's seeds 1 to 6. The model lists its 28 dB case as a miss.
-  Holding the word at the bound by saturation cured it in the model but
-  changes the word's data input, which is no metal-only change; it is left
-  to a release that lays the base layers out again.
-- The bench's LHCP fade does not fail on release 1.4 at the sign-off seed
-  (no fade from 0.5 to 3 ms did), because RHCP's decisions keep pulling the
-  faded polarization in; the fault of a one-polarization fade rests on the
-  reference model (LHCP faded 5 ms at 15 dB, seed 6). The fade of both fails
-  on release 1.4. After a fade the weight of the faded polarization is not
-  judged (LHCP's was 69 in the window, about 250 before).
-- The new enable of the LHCP frequency word crosses five weak spare gates in
-  four modules, 4.85 ns against the 1.5 to 2.5 ns that the plan expected,
-  because the stage gives each cell its nearest spare one at a time; it keeps
-  1.888 ns of setup at the slow corner. The hand-off's spare list names every
-  spare, used or not; run 35 lists the 33 used.
-
+- The combiner's flag judgement puts wrong flags right only below a residual
+  of about 0.31 sample, and near 0 the offsets of wrong flags can cancel in
+  its mean for thousands of events (review W1, W2). On several links with a
+  residual of 0.38 to 0.5 it sends a swap about every 18 us after the delayed
+  polarization joins, without a bit error in the 3 ms runs made: after the
+  first swap the joining polarization's timing loop runs near its integrator
+  limit and overshoots the offset at each swap. Neither blocking swaps nor a
+  steadiness gate on the mean went in, because both gave wrong bits at other
+  settings. Control mutants 108 and 110 of the judgement survive.
+- A deep RHCP fade gave one realignment of the output, with no bit error, in
+  probes of `test=fade` at other places in the run, with RHCP and with LHCP
+  as master; the bench's own RHCP fade passes at its place.
+- A higher symbol rate that comes without an underflow after a loss of lock
+  is followed only by the bit output's integral term, in about 24 ms (W4).
+  A second input gap inside a rate window after a loss of lock biases the
+  measured rate.
+- The phases of the residual, excursion and weak-signal faults fail on
+  release 1.5 only at their exact settings (one noise history in 21 for the
+  weak signal, one in 16 for the excursion); `make previous-release-bench`
+  shows when an edit of the bench loses one.
+- No bench run lies between 5.4 and 8.2 Msym/s, where the sample period is
+  tracked rather than loaded, nor at 2 Msym/s.
 - The kit states its current density limits for 105 C only, so the 125 C
   condition is not checked. The highest share at the fast corner's current
-  is 34.1%, so a 125 C limit of at least 34.1% of the 105 C one is met. The
-  fast corner's figures scale the typical drop analysis by the fast corner's
-  power; no drop analysis ran at the fast corner.
-- The falling-edge side of each sample window leans 0.59 to 0.71 ns towards
-  setup at the slow corner, because the input pad passes a falling edge about
-  0.8 ns later than a rising one and the falling-edge registers take that
-  edge as their clock ([timing](doc/timing.rst), Sample window).
+  is 30.3%, so a 125 C limit of at least 30.3% of the 105 C one is met. The
+  fast corner's figures scale the
+  typical drop analysis by the fast corner's power; no drop analysis ran at
+  the fast corner.
+- The falling-edge side of each sample window leans towards setup at the
+  slow corner, because the input pad passes a falling edge about 0.8 ns later
+  than a rising one and the falling-edge registers take that edge as their
+  clock ([timing](doc/timing.rst), Sample window).
 - The fast corner reads the SRAM at -55 C, for want of a -40 C view; the top's
   worst hold path ends at an SRAM input.
-- Sign-off's comparison of the top's RTL with its netlist is not a full proof:
-  594 of 22,415 compare points rest on 20,000 random cycles.
-- Survivors of the patched top's draw (4, 14, 15 of all modules; 98, 99 in
-  control) and one of `trellis` are argued, not proved. Survivor 14 (bit 0
-  of one path metric of the add-compare-select stuck at 1) was caught by an
-  earlier draft of the excursion run by chance and survives the final one.
-  Release 1.4's survivor (bit 43 of the RHCP skew FIFO word) is caught by
-  the delay restarts of `test=delays`. The main bench catches the timing
-  integrator's lower clamp mutant by chance on each seed (seeds 1 to 8
-  caught it).
+- Sign-off's comparison of the top's RTL with its netlist is not a full
+  proof: 597 of 22,724 compare points rest on 20,000 random cycles
+  (run 36).
+- Survivors of the top's draw (4, 14, 15, 30 of all modules; 101, 102, 108,
+  110 in control) and one of `trellis` are argued, not proved. Survivor 30,
+  bit 43 of a word of the RHCP skew FIFO stuck at 0, was caught by release
+  1.5's delay restarts and survives release 1.6's bench; the draw of all
+  modules meets its bar of 26 exactly. The main bench catches the timing integrator's lower
+  clamp mutant by chance on each seed (seeds 1 to 8 caught it).
 - The timing limit part's lock flag check was seen to fail only on a copy of
   the bench, and the part passes an integrator held at its lower limit, that
   limit removed, or set to +2^22, since the output stays clean after the
   return in each ([verification](doc/verification.rst), Exact run).
-- The gain accumulator can hold the weight at its top for up to 26 us; this
-  rests on the reference model.
-- The metal-only ECO stage maps combinational cones only: a change that needs a
-  new register, or a cell kind that no module holds, stops it. The old
-  cone stays in place, driving nothing. Sign-off's cell count of the patched
-  top reads the copy synthesized from spare kinds (53,814 in run 35). A
-  change that splits or joins a clock gate's registers is refused; an enable
+- The metal-only ECO stage maps combinational cones only: a change that needs
+  a new register, or a cell kind that no module holds, stops it. A change
+  that splits or joins a clock gate's registers is refused; an enable
   changed on the same registers is mapped. Enables, and data cones kept as
   the release's, of more than 20 inputs are compared on random patterns
   only, and sign-off's equivalence check proves the result. The functional
-  ECO stage was not run with clock gates. The planted changes run in the
-  same layout folder as release 1.5's change (`akikiki_spare_eco`).
-- A few cells at the foot of the channel between the south SRAMs lie up to
-  214 um from a spare module, over the 200 um that the flow aims at; the
-  check holds the final layout to 220 um.
+  ECO stage was not run with clock gates. The hand-off's spare lists name
+  every spare, used or not.
 - The project's equivalence job for the placed `trellis` holds `rst_n` high,
   because the checker does not pair the gates' opening in reset with the
   registers' asynchronous reset; it proves the function out of reset only.
-- The gates deepen the `core_clk` tree by 0.26 ns at the top, which takes
-  0.40 ns of setup from the status outputs (+0.549 ns) against release 1.3.
-  Synthesis infers gates only from a reading of the top's constraints without
-  the clocks on inner pins and the bound on `rst_n` (`SYNTHESIS=1`).
+- Synthesis infers clock gates only from a reading of the top's constraints
+  without the clocks on inner pins and the bound on `rst_n`
+  (`SYNTHESIS=1`).
 - The chip is 1.8 times the planned cell count. The two polarization
-  pipelines hold 44,721 cells against about 17,000 planned, mostly the error
-  detectors, derotators and interpolators (run 06).
+  pipelines hold most of the difference, mostly the error detectors,
+  derotators and interpolators (run 06).
 - One polarization alone at Eb/N0 12 dB makes isolated bit errors near 1e-4
   in the reference model, because the detector works on unfiltered
   interpolants. The model check lists it as a miss.
 - `trellis` timing views rest on the flow's nominal extraction rules.
 - The scan shift simulation runs without delays, so its two drive times
   check the order of events, not setup or hold.
-- The simulator wrapper of the unit tests was seen to exit 0 when the main bench printed
-  a failure through `$display` rather than `$error`; sign-off's bench check
-  reads the bench's own verdict.
+- The simulator wrapper of the unit tests was seen to exit 0 when the main
+  bench printed a failure through `$display` rather than `$error`; sign-off's
+  bench check reads the bench's own verdict.
 
 ## Building and testing
 
@@ -313,56 +339,45 @@ reference model's check, the unit tests in `tests/cases/`, the four-state
 reset check, the flow of both levels through placement with its placement,
 floorplan and scan checks and a scan shift simulation at both ends of the
 tester's window, an equivalence check of the placed `trellis` against the
-RTL, and the early sign-off of both levels, all on release 1.4's sources;
-then release 1.5's bench, mutants, model, unit tests and four-state reset
-check on the patched copy, its new cones, and its bench on release 1.4's
-RTL, which must fail exactly its two new runs. Stages rerun when the content
-of their inputs changes.
+RTL, and the early sign-off of both levels. Stages rerun when the content of
+their inputs changes.
 
     make signoff
 
-builds both levels of release 1.4 from the sources to GDS, checks their
-final DEFs against run 33's, makes release 1.5's change on the top's spares
-(`eco/frequency-bound`), and writes the hand-off views of the patched top and
-of `trellis` (`make handoff`: GDS, LEF, Liberty at three corners, netlist,
-SPEF and constraints, with checksums). It reads each hand-off view back, runs
-the whole sign-off of `trellis` and then of the patched `akikiki`, then the
-project checks, the chip timing at the pins, the scan shift, the four-state
-reset check and the loop latency on the routed netlists, and the change's
-own checks against release 1.4 (base layers, equivalence and bench). It took
-50 minutes on 8 threads (run 35). `make release-check` then runs the release bars of both levels on
-the same build. `make chip-timing-placed` judges the pin windows on the
-database after the clock tree stage, before routing.
+builds both levels from the sources to GDS and writes their hand-off views
+(`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and
+constraints, with checksums). It reads each hand-off view back, runs the
+whole sign-off of `trellis` and then of `akikiki`, then the project checks,
+the chip timing at the pins, the scan shift, the four-state reset check and
+the loop latency on the routed netlists, and the bench on release 1.5's RTL
+(`make previous-release-bench`, which needs the repository's history). It
+took 56 minutes on 8 threads (run 36). `make release-check` then runs
+the release bars of both levels on the same build. `make chip-timing-placed`
+judges the pin windows on the database after the clock tree stage, before
+routing.
 
-Release 1.4 builds from this commit with `make signoff RELEASE=1.4`, which
-signs off release 1.4's top (the same layouts) with release 1.4's bench; its
-record check then compares against release 1.5's figures in
-`runs/signoff.csv`, so it is expected to fail on the cell count, which
-release 1.5 reads from the copy synthesized from spare kinds (not run). With its own record it builds from its
-tag, `git checkout v1.4` (commit 921591f) and `make signoff`. Earlier
-releases are built from their tags: `git checkout v1.3` (commit
-b497663) and `make signoff` builds release 1.3 (runs 28 and 30), `git checkout
-v1.2` (commit 271616b) and `make signoff` builds release 1.2, `git checkout v1.0` (commit
-725e77c) and `make signoff` builds release 1.0, and `git checkout v1.1`
-(commit 9c54c60) and `make signoff` builds release 1.1, release 1.0's top
-with the ECO (`make signoff RELEASE=1.0` there builds release 1.0 too).
-Releases 1.0 and 1.1 were signed off against the test-mode limits then in
-force (every tester input at 0 to 25% of the period, `scan_en` held by case
-analysis). None of them was rebuilt for release 1.5; release 1.4's layouts
-are rebuilt by every `make signoff` of release 1.5, and release 1.3 was last
-rebuilt from a clean clone in run 30.
+Earlier releases are built from their tags with `make signoff`: `git
+checkout v1.5` (commit ca2aa69) builds release 1.5, release 1.4's layouts
+with the metal-only change of `eco/frequency-bound` on the top's spares (run
+35); `v1.4` (commit 921591f) builds release 1.4 (run 33); `v1.3` (commit
+b497663) release 1.3 (runs 28 and 30); `v1.2` (commit 271616b) release 1.2;
+`v1.1` (commit 9c54c60) release 1.1, release 1.0's top with the ECO; and
+`v1.0` (commit 725e77c) release 1.0. Releases 1.0 and 1.1 were signed off
+against the test-mode limits then in force (every tester input at 0 to 25%
+of the period, `scan_en` held by case analysis). None of them was rebuilt
+for release 1.6. Release 1.5's change and its checks stay in
+`eco/frequency-bound` and `flow/spare_eco.mk` and run at commit 80536b2.
 
-The metal-only ECO stage runs release 1.5's change by default
-(`SPARE_ECO_CHANGE=eco/frequency-bound`); a planted change runs on a built
-release with `make spare-eco-fill SPARE_ECO_CHANGE=tests/cases/metal_eco
-SPARE_ECO_WORK=build/spare_eco_irq`, in the same layout folder, and its checks
-(`spare-eco-frozen`, `spare-eco-equivalence`,
-`spare-eco-equivalence-on-release`, `spare-eco-base-layers`,
-`spare-eco-moved-cell-test`, `spare-eco-reach-test`), and `make
-spare-eco-gated-test` and `make spare-eco-enable-test` show it refusing a
-change that splits a gate and mapping one that changes a gate's enable. The stages are described in
-[doc/flow.rst](doc/flow.rst) and the project checks in
-[doc/checks.rst](doc/checks.rst).
+A metal-only change runs on a built release with `make spare-eco-fill
+SPARE_ECO_CHANGE=FOLDER`, for example the planted change
+`tests/cases/metal_eco`, with its checks (`spare-eco-frozen`,
+`spare-eco-equivalence`, `spare-eco-equivalence-on-release`,
+`spare-eco-base-layers`, `spare-eco-moved-cell-test`,
+`spare-eco-reach-test`); `make spare-eco-gated-test` and `make
+spare-eco-enable-test` show it refusing a change that splits a gate and
+mapping one that changes a gate's enable. None of these ran on release 1.6.
+The stages are described in [doc/flow.rst](doc/flow.rst) and the project
+checks in [doc/checks.rst](doc/checks.rst).
 
 The project needs the installed `signoff` command (its sign-off), the IHP
 SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout,
