@@ -266,7 +266,8 @@ at 0.5.
 .. code-block:: text
 
    z    = sat12((xd * w + 1024) >>> 11)                 for I and Q
-   wacc = clamp(wacc + (eg >>> GAIN_SHIFT), 0, 2^24 - 1)
+   wacc = clamp(wacc + (eg >>> GAIN_SHIFT), 0, 2^24 - 1)    summed, or not joined
+   wacc = wacc - (wacc >> 6)                                 joined, left out of the sum
 
 One multiplier weights I in the cycle in which the interpolant enters and Q
 in the next, both with the ``w`` of the entry cycle. A weighted interpolant
@@ -331,15 +332,24 @@ pair in the 2.94 cycles of the 40.02 Msps peak. The decisions are:
      - removed once the other polarization has delivered nothing for more
        than four sample periods (``P / 4`` core cycles)
 
+When the master's skew FIFO holds six interpolants or more, both heads leave
+in every cycle: the master's goes out alone and the other's is dropped. A
+decision that removes one head every two cycles cannot keep up with two
+polarizations at the 40 Msps peak while their heads do not pair, and the
+master's FIFO would otherwise overflow.
+
 The master for the on-time flag is held in one register, LHCP after reset.
 The role passes to the other polarization when that polarization is
-delivering and the master either has delivered nothing for more than three
-sample periods (``P / 8 + P / 16`` core cycles) or carries less than a quarter
-of the other's combining weight (``4 * w_master < w_other``). A hand-over
-therefore comes one period before the lone heads of the new master would
-expire. A polarization that returns after a restart, a delay refill or a clock
-loss is paired with the master and takes its flags, so the combined stream
-keeps its flag phase.
+delivering and the master has delivered nothing for more than three sample
+periods (``P / 8 + P / 16`` core cycles). It also passes to the other
+polarization when that polarization is delivering, its lock flag is high and
+the master has
+lost its lock flag, carries less than a quarter of the other's combining
+weight (``4 * w_master < w_other``), or carries less than half of it
+(``2 * w_master < w_other``) while the other is joined. A hand-over therefore
+comes one period before the lone heads of the new master would expire, and a
+hand-over by weight to a joined polarization leaves the flag phase of the
+combined stream as it was.
 
 In automatic mode a removed head of the master goes out alone with its own
 flag and tag, like a head in a single-polarization mode, and a removed head
@@ -355,31 +365,86 @@ one partner. Keeping the master's unpaired heads keeps its symbol sequence
 whole while the other polarization restarts, so the detector never loses a
 symbol to the pairing.
 
-Flag errors are judged from where the other polarization's interpolant of the
-master's flag lies. Each pair gives its ``dt``, and each close head of the
-other flag gives ``dt + P`` when LHCP is the older and ``dt - P`` otherwise,
-which is the position of its neighbour. These offsets are averaged in a 23-bit
-accumulator ``oacc`` with the mean ``m = oacc >>> 5``:
+The other polarization is summed into the combined sample while it is joined
+and its lock flag is high, or while the master's lock flag is low, ``c = z``
+of the master otherwise, but its tag goes with every pair, so its loops
+receive decisions throughout. A joined polarization whose lock flag falls
+therefore leaves the sum, and its gain accumulator decays instead of
+following its error, which then comes from a sum without it:
 
 .. code-block:: text
 
-   oacc = oacc + offset - m                             at each pair or close head
+   wacc = wacc - (wacc >> 6)                            at each of its decisions
 
-With right flags ``|m|`` is the residual fraction of a sample, up to
-``P / 2``, and with wrong flags it is one period less that fraction. A swap is
-sent to the interpolator of the other polarization when
-``|m| > P / 2 + P / 8 + P / 16`` (``(P >> 1) + (P >> 3) + (P >> 4)``) after at
-least 32 events. The accumulator and the event count restart at a swap, at a hand-over and whenever the polarizations
-are not paired. No further swap is sent until a pair with ``|dt| < P / 2``
-succeeds, because interpolants already between the interpolator and the
-combiner still carry the old flags. The limit leaves room for the wander of
-the mean, whose largest value with right flags and a residual of half a
-sample was 0.553 of a period (RTL of this release, 3 ms at 20 Msym/s, sample
-clocks 400 ppm apart, swaps disabled). Wrong flags therefore reach the limit
-only for residuals below about 0.31 of a sample (0.34 at ``P`` = 47, where the
-limit is 30), and above that the combiner leaves them. With a residual near 0
-the offsets of wrong flags lie near ``+P`` and ``-P`` at random, so their mean
-can stay below the limit for thousands of events before a swap.
+Summing both while the master has no lock lets a clean polarization lock on
+decisions of the sum after reset, and take the role from a faded master.
+
+Its flags are judged from where its interpolant of the master's flag lies.
+Each pair gives its ``dt``, and each close head of the other flag gives
+``dt + P`` when LHCP is the older and ``dt - P`` otherwise, which is the
+position of its neighbour. These offsets are taken in blocks of 32 events,
+and each block gives its mean ``m`` and its mean deviation ``a`` from the
+residual ``r`` (18-bit, 0 after reset):
+
+.. code-block:: text
+
+   m = sum(offset) >>> 5
+   a = sum(|offset - r|) >> 5
+   steady = |m - m_previous| <= P >> 3       never for the first block after a restart
+   far    = a > (P >> 1) + (P >> 3)
+   near   = a <= P >> 2                      with a residual learned
+          = a <= (P >> 1) + (P >> 4)         without
+   fits   = |m| <= (P >> 1) + (P >> 4)
+
+With right flags the offsets lie at the residual fraction of a sample, which
+is the same for every return of a polarization, because a restart, a clock
+loss and a delay refill by whole samples leave the feed path difference as it
+was. With wrong flags they lie one period away from it. ``L`` is the other
+polarization's lock flag, and ``swapped`` records a swap sent since the
+residual was last learned or the last restart that ended a join. The verdict of a block
+follows the first row that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - action
+   * - ``far``, ``L``, ``fits``, and no residual learned or ``swapped``
+     - ``r = m``, residual not learned, not joined
+   * - ``far``, and one of: ``L``; no residual learned and not ``fits``;
+       a residual learned, ``steady``, not ``swapped``, and the other
+       weighted at least a quarter of the master (``4 * w_other >= w_master``)
+     - swap sent to the other polarization's interpolator, ``swapped``, not joined
+   * - ``steady``, ``near``, ``L``
+     - joined; ``r = m`` without a residual learned, ``r = r + ((m - r) >>> 2)``
+       with one; the residual is learned, and ``swapped`` cleared, at the 16th
+       such block in a row
+   * - ``steady``, ``L``, ``fits``, not ``near``
+     - ``r = m``, residual not learned, not joined
+   * - any other
+     - no change
+
+The rules come from the residual's ambiguity at half a sample. There the
+stamps of right and wrong partners lie about half a period from the master's
+on either side, so no threshold on the stamps alone can tell them apart, and
+the offset that right flags keep has to be known. The timing loop of the
+other polarization locks its on-time interpolants to the decisions of the
+master's symbols, which puts them at the instant of the master's, so right
+flags are where a locked polarization's offsets settle. A residual is
+therefore learned only from a locked polarization, after 16 steady blocks in a
+row (512 events, 12.8 us at 20 Msym/s), and learned again when a locked
+polarization settles elsewhere, as after a swap that the timing loop undoes
+or a feed path change by a fraction of a sample. Without lock the stamps
+wander with the timing loop, so a swap is sent only where no residual could
+explain the offset, or once, on a steady block against a learned residual
+while the polarization carries a quarter of the master's weight or more. The
+first 16 events after a swap, and the block in progress, are discarded,
+because interpolants already between the interpolator and the combiner still
+carry the old flags. A block restarts, and the join ends, whenever the
+polarizations are not paired (automatic mode with one polarization not
+feeding, or a single-polarization mode), at a mode change and while the other
+polarization has delivered nothing for more than three sample periods. The
+residual and its learned state are kept until ``rst_n``.
 
 The wait of a lone head is counted from the last interpolant that the other
 polarization delivered, not from the head's stamp, because at 40 Msps an

@@ -197,13 +197,16 @@ The output starts once the detector has locked, the rate estimator has
 measured its bits for 16,384 core cycles (139 us) from the first bit after
 lock, and the FIFO then holds 32 bits. The bits of the window are discarded,
 and until the start ``out_clk`` stays low and ``out_data`` is 0. When the FIFO runs
-empty the bit clock stops (low). If ``out_lock[2]`` has fallen since the
-output last started, the output starts again in the same way, with a new
-window that opens with the first bit that arrives while ``out_lock[2]`` is
-high, so that it follows a new symbol rate without ``rst_n``; the bits of that
-window (2,789 at 20 Msym/s) are discarded. Otherwise it starts again once the
-FIFO holds 32 bits, at the rate already measured. If ``out_lock[2]`` falls inside a window, that window is dropped
-and a new one opens with the first bit after the flag rises again. The first
+empty the bit clock stops (low) and starts again once the FIFO holds 32 bits,
+at the rate held, with no bit discarded. Each fall of ``out_lock[2]`` after the
+first start asks for a new window, which opens with the first bit that
+arrives while ``out_lock[2]`` is high and runs while the output keeps running
+or refilling. At its end the measured rate replaces the rate held if the two
+differ by more than 1/64, so that the output follows a new symbol rate
+without ``rst_n``. Until then a higher rate overflows the FIFO and a lower one
+runs it empty. If ``out_lock[2]`` falls inside a window, that window is
+dropped and a new one opens with the first bit after the flag rises again.
+The first
 period after a start carries the value already on ``out_data`` (0 after
 reset, the last bit sent after a stop), and the FIFO's bits follow from its
 falling edge.
@@ -557,7 +560,8 @@ falls at the same edge as the flag of the polarization that stopped last.
 While one polarization stops, restarts or returns, the other polarization's
 flag and the detector flag follow their own block counts. The detector flag
 can fall for a block or two after one polarization stops or returns, while
-the weights settle.
+the weights settle. Bits can be wrong during those blocks (at most two after
+one polarization stops or returns), and no symbol is lost.
 
 A block ends with its 256th decision. A polarization's agreement reaches the
 lock detector a few cycles after the decision it belongs to, so the last

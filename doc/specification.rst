@@ -284,26 +284,39 @@ The combiner holds up to eight interpolants of each polarization in a skew
 FIFO. It pairs the two heads when their on-time flags agree and their stamps
 differ by less than one measured sample period. Where the flags differ and
 the stamps lie within half a period, the head of the other polarization is
-dropped. When the mean offset of the other polarization's interpolants of
-the master's flag lies more than eleven sixteenths of a period from the
-master's, the other polarization's interpolator is told to swap its flag, so
-the pairs take the flag of the master. The master is the polarization that carries the
-stream. It keeps the role while it delivers, and the role passes to the other
-polarization when the master stops delivering (a restart, a delay refill or
-a clock loss) or is weighted below a quarter of the other, so that a
-returning polarization pairs with the master and takes its flags, and a
-hand-over leaves the combined stream's flag phase as it was. Any other head
-that cannot be paired is removed, the older first, and a lone head is removed
-once the other polarization has delivered nothing for four sample periods. In
-automatic mode a removed head of the master still goes out alone, so the
-master's symbol sequence stays whole while the other polarization restarts.
-Pairing needs no lock, no
-count offset and no restart, so it survives a polarization restart, a change
-of alignment delay and sample clocks of different frequency. The flags are
-put right after a symbol slip in one timing loop only while the residual
-fraction is below about 0.3 of a sample (:doc:`datapath`, Combiner). The count of each
-interpolant is used only inside its own polarization, to find the sample that
-matches a returning decision.
+dropped. Any other head that cannot be paired is removed, the older first,
+and a lone head is removed once the other polarization has delivered nothing
+for four sample periods. While the master's FIFO holds six interpolants or
+more, its heads go out alone and the other's are dropped. In automatic mode a
+removed head of the master still goes out alone, so the master's symbol
+sequence stays whole while the other polarization restarts.
+
+The master is the polarization whose on-time flags the combined stream
+carries. It keeps the role while it delivers, and the role passes to the
+other polarization when the master stops delivering (a restart, a delay
+refill or a clock loss). It also passes to a locked other polarization when
+the master has lost lock, is weighted below a quarter of the other, or below
+half of it while the other is joined.
+
+The other polarization is summed into the combined sample while it is joined
+and locked, or while the master has no lock, but it is paired and receives
+decisions throughout. A joined polarization that loses its lock, as in a deep
+fade, leaves the sum and its weight decays towards zero. Its flags are
+judged in blocks of 32 pairs and close heads against the residual, the stamp offset that its
+interpolants of the master's flag keep when its flags are right. The residual
+is learned after reset from a locked polarization and kept until the next
+``rst_n``, because a restart, a delay refill and a clock loss leave the feed
+path difference as it was, and near half a sample of residual the stamps
+alone cannot tell right flags from wrong ones. A block that lies a period
+away from the residual sends the other polarization's interpolator a swap of
+its flag. A polarization that returns after a restart, a delay refill or a
+clock loss is paired with the master at once and summed only once it is
+locked and its offsets lie steady within a quarter period of the residual, so
+it takes the master's flags before it changes the combined stream, and the
+stream keeps its flag phase. Pairing needs no count offset, so it survives a
+polarization restart, a change of alignment delay and sample clocks of
+different frequency. The count of each interpolant is used only inside its own
+polarization, to find the sample that matches a returning decision.
 
 Combiner modes
 ~~~~~~~~~~~~~~
@@ -478,17 +491,19 @@ with 8 fractional bits and ``pace`` an unsigned 24-bit accumulator, so a step
 of 2^24 is one bit per core cycle. ``fill`` is the FIFO fill level (0 to 64)
 and ``e = fill - 32``. The rate estimator's window of 16,384 cycles opens with
 the first bit that arrives while the detector lock is set, after reset and
-again after an underflow if the detector lock has fallen since the output
-last started, because bits without lock arrive with the gaps
-of acquisition and of alignment delays written after reset. If the detector
-lock falls inside the window, the window closes without a result and opens
-again with the first bit after the lock is set again. Bits that arrive before
-the window has closed are discarded. Once the window has closed with ``n``
-bits counted:
+again after every fall of the detector lock, because bits without lock arrive
+with the gaps of acquisition and of alignment delays written after reset. If
+the detector lock falls inside the window, the window closes without a result
+and opens again with the first bit after the lock is set again. At the first
+start the output waits for the window, and the bits that arrive before it
+has closed are discarded. A later window runs while the output keeps running
+or refilling. Once a window has closed with ``n`` bits counted:
 
 .. code-block:: text
 
-   rate = min(n << 18, STEP_MAX << 8)               at the end of the window
+   m    = min(n << 18, STEP_MAX << 8)
+   rate = m            at the end of the first window, and of a later one
+                       when m > rate + (rate >> 6) or m + (m >> 6) < rate
    step = clamp((rate >> 8) + (e << 10), 0, STEP_MAX)   registered every cycle
    STEP_MAX = 3,355,443                             floor(2^24 / 5)
 
@@ -507,13 +522,12 @@ keeps every carry at least 5 cycles from the one before. At a carry with a
 bit presented, ``out_clk`` rises for 3 cycles, and the next bit is taken from
 the FIFO in the cycle in which ``out_clk`` falls. A carry that finds no bit
 presented (the FIFO was empty at the last falling edge) is an underflow: the
-output stops with ``out_clk`` low. If the detector lock has fallen since the
-output last started, the FIFO is emptied and the output starts again as after
-reset, with a new rate window, so that it follows a new symbol rate without
-``rst_n``. Otherwise the output starts again once the FIFO holds 32 bits, at
-the rate and integral term that it holds. A new symbol rate that comes
-without an underflow after a loss of lock, for example a higher rate that
-keeps the FIFO from running empty, is followed only by the integral term. The
+output stops with ``out_clk`` low and starts again once the FIFO holds 32
+bits, at the rate and integral term that it holds, with no bit discarded. A
+later window replaces the rate only when it has moved by more than 1/64, so
+that the rounding of ``n`` (one bit in 2,789 at 20 Msym/s) never steps a rate
+that the loop has trimmed, and a new symbol rate is followed within one
+window of the relock without ``rst_n``. The
 first period after a start carries the
 ``out_data`` that is already there (0 after reset, the last bit sent after an
 underflow), so that ``out_data`` never changes away from a falling edge.

@@ -122,6 +122,7 @@ module akikiki_core
   logic [WEIGHT_WIDTH-1:0] l_weight;
   logic [PHASE_WIDTH-1:0] l_frequency;
   logic l_swap;
+  logic l_fading;
   logic r_valid;
   logic signed [SAMPLE_WIDTH-1:0] r_i;
   logic signed [SAMPLE_WIDTH-1:0] r_q;
@@ -134,6 +135,7 @@ module akikiki_core
   logic [WEIGHT_WIDTH-1:0] r_weight;
   logic [PHASE_WIDTH-1:0] r_frequency;
   logic r_swap;
+  logic r_fading;
 
   // LHCP
   polarization u_lhcp (
@@ -152,6 +154,7 @@ module akikiki_core
     .now         (now),
     .flag_swap   (l_swap),
     .locked      (lock[0]),
+    .fading      (l_fading),
     .dec_valid   (dec_valid),
     .dec_bit     (dec_bit),
     .dec_parity  (dec_parity),
@@ -188,6 +191,7 @@ module akikiki_core
     .now         (now),
     .flag_swap   (r_swap),
     .locked      (lock[1]),
+    .fading      (r_fading),
     .dec_valid   (dec_valid),
     .dec_bit     (dec_bit),
     .dec_parity  (dec_parity),
@@ -243,6 +247,10 @@ module akikiki_core
     .r_period  (r_period),
     .l_weight  (l_weight),
     .r_weight  (r_weight),
+    .l_locked  (lock[0]),
+    .r_locked  (lock[1]),
+    .l_fading  (l_fading),
+    .r_fading  (r_fading),
     .l_swap    (l_swap),
     .r_swap    (r_swap),
     .c_valid   (c_valid),

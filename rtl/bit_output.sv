@@ -58,14 +58,10 @@ module bit_output (
       if (push) begin
         write_pointer <= write_pointer + 6'd1;
       end
-      if (state == WAIT_DATA) begin
-        read_pointer <= write_pointer;
-      end else if (pop) begin
+      if (pop) begin
         read_pointer <= read_pointer + 6'd1;
       end
-      if (state == WAIT_DATA) begin
-        fill <= '0;
-      end else if (push && !pop) begin
+      if (push && !pop) begin
         fill <= fill + 7'd1;
       end else if (pop && !push) begin
         fill <= fill - 7'd1;
@@ -76,15 +72,42 @@ module bit_output (
   // rate estimate over 16,384 cycles
   logic [WINDOW_BITS-1:0] window_count;
   logic [WINDOW_BITS:0]   bit_count;
+  logic                   window_wanted;
+  logic                   window_open;
   logic                   window_end;
 
-  assign window_end = state == MEASURE && window_count == '1;
+  assign window_end = window_open && locked && window_count == '1;
+
+  // The window opens with the first bit that comes while the detector is
+  // locked, and a loss of lock inside it drops the window, because bits without
+  // lock come with the gaps of acquisition. After the first start every fall of
+  // the lock, overflow and underflow asks for a new window, which runs while
+  // the output keeps running or refilling, because the link may have come back
+  // at a new symbol rate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_wanted <= 1'b1;
+      window_open <= 1'b0;
+    end else begin
+      if (!locked || overflow_event || underflow_event) begin
+        window_wanted <= 1'b1;
+      end else if (window_end) begin
+        window_wanted <= 1'b0;
+      end
+
+      if (!locked || window_end) begin
+        window_open <= 1'b0;
+      end else if (window_wanted && in_valid) begin
+        window_open <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_count <= '0;
       bit_count <= '0;
-    end else if (state == MEASURE) begin
+    end else if (window_open) begin
       window_count <= window_count + 1'b1;
       if (in_valid) begin
         bit_count <= bit_count + 1'b1;
@@ -125,12 +148,27 @@ module bit_output (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rate <= '0;
       pace <= '0;
-    end else if (window_end) begin
-      rate <= {bit_count, 18'h0} > {1'b0, RATE_MAX} ? RATE_MAX : 32'({bit_count, 18'h0});
     end else if (state == RUNNING) begin
       pace <= pace_sum[23:0];
+    end
+  end
+
+  // a window after the first start replaces the rate only when the rate has moved by more than
+  // 1/64, so that the rounding of the count does not step a rate that the fill loop has trimmed
+  logic [31:0] measured;
+  logic        rate_moved;
+
+  assign measured = {bit_count, 18'h0} > {1'b0, RATE_MAX} ? RATE_MAX : 32'({bit_count, 18'h0});
+  assign rate_moved = {1'b0, measured} > {1'b0, rate} + {7'd0, rate[31:6]}
+                      || {1'b0, measured} + {7'd0, measured[31:6]} < {1'b0, rate};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate <= '0;
+    end else if (window_end && (state == MEASURE || rate_moved)) begin
+      rate <= measured;
+    end else if (state == RUNNING) begin
       if (rate_sum < 0) begin
         rate <= '0;
       end else if (rate_sum > $signed({2'b00, RATE_MAX})) begin
@@ -185,26 +223,10 @@ module bit_output (
     .clk_out(out_clk)
   );
 
-  // detector lock lost since the output last started
-  logic lock_fell;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lock_fell <= 1'b0;
-    end else if (state == WAIT_DATA || state == MEASURE) begin
-      lock_fell <= 1'b0;
-    end else if (!locked) begin
-      lock_fell <= 1'b1;
-    end
-  end
-
   // start and stop
-  // The rate window opens with the first bit that comes while the detector is
-  // locked, and a loss of lock inside the window closes it unused, because bits
-  // without lock come with the gaps of acquisition. After an underflow the rate
-  // is measured again if the lock has fallen since the output started, because
-  // the link may have come back at a new symbol rate; otherwise the output
-  // refills at the rate already measured.
+  // Only the first start waits for a rate window. An underflow refills the FIFO
+  // to half full and starts again at the rate held, to avoid discarding the
+  // bits of a window when the rate has not changed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= WAIT_DATA;
@@ -223,11 +245,7 @@ module bit_output (
           end
         end
         FILLING: if (fill >= HALF) state <= RUNNING;
-        RUNNING: begin
-          if (due && !presented) begin
-            state <= lock_fell ? WAIT_DATA : FILLING;
-          end
-        end
+        RUNNING: if (due && !presented) state <= FILLING;
         default: state <= WAIT_DATA;
       endcase
     end

@@ -22,6 +22,10 @@ module combiner
   input  logic [PERIOD_WIDTH-1:0]        r_period,
   input  logic [WEIGHT_WIDTH-1:0]        l_weight,
   input  logic [WEIGHT_WIDTH-1:0]        r_weight,
+  input  logic                           l_locked,
+  input  logic                           r_locked,
+  output logic                           l_fading,
+  output logic                           r_fading,
   output logic                           l_swap,
   output logic                           r_swap,
   output logic                           c_valid,
@@ -40,11 +44,12 @@ module combiner
 
   localparam int ENTRY_WIDTH = 1 + COUNT_WIDTH + STAMP_WIDTH + 2 * SAMPLE_WIDTH;
   localparam int WAIT_WIDTH = PERIOD_WIDTH - 2;
-  localparam int JUDGED = 32;
-  localparam int JUDGED_WIDTH = $clog2(JUDGED + 1);
   localparam int OFFSET_WIDTH = PERIOD_WIDTH + 2;
-  localparam int OFFSET_SHIFT = 5;
-  localparam int ACC_WIDTH = OFFSET_WIDTH + OFFSET_SHIFT;
+  localparam int DEVIATION_WIDTH = OFFSET_WIDTH + 1;
+  localparam int BLOCK_SHIFT = 5;
+  localparam int SUM_WIDTH = DEVIATION_WIDTH + BLOCK_SHIFT + 1;
+  localparam int HOLD_EVENTS = 16;
+  localparam int HOLD_WIDTH = $clog2(HOLD_EVENTS + 1);
 
   // mode decode
   logic [1:0] mode_previous;
@@ -95,6 +100,8 @@ module combiner
   logic r_head_valid;
   logic [ENTRY_WIDTH-1:0] l_head;
   logic [ENTRY_WIDTH-1:0] r_head;
+  logic l_backlog;
+  logic r_backlog;
 
   // a fifo is emptied at a mode change and kept empty while its side is out of use
   assign l_flush = mode_change || !use_l || !l_feeding;
@@ -111,7 +118,8 @@ module combiner
     .push_data ({l_ontime, l_count, l_stamp, l_i, l_q}),
     .pop       (l_pop),
     .head_valid(l_head_valid),
-    .head_data (l_head)
+    .head_data (l_head),
+    .backlog   (l_backlog)
   );
 
   combiner_fifo #(
@@ -125,7 +133,8 @@ module combiner
     .push_data ({r_ontime, r_count, r_stamp, r_i, r_q}),
     .pop       (r_pop),
     .head_valid(r_head_valid),
-    .head_data (r_head)
+    .head_data (r_head),
+    .backlog   (r_backlog)
   );
 
   // a head is not used in the cycle its fifo is emptied
@@ -159,7 +168,10 @@ module combiner
   logic [PERIOD_WIDTH-1:0] r_period_held;
   logic [PERIOD_WIDTH-1:0] window;
   logic [PERIOD_WIDTH-1:0] handover_wait;
-  logic [PERIOD_WIDTH-1:0] offset_limit;
+  logic [PERIOD_WIDTH-1:0] far_limit;
+  logic [PERIOD_WIDTH-1:0] near_limit;
+  logic [PERIOD_WIDTH-1:0] learned_limit;
+  logic [PERIOD_WIDTH-1:0] steady_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -167,7 +179,10 @@ module combiner
       r_period_held <= PERIOD_RESET;
       window <= PERIOD_RESET;
       handover_wait <= PERIOD_RESET;
-      offset_limit <= PERIOD_RESET;
+      far_limit <= PERIOD_RESET;
+      near_limit <= PERIOD_RESET;
+      learned_limit <= PERIOD_RESET;
+      steady_limit <= PERIOD_RESET;
     end else begin
       if (l_valid) begin
         l_period_held <= l_period;
@@ -181,7 +196,10 @@ module combiner
         window <= r_period_held;
       end
       handover_wait <= (window >> 3) + (window >> 4);
-      offset_limit <= (window >> 1) + (window >> 3) + (window >> 4);
+      far_limit <= (window >> 1) + (window >> 3);
+      near_limit <= (window >> 1) + (window >> 4);
+      learned_limit <= window >> 2;
+      steady_limit <= window >> 3;
     end
   end
 
@@ -220,7 +238,6 @@ module combiner
   // the comparison is registered and acted on in the next cycle, and is stale
   // for one cycle after either head changes
   logic compare_pair;
-  logic compare_near;
   logic compare_close;
   logic compare_older;
   logic signed [OFFSET_WIDTH-1:0] compare_offset;
@@ -232,7 +249,6 @@ module combiner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_pair <= 1'b0;
-      compare_near <= 1'b0;
       compare_close <= 1'b0;
       compare_older <= 1'b0;
       compare_offset <= '0;
@@ -241,7 +257,6 @@ module combiner
       r_head_seen <= 1'b0;
     end else begin
       compare_pair <= within_period && flags_agree;
-      compare_near <= within_half;
       compare_close <= within_half && !flags_agree;
       compare_older <= l_older;
       compare_offset <= OFFSET_WIDTH'(partner_offset);
@@ -289,22 +304,44 @@ module combiner
   assign r_stopped = PERIOD_WIDTH'(r_quiet) > handover_wait;
 
   // master for the on-time flag
+  logic l_half;
+  logic r_half;
   logic l_faded;
   logic r_faded;
+  logic l_weak;
+  logic r_weak;
   logic master_l;
+  logic other_joined;
+  logic other_stopped;
+  logic other_locked;
+  logic other_faded;
+  logic master_locked;
   logic handover;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      l_half <= 1'b0;
+      r_half <= 1'b0;
       l_faded <= 1'b0;
       r_faded <= 1'b0;
     end else begin
+      l_half <= {l_weight, 1'b0} < {1'b0, r_weight};
+      r_half <= {r_weight, 1'b0} < {1'b0, l_weight};
       l_faded <= {l_weight, 2'b0} < {2'b0, r_weight};
       r_faded <= {r_weight, 2'b0} < {2'b0, l_weight};
     end
   end
 
-  assign handover = master_l ? !r_stopped && (l_stopped || l_faded) : !l_stopped && (r_stopped || r_faded);
+  // The role passes only to a locked polarization: from a master without lock, below a quarter of
+  // the other's weight, or below half of it to a joined polarization, whose flags already agree
+  // with the stream, so that the stream keeps its flag phase.
+  assign l_weak = r_locked && (!l_locked || l_faded || (l_half && other_joined));
+  assign r_weak = l_locked && (!r_locked || r_faded || (r_half && other_joined));
+  assign handover = master_l ? !r_stopped && (l_stopped || l_weak) : !l_stopped && (r_stopped || r_weak);
+  assign other_stopped = master_l ? r_stopped : l_stopped;
+  assign other_locked = master_l ? r_locked : l_locked;
+  assign other_faded = master_l ? r_faded : l_faded;
+  assign master_locked = master_l ? l_locked : r_locked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -316,7 +353,6 @@ module combiner
 
   // decision
   logic master_alone;
-  logic swap_hold;
   logic emit;
   logic emit_l;
   logic emit_r;
@@ -325,6 +361,12 @@ module combiner
   logic l_remove;
   logic r_remove;
   logic flag_error;
+  logic master_backlog;
+
+  // A master that falls behind sends its heads alone and drops the other's, two heads a cycle,
+  // because a decision that removes one head every two cycles cannot keep up with two
+  // polarizations at the peak rate while their heads do not pair.
+  assign master_backlog = master_l ? l_backlog : r_backlog;
 
   // in automatic mode a removed head of the master still goes out alone
   assign master_alone = mode == MODE_AUTO;
@@ -334,12 +376,15 @@ module combiner
     r_pop = 1'b0;
     emit_l = 1'b0;
     emit_r = 1'b0;
-    swap_l = 1'b0;
-    swap_r = 1'b0;
     l_remove = 1'b0;
     r_remove = 1'b0;
     if (paired) begin
-      if (l_live && r_live) begin
+      if (master_backlog) begin
+        l_pop = l_live;
+        r_pop = r_live;
+        emit_l = master_l && l_live && master_alone;
+        emit_r = !master_l && r_live && master_alone;
+      end else if (l_live && r_live) begin
         if (!compare_fresh) begin
           // wait for the comparison of the new heads
         end else if (compare_pair) begin
@@ -347,13 +392,9 @@ module combiner
           r_pop = 1'b1;
           emit_l = 1'b1;
           emit_r = 1'b1;
-          swap_l = flag_error && !master_l && !swap_hold;
-          swap_r = flag_error && master_l && !swap_hold;
         end else if (compare_close) begin
           l_pop = !master_l;
           r_pop = master_l;
-          swap_l = flag_error && !master_l && !swap_hold;
-          swap_r = flag_error && master_l && !swap_hold;
         end else begin
           l_remove = compare_older;
           r_remove = !compare_older;
@@ -381,57 +422,188 @@ module combiner
   end
 
   assign emit = emit_l || emit_r;
+  assign swap_l = flag_error && !master_l;
+  assign swap_r = flag_error && master_l;
 
-  // no second swap until a close pair succeeds, because interpolants already
-  // in flight still carry the old flags
+  // Flag judgement. The other polarization's partner offsets are judged in blocks of 32 events
+  // against the residual, the offset that its interpolants of the master's flag keep once both
+  // timing loops settle. The residual is learned from steady blocks and kept through restarts,
+  // refills and clock losses, because near half a sample of residual the stamps alone cannot tell
+  // right flags from wrong ones.
+  logic judged_event;
+  logic [HOLD_WIDTH-1:0] hold_count;
+  logic restart;
+  logic signed [OFFSET_WIDTH-1:0] residual;
+  logic learned;
+  logic signed [DEVIATION_WIDTH-1:0] residual_difference;
+  logic event_seen;
+  logic signed [OFFSET_WIDTH-1:0] event_offset;
+  logic [DEVIATION_WIDTH-1:0] event_deviation;
+  logic signed [SUM_WIDTH-1:0] offset_sum;
+  logic [SUM_WIDTH-1:0] deviation_sum;
+  logic signed [SUM_WIDTH-1:0] offset_total;
+  logic [SUM_WIDTH-1:0] deviation_total;
+  logic [BLOCK_SHIFT-1:0] block_count;
+  logic block_done;
+  logic signed [OFFSET_WIDTH-1:0] block_mean;
+  logic [DEVIATION_WIDTH-1:0] block_deviation;
+
+  assign judged_event = (emit_l && emit_r) || (l_live && r_live && compare_fresh && compare_close);
+  assign restart = !paired || mode_change || other_stopped || hold_count != '0 || flag_error;
+  assign residual_difference = DEVIATION_WIDTH'(compare_offset) - DEVIATION_WIDTH'(residual);
+  assign offset_total = offset_sum + SUM_WIDTH'(event_offset);
+  assign deviation_total = deviation_sum + SUM_WIDTH'(event_deviation);
+
+  // events after a swap still carry the old flags from the interpolants in flight
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      swap_hold <= 1'b0;
-    end else if (!paired || (emit_l && emit_r && compare_near)) begin
-      swap_hold <= 1'b0;
-    end else if (swap_l || swap_r) begin
-      swap_hold <= 1'b1;
+      hold_count <= '0;
+    end else if (flag_error) begin
+      hold_count <= HOLD_WIDTH'(HOLD_EVENTS);
+    end else if (!paired) begin
+      hold_count <= '0;
+    end else if (judged_event && hold_count != '0) begin
+      hold_count <= hold_count - 1'b1;
     end
   end
 
-  // Flag errors are judged from the mean offset over pairs and close heads of the other flag,
-  // because single stamps and the timing loops wander too far near a residual of half a sample.
-  // The limit of eleven sixteenths of a period leaves room for the wander of the mean there.
-  logic judged_event;
-  logic signed [ACC_WIDTH-1:0] offset_acc;
-  logic signed [OFFSET_WIDTH-1:0] offset_mean;
-  logic [OFFSET_WIDTH-1:0] offset_size;
-  logic [JUDGED_WIDTH-1:0] judged;
-
-  assign judged_event = (emit_l && emit_r) || (l_live && r_live && compare_fresh && compare_close);
-  assign offset_mean = OFFSET_WIDTH'(offset_acc >>> OFFSET_SHIFT);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_seen <= 1'b0;
+      event_offset <= '0;
+      event_deviation <= '0;
+    end else begin
+      event_seen <= judged_event && !restart;
+      event_offset <= compare_offset;
+      event_deviation <= residual_difference < 0 ? DEVIATION_WIDTH'(-residual_difference) : DEVIATION_WIDTH'(residual_difference);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset_acc <= '0;
-      judged <= '0;
-    end else if (!paired || swap_hold || swap_l || swap_r || handover) begin
-      offset_acc <= '0;
-      judged <= '0;
-    end else if (judged_event) begin
-      offset_acc <= offset_acc + ACC_WIDTH'(compare_offset) - ACC_WIDTH'(offset_mean);
-      if (judged != JUDGED_WIDTH'(JUDGED)) begin
-        judged <= judged + 1'b1;
+      offset_sum <= '0;
+      deviation_sum <= '0;
+      block_count <= '0;
+      block_done <= 1'b0;
+      block_mean <= '0;
+      block_deviation <= '0;
+    end else if (restart) begin
+      offset_sum <= '0;
+      deviation_sum <= '0;
+      block_count <= '0;
+      block_done <= 1'b0;
+    end else begin
+      block_done <= event_seen && block_count == '1;
+      if (event_seen) begin
+        block_count <= block_count + 1'b1;
+        if (block_count == '1) begin
+          offset_sum <= '0;
+          deviation_sum <= '0;
+          block_mean <= OFFSET_WIDTH'(offset_total >>> BLOCK_SHIFT);
+          block_deviation <= DEVIATION_WIDTH'(deviation_total >> BLOCK_SHIFT);
+        end else begin
+          offset_sum <= offset_total;
+          deviation_sum <= deviation_total;
+        end
       end
     end
   end
 
-  // the judgement is registered, and waits for a full set of events after each restart of the mean
+  // verdict of each block
+  logic signed [OFFSET_WIDTH-1:0] previous_mean;
+  logic previous_valid;
+  logic signed [OFFSET_WIDTH:0] mean_change;
+  logic signed [OFFSET_WIDTH:0] residual_change;
+  logic signed [OFFSET_WIDTH:0] steady_bound;
+  logic signed [OFFSET_WIDTH-1:0] residual_bound;
+  logic steady;
+  logic far;
+  logic near;
+  logic plausible;
+  logic [3:0] trust;
+  logic swapped;
+
+  assign mean_change = (OFFSET_WIDTH + 1)'(block_mean) - (OFFSET_WIDTH + 1)'(previous_mean);
+  assign residual_change = (OFFSET_WIDTH + 1)'(block_mean) - (OFFSET_WIDTH + 1)'(residual);
+  assign steady_bound = $signed({3'b000, steady_limit});
+  assign residual_bound = $signed({2'b00, near_limit});
+  assign steady = previous_valid && mean_change <= steady_bound && mean_change >= -steady_bound;
+  assign far = block_deviation > DEVIATION_WIDTH'(far_limit);
+  assign near = block_deviation <= DEVIATION_WIDTH'(learned ? learned_limit : near_limit);
+  assign plausible = block_mean <= residual_bound && block_mean >= -residual_bound;
+
+  // A far block swaps the flags, except while no residual is learned and the block's offset can
+  // itself be a residual, and except after a swap that the timing loop has undone, which shows
+  // that the residual has moved. Both then learn the residual again. Without lock the stamps
+  // wander with the timing loop, so nothing is learned and a swap is sent only where no residual
+  // could explain the offset, or once, on a steady block against a learned residual while the
+  // polarization is not faded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset_size <= '0;
+      previous_mean <= '0;
+      previous_valid <= 1'b0;
+      residual <= '0;
+      learned <= 1'b0;
+      trust <= '0;
+      swapped <= 1'b0;
+      other_joined <= 1'b0;
       flag_error <= 1'b0;
-    end else begin
-      offset_size <= offset_mean < 0 ? OFFSET_WIDTH'(-offset_mean) : OFFSET_WIDTH'(offset_mean);
-      flag_error <= judged == JUDGED_WIDTH'(JUDGED) && offset_size > OFFSET_WIDTH'(offset_limit)
-                    && !swap_l && !swap_r;
+    end else if (restart) begin
+      previous_valid <= 1'b0;
+      trust <= '0;
+      flag_error <= 1'b0;
+      if (!paired || mode_change || other_stopped) begin
+        other_joined <= 1'b0;
+        swapped <= 1'b0;
+      end
+    end else if (block_done) begin
+      previous_mean <= block_mean;
+      previous_valid <= 1'b1;
+      if (far && other_locked && plausible && (!learned || swapped)) begin
+        other_joined <= 1'b0;
+        trust <= '0;
+        residual <= block_mean;
+        learned <= 1'b0;
+      end else if (far && (other_locked || (!learned && !plausible) || (learned && steady && !swapped && !other_faded))) begin
+        other_joined <= 1'b0;
+        trust <= '0;
+        flag_error <= 1'b1;
+        swapped <= 1'b1;
+      end else if (near && steady && other_locked) begin
+        other_joined <= 1'b1;
+        if (trust != '1) begin
+          trust <= trust + 1'b1;
+        end else begin
+          learned <= 1'b1;
+          swapped <= 1'b0;
+        end
+        if (learned) begin
+          residual <= residual + OFFSET_WIDTH'(residual_change >>> 2);
+        end else begin
+          residual <= block_mean;
+        end
+      end else if (steady && other_locked && plausible && !near) begin
+        other_joined <= 1'b0;
+        trust <= '0;
+        residual <= block_mean;
+        learned <= 1'b0;
+      end else begin
+        trust <= '0;
+      end
     end
   end
+
+  // The other polarization is summed while it is joined and locked, so that one that fades to
+  // noise leaves the sum once its lock falls, and its weight decays meanwhile. While the master
+  // has no lock the other is summed as well, so that a clean polarization can lock on decisions
+  // of the sum and take the role from a faded master.
+  logic other_summed;
+  logic other_fading;
+
+  assign other_summed = (other_joined && other_locked) || !master_locked;
+  assign other_fading = other_joined && !other_summed;
+  assign l_fading = !master_l && other_fading;
+  assign r_fading = master_l && other_fading;
 
   // combined sample
   logic signed [SAMPLE_WIDTH:0] sum_i;
@@ -443,10 +615,10 @@ module combiner
   assign sum_q = (SAMPLE_WIDTH + 1)'(l_head_q) + (SAMPLE_WIDTH + 1)'(r_head_q);
 
   always_comb begin
-    if (emit_l && emit_r) begin
+    if (emit_l && emit_r && other_summed) begin
       combined_i = saturate(sum_i);
       combined_q = saturate(sum_q);
-    end else if (emit_l) begin
+    end else if (emit_l && (master_l || !emit_r)) begin
       combined_i = l_head_i;
       combined_q = l_head_q;
     end else begin

@@ -9,7 +9,8 @@ module combiner_fifo #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic             head_valid,
-  output logic [WIDTH-1:0] head_data
+  output logic [WIDTH-1:0] head_data,
+  output logic             backlog
 );
 
   localparam int FILL_WIDTH = $clog2(DEPTH + 1);
@@ -23,6 +24,7 @@ module combiner_fifo #(
 
   assign head_valid = fill != '0;
   assign head_data = entry[0];
+  assign backlog = fill >= FILL_WIDTH'(DEPTH - 2);
 
   assign taken = pop && head_valid;
   assign accepted = push && (fill != FILL_WIDTH'(DEPTH) || taken);

@@ -14,6 +14,7 @@ module gain_tracker
   input  logic                           gain_valid,
   input  logic signed [23:0]             gain_error,
   input  logic [3:0]                     gain_shift,
+  input  logic                           fading,
 
   output logic                           out_valid,
   output logic signed [SAMPLE_WIDTH-1:0] out_i,
@@ -25,17 +26,23 @@ module gain_tracker
 );
 
   localparam int ACCUMULATOR_WIDTH = 24;
+  localparam int DECAY_SHIFT = 6;
   localparam int PARTIAL_WIDTH = SAMPLE_WIDTH + 6;
   localparam int SUM_WIDTH = SAMPLE_WIDTH + WEIGHT_WIDTH + 2;
 
   // weight accumulator
 
   logic [ACCUMULATOR_WIDTH-1:0]        accumulator;
+  logic signed [ACCUMULATOR_WIDTH+1:0] accumulator_step;
   logic signed [ACCUMULATOR_WIDTH+1:0] accumulator_sum;
   logic [ACCUMULATOR_WIDTH-1:0]        accumulator_next;
   logic [WEIGHT_WIDTH-1:0]             weight_next;
 
-  assign accumulator_sum = $signed({2'b00, accumulator}) + (ACCUMULATOR_WIDTH + 2)'(gain_error >>> gain_shift);
+  // A polarization left out of the sum after its lock fell gets its error from a sum without
+  // it, so its weight decays towards zero instead, by 1/64 at each decision.
+  assign accumulator_step = fading ? -$signed({2'b00, accumulator >> DECAY_SHIFT})
+                                   : (ACCUMULATOR_WIDTH + 2)'(gain_error >>> gain_shift);
+  assign accumulator_sum = $signed({2'b00, accumulator}) + accumulator_step;
 
   always_comb begin
     if (accumulator_sum < 0) begin

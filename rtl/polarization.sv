@@ -17,6 +17,7 @@ module polarization
   input  logic [CYCLE_WIDTH-1:0]         now,
   input  logic                           flag_swap,
   input  logic                           locked,
+  input  logic                           fading,
 
   input  logic                           dec_valid,
   input  logic                           dec_bit,
@@ -170,6 +171,7 @@ module polarization
     .in_stamp   (xd_stamp),
     .gain_valid (gain_valid),
     .gain_error (gain_error),
+    .fading     (fading),
     .gain_shift (gain_shift),
     .out_valid  (z_valid),
     .out_i      (z_i),

@@ -85,10 +85,28 @@ module tb_bit_output;
     out_data_seen = out_data;
   end
 
+  // bits that arrive after the input returns, and their order at the output
+  bit track_return = 1'b0;
+  bit returned [$];
+  int returned_count = 0;
+  int returned_pushed = 0;
+  int returned_out = 0;
+  int returned_errors = 0;
+  longint bit32_cycle = -1;
+  always @(posedge clk) if (track_return) begin
+    if (in_valid) begin
+      returned.push_back(in_bit);
+      returned_count++;
+      if (returned_count == 32) bit32_cycle = cycle;
+    end
+    if (dut.push) returned_pushed++;
+  end
+
   // data at each rising edge: the first period after a start repeats out_data
   bit expect_filler = 1'b1;
   int bits_out = 0;
   int bit_errors = 0;
+  int rises = 0;
   realtime first_rise = 0;
   realtime last_rise = 0;
   int rises_in_window = 0;
@@ -101,7 +119,12 @@ module tb_bit_output;
     end else begin
       if (out_data !== accepted.pop_front()) bit_errors++;
       bits_out++;
+      if (track_return) begin
+        if (returned.size() == 0 || out_data !== returned.pop_front()) returned_errors++;
+        returned_out++;
+      end
     end
+    rises++;
     if (window_open) begin
       if (rises_in_window == 0) first_rise = $realtime;
       last_rise = $realtime;
@@ -146,6 +169,81 @@ module tb_bit_output;
     // the fill level moves by a bit or two across a window
     if (ppm > 3.0e6 / rises_in_window || ppm < -3.0e6 / rises_in_window)
       fail($sformatf("%s: mean rate %0.1f ppm from the input", name, ppm));
+  endtask
+
+  // rate register against the input rate
+  function automatic real rate_error_ppm();
+    real expected;
+    expected = symbol_rate_mhz * core_period_ns / 1000.0 * 4294967296.0;
+    return (real'(dut.rate) / expected - 1.0) * 1.0e6;
+  endfunction
+
+  function automatic bit rate_near(input real limit_ppm);
+    return rate_error_ppm() < limit_ppm && rate_error_ppm() > -limit_ppm;
+  endfunction
+
+  // the rate window loads within 0.2% of the input, a whole window after it can open
+  localparam int RATE_LIMIT_CYCLES = 16500;
+  task automatic check_rate(input string name, input int already_waited);
+    int waited;
+    waited = already_waited;
+    while (!rate_near(2000.0) && waited < RATE_LIMIT_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited < RATE_LIMIT_CYCLES) begin
+      $display("%s: rate register within %0.0f ppm of the input %0d cycles after the window could open",
+               name, rate_error_ppm(), waited);
+    end else begin
+      fail($sformatf("%s: rate register still %0.0f ppm from the input %0d cycles after the window could open",
+                     name, rate_error_ppm(), waited));
+    end
+  endtask
+
+  // input returns to an empty FIFO
+  int rises_at_return;
+  task automatic start_return();
+    if (accepted.size() != 0 || fill !== 0) fail($sformatf("FIFO not empty before the return (fill %0d)", fill));
+    returned.delete();
+    returned_count = 0;
+    returned_pushed = 0;
+    returned_out = 0;
+    returned_errors = 0;
+    bit32_cycle = -1;
+    rises_at_return = rises;
+    track_return = 1'b1;
+  endtask
+
+  // out_clk must rise within a bit period and 8 cycles of the 32nd bit after the return
+  task automatic check_restart(input string name);
+    int limit;
+    int waited;
+    limit = int'(1000.0 / (symbol_rate_mhz * core_period_ns)) + 8;
+    wait (returned_count >= 32);
+    if (rises != rises_at_return) fail($sformatf("%s: out_clk ran before 32 bits had arrived", name));
+    waited = 0;
+    while (rises == rises_at_return && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    #2;
+    if (rises == rises_at_return) begin
+      fail($sformatf("%s: out_clk still low %0d cycles after the 32nd bit", name, waited));
+    end else begin
+      $display("%s: out_clk rose %0d cycles after the 32nd bit (limit %0d)", name, rise_cycle - bit32_cycle, limit);
+      if (rise_cycle < bit32_cycle || rise_cycle - bit32_cycle > limit) begin
+        fail($sformatf("%s: out_clk rose %0d cycles after the 32nd bit", name, rise_cycle - bit32_cycle));
+      end
+    end
+  endtask
+
+  // every bit after the return is accepted and sent in order
+  task automatic end_return(input string name);
+    track_return = 1'b0;
+    $display("%s: %0d of %0d bits after the return accepted, %0d sent, %0d out of order",
+             name, returned_pushed, returned_count, returned_out, returned_errors);
+    if (returned_pushed != returned_count) fail($sformatf("%s: %0d bits after the return discarded", name, returned_count - returned_pushed));
+    if (returned_errors != 0 || returned_out < returned_count / 2) fail($sformatf("%s: bits after the return not sent in order", name));
   endtask
 
   task automatic restart(input real period_ns, input real rate_mhz);
@@ -200,29 +298,87 @@ module tb_bit_output;
     measure(300.0, "after restart");
     if (underflows != 0 || overflows != 0) fail("FIFO events after the restart");
 
-    // input and lock lost, then a new symbol rate without rst_n
+    // input and lock lost for 100 us, back at the same rate
+    locked = 1'b0;
+    source_on = 1'b0;
+    #100_000;
+    underflows = 0;
+    start_return();
+    source_on = 1'b1;
+    locked = 1'b1;
+    check_restart("same rate after 100 us");
+    #400_000;
+    end_return("same rate after 100 us");
+    $display("same rate after 100 us: rate register %0.0f ppm from the input", rate_error_ppm());
+    overflows = 0;
+    underflows = 0;
+    measure(500.0, "20 Msym/s after 100 us without lock");
+    if (overflows != 0 || underflows != 0) fail($sformatf("%0d overflows, %0d underflows after 100 us without lock", overflows, underflows));
+
+    // 200 us without input or lock, back at half the rate
+    locked = 1'b0;
+    source_on = 1'b0;
+    #200_000;
+    symbol_rate_mhz = 10.0;
+    underflows = 0;
+    start_return();
+    source_on = 1'b1;
+    check_restart("half the rate after 200 us");
+    #16_000;
+    locked = 1'b1;
+    check_rate("half the rate after 200 us", 0);
+    $display("half the rate after 200 us: %0d underflows before the rate was loaded", underflows);
+    #400_000;
+    end_return("half the rate after 200 us");
+    overflows = 0;
+    underflows = 0;
+    measure(1000.0, "10 Msym/s after 200 us without lock");
+    if (overflows != 0 || underflows != 0) fail($sformatf("%0d overflows, %0d underflows at 10 Msym/s", overflows, underflows));
+
+    // lock lost for 2 us with the input stopped, back at twice the rate
+    overflows = 0;
+    underflows = 0;
+    locked = 1'b0;
+    source_on = 1'b0;
+    #2000;
+    symbol_rate_mhz = 20.0;
+    source_on = 1'b1;
+    locked = 1'b1;
+    check_rate("twice the rate after 2 us", 0);
+    $display("twice the rate after 2 us: %0d overflows before the rate was loaded", overflows);
+
+    // The fill level falls from 64 and passes below 32 by about 4 bits before
+    // it settles, so the rate is measured 2 ms after the load.
+    #2_000_000;
+    if (underflows != 0) fail($sformatf("%0d underflows after 2 us without lock", underflows));
+    overflows = 0;
+    measure(1000.0, "20 Msym/s after 2 us without lock");
+    if (overflows != 0 || underflows != 0) fail($sformatf("%0d overflows, %0d underflows after 2 us without lock", overflows, underflows));
+
+    // input and lock lost, then 8 Msym/s before the detector locks again
     locked = 1'b0;
     source_on = 1'b0;
     wait (underflow_event);
     #20_000;
     symbol_rate_mhz = 8.0;
+    start_return();
     source_on = 1'b1;
+    check_restart("8 Msym/s without lock");
     #50_000;
-    if (running || out_clk !== 1'b0) fail("output ran before the detector locked again");
+    if (rate_near(100000.0)) fail("rate measured before the detector locked again");
     locked = 1'b1;
     #(5000 * core_period_ns);
-    if (running) fail("output ran inside the rate window");
+    if (rate_near(100000.0)) fail("rate loaded inside the window");
 
-    // a loss of lock inside the window closes it
+    // a loss of lock inside the window drops it
     locked = 1'b0;
     #(2000 * core_period_ns);
     locked = 1'b1;
-    started = $realtime;
-    wait (running);
-    $display("output started %0.1f us after lock returned", ($realtime - started) / 1000.0);
-    if ($realtime - started < 16384 * core_period_ns) fail("started before a whole window after lock returned");
-    if (fill !== 7'd32) fail($sformatf("started at fill %0d at 8 Msym/s", fill));
-    #300_000;
+    repeat (16300) @(posedge clk);
+    if (rate_near(100000.0)) fail("rate loaded before a whole window after the lock returned");
+    check_rate("8 Msym/s after a dropped window", 16300);
+    #400_000;
+    end_return("8 Msym/s without lock");
     overflows = 0;
     underflows = 0;
     measure(1000.0, "8 Msym/s after running dry");
@@ -237,12 +393,37 @@ module tb_bit_output;
     source_on = 1'b1;
     #20_000;
     locked = 1'b1;
-    wait (running);
-    #300_000;
+    check_rate("20 Msym/s after running dry", 0);
+    #2_000_000;
     overflows = 0;
     underflows = 0;
     measure(1000.0, "20 Msym/s after running dry");
     if (overflows != 0 || underflows != 0) fail($sformatf("%0d overflows, %0d underflows at 20 Msym/s", overflows, underflows));
+
+    // lock back before the input, so the window waits for the first bit
+    locked = 1'b0;
+    source_on = 1'b0;
+    wait (underflow_event);
+    #20_000;
+    locked = 1'b1;
+    #50_000;
+    symbol_rate_mhz = 16.0;
+    source_on = 1'b1;
+    check_rate("16 Msym/s after the lock", 0);
+
+    // a fall of the lock in the last cycle of a window drops it
+    locked = 1'b0;
+    symbol_rate_mhz = 12.0;
+    #(2000 * core_period_ns);
+    @(negedge clk) locked = 1'b1;
+    do @(posedge clk); while (in_valid !== 1'b1);
+    repeat (16383) @(posedge clk);
+    @(negedge clk) locked = 1'b0;
+    @(negedge clk) locked = 1'b1;
+    repeat (100) @(posedge clk);
+    if (rate_near(100000.0)) fail("rate loaded from a window whose last cycle was without lock");
+    check_rate("12 Msym/s after a window dropped in its last cycle", 100);
+    #300_000;
 
     // a flood overflows
     @(negedge clk) flood = 1'b1;
@@ -306,7 +487,7 @@ module tb_bit_output;
   end
 
   initial begin
-    #20_000_000;
+    #40_000_000;
     $display("FAIL bit_output: time-out");
     $finish;
   end

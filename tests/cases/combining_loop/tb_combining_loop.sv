@@ -18,6 +18,7 @@ module tb_combining_loop;
   logic [19:0] now = '0;
   logic flag_swap = 1'b0;
   logic locked = 1'b0;
+  logic fading = 1'b0;
   logic dec_valid = 1'b0;
   logic dec_bit = 1'b0;
   logic dec_parity = 1'b0;

@@ -14,6 +14,7 @@ module tb_gain_tracker;
   logic gain_valid = 1'b0;
   logic signed [23:0] gain_error = '0;
   logic [3:0] gain_shift = 4'd8;
+  logic fading = 1'b0;
   logic out_valid;
   logic signed [11:0] out_i;
   logic signed [11:0] out_q;
@@ -67,7 +68,9 @@ module tb_gain_tracker;
         item.stamp = in_stamp;
         pending.push_back(item);
       end
-      if (gain_valid) begin
+      if (gain_valid && fading) begin
+        accumulator_model -= accumulator_model >> 6;
+      end else if (gain_valid) begin
         accumulator_model += longint'(gain_error) >>> gain_shift;
         if (accumulator_model < 0) accumulator_model = 0;
         if (accumulator_model > 64'hFFFFFF) accumulator_model = 64'hFFFFFF;
@@ -170,6 +173,16 @@ module tb_gain_tracker;
     run(4500, 4, 500000, 3000000);
     run(1500, 0, -8388608, 0);
     boundaries();
+
+    // a fading polarization's weight decays whatever the error, here from full weight
+    run(3000, 0, 8388607, 0);
+    fading = 1'b1;
+    run(3000, 0, 8388607, 0);
+    if (weight > 12'd8) begin
+      $error("weight %0d after decisions while fading", weight);
+      errors++;
+    end
+    fading = 1'b0;
 
     repeat (LATENCY + 2) @(negedge clk);
     if (pending.size() != 0) begin
