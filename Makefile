@@ -502,17 +502,15 @@ release-check:
 	$(PIN_THREADS) signoff run $(CHIP_CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD) \
 	  -D trellis_signoff=$(SIGNOFF_OUT)/trellis --out $(CHIP_SIGNOFF)-release --release
 
-# The bench on release 1.5's RTL, which is rtl/ at tag v1.5 (commit ca2aa69) with that commit's
-# eco/frequency-bound/rtl.patch: exactly the runs in tests/cases/previous_release/failures.txt must
-# fail, each on a fault that this release mends.
-PREVIOUS_RELEASE_COMMIT := ca2aa69
+# The bench on release 1.6's RTL, which is rtl/ at tag v1.6 (commit 4e01400): exactly the runs in
+# tests/cases/previous_release/failures.txt must fail, each on a fault that this release mends.
+PREVIOUS_RELEASE_COMMIT := 4e01400
 PREVIOUS_RELEASE := build/previous_release
 
 previous-release-bench:
 	rm -rf $(PREVIOUS_RELEASE)
 	mkdir -p $(PREVIOUS_RELEASE)/src
-	git archive $(PREVIOUS_RELEASE_COMMIT) rtl eco/frequency-bound/rtl.patch | tar -x -C $(PREVIOUS_RELEASE)/src
-	patch -d $(PREVIOUS_RELEASE)/src -p1 < $(PREVIOUS_RELEASE)/src/eco/frequency-bound/rtl.patch
+	git archive $(PREVIOUS_RELEASE_COMMIT) rtl | tar -x -C $(PREVIOUS_RELEASE)/src
 	cp -r design.json tb signoff doc model $(PREVIOUS_RELEASE)/src/
 	! (cd $(PREVIOUS_RELEASE)/src && $(PIN_THREADS) signoff run signoff/akikiki.toml -j $(THREADS) --only design,bench \
 	  --out $(abspath $(PREVIOUS_RELEASE))/bench) > $(PREVIOUS_RELEASE)/bench.log 2>&1
