@@ -458,3 +458,79 @@ RTL.
      - stated in the datapath chapter; the polarization is unlocked for
        longer than that after a start
      - none (no bench run between 5.4 and 8.2 Msym/s)
+
+Review of the release 1.7 rules
+-------------------------------
+
+Release 1.7 changes the rules of the combiner's flag judgement, its master
+role and its sum, the gain tracker's weight outside the sum, and the bit
+output's restart and rate windows. A reviewer who had the requirements, the
+plan and the changed chapters, read only, worked the cases through the rules
+by hand and with a small script of arithmetic. The reviewer did not run the
+bench, the model or the RTL. V1 to V3 and V5 were found on a draft, and the
+rules were changed before the release was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - A faded master with the other polarization not joined (after its
+       return, or a fade of both): the sum is the master's noise, the other
+       agrees with about half of the decisions and never locks, and every
+       hand-over but the one on a stop needs its lock.
+     - high
+     - while the master's lock flag is low the other polarization is summed
+       as well, so it locks on the sum and takes the role by the lock rule
+     - the bench's master fade (``test=fade``)
+   * - V2
+     - A residual that moves by a fraction of a sample without ``rst_n``
+       (a feed path change that is not a whole number of samples, or a new
+       symbol rate): offsets between a quarter and five eighths of a period
+       from the learned residual neither join nor swap, until ``rst_n``.
+     - high
+     - a steady block from a locked polarization whose mean could be a
+       residual, but not near the learned one, learns the residual again
+     - none (no bench run moves the residual by a fraction)
+   * - V3
+     - The draft summed both polarizations until the other first joined
+       after reset, so one that arrived after the output had started (held
+       in soft reset, or its clock not yet running) was summed unlocked at
+       a rotating phase.
+     - medium
+     - replaced by the rule of V1, which sums both only while the master
+       has no lock
+     - the bench's ``test=restart`` (RHCP joins late)
+   * - V4
+     - A polarization paired but not summed follows an error from a sum
+       without it, so a steady bias (10 dB, +47 on the error) drives its
+       weight to 4,095 in about 0.36 ms, and the sum steps by 3.3 times
+       when it joins.
+     - medium
+     - none: holding its weight broke the symmetry of the exact run, where
+       both polarizations carry the same samples. Listed in the bench's
+       pending items. A joined polarization out of the sum after its lock
+       fell decays its weight instead
+     - none
+   * - V5
+     - A new symbol rate that keeps every lock flag high (a sample clock
+       that changes with the symbol rate without a gap) is never measured,
+       and the integral term takes about 24 ms to follow it.
+     - medium
+     - an overflow or an underflow of the output FIFO also opens a rate
+       window
+     - the bit output's unit test (a step to twice the rate)
+   * - V6
+     - The rules rested on values the chapters did not give: the reset value
+       of the residual, the first block after a restart, what ends a pair,
+       how the limits round, how the swap row groups, and blocks of pairs
+       against events.
+     - low
+     - the datapath chapter (Combiner) gives each as a formula with its
+       reset value, and the specification counts events
+     - none

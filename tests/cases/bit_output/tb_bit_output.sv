@@ -355,6 +355,27 @@ module tb_bit_output;
     measure(1000.0, "20 Msym/s after 2 us without lock");
     if (overflows != 0 || underflows != 0) fail($sformatf("%0d overflows, %0d underflows after 2 us without lock", overflows, underflows));
 
+    // the rate halves with the lock held: the first underflow opens a window
+    underflows = 0;
+    symbol_rate_mhz = 10.0;
+    wait (underflows != 0);
+    check_rate("half the rate with the lock held", 0);
+    #2_000_000;
+    overflows = 0;
+    underflows = 0;
+    measure(1000.0, "10 Msym/s with the lock held");
+    if (overflows != 0 || underflows != 0) fail($sformatf("%0d overflows, %0d underflows at 10 Msym/s with the lock held", overflows, underflows));
+
+    // and back to twice the rate with the lock held: the first overflow opens a window
+    symbol_rate_mhz = 20.0;
+    wait (overflows != 0);
+    check_rate("twice the rate with the lock held", 0);
+    #2_000_000;
+    overflows = 0;
+    underflows = 0;
+    measure(1000.0, "20 Msym/s with the lock held");
+    if (overflows != 0 || underflows != 0) fail($sformatf("%0d overflows, %0d underflows at 20 Msym/s with the lock held", overflows, underflows));
+
     // input and lock lost, then 8 Msym/s before the detector locks again
     locked = 1'b0;
     source_on = 1'b0;
