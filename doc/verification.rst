@@ -123,7 +123,7 @@ judges no bits (see Exact run).
        RHCP 37.3 samples behind, delays 37 and 0; then both at Eb/N0 26 dB
        dropped to 8 LSB with 0.5 LSB of noise until both weights read
        4,095, and back to 300 LSB in one step
-     - 1 ms of output after lock, 60 us after the return, the mean bit rate between the first and
+     - 1 ms of output after lock, 60 us of bits sent from the return on, the mean bit rate between the first and
        last rising edge of the window (``FIGURE msym_per_s``), FIFO events,
        ``STATUS``, weights, frequency words, ``OUTPUT.FILL``
      - clean; mean rate no more than 100 ppm below the symbol rate; no
@@ -152,13 +152,20 @@ judges no bits (see Exact run).
      - LHCP alone, then RHCP started late on a clock 50 ppm from LHCP;
        each polarization's soft reset set and released; RHCP reset and
        released with a delay of 237, LHCP with its feed moved to a delay of
-       337; ``RHCP_DELAY`` rewritten from 237 to 637 while both run
+       337; ``RHCP_DELAY`` rewritten from 237 to 637 while both run; started
+       afresh at a feed difference of -50.586 samples (delay 51) on clocks
+       at +40 and -30 ppm, LHCP soft reset eight times for 30 us, then after
+       a reset RHCP's delay rewritten from 6 to 557 with its feed path
+       shortened by 551 samples at the frame's 48th SCLK edge
      - lock flags, ``STATUS``, weights, the stream on one polarization and
        after the release, a capture after each release
      - clean on one polarization and after each release; lock and feeding
        back; both weights at least 128; capture of 512 words each, cophased;
        the long releases and the first 15 us after the delay write judged
-       clean with ``out_clk`` never stopped for 8 symbols and no FIFO event
+       clean with ``out_clk`` never stopped for 8 symbols and no FIFO event;
+       at each of the eight returns and at the refill no bit lost and no
+       ``out_clk`` stop, and clean from 512 symbols (two lock blocks) after
+       the return
    * - ``test=clockloss``
      - each sample clock stopped for 1 us; the LHCP clock stopped 3 us into
        a capture; then each sample clock stopped for 1 ms in turn
@@ -174,20 +181,27 @@ judges no bits (see Exact run).
        signal ramped to nothing over 50 us with its noise kept, 1.8 ms at
        Eb/N0 25 dB; LHCP back, then ``RHCP_DELAY`` rewritten while LHCP is
        weighted below a quarter; after a reset with LHCP as master, RHCP's
-       signal ramped to nothing likewise
+       signal ramped to nothing likewise; started afresh with LHCP 45
+       samples behind (RHCP master from the start) on clocks at +28 and -115
+       ppm, RHCP's signal ramped to nothing over 50 us and faded 1.8 ms
      - the lock flags at the end of each fade, and 4,000 symbols of output
        from 1 ms after each return, as for ``test=spi``
      - each faded polarization's flag low at the end of the fade; each
        window as for ``test=spi``; each deep fade clean with no ``out_clk``
        stop and no FIFO event, the other weight at least 128; the refill 400
-       bits within 8 for 400 symbols, ``out_clk`` never stopped
+       bits within 8 for 400 symbols, ``out_clk`` never stopped; the master
+       fade clean with LHCP's flag high and its weight at least 128
    * - ``test=residual``
      - RHCP 37.3 samples behind with a delay of 37, sample clocks at -200
        and +200 ppm from twice the symbol rate, 12 sample slips in the
        window; after a reset, 300.45 samples with a delay of 300 on clocks
-       at -150 and +150 ppm
-     - 800 us of output, FIFO events, ``STATUS``; 1 ms at the wide residual
-     - clean; no FIFO event; ``STATUS`` 0xE7
+       at -150 and +150 ppm; started afresh at 46.474 samples on clocks at
+       +120 and -290 ppm, Eb/N0 27 and 24 dB, carrier 0.26% of the symbol
+       rate, RHCP (the master) ramped to noise over 120 us and faded 1 ms
+     - 800 us of output, FIFO events, ``STATUS``; 1 ms at the wide residual;
+       150 us before the fade and the fade itself
+     - clean; no FIFO event; ``STATUS`` 0xE7; at 0.47 no lock flag falling
+       before the fade, clean through it with LHCP's flag high
    * - ``test=tolerance``
      - core clock 100 ppm slow, symbol rate 100 ppm fast, sample clocks at
        +10 and -10 ppm
@@ -196,13 +210,17 @@ judges no bits (see Exact run).
      - clean with no lost bit; no FIFO event
    * - ``test=bitclock``
      - 20.01 Msym/s (sample clock 40.02 MHz); both sample clocks stopped
-       for 10 us; then both stopped for 200 us and back at 10 Msym/s
+       for 10 us; then both stopped for 200 us and back at 10 Msym/s;
+       started afresh at 10 Msym/s, both clocks stopped for 100 us, then for
+       1.5 us and back at 18 Msym/s
      - every ``out_clk`` high and low time, the mean bit rate, 5-cycle
        periods, ``out_clk`` while the output is empty, restart
      - mean rate within 100 ppm of the symbol rate; 5-cycle periods seen;
        ``out_clk`` low with no input; clean after the restart, which measures
        the rate again; at the new rate 300 us clean from 300 us after lock,
-       ``STATUS`` 0xE7
+       ``STATUS`` 0xE7; after the 100 us stop ``out_clk`` running again
+       within 20 us of the clocks' return and at most 32 bits lost beyond
+       the stop; at 18 Msym/s 200 us clean from 300 us after lock
    * - ``test=capture``
      - captures in automatic mode, rearmed while filling, stopped, with
        RHCP in soft reset, and in LHCP-only mode with RHCP running; after a
@@ -241,30 +259,36 @@ judges no bits (see Exact run).
        output after the timing loops pull in from that limit
      - every part passes as given in the table of the exact run
 
-Runs on release 1.5's RTL
+Runs on release 1.6's RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The phases added for the faults that release 1.6 mends fail on release
-1.5's RTL, and ``make previous-release-bench`` holds the bench to that: on
-rtl/ of tag ``v1.5`` with its frequency-bound patch, exactly
-``test=workload``, ``test=restart``, ``test=residual``, ``test=bitclock``,
-``test=capture``, ``test=delays`` and ``test=fade`` must fail
-(``tests/cases/previous_release/failures.txt``). Release 1.5 gave, in order:
-one wrong bit 3.4 us after the return from 8 LSB; ``out_clk`` stopped for
-5.2 to 8.6 us and up to 174 bits lost while one polarization restarted or
-refilled; 2 bit errors and 2 lost bits at the residual of 0.45; only 75 bits
-for 3,000 symbols at the new rate; lock flags 101 and ``STATUS`` 0xE5 at 3.1
-Msym/s; lock flags 001 after the ``PHASE_KI`` excursion at 28 dB; 8 bit errors
-and 8 realignments in the deep LHCP fade.
+The phases added for the faults that release 1.7 mends stand at the end of
+their runs and fail on release 1.6's RTL, and ``make previous-release-bench``
+holds the bench to that: on rtl/ of tag ``v1.6``, exactly ``test=restart``,
+``test=residual``, ``test=fade`` and ``test=bitclock`` must fail
+(``tests/cases/previous_release/failures.txt``). Release 1.6 gave, in order:
+19, 13 and 16 bits lost at the first, fifth and sixth LHCP return and 5 at
+the RHCP delay refill; 3 bit errors in the RHCP fade at a residual of 0.47;
+2 bit errors (sent bits 5,347 and 6,260) in the RHCP master fade; and
+``out_clk`` back only 144.48 us after the clocks returned at an unchanged
+rate with 1,408 bits lost beyond the stop, and no alignment at all after the
+short stop that returned at 18 Msym/s (FIFO overflow, ``IRQ_STATUS`` 0x02).
 
-Several of these failures need their exact settings. The wrong bit after
-the return came at one noise history in 21 tried, the stall after the
-excursion at one of 16, and the residual fault at 300.45 samples on clocks
-300 ppm apart, where 502.47, 570.38, 570.49, 502.5, 100.5 and 100.4 samples
-on the clock offsets of the fault reports were clean in this bench. The
-period fault at 3.1 Msym/s needs the two sample clocks 150 ppm apart. A
-change to an earlier phase of these runs can therefore make them pass on
-release 1.5 again, which ``make previous-release-bench`` would show.
+Each of these phases starts afresh: both sample clocks stop, start again
+together 10 ns after a falling core clock edge, the link starts again at
+symbol 0 with the run's noise seed and carrier phase, and ``rst_n`` is low
+from 1 to 200 ns, as at the start of a run. The LHCP return fault of release
+1.6 depends on where the sample clocks stand against the core clock at the
+reset: after a plain reset in mid-run none of the eight returns failed in 48
+noise seeds. The master fade fails on release 1.6 in 11 of 48 noise seeds at
+its place, and the phase uses one that fails. A change to an earlier phase of
+these runs can therefore make them pass on release 1.6 again, which ``make
+previous-release-bench`` would show.
+
+The weak return of ``test=workload`` counts only the bits sent from the
+return on. Judged that way, release 1.5's RTL passes it (0 of 300 noise
+seeds failed), so release 1.5's AGC fault is caught only by the AGC's unit
+test.
 
 The fade noise of the first two fades is 40 LSB a component, about that of a
 link at Eb/N0 12 dB at the bench's amplitudes, the noise of the reference
@@ -1134,16 +1158,17 @@ branches as before.
 
 These weaknesses and misses are open:
 
-- A deep fade of RHCP gave one realignment of the output, with no bit
-  error, in probes of ``test=fade`` at other places in the run, with RHCP
-  and with LHCP as master; the bench's own RHCP fade passes at its place.
-- The combiner's flag judgement leaves wrong flags at a residual of about
-  0.31 to 0.5 sample, and on some links with a residual of 0.38 to 0.5 it
-  sends a swap about every 18 us after the delayed polarization joins,
-  without a bit error in the runs made. No bench run starts with wrong flags
-  at such a residual.
-- The residual, excursion and weak-signal phases fail on release 1.5 only at
-  their exact settings (see Runs on release 1.5's RTL).
+- A deep fade of the polarization with the larger weight gave one wrong bit
+  before its lock flag fell in 1 of 3 probes of the RHCP master fade at other
+  weights (``tb/pending``).
+- A polarization paired but not summed follows an error from a sum without
+  it, and within a few hundredths of a sample of a residual of one half the
+  first start can learn the residual on wrong flags (``tb/pending``); neither
+  is run by the bench.
+- No bench run moves the residual by a fraction of a sample without
+  ``rst_n``, which the combiner learns again (design review V2).
+- The return and master fade phases fail on release 1.6 only at their exact
+  settings (see Runs on release 1.6's RTL).
 - No bench run lies between 5.4 and 8.2 Msym/s, where the sample period is
   tracked rather than loaded.
 - Five survivors of the top and one mutant of an earlier draw of the
