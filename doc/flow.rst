@@ -1024,9 +1024,9 @@ failed.
    * - ``loop-latency-final``
      - the combining loop's latency on the routed netlists
    * - ``previous-release-bench``
-     - the bench on release 1.5's RTL (``rtl/`` of commit ca2aa69 with its
-       ``eco/frequency-bound/rtl.patch``), which must fail exactly the runs
-       of ``tests/cases/previous_release/failures.txt``
+     - the bench on release 1.6's RTL (``rtl/`` of commit 4e01400, tag
+       ``v1.6``), which must fail exactly the runs of
+       ``tests/cases/previous_release/failures.txt``
 
 A release adds ``make release-check``, the sign-off command's release bars at
 both levels on the same build, into ``build/signoff/LEVEL-release``. A release

@@ -475,19 +475,12 @@ Known limitations
    * - limitation
      - figure
      - source
-   * - the combiner's flag judgement
-     - wrong flags are put right only below a residual of about 0.31
-       sample; on some links with a residual of 0.38 to 0.5 a flag swap is
-       sent about every 18 us, with no bit error in 3 ms runs
-     - :doc:`datapath` (Combiner), run 36
-   * - a deep fade of RHCP
-     - one realignment of the output, with no bit error, was seen in probes
-       of the bench's fade run
-     - run 36
-   * - a new symbol rate without an underflow
-     - a higher rate that keeps the output FIFO from running empty after a
-       loss of lock is followed by the integral term alone, in about 24 ms
-     - :doc:`specification` (Clocks)
+   * - a deep fade of the polarization with the larger weight
+     - until its lock flag falls, a polarization that fades to noise stays in
+       the sum at a weight that the gain loop lowers slowly; one probe of an
+       RHCP master fade at weights 1,377 and 833 gave one wrong bit in that
+       time
+     - :doc:`datapath` (Combiner), probes of release 1.7
    * - the gain accumulator above the weight's top
      - driven to its top, the accumulator holds the weight at 4,095 for up to
        26 us once the signal is back, with no bit error
