@@ -349,7 +349,8 @@ weight (``4 * w_master < w_other``), or carries less than half of it
 (``2 * w_master < w_other``) while the other is joined. A hand-over therefore
 comes one period before the lone heads of the new master would expire, and a
 hand-over by weight to a joined polarization leaves the flag phase of the
-combined stream as it was.
+combined stream as it was. A hand-over leaves the join and the blocks as they
+are, so the join then belongs to the former master.
 
 In automatic mode a removed head of the master goes out alone with its own
 flag and tag, like a head in a single-polarization mode, and a removed head
@@ -375,6 +376,7 @@ following its error, which then comes from a sum without it:
 .. code-block:: text
 
    wacc = wacc - (wacc >> 6)                            at each of its decisions
+                                                        that gives a gain error
 
 Summing both while the master has no lock lets a clean polarization lock on
 decisions of the sum after reset, and take the role from a faded master.
@@ -401,7 +403,8 @@ is the same for every return of a polarization, because a restart, a clock
 loss and a delay refill by whole samples leave the feed path difference as it
 was. With wrong flags they lie one period away from it. ``L`` is the other
 polarization's lock flag, and ``swapped`` records a swap sent since the
-residual was last learned or the last restart that ended a join. The verdict of a block
+residual was last learned or the blocks last restarted on a broken pair, a
+mode change or a stop of the other polarization. The verdict of a block
 follows the first row that applies:
 
 .. list-table::
@@ -418,7 +421,7 @@ follows the first row that applies:
    * - ``steady``, ``near``, ``L``
      - joined; ``r = m`` without a residual learned, ``r = r + ((m - r) >>> 2)``
        with one; the residual is learned, and ``swapped`` cleared, at the 16th
-       such block in a row
+       such block in a row and at every one after it
    * - ``steady``, ``L``, ``fits``, not ``near``
      - ``r = m``, residual not learned, not joined
    * - any other

@@ -63,8 +63,14 @@ sample clocks at +10 and -10 ppm (20 ppm apart) and Eb/N0 12 dB on each
 polarization. Bits are counted from 300 bits after lock, against the best of
 the four lock phases. Lock is the detector lock together with the lock of
 every polarization in use. ``--set NAME=VALUE`` overrides a ``LOOP_CONFIG``
-field, ``DD_SIGN`` or ``NDA_SIGN`` for one run. The whole check takes about
-12 s.
+field, ``DD_SIGN`` or ``NDA_SIGN`` for one run.
+
+In the restart case the 512 output bits that follow the stop of RHCP, and the
+512 that follow its release, are not judged, because bits can be wrong for two
+blocks of 256 decisions after one polarization stops or returns
+(:doc:`interface`, Lock detectors). One delay and one lock phase must hold
+across both spans, so a symbol lost or gained inside them still fails the
+case.
 
 The error detectors follow :doc:`datapath` (Error detectors). The history keeps
 the on-time interpolants by ``count[4:1]`` with their full count, and a
@@ -83,22 +89,38 @@ values exactly.
      - lock
      - bit errors
    * - both polarizations, 12,000 bits
-     - 27.2 us
-     - 0 in 11,065
+     - 38.7 us
+     - 0 in 10,854
    * - both, symbol rate 500 ppm above half the sample rate, 12,000 bits
      - 27.2 us
-     - 0 in 11,065
+     - 0 in 11,083
    * - LHCP alone, 12,000 bits
      - 26.7 us
      - 2 in 11,076 (fails)
    * - RHCP held in soft reset from 200 to 205 us, 14,000 bits
-     - 27.2 us, RHCP again 25.9 us after release
-     - 0 in 13,065
+     - 51.7 us, RHCP again 25.9 us after release
+     - 0 in the 11,980 judged, 1 in all 12,593
 
-After the restart the RHCP weight returns to 937 (LHCP 1,115) and 11,933
-paired interpolants follow 400 us, so RHCP is combined again. The check fails
-at present on the one-polarization case alone. Its two errors fall at output
-bits 2,231 and 8,613, long after lock. They are errors of the detector at this
+The table gives one run of ``demod.py --check``. After the restart RHCP is
+joined, and summed again, 27.0 us after its release, 1.1 us after its lock
+flag rises. Its weight returns to 910 (LHCP 1,145), and the 11,934 pairs that
+follow 400 us are all summed. The one wrong bit, output bit 4,422, comes 459
+bits after the stop, while RHCP is paired but not yet summed and LHCP carries
+the stream alone at about half the amplitude of the sum, until its weight
+has risen. Judged over every bit, the case fails on it.
+
+The restart case was also run outside the check at feed differences of 37.3,
+37.45 and 37.5 samples (residuals of 0.3, 0.45 and 0.5) with seeds 1 to 8 at
+each, 24 runs. Every run passes the case. They make 0 to 4 wrong bits each,
+all from 34 to 591 bits after the stop, with the release 100 or 101 bits after
+it. RHCP is joined 14.0 to 27.6 us after the release, and no swap is sent
+after the restart. The judgement was seen to fail on two bad inputs: with the
+master's lone heads dropped in automatic mode (1,522 errors in 12,427 bits,
+from symbols lost at the return) and with one output bit inverted 5 bits past
+the second span (1 error).
+
+The one-polarization case fails and is listed as a miss. Its two errors fall
+at output bits 2,231 and 8,613, long after lock. They are errors of the detector at this
 noise level and not of the loops, because the detector works on the unfiltered interpolants, so one
 polarization at 12 dB carries an error rate near 1e-4. The case is kept as a
 listed miss. Combining both polarizations gains the 3 dB that clears it.
@@ -162,10 +184,7 @@ phase loops of both polarizations slipped together. The window is now one
 sample period for heads whose flags agree, as :doc:`datapath` (Combiner)
 gives. A restart of RHCP also dropped the LHCP heads that waited for it,
 which shifted the output by two bits, so in automatic mode the master's
-unpaired heads now go out alone. The model's combiner follows the rules of
-:doc:`datapath` (Combiner) for the held master, the lone head and the mean
-offset of the flag judgement, and its alignment delay loads the sample
-period as the RTL does, but neither is cycle-exact.
+unpaired heads now go out alone.
 
 .. list-table::
    :header-rows: 1
@@ -177,11 +196,11 @@ period as the RTL does, but neither is cycle-exact.
    * - both polarizations
      - 117 us, 2,560 errors in 7,828 bits
      - 91.5 us, 0 in 9,779
-     - 27.2 us, 0 in 11,065
+     - 38.7 us, 0 in 10,854
    * - symbol rate +500 ppm
      - not run
      - 78.4 us, 3,876 in 10,034
-     - 27.2 us, 0 in 11,065
+     - 27.2 us, 0 in 11,083
    * - LHCP alone
      - 168 us, 0 in 2,254
      - 154.7 us, 0 in 8,516
@@ -189,7 +208,7 @@ period as the RTL does, but neither is cycle-exact.
    * - RHCP restart
      - not run
      - 13 in 11,790, rejoined after 77.1 us
-     - 0 in 13,065, rejoined after 25.9 us
+     - 1 in 12,593 (0 in the 11,980 judged), rejoined after 25.9 us
 
 The middle column is ``demod.py --check`` with ``--set PHASE_KP=6 --set
 PHASE_KI=1 --set TIMING_KP=6 --set TIMING_KI=0 --set GAIN_SHIFT=8 --set
@@ -199,6 +218,52 @@ errors in 10,974 bits in the two-polarization case.
 The check was run once on a wrong sign, ``demod.py --check --set DD_SIGN=-1``.
 It locks and then makes 5,172 errors in 11,009 bits with both polarizations
 and 5,143 in 11,106 with LHCP alone, and exits with 1.
+
+Combiner
+~~~~~~~~
+
+The model's combiner follows :doc:`datapath` (Combiner) for the master and
+its hand-over, the lone head, the backlog, the summing of the other
+polarization, and the judgement of its flags in blocks of 32 against a
+residual that is kept until reset. Its gain tracker decays the accumulator of
+a joined polarization that is left out of the sum (:doc:`datapath`, Gain
+tracker), and its alignment delay loads the sample period as the RTL does.
+Neither the combiner nor the alignment delay is cycle-exact. The model
+compares the weights in the cycle in which it acts, where the RTL registers
+the comparison. Where the chapter leaves a detail open, the model takes it
+from the RTL:
+
+- ``swapped`` is cleared at every restart of the judgement that ends a join
+  (the pair broken or the other polarization stopped), whether or not the
+  other polarization was joined.
+- The 16th joined block in a row and every one after it set the residual
+  learned and clear ``swapped``.
+- The accumulator decays at each decision that finds the polarization's
+  interpolant in its history, which are the decisions that give a gain error.
+  Decay or error step is chosen when the update is applied, not when the
+  decision is made.
+- A join is kept through a hand-over and then belongs to the former master.
+  A master that hands over on losing its lock while the other polarization is
+  joined is therefore left out of the sum, and its weight decays.
+
+The check's case "RHCP faded and back" fades RHCP, joined to the LHCP master,
+from 100 us for 1 ms. Besides its window it requires that, from the fall of
+the RHCP lock flag to the return, LHCP holds its lock and no pair is summed,
+and that the RHCP weight decays to 1/64 of its value at the fall or less. In the
+check run of the receiver table the weight falls from 1,000 to 0 with no pair
+summed. With the decay taken out of the model the weight ends at 1,161, and
+with the other polarization always summed 32,523 pairs are summed, and the
+check fails on both. The whole check reaches the fourth row of the verdict
+table once and the first row never, and it still passes with the fourth row
+taken out.
+
+The same fade run outside the check with the scenario 100 us longer (other
+noise) shows two effects after the return. RHCP locks again 17 us after the
+return, at weight 0, but its weight rises slowly (94 at 100 us and 287 at 350
+us after the return), because LHCP alone (weight 2,036) already brings the
+sum to its target. RHCP also returns at an offset of 5 sixteenths of a cycle
+against a learned residual of -12, so the fourth row learns the residual
+again there, and it moves back to -14 over the next 400 us.
 
 Frequency bound
 ~~~~~~~~~~~~~~~
@@ -248,7 +313,8 @@ window of 2,000 symbols, which must give one bit each within 8, no bit
 error, and all flags high throughout. A pull-in case also needs the mean
 word of each polarization in the window within one step (8,188) of the
 carrier's, because the proportional term alone can hold a carrier that the
-word does not reach, at a static phase error. The check takes about 40 s.
+word does not reach, at a static phase error. The whole check took 65 s on one
+core in the run of the table above.
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +324,8 @@ word does not reach, at a static phase error. The check takes about 40 s.
    * - ``PHASE_KI`` 15 from 100 to 200 us, 12 dB, and the same at 28 dB
      - 1,500 us after the return
    * - LHCP faded for 5 ms, seed 6, 15 dB
+     - 200 us after the return
+   * - RHCP faded for 1 ms, 12 dB
      - 200 us after the return
    * - both faded for 3 ms, 12 dB
      - 200 us after the return
@@ -269,7 +337,7 @@ word does not reach, at a static phase error. The check takes about 40 s.
 Every case passes with the saturated word. With ``--unbounded`` the
 excursions at 12 and 28 dB (923 and 976 errors), the fade of both (929
 errors) and RHCP alone from -2^16 to the upper edge (930 errors) fail, and
-the LHCP fade passes.
+the LHCP and RHCP fades pass.
 
 The check's case "AGC from its top" holds the input at an envelope of 8 LSB
 until the gain reaches its limit and returns to 300 LSB in one step. It

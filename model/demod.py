@@ -47,6 +47,9 @@ FADE_SETTLE_US = 200.0
 ALONE_PULL_IN_SYMBOLS = 10000
 BOTH_PULL_IN_SYMBOLS = 4000
 
+# output bits that can be wrong after one polarization stops or returns
+SETTLE_BITS = 512
+
 
 def sat(value, bits):
     high = (1 << (bits - 1)) - 1
@@ -268,6 +271,9 @@ class GainTracker:
     def correct(self, error):
         self.wacc = clamp(self.wacc + (error >> self.shift), 0, (1 << 24) - 1)
 
+    def decay(self):
+        self.wacc -= self.wacc >> 6
+
 
 class TimingDetector:
     """Squared-interpolant detector before lock, decision-directed after."""
@@ -455,20 +461,35 @@ class Trellis:
 
 class Combiner:
     QUIET_LIMIT = (1 << 14) - 1
+    DEPTH = 8
+    BACKLOG = 6
+    BLOCK_SHIFT = 5
+    HOLD_EVENTS = 16
+    TRUST_BLOCKS = 16
 
     def __init__(self, automatic=True):
         self.fifo = {"l": [], "r": []}
         self.quiet = {"l": self.QUIET_LIMIT, "r": self.QUIET_LIMIT}
         self.master = "l"
-        self.swap_hold = False
-        self.offset = 0
-        self.judged = 0
         self.period = {"l": 47, "r": 47}
-        self.weight = {"l": 1 << 10, "r": 1 << 10}
         self.automatic = automatic
+        self.seen = {"l": False, "r": False}
+        self.popped = False
+        self.summed = 0
+
+        # flag judgement, whose residual is kept until reset
+        self.residual = 0
+        self.learned = False
+        self.swapped = False
+        self.joined = False
+        self.hold = 0
+        self.locked = {"l": False, "r": False}
+        self.restart_block()
 
     def deliver(self, side, entry):
-        self.fifo[side].append(entry)
+        # an interpolant that finds its fifo full is lost
+        if len(self.fifo[side]) < self.DEPTH:
+            self.fifo[side].append(entry)
         self.quiet[side] = -1
 
     def alone(self, side):
@@ -483,65 +504,165 @@ class Combiner:
         self.fifo[side].pop(0)
         return None
 
-    def restart_judgement(self):
-        self.offset = 0
-        self.judged = 0
+    def restart_block(self):
+        self.offset_sum = 0
+        self.deviation_sum = 0
+        self.events = 0
+        self.previous_mean = None
+        self.trust = 0
 
-    def judge(self, sample, period):
-        """Mean offset of the other polarization's interpolant of the master's flag."""
-        self.offset += sample - (self.offset >> 5)
-        self.judged = min(self.judged + 1, 32)
-        mean = self.offset >> 5
-        return (self.judged == 32 and not self.swap_hold
-                and abs(mean) > (period >> 1) + (period >> 3) + (period >> 4))
+    def verdict(self, mean, deviation, period, locked, faded):
+        """Action on one block: relearn, swap, join or None."""
+        far = deviation > (period >> 1) + (period >> 3)
+        if self.learned:
+            near = deviation <= period >> 2
+        else:
+            near = deviation <= (period >> 1) + (period >> 4)
+        fits = abs(mean) <= (period >> 1) + (period >> 4)
+        steady = self.previous_mean is not None \
+            and abs(mean - self.previous_mean) <= period >> 3
+        self.previous_mean = mean
+        if far and locked and fits and (not self.learned or self.swapped):
+            self.relearn(mean)
+            return "relearn"
+        if far and (locked or (not self.learned and not fits)
+                    or (self.learned and steady and not self.swapped
+                        and not faded)):
+            self.joined = False
+            self.swapped = True
+            return "swap"
+        if near and steady and locked:
+            self.joined = True
+            if self.learned:
+                self.residual += (mean - self.residual) >> 2
+            else:
+                self.residual = mean
 
-    def step(self, use_l, use_r, l_feeding):
+            # the 16th such block in a row, and every one after it
+            if self.trust < self.TRUST_BLOCKS - 1:
+                self.trust += 1
+            else:
+                self.learned = True
+                self.swapped = False
+            return "join"
+        if steady and locked and fits and not near:
+            self.relearn(mean)
+            return "relearn"
+        self.trust = 0
+        return None
+
+    def relearn(self, mean):
+        self.joined = False
+        self.trust = 0
+        self.residual = mean
+        self.learned = False
+
+    def judge(self, offset, period, locked, faded):
+        """One partner offset, and True when its block sends a swap."""
+        self.offset_sum += offset
+        self.deviation_sum += abs(offset - self.residual)
+        self.events += 1
+        if self.events < 1 << self.BLOCK_SHIFT:
+            return False
+        mean = self.offset_sum >> self.BLOCK_SHIFT
+        deviation = self.deviation_sum >> self.BLOCK_SHIFT
+        self.offset_sum = self.deviation_sum = self.events = 0
+        if self.verdict(mean, deviation, period, locked, faded) != "swap":
+            return False
+
+        # interpolants in flight still carry the old flags
+        self.hold = self.HOLD_EVENTS
+        self.restart_block()
+        return True
+
+    def summing(self, master):
+        other = "r" if master == "l" else "l"
+        return (self.joined and self.locked[other]) or not self.locked[master]
+
+    def fading(self, side):
+        """True for a joined polarization that is left out of the sum."""
+        return side != self.master and self.joined \
+            and not self.summing(self.master)
+
+    def pair(self, hl, hr, master):
+        tag = (True, hl[3], True, hr[3])
+        if self.summing(master):
+            self.summed += 1
+            return (sat(hl[0] + hr[0], 12), sat(hl[1] + hr[1], 12), hl[2], tag)
+        h = hl if master == "l" else hr
+        return (h[0], h[1], h[2], tag)
+
+    def decide(self, master, period):
+        """Two heads: the combined sample and the partner offset, if any."""
+        fl, fr = self.fifo["l"], self.fifo["r"]
+        hl, hr = fl[0], fr[0]
+        difference = signed(hl[4] - hr[4], 24)
+        if hl[2] == hr[2] and -period < difference < period:
+            fl.pop(0)
+            fr.pop(0)
+            return self.pair(hl, hr, master), difference
+        if -(period >> 1) < difference < period >> 1:
+            self.fifo["r" if master == "l" else "l"].pop(0)
+            return None, difference + (period if difference < 0 else -period)
+        return self.remove("l" if difference < 0 else "r", master), None
+
+    def step(self, use_l, use_r, locked, weight):
         out = None
         swap = None
+        self.locked = dict(locked)
         fl, fr = self.fifo["l"], self.fifo["r"]
         period = max(self.period["l"], self.period["r"])
         for side in ("l", "r"):
             self.quiet[side] = min(self.quiet[side] + 1, self.QUIET_LIMIT)
         other = {"l": "r", "r": "l"}
-        master = self.master
+
+        # hand-over
+        m, o = self.master, other[self.master]
         stopped = {side: self.quiet[side] > (period >> 3) + (period >> 4)
                    for side in ("l", "r")}
-        faded = {side: 4 * self.weight[side] < self.weight[other[side]]
-                 for side in ("l", "r")}
-        if not stopped[other[master]] and (stopped[master] or faded[master]):
-            self.master = other[master]
-            self.restart_judgement()
+        weak = locked[o] and (not locked[m] or 4 * weight[m] < weight[o]
+                              or (2 * weight[m] < weight[o] and self.joined))
+        if not stopped[o] and (stopped[m] or weak):
+            self.master = o
+        master, o = self.master, other[self.master]
+
         if not use_l:
             fl.clear()
         if not use_r:
             fr.clear()
-        if not (use_l and use_r):
-            self.restart_judgement()
-        if use_l and use_r:
-            if fl and fr:
-                hl, hr = fl[0], fr[0]
-                difference = signed(hl[4] - hr[4], 24)
-                near = -(period >> 1) < difference < period >> 1
-                sample = None
-                if hl[2] == hr[2] and -period < difference < period:
-                    fl.pop(0)
-                    fr.pop(0)
-                    if near:
-                        self.swap_hold = False
-                    sample = difference
-                    out = (sat(hl[0] + hr[0], 12), sat(hl[1] + hr[1], 12),
-                           hl[2], (True, hl[3], True, hr[3]))
-                elif near:
-                    self.fifo[other[master]].pop(0)
-                    sample = difference + (period if difference < 0 else -period)
-                else:
-                    out = self.remove("l" if difference < 0 else "r", master)
-                if self.swap_hold:
-                    self.restart_judgement()
-                elif sample is not None and self.judge(sample, period):
-                    swap = other[master]
-                    self.swap_hold = True
-                    self.restart_judgement()
+        paired = use_l and use_r
+
+        # the join ends whenever the pair is broken
+        if not paired or stopped[o]:
+            self.joined = False
+            self.swapped = False
+            self.restart_block()
+            if not paired:
+                self.hold = 0
+        elif self.hold:
+            self.restart_block()
+
+        # a comparison of two heads is acted on one cycle later
+        fresh = not self.popped and self.seen["l"] == bool(fl) \
+            and self.seen["r"] == bool(fr)
+        self.seen = {"l": bool(fl), "r": bool(fr)}
+        sizes = (len(fl), len(fr))
+
+        if paired:
+            if len(self.fifo[master]) >= self.BACKLOG:
+                if self.fifo[o]:
+                    self.fifo[o].pop(0)
+                out = self.remove(master, master)
+            elif fl and fr:
+                offset = None
+                if fresh:
+                    out, offset = self.decide(master, period)
+                if offset is not None and self.hold:
+                    self.hold -= 1
+                elif offset is not None and not stopped[o] and self.judge(
+                        offset, period, locked[o],
+                        4 * weight[o] < weight[master]):
+                    swap = o
             elif fl or fr:
                 side = "l" if fl else "r"
                 if self.quiet[other[side]] > period >> 2:
@@ -550,6 +671,7 @@ class Combiner:
             out = self.alone("l")
         elif use_r and fr:
             out = self.alone("r")
+        self.popped = (len(fl), len(fr)) != sizes
         return out, swap
 
 
@@ -584,7 +706,9 @@ class Receiver:
                 self.handle(cycle, item, arrivals, pointer)
             use_l = self.pol["l"].feeding
             use_r = self.pol["r"].feeding
-            out, swap = self.combiner.step(use_l, use_r, use_l)
+            locked = {side: p.lock.locked for side, p in self.pol.items()}
+            weight = {side: p.gain.weight for side, p in self.pol.items()}
+            out, swap = self.combiner.step(use_l, use_r, locked, weight)
             if swap:
                 self.pol[swap].interp.swap = True
             if out is not None:
@@ -598,7 +722,7 @@ class Receiver:
         for side in ("l", "r"):
             p = self.pol[side]
             row += [p.lock.locked, p.gain.weight, p.derot.freq, p.loop.adj]
-        return row + [self.paired]
+        return row + [self.paired, self.combiner.summed, self.combiner.joined]
 
     def handle(self, cycle, item, arrivals, pointer):
         kind = item[0]
@@ -635,7 +759,6 @@ class Receiver:
                 return
             zi, zq = p.gain.step(di, dq)
             self.combiner.period[side] = p.period
-            self.combiner.weight[side] = p.gain.weight
             self.schedule(cycle + GAIN_LATENCY,
                           ("push", side, (zi, zq, ontime, count, stamp),
                            generation))
@@ -675,6 +798,8 @@ class Receiver:
                 return
             if kind == "phase":
                 p.derot.correct(error)
+            elif kind == "gain" and self.combiner.fading(side):
+                p.gain.decay()
             elif kind == "gain":
                 p.gain.correct(error)
             elif p.lock.locked:
@@ -722,12 +847,19 @@ class Scenario:
         self.cycles = int(duration * CORE_HZ) + 200
 
 
-def count_errors(sent, received, skip):
-    """Bit errors after the best delay and the best of four ambiguities."""
+def count_errors(sent, received, skip, excluded=()):
+    """Bit errors after the best delay and the best of four ambiguities.
+
+    The bits of each (first, last) span in excluded are not judged, but one
+    delay holds across them, so a symbol lost or gained inside a span fails.
+    """
     sent = np.asarray(sent)
     received = np.asarray(received)
     best = None
     tail = received[skip:]
+    judged = np.ones(len(tail), dtype=bool)
+    for first, last in excluded:
+        judged[max(first - skip, 0):max(last - skip, 0)] = False
     for delay in range(-64, 256):
         start = skip + delay
         if start < 0 or start + len(tail) > len(sent):
@@ -737,9 +869,9 @@ def count_errors(sent, received, skip):
         for flip in (0, 1):
             for alt in (0, 1):
                 expected = reference ^ flip ^ (alternate * alt)
-                errors = int(np.sum(expected != tail))
+                errors = int(np.sum((expected != tail) & judged))
                 if best is None or errors < best[0]:
-                    best = (errors, len(tail), delay, flip, alt)
+                    best = (errors, int(np.sum(judged)), delay, flip, alt)
     return best
 
 
@@ -751,7 +883,9 @@ def lock_cycle(trace, columns):
 
 
 def run_case(name, scenario, delays=(37, 0), config=None, states=STATES,
-             actions=None, lock_columns=(1, 2, 6), quiet=False):
+             actions=None, lock_columns=(1, 2, 6), quiet=False, settles=None):
+    """settles: output bit counts, filled during the run, each starting
+    SETTLE_BITS bits that are not judged."""
     started = time.time()
     receiver = Receiver(config, states, delays)
     receiver.run(scenario.arrivals, scenario.cycles, actions)
@@ -762,7 +896,8 @@ def run_case(name, scenario, delays=(37, 0), config=None, states=STATES,
         result["lock_us"] = locked / CORE_HZ * 1e6
         skip = int(receiver.decisions * 0) + max(
             0, int(locked / CORE_HZ * scenario.symbol_rate) + 300)
-        found = count_errors(scenario.data, receiver.bits, skip)
+        excluded = [(first, first + SETTLE_BITS) for first in settles or ()]
+        found = count_errors(scenario.data, receiver.bits, skip, excluded)
         if found is not None:
             result["errors"], result["bits"] = found[0], found[1]
     if not quiet:
@@ -785,6 +920,17 @@ def restart_actions(side, at_us, hold_us):
 
     return {int(at_us * 1e-6 * CORE_HZ): stop,
             int((at_us + hold_us) * 1e-6 * CORE_HZ): start}
+
+
+def marked(actions, marks):
+    """The actions, each adding the output bit count to marks as it runs."""
+    def wrap(action):
+        def run(rx):
+            marks.append(len(rx.bits))
+            action(rx)
+        return run
+
+    return {cycle: wrap(action) for cycle, action in actions.items()}
 
 
 def cycle_at(us):
@@ -950,6 +1096,35 @@ def fade_return(name, sides, length_us, seed=1, ebn0_db=12.0, config=None):
     return report_window(result)
 
 
+def other_fade_return(config=None, length_us=1000.0):
+    """RHCP, joined to the LHCP master, faded to noise from 100 us.
+
+    Besides the window, from the fall of the RHCP lock flag to the return
+    LHCP must hold its lock and no pair may be summed, and the RHCP weight
+    must decay to 1/64 of its value at the fall or less.
+    """
+    name = "RHCP faded and back"
+    returns = 100.0 + length_us
+    opens = returns + FADE_SETTLE_US
+    scenario = fade_scenario("r", 100.0, length_us, opens + 100.0)
+    result = window_case(name, scenario, {}, opens, config=config)
+    rows = [row for row in result["receiver"].trace
+            if cycle_at(100.0) <= row[0] < cycle_at(returns)]
+    fallen = [row for row in rows if not row[6]]
+    ok = bool(fallen)
+    if ok:
+        first, last = fallen[0], rows[-1]
+        summed = last[11] - first[11]
+        ok = summed == 0 and all(row[2] for row in fallen) \
+            and last[7] <= first[7] >> 6
+        print(f"{window_line(result)}, RHCP weight {first[7]} at the fall of "
+              f"its lock flag and {last[7]} at the return, {summed} pairs "
+              f"summed between them")
+    else:
+        print(f"{window_line(result)}, RHCP lock flag never fell")
+    return result["ok"] and ok
+
+
 def pull_in_case(name, starts, carrier_hz, symbols, seed=2, ebn0_db=12.0,
                  config=None):
     """Words preset at start, None for a side not fed.
@@ -1062,22 +1237,34 @@ def check(config=None):
         lock_columns=(1, 2))
     failures += judge("LHCP alone", passed(alone), misses)
 
-    # RHCP held in reset from 200 us to 205 us
+    # RHCP held in reset from 200 us to 205 us, its bits judged from two
+    # blocks after the stop and after the return
+    settles = []
     restart = run_case("RHCP restart at 200 us", Scenario(bits=14000),
-                       config=config,
-                       actions=restart_actions("r", 200.0, 5.0))
+                       config=config, settles=settles,
+                       actions=marked(restart_actions("r", 200.0, 5.0),
+                                      settles))
     receiver = restart["receiver"]
     release = int(205e-6 * CORE_HZ)
     rejoined = [row[0] for row in receiver.trace
                 if row[0] > release and row[1] and row[6]]
     rejoin_us = (rejoined[0] - release) / CORE_HZ * 1e6 if rejoined else None
-    paired_after = receiver.paired - max(
-        row[10] for row in receiver.trace if row[0] <= 400e-6 * CORE_HZ)
+    joined = [row[0] for row in receiver.trace if row[0] > release and row[12]]
+    join_us = (joined[0] - release) / CORE_HZ * 1e6 if joined else None
+    before = [row for row in receiver.trace if row[0] <= 400e-6 * CORE_HZ][-1]
+    paired_after = receiver.paired - before[10]
+    summed_after = receiver.combiner.summed - before[11]
     print(f"RHCP restart: rejoined {rejoin_us and round(rejoin_us, 1)} us "
-          f"after release, weight {receiver.pol['r'].gain.weight}, "
-          f"{paired_after} paired interpolants after 400 us")
-    restart_ok = passed(restart) and rejoin_us is not None \
-        and rejoin_us <= 100.0 and paired_after > 0 \
+          f"after release, joined {join_us and round(join_us, 1)} us after "
+          f"release, weight {receiver.pol['r'].gain.weight}, "
+          f"{paired_after} paired and {summed_after} summed interpolants "
+          f"after 400 us, {SETTLE_BITS} bits not judged from bits "
+          f"{' and '.join(str(first) for first in settles)}")
+
+    # a pair counts as combined only while RHCP is summed into it
+    restart_ok = passed(restart) and len(settles) == 2 \
+        and rejoin_us is not None \
+        and rejoin_us <= 100.0 and paired_after > 0 and summed_after > 0 \
         and receiver.pol["r"].gain.weight >= 512
     failures += judge("RHCP restart at 200 us", restart_ok, misses)
 
@@ -1095,6 +1282,8 @@ def check(config=None):
     failures += judge("LHCP faded and back",
                       fade_return("LHCP faded and back", "l", 5000.0, seed=6,
                                   ebn0_db=15.0, config=config), misses)
+    failures += judge("RHCP faded and back", other_fade_return(config),
+                      misses)
     failures += judge("both faded and back",
                       fade_return("both faded and back", "lr", 3000.0,
                                   config=config), misses)
