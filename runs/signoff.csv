@@ -1,30 +1,30 @@
 name,figure,value
 akikiki,bench_msym_per_s,20
-akikiki,cell_area_um2,891925
+akikiki,cell_area_um2,916482
 akikiki,core_area_um2,2.96621e+06
 akikiki,die_area_um2,5.97802e+06
-akikiki,excepted_endpoints,1070
+akikiki,excepted_endpoints,1038
 akikiki,exceptions,30
-akikiki,hold_slack_ns,0.098725
+akikiki,hold_slack_ns,0.100385
 akikiki,max_delays_ns,16.51
 akikiki,multicycles,6
 akikiki,period_ns,8.51
-akikiki,power_mw,43.1526
-akikiki,setup_slack_ns,0.610631
-akikiki,synth_cells,44599
-akikiki,timed_endpoints,71667
-akikiki,wire_length_um,2.12692e+06
+akikiki,power_mw,44.4098
+akikiki,setup_slack_ns,0.517974
+akikiki,synth_cells,46014
+akikiki,timed_endpoints,73454
+akikiki,wire_length_um,2.17659e+06
 trellis,bench_cycles,23511
 trellis,bench_msym_per_s,20.0007
-trellis,cell_area_um2,84607.3
+trellis,cell_area_um2,85249.6
 trellis,core_area_um2,176022
 trellis,die_area_um2,193600
 trellis,excepted_endpoints,0
 trellis,exceptions,2
-trellis,hold_slack_ns,0.125544
+trellis,hold_slack_ns,0.111376
 trellis,period_ns,8.51
-trellis,power_mw,3.13995
-trellis,setup_slack_ns,0.522979
-trellis,synth_cells,3547
+trellis,power_mw,3.17626
+trellis,setup_slack_ns,0.54122
+trellis,synth_cells,3583
 trellis,timed_endpoints,7164
-trellis,wire_length_um,143542
+trellis,wire_length_um,147233
