@@ -7,18 +7,20 @@ partition ``trellis``. The pins, the pad order and the board budgets are in
 :doc:`pinout`, and the timing of the whole chip from its pins through the pad
 cells is in :doc:`chip_timing`.
 
-The views are those of release 1.6, run 36 (commit ee97f31), in which both
+The views are those of release 1.7, run 37 (commit 74769ef), in which both
 levels are signed off (SIGNOFF PASS) and every project check passes. Release
-1.6 lays both levels out again on the pins, pad ring and outline of release
-1.3 with eight faults of release 1.5 mended in the RTL: the combiner keeps
-the master's symbols whole while the other polarization restarts, refills
-or fades, and judges flags from a mean offset, with which a residual of up
-to half a sample gave no bit error in the runs made; the
-sample period is learnt at every symbol rate; the output follows a new
-symbol rate without ``rst_n``; the AGC returns from below its reach without
-a bit error; and each frequency word saturates at the bound of the carrier
-range, so the phase loops pull in after any ``PHASE_KI`` excursion
-(:doc:`interface`, Output bit clock and Loop settings). Release 1.5 (run 35)
+1.7 lays both levels out again on the pins, pad ring and outline of release
+1.3 with five faults of release 1.6 mended in the RTL: the combiner judges a
+polarization's flags against a residual that it learns and keeps, sums a
+returning polarization only once it is locked on the master's flags, and
+hands the master role on from a polarization that loses its lock; the output
+refills after an underflow without discarding bits and follows a new symbol
+rate after a short stop (:doc:`interface`, Output bit clock and Lock
+detectors). Release 1.6 (run 36, commit ee97f31) mended eight faults of
+release 1.5: the combiner keeps the master's symbols whole while the other
+polarization restarts, refills or fades; the sample period is learnt at every
+symbol rate; the AGC returns from below its reach without a bit error; and
+each frequency word saturates at the bound of the carrier range. Release 1.5 (run 35)
 made its frequency bound as a metal-only change of release 1.4, whose cells
 and base layers it kept. Release 1.4 gates idle registers by their own enables at both
 levels and lays both levels out again on release 1.3's pins, pad ring and
@@ -51,7 +53,7 @@ built from the tags ``v1.0`` and ``v1.1``.
 Size
 ----
 
-The figures are those of run 36, as sign-off counts them.
+The figures are those of run 37, as sign-off counts them.
 
 .. list-table::
    :header-rows: 1
@@ -60,16 +62,16 @@ The figures are those of run 36, as sign-off counts them.
      - ``trellis``
      - ``akikiki`` (without ``trellis``)
    * - cells at synthesis
-     - 3,547 (749 registers, 84 clock gates)
-     - 44,599 (7,228 registers, 146 clock gates), 64 pads, 6 SRAMs
+     - 3,583 (749 registers, 84 clock gates)
+     - 46,014 (7,407 registers, 149 clock gates), 64 pads, 6 SRAMs
    * - standard-cell area, final layout
-     - 84,607 um2
-     - 891,925 um2
+     - 85,250 um2
+     - 916,482 um2
    * - utilization, final layout
-     - 48.1% of its core
-     - 50.1% of the core less the keep-out (52% at most)
+     - 48.4% of its core
+     - 51.0% of the core less the keep-out (52% at most)
 
-The chip holds 48,146 cells at synthesis against the 32,000 or so of the
+The chip holds 49,597 cells at synthesis against the 32,000 or so of the
 first estimate. The two polarization pipelines hold most of the difference
 (run 06).
 
@@ -294,21 +296,21 @@ The core runs from ``VDD`` at 1.2 V (1.08 to 1.32 V over the corners) on
 drivers run from ``IOVDD`` on 6 ``IOVDD`` and ``IOVSS`` pairs, at 3.3 V in
 the pad library's typical corner.
 
-In run 36 the chip draws 43.15 mW on the testbench's ``test=workload`` run
+In run 37 the chip draws 44.41 mW on the testbench's ``test=workload`` run
 at the typical corner (1.20 V, 25 C), with its registers clock-gated by their
-enables. Of this, 3.14 mW is in ``trellis``, counted with the power of its
+enables. Of this, 3.18 mW is in ``trellis``, counted with the power of its
 own bench's workload. Release 1.3 drew 70.46 mW. A workload that keeps the
 stages busier, or the functional clock running without samples, draws
 between these, since a gate opens only on its registers' enable. The static
-drop at the top is 0.319% (3.83 mV), and 0.312% from the pads to the cells of
+drop at the top is 0.310% (3.72 mV), and 0.322% from the pads to the cells of
 ``trellis``.
 
-The drop analysis of run 36 puts 2.46 to 7.42 mA through each core supply
-pad, 33.38 mA in all on each rail, which is the analysis' power at 1.2 V
+The drop analysis of run 37 puts 2.44 to 7.76 mA through each core supply
+pad, 34.42 mA in all on each rail, which is the analysis' power at 1.2 V
 without the pads' own power. The current density check holds each pad to a
 rating from its own drawn metal: 270 mA for ``sg13g2_IOPadVdd`` and 31.6 mA
-for ``sg13g2_IOPadVss``, whose Metal4 rail binds. The highest share is 23.5%
-(7.42 mA on the ``VSS`` pad ``u_pads/pad_north_06_vss``), and the core ring
+for ``sg13g2_IOPadVss``, whose Metal4 rail binds. The highest share is 24.6%
+(7.76 mA on the ``VSS`` pad ``u_pads/pad_north_06_vss``), and the core ring
 next to every pad stays under 3% of its limit. These ratings use the kit's
 current density limits, which hold for 105 C. The pinout chapter (section
 Supply pins) lists every pad with its pin, side, current and rating, and the
@@ -321,7 +323,7 @@ Supply currents
 Each core supply pair carries the workload's current, which is highest at the
 fast corner (1.32 V), 1.10 times that of the typical corner. The I/O supply
 pairs carry the pad drivers' current and the charge of the board load at the
-outputs. The figures are those of run 36 (``corner_currents.py``,
+outputs. The figures are those of run 37 (``corner_currents.py``,
 ``power_grid.py`` and ``io_supply.py``, :doc:`checks`).
 
 .. list-table::
@@ -333,13 +335,13 @@ outputs. The figures are those of run 36 (``corner_currents.py``,
      - all pads, fast
      - highest pad, fast, and share of its rating
    * - ``VDD``, 7 pads
-     - 33.39 mA
-     - 36.86 mA
-     - 6.17 mA, 2.3% (``u_pads/pad_east_11_vdd``)
+     - 34.42 mA
+     - 38.02 mA
+     - 6.60 mA, 2.4% (``u_pads/pad_east_11_vdd``)
    * - ``VSS``, 7 pads
-     - 33.38 mA
-     - 36.85 mA
-     - 8.19 mA, 25.9% (``u_pads/pad_north_06_vss``)
+     - 34.42 mA
+     - 38.02 mA
+     - 8.57 mA, 27.1% (``u_pads/pad_north_06_vss``)
    * - ``IOVDD``, 6 pads
      - 0.89 mA
      - 0.98 mA
@@ -353,7 +355,7 @@ Every side's core pads take a part of the current, because the grid's upright
 stripes run on into the pad rails on the north and south sides. In run 26
 those pads carried 31% of the ``VDD`` current and 46% of the ``VSS``
 current; later runs' shares were not worked out. The static
-drop at the fast corner is 0.321% of 1.32 V on ``VDD``, and the drop along the
+drop at the fast corner is 0.312% of 1.32 V on ``VDD``, and the drop along the
 pad ring is 13 uV on IOVDD, against 3% of each supply. The I/O currents take
 10 pF at every output and the toggle rates of the bench's workload run at
 20 Msym/s. A heavier board load raises them nearly in proportion, and the I/O
@@ -361,9 +363,8 @@ pads' ratings would be reached only at about 200 times this current.
 
 The ratings use the PDK's current density limits, which are stated for
 105 °C only. The chip stays within them as long as a 125 °C limit is at least
-30.3% of the 105 °C one. The Metal1 of the standard cells' supply pins is then
-the first item to fail, and the ``VSS`` pad ``u_pads/pad_north_06_vss`` the
-next, at 25.9%. :doc:`checks` (Temperature) lists the factor of every rated
+31.5% of the 105 °C one. The grid's Metal1 rails are then the first item to
+fail, and the ``VSS`` pad ``u_pads/pad_north_06_vss`` the next, at 27.1%. :doc:`checks` (Temperature) lists the factor of every rated
 item.
 
 Test mode and scan

@@ -732,6 +732,14 @@ RTL before commit b2fff60 (the bit output's held-rate refill and the AGC's
 two-output rule), and survives after it. Why that commit hides it was not
 traced.
 
+Sign-off of run 37 (release 1.7) catches 27 of 30 mutants of all modules and
+18 of 20 in control logic, with survivors 4, 14 and 30, and 102 and 103,
+none in the combiner's new judgement, and reaches 98.8% of lines (1,490 of
+1,508) and 98.1% of branches (625 of 637). Besides the clamp arms listed
+below, the branch left open is the bit output's return from ``MEASURE`` to
+``WAIT_DATA`` when the detector lock falls inside the first window, which no
+run makes.
+
 The run at commit 689ccf5 reaches 97.9% of the RTL's lines (1,330 of 1,358)
 and 96.7% of its branches (556 of 575) with the link bench alone (bar 90%).
 No exclusion is used. Every branch still open is a saturation or

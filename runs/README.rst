@@ -356,3 +356,12 @@ the uncertainty of the specification.
      - 0
      - 0
      - 891,925
+   * - :doc:`37-release`
+     - release 1.7: both levels laid out again with five faults of release
+       1.6 mended in the RTL, SIGNOFF PASS at both levels from a clean clone
+     - 0.518
+     - 0
+     - 0.100
+     - 0
+     - 0
+     - 916,482

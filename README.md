@@ -8,7 +8,7 @@ weights and detects the data with one trellis detector. The core clock is
 117.5 MHz. The chip has six 512x32 SRAMs, a 64-pad ring and one hardened
 partition, `trellis`, at the centre of the core.
 
-<img src="runs/36-akikiki-routed.png" width="420" alt="akikiki routed, release 1.6, run 36">
+<img src="runs/37-akikiki-routed.png" width="420" alt="akikiki routed, release 1.7, run 37">
 
 The specification is in [doc/](doc/specification.rst): the design, the
 [interface](doc/interface.rst) with ports, SPI frame and registers, the
@@ -23,28 +23,22 @@ Each run that decided something has a record in [runs/](runs/README.rst).
 
 ## Status
 
-Release 1.6 is run 36, built from a clean checkout of commit ee97f31 by
+Release 1.7 is run 37, built from a clean checkout of commit 74769ef by
 `make signoff SIGNOFF_ARGS=--record`. It lays both levels out again from
-`rtl/` with eight faults of release 1.5 mended: the master's symbols lost
-while the other polarization restarts or refills, a master taken before it
-delivers or kept while faded to noise, right flags swapped at a residual of
-up to half a sample, the sample period never learnt below about 5.4 Msym/s,
-the bit rate kept after a new symbol rate, a wrong bit after a fast return
-from below the AGC's reach, and the frequency word's stall after a
-`PHASE_KI` excursion. Both levels are signed off: `trellis` and `akikiki`
-end SIGNOFF PASS under the specification's limits, every project step
-passes, and `make release-check` passes the release bars of both levels on
-the same build. Each mended fault has a phase in the bench
-that fails on release 1.5's RTL, and `make previous-release-bench` holds the
-bench to exactly those failures ([release record](runs/36-release.rst)).
-The residual fault is mended only in part: no run made gives a bit error,
-but on some links with a residual of 0.38 to 0.5 sample the combiner still
-sends a flag swap about every 18 us, and wrong flags at a residual above
-about 0.31 sample stay. A deep RHCP fade realigned the output once in probes,
-and a rate change without an underflow is followed slowly (open items,
-below).
+`rtl/` with five faults of release 1.6 mended: a returning polarization
+combined on wrong flags with the master's symbols lost, right flags swapped
+near half a sample of residual, a fading master kept in its role, the old
+bit rate kept after a short stop, and a window of bits discarded after a
+long one. Both levels are signed off: `trellis` and `akikiki` end SIGNOFF
+PASS under the specification's limits, and every project step passes. Each
+mended fault has a phase in the bench that fails on release 1.6's RTL, and
+`make previous-release-bench` holds the bench to exactly those failures
+([release record](runs/37-release.rst)). A deep fade of the polarization
+with the larger weight gave one wrong bit before its lock fell in a probe
+(open items, below).
 
-Release 1.5 is run 35 (tag `v1.5`, commit ca2aa69, built from 5e96a32), release
+Release 1.6 is run 36 (tag `v1.6`, commit 4e01400, built from ee97f31),
+release 1.5 is run 35 (tag `v1.5`, commit ca2aa69, built from 5e96a32), release
 1.4 is run 33 (tag `v1.4`, commit 921591f, built from 8a009d4), release 1.3
 is run 28 (tag `v1.3`, commit b497663), release 1.2 is run 26 (tag `v1.2`,
 commit 271616b), release 1.1 is run 23 (tag `v1.1`, commit 9c54c60), release
@@ -52,6 +46,34 @@ commit 271616b), release 1.1 is run 23 (tag `v1.1`, commit 9c54c60), release
 commit 725e77c). Releases 1.0 and 1.1 were signed off against the test-mode
 limits in force then, under which the tester could change an input at the
 test clock's edge.
+
+## Changes in release 1.7
+
+- Combiner ([datapath](doc/datapath.rst), Combiner): the other
+  polarization's flags are judged in blocks of 32 events against a residual
+  that is learned from a locked polarization and kept until `rst_n`, so a
+  residual of up to half a sample keeps its flags and a returning
+  polarization takes the master's flags from its first blocks. The other
+  polarization is summed only while it is joined and locked, or while the
+  master has no lock; a joined polarization that loses its lock leaves the
+  sum and its weight decays. The master role passes to a locked polarization
+  when the master loses its lock, falls below a quarter of the other's
+  weight, or below half of it while the other is joined. A master whose
+  skew FIFO holds six interpolants drains two heads a cycle.
+- Bit output ([interface](doc/interface.rst), Output bit clock): an
+  underflow always refills to 32 bits at the held rate with no bit
+  discarded; after a fall of the detector lock, an overflow or an underflow
+  the rate is measured again while the output runs, and loaded when it
+  moved by more than 1/64.
+- The interface chapter (Lock detectors) states that bits can be wrong for
+  at most two blocks after one polarization stops or returns, and that no
+  symbol is lost.
+- The bench gains a phase for each fault of release 1.6 at the end of the
+  restart, residual, fade and bitclock runs, each started afresh, and `make
+  previous-release-bench` runs it on release 1.6's RTL. A review of the
+  changed rules (V1 to V6, [design review](doc/design_review.rst)) gave the
+  summing while the master has no lock, the relearning of a moved residual
+  and the windows on FIFO events.
 
 ## Changes in release 1.6
 
@@ -185,22 +207,22 @@ test clock's edge.
 
 ## RTL
 
-The RTL in `rtl/` is release 1.6's: release 1.4's (release 1.2's, frozen at
+The RTL in `rtl/` is release 1.7's: release 1.4's (release 1.2's, frozen at
 commit 3c12ec8, with the pad instances renamed at commit 4c11aab and the
 polarization clock gates removed at commit 94065aa) with release 1.5's
-frequency bound folded in at commit 5e2abc9 and the mends of release 1.6 at
-commits 8bfa999 and b2fff60. Every later change needs a reason from a
+frequency bound folded in at commit 5e2abc9, the mends of release 1.6 at
+commits 8bfa999 and b2fff60, and those of release 1.7 at commit 467d3be. Every later change needs a reason from a
 report, a review or a failing test, written in its commit and in its run
 record.
 
 | figure | `trellis` | `akikiki` (top, without `trellis`) |
 |---|---|---|
-| cells at synthesis, as sign-off counts them (run 36) | 3,547 (749 registers, 84 clock gates) | 44,599 (7,228 registers, 146 clock gates), 64 pads, 6 SRAMs |
-| standard-cell area, final layout (run 36) | 84,607 um2 | 891,925 um2 |
+| cells at synthesis, as sign-off counts them (run 37) | 3,583 (749 registers, 84 clock gates) | 46,014 (7,407 registers, 149 clock gates), 64 pads, 6 SRAMs |
+| standard-cell area, final layout (run 37) | 85,250 um2 | 916,482 um2 |
 | SRAM area | | 478,319 um2 (six 416.64 x 191.34 um) |
 | die | 440 x 440 um | 2,445 x 2,445 um |
 | core | 419.5 x 419.6 um | 1,724.6 x 1,719.9 um, northeast keep-out 250 x 250 um |
-| utilization, final layout (run 36) | 48.1% of its core | 50.1% of the core less the keep-out, against the 52% that sized the outline |
+| utilization, final layout (run 37) | 48.4% of its core | 51.0% of the core less the keep-out, against the 52% that sized the outline |
 
 The outline is derived in the [floorplan chapter](doc/floorplan.rst) from the
 routed layout of run 16: 1,504,241 um2 of cells and SRAMs at 52%, plus the
@@ -209,76 +231,73 @@ on each side. Sign-off holds it as a goal at both levels.
 
 ## Targets and results
 
-All figures are from run 36 (release 1.6, commit ee97f31) unless the row says
+All figures are from run 37 (release 1.7, commit 74769ef) unless the row says
 otherwise.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, `trellis` | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.523 ns, hold +0.126 ns at sign-off |
-| core clock, `akikiki` routed | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.611 ns, hold +0.099 ns (SRAM at -55 C), every mode and corner at sign-off (+0.548 and +0.103 in release 1.5) |
-| flat chip timing | both corners, every mode | met in every mode: setup +0.600 ns, hold +0.097 ns |
-| board budgets at the pins | every pin, both corners | met with 0.600 ns or more, at `out_data`; status outputs 0.610 ns ([chip timing](doc/chip_timing.rst)) |
-| sample window at the pins | 4 ns either side of each edge | centred by design: 2.83 ns or more a side at both corners, on both edges and both polarizations, the sides within 0.71 ns |
-| tester timing, test modes | inputs 8 to 12 ns after the edge, outputs in the last quarter | met; `scan_en` timed in `capture` with 5.09 ns of setup and 6.41 ns of hold, through the flow's tree |
-| port skew at the sample and SPI pins | 3% of the period or 0.5 ns | `lhcp_clk` 0.343 ns, `rhcp_clk` 0.525 ns against 0.75; `spi_sclk` 0.791 ns against 1.2 |
-| port skew across `trellis` | 0.5 ns | offset 0.235 ns at a port register, 0.257 ns between registers, at the slow corner |
+| core clock, `trellis` | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.541 ns, hold +0.111 ns at sign-off |
+| core clock, `akikiki` routed | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.518 ns, hold +0.100 ns (SRAM at -55 C), every mode and corner at sign-off (+0.611 and +0.099 in release 1.6) |
+| flat chip timing | both corners, every mode | met in every mode: setup +0.500 ns, hold +0.101 ns |
+| board budgets at the pins | every pin, both corners | met with 0.500 ns or more, at `out_data`; status outputs 0.518 ns ([chip timing](doc/chip_timing.rst)) |
+| sample window at the pins | 4 ns either side of each edge | centred by design: 2.80 ns or more a side at both corners, on both edges and both polarizations, the sides within 0.79 ns |
+| tester timing, test modes | inputs 8 to 12 ns after the edge, outputs in the last quarter | met; `scan_en` timed in `capture` with 4.79 ns of setup and 6.09 ns of hold, through the flow's tree |
+| port skew at the sample and SPI pins | 3% of the period or 0.5 ns | `lhcp_clk` 0.667 ns, `rhcp_clk` 0.613 ns against 0.75; `spi_sclk` 0.756 ns against 1.2 |
+| port skew across `trellis` | 0.5 ns | offset 0.259 ns at a port register, 0.227 ns between registers, at the slow corner |
 | throughput, `FIGURE msym_per_s` | at least 20.00 | 20.00 |
-| workload power, typical corner | at most 56.4 mW (20% below release 1.3) | 43.15 mW (43.67 in release 1.5, 70.46 in release 1.3); `trellis` 3.14 mW |
-| clock gating | idle stages gated at both levels | 146 gates at the top, 84 in `trellis`, chosen on the workload's activity |
+| workload power, typical corner | at most 56.4 mW (20% below release 1.3) | 44.41 mW (43.15 in release 1.6, 70.46 in release 1.3); `trellis` 3.18 mW |
+| clock gating | idle stages gated at both levels | 149 gates at the top, 84 in `trellis`, chosen on the workload's activity |
 | combining loop | at most 12 core cycles | 11 cycles on the RTL and on the routed netlists |
 | timing loop re-acquisition | within 2,000 symbols after a loop setting is set back | 2,000 output bits for 2,000 symbols, no bit error, lock flags high (`test=spi`) |
 | carrier loop after a `PHASE_KI` excursion or a fade | lock flags and output bits judged after a stated settling time | `test=spi` (12 dB) and `test=delays` (28 dB) excursions, `test=fade` (fades of LHCP, of both, deep fades of LHCP and RHCP) pass; the 28 dB excursion fails on release 1.5 |
 | carrier range and frequency bound | pull-in from either bound, one polarization alone and both | 0.5% of the symbol rate either way, word saturated at 2^16; the model pulls in one polarization alone within 5,131 symbols (stated 10,000) and both within 1,318 (4,000) |
-| mended faults of release 1.5 | each fails on release 1.5's RTL and passes on release 1.6 | 7 runs of the bench fail on release 1.5's RTL, exactly those listed (`make previous-release-bench`); every run passes on the RTL and on the synthesized and routed netlists |
+| mended faults of release 1.6 | each fails on release 1.6's RTL and passes on release 1.7 | 4 runs of the bench fail on release 1.6's RTL, exactly those listed (`make previous-release-bench`); every run passes on the RTL and on the synthesized and routed netlists |
 | testbench | every run passes | every run of both levels passes on the RTL and on the synthesized and routed netlists (sign-off's bench and gate-level items: top 18 and 24, `trellis` 5 and 4) |
-| mutants at the release, main bench alone | 26 of 30, 14 of 20 in control | top 26 of 30, 16 of 20 (survivors 4, 14, 15, 30 and 101, 102, 108, 110); `trellis` 29 of 30, 20 of 20 |
-| coverage, main bench alone | 90% of lines and of branches | top lines 98.6%, branches 97.7%; `trellis` 100% and 100% |
+| mutants at the release, main bench alone | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20 (survivors 4, 14, 30 and 102, 103); `trellis` 29 of 30, 20 of 20 |
+| coverage, main bench alone | 90% of lines and of branches | top lines 98.8%, branches 98.1%; `trellis` 100% and 100% |
 | clock-domain crossings | every crossing listed | every crossing listed and passed at both levels |
-| logic cells | about 32,000, `STATES` nearest | 48,146 at synthesis (44,599 top, 3,547 `trellis`), `STATES` = 4 |
-| die and core | frozen outline, 52% utilization at the end | die 2,445 um (5,978,025 um2), core 1,725 um, 50.1% routed with the spares |
-| spare cells | every logic cell within about 200 um of a module, inside 52.0% | top 42 modules, 213.8 um at most; `trellis` 4, 146.3 um at most (bound 220 um at the final layout, [floorplan](doc/floorplan.rst)) |
-| signals on Metal1 to Metal5 | no signal wire on TopMetal1 or TopMetal2 | 0 um on each (sign-off goals); 2,126,920 um of signal wire |
-| scan | two chains balanced within 5% | 4,012 and 4,011 cells with the spare registers and the `trellis` segments; a shift, a capture and a shift pass the routed netlists with the inputs at 8 and at 12 ns |
+| logic cells | about 32,000, `STATES` nearest | 49,597 at synthesis (46,014 top, 3,583 `trellis`), `STATES` = 4 |
+| die and core | frozen outline, 52% utilization at the end | die 2,445 um (5,978,025 um2), core 1,725 um, 51.0% routed with the spares |
+| spare cells | every logic cell within about 200 um of a module, inside 52.0% | top 42 modules, 217.1 um at most; `trellis` 4, 146.2 um at most (bound 220 um at the final layout, [floorplan](doc/floorplan.rst)) |
+| signals on Metal1 to Metal5 | no signal wire on TopMetal1 or TopMetal2 | 0 um on each (sign-off goals); 2,176,590 um of signal wire |
+| scan | two chains balanced within 5% | 4,100 and 4,100 cells with the spare registers and the `trellis` segments; a shift, a capture and a shift pass the routed netlists with the inputs at 8 and at 12 ns |
 | four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the routed netlists |
 | keep-out, pin sides, pad names, SRAM orientation | northeast 250 um empty, the plan's pad order, no 90-degree SRAM | floorplan check passes, every pad named by its side and position |
 | sample pad paths | no hold repair cell | no cell between a sample pad and its registers (pad path check) |
-| static IR drop | 2% top, 1% `trellis`, 3% in all | top 0.321% at the fast corner's current; `trellis` 0.021%; 0.314% from the pads to the cells of `trellis` |
-| current density | grid and supply pads within the DC limits | at the fast corner's current (1.10 times typical) and the kit's 105 C limits: core supply pads highest 25.9% (`u_pads/pad_north_06_vss`), grid highest 30.3% (Metal1 in cell pins), I/O supply pads 0.62% at most |
+| static IR drop | 2% top, 1% `trellis`, 3% in all | top 0.312% at the fast corner's current; `trellis` 0.029%; 0.323% from the pads to the cells of `trellis` |
+| current density | grid and supply pads within the DC limits | at the fast corner's current (1.10 times typical) and the kit's 105 C limits: core supply pads highest 27.1% (`u_pads/pad_north_06_vss`), grid highest 31.5% (Metal1), I/O supply pads 0.62% at most |
 | DRC and LVS | clean, no waiver | both levels: 0 DRC markers (the kit's extra rules left out at the top), LVS clean |
 | hand-off views | each view read by its consumer | 19 of 19 pass, the spare lists included |
 
 ## Open items
 
-Release 1.6 carries these known limitations and weaknesses. No item of
+Release 1.7 carries these known limitations and weaknesses. No item of
 sign-off is open; the project's own open items stand in `tb/pending` (the
-first four below). The [integration notes](doc/integration.rst) give those
+first three below). The [integration notes](doc/integration.rst) give those
 that a user meets.
 
-- The combiner's flag judgement puts wrong flags right only below a residual
-  of about 0.31 sample, and near 0 the offsets of wrong flags can cancel in
-  its mean for thousands of events (review W1, W2). On several links with a
-  residual of 0.38 to 0.5 it sends a swap about every 18 us after the delayed
-  polarization joins, without a bit error in the 3 ms runs made: after the
-  first swap the joining polarization's timing loop runs near its integrator
-  limit and overshoots the offset at each swap. Neither blocking swaps nor a
-  steadiness gate on the mean went in, because both gave wrong bits at other
-  settings. Control mutants 108 and 110 of the judgement survive.
-- A deep RHCP fade gave one realignment of the output, with no bit error, in
-  probes of `test=fade` at other places in the run, with RHCP and with LHCP
-  as master; the bench's own RHCP fade passes at its place.
-- A higher symbol rate that comes without an underflow after a loss of lock
-  is followed only by the bit output's integral term, in about 24 ms (W4).
-  A second input gap inside a rate window after a loss of lock biases the
-  measured rate.
-- The phases of the residual, excursion and weak-signal faults fail on
-  release 1.5 only at their exact settings (one noise history in 21 for the
-  weak signal, one in 16 for the excursion); `make previous-release-bench`
-  shows when an edit of the bench loses one.
+- A deep fade of the polarization with the larger weight gave one wrong bit
+  before its lock flag fell in 1 of 3 probes of an RHCP master fade (weights
+  1,377 and 833); until its lock falls the faded polarization stays in the
+  sum at a weight that the gain loop lowers slowly.
+- The weight of a polarization that is paired but not yet summed follows an
+  error from a sum without it (review V4); holding it broke the exact run's
+  symmetry.
+- Within a few hundredths of a sample of a residual of one half, the first
+  start can learn the residual on wrong flags, and one swap of right flags
+  follows before it is learned again (reasoned, not seen). No bench run moves
+  the residual by a fraction of a sample without `rst_n` (review V2).
+- The return and master fade phases fail on release 1.6 only at their exact
+  settings (the LHCP returns after a fresh start of both sample clocks, the
+  master fade at one noise seed in 11 of 48 that fail); `make
+  previous-release-bench` shows when an edit of the bench loses one. With the
+  weak return judged from the return on, release 1.5's AGC fault is caught
+  only by the AGC's unit test.
 - No bench run lies between 5.4 and 8.2 Msym/s, where the sample period is
   tracked rather than loaded, nor at 2 Msym/s.
 - The kit states its current density limits for 105 C only, so the 125 C
   condition is not checked. The highest share at the fast corner's current
-  is 30.3%, so a 125 C limit of at least 30.3% of the 105 C one is met. The
+  is 31.5%, so a 125 C limit of at least 31.5% of the 105 C one is met. The
   fast corner's figures scale the
   typical drop analysis by the fast corner's power; no drop analysis ran at
   the fast corner.
@@ -289,14 +308,12 @@ that a user meets.
 - The fast corner reads the SRAM at -55 C, for want of a -40 C view; the top's
   worst hold path ends at an SRAM input.
 - Sign-off's comparison of the top's RTL with its netlist is not a full
-  proof: 597 of 22,724 compare points rest on 20,000 random cycles
-  (run 36).
-- Survivors of the top's draw (4, 14, 15, 30 of all modules; 101, 102, 108,
-  110 in control) and one of `trellis` are argued, not proved. Survivor 30,
-  bit 43 of a word of the RHCP skew FIFO stuck at 0, was caught by release
-  1.5's delay restarts and survives release 1.6's bench; the draw of all
-  modules meets its bar of 26 exactly. The main bench catches the timing integrator's lower
-  clamp mutant by chance on each seed (seeds 1 to 8 caught it).
+  proof: 595 of 23,261 compare points rest on 20,000 random cycles
+  (run 37).
+- Survivors of the top's draw (4, 14, 30 of all modules; 102, 103 in
+  control) and one of `trellis` are argued, not proved. The main bench
+  catches the timing integrator's lower clamp mutant by chance on each seed
+  (seeds 1 to 8 caught it).
 - The timing limit part's lock flag check was seen to fail only on a copy of
   the bench, and the part passes an integrator held at its lower limit, that
   limit removed, or set to +2^22, since the output stays clean after the
@@ -349,15 +366,15 @@ builds both levels from the sources to GDS and writes their hand-off views
 constraints, with checksums). It reads each hand-off view back, runs the
 whole sign-off of `trellis` and then of `akikiki`, then the project checks,
 the chip timing at the pins, the scan shift, the four-state reset check and
-the loop latency on the routed netlists, and the bench on release 1.5's RTL
+the loop latency on the routed netlists, and the bench on release 1.6's RTL
 (`make previous-release-bench`, which needs the repository's history). It
-took 56 minutes on 8 threads (run 36). `make release-check` then runs
+took 69 minutes on 8 threads (run 37). `make release-check` then runs
 the release bars of both levels on the same build. `make chip-timing-placed`
 judges the pin windows on the database after the clock tree stage, before
 routing.
 
 Earlier releases are built from their tags with `make signoff`: `git
-checkout v1.5` (commit ca2aa69) builds release 1.5, release 1.4's layouts
+checkout v1.6` (commit 4e01400) builds release 1.6 (run 36); `v1.5` (commit ca2aa69) builds release 1.5, release 1.4's layouts
 with the metal-only change of `eco/frequency-bound` on the top's spares (run
 35); `v1.4` (commit 921591f) builds release 1.4 (run 33); `v1.3` (commit
 b497663) release 1.3 (runs 28 and 30); `v1.2` (commit 271616b) release 1.2;
@@ -365,7 +382,7 @@ b497663) release 1.3 (runs 28 and 30); `v1.2` (commit 271616b) release 1.2;
 `v1.0` (commit 725e77c) release 1.0. Releases 1.0 and 1.1 were signed off
 against the test-mode limits then in force (every tester input at 0 to 25%
 of the period, `scan_en` held by case analysis). None of them was rebuilt
-for release 1.6. Release 1.5's change and its checks stay in
+for release 1.7. Release 1.5's change and its checks stay in
 `eco/frequency-bound` and `flow/spare_eco.mk` and run at commit 80536b2.
 
 A metal-only change runs on a built release with `make spare-eco-fill
@@ -375,7 +392,7 @@ SPARE_ECO_CHANGE=FOLDER`, for example the planted change
 `spare-eco-base-layers`, `spare-eco-moved-cell-test`,
 `spare-eco-reach-test`); `make spare-eco-gated-test` and `make
 spare-eco-enable-test` show it refusing a change that splits a gate and
-mapping one that changes a gate's enable. None of these ran on release 1.6.
+mapping one that changes a gate's enable. None of these ran on release 1.6 or 1.7.
 The stages are described in [doc/flow.rst](doc/flow.rst) and the project
 checks in [doc/checks.rst](doc/checks.rst).
 
