@@ -17,9 +17,16 @@ followed on the same build.
    LOOP LATENCY 11 cycles, limit 12
    FAIL  bench        14 of 18 items passed, 40 s        (previous-release-bench: release 1.6's RTL, as it must)
    signoff steps passed
+   SIGNOFF PASS trellis: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS akikiki: 31 passed; not applicable: frozen, rebuilt, faults
 
-``make signoff`` took 69 minutes on 8 threads, beside probes of the RTL and
-the reference model's check on other cores.
+The last two lines are ``make release-check`` on the same build (56 minutes
+on 8 threads, part of it beside a CI run). ``make signoff`` took 69 minutes on
+8 threads, beside probes of the RTL and the reference model's check on other
+cores. ``.ci/run`` on a fresh clone of commit 9489b4c with an empty home
+folder passed in 14 minutes 54 seconds on 7 other cores, beside the release
+check. The pinout chapter was written by ``make pinout PINOUT_RUN=37`` on the
+same build.
 
 The faults and their mends
 --------------------------

@@ -30,7 +30,8 @@ combined on wrong flags with the master's symbols lost, right flags swapped
 near half a sample of residual, a fading master kept in its role, the old
 bit rate kept after a short stop, and a window of bits discarded after a
 long one. Both levels are signed off: `trellis` and `akikiki` end SIGNOFF
-PASS under the specification's limits, and every project step passes. Each
+PASS under the specification's limits, every project step passes, and `make
+release-check` passes the release bars of both levels on the same build. Each
 mended fault has a phase in the bench that fails on release 1.6's RTL, and
 `make previous-release-bench` holds the bench to exactly those failures
 ([release record](runs/37-release.rst)). A deep fade of the polarization
