@@ -171,6 +171,14 @@ module tb_bit_output;
       fail($sformatf("%s: mean rate %0.1f ppm from the input", name, ppm));
   endtask
 
+  // the same window with no FIFO event in it
+  task automatic measure_steady(input real window_us, input string name);
+    overflows = 0;
+    underflows = 0;
+    measure(window_us, name);
+    if (overflows != 0 || underflows != 0) fail($sformatf("%s: %0d overflows, %0d underflows", name, overflows, underflows));
+  endtask
+
   // rate register against the input rate
   function automatic real rate_error_ppm();
     real expected;
@@ -310,10 +318,7 @@ module tb_bit_output;
     #400_000;
     end_return("same rate after 100 us");
     $display("same rate after 100 us: rate register %0.0f ppm from the input", rate_error_ppm());
-    overflows = 0;
-    underflows = 0;
-    measure(500.0, "20 Msym/s after 100 us without lock");
-    if (overflows != 0 || underflows != 0) fail($sformatf("%0d overflows, %0d underflows after 100 us without lock", overflows, underflows));
+    measure_steady(500.0, "20 Msym/s after 100 us without lock");
 
     // 200 us without input or lock, back at half the rate
     locked = 1'b0;
@@ -330,10 +335,7 @@ module tb_bit_output;
     $display("half the rate after 200 us: %0d underflows before the rate was loaded", underflows);
     #400_000;
     end_return("half the rate after 200 us");
-    overflows = 0;
-    underflows = 0;
-    measure(1000.0, "10 Msym/s after 200 us without lock");
-    if (overflows != 0 || underflows != 0) fail($sformatf("%0d overflows, %0d underflows at 10 Msym/s", overflows, underflows));
+    measure_steady(1000.0, "10 Msym/s after 200 us without lock");
 
     // lock lost for 2 us with the input stopped, back at twice the rate
     overflows = 0;
@@ -361,20 +363,14 @@ module tb_bit_output;
     wait (underflows != 0);
     check_rate("half the rate with the lock held", 0);
     #2_000_000;
-    overflows = 0;
-    underflows = 0;
-    measure(1000.0, "10 Msym/s with the lock held");
-    if (overflows != 0 || underflows != 0) fail($sformatf("%0d overflows, %0d underflows at 10 Msym/s with the lock held", overflows, underflows));
+    measure_steady(1000.0, "10 Msym/s with the lock held");
 
     // and back to twice the rate with the lock held: the first overflow opens a window
     symbol_rate_mhz = 20.0;
     wait (overflows != 0);
     check_rate("twice the rate with the lock held", 0);
     #2_000_000;
-    overflows = 0;
-    underflows = 0;
-    measure(1000.0, "20 Msym/s with the lock held");
-    if (overflows != 0 || underflows != 0) fail($sformatf("%0d overflows, %0d underflows at 20 Msym/s with the lock held", overflows, underflows));
+    measure_steady(1000.0, "20 Msym/s with the lock held");
 
     // input and lock lost, then 8 Msym/s before the detector locks again
     locked = 1'b0;
@@ -400,10 +396,7 @@ module tb_bit_output;
     check_rate("8 Msym/s after a dropped window", 16300);
     #400_000;
     end_return("8 Msym/s without lock");
-    overflows = 0;
-    underflows = 0;
-    measure(1000.0, "8 Msym/s after running dry");
-    if (overflows != 0 || underflows != 0) fail($sformatf("%0d overflows, %0d underflows at 8 Msym/s", overflows, underflows));
+    measure_steady(1000.0, "8 Msym/s after running dry");
 
     // back to 20 Msym/s the same way
     locked = 1'b0;
@@ -416,10 +409,7 @@ module tb_bit_output;
     locked = 1'b1;
     check_rate("20 Msym/s after running dry", 0);
     #2_000_000;
-    overflows = 0;
-    underflows = 0;
-    measure(1000.0, "20 Msym/s after running dry");
-    if (overflows != 0 || underflows != 0) fail($sformatf("%0d overflows, %0d underflows at 20 Msym/s", overflows, underflows));
+    measure_steady(1000.0, "20 Msym/s after running dry");
 
     // lock back before the input, so the window waits for the first bit
     locked = 1'b0;
