@@ -476,12 +476,18 @@ Known limitations
    * - limitation
      - figure
      - source
+   * - a rate window across a pause of the bits
+     - a window that runs while the bits pause and the detector lock holds
+       (mode both with the other polarization in soft reset) counts too few
+       bits; a probe loaded a rate 28% low and the output FIFO overflowed 734
+       times with all three lock flags high, until the next window
+     - :doc:`interface` (Output bit clock), run 41
    * - a deep fade of the polarization with the larger weight
      - until its lock flag falls, a polarization that fades to noise stays in
-       the sum at a weight that the gain loop lowers slowly; one probe of an
-       RHCP master fade at weights 1,377 and 833 gave one wrong bit in that
-       time
-     - :doc:`datapath` (Combiner), probes of release 1.7
+       the sum at a weight that the gain loop lowers slowly; probes gave one
+       resync in such fades after a return of the other polarization
+       (weights 1,953 and 202) and after a soft reset of the other
+     - :doc:`datapath` (Combiner), run 41
    * - the gain accumulator above the weight's top
      - driven to its top, the accumulator holds the weight at 4,095 for up to
        26 us once the signal is back, with no bit error

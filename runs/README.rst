@@ -365,3 +365,14 @@ the uncertainty of the specification.
      - 0
      - 0
      - 916,482
+   * - :doc:`41-probes`
+     - simulations of release 1.7 and a candidate RTL: a rate window across
+       a pause of the bits and a fade of the larger-weight polarization seen,
+       a candidate mends the first and the fade after a return, not yet a
+       steady link's fade
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -35,8 +35,8 @@ release-check` passes the release bars of both levels on the same build. Each
 mended fault has a phase in the bench that fails on release 1.6's RTL, and
 `make previous-release-bench` holds the bench to exactly those failures
 ([release record](runs/37-release.rst)). A deep fade of the polarization
-with the larger weight gave one wrong bit before its lock fell in a probe
-(open items, below).
+with the larger weight gives wrong bits before its lock falls, and a rate
+window that spans a pause of the bits loads a short rate (open items, below).
 
 Release 1.6 is run 36 (tag `v1.6`, commit 4e01400, built from ee97f31),
 release 1.5 is run 35 (tag `v1.5`, commit ca2aa69, built from 5e96a32), release
@@ -274,13 +274,23 @@ otherwise.
 
 Release 1.7 carries these known limitations and weaknesses. No item of
 sign-off is open; the project's own open items stand in `tb/pending` (the
-first three below). The [integration notes](doc/integration.rst) give those
+first four below). The [integration notes](doc/integration.rst) give those
 that a user meets.
 
-- A deep fade of the polarization with the larger weight gave one wrong bit
-  before its lock flag fell in 1 of 3 probes of an RHCP master fade (weights
-  1,377 and 833); until its lock falls the faded polarization stays in the
-  sum at a weight that the gain loop lowers slowly.
+- A rate window of the bit output that spans a pause of the bits while the
+  detector lock holds (mode both, the other polarization held in soft reset
+  twice inside the window) counts too few bits, and the short rate that it
+  loads overflows the output FIFO at an unchanged symbol rate: 734 overflows
+  with all three lock flags high in a probe ([run 41](runs/41-probes.rst)).
+- A deep fade of the polarization with the larger weight gives wrong bits
+  before its lock flag falls: one resync in a probe 1 ms after the other
+  polarization returned from a fade (weights 1,953 and 202), in 2 of 4 probes
+  after a soft reset of the other ([run 41](runs/41-probes.rst)). A
+  polarization that enters the sum gains weight only as fast as its noise
+  allows, and a fading one leaves the sum only when its lock flag falls. A
+  candidate RTL that sets both weights to their mean on entry mended the
+  return probes, but a fade after 3 to 8 ms of a steady link whose Eb/N0
+  differ by 8.6 to 10 dB still gave one or two resyncs there.
 - The weight of a polarization that is paired but not yet summed follows an
   error from a sum without it (review V4); holding it broke the exact run's
   symmetry.
