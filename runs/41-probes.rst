@@ -25,7 +25,7 @@ back spanned the second pause::
 The count is 28% short of the 2,788 bits of a whole window, the rate moved by
 more than 1/64 and was loaded, and the output FIFO overflowed 734 times with
 all three lock flags high until the window that the first overflow asked for
-put the rate back 146 us later. The window closes early only when the
+put the rate back 145 us later. The window closes early only when the
 detector lock falls, so a pause while the lock holds counts as window time.
 
 *A fade of the polarization with the larger weight.* 20 Msym/s, feed path
@@ -34,9 +34,9 @@ clocks -209 and +69 ppm, carrier -42 kHz. RHCP faded over 51 us, stayed
 faded for 1.5 ms and returned in one step. 1 ms later the weights read 1,953
 (LHCP) and 202 (RHCP), and a fade of LHCP over 54 us gave one resync and
 took the detector flag down, although RHCP carried 29.6 dB. At 25 dB on both,
-one polarization held in soft reset for 50 or 80 us and released, and the
-other faded 0.5 or 1 ms later over 20 or 50 us, gave one resync in 2 of 4
-probes (weights 854 and 1,377, 1,488 and 735).
+one polarization held in soft reset for 20 to 80 us and released, and the
+other faded 0.3 to 1.5 ms later over 20 to 100 us, gave one resync in 2 of 4
+probes (weights 854 and 1,377 after 1 ms, 1,488 and 735 after 0.5 ms).
 
 Candidate mends
 ---------------
