@@ -119,6 +119,7 @@ module akikiki_core
   logic [PERIOD_WIDTH-1:0] l_period;
   logic l_agree_valid;
   logic l_agree;
+  logic signed [SAMPLE_WIDTH:0] l_signal_mean;
   logic [WEIGHT_WIDTH-1:0] l_weight;
   logic [PHASE_WIDTH-1:0] l_frequency;
   logic l_swap;
@@ -132,10 +133,15 @@ module akikiki_core
   logic [PERIOD_WIDTH-1:0] r_period;
   logic r_agree_valid;
   logic r_agree;
+  logic signed [SAMPLE_WIDTH:0] r_signal_mean;
   logic [WEIGHT_WIDTH-1:0] r_weight;
   logic [PHASE_WIDTH-1:0] r_frequency;
   logic r_swap;
   logic r_fading;
+  logic l_load;
+  logic [WEIGHT_WIDTH-1:0] l_load_weight;
+  logic r_load;
+  logic [WEIGHT_WIDTH-1:0] r_load_weight;
 
   // LHCP
   polarization u_lhcp (
@@ -155,6 +161,8 @@ module akikiki_core
     .flag_swap   (l_swap),
     .locked      (lock[0]),
     .fading      (l_fading),
+    .load        (l_load),
+    .load_weight (l_load_weight),
     .dec_valid   (dec_valid),
     .dec_bit     (dec_bit),
     .dec_parity  (dec_parity),
@@ -170,6 +178,7 @@ module akikiki_core
     .z_period    (l_period),
     .agree_valid (l_agree_valid),
     .agree       (l_agree),
+    .signal_mean (l_signal_mean),
     .weight      (l_weight),
     .frequency   (l_frequency)
   );
@@ -192,6 +201,8 @@ module akikiki_core
     .flag_swap   (r_swap),
     .locked      (lock[1]),
     .fading      (r_fading),
+    .load        (r_load),
+    .load_weight (r_load_weight),
     .dec_valid   (dec_valid),
     .dec_bit     (dec_bit),
     .dec_parity  (dec_parity),
@@ -207,6 +218,7 @@ module akikiki_core
     .z_period    (r_period),
     .agree_valid (r_agree_valid),
     .agree       (r_agree),
+    .signal_mean (r_signal_mean),
     .weight      (r_weight),
     .frequency   (r_frequency)
   );
@@ -251,6 +263,12 @@ module akikiki_core
     .r_locked  (lock[1]),
     .l_fading  (l_fading),
     .r_fading  (r_fading),
+    .l_signal_mean(l_signal_mean),
+    .r_signal_mean(r_signal_mean),
+    .l_load    (l_load),
+    .l_load_weight(l_load_weight),
+    .r_load    (r_load),
+    .r_load_weight(r_load_weight),
     .l_swap    (l_swap),
     .r_swap    (r_swap),
     .c_valid   (c_valid),

@@ -75,8 +75,47 @@ module bit_output (
   logic                   window_wanted;
   logic                   window_open;
   logic                   window_end;
+  logic                   window_good;
 
   assign window_end = window_open && locked && window_count == '1;
+
+  // A pause of the bits while the lock holds would shorten the count, so each window also counts
+  // its bits in quarters of 4,096 cycles, and one whose quarters differ by more than QUARTER_SPREAD
+  // bits ends without a result and is followed by another.
+  localparam int QUARTER_BITS = 12;
+  localparam logic [10:0] QUARTER_SPREAD = 11'd3;
+
+  logic [10:0] quarter_count;
+  logic [10:0] quarter_total;
+  logic [10:0] quarter_low;
+  logic [10:0] quarter_high;
+  logic [10:0] low_next;
+  logic [10:0] high_next;
+  logic        quarter_end;
+  logic        quarter_first;
+
+  assign quarter_end = window_open && window_count[QUARTER_BITS-1:0] == '1;
+  assign quarter_first = window_count[WINDOW_BITS-1:QUARTER_BITS] == '0;
+  assign quarter_total = quarter_count + 11'(in_valid);
+  assign low_next = quarter_first || quarter_total < quarter_low ? quarter_total : quarter_low;
+  assign high_next = quarter_first || quarter_total > quarter_high ? quarter_total : quarter_high;
+  assign window_good = window_end && high_next - low_next <= QUARTER_SPREAD;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quarter_count <= '0;
+      quarter_low <= '0;
+      quarter_high <= '0;
+    end else if (!window_open || quarter_end) begin
+      quarter_count <= '0;
+      if (quarter_end) begin
+        quarter_low <= low_next;
+        quarter_high <= high_next;
+      end
+    end else if (in_valid) begin
+      quarter_count <= quarter_count + 11'd1;
+    end
+  end
 
   // The window opens with the first bit that comes while the detector is
   // locked, and a loss of lock inside it drops the window, because bits without
@@ -91,7 +130,7 @@ module bit_output (
     end else begin
       if (!locked || overflow_event || underflow_event) begin
         window_wanted <= 1'b1;
-      end else if (window_end) begin
+      end else if (window_good) begin
         window_wanted <= 1'b0;
       end
 
@@ -166,7 +205,7 @@ module bit_output (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rate <= '0;
-    end else if (window_end && (state == MEASURE || rate_moved)) begin
+    end else if (window_good && (state == MEASURE || rate_moved)) begin
       rate <= measured;
     end else if (state == RUNNING) begin
       if (rate_sum < 0) begin
@@ -240,7 +279,7 @@ module bit_output (
         MEASURE: begin
           if (!locked) begin
             state <= WAIT_DATA;
-          end else if (window_end) begin
+          end else if (window_good) begin
             state <= FILLING;
           end
         end

@@ -24,8 +24,14 @@ module combiner
   input  logic [WEIGHT_WIDTH-1:0]        r_weight,
   input  logic                           l_locked,
   input  logic                           r_locked,
+  input  logic signed [SAMPLE_WIDTH:0]   l_signal_mean,
+  input  logic signed [SAMPLE_WIDTH:0]   r_signal_mean,
   output logic                           l_fading,
   output logic                           r_fading,
+  output logic                           l_load,
+  output logic [WEIGHT_WIDTH-1:0]        l_load_weight,
+  output logic                           r_load,
+  output logic [WEIGHT_WIDTH-1:0]        r_load_weight,
   output logic                           l_swap,
   output logic                           r_swap,
   output logic                           c_valid,
@@ -600,10 +606,85 @@ module combiner
   logic other_summed;
   logic other_fading;
 
-  assign other_summed = (other_joined && other_locked) || !master_locked;
+  // A polarization whose signal goes while the other's holds leaves the sum at once, the master
+  // too, because its noise would outweigh the other's signal before its lock flag falls.
+  logic l_collapsing;
+  logic r_collapsing;
+  logic master_collapsing;
+  logic other_collapsing;
+  logic exclude_master;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l_collapsing <= 1'b0;
+      r_collapsing <= 1'b0;
+    end else begin
+      l_collapsing <= $signed({l_signal_mean, 1'b0}) < $signed({r_signal_mean[SAMPLE_WIDTH], r_signal_mean});
+      r_collapsing <= $signed({r_signal_mean, 1'b0}) < $signed({l_signal_mean[SAMPLE_WIDTH], l_signal_mean});
+    end
+  end
+
+  assign master_collapsing = master_l ? l_collapsing : r_collapsing;
+  assign other_collapsing = master_l ? r_collapsing : l_collapsing;
+  assign exclude_master = master_collapsing && !other_collapsing && other_joined && other_locked;
+
+  assign other_summed = ((other_joined && other_locked) || !master_locked) && !(other_collapsing && !master_collapsing);
   assign other_fading = other_joined && !other_summed;
-  assign l_fading = !master_l && other_fading;
-  assign r_fading = master_l && other_fading;
+  assign l_fading = master_l ? exclude_master : other_fading;
+  assign r_fading = master_l ? other_fading : exclude_master;
+
+  // A polarization that enters the sum beside a locked master with less than a quarter of its
+  // weight, as after a fade, would gain weight only as fast as the noise allows, so both weights
+  // are set to half the master's, which keeps the level of the sum. One that leaves the sum by
+  // its collapse passes half its weight to the other, so that the level does not step down.
+  logic other_dropped;
+  logic summed_previous;
+  logic dropped_previous;
+  logic excluded_previous;
+  logic master_previous;
+  logic split;
+  logic to_master;
+  logic to_other;
+  logic [WEIGHT_WIDTH-1:0] master_weight;
+  logic [WEIGHT_WIDTH-1:0] other_weight;
+  logic [WEIGHT_WIDTH:0] master_gain;
+  logic [WEIGHT_WIDTH:0] other_gain;
+  logic [WEIGHT_WIDTH-1:0] master_next;
+  logic [WEIGHT_WIDTH-1:0] other_next;
+
+  assign other_dropped = ((other_joined && other_locked) || !master_locked) && other_collapsing && !master_collapsing;
+  assign split = other_summed && !summed_previous && other_faded && master_locked && master_l == master_previous;
+  assign to_master = other_dropped && !dropped_previous && master_l == master_previous;
+  assign to_other = exclude_master && !excluded_previous && master_l == master_previous;
+
+  assign master_weight = master_l ? l_weight : r_weight;
+  assign other_weight = master_l ? r_weight : l_weight;
+  assign master_gain = {1'b0, master_weight} + {2'b00, other_weight[WEIGHT_WIDTH-1:1]};
+  assign other_gain = {1'b0, other_weight} + {2'b00, master_weight[WEIGHT_WIDTH-1:1]};
+  assign master_next = split ? master_weight >> 1 : master_gain[WEIGHT_WIDTH] ? '1 : master_gain[WEIGHT_WIDTH-1:0];
+  assign other_next = split ? master_weight >> 1 : other_gain[WEIGHT_WIDTH] ? '1 : other_gain[WEIGHT_WIDTH-1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      summed_previous <= 1'b0;
+      dropped_previous <= 1'b0;
+      excluded_previous <= 1'b0;
+      master_previous <= 1'b1;
+      l_load <= 1'b0;
+      r_load <= 1'b0;
+      l_load_weight <= '0;
+      r_load_weight <= '0;
+    end else begin
+      summed_previous <= other_summed;
+      dropped_previous <= other_dropped;
+      excluded_previous <= exclude_master;
+      master_previous <= master_l;
+      l_load <= split || (master_l ? to_master : to_other);
+      r_load <= split || (master_l ? to_other : to_master);
+      l_load_weight <= master_l ? master_next : other_next;
+      r_load_weight <= master_l ? other_next : master_next;
+    end
+  end
 
   // combined sample
   logic signed [SAMPLE_WIDTH:0] sum_i;
@@ -615,7 +696,10 @@ module combiner
   assign sum_q = (SAMPLE_WIDTH + 1)'(l_head_q) + (SAMPLE_WIDTH + 1)'(r_head_q);
 
   always_comb begin
-    if (emit_l && emit_r && other_summed) begin
+    if (emit_l && emit_r && exclude_master) begin
+      combined_i = master_l ? r_head_i : l_head_i;
+      combined_q = master_l ? r_head_q : l_head_q;
+    end else if (emit_l && emit_r && other_summed) begin
       combined_i = saturate(sum_i);
       combined_q = saturate(sum_q);
     end else if (emit_l && (master_l || !emit_r)) begin

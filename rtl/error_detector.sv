@@ -33,7 +33,8 @@ module error_detector
   output logic signed [23:0]             gain_error,
   output logic signed [10:0]             adj,
   output logic                           agree_valid,
-  output logic                           agree
+  output logic                           agree,
+  output logic signed [SAMPLE_WIDTH:0]   signal_mean
 );
 
   // on-time interpolants only, indexed by the count above bit 0; 16 entries
@@ -169,6 +170,32 @@ module error_detector
       end
     end
   end
+
+  // signal against the decisions, a mean over about 32 of them
+  logic signed [SAMPLE_WIDTH-1:0] aligned;
+  logic signed [SAMPLE_WIDTH+5:0] aligned_sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= '0;
+      aligned_sum <= '0;
+    end else begin
+      if (usable) begin
+        if (arrival_bit) begin
+          aligned <= on_axis;
+        end else if (on_axis == {1'b1, {(SAMPLE_WIDTH - 1){1'b0}}}) begin
+          aligned <= {1'b0, {(SAMPLE_WIDTH - 1){1'b1}}};
+        end else begin
+          aligned <= -on_axis;
+        end
+      end
+      if (gain_pending) begin
+        aligned_sum <= aligned_sum + (SAMPLE_WIDTH + 6)'(aligned) - (aligned_sum >>> 5);
+      end
+    end
+  end
+
+  assign signal_mean = aligned_sum[SAMPLE_WIDTH+5:5];
 
   // gain error product, cycle 9
 

@@ -15,6 +15,8 @@ module gain_tracker
   input  logic signed [23:0]             gain_error,
   input  logic [3:0]                     gain_shift,
   input  logic                           fading,
+  input  logic                           load,
+  input  logic [WEIGHT_WIDTH-1:0]        load_weight,
 
   output logic                           out_valid,
   output logic signed [SAMPLE_WIDTH-1:0] out_i,
@@ -62,6 +64,9 @@ module gain_tracker
     if (!rst_n) begin
       accumulator <= ACCUMULATOR_WIDTH'(1 << 21);
       weight <= WEIGHT_WIDTH'(1 << 10);
+    end else if (load) begin
+      accumulator <= {1'b0, load_weight, 11'b0};
+      weight <= load_weight;
     end else if (gain_valid) begin
       accumulator <= accumulator_next;
       weight <= weight_next;

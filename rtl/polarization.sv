@@ -18,6 +18,8 @@ module polarization
   input  logic                           flag_swap,
   input  logic                           locked,
   input  logic                           fading,
+  input  logic                           load,
+  input  logic [WEIGHT_WIDTH-1:0]        load_weight,
 
   input  logic                           dec_valid,
   input  logic                           dec_bit,
@@ -35,6 +37,7 @@ module polarization
   output logic [PERIOD_WIDTH-1:0]        z_period,
   output logic                           agree_valid,
   output logic                           agree,
+  output logic signed [SAMPLE_WIDTH:0]   signal_mean,
   output logic [WEIGHT_WIDTH-1:0]        weight,
   output logic signed [PHASE_WIDTH-1:0]  frequency
 );
@@ -172,6 +175,8 @@ module polarization
     .gain_valid (gain_valid),
     .gain_error (gain_error),
     .fading     (fading),
+    .load       (load),
+    .load_weight(load_weight),
     .gain_shift (gain_shift),
     .out_valid  (z_valid),
     .out_i      (z_i),
@@ -209,7 +214,8 @@ module polarization
     .gain_error    (gain_error),
     .adj           (adj),
     .agree_valid   (agree_valid),
-    .agree         (agree)
+    .agree         (agree),
+    .signal_mean   (signal_mean)
   );
 
 endmodule

@@ -74,7 +74,7 @@ module register_file
 
   localparam logic [31:0] CHIP_ID = 32'h414B4B31;
   // LOOP_CONFIG fields from AGC_SHIFT down to PHASE_KP
-  localparam logic [23:0] LOOP_CONFIG_RESET = 24'h154D28;
+  localparam logic [23:0] LOOP_CONFIG_RESET = 24'h134D28;
 
   localparam logic [7:0] STATUS_DONE = 8'h80;
   localparam logic [7:0] STATUS_BUSY = 8'h40;

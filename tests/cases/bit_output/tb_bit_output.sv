@@ -179,6 +179,21 @@ module tb_bit_output;
     if (overflows != 0 || underflows != 0) fail($sformatf("%s: %0d overflows, %0d underflows", name, overflows, underflows));
   endtask
 
+  // rate loads, seen as steps of the rate register larger than the fill loop makes in a cycle
+  int rate_loads = 0;
+  logic [31:0] rate_before = '0;
+  always @(negedge clk) begin
+    if (rst_n && (dut.rate > rate_before + 1024 || dut.rate + 1024 < rate_before)) rate_loads++;
+    rate_before = dut.rate;
+  end
+
+  // input bits stop for a while with the lock held
+  task automatic pause(input real pause_us);
+    source_on = 1'b0;
+    #(pause_us * 1000.0);
+    source_on = 1'b1;
+  endtask
+
   // rate register against the input rate
   function automatic real rate_error_ppm();
     real expected;
@@ -268,6 +283,49 @@ module tb_bit_output;
     #100;
     if (out_clk !== 1'b0 || out_data !== 1'b0 || fill !== 0 || running !== 1'b0) fail("outputs in reset");
     @(negedge clk) rst_n = 1'b1;
+  endtask
+
+  longint window_closed;
+
+  // bits in each quarter of the open window, counted as the rate window counts them
+  int quarter_bits [4];
+  always @(posedge clk) if (rst_n && dut.window_open) begin
+    if (dut.window_count == 0) quarter_bits = '{0, 0, 0, 0};
+    if (in_valid) quarter_bits[dut.window_count / 4096]++;
+  end
+
+  // A pause 6,000 cycles into the first window, in its second quarter. A window whose quarters
+  // differ by more than 3 bits starts nothing, and the next whole window starts the output.
+  int spreads_seen [int];
+  task automatic first_window_pause(input int pause_cycles, input string name);
+    int quarters [4];
+    int spread;
+    bit rejected;
+    restart(8.51, 20.0);
+    source_on = 1'b1;
+    wait (dut.window_open);
+    repeat (6000) @(negedge clk);
+    source_on = 1'b0;
+    repeat (pause_cycles) @(negedge clk);
+    source_on = 1'b1;
+    wait (!dut.window_open);
+    window_closed = cycle;
+    quarters = quarter_bits;
+    spread = quarters.max()[0] - quarters.min()[0];
+    rejected = spread > 3;
+    spreads_seen[spread] = 1;
+    repeat (100) @(posedge clk);
+    if (rejected && (running || fill !== 0)) fail($sformatf("%s: output started from that window", name));
+    while (!running && cycle - window_closed < 16700) @(posedge clk);
+    if (!running) begin
+      fail($sformatf("%s: output not started 16,700 cycles after that window", name));
+      wait (running);
+    end
+    $display("%s: quarters %0d %0d %0d %0d, output started %0d cycles after that window, rate register %0.0f ppm from the input",
+             name, quarters[0], quarters[1], quarters[2], quarters[3], cycle - window_closed, rate_error_ppm());
+    if (rejected && cycle - window_closed < 16384) fail($sformatf("%s: output started %0d cycles after that window", name, cycle - window_closed));
+    if (!rejected && cycle - window_closed > 300) fail($sformatf("%s: output not started from that window", name));
+    if (!rate_near(2000.0)) fail($sformatf("%s: output started at a rate %0.0f ppm from the input", name, rate_error_ppm()));
   endtask
 
   realtime started;
@@ -442,6 +500,41 @@ module tb_bit_output;
     flood = 1'b0;
     if (overflows == 0) fail("no overflow event");
     #300_000;
+
+    // pauses of the bits inside the first window
+    for (int pause_cycles = 6; pause_cycles <= 30; pause_cycles += 3) begin
+      first_window_pause(pause_cycles, $sformatf("first window with a pause of %0d cycles", pause_cycles));
+    end
+    if (!spreads_seen.exists(3) || !spreads_seen.exists(4)) fail("no first window with quarters 3 and 4 bits apart");
+    first_window_pause(2350, "first window with a pause of 20 us");
+    #300_000;
+    measure_steady(500.0, "20 Msym/s after a first window with a pause");
+
+    // A pause of the bits with the lock held asks for a window, and a second pause falls inside it.
+    // Neither window may load a rate, because the symbol rate has not changed.
+    rate_loads = 0;
+    overflows = 0;
+    pause(20.0);
+    wait (dut.window_open);
+    repeat (6000) @(posedge clk);
+    pause(20.0);
+    #600_000;
+    $display("two pauses of 20 us with the lock held: %0d rate loads, %0d overflows, rate register %0.0f ppm from the input",
+             rate_loads, overflows, rate_error_ppm());
+    if (rate_loads != 0) fail($sformatf("%0d rate loads from windows with a pause of the bits", rate_loads));
+    if (overflows != 0) fail($sformatf("%0d overflows after pauses of the bits at an unchanged rate", overflows));
+    measure_steady(500.0, "20 Msym/s after pauses with the lock held");
+
+    // a new rate inside a window that a short fall of the lock opened: the next window loads it
+    @(negedge clk) locked = 1'b0;
+    @(negedge clk) locked = 1'b1;
+    wait (dut.window_open);
+    repeat (6000) @(posedge clk);
+    symbol_rate_mhz = 18.0;
+    wait (!dut.window_open);
+    check_rate("18 Msym/s from inside a window", 0);
+    #2_000_000;
+    measure_steady(1000.0, "18 Msym/s after a change inside a window");
 
     // top of the range: 20.01 Msym/s, core 100 ppm slow
     restart(8.51 * 1.0001, 20.01);

@@ -19,6 +19,8 @@ module tb_combining_loop;
   logic flag_swap = 1'b0;
   logic locked = 1'b0;
   logic fading = 1'b0;
+  logic load = 1'b0;
+  logic [11:0] load_weight = '0;
   logic dec_valid = 1'b0;
   logic dec_bit = 1'b0;
   logic dec_parity = 1'b0;
@@ -34,6 +36,7 @@ module tb_combining_loop;
   logic [15:0] z_period;
   logic agree_valid;
   logic agree;
+  logic signed [12:0] signal_mean;
   logic [11:0] weight;
   logic signed [23:0] frequency;
 
@@ -74,6 +77,8 @@ module tb_combining_loop;
 
   int errors = 0;
   int decisions = 0;
+  longint aligned_sum = 0;
+  int mean_steps = 0;
   int ontime_outputs = 0;
 
   // one decision, driven from the trellis output register at cycle 6, and
@@ -90,6 +95,8 @@ module tb_combining_loop;
     logic [23:0] accumulator_before;
     longint accumulator_expected;
     longint gain_expected;
+    longint aligned;
+    longint mean_before;
     longint weight_expected;
     logic [11:0] weight_before;
 
@@ -107,6 +114,8 @@ module tb_combining_loop;
     phase_expected = longint'(d) * off_axis;
     if (phase_expected > 2047) phase_expected = 2047;
     gain_expected = longint'(dec_err) * on_axis;
+    aligned = longint'(d) * on_axis;
+    if (aligned > 2047) aligned = 2047;
     weight_before = weight;
 
     @(negedge clk);
@@ -119,6 +128,10 @@ module tb_combining_loop;
     @(negedge clk);
     if (!dut.u_errdet.phase_valid || dut.u_errdet.phase_error !== 12'(phase_expected)) begin
       $error("cycle %0d of count %0d: phase error %b %0d, expected %0d", cycle - start, count, dut.u_errdet.phase_valid, dut.u_errdet.phase_error, phase_expected);
+      errors++;
+    end
+    if (signal_mean !== 13'(aligned_sum >>> 5)) begin
+      $error("cycle %0d of count %0d: signal mean %0d moved before cycle 9, expected %0d", cycle - start, count, signal_mean, aligned_sum >>> 5);
       errors++;
     end
     theta_before = dut.u_derot.theta;
@@ -137,6 +150,13 @@ module tb_combining_loop;
     end
     if (weight !== weight_before) begin
       $error("cycle %0d of count %0d: weight moved before cycle 10", cycle - start, count);
+      errors++;
+    end
+    mean_before = aligned_sum >>> 5;
+    aligned_sum = aligned_sum + aligned - (aligned_sum >>> 5);
+    if (aligned_sum >>> 5 != mean_before) mean_steps++;
+    if (signal_mean !== 13'(aligned_sum >>> 5)) begin
+      $error("cycle %0d of count %0d: signal mean %0d, expected %0d", cycle - start, count, signal_mean, aligned_sum >>> 5);
       errors++;
     end
 
@@ -179,8 +199,19 @@ module tb_combining_loop;
     join_any
     disable fork;
 
-    $display("combining_loop: %0d on-time outputs, %0d decisions checked, %0d errors", ontime_outputs, decisions, errors);
-    if (errors != 0 || decisions < 200) begin
+    // a weight load reaches the gain tracker in the next cycle
+    repeat (20) @(negedge clk);
+    load = 1'b1;
+    load_weight = 12'd777;
+    @(negedge clk);
+    load = 1'b0;
+    if (weight !== 12'd777 || dut.u_gain.accumulator !== 24'(777 << 11)) begin
+      $error("weight %0d, accumulator %h after a load of weight 777", weight, dut.u_gain.accumulator);
+      errors++;
+    end
+
+    $display("combining_loop: %0d on-time outputs, %0d decisions checked, %0d steps of the signal mean, %0d errors", ontime_outputs, decisions, mean_steps, errors);
+    if (errors != 0 || decisions < 200 || mean_steps < 100) begin
       $fatal(1, "combining loop test failed");
     end
     $display("PASS");

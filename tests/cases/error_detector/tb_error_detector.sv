@@ -29,6 +29,7 @@ module tb_error_detector;
   logic signed [10:0] adj;
   logic agree_valid;
   logic agree;
+  logic signed [12:0] signal_mean;
 
   error_detector dut (.*);
 
@@ -53,6 +54,7 @@ module tb_error_detector;
   timed_t directed_expected[$];
   timed_t free_expected[$];
   timed_t free_direct[$];
+  timed_t aligned_expected[$];
 
   // on-time history of 16 entries indexed by count[4:1], matched on the
   // full count
@@ -82,6 +84,7 @@ module tb_error_detector;
   localparam longint INTEGRATOR_LIMIT = longint'(1) <<< 22;
 
   longint integrator_model = 0;
+  longint aligned_sum_model = 0;
   longint proportional_model = 0;
   bit adj_pending = 0;
   int adj_model = 0;
@@ -99,6 +102,9 @@ module tb_error_detector;
   int adj_limited = 0;
   int integrator_high = 0;
   int integrator_low = 0;
+  int mean_updates = 0;
+  int limits_negated = 0;
+  int limits_kept = 0;
 
   function automatic longint sat(longint value, int bits);
     longint top = (longint'(1) <<< (bits - 1)) - 1;
@@ -182,6 +188,11 @@ module tb_error_detector;
         if (usable) begin
           push(phase_expected, cycle + PHASE_LATENCY, sat(d * off_axis(dec_parity, history_i[index], history_q[index]), 12));
           push(gain_expected, cycle + GAIN_LATENCY, longint'(dec_err) * on_axis(dec_parity, history_i[index], history_q[index]));
+          push(aligned_expected, cycle + GAIN_LATENCY, sat(d * on_axis(dec_parity, history_i[index], history_q[index]), 12));
+          if (on_axis(dec_parity, history_i[index], history_q[index]) == -2048) begin
+            if (d < 0) limits_negated++;
+            else limits_kept++;
+          end
         end
         if (dec_mine) begin
           push(agree_expected, cycle + PHASE_LATENCY, hit && ((on_axis(dec_parity, history_i[index], history_q[index]) >= 0) == dec_bit));
@@ -223,6 +234,8 @@ module tb_error_detector;
       directed_expected.delete();
       free_expected.delete();
       free_direct.delete();
+      aligned_expected.delete();
+      aligned_sum_model = 0;
       for (int entry = 0; entry < DEPTH; entry++) history_written[entry] = 0;
       previous_seen = 0;
       current_seen = 0;
@@ -269,6 +282,17 @@ module tb_error_detector;
         errors++;
       end
       if (adj == 1023 || adj == -1024) adj_limited++;
+
+      // signal mean, a leaky sum of the aligned on-axis values taken with each gain error
+      while (aligned_expected.size() > 0 && aligned_expected[0].cycle <= cycle) begin
+        aligned_sum_model = aligned_sum_model + aligned_expected[0].value - (aligned_sum_model >>> 5);
+        mean_updates++;
+        void'(aligned_expected.pop_front());
+      end
+      if (signal_mean !== 13'(aligned_sum_model >>> 5)) begin
+        $error("signal mean at cycle %0d: %0d, model %0d", cycle, signal_mean, aligned_sum_model >>> 5);
+        errors++;
+      end
     end
   end
 
@@ -451,6 +475,55 @@ module tb_error_detector;
                     '{15, 15, 0, 0, 0, 15, 15, 0, 0, 0});
   endtask
 
+  // one decision on a history entry written just before it
+  task automatic aligned_decision(int count, bit decision, bit parity, int on);
+    xd_valid = 1'b1;
+    xd_ontime = 1'b1;
+    xd_count = 8'(count);
+    xd_i = 12'(parity ? extreme_sample() : on);
+    xd_q = 12'(parity ? on : extreme_sample());
+    @(negedge clk);
+    xd_valid = 1'b0;
+    @(negedge clk);
+    dec_valid = 1'b1;
+    dec_bit = decision;
+    dec_parity = parity;
+    dec_mine = 1'b1;
+    dec_count = 8'(count);
+    dec_err = 12'(extreme_sample());
+    @(negedge clk);
+    dec_valid = 1'b0;
+  endtask
+
+  // on-axis values of the given level with the sign of each decision, or noise at level 0
+  task automatic signal_run(int decisions, int level);
+    locked = 1'b1;
+    interp_valid = 1'b0;
+    for (int k = 0; k < decisions; k++) begin
+      bit decision;
+      decision = 1'($urandom);
+      aligned_decision(2 * k, decision, 1'($urandom), level == 0 ? extreme_sample() : decision ? level : -level);
+    end
+  endtask
+
+  // on-axis values of -2048, which a 0 decision negates to 2047
+  task automatic limit_run(int decisions, bit decision);
+    locked = 1'b1;
+    interp_valid = 1'b0;
+    for (int k = 0; k < decisions; k++) begin
+      aligned_decision(2 * k, decision, 1'($urandom), -2048);
+    end
+  endtask
+
+  task automatic check_mean(string name, int low, int high);
+    repeat (GAIN_LATENCY + 1) @(negedge clk);
+    $display("%s: signal mean %0d", name, signal_mean);
+    if (signal_mean < low || signal_mean > high) begin
+      $error("%s: signal mean %0d, expected %0d to %0d", name, signal_mean, low, high);
+      errors++;
+    end
+  endtask
+
   initial begin
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -460,6 +533,16 @@ module tb_error_detector;
     integrator_limits();
     limit_edges();
 
+    // signal mean of a clean signal, then of noise, then at both ends of the on-axis range
+    signal_run(400, 1500);
+    check_mean("signal at 1500", 1490, 1500);
+    signal_run(300, 0);
+    check_mean("noise after the signal", -750, 750);
+    limit_run(300, 1'b0);
+    check_mean("on-axis -2048 with 0 decisions", 2047, 2047);
+    limit_run(300, 1'b1);
+    check_mean("on-axis -2048 with 1 decisions", -2048, -2048);
+
     run(4000, 6, 0, 5);
     run(4000, 15, 15, 5);
     run(4000, 10, 4, 50);
@@ -468,9 +551,9 @@ module tb_error_detector;
     run(3000, 12, 2, 10);
 
     repeat (8) @(negedge clk);
-    $display("error_detector: %0d phase, %0d gain, %0d agree, %0d decision-free (%0d at a limit) checked; %0d misses, %0d directed and %0d free errors filtered, %0d cycles at the adj limit, %0d and %0d updates at the integrator limits, %0d errors",
-             phase_checked, gain_checked, agree_checked, free_checked, free_limited, misses_seen, directed_used, free_used, adj_limited, integrator_high, integrator_low, errors);
-    if (errors != 0 || phase_checked < 1000 || free_checked < 1000 || free_limited < 100 || misses_seen < 100 || directed_used < 500 || free_used < 500 || adj_limited == 0 || integrator_high == 0 || integrator_low == 0) begin
+    $display("error_detector: %0d phase, %0d gain, %0d agree, %0d decision-free (%0d at a limit) checked; %0d misses, %0d directed and %0d free errors filtered, %0d cycles at the adj limit, %0d and %0d updates at the integrator limits, %0d signal mean updates (%0d and %0d with on-axis -2048 negated and kept), %0d errors",
+             phase_checked, gain_checked, agree_checked, free_checked, free_limited, misses_seen, directed_used, free_used, adj_limited, integrator_high, integrator_low, mean_updates, limits_negated, limits_kept, errors);
+    if (errors != 0 || phase_checked < 1000 || free_checked < 1000 || free_limited < 100 || misses_seen < 100 || directed_used < 500 || free_used < 500 || adj_limited == 0 || integrator_high == 0 || integrator_low == 0 || mean_updates < 1000 || limits_negated == 0 || limits_kept == 0) begin
       $fatal(1, "error_detector test failed");
     end
     $display("PASS");

@@ -15,6 +15,8 @@ module tb_gain_tracker;
   logic signed [23:0] gain_error = '0;
   logic [3:0] gain_shift = 4'd8;
   logic fading = 1'b0;
+  logic load = 1'b0;
+  logic [11:0] load_weight = '0;
   logic out_valid;
   logic signed [11:0] out_i;
   logic signed [11:0] out_q;
@@ -68,7 +70,9 @@ module tb_gain_tracker;
         item.stamp = in_stamp;
         pending.push_back(item);
       end
-      if (gain_valid && fading) begin
+      if (load) begin
+        accumulator_model = longint'(load_weight) << 11;
+      end else if (gain_valid && fading) begin
         accumulator_model -= accumulator_model >> 6;
       end else if (gain_valid) begin
         accumulator_model += longint'(gain_error) >>> gain_shift;
@@ -83,6 +87,10 @@ module tb_gain_tracker;
     if (rst_n) begin
       if (weight !== 12'(weight_model())) begin
         $error("cycle %0d: weight %0d, model %0d", cycle, weight, weight_model());
+        errors++;
+      end
+      if (dut.accumulator !== 24'(accumulator_model)) begin
+        $error("cycle %0d: accumulator %h, model %h", cycle, dut.accumulator, 24'(accumulator_model));
         errors++;
       end
       if (weight == 4095) saturated_weights++;
@@ -116,6 +124,10 @@ module tb_gain_tracker;
     endcase
   endfunction
 
+  // loads come at random in a run when this is set
+  bit loads_on = 1'b0;
+  int loads = 0;
+
   // drift sets the mean of the gain error so that the weight sweeps its range;
   // interpolants come at most every second cycle, as the derotator sends them
   task automatic run(int cycles, int shift, int drift, int span);
@@ -130,10 +142,14 @@ module tb_gain_tracker;
       in_stamp = 24'($urandom);
       gain_valid = $urandom_range(0, 3) == 0;
       gain_error = 24'(drift + $urandom_range(0, 2 * span) - span);
+      load = loads_on && $urandom_range(0, 63) == 0;
+      load_weight = 12'($urandom);
+      if (load) loads++;
     end
     @(negedge clk);
     in_valid = 1'b0;
     gain_valid = 1'b0;
+    load = 1'b0;
   endtask
 
   task automatic gain_step(int value);
@@ -155,6 +171,38 @@ module tb_gain_tracker;
     gain_step(-1000);
     gain_step(1001);
     gain_step(-1000);
+  endtask
+
+  // A load in the same cycle as a gain error takes its weight and drops the error. The next
+  // gain error then steps from the loaded accumulator, whose low 11 bits are zero.
+  task automatic weight_load(int value, int error, int shift, int next_error);
+    longint expected;
+    gain_shift = 4'(shift);
+    @(negedge clk);
+    in_valid = 1'b0;
+    load = 1'b1;
+    load_weight = 12'(value);
+    gain_valid = 1'b1;
+    gain_error = 24'(error);
+    @(negedge clk);
+    load = 1'b0;
+    gain_valid = 1'b0;
+    if (weight !== 12'(value) || dut.accumulator !== 24'(longint'(value) << 11)) begin
+      $error("load of %0d with a gain error of %0d: weight %0d, accumulator %h", value, error, weight, dut.accumulator);
+      errors++;
+    end
+
+    gain_step(next_error);
+    if (fading) expected = (longint'(value) << 11) - (longint'(value) << 5);
+    else expected = (longint'(value) << 11) + (longint'(next_error) >>> shift);
+    if (expected < 0) expected = 0;
+    if (expected > 64'hFFFFFF) expected = 64'hFFFFFF;
+    expected = expected >> 11;
+    if (expected > 4095) expected = 4095;
+    if (weight !== 12'(expected)) begin
+      $error("gain error %0d after a load of %0d: weight %0d, expected %0d", next_error, value, weight, expected);
+      errors++;
+    end
   endtask
 
   initial begin
@@ -184,13 +232,30 @@ module tb_gain_tracker;
     end
     fading = 1'b0;
 
+    // weight loads against gain errors of either sign, fading too
+    weight_load(600, 8388607, 0, -1);
+    weight_load(3000, -8388608, 0, 2047);
+    weight_load(4095, -8388608, 4, 8388607);
+    weight_load(0, 8388607, 2, -2048);
+    weight_load(1, 0, 0, -2049);
+    fading = 1'b1;
+    weight_load(2048, 8388607, 0, 0);
+    fading = 1'b0;
+    loads_on = 1'b1;
+    run(3000, 0, 0, 3000000);
+    run(3000, 3, 200000, 100000);
+    fading = 1'b1;
+    run(1500, 0, 0, 0);
+    fading = 1'b0;
+    loads_on = 1'b0;
+
     repeat (LATENCY + 2) @(negedge clk);
     if (pending.size() != 0) begin
       $error("%0d outputs missing", pending.size());
       errors++;
     end
-    $display("gain_tracker: %0d outputs checked, %0d cycles at full weight, %0d at zero, %0d errors", checked, saturated_weights, zero_weights, errors);
-    if (errors != 0 || checked < 8000 || saturated_weights == 0 || zero_weights == 0) begin
+    $display("gain_tracker: %0d outputs checked, %0d cycles at full weight, %0d at zero, %0d random loads, %0d errors", checked, saturated_weights, zero_weights, loads, errors);
+    if (errors != 0 || checked < 8000 || saturated_weights == 0 || zero_weights == 0 || loads < 50) begin
       $fatal(1, "gain_tracker test failed");
     end
     $display("PASS");

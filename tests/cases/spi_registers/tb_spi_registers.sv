@@ -175,7 +175,8 @@ module tb_spi_registers;
 
     // reset values
     expect_read(15'h0001, 32'h0);
-    expect_read(15'h0004, 32'h00154D28);
+    expect_read(15'h0004, 32'h00134D28);
+    if ({agc_shift, gain_shift, timing_ki, timing_kp, phase_ki, phase_kp} !== 24'h134D28) fail("LOOP_CONFIG fields after reset");
     expect_read(15'h0009, 32'h0);
     expect_read(15'h0007, 32'h0000_00F5);
     expect_read(15'h0008, 32'h12);
@@ -236,7 +237,7 @@ module tb_spi_registers;
     rst_n = 1'b0;
     #30;
     rst_n = 1'b1;
-    expect_read(15'h0004, 32'h00154D28);
+    expect_read(15'h0004, 32'h00134D28);
 
     // rst_n with csn low and no clock, then a frame
     csn = 1'b0;
