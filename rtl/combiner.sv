@@ -606,8 +606,9 @@ module combiner
   logic other_summed;
   logic other_fading;
 
-  // A polarization whose signal goes while the other's holds leaves the sum at once, the master
-  // too, because its noise would outweigh the other's signal before its lock flag falls.
+  // While the master is locked, a polarization whose signal goes while the other's holds leaves
+  // the sum at once, the master too, because its noise would outweigh the other's signal before
+  // its lock flag falls.
   logic l_collapsing;
   logic r_collapsing;
   logic master_collapsing;
@@ -626,9 +627,9 @@ module combiner
 
   assign master_collapsing = master_l ? l_collapsing : r_collapsing;
   assign other_collapsing = master_l ? r_collapsing : l_collapsing;
-  assign exclude_master = master_collapsing && !other_collapsing && other_joined && other_locked;
+  assign exclude_master = master_locked && master_collapsing && !other_collapsing && other_joined && other_locked;
 
-  assign other_summed = ((other_joined && other_locked) || !master_locked) && !(other_collapsing && !master_collapsing);
+  assign other_summed = (other_joined && other_locked && !(other_collapsing && !master_collapsing)) || !master_locked;
   assign other_fading = other_joined && !other_summed;
   assign l_fading = master_l ? exclude_master : other_fading;
   assign r_fading = master_l ? other_fading : exclude_master;
@@ -652,7 +653,7 @@ module combiner
   logic [WEIGHT_WIDTH-1:0] master_next;
   logic [WEIGHT_WIDTH-1:0] other_next;
 
-  assign other_dropped = ((other_joined && other_locked) || !master_locked) && other_collapsing && !master_collapsing;
+  assign other_dropped = master_locked && other_joined && other_locked && other_collapsing && !master_collapsing;
   assign split = other_summed && !summed_previous && other_faded && master_locked && master_l == master_previous;
   assign to_master = other_dropped && !dropped_previous && master_l == master_previous;
   assign to_other = exclude_master && !excluded_previous && master_l == master_previous;
