@@ -502,9 +502,9 @@ release-check:
 	$(PIN_THREADS) signoff run $(CHIP_CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD) \
 	  -D trellis_signoff=$(SIGNOFF_OUT)/trellis --out $(CHIP_SIGNOFF)-release --release
 
-# The bench on release 1.6's RTL, which is rtl/ at tag v1.6 (commit 4e01400): exactly the runs in
+# The bench on release 1.7's RTL, which is rtl/ at tag v1.7 (commit f7b6412): exactly the runs in
 # tests/cases/previous_release/failures.txt must fail, each on a fault that this release mends.
-PREVIOUS_RELEASE_COMMIT := 4e01400
+PREVIOUS_RELEASE_COMMIT := f7b6412
 PREVIOUS_RELEASE := build/previous_release
 
 previous-release-bench:
