@@ -63,7 +63,9 @@ sample clocks at +10 and -10 ppm (20 ppm apart) and Eb/N0 12 dB on each
 polarization. Bits are counted from 300 bits after lock, against the best of
 the four lock phases. Lock is the detector lock together with the lock of
 every polarization in use. ``--set NAME=VALUE`` overrides a ``LOOP_CONFIG``
-field, ``DD_SIGN`` or ``NDA_SIGN`` for one run.
+field, ``DD_SIGN`` or ``NDA_SIGN`` for one run, and ``--without RULE`` leaves
+out one of the combiner rules ``collapse``, ``split`` and ``transfer``
+(Combiner below).
 
 In the restart case the 512 output bits that follow the stop of RHCP, and the
 512 that follow its release, are not judged, because bits can be wrong for two
@@ -98,20 +100,29 @@ values exactly.
      - 26.7 us
      - 2 in 11,076 (fails)
    * - RHCP held in soft reset from 200 to 205 us, 14,000 bits
-     - 51.7 us, RHCP again 25.9 us after release
-     - 0 in the 11,980 judged, 1 in all 12,593
+     - 51.7 us, RHCP again 13.4 us after release
+     - 0 in the 11,982 judged, 0 in all 12,594
 
-The table gives one run of ``demod.py --check``. After the restart RHCP is
-joined, and summed again, 27.0 us after its release, 1.1 us after its lock
-flag rises. Its weight returns to 910 (LHCP 1,145), and the 11,934 pairs that
-follow 400 us are all summed. The one wrong bit, output bit 4,422, comes 459
-bits after the stop, while RHCP is paired but not yet summed and LHCP carries
-the stream alone at about half the amplitude of the sum, until its weight
-has risen. Judged over every bit, the case fails on it.
+The table gives one run of ``demod.py --check`` with every rule of the
+combiner, the collapse rules acting only beside a locked master, and
+``GAIN_SHIFT`` at 3. The check passes in that run, with LHCP alone as its one
+listed miss, and exits with 0. The count over all bits of the restart case
+comes from a second run of the same case without the two spans.
+
+After the restart RHCP is joined, and summed again, 14.0 us after its
+release, 0.5 us after its lock flag rises. Its signal mean has recovered by
+then (285 against 473), so it is not dropped, and its weight of 1,258 is not
+below a quarter of the master's 1,680, so no split is made. No weight is
+loaded anywhere in the run. Its weight returns to 876 (LHCP 1,175), and the
+11,934 pairs that follow 400 us are all summed. With ``GAIN_SHIFT`` at 5 and none of
+the three rules, the same case made one wrong bit 459 bits after the stop,
+while RHCP was paired but not yet summed and LHCP carried the stream alone at
+about half the amplitude of the sum until its weight had risen.
 
 The restart case was also run outside the check at feed differences of 37.3,
 37.45 and 37.5 samples (residuals of 0.3, 0.45 and 0.5) with seeds 1 to 8 at
-each, 24 runs. Every run passes the case. They make 0 to 4 wrong bits each,
+each, 24 runs, with ``GAIN_SHIFT`` at 5 and no split. These runs have not been
+repeated with the present rules. Every run passed the case. They make 0 to 4 wrong bits each,
 all from 34 to 591 bits after the stop, with the release 100 or 101 bits after
 it. RHCP is joined 14.0 to 27.6 us after the release, and no swap is sent
 after the restart. The judgement was seen to fail on two bad inputs: with the
@@ -153,8 +164,8 @@ Loop settings
      - damping 0.6
    * - ``GAIN_SHIFT``
      - 8
-     - 5
-     - weight time constant about 500 symbols
+     - 3
+     - weight time constant about 125 symbols
    * - ``AGC_SHIFT``
      - 4
      - 1
@@ -170,6 +181,12 @@ the earlier reset value 6 gave a proportional gain of 2.4e-5 per symbol and a
 damping of 0.02, so the timing loop rang with a period near 10,000 symbols and
 could not follow a 500 ppm rate offset. The shift fields reach every gain that
 is needed, so their scaling is unchanged.
+
+``GAIN_SHIFT`` was 5 (about 500 symbols) up to release 1.7. It is 3 because a
+fade of the polarization with the larger weight lets its noise outweigh the
+other's signal before its lock flag falls, and the weight falls only as fast
+as the gain loop moves. The time constant at 3 is scaled from the one at 5
+and has not been measured on its own.
 
 Pairing
 ~~~~~~~
@@ -208,30 +225,33 @@ unpaired heads now go out alone.
    * - RHCP restart
      - not run
      - 13 in 11,790, rejoined after 77.1 us
-     - 1 in 12,593 (0 in the 11,980 judged), rejoined after 25.9 us
+     - 0 in 12,594 (0 in the 11,982 judged), rejoined after 13.4 us
 
 The middle column is ``demod.py --check`` with ``--set PHASE_KP=6 --set
 PHASE_KI=1 --set TIMING_KP=6 --set TIMING_KI=0 --set GAIN_SHIFT=8 --set
-AGC_SHIFT=4``. The earlier pairing with the present reset values made 987
+AGC_SHIFT=4`` on an earlier model, and the last column is the run of the
+receiver table. The earlier pairing with the present reset values made 987
 errors in 10,974 bits in the two-polarization case.
 
-The check was run once on a wrong sign, ``demod.py --check --set DD_SIGN=-1``.
-It locks and then makes 5,172 errors in 11,009 bits with both polarizations
-and 5,143 in 11,106 with LHCP alone, and exits with 1.
+The check was run once on a wrong sign, ``demod.py --check --set
+DD_SIGN=-1``, on an earlier model, and that run has not been repeated. It
+locked and then made 5,172 errors in 11,009 bits with both polarizations and
+5,143 in 11,106 with LHCP alone, and exited with 1.
 
 Combiner
 ~~~~~~~~
 
 The model's combiner follows :doc:`datapath` (Combiner) for the master and
 its hand-over, the lone head, the backlog, the summing of the other
-polarization, and the judgement of its flags in blocks of 32 against a
-residual that is kept until reset. Its gain tracker decays the accumulator of
-a joined polarization that is left out of the sum (:doc:`datapath`, Gain
-tracker), and its alignment delay loads the sample period as the RTL does.
-Neither the combiner nor the alignment delay is cycle-exact. The model
-compares the weights in the cycle in which it acts, where the RTL registers
-the comparison. Where the chapter leaves a detail open, the model takes it
-from the RTL:
+polarization, the judgement of its flags in blocks of 32 against a residual
+that is kept until reset, the collapse of a polarization and the weight
+loads. Its gain tracker decays the accumulator of a polarization that the
+combiner marks as fading (:doc:`datapath`, Gain tracker), and its alignment
+delay loads the sample period as the RTL does. Neither the combiner nor the
+alignment delay is cycle-exact. The model compares the weights in the cycle
+in which it acts, where the RTL registers the comparison, and this holds for
+the quarter of the split too. Where the chapter leaves a detail open, the
+model takes it from the RTL:
 
 - ``swapped`` is cleared at every restart of the judgement that ends a join
   (the pair broken or the other polarization stopped), whether or not the
@@ -246,24 +266,197 @@ from the RTL:
   A master that hands over on losing its lock while the other polarization is
   joined is therefore left out of the sum, and its weight decays.
 
-The check's case "RHCP faded and back" fades RHCP, joined to the LHCP master,
-from 100 us for 1 ms. Besides its window it requires that, from the fall of
-the RHCP lock flag to the return, LHCP holds its lock and no pair is summed,
-and that the RHCP weight decays to 1/64 of its value at the fall or less. In the
-check run of the receiver table the weight falls from 1,000 to 0 with no pair
-summed. With the decay taken out of the model the weight ends at 1,161, and
-with the other polarization always summed 32,523 pairs are summed, and the
-check fails on both. The whole check reaches the fourth row of the verdict
-table once and the first row never, and it still passes with the fourth row
-taken out.
+Each polarization keeps a signal mean, the leaky sum ``s += a - (s >>> 5)``
+with ``mean = s >>> 5``, where ``a`` is the decision's sign times the on-axis
+value of the polarization's own derotated on-time interpolant (-2048 negated
+to 2047). It is updated at the decisions that give a gain error, three cycles
+after the decision and one cycle ahead of the weight, as in the RTL. A
+polarization is collapsing when twice its mean is below the other's, and the
+two flags are registered. The rules, which act only while the master's lock
+flag is high, are:
 
-The same fade run outside the check with the scenario 100 us longer (other
-noise) shows two effects after the return. RHCP locks again 17 us after the
-return, at weight 0, but its weight rises slowly (94 at 100 us and 287 at 350
-us after the return), because LHCP alone (weight 2,036) already brings the
-sum to its target. RHCP also returns at an offset of 5 sixteenths of a cycle
-against a learned residual of -12, so the fourth row learns the residual
-again there, and it moves back to -14 over the next 400 us.
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - combined sample
+     - decay
+   * - master locked and collapsing, the other not collapsing, joined and
+       locked
+     - the other's alone (exclusion)
+     - master
+   * - master locked and not collapsing, the other collapsing
+     - the master's alone (drop)
+     - the other, if joined
+   * - master not locked, or both or neither collapsing
+     - as release 1.7
+     - as release 1.7
+
+The gain trackers load a weight on three events, each only when the master
+is the one of the cycle before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - tracker
+     - weight loaded
+   * - the other starts to be summed beside a locked master, below a quarter
+       of its weight (split)
+     - both
+     - ``w_master >> 1``
+   * - the other's drop starts while it would otherwise be summed
+     - master
+     - ``w_master + (w_other >> 1)``, at most 4,095
+   * - the master's exclusion starts
+     - other
+     - ``w_other + (w_master >> 1)``, at most 4,095
+
+The last two are the transfers. A split that comes with an exclusion wins. A
+load takes effect two cycles after its event and replaces a gain update that
+falls in the same cycle. ``--without collapse``, ``--without split`` and
+``--without transfer`` leave a rule out, and no transfer can come without
+the collapse. ``--set GAIN_SHIFT=5 --without collapse --without split
+--without transfer`` runs the combiner of release 1.7.
+
+Before lock
+^^^^^^^^^^^
+
+The collapse rules wait for the master's lock. At the start of a run the
+other polarization, not yet paired, keeps a mean of 0 and would be collapsing
+as soon as pairing begins, and the means of an unlocked detector can cross
+the threshold again. An earlier model that counted the drop there sent a
+transfer 0.27 us into every run and left two equal links at weights of 631
+and 1,349 at 100 us. While the master has no lock both polarizations are
+therefore summed, and no drop, exclusion or transfer is made.
+
+The case with both polarizations was run outside the check at seeds 1 to 8,
+with every rule and with ``--without transfer``, on the same model as the
+receiver table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - lock
+     - bit errors
+   * - 1
+     - 38.7 us
+     - 0 in 10,854
+   * - 2
+     - 27.2 us
+     - 0 in 11,083
+   * - 3
+     - 27.2 us
+     - 0 in 11,083
+   * - 4
+     - 27.8 us
+     - 0 in 11,072
+   * - 5
+     - 27.2 us
+     - 0 in 11,083
+   * - 6
+     - 27.2 us
+     - 0 in 11,084
+   * - 7
+     - 51.7 us
+     - 0 in 10,593
+   * - 8
+     - 27.2 us
+     - 0 in 11,083
+
+Both settings gave the same figures at every seed, and no run loaded a
+weight, before or after lock. Every seed passes the case.
+
+Fades
+^^^^^
+
+The check's case "RHCP faded and back" fades RHCP from 100 us for 1 ms.
+Besides its window it requires that, from the fall of the RHCP lock flag to
+the return, LHCP holds its lock and no pair is summed, and that the RHCP
+weight decays to 1/64 of its value at the fall or less. In the check run LHCP
+is the master when RHCP fades (weights 1,079 and 1,007 at 95 us). RHCP is
+dropped 1.4 us after the fade, and LHCP loads 1,638 from 1,146. The RHCP
+weight is 11 when its lock flag falls at 115.5 us and 0 at the return, with
+no pair summed. The split comes 42.6 us after the return, as the RHCP lock
+flag rises, from 2,086 and 0 to 1,043 each. In a full check with
+``--without collapse`` the RHCP weight is 904 at the fall of its lock flag.
+With ``GAIN_SHIFT`` at 5 and no split, the
+decay taken out of the model left the weight at 1,161, and the other
+polarization always summed gave 32,523 summed pairs, and the check failed on
+both. In those runs the whole check reached the fourth row of the verdict
+table once and the first row never, and it still passed with the fourth row
+taken out. These runs have not been repeated with the present rules.
+
+The case "LHCP faded after RHCP's return" fades RHCP from 100 us for 1 ms at
+15 dB, and fades LHCP 500 us after the return until the end of the run. Its
+window of 4,000 symbols opens 20 us before the LHCP fade and judges the
+detector and RHCP lock flags only. It also requires exactly one split in the
+run, and after the LHCP fade an exclusion of LHCP before its lock flag
+falls, exactly one transfer, and no pair summed from the exclusion on. In the
+check run RHCP is the master when it fades, is excluded 1.4 us later while
+LHCP loads 1,676 from 1,187, and hands the role to LHCP at 101.9 us. RHCP is
+split 13.1 us after its return, from weights 2,094 (LHCP) and 0 to 1,047
+each. The weights stand at 1,099 and 1,060 when LHCP fades. LHCP is excluded
+2.2 us later with its lock flag high, RHCP loads 1,700 from 1,157, the role
+passes to RHCP 3.1 us after the fade, and the window has no error. The
+times, weights and loads beyond the check's own line come from a rerun of
+each of the two cases with the loads logged, which printed the same line.
+The case was also run alone with each rule left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rules
+     - weights at the LHCP fade
+     - window
+     - fails on
+   * - ``GAIN_SHIFT`` 5, none (release 1.7)
+     - 1,936 and 208
+     - 134 errors, flags low
+     - errors, flags, no split, no exclusion
+   * - ``GAIN_SHIFT`` 3, none
+     - 1,587 and 603
+     - 7 errors
+     - errors, no split, no exclusion
+   * - ``GAIN_SHIFT`` 5, split only
+     - 1,089 and 1,072
+     - 1 error
+     - error, no exclusion
+   * - ``GAIN_SHIFT`` 3, split only (``--without collapse``)
+     - 1,095 and 1,064
+     - 0 errors
+     - no exclusion
+   * - ``GAIN_SHIFT`` 3, without split
+     - 1,573 and 608
+     - 3 errors
+     - errors, no split
+   * - ``GAIN_SHIFT`` 3, without transfer
+     - 1,099 and 1,060
+     - 0 errors
+     - no transfer
+   * - ``GAIN_SHIFT`` 5, every rule
+     - 1,091 and 1,070
+     - 0 errors
+     - passes
+   * - ``GAIN_SHIFT`` 3, every rule
+     - 1,099 and 1,060
+     - 0 errors
+     - passes
+
+In full checks the case is the only failure with ``--without collapse``,
+with ``--without transfer``, and with the combiner of release 1.7. At
+``GAIN_SHIFT`` 3 the split alone keeps the window free of errors, and at 5
+the window also needs the collapse.
+
+Without the split, a fade of RHCP run outside the check with the scenario
+100 us longer showed RHCP locked again 17 us after the return at weight 0 and
+its weight rising slowly (94 at 100 us and 287 at 350 us after the return),
+because LHCP alone (weight 2,036) already brought the sum to its target.
+RHCP also returned at an offset of 5 sixteenths of a cycle against a learned
+residual of -12, so the fourth row learned the residual again there. That
+run had ``GAIN_SHIFT`` at 5 and none of the three rules, and has not been
+repeated.
 
 Frequency bound
 ~~~~~~~~~~~~~~~
@@ -313,8 +506,10 @@ window of 2,000 symbols, which must give one bit each within 8, no bit
 error, and all flags high throughout. A pull-in case also needs the mean
 word of each polarization in the window within one step (8,188) of the
 carrier's, because the proportional term alone can hold a carrier that the
-word does not reach, at a static phase error. The whole check took 65 s on one
-core in the run of the table above.
+word does not reach, at a static phase error. The whole check took 64 s on one
+core in the run of the receiver table. The ``pull_in.py`` figures above were
+measured with ``GAIN_SHIFT`` at 5 and none of the three combiner rules, and
+have not been repeated.
 
 .. list-table::
    :header-rows: 1
@@ -329,15 +524,18 @@ core in the run of the table above.
      - 200 us after the return
    * - both faded for 3 ms, 12 dB
      - 200 us after the return
+   * - RHCP faded for 1 ms, then LHCP 500 us after its return, 15 dB
+     - 20 us before the LHCP fade (4,000 symbols)
    * - LHCP or RHCP alone from either bound to either edge (8 cases), 15 dB
      - 10,000 symbols
    * - both from opposite bounds to either edge (2 cases), 12 dB
      - 4,000 symbols
 
-Every case passes with the saturated word. With ``--unbounded`` the
+Every case passes with the saturated word. With ``GAIN_SHIFT`` at 5 and none
+of the three combiner rules, ``--unbounded`` made the
 excursions at 12 and 28 dB (923 and 976 errors), the fade of both (929
 errors) and RHCP alone from -2^16 to the upper edge (930 errors) fail, and
-the LHCP and RHCP fades pass.
+the LHCP and RHCP fades pass. That run has not been repeated.
 
 The check's case "AGC from its top" holds the input at an envelope of 8 LSB
 until the gain reaches its limit and returns to 300 LSB in one step. It
@@ -348,7 +546,13 @@ the gain cut of two limited outputs in a row (:doc:`datapath`, DC removal),
 Not modelled
 ~~~~~~~~~~~~
 
-The bit output pacing is not modelled, because :doc:`specification` (Clocks)
-does not yet give the arithmetic of the bit clock generator. Combiner modes
-other than automatic, the lock detectors' unlock path and clock loss are not
-run by the check.
+The model ends at the detector's traceback output. The bit output (output
+FIFO, rate window and bit clock generator of :doc:`specification`, Clocks) is
+not modelled, so the rule that ends a rate window without a result when its
+quarter counts differ by more than 3 bits is not exercised by the model. The
+register file is not modelled either, and the model takes the reset values of
+``LOOP_CONFIG`` (``0x00134D28``) from its own table. Combiner modes other than
+automatic, the lock detectors' unlock path and clock loss are not run by the
+check. No check compares the model's signal means, collapse flags or loads
+with the RTL's, and a collapse of both polarizations together is not reached
+by any case.

@@ -18,7 +18,7 @@ TRACEBACK = 32
 
 # loop configuration reset values
 LOOP_CONFIG = dict(PHASE_KP=8, PHASE_KI=2, TIMING_KP=13, TIMING_KI=4,
-                   GAIN_SHIFT=5, AGC_SHIFT=1)
+                   GAIN_SHIFT=3, AGC_SHIFT=1)
 
 # pipeline latencies in core cycles
 CAPTURE_LATENCY = 4
@@ -31,6 +31,8 @@ TRELLIS_MID_TO_DECISION = 3
 DECISION_TO_PHASE = 3
 DECISION_TO_WEIGHT = 4
 DECISION_TO_TIMING = 4
+DECISION_TO_MEAN = 3
+LOAD_LATENCY = 2
 
 # timing loop integrator, 64 steps of adj
 INTEGRATOR_LIMIT = 1 << 22
@@ -274,6 +276,9 @@ class GainTracker:
     def decay(self):
         self.wacc -= self.wacc >> 6
 
+    def load(self, weight):
+        self.wacc = weight << 11
+
 
 class TimingDetector:
     """Squared-interpolant detector before lock, decision-directed after."""
@@ -349,12 +354,20 @@ class Polarization:
         self.lock = LockCounter(240, 200)
         # on-time interpolants by count[4:1], each with its full count
         self.history = [None] * 16
+        self.aligned_sum = 0
         self.previous = None
         self.current = None
         self.last_accept = -10
         self.feeding = True
         self.period = 47
         self.generation = getattr(self, "generation", 0) + 1
+
+    @property
+    def signal_mean(self):
+        return self.aligned_sum >> 5
+
+    def average(self, aligned):
+        self.aligned_sum += aligned - (self.aligned_sum >> 5)
 
     def sample(self, cycle, i, q):
         cycle = max(cycle, self.last_accept + 2)
@@ -370,14 +383,15 @@ class Polarization:
     def decision(self, d, parity, error, count, used):
         """Errors of one decision of the combined stream.
 
-        Phase and gain errors come from a decision that carries this
-        polarization's count and finds it in the history. The timing error
+        Phase and gain errors, and the aligned on-axis value of the signal
+        mean, come from a decision that carries this polarization's count
+        and finds it in the history. The timing error
         of the decision before it is formed here, its neighbours being the
         decisions on either side whichever polarizations fed them.
         """
         entry = self.history[(count >> 1) & 15] if used else None
         hit = entry is not None and entry[2] == count
-        phase_error = gain_error = off = None
+        phase_error = gain_error = off = aligned = None
         if used:
             on = on_axis(entry[0], entry[1], parity) if hit else 0
             self.lock.step(hit and (on >= 0) == (d > 0))
@@ -385,6 +399,7 @@ class Polarization:
             xi, xq, _ = entry
             phase_error = sat(d * off_axis(xi, xq, parity), 12)
             gain_error = error * on_axis(xi, xq, parity)
+            aligned = sat(d * on_axis(xi, xq, parity), 12)
             off = off_axis(xi, xq, parity)
         timing_error = None
         if self.previous is not None and self.current[2] is not None:
@@ -394,7 +409,7 @@ class Polarization:
             timing_error = TABLES["DD_SIGN"] * (value if p1 == 0 else -value)
         self.previous = self.current
         self.current = (d, parity, off)
-        return phase_error, gain_error, timing_error
+        return phase_error, gain_error, timing_error, aligned
 
 
 class Trellis:
@@ -466,6 +481,10 @@ class Combiner:
     BLOCK_SHIFT = 5
     HOLD_EVENTS = 16
     TRUST_BLOCKS = 16
+    WEIGHT_LIMIT = 4095
+
+    # rules after release 1.7, which --without leaves out
+    rules = {"collapse", "split", "transfer"}
 
     def __init__(self, automatic=True):
         self.fifo = {"l": [], "r": []}
@@ -476,6 +495,18 @@ class Combiner:
         self.seen = {"l": False, "r": False}
         self.popped = False
         self.summed = 0
+        self.excluded = 0
+        self.splits = 0
+        self.transfers = 0
+
+        # collapse flags, registered from the signal means
+        self.collapsing = {"l": False, "r": False}
+
+        # entry to and exit from the sum, against the cycle before
+        self.summing_before = False
+        self.dropped_before = False
+        self.excluded_before = False
+        self.master_before = "l"
 
         # flag judgement, whose residual is kept until reset
         self.residual = 0
@@ -575,17 +606,76 @@ class Combiner:
         self.restart_block()
         return True
 
-    def summing(self, master):
+    def wanted(self, master):
         other = "r" if master == "l" else "l"
         return (self.joined and self.locked[other]) or not self.locked[master]
 
+    def dropping(self, master):
+        """True when the other polarization collapses beside a locked master
+        that does not."""
+        other = "r" if master == "l" else "l"
+        return self.locked[master] and self.collapsing[other] \
+            and not self.collapsing[master]
+
+    def summing(self, master):
+        return self.wanted(master) and not self.dropping(master)
+
+    def excluding(self, master):
+        other = "r" if master == "l" else "l"
+        return self.locked[master] and self.collapsing[master] \
+            and not self.collapsing[other] \
+            and self.joined and self.locked[other]
+
     def fading(self, side):
-        """True for a joined polarization that is left out of the sum."""
-        return side != self.master and self.joined \
-            and not self.summing(self.master)
+        """True for a polarization whose weight decays."""
+        if side == self.master:
+            return self.excluding(side)
+        return self.joined and not self.summing(self.master)
+
+    def loads(self, weight):
+        """Weights that the gain trackers load, by side, or None.
+
+        A polarization that enters the sum beside a locked master with less
+        than a quarter of its weight gets half the master's at once, and so
+        does the master, because the gain loop would move weight to it only
+        as fast as its noise allows. One that leaves the sum by its collapse
+        passes half its weight to the one that stays.
+        """
+        master, other = self.master, "r" if self.master == "l" else "l"
+        summing = self.summing(master)
+        dropped = self.wanted(master) and self.dropping(master)
+        excluded = self.excluding(master)
+        kept = self.master_before == master
+        split = summing and not self.summing_before and kept \
+            and self.locked[master] and 4 * weight[other] < weight[master]
+        to_master = dropped and not self.dropped_before and kept
+        to_other = excluded and not self.excluded_before and kept
+        self.summing_before = summing
+        self.dropped_before = dropped
+        self.excluded_before = excluded
+        self.master_before = master
+
+        if split and "split" in self.rules:
+            self.splits += 1
+            return {master: weight[master] >> 1, other: weight[master] >> 1}
+        if "transfer" not in self.rules:
+            return None
+        loads = {}
+        if to_master:
+            loads[master] = min(weight[master] + (weight[other] >> 1),
+                                self.WEIGHT_LIMIT)
+        if to_other:
+            loads[other] = min(weight[other] + (weight[master] >> 1),
+                               self.WEIGHT_LIMIT)
+        self.transfers += len(loads)
+        return loads or None
 
     def pair(self, hl, hr, master):
         tag = (True, hl[3], True, hr[3])
+        if self.excluding(master):
+            self.excluded += 1
+            h = hr if master == "l" else hl
+            return (h[0], h[1], hl[2], tag)
         if self.summing(master):
             self.summed += 1
             return (sat(hl[0] + hr[0], 12), sat(hl[1] + hr[1], 12), hl[2], tag)
@@ -606,7 +696,7 @@ class Combiner:
             return None, difference + (period if difference < 0 else -period)
         return self.remove("l" if difference < 0 else "r", master), None
 
-    def step(self, use_l, use_r, locked, weight):
+    def step(self, use_l, use_r, locked, weight, mean):
         out = None
         swap = None
         self.locked = dict(locked)
@@ -672,7 +762,12 @@ class Combiner:
         elif use_r and fr:
             out = self.alone("r")
         self.popped = (len(fl), len(fr)) != sizes
-        return out, swap
+        loads = self.loads(weight)
+
+        if "collapse" in self.rules:
+            self.collapsing = {"l": 2 * mean["l"] < mean["r"],
+                               "r": 2 * mean["r"] < mean["l"]}
+        return out, swap, loads
 
 
 class Receiver:
@@ -688,6 +783,7 @@ class Receiver:
         self.decisions = 0
         self.trace = []
         self.paired = 0
+        self.loads = {}
 
     def schedule(self, cycle, item):
         self.events.setdefault(cycle, []).append(item)
@@ -704,13 +800,22 @@ class Receiver:
                 actions.pop(cycle)(self)
             for item in self.events.pop(cycle, ()):
                 self.handle(cycle, item, arrivals, pointer)
+
+            # a load wins over a gain update in its cycle
+            for side, value in self.loads.pop(cycle, {}).items():
+                self.pol[side].gain.load(value)
+
             use_l = self.pol["l"].feeding
             use_r = self.pol["r"].feeding
             locked = {side: p.lock.locked for side, p in self.pol.items()}
             weight = {side: p.gain.weight for side, p in self.pol.items()}
-            out, swap = self.combiner.step(use_l, use_r, locked, weight)
+            mean = {side: p.signal_mean for side, p in self.pol.items()}
+            out, swap, loads = self.combiner.step(use_l, use_r, locked,
+                                                  weight, mean)
             if swap:
                 self.pol[swap].interp.swap = True
+            if loads:
+                self.loads[cycle + LOAD_LATENCY] = loads
             if out is not None:
                 self.paired += out[3][0] and out[3][2]
                 self.schedule(cycle + 2, ("trellis",) + out)
@@ -722,7 +827,9 @@ class Receiver:
         for side in ("l", "r"):
             p = self.pol[side]
             row += [p.lock.locked, p.gain.weight, p.derot.freq, p.loop.adj]
-        return row + [self.paired, self.combiner.summed, self.combiner.joined]
+        return row + [self.paired, self.combiner.summed, self.combiner.joined,
+                      self.pol["l"].signal_mean, self.pol["r"].signal_mean,
+                      self.combiner.excluded, self.combiner.master]
 
     def handle(self, cycle, item, arrivals, pointer):
         kind = item[0]
@@ -782,7 +889,11 @@ class Receiver:
                 p = self.pol[side]
                 if not p.feeding:
                     continue
-                ep, eg, et = p.decision(d, parity, error, count, used)
+                ep, eg, et, aligned = p.decision(d, parity, error, count,
+                                                 used)
+                if aligned is not None:
+                    self.schedule(cycle + DECISION_TO_MEAN,
+                                  ("mean", side, aligned, p.generation))
                 if ep is not None:
                     self.schedule(cycle + DECISION_TO_PHASE,
                                   ("phase", side, ep, p.generation))
@@ -791,6 +902,10 @@ class Receiver:
                 if et is not None:
                     self.schedule(cycle + DECISION_TO_TIMING,
                                   ("timing", side, et, p.generation))
+        elif kind == "mean":
+            side, aligned, generation = item[1:]
+            if generation == self.pol[side].generation:
+                self.pol[side].average(aligned)
         elif kind in ("phase", "gain", "timing"):
             side, error, generation = item[1:]
             p = self.pol[side]
@@ -1125,6 +1240,51 @@ def other_fade_return(config=None, length_us=1000.0):
     return result["ok"] and ok
 
 
+def fade_after_return(config=None, gap_us=500.0, window_symbols=4000):
+    """RHCP faded from 100 us for 1 ms, then LHCP faded gap_us after.
+
+    The window opens 20 us before the LHCP fade, so it holds the fall of
+    the LHCP weight, and only the detector and RHCP flags are judged.
+    Exactly one split must come, at the return of RHCP. After the LHCP fade
+    the LHCP master must be excluded before its lock flag falls, RHCP must
+    load one transfer, and no pair may be summed from the exclusion on.
+    """
+    name = "LHCP faded after RHCP's return"
+    returns = 1100.0
+    fades_at = returns + gap_us
+    opens = fades_at - 20.0
+    closes = opens + window_symbols / 20.0
+    scenario = Scenario(bits=bits_until(closes), ebn0_db=15.0,
+                        fades=(("r", 100.0, returns),
+                               ("l", fades_at, closes + 100.0)))
+    marks = {}
+
+    def mark(rx):
+        marks["transfers"] = rx.combiner.transfers
+
+    result = window_case(name, scenario, {cycle_at(fades_at): mark}, opens,
+                         window_symbols, config, lock_columns=(1, 6))
+    receiver = result["receiver"]
+    rows = [row for row in receiver.trace if row[0] >= cycle_at(fades_at)]
+    first = rows[0]
+    excluded = [row for row in rows if row[15] > first[15]]
+    transfers = receiver.combiner.transfers - marks["transfers"]
+    splits = receiver.combiner.splits
+    line = (f"{window_line(result)}, weights {first[3]} {first[7]} at the "
+            f"LHCP fade, {splits} splits, {transfers} transfers after it")
+    if not excluded:
+        print(f"{line}, LHCP never excluded")
+        return False
+    at = excluded[0]
+    summed = rows[-1][11] - at[11]
+    print(f"{line}, LHCP excluded "
+          f"{(at[0] - first[0]) / CORE_HZ * 1e6:.1f} us after it with its "
+          f"lock flag {'high' if at[2] else 'low'}, {summed} pairs summed "
+          f"from then on")
+    return result["ok"] and splits == 1 and transfers == 1 and at[2] \
+        and summed == 0
+
+
 def pull_in_case(name, starts, carrier_hz, symbols, seed=2, ebn0_db=12.0,
                  config=None):
     """Words preset at start, None for a side not fed.
@@ -1287,6 +1447,8 @@ def check(config=None):
     failures += judge("both faded and back",
                       fade_return("both faded and back", "lr", 3000.0,
                                   config=config), misses)
+    failures += judge("LHCP faded after RHCP's return",
+                      fade_after_return(config), misses)
 
     failures += bound_cases(config, misses)
     failures += judge("AGC from its top", agc_return(config), misses)
@@ -1303,9 +1465,13 @@ def main():
                         help="override a LOOP_CONFIG field or a sign constant")
     parser.add_argument("--unbounded", action="store_true",
                         help="frequency words without the bound")
+    parser.add_argument("--without", action="append", default=[],
+                        choices=sorted(Combiner.rules),
+                        help="leave out a combiner rule")
     args = parser.parse_args()
     if args.unbounded:
         Derotator.bound_bits = None
+    Combiner.rules = Combiner.rules - set(args.without)
     config = {}
     for item in args.set:
         name, value = item.split("=")
