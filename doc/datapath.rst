@@ -266,6 +266,7 @@ at 0.5.
 .. code-block:: text
 
    z    = sat12((xd * w + 1024) >>> 11)                 for I and Q
+   wacc = w_load << 11                                       at a load from the combiner
    wacc = clamp(wacc + (eg >>> GAIN_SHIFT), 0, 2^24 - 1)    summed, or not joined
    wacc = wacc - (wacc >> 6)                                 joined, left out of the sum
 
@@ -288,6 +289,19 @@ detector's error for that symbol:
 
 The phase error is saturated to 12 bits, so an ``off(xd)`` of -2,048 that
 is negated gives 2,047.
+
+Each detector also keeps a mean of its signal against the decisions, which
+the combiner reads to find a polarization whose signal is going:
+
+.. code-block:: text
+
+   a   = d * on(xd)                                     12 bits, -2,048 negated to 2,047
+   sa  = sa + a - (sa >>> 5)                            18 bits, at each gain error
+   s   = sa >>> 5                                       13 bits
+
+Because each AGC holds its polarization's level, ``s`` of a clean polarization
+stands near the on-axis value and falls towards 0 as its signal gives way to
+noise, whatever its weight.
 
 The history holds 16 entries. Only on-time interpolants are written, each at
 entry ``count[4:1]``, so the history covers the last 32 counts. A decision
@@ -466,6 +480,43 @@ its FIFO is emptied. A combined pair leaves the combiner three cycles after its
 later interpolant arrived at the earliest (a single interpolant two), together
 with the capture tap, which carries both weighted interpolants of the pair and
 the valid bit of each.
+
+A polarization is collapsing when ``2 * s < s_partner``, compared on the
+registered means in each cycle. A polarization that fades to noise reaches
+that point before its lock flag can fall, while its weight, which the gain
+loop moves only as fast as the noise allows, may still be the larger. Its
+noise would then outweigh the other polarization's signal, so while the
+master's lock flag is high:
+
+- a collapsing master is left out of the sum while the other is joined,
+  locked and not collapsing; ``c = z`` of the other, and the master's
+  accumulator decays as a joined polarization's out of the sum does,
+- a collapsing other polarization is not summed while the master is not
+  collapsing, and its accumulator decays,
+- when both are collapsing, as in a fade of both, neither rule acts.
+
+While the master has no lock, both are summed as before, so the rules never
+act during acquisition.
+
+The master role then passes by weight as above. When a polarization leaves
+the sum in this way, the one that stays loads half the leaving one's weight
+on top of its own, saturated at 4,095, so that the level of the sum does not
+step down while the gain loop settles. A polarization that enters the sum
+after a fade or a restart carries little weight, and the gain loop would move
+weight to it only as fast as its noise allows, because the sum already stands
+at the reference level. So when the other polarization starts to be summed
+while the master's lock flag is high and the other carries less than a
+quarter of the master's weight (``4 * w_other < w_master``), both trackers
+load half the master's weight, which keeps the level of the sum:
+
+.. code-block:: text
+
+   w_load = w_master >> 1                         both, at an entry
+   w_load = min(w_stay + (w_leave >> 1), 4095)    the one that stays, at a collapse
+
+A load is sent only when the master role did not change in that cycle. It is
+registered, and each tracker loads ``w = w_load`` and ``wacc = w_load << 11``
+two cycles after the event, ahead of any gain error in that cycle.
 
 Trellis detector
 ----------------

@@ -1024,8 +1024,8 @@ failed.
    * - ``loop-latency-final``
      - the combining loop's latency on the routed netlists
    * - ``previous-release-bench``
-     - the bench on release 1.6's RTL (``rtl/`` of commit 4e01400, tag
-       ``v1.6``), which must fail exactly the runs of
+     - the bench on release 1.7's RTL (``rtl/`` of commit f7b6412, tag
+       ``v1.7``), which must fail exactly the runs of
        ``tests/cases/previous_release/failures.txt``
 
 A release adds ``make release-check``, the sign-off command's release bars at

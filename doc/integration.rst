@@ -243,7 +243,7 @@ Reset and start-up
 in the core and in each sample clock domain, and every register field takes
 its reset value. The reset state needs no register write for a link at the
 reset loop settings: ``CONTROL`` is 0 (automatic combining, both
-polarizations running) and ``LOOP_CONFIG`` is 0x00154D28. An SPI frame during
+polarizations running) and ``LOOP_CONFIG`` is 0x00134D28. An SPI frame during
 any part of which ``rst_n`` was low is dropped whole, and the first frame after
 ``rst_n`` rises is accepted.
 
@@ -476,23 +476,11 @@ Known limitations
    * - limitation
      - figure
      - source
-   * - a rate window across a pause of the bits
-     - a window that runs while the bits pause and the detector lock holds
-       (mode both with the other polarization in soft reset) counts too few
-       bits; a probe loaded a rate 28% low and the output FIFO overflowed 734
-       times with all three lock flags high, until the next window
-     - :doc:`interface` (Output bit clock), run 41
-   * - a deep fade of the polarization with the larger weight
-     - until its lock flag falls, a polarization that fades to noise stays in
-       the sum at a weight that the gain loop lowers slowly; probes gave one
-       resync in such fades after a return of the other polarization
-       (weights 1,953 and 202) and after a soft reset of the other
-     - :doc:`datapath` (Combiner), run 41
    * - the gain accumulator above the weight's top
      - driven to its top, the accumulator holds the weight at 4,095 for up to
-       26 us once the signal is back, with no bit error
-     - the reference model; the bench's ``test=workload`` (a return in one
-       step from 8 LSB, 60 us judged)
+       1.1 us once the signal is back, with no bit error
+     - the bench's ``test=workload`` (a return in one step from 8 LSB, 60 us
+       judged), probed in run 42
    * - one polarization alone makes bit errors
      - LHCP alone at Eb/N0 12 dB gave 2 errors in 11,076 bits (near 1e-4),
        because the detector works on unfiltered interpolants. Both

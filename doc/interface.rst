@@ -194,18 +194,22 @@ uncertainty counted against it (:doc:`chip_timing`, run 21). The host samples
 it on the rising edge.
 
 The output starts once the detector has locked, the rate estimator has
-measured its bits for 16,384 core cycles (139 us) from the first bit after
-lock, and the FIFO then holds 32 bits. The bits of the window are discarded,
+measured its bits in a window of 16,384 core cycles (139 us) from the first
+bit after lock that ends with a result, and the FIFO then holds 32 bits. The bits of the window are discarded,
 and until the start ``out_clk`` stays low and ``out_data`` is 0. When the FIFO runs
 empty the bit clock stops (low) and starts again once the FIFO holds 32 bits,
-at the rate held, with no bit discarded. Each fall of ``out_lock[2]`` after the
-first start asks for a new window, which opens with the first bit that
-arrives while ``out_lock[2]`` is high and runs while the output keeps running
-or refilling. At its end the measured rate replaces the rate held if the two
-differ by more than 1/64, so that the output follows a new symbol rate
-without ``rst_n``. Until then a higher rate overflows the FIFO and a lower one
-runs it empty. If ``out_lock[2]`` falls inside a window, that window is
-dropped and a new one opens with the first bit after the flag rises again.
+at the rate held, with no bit discarded. After the first start each fall of
+``out_lock[2]``, each FIFO overflow and each underflow asks for a new window,
+which opens with the first bit that arrives while ``out_lock[2]`` is high and
+runs while the output keeps running or refilling. At its end the measured
+rate replaces the rate held if the two differ by more than 1/64, so that the
+output follows a new symbol rate without ``rst_n``. Until then a higher rate
+overflows the FIFO and a lower one runs it empty. A window ends without a
+result if ``out_lock[2]`` falls inside it, or if the bits counted in its four
+quarters of 4,096 core cycles differ by more than 3, as they do when the bits
+pause while the lock holds. Another window then opens with the next bit that
+arrives while ``out_lock[2]`` is high. At an unchanged symbol rate the FIFO
+therefore does not overflow once the bits are back.
 The first
 period after a start carries the value already on ``out_data`` (0 after
 reset, the last bit sent after a stop), and the FIFO's bits follow from its
@@ -316,7 +320,7 @@ Word addresses. Every register is 32 bits; unused bits read 0.
    * - 0x0004
      - ``LOOP_CONFIG``
      - read, write
-     - 0x00154D28
+     - 0x00134D28
    * - 0x0005
      - ``CAPTURE``
      - read, write
@@ -405,7 +409,7 @@ Register fields
    * -
      - 19:16
      - ``GAIN_SHIFT``
-     - right shift of the gain error into the weight, reset 5
+     - right shift of the gain error into the weight, reset 3
    * -
      - 23:20
      - ``AGC_SHIFT``
@@ -536,7 +540,7 @@ and returned, with the carrier inside that range, each polarization pulls in
 again. At 20 Msym/s, from 2.5 ms after the write or 1 ms after the return, the output
 carries one bit for each symbol sent and no bit error, and the lock flags
 are high. A weight held at 4,095 by a weak
-signal returns within 26 us once the signal is back.
+signal leaves it within 1.1 us once the signal is back.
 
 Lock detectors
 --------------

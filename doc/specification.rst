@@ -260,11 +260,25 @@ about 90,000 (1.07% of the symbol rate), so a word thrown out by a
 ``PHASE_KI`` excursion, or walked away by noise while its polarization
 faded, could rest beyond that range with its polarization unlocked.
 
+When one polarization fades to noise and the other stays clean, the clean one
+carries every bit. A fading polarization's own noise, which its AGC holds at
+the normal level, would outweigh the other's signal well before its lock flag
+can fall, because the gain loop lowers a weight only as fast as the noise
+allows. The combiner therefore compares the two polarizations' signal against
+the decisions and leaves out of the sum one whose signal has fallen below half
+the other's, and the polarization that stays takes half its weight. A
+polarization that enters the sum after a fade or a restart takes half the
+master's weight (:doc:`datapath`, Combiner). ``GAIN_SHIFT`` resets to 3, so
+that the gain loop follows the weights that an entry or a fade leaves. The bench's fade
+run judges every bit through fades over 50 to 80 us at 20 Msym/s: on a steady
+link at Eb/N0 18 and 28 dB, 1 ms after the other polarization's return, and
+0.7 ms after its soft reset.
+
 The gain accumulator has 24 bits and the weight follows bits 22 to 11, so the
-weight is held at 4,095 while the accumulator lies above 2^23. From the top
-of the accumulator, with the signal at its normal level and ``GAIN_SHIFT`` at
-5, the weight leaves 4,095 within 26 us in the reference model with no bit
-error.
+weight is held at 4,095 while the accumulator lies above 2^23. After a signal
+of 8 LSB has driven both weights to 4,095, both leave it within 1.1 us of the
+signal's return to its normal level, with no bit error (the bench's workload
+run, probed in run 42).
 
 Pairing the polarizations
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -490,14 +504,23 @@ The pace is computed in core cycles. ``rate`` is an unsigned 32-bit register
 with 8 fractional bits and ``pace`` an unsigned 24-bit accumulator, so a step
 of 2^24 is one bit per core cycle. ``fill`` is the FIFO fill level (0 to 64)
 and ``e = fill - 32``. The rate estimator's window of 16,384 cycles opens with
-the first bit that arrives while the detector lock is set, after reset and
-again after every fall of the detector lock, because bits without lock arrive
-with the gaps of acquisition and of alignment delays written after reset. If
-the detector lock falls inside the window, the window closes without a result
-and opens again with the first bit after the lock is set again. At the first
-start the output waits for the window, and the bits that arrive before it
-has closed are discarded. A later window runs while the output keeps running
-or refilling. Once a window has closed with ``n`` bits counted:
+the first bit that arrives while the detector lock is set. A window is asked
+for at reset and, after the first start, by every fall of the detector lock,
+every FIFO overflow and every underflow, because the link may have come back
+at a new symbol rate. Bits without lock arrive with the gaps of acquisition
+and of alignment delays written after reset, so a fall of the detector lock
+inside a window ends it without a result. The window also counts its bits in
+four quarters of 4,096 cycles, and it ends without a result when the largest
+and smallest quarter counts differ by more than 3 bits. A pause of the bits
+while the lock holds (one polarization in soft reset in mode both, a refill)
+would otherwise shorten the count. In the bench's runs the quarters of
+windows without a pause differed by 3 bits at most (run 42), and a window
+dropped for its own spread only delays the first start by one window. A window that ends without a result leaves the request set,
+so the next bit that arrives with the lock set opens another. At the first
+start the output waits for a window with a result, and the bits that arrive
+before it has closed are discarded. A later window runs while the output
+keeps running or refilling. Once a window has closed with a result and ``n``
+bits counted:
 
 .. code-block:: text
 
