@@ -7,16 +7,21 @@ partition ``trellis``. The pins, the pad order and the board budgets are in
 :doc:`pinout`, and the timing of the whole chip from its pins through the pad
 cells is in :doc:`chip_timing`.
 
-The views are those of release 1.7, run 37 (commit 74769ef), in which both
+The views are those of release 1.8, run 42 (commit 188dbe1), in which both
 levels are signed off (SIGNOFF PASS) and every project check passes. Release
-1.7 lays both levels out again on the pins, pad ring and outline of release
-1.3 with five faults of release 1.6 mended in the RTL: the combiner judges a
-polarization's flags against a residual that it learns and keeps, sums a
-returning polarization only once it is locked on the master's flags, and
-hands the master role on from a polarization that loses its lock; the output
-refills after an underflow without discarding bits and follows a new symbol
-rate after a short stop (:doc:`interface`, Output bit clock and Lock
-detectors). Release 1.6 (run 36, commit ee97f31) mended eight faults of
+1.8 lays both levels out again on the pins, pad ring and outline of release
+1.3 with two faults of release 1.7 mended in the RTL: a rate window in which
+the bits pause while the detector lock holds ends without a result, and a
+polarization whose signal fades while the other's holds leaves the sum before
+its lock flag falls, with the weights set at each entry and exit of the sum
+(:doc:`interface`, Output bit clock; :doc:`datapath`, Combiner). ``LOOP_CONFIG``
+resets to 0x00134D28. Release 1.7 (run 37, commit 74769ef) mended five faults
+of release 1.6: the combiner judges a polarization's flags against a residual
+that it learns and keeps, sums a returning polarization only once it is
+locked on the master's flags, and hands the master role on from a
+polarization that loses its lock; the output refills after an underflow
+without discarding bits and follows a new symbol rate after a short stop.
+Release 1.6 (run 36, commit ee97f31) mended eight faults of
 release 1.5: the combiner keeps the master's symbols whole while the other
 polarization restarts, refills or fades; the sample period is learnt at every
 symbol rate; the AGC returns from below its reach without a bit error; and
@@ -478,7 +483,7 @@ Known limitations
      - source
    * - the gain accumulator above the weight's top
      - driven to its top, the accumulator holds the weight at 4,095 for up to
-       1.1 us once the signal is back, with no bit error
+       0.7 us once the signal is back, with no bit error
      - the bench's ``test=workload`` (a return in one step from 8 LSB, 60 us
        judged), probed in run 42
    * - one polarization alone makes bit errors

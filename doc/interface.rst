@@ -540,7 +540,7 @@ and returned, with the carrier inside that range, each polarization pulls in
 again. At 20 Msym/s, from 2.5 ms after the write or 1 ms after the return, the output
 carries one bit for each symbol sent and no bit error, and the lock flags
 are high. A weight held at 4,095 by a weak
-signal leaves it within 1.1 us once the signal is back.
+signal leaves it within 0.7 us once the signal is back.
 
 Lock detectors
 --------------

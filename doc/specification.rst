@@ -276,7 +276,7 @@ link at Eb/N0 18 and 28 dB, 1 ms after the other polarization's return, and
 
 The gain accumulator has 24 bits and the weight follows bits 22 to 11, so the
 weight is held at 4,095 while the accumulator lies above 2^23. After a signal
-of 8 LSB has driven both weights to 4,095, both leave it within 1.1 us of the
+of 8 LSB has driven both weights to 4,095, both leave it within 0.7 us of the
 signal's return to its normal level, with no bit error (the bench's workload
 run, probed in run 42).
 

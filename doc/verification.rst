@@ -183,14 +183,23 @@ judges no bits (see Exact run).
        weighted below a quarter; after a reset with LHCP as master, RHCP's
        signal ramped to nothing likewise; started afresh with LHCP 45
        samples behind (RHCP master from the start) on clocks at +28 and -115
-       ppm, RHCP's signal ramped to nothing over 50 us and faded 1.8 ms
+       ppm, RHCP's signal ramped to nothing over 50 us and faded 1.8 ms;
+       then, each started afresh, fades of the polarization with the larger
+       weight: LHCP over 54 us 1 ms after RHCP's return from a 1.5 ms fade
+       (Eb/N0 21.0 and 29.6 dB), the other over 80 us 0.7 ms after a 40 us
+       soft reset of each in turn (25 dB), and RHCP over 50 us after 3 ms of
+       a steady link at 18 and 28 dB
      - the lock flags at the end of each fade, and 4,000 symbols of output
-       from 1 ms after each return, as for ``test=spi``
+       from 1 ms after each return, as for ``test=spi``; the weights and lock
+       flags before each larger-weight fade, every bit of it
      - each faded polarization's flag low at the end of the fade; each
        window as for ``test=spi``; each deep fade clean with no ``out_clk``
        stop and no FIFO event, the other weight at least 128; the refill 400
        bits within 8 for 400 symbols, ``out_clk`` never stopped; the master
-       fade clean with LHCP's flag high and its weight at least 128
+       fade clean with LHCP's flag high and its weight at least 128; each
+       larger-weight fade clean with the other's flag and the detector flag
+       high throughout and the faded flag low at the end, and, on the steady
+       link, the fading polarization carrying the larger weight
    * - ``test=residual``
      - RHCP 37.3 samples behind with a delay of 37, sample clocks at -200
        and +200 ppm from twice the symbol rate, 12 sample slips in the
@@ -212,15 +221,23 @@ judges no bits (see Exact run).
      - 20.01 Msym/s (sample clock 40.02 MHz); both sample clocks stopped
        for 10 us; then both stopped for 200 us and back at 10 Msym/s;
        started afresh at 10 Msym/s, both clocks stopped for 100 us, then for
-       1.5 us and back at 18 Msym/s
-     - every ``out_clk`` high and low time, the mean bit rate, 5-cycle
-       periods, ``out_clk`` while the output is empty, restart
+       1.5 us and back at 18 Msym/s; started afresh in mode both at
+       20 Msym/s (Eb/N0 24.6 and 23.4 dB, clocks -13 and +323 ppm), RHCP
+       held in soft reset for 30 us twice, the second inside the window that
+       the first asked for; at 17.26 Msym/s with a feed difference of
+       -74.564 samples, both held to drop the detector lock, then RHCP held
+       102 us inside the window of the relock
+     - every ``out_clk`` high and low time, the mean bit rate over 1 ms,
+       5-cycle periods, ``out_clk`` while the output is empty, restart; after
+       the held RHCP returns, 300 us of output, FIFO events, ``STATUS``
      - mean rate within 100 ppm of the symbol rate; 5-cycle periods seen;
        ``out_clk`` low with no input; clean after the restart, which measures
        the rate again; at the new rate 300 us clean from 300 us after lock,
        ``STATUS`` 0xE7; after the 100 us stop ``out_clk`` running again
        within 20 us of the clocks' return and at most 32 bits lost beyond
-       the stop; at 18 Msym/s 200 us clean from 300 us after lock
+       the stop; at 18 Msym/s 200 us clean from 300 us after lock; after
+       each RHCP hold at most 32 bits lost beyond the symbols sent while it
+       was held, then 300 us clean with no FIFO event and ``STATUS`` 0xE7
    * - ``test=capture``
      - captures in automatic mode, rearmed while filling, stopped, with
        RHCP in soft reset, and in LHCP-only mode with RHCP running; after a
@@ -259,31 +276,39 @@ judges no bits (see Exact run).
        output after the timing loops pull in from that limit
      - every part passes as given in the table of the exact run
 
-Runs on release 1.6's RTL
+Runs on release 1.7's RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The phases added for the faults that release 1.7 mends stand at the end of
-their runs and fail on release 1.6's RTL, and ``make previous-release-bench``
-holds the bench to that: on rtl/ of tag ``v1.6``, exactly ``test=restart``,
-``test=residual``, ``test=fade`` and ``test=bitclock`` must fail
-(``tests/cases/previous_release/failures.txt``). Release 1.6 gave, in order:
-19, 13 and 16 bits lost at the first, fifth and sixth LHCP return and 5 at
-the RHCP delay refill; 3 bit errors in the RHCP fade at a residual of 0.47;
-2 bit errors (sent bits 5,347 and 6,260) in the RHCP master fade; and
-``out_clk`` back only 144.48 us after the clocks returned at an unchanged
-rate with 1,408 bits lost beyond the stop, and no alignment at all after the
-short stop that returned at 18 Msym/s (FIFO overflow, ``IRQ_STATUS`` 0x02).
+The phases added for the faults that release 1.8 mends stand at the end of
+``test=bitclock`` and ``test=fade`` and fail on release 1.7's RTL, and ``make
+previous-release-bench`` holds the bench to that: on rtl/ of tag ``v1.7``,
+exactly ``test=bitclock``, ``test=fade`` and ``test=spi`` must fail
+(``tests/cases/previous_release/failures.txt``). ``test=spi`` fails there
+only on the reset value of ``LOOP_CONFIG``. Release 1.7 gave 613 bits lost, a
+resync and a FIFO overflow after the two RHCP holds in mode both, and 3,666
+bits lost with no alignment after the hold inside the window of a relock
+(845 bits counted, a third of the rate loaded). In the larger-weight fades it
+gave 1 resync and a fall of the detector flag 1 ms after RHCP's return, 2
+and 1 resyncs after the soft resets, and 2 resyncs on the steady link
+(weights 643 and 1,575), in the bench of run 42.
 
-Each of these phases starts afresh: both sample clocks stop, start again
-together 10 ns after a falling core clock edge, the link starts again at
-symbol 0 with the run's noise seed and carrier phase, and ``rst_n`` is low
-from 1 to 200 ns, as at the start of a run. The LHCP return fault of release
-1.6 depends on where the sample clocks stand against the core clock at the
-reset: after a plain reset in mid-run none of the eight returns failed in 48
-noise seeds. The master fade fails on release 1.6 in 11 of 48 noise seeds at
-its place, and the phase uses one that fails. A change to an earlier phase of
-these runs can therefore make them pass on release 1.6 again, which ``make
-previous-release-bench`` would show.
+The phases for release 1.6's faults stay at the end of ``test=restart``,
+``test=residual``, ``test=fade`` and ``test=bitclock``. Each starts afresh:
+both sample clocks stop, start again together 10 ns after a falling core
+clock edge, the link starts again at symbol 0 with the run's noise seed and
+carrier phase, and ``rst_n`` is low from 1 to 200 ns. The LHCP return fault
+of release 1.6 depends on where the sample clocks stand against the core
+clock at the reset (after a plain reset in mid-run none of the eight returns
+failed in 48 noise seeds), and the master fade failed on release 1.6 in 11
+of 48 noise seeds at its place, so an edit of an earlier phase can make them
+pass on release 1.6 again. ``make previous-release-bench`` no longer runs on
+release 1.6.
+
+The phases for release 1.7's faults also start afresh, and the soft reset phases use
+noise seeds at which release 1.7 failed (7 of 16 seeds failed there). The
+mean rate of ``test=bitclock`` is judged over 1 ms, the span for which
+:doc:`specification` (Clocks) states 100 ppm; over the 300 us of release
+1.7's bench, release 1.7 itself failed at seeds 2 and 7 of 1 to 7.
 
 The weak return of ``test=workload`` counts only the bits sent from the
 return on. Judged that way, release 1.5's RTL passes it (0 of 300 noise
@@ -1176,7 +1201,7 @@ These weaknesses and misses are open:
 - No bench run moves the residual by a fraction of a sample without
   ``rst_n``, which the combiner learns again (design review V2).
 - The return and master fade phases fail on release 1.6 only at their exact
-  settings (see Runs on release 1.6's RTL).
+  settings (see Runs on release 1.7's RTL).
 - No bench run lies between 5.4 and 8.2 Msym/s, where the sample period is
   tracked rather than loaded.
 - Five survivors of the top and one mutant of an earlier draw of the
