@@ -58,7 +58,7 @@ built from the tags ``v1.0`` and ``v1.1``.
 Size
 ----
 
-The figures are those of run 37, as sign-off counts them.
+The figures are those of run 42, as sign-off counts them.
 
 .. list-table::
    :header-rows: 1
@@ -67,14 +67,14 @@ The figures are those of run 37, as sign-off counts them.
      - ``trellis``
      - ``akikiki`` (without ``trellis``)
    * - cells at synthesis
-     - 3,583 (749 registers, 84 clock gates)
-     - 46,014 (7,407 registers, 149 clock gates), 64 pads, 6 SRAMs
+     - 3,562 (749 registers, 84 clock gates)
+     - 46,752 (7,532 registers, 148 clock gates), 64 pads, 6 SRAMs
    * - standard-cell area, final layout
-     - 85,250 um2
-     - 916,482 um2
+     - 84,827 um2
+     - 927,763 um2
    * - utilization, final layout
-     - 48.4% of its core
-     - 51.0% of the core less the keep-out (52% at most)
+     - 48.2% of its core
+     - 51.3% of the core less the keep-out (52% at most)
 
 The chip holds 49,597 cells at synthesis against the 32,000 or so of the
 first estimate. The two polarization pipelines hold most of the difference
@@ -301,21 +301,21 @@ The core runs from ``VDD`` at 1.2 V (1.08 to 1.32 V over the corners) on
 drivers run from ``IOVDD`` on 6 ``IOVDD`` and ``IOVSS`` pairs, at 3.3 V in
 the pad library's typical corner.
 
-In run 37 the chip draws 44.41 mW on the testbench's ``test=workload`` run
+In run 42 the chip draws 44.64 mW on the testbench's ``test=workload`` run
 at the typical corner (1.20 V, 25 C), with its registers clock-gated by their
-enables. Of this, 3.18 mW is in ``trellis``, counted with the power of its
+enables. Of this, 3.16 mW is in ``trellis``, counted with the power of its
 own bench's workload. Release 1.3 drew 70.46 mW. A workload that keeps the
 stages busier, or the functional clock running without samples, draws
 between these, since a gate opens only on its registers' enable. The static
-drop at the top is 0.310% (3.72 mV), and 0.322% from the pads to the cells of
+drop at the top is 0.300% (3.60 mV), and 0.319% from the pads to the cells of
 ``trellis``.
 
-The drop analysis of run 37 puts 2.44 to 7.76 mA through each core supply
-pad, 34.42 mA in all on each rail, which is the analysis' power at 1.2 V
+The drop analysis of run 42 puts 2.41 to 7.50 mA through each core supply
+pad, 34.69 mA in all on each rail, which is the analysis' power at 1.2 V
 without the pads' own power. The current density check holds each pad to a
 rating from its own drawn metal: 270 mA for ``sg13g2_IOPadVdd`` and 31.6 mA
-for ``sg13g2_IOPadVss``, whose Metal4 rail binds. The highest share is 24.6%
-(7.76 mA on the ``VSS`` pad ``u_pads/pad_north_06_vss``), and the core ring
+for ``sg13g2_IOPadVss``, whose Metal4 rail binds. The highest share is 23.7%
+(7.50 mA on the ``VSS`` pad ``u_pads/pad_north_06_vss``), and the core ring
 next to every pad stays under 3% of its limit. These ratings use the kit's
 current density limits, which hold for 105 C. The pinout chapter (section
 Supply pins) lists every pad with its pin, side, current and rating, and the
@@ -328,7 +328,7 @@ Supply currents
 Each core supply pair carries the workload's current, which is highest at the
 fast corner (1.32 V), 1.10 times that of the typical corner. The I/O supply
 pairs carry the pad drivers' current and the charge of the board load at the
-outputs. The figures are those of run 37 (``corner_currents.py``,
+outputs. The figures are those of run 42 (``corner_currents.py``,
 ``power_grid.py`` and ``io_supply.py``, :doc:`checks`).
 
 .. list-table::
@@ -340,27 +340,27 @@ outputs. The figures are those of run 37 (``corner_currents.py``,
      - all pads, fast
      - highest pad, fast, and share of its rating
    * - ``VDD``, 7 pads
-     - 34.42 mA
-     - 38.02 mA
-     - 6.60 mA, 2.4% (``u_pads/pad_east_11_vdd``)
+     - 34.69 mA
+     - 38.33 mA
+     - 6.83 mA, 2.5% (``u_pads/pad_east_11_vdd``)
    * - ``VSS``, 7 pads
-     - 34.42 mA
-     - 38.02 mA
-     - 8.57 mA, 27.1% (``u_pads/pad_north_06_vss``)
+     - 34.69 mA
+     - 38.33 mA
+     - 8.29 mA, 26.2% (``u_pads/pad_north_06_vss``)
    * - ``IOVDD``, 6 pads
-     - 0.89 mA
-     - 0.98 mA
-     - 0.54 mA, 0.5% (``u_pads/pad_north_11_iovdd``)
+     - 0.87 mA
+     - 0.95 mA
+     - 0.52 mA, 0.5% (``u_pads/pad_north_11_iovdd``)
    * - ``IOVSS``, 6 pads
-     - 0.89 mA
-     - 0.98 mA
-     - 0.72 mA, 0.6% (``u_pads/pad_north_08_iovss``)
+     - 0.87 mA
+     - 0.95 mA
+     - 0.70 mA, 0.6% (``u_pads/pad_north_08_iovss``)
 
 Every side's core pads take a part of the current, because the grid's upright
 stripes run on into the pad rails on the north and south sides. In run 26
 those pads carried 31% of the ``VDD`` current and 46% of the ``VSS``
 current; later runs' shares were not worked out. The static
-drop at the fast corner is 0.312% of 1.32 V on ``VDD``, and the drop along the
+drop at the fast corner is 0.302% of 1.32 V on ``VDD``, and the drop along the
 pad ring is 13 uV on IOVDD, against 3% of each supply. The I/O currents take
 10 pF at every output and the toggle rates of the bench's workload run at
 20 Msym/s. A heavier board load raises them nearly in proportion, and the I/O
@@ -368,8 +368,8 @@ pads' ratings would be reached only at about 200 times this current.
 
 The ratings use the PDK's current density limits, which are stated for
 105 °C only. The chip stays within them as long as a 125 °C limit is at least
-31.5% of the 105 °C one. The grid's Metal1 rails are then the first item to
-fail, and the ``VSS`` pad ``u_pads/pad_north_06_vss`` the next, at 27.1%. :doc:`checks` (Temperature) lists the factor of every rated
+32.0% of the 105 °C one. The grid's Metal1 rails are then the first item to
+fail, and the ``VSS`` pad ``u_pads/pad_north_06_vss`` the next, at 26.2%. :doc:`checks` (Temperature) lists the factor of every rated
 item.
 
 Test mode and scan
