@@ -757,13 +757,15 @@ RTL before commit b2fff60 (the bit output's held-rate refill and the AGC's
 two-output rule), and survives after it. Why that commit hides it was not
 traced.
 
-Sign-off of run 37 (release 1.7) catches 27 of 30 mutants of all modules and
-18 of 20 in control logic, with survivors 4, 14 and 30, and 102 and 103,
-none in the combiner's new judgement, and reaches 98.8% of lines (1,490 of
-1,508) and 98.1% of branches (625 of 637). Besides the clamp arms listed
-below, the branch left open is the bit output's return from ``MEASURE`` to
-``WAIT_DATA`` when the detector lock falls inside the first window, which no
-run makes.
+Sign-off of run 42 (release 1.8) catches 26 of 30 mutants of all modules and
+17 of 20 in control logic, with survivors 4, 14, 15 and 30, and 97, 102 and
+103, and reaches 99.1% of lines (1,562 of 1,576) and 98.6% of branches (680 of
+690). Survivor 15 (bit 0 of the RHCP gain tracker's held stamp) and survivor 97
+(``l_faded`` inverted in the combiner, read by the handover by weight and by
+the split) are new in this draw and have no better test yet. The branches left
+open are clamp and saturation arms of the bit output, the AGC, the error
+detector, the gain tracker and the timing loop filter, and one arm of the
+clock-loss counter; every line and branch of the new rules is reached.
 
 The run at commit 689ccf5 reaches 97.9% of the RTL's lines (1,330 of 1,358)
 and 96.7% of its branches (556 of 575) with the link bench alone (bar 90%).
