@@ -376,3 +376,13 @@ the uncertainty of the specification.
      - not run
      - not run
      - not run
+   * - :doc:`42-release`
+     - release 1.8: both levels laid out again with the two faults of
+       release 1.7 mended in the RTL, SIGNOFF PASS at both levels from a
+       clean clone
+     - 0.788
+     - 0
+     - 0.105
+     - 0
+     - 0
+     - 927,763

@@ -8,7 +8,7 @@ weights and detects the data with one trellis detector. The core clock is
 117.5 MHz. The chip has six 512x32 SRAMs, a 64-pad ring and one hardened
 partition, `trellis`, at the centre of the core.
 
-<img src="runs/37-akikiki-routed.png" width="420" alt="akikiki routed, release 1.7, run 37">
+<img src="runs/42-akikiki-routed.png" width="420" alt="akikiki routed, release 1.8, run 42">
 
 The specification is in [doc/](doc/specification.rst): the design, the
 [interface](doc/interface.rst) with ports, SPI frame and registers, the
@@ -23,22 +23,20 @@ Each run that decided something has a record in [runs/](runs/README.rst).
 
 ## Status
 
-Release 1.7 is run 37, built from a clean checkout of commit 74769ef by
+Release 1.8 is run 42, built from a clean checkout of commit 188dbe1 by
 `make signoff SIGNOFF_ARGS=--record`. It lays both levels out again from
-`rtl/` with five faults of release 1.6 mended: a returning polarization
-combined on wrong flags with the master's symbols lost, right flags swapped
-near half a sample of residual, a fading master kept in its role, the old
-bit rate kept after a short stop, and a window of bits discarded after a
-long one. Both levels are signed off: `trellis` and `akikiki` end SIGNOFF
-PASS under the specification's limits, every project step passes, and `make
-release-check` passes the release bars of both levels on the same build. Each
-mended fault has a phase in the bench that fails on release 1.6's RTL, and
-`make previous-release-bench` holds the bench to exactly those failures
-([release record](runs/37-release.rst)). A deep fade of the polarization
-with the larger weight gives wrong bits before its lock falls, and a rate
-window that spans a pause of the bits loads a short rate (open items, below).
+`rtl/` with the two faults of release 1.7 mended: a rate window that spans a
+pause of the bits no longer loads a short rate, and a fade of the
+polarization with the larger weight no longer gives wrong bits while the
+other stays clean. Both levels are signed off: `trellis` and `akikiki` end
+SIGNOFF PASS under the specification's limits, every project step passes,
+and `make release-check` passes the release bars of both levels on the same
+build. Each mended fault has phases in the
+bench that fail on release 1.7's RTL, and `make previous-release-bench` holds
+the bench to exactly those failures ([release record](runs/42-release.rst)).
 
-Release 1.6 is run 36 (tag `v1.6`, commit 4e01400, built from ee97f31),
+Release 1.7 is run 37 (tag `v1.7`, commit f7b6412, built from 74769ef),
+release 1.6 is run 36 (tag `v1.6`, commit 4e01400, built from ee97f31),
 release 1.5 is run 35 (tag `v1.5`, commit ca2aa69, built from 5e96a32), release
 1.4 is run 33 (tag `v1.4`, commit 921591f, built from 8a009d4), release 1.3
 is run 28 (tag `v1.3`, commit b497663), release 1.2 is run 26 (tag `v1.2`,
@@ -47,6 +45,27 @@ commit 271616b), release 1.1 is run 23 (tag `v1.1`, commit 9c54c60), release
 commit 725e77c). Releases 1.0 and 1.1 were signed off against the test-mode
 limits in force then, under which the tester could change an input at the
 test clock's edge.
+
+## Changes in release 1.8
+
+- Bit output ([interface](doc/interface.rst), Output bit clock): a rate
+  window also counts its bits in four quarters of 4,096 cycles and ends
+  without a result when they differ by more than 3 bits, so a pause of the
+  bits while the detector lock holds (one polarization in soft reset in mode
+  both) no longer loads a short rate. The next bit opens another window.
+- Combiner and gain trackers ([datapath](doc/datapath.rst), Error detectors
+  and Combiner): each error detector keeps a mean of its signal against the
+  decisions. While the master is locked, a polarization whose mean falls
+  below half the other's leaves the sum at once, the master too, and the one
+  that stays takes half its weight. A polarization that enters the sum with
+  less than a quarter of the master's weight takes half the master's.
+  `GAIN_SHIFT` resets to 3 (`LOOP_CONFIG` 0x00134D28).
+- The bench gains phases for both faults of release 1.7 in `test=bitclock`
+  and `test=fade`, and `make previous-release-bench` runs it on release
+  1.7's RTL. `test=bitclock` judges the mean output rate over 1 ms, the span
+  for which the specification states 100 ppm (release 1.7 failed the 300 us
+  span at two noise seeds of seven). The reference model follows the new
+  combiner rules.
 
 ## Changes in release 1.7
 
@@ -208,22 +227,23 @@ test clock's edge.
 
 ## RTL
 
-The RTL in `rtl/` is release 1.7's: release 1.4's (release 1.2's, frozen at
+The RTL in `rtl/` is release 1.8's: release 1.4's (release 1.2's, frozen at
 commit 3c12ec8, with the pad instances renamed at commit 4c11aab and the
 polarization clock gates removed at commit 94065aa) with release 1.5's
 frequency bound folded in at commit 5e2abc9, the mends of release 1.6 at
-commits 8bfa999 and b2fff60, and those of release 1.7 at commit 467d3be. Every later change needs a reason from a
+commits 8bfa999 and b2fff60, those of release 1.7 at commit 467d3be, and
+those of release 1.8 at commits cbfda81 and 29896d9. Every later change needs a reason from a
 report, a review or a failing test, written in its commit and in its run
 record.
 
 | figure | `trellis` | `akikiki` (top, without `trellis`) |
 |---|---|---|
-| cells at synthesis, as sign-off counts them (run 37) | 3,583 (749 registers, 84 clock gates) | 46,014 (7,407 registers, 149 clock gates), 64 pads, 6 SRAMs |
-| standard-cell area, final layout (run 37) | 85,250 um2 | 916,482 um2 |
+| cells at synthesis, as sign-off counts them (run 42) | 3,562 (749 registers, 84 clock gates) | 46,752 (7,532 registers, 148 clock gates), 64 pads, 6 SRAMs |
+| standard-cell area, final layout (run 42) | 84,827 um2 | 927,763 um2 |
 | SRAM area | | 478,319 um2 (six 416.64 x 191.34 um) |
 | die | 440 x 440 um | 2,445 x 2,445 um |
 | core | 419.5 x 419.6 um | 1,724.6 x 1,719.9 um, northeast keep-out 250 x 250 um |
-| utilization, final layout (run 37) | 48.4% of its core | 51.0% of the core less the keep-out, against the 52% that sized the outline |
+| utilization, final layout (run 42) | 48.2% of its core | 51.3% of the core less the keep-out, against the 52% that sized the outline |
 
 The outline is derived in the [floorplan chapter](doc/floorplan.rst) from the
 routed layout of run 16: 1,504,241 um2 of cells and SRAMs at 52%, plus the
@@ -232,65 +252,59 @@ on each side. Sign-off holds it as a goal at both levels.
 
 ## Targets and results
 
-All figures are from run 37 (release 1.7, commit 74769ef) unless the row says
+All figures are from run 42 (release 1.8, commit 188dbe1) unless the row says
 otherwise.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, `trellis` | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.541 ns, hold +0.111 ns at sign-off |
-| core clock, `akikiki` routed | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.518 ns, hold +0.100 ns (SRAM at -55 C), every mode and corner at sign-off (+0.611 and +0.099 in release 1.6) |
-| flat chip timing | both corners, every mode | met in every mode: setup +0.500 ns, hold +0.101 ns |
-| board budgets at the pins | every pin, both corners | met with 0.500 ns or more, at `out_data`; status outputs 0.518 ns ([chip timing](doc/chip_timing.rst)) |
-| sample window at the pins | 4 ns either side of each edge | centred by design: 2.80 ns or more a side at both corners, on both edges and both polarizations, the sides within 0.79 ns |
-| tester timing, test modes | inputs 8 to 12 ns after the edge, outputs in the last quarter | met; `scan_en` timed in `capture` with 4.79 ns of setup and 6.09 ns of hold, through the flow's tree |
-| port skew at the sample and SPI pins | 3% of the period or 0.5 ns | `lhcp_clk` 0.667 ns, `rhcp_clk` 0.613 ns against 0.75; `spi_sclk` 0.756 ns against 1.2 |
-| port skew across `trellis` | 0.5 ns | offset 0.259 ns at a port register, 0.227 ns between registers, at the slow corner |
+| core clock, `trellis` | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.545 ns, hold +0.134 ns at sign-off |
+| core clock, `akikiki` routed | 8.51 ns at the slow corner, 5% OCV | setup WNS +0.788 ns, hold +0.105 ns (SRAM at -55 C), every mode and corner at sign-off (+0.518 and +0.100 in release 1.7) |
+| flat chip timing | both corners, every mode | met in every mode: setup +0.646 ns, hold +0.105 ns |
+| board budgets at the pins | every pin, both corners | met with 0.646 ns or more, at `out_data`; status outputs 0.836 ns ([chip timing](doc/chip_timing.rst)) |
+| sample window at the pins | 4 ns either side of each edge | centred by design: 2.85 ns or more a side at both corners, on both edges and both polarizations, the sides within 0.73 ns |
+| tester timing, test modes | inputs 8 to 12 ns after the edge, outputs in the last quarter | met; `scan_en` timed in `capture` with 3.85 ns of setup and 6.32 ns of hold, through the flow's tree |
+| port skew at the sample and SPI pins | 3% of the period or 0.5 ns | `lhcp_clk` 0.583 ns, `rhcp_clk` 0.388 ns against 0.75; `spi_sclk` 0.748 ns against 1.2 |
+| port skew across `trellis` | 0.5 ns | offset 0.495 ns at a port register, 0.476 ns between registers, at the slow corner |
 | throughput, `FIGURE msym_per_s` | at least 20.00 | 20.00 |
-| workload power, typical corner | at most 56.4 mW (20% below release 1.3) | 44.41 mW (43.15 in release 1.6, 70.46 in release 1.3); `trellis` 3.18 mW |
-| clock gating | idle stages gated at both levels | 149 gates at the top, 84 in `trellis`, chosen on the workload's activity |
+| workload power, typical corner | at most 56.4 mW (20% below release 1.3) | 44.64 mW (44.41 in release 1.7, 70.46 in release 1.3); `trellis` 3.16 mW |
+| clock gating | idle stages gated at both levels | 148 gates at the top, 84 in `trellis`, chosen on the workload's activity |
 | combining loop | at most 12 core cycles | 11 cycles on the RTL and on the routed netlists |
 | timing loop re-acquisition | within 2,000 symbols after a loop setting is set back | 2,000 output bits for 2,000 symbols, no bit error, lock flags high (`test=spi`) |
 | carrier loop after a `PHASE_KI` excursion or a fade | lock flags and output bits judged after a stated settling time | `test=spi` (12 dB) and `test=delays` (28 dB) excursions, `test=fade` (fades of LHCP, of both, deep fades of LHCP and RHCP) pass; the 28 dB excursion fails on release 1.5 |
 | carrier range and frequency bound | pull-in from either bound, one polarization alone and both | 0.5% of the symbol rate either way, word saturated at 2^16; the model pulls in one polarization alone within 5,131 symbols (stated 10,000) and both within 1,318 (4,000) |
-| mended faults of release 1.6 | each fails on release 1.6's RTL and passes on release 1.7 | 4 runs of the bench fail on release 1.6's RTL, exactly those listed (`make previous-release-bench`); every run passes on the RTL and on the synthesized and routed netlists |
+| mended faults of release 1.7 | each fails on release 1.7's RTL and passes on release 1.8 | 3 runs of the bench fail on release 1.7's RTL, exactly those listed (`make previous-release-bench`; `test=spi` on the reset value only); every run passes on the RTL and on the synthesized and routed netlists |
 | testbench | every run passes | every run of both levels passes on the RTL and on the synthesized and routed netlists (sign-off's bench and gate-level items: top 18 and 24, `trellis` 5 and 4) |
-| mutants at the release, main bench alone | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20 (survivors 4, 14, 30 and 102, 103); `trellis` 29 of 30, 20 of 20 |
-| coverage, main bench alone | 90% of lines and of branches | top lines 98.8%, branches 98.1%; `trellis` 100% and 100% |
+| mutants at the release, main bench alone | 26 of 30, 14 of 20 in control | top 26 of 30, 17 of 20 (survivors 4, 14, 15, 30 and 97, 102, 103); `trellis` 29 of 30, 20 of 20 |
+| coverage, main bench alone | 90% of lines and of branches | top lines 99.1%, branches 98.6%; `trellis` 100% and 100% |
 | clock-domain crossings | every crossing listed | every crossing listed and passed at both levels |
-| logic cells | about 32,000, `STATES` nearest | 49,597 at synthesis (46,014 top, 3,583 `trellis`), `STATES` = 4 |
-| die and core | frozen outline, 52% utilization at the end | die 2,445 um (5,978,025 um2), core 1,725 um, 51.0% routed with the spares |
-| spare cells | every logic cell within about 200 um of a module, inside 52.0% | top 42 modules, 217.1 um at most; `trellis` 4, 146.2 um at most (bound 220 um at the final layout, [floorplan](doc/floorplan.rst)) |
-| signals on Metal1 to Metal5 | no signal wire on TopMetal1 or TopMetal2 | 0 um on each (sign-off goals); 2,176,590 um of signal wire |
-| scan | two chains balanced within 5% | 4,100 and 4,100 cells with the spare registers and the `trellis` segments; a shift, a capture and a shift pass the routed netlists with the inputs at 8 and at 12 ns |
+| logic cells | about 32,000, `STATES` nearest | 50,314 at synthesis (46,752 top, 3,562 `trellis`), `STATES` = 4 |
+| die and core | frozen outline, 52% utilization at the end | die 2,445 um (5,978,025 um2), core 1,725 um, 51.3% routed with the spares |
+| spare cells | every logic cell within about 200 um of a module, inside 52.0% | top 42 modules, 208.0 um at most; `trellis` 4, 146.0 um at most (bound 220 um at the final layout, [floorplan](doc/floorplan.rst)) |
+| signals on Metal1 to Metal5 | no signal wire on TopMetal1 or TopMetal2 | 0 um on each (sign-off goals); 2,241,670 um of signal wire |
+| scan | two chains balanced within 5% | 4,163 and 4,162 cells with the spare registers and the `trellis` segments; a shift, a capture and a shift pass the routed netlists with the inputs at 8 and at 12 ns |
 | four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the routed netlists |
 | keep-out, pin sides, pad names, SRAM orientation | northeast 250 um empty, the plan's pad order, no 90-degree SRAM | floorplan check passes, every pad named by its side and position |
 | sample pad paths | no hold repair cell | no cell between a sample pad and its registers (pad path check) |
-| static IR drop | 2% top, 1% `trellis`, 3% in all | top 0.312% at the fast corner's current; `trellis` 0.029%; 0.323% from the pads to the cells of `trellis` |
-| current density | grid and supply pads within the DC limits | at the fast corner's current (1.10 times typical) and the kit's 105 C limits: core supply pads highest 27.1% (`u_pads/pad_north_06_vss`), grid highest 31.5% (Metal1), I/O supply pads 0.62% at most |
+| static IR drop | 2% top, 1% `trellis`, 3% in all | top 0.302% at the fast corner's current; `trellis` 0.024%; 0.320% from the pads to the cells of `trellis` |
+| current density | grid and supply pads within the DC limits | at the fast corner's current (1.10 times typical) and the kit's 105 C limits: core supply pads highest 26.2% (`u_pads/pad_north_06_vss`), grid highest 32.0% (Metal1), I/O supply pads 0.60% at most |
 | DRC and LVS | clean, no waiver | both levels: 0 DRC markers (the kit's extra rules left out at the top), LVS clean |
 | hand-off views | each view read by its consumer | 19 of 19 pass, the spare lists included |
 
 ## Open items
 
-Release 1.7 carries these known limitations and weaknesses. No item of
+Release 1.8 carries these known limitations and weaknesses. No item of
 sign-off is open; the project's own open items stand in `tb/pending` (the
 first four below). The [integration notes](doc/integration.rst) give those
 that a user meets.
 
-- A rate window of the bit output that spans a pause of the bits while the
-  detector lock holds (mode both, the other polarization held in soft reset
-  twice inside the window) counts too few bits, and the short rate that it
-  loads overflows the output FIFO at an unchanged symbol rate: 734 overflows
-  with all three lock flags high in a probe ([run 41](runs/41-probes.rst)).
-- A deep fade of the polarization with the larger weight gives wrong bits
-  before its lock flag falls: one resync in a probe 1 ms after the other
-  polarization returned from a fade (weights 1,953 and 202), in 2 of 4 probes
-  after a soft reset of the other ([run 41](runs/41-probes.rst)). A
-  polarization that enters the sum gains weight only as fast as its noise
-  allows, and a fading one leaves the sum only when its lock flag falls. A
-  candidate RTL that sets both weights to their mean on entry mended the
-  return probes, but a fade after 3 to 8 ms of a steady link whose Eb/N0
-  differ by 8.6 to 10 dB still gave one or two resyncs there.
+- A rate window ends without a result only when its quarter counts differ
+  by more than 3 bits, so pauses that take the same number of bits from
+  every quarter would still shorten it (reasoned, not run).
+- After both sample clocks return at the same rate, a polarization can join
+  on wrong flags and give a wrong bit at some noise seeds (1 of 20 seeds of
+  `test=bitclock`'s same-rate phase, 2 of 20 on release 1.7's RTL), and the
+  paused-window phase loses 738 bits for 640 symbols at one seed, against
+  645 to 648 at others; both pass at the bench's seed ([run 42](runs/42-release.rst)).
 - The weight of a polarization that is paired but not yet summed follows an
   error from a sum without it (review V4); holding it broke the exact run's
   symmetry.
@@ -308,7 +322,7 @@ that a user meets.
   tracked rather than loaded, nor at 2 Msym/s.
 - The kit states its current density limits for 105 C only, so the 125 C
   condition is not checked. The highest share at the fast corner's current
-  is 31.5%, so a 125 C limit of at least 31.5% of the 105 C one is met. The
+  is 32.0%, so a 125 C limit of at least 32.0% of the 105 C one is met. The
   fast corner's figures scale the
   typical drop analysis by the fast corner's power; no drop analysis ran at
   the fast corner.
@@ -319,10 +333,13 @@ that a user meets.
 - The fast corner reads the SRAM at -55 C, for want of a -40 C view; the top's
   worst hold path ends at an SRAM input.
 - Sign-off's comparison of the top's RTL with its netlist is not a full
-  proof: 595 of 23,261 compare points rest on 20,000 random cycles
-  (run 37).
-- Survivors of the top's draw (4, 14, 30 of all modules; 102, 103 in
-  control) and one of `trellis` are argued, not proved. The main bench
+  proof: 596 of 23,636 compare points rest on 20,000 random cycles
+  (run 42).
+- Survivors of the top's draw 4, 14, 30 of all modules and 102, 103 in
+  control, and one of `trellis`, are argued, not proved. Survivors 15 (bit 0
+  of the RHCP gain tracker's held stamp) and 97 (`l_faded` inverted in the
+  combiner, which the handover by weight and the split read) are new in run
+  42; neither is argued or answered by a better test yet. The main bench
   catches the timing integrator's lower clamp mutant by chance on each seed
   (seeds 1 to 8 caught it).
 - The timing limit part's lock flag check was seen to fail only on a copy of
@@ -377,15 +394,16 @@ builds both levels from the sources to GDS and writes their hand-off views
 constraints, with checksums). It reads each hand-off view back, runs the
 whole sign-off of `trellis` and then of `akikiki`, then the project checks,
 the chip timing at the pins, the scan shift, the four-state reset check and
-the loop latency on the routed netlists, and the bench on release 1.6's RTL
+the loop latency on the routed netlists, and the bench on release 1.7's RTL
 (`make previous-release-bench`, which needs the repository's history). It
-took 69 minutes on 8 threads (run 37). `make release-check` then runs
+took 77 minutes on 8 threads (run 42). `make release-check` then runs
 the release bars of both levels on the same build. `make chip-timing-placed`
 judges the pin windows on the database after the clock tree stage, before
 routing.
 
 Earlier releases are built from their tags with `make signoff`: `git
-checkout v1.6` (commit 4e01400) builds release 1.6 (run 36); `v1.5` (commit ca2aa69) builds release 1.5, release 1.4's layouts
+checkout v1.7` (commit f7b6412) builds release 1.7 (run 37); `v1.6` (commit
+4e01400) builds release 1.6 (run 36); `v1.5` (commit ca2aa69) builds release 1.5, release 1.4's layouts
 with the metal-only change of `eco/frequency-bound` on the top's spares (run
 35); `v1.4` (commit 921591f) builds release 1.4 (run 33); `v1.3` (commit
 b497663) release 1.3 (runs 28 and 30); `v1.2` (commit 271616b) release 1.2;
@@ -393,7 +411,7 @@ b497663) release 1.3 (runs 28 and 30); `v1.2` (commit 271616b) release 1.2;
 `v1.0` (commit 725e77c) release 1.0. Releases 1.0 and 1.1 were signed off
 against the test-mode limits then in force (every tester input at 0 to 25%
 of the period, `scan_en` held by case analysis). None of them was rebuilt
-for release 1.7. Release 1.5's change and its checks stay in
+for release 1.8. Release 1.5's change and its checks stay in
 `eco/frequency-bound` and `flow/spare_eco.mk` and run at commit 80536b2.
 
 A metal-only change runs on a built release with `make spare-eco-fill
@@ -403,7 +421,7 @@ SPARE_ECO_CHANGE=FOLDER`, for example the planted change
 `spare-eco-base-layers`, `spare-eco-moved-cell-test`,
 `spare-eco-reach-test`); `make spare-eco-gated-test` and `make
 spare-eco-enable-test` show it refusing a change that splits a gate and
-mapping one that changes a gate's enable. None of these ran on release 1.6 or 1.7.
+mapping one that changes a gate's enable. None of these ran on releases 1.6 to 1.8.
 The stages are described in [doc/flow.rst](doc/flow.rst) and the project
 checks in [doc/checks.rst](doc/checks.rst).
 
