@@ -21,8 +21,7 @@ build folder, and ``make release-check`` followed on the same build.
    SIGNOFF PASS akikiki: 31 passed; not applicable: frozen, rebuilt, faults
 
 ``make signoff`` took 77 minutes on 8 threads. ``.ci/run`` on a fresh clone
-of commit 188dbe1 beside the project's shared folder, with an empty home
-folder, passed in 16 minutes 27 seconds on 7 other cores beside the sign-off.
+of commit 188dbe1, with an empty home folder, passed in 16 minutes 27 seconds on 7 other cores beside the sign-off.
 The pinout chapter was written by ``make pinout PINOUT_RUN=42`` and the chip
 timing chapter by the sign-off's ``chip-timing`` step on the same build.
 The last two lines are ``make release-check`` on the same build (61 minutes on
